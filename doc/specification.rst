@@ -1119,9 +1119,16 @@ arrives in the 512 core cycles after a discard, a cold restart or a core
 reset. The remote's retransmission of the discarded bytes is then accepted
 and delivered.
 
-The message model checked a different rule for the uncached line, a rewind
-message that tells the host the new ``rcv_nxt``, so the restore through a
-miss entry is not model-checked (see Protocol models).
+An entry that holds a restore is freed only by its install or by a remove,
+because nothing else can apply the value. A miss timeout releases its parked
+frames to the exception queue as usual, but the entry stays and fetches
+again. A cancel at a later cold restart or core reset drops its parked
+frames and keeps the restore with the restart's own. A core reset by
+register clears the core only after every restore it started has been
+installed and written back. A restore for a connection whose remove the
+cache has already processed is dropped, because the remove wrote the line
+back and the context ends with the connection. The message model checks
+these rules (see Protocol models).
 
 Transmit frames
 ---------------
@@ -1929,12 +1936,10 @@ earlier deliveries redundant, and this specification keeps it), a fill matching
 an entry that has already installed treated as an error because the link
 removes duplicates, a raise during a fetch kept in the entry and applied at
 install, and a host that keeps its contexts across a reboot and takes each
-connection's remove state from the adapter afterwards. One decision differs
-from the RTL. For a discarded delivery whose line is not cached, the message
-model sends the host a rewind message, kept in the write-back buffer until
-acknowledged. This specification and the RTL instead take a miss entry, fetch
-the line and apply the restore at install, so that rule has not been
-model-checked.
+connection's remove state from the adapter afterwards. The message model
+checks the restore of an uncached line through a miss entry, and it found
+that a timeout, a second restart or a remove could each lose a held restore.
+The rules above are its fix.
 
 The models leave out the following. Sizes are the smallest at which requests
 collide, as above. Because of the split, core reset is never checked

@@ -6,7 +6,7 @@ BUILD ?= $(abspath $(MODEL_DIR)/../build/model)
 RUMUR ?= rumur
 CC := gcc
 CFLAGS := -O2 -mcx16 -pthread
-THREADS ?= 2
+THREADS ?= 4
 TIME_LIMIT ?= 300
 
 # Each run is a model and the constant settings that select its configuration.
@@ -45,7 +45,8 @@ pipeline-interval-3.source := context_pipeline
 pipeline-interval-3.settings := INTERVAL=3
 
 # Each rule the models led to, taken out one at a time, must give back its counterexample
-WITHOUT := without-pin without-cold-drop without-priority without-tag-at-issue without-mask-at-read
+WITHOUT := without-pin without-cold-drop without-priority without-tag-at-issue without-mask-at-read \
+	without-held-restore
 
 without-pin.source := context_messages
 without-pin.settings := PIN_REPLAYING_LINE=0 $(TRANSMIT)
@@ -57,6 +58,8 @@ without-tag-at-issue.source := context_pipeline
 without-tag-at-issue.settings := TAG_AT_ISSUE=0
 without-mask-at-read.source := context_pipeline
 without-mask-at-read.settings := MASK_AT_READ=0
+without-held-restore.source := context_messages
+without-held-restore.settings := HELD_RESTORE_STAYS=0 $(RESTARTS)
 
 setting = -e 's/^  $(word 1,$(subst =, ,$(1))): [0-9]*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 

@@ -28,6 +28,8 @@ const
   STRICT_PRIORITY: 1;
   PIN_REPLAYING_LINE: 1;
   COLD_DROPS_QUEUED: 1;
+  RESTORE_BY_FETCH: 1;
+  HELD_RESTORE_STAYS: 1;
 
   -- Planted bugs, 0 = off
   BUG_FILL_IGNORES_FID: 0;
@@ -79,6 +81,7 @@ type
     conn: Conn;
     fid: Fid;
     raise: Snd;
+    restore: Rcv;
     count: 0..PARK;
     parked: array [0..PARK-1] of Segment;
   end;
@@ -236,10 +239,21 @@ begin
   return r;
 end;
 
+-- A restore held by a miss entry is the newest copy until its install
+function HeldRestore(c: Conn): boolean;
+begin
+  return exists e: Entry do entries[e].state != FREE & entries[e].conn = c & !isundefined(entries[e].restore) endexists;
+end;
+
 function CurrentRcv(c: Conn): Rcv;
+var r: Rcv;
 begin
   if line.valid & line.conn = c then return line.rcv; endif;
-  return HostView(c);
+  r := HostView(c);
+  for e: Entry do
+    if entries[e].state != FREE & entries[e].conn = c & !isundefined(entries[e].restore) then r := entries[e].restore; endif;
+  endfor;
+  return r;
 end;
 
 function Cached(c: Conn): boolean;
@@ -423,14 +437,33 @@ begin
   endswitch;
 end;
 
--- Restore rcv_nxt to the first discarded byte
-procedure Restore(c: Conn; first: Rcv);
+-- Restore rcv_nxt to the first discarded byte. An uncached line is either
+-- fetched through a miss entry that holds the restore until its install, or
+-- rewound in host memory by a write-back of rcv_nxt alone.
+procedure Restore(c: Conn; first: Rcv; by_fetch: boolean);
+var e: 0..ENTRIES;
 begin
   assert first >= acked[c] "restore below acknowledged data";
-  true_rcv[c] := first;
-  if Cached(c) then
+  if known[c] then true_rcv[c] := first; endif;
+  if !known[c] then
+    -- removed, and the remove has already written the line back
+  elsif Cached(c) then
     line.rcv := first;
     line.dirty := true;
+  elsif by_fetch then
+    e := EntryOf(c);
+    if e = ENTRIES then
+      e := FreeEntry();
+      assert e < ENTRIES "no miss entry free for a restore";
+      entries[e].state := WAITING;
+      entries[e].conn := c;
+      entries[e].count := 0;
+    endif;
+    if isundefined(entries[e].restore) then
+      entries[e].restore := first;
+    elsif first < entries[e].restore then
+      entries[e].restore := first;
+    endif;
   else
     UpPush(lo, MakeRewind(c, first));
   endif;
@@ -451,10 +484,17 @@ begin
   endwhile;
 end;
 
-procedure CancelEntries();
+-- Cancel every live entry. A restore that one holds is taken up again with
+-- the restart's own restores, or it would be lost with the entry.
+procedure CancelEntries(var first: FirstByte);
 begin
   for e: Entry do
-    if entries[e].state != FREE then FreeEntryAt(e); endif;
+    if entries[e].state != FREE then
+      if !isundefined(entries[e].restore) & HELD_RESTORE_STAYS = 1 then
+        if entries[e].restore < first[entries[e].conn] then first[entries[e].conn] := entries[e].restore; endif;
+      endif;
+      FreeEntryAt(e);
+    endif;
   endfor;
 end;
 
@@ -533,12 +573,21 @@ ruleset e: Entry do
     FreeEntryAt(e);
   end;
 
-  -- Parked frames go to the exception queue, a late fill is discarded by fetch ID
+  -- Parked frames go to the exception queue, a late fill is discarded by fetch ID.
+  -- An entry that holds a restore stays and fetches again, since only an
+  -- install can apply the restore.
   rule "miss times out"
     entries[e].state = WAITING | entries[e].state = FETCHING
   ==>
   begin
-    FreeEntryAt(e);
+    if !isundefined(entries[e].restore) & HELD_RESTORE_STAYS = 1 then
+      for j := 0 to PARK - 1 do undefine entries[e].parked[j]; endfor;
+      entries[e].count := 0;
+      entries[e].state := WAITING;
+      undefine entries[e].fid;
+    else
+      FreeEntryAt(e);
+    endif;
   end;
 endruleset;
 
@@ -565,7 +614,11 @@ begin
     error "fill for a miss entry that is not waiting for it";
   endif;
   if e < ENTRIES & entries[e].state = FETCHING & (BUG_FILL_IGNORES_FID = 1 | entries[e].fid = f.fid) then
-    assert f.rcv = true_rcv[f.conn] "stale context installed";
+    if isundefined(entries[e].restore) then
+      assert f.rcv = true_rcv[f.conn] "stale context installed";
+    else
+      assert entries[e].restore = true_rcv[f.conn] "restore held with a stale rcv_nxt";
+    endif;
     assert !Cached(f.conn) "second copy of a cached context installed";
 
     -- victim write-back, carrying the next waiting fetch
@@ -593,11 +646,17 @@ begin
     endif;
     line.valid := true;
     line.conn := f.conn;
-    line.rcv := f.rcv;
     line.snd := s;
-    line.dirty := s != f.snd;
+    if isundefined(entries[e].restore) then
+      line.rcv := f.rcv;
+      line.dirty := s != f.snd;
+    else
+      line.rcv := entries[e].restore;
+      line.dirty := true;
+    endif;
     entries[e].state := REPLAYING;
     undefine entries[e].raise;
+    undefine entries[e].restore;
   endif;
 end;
 
@@ -647,6 +706,8 @@ begin
   endif;
   known[c] := false;
   remove_wait[c] := true;
+  -- A restore still held by the cancelled entry dies with the connection.
+  true_rcv[c] := CurrentRcv(c);
   DownPop(down);
 end;
 
@@ -785,7 +846,7 @@ begin
     DiscardDeliveries(lo, first);
   endif;
 
-  CancelEntries();
+  CancelEntries(first);
 
   -- The old host's commands and responses are lost. The new host takes each
   -- connection's state from the adapter, and a pending remove answers afresh.
@@ -809,7 +870,7 @@ begin
   endfor;
 
   for c: Conn do
-    if first[c] <= RCV_MAX then Restore(c, first[c]); endif;
+    if first[c] <= RCV_MAX then Restore(c, first[c], RESTORE_BY_FETCH = 1); endif;
     host_expect[c] := acked[c];
   endfor;
   DropOrphanAcks();
@@ -820,18 +881,20 @@ begin
   endif;
 end;
 
--- Core reset by register: parked and queued frames dropped, dirty line written back
+-- Core reset by register: parked and queued frames dropped, dirty line written
+-- back. An uncached restore's entry outlives the clear, which stands for a
+-- clear that waits until that line is installed and written back.
 rule "core reset"
   CORE_RESET = 1 & lo.count + CONNS + 1 <= UP_CAP
 ==>
 var first: FirstByte;
 begin
   for c: Conn do first[c] := RCV_MAX + 1; endfor;
-  CancelEntries();
+  CancelEntries(first);
   DiscardDeliveries(hi, first);
   DiscardDeliveries(lo, first);
   for c: Conn do
-    if first[c] <= RCV_MAX then Restore(c, first[c]); endif;
+    if first[c] <= RCV_MAX then Restore(c, first[c], RESTORE_BY_FETCH = 1); endif;
   endfor;
   DropOrphanAcks();
   if line.valid & line.dirty then

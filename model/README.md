@@ -9,7 +9,7 @@ make -C model model-counterexamples    # each rule below taken out, each must fa
 make -C model clean model              # from scratch
 ```
 
-Generated C, verifiers and logs go to `build/model/` (variable `BUILD`). Each verifier runs on 2 threads (`THREADS`) under a 300 s limit (`TIME_LIMIT`). A run passes only if the verifier exits 0 and reports no error, so a crash, a time-out or a setting that matches no constant fails the target. The run figures are in the run record under `runs/model/`.
+Generated C, verifiers and logs go to `build/model/` (variable `BUILD`). Each verifier runs on 4 threads (`THREADS`) under a 300 s limit (`TIME_LIMIT`). A run passes only if the verifier exits 0 and reports no error, so a crash, a time-out or a setting that matches no constant fails the target. The run figures are in the run record under `runs/model/`.
 
 ## Message model
 
@@ -46,8 +46,8 @@ The whole model runs past the five-minute limit (above 6 million states at 300 s
 
 | Run | Enabled | Disabled | States |
 |---|---|---|---|
-| messages-restarts | cold restart, core reset, timeouts | remove and insert, host transmit | 549,180 |
-| messages-commands | remove and insert, cold restart, timeouts | core reset, host transmit | 1,426,934 |
+| messages-restarts | cold restart, core reset, timeouts | remove and insert, host transmit | 1,371,412 |
+| messages-commands | remove and insert, cold restart, timeouts | core reset, host transmit | 3,250,348 |
 | messages-fetch | remove and insert, timeouts, two fill buffers, IDs modulo 3, one byte per connection | cold restart, core reset, host transmit | 400,653 |
 | messages-transmit | host transmit, timeouts | cold restart, core reset, remove and insert | 1,518,674 |
 
@@ -73,7 +73,7 @@ A reference context per connection, with a reference tag and dirty set, is updat
 
 These had to be decided to write the models, and they go into the specification.
 
-1. **Restore when the line is not cached.** The adapter sends the host a rewind (connection ID, rcv_nxt), held in the write-back buffer until the link acknowledges it. A core reset clears every line, and a table of pending restores for uncached connections would have no bound, while the host's per-connection order already makes a later fetch read the rewound value. A cached line is restored in place and marked dirty.
+1. **Restore when the line is not cached.** The restore takes a miss entry like a frame. The entry holds the earliest restore value, fetches the line, and the install applies the value and marks the line dirty. Frames of the connection park behind the entry meanwhile. The model found three ways to lose a held restore, and the rules against them are part of the protocol. An entry that holds a restore is freed only by its install or by a remove. A miss timeout releases its parked frames but leaves the entry waiting to fetch again (run `without-held-restore`), and a cancel at a cold restart or core reset carries its value into the restart's own restores. A core reset clears the core only after every restore it started has been installed and written back, and the model lets the entry outlive the atomic reset step to stand for that. A restore for a connection whose remove has already been processed is dropped, since the remove wrote the line back and the context dies with the connection. An earlier version of the model checked a rewind message to the host instead (`RESTORE_BY_FETCH` = 0, still in the file), which needs a host message that writes `rcv_nxt` alone.
 2. **What a cold restart discards.** Every committed delivery that the link has not acknowledged is discarded, both in the replay buffer and still queued for the link, and rcv_nxt is restored to the first discarded byte. Queued ACKs that wait on a discarded delivery are dropped and counted, never released (scenario M2).
 3. **ACK barrier.** An ACK waits for its own connection's deliveries committed before it was built. Waiting for every connection's, as the rule is worded, is stronger and also passes.
 4. **Upstream priority is strict.** No low-class message starts while a committed hit delivery is waiting, so a connection's deliveries enter the link in commit order (scenario M3). The ACK barrier and the remove acknowledgement rely on it. With strict priority, a remove needs to wait only for its write-back.
@@ -104,6 +104,8 @@ Each was found on the plan as first written, before its fix. `make -C model mode
 **M2. Cold restart lets a hit overtake a queued replay** (messages, without decision 2). Connection A's fill installs and its parked segment S replays and commits, and its delivery waits in the low class. The host reboots. The restart cancels A's entry but leaves the queued delivery, A's next segment hits and its delivery goes out first, so the host sees a gap. The testbench holds the low class busy, changes the host's boot count at that moment, sends A's next segment, and checks that both deliveries are counted under "host reset", that A's rcv_nxt is back at S, and that the remote's retransmission of S is accepted.
 
 **M3. A low-class replay overtakes a waiting hit delivery** (messages, with a non-strict arbiter). Connection A's segment S hits, and its delivery waits in the high class. A is evicted, its next segment misses, is fetched, replays and goes out in the low class ahead of S. The testbench keeps the high class busy with other ports' deliveries, forces A out of its set with misses of other connections, answers fetches at once, and checks that the host receives A's segments in order.
+
+**M4. A held restore is lost** (messages, without the held-restore rules of decision 1). Connection B's line is not cached when the host reboots, and a delivery of B is discarded, so a miss entry holds B's restore and fetches. Either the miss times out and the entry is freed, or a second cold restart cancels the entry before the fill arrives. The restore is gone, and host memory keeps the advanced rcv_nxt, so the remote's retransmission of the discarded bytes would be dropped as old. A third trace removes B while its entry still holds the restore. The testbench reboots the host with deliveries unacknowledged for evicted connections and checks their rcv_nxt in host memory after the retransmissions.
 
 The planted bugs and the runs that catch them are listed in the run record.
 
