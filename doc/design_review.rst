@@ -40,9 +40,9 @@ whole design*).
      - Full-length run at minimum-size line rate over 65,536 connections
        with a 5 us host, reporting drops and link use
        (``long/line_rate.scn``).
-     - run, fails. It stalled after a few hundred misses. The cause is
-       found (a parked-frame age check that wrapped after 511 parks, and
-       picks of the lowest index), and its fix is being brought in
+     - run, fails (*Line-rate run at minimum frame size*). It no longer
+       stalls, but 3.58 M of 5.952 M frames a second are delivered and
+       26,047 frames are dropped under "miss table full"
    * - R2
      - 32 miss entries at 5.952 M misses/s last 5.38 us each, less than an
        entry's life of at least 5.4 us.
@@ -51,8 +51,8 @@ whole design*).
        latency marked assumed.
      - The R1 run with no "miss table full" drops, and a run at longer host
        latency showing where drops begin. Unit: a full miss table.
-     - unit passes (``tests/ctx/run.sh``), R1 run fails, latency run
-       planned
+     - unit passes (``tests/ctx/run.sh``), R1 run fails with 26,047 "miss
+       table full" drops, latency run planned
    * - R3
      - Probe, victim read, install and replay are four operations per miss,
        23.8 M/s against 22.5 M/s.
@@ -74,7 +74,7 @@ whole design*).
        (``reply_time.scn``). Unit: one damaged upstream message resent
        alone.
      - unit passes (``tests/link/run.sh``, up_damage), system case fails
-       at 13.05 us against 10 us (known miss)
+       at 11.69 us against 10 us (known miss)
    * - R5
      - With the host clock 100 ppm fast, fills and minimum-size transmit
        frames at 112 M beats/s overflow the core side.
@@ -96,9 +96,7 @@ whole design*).
        (``reset_link.scn``, ``host_reboot.scn``). Unit: warm and cold
        restarts of the link alone.
      - unit passes (``tests/link/run.sh``, warm, cold, writeback).
-       reset_link passes. host_reboot fails (known miss). After the cold
-       restart no fetch is sent, and retransmitted frames are neither
-       delivered nor counted
+       reset_link and host_reboot pass
    * - R7
      - An rx2 reset restarts both FIFO pointers, 40 whole frames vanish and
        a delivery in progress stalls.
@@ -107,9 +105,14 @@ whole design*).
        leaves whole records to drain.
      - ``tb_port_rx`` cases rx_reset_mid_frame and rx_reset_at_frame_end.
        rx reset alone on each port in mid-traffic with a delivery in
-       progress, checking conservation and a first-cycle access
-       (``reset_rx.scn``).
-     - unit passes (``tests/port/run.sh``), system case passes
+       progress, checking conservation (``reset_rx.scn``). Each port's next
+       frame placed in the first cycle after its reset ends
+       (``reset_first_cycle.scn``), and in the last cycle of the reset
+       (``reset_rx_last_cycle.scn``).
+     - unit passes (``tests/port/run.sh``), reset_rx and
+       reset_first_cycle pass (cycle 1 reached on all four ports).
+       reset_rx_last_cycle fails (known miss): the frame is neither
+       delivered nor counted
    * - R8
      - A core reset clears 1,500 dirty lines, parked frames vanish uncounted
        and a truncated message leaves with a good CRC.
@@ -118,11 +121,15 @@ whole design*).
        before clearing. A lock-loss reset clears all counts and takes the
        link down cold.
      - Register core reset in mid-traffic with dirty lines
-       (``reset_core.scn``), and a lock-loss reset. Unit: parked frames
-       counted and dirty lines written back before the core clears.
-     - unit passes (``tests/ctx/run.sh``). The register reset case fails
-       (known miss). The stop before the reset takes about 114 us, and the
-       fetch ID counter restarts at zero after it. Lock-loss case planned
+       (``reset_core.scn``, ``reset_core_first_cycle.scn``). PLL_LL lock
+       loss in mid-traffic, checking that every count is cleared, that the
+       link comes back cold and that traffic resumes with the table intact
+       (``reset_lock_loss.scn``). Unit: parked frames counted and dirty
+       lines written back before the core clears.
+     - unit passes (``tests/ctx/run.sh``). Both register reset cases fail
+       (known misses): the link stays up and traffic resumes, but frames
+       parked or queued when the core clears find no "core reset" count.
+       reset_lock_loss passes
    * - R9
      - ID 17 is removed and reused while its fetch is out, and the old fill
        installs. A fill after a timeout overwrites a newer line.
@@ -164,8 +171,13 @@ whole design*).
      - Transmit frames name their connection, and ``snd_nxt`` is raised
        before the frame leaves, at install if the line is being fetched.
      - Transmit frames with the line cached, being fetched and in host
-       memory, checking the ACK's sequence number.
-     - unit passes (``tests/ctx/run.sh``), system case planned
+       memory, checking that every ACK leaving after a host frame carries
+       at least that frame's end (``transmit_ack_seq.scn``, and the same
+       check in every case).
+     - unit passes (``tests/ctx/run.sh``), transmit_ack_seq passes.
+       snd_nxt_crossing fails under the check (known miss): an ACK built
+       before a raise and held for its delivery leaves after the host
+       frame with the old sequence number
    * - R13
      - At line rate a lookup is always in flight, so no update step ever
        runs.
@@ -181,25 +193,35 @@ whole design*).
      - minor
      - Oldest first by arrival stamp.
      - ``tb_ingress_arb`` case of two ports 50 ns apart, and
-       ``two_ports.scn``.
-     - unit passes (``tests/core/run.sh``), system case passes
+       ``two_ports.scn``. Segments within 40 ns on two ports, either
+       order accepted (``cross_port_close.scn``). A FIN-only segment on
+       port 1 after its connection's data on port 0 (``frame_sizes.scn``).
+     - unit passes (``tests/core/run.sh``), two_ports and
+       cross_port_close pass. frame_sizes fails (known miss): a port whose
+       next descriptor is not yet fetched is passed by a younger head of
+       another port
    * - R15
      - Five segments after a gap arrive during a long host frame, and only
        one duplicate ACK leaves.
      - minor
      - Only cumulative ACKs replace queued ones. Duplicates are never
        merged.
-     - That case, counting duplicate ACKs on the wire. Unit: three
-       duplicate ACKs in a row all leave.
-     - unit passes (``tests/txpath/run.sh``), system case planned
+     - Three segments after a gap during two maximum-size host frames,
+       counting duplicate ACKs on the wire (``dup_acks_host_frame.scn``).
+       Unit: three duplicate ACKs in a row all leave.
+     - unit passes (``tests/txpath/run.sh``), system case passes (3
+       duplicate ACKs)
    * - R16
      - One unanswered connection per port parks 595 cells in 100 us against
        512.
      - minor
      - At most 64 cells per entry and a 40 us default timeout.
-     - Four unanswered connections while others keep flowing. Unit: the
-       cell limit, full parking and the timeout.
-     - unit passes (``tests/ctx/run.sh``), system case planned
+     - Four unanswered connections, one per port at minimum size, while
+       others keep flowing and miss too (``unanswered_fetches.scn``). Unit:
+       the cell limit, full parking and the timeout.
+     - unit passes (``tests/ctx/run.sh``), system case passes (every
+       frame of the others delivered, the rest released to the exception
+       queue)
    * - R17
      - PHY3's clock stops and PLL_LR loses lock with nothing tied to it.
      - minor
@@ -235,12 +257,16 @@ whole design*).
        frames are accepted, and held ACKs are flushed.
      - Message model. Host reboot and core reset with deliveries in flight,
        then the retransmission delivered and acknowledged
-       (``host_reboot.scn``, ``reset_core.scn``). Unit: restore of a cached
-       line, and discarded tickets reported by the link.
+       (``host_reboot.scn``, ``reset_core.scn``). A host reboot with a
+       delivery unacknowledged for a connection whose line was evicted, so
+       the restore takes a miss entry (``reboot_uncached_restore.scn``).
+       Unit: restore of a cached line, and discarded tickets reported by
+       the link.
      - model passes for a rewind message, not for the restore through a
        miss entry that the RTL uses. Unit passes (``tests/ctx/run.sh``,
-       ``tests/link/run.sh``, cold) for a cached line only. Both system
-       cases fail (known misses, see R6 and R8)
+       ``tests/link/run.sh``, cold) for a cached line only. host_reboot
+       and reboot_uncached_restore pass. reset_core fails (known miss, see
+       R8)
    * - S2
      - Message 1 of four maximum-size hits is damaged. It and message 2 hold
        374 of 512 replay beats, messages 3 and 4 wait past 11.6 us, and a
@@ -260,7 +286,8 @@ whole design*).
      - Message model (transmit run). An eviction crossing a transmit frame,
        checking the host copy and the ACK's sequence number
        (``snd_nxt_crossing.scn``).
-     - model passes, system case passes
+     - model passes. The system case keeps the later ``snd_nxt`` in host
+       memory but fails the ACK check of R12 (known miss)
    * - S4
      - PHY0 resets mid-delivery, its FIFO shows empty, the mover stalls
        inside an uncut message and the link stops for all ports.
@@ -287,8 +314,7 @@ whole design*).
      - Exceptions from a port FIFO rank with hits, oldest first and uncut.
        Three such frames and a hit take 9.96 us.
      - That case, timing every hit (``hit_behind_exception.scn``).
-     - fails at 10.76 us against 10 us (known miss), measured before
-       records were published by a record count
+     - passes
    * - P1, P2
      - A parked frame replayed in the cycle after its install probes a
        miss. A ``snd_nxt`` raise 1 to 3 cycles after the install is stored
@@ -339,6 +365,9 @@ whole design*).
      - Upstream priority is strict. No class L message starts while a
        class H message is waiting.
      - Message model (restarts run), which fails at 106,156 states with a
-       free arbiter. Class H kept busy while A is evicted, fetched and
-       replayed, with the host checking order.
-     - model passes, system case planned
+       free arbiter. A's hit waits for the frame mover behind three
+       maximum-size hits while A is evicted, fetched and replayed, with the
+       host checking order (``upstream_priority.scn``).
+     - model passes, system case passes. A's later segment is parked by
+       the in-order frame mover only after A's hit has gone to class H, so
+       the replay cannot pass it

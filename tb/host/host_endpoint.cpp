@@ -236,6 +236,12 @@ void HostEndpoint::upstream(const Message& m) {
         if (m.beats.size() != 2) TB_ERROR("host: REG_RSP of %zu beats", m.beats.size());
         it->second.done = true;
         it->second.answered = sched_.now;
+        if (tag == core_reset_tag) {
+            // Every TX_CREDIT after this response comes from the reset core,
+            // so the next one per port is a new base.
+            core_reset_tag = -1;
+            for (int p = 0; p < 4; p++) tx_credit_seen[p] = false;
+        }
         if (!it->second.write && m.beats.size() > 1) it->second.data = m.beats[1];
         outstanding_registers_--;
         pump();

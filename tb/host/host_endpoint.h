@@ -100,6 +100,7 @@ public:
     size_t commands_waiting() const { return command_queue_.size() + outstanding_commands_; }
     size_t registers_waiting() const { return register_queue_.size() + outstanding_registers_; }
     int fills_pending = 0;
+    int core_reset_tag = -1;        // register write that resets the core by register
     uint32_t last_fetch_id = 0;
     bool any_fetch = false;
     std::vector<std::pair<int, Context>> snapshot;  // unused slots skipped

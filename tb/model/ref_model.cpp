@@ -1,5 +1,7 @@
 #include "ref_model.h"
 #include <algorithm>
+#include <cstdio>
+#include <cstdlib>
 
 const char* reason_names[REASONS] = {
     "fcs", "length", "mac_error", "ip_checksum", "tcp_checksum", "header", "rx_fifo_full", "port_reset",
@@ -215,8 +217,14 @@ void RefModel::drop_by_rule(ModelFrame& f, ModelConn& c) {
     int rule = tcp_rule(f, c, trim);
     f.state = FS_DROPPED;
     frames_dropped++;
-    if (rule >= 0 && allowed_free.empty() && !f.maybe_unknown) {
+    bool reordered = f.other_order_reason != -2 && f.other_order_reason != rule;
+    if (rule >= 0 && allowed_free.empty() && !f.maybe_unknown && !reordered) {
         f.reason = rule;
+    } else if (reordered) {
+        f.free_drop = true;
+        f.reason = rule >= 0 ? rule : -1;
+        f.allowed = free_mask() | (rule >= 0 ? 1u << rule : 0) |
+                    (f.other_order_reason >= 0 ? 1u << f.other_order_reason : 0);
     } else {
         f.free_drop = true;
         f.reason = rule >= 0 ? rule : -1;
@@ -224,14 +232,43 @@ void RefModel::drop_by_rule(ModelFrame& f, ModelConn& c) {
     }
 }
 
+// Resolves the frames of c that came before serial (all, for serial 0). An
+// earlier frame of another port that ended within the cross-port margin of
+// serial may still follow it, so it stays pending, and the reason it would
+// have had in arrival order is kept as an alternative.
 void RefModel::resolve_before(ModelConn& c, uint64_t serial) {
+    std::deque<uint64_t> passed;
+    const ModelFrame* target = serial && frames_.count(serial) ? &frames_[serial] : nullptr;
     while (!c.pending.empty()) {
         uint64_t s = c.pending.front();
         c.pending.pop_front();
-        if (s == serial) return;
+        if (s == serial) {
+            // a close later frame of another port may have gone first
+            for (uint64_t later : c.pending) {
+                ModelFrame& h = frames_[later];
+                ps_t apart = h.end_time > target->end_time ? h.end_time - target->end_time : target->end_time - h.end_time;
+                if (h.state == FS_PENDING && h.port != target->port && !h.cut && apart < cross_port_margin) {
+                    uint32_t trim;
+                    h.other_order_reason = tcp_rule(h, c, trim);
+                }
+            }
+            for (auto it = passed.rbegin(); it != passed.rend(); ++it) c.pending.push_front(*it);
+            return;
+        }
         ModelFrame& g = frames_[s];
-        if (g.state == FS_PENDING) drop_by_rule(g, c);
+        if (g.state != FS_PENDING) continue;
+        bool close = target && g.port != target->port && !g.cut &&
+                     (g.end_time > target->end_time ? g.end_time - target->end_time : target->end_time - g.end_time) <
+                         cross_port_margin;
+        if (close) {
+            uint32_t trim;
+            g.other_order_reason = tcp_rule(g, c, trim);
+            passed.push_back(s);
+            continue;
+        }
+        drop_by_rule(g, c);
     }
+    for (auto it = passed.rbegin(); it != passed.rend(); ++it) c.pending.push_front(*it);
 }
 
 uint64_t RefModel::serial_of(const Delivery& d) const {
@@ -263,6 +300,10 @@ void RefModel::check_payload(const ModelFrame& f, const Delivery& d, int trim) {
 
 void RefModel::delivered(const Delivery& d) {
     uint64_t serial = serial_of(d);
+    static const bool trace = getenv("TB_MODEL_TRACE") != nullptr;
+    if (trace)
+        fprintf(stderr, "%.4f us: delivery of frame %llu, kind %d, connection %d, seq %u, %zu bytes, ticket %d\n",
+                sched_.now / 1e6, (unsigned long long)serial, d.kind, d.conn_id, d.seq, d.payload.size(), d.ticket);
     auto it = frames_.find(serial);
     if (it == frames_.end()) {
         TB_ERROR("delivery ticket %d (kind %d, conn %d, %zu bytes) matches no frame sent", d.ticket, d.kind,
@@ -376,8 +417,26 @@ void RefModel::snd_nxt_written(int conn, uint32_t value) {
 }
 
 void RefModel::transmitted(int port, const Bytes& frame, ps_t) {
+    static const bool trace = getenv("TB_TX_TRACE") != nullptr;
+    if (trace) {
+        ParsedFrame t = parse_frame(frame);
+        fprintf(stderr, "%.4f us: port %d sends %zu bytes, %s seq %u ack %u, %d payload bytes\n", sched_.now / 1e6, port,
+                frame.size(), !host_tx_[port].empty() && host_tx_[port].front() == frame ? "host frame" : "ACK", t.seq,
+                t.ack, t.payload_length);
+    }
     if (!host_tx_[port].empty() && host_tx_[port].front() == frame) {
         host_tx_[port].pop_front();
+        ParsedFrame h = parse_frame(frame);
+        Key hk;
+        hk.src_ip = h.key.dst_ip;
+        hk.dst_ip = h.key.src_ip;
+        hk.src_port = h.key.dst_port;
+        hk.dst_port = h.key.src_port;
+        if (h.is_tcp && by_key_.count(hk)) {
+            ModelConn& c = conns_[by_key_[hk]];
+            c.sent_floor = h.seq + (uint32_t)h.payload_length;
+            c.sent_floor_set = true;
+        }
         return;
     }
     ParsedFrame p = parse_frame(frame);
@@ -400,6 +459,9 @@ void RefModel::transmitted(int port, const Bytes& frame, ps_t) {
         TB_ERROR("ACK for connection %d acknowledges %u, the host has only %u", c.id, p.ack, limit);
     if (!c.snd_history.count(p.seq))
         TB_ERROR("ACK for connection %d carries sequence %u, never its snd_nxt", c.id, p.seq);
+    if (c.sent_floor_set && (int32_t)(p.seq - c.sent_floor) < 0)
+        TB_ERROR("ACK for connection %d carries sequence %u, behind %u of the host frame that left before it", c.id,
+                 p.seq, c.sent_floor);
     // the whole layout, against an ACK built from the context
     FrameSpec a;
     a.key = p.key;
@@ -435,6 +497,22 @@ void RefModel::finish() {
 }
 
 bool RefModel::all_resolved() const { return unresolved() == 0; }
+
+std::string RefModel::undelivered(const std::set<int>& ids) const {
+    std::string why;
+    int count = 0;
+    for (auto& kv : frames_) {
+        const ModelFrame& f = kv.second;
+        bool normal = f.state == FS_DELIVERED && (f.delivered_kind == K_HIT || f.delivered_kind == K_REPLAY);
+        if (f.conn < 0 || !ids.count(f.conn) || normal || f.state == FS_WITHDRAWN) continue;
+        if (++count <= 4)
+            why += "frame " + std::to_string(f.serial) + " of connection " + std::to_string(f.conn) + " on port " +
+                   std::to_string(f.port) +
+                   (f.state == FS_DROPPED ? " dropped" : f.state == FS_DELIVERED ? " delivered as an exception" : " not delivered") + "; ";
+    }
+    if (count > 4) why += std::to_string(count - 4) + " more; ";
+    return why;
+}
 size_t RefModel::unresolved() const {
     size_t n = 0;
     for (auto& kv : frames_) if (kv.second.state == FS_PENDING || kv.second.state == FS_QUEUED) n++;

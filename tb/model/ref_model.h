@@ -39,6 +39,11 @@ struct ModelConn {
     uint64_t delivered_bytes = 0;
     int acks_seen = 0, duplicate_acks = 0;
     uint32_t last_ack_seen = 0;
+    // snd_nxt after the latest host frame of this connection seen on the wire;
+    // every later ACK must carry at least this
+    uint32_t sent_floor = 0;
+    bool sent_floor_set = false;
+    int fetches = 0;
 };
 
 enum FrameState { FS_QUEUED, FS_PENDING, FS_DELIVERED, FS_DROPPED, FS_WITHDRAWN };
@@ -57,6 +62,7 @@ struct ModelFrame {
     int reason = -1;           // deterministic drop reason
     bool free_drop = false;    // dropped under a reason that timing decides
     uint32_t allowed = 0;      // reasons it may be counted under, for a free drop
+    int other_order_reason = -2;   // its TCP rule had it gone before a close frame of another port
     int delivered_queue = -1, delivered_kind = -1;
     ps_t delivered_time = 0;
 };
@@ -75,6 +81,8 @@ public:
 
     int exception_queue = 7;
     ps_t table_margin = us(1);
+    // Frames of different ports that end closer than this may enter the core in either order
+    ps_t cross_port_margin = ns(40);
     std::set<int> allowed_free;          // reasons a scenario lets timing choose
     ps_t latency_bound = 0;              // hits: last byte to wholly on the link
     bool check_latency = false;
@@ -116,6 +124,8 @@ public:
     std::string compare(const uint64_t drops[REASONS], const uint64_t delivered[8], uint64_t unseen = 0) const;
     uint32_t free_mask() const { uint32_t m = 0; for (int r : allowed_free) m |= 1u << r; return m; }
     size_t unresolved() const;
+    // frames of these connections not delivered as a hit or replay, for a report
+    std::string undelivered(const std::set<int>& ids) const;
     uint64_t cut_frames(int port) const {
         uint64_t n = 0;
         for (auto& kv : frames_) if (kv.second.cut && kv.second.port == port) n++;

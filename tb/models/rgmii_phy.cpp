@@ -29,7 +29,15 @@ void RgmiiPhy::cycle(uint64_t epoch, double start_fs) {
     double period_fs = 8e6 * (1.0 + current_ppm() * 1e-6);
     double q = period_fs / 4;
     PhySymbol s = {0, false, false, -1};
-    if (!symbols_.empty()) { s = symbols_.front(); symbols_.pop_front(); }
+    bool starting = !symbols_.empty() && symbols_.front().dv && !in_frame_ && preamble_left_ == 8;
+    ps_t edge = (ps_t)((start_fs + q) / 1000) + clock_route_delay;
+    bool held = starting && hold_start_until && edge < hold_start_until;
+    if (starting && !held && hold_start_until) {
+        hold_start_until = 0;
+        for (auto& symbol : symbols_)
+            if (symbol.frame_end >= 0) { released_serial = symbol.frame_end; break; }
+    }
+    if (!symbols_.empty() && !held) { s = symbols_.front(); symbols_.pop_front(); }
     in_frame_ = s.dv && s.frame_end < 0;
     if (!s.dv) preamble_left_ = 8;
     else if (preamble_left_ > 0) preamble_left_--;

@@ -27,6 +27,10 @@ public:
     bool follow_phy_reset = true;
     ps_t reset_recovery = us(0.5);
     bool link_up = true;
+    // The next frame start waits for the first RXC edge at or after this time
+    // (0: no hold, NEVER: until a time is set)
+    ps_t hold_start_until = 0;
+    int64_t released_serial = -1;   // the frame that ended the last hold
 
     // Frame hand-off: bytes from destination MAC to FCS. The callback fires
     // when the last FCS byte has left the PHY (cut = true if the frame was cut).

@@ -136,6 +136,7 @@ void Bench::step() {
     if (pins.phy_reset_n != last_.phy_reset_n)
         for (int p = 0; p < 4; p++) phy[p]->phy_reset_changed(pins.phy_reset_n);
     last_ = pins;
+    if (on_step) on_step();
 }
 
 bool Bench::run_until(const std::function<bool()>& done, ps_t limit) {

@@ -16,6 +16,8 @@ public:
     virtual void eval(ps_t t, Pins& pins) = 0;  // inputs in, outputs and inout resolution back
     virtual void force_reset(const std::string&, bool) {}
     virtual bool has_reset(const std::string&) const { return false; }
+    // A public signal by scope and name (tb/top/probes.vlt), or null
+    virtual void* signal(const std::string&, const std::string&) { return nullptr; }
 };
 
 class Bench {
@@ -45,9 +47,11 @@ public:
     void stop_host_clock(ps_t duration);
     ps_t now() const { return sched.now; }
     uint64_t evaluations = 0;
+    Device* device() { return device_; }
 
     // per-port frame statistics seen by the PHYs' transmit side
     std::function<void(int port, const Bytes& frame, ps_t t)> on_tx_frame;
+    std::function<void()> on_step;   // after each evaluation of the device
 
 private:
     void ref_edge(double t_fs, int level);

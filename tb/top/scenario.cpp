@@ -361,6 +361,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             host.write_register(register_map.miss_timeout, (uint64_t)(t * 90 / 1000000));
         }
         else if (k == "latency") { m.latency_bound = time_arg(2, 0); m.check_latency = true; }
+        else if (k == "cross_port_margin") m.cross_port_margin = time_arg(2, 0);
         else if (k == "sram") {
             if (arg(2) == "random") bench.sram.fill_random(7);
             else if (arg(2) == "zero") std::fill(bench.sram.memory.begin(), bench.sram.memory.end(), 0);
@@ -442,6 +443,18 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         }
         if (homeless) reports_.push_back("preload: " + std::to_string(homeless) + " keys found both buckets full and were left out");
     }
+    else if (op == "update") {
+        // the host brings rcv_nxt in the context up to what it has received
+        std::vector<int> ids = parse_range(arg(1), ok);
+        if (!ok) return "bad connection list";
+        for (int id : ids) {
+            ModelConn* conn = m.connection(id);
+            if (!conn || !host.memory.count(id)) return "connection " + std::to_string(id) + " has no context";
+            Context words = host.memory[id];
+            words[5] = (words[5] & ~0xFFFFFFFFull) | conn->rcv_nxt;
+            host.update(id, 1 << 5, words);
+        }
+    }
     else if (op == "mark") {
         if (register_map.lookups >= 0 && host.link.up()) {
             std::vector<uint64_t> v;
@@ -512,7 +525,28 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         for (int d = 0; d < 9; d++) if (arg(1) == domains[d]) bit = d;
         if (bit < 0) return "unknown reset domain " + arg(1);
         if (register_map.reset_request < 0) return "reset of " + arg(1) + " cannot run: register map not available";
-        host.write_register(register_map.reset_request, 1ull << bit);
+        // "watch" reports the first access after the release, "access N"
+        // steers a receive port's next frame into cycle N after it
+        if (arg(2) == "watch" || arg(2) == "access") {
+            if (!watch_.attached()) return "reset watch cannot run: " + watch_error_;
+            std::string name = arg(1) == "core" ? "core" : arg(1);
+            std::string e = watch_.arm(name, arg(2) == "access" ? atoi(arg(3).c_str()) : -1);
+            if (!e.empty()) return e;
+        } else if (!arg(2).empty()) return "reset takes watch or access N";
+        int tag = host.write_register(register_map.reset_request, 1ull << bit);
+        if (arg(1) == "core") host.core_reset_tag = tag;
+    }
+    else if (op == "lockloss") {
+        // PLL_LL reports a lost lock for a while, as the reset logic sees it
+        if (!watch_.attached()) return "lock loss cannot run: " + watch_error_;
+        ps_t hold = time_arg(1, us(1));
+        if (arg(2) == "watch") {
+            std::string e = watch_.arm("core_cold", -1);
+            if (!e.empty()) return e;
+        }
+        std::string e = watch_.force_lock_loss(true);
+        if (!e.empty()) return e;
+        bench.sched.after(hold, [this] { watch_.force_lock_loss(false); });
     }
     else if (op == "regread") {
         int count = arg(2) == "count" ? atoi(arg(3).c_str()) : 1;
@@ -580,6 +614,57 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             if (v[0] < least)
                 return "counter " + arg(2) + " is " + std::to_string(v[0]) + ", expected at least " + std::to_string(least);
             reports_.push_back("counter " + arg(2) + " = " + std::to_string(v[0]));
+            return "";
+        }
+        if (arg(1) == "delivered") {
+            // every frame of these connections delivered
+            std::vector<int> ids = parse_range(arg(2), ok);
+            if (!ok) return "bad connection list";
+            std::string why = m.undelivered(std::set<int>(ids.begin(), ids.end()));
+            return why.empty() ? "" : "not every frame delivered: " + why;
+        }
+        if (arg(1) == "dupacks" || arg(1) == "fetches") {
+            int id = atoi(arg(2).c_str());
+            ModelConn* conn = m.connection(id);
+            if (!conn) return "connection not defined";
+            if (arg(3) != "atleast") return "expect " + arg(1) + " ID atleast N";
+            int least = atoi(arg(4).c_str());
+            int seen = arg(1) == "dupacks" ? conn->duplicate_acks : conn->fetches;
+            reports_.push_back(arg(1) + " of connection " + std::to_string(id) + " = " + std::to_string(seen));
+            if (seen < least)
+                return "connection " + std::to_string(id) + ": " + std::to_string(seen) + " " + arg(1) + ", expected at least " +
+                       std::to_string(least);
+            return "";
+        }
+        if (arg(1) == "cold_ups") {
+            if (arg(2) != "atleast") return "expect cold_ups atleast N";
+            uint64_t least = strtoull(arg(3).c_str(), nullptr, 0);
+            if (host.link.cold_ups < least)
+                return "host saw " + std::to_string(host.link.cold_ups) + " cold link-ups, expected at least " + std::to_string(least);
+            return "";
+        }
+        if (arg(1) == "counters") {
+            // every drop, delivery and port frame counter at most N, as after a clear
+            RegisterMap& r = register_map;
+            if (!r.known) return "counter check cannot run: register map not available";
+            if (arg(2) != "atmost") return "expect counters atmost N";
+            uint64_t most = strtoull(arg(3).c_str(), nullptr, 0);
+            std::vector<int> addresses;
+            for (int reason = 0; reason < REASONS; reason++)
+                for (int port = 0; port < 4; port++) addresses.push_back(r.drop_counter(reason, port));
+            for (int q = 0; q < 8; q++) addresses.push_back(r.delivery_counter(q));
+            for (int port = 0; port < 4; port++) addresses.push_back(r.frames_received(port));
+            if (r.lookups >= 0) addresses.push_back(r.lookups);
+            std::vector<uint64_t> v;
+            std::string e = read_registers(bench, addresses, v);
+            if (!e.empty()) return e;
+            uint64_t high = 0;
+            for (auto x : v) high = std::max(high, x);
+            reports_.push_back("largest counter after the clear: " + std::to_string(high));
+            for (size_t i = 0; i < v.size(); i++)
+                if (v[i] > most)
+                    return "counter at register " + std::to_string(addresses[i]) + " reads " + std::to_string(v[i]) +
+                           ", more than " + std::to_string(most);
             return "";
         }
         return "unknown expectation " + arg(1);
@@ -676,6 +761,25 @@ std::string Scenario::finish(Bench& bench) {
     for (int p = 0; p < 4; p++)
         if (bench.model.host_frames_waiting(p) && !tx_abort_allowed_) return "port " + std::to_string(p) + ": " + std::to_string(bench.model.host_frames_waiting(p)) +
                                            " host frames never sent";
+    if (watch_.attached()) {
+        e = watch_.finish(reports_);
+        if (!e.empty()) return "reset watch: " + e;
+        // a frame steered into the first cycle after a reset is handled normally
+        for (auto& d : watch_.domains()) {
+            if (!d.armed || d.target < 0) continue;
+            if (d.steered_serial < 0) return "reset watch: " + d.name + ": no frame was steered";
+            ModelFrame& f = bench.model.frame((uint64_t)d.steered_serial);
+            // one that starts in the last reset cycle must not be accepted,
+            // and the counters must hold it
+            if (d.target == 0 && f.state == FS_DELIVERED)
+                return "reset watch: " + d.name + ": frame " + std::to_string(d.steered_serial) +
+                       ", started in the last reset cycle, was delivered";
+            if (d.target > 0 && f.state != FS_DELIVERED)
+                return "reset watch: " + d.name + ": frame " + std::to_string(d.steered_serial) + " of connection " +
+                       std::to_string(f.conn) + ", steered into cycle " + std::to_string(d.target) +
+                       ", was not delivered (" + (f.state == FS_DROPPED && f.reason >= 0 ? reason_names[f.reason] : "not delivered") + ")";
+        }
+    }
     if (!skip_memory_ && !checked_memory_) {
         e = check_memory(bench);
         if (!e.empty()) return e;
@@ -689,6 +793,11 @@ std::string Scenario::finish(Bench& bench) {
 
 std::string Scenario::run(Bench& bench) {
     bench.start();
+    watch_error_ = watch_.attach(bench);
+    bench.host.on_fetch = [&bench](int conn, uint32_t) {
+        if (ModelConn* c = bench.model.connection(conn)) c->fetches++;
+    };
+    if (watch_.attached()) bench.on_step = [this] { watch_.step(); };
     for (auto& c : commands) {
         std::string e = execute(bench, c);
         if (!e.empty()) return "line " + std::to_string(c.line) + " (" + c.words[0] + "): " + e;

@@ -1,6 +1,7 @@
 // Scenario files: plain text, one command a line, run in order
 #pragma once
 #include "bench.h"
+#include "reset_watch.h"
 #include <string>
 #include <vector>
 
@@ -38,6 +39,8 @@ private:
     uint64_t mark_delivered_ = 0, mark_sram_ = 0, mark_fetches_ = 0, mark_reads_ = 0, mark_lookups_ = 0;
     bool checked_counts_ = false, checked_memory_ = false, skip_counts_ = false, skip_memory_ = false;
     std::vector<std::string> reports_;
+    ResetWatch watch_;
+    std::string watch_error_;
 };
 
 ps_t parse_time(const std::string& s, bool& ok);

@@ -2,6 +2,7 @@
 #pragma once
 #include "bench.h"
 #include "verilated.h"
+#include "verilated_syms.h"
 
 template <typename TOP> class VerilatedDevice : public Device {
 public:
@@ -49,6 +50,12 @@ public:
         p.up_data = top_->up_data;
         p.up_clk = top_->up_clk;
         p.led = top_->led;
+    }
+
+    void* signal(const std::string& scope, const std::string& name) override {
+        const VerilatedScope* s = context_->scopeFind(("TOP." + scope).c_str());
+        const VerilatedVar* v = s ? s->varFind(name.c_str()) : nullptr;
+        return v ? v->datap() : nullptr;
     }
 
 private:

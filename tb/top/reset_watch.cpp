@@ -1,0 +1,235 @@
+#include "reset_watch.h"
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+
+static const int ACCESS_LIMIT = 200000;   // domain cycles after release
+
+bool ResetWatch::bit(const void* p, int width, int index) const {
+    uint64_t v = 0;
+    memcpy(&v, p, width);
+    return v >> index & 1;
+}
+
+DomainWatch* ResetWatch::find(const std::string& name) {
+    for (auto& d : domains_)
+        if (d.name == name) return &d;
+    return nullptr;
+}
+
+std::string ResetWatch::attach(Bench& bench) {
+    Device* device = bench.device();
+    std::string missing;
+    auto get = [&](const std::string& scope, const std::string& var) -> void* {
+        void* p = device->signal(scope, var);
+        if (!p && missing.empty()) missing = scope + "." + var;
+        return p;
+    };
+    const std::string top = "huningue_toe", core = "huningue_toe.core";
+    auto domain = [&](const std::string& name, const std::string& clock, int clock_bit, const std::string& reset,
+                      int reset_bit) -> DomainWatch& {
+        DomainWatch d;
+        d.name = name;
+        d.clock = (const uint8_t*)get(top, clock);
+        d.clock_bit = clock_bit;
+        d.reset = (const uint8_t*)get(top, reset);
+        d.reset_bit = reset_bit;
+        domains_.push_back(d);
+        return domains_.back();
+    };
+    for (int p = 0; p < 4; p++) {
+        DomainWatch& d = domain("rx" + std::to_string(p), "clk_rx", p, "rst_rx", p);
+        d.access = get(top, "rx_dv");
+        d.access_mask = 1ull << p;
+        d.access_on_rise = true;
+        d.access_what = "a frame start, RX_DV rising at the port";
+    }
+    DomainWatch& tx = domain("tx125", "clk_tx125", 0, "rst_tx125", 0);
+    tx.access = get(top, "tx_en");
+    tx.access_mask = 0xF;
+    tx.access_what = "a frame started on a transmit port";
+    DomainWatch& sram = domain("sram125", "clk_sram", 0, "rst_sram", 0);
+    sram.access = get(top, "ctl_ce_n");
+    sram.access_low = true;
+    sram.access_what = "an SRAM command (CE# low)";
+    DomainWatch& link_tx = domain("link_tx", "clk_link_tx", 0, "rst_link_tx", 0);
+    link_tx.access = get(core + ".link_transmit", "fifo_valid");
+    link_tx.access_what = "an upstream beat offered to the framer";
+    DomainWatch& link_rx = domain("link_rx", "clk_link_rx", 0, "rst_link_rx", 0);
+    link_rx.access = get(top, "link_rx_word");
+    link_rx.access_width = 8;
+    link_rx.access_mask = (1ull << 40) - 1;
+    link_rx.access_on_change = true;
+    link_rx.access_what = "a new word from the lane gearing";
+    for (const char* name : {"core", "core_cold"}) {
+        DomainWatch& d = domain(name, "clk_core", 0, name == std::string("core") ? "rst_core" : "rst_core_cold", 0);
+        d.access = get(core, "desc_valid");
+        d.access_mask = 0xF;
+        d.access_what = "a port record offered to the ingress arbiter";
+    }
+    request_count_ = (const uint8_t*)get(top + ".resets", "request_count");
+    lock_force_enable_ = (uint8_t*)get(top, "lock_ll__VforceEn");
+    lock_force_value_ = (uint8_t*)get(top, "lock_ll__VforceVal");
+    core_clock_ = (const uint8_t*)get(top, "clk_core");
+    if (getenv("TB_INGRESS_TRACE")) {
+        desc_ = (const uint32_t*)get(core, "desc");
+        desc_valid_ = (const uint8_t*)get(core, "desc_valid");
+        desc_ready_ = (const uint8_t*)get(core, "desc_ready");
+        core_time_ = (const uint16_t*)get(core, "core_time");
+        port_read_ = (const uint8_t*)get(core, "port_rd_en");
+        ingress_trace_ = true;
+    }
+    if (!missing.empty()) {
+        domains_.clear();
+        return "signal " + missing + " is not public (tb/top/probes.vlt)";
+    }
+    bench_ = &bench;
+    return "";
+}
+
+std::string ResetWatch::arm(const std::string& name, int target) {
+    DomainWatch* d = find(name);
+    if (!d) return "no reset watch for domain " + name;
+    if (d->armed && !d->done) return "a watch on " + name + " is already running";
+    int port = name.size() == 3 && name[0] == 'r' && name[1] == 'x' ? name[2] - '0' : -1;
+    if (target >= 0 && port < 0) return "only a receive port's access can be steered to a cycle";
+    DomainWatch fresh = *d;
+    fresh.armed = true;
+    fresh.seen_reset = fresh.released = fresh.done = false;
+    fresh.target = target;
+    fresh.cycle = 0;
+    fresh.access_cycle = -1;
+    fresh.access_in_reset = false;
+    *d = fresh;
+    if (target >= 0) {
+        // hold the port's next frame until the release time is known
+        steer_port_ = port;
+        steer_placed_ = false;
+        bench_->phy[port]->hold_start_until = NEVER;
+    }
+    return "";
+}
+
+std::string ResetWatch::force_lock_loss(bool lost) {
+    if (!lock_force_enable_) return "lock_ll is not forceable (tb/top/probes.vlt)";
+    *lock_force_enable_ = lost ? 1 : 0;
+    *lock_force_value_ = 0;
+    return "";
+}
+
+void ResetWatch::step() {
+    ps_t now = bench_->now();
+
+    // core clock period, and the receive clocks' pin and internal edges
+    bool core_rose = false;
+    if (*core_clock_ && !last_core_clock_) {
+        if (core_edge_ && now - core_edge_ < 20000) core_period_ = now - core_edge_;
+        core_edge_ = now;
+        core_rose = true;
+    }
+    last_core_clock_ = *core_clock_;
+    if (core_rose && ingress_trace_)
+        for (int p = 0; p < 4; p++) read_cycles_[p] += *port_read_ >> p & 1;
+    if (core_rose && ingress_trace_ && (*desc_ready_ & 0xF)) {
+        // stamps are descriptor bits [255:240] of each port's head
+        std::string heads;
+        for (int p = 0; p < 4; p++)
+            if (*desc_valid_ >> p & 1) heads += " p" + std::to_string(p) + " " + std::to_string(desc_[8 * p + 7] >> 16);
+        int port = 0;
+        while (!(*desc_ready_ >> port & 1)) port++;
+        fprintf(stderr, "ingress %.4f us: port %d taken, core time %u, heads%s, FIFO reads by the core since the last take %d %d %d %d\n",
+                now / 1e6, port, *core_time_, heads.c_str(), read_cycles_[0], read_cycles_[1], read_cycles_[2], read_cycles_[3]);
+        for (int p = 0; p < 4; p++) read_cycles_[p] = 0;
+    }
+
+    // A register reset of a receive port ends two core cycles after its
+    // stretcher reads 1, and the port's synchronizer releases on its third
+    // edge after that (k0, k0 + 1, k0 + 2). A symbol sampled at k0 reaches
+    // the MAC's input (IDDRX1F, two registers) for the first cycle after the
+    // release. The internal edge k0 samples the PHY cycle whose data, delayed
+    // by the port's DELAYG taps, is at the IDDRX1F cells then; with the RXC
+    // route delays of the bench that cycle's RXC pin edge lies within
+    // (k0 - 5.85 ns, k0 + 2.15 ns], for port 3 behind PLL_LR too.
+    if (core_rose && steer_port_ >= 0 && !steer_placed_ && request_count_[steer_port_] == 1) {
+        DomainWatch* d = find("rx" + std::to_string(steer_port_));
+        ps_t release_async = now + 2 * core_period_;
+        ps_t period = internal_period_[steer_port_];
+        ps_t last = internal_edge_[steer_port_];
+        ps_t k0 = last + ((release_async - last) / period + 1) * period;
+        ps_t hold = k0 - 5850 + (ps_t)(d->target - 1) * period;
+        bench_->phy[steer_port_]->hold_start_until = hold;
+        steer_placed_ = true;
+    }
+
+    for (auto& d : domains_) {
+        uint8_t clock = *d.clock >> d.clock_bit & 1;
+        bool reset = *d.reset >> d.reset_bit & 1;
+        uint64_t word = 0;
+        memcpy(&word, d.access, d.access_width);
+        word &= d.access_mask;
+        if (clock && !d.last_clock) {
+            int p = d.name.size() == 3 && d.name[0] == 'r' ? d.name[2] - '0' : -1;
+            if (p >= 0) {
+                if (internal_edge_[p] && now - internal_edge_[p] < 12000) internal_period_[p] = now - internal_edge_[p];
+                internal_edge_[p] = now;
+            }
+            // the values before this edge are what the domain samples
+            uint64_t sampled = d.last_word;
+            bool value = d.access_low ? sampled == 0 : sampled != 0;
+            bool before = d.access_low ? d.edge_word == 0 : d.edge_word != 0;
+            bool access = d.access_on_change ? sampled != d.edge_word : d.access_on_rise ? value && !before : value;
+            d.edge_word = sampled;
+            if (d.armed && !d.done) {
+                bool sampled_reset = d.last_reset;
+                if (sampled_reset) {
+                    if (!d.seen_reset) d.assert_time = now;
+                    d.seen_reset = true;
+                    d.access_in_reset = access;
+                } else if (d.seen_reset) {
+                    if (!d.released) {
+                        d.released = true;
+                        d.release_time = d.last_edge;
+                        // a steered frame that started in the last reset cycle
+                        if (d.target >= 0 && d.access_in_reset) { d.access_cycle = 0; d.done = true; }
+                    }
+                    if (!d.done) {
+                        d.cycle++;
+                        if (access && d.access_cycle < 0) { d.access_cycle = d.cycle; d.done = true; }
+                        if (d.cycle >= ACCESS_LIMIT) d.done = true;
+                    }
+                }
+            }
+            d.last_edge = now;
+        }
+        d.last_clock = clock;
+        d.last_reset = reset;
+        d.last_word = word;
+    }
+}
+
+std::string ResetWatch::finish(std::vector<std::string>& reports) {
+    std::string why;
+    for (auto& d : domains_) {
+        if (!d.armed) continue;
+        char text[300];
+        if (!d.seen_reset) { why += d.name + ": reset never seen; "; continue; }
+        if (!d.released) { why += d.name + ": reset never released; "; continue; }
+        if (d.access_cycle < 0) {
+            snprintf(text, sizeof text, "%s: no access (%s) within %d cycles of the release at %.6f us; ", d.name.c_str(),
+                     d.access_what.c_str(), d.cycle, d.release_time / 1e6);
+            why += text;
+            continue;
+        }
+        snprintf(text, sizeof text, "reset %s held from %.6f us, released at %.6f us; first access (%s) in cycle %d%s",
+                 d.name.c_str(), d.assert_time / 1e6, d.release_time / 1e6, d.access_what.c_str(), d.access_cycle,
+                 d.access_in_reset ? ", another offered in the last reset cycle" : "");
+        reports.push_back(text);
+        if (d.target >= 0) d.steered_serial = bench_->phy[d.name[2] - '0']->released_serial;
+        if (d.target >= 0 && d.access_cycle != d.target) {
+            snprintf(text, sizeof text, "%s: the steered access reached cycle %d, not %d; ", d.name.c_str(), d.access_cycle,
+                     d.target);
+            why += text;
+        }
+    }
+    return why;
+}
