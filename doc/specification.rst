@@ -286,6 +286,20 @@ during the fetch adds a cycle. The arbiter issues at most one request every 2
 cycles, gives host commands every other slot when frames are waiting, and
 reports the drop events of the port verdicts.
 
+Frames of different ports therefore enter the core in the order of their
+arrival stamps, the older first, with equal stamps going to the lower port.
+This holds for a frame queued behind others in its port's FIFO as much as for
+one at the head, so a younger head must not be taken while another port has
+a published record whose descriptor is not yet at its head. A stamp is the
+core time as the receive domain sees it through the two-stage synchronizer,
+sampled at the frame's last byte. Two frames whose last bytes reach their
+pins at the same moment can differ by up to 2 in stamp, from the receive
+clock phases and the synchronizer. A frame that ends at least 40 ns before a
+frame of another port therefore enters the core first, and for two frames
+that end less than 40 ns apart the order is free. A remote that sends one
+connection's segments over two ports must allow for either order within
+that distance, and the reference model of the testbench accepts both.
+
 The lookup engine carries each frame as a 288-bit meta word, returned
 unchanged with its response.
 

@@ -66,7 +66,7 @@ this commit, unless a run record names another.
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
 | CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
-| Top-level testbench | 24 of 27 CI scenarios pass; frame_sizes, reply_time and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
+| Top-level testbench | 31 of 37 CI scenarios pass; frame_sizes, reply_time, reset_core, reset_core_first_cycle, reset_rx_last_cycle and snd_nxt_crossing fail and are listed with their causes (`JOBS=2 tests/top/run.sh` at commit f32d918) | `make test`, tests/top/known_misses.txt |
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
@@ -103,10 +103,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 7. Reply time (scenario reply_time): with four maximum-size hits ending together, the last is wholly on the link 11.69 us after its last byte against the 10 us bound. The testbench counts a message as on the link only when the host holds it in order, so the damaged message's resend holds back the ones behind it. The specification reads the bound as applying to the first transmission, which also still ends late. The lookup takes about 0.59 us against the 0.18 us assumed, and a flush walk holds frame records for about 20 us, so a hit that arrives during a flush also misses the bound.
 8. Line rate is not met when every frame misses (runs/line-rate): 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.58 M frames/s are delivered, and 26,047 of 65,536 frames are dropped under "miss table full". The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). The run with hits, and the run at a longer host latency that shows where drops begin, are not run yet.
-9. Core reset by register (scenario reset_core): the link now stays up and traffic resumes, but frames parked or queued when the core is cleared are not counted under "core reset".
-10. Scenario frame_sizes: the FIN-only segment of connection 5, sent on port 1 while its data went to port 0, is counted under "tcp out of order" in some start timings. Whether the cause is cross-port order in the core or the scenario's own timing is not found.
-11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. The message model checked a different rule (a rewind message to the host), so this one is neither model-checked nor tested end to end.
-12. Strict upstream priority (model finding M3) holds at link_tx's inputs, but a hit still queued before the frame mover does not stop a class-L replay, and no test covers M3 end to end.
+9. Core reset by register (scenarios reset_core, reset_core_first_cycle): the link now stays up and traffic resumes, but frames parked or queued when the core is cleared are not counted under "core reset".
+10. Cross-port order (scenario frame_sizes): ingress_arb takes the oldest of the heads it sees, but a port's next descriptor is fetched only after its head is taken, and not while the frame mover holds that FIFO's read port. In frame_sizes port 0's next record (stamp 13068) waited 2.1 us for its descriptor, and port 1's FIN-only segment of the same connection (stamp 13128, 0.67 us younger) was taken first and counted under "tcp out of order". The 24-cycle hold-off covers only a record that reaches an empty head. The specification now states the order (oldest stamp first, free within 40 ns), which the RTL breaks here.
+11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. It passes end to end (reboot_uncached_restore), but the message model checked a different rule (a rewind message to the host), so it is not model-checked.
+12. Strict upstream priority (model finding M3) holds at link_tx's inputs, and a hit still queued before the frame mover does not stop a class-L message. A connection's own order still holds end to end (upstream_priority passes), because its later segment is parked by the in-order frame mover only after its hit has gone to class H, so its replay cannot pass the hit.
 13. A full held-ACK store (128 ACKs) holds the context cache back instead of dropping the ACK. While the link is down, duplicate ACKs can fill it and stall the core.
 14. A tx125 reset flushes the port transmit FIFOs but not the ACKs waiting in the transmit side, which go out afterwards. The specification says the ACK queues are flushed.
 15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
@@ -122,5 +122,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Checks and tools
 
-22. The top-level testbench cannot place an access at an exact internal cycle after a reset. The first-cycle access after each reset is checked in the unit testbenches, and only approximately at the top level.
+22. At top level only the receive ports take an access in the first cycle after their reset, placed there by the testbench (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes in cycles 2 to 79 (tb/README.md, Resets at an exact cycle).
 23. Yosys warns of loop integers shared between processes (regs_stats, lookup_engine) and of latches on loop indices (up_mux, regs_stats). They are index variables with no logic, but the log is not clean.
+
+### Function, later findings
+
+24. A frame whose RX_DV rises in the last cycle of an rx reset is skipped whole by the MAC, which waits for RX_DV low after reset, and no DROP_PORT_RESET record is written for it because the writer saw no frame open. It is neither delivered nor counted (scenario reset_rx_last_cycle).
+25. An ACK keeps the `snd_nxt` of the moment it was built while it is held for its delivery and queued, so one built just before a raise can leave after the host frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing, under the ACK check added with transmit_ack_seq).
+26. A hit still queued before the frame mover at a cold link restart is delivered after the link comes back instead of being discarded as the specification says. The outcome is consistent (the host receives the bytes and rcv_nxt keeps them), so no check fails, but it differs from the text (seen while writing reboot_uncached_restore, whose final form avoids it).

@@ -66,13 +66,13 @@ are cumulative freed counts, sent at most every 0.5 us and at once for a poll.
 | Check | Covers |
 |---|---|
 | delivery identity | every delivery matches exactly one frame sent (by its acknowledgement number, or its bytes for whole frames), at most once |
-| payload and order | the delivered bytes equal the frame's payload after trimming, starting at the model's `rcv_nxt`, in arrival order per connection |
+| payload and order | the delivered bytes equal the frame's payload after trimming, starting at the model's `rcv_nxt`, in arrival order per connection; two frames of different ports that end less than 40 ns apart may go in either order, as the specification allows |
 | kind and queue | hits and replays to the connection's queue, exceptions to the exception queue, with the right kind and port |
 | TCP rules | the acceptance table of the specification decides each frame: accepted, or dropped under one TCP reason |
 | counters | per-reason drops, per-queue deliveries and per-port frames read over REG_REQ; free outcomes (credit, link down, resets) are placed by a small max-flow |
 | host memory | after a final flush every connection's `rcv_nxt` and `snd_nxt` in host memory equal the model's |
 | SRAM table | every inserted key is in one of its buckets (or among four homeless ones) with its key store words |
-| ACK frames | checksums, flags, acknowledgement never ahead of what the host has acknowledged, sequence equal to a `snd_nxt` the host wrote |
+| ACK frames | checksums, flags, acknowledgement never ahead of what the host has acknowledged, sequence equal to a `snd_nxt` the host wrote and never behind the end of a host frame of the connection that left the port before it |
 | host frames | every TX_FRAME appears on its port once, in order, bit-exact with a good FCS |
 | link | CRC on every message, sequence order, ALIGN period, credit limits, fetch IDs increasing, write-back masks |
 | time-outs | every wait has a time-out, and a scenario has an overall limit |
@@ -97,7 +97,11 @@ lists take `a-b,c`.
 | `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend vlan V fault F` | frames; each port takes its own share of the connections, so a connection stays on one port |
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
 | `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
+| `reset DOMAIN watch`, `reset rxN access C`, `lockloss T [watch]` | a reset with its first access reported, or a receive port's next frame placed in cycle C after it; PLL_LL reporting lost lock for T |
+| `update IDS` | the host writes the model's `rcv_nxt` into these contexts |
 | `expect ack ID within T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
+| `expect delivered IDS`, `expect dupacks ID atleast N`, `expect fetches ID atleast N`, `expect cold_ups atleast N`, `expect counters atmost N` | every frame of these connections delivered as a hit or replay; duplicate ACKs on the wire; fetches the host saw; cold link-ups; every drop, delivery and port counter after a clear |
+| `set cross_port_margin T` | the model's cross-port order margin (40 ns) |
 
 At the end of every scenario the runner waits for quiet, then checks that every
 command was answered, every host frame was sent (after up to 100 us more, since
@@ -110,11 +114,42 @@ leaves such a port silent for 400 us. The PHY drops the frames it still had queu
 the frame on the wire is cut: the model accepts it counted under port reset, length,
 FCS or MAC error, or never seen.
 
+## Resets at an exact cycle
+
+`tb/top/probes.vlt` makes the reset wires, the domain clocks and one boundary
+signal per domain public to the harness, and makes `lock_ll` forceable, without
+touching the RTL. `tb/top/reset_watch.cpp` samples them at each rising edge of
+the domain clock, as the domain's own flops do. Cycle 1 is the first edge at
+which the domain sees its reset low, and cycle 0 the last one at which it sees
+it high. For a register reset of a receive port it also predicts the release
+from the core-side request stretcher and holds the PHY's next frame start so
+that its first symbol is sampled at the synchronizer's first edge after the
+reset input falls, which brings RX_DV to the MAC in the chosen cycle. A frame
+placed in cycle 1 must then be delivered, and one placed in cycle 0 must not.
+A watched reset that is never seen, never released or followed by no access
+within 200,000 cycles fails the scenario.
+
+| Domain | Access watched | Cycle reached (reset_first_cycle, reset_core_first_cycle, reset_lock_loss) |
+|---|---|---|
+| rx0 to rx3, register | RX_DV rising at `port_rx` | 1, placed there; a frame placed in cycle 0 is lost uncounted (known miss) |
+| tx125 | a frame started on any transmit port | 79 |
+| sram125 | an SRAM command (CE# low) | 21 |
+| link_tx | an upstream beat offered to the framer | 3 |
+| link_rx | a new word from the lane gearing | 2 |
+| core, register | a port record offered to the ingress arbiter | 21 |
+| core, PLL_LL lock loss | a port record offered to the ingress arbiter | 60 |
+
+Only the receive ports take an access from the pins in their first cycle. The
+other domains are fed through asynchronous FIFOs, synchronizers or settle
+counters, and their first access comes as late as the table shows.
+
 `tests/top/run.sh` builds into `build/tb/`, runs the self-test, the hash check and
 every `tests/cases/*.scn`, and prints PASS, FAIL, XFAIL or XPASS per line. With
 `--units` it first runs the host against the link units alone (`link_loop_top`) and the
 PHY models against the receive ports alone (`port_loop_top`); `--long` runs
 `tests/cases/long/` instead of the CI set. For diagnosis, `TB_KEEP_GOING=1` runs a
 scenario on past testbench errors, `TB_LINK_TRACE=1` prints every link message,
-`TB_SRAM_TRACE=N` the first N SRAM operations, and `TB_SRAM_CONFLICT_WARN=1` turns SRAM
-bus conflicts into warnings.
+`TB_SRAM_TRACE=N` the first N SRAM operations, `TB_INGRESS_TRACE=1` every record the
+ingress arbiter takes with the heads beside it, `TB_TX_TRACE=1` every frame the ports
+send, `TB_MODEL_TRACE=1` every delivery the model checks, and `TB_SRAM_CONFLICT_WARN=1`
+turns SRAM bus conflicts into warnings.
