@@ -129,7 +129,9 @@ whole design*).
      - unit passes (``tests/ctx/run.sh``). Both register reset cases fail
        (known misses): the link stays up and traffic resumes, but frames
        parked or queued when the core clears find no "core reset" count.
-       reset_lock_loss passes
+       reset_lock_loss fails (known miss): the link comes back cold, the
+       table and host memory are right and traffic resumes, but the frame
+       counts of ports 0 to 2 are not cleared
    * - R9
      - ID 17 is removed and reused while its fetch is out, and the old fill
        installs. A fill after a timeout overwrites a newer line.

@@ -5,12 +5,6 @@
 
 static const int ACCESS_LIMIT = 200000;   // domain cycles after release
 
-bool ResetWatch::bit(const void* p, int width, int index) const {
-    uint64_t v = 0;
-    memcpy(&v, p, width);
-    return v >> index & 1;
-}
-
 DomainWatch* ResetWatch::find(const std::string& name) {
     for (auto& d : domains_)
         if (d.name == name) return &d;
@@ -120,7 +114,7 @@ std::string ResetWatch::force_lock_loss(bool lost) {
 void ResetWatch::step() {
     ps_t now = bench_->now();
 
-    // core clock period, and the receive clocks' pin and internal edges
+    // core clock period
     bool core_rose = false;
     if (*core_clock_ && !last_core_clock_) {
         if (core_edge_ && now - core_edge_ < 20000) core_period_ = now - core_edge_;
@@ -156,7 +150,8 @@ void ResetWatch::step() {
         ps_t period = internal_period_[steer_port_];
         ps_t last = internal_edge_[steer_port_];
         ps_t k0 = last + ((release_async - last) / period + 1) * period;
-        ps_t hold = k0 - 5850 + (ps_t)(d->target - 1) * period;
+        int64_t shift = (int64_t)(d->target - 1) * (int64_t)period;
+        ps_t hold = (ps_t)((int64_t)k0 - 5850 + shift);
         bench_->phy[steer_port_]->hold_start_until = hold;
         steer_placed_ = true;
     }

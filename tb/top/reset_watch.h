@@ -48,7 +48,6 @@ public:
 
 private:
     DomainWatch* find(const std::string& name);
-    bool bit(const void* p, int width, int index) const;
     Bench* bench_ = nullptr;
     std::vector<DomainWatch> domains_;
     const uint8_t* request_count_ = nullptr;   // toe_resets request stretchers, one byte each

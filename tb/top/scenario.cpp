@@ -536,6 +536,12 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         int tag = host.write_register(register_map.reset_request, 1ull << bit);
         if (arg(1) == "core") host.core_reset_tag = tag;
     }
+    else if (op == "watch") {
+        // a reset that something other than a register request brings
+        if (!watch_.attached()) return "reset watch cannot run: " + watch_error_;
+        std::string e = watch_.arm(arg(1), -1);
+        if (!e.empty()) return e;
+    }
     else if (op == "lockloss") {
         // PLL_LL reports a lost lock for a while, as the reset logic sees it
         if (!watch_.attached()) return "lock loss cannot run: " + watch_error_;
@@ -661,11 +667,14 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             uint64_t high = 0;
             for (auto x : v) high = std::max(high, x);
             reports_.push_back("largest counter after the clear: " + std::to_string(high));
+            std::string why;
             for (size_t i = 0; i < v.size(); i++)
-                if (v[i] > most)
-                    return "counter at register " + std::to_string(addresses[i]) + " reads " + std::to_string(v[i]) +
-                           ", more than " + std::to_string(most);
-            return "";
+                if (v[i] > most) {
+                    char text[80];
+                    snprintf(text, sizeof text, "register %04x reads %llu; ", addresses[i], (unsigned long long)v[i]);
+                    why += text;
+                }
+            return why.empty() ? "" : "counters above " + std::to_string(most) + " after the clear: " + why;
         }
         return "unknown expectation " + arg(1);
     }

@@ -97,7 +97,7 @@ lists take `a-b,c`.
 | `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend vlan V fault F` | frames; each port takes its own share of the connections, so a connection stays on one port |
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
 | `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
-| `reset DOMAIN watch`, `reset rxN access C`, `lockloss T [watch]` | a reset with its first access reported, or a receive port's next frame placed in cycle C after it; PLL_LL reporting lost lock for T |
+| `reset DOMAIN watch`, `reset rxN access C`, `lockloss T [watch]`, `watch DOMAIN` | a reset with its first access reported, or a receive port's next frame placed in cycle C after it; PLL_LL reporting lost lock for T; the next reset of a domain from any cause, reported |
 | `update IDS` | the host writes the model's `rcv_nxt` into these contexts |
 | `expect ack ID within T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
 | `expect delivered IDS`, `expect dupacks ID atleast N`, `expect fetches ID atleast N`, `expect cold_ups atleast N`, `expect counters atmost N` | every frame of these connections delivered as a hit or replay; duplicate ACKs on the wire; fetches the host saw; cold link-ups; every drop, delivery and port counter after a clear |
@@ -137,7 +137,7 @@ within 200,000 cycles fails the scenario.
 | link_tx | an upstream beat offered to the framer | 3 |
 | link_rx | a new word from the lane gearing | 2 |
 | core, register | a port record offered to the ingress arbiter | 21 |
-| core, PLL_LL lock loss | a port record offered to the ingress arbiter | 60 |
+| core, PLL_LL lock loss | a port record offered to the ingress arbiter | 60; rx3 is reset with it through PLL_LR, rx0 only 5.7 us later by its clock monitor |
 
 Only the receive ports take an access from the pins in their first cycle. The
 other domains are fed through asynchronous FIFOs, synchronizers or settle
