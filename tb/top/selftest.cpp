@@ -591,6 +591,66 @@ int main(int argc, char** argv) {
         expect(errors_now() >= e4 + 2, "ACK check flags an acknowledgement beyond what the host has");
     }
 
+    // an ACK that leaves after a host frame of its connection carries the frame's end
+    {
+        RefModel tx(bench.sched, bench.host);
+        ModelConn& tc = tx.add_connection(2, 0, 0);
+        FrameSpec h;
+        h.key.src_ip = tc.key.dst_ip; h.key.dst_ip = tc.key.src_ip;
+        h.key.src_port = tc.key.dst_port; h.key.dst_port = tc.key.src_port;
+        h.local_mac = 0x020000000100ull + 2; h.remote_mac = 0x020000000001ull;
+        h.seq = tc.snd_nxt; h.ack = tc.rcv_nxt; h.flags = F_ACK | F_PSH;
+        h.payload = payload_for(7, h.seq, 100);
+        Bytes host_frame = build_frame(h);
+        host_frame.resize(host_frame.size() - 4);
+        uint32_t before = tc.snd_nxt;
+        tc.snd_nxt += 100;
+        tx.snd_nxt_written(2, tc.snd_nxt);
+        tx.host_transmits(0, host_frame);
+        tx.transmitted(0, host_frame, bench.now());
+        FrameSpec a;
+        a.key = h.key; a.local_mac = h.local_mac; a.remote_mac = h.remote_mac;
+        a.ack = tc.rcv_nxt; a.flags = F_ACK; a.window = 65535; a.ip_id = 0;
+        a.seq = tc.snd_nxt;
+        Bytes ack = build_frame(a);
+        ack.resize(ack.size() - 4);
+        int e5 = errors_now();
+        tx.transmitted(0, ack, bench.now());
+        expect(errors_now() == e5, "ACK check passes an ACK with the host frame's end after it");
+        a.seq = before;
+        ack = build_frame(a);
+        ack.resize(ack.size() - 4);
+        tx.transmitted(0, ack, bench.now());
+        expect(errors_now() == e5 + 1, "ACK check flags an ACK behind a host frame that left before it");
+    }
+
+    // cross-port order: the core may take the later of two frames of one
+    // connection first when they end less than 40 ns apart on two ports
+    for (int apart : {20, 60}) {
+        RefModel order(bench.sched, bench.host);
+        order.add_connection(1, 0, 0);
+        order.insert_issued(1);
+        order.insert_answered(1, 0);
+        uint64_t first = order.make_tcp(1, 100, F_ACK, 0), second = order.make_tcp(1, 100, F_ACK, 1);
+        order.frame_ended(first, us(1), false);
+        order.frame_ended(second, us(1) + ns(apart), false);
+        Delivery od;
+        od.queue = 0; od.conn_id = 1; od.kind = K_HIT; od.port = 0; od.flags = F_ACK; od.window = 65535;
+        od.ack = (uint32_t)first;
+        od.seq = order.connection(1)->rcv_nxt;
+        od.payload = order.frame(first).spec.payload;
+        int e6 = errors_now();
+        order.delivered(od);
+        order.finish();
+        uint64_t order_drops[REASONS] = {0}, order_delivered[8] = {0};
+        order_drops[R_GAP] = 1;
+        order_delivered[0] = 1;
+        bool accepted = errors_now() == e6 && order.compare(order_drops, order_delivered).empty();
+        expect(apart < 40 ? accepted : !accepted,
+               apart < 40 ? "model accepts the later frame of another port dropped as out of order, 20 ns apart"
+                          : "model rejects that order for frames 60 ns apart");
+    }
+
     // counter comparison
     RefModel counts(bench.sched, bench.host);
     counts.add_connection(1, 0, 0);
