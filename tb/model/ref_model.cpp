@@ -319,6 +319,10 @@ void RefModel::delivered(const Delivery& d) {
     }
     if (d.port != f.port)
         TB_ERROR("frame %llu delivered (kind %d) with port %d, sent on %d", (unsigned long long)serial, d.kind, d.port, f.port);
+    if (cold_up_time_ && f.end_time < crash_time_)
+        TB_ERROR("frame %llu (connection %d, kind %d) ended at %.3f us, before the host crashed at %.3f us, and was "
+                 "delivered after the cold link-up at %.3f us", (unsigned long long)serial, f.conn, d.kind,
+                 f.end_time / 1e6, crash_time_ / 1e6, cold_up_time_ / 1e6);
     bool exception = d.kind == K_NOT_TCP || d.kind == K_UNKNOWN || d.kind == K_SYN_RST || d.kind == K_TIMEOUT;
     if (exception && d.queue != exception_queue)
         TB_ERROR("frame %llu (kind %d) went to queue %d, exception queue is %d", (unsigned long long)serial, d.kind,

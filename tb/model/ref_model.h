@@ -111,6 +111,10 @@ public:
     void delivered(const Delivery& d);
     void discarded(const Delivery& d);
     void transmitted(int port, const Bytes& frame, ps_t t);
+    // A cold restart discards every delivery committed before it, so no frame
+    // that ended before the host crashed may be delivered after the cold link-up
+    void host_crashed(ps_t t) { crash_time_ = t; cold_up_time_ = 0; }
+    void cold_link_up(ps_t t) { if (crash_time_ && !cold_up_time_) cold_up_time_ = t; }
     void host_transmits(int port, const Bytes& frame);
     size_t host_frames_waiting(int port) const { return host_tx_[port].size(); }
     void snd_nxt_written(int conn, uint32_t value);
@@ -152,6 +156,7 @@ private:
     uint64_t next_serial_ = 1000;
     std::deque<Bytes> host_tx_[4];
     std::vector<ModelConn> retired_;
+    ps_t crash_time_ = 0, cold_up_time_ = 0;
 };
 
 static const int ACCEPT = -1, SYN_RST = -2;

@@ -504,7 +504,10 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
     else if (op == "send") { return send(bench, c); }
     else if (op == "host") {
         std::string k = arg(1);
-        if (k == "reboot") host.reboot(time_arg(2, us(1)));
+        if (k == "reboot") {
+            m.host_crashed(bench.now());
+            host.reboot(time_arg(2, us(1)));
+        }
         else if (k == "retrain") host.retrain();
         else if (k == "clockstop") bench.stop_host_clock(time_arg(2, us(1)));
         else if (k == "hold") host.hold_queue(atoi(arg(2).c_str()), time_arg(3, 0));
@@ -803,6 +806,9 @@ std::string Scenario::finish(Bench& bench) {
 std::string Scenario::run(Bench& bench) {
     bench.start();
     watch_error_ = watch_.attach(bench);
+    bench.host.on_link_up = [&bench](bool cold) {
+        if (cold) bench.model.cold_link_up(bench.now());
+    };
     bench.host.on_fetch = [&bench](int conn, uint32_t) {
         if (ModelConn* c = bench.model.connection(conn)) c->fetches++;
     };

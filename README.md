@@ -66,7 +66,7 @@ this commit, unless a run record names another.
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
 | CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
-| Top-level testbench | 30 of 37 CI scenarios pass; frame_sizes, reply_time, reset_core, reset_core_first_cycle, reset_lock_loss, reset_rx_last_cycle and snd_nxt_crossing fail and are listed with their causes (`JOBS=2 tests/top/run.sh`, RTL of commit 19838bc with the testbench of this commit) | `make test`, tests/top/known_misses.txt |
+| Top-level testbench | 29 of 38 CI scenarios pass; frame_sizes, host_reboot, reboot_queued_hit, reply_time, reset_core, reset_core_first_cycle, reset_lock_loss, reset_rx_last_cycle and snd_nxt_crossing fail and are listed with their causes (`JOBS=2 tests/top/run.sh`, RTL of commit 19838bc with the testbench of this commit) | `make test`, tests/top/known_misses.txt |
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
@@ -129,5 +129,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 24. A frame whose RX_DV rises in the last cycle of an rx reset is skipped whole by the MAC, which waits for RX_DV low after reset, and no DROP_PORT_RESET record is written for it because the writer saw no frame open. It is neither delivered nor counted (scenario reset_rx_last_cycle).
 25. An ACK keeps the `snd_nxt` of the moment it was built while it is held for its delivery and queued, so one built just before a raise can leave after the host frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing, under the ACK check added with transmit_ack_seq).
-26. A hit still queued before the frame mover at a cold link restart is delivered after the link comes back instead of being discarded as the specification says. The outcome is consistent (the host receives the bytes and rcv_nxt keeps them), so no check fails, but it differs from the text (seen while writing reboot_uncached_restore, whose final form avoids it).
+26. A cold link restart discards only the deliveries that have reached link_tx. Hits committed before the host crashed and still waiting for the frame mover are delivered after the cold link-up, where the specification says every committed delivery not yet acknowledged is discarded (scenarios host_reboot and reboot_queued_hit, under the check added with them). The outcome stays consistent, because rcv_nxt keeps those bytes and the host receives them, so either the RTL or the specification must change.
 27. A core reset by PLL_LL lock loss does not hold rx0 to rx2 in reset with the core, as the specification says it does. Only port 3 resets at once (through PLL_LR); ports 0 to 2 reset some microseconds later, when their clock monitors find the PHYs' receive clocks stopped by phy_reset_n, so their frame counts are never cleared (scenario reset_lock_loss).

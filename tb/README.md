@@ -67,6 +67,7 @@ are cumulative freed counts, sent at most every 0.5 us and at once for a poll.
 |---|---|
 | delivery identity | every delivery matches exactly one frame sent (by its acknowledgement number, or its bytes for whole frames), at most once |
 | payload and order | the delivered bytes equal the frame's payload after trimming, starting at the model's `rcv_nxt`, in arrival order per connection; two frames of different ports that end less than 40 ns apart may go in either order, as the specification allows |
+| cold restart | no frame that ended before the host crashed is delivered after the following cold link-up, because the restart discards every delivery committed before it |
 | kind and queue | hits and replays to the connection's queue, exceptions to the exception queue, with the right kind and port |
 | TCP rules | the acceptance table of the specification decides each frame: accepted, or dropped under one TCP reason |
 | counters | per-reason drops, per-queue deliveries and per-port frames read over REG_REQ; free outcomes (credit, link down, resets) are placed by a small max-flow |
