@@ -97,7 +97,7 @@ whole design*).
        restarts of the link alone.
      - unit passes (``tests/link/run.sh``, warm, cold, writeback).
        reset_link passes. host_reboot fails (known miss, see M2): every
-       frame is accounted and traffic comes back, but two hits committed
+       frame is accounted and traffic comes back, but three hits committed
        before the crash reach the host after the cold link-up
    * - R7
      - An rx2 reset restarts both FIFO pointers, 40 whole frames vanish and
