@@ -154,9 +154,10 @@ whole design*).
        completes issued writes and holds CE# and WE# inactive in reset.
      - ``tb_sram_io`` (pins in reset). Core and sram125 resets at each step
        of a displacement, every key found, in the lookup testbench and at
-       top level (``reset_sram125.scn``).
-     - unit passes (``tests/io/run.sh``, ``tests/lookup/run.sh``), system
-       case passes
+       top level (``reset_sram125.scn``). An sram125 reset during lookups,
+       reporting the first SRAM command after it (``reset_first_cycle.scn``).
+     - unit passes (``tests/io/run.sh``, ``tests/lookup/run.sh``), both
+       system cases pass (first command in cycle 21 after the release)
    * - R11
      - Connection C's replayed frames wait in class L and its next frame
        hits and is sent first.
@@ -247,10 +248,11 @@ whole design*).
      - minor
      - The reset returns them in the transmit credit count.
      - tx125 reset with host frames queued, checking the host's balance
-       (``reset_tx125.scn``). Unit: aborted frames counted, host frames
-       flow after the reset.
-     - unit passes (``tests/port/run.sh``, ``tests/txpath/run.sh``), system
-       case passes
+       (``reset_tx125.scn``, ``reset_first_cycle.scn``). Unit: aborted
+       frames counted, host frames flow after the reset.
+     - unit passes (``tests/port/run.sh``, ``tests/txpath/run.sh``), both
+       system cases pass (first frame on the wire in cycle 79 after the
+       release)
    * - S1
      - A committed delivery is discarded by a cold restart or a core reset,
        but ``rcv_nxt`` keeps the advance. The remote's retransmission is
