@@ -71,7 +71,7 @@ std::string ResetWatch::attach(Bench& bench) {
         desc_ready_ = (const uint8_t*)get(core, "desc_ready");
         core_time_ = (const uint16_t*)get(core, "core_time");
         port_read_ = (const uint8_t*)get(core, "port_rd_en");
-        ingress_trace_ = true;
+        ingress_trace_ = active_ = true;
     }
     if (!missing.empty()) {
         domains_.clear();
@@ -95,6 +95,7 @@ std::string ResetWatch::arm(const std::string& name, int target) {
     fresh.access_cycle = -1;
     fresh.access_in_reset = false;
     *d = fresh;
+    active_ = true;
     if (target >= 0) {
         // hold the port's next frame until the release time is known
         steer_port_ = port;
@@ -112,6 +113,7 @@ std::string ResetWatch::force_lock_loss(bool lost) {
 }
 
 void ResetWatch::step() {
+    if (!active_) return;
     ps_t now = bench_->now();
 
     // core clock period

@@ -49,6 +49,7 @@ public:
 private:
     DomainWatch* find(const std::string& name);
     Bench* bench_ = nullptr;
+    bool active_ = false;           // a watch armed or a trace on; until then step() does nothing
     std::vector<DomainWatch> domains_;
     const uint8_t* request_count_ = nullptr;   // toe_resets request stretchers, one byte each
     uint8_t* lock_force_enable_ = nullptr;
