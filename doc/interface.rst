@@ -829,8 +829,9 @@ below, or the order is free where it says so.
      - The update waits until the miss entry is freed, then applies to the
        cached line.
    * - two frames of one connection on two ports
-     - Taken in arrival-stamp order, equal stamps by lower port. Frames
-       ending within 2 core cycles (22 ns) of each other, or waiting longer
+     - Taken in arrival-stamp order, equal stamps by lower port, also when
+       the older frame waits behind others in its FIFO. Frames ending closer
+       together than the specification's cross-port margin, or waiting longer
        than 2\ :sup:`15` core cycles (364 us) in their FIFOs, are taken in a
        free order.
    * - a frame of a connection whose entry is replaying

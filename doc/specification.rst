@@ -294,10 +294,12 @@ a published record whose descriptor is not yet at its head. A stamp is the
 core time as the receive domain sees it through the two-stage synchronizer,
 sampled at the frame's last byte. Two frames whose last bytes reach their
 pins at the same moment can differ by up to 2 in stamp, from the receive
-clock phases and the synchronizer. A frame that ends at least 40 ns before a
-frame of another port therefore enters the core first, and for two frames
-that end less than 40 ns apart the order is free. A remote that sends one
-connection's segments over two ports must allow for either order within
+clock phases (up to 8 ns apart) and the synchronizer (one receive cycle more
+or less), about 16 ns in all. Adding one core cycle of stamp resolution and a
+margin gives the cross-port margin of 40 ns. A frame that ends at least
+40 ns before a frame of another port enters the core first, and for two
+frames that end less than 40 ns apart the order is free. A remote that sends
+one connection's segments over two ports must allow for either order within
 that distance, and the reference model of the testbench accepts both.
 
 The lookup engine carries each frame as a 288-bit meta word, returned
