@@ -129,5 +129,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 24. A frame whose RX_DV rises in the last cycle of an rx reset is skipped whole by the MAC, which waits for RX_DV low after reset, and no DROP_PORT_RESET record is written for it because the writer saw no frame open. It is neither delivered nor counted (scenario reset_rx_last_cycle).
 25. An ACK keeps the `snd_nxt` of the moment it was built while it is held for its delivery and queued, so one built just before a raise can leave after the host frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing, under the ACK check added with transmit_ack_seq).
-26. A cold link restart discards only the deliveries that have reached link_tx. Hits committed before the host crashed and still waiting for the frame mover are delivered after the cold link-up, where the specification says every committed delivery not yet acknowledged is discarded (scenarios host_reboot and reboot_queued_hit, under the check added with them). The outcome stays consistent, because rcv_nxt keeps those bytes and the host receives them, so either the RTL or the specification must change.
+26. A cold link restart discards the deliveries in the replay buffer but not the hits still waiting for the frame mover. Hits committed before the host crashed and still waiting for the frame mover are delivered after the cold link-up, where the specification says every committed delivery not yet acknowledged is discarded (scenarios host_reboot and reboot_queued_hit, under the check added with them). The outcome stays consistent, because rcv_nxt keeps those bytes and the host receives them, so either the RTL or the specification must change.
 27. A core reset by PLL_LL lock loss does not hold rx0 to rx2 in reset with the core, as the specification says it does. Only port 3 resets at once (through PLL_LR); ports 0 to 2 reset some microseconds later, when their clock monitors find the PHYs' receive clocks stopped by phy_reset_n, so their frame counts are never cleared (scenario reset_lock_loss).
