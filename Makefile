@@ -4,7 +4,7 @@ export BUILD := $(abspath $(BUILD))
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED ?= 1
 
-.PHONY: test lint synth pack pnr model full clean
+.PHONY: test lint synth pack pnr model rates full clean
 
 test:
 	flow/test.sh
@@ -23,6 +23,10 @@ pnr: synth
 
 model:
 	$(MAKE) -C model model BUILD=$(BUILD)/model
+
+# Full-size rate runs of the top level in Verilator, outside CI
+rates:
+	flow/rates.sh
 
 # Release runs, outside CI: place and route on four seeds, long simulations,
 # coverage, the gate-level smoke test and the four-state reset check.

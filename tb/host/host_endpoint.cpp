@@ -1,4 +1,5 @@
 #include "host_endpoint.h"
+#include <algorithm>
 
 static uint64_t field(uint64_t v, int hi, int lo) { return (v >> lo) & ((1ull << (hi - lo + 1)) - 1); }
 
@@ -90,7 +91,7 @@ void HostEndpoint::send_command(const Message& m) {
 int HostEndpoint::insert(int conn, const Key& key, const Context& context) {
     memory[conn] = context;
     known_ids.insert(conn);
-    int tag = next_tag_++ & 0xFF;
+    int tag = next_tag();
     Message m;
     m.beats.push_back(2ull << 60 | (uint64_t)CMD_INSERT << 44 | (uint64_t)tag << 32 | (uint64_t)conn << 16);
     m.beats.push_back((uint64_t)key.src_ip << 32 | key.dst_ip);
@@ -101,7 +102,7 @@ int HostEndpoint::insert(int conn, const Key& key, const Context& context) {
 }
 
 int HostEndpoint::remove(int conn) {
-    int tag = next_tag_++ & 0xFF;
+    int tag = next_tag();
     Message m;
     m.beats.push_back(2ull << 60 | (uint64_t)CMD_REMOVE << 44 | (uint64_t)tag << 32 | (uint64_t)conn << 16);
     commands[tag] = {CMD_REMOVE, tag, conn, sched_.now};
@@ -110,7 +111,7 @@ int HostEndpoint::remove(int conn) {
 }
 
 int HostEndpoint::flush() {
-    int tag = next_tag_++ & 0xFF;
+    int tag = next_tag();
     Message m;
     m.beats.push_back(2ull << 60 | (uint64_t)CMD_FLUSH << 44 | (uint64_t)tag << 32);
     commands[tag] = {CMD_FLUSH, tag, 0, sched_.now};
@@ -119,7 +120,7 @@ int HostEndpoint::flush() {
 }
 
 int HostEndpoint::update(int conn, int mask, const Context& words) {
-    int tag = next_tag_++ & 0xFF;
+    int tag = next_tag();
     Message m;
     m.beats.push_back(2ull << 60 | (uint64_t)CMD_UPDATE << 44 | (uint64_t)tag << 32 | (uint64_t)conn << 16);
     m.beats.push_back((uint64_t)(mask & 0xFF));
@@ -315,9 +316,10 @@ void HostEndpoint::deliver_segment(const Message& m) {
     if (d.queue != queue) TB_ERROR("host: ticket %d changed queue", ticket);
     for (int i = 0; i < bytes; i++) d.payload.push_back((uint8_t)(m.beats[body + 1 + i / 8] >> (8 * (i % 8))));
     d.segments++;
+    d.last_time = std::max<ps_t>(d.last_time, link.first_arrival_ps);
+    d.good_time = std::max<ps_t>(d.good_time, link.good_arrival_ps);
+    d.in_order_time = sched_.now;
     if (!last) return;
-    link.now_ps = sched_.now;
-    d.last_time = link.first_arrival(m.seq(), sched_.now);
     d.link_seq = m.seq();
     if ((int)d.payload.size() != d.total)
         TB_ERROR("host: ticket %d delivered %zu bytes, descriptor says %d", ticket, d.payload.size(), d.total);
@@ -448,3 +450,11 @@ void HostEndpoint::reboot(ps_t quiet) {
 }
 
 void HostEndpoint::retrain() { link.restart(); }
+
+// Tags are 8 bits, so a scenario may have at most 256 commands queued or waiting
+int HostEndpoint::next_tag() {
+    int tag = next_tag_++ & 0xFF;
+    if (commands.count(tag) && !commands[tag].done)
+        TB_ERROR("host: command tag %d is still waiting; queue at most 256 commands at a time", tag);
+    return tag;
+}

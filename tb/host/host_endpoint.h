@@ -18,7 +18,10 @@ struct Delivery {
     uint8_t flags = 0;
     int total = 0, segments = 0;
     Bytes payload;
-    ps_t first_time = 0, last_time = 0;
+    ps_t first_time = 0;
+    // last beat at the host's pins: first transmission, first good copy, and
+    // taken in sequence order (latest over the segments)
+    ps_t last_time = 0, good_time = 0, in_order_time = 0;
     int link_seq = 0;
 };
 
@@ -121,6 +124,7 @@ private:
     void send_credit(int queue);
     void pump();
     void send_command(const Message& m);
+    int next_tag();
 
     Scheduler& sched_;
     int next_tag_ = 1, next_register_tag_ = 1;

@@ -115,6 +115,7 @@ std::vector<MessageAssembler::Result> MessageAssembler::push(const BlockView& v)
     }
     for (int k = 0; k < 3; k++) {
         const Beat& b = v.beats[k];
+        size_t before = out.size();
         switch (b.type) {
         case BEAT_IDLE:
             if (in_message_) {
@@ -166,6 +167,7 @@ std::vector<MessageAssembler::Result> MessageAssembler::push(const BlockView& v)
             reset();
             break;
         }
+        for (size_t i = before; i < out.size(); i++) out[i].last_beat = k;
     }
     return out;
 }

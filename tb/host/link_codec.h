@@ -89,7 +89,7 @@ struct Message {
 // Rebuilds messages from beats; a damaged message comes back with ok = false
 class MessageAssembler {
 public:
-    struct Result { bool ok; Message message; std::string problem; };
+    struct Result { bool ok; Message message; std::string problem; int last_beat = 2; };  // last_beat: slot of the block
     std::vector<Result> push(const BlockView& v);
     void reset() { in_message_ = false; current_.clear(); }
     uint64_t good = 0, damaged = 0;

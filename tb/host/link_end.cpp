@@ -27,6 +27,8 @@ void LinkEnd::reboot() {
     reorder_.clear();
     nak_time_.clear();
     nak_queue_.clear();
+    first_arrival_.clear();
+    good_arrival_.clear();
     gbn_index_ = 0;
     tx_next_ = 0;
     rx_expected_ = 0;
@@ -187,6 +189,8 @@ void LinkEnd::receive_block(const Block& b) {
         return;
     }
     beats_since_ack_ += 3;
+    if (v.kind == BlockView::DATA)
+        for (int k = 0; k < 3; k++) if (v.beats[k].type != BEAT_IDLE) message_beats_received++;
     if (v.kind == BlockView::DATA && corrupt_rx && state_ == UP) {
         for (int k = 0; k < 3; k++)
             if (v.beats[k].type == BEAT_FIRST && corrupt_rx(v.beats[k].data)) v.beats[k].data ^= 1;
@@ -214,7 +218,8 @@ void LinkEnd::handle(const MessageAssembler::Result& r) {
         int t = r.message.type(), s = r.message.seq();
         if (role_ == HOST) {
             // NAK the damaged message if its header still looks right
-            if (t >= 1 && t <= 8 && s >= 0 && !damaged_arrival_.count(s)) damaged_arrival_[s] = now_ps;
+            if (t >= 1 && t <= 8 && s >= 0 && seq_diff(s, rx_expected_) < SEQ_WINDOW && !first_arrival_.count(s))
+                first_arrival_[s] = pin_time(r.last_beat);
             if (t >= 1 && t <= 8 && s >= 0) {
                 int d = seq_diff(s, rx_expected_);
                 if (d < SEQ_WINDOW && !reorder_.count(s) && !nak_time_.count(s)) {
@@ -233,7 +238,25 @@ void LinkEnd::handle(const MessageAssembler::Result& r) {
     }
     const Message& m = r.message;
     if (m.type() >= 14) handle_control(m);
-    else if (state_ == UP) handle_sequenced(m);
+    else if (state_ == UP) handle_sequenced(m, pin_time(r.last_beat));
+}
+
+// A block ends at the sample of its 20th unit interval. A beat's last bit goes
+// out in unit interval 8, 16 or 20 of the block (40-bit words of 4 intervals),
+// so the beat was whole at the pins that many intervals before the block ended.
+uint64_t LinkEnd::pin_time(int last_beat) const {
+    static const int last_interval[3] = {8, 16, 20};
+    return now_ps - (uint64_t)(20 - last_interval[last_beat]) * 1667;
+}
+
+void LinkEnd::hand_over(const Message& m) {
+    int s = m.seq();
+    auto first = first_arrival_.find(s), good = good_arrival_.find(s);
+    good_arrival_ps = good != good_arrival_.end() ? good->second : now_ps;
+    first_arrival_ps = first != first_arrival_.end() ? first->second : good_arrival_ps;
+    if (first != first_arrival_.end()) first_arrival_.erase(first);
+    if (good != good_arrival_.end()) good_arrival_.erase(good);
+    if (deliver) deliver(m);
 }
 
 void LinkEnd::release_through(int seq) {
@@ -292,6 +315,8 @@ void LinkEnd::peer_init(const Message& m) {
             rx_expected_ = next_up;
             reorder_.clear();
             nak_time_.clear();
+            first_arrival_.clear();
+            good_arrival_.clear();
             discarded_on_cold += replay_.size();
             replay_.clear();
             gbn_index_ = 0;
@@ -322,7 +347,7 @@ void LinkEnd::peer_init(const Message& m) {
     if (on_up) on_up(cold, m);
 }
 
-void LinkEnd::handle_sequenced(const Message& m) {
+void LinkEnd::handle_sequenced(const Message& m, uint64_t pin) {
     int s = m.seq();
     int d = seq_diff(s, rx_expected_);
     if (d >= SEQ_WINDOW) {
@@ -330,7 +355,9 @@ void LinkEnd::handle_sequenced(const Message& m) {
         ack_owed_ = true;
         return;
     }
+    if (role_ == HOST && !first_arrival_.count(s)) first_arrival_[s] = pin;
     if (drop_rx && drop_rx(m)) return;
+    if (role_ == HOST && !good_arrival_.count(s)) good_arrival_[s] = pin;
     received_messages++;
     if (role_ == ADAPTER) {
         if (d != 0) {
@@ -361,13 +388,13 @@ void LinkEnd::handle_sequenced(const Message& m) {
     }
     nak_time_.erase(s);
     rx_expected_ = (rx_expected_ + 1) & 0xFFF;
-    if (deliver) deliver(m);
+    hand_over(m);
     while (reorder_.count(rx_expected_)) {
         Message next = reorder_[rx_expected_];
         reorder_.erase(rx_expected_);
         nak_time_.erase(rx_expected_);
         rx_expected_ = (rx_expected_ + 1) & 0xFFF;
-        if (deliver) deliver(next);
+        hand_over(next);
     }
     ack_owed_ = true;
 }

@@ -42,14 +42,10 @@ public:
     bool trace = false;              // a crashing host: nothing received, no new ACK
 
     State state() const { return state_; }
-    // when a message first arrived whole, damaged or not
-    uint64_t first_arrival(int seq, uint64_t now) {
-        auto it = damaged_arrival_.find(seq);
-        if (it == damaged_arrival_.end()) return now;
-        uint64_t t = it->second;
-        damaged_arrival_.erase(it);
-        return t;
-    }
+    // Times of the message being handed to deliver, at the host's upstream
+    // pins: the last beat of its first transmission (damaged or not), of its
+    // first good copy, and when it was taken in sequence order
+    uint64_t first_arrival_ps = 0, good_arrival_ps = 0;
     uint64_t now_ps = 0;
     bool up() const { return state_ == UP; }
     void restart();                   // back to training (glitch, or after a reboot)
@@ -67,7 +63,7 @@ public:
     uint64_t sent_messages = 0, resent_messages = 0, received_messages = 0, damaged_messages = 0,
              duplicates = 0, acks_sent = 0, naks_sent = 0, acks_received = 0, naks_received = 0,
              blocks_sent = 0, blocks_received = 0, align_received = 0, link_ups = 0, cold_ups = 0,
-             discarded_on_cold = 0;
+             discarded_on_cold = 0, message_beats_received = 0;
     bool check_align_period = false;
     uint64_t align_errors = 0;
 
@@ -76,7 +72,8 @@ private:
     void emit(const Message& m, bool first, bool corrupt);
     void handle(const MessageAssembler::Result& r);
     void handle_control(const Message& m);
-    void handle_sequenced(const Message& m);
+    void handle_sequenced(const Message& m, uint64_t pin);
+    void hand_over(const Message& m);
     void peer_init(const Message& m);
     void send_ack(bool nak, int seq);
     void release_through(int seq);
@@ -107,7 +104,8 @@ private:
     std::map<int, Message> reorder_;
     std::map<int, uint64_t> nak_time_;
     std::deque<int> nak_queue_;
-    std::map<int, uint64_t> damaged_arrival_;
+    uint64_t pin_time(int last_beat) const;
+    std::map<int, uint64_t> first_arrival_, good_arrival_;
     bool ack_owed_ = false;
     int beats_since_ack_ = 0;
     uint64_t last_align_ = 0;

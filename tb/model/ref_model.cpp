@@ -342,13 +342,17 @@ void RefModel::delivered(const Delivery& d) {
         c->rcv_nxt = f.spec.seq + (uint32_t)f.spec.payload.size();
         if (f.spec.flags & F_FIN) { c->rcv_nxt++; c->fin = true; }
         c->delivered_bytes += d.payload.size();
+        if (d.kind == K_REPLAY) replay_times.push_back({f.end_time, d.last_time});
         if (d.kind == K_HIT) {
             ps_t latency = d.last_time - f.end_time;
             latencies.push_back({latency, serial});
+            hit_times.push_back({serial, f.conn, f.port, (int)f.spec.payload.size(), f.end_time, d.last_time, d.good_time,
+                                 d.in_order_time});
             hits_timed++;
             if (latency > worst_latency) { worst_latency = latency; worst_latency_serial = serial; }
+            worst_in_order = std::max(worst_in_order, d.in_order_time - f.end_time);
             if (check_latency && latency > latency_bound)
-                TB_ERROR("frame %llu (port %d, %zu payload bytes, ended %.3f us): hit wholly on the link %.2f us after its "
+                TB_ERROR("frame %llu (port %d, %zu payload bytes, ended %.3f us): hit's first transmission wholly on the link %.2f us after its "
                          "last byte, bound %.2f us", (unsigned long long)serial, f.port, f.spec.payload.size(),
                          f.end_time / 1e6, latency / 1e6, latency_bound / 1e6);
         }
@@ -360,7 +364,7 @@ void RefModel::delivered(const Delivery& d) {
     f.state = FS_DELIVERED;
     f.delivered_queue = d.queue;
     f.delivered_kind = d.kind;
-    f.delivered_time = d.last_time;
+    f.delivered_time = d.in_order_time;
     frames_delivered++;
 }
 
@@ -543,4 +547,12 @@ std::string RefModel::compare(const uint64_t drops[REASONS], const uint64_t deli
             why += text;
         }
     return why;
+}
+
+std::vector<ps_t> RefModel::delivery_times(ps_t from) const {
+    std::vector<ps_t> times;
+    for (auto& kv : frames_)
+        if (kv.second.state == FS_DELIVERED && kv.second.end_time >= from) times.push_back(kv.second.delivered_time);
+    std::sort(times.begin(), times.end());
+    return times;
 }

@@ -109,6 +109,8 @@ public:
 
     // end of a run
     void finish();
+    // when the host took each delivered frame that ended at or after from, in order
+    std::vector<ps_t> delivery_times(ps_t from) const;
     ExpectedCounts expected() const;
     bool all_resolved() const;
     // Counters read from the device against the model; empty string when they agree
@@ -122,9 +124,13 @@ public:
         return n;
     }
     uint64_t frames_sent = 0, frames_delivered = 0, frames_dropped = 0, hits_timed = 0;
-    ps_t worst_latency = 0;
+    ps_t worst_latency = 0;              // to the first transmission's last beat
     uint64_t worst_latency_serial = 0;
+    ps_t worst_in_order = 0;             // to the host taking it in sequence order
     std::vector<std::pair<ps_t, uint64_t>> latencies;  // (latency, serial) for hits
+    struct HitTime { uint64_t serial; int conn, port, payload; ps_t end, first, good, in_order; };
+    std::vector<HitTime> hit_times;
+    std::vector<std::pair<ps_t, ps_t>> replay_times;   // (frame end, first transmission) of replayed frames
 
 private:
     void resolve_before(ModelConn& c, uint64_t serial);

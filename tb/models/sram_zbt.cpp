@@ -85,6 +85,10 @@ void SramZbt::clk_rising(const Pins& before) {
         op = issued_[1];
         op.address = (burst_base_ & ~3u) | ((burst_base_ + burst_count_) & 3u);
     }
+    if (op.valid) {
+        if (last_kind_ >= 0 && last_kind_ != (int)op.write) turnarounds++;
+        last_kind_ = op.write;
+    }
     issued_[0] = op;
 }
 

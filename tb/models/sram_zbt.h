@@ -15,6 +15,7 @@ public:
     void clk_rising(const Pins& before);   // pin values just before the edge
     void bus_changed();                    // after every device evaluation
     uint64_t reads = 0, writes = 0, undriven_writes = 0, conflicts = 0, cycles = 0;
+    uint64_t turnarounds = 0;   // changes between read and write, each costing a deselect cycle
     bool in_drive_window() const { return driving_; }
     int trace = 0, trace_writes = 0;   // operations left to print
     bool conflicts_are_warnings = false;   // for runs that look past a known conflict
@@ -27,6 +28,7 @@ private:
     Pins& pins_;
     Op issued_[2];           // [0] one edge ago, [1] two edges ago
     uint32_t burst_base_ = 0;
+    int last_kind_ = -1;     // 0 read, 1 write
     int burst_count_ = 0;
     bool driving_ = false;   // inside a read's drive window
     bool strict_ = false;    // inside the part of it where the FPGA must not drive

@@ -135,7 +135,7 @@ std::string Scenario::send(Bench& bench, const Command& c) {
     int size = 64, payload = -1, count = 1, gap = 12;
     uint8_t flags = F_ACK;
     int64_t seq_offset = 0;
-    bool seq_set = false, resend = false;
+    bool seq_set = false, resend = false, random_pick = false;
     int vlan = -1;
     std::set<int> rewound;
     FrameFault fault = FAULT_NONE;
@@ -152,6 +152,7 @@ std::string Scenario::send(Bench& bench, const Command& c) {
         else if (k == "seq") { seq_offset = strtoll(v.c_str(), nullptr, 0); seq_set = true; }
         else if (k == "fault") { fault = parse_fault(v); if ((int)fault < 0) return "bad fault " + v; }
         else if (k == "vlan") vlan = atoi(v.c_str());
+        else if (k == "pick" && v == "random") random_pick = true;
         else return "unknown send option " + k;
     }
     if (payload < 0) payload = payload_for_size(size, vlan >= 0);
@@ -167,6 +168,12 @@ std::string Scenario::send(Bench& bench, const Command& c) {
                 for (size_t k = pi; k < ids.size(); k += ports.size()) share.push_back(ids[k]);
                 if (share.empty()) continue;
                 int id = share[n % share.size()];
+                if (random_pick) {
+                    pick_state_ ^= pick_state_ << 13;
+                    pick_state_ ^= pick_state_ >> 7;
+                    pick_state_ ^= pick_state_ << 17;
+                    id = share[pick_state_ % share.size()];
+                }
                 ModelConn& conn = *m.connection(id);
                 uint32_t seq = conn.next_seq;
                 if (seq_set && n == 0) seq = (uint32_t)(conn.next_seq + seq_offset);
@@ -454,6 +461,8 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         mark_sram_ = bench.sram.reads + bench.sram.writes;
         mark_reads_ = bench.sram.reads;
         mark_fetches_ = host.fetches;
+        mark_turnarounds_ = bench.sram.turnarounds;
+        mark_beats_ = host.link.message_beats_received;
     }
     else if (op == "flush") { host.flush(); }
     else if (op == "wait" || op == "at") {
@@ -582,6 +591,37 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             reports_.push_back("counter " + arg(2) + " = " + std::to_string(v[0]));
             return "";
         }
+        if (arg(1) == "rate") {
+            // expect rate NAME atleast|atmost X, in M per second, against the latest report
+            if (!rates_.count(arg(2))) return "no rate " + arg(2) + " reported before this line";
+            double limit = atof(arg(4).c_str()), value = rates_[arg(2)];
+            bool least = arg(3) == "atleast";
+            if (!least && arg(3) != "atmost") return "expect rate NAME atleast|atmost X";
+            char text[200];
+            snprintf(text, sizeof text, "%s %.3f M/s, target %s %.3f M/s", arg(2).c_str(), value,
+                     least ? "at least" : "at most", limit);
+            if (least ? value < limit : value > limit) return text;
+            reports_.push_back(std::string("met: ") + text);
+            return "";
+        }
+        if (arg(1) == "drops" && arg(2) == "none") {
+            RegisterMap& r = register_map;
+            if (!r.known) return "drop check cannot run: register map not available";
+            std::vector<int> addresses;
+            for (int reason = 0; reason < REASONS; reason++)
+                for (int port = 0; port < 4; port++) addresses.push_back(r.drop_counter(reason, port));
+            std::vector<uint64_t> v;
+            std::string e = read_registers(bench, addresses, v);
+            if (!e.empty()) return e;
+            std::string found;
+            for (int reason = 0; reason < REASONS; reason++) {
+                uint64_t n = v[4 * reason] + v[4 * reason + 1] + v[4 * reason + 2] + v[4 * reason + 3];
+                if (n) found += std::string(found.empty() ? "" : ", ") + reason_names[reason] + " " + std::to_string(n);
+            }
+            if (!found.empty()) return "frames dropped: " + found;
+            reports_.push_back("no frame dropped");
+            return "";
+        }
         return "unknown expectation " + arg(1);
     }
     else if (op == "check") {
@@ -589,17 +629,42 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         if (arg(1) == "memory") return check_memory(bench);
         if (arg(1) == "table") return check_table(bench);
         if (arg(1) == "latency") {
+            // check latency T [resend T2]: every hit's first transmission within T, and
+            // the good copy of every damaged one within T2
             ps_t bound = time_arg(2, us(10));
+            ps_t resend_bound = arg(3) == "resend" ? time_arg(4, 0) : 0;
+            if (arg(3) != "" && arg(3) != "resend") return "check latency T [resend T]";
+            list_latencies(bench);
             if (m.hits_timed == 0) return "no hit was timed";
+            char text[200];
+            std::string problems;
             if (m.worst_latency > bound) {
-                char text[160];
-                snprintf(text, sizeof text, "worst hit %.2f us from last byte to wholly on the link, bound %.2f us",
+                snprintf(text, sizeof text, "worst hit %.2f us from last byte to its first transmission wholly on the link, bound %.2f us",
                          m.worst_latency / 1e6, bound / 1e6);
-                return text;
+                problems = text;
             }
-            char text[160];
-            snprintf(text, sizeof text, "latency: %llu hits, worst %.2f us", (unsigned long long)m.hits_timed, m.worst_latency / 1e6);
+            int damaged = 0;
+            ps_t worst_resend = 0;
+            if (resend_bound) {
+                ps_t& worst = worst_resend;
+                for (auto& h : m.hit_times)
+                    if (h.good != h.first) { damaged++; worst = std::max(worst, h.good - h.end); }
+                if (!damaged) problems += std::string(problems.empty() ? "" : "; ") + "no hit was damaged, so no resend was timed";
+                else if (worst > resend_bound) {
+                    snprintf(text, sizeof text, "damaged hit's resent copy %.2f us after its last byte, bound %.2f us",
+                             worst / 1e6, resend_bound / 1e6);
+                    problems += std::string(problems.empty() ? "" : "; ") + text;
+                }
+            }
+            if (!problems.empty()) return problems;
+            snprintf(text, sizeof text, "latency: %llu hits, worst %.2f us to the first transmission (bound %.2f us), %.2f us in order",
+                     (unsigned long long)m.hits_timed, m.worst_latency / 1e6, bound / 1e6, m.worst_in_order / 1e6);
             reports_.push_back(text);
+            if (damaged) {
+                snprintf(text, sizeof text, "latency: %d damaged hits, resent copy at worst %.2f us after the last byte (bound %.2f us)",
+                         damaged, worst_resend / 1e6, resend_bound / 1e6);
+                reports_.push_back(text);
+            }
         }
         else return "unknown check " + arg(1);
     }
@@ -612,13 +677,50 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         if (arg(1) == "rates") {
             double seconds = (bench.now() - mark_time_) / 1e12;
             if (seconds <= 0) return "rates need a mark before them";
-            char text[300];
+            char text[600];
             snprintf(text, sizeof text,
                      "rates over %.1f us: %.3f M frames delivered/s, %.3f M SRAM words/s (at the pins), %.3f M fetches/s, "
                      "%llu frames sent in all",
                      seconds * 1e6, (m.frames_delivered - mark_delivered_) / seconds / 1e6,
                      (bench.sram.reads + bench.sram.writes - mark_sram_) / seconds / 1e6,
                      (host.fetches - mark_fetches_) / seconds / 1e6, (unsigned long long)m.frames_sent);
+            reports_.push_back(text);
+            rates_.clear();
+            rates_["sram_words"] = (bench.sram.reads + bench.sram.writes - mark_sram_) / seconds / 1e6;
+            rates_["sram_cycles"] = rates_["sram_words"] + (bench.sram.turnarounds - mark_turnarounds_) / seconds / 1e6;
+            rates_["upstream_beats"] = (host.link.message_beats_received - mark_beats_) / seconds / 1e6;
+            rates_["fetches"] = (host.fetches - mark_fetches_) / seconds / 1e6;
+            // Sustained delivery rate: the slope of a least-squares line through the
+            // delivery times against their count, leaving out the first and last 5%.
+            // The first frames find the pipeline empty and the last ones drain it, so a
+            // plain first-to-last rate is off by their latency difference (about 140 ppm
+            // of an 8.6 ms run, more than the PHYs' offset).
+            std::vector<ps_t> times = m.delivery_times(mark_time_);
+            size_t skip = times.size() / 20, n = times.size() - 2 * skip;
+            rates_["frames"] = 0;
+            if (n > 100) {
+                double sum_i = 0, sum_t = 0, sum_ii = 0, sum_it = 0;
+                for (size_t i = 0; i < n; i++) {
+                    double t = (times[skip + i] - times[skip]) / 1e6;   // us
+                    sum_i += i; sum_t += t; sum_ii += (double)i * i; sum_it += i * t;
+                }
+                double slope = (n * sum_it - sum_i * sum_t) / (n * sum_ii - sum_i * sum_i);   // us a frame
+                if (slope > 0) rates_["frames"] = 1 / slope;
+            }
+            double span = times.size() > 1 ? (times.back() - times.front()) / 1e6 : 0;
+            double replay_sum = 0;
+            size_t replays = 0;
+            for (auto& r : m.replay_times)
+                if (r.first >= mark_time_) { replay_sum += (r.second - r.first) / 1e6; replays++; }
+            rates_["replay_latency"] = replays ? replay_sum / replays : 0;
+            snprintf(text, sizeof text,
+                     "rates: %.3f M frames delivered/s sustained (%zu frames delivered over %.1f us, %.3f M/s first to last), "
+                     "%.3f M SRAM cycles/s with a deselect at each read/write change, %.3f M upstream beats/s of messages "
+                     "(%.1f%% of 90 M), %zu replayed frames on the link %.2f us after their last byte on average, "
+                     "host fetch latency %.1f us (assumed)",
+                     rates_["frames"], times.size(), span, span > 0 ? (times.size() - 1) / span : 0.0,
+                     rates_["sram_cycles"], rates_["upstream_beats"], rates_["upstream_beats"] / 0.9, replays,
+                     rates_["replay_latency"], host.fetch_latency / 1e6);
             reports_.push_back(text);
             if (register_map.lookups < 0) {
                 // 12 SRAM reads per lookup when every slot word and key is read once
@@ -631,9 +733,9 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
                 ps_t read_at = bench.now();
                 std::string e = read_registers(bench, {register_map.lookups}, v);
                 if (!e.empty()) return e;
+                rates_["lookups"] = (v[0] - mark_lookups_) / ((read_at - mark_time_) / 1e12) / 1e6;
                 snprintf(text, sizeof text, "rates: %.3f M lookups/s from the lookup counter (%llu lookups)",
-                         (v[0] - mark_lookups_) / ((read_at - mark_time_) / 1e12) / 1e6,
-                         (unsigned long long)(v[0] - mark_lookups_));
+                         rates_["lookups"], (unsigned long long)(v[0] - mark_lookups_));
                 reports_.push_back(text);
             }
         } else if (arg(1) == "credits") {
@@ -687,14 +789,37 @@ std::string Scenario::finish(Bench& bench) {
     return "";
 }
 
+// Every timed hit, once per run, whether or not the run passes
+void Scenario::list_latencies(Bench& bench) {
+    RefModel& m = bench.model;
+    if (latency_listed_ || m.hit_times.empty()) return;
+    latency_listed_ = true;
+    for (auto& h : m.hit_times) {
+        fprintf(stderr, "%s: hit %llu conn %d port %d payload %d ended %.3f us: first transmission %.3f us, in order %.3f us",
+                name.c_str(), (unsigned long long)h.serial, h.conn, h.port, h.payload, h.end / 1e6, (h.first - h.end) / 1e6,
+                (h.in_order - h.end) / 1e6);
+        if (h.good != h.first) fprintf(stderr, ", damaged, resent copy %.3f us", (h.good - h.end) / 1e6);
+        fprintf(stderr, "\n");
+    }
+    fprintf(stderr, "%s: worst of %llu hits %.3f us to the first transmission (frame %llu), %.3f us in order\n",
+            name.c_str(), (unsigned long long)m.hits_timed, m.worst_latency / 1e6,
+            (unsigned long long)m.worst_latency_serial, m.worst_in_order / 1e6);
+}
+
 std::string Scenario::run(Bench& bench) {
     bench.start();
     for (auto& c : commands) {
         std::string e = execute(bench, c);
-        if (!e.empty()) return "line " + std::to_string(c.line) + " (" + c.words[0] + "): " + e;
-        if (Log::get().errors && !keep_going) return "line " + std::to_string(c.line) + ": " + Log::get().first_error;
+        if (e.empty() && Log::get().errors && !keep_going) e = Log::get().first_error;
+        else if (!e.empty()) e = "(" + c.words[0] + "): " + e;
+        if (!e.empty()) {
+            if (bench.model.check_latency) list_latencies(bench);
+            for (auto& r : reports_) fprintf(stderr, "%s: %s\n", name.c_str(), r.c_str());
+            return "line " + std::to_string(c.line) + (e[0] == '(' ? " " : ": ") + e;
+        }
     }
     std::string e = finish(bench);
+    if (bench.model.check_latency) list_latencies(bench);
     for (auto& r : reports_) fprintf(stderr, "%s: %s\n", name.c_str(), r.c_str());
     if (!e.empty()) return e;
     if (Log::get().errors) return Log::get().first_error + (Log::get().errors > 1 ? " (and " + std::to_string(Log::get().errors - 1) + " more errors)" : "");

@@ -1,6 +1,7 @@
 // Scenario files: plain text, one command a line, run in order
 #pragma once
 #include "bench.h"
+#include <map>
 #include <string>
 #include <vector>
 
@@ -38,6 +39,11 @@ private:
     uint64_t mark_delivered_ = 0, mark_sram_ = 0, mark_fetches_ = 0, mark_reads_ = 0, mark_lookups_ = 0;
     bool checked_counts_ = false, checked_memory_ = false, skip_counts_ = false, skip_memory_ = false;
     std::vector<std::string> reports_;
+    uint64_t mark_turnarounds_ = 0, mark_beats_ = 0;
+    std::map<std::string, double> rates_;   // from the latest "report rates", in M per second
+    uint64_t pick_state_ = 88172645463325252ull;
+    bool latency_listed_ = false;
+    void list_latencies(Bench& bench);
 };
 
 ps_t parse_time(const std::string& s, bool& ok);

@@ -4,6 +4,9 @@
 #include "scenario.h"
 #include <chrono>
 #include <cstring>
+#if VM_TRACE
+#include "verilated_vcd_c.h"
+#endif
 
 int main(int argc, char** argv) {
     const char* file = nullptr;
@@ -29,7 +32,22 @@ int main(int argc, char** argv) {
     VerilatedContext* context = new VerilatedContext;
     context->commandArgs(argc, argv);
     context->quiet(true);
+#if VM_TRACE
+    // A traced build dumps the window TB_VCD_FROM to TB_VCD_TO (us) into TB_VCD
+    VerilatedVcdC* vcd = nullptr;
+    if (getenv("TB_VCD")) context->traceEverOn(true);
+#endif
     VerilatedDevice<Vhuningue_toe> device(context);
+#if VM_TRACE
+    if (getenv("TB_VCD")) {
+        vcd = new VerilatedVcdC;
+        device.top()->trace(vcd, 99);
+        vcd->open(getenv("TB_VCD"));
+        ps_t from = getenv("TB_VCD_FROM") ? us(atof(getenv("TB_VCD_FROM"))) : 0;
+        ps_t to = getenv("TB_VCD_TO") ? us(atof(getenv("TB_VCD_TO"))) : NEVER;
+        device.after_eval = [vcd, from, to](ps_t t) { if (t >= from && t <= to) vcd->dump(t); };
+    }
+#endif
     Bench bench(&device);
     bench.host.link.trace = getenv("TB_LINK_TRACE") != nullptr;
     bench.sram.conflicts_are_warnings = getenv("TB_SRAM_CONFLICT_WARN") != nullptr;
@@ -57,6 +75,9 @@ int main(int argc, char** argv) {
                 (unsigned long long)bench.model.frames_sent, (unsigned long long)bench.model.frames_delivered,
                 (unsigned long long)bench.model.frames_dropped);
     }
+#if VM_TRACE
+    if (vcd) vcd->close();
+#endif
     if (result.empty()) printf("PASS %s\n", scenario.name.c_str());
     else printf("FAIL %s: %s\n", scenario.name.c_str(), result.c_str());
     return result.empty() ? 0 : 1;

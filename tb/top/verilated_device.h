@@ -49,7 +49,9 @@ public:
         p.up_data = top_->up_data;
         p.up_clk = top_->up_clk;
         p.led = top_->led;
+        if (after_eval) after_eval(t);
     }
+    std::function<void(ps_t)> after_eval;   // a trace dump, in a traced build
 
 private:
     VerilatedContext* context_;

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Top-level testbench: model self-test, Verilator build of huningue_toe, CI scenarios.
-# Options: --units adds the unit cross-checks, --long runs tests/cases/long instead.
+# Options: --units adds the unit cross-checks, --long [NAME...] runs tests/cases/long
+# (or the named long runs) instead.
 # Last line: "top: N passed, N failed".
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -100,6 +101,7 @@ fi
 # Scenarios, a few at a time. "--long" runs the long runs instead of the CI set.
 if [ "${1:-}" = --long ]; then
     scenarios=$(ls "$root"/tests/cases/long/*.scn 2>/dev/null)
+    [ $# -gt 1 ] && scenarios=$(for name in "${@:2}"; do echo "$root/tests/cases/long/$name.scn"; done)
     export TB_WALL=${TB_WALL:-36000}
 fi
 if [ -z "$scenarios" ]; then

@@ -76,7 +76,8 @@ are cumulative freed counts, sent at most every 0.5 us and at once for a poll.
 | host frames | every TX_FRAME appears on its port once, in order, bit-exact with a good FCS |
 | link | CRC on every message, sequence order, ALIGN period, credit limits, fetch IDs increasing, write-back masks |
 | time-outs | every wait has a time-out, and a scenario has an overall limit |
-| latency | optional bound on a hit's time from its last byte to wholly on the link |
+| latency | optional bound on a hit's time from its last byte to the last beat of its message's first transmission at the upstream pins, and on a damaged hit's resent copy |
+| rates | frames delivered, SRAM words and cycles, upstream beats and lookups a second since a mark, against a target |
 
 ## Scenario files
 
@@ -94,10 +95,11 @@ lists take `a-b,c`.
 | `allow REASON...` | drop reasons that timing may choose (and `tx_abort`) |
 | `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
 | `conn IDS port P/spread queue Q [key K]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
-| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend vlan V fault F` | frames; each port takes its own share of the connections, so a connection stays on one port |
+| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend vlan V fault F pick random` | frames; each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random |
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
 | `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
-| `expect ack ID within T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
+| `expect ack ID within T`, `check counts/memory/table`, `check latency T [resend T]`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
+| `expect rate NAME atleast/atmost X`, `expect drops none` | rate targets in M a second (`frames`, `sram_words`, `sram_cycles`, `upstream_beats`, `lookups`, `fetches`, and `replay_latency` in us) against the latest `report rates`, and every drop counter at zero |
 
 At the end of every scenario the runner waits for quiet, then checks that every
 command was answered, every host frame was sent (after up to 100 us more, since
@@ -114,7 +116,35 @@ FCS or MAC error, or never seen.
 every `tests/cases/*.scn`, and prints PASS, FAIL, XFAIL or XPASS per line. With
 `--units` it first runs the host against the link units alone (`link_loop_top`) and the
 PHY models against the receive ports alone (`port_loop_top`); `--long` runs
-`tests/cases/long/` instead of the CI set. For diagnosis, `TB_KEEP_GOING=1` runs a
+`tests/cases/long/` instead of the CI set, or only the long runs named after it. For diagnosis, `TB_KEEP_GOING=1` runs a
 scenario on past testbench errors, `TB_LINK_TRACE=1` prints every link message,
 `TB_SRAM_TRACE=N` the first N SRAM operations, and `TB_SRAM_CONFLICT_WARN=1` turns SRAM
 bus conflicts into warnings.
+
+## Hit latency and rates
+
+The host's link end notes, for every upstream message, when the last beat of its
+first transmission was whole at the pins (damaged or not), when its first good copy
+arrived and when the host took it in sequence order. A hit's latency runs from its
+last byte at the PHY to the first of these, the figure that the reply-time bound
+applies to. The other two are listed beside it, so a resend that holds back later
+messages in the host's reorder buffer shows as a larger in-order time. Every run with
+a latency bound prints each timed hit and the worst.
+
+`tests/top/breakdown.sh SCENARIO FROM TO` builds a traced top level, dumps the core's
+stream handshakes between FROM and TO (us) and splits each hit's latency into
+ingress (last byte to descriptor), arbiter hold-off, lookup, cache, frame mover and
+link (mover to the pins).
+
+`report rates` gives the figures since the last `mark`. Frames delivered a second are
+the slope of a least-squares line through the host's delivery times of the frames
+that ended after the mark, leaving out the first and last 5%. The first frames find
+the pipeline empty and the last ones drain it, so a plain first-to-last rate would be
+off by their latency difference, about 140 ppm of an 8.6 ms run, which is more than
+the 100 ppm by which the rate runs' PHYs are fast. SRAM cycles are the
+words at the pins plus one deselect cycle at every change between read and write.
+Upstream beats are the non-idle beats of data blocks, link ACKs included, against the
+90 M a second that the link carries. `make rates` runs the full-size rate runs of
+`tests/cases/long/` (`flow/rates.sh`), two at a time, and fails unless every one
+prints PASS.
+
