@@ -549,10 +549,14 @@ std::string RefModel::compare(const uint64_t drops[REASONS], const uint64_t deli
     return why;
 }
 
-std::vector<ps_t> RefModel::delivery_times(ps_t from) const {
+std::vector<ps_t> RefModel::delivery_times(ps_t from, bool ends) const {
     std::vector<ps_t> times;
-    for (auto& kv : frames_)
-        if (kv.second.state == FS_DELIVERED && kv.second.end_time >= from) times.push_back(kv.second.delivered_time);
+    for (auto& kv : frames_) {
+        const ModelFrame& f = kv.second;
+        if (f.end_time < from || f.state == FS_WITHDRAWN || f.state == FS_QUEUED) continue;
+        if (ends) times.push_back(f.end_time);
+        else if (f.state == FS_DELIVERED) times.push_back(f.delivered_time);
+    }
     std::sort(times.begin(), times.end());
     return times;
 }

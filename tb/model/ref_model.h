@@ -109,8 +109,9 @@ public:
 
     // end of a run
     void finish();
-    // when the host took each delivered frame that ended at or after from, in order
-    std::vector<ps_t> delivery_times(ps_t from) const;
+    // when the host took each delivered frame that ended at or after from, in order,
+    // or (ends) when each frame sent since then ended at its PHY
+    std::vector<ps_t> delivery_times(ps_t from, bool ends = false) const;
     ExpectedCounts expected() const;
     bool all_resolved() const;
     // Counters read from the device against the model; empty string when they agree

@@ -598,7 +598,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             bool least = arg(3) == "atleast";
             if (!least && arg(3) != "atmost") return "expect rate NAME atleast|atmost X";
             char text[200];
-            snprintf(text, sizeof text, "%s %.3f M/s, target %s %.3f M/s", arg(2).c_str(), value,
+            snprintf(text, sizeof text, "%s %.4f M/s, target %s %.4f M/s", arg(2).c_str(), value,
                      least ? "at least" : "at most", limit);
             if (least ? value < limit : value > limit) return text;
             reports_.push_back(std::string("met: ") + text);
@@ -695,18 +695,20 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             // The first frames find the pipeline empty and the last ones drain it, so a
             // plain first-to-last rate is off by their latency difference (about 140 ppm
             // of an 8.6 ms run, more than the PHYs' offset).
-            std::vector<ps_t> times = m.delivery_times(mark_time_);
-            size_t skip = times.size() / 20, n = times.size() - 2 * skip;
-            rates_["frames"] = 0;
-            if (n > 100) {
+            auto sustained = [](const std::vector<ps_t>& times) {
+                size_t skip = times.size() / 20, n = times.size() - 2 * skip;
+                if (n <= 100) return 0.0;
                 double sum_i = 0, sum_t = 0, sum_ii = 0, sum_it = 0;
                 for (size_t i = 0; i < n; i++) {
                     double t = (times[skip + i] - times[skip]) / 1e6;   // us
                     sum_i += i; sum_t += t; sum_ii += (double)i * i; sum_it += i * t;
                 }
                 double slope = (n * sum_it - sum_i * sum_t) / (n * sum_ii - sum_i * sum_i);   // us a frame
-                if (slope > 0) rates_["frames"] = 1 / slope;
-            }
+                return slope > 0 ? 1 / slope : 0.0;
+            };
+            std::vector<ps_t> times = m.delivery_times(mark_time_);
+            rates_["frames"] = sustained(times);
+            rates_["offered"] = sustained(m.delivery_times(mark_time_, true));
             double span = times.size() > 1 ? (times.back() - times.front()) / 1e6 : 0;
             double replay_sum = 0;
             size_t replays = 0;
@@ -714,11 +716,12 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
                 if (r.first >= mark_time_) { replay_sum += (r.second - r.first) / 1e6; replays++; }
             rates_["replay_latency"] = replays ? replay_sum / replays : 0;
             snprintf(text, sizeof text,
-                     "rates: %.3f M frames delivered/s sustained (%zu frames delivered over %.1f us, %.3f M/s first to last), "
+                     "rates: %.4f M frames delivered/s sustained against %.4f M/s ended at the PHYs (%zu frames delivered "
+                     "over %.1f us, %.3f M/s first to last), "
                      "%.3f M SRAM cycles/s with a deselect at each read/write change, %.3f M upstream beats/s of messages "
                      "(%.1f%% of 90 M), %zu replayed frames on the link %.2f us after their last byte on average, "
                      "host fetch latency %.1f us (assumed)",
-                     rates_["frames"], times.size(), span, span > 0 ? (times.size() - 1) / span : 0.0,
+                     rates_["frames"], rates_["offered"], times.size(), span, span > 0 ? (times.size() - 1) / span : 0.0,
                      rates_["sram_cycles"], rates_["upstream_beats"], rates_["upstream_beats"] / 0.9, replays,
                      rates_["replay_latency"], host.fetch_latency / 1e6);
             reports_.push_back(text);

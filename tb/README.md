@@ -141,7 +141,9 @@ the slope of a least-squares line through the host's delivery times of the frame
 that ended after the mark, leaving out the first and last 5%. The first frames find
 the pipeline empty and the last ones drain it, so a plain first-to-last rate would be
 off by their latency difference, about 140 ppm of an 8.6 ms run, which is more than
-the 100 ppm by which the rate runs' PHYs are fast. SRAM cycles are the
+the 100 ppm by which the rate runs' PHY clocks are fast (`ppm -100`, because the
+setting lengthens the clock period). The same fit through the frames' end times at
+the PHYs gives the offered rate beside it. SRAM cycles are the
 words at the pins plus one deselect cycle at every change between read and write.
 Upstream beats are the non-idle beats of data blocks, link ACKs included, against the
 90 M a second that the link carries. `make rates` runs the full-size rate runs of
