@@ -688,6 +688,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             rates_.clear();
             rates_["sram_words"] = (bench.sram.reads + bench.sram.writes - mark_sram_) / seconds / 1e6;
             rates_["sram_cycles"] = rates_["sram_words"] + (bench.sram.turnarounds - mark_turnarounds_) / seconds / 1e6;
+            rates_["sram_writes"] = (bench.sram.writes - (mark_sram_ - mark_reads_)) / seconds / 1e6;
             rates_["upstream_beats"] = (host.link.message_beats_received - mark_beats_) / seconds / 1e6;
             rates_["fetches"] = (host.fetches - mark_fetches_) / seconds / 1e6;
             // Sustained delivery rate: the slope of a least-squares line through the
@@ -718,11 +719,12 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             snprintf(text, sizeof text,
                      "rates: %.4f M frames delivered/s sustained against %.4f M/s ended at the PHYs (%zu frames delivered "
                      "over %.1f us, %.3f M/s first to last), "
-                     "%.3f M SRAM cycles/s with a deselect at each read/write change, %.3f M upstream beats/s of messages "
+                     "%.3f M SRAM cycles/s with a deselect at each read/write change (%.3f M writes/s), "
+                     "%.3f M upstream beats/s of messages "
                      "(%.1f%% of 90 M), %zu replayed frames on the link %.2f us after their last byte on average, "
                      "host fetch latency %.1f us (assumed)",
                      rates_["frames"], rates_["offered"], times.size(), span, span > 0 ? (times.size() - 1) / span : 0.0,
-                     rates_["sram_cycles"], rates_["upstream_beats"], rates_["upstream_beats"] / 0.9, replays,
+                     rates_["sram_cycles"], rates_["sram_writes"], rates_["upstream_beats"], rates_["upstream_beats"] / 0.9, replays,
                      rates_["replay_latency"], host.fetch_latency / 1e6);
             reports_.push_back(text);
             if (register_map.lookups < 0) {
