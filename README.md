@@ -39,6 +39,7 @@ design with Yosys and packs it for the device with nextpnr, and ends with
 | `make synth` | Yosys `synth_ecp5` of the whole design, redone only when a source's content changes; fails on any multiplier block |
 | `make pnr` | nextpnr-ecp5 on four seeds side by side, each judged by `flow/check_timing.py` against every clock |
 | `make model` | the Murphi models (Debian's rumur), outside CI |
+| `make rates` | the five full-size rate runs of the top level in Verilator (tests/cases/long), two at a time, outside CI; fails unless each meets its target |
 | `make full` | the release runs (see the known issues: not yet written) |
 
 `build/` may be a link to a scratch folder. Every result is rebuilt from the
@@ -66,10 +67,11 @@ this commit, unless a run record names another.
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
 | CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
-| Top-level testbench | 24 of 27 CI scenarios pass; frame_sizes, reply_time and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
+| Top-level testbench | 25 of 28 CI scenarios pass at commit 823ef67; frame_sizes, hit_during_flush and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
+| Reply time (first transmission) | met without a flush: 9.56 us (reply_time), 9.48 us (hit_behind_exception); not met during a flush walk, 18.83 us (hit_during_flush) | runs/reply-time |
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
-| Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
+| Rate runs (`make rates`, commit 823ef67) | every frame a hit: met, 5.9530 M frames/s, 71.4 M SRAM words/s, no drop; every frame a miss (5 us host, assumed): not met, 3.59 M frames/s, 25,836 "miss table full" drops; 8 us host: 3.61 M; 16,384 connections with dirty victims: 3.00 M; inserts and removes at line rate: 95.1 M SRAM cycles/s against 87.5 M | runs/rates |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -97,12 +99,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 3. The host link's receive word clock reaches 182.7 MHz alone against the 200 MHz aim (150 MHz clock). The limit is the TRAIN/ALIGN word compare in link_rx_align.
 4. No routed timing, hold figure or bitstream of the whole design exists yet. Both whole-design netlists placed but did not route (runs/pnr-1, runs/pnr-2); the placer's estimates are the only whole-design timing figures (core 44.9 to 51.5 MHz, tx125 75 to 78 MHz, rx ports 99 to 139 MHz, sram125 125 to 126 MHz, link 128 to 165 MHz). The tx125 estimate is far below the 172 MHz that port_tx reaches alone, which points at the spread of one transmit clock domain over both the top and bottom sides at this fill. nextpnr 0.11.1 reports hold violations only where its analysis finds them and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
 5. The release runs are not written: place and route on four seeds from a clean checkout, long Verilator runs at the stated rates, 90% line coverage, the gate-level smoke test and the Icarus four-state reset check. `make full` has no script behind it yet.
-6. The SRAM budget is 0.3 M cycles a second over the 87.5 M it allows (70% of 125 M) while inserts run at line rate, because each update step adds up to two deselect cycles between reads and writes.
+6. The SRAM budget is not met while inserts and removes run beside line-rate lookups (runs/rates, table_updates): 95.1 M cycles a second against the 87.5 M allowed (70% of 125 M), with commands at 0.98 M a second. Each command costs about 21 words and 3 deselect cycles, because besides its update step it takes a lookup slot of its own and writes its key and journal, which the specification's budget of 87.8 M does not count.
 
 ### Function
 
-7. Reply time (scenario reply_time): with four maximum-size hits ending together, the last is wholly on the link 11.69 us after its last byte against the 10 us bound. The testbench counts a message as on the link only when the host holds it in order, so the damaged message's resend holds back the ones behind it. The specification reads the bound as applying to the first transmission, which also still ends late. The lookup takes about 0.59 us against the 0.18 us assumed, and a flush walk holds frame records for about 20 us, so a hit that arrives during a flush also misses the bound.
-8. Line rate is not met when every frame misses (runs/line-rate): 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.58 M frames/s are delivered, and 26,047 of 65,536 frames are dropped under "miss table full". The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). The run with hits, and the run at a longer host latency that shows where drops begin, are not run yet.
+7. Reply time during a flush (scenario hit_during_flush): hits that arrive while a flush-all walks the cache reach the link up to 18.83 us after their last byte against the 10 us bound, because the cache front end serves the walk ahead of frame records (runs/reply-time). Without a flush the first transmission meets the bound (reply_time 9.56 us, hit_behind_exception 9.48 us), but the idle pipeline takes 1.17 us against the 0.60 us assumed, 0.59 us of it in the lookup against 0.18 us. A damaged message's resent copy arrives 11.67 us after its last byte (the specification's bound for it is 15.8 us), and the host takes the messages behind it in order at 11.69 us.
+8. Line rate is not met when frames miss (runs/rates). With every frame a miss and a 5 us host (assumed), 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.59 M frames/s are delivered and 25,836 of 65,536 frames are dropped under "miss table full". An 8 us host gives the same figures, so drops begin below 5 us on this RTL and the onset cannot be placed yet. Over 16,384 connections with dirty victims 3.00 M frames/s are delivered. The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). With every frame a hit, line rate is met.
 9. Core reset by register (scenario reset_core): the link now stays up and traffic resumes, but frames parked or queued when the core is cleared are not counted under "core reset".
 10. Scenario frame_sizes: the FIN-only segment of connection 5, sent on port 1 while its data went to port 0, is counted under "tcp out of order" in some start timings. Whether the cause is cross-port order in the core or the scenario's own timing is not found.
 11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. The message model checked a different rule (a rewind message to the host), so this one is neither model-checked nor tested end to end.
