@@ -148,5 +148,6 @@ words at the pins plus one deselect cycle at every change between read and write
 Upstream beats are the non-idle beats of data blocks, link ACKs included, against the
 90 M a second that the link carries. `make rates` runs the full-size rate runs of
 `tests/cases/long/` (`flow/rates.sh`), two at a time, and fails unless every one
-prints PASS.
+prints PASS. `RATE_RUNS` names a subset, and `TB_WALL` sets each run's wall-clock
+limit (1,800 s).
 

@@ -14,7 +14,7 @@ is an assumed figure in every run.
 | line_rate | 65,536 misses, one per connection, 5 us host (assumed) | 3.589 M | 25,836 miss table full | 71.42 M SRAM words/s; 39.4 M upstream beats/s (43.8%) | 329 s | not met |
 | fetch_latency_8us | as line_rate with an 8 us host (assumed) | 3.614 M | 25,624 miss table full | miss table at 64 of 64 | 334 s | not met |
 | dirty_victims | 65,536 frames over 16,384 connections picked at random, 5 us host (assumed) | 3.002 M | 15,736 miss table full, 17,940 gap | 32.4 M upstream beats/s (36.0% of 90 M) | 346 s | not met |
-| table_updates | hits as hits_line_rate, with 2,000 inserts and 2,000 removes in 4.07 ms | 5.9530 M | none | 95.06 M SRAM cycles/s (target 87.5 M), 92.11 M words | 143 s | not met |
+| table_updates | hits as hits_line_rate, with 2,000 inserts and 2,000 removes in 4.07 ms | 5.9530 M | none to the end of the commands | 95.06 M SRAM cycles/s (target 87.5 M), 92.11 M words | 143 s | not met |
 
 The whole `make rates` took 12 min 48 s with the build.
 
@@ -63,6 +63,11 @@ takes a lookup slot of its own (8 bucket words and a key) and writes its key
 and journal. At 95.1 M the SRAM runs at 76% of its 125 M cycles, above the
 70% the requirements allow, with commands at two thirds of the step rate the
 budget allows.
+
+The drop count of table_updates comes from a rerun of that scenario alone
+after commit 823ef67, with `expect drops none` placed ahead of the SRAM check
+(the run in `make rates` stopped at the SRAM check first). Its figures were
+the same.
 
 ## Checks seen to fail
 
