@@ -2,6 +2,7 @@
 #pragma once
 #include "bench.h"
 #include "reset_watch.h"
+#include <map>
 #include <string>
 #include <vector>
 
@@ -41,6 +42,11 @@ private:
     std::vector<std::string> reports_;
     ResetWatch watch_;
     std::string watch_error_;
+    uint64_t mark_turnarounds_ = 0, mark_beats_ = 0;
+    std::map<std::string, double> rates_;   // from the latest "report rates", in M per second
+    uint64_t pick_state_ = 88172645463325252ull;
+    bool latency_listed_ = false;
+    void list_latencies(Bench& bench);
 };
 
 ps_t parse_time(const std::string& s, bool& ok);

@@ -50,7 +50,9 @@ public:
         p.up_data = top_->up_data;
         p.up_clk = top_->up_clk;
         p.led = top_->led;
+        if (after_eval) after_eval(t);
     }
+    std::function<void(ps_t)> after_eval;   // a trace dump, in a traced build
 
     void* signal(const std::string& scope, const std::string& name) override {
         const VerilatedScope* s = context_->scopeFind(("TOP." + scope).c_str());
