@@ -212,8 +212,8 @@ PLL lock, so the input cannot glitch high.
 =============  =========================================================================  ===========
 Reset          Asserted by                                                                Request bit
 =============  =========================================================================  ===========
-rst_rx[n]      board reset, rx n clock monitor (lost, or more than 1% off), for n = 3     0 to 3
-               also PLL_LR unlocked, core request
+rst_rx[n]      board reset, rx n clock monitor (lost, or more than 1% off), PLL_LL        0 to 3
+               unlocked, for n = 3 also PLL_LR unlocked, core request
 rst_tx125      board reset, PLL_UL unlocked, core request                                 4
 rst_sram       board reset, PLL_UL unlocked, core request                                 5
 rst_link_tx    board reset, PLL_UR unlocked, upstream gearing not started, core request   6

@@ -134,8 +134,10 @@ module toe_resets #(
             else
                 request_level[request_index] <= 1'b0;
 
-    // Domain synchronizers
-    wire [3:0] rx_lock_bad = {~lock_lr, 3'b000};
+    // Domain synchronizers. A PLL_LL lock loss also holds every rx domain, so
+    // that both sides of each port FIFO restart and the port counts clear with
+    // the core.
+    wire [3:0] rx_lock_bad = {~lock_lr | ~lock_ll, {3{~lock_ll}}};
 
     generate
         for (index = 0; index < 4; index = index + 1) begin : rx_reset

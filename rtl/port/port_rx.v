@@ -37,6 +37,7 @@ module port_rx (
     wire        end_crc_ok;
     wire [10:0] end_length;
     wire        end_too_long;
+    wire        line_active;
 
     port_rx_mac mac (
         .clk           (clk_rx),
@@ -51,7 +52,8 @@ module port_rx (
         .end_mac_error (end_mac_error),
         .end_crc_ok    (end_crc_ok),
         .end_length    (end_length),
-        .end_too_long  (end_too_long)
+        .end_too_long  (end_too_long),
+        .line_active   (line_active)
     );
 
     // parser
@@ -123,6 +125,7 @@ module port_rx (
         .end_crc_ok         (end_crc_ok),
         .end_length         (end_length),
         .end_too_long       (end_too_long),
+        .line_active        (line_active),
         .vlan_tagged             (vlan_tagged),
         .vlan_id            (vlan_id),
         .ipv4               (ipv4),

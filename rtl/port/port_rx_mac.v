@@ -20,7 +20,9 @@ module port_rx_mac (
     output reg         end_mac_error,
     output reg         end_crc_ok,
     output reg  [10:0] end_length,
-    output reg         end_too_long
+    output reg         end_too_long,
+
+    output wire        line_active
 );
 
     localparam [2:0] S_WAIT     = 3'd0,
@@ -41,6 +43,8 @@ module port_rx_mac (
         dv_q   <= rx_dv;
         er_q   <= rx_er;
     end
+
+    assign line_active = dv_q;
 
     reg  [2:0]  state;
     reg         error;

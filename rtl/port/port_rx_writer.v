@@ -26,6 +26,7 @@ module port_rx_writer (
     input  wire        end_crc_ok,
     input  wire [10:0] end_length,
     input  wire        end_too_long,
+    input  wire        line_active,
 
     // parser
     input  wire        vlan_tagged,
@@ -130,7 +131,9 @@ module port_rx_writer (
     // frame open across an rx reset
     reg  frame_open;
     reg  reset_delayed;
-    wire inject = reset_delayed & ~rst & frame_open;
+    reg  late_frame;
+    wire late_end = late_frame & ~line_active;
+    wire inject = (reset_delayed & ~rst & frame_open) | late_end;
 
     always @(posedge clk) begin
         reset_delayed <= rst;
@@ -141,6 +144,27 @@ module port_rx_writer (
         else if (end_valid || inject)
             frame_open <= 1'b0;
     end
+
+    // A frame that starts during the reset and is still running when it ends
+    // is skipped by the MAC, so it gets its own DROP_PORT_RESET record when
+    // RX_DV falls. That is at least two cycles after the reset, clear of the
+    // record for a frame cut by the reset. A frame cut by the reset that runs
+    // on past it is that frame, not a new one, unless RX_DV fell in between.
+    reg idle_in_reset;
+
+    always @(posedge clk)
+        if (!rst)
+            idle_in_reset <= 1'b0;
+        else if (!line_active)
+            idle_in_reset <= 1'b1;
+
+    always @(posedge clk)
+        if (rst)
+            late_frame <= 1'b0;
+        else if (reset_delayed)
+            late_frame <= line_active && (!frame_open || idle_in_reset);
+        else if (late_end)
+            late_frame <= 1'b0;
 
     // data word packing
     reg  [2:0]  lane;
