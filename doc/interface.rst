@@ -333,8 +333,8 @@ sender's own receiver has finished training. The receiver tolerates lane
 skew of up to one word time (6.67 ns).
 
 The adapter's receiver loses its lock, and the link goes down, after 8
-blocks within 256 that are neither data blocks nor a good ALIGN or TRAIN
-block, or when no ALIGN or TRAIN block has come for 2,048 blocks. Loss of the
+blocks within any 256 consecutive blocks that are neither data blocks nor a
+good ALIGN or TRAIN block, or when no ALIGN or TRAIN block has come for 2,048 blocks. Loss of the
 forwarded clock, or three TRAIN blocks in a row while up, also takes the link
 down.
 

@@ -1329,7 +1329,7 @@ than the message uses, and a message that finds less is treated as damaged
      - 512
      - FILL, 9 (56 reserved fills use 504)
    * - transmit
-     - 512
+     - 2,048
      - TX_FRAME of 1,518 bytes, 191
    * - command
      - 64
@@ -1341,18 +1341,36 @@ than the message uses, and a message that finds less is treated as damaged
      - 32
      - CREDIT_COUNT, 1
 
+The transmit queue must take every TX_FRAME that the transmit credits allow,
+because the host sends against credits and never sees the queue. Four ports
+with two transmit buffers each allow eight frames in flight, and a frame
+keeps its credit while it waits in the queue. A frame of 1,518 bytes takes a
+header beat and 190 data beats, so eight take 1,528 beats, and the test for
+one more beat than the message uses asks for 1,529. The queue therefore
+holds 2,048 beats of 65 bits in 8 EBR (2048 x 9 mode). With 512 beats it
+held only two such frames, so a consumer held up for long, for example by a
+``snd_nxt`` raise, could make the link NAK a TX_FRAME for lack of room.
+
 Link down and restart
 ---------------------
 
 Any of these takes the link down: loss of the forwarded clock or of the
 upstream word clock, loss of the receiver's lock (8 blocks that are neither
-data nor a good ALIGN or TRAIN block within 256 blocks, or no ALIGN or TRAIN
-block for 2,048 blocks), three TRAIN blocks in a row from the host, replay
-exhaustion, a LINK_INIT that does not come within 16,384 core cycles, and a
+data nor a good ALIGN or TRAIN block within any 256 consecutive blocks, or no
+ALIGN or TRAIN block for 2,048 blocks), three TRAIN blocks in a row from the
+host, replay exhaustion, a LINK_INIT that does not come within 16,384 core cycles, and a
 core reset by lock loss. The MACs and the SRAM table keep running, and every
 frame that needs the host is dropped before commit under "host link down".
 Dirty lines, the write-back buffer, the replay buffer and its sequence state
 are kept.
+
+The 256 blocks are a sliding window, not fixed frames, so the count never
+depends on where a run of bad blocks falls. The receiver keeps the gaps
+between its last eight bad blocks, each counted up to 256, and loses its
+lock on a bad block when the seven newest gaps add up to 255 or less. Eight
+bad blocks in a row therefore always take the lock, and seven never do. For
+example, bad blocks at 10, 100, 150, 200, 240, 250, 260 and 265 take it at
+265 (a span of 255), while the same run starting at 9 does not.
 
 The host's LINK_INIT carries its boot count. If the count equals the one the
 adapter last knew, the restart is warm. Sequence numbers continue, the
@@ -1848,7 +1866,9 @@ buffer, 2,048 beats of 64 bits in 2048 x 9 mode, which takes 8 blocks where
 The first synthesis of each unit alone (``synth_ecp5``) gives more than the
 estimates in two places. ``ctx_unit`` takes 14,583 LUT4 and 92 EBR against
 8,500 and 88, and the host link 17 EBR against 12 (replay buffer 8, message
-and ticket tables 3, downstream queues 6). The transmit path takes 5 EBR,
+and ticket tables 3, downstream queues 6). The transmit queue has since grown
+to 8 EBR (*Downstream flow control*), which brings the host link to 23 EBR and
+the whole design's 142 to 148 of the 208. The transmit path takes 5 EBR,
 2 of them for the held-ACK store, and the register block 3. The first
 synthesis of the whole design, made while ``ctx_unit`` still took 20,725
 LUT4, packs into 70,009 of the 83,640 logic cells (83%) and 142 EBR, and it

@@ -113,12 +113,13 @@ module link_rx #(
         .beat_valid(beat_valid_rx), .beat_data(beat_data_rx), .block_error(block_error_unused));
 
     wire        fifo_full_unused, fifo_empty_unused;
-    wire [5:0]  fifo_space_unused;
+    wire [4:0]  fifo_space_unused;
     wire        in_valid;
     wire [65:0] in_data;
 
-    // the core reads a beat every cycle, faster than the host can send them
-    link_cdc_fifo #(.WIDTH(66), .ADDR_BITS(5)) down_fifo (
+    // The core reads a beat every cycle, faster than the host can send them, so a
+    // few entries are ever in use and 16 leave room for the pointer crossing.
+    link_cdc_fifo #(.WIDTH(66), .ADDR_BITS(4)) down_fifo (
         .clk_w(clk_link_rx), .rst_w(rst_link_rx),
         .wr_en(beat_valid_rx), .wr_data(beat_data_rx),
         .wr_full(fifo_full_unused), .wr_space(fifo_space_unused), .wr_empty(fifo_empty_unused),
@@ -314,21 +315,22 @@ module link_rx #(
         head_need <= early_need;
     end
 
-    wire [9:0] free_fill, free_txf;
+    wire [9:0] free_fill;
+    wire [11:0] free_txf;
     wire [6:0] free_cmd;
     wire [5:0] free_reg, free_credit;
     // The room is sampled with the early decode, a cycle before the header is
     // judged. The last beat of the previous message may be written meanwhile, so
     // one beat more than the message needs is asked for.
-    reg  [9:0] early_room, head_room;
+    reg  [11:0] early_room, head_room;
     always @* begin
         case (early_dest)
-            DEST_FILL:   early_room = free_fill;
-            DEST_CMD:    early_room = {3'd0, free_cmd};
-            DEST_CREDIT: early_room = {4'd0, free_credit};
-            DEST_REG:    early_room = {4'd0, free_reg};
+            DEST_FILL:   early_room = {2'd0, free_fill};
+            DEST_CMD:    early_room = {5'd0, free_cmd};
+            DEST_CREDIT: early_room = {6'd0, free_credit};
+            DEST_REG:    early_room = {6'd0, free_reg};
             DEST_TXF:    early_room = free_txf;
-            default:     early_room = 10'd0;
+            default:     early_room = 12'd0;
         endcase
     end
     always @(posedge clk_core)
@@ -338,7 +340,7 @@ module link_rx #(
     wire        head_sequenced = (beat[63:60] != TYPE_LINK_INIT) && (beat[63:60] != TYPE_LINK_ACK);
     wire        head_is_init   = (beat[63:60] == TYPE_LINK_INIT);
     wire        head_init_cold = !boot_known || (beat[47:16] != known_boot);
-    wire        head_write     = (head_dest != DEST_NONE) && ({1'b0, head_need} < head_room) &&
+    wire        head_write     = (head_dest != DEST_NONE) && ({3'd0, head_need} < head_room) &&
                                  (head_sequenced ? (accepting && head_offset == 12'd0 && !rst_core)
                                                  : (head_is_init && capture_allowed && head_init_cold));
 
@@ -518,7 +520,8 @@ module link_rx #(
         .commit(queue_commit && queue_select[3]), .rewind(queue_rewind && queue_select[3]), .free(free_reg),
         .out_valid(dn_reg_valid), .out_ready(dn_reg_ready), .out_data(dn_reg_data), .out_last(dn_reg_last));
 
-    link_queue #(.ADDR_BITS(9)) transmit_queue (
+    // eight TX_FRAMEs of 1,518 bytes in flight take 8 x 191 beats
+    link_queue #(.ADDR_BITS(11)) transmit_queue (
         .clk(clk_core), .rst(rst_core), .hold(1'b0),
         .wr_en(queue_write && queue_select[4]), .wr_data(held), .wr_last(is_last),
         .commit(queue_commit && queue_select[4]), .rewind(queue_rewind && queue_select[4]), .free(free_txf),

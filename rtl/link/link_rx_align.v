@@ -54,11 +54,13 @@ module link_rx_align #(
     reg  [23:0] history [0:LANES-1];
     reg  [LANES-1:0] unstable;
     reg  [6:0]  target     [0:LANES-1];
-    reg  [4:0]  select     [0:LANES-1];   // window offset in the history, 20 minus the slip
+    reg  [4:0]  slip       [0:LANES-1];   // bits of delay, whole words in [4:2]
     reg  [5:0]  match_run    [0:LANES-1];
     reg  [LANES-1:0] slip_wait;
     reg  [LANES-1:0] slip_hold;
+    reg  [LANES-1:0] slip_settle;
     reg  [LANES-1:0] lane_miss;
+    reg  [LANES-1:0] lane_align;
 
     reg  [39:0] aligned;
     reg  [2:0]  block_word;
@@ -66,7 +68,7 @@ module link_rx_align #(
     reg  [159:0] assembly;
     reg  [199:0] block;
     reg         block_ready;
-    reg  [4:0]  select_min, select_max;
+    reg  [4:0]  slip_min, slip_max;
     reg  [3:0]  spread_lane;
     reg  [4:0]  spread_pick;
     reg         spread_pick_valid;
@@ -115,11 +117,21 @@ module link_rx_align #(
         eye_read <= eye[lane_index];
     end
 
-    // aligned words and the history windows
+    // aligned words, whole words of delay first, then bits
+    reg  [6:0]  segment       [0:LANES-1];
+    reg  [1:0]  segment_shift [0:LANES-1];
     always @(posedge clk) begin
         for (h = 0; h < LANES; h = h + 1) begin
             history[h] <= {rx_word[4*h +: 4], history[h][23:4]};
-            aligned[4*h +: 4] <= history[h][select[h] +: 4];
+            case (slip[h][4:2])
+                3'd0:    segment[h] <= history[h][23:17];
+                3'd1:    segment[h] <= history[h][19:13];
+                3'd2:    segment[h] <= history[h][15:9];
+                3'd3:    segment[h] <= history[h][11:5];
+                default: segment[h] <= history[h][7:1];
+            endcase
+            segment_shift[h] <= slip[h][1:0];
+            aligned[4*h +: 4] <= segment[h][3 - segment_shift[h] +: 4];
         end
     end
 
@@ -136,10 +148,12 @@ module link_rx_align #(
     end
     wire [39:0] word_mismatch = (aligned ^ train_word) & train_word_mask;
 
-    // A lane's mismatch is registered before the search acts on it, so a lane
-    // that slipped waits two words (slip_wait, then slip_hold) for its new word.
+    // The window takes two words and a lane's mismatch is registered before the
+    // search acts on it, so a lane that slipped waits three words (slip_wait,
+    // slip_hold, then slip_settle) for its new word.
     always @(posedge clk) begin
-        slip_hold <= slip_wait;
+        slip_hold   <= slip_wait;
+        slip_settle <= slip_hold;
         for (n = 0; n < LANES; n = n + 1)
             lane_miss[n] <= (word_mismatch[4*n +: 4] != 4'd0);
     end
@@ -157,10 +171,15 @@ module link_rx_align #(
         endcase
     end
 
-    // Each word's compare is registered before it is accumulated, so the block's
-    // verdict and block_ready come a word after the block register is loaded.
-    // The block still holds for the three beats sent after block_ready.
-    reg  word_train_ok, word_align_ok, word_first, word_last;
+    // Each word is compared lane by lane into registers before it is accumulated,
+    // so the block's verdict and block_ready come a word after the block register
+    // is loaded. The block still holds for the three beats sent after block_ready.
+    always @(posedge clk)
+        for (n = 0; n < LANES; n = n + 1)
+            lane_align[n] <= (aligned[4*n +: 4] == align_word[4*n +: 4]);
+    wire word_train_ok = (lane_miss == {LANES{1'b0}});
+    wire word_align_ok = (lane_align == {LANES{1'b1}});
+    reg  word_first, word_last;
     wire train_so_far = word_train_ok && (word_first || train_words_ok);
     wire align_so_far = word_align_ok && (word_first || align_words_ok);
 
@@ -180,13 +199,22 @@ module link_rx_align #(
     // block checks while locked
     wire        block_is_data  = (block[1:0] == 2'b01);
     reg         block_is_align, block_is_train;
-    reg  [7:0]  window_blocks;
-    reg  [3:0]  error_count;
     reg  [11:0] check_age;
     reg  [1:0]  train_run;
     reg  [2:0]  beat_pending;
 
-    wire lose_lock = (error_count == 4'd8) || check_age[11];
+    // Bad blocks are judged over a sliding window. The gaps between the last
+    // eight bad blocks are kept, each saturating at 256, so eight bad blocks fall
+    // within 256 blocks exactly when the newest seven gaps add up to 255 or less.
+    reg  [8:0]  since_bad;
+    reg  [8:0]  gap [0:6];
+    reg  [10:0] gap_sum;
+    reg  [10:0] gap_older;        // gap_sum less the oldest gap, ready a cycle after each change
+    reg         burst;
+    wire [10:0] gap_sum_next = gap_older + {2'd0, since_bad};
+    integer g;
+
+    wire lose_lock = burst || check_age[11];
 
     always @(posedge clk) begin
         dly_move    <= 10'd0;
@@ -201,8 +229,6 @@ module link_rx_align #(
             2'd2: assembly[119:80]  <= aligned;
             default: assembly[159:120] <= aligned;
         endcase
-        word_train_ok  <= (word_mismatch == 40'd0);
-        word_align_ok  <= (aligned == align_word);
         word_first     <= (block_word == 3'd0);
         word_last      <= block_end;
         train_words_ok <= train_so_far;
@@ -321,7 +347,7 @@ module link_rx_align #(
                 for (l = 0; l < LANES; l = l + 1) begin
                     match_run[l] <= 6'd0;
                     if (restart_fresh)
-                        select[l] <= 5'd20;
+                        slip[l] <= 5'd0;
                 end
                 slip_wait <= {LANES{1'b1}};
                 state     <= T_SEARCH;
@@ -332,9 +358,9 @@ module link_rx_align #(
                 count     <= count + 1'b1;
                 slip_wait <= {LANES{1'b0}};
                 for (l = 0; l < LANES; l = l + 1) begin
-                    if (!slip_wait[l] && !slip_hold[l]) begin
+                    if (!slip_wait[l] && !slip_hold[l] && !slip_settle[l]) begin
                         if (lane_miss[l]) begin
-                            select[l]    <= (select[l] == 5'd1) ? 5'd20 : select[l] - 1'b1;
+                            slip[l]      <= (slip[l] == 5'd19) ? 5'd0 : slip[l] + 1'b1;
                             match_run[l]   <= 6'd0;
                             slip_wait[l] <= 1'b1;
                         end else if (!match_run[l][5]) begin
@@ -345,8 +371,8 @@ module link_rx_align #(
                 if (all_matched) begin
                     spread_lane       <= 4'd0;
                     spread_pick_valid <= 1'b0;
-                    select_min        <= 5'd31;
-                    select_max        <= 5'd0;
+                    slip_min          <= 5'd31;
+                    slip_max          <= 5'd0;
                     state             <= T_SPREAD;
                 end else if (count[12]) begin
                     state <= T_HOLD;
@@ -357,14 +383,14 @@ module link_rx_align #(
             // each lane's slip is picked a cycle before it is compared
             T_SPREAD: begin
                 if (spread_lane == LANES && !spread_pick_valid) begin
-                    spread_wide <= (select_max - select_min >= 5'd10);
+                    spread_wide <= (slip_max - slip_min >= 5'd10);
                     state       <= T_JUDGE;
                 end else begin
-                    if (spread_pick_valid && spread_pick < select_min) select_min <= spread_pick;
-                    if (spread_pick_valid && spread_pick > select_max) select_max <= spread_pick;
+                    if (spread_pick_valid && spread_pick < slip_min) slip_min <= spread_pick;
+                    if (spread_pick_valid && spread_pick > slip_max) slip_max <= spread_pick;
                     spread_pick_valid <= (spread_lane != LANES);
                     if (spread_lane != LANES) begin
-                        spread_pick <= select[spread_lane];
+                        spread_pick <= slip[spread_lane];
                         spread_lane <= spread_lane + 1'b1;
                     end
                 end
@@ -419,6 +445,19 @@ module link_rx_align #(
         end
     end
 
+    // gaps between bad blocks, oldest in gap[6]
+    always @(posedge clk) begin
+        gap_older <= gap_sum - {2'd0, gap[6]};
+        if (!locked) begin
+            for (g = 0; g < 7; g = g + 1)
+                gap[g] <= 9'd256;
+        end else if (block_ready && !block_is_data && !block_is_align && !block_is_train) begin
+            gap[0] <= since_bad;
+            for (g = 1; g < 7; g = g + 1)
+                gap[g] <= gap[g - 1];
+        end
+    end
+
     // block decode and error policy
     always @(posedge clk) begin
         beat_valid  <= 1'b0;
@@ -427,8 +466,9 @@ module link_rx_align #(
         // decoding follows the registered locked flag, a cycle behind the state
         if (!locked) begin
             beat_pending  <= 3'd0;
-            window_blocks <= 8'd0;
-            error_count   <= 4'd0;
+            since_bad     <= 9'd256;
+            gap_sum       <= 11'd1792;
+            burst         <= 1'b0;
             check_age     <= 12'd0;
             train_run     <= 2'd0;
             peer_train    <= 1'b0;
@@ -437,10 +477,9 @@ module link_rx_align #(
             else if (block_ready && block_is_train)
                 peer_locked <= block[8];
         end else if (block_ready) begin
-            window_blocks <= window_blocks + 1'b1;
-            if (window_blocks == 8'hFF)
-                error_count <= 4'd0;
             check_age <= check_age + 1'b1;
+            if (!since_bad[8])
+                since_bad <= since_bad + 1'b1;
 
             // the beats are sent from the block register, which holds for four more words
             if (block_is_data) begin
@@ -460,8 +499,10 @@ module link_rx_align #(
                     peer_train <= 1'b1;
             end else begin
                 block_error <= 1'b1;
-                if (window_blocks != 8'hFF && error_count != 4'd8)
-                    error_count <= error_count + 1'b1;
+                since_bad   <= 9'd1;
+                gap_sum     <= gap_sum_next;
+                if (gap_sum_next[10:8] == 3'd0)
+                    burst <= 1'b1;
             end
         end else if (beat_pending != 3'd0) begin
             beat_valid <= 1'b1;

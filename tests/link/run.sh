@@ -40,6 +40,25 @@ else
 fi
 grep -v "finish called" "$out/fifo.log"
 
+# bad-block window: eight bad blocks in a row at each of the 256 phases after
+# lock must take the lock away, and seven (+seven) must not
+if timeout 600 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module window_tb \
+        -Mdir "$out/window" -o window_tb "$root/tests/link/window_tb.v" "$rtl/link_rx_align.v" \
+        > "$out/window.log" 2>&1; then
+    for run in "" +seven; do
+        if timeout 300 "$out/window/window_tb" $run > "$out/window$run.log" 2>&1 \
+                && grep -q "^window: PASS$" "$out/window$run.log"; then
+            echo "window$run: PASS"; pass=$((pass + 1))
+        else
+            grep -E "^(miss|early|window|FAIL)" "$out/window$run.log" | tail -4
+            echo "window$run: FAIL"; fail=$((fail + 1))
+        fi
+    done
+else
+    tail -20 "$out/window.log"
+    echo "window: build FAIL"; fail=$((fail + 1))
+fi
+
 if [ "${1:-}" = "bad" ]; then
     scenarios="traffic writeback"
     mode=bad

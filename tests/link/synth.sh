@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 for unit in ${UNITS:-link_tx link_rx}; do
     yosys -q -l "$out/$unit.yosys.log" \
-        -p "read_verilog $root/rtl/link/*.v; synth_ecp5 -top $unit -json $out/$unit.json; tee -o $out/$unit.stat stat" > /dev/null
+        -p "read_verilog $root/rtl/link/*.v; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; tee -o $out/$unit.stat stat" > /dev/null
     # a missed clock target makes nextpnr exit non-zero; the figures are still reported
     status=0
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" \
@@ -22,4 +22,5 @@ for unit in ${UNITS:-link_tx link_rx}; do
     echo "$unit: nextpnr exit $status"
     grep -E "Max frequency for clock" "$out/$unit.pnr.log" | tail -2
     grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW" "$out/$unit.pnr.log" | head -4
+    grep -E "^ +[0-9]+ +.*(LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4)$|(LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4) +[0-9]+$" "$out/$unit.stat" || true
 done
