@@ -261,6 +261,7 @@ module link_rx #(
     reg  [1:0]  beat_type;
     reg  [63:0] beat;
     reg  [31:0] beat_data_term;
+    reg         beat_upper_zero;
 
     // The CRC is linear, so the data term is formed a stage ahead of the state term.
     wire [31:0] data_term, state_term, start_term;
@@ -273,6 +274,7 @@ module link_rx #(
         beat_type      <= early_type;
         beat           <= early_beat;
         beat_data_term <= data_term;
+        beat_upper_zero <= (early_beat[63:32] == 32'd0);
     end
 
     reg         open;
@@ -348,7 +350,7 @@ module link_rx #(
     wire is_middle = beat_valid && beat_type == BEAT_MIDDLE && open;
     wire is_last   = beat_valid && beat_type == BEAT_LAST && open;
     wire stray     = beat_valid && ((beat_type != BEAT_FIRST && !open) || beat_type == 2'd0);
-    wire crc_good  = (beat[31:0] == ~crc) && (beat[63:32] == 32'd0) && !too_long;
+    wire crc_good  = (beat[31:0] == ~crc) && beat_upper_zero && !too_long;
     wire good_end  = is_last && crc_good;
 
     // a sequenced message that passes commits; one that fails asks for a NAK

@@ -58,7 +58,7 @@ module link_rx_align #(
     reg  [5:0]  match_run    [0:LANES-1];
     reg  [LANES-1:0] slip_wait;
     reg  [LANES-1:0] slip_hold;
-    reg  [LANES-1:0] slip_settle;
+    reg  [LANES-1:0] lane_quiet;
     reg  [LANES-1:0] lane_miss;
     reg  [LANES-1:0] lane_align;
 
@@ -75,7 +75,7 @@ module link_rx_align #(
     reg         spread_wide;
     reg         restart_fresh;    // the first search after centring starts every lane at slip 0
 
-    integer l, h, m, n;
+    integer l, h, m, n, a;
 
     // Eye search state of each lane, {best length, best start, run length, run
     // start}, kept in a small LUT RAM and updated one lane every two cycles (read,
@@ -149,11 +149,15 @@ module link_rx_align #(
     wire [39:0] word_mismatch = (aligned ^ train_word) & train_word_mask;
 
     // The window takes two words and a lane's mismatch is registered before the
-    // search acts on it, so a lane that slipped waits three words (slip_wait,
-    // slip_hold, then slip_settle) for its new word.
+    // search acts on it, so a lane that slipped waits three words for its new
+    // word. lane_quiet says it has not slipped in the last three, and it is
+    // formed from the next slip_wait so that the slip decision starts at a register.
+    wire [LANES-1:0] slip_start = (state == T_SEARCH) ? (lane_quiet & lane_miss) : {LANES{1'b0}};
+    wire [LANES-1:0] slip_wait_next = (state == T_RESTART) ? {LANES{1'b1}} :
+                                      (state == T_SEARCH) ? slip_start : slip_wait;
     always @(posedge clk) begin
-        slip_hold   <= slip_wait;
-        slip_settle <= slip_hold;
+        slip_hold  <= slip_wait;
+        lane_quiet <= ~(slip_wait_next | slip_wait | slip_hold);
         for (n = 0; n < LANES; n = n + 1)
             lane_miss[n] <= (word_mismatch[4*n +: 4] != 4'd0);
     end
@@ -175,8 +179,8 @@ module link_rx_align #(
     // so the block's verdict and block_ready come a word after the block register
     // is loaded. The block still holds for the three beats sent after block_ready.
     always @(posedge clk)
-        for (n = 0; n < LANES; n = n + 1)
-            lane_align[n] <= (aligned[4*n +: 4] == align_word[4*n +: 4]);
+        for (a = 0; a < LANES; a = a + 1)
+            lane_align[a] <= (aligned[4*a +: 4] == align_word[4*a +: 4]);
     wire word_train_ok = (lane_miss == {LANES{1'b0}});
     wire word_align_ok = (lane_align == {LANES{1'b1}});
     reg  word_first, word_last;
@@ -358,8 +362,8 @@ module link_rx_align #(
                 count     <= count + 1'b1;
                 slip_wait <= {LANES{1'b0}};
                 for (l = 0; l < LANES; l = l + 1) begin
-                    if (!slip_wait[l] && !slip_hold[l] && !slip_settle[l]) begin
-                        if (lane_miss[l]) begin
+                    if (lane_quiet[l]) begin
+                        if (slip_start[l]) begin
                             slip[l]      <= (slip[l] == 5'd19) ? 5'd0 : slip[l] + 1'b1;
                             match_run[l]   <= 6'd0;
                             slip_wait[l] <= 1'b1;

@@ -67,6 +67,28 @@ else
     pass "tb_gearing rejects a reversed bit order"
 fi
 
+# The gearing testbench again under Verilator, whose scheduling the top-level
+# testbench shares
+gearing_files="tests/io/tb_gearing.v $models rtl/io/toe_clocks.v rtl/io/gearing_sync.v rtl/io/link_tx_phy.v rtl/io/link_rx_phy.v"
+if timeout 600 verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_gearing -Mdir "$out/gearing_verilator" -o tb_gearing $gearing_files \
+        > "$out/tb_gearing_verilator.build.log" 2>&1; then
+    timeout 600 "$out/gearing_verilator/tb_gearing" > "$out/tb_gearing_verilator.log" 2>&1
+    if grep -q "^PASS tb_gearing" "$out/tb_gearing_verilator.log" && ! grep -q '^FAIL' "$out/tb_gearing_verilator.log"; then
+        pass "tb_gearing under Verilator"
+    else
+        fail "tb_gearing under Verilator (see $out/tb_gearing_verilator.log)"
+    fi
+    timeout 600 "$out/gearing_verilator/tb_gearing" +wrong_order > "$out/tb_gearing_verilator_wrong_order.log" 2>&1
+    if grep -q "^FAIL tb_gearing" "$out/tb_gearing_verilator_wrong_order.log"; then
+        pass "tb_gearing under Verilator rejects a reversed bit order"
+    else
+        fail "tb_gearing under Verilator accepted a reversed bit order"
+    fi
+else
+    fail "tb_gearing does not build under Verilator (see $out/tb_gearing_verilator.build.log)"
+fi
+
 # The overlap check must catch a read directly followed by a write
 if PLUSARGS=+read_then_write SUFFIX=_read_then_write run_bench tb_sram_io tests/io/zbt_sram_model.v \
         $models rtl/io/toe_clocks.v rtl/io/sram_io.v; then
