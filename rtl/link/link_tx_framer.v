@@ -27,7 +27,8 @@ module link_tx_framer (
     localparam [63:0] TRAIN_BEAT2 = 64'h1E2D_3C4B_5A69_7887;
 
     reg  [4:0]   word_phase;     // one-hot word of the block
-    reg  [199:0] block_shift;
+    reg  [199:0] block;
+    reg  [39:0]  word_out;
     reg  [9:0]   block_count;
     reg  [2:0]   beat_clock;
     reg          in_message;
@@ -69,6 +70,7 @@ module link_tx_framer (
     reg          planned_train;
     reg          planned_data;
     reg  [1:0]   planned_count;
+    reg  [2:0]   planned_slots;   // staging registers the block carries
     reg          planned_open;
     reg  [1:0]   planned_shift;   // staging registers refilled from above when the block goes
 
@@ -77,6 +79,8 @@ module link_tx_framer (
             planned_train <= !data_mode || train_request;
             planned_data  <= send_data;
             planned_count <= send_data ? send_count : 2'd0;
+            planned_slots <= {send_data && send_count == 2'd3, send_data && send_count[1],
+                              send_data && send_count != 2'd0};
             planned_shift <= {send_data && send_count == 2'd1,
                               send_data && (send_count == 2'd1 || send_count == 2'd2)};
             planned_open  <= (send_count == 2'd3) ? (stage_type[2] != BEAT_LAST) :
@@ -103,15 +107,15 @@ module link_tx_framer (
             next_block[199:136] = ALIGN_BEAT;
         end else begin
             next_block[1:0] = 2'b01;
-            if (planned_count >= 2'd1) begin
+            if (planned_slots[0]) begin
                 next_block[3:2]   = stage_type[0];
                 next_block[71:8]  = stage_data[0];
             end
-            if (planned_count >= 2'd2) begin
+            if (planned_slots[1]) begin
                 next_block[5:4]    = stage_type[1];
                 next_block[135:72] = stage_data[1];
             end
-            if (planned_count == 2'd3) begin
+            if (planned_slots[2]) begin
                 next_block[7:6]     = stage_type[2];
                 next_block[199:136] = stage_data[2];
             end
@@ -135,7 +139,7 @@ module link_tx_framer (
     always @(posedge clk) begin
         if (rst) begin
             word_phase  <= 5'b00001;
-            block_shift <= 200'd0;
+            word_out    <= 40'd0;
             block_count <= 10'd0;
             data_mode   <= 1'b0;
             in_message  <= 1'b0;
@@ -151,20 +155,26 @@ module link_tx_framer (
             next_slot   <= {stage_count_next == 2'd2, stage_count_next == 2'd1, stage_count_next == 2'd0};
             take_window <= word_phase[4] || word_phase[0] || word_phase[1];
             word_phase  <= {word_phase[3:0], word_phase[4]};
+            word_out    <= ({40{word_phase[0]}} & block[39:0])    | ({40{word_phase[1]}} & block[79:40]) |
+                           ({40{word_phase[2]}} & block[119:80])  | ({40{word_phase[3]}} & block[159:120]) |
+                           ({40{word_phase[4]}} & block[199:160]);
 
             if (block_end) begin
-                block_shift <= next_block;
                 block_count <= block_count + 1'b1;
                 data_mode   <= !train_request;
                 if (planned_train)
                     in_message <= 1'b0;
                 else if (planned_data)
                     in_message <= planned_open;
-            end else begin
-                block_shift <= {40'd0, block_shift[199:40]};
             end
         end
     end
+
+    // The block is loaded whole and sent a word at a time through word_out,
+    // which costs less than shifting all 200 bits.
+    always @(posedge clk)
+        if (block_end)
+            block <= next_block;
 
     // staging registers, shifted by what the block carried
     always @(posedge clk) begin
@@ -190,7 +200,7 @@ module link_tx_framer (
         end
     end
 
-    assign tx_word   = block_shift[39:0];
+    assign tx_word   = word_out;
     assign heartbeat = beat_clock[2];
 endmodule
 `default_nettype wire
