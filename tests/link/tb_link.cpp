@@ -582,6 +582,7 @@ static int drops = 0, warm_pulses = 0, cold_pulses = 0, resends = 0, adapter_nak
 static std::vector<Beats> down_expected[5], down_received[5];
 static Beats down_assembling[5];
 static int ready_percent = 100;
+static bool txf_hold = false;    // the transmit-frame consumer takes nothing
 static long core_cycles = 0, rx_cycles = 0, tx_cycles = 0;
 static u64 time_ps = 0;
 static bool first_cycle_probe = false;
@@ -873,7 +874,7 @@ static void core_edge() {
     top->dn_cmd_ready = (int)(rng() % 100) < ready_percent;
     top->dn_credit_ready = (int)(rng() % 100) < ready_percent;
     top->dn_reg_ready = (int)(rng() % 100) < ready_percent;
-    top->dn_txf_ready = (int)(rng() % 100) < ready_percent;
+    top->dn_txf_ready = !txf_hold && (int)(rng() % 100) < ready_percent;
     top->fill_reserve = 0;
     top->fill_release = 0;
     top->eval();
@@ -1283,6 +1284,34 @@ int main(int argc, char** argv) {
             wait_drained(200);
         }
         CHECK(warm_pulses == 3, "warm %d", warm_pulses);
+        check_upstream(false);
+        check_downstream(false);
+    } else if (scenario == "txf_credit") {
+        // Eight TX_FRAMEs of 1,518 bytes, all that the transmit credits allow, wait
+        // in the transmit queue while its consumer stalls for 100 us. None may be NAKed.
+        traffic(20, 20, 20, 40);
+        wait_drained(200);
+        int naks_before = host.adapter_naks;
+        txf_hold = true;
+        for (int frame = 0; frame < 8; frame++) {
+            long id = next_id++;
+            unsigned len = 1518;
+            Beats m;
+            m.push_back((5ull << 60) | ((u64)(id & 0xFFFF) << 16) | len);
+            for (unsigned k = 0; k < (len + 7) / 8; k++) m.push_back(((u64)id << 16) | k);
+            host.pending.push_back(m);
+            down_expected[4].push_back(m);
+        }
+        traffic(100, 0, 0, 0);
+        printf("  txf_credit: %zu frames unacknowledged at the host, adapter NAKs %d\n", host.unacked.size(),
+               host.adapter_naks - naks_before);
+        CHECK(host.adapter_naks == naks_before, "adapter NAKed %d messages while the transmit queue stalled",
+              host.adapter_naks - naks_before);
+        CHECK(host.pending.empty() && host.unacked.empty(), "host still holds %zu frames unacknowledged",
+              host.pending.size() + host.unacked.size());
+        txf_hold = false;
+        run_us(40);
+        wait_drained(200);
         check_upstream(false);
         check_downstream(false);
     } else if (scenario == "writeback") {
