@@ -48,6 +48,16 @@ after each lane transition so that the receiver's eye search sees real edges. It
 samples the upstream lanes in the middle of each unit interval, finds the word and
 block phase on TRAIN and ALIGN blocks, and checks the ALIGN period once up.
 
+Both directions of the link pass the top level's own gearing, `link_tx_phy` and
+`link_rx_phy`, built from the project's models in `sim/ecp5/` (ODDRX2F, IDDRX2F,
+ECLKSYNCB, CLKDIVF, DCCA and DELAYF), so the receiver trains its DELAYF taps and
+slips its lanes on the bench's own edges. The DELAYF model queues its pending
+output changes itself. Verilator suspends a process for an intra-assignment delay,
+so the plain `Z <= #(delay) A` lost every edge that came while an earlier one was
+still in flight, which corrupted any lane set above 66 taps (1 UI) and left the
+eye search only the taps below that. `tests/io/run.sh` runs the gearing testbench
+under both simulators.
+
 ## Host endpoint
 
 The host receives upstream with selective repeat (it holds later messages until a
