@@ -80,8 +80,8 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | port_tx | tx125 125 / 167, core 90 / 120 | 171 to 189, 151 to 155 | 934 | 2 |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 118.8, 223.3 | 8,081 | 0 |
 | ctx_unit | core 90 / 120 | 81.1 (one seed) | 15,262 | 92 |
-| link_tx | core 90 / 120, word 150 / 200 | 129.0, 208.8 | about 2,150 | 11 |
-| link_rx | core 90 / 120, word 150 / 200 | 154.4, 182.7 | about 2,900 | 6 |
+| link_tx | core 90 / 120, word 150 / 200 | 124.6 and 132.9, 211.0 and 210.6 (two seeds) | 2,138 | 11 |
+| link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 (two seeds) | 2,427 | 12 |
 | tx_path | core 90 / 120 | 122.7 to 126.6 | 4,604 | 5 |
 | regs_stats | core 90 / 120 | 126.9 | 2,708 | 3 |
 | frame_mover, ingress_arb, queue_credits | core 90 / 120 | 169.5, 181.9, 147.1 | 2,110, 1,754, 2,098 | 0 |
@@ -93,8 +93,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 ### Timing and size
 
 1. The core clock is not met. The context cache reaches 81.1 MHz alone (commit 5d0ba95, one seed; 77.4 and 73.0 MHz on two seeds at 1e01a79) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the item-selection chain into the write enables of the 288-bit meta FIFO and the decide stage's choice of the 240-bit operation record. The lookup engine reaches 118.8 MHz against the 120 MHz aim.
-2. The design is larger than the requirements' estimate of about 48,000 LUTs. The first netlist packed into 70,009 of 83,640 logic cells (83%) and routed with neither router1 nor router2 (runs/pnr-1); the second, 64,613 (77%), is in runs/pnr-2. The context cache is 15,262 LUT4 against 8,500, the host link about 5,000 against 3,000, and the transmit side 4,604.
-3. The host link's receive word clock reaches 182.7 MHz alone against the 200 MHz aim (150 MHz clock). The limit is the TRAIN/ALIGN word compare in link_rx_align.
+2. The design is larger than the requirements' estimate of about 48,000 LUTs. The first netlist packed into 70,009 of 83,640 logic cells (83%) and routed with neither router1 nor router2 (runs/pnr-1); the second, 64,613 (77%), is in runs/pnr-2. The context cache is 15,262 LUT4 against 8,500, the host link 4,565 against 3,000 (runs/link-units), and the transmit side 4,604.
 4. No routed timing, hold figure or bitstream of the whole design exists yet. Both whole-design netlists placed but did not route (runs/pnr-1, runs/pnr-2); the placer's estimates are the only whole-design timing figures (core 44.9 to 51.5 MHz, tx125 75 to 78 MHz, rx ports 99 to 139 MHz, sram125 125 to 126 MHz, link 128 to 165 MHz). The tx125 estimate is far below the 172 MHz that port_tx reaches alone, which points at the spread of one transmit clock domain over both the top and bottom sides at this fill. nextpnr 0.11.1 reports hold violations only where its analysis finds them and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
 5. The release runs are not written: place and route on four seeds from a clean checkout, long Verilator runs at the stated rates, 90% line coverage, the gate-level smoke test and the Icarus four-state reset check. `make full` has no script behind it yet.
 6. The SRAM budget is 0.3 M cycles a second over the 87.5 M it allows (70% of 125 M) while inserts run at line rate, because each update step adds up to two deselect cycles between reads and writes.
@@ -109,16 +108,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 12. Strict upstream priority (model finding M3) holds at link_tx's inputs, but a hit still queued before the frame mover does not stop a class-L replay, and no test covers M3 end to end.
 13. A full held-ACK store (128 ACKs) holds the context cache back instead of dropping the ACK. While the link is down, duplicate ACKs can fill it and stall the core.
 14. A tx125 reset flushes the port transmit FIFOs but not the ACKs waiting in the transmit side, which go out afterwards. The specification says the ACK queues are flushed.
-15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
 16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
 17. The register block lacks MDIO access, the PHY link status, the link state and boot count, the transmit counters, deliveries per port, and a count of link reports dropped at a core reset.
-18. The link receiver counts bad blocks in fixed windows of 256 blocks and never counts a bad block on the last block of a window, so 8 bad blocks in a row are missed at 8 of the 256 possible window phases (found by a bench sweep, not in the CI set). Whether the specification's "8 bad blocks within 256" means fixed or sliding windows is not settled.
 19. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
 
 ### External interfaces (doc/timing_budget.rst)
 
 20. SRAM read capture has -0.52 ns of setup margin at the assumed SRAM and board figures, and RGMII receive on port 1 has -0.04 ns. Both rest on assumed figures that the SRAM part and the board must confirm. Write-data hold on back-to-back writes is 0.08 ns.
-21. The DELAYF direction polarity and the 25 ps tap are assumptions of the project's simulation model. The X2 gearing models pass their testbench under Icarus but not under Verilator.
+21. The DELAYF direction polarity and the 25 ps tap are assumptions of the project's simulation model.
 
 ### Checks and tools
 
