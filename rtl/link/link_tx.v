@@ -95,7 +95,7 @@ module link_tx #(
     // ------------------------------------------------------------------
     // crossing to the framer
     wire        fifo_full_unused;
-    wire [5:0]  fifo_space;
+    wire [4:0]  fifo_space;
     wire        fifo_empty;
     reg         fifo_wr;
     reg  [65:0] fifo_wr_data;
@@ -103,7 +103,7 @@ module link_tx #(
     wire [65:0] fifo_data;
     wire        fifo_pop;
 
-    link_cdc_fifo #(.WIDTH(66), .ADDR_BITS(5)) up_fifo (
+    link_cdc_fifo #(.WIDTH(66), .ADDR_BITS(4)) up_fifo (
         .clk_w(clk_core), .rst_w(rst_core_cold),
         .wr_en(fifo_wr), .wr_data(fifo_wr_data),
         .wr_full(fifo_full_unused), .wr_space(fifo_space), .wr_empty(fifo_empty),
@@ -327,7 +327,7 @@ module link_tx #(
     wire        source_last  = source_low ? up_lo_last  : up_hi_last;
 
     // three beats can be on their way into the FIFO behind the space count
-    wire fifo_room    = (fifo_space >= 6'd4);
+    wire fifo_room    = (fifo_space >= 5'd4);
     wire fifo_ok      = !(to_fifo && tx_active) || fifo_room;
     // nothing is accepted while the core side is in reset
     wire fresh_accept = (state == S_FRESH) && source_valid && fifo_ok && !replay_full && !rst_core;

@@ -399,7 +399,10 @@ struct Host {
         }
     }
 
+    long up_beats = 0;                           // beats of every upstream message received
+
     void message(Beats m) {
+        up_beats += (long)m.size();
         if (corrupt_next_up > 0 && m.size() > 4 && (m[0] >> 60) == 1) {
             corrupt_next_up--;
             m[1] ^= 1;
@@ -1286,6 +1289,29 @@ int main(int argc, char** argv) {
         CHECK(warm_pulses == 3, "warm %d", warm_pulses);
         check_upstream(false);
         check_downstream(false);
+    } else if (scenario == "up_rate") {
+        // Class H deliveries of 1,460 bytes offered every core cycle: the upstream
+        // must carry at least 98% of the 89.91 M beats a second left by ALIGN blocks.
+        traffic(20, 0, 0, 0);
+        wait_drained(200);
+        u64 t0 = 0;
+        long beats0 = 0;
+        for (int round = 0; round < 2; round++) {
+            if (round == 1) {
+                t0 = time_ps;
+                beats0 = host.up_beats;
+            }
+            u64 end = time_ps + 40000000ull;
+            while (time_ps < end) {
+                step();
+                while (hi.queue.size() < 4 && open_tickets.size() < 400) add_hi_delivery(1460);
+            }
+        }
+        double rate = (host.up_beats - beats0) / ((time_ps - t0) / 1e6);
+        printf("  up_rate: %.2f M beats/s upstream\n", rate);
+        CHECK(rate >= 0.98 * 89.91, "upstream carries %.2f M beats/s", rate);
+        wait_drained(400);
+        check_upstream(false);
     } else if (scenario == "txf_credit") {
         // Eight TX_FRAMEs of 1,518 bytes, all that the transmit credits allow, wait
         // in the transmit queue while its consumer stalls for 100 us. None may be NAKed.
