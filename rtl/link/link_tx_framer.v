@@ -66,6 +66,8 @@ module link_tx_framer (
     wire align_due = (block_count == 10'd1023);
 
     wire send_data = data_mode && !train_request && !align_due && !stall_message;
+    // A block that carries beats never stalls, so the counts skip stall_message.
+    wire send_beats = data_mode && !train_request && !align_due;
 
     reg          planned_train;
     reg          planned_data;
@@ -78,11 +80,11 @@ module link_tx_framer (
         if (plan_word) begin
             planned_train <= !data_mode || train_request;
             planned_data  <= send_data;
-            planned_count <= send_data ? send_count : 2'd0;
-            planned_slots <= {send_data && send_count == 2'd3, send_data && send_count[1],
-                              send_data && send_count != 2'd0};
-            planned_shift <= {send_data && send_count == 2'd1,
-                              send_data && (send_count == 2'd1 || send_count == 2'd2)};
+            planned_count <= send_beats ? send_count : 2'd0;
+            planned_slots <= {send_beats && send_count == 2'd3, send_beats && send_count[1],
+                              send_beats && send_count != 2'd0};
+            planned_shift <= {send_beats && send_count == 2'd1,
+                              send_beats && (send_count == 2'd1 || send_count == 2'd2)};
             planned_open  <= (send_count == 2'd3) ? (stage_type[2] != BEAT_LAST) :
                              (send_count == 2'd2) ? !closed2 :
                              (send_count == 2'd1) ? !closed1 : in_message;
