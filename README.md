@@ -80,7 +80,7 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | port_tx | tx125 125 / 167, core 90 / 120 | 171 to 189, 151 to 155 | 934 | 2 |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 118.8, 223.3 | 8,081 | 0 |
 | ctx_unit | core 90 / 120 | 81.1 (one seed) | 15,262 | 92 |
-| link_tx | core 90 / 120, word 150 / 200 | 124.6 and 132.9, 211.0 and 210.6 (two seeds) | 2,138 | 11 |
+| link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (two seeds) | 2,062 | 11 |
 | link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 (two seeds) | 2,427 | 12 |
 | tx_path | core 90 / 120 | 122.7 to 126.6 | 4,604 | 5 |
 | regs_stats | core 90 / 120 | 126.9 | 2,708 | 3 |
@@ -93,7 +93,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 ### Timing and size
 
 1. The core clock is not met. The context cache reaches 81.1 MHz alone (commit 5d0ba95, one seed; 77.4 and 73.0 MHz on two seeds at 1e01a79) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the item-selection chain into the write enables of the 288-bit meta FIFO and the decide stage's choice of the 240-bit operation record. The lookup engine reaches 118.8 MHz against the 120 MHz aim.
-2. The design is larger than the requirements' estimate of about 48,000 LUTs. The first netlist packed into 70,009 of 83,640 logic cells (83%) and routed with neither router1 nor router2 (runs/pnr-1); the second, 64,613 (77%), is in runs/pnr-2. The context cache is 15,262 LUT4 against 8,500, the host link 4,565 against 3,000 (runs/link-units), and the transmit side 4,604.
+2. The design is larger than the requirements' estimate of about 48,000 LUTs. The first netlist packed into 70,009 of 83,640 logic cells (83%) and routed with neither router1 nor router2 (runs/pnr-1); the second, 64,613 (77%), is in runs/pnr-2. The context cache is 15,262 LUT4 against 8,500, the host link 4,489 against 3,000 (runs/link-units), and the transmit side 4,604.
 4. No routed timing, hold figure or bitstream of the whole design exists yet. Both whole-design netlists placed but did not route (runs/pnr-1, runs/pnr-2); the placer's estimates are the only whole-design timing figures (core 44.9 to 51.5 MHz, tx125 75 to 78 MHz, rx ports 99 to 139 MHz, sram125 125 to 126 MHz, link 128 to 165 MHz). The tx125 estimate is far below the 172 MHz that port_tx reaches alone, which points at the spread of one transmit clock domain over both the top and bottom sides at this fill. nextpnr 0.11.1 reports hold violations only where its analysis finds them and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
 5. The release runs are not written: place and route on four seeds from a clean checkout, long Verilator runs at the stated rates, 90% line coverage, the gate-level smoke test and the Icarus four-state reset check. `make full` has no script behind it yet.
 6. The SRAM budget is 0.3 M cycles a second over the 87.5 M it allows (70% of 125 M) while inserts run at line rate, because each update step adds up to two deselect cycles between reads and writes.

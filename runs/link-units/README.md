@@ -2,7 +2,7 @@
 
 link_tx and link_rx were synthesized and placed and routed out of context on
 seeds 1 and 2, first at commit 19838bc and then after the changes (link_rx at
-493079b, link_tx at 99b22d7).
+493079b, link_tx at 12c3c7c).
 
 ## Command and tools
 
@@ -22,20 +22,20 @@ was run with the same script, the flag added, on the old RTL.
 | Unit | Run | LUT4 | CCU2C | FF | LUT RAM (DPR16X4) | EBR | Word clock (MHz) | Core (MHz) |
 |---|---|---|---|---|---|---|---|---|
 | link_tx | 19838bc | 2,179 | 235 | 1,496 | 37 | 11 | 208.3, 212.8 | 137.8, 126.7 |
-| link_tx | 99b22d7 | 2,138 | 235 | 1,539 | 37 | 11 | 211.0, 210.6 | 124.6, 132.9 |
+| link_tx | 12c3c7c | 2,062 | 235 | 1,526 | 20 | 11 | 224.0, 214.8 | 132.0, 131.9 |
 | link_rx | 19838bc | 2,722 | 300 | 2,346 | 110 | 6 | 191.5, 178.7 | 122.1, 132.1 |
 | link_rx | 493079b | 2,427 | 317 | 2,534 | 93 | 12 | 204.1, 210.9 | 129.1, 129.7 |
 
-Frequencies are seed 1, then seed 2. The host link went from 4,901 to 4,565
-LUT4 and from 7,353 to 6,957 logic cells placed (TRELLIS_COMB, seed 1), while
+Frequencies are seed 1, then seed 2. The host link went from 4,901 to 4,489
+LUT4 and from 7,353 to 6,779 logic cells placed (TRELLIS_COMB, seed 1), while
 it gained the sliding bad-block window and a transmit queue four times the
 size.
 
 ```
 Info: Max frequency for clock 'clk_link_rx': 204.12 MHz (PASS at 200.00 MHz)
 Info: Max frequency for clock    'clk_core': 129.13 MHz (PASS at 120.00 MHz)
-Info: Max frequency for clock 'clk_link_tx': 211.01 MHz (PASS at 200.00 MHz)
-Info: Max frequency for clock    'clk_core': 124.56 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk_link_tx': 223.96 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock    'clk_core': 132.00 MHz (PASS at 120.00 MHz)
 ```
 
 ## Cause and fix
@@ -52,8 +52,13 @@ offsets in a 24-bit history, a 20-way shifter per lane (66 LUT4). The offset
 is now whole words, then bits, in two registered stages (about 40 LUT4), and a
 lane that slipped waits one word longer. The downstream crossing FIFO went
 from 32 to 16 entries, since the core reads a beat every cycle and a handful
-of entries are ever in use. In the upstream framer the 200-bit block no longer
-shifts but is sent a word at a time through an output register.
+of entries are ever in use. The upstream one also went to 16 entries: the link
+test up_rate measures 88.82 M beats a second with 16 entries and with 32, and
+51.42 M with 8. In the upstream framer the 200-bit block no longer shifts but
+is sent a word at a time through an output register. At 99b22d7 the link_tx
+word clock missed on seed 1 (198.1 MHz) through the framer's plan, whose
+beat counts waited for the stall test; they no longer do, since a block that
+carries beats never stalls.
 
 The transmit queue grew from 512 to 2,048 beats, which takes 8 EBR instead of
 2 (the arithmetic is in the specification, *Downstream flow control*). The
