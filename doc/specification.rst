@@ -1368,7 +1368,8 @@ The 256 blocks are a sliding window, not fixed frames, so the count never
 depends on where a run of bad blocks falls. The receiver keeps the gaps
 between its last eight bad blocks, each counted up to 256, and loses its
 lock on a bad block when the seven newest gaps add up to 255 or less. Eight
-bad blocks in a row therefore always take the lock, and seven never do. For
+bad blocks in a row therefore take the lock wherever they fall, and a run of
+seven with no other bad block within 256 blocks of it never does. For
 example, bad blocks at 10, 100, 150, 200, 240, 250, 260 and 265 take it at
 265 (a span of 255), while the same run starting at 9 does not.
 
