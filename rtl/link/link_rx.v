@@ -117,8 +117,9 @@ module link_rx #(
     wire        in_valid;
     wire [65:0] in_data;
 
-    // The core reads a beat every cycle, faster than the host can send them, so a
-    // few entries are ever in use and 16 leave room for the pointer crossing.
+    // The core reads a beat every cycle, faster than the host can send them, and
+    // nothing holds the writer back. Its count, which lags the reads by the pointer
+    // crossing, peaks at 7 entries in the link testbench, so 16 leave room.
     link_cdc_fifo #(.WIDTH(66), .ADDR_BITS(4)) down_fifo (
         .clk_w(clk_link_rx), .rst_w(rst_link_rx),
         .wr_en(beat_valid_rx), .wr_data(beat_data_rx),

@@ -127,5 +127,18 @@ module link_tb_top (
         .ack_request_valid(ack_request_valid), .ack_request_nak(ack_request_nak),
         .ack_request_seq(ack_request_seq), .ack_request_taken(ack_request_taken),
         .stat_message_error(stat_message_error), .stat_nak_sent(stat_nak_sent), .stat_link_down(stat_link_down));
+
+    // The downstream crossing FIFO has no back-pressure and the upstream one is
+    // written only with room, so a write into either while it is full is an error.
+    always @(posedge clk_link_rx)
+        if (receive.down_fifo.wr_en && receive.down_fifo.full_flag) begin
+            $display("FAIL downstream crossing FIFO written while full");
+            $fatal;
+        end
+    always @(posedge clk_core)
+        if (transmit.up_fifo.wr_en && transmit.up_fifo.full_flag) begin
+            $display("FAIL upstream crossing FIFO written while full");
+            $fatal;
+        end
 endmodule
 `default_nettype wire
