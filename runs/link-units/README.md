@@ -51,8 +51,10 @@ Most of the saving is the lane window. Each lane picked 4 bits at any of 20
 offsets in a 24-bit history, a 20-way shifter per lane (66 LUT4). The offset
 is now whole words, then bits, in two registered stages (about 40 LUT4), and a
 lane that slipped waits one word longer. The downstream crossing FIFO went
-from 32 to 16 entries, since the core reads a beat every cycle and a handful
-of entries are ever in use. The upstream one also went to 16 entries: the link
+from 32 to 16 entries. The core reads a beat every cycle and nothing holds the
+writer back, and the writer's count peaks at 7 entries over the link scenarios,
+whose testbench now stops on a write into a full crossing FIFO (with 8 entries
+every scenario does). The upstream one also went to 16 entries: the link
 test up_rate measures 88.82 M beats a second with 16 entries and with 32, and
 51.42 M with 8. In the upstream framer the 200-bit block no longer shifts but
 is sent a word at a time through an output register. At 99b22d7 the link_tx
