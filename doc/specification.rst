@@ -1869,7 +1869,7 @@ estimates in two places. ``ctx_unit`` takes 14,583 LUT4 and 92 EBR against
 8,500 and 88, and the host link 17 EBR against 12 (replay buffer 8, message
 and ticket tables 3, downstream queues 6). The transmit queue has since grown
 to 8 EBR (*Downstream flow control*), which brings the host link to 23 EBR and
-the whole design's 142 to 148 of the 208. The transmit path takes 5 EBR,
+the whole design's synthesis from 141 to 147 of the 208. The transmit path takes 5 EBR,
 2 of them for the held-ACK store, and the register block 3. The first
 synthesis of the whole design, made while ``ctx_unit`` still took 20,725
 LUT4, packs into 70,009 of the 83,640 logic cells (83%) and 142 EBR, and it

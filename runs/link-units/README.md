@@ -38,6 +38,10 @@ Info: Max frequency for clock 'clk_link_tx': 223.96 MHz (PASS at 200.00 MHz)
 Info: Max frequency for clock    'clk_core': 132.00 MHz (PASS at 120.00 MHz)
 ```
 
+The whole design (`flow/synth.sh`, `synth_ecp5 -nowidelut`) went from 48,076
+LUT4, 4,361 CCU2C, 1,197 LUT RAM cells and 141 EBR at 19838bc to 47,752, 4,378,
+1,163 and 147 with these changes alone, about 10 minutes on one core each.
+
 ## Cause and fix
 
 The receive word clock was held by the TRAIN and ALIGN word compares: the
