@@ -202,7 +202,7 @@ Each bus runs IEEE 802.3 clause 22 frames with MDC at 2.25 MHz. The adapter
 polls the basic status register (register 1) of each PHY and shows its link
 bit in a register. A single read or write of any PHY register can be
 requested through registers. A poll and a requested access on the same bus
-never overlap, and their order is free.
+never overlap, and the Registers section gives their order.
 
 
 SRAM port
@@ -660,125 +660,215 @@ Registers
 Registers are 64 bits wide at 16-bit addresses, read and written with
 REG_REQ and REG_RSP. Requests are executed one at a time in arrival order,
 and responses return in the same order. A read of an unused address returns
-zero, and a write to it is ignored.
+zero, and a write to it is ignored. Bits not named read as zero.
 
 Times are in core cycles of 11.1 ns.
 
+The reset value is the value after configuration and after a core reset by
+lock loss. The configuration registers, miss_use, operations and the MDIO
+registers also return to it at a core reset by register. The snapshot and
+stats_status registers and every counter keep their values through a core
+reset by register, and host_link follows the link, which that reset leaves
+up.
+
 .. list-table:: Register map
    :header-rows: 1
-   :widths: 16 18 10 20 36
+   :widths: 14 16 9 14 13 34
 
    * - Address
      - Name
      - Access
      - Reset value
+     - Width, wrap
      - Contents
    * - 0x0000
      - ident
      - R
      - 0x48554E49_00010000
+     - 64
      - identification and version
    * - 0x0001
      - status
      - R
      -
+     - 23
      - [0] link up, [15:8] queues with a credit, [18:16] stash entries in
        use, [22:20] highest stash use seen
    * - 0x0002
      - exception_queue
      - RW
      - 7
+     - 3
      - [2:0] exception queue
    * - 0x0003
      - poll_interval
      - RW
      - 900 (10 us)
+     - 16
      - [15:0] credit poll interval
    * - 0x0004
      - miss_timeout
      - RW
      - 3,600 (40 us)
+     - 16
      - [15:0] miss timeout
    * - 0x0005
      - reset_request
      - W, reads 0
      - 0
+     - 9
      - one bit per domain, a 1 resets it: [3:0] rx0 to rx3, [4] tx125,
        [5] sram125, [6] link_tx, [7] link_rx, [8] core
    * - 0x0006
      - snapshot
      - RW
      - 0
-     - write [0] = 1 to start a snapshot. Read [0] busy, [1] done, cleared
-       when the next snapshot starts
+     - [63:32] wraps
+     - write [0] = 1 to start a snapshot. Read [0] busy, [1] done, [2]
+       abandoned by a core reset, [63:32] core cycles from the start to the
+       end of the last snapshot, or so far while busy. A start clears [2:1]
+       and [63:32]
    * - 0x0007
      - stats_status
      - R, W1C
      - 0
+     - 1
      - [0] a statistics event was lost
    * - 0x0008
      - miss_use
      - R
      - 0
+     - 15
      - [6:0] miss entries in use, [14:8] highest use since the last core
        reset
    * - 0x0009
      - operations
      - R
      - 0
-     - [31:0] context pipeline operations issued since the last core
-       reset, wrapping
+     - 32, wraps
+     - [31:0] context pipeline operations issued since the last core reset
+   * - 0x000A
+     - phy_status
+     - R
+     - 0
+     - 9
+     - [3:0] link bit of PHY0 to PHY3 at its last poll, [8] ``phy_int_n``
+       asserted (low)
+   * - 0x000B
+     - host_link
+     - R
+     - 0
+     - 64
+     - [0] link up, [1] training, [2] LINK_INIT exchange, [63:32] the host
+       boot count the adapter last knew, 0 after configuration
+   * - 0x000C, 0x000E
+     - mdio_command
+     - RW
+     - 0
+     - 27
+     - bus 0, bus 1. A write starts one clause 22 access: [15:0] data to
+       write, [20:16] register, [25:21] PHY address, [26] 1 write, 0 read. A
+       write while the bus is busy is ignored. Reads return the last command
+       taken
+   * - 0x000D, 0x000F
+     - mdio_status
+     - R
+     - 0
+     - 18
+     - bus 0, bus 1: [15:0] data of the last read, [16] busy, [17] the last
+       read found no PHY (the second turnaround bit was not low)
    * - 0x1000 + 32\ *p* + *r*
      - drops
      - R
      - 0
+     - 48, wraps
      - port *p*, drop reason *r* (0 to 20) of the specification
+   * - 0x1000 + 32\ *p* + 28
+     - port deliveries
+     - R
+     - 0
+     - 48, wraps
+     - deliveries of frames received on port *p* acknowledged by the host,
+       whatever their kind
+   * - 0x1000 + 32\ *p* + 29
+     - frames sent
+     - R
+     - 0
+     - 48, wraps
+     - frames that port *p* sent whole, ACKs and host frames
+   * - 0x1000 + 32\ *p* + 30
+     - frames aborted
+     - R
+     - 0
+     - 48, wraps
+     - frames of port *p* ended with TX_ER or discarded from its queue at a
+       tx125 reset
    * - 0x1000 + 32\ *p* + 31
      - frames received
      - R
      - 0
+     - 48, wraps
      - records written by port *p*, any verdict, overflows excluded
    * - 0x1080 + *q*
      - deliveries
      - R
      - 0
+     - 48, wraps
      - deliveries of queue *q* acknowledged by the host
    * - 0x1088 + *q*
      - credit drops
      - R
      - 0
+     - 48, wraps
      - frames of queue *q* dropped for lack of credit
    * - 0x1090 to 0x1099
      - table and link events
      - R
      - 0
+     - 48, wraps
      - in order: inserts, failed inserts, removes, lookups, upstream
        resends, NAKs received, NAKs sent, warm restarts, cold restarts,
        fills discarded
+   * - 0x109A
+     - stale reports
+     - R
+     - 0
+     - 48, wraps
+     - delivery and write-back reports of messages sent before a core reset
+       by register, dropped after it
 
-Every counter is 48 bits in [47:0], wraps, and is never cleared by a read. A
-counter read passes through the same read-add-write pipeline as the
+Every counter is 48 bits in [47:0], wraps to zero, and is never cleared by a
+read. A counter read passes through the same read-add-write pipeline as the
 increments, so it counts every event accepted before it and none after, all
-48 bits from one RAM word. Events still queued are counted later. An event
-is lost only if one source keeps up more than about one event every 2 cycles
-for tens of cycles, and then stats_status[0] is set. A core reset by
-register drops the few events still queued. A core reset by lock loss clears
+48 bits from one RAM word. Events still queued are counted later, within
+about 60 cycles. Drop events wait in a queue of 17 per source, and an event
+is lost only if one source keeps up more than about one drop every 2 cycles
+for tens of cycles. Then stats_status[0] is set. Every other count is taken
+from a running count and cannot be lost. A core reset by lock loss clears
 every counter together.
 
 The overflow count of a port is added to its drop reason 6 and not to its
 frames received. With the adapter idle, the frames sent to the four ports
-equal the deliveries of all queues plus all the drop counters.
+equal the deliveries of all queues plus all the drop counters, and the
+deliveries of all queues equal those of all ports.
 
 A write of reset_request is answered before the reset begins. Bit 8 starts
 a core reset by register, and the other bits reset their domain alone, as
 the specification's Resets section describes.
 
-The following are not in the register block yet: MDIO accesses and the PHY
-link status, the link state and the known boot count, and the counts of
-ACKs, host frames, SRAM words, cache hits and misses, installs, write-backs,
-miss timeouts, restores, upstream and downstream messages, CRC, sync and
-ALIGN errors, link downs and the delivery and write-back reports dropped at a
-core reset by register.
+Each MDIO bus polls register 1 of its PHYs in turn, one poll every 1 ms,
+and all of its PHYs back to back after a reset and after each falling edge of
+``phy_int_n``. A requested access waits for a poll in progress and goes
+before the next one. It takes 64 MDC periods (28.4 us), so the host polls
+mdio_status until [16] is clear, writes the command, and polls again for the
+result. For example, writing 0x0041_0000 to 0x000C reads register 1 of
+PHY 2, and mdio_status then holds 0x796D with [16] clear for a PHY whose link
+is up.
+
+The following are not in the register block yet: the counts of ACKs and host
+frames apart, SRAM words, cache hits and misses, installs, write-backs, miss
+timeouts, restores, upstream and downstream messages, CRC, sync and ALIGN
+errors and link downs.
 
 
 Concurrent requests
@@ -861,4 +951,10 @@ below, or the order is free where it says so.
    * - SRAM read and write of one word
      - In issue order. The read returns the last value written before it.
    * - MDIO poll and requested access
-     - Never overlap on a bus. Their order is free.
+     - Never overlap on a bus. A requested access waits for a poll in
+       progress and goes before the next one.
+   * - MDIO command while the bus is busy
+     - Ignored. mdio_command keeps the command taken before.
+   * - snapshot and core reset by register
+     - The snapshot stops, a SNAPSHOT message cut by the reset ends with a
+       wrong CRC, and snapshot[2] is set. Counters lose no event.

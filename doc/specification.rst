@@ -1386,8 +1386,9 @@ numbered as the register map places them. A read returns the value before or
 after a concurrent increment, never a mix, because the whole counter is read
 in one EBR access. Counters wrap and are never cleared by a read. Counts kept
 in another clock domain cross to the core as gray-coded counts and are added
-there. The miss-table use, its peak and the count of context operations
-issued are plain registers beside the statistics.
+there. The counting side is reset only with the statistics, so no event is
+lost at a core reset by register. The miss-table use, its peak and the count
+of context operations issued are plain registers beside the statistics.
 
 A snapshot request copies the slot arrays and the stash from the SRAM on
 idle SRAM cycles, and the credit table on idle core cycles, as SNAPSHOT
@@ -1472,9 +1473,9 @@ the command, credit and register queues, whose messages the host has already
 seen acknowledged. ``link_tx`` takes no new message, ends one it has half
 taken with a wrong CRC so that the host drops it, and goes on sending and
 resending what its replay buffer holds. Delivery and write-back reports for
-messages sent before the reset are dropped and counted, and that count has no
-statistics slot yet. The REG_RSP of the register write that starts the reset
-is sent before the reset begins. A lock-loss reset loses every dirty line, so
+messages sent before the reset are dropped and counted under stale reports.
+The REG_RSP of the register write that starts the reset is sent before the
+reset begins. A lock-loss reset loses every dirty line, so
 host memory may hold a ``rcv_nxt`` older than data the host has already
 received. The host must bring such contexts up to date by context update
 before it expects those connections to make progress.

@@ -20,3 +20,10 @@ if grep -Eq '(MULT18X18D|ALU54B)$' "$out/utilisation.txt"; then
     echo "synth: the netlist holds a multiplier block" >&2
     exit 1
 fi
+
+# A latch is never intended: an inferred one fails here, named from the log.
+if grep -E '^Warning: Latch inferred|^Latch inferred' "$out/yosys.log" >&2 \
+        || grep -Eiq 'DLATCH|LATCH' "$out/utilisation.txt"; then
+    echo "synth: a latch was inferred" >&2
+    exit 1
+fi

@@ -3,12 +3,14 @@
 // Register file behind REG_REQ/REG_RSP messages, and the 48-bit statistics
 // counters. The counters live in one block RAM and change only through a
 // three-stage read-add-write pipeline that forwards the two results not yet
-// readable, so it takes one event or counter read every cycle. Drop events
-// queue per source, and every other count (frame and overflow deltas,
-// deliveries, credit drops, table and link pulses) accumulates in its own
-// pending register that a scan hands to the pipeline when it is idle.
+// readable, so it takes one event or counter read every cycle. Drop events,
+// which name any of 84 counters, wait in a short queue per source. Every
+// other count is a running count, from a port or kept here in eight bits, and
+// a scan hands its growth since the last visit to the pipeline.
 // A counter read enters the same pipeline, so it returns the value after
 // every event accepted before it and none after, all 48 bits from one word.
+// The counting side is reset only with the statistics, so a core reset by
+// register loses no event.
 module regs_stats #(
     parameter DROP_PORTS = 4
 ) (
@@ -34,16 +36,30 @@ module regs_stats #(
     input  wire                      snapshot_done,
 
     input  wire                      link_up,
+    input  wire [2:0]                link_state,
+    input  wire [31:0]               host_boot_count,
     input  wire [7:0]                credit_ok,
     input  wire [2:0]                stash_used,
     input  wire [6:0]                miss_entries,
     input  wire                      operation_issued,
 
+    input  wire [3:0]                phy_link,
+    input  wire                      phy_interrupt,
+    output reg  [1:0]                mdio_command_valid,
+    output reg  [26:0]               mdio_command,
+    input  wire [1:0]                mdio_busy,
+    input  wire [1:0]                mdio_no_answer,
+    input  wire [31:0]               mdio_read_data,
+
     input  wire [DROP_PORTS-1:0]     drop_valid,
     input  wire [5*DROP_PORTS-1:0]   drop_reason,
     input  wire [2*DROP_PORTS-1:0]   drop_port,
 
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [127:0]              frames_count,
+    input  wire [127:0]              sent_count,
+    input  wire [127:0]              aborted_count,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [63:0]               overflow_count,
 
     input  wire                      credit_drop_valid,
@@ -52,33 +68,47 @@ module regs_stats #(
     input  wire                      note_valid,
     input  wire [9:0]                note_ticket,
     input  wire [2:0]                note_queue,
+    input  wire [1:0]                note_port,
     input  wire                      dlv_done_valid,
     input  wire [9:0]                dlv_done_ticket,
     input  wire                      dlv_done_discarded,
 
-    input  wire [9:0]                stat_pulse
+    input  wire [9:0]                stat_pulse,
+    input  wire [1:0]                stale_reports
 );
 
     localparam [3:0]  TYPE_REG_REQ = 4'd4;
     localparam [3:0]  TYPE_REG_RSP = 4'd5;
 
-    localparam [15:0] ADDR_IDENT      = 16'h0000;
-    localparam [15:0] ADDR_STATUS     = 16'h0001;
-    localparam [15:0] ADDR_EXCEPTION  = 16'h0002;
-    localparam [15:0] ADDR_POLL       = 16'h0003;
-    localparam [15:0] ADDR_MISS       = 16'h0004;
-    localparam [15:0] ADDR_RESET      = 16'h0005;
-    localparam [15:0] ADDR_SNAPSHOT   = 16'h0006;
-    localparam [15:0] ADDR_STATS      = 16'h0007;
-    localparam [15:0] ADDR_MISS_USE   = 16'h0008;
-    localparam [15:0] ADDR_OPERATIONS = 16'h0009;
-    localparam [7:0]  PAGE_COUNTERS   = 8'h10;
+    localparam [15:0] ADDR_IDENT         = 16'h0000;
+    localparam [15:0] ADDR_STATUS        = 16'h0001;
+    localparam [15:0] ADDR_EXCEPTION     = 16'h0002;
+    localparam [15:0] ADDR_POLL          = 16'h0003;
+    localparam [15:0] ADDR_MISS          = 16'h0004;
+    localparam [15:0] ADDR_RESET         = 16'h0005;
+    localparam [15:0] ADDR_SNAPSHOT      = 16'h0006;
+    localparam [15:0] ADDR_STATS         = 16'h0007;
+    localparam [15:0] ADDR_MISS_USE      = 16'h0008;
+    localparam [15:0] ADDR_OPERATIONS    = 16'h0009;
+    localparam [15:0] ADDR_PHY           = 16'h000A;
+    localparam [15:0] ADDR_HOST_LINK     = 16'h000B;
+    localparam [15:0] ADDR_MDIO0_COMMAND = 16'h000C;
+    localparam [15:0] ADDR_MDIO0_STATUS  = 16'h000D;
+    localparam [15:0] ADDR_MDIO1_COMMAND = 16'h000E;
+    localparam [15:0] ADDR_MDIO1_STATUS  = 16'h000F;
+    localparam [7:0]  PAGE_COUNTERS      = 8'h10;
 
     localparam [63:0] IDENT = 64'h4855_4E49_0001_0000;
 
-    // Scanned sources: 4 frame deltas, 4 overflow deltas, 8 deliveries,
-    // 8 credit drops, 10 pulses
-    localparam SLOTS = 34;
+    localparam LANES = DROP_PORTS;
+
+    // Scanned sources: 4 each of frames, overflows, frames sent and frames
+    // aborted from the ports, then the local counts, which are 8 deliveries
+    // by queue, 8 credit drops, 4 deliveries by port, 10 pulses and the
+    // stale link reports
+    localparam SLOTS      = 47;
+    localparam PORT_SLOTS = 16;
+    localparam LOCALS     = 31;
 
     //------------------------------------------------------------------
     // Counter pipeline
@@ -88,24 +118,24 @@ module regs_stats #(
 
     reg        select_valid;
     reg [7:0]  select_index;
-    reg [31:0] select_amount;
+    reg [15:0] select_amount;
     reg        select_read;
     reg        select_clear;
 
     reg        op_valid;
     reg [7:0]  op_index;
-    reg [31:0] op_amount;
+    reg [15:0] op_amount;
     reg        op_read;
     reg        op_clear;
 
     reg        s1_valid, s1_read, s1_clear;
     reg [7:0]  s1_index;
-    reg [31:0] s1_amount;
+    reg [15:0] s1_amount;
     reg [47:0] ram_q;
 
     reg        s2_valid, s2_read, s2_clear;
     reg [7:0]  s2_index;
-    reg [31:0] s2_amount;
+    reg [15:0] s2_amount;
     reg [47:0] s2_ram;
 
     reg        v1, v2;
@@ -114,7 +144,7 @@ module regs_stats #(
 
     wire [47:0] s2_base = (v1 && index1 == s2_index) ? result1 :
                           (v2 && index2 == s2_index) ? result2 : s2_ram;
-    wire [47:0] s2_result = s2_clear ? 48'd0 : s2_base + {16'd0, s2_amount};
+    wire [47:0] s2_result = s2_clear ? 48'd0 : s2_base + {32'd0, s2_amount};
 
     // Read and write sit in separate processes: a collision needs no defined
     // result, because the pipeline forwards the write that shares the read's edge.
@@ -125,8 +155,9 @@ module regs_stats #(
         if (s2_valid)
             counters[s2_index] <= s2_result;
 
+    // A read in flight at a core reset is forgotten, as its request is.
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_stats) begin
             op_valid <= 1'b0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
@@ -134,30 +165,35 @@ module regs_stats #(
             v2       <= 1'b0;
         end else begin
             op_valid  <= select_valid;
-            op_index  <= select_index;
-            op_amount <= select_amount;
-            op_read   <= select_read;
-            op_clear  <= select_clear;
-
             s1_valid  <= op_valid;
-            s1_index  <= op_index;
-            s1_amount <= op_amount;
-            s1_read   <= op_read;
-            s1_clear  <= op_clear;
-
             s2_valid  <= s1_valid;
-            s2_index  <= s1_index;
-            s2_amount <= s1_amount;
-            s2_read   <= s1_read;
-            s2_clear  <= s1_clear;
-            s2_ram    <= ram_q;
+            v1        <= s2_valid;
+            v2        <= v1;
+        end
 
-            v1      <= s2_valid;
-            index1  <= s2_index;
-            result1 <= s2_result;
-            v2      <= v1;
-            index2  <= index1;
-            result2 <= result1;
+        op_index  <= select_index;
+        op_amount <= select_amount;
+        op_clear  <= select_clear;
+        s1_index  <= op_index;
+        s1_amount <= op_amount;
+        s1_clear  <= op_clear;
+        s2_index  <= s1_index;
+        s2_amount <= s1_amount;
+        s2_clear  <= s1_clear;
+        s2_ram    <= ram_q;
+        index1    <= s2_index;
+        result1   <= s2_result;
+        index2    <= index1;
+        result2   <= result1;
+
+        if (rst) begin
+            op_read <= 1'b0;
+            s1_read <= 1'b0;
+            s2_read <= 1'b0;
+        end else begin
+            op_read <= select_read;
+            s1_read <= op_read;
+            s2_read <= s1_read;
         end
     end
 
@@ -165,6 +201,7 @@ module regs_stats #(
     // Clear sweep after a statistics reset
     //------------------------------------------------------------------
 
+    // The sweep also zeroes the scan's record of what it has taken.
     reg       clearing;
     reg [7:0] clear_index;
 
@@ -180,122 +217,28 @@ module regs_stats #(
     end
 
     //------------------------------------------------------------------
-    // Drop event queues, a head register and sixteen stored per source
+    // Deliveries: the queue and port of each ticket, kept from its note
+    // until the host acknowledges it
     //------------------------------------------------------------------
 
-    reg  [6:0] drop_store [0:16*DROP_PORTS-1];
-    reg  [3:0] drop_write [0:DROP_PORTS-1];
-    reg  [3:0] drop_read [0:DROP_PORTS-1];
-    reg  [4:0] drop_stored [0:DROP_PORTS-1];
-    reg  [6:0] drop_head [0:DROP_PORTS-1];
-    reg  [DROP_PORTS-1:0] drop_pending;
-    reg  [DROP_PORTS-1:0] drop_take;
-    reg        events_lost;
-    reg        lost_now;
-    reg        clear_lost;
-    reg [47:0] counter_value;
-    reg        counter_ready;
-    reg [DROP_PORTS-1:0]   refill, from_store, to_store;
-    reg [7*DROP_PORTS-1:0] code;
-    integer    s, t;
-
-    always @(*)
-        for (s = 0; s < DROP_PORTS; s = s + 1) begin
-            code[7*s +: 7] = {drop_port[2*s +: 2], drop_reason[5*s +: 5]};
-            refill[s]      = drop_take[s] || !drop_pending[s];
-            from_store[s]  = refill[s] && (drop_stored[s] != 5'd0);
-            to_store[s]    = drop_valid[s] && !(refill[s] && !from_store[s]) &&
-                             (drop_stored[s] != 5'd16 || from_store[s]);
-        end
-
-    always @(posedge clk) begin
-        lost_now <= 1'b0;
-        if (rst) begin
-            drop_pending <= {DROP_PORTS{1'b0}};
-            for (s = 0; s < DROP_PORTS; s = s + 1) begin
-                drop_write[s]  <= 4'd0;
-                drop_read[s]   <= 4'd0;
-                drop_stored[s] <= 5'd0;
-            end
-        end else begin
-            for (s = 0; s < DROP_PORTS; s = s + 1) begin
-                // Head register
-                if (from_store[s]) begin
-                    drop_head[s]    <= drop_store[16*s + {28'd0, drop_read[s]}];
-                    drop_read[s]    <= drop_read[s] + 4'd1;
-                    drop_pending[s] <= 1'b1;
-                end else if (refill[s]) begin
-                    drop_head[s]    <= code[7*s +: 7];
-                    drop_pending[s] <= drop_valid[s];
-                end
-
-                // Storage behind it
-                if (to_store[s]) begin
-                    drop_store[16*s + {28'd0, drop_write[s]}] <= code[7*s +: 7];
-                    drop_write[s] <= drop_write[s] + 4'd1;
-                end
-                if (drop_valid[s] && !(refill[s] && !from_store[s]) && !to_store[s])
-                    lost_now <= 1'b1;
-                drop_stored[s] <= drop_stored[s] + {4'd0, to_store[s]} - {4'd0, from_store[s]};
-            end
-        end
-    end
-
-    // Round robin among the heads, starting after the one served last
-    reg [DROP_PORTS-1:0] last_served;
-    reg [DROP_PORTS-1:0] drop_grant;
-    reg                  drop_any;
-    reg [6:0]            drop_code;
-
-    always @(*) begin
-        drop_grant = {DROP_PORTS{1'b0}};
-        drop_any   = 1'b0;
-        for (s = 0; s < DROP_PORTS; s = s + 1)
-            if (last_served[s])
-                for (t = 1; t <= DROP_PORTS; t = t + 1)
-                    if (!drop_any && drop_pending[(s + t) % DROP_PORTS]) begin
-                        drop_grant[(s + t) % DROP_PORTS] = 1'b1;
-                        drop_any = 1'b1;
-                    end
-        drop_code = 7'd0;
-        for (s = 0; s < DROP_PORTS; s = s + 1)
-            if (drop_grant[s])
-                drop_code = drop_code | drop_head[s];
-    end
-
-    //------------------------------------------------------------------
-    // Pending counts and the scan
-    //------------------------------------------------------------------
-
-    reg [31:0] frames_seen [0:3];
-    reg [15:0] overflow_seen [0:3];
-    reg [15:0] pending [8:SLOTS-1];
-    reg [5:0]  scan;
-    integer    k;
-    reg        taken_valid;
-    reg [5:0]  taken_slot;
-    reg [31:0] taken_amount;
-
-    // Deliveries count when the host acknowledges them, so the queue of each
-    // ticket is kept from its note until then.
     // The table read is registered once more, as block RAM output is slow.
-    reg [2:0] ticket_queue [0:1023];
-    reg [2:0] done_read;
-    reg [2:0] done_queue;
+    reg [4:0] ticket_table [0:1023];
+    reg [4:0] done_read;
+    reg [4:0] done_entry;
     reg       done_pending;
     reg       done_valid;
 
     always @(posedge clk)
         if (note_valid)
-            ticket_queue[note_ticket] <= note_queue;
+            ticket_table[note_ticket] <= {note_port, note_queue};
 
     always @(posedge clk) begin
-        done_read  <= ticket_queue[dlv_done_ticket];
-        done_queue <= done_read;
+        done_read  <= ticket_table[dlv_done_ticket];
+        done_entry <= done_read;
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_stats) begin
             done_pending <= 1'b0;
             done_valid   <= 1'b0;
         end else begin
@@ -304,83 +247,193 @@ module regs_stats #(
         end
     end
 
-    reg [SLOTS-1:0] bump;
+    //------------------------------------------------------------------
+    // Drop event queues, a head register and sixteen stored per source
+    //------------------------------------------------------------------
+
+    wire [LANES-1:0]   lane_pending;
+    wire [7*LANES-1:0] lane_head;
+    wire [LANES-1:0]   lane_lost;
+    reg  [LANES-1:0]   lane_take;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : queue
+            reg [6:0] store [0:15];
+            reg [3:0] write_point;
+            reg [3:0] read_point;
+            reg [4:0] stored;
+            reg [6:0] head;
+            reg       head_valid;
+
+            wire [6:0] code       = {drop_port[2*lane +: 2], drop_reason[5*lane +: 5]};
+            wire       valid      = drop_valid[lane];
+            wire       refill     = lane_take[lane] || !head_valid;
+            wire       from_store = refill && (stored != 5'd0);
+            wire       bypass     = refill && !from_store;
+            wire       to_store   = valid && !bypass && (stored != 5'd16 || from_store);
+
+            assign lane_pending[lane]     = head_valid;
+            assign lane_head[7*lane +: 7] = head;
+            assign lane_lost[lane]        = valid && !bypass && !to_store;
+
+            always @(posedge clk)
+                if (to_store)
+                    store[write_point] <= code;
+
+            always @(posedge clk) begin
+                if (rst_stats) begin
+                    write_point <= 4'd0;
+                    read_point  <= 4'd0;
+                    stored      <= 5'd0;
+                    head_valid  <= 1'b0;
+                end else begin
+                    if (from_store) begin
+                        head       <= store[read_point];
+                        read_point <= read_point + 4'd1;
+                        head_valid <= 1'b1;
+                    end else if (refill) begin
+                        head       <= code;
+                        head_valid <= valid;
+                    end
+                    if (to_store)
+                        write_point <= write_point + 4'd1;
+                    stored <= stored + {4'd0, to_store} - {4'd0, from_store};
+                end
+            end
+        end
+    endgenerate
+
+    // Round robin among the heads: the lowest waiting one above the lane
+    // served last, or failing that the lowest of all
+    reg  [LANES-1:0] last_served;
+    wire [LANES-1:0] lane_one   = {{LANES-1{1'b0}}, 1'b1};
+    wire [LANES-1:0] lane_above = lane_pending & ~((last_served << 1) - lane_one);
+    wire [LANES-1:0] lane_grant = (|lane_above) ? (lane_above & (~lane_above + lane_one))
+                                                : (lane_pending & (~lane_pending + lane_one));
+    reg  [6:0]       lane_index;
+    integer          pick;
+
     always @(*) begin
-        bump = {SLOTS{1'b0}};
-        if (done_valid)
-            bump[6'd8 + {3'd0, done_queue}] = 1'b1;
-        if (credit_drop_valid)
-            bump[6'd16 + {3'd0, credit_drop_queue}] = 1'b1;
-        bump[33:24] = stat_pulse;
+        lane_index = 7'd0;
+        for (pick = 0; pick < LANES; pick = pick + 1)
+            lane_index = lane_index | ({7{lane_grant[pick]}} & lane_head[7*pick +: 7]);
     end
 
-    // Candidate from the scan, one cycle ahead of the pipeline
-    reg        candidate_valid;
-    reg [5:0]  candidate_slot;
-    reg [31:0] candidate_amount;
-    reg [31:0] slot_amount;
-    reg [31:0] scanned_amount;
-    reg [5:0]  scanned_slot;
-    reg [31:0] frames_delta [0:3];
-    reg [15:0] overflow_delta [0:3];
+    //------------------------------------------------------------------
+    // Running counts and the scan
+    //------------------------------------------------------------------
 
-    // The scan reads registered values only: the port deltas are formed a
-    // cycle ahead, and a slot is visited again only after SLOTS cycles.
-    always @(posedge clk)
-        for (k = 0; k < 4; k = k + 1) begin
-            frames_delta[k]   <= frames_count[32*k +: 32] - frames_seen[k];
-            overflow_delta[k] <= overflow_count[16*k +: 16] - overflow_seen[k];
-        end
+    // Local counts run from the statistics reset, so an event in a core
+    // reset still counts. Each source gives at most one a cycle, or two for
+    // the stale reports, so eight bits cover several scan rounds.
+    reg [LOCALS-1:0] local_event;
+    reg [7:0]        local_count [0:LOCALS-1];
+    integer          kind;
 
     always @(*) begin
-        if (scan < 6'd4)
-            slot_amount = frames_delta[scan[1:0]];
-        else if (scan < 6'd8)
-            slot_amount = {16'd0, overflow_delta[scan[1:0]]};
+        for (kind = 0; kind < 8; kind = kind + 1) begin
+            local_event[kind]     = done_valid && done_entry[2:0] == kind[2:0];
+            local_event[8 + kind] = credit_drop_valid && credit_drop_queue == kind[2:0];
+        end
+        for (kind = 0; kind < 4; kind = kind + 1)
+            local_event[16 + kind] = done_valid && done_entry[4:3] == kind[1:0];
+        local_event[29:20] = stat_pulse;
+        local_event[30]    = 1'b0;
+    end
+
+    always @(posedge clk)
+        if (rst_stats) begin
+            for (kind = 0; kind < LOCALS; kind = kind + 1)
+                local_count[kind] <= 8'd0;
+        end else begin
+            for (kind = 0; kind < LOCALS - 1; kind = kind + 1)
+                local_count[kind] <= local_count[kind] + {7'd0, local_event[kind]};
+            local_count[LOCALS - 1] <= local_count[LOCALS - 1] + {6'd0, stale_reports};
+        end
+
+    // Port counts by their low 16 bits, which the scan revisits long
+    // before they can wrap
+    reg  [5:0]  scan;
+    reg  [15:0] scan_count;
+    wire [4:0]  local_index = scan[4:0] - 5'd16;
+    reg  [15:0] seen [0:63];
+    reg  [15:0] seen_count;
+
+    always @(*) begin
+        if (scan[5:4] != 2'd0)
+            scan_count = {8'd0, local_count[local_index]};
         else
-            slot_amount = {16'd0, pending[scan]};
+            case (scan[3:2])
+                2'd0:    scan_count = frames_count[32*scan[1:0] +: 16];
+                2'd1:    scan_count = overflow_count[16*scan[1:0] +: 16];
+                2'd2:    scan_count = sent_count[32*scan[1:0] +: 16];
+                default: scan_count = aborted_count[32*scan[1:0] +: 16];
+            endcase
     end
 
     function [7:0] slot_counter;
         input [5:0] slot;
         begin
-            if (slot < 6'd4)
-                slot_counter = {1'b0, slot[1:0], 5'd31};
-            else if (slot < 6'd8)
-                slot_counter = {1'b0, slot[1:0], 5'd6};
-            else if (slot < 6'd24)
-                slot_counter = {4'h8, 4'd0} + {2'd0, slot - 6'd8};
+            if (slot < 6'd16)
+                case (slot[3:2])
+                    2'd0:    slot_counter = {1'b0, slot[1:0], 5'd31};
+                    2'd1:    slot_counter = {1'b0, slot[1:0], 5'd6};
+                    2'd2:    slot_counter = {1'b0, slot[1:0], 5'd29};
+                    default: slot_counter = {1'b0, slot[1:0], 5'd30};
+                endcase
+            else if (slot < 6'd32)
+                slot_counter = {4'h8, slot[3:0]};
+            else if (slot < 6'd36)
+                slot_counter = {1'b0, slot[1:0], 5'd28};
             else
-                slot_counter = 8'h90 + {2'd0, slot - 6'd24};
+                slot_counter = 8'h90 + {2'd0, slot - 6'd36};
         end
     endfunction
 
-    // Operation select: sweep, register read, drop event, scanned count
+    // Sample, then growth since the last take, then the candidate
+    reg        sampled_valid;
+    reg [5:0]  sampled_slot;
+    reg [15:0] sampled_count;
+    reg        candidate_valid;
+    reg [5:0]  candidate_slot;
+    reg [15:0] candidate_count;
+    reg [15:0] candidate_amount;
+    reg        taken_valid;
+    reg [5:0]  taken_slot;
+    reg [15:0] taken_count;
+    wire [15:0] growth     = sampled_count - seen_count;
+    wire        pulse_slot = (sampled_slot >= PORT_SLOTS);
+
+    //------------------------------------------------------------------
+    // Operation select: sweep, register read, queued event, scanned count
+    //------------------------------------------------------------------
+
     reg        read_request;
     reg [7:0]  read_index;
     wire       take_read      = !clearing && read_request;
-    // The choice between a drop and a scanned count looks only at whether
-    // any drop waits, to keep the round robin out of the pending counters'
+    // The choice between a queued event and a scanned count looks only at
+    // whether any event waits, to keep the round robin out of the scan's
     // paths.
     reg        prefer_scan;
-    wire       some_drop      = |drop_pending;
-    wire       take_drop      = !clearing && !read_request && some_drop && !(candidate_valid && prefer_scan);
-    wire       take_candidate = !clearing && !read_request && candidate_valid && !take_drop;
+    wire       some_event     = |lane_pending;
+    wire       take_event     = !clearing && !read_request && some_event && !(candidate_valid && prefer_scan);
+    wire       take_candidate = !clearing && !read_request && candidate_valid && !take_event;
 
     always @(*) begin
-        drop_take     = take_drop ? drop_grant : {DROP_PORTS{1'b0}};
-        select_valid  = clearing || read_request || some_drop || candidate_valid;
+        lane_take     = take_event ? lane_grant : {LANES{1'b0}};
+        select_valid  = clearing || read_request || some_event || candidate_valid;
         select_read   = take_read;
         select_clear  = clearing;
-        select_amount = 32'd0;
+        select_amount = 16'd0;
         select_index  = 8'd0;
         if (clearing)
             select_index = clear_index;
         else if (read_request)
             select_index = read_index;
-        else if (take_drop) begin
-            select_index  = {1'b0, drop_code};
-            select_amount = 32'd1;
+        else if (take_event) begin
+            select_index  = {1'b0, lane_index};
+            select_amount = 16'd1;
         end else begin
             select_index  = slot_counter(candidate_slot);
             select_amount = candidate_amount;
@@ -388,64 +441,107 @@ module regs_stats #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_stats) begin
             scan            <= 6'd0;
-            scanned_amount  <= 32'd0;
+            sampled_valid   <= 1'b0;
             candidate_valid <= 1'b0;
             taken_valid     <= 1'b0;
             prefer_scan     <= 1'b0;
-            last_served     <= {1'b1, {DROP_PORTS-1{1'b0}}};
-            for (k = 8; k < SLOTS; k = k + 1)
-                pending[k] <= 16'd0;
+            last_served     <= {1'b1, {LANES-1{1'b0}}};
         end else begin
-            // Drops and scanned counts take turns when both wait
-            if (some_drop && candidate_valid && !clearing && !read_request)
+            // Events and scanned counts take turns when both wait
+            if (some_event && candidate_valid && !clearing && !read_request)
                 prefer_scan <= !prefer_scan;
 
-            if (take_drop)
-                last_served <= drop_grant;
+            if (take_event)
+                last_served <= lane_grant;
 
-            // A taken count leaves its pending register a cycle later, well
-            // before the scan comes back to the same slot.
-            taken_valid  <= take_candidate;
-            taken_slot   <= candidate_slot;
-            taken_amount <= candidate_amount;
-            for (k = 8; k < SLOTS; k = k + 1)
-                pending[k] <= pending[k] + {15'd0, bump[k]}
-                              - ((taken_valid && taken_slot == k[5:0]) ? taken_amount[15:0] : 16'd0);
+            scan          <= (scan == SLOTS - 1) ? 6'd0 : scan + 6'd1;
+            sampled_valid <= !clearing;
+            sampled_slot  <= scan;
+            sampled_count <= scan_count;
 
-            // A candidate not taken this cycle is simply dropped and found again
-            scanned_amount   <= slot_amount;
-            scanned_slot     <= scan;
-            candidate_valid  <= (scanned_amount != 32'd0);
-            candidate_slot   <= scanned_slot;
-            candidate_amount <= scanned_amount;
-            scan             <= (scan == SLOTS - 1) ? 6'd0 : scan + 6'd1;
-        end
-    end
+            // A candidate not taken this cycle is simply dropped and found
+            // again on the next round.
+            candidate_valid  <= sampled_valid && (growth & (pulse_slot ? 16'h00FF : 16'hFFFF)) != 16'd0;
+            candidate_slot   <= sampled_slot;
+            candidate_count  <= sampled_count;
+            candidate_amount <= growth & (pulse_slot ? 16'h00FF : 16'hFFFF);
 
-    // Delta trackers follow the port counts across a core reset
-    always @(posedge clk) begin
-        if (rst_stats) begin
-            for (k = 0; k < 4; k = k + 1) begin
-                frames_seen[k]   <= 32'd0;
-                overflow_seen[k] <= 16'd0;
-            end
-        end else if (taken_valid) begin
-            if (taken_slot < 6'd4)
-                frames_seen[taken_slot[1:0]] <= frames_seen[taken_slot[1:0]] + taken_amount;
-            else if (taken_slot < 6'd8)
-                overflow_seen[taken_slot[1:0]] <= overflow_seen[taken_slot[1:0]] + taken_amount[15:0];
+            // The take is recorded a cycle later, well before the scan
+            // comes back to the same slot.
+            taken_valid <= take_candidate;
+            taken_slot  <= candidate_slot;
+            taken_count <= candidate_count;
         end
     end
 
     always @(posedge clk) begin
-        if (rst || rst_stats)
+        seen_count <= seen[scan];
+        if (clearing)
+            seen[clear_index[5:0]] <= 16'd0;
+        else if (taken_valid)
+            seen[taken_slot] <= taken_count;
+    end
+
+    reg events_lost;
+    reg clear_lost;
+
+    always @(posedge clk) begin
+        if (rst_stats)
             events_lost <= 1'b0;
-        else if (lost_now)
+        else if (|lane_lost)
             events_lost <= 1'b1;
         else if (clear_lost)
             events_lost <= 1'b0;
+    end
+
+    // Counter read result, caught as it leaves the pipeline
+    reg [47:0] counter_value;
+    reg        counter_ready;
+
+    always @(posedge clk) begin
+        if (rst)
+            counter_ready <= 1'b0;
+        else
+            counter_ready <= s2_valid && s2_read;
+        if (s2_valid && s2_read)
+            counter_value <= s2_base;
+    end
+
+    //------------------------------------------------------------------
+    // Snapshot status, kept across a core reset by register
+    //------------------------------------------------------------------
+
+    reg        snapshot_busy;
+    reg        snapshot_finished;
+    reg        snapshot_abandoned;
+    reg [31:0] snapshot_cycles;
+    reg        snapshot_begin;
+
+    always @(posedge clk) begin
+        if (rst_stats) begin
+            snapshot_busy      <= 1'b0;
+            snapshot_finished  <= 1'b0;
+            snapshot_abandoned <= 1'b0;
+            snapshot_cycles    <= 32'd0;
+        end else if (rst) begin
+            if (snapshot_busy)
+                snapshot_abandoned <= 1'b1;
+            snapshot_busy <= 1'b0;
+        end else begin
+            if (snapshot_busy)
+                snapshot_cycles <= snapshot_cycles + 32'd1;
+            if (snapshot_begin) begin
+                snapshot_busy      <= 1'b1;
+                snapshot_finished  <= 1'b0;
+                snapshot_abandoned <= 1'b0;
+                snapshot_cycles    <= 32'd0;
+            end else if (snapshot_done && snapshot_busy) begin
+                snapshot_busy     <= 1'b0;
+                snapshot_finished <= 1'b1;
+            end
+        end
     end
 
     //------------------------------------------------------------------
@@ -463,14 +559,13 @@ module regs_stats #(
     reg [7:0]  req_tag;
     reg [15:0] req_address;
     reg        req_write;
-    reg [15:0] req_value;
+    reg [26:0] req_value;
     reg [1:0]  wait_count;
     reg [8:0]  reset_pending;
-    reg        snapshot_busy;
-    reg        snapshot_finished;
     reg [2:0]  stash_peak;
     reg [6:0]  miss_peak;
     reg [31:0] operations;
+    reg [26:0] mdio_last [0:1];
 
     assign dn_reg_ready = !rst && ((req_state == REQ_HEADER) || (req_state == REQ_DATA) || (req_state == REQ_SKIP));
 
@@ -479,50 +574,57 @@ module regs_stats #(
     reg [63:0] register_value;
     always @(*) begin
         case (req_address)
-            ADDR_IDENT:     register_value = IDENT;
-            ADDR_STATUS:    register_value = {41'd0, stash_peak, 1'b0, stash_used, credit_ok, 7'd0, link_up};
-            ADDR_EXCEPTION: register_value = {61'd0, exception_queue};
-            ADDR_POLL:      register_value = {48'd0, poll_interval};
-            ADDR_MISS:      register_value = {48'd0, miss_timeout};
-            ADDR_SNAPSHOT:  register_value = {62'd0, snapshot_finished, snapshot_busy};
-            ADDR_STATS:     register_value = {63'd0, events_lost};
-            ADDR_MISS_USE:  register_value = {48'd0, 1'b0, miss_peak, 1'b0, miss_entries};
-            ADDR_OPERATIONS: register_value = {32'd0, operations};
-            default:        register_value = 64'd0;
+            ADDR_IDENT:         register_value = IDENT;
+            ADDR_STATUS:        register_value = {41'd0, stash_peak, 1'b0, stash_used, credit_ok, 7'd0, link_up};
+            ADDR_EXCEPTION:     register_value = {61'd0, exception_queue};
+            ADDR_POLL:          register_value = {48'd0, poll_interval};
+            ADDR_MISS:          register_value = {48'd0, miss_timeout};
+            ADDR_SNAPSHOT:      register_value = {snapshot_cycles, 29'd0, snapshot_abandoned, snapshot_finished,
+                                                  snapshot_busy};
+            ADDR_STATS:         register_value = {63'd0, events_lost};
+            ADDR_MISS_USE:      register_value = {48'd0, 1'b0, miss_peak, 1'b0, miss_entries};
+            ADDR_OPERATIONS:    register_value = {32'd0, operations};
+            ADDR_PHY:           register_value = {55'd0, phy_interrupt, 4'd0, phy_link};
+            ADDR_HOST_LINK:     register_value = {host_boot_count, 29'd0, link_state};
+            ADDR_MDIO0_COMMAND: register_value = {37'd0, mdio_last[0]};
+            ADDR_MDIO0_STATUS:  register_value = {46'd0, mdio_no_answer[0], mdio_busy[0], mdio_read_data[15:0]};
+            ADDR_MDIO1_COMMAND: register_value = {37'd0, mdio_last[1]};
+            ADDR_MDIO1_STATUS:  register_value = {46'd0, mdio_no_answer[1], mdio_busy[1], mdio_read_data[31:16]};
+            default:            register_value = 64'd0;
         endcase
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            req_state         <= REQ_HEADER;
-            rsp_valid         <= 1'b0;
-            read_request      <= 1'b0;
-            exception_queue   <= 3'd7;
-            poll_interval     <= 16'd900;
-            miss_timeout      <= 16'd3600;
-            reset_request     <= 9'd0;
-            reset_pending     <= 9'd0;
-            snapshot_start    <= 1'b0;
-            snapshot_busy     <= 1'b0;
-            snapshot_finished <= 1'b0;
-            clear_lost        <= 1'b0;
-            stash_peak        <= 3'd0;
-            miss_peak         <= 7'd0;
-            operations        <= 32'd0;
+            req_state          <= REQ_HEADER;
+            rsp_valid          <= 1'b0;
+            read_request       <= 1'b0;
+            exception_queue    <= 3'd7;
+            poll_interval      <= 16'd900;
+            miss_timeout       <= 16'd3600;
+            reset_request      <= 9'd0;
+            reset_pending      <= 9'd0;
+            snapshot_start     <= 1'b0;
+            snapshot_begin     <= 1'b0;
+            clear_lost         <= 1'b0;
+            stash_peak         <= 3'd0;
+            miss_peak          <= 7'd0;
+            operations         <= 32'd0;
+            mdio_command_valid <= 2'd0;
+            mdio_last[0]       <= 27'd0;
+            mdio_last[1]       <= 27'd0;
         end else begin
-            reset_request  <= 9'd0;
-            snapshot_start <= 1'b0;
-            clear_lost     <= 1'b0;
+            reset_request      <= 9'd0;
+            snapshot_start     <= 1'b0;
+            snapshot_begin     <= 1'b0;
+            clear_lost         <= 1'b0;
+            mdio_command_valid <= 2'd0;
             if (stash_used > stash_peak)
                 stash_peak <= stash_used;
             if (miss_entries > miss_peak)
                 miss_peak <= miss_entries;
             if (operation_issued)
                 operations <= operations + 32'd1;
-            if (snapshot_done) begin
-                snapshot_busy     <= 1'b0;
-                snapshot_finished <= 1'b1;
-            end
             if (take_read)
                 read_request <= 1'b0;
 
@@ -543,7 +645,7 @@ module regs_stats #(
 
             REQ_DATA:
                 if (dn_reg_valid) begin
-                    req_value <= dn_reg_data[15:0];
+                    req_value <= dn_reg_data[26:0];
                     req_state <= dn_reg_last ? REQ_WAIT : REQ_SKIP;
                 end
 
@@ -562,11 +664,22 @@ module regs_stats #(
                             ADDR_RESET:     reset_pending   <= req_value[8:0];
                             ADDR_SNAPSHOT:
                                 if (req_value[0] && !snapshot_busy) begin
-                                    snapshot_start    <= 1'b1;
-                                    snapshot_busy     <= 1'b1;
-                                    snapshot_finished <= 1'b0;
+                                    snapshot_start <= 1'b1;
+                                    snapshot_begin <= 1'b1;
                                 end
                             ADDR_STATS:     clear_lost <= req_value[0];
+                            ADDR_MDIO0_COMMAND:
+                                if (!mdio_busy[0]) begin
+                                    mdio_command_valid[0] <= 1'b1;
+                                    mdio_command          <= req_value[26:0];
+                                    mdio_last[0]          <= req_value[26:0];
+                                end
+                            ADDR_MDIO1_COMMAND:
+                                if (!mdio_busy[1]) begin
+                                    mdio_command_valid[1] <= 1'b1;
+                                    mdio_command          <= req_value[26:0];
+                                    mdio_last[1]          <= req_value[26:0];
+                                end
                             default: ;
                         endcase
                     end
@@ -603,19 +716,9 @@ module regs_stats #(
                 end
             endcase
 
-            if (counter_ready)
+            if (counter_ready && req_state == REQ_WAIT)
                 wait_count <= 2'd3;
         end
-    end
-
-    // Counter read result, caught as it leaves the pipeline
-    always @(posedge clk) begin
-        if (rst)
-            counter_ready <= 1'b0;
-        else
-            counter_ready <= s2_valid && s2_read;
-        if (s2_valid && s2_read)
-            counter_value <= s2_base;
     end
 
 endmodule

@@ -3,7 +3,8 @@
 // Copies the lookup table (slot arrays then stash, as lookup_engine streams
 // them on idle SRAM cycles) and then the credit table into SNAPSHOT
 // messages. Each segment of up to 32 beats is gathered before its header is
-// sent, so a slow table read never holds the class-L link mid-message.
+// sent, so a slow table read never holds the class-L link mid-message. Two
+// segment buffers alternate, so the next segment gathers while one is sent.
 module table_snapshot (
     input  wire        clk,
     input  wire        rst,
@@ -30,118 +31,146 @@ module table_snapshot (
     localparam [6:0] SOURCE_TABLE   = 7'd0;
     localparam [6:0] SOURCE_CREDITS = 7'd2;
 
-    localparam [2:0] STATE_IDLE    = 3'd0;
-    localparam [2:0] STATE_GATHER  = 3'd1;
-    localparam [2:0] STATE_CREDITS = 3'd2;
-    localparam [2:0] STATE_HEADER  = 3'd3;
-    localparam [2:0] STATE_BODY    = 3'd4;
+    localparam [1:0] GATHER_IDLE    = 2'd0;
+    localparam [1:0] GATHER_TABLE   = 2'd1;
+    localparam [1:0] GATHER_CREDITS = 2'd2;
 
-    reg [63:0] segment [0:31];
+    localparam [1:0] SEND_WAIT   = 2'd0;
+    localparam [1:0] SEND_HEADER = 2'd1;
+    localparam [1:0] SEND_BODY   = 2'd2;
+
+    // Two banks of 32 beats, each with its beat count, source and last flag
+    reg [63:0] segment [0:63];
+    reg [1:0]  bank_full;
+    reg [5:0]  bank_count [0:1];
+    reg [1:0]  bank_last;
+    reg [1:0]  bank_credits;
+
+    reg [1:0]  gather_state;
+    reg        gather_bank;
     reg [5:0]  fill;
-    reg [5:0]  drain;
-    reg [2:0]  state;
-    reg [15:0] offset;
-    reg [6:0]  source;
-    reg        final_segment;
     reg        table_read;
     reg        table_returned;
-    reg        credits_done;
 
-    assign snap_ready = (state == STATE_GATHER) && (fill != 6'd32);
+    reg [1:0]  send_state;
+    reg        send_bank;
+    reg [5:0]  drain;
+    reg [15:0] offset;
 
-    wire [63:0] drain_word = segment[drain[4:0]];
+    wire gather_free = !bank_full[gather_bank];
+    assign snap_ready = (gather_state == GATHER_TABLE) && gather_free;
+
+    wire [63:0] drain_word = segment[{send_bank, drain[4:0]}];
+    wire [5:0]  send_count = bank_count[send_bank];
 
     always @(posedge clk) begin
         if (snap_valid && snap_ready)
-            segment[fill[4:0]] <= snap_data;
+            segment[{gather_bank, fill[4:0]}] <= snap_data;
         if (table_returned)
-            segment[fill[4:0]] <= table_data;
+            segment[{gather_bank, fill[4:0]}] <= table_data;
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            state      <= STATE_IDLE;
-            done       <= 1'b0;
-            snap_req   <= 1'b0;
-            out_valid  <= 1'b0;
-            table_read <= 1'b0;
+            gather_state   <= GATHER_IDLE;
+            send_state     <= SEND_WAIT;
+            bank_full      <= 2'b00;
+            gather_bank    <= 1'b0;
+            send_bank      <= 1'b0;
+            done           <= 1'b0;
+            snap_req       <= 1'b0;
+            out_valid      <= 1'b0;
+            table_read     <= 1'b0;
             table_returned <= 1'b0;
         end else begin
             table_returned <= table_read;
-            done       <= 1'b0;
-            snap_req   <= 1'b0;
-            table_read <= 1'b0;
+            done           <= 1'b0;
+            snap_req       <= 1'b0;
+            table_read     <= 1'b0;
             if (out_valid && out_ready)
                 out_valid <= 1'b0;
 
-            case (state)
-            STATE_IDLE:
+            // Gather into the free bank
+            case (gather_state)
+            GATHER_IDLE:
                 if (start) begin
-                    snap_req      <= 1'b1;
-                    offset        <= 16'd0;
-                    fill          <= 6'd0;
-                    source        <= SOURCE_TABLE;
-                    final_segment <= 1'b0;
-                    credits_done  <= 1'b0;
-                    state         <= STATE_GATHER;
+                    snap_req     <= 1'b1;
+                    fill         <= 6'd0;
+                    gather_state <= GATHER_TABLE;
                 end
 
-            STATE_GATHER:
-                if (fill == 6'd32)
-                    state <= STATE_HEADER;
-                else if (snap_valid) begin
+            GATHER_TABLE:
+                if (snap_valid && snap_ready) begin
                     fill <= fill + 6'd1;
-                    if (snap_last) begin
-                        final_segment <= 1'b1;
-                        state         <= STATE_HEADER;
+                    if (snap_last || fill == 6'd31) begin
+                        bank_full[gather_bank]    <= 1'b1;
+                        bank_count[gather_bank]   <= fill + 6'd1;
+                        bank_last[gather_bank]    <= snap_last;
+                        bank_credits[gather_bank] <= 1'b0;
+                        gather_bank               <= !gather_bank;
+                        fill                      <= 6'd0;
+                        if (snap_last)
+                            gather_state <= GATHER_CREDITS;
                     end
                 end
 
             // Credit table: one beat per queue, two clocks after its address
-            STATE_CREDITS: begin
-                if (table_returned)
-                    fill <= fill + 6'd1;
-                if (fill == 6'd8) begin
-                    final_segment <= 1'b1;
-                    credits_done  <= 1'b1;
-                    state         <= STATE_HEADER;
-                end else if (!table_read && !table_returned) begin
-                    table_queue <= fill[2:0];
-                    table_read  <= 1'b1;
+            default:
+                if (gather_free) begin
+                    if (table_returned)
+                        fill <= fill + 6'd1;
+                    if (fill == 6'd8) begin
+                        bank_full[gather_bank]    <= 1'b1;
+                        bank_count[gather_bank]   <= 6'd8;
+                        bank_last[gather_bank]    <= 1'b1;
+                        bank_credits[gather_bank] <= 1'b1;
+                        gather_bank               <= !gather_bank;
+                        gather_state              <= GATHER_IDLE;
+                    end else if (!table_read && !table_returned) begin
+                        table_queue <= fill[2:0];
+                        table_read  <= 1'b1;
+                    end
                 end
-            end
+            endcase
 
-            STATE_HEADER:
+            // Send the full bank, header first
+            case (send_state)
+            SEND_WAIT:
+                if (bank_full[send_bank])
+                    send_state <= SEND_HEADER;
+
+            SEND_HEADER:
                 if (!out_valid || out_ready) begin
-                    out_valid <= 1'b1;
-                    out_data  <= {TYPE_SNAPSHOT, 12'd0, offset, final_segment, source, 24'd0};
-                    out_last  <= 1'b0;
-                    drain     <= 6'd0;
-                    state     <= STATE_BODY;
+                    out_valid  <= 1'b1;
+                    out_data   <= {TYPE_SNAPSHOT, 12'd0, bank_credits[send_bank] ? 16'd0 : offset,
+                                   bank_last[send_bank],
+                                   bank_credits[send_bank] ? SOURCE_CREDITS : SOURCE_TABLE, 24'd0};
+                    out_last   <= 1'b0;
+                    drain      <= 6'd0;
+                    send_state <= SEND_BODY;
                 end
 
             default:
                 if (!out_valid || out_ready) begin
                     out_valid <= 1'b1;
                     out_data  <= drain_word;
-                    out_last  <= (drain + 6'd1 == fill);
+                    out_last  <= (drain + 6'd1 == send_count);
                     drain     <= drain + 6'd1;
-                    if (drain + 6'd1 == fill) begin
-                        offset <= offset + {10'd0, fill};
-                        fill   <= 6'd0;
-                        if (credits_done) begin
-                            done  <= 1'b1;
-                            state <= STATE_IDLE;
-                        end else if (final_segment) begin
-                            source        <= SOURCE_CREDITS;
-                            offset        <= 16'd0;
-                            final_segment <= 1'b0;
-                            state         <= STATE_CREDITS;
+                    if (drain + 6'd1 == send_count) begin
+                        bank_full[send_bank] <= 1'b0;
+                        send_bank            <= !send_bank;
+                        send_state           <= SEND_WAIT;
+                        if (bank_credits[send_bank]) begin
+                            offset <= 16'd0;
+                            done   <= 1'b1;
                         end else
-                            state <= STATE_GATHER;
+                            offset <= bank_last[send_bank] ? 16'd0 : offset + {10'd0, send_count};
                     end
                 end
             endcase
+
+            if (gather_state == GATHER_IDLE && start)
+                offset <= 16'd0;
         end
     end
 

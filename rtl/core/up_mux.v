@@ -23,22 +23,14 @@ module up_mux #(
 
     reg               locked;
     reg [SOURCES-1:0] grant;
-    reg [SOURCES-1:0] next;
-    reg               found;
-    integer           i, j;
+    integer           i;
 
-    // Next requester after the current grant, one-hot
-    always @(*) begin
-        next  = {SOURCES{1'b0}};
-        found = 1'b0;
-        for (i = 0; i < SOURCES; i = i + 1)
-            if (grant[i])
-                for (j = 1; j <= SOURCES; j = j + 1)
-                    if (!found && in_valid[(i + j) % SOURCES]) begin
-                        next[(i + j) % SOURCES] = 1'b1;
-                        found = 1'b1;
-                    end
-    end
+    // Next requester after the current grant: the lowest one above it, or
+    // failing that the lowest of all
+    wire [SOURCES-1:0] above = in_valid & ~((grant << 1) - {{SOURCES-1{1'b0}}, 1'b1});
+    wire [SOURCES-1:0] next  = (|above) ? (above & (~above + {{SOURCES-1{1'b0}}, 1'b1}))
+                                        : (in_valid & (~in_valid + {{SOURCES-1{1'b0}}, 1'b1}));
+    wire               found = |in_valid;
 
     always @(*) begin
         in_ready  = locked ? (grant & {SOURCES{out_ready}}) : {SOURCES{1'b0}};
@@ -46,8 +38,7 @@ module up_mux #(
         out_last  = |(grant & in_last);
         out_data  = 64'd0;
         for (i = 0; i < SOURCES; i = i + 1)
-            if (grant[i])
-                out_data = out_data | in_data[64*i +: 64];
+            out_data = out_data | ({64{grant[i]}} & in_data[64*i +: 64]);
     end
 
     always @(posedge clk) begin

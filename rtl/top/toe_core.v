@@ -305,7 +305,7 @@ module toe_core #(
     wire         link_up;
     wire         link_cold_restart;
     wire         link_warm_restart;
-    wire [31:0]  host_boot_count; // observed by the testbench only
+    wire [31:0]  host_boot_count;
     wire [2:0]   exception_queue;
     wire [15:0]  poll_interval;
     wire [15:0]  miss_timeout;
@@ -701,6 +701,24 @@ module toe_core #(
     wire        stat_nak_sent;
     wire        stat_message_error; // observed by the testbench only
     wire        stat_link_down; // observed by the testbench only
+    wire [127:0] frames_sent;
+    wire [127:0] frames_aborted;
+    wire [1:0]  link_stale_reports;
+    wire [2:0]  host_link_state;
+    wire [3:0]  phy_link;
+    wire        phy_interrupt;
+    wire [1:0]  mdio_command_valid;
+    wire [26:0] mdio_command;
+    wire [1:0]  mdio_busy;
+    wire [1:0]  mdio_no_answer;
+    wire [31:0] mdio_read_data;
+
+    // Receive port of each delivery, noted beside the frame mover's ticket
+    // note, which follows the accept by one cycle on both of its paths
+    reg  [1:0]  note_port;
+
+    always @(posedge clk_core)
+        note_port <= (disp_valid && disp_ready && disp_action == 2'd1) ? disp_meta[277:276] : rp_desc[193:192];
 
     regs_stats #(
         .DROP_PORTS(3)
@@ -723,25 +741,38 @@ module toe_core #(
         .snapshot_start(snapshot_start),
         .snapshot_done(snapshot_done),
         .link_up(link_up),
+        .link_state(host_link_state),
+        .host_boot_count(host_boot_count),
         .credit_ok(credit_ok),
         .stash_used(stat_stash_used),
         .miss_entries(stat_miss_entries),
         .operation_issued(stat_operation),
+        .phy_link(phy_link),
+        .phy_interrupt(phy_interrupt),
+        .mdio_command_valid(mdio_command_valid),
+        .mdio_command(mdio_command),
+        .mdio_busy(mdio_busy),
+        .mdio_no_answer(mdio_no_answer),
+        .mdio_read_data(mdio_read_data),
         .drop_valid({link_drop_valid, ctx_drop_valid, ingress_drop_valid}),
         .drop_reason({link_drop_reason, ctx_drop_reason, ingress_drop_reason}),
         .drop_port({link_drop_port, ctx_drop_port, ingress_drop_port}),
         .frames_count(frames_count),
+        .sent_count(frames_sent),
+        .aborted_count(frames_aborted),
         .overflow_count(overflow_count),
         .credit_drop_valid(credit_drop_valid),
         .credit_drop_queue(credit_drop_queue),
         .note_valid(note_valid),
         .note_ticket(note_ticket),
         .note_queue(note_queue),
+        .note_port(note_port),
         .dlv_done_valid(dlv_done_valid & ctx_dlv_ready & tx_dlv_ready),
         .dlv_done_ticket(dlv_done_ticket),
         .dlv_done_discarded(dlv_done_discarded),
         .stat_pulse({stat_fill_stale, link_cold_restart, link_warm_restart, stat_nak_sent, host_nak_valid,
-                     stat_resend, stat_lookups, stat_remove, stat_insert_fail, stat_insert})
+                     stat_resend, stat_lookups, stat_remove, stat_insert_fail, stat_insert}),
+        .stale_reports(link_stale_reports)
     );
 
     table_snapshot snapshot (
@@ -798,8 +829,6 @@ module toe_core #(
     wire [255:0] fr_data;
     wire [3:0]  fr_last;
     wire [43:0] fr_bytes;
-    wire [127:0] frames_sent;
-    wire [127:0] frames_aborted;
     wire        tx_credit_valid;
     wire        tx_credit_ready;
     wire [63:0] tx_credit_data;
@@ -936,7 +965,7 @@ module toe_core #(
     wire [11:0] ack_request_seq;
     wire        dlv_done_ready = ctx_dlv_ready & tx_dlv_ready;
 
-    wire [1:0]  link_stale_reports; // observed by the testbench only
+    assign host_link_state = {ctl_init_request & ~ctl_up, ctl_train, ctl_up};
 
     link_tx link_transmit (
         .clk_core(clk_core),
@@ -1068,7 +1097,6 @@ module toe_core #(
 
 
     // PHY management and status: a PHY interrupt starts a poll at once
-    wire [3:0] phy_link;
     reg  [2:0] interrupt_sync;
     wire       interrupt_edge = interrupt_sync[2] & ~interrupt_sync[1];
 
@@ -1080,8 +1108,15 @@ module toe_core #(
         .mdio_out(mdio_out),
         .mdio_oe(mdio_oe),
         .mdio_in(mdio_in),
-        .link_status(phy_link)
+        .link_status(phy_link),
+        .command_valid(mdio_command_valid),
+        .command(mdio_command),
+        .busy(mdio_busy),
+        .no_answer(mdio_no_answer),
+        .read_data(mdio_read_data)
     );
+
+    assign phy_interrupt = ~interrupt_sync[2];
 
     reg [3:0] led_state;
 

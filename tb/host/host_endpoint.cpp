@@ -245,8 +245,18 @@ void HostEndpoint::upstream(const Message& m) {
         snapshot_beats += m.beats.size() - 1;
         int source = (int)field(h, 30, 24), offset = (int)field(h, 47, 32);
         if (source == 2)
-            for (size_t i = 1; i < m.beats.size() && offset + i - 1 < 8; i++) credit_table[offset + i - 1] = m.beats[i];
-        if (field(h, 31, 31) && source == 2) snapshot_done = true;
+            for (size_t i = 1; i < m.beats.size() && offset + i - 1 < 8; i++) {
+                credit_table[offset + i - 1] = m.beats[i];
+                snapshot_freed[offset + i - 1] = freed[offset + i - 1];
+            }
+        if (source == 0) {
+            if ((size_t)offset != (snapshot_table.size() & 0xFFFF)) snapshot_misplaced++;
+            snapshot_table.insert(snapshot_table.end(), m.beats.begin() + 1, m.beats.end());
+        }
+        if (field(h, 31, 31) && source == 2) {
+            snapshot_done = true;
+            snapshot_done_time = sched_.now;
+        }
         break;
     }
     case 7: {

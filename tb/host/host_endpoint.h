@@ -106,6 +106,10 @@ public:
     uint64_t snapshot_beats = 0;
     bool snapshot_done = false;
     uint64_t credit_table[8] = {0};   // from the last snapshot: available, taken
+    std::vector<uint64_t> snapshot_table;   // source 0 beats of the current snapshot, in order
+    uint64_t snapshot_misplaced = 0;        // segments whose offset does not follow the last
+    uint32_t snapshot_freed[8] = {0};       // the host's freed counts when the credit beats came
+    ps_t snapshot_done_time = 0;
 
     bool quiet() const;   // nothing waiting on the host side
     ps_t now() const { return sched_.now; }

@@ -446,7 +446,10 @@ ExpectedCounts RefModel::expected() const {
     for (auto& kv : frames_) {
         const ModelFrame& f = kv.second;
         if (f.state != FS_QUEUED && f.state != FS_WITHDRAWN) e.port_frames[f.port]++;
-        if (f.state == FS_DELIVERED) e.delivered[f.delivered_queue]++;
+        if (f.state == FS_DELIVERED) {
+            e.delivered[f.delivered_queue]++;
+            e.delivered_port[f.port]++;
+        }
         else if (f.state == FS_DROPPED) {
             if (f.free_drop || f.cut) { e.free_drops++; e.free_groups[f.allowed]++; }
             else e.deterministic[f.reason]++;

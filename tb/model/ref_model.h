@@ -67,6 +67,7 @@ struct ExpectedCounts {
     std::map<uint32_t, uint64_t> free_groups;   // allowed-reason mask -> frames
     uint64_t delivered[8] = {0};
     uint64_t port_frames[4] = {0};
+    uint64_t delivered_port[4] = {0};   // by the port the frame came in on
 };
 
 class RefModel {

@@ -18,6 +18,14 @@ struct RegisterMap {
     // host NAKs, NAKs sent, warm restarts, cold restarts, stale fills
     int lookups = 0x1093, stale_fills = 0x1099, cold_restarts = 0x1098, warm_restarts = 0x1097;
     int sram_words = -1;
+    // per port beside the drops: deliveries of its frames, frames sent, frames aborted
+    int port_deliveries(int port) const { return 0x1000 + 32 * port + 28; }
+    int frames_sent(int port) const { return 0x1000 + 32 * port + 29; }
+    int frames_aborted(int port) const { return 0x1000 + 32 * port + 30; }
+    int stale_reports = 0x109A;
+    int snapshot = 0x0006, phy_status = 0x000A, host_link = 0x000B;
+    int mdio_command(int bus) const { return 0x000C + 2 * bus; }
+    int mdio_status(int bus) const { return 0x000D + 2 * bus; }
 };
 
 extern RegisterMap register_map;

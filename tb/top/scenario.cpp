@@ -268,6 +268,10 @@ std::string Scenario::check_counts(Bench& bench) {
         why += "credit drops per queue add up to " + std::to_string(credit_drops) + ", no credit drops " +
                std::to_string(drops[R_NO_CREDIT]) + "; ";
     why += bench.model.compare(drops, delivered, unseen);
+    if (why.empty()) {
+        std::string e = check_register_counts(bench);
+        if (!e.empty()) return e;
+    }
     std::string summary = "counts:";
     for (int reason = 0; reason < REASONS; reason++)
         if (drops[reason]) summary += std::string(" ") + reason_names[reason] + "=" + std::to_string(drops[reason]);
@@ -656,6 +660,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
                                   std::to_string((v[0] >> 8) & 0x7f) + ", context operations issued " + std::to_string(v[1]));
         } else return "unknown report " + arg(1);
     }
+    else if (op == "mdio" || op == "snapshot" || op == "regs") return registers_command(bench, c);
     else return "unknown command " + op;
     if (!ok) return "bad argument";
     return "";

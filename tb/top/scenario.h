@@ -29,6 +29,11 @@ private:
     std::string check_table(Bench& bench);
     std::string read_registers(Bench& bench, const std::vector<int>& addresses, std::vector<uint64_t>& values);
     std::string send(Bench& bench, const Command& c);
+    std::string registers_command(Bench& bench, const Command& c);
+    std::string check_register_counts(Bench& bench);
+    std::string check_counts_in_flight(Bench& bench, ps_t margin);
+    std::string check_snapshot(Bench& bench);
+    ps_t snapshot_start_ = 0;
     bool quiet(Bench& bench);
     ps_t limit_ = us(100);
     ps_t last_activity_ = 0;

@@ -1,9 +1,9 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-// regs_stats: register reads and writes, coinciding drop events from every
-// source, scanned counts, deliveries by ticket, and counter reads while the
-// counter increments across a 32-bit carry
+// regs_stats: register reads and writes, coinciding events from every
+// source, scanned counts, deliveries by ticket, counter reads while the
+// counter increments across a 32-bit carry, and a core reset in mid-traffic
 module tb_regs_stats;
 
     reg clk = 1'b0;
@@ -32,16 +32,27 @@ module tb_regs_stats;
     reg  [5*DROP_PORTS-1:0] drop_reason;
     reg  [2*DROP_PORTS-1:0] drop_port;
     reg  [127:0] frames_count;
+    reg  [127:0] sent_count;
+    reg  [127:0] aborted_count;
     reg  [63:0]  overflow_count;
     reg         credit_drop_valid;
     reg  [2:0]  credit_drop_queue;
     reg         note_valid;
     reg  [9:0]  note_ticket;
     reg  [2:0]  note_queue;
+    reg  [1:0]  note_port;
     reg         dlv_done_valid;
     reg  [9:0]  dlv_done_ticket;
     reg         dlv_done_discarded;
     reg  [9:0]  stat_pulse;
+    reg  [1:0]  stale_reports;
+    reg  [3:0]  phy_link;
+    reg         phy_interrupt;
+    wire [1:0]  mdio_command_valid;
+    wire [26:0] mdio_command;
+    reg  [1:0]  mdio_busy;
+    reg  [1:0]  mdio_no_answer;
+    reg  [31:0] mdio_read_data;
 
     regs_stats #(.DROP_PORTS(DROP_PORTS)) dut (
         .clk(clk), .rst(rst), .rst_stats(rst_stats),
@@ -49,13 +60,18 @@ module tb_regs_stats;
         .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_last(rsp_last),
         .exception_queue(exception_queue), .poll_interval(poll_interval), .miss_timeout(miss_timeout),
         .reset_request(reset_request), .snapshot_start(snapshot_start), .snapshot_done(snapshot_done),
-        .link_up(1'b1), .credit_ok(8'hA5), .stash_used(3'd2),
+        .link_up(1'b1), .link_state(3'd1), .host_boot_count(32'h0000_1234), .credit_ok(8'hA5),
+        .stash_used(3'd2), .miss_entries(7'd5), .operation_issued(1'b0),
+        .phy_link(phy_link), .phy_interrupt(phy_interrupt),
+        .mdio_command_valid(mdio_command_valid), .mdio_command(mdio_command), .mdio_busy(mdio_busy),
+        .mdio_no_answer(mdio_no_answer), .mdio_read_data(mdio_read_data),
         .drop_valid(drop_valid), .drop_reason(drop_reason), .drop_port(drop_port),
-        .frames_count(frames_count), .overflow_count(overflow_count),
+        .frames_count(frames_count), .sent_count(sent_count), .aborted_count(aborted_count),
+        .overflow_count(overflow_count),
         .credit_drop_valid(credit_drop_valid), .credit_drop_queue(credit_drop_queue),
-        .note_valid(note_valid), .note_ticket(note_ticket), .note_queue(note_queue),
+        .note_valid(note_valid), .note_ticket(note_ticket), .note_queue(note_queue), .note_port(note_port),
         .dlv_done_valid(dlv_done_valid), .dlv_done_ticket(dlv_done_ticket),
-        .dlv_done_discarded(dlv_done_discarded), .stat_pulse(stat_pulse)
+        .dlv_done_discarded(dlv_done_discarded), .stat_pulse(stat_pulse), .stale_reports(stale_reports)
     );
 
     // Expected counter values
@@ -119,6 +135,19 @@ module tb_regs_stats;
         end
     endtask
 
+    // Status bits only, for registers that also hold a time
+    task expect_status;
+        input [15:0] address;
+        input [2:0]  value;
+        begin
+            access(1'b0, address, 64'd0);
+            if (read_data[31:0] !== {29'd0, value}) begin
+                errors = errors + 1;
+                $display("FAIL register %h read %h expected status %h", address, read_data, value);
+            end
+        end
+    endtask
+
     task report;
         input [8*48-1:0] name;
         begin
@@ -140,12 +169,14 @@ module tb_regs_stats;
     integer i, j, k, t, q, reason, port;
     reg [9:0] ticket;
     reg [2:0] ticket_queue [0:1023];
+    reg [1:0] ticket_port [0:1023];
     reg       ticket_open [0:1023];
 
     always @(posedge clk) begin
         drop_valid        <= 0;
         credit_drop_valid <= 1'b0;
         stat_pulse        <= 10'd0;
+        stale_reports     <= 2'd0;
         note_valid        <= 1'b0;
         dlv_done_valid    <= 1'b0;
         if (events_on) begin
@@ -186,6 +217,21 @@ module tb_regs_stats;
                     overflow_count[16*k +: 16] <= overflow_count[16*k +: 16] + 3;
                     expected[k * 32 + 6] = expected[k * 32 + 6] + 3;
                 end
+            for (k = 0; k < 4; k = k + 1)
+                if (($random(seed) & 7) == 0) begin
+                    sent_count[32*k +: 32] <= sent_count[32*k +: 32] + 1;
+                    expected[k * 32 + 29] = expected[k * 32 + 29] + 1;
+                end
+            for (k = 0; k < 4; k = k + 1)
+                if (($random(seed) & 63) == 0) begin
+                    aborted_count[32*k +: 32] <= aborted_count[32*k +: 32] + 2;
+                    expected[k * 32 + 30] = expected[k * 32 + 30] + 2;
+                end
+            if (burst > 0 || ($random(seed) & 15) == 0) begin
+                q = ($random(seed) & 1) + 1;
+                stale_reports <= q;
+                expected[8'h9A] = expected[8'h9A] + q;
+            end
             // Deliveries: note a ticket, finish an older one
             if (($random(seed) & 1) == 0) begin
                 q = $random(seed) & 7;
@@ -193,6 +239,9 @@ module tb_regs_stats;
                 note_ticket <= ticket;
                 note_queue  <= q;
                 ticket_queue[ticket] = q;
+                port = $random(seed) & 3;
+                note_port   <= port;
+                ticket_port[ticket] = port;
                 ticket_open[ticket] = 1'b1;
                 ticket = ticket + 1;
             end
@@ -210,8 +259,20 @@ module tb_regs_stats;
 
     // Deliveries are expected as the DUT sees them
     always @(posedge clk)
-        if (dlv_done_valid && !dlv_done_discarded)
+        if (dlv_done_valid && !dlv_done_discarded) begin
             expected[8'h80 + ticket_queue[dlv_done_ticket]] = expected[8'h80 + ticket_queue[dlv_done_ticket]] + 1;
+            expected[ticket_port[dlv_done_ticket] * 32 + 28] = expected[ticket_port[dlv_done_ticket] * 32 + 28] + 1;
+        end
+
+    // MDIO command pulses
+    reg [26:0] mdio_seen [0:1];
+    integer    mdio_pulses;
+    always @(posedge clk)
+        for (j = 0; j < 2; j = j + 1)
+            if (mdio_command_valid[j]) begin
+                mdio_seen[j] = mdio_command;
+                mdio_pulses = mdio_pulses + 1;
+            end
 
     reg [47:0] previous_value;
 
@@ -221,8 +282,11 @@ module tb_regs_stats;
         errors = 0; checks = 0; pass_count = 0; fail_count = 0; phase_errors = 0;
         dn_valid = 0; dn_data = 0; dn_last = 0; snapshot_done = 0; events_on = 0; burst = 0; quiet = 0;
         drop_valid = 0; drop_reason = 0; drop_port = 0; frames_count = 0; overflow_count = 0;
+        sent_count = 0; aborted_count = 0; stale_reports = 0; note_port = 0;
         credit_drop_valid = 0; credit_drop_queue = 0; note_valid = 0; note_ticket = 0; note_queue = 0;
         dlv_done_valid = 0; dlv_done_ticket = 0; dlv_done_discarded = 0; stat_pulse = 0;
+        phy_link = 4'b1010; phy_interrupt = 1'b1; mdio_busy = 2'b00; mdio_no_answer = 2'b10;
+        mdio_read_data = 32'hBEEF_1234; mdio_pulses = 0;
         reset_seen = 0; ticket = 0;
         for (i = 0; i < 256; i = i + 1)
             expected[i] = 48'd0;
@@ -256,12 +320,62 @@ module tb_regs_stats;
         end
         expect_register(16'h0006, 64'd0);
         access(1'b1, 16'h0006, 64'd1);
-        expect_register(16'h0006, 64'd1);
+        expect_status(16'h0006, 3'd1);
         snapshot_done <= 1'b1;
         @(posedge clk);
         snapshot_done <= 1'b0;
-        expect_register(16'h0006, 64'd2);
+        expect_status(16'h0006, 3'd2);
+        expect_register(16'h0008, {48'd0, 1'b0, 7'd5, 1'b0, 7'd5});
+        expect_register(16'h000A, 64'h0000_0000_0000_010A);
+        expect_register(16'h000B, 64'h0000_1234_0000_0001);
         report("register map");
+
+        // MDIO commands reach the bus named, and a command while busy is ignored
+        expect_register(16'h000D, {46'd0, 1'b0, 1'b0, 16'h1234});
+        expect_register(16'h000F, {46'd0, 1'b1, 1'b0, 16'hBEEF});
+        access(1'b1, 16'h000C, 64'h0000_0000_0461_ABCD);
+        expect_register(16'h000C, 64'h0000_0000_0461_ABCD);
+        if (mdio_pulses != 1 || mdio_seen[0] !== 27'h461_ABCD) begin
+            errors = errors + 1;
+            $display("FAIL MDIO bus 0 command %h after %0d pulses", mdio_seen[0], mdio_pulses);
+        end
+        mdio_busy = 2'b10;
+        expect_register(16'h000F, {46'd0, 1'b1, 1'b1, 16'hBEEF});
+        access(1'b1, 16'h000E, 64'h0000_0000_0062_0000);
+        expect_register(16'h000E, 64'd0);
+        mdio_busy = 2'b00;
+        access(1'b1, 16'h000E, 64'h0000_0000_0062_0000);
+        if (mdio_pulses != 2 || mdio_seen[1] !== 27'h062_0000) begin
+            errors = errors + 1;
+            $display("FAIL MDIO bus 1 command %h after %0d pulses", mdio_seen[1], mdio_pulses);
+        end
+        report("MDIO commands");
+
+        // A snapshot cut by a core reset says so, and the next one clears it
+        access(1'b1, 16'h0006, 64'd1);
+        repeat (50) @(posedge clk);
+        rst <= 1'b1;
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        repeat (5) @(posedge clk);
+        expect_status(16'h0006, 3'd4);
+        if (dut.snapshot_cycles < 50) begin
+            errors = errors + 1;
+            $display("FAIL snapshot time %0d cycles", dut.snapshot_cycles);
+        end
+        access(1'b1, 16'h0003, 64'd1234);
+        access(1'b1, 16'h0002, 64'd3);
+        access(1'b1, 16'h0006, 64'd1);
+        repeat (100) @(posedge clk);
+        snapshot_done <= 1'b1;
+        @(posedge clk);
+        snapshot_done <= 1'b0;
+        access(1'b0, 16'h0006, 64'd0);
+        if (read_data[2:0] !== 3'b010 || read_data[63:32] < 100 || read_data[63:32] > 200) begin
+            errors = errors + 1;
+            $display("FAIL snapshot status %h after a finished snapshot", read_data);
+        end
+        report("snapshot status across a core reset");
 
         // Every counter starts at zero
         for (i = 0; i < 256; i = i + 16)
@@ -287,10 +401,35 @@ module tb_regs_stats;
         expect_register(16'h0007, 64'd0);
         report("coinciding events all counted");
 
-        // Reads of a counter that crosses 2^32 while it increments
-        frames_count[31:0] = frames_count[31:0] + 32'hFFFF_FF00;
-        expected[31] = expected[31] + 48'h0000_FFFF_FF00;
+        // Events go on through a core reset, and none is lost
+        events_on = 1;
+        for (i = 0; i < 10; i = i + 1) begin
+            repeat (20 + ($random(seed) & 63)) @(posedge clk);
+            rst <= 1'b1;
+            repeat (1 + ($random(seed) & 7)) @(posedge clk);
+            rst <= 1'b0;
+            repeat (5) @(posedge clk);
+            access(1'b0, 16'h1000 + ($random(seed) & 255), 64'd0);
+        end
+        events_on = 0;
+        repeat (100) @(posedge clk);
+        for (i = 0; i < 256; i = i + 1) begin
+            access(1'b0, 16'h1000 + i, 64'd0);
+            checks = checks + 1;
+            if (read_data !== {16'd0, expected[i]}) begin
+                errors = errors + 1;
+                $display("FAIL counter %h read %0d expected %0d after core resets", i, read_data, expected[i]);
+            end
+        end
+        expect_register(16'h0007, 64'd0);
+        report("events counted across core resets");
+        access(1'b1, 16'h0002, 64'd3);
+
+        // Reads of a counter that crosses 2^32 while it increments. The
+        // counter is set just below the carry, with nothing in flight.
         repeat (80) @(posedge clk);
+        expected[31] = expected[31] + 48'h0000_FFFF_FF00;
+        dut.counters[31] = expected[31];
         previous_value = 0;
         fork
             for (t = 0; t < 2000; t = t + 1) begin
@@ -325,6 +464,8 @@ module tb_regs_stats;
         rst_stats <= 1'b0;
         frames_count = 0;
         overflow_count = 0;
+        sent_count = 0;
+        aborted_count = 0;
         repeat (300) @(posedge clk);
         expect_register(16'h101F, 64'd0);
         expect_register(16'h1090, 64'd0);
