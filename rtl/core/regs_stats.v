@@ -330,6 +330,7 @@ module regs_stats #(
     reg [LOCALS-1:0] local_event;
     reg [7:0]        local_count [0:LOCALS-1];
     integer          kind;
+    integer          count_index;
 
     always @(*) begin
         for (kind = 0; kind < 8; kind = kind + 1) begin
@@ -344,11 +345,11 @@ module regs_stats #(
 
     always @(posedge clk)
         if (rst_stats) begin
-            for (kind = 0; kind < LOCALS; kind = kind + 1)
-                local_count[kind] <= 8'd0;
+            for (count_index = 0; count_index < LOCALS; count_index = count_index + 1)
+                local_count[count_index] <= 8'd0;
         end else begin
-            for (kind = 0; kind < LOCALS - 1; kind = kind + 1)
-                local_count[kind] <= local_count[kind] + {7'd0, local_event[kind]};
+            for (count_index = 0; count_index < LOCALS - 1; count_index = count_index + 1)
+                local_count[count_index] <= local_count[count_index] + {7'd0, local_event[count_index]};
             local_count[LOCALS - 1] <= local_count[LOCALS - 1] + {6'd0, stale_reports};
         end
 

@@ -1,6 +1,7 @@
 #include "registers.h"
 #include "scenario.h"
 #include "../model/table.h"
+#include <algorithm>
 #include <map>
 
 // Addresses as the register block decodes them: counters on page 0x10, drops
@@ -327,7 +328,24 @@ std::string Scenario::registers_command(Bench& bench, const Command& c) {
             if (!ok) return "regs midcounts [margin T]";
             return check_counts_in_flight(bench, margin);
         }
-        return "regs expect|moved|midcounts";
+        if (arg(1) == "latency") {
+            // hit latencies since the last use: count, mean and worst
+            auto& list = bench.model.latencies;
+            if (latency_from_ > list.size()) latency_from_ = 0;
+            double sum = 0;
+            ps_t worst = 0;
+            for (size_t i = latency_from_; i < list.size(); i++) {
+                sum += list[i].first;
+                worst = std::max(worst, list[i].first);
+            }
+            size_t n = list.size() - latency_from_;
+            latency_from_ = list.size();
+            snprintf(text, sizeof text, "hit latency: %zu hits, mean %.3f us, worst %.3f us", n, n ? sum / n / 1e6 : 0.0,
+                     worst / 1e6);
+            reports_.push_back(text);
+            return "";
+        }
+        return "regs expect|moved|midcounts|latency";
     }
     return "unknown command " + op;
 }

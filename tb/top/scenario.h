@@ -34,6 +34,7 @@ private:
     std::string check_counts_in_flight(Bench& bench, ps_t margin);
     std::string check_snapshot(Bench& bench);
     ps_t snapshot_start_ = 0;
+    size_t latency_from_ = 0;
     bool quiet(Bench& bench);
     ps_t limit_ = us(100);
     ps_t last_activity_ = 0;

@@ -66,7 +66,7 @@ this commit, unless a run record names another.
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
 | CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
-| Top-level testbench | 24 of 27 CI scenarios pass; frame_sizes, reply_time and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
+| Top-level testbench | 26 of 31 CI scenarios pass; frame_sizes, reply_time, reset_core, reset_core_snapshot and tx_abort_counts fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
@@ -83,7 +83,7 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | link_tx | core 90 / 120, word 150 / 200 | 129.0, 208.8 | about 2,150 | 11 |
 | link_rx | core 90 / 120, word 150 / 200 | 154.4, 182.7 | about 2,900 | 6 |
 | tx_path | core 90 / 120 | 122.7 to 126.6 | 4,604 | 5 |
-| regs_stats | core 90 / 120 | 126.9 | 2,708 | 3 |
+| regs_stats | core 90 / 120 | 147.3 | 1,398 | 3 |
 | frame_mover, ingress_arb, queue_credits | core 90 / 120 | 169.5, 181.9, 147.1 | 2,110, 1,754, 2,098 | 0 |
 
 ## Known issues
@@ -110,8 +110,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 13. A full held-ACK store (128 ACKs) holds the context cache back instead of dropping the ACK. While the link is down, duplicate ACKs can fill it and stall the core.
 14. A tx125 reset flushes the port transmit FIFOs but not the ACKs waiting in the transmit side, which go out afterwards. The specification says the ACK queues are flushed.
 15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
-16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
-17. The register block lacks MDIO access, the PHY link status, the link state and boot count, the transmit counters, deliveries per port, and a count of link reports dropped at a core reset.
+16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response.
+17. The register block still lacks the counts that doc/interface.rst lists at the end of its Registers section. No scenario moves the stale-report counter, because the core drains its delivery and write-back reports before a core reset by register, so only a report that meets the reset itself is counted. A tx125 reset cuts the frame on the wire without TX_ER (scenario tx_abort_counts).
 18. The link receiver counts bad blocks in fixed windows of 256 blocks and never counts a bad block on the last block of a window, so 8 bad blocks in a row are missed at 8 of the 256 possible window phases (found by a bench sweep, not in the CI set). Whether the specification's "8 bad blocks within 256" means fixed or sliding windows is not settled.
 19. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
 
@@ -123,4 +123,4 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 ### Checks and tools
 
 22. The top-level testbench cannot place an access at an exact internal cycle after a reset. The first-cycle access after each reset is checked in the unit testbenches, and only approximately at the top level.
-23. Yosys warns of loop integers shared between processes (regs_stats, lookup_engine) and of latches on loop indices (up_mux, regs_stats). They are index variables with no logic, but the log is not clean.
+23. Yosys warns of loop integers shared between processes in ctx_unit and queue_credits. They are index variables with no logic, but the log is not clean. flow/synth.sh fails on any inferred latch.
