@@ -2,6 +2,7 @@
 #include "scenario.h"
 #include "../model/table.h"
 #include <algorithm>
+#include <cstdlib>
 #include <map>
 
 // Addresses as the register block decodes them: counters on page 0x10, drops
@@ -43,6 +44,25 @@ std::string Scenario::check_register_counts(Bench& bench) {
     }
     summary += " (delivered/sent/aborted), stale link reports " + std::to_string(v[12]);
     reports_.push_back(summary);
+
+    // With TB_COUNTER_CENSUS set, every counter address that moved is listed,
+    // so that a whole run shows which counters no scenario moves.
+    if (getenv("TB_COUNTER_CENSUS")) {
+        std::vector<int> all;
+        for (int a = 0x1000; a <= 0x109A; a++)
+            if (a >= 0x1080 || (a & 31) <= 20 || (a & 31) >= 28) all.push_back(a);
+        std::vector<uint64_t> counts;
+        e = read_registers(bench, all, counts);
+        if (!e.empty()) return e;
+        std::string moved = "census:";
+        for (size_t i = 0; i < all.size(); i++)
+            if (counts[i]) {
+                char text[16];
+                snprintf(text, sizeof text, " %04x", all[i]);
+                moved += text;
+            }
+        reports_.push_back(moved);
+    }
     return why.empty() ? "" : "counters disagree with the model: " + why;
 }
 
@@ -247,7 +267,9 @@ std::string Scenario::registers_command(Bench& bench, const Command& c) {
             ps_t t = parse_time(arg(2), ok);
             if (!ok) return "snapshot wait T";
             std::string e = wait_for(bench, [&] { return host.snapshot_done; }, t, "the snapshot's last segment");
-            if (!e.empty()) return e;
+            if (!e.empty())
+                return e + ", " + std::to_string(host.snapshot_table.size()) + " table beats in " +
+                       std::to_string((bench.now() - snapshot_start_) / 1000000) + " us";
             uint64_t status;
             e = read_one(r.snapshot, status);
             if (!e.empty()) return e;
