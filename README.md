@@ -70,6 +70,7 @@ this commit, unless a run record names another.
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
+| Table snapshot in traffic | complete and equal to the SRAM and the model; 2.0 ms at light load, 2.4 ms at 3 M frames/s, 6.7 ms at line rate; no lookup or delivery lost, hit latency 0.2 us longer on average | runs/snapshot |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -83,7 +84,7 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | link_tx | core 90 / 120, word 150 / 200 | 129.0, 208.8 | about 2,150 | 11 |
 | link_rx | core 90 / 120, word 150 / 200 | 154.4, 182.7 | about 2,900 | 6 |
 | tx_path | core 90 / 120 | 122.7 to 126.6 | 4,604 | 5 |
-| regs_stats | core 90 / 120 | 147.3 | 1,398 | 3 |
+| regs_stats | core 90 / 120 | 145.5 | 1,397 | 3 |
 | frame_mover, ingress_arb, queue_credits | core 90 / 120 | 169.5, 181.9, 147.1 | 2,110, 1,754, 2,098 | 0 |
 
 ## Known issues
