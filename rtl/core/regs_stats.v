@@ -1,16 +1,13 @@
 `default_nettype none
 
 // Register file behind REG_REQ/REG_RSP messages, and the 48-bit statistics
-// counters. The counters live in one block RAM and change only through a
-// three-stage read-add-write pipeline that forwards the two results not yet
-// readable, so it takes one event or counter read every cycle. Drop events,
-// which name any of 84 counters, wait in a short queue per source. Every
-// other count is a running count, from a port or kept here in eight bits, and
-// a scan hands its growth since the last visit to the pipeline.
-// A counter read enters the same pipeline, so it returns the value after
-// every event accepted before it and none after, all 48 bits from one word.
-// The counting side is reset only with the statistics, so a core reset by
-// register loses no event.
+// counters in one block RAM, changed only by a three-stage read-add-write
+// pipeline that forwards the two results not yet readable. Drop events wait in
+// a short queue per source, and every other count is a running count, from a
+// port or kept here in eight bits, whose growth a scan hands to the pipeline.
+// A counter read goes through the same pipeline, so it sees every event
+// accepted before it and none after. The counting side is reset only with the
+// statistics, so a core reset by register loses no event.
 module regs_stats #(
     parameter DROP_PORTS = 4
 ) (
@@ -404,7 +401,7 @@ module regs_stats #(
     reg [5:0]  taken_slot;
     reg [15:0] taken_count;
     wire [15:0] growth     = sampled_count - seen_count;
-    wire        pulse_slot = (sampled_slot >= PORT_SLOTS);
+    wire        local_slot = (sampled_slot >= PORT_SLOTS);
 
     //------------------------------------------------------------------
     // Operation select: sweep, register read, queued event, scanned count
@@ -464,10 +461,10 @@ module regs_stats #(
 
             // A candidate not taken this cycle is simply dropped and found
             // again on the next round.
-            candidate_valid  <= sampled_valid && (growth & (pulse_slot ? 16'h00FF : 16'hFFFF)) != 16'd0;
+            candidate_valid  <= sampled_valid && (growth & (local_slot ? 16'h00FF : 16'hFFFF)) != 16'd0;
             candidate_slot   <= sampled_slot;
             candidate_count  <= sampled_count;
-            candidate_amount <= growth & (pulse_slot ? 16'h00FF : 16'hFFFF);
+            candidate_amount <= growth & (local_slot ? 16'h00FF : 16'hFFFF);
 
             // The take is recorded a cycle later, well before the scan
             // comes back to the same slot.

@@ -1096,7 +1096,7 @@ module toe_core #(
     );
 
 
-    // PHY management and status: a PHY interrupt starts a poll at once
+    // PHY management and status: a PHY interrupt starts a poll of every PHY
     reg  [2:0] interrupt_sync;
     wire       interrupt_edge = interrupt_sync[2] & ~interrupt_sync[1];
 
