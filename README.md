@@ -66,7 +66,7 @@ this commit, unless a run record names another.
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
 | CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
-| Top-level testbench | 28 of 32 CI scenarios pass; frame_sizes, reply_time, reset_core and tx_abort_counts fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
+| Top-level testbench | 29 of 33 CI scenarios pass; frame_sizes, reply_time, reset_core and tx_abort_counts fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
