@@ -98,6 +98,9 @@ lists take `a-b,c`.
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
 | `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
 | `expect ack ID within T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
+| `mdio BUS read PHY REG [expect V]`, `mdio BUS write PHY REG V`, `mdio interrupt`, `mdio link P up/down` | MDIO accesses through the registers, checked at the bus models; a PHY interrupt; a PHY's link bit |
+| `snapshot start`, `snapshot wait T`, `snapshot check`, `snapshot abandoned` | table snapshot: start, wait for its end and report its time, compare it with the SRAM and the model, or expect it cut by a core reset |
+| `regs expect ADDR MASK V`, `regs moved NAME...`, `regs midcounts [margin T]`, `regs latency` | a register under a mask, counters that must be above zero, counters in mid-traffic against the model, hit latency since the last use |
 
 At the end of every scenario the runner waits for quiet, then checks that every
 command was answered, every host frame was sent (after up to 100 us more, since
@@ -117,4 +120,5 @@ PHY models against the receive ports alone (`port_loop_top`); `--long` runs
 `tests/cases/long/` instead of the CI set. For diagnosis, `TB_KEEP_GOING=1` runs a
 scenario on past testbench errors, `TB_LINK_TRACE=1` prints every link message,
 `TB_SRAM_TRACE=N` the first N SRAM operations, and `TB_SRAM_CONFLICT_WARN=1` turns SRAM
-bus conflicts into warnings.
+bus conflicts into warnings. `TB_COUNTER_CENSUS=1` lists every counter that moved at the
+end of each scenario, so that a whole run shows the counters that no scenario moves.
