@@ -840,12 +840,12 @@ up.
 Every counter is 48 bits in [47:0], wraps to zero, and is never cleared by a
 read. A counter read passes through the same read-add-write pipeline as the
 increments, so it counts every event accepted before it and none after, all
-48 bits from one RAM word. Events still queued are counted later, within
-about 60 cycles. Drop events wait in a queue of 17 per source, and an event
+48 bits from one RAM word. Events still queued are counted later, normally
+within 100 cycles. Drop events wait in a queue of 17 per source, and an event
 is lost only if one source keeps up more than about one drop every 2 cycles
-for tens of cycles. Then stats_status[0] is set. Every other count is taken
-from a running count and cannot be lost. A core reset by lock loss clears
-every counter together.
+for tens of cycles. Then stats_status[0] is set. Every other count is kept
+as a running count that a scan revisits every 47 cycles, so it is never
+lost. A core reset by lock loss clears every counter together.
 
 The overflow count of a port is added to its drop reason 6 and not to its
 frames received. With the adapter idle, the frames sent to the four ports
