@@ -70,7 +70,7 @@ this commit, unless a run record names another.
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
-| Table snapshot in traffic | complete and equal to the SRAM and the model; 2.0 ms at light load, 2.4 ms at 3 M frames/s, 6.7 ms at line rate; no lookup or delivery lost, hit latency 0.2 us longer on average | runs/snapshot |
+| Table snapshot in traffic | complete and equal to the SRAM and the model; 2.0 ms at light load, 2.4 ms at 3 M frames/s, 6.7 ms at line rate; no frame lost; at line rate lookups fall 1.6% behind while it runs and hit latency grows from 1.22 to 1.66 us on average | runs/snapshot |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -103,7 +103,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 ### Function
 
 7. Reply time (scenario reply_time): with four maximum-size hits ending together, the last is wholly on the link 11.69 us after its last byte against the 10 us bound. The testbench counts a message as on the link only when the host holds it in order, so the damaged message's resend holds back the ones behind it. The specification reads the bound as applying to the first transmission, which also still ends late. The lookup takes about 0.59 us against the 0.18 us assumed, and a flush walk holds frame records for about 20 us, so a hit that arrives during a flush also misses the bound.
-8. Line rate is not met when every frame misses (runs/line-rate): 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.58 M frames/s are delivered, and 26,047 of 65,536 frames are dropped under "miss table full". The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). The run with hits, and the run at a longer host latency that shows where drops begin, are not run yet.
+8. Line rate is not met when every frame misses (runs/line-rate): 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.58 M frames/s are delivered, and 26,047 of 65,536 frames are dropped under "miss table full". The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). With a warm cache the same rate is met: minimum-size frames over 1,024 cached connections are delivered at 5.953 M frames/s (runs/snapshot). The run at a longer host latency that shows where drops begin is not run yet.
 9. Core reset by register (scenario reset_core): the link now stays up and traffic resumes, but frames parked or queued when the core is cleared are not counted under "core reset".
 10. Scenario frame_sizes: the FIN-only segment of connection 5, sent on port 1 while its data went to port 0, is counted under "tcp out of order" in some start timings. Whether the cause is cross-port order in the core or the scenario's own timing is not found.
 11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. The message model checked a different rule (a rewind message to the host), so this one is neither model-checked nor tested end to end.
