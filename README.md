@@ -73,6 +73,11 @@ this commit, unless a run record names another.
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Rate runs (`make rates`, commit 823ef67) | every frame a hit: met, 5.9530 M frames/s, 71.4 M SRAM words/s, no drop; every frame a miss (5 us host, assumed): not met, 3.59 M frames/s, 25,836 "miss table full" drops; 8 us host: 3.61 M; 16,384 connections with dirty victims: 3.00 M; inserts and removes at line rate: 95.1 M SRAM cycles/s against 87.5 M | runs/rates |
+| Top-level testbench | 29 of 33 CI scenarios pass; frame_sizes, reply_time, reset_core and tx_abort_counts fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
+| Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
+| Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
+| Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
+| Table snapshot in traffic | complete and equal to the SRAM and the model; 2.0 ms at light load, 2.4 ms at 3 M frames/s, 6.7 ms at line rate; no frame lost; at line rate lookups fall 1.6% behind while it runs and hit latency grows from 1.22 to 1.66 us on average | runs/snapshot |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -86,7 +91,7 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (two seeds) | 2,062 | 11 |
 | link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 (two seeds) | 2,427 | 12 |
 | tx_path | core 90 / 120 | 122.7 to 126.6 | 4,604 | 5 |
-| regs_stats | core 90 / 120 | 126.9 | 2,708 | 3 |
+| regs_stats | core 90 / 120 | 145.5 | 1,397 | 3 |
 | frame_mover, ingress_arb, queue_credits | core 90 / 120 | 169.5, 181.9, 147.1 | 2,110, 1,754, 2,098 | 0 |
 
 ## Known issues
@@ -111,6 +116,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 12. Strict upstream priority (model finding M3) holds at link_tx's inputs, and a hit still queued before the frame mover does not stop a class-L message. A connection's own order still holds end to end (upstream_priority passes), because its later segment is parked by the in-order frame mover only after its hit has gone to class H, so its replay cannot pass the hit.
 7. Reply time during a flush (scenario hit_during_flush): hits that arrive while a flush-all walks the cache reach the link up to 18.83 us after their last byte against the 10 us bound, because the cache front end serves the walk ahead of frame records (runs/reply-time). Without a flush the first transmission meets the bound (reply_time 9.56 us, hit_behind_exception 9.48 us), but the idle pipeline takes 1.17 us against the 0.60 us assumed, 0.59 us of it in the lookup against 0.18 us. A damaged message's resent copy arrives 11.67 us after its last byte (the specification's bound for it is 15.8 us), and the host takes the messages behind it in order at 11.69 us.
 8. Line rate is not met when frames miss (runs/rates). With every frame a miss and a 5 us host (assumed), 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.59 M frames/s are delivered and 25,836 of 65,536 frames are dropped under "miss table full". An 8 us host gives the same figures, so drops begin below 5 us on this RTL and the onset cannot be placed yet. Over 16,384 connections with dirty victims 3.00 M frames/s are delivered. The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). With every frame a hit, line rate is met.
+8. Line rate is not met when every frame misses (runs/line-rate): 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.58 M frames/s are delivered, and 26,047 of 65,536 frames are dropped under "miss table full". The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). With a warm cache the same rate is met: minimum-size frames over 1,024 cached connections are delivered at 5.953 M frames/s (runs/snapshot). The run at a longer host latency that shows where drops begin is not run yet.
 9. Core reset by register (scenario reset_core): the link now stays up and traffic resumes, but frames parked or queued when the core is cleared are not counted under "core reset".
 10. Scenario frame_sizes: the FIN-only segment of connection 5, sent on port 1 while its data went to port 0, is counted under "tcp out of order" in some start timings. Whether the cause is cross-port order in the core or the scenario's own timing is not found.
 11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. The message model checked a different rule (a rewind message to the host), so this one is neither model-checked nor tested end to end.
@@ -119,6 +125,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 14. A tx125 reset flushes the port transmit FIFOs but not the ACKs waiting in the transmit side, which go out afterwards. The specification says the ACK queues are flushed.
 16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
 17. The register block lacks MDIO access, the PHY link status, the link state and boot count, the transmit counters, deliveries per port, and a count of link reports dropped at a core reset.
+15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
+16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response.
+17. The register block still lacks the counts that doc/interface.rst lists at the end of its Registers section. No scenario moves the stale-report counter, because the core drains its delivery and write-back reports before a core reset by register, so only a report that meets the reset itself is counted. A tx125 reset cuts the frame on the wire without TX_ER (scenario tx_abort_counts).
+18. The link receiver counts bad blocks in fixed windows of 256 blocks and never counts a bad block on the last block of a window, so 8 bad blocks in a row are missed at 8 of the 256 possible window phases (found by a bench sweep, not in the CI set). Whether the specification's "8 bad blocks within 256" means fixed or sliding windows is not settled.
 19. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
 
 ### External interfaces (doc/timing_budget.rst)
@@ -137,3 +147,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 25. An ACK keeps the `snd_nxt` of the moment it was built while it is held for its delivery and queued, so one built just before a raise can leave after the host frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing, under the ACK check added with transmit_ack_seq).
 26. A cold link restart discards the deliveries in the replay buffer but not the hits still waiting for the frame mover. Hits committed before the host crashed and still waiting for the frame mover are delivered after the cold link-up, where the specification says every committed delivery not yet acknowledged is discarded (scenarios host_reboot and reboot_queued_hit, under the check added with them). The outcome stays consistent, because rcv_nxt keeps those bytes and the host receives them, so either the RTL or the specification must change.
 27. A core reset by PLL_LL lock loss does not hold rx0 to rx2 in reset with the core, as the specification says it does. Only port 3 resets at once (through PLL_LR); ports 0 to 2 reset some microseconds later, when their clock monitors find the PHYs' receive clocks stopped by phy_reset_n, so their frame counts are never cleared (scenario reset_lock_loss).
+22. The top-level testbench cannot place an access at an exact internal cycle after a reset. The first-cycle access after each reset is checked in the unit testbenches, and only approximately at the top level.
+23. Yosys warns of loop integers shared between processes in ctx_unit and queue_credits. They are index variables with no logic, but the log is not clean. flow/synth.sh fails on any inferred latch.
