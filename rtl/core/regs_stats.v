@@ -474,10 +474,13 @@ module regs_stats #(
         end
     end
 
+    // The port counts are not cleared with the statistics, so the clear
+    // takes each one's present value as its base. The scan visits every slot
+    // several times while the sweep runs.
     always @(posedge clk) begin
         seen_count <= seen[scan];
         if (clearing)
-            seen[clear_index[5:0]] <= 16'd0;
+            seen[scan] <= (scan < PORT_SLOTS) ? scan_count : 16'd0;
         else if (taken_valid)
             seen[taken_slot] <= taken_count;
     end
