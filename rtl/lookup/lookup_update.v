@@ -201,11 +201,10 @@ module lookup_update #(
         if (ret_valid)
             buffer[ret_pos] <= ret_data;
 
-    // program of the current step
-    reg [1:0]   prog_op   [0:8];
-    reg [18:0]  prog_addr [0:8];
-    reg [35:0]  prog_data [0:8];
-    reg [3:0]   prog_pos  [0:8];
+    // Program of the current step, built one command a cycle into LUT RAM
+    // and replayed from it after an SRAM-side reset.
+    reg [60:0]  prog_mem [0:15];
+    reg [3:0]   build_index;
     reg [3:0]   prog_count;
     reg [3:0]   prog_commit;
     reg [2:0]   prog_change;
@@ -215,37 +214,6 @@ module lookup_update #(
     reg [3:0]   pending;
     reg         committed;
     reg         replay;
-
-    task prog_set;
-        input [3:0]  index;
-        input [1:0]  op;
-        input [18:0] addr;
-        input [35:0] data;
-        input [3:0]  pos;
-        begin
-            prog_op[index]   <= op;
-            prog_addr[index] <= addr;
-            prog_data[index] <= data;
-            prog_pos[index]  <= pos;
-        end
-    endtask
-
-    task prog_start;
-        input [3:0] count;
-        input [3:0] commit;
-        input [2:0] change;
-        input       marker;
-        input [4:0] after;
-        begin
-            prog_count  <= count;
-            prog_commit <= commit;
-            prog_change <= change;
-            prog_marker <= marker;
-            prog_return <= after;
-            prog_index  <= 4'd0;
-            committed   <= 1'b0;
-        end
-    endtask
 
     // insert and remove state
     reg [4:0]  state;
@@ -293,19 +261,37 @@ module lookup_update #(
     always @(posedge clk)
         reserve <= !rst && ((state != S_IDLE && !recover_flag) || rsp_valid);
 
-    // SRAM side of the program
-    wire [3:0] pos_base = prog_pos[prog_index];
-    wire   formatting   = state == S_FORMAT;
-    assign bundle_req   = formatting ||
-                          (state == S_PUSH && prog_index == 4'd0 &&
-                           (!prog_marker || committed || (rsp_room && reserve)));
-    assign sram_valid   = formatting || state == S_PUSH;
-    assign sram_op      = formatting ? OP_WRITE : prog_op[prog_index];
-    assign sram_addr    = formatting ? format_addr : prog_addr[prog_index];
-    assign sram_wdata   = formatting ? (format_addr == SIGNATURE ? FORMATTED : 36'd0) : prog_data[prog_index];
-    assign sram_pos     = pos_base;
-    assign sram_last    = formatting || prog_index == prog_count - 1'b1;
-    wire   push         = sram_valid && sram_grant;
+    // Two-entry buffer between the program and the scheduler. Loading
+    // depends only on its registered count, so the grant reaches this buffer
+    // and the commit flags but never the step logic.
+    reg  [63:0] out_mem [0:1];
+    reg         out_wr, out_rd;
+    reg  [1:0]  out_count;
+    wire [63:0] out_head   = out_mem[out_rd];
+    wire        formatting = state == S_FORMAT;
+    wire [60:0] prog_entry = prog_mem[prog_index];
+    wire        marker_ok  = !prog_marker || committed || (rsp_room && reserve);
+    wire        load_prog  = state == S_PUSH && out_count != 2'd2 && (prog_index != 4'd0 || marker_ok);
+    wire        load_format = formatting && out_count != 2'd2;
+    wire        load       = load_prog || load_format;
+    wire [63:0] load_entry = load_format ?
+                             {3'b110, OP_WRITE, format_addr, format_addr == SIGNATURE ? FORMATTED : 36'd0, 4'd0} :
+                             {prog_index == 4'd0, prog_index == prog_count - 1'b1,
+                              prog_index == prog_commit && !committed, prog_entry};
+
+    always @(posedge clk)
+        if (load)
+            out_mem[out_wr] <= load_entry;
+
+    assign sram_valid = out_count != 2'd0;
+    assign bundle_req = sram_valid && out_head[63];
+    assign sram_last  = out_head[62];
+    assign sram_op    = out_head[60:59];
+    assign sram_addr  = out_head[58:40];
+    assign sram_wdata = out_head[39:4];
+    assign sram_pos   = out_head[3:0];
+    wire   push       = sram_valid && sram_grant;
+
     // The core-side effects of a step follow its commit command by one
     // cycle. No lookup command can enter the FIFO in between, because the
     // commit is never the last command of its bundle. The lookups see a step
@@ -413,6 +399,167 @@ module lookup_update #(
         victim_slot_id_r  <= victim_slot_id;
     end
 
+    // command number build_index of the program chosen by build
+    reg [60:0] entry;
+    reg [3:0]  b_count, b_commit;
+    reg [2:0]  b_change;
+    reg        b_marker;
+    reg [4:0]  b_return;
+
+    always @(*) begin
+        entry = 61'd0;
+        {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_IDLE};
+        case (build)
+            B_REC_START: begin
+                if (build_index == 4'd0) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                if (build_index == 4'd1) entry = {OP_READ1, JOURNAL_1, 36'd0, 4'd13};
+                if (build_index == 4'd2) entry = {OP_READ1, SIGNATURE, 36'd0, 4'd14};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd3, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL};
+            end
+            B_REC_KEY: begin
+                if (build_index == 4'd0) entry = {OP_READ4, key_addr(journal_home, 2'd0), 36'd0, 4'd8};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_KEY};
+            end
+            B_REC_MIRROR: begin
+                if (build_index == 4'd0) entry = {OP_READ4, MIRROR_BASE, 36'd0, 4'd12};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_LOAD};
+            end
+            B_REC_REDO: begin
+                case (journal_kind)
+                    J_ADMIT: begin
+                        if (build_index == 4'd0) entry = {OP_WRITE, key_addr(journal_home, 2'd3), {1'b1, 35'd0}, 4'd0};
+                        if (build_index == 4'd1) entry = {OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_home}, 4'd0};
+                    end
+                    J_PLACE: begin
+                        if (build_index == 4'd0) entry = {OP_WRITE, {2'b00, journal_slot}, {1'b1, hash_tag, journal_home}, 4'd0};
+                        if (build_index == 4'd1) entry = {OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0};
+                    end
+                    J_DISPLACE: begin
+                        if (build_index == 4'd0) entry = {OP_WRITE, {2'b00, journal_slot}, {1'b1, hash_tag, journal_home}, 4'd0};
+                        if (build_index == 4'd1) entry = {OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_victim}, 4'd0};
+                    end
+                    J_REMOVE_SLOT: begin
+                        if (build_index == 4'd0) entry = {OP_WRITE, {2'b00, journal_slot}, 36'd0, 4'd0};
+                        if (build_index == 4'd1) entry = {OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0};
+                    end
+                    default: begin
+                        if (build_index == 4'd0) entry = {OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0};
+                        if (build_index == 4'd1) entry = {OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0};
+                    end
+                endcase
+                if (build_index == 4'd2) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                if (build_index == 4'd3) entry = {OP_READ4, MIRROR_BASE, 36'd0, 4'd12};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd4, 4'hF, C_NONE, 1'b0, S_REC_LOAD};
+            end
+            B_REC_STASH: begin
+                if (build_index == 4'd0) entry = {OP_READ4, key_addr(mirror_id, 2'd0), 36'd0, 4'd8};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_STASH};
+            end
+            B_SIGNATURE: begin
+                if (build_index == 4'd0) entry = {OP_READ1, SIGNATURE, 36'd0, 4'd14};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL};
+            end
+            B_PROBE: begin
+                if (build_index == 4'd0) entry = {OP_READ1, key_addr(cur_id, 2'd3), 36'd0, 4'd11};
+                if (build_index == 4'd1) entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                if (build_index == 4'd2) entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd3, 4'hF, C_NONE, 1'b0, S_PROBE_CHECK};
+            end
+            B_DUP_KEY: begin
+                if (build_index == 4'd0) entry = {OP_READ4, key_addr(probe_id, 2'd0), 36'd0, 4'd8};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_DUP_CHECK};
+            end
+            B_ADMIT: begin
+                if (build_index == 4'd0) entry = {OP_WRITE, key_addr(cur_id, 2'd0), {4'd0, cur_key[95:64]}, 4'd0};
+                if (build_index == 4'd1) entry = {OP_WRITE, key_addr(cur_id, 2'd1), {4'd0, cur_key[63:32]}, 4'd0};
+                if (build_index == 4'd2) entry = {OP_WRITE, key_addr(cur_id, 2'd2), {4'd0, cur_key[31:0]}, 4'd0};
+                if (build_index == 4'd3) entry = {OP_WRITE, JOURNAL_1, {20'd0, cur_id}, 4'd0};
+                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_ADMIT, 5'd0, slot_entry, 25'd0}, 4'd0};
+                if (build_index == 4'd5) entry = {OP_WRITE, key_addr(cur_id, 2'd3), {1'b1, 35'd0}, 4'd0};
+                if (build_index == 4'd6) entry = {OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, cur_id}, 4'd0};
+                if (build_index == 4'd7) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                if (build_index == 4'd8) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd9, 4'd6, C_ADMIT, 1'b0, S_WALK};
+            end
+            B_VICTIM_KEY: begin
+                if (build_index == 4'd0) entry = {OP_READ4, key_addr(victim_id, 2'd0), 36'd0, 4'd8};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_VICTIM_KEY};
+            end
+            B_PLACE: begin
+                if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {20'd0, home_id}, 4'd0};
+                if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_PLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0};
+                if (build_index == 4'd2) entry = {OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0};
+                if (build_index == 4'd3) entry = {OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0};
+                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                if (build_index == 4'd5) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_PLACE, 1'b0, S_INSERT_DONE};
+            end
+            B_DISPLACE: begin
+                // the victim goes on to its bucket in the other array
+                if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {4'd0, victim_id, home_id}, 4'd0};
+                if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_DISPLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0};
+                if (build_index == 4'd2) entry = {OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0};
+                if (build_index == 4'd3) entry = {OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, victim_id}, 4'd0};
+                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                if (build_index == 4'd5)
+                    entry = target[16] ? {OP_READ4, {3'b000, victim_bucket_a, 2'd0}, 36'd0, 4'd0}
+                                       : {OP_READ4, {3'b001, victim_bucket_b, 2'd0}, 36'd0, 4'd4};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_DISPLACE, 1'b0, S_WALK};
+            end
+            B_RM_KEY: begin
+                if (build_index == 4'd0) entry = {OP_READ4, key_addr(remove_id, 2'd0), 36'd0, 4'd8};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_RM_KEY};
+            end
+            B_RM_STASH: begin
+                if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
+                if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_STASH, 5'd0, slot_entry, 25'd0}, 4'd0};
+                if (build_index == 4'd2) entry = {OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0};
+                if (build_index == 4'd3) entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                if (build_index == 4'd5) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_REMOVE_STASH, !silent, S_RM_DONE};
+            end
+            B_RM_BUCKETS: begin
+                if (build_index == 4'd0) entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                if (build_index == 4'd1) entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_RM_FIND};
+            end
+            B_RM_SLOT: begin
+                if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
+                if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_SLOT, 5'd0, 2'd0, 8'd0, target}, 4'd0};
+                if (build_index == 4'd2) entry = {OP_WRITE, {2'b00, target}, 36'd0, 4'd0};
+                if (build_index == 4'd3) entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                if (build_index == 4'd5) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_REMOVE_SLOT, !silent, S_RM_DONE};
+            end
+            default: begin
+                // key store says present but no slot holds it
+                if (build_index == 4'd0) entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                if (build_index == 4'd1) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_RM_MISSING};
+            end
+        endcase
+    end
+
+    always @(posedge clk)
+        if (state == S_BUILD)
+            prog_mem[build_index] <= entry;
+
+    always @(posedge clk) begin
+        if (rst || link_abort) begin
+            out_wr    <= 1'b0;
+            out_rd    <= 1'b0;
+            out_count <= 2'd0;
+        end else begin
+            if (load)
+                out_wr <= !out_wr;
+            if (push)
+                out_rd <= !out_rd;
+            out_count <= out_count + {1'b0, load} - {1'b0, push};
+        end
+    end
+
     always @(posedge clk) begin
         queue_pop        <= 1'b0;
         rsp_valid        <= 1'b0;
@@ -454,6 +601,13 @@ module lookup_update #(
             end
         end
 
+        if (push && out_head[61] && !rst && !link_abort) begin
+            committed    <= 1'b1;
+            apply_commit <= 1'b1;
+        end
+        if (push && sram_last)
+            replay <= 1'b0;
+
         if (rst) begin
             state         <= S_REC_START;
             recover_flag  <= 1'b1;
@@ -463,6 +617,7 @@ module lookup_update #(
             silent        <= 1'b0;
             lfsr          <= 16'hACE1;
             prog_index    <= 4'd0;
+            build_index   <= 4'd0;
             prog_return   <= S_IDLE;
             committed     <= 1'b0;
         end else if (link_abort && state == S_FORMAT) begin
@@ -531,7 +686,7 @@ module lookup_update #(
                 // Clear both slot arrays, every key store valid bit, the
                 // stash mirror and the journal, then sign the table.
                 S_FORMAT:
-                    if (push) begin
+                    if (load_format) begin
                         if (format_addr == SIGNATURE) begin
                             build <= B_SIGNATURE;
                             state <= S_BUILD;
@@ -552,158 +707,32 @@ module lookup_update #(
                 // The program is written from registered operands only, a
                 // cycle after the state that chose it.
                 S_BUILD: begin
-                    state <= S_PUSH;
-                    case (build)
-                        B_REC_START: begin
-                            prog_set(4'd0, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_set(4'd1, OP_READ1, JOURNAL_1, 36'd0, 4'd13);
-                            prog_set(4'd2, OP_READ1, SIGNATURE, 36'd0, 4'd14);
-                            prog_start(4'd3, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL);
-                        end
-                        B_REC_KEY: begin
-                            prog_set(4'd0, OP_READ4, key_addr(journal_home, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_REC_KEY);
-                        end
-                        B_REC_MIRROR: begin
-                            prog_set(4'd0, OP_READ4, MIRROR_BASE, 36'd0, 4'd12);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_REC_LOAD);
-                        end
-                        B_REC_REDO: begin
-                            case (journal_kind)
-                                J_ADMIT: begin
-                                    prog_set(4'd0, OP_WRITE, key_addr(journal_home, 2'd3), {1'b1, 35'd0}, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_home}, 4'd0);
-                                end
-                                J_PLACE: begin
-                                    prog_set(4'd0, OP_WRITE, {2'b00, journal_slot}, {1'b1, hash_tag, journal_home}, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0);
-                                end
-                                J_DISPLACE: begin
-                                    prog_set(4'd0, OP_WRITE, {2'b00, journal_slot}, {1'b1, hash_tag, journal_home}, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_victim}, 4'd0);
-                                end
-                                J_REMOVE_SLOT: begin
-                                    prog_set(4'd0, OP_WRITE, {2'b00, journal_slot}, 36'd0, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0);
-                                end
-                                default: begin
-                                    prog_set(4'd0, OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0);
-                                end
-                            endcase
-                            prog_set(4'd2, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd3, OP_READ4, MIRROR_BASE, 36'd0, 4'd12);
-                            prog_start(4'd4, 4'hF, C_NONE, 1'b0, S_REC_LOAD);
-                        end
-                        B_REC_STASH: begin
-                            prog_set(4'd0, OP_READ4, key_addr(mirror_id, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_REC_STASH);
-                        end
-                        B_SIGNATURE: begin
-                            prog_set(4'd0, OP_READ1, SIGNATURE, 36'd0, 4'd14);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL);
-                        end
-                        B_PROBE: begin
-                            prog_set(4'd0, OP_READ1, key_addr(cur_id, 2'd3), 36'd0, 4'd11);
-                            prog_set(4'd1, OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0);
-                            prog_set(4'd2, OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4);
-                            prog_start(4'd3, 4'hF, C_NONE, 1'b0, S_PROBE_CHECK);
-                        end
-                        B_DUP_KEY: begin
-                            prog_set(4'd0, OP_READ4, key_addr(probe_id, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_DUP_CHECK);
-                        end
-                        B_ADMIT: begin
-                            prog_set(4'd0, OP_WRITE, key_addr(cur_id, 2'd0), {4'd0, cur_key[95:64]}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, key_addr(cur_id, 2'd1), {4'd0, cur_key[63:32]}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, key_addr(cur_id, 2'd2), {4'd0, cur_key[31:0]}, 4'd0);
-                            prog_set(4'd3, OP_WRITE, JOURNAL_1, {20'd0, cur_id}, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, {1'b1, J_ADMIT, 5'd0, slot_entry, 25'd0}, 4'd0);
-                            prog_set(4'd5, OP_WRITE, key_addr(cur_id, 2'd3), {1'b1, 35'd0}, 4'd0);
-                            prog_set(4'd6, OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, cur_id}, 4'd0);
-                            prog_set(4'd7, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd8, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd9, 4'd6, C_ADMIT, 1'b0, S_WALK);
-                        end
-                        B_VICTIM_KEY: begin
-                            prog_set(4'd0, OP_READ4, key_addr(victim_id, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_VICTIM_KEY);
-                        end
-                        B_PLACE: begin
-                            prog_set(4'd0, OP_WRITE, JOURNAL_1, {20'd0, home_id}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, JOURNAL_0, {1'b1, J_PLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0);
-                            prog_set(4'd3, OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd5, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd6, 4'd2, C_PLACE, 1'b0, S_INSERT_DONE);
-                        end
-                        B_DISPLACE: begin
-                            // the victim goes on to its bucket in the other array
+                    build_index <= build_index + 1'b1;
+                    if (build_index == b_count - 1'b1) begin
+                        build_index <= 4'd0;
+                        prog_count  <= b_count;
+                        prog_commit <= b_commit;
+                        prog_change <= b_change;
+                        prog_marker <= b_marker;
+                        prog_return <= b_return;
+                        prog_index  <= 4'd0;
+                        committed   <= 1'b0;
+                        state       <= S_PUSH;
+                        if (build == B_DISPLACE)
                             step <= step + 1'b1;
-                            prog_set(4'd0, OP_WRITE, JOURNAL_1, {4'd0, victim_id, home_id}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, JOURNAL_0, {1'b1, J_DISPLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0);
-                            prog_set(4'd3, OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, victim_id}, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            if (target[16])
-                                prog_set(4'd5, OP_READ4, {3'b000, victim_bucket_a, 2'd0}, 36'd0, 4'd0);
-                            else
-                                prog_set(4'd5, OP_READ4, {3'b001, victim_bucket_b, 2'd0}, 36'd0, 4'd4);
-                            prog_start(4'd6, 4'd2, C_DISPLACE, 1'b0, S_WALK);
-                        end
-                        B_RM_KEY: begin
-                            prog_set(4'd0, OP_READ4, key_addr(remove_id, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_RM_KEY);
-                        end
-                        B_RM_STASH: begin
-                            prog_set(4'd0, OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_STASH, 5'd0, slot_entry, 25'd0}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0);
-                            prog_set(4'd3, OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd5, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd6, 4'd2, C_REMOVE_STASH, !silent, S_RM_DONE);
-                        end
-                        B_RM_BUCKETS: begin
-                            prog_set(4'd0, OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0);
-                            prog_set(4'd1, OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4);
-                            prog_start(4'd2, 4'hF, C_NONE, 1'b0, S_RM_FIND);
-                        end
-                        B_RM_SLOT: begin
-                            prog_set(4'd0, OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_SLOT, 5'd0, 2'd0, 8'd0, target}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, {2'b00, target}, 36'd0, 4'd0);
-                            prog_set(4'd3, OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd5, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd6, 4'd2, C_REMOVE_SLOT, !silent, S_RM_DONE);
-                        end
-                        default: begin
-                            // key store says present but no slot holds it
-                            prog_set(4'd0, OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0);
-                            prog_set(4'd1, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd2, 4'hF, C_NONE, 1'b0, S_RM_MISSING);
-                        end
-                    endcase
+                    end
                 end
 
                 // one bundle, then wait for its reads
                 S_PUSH: begin
-                    if (push) begin
+                    if (load_prog) begin
                         prog_index <= prog_index + 1'b1;
-                        if (prog_index == prog_commit && !committed) begin
-                            committed    <= 1'b1;
-                            apply_commit <= 1'b1;
-                        end
-                        if (sram_last) begin
-                            state  <= S_WAIT;
-                            replay <= 1'b0;
-                        end
+                        if (prog_index == prog_count - 1'b1)
+                            state <= S_WAIT;
                     end
                 end
                 S_WAIT:
-                    if (pending == 4'd0 && !ret_valid)
+                    if (pending == 4'd0 && !ret_valid && out_count == 2'd0)
                         state <= prog_return;
 
                 S_IDLE: begin

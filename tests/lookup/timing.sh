@@ -1,9 +1,11 @@
 #!/bin/bash
 # Stand-alone synthesis and place and route of lookup_engine at the unit
 # targets (core 120 MHz, SRAM 167 MHz). Not part of CI: takes about 15 minutes.
+# SEED picks the placer seed (default 1).
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${BUILD:-$root/build}/lookup/timing
+seed=${SEED:-1}
+out=${BUILD:-$root/build}/lookup/timing_seed$seed
 mkdir -p "$out"
 rtl=$root/rtl/lookup
 
@@ -19,7 +21,7 @@ ctx.addClock("clk_sram", 167)
 PY
 
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" \
     --json "$out/lookup_engine.json" --pre-pack "$out/clocks.py" \
     --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
