@@ -127,7 +127,8 @@ module lookup_update #(
         S_RESPOND     = 5'd26,
         S_FORMAT      = 5'd27,
         S_BUILD       = 5'd28,
-        S_DISPATCH    = 5'd29;
+        S_DISPATCH    = 5'd29,
+        S_REPLACE     = 5'd30;
 
     // programs
     localparam [4:0]
@@ -147,7 +148,8 @@ module lookup_update #(
         B_RM_STASH   = 5'd13,
         B_RM_BUCKETS = 5'd14,
         B_RM_SLOT    = 5'd15,
-        B_RM_MISSING = 5'd16;
+        B_RM_MISSING = 5'd16,
+        B_BUCKETS    = 5'd17;
 
     function [18:0] mirror_addr;
         input [1:0] entry;
@@ -244,6 +246,9 @@ module lookup_update #(
     reg [18:0] format_addr;
     reg [4:0]  build;
     reg [15:0] probe_id;
+    reg        replace_due;
+    reg        replacing;
+    reg [1:0]  replace_next;
 
     reg    recover_flag;
 
@@ -259,7 +264,7 @@ module lookup_update #(
     reg    reserve;
     assign rsp_reserve = reserve;
     always @(posedge clk)
-        reserve <= !rst && ((state != S_IDLE && !recover_flag) || rsp_valid);
+        reserve <= !rst && ((state != S_IDLE && !recover_flag && !replacing) || rsp_valid);
 
     // Two-entry buffer between the program and the scheduler. Loading
     // depends only on its registered count, so the grant reaches this buffer
@@ -352,6 +357,15 @@ module lookup_update #(
         for (i = 7; i >= 0; i = i - 1)
             if (dup_mask[i])
                 dup_first = i[2:0];
+    end
+
+    // stash entry for the next walk after a remove, round robin
+    reg [1:0] replace_pick;
+    always @(*) begin
+        replace_pick = replace_next;
+        for (i = 3; i >= 0; i = i - 1)
+            if (stash_valid[replace_next + i[1:0]])
+                replace_pick = replace_next + i[1:0];
     end
 
     wire [95:0] read_key   = {buffer[8][31:0], buffer[9][31:0], buffer[10][31:0]};
@@ -524,6 +538,11 @@ module lookup_update #(
                 if (build_index == 4'd1) entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_RM_FIND};
             end
+            B_BUCKETS: begin
+                if (build_index == 4'd0) entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                if (build_index == 4'd1) entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_WALK};
+            end
             B_RM_SLOT: begin
                 if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
                 if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_SLOT, 5'd0, 2'd0, 8'd0, target}, 4'd0};
@@ -615,6 +634,9 @@ module lookup_update #(
             pending       <= 4'd0;
             replay        <= 1'b0;
             silent        <= 1'b0;
+            replace_due   <= 1'b0;
+            replacing     <= 1'b0;
+            replace_next  <= 2'd0;
             lfsr          <= 16'hACE1;
             prog_index    <= 4'd0;
             build_index   <= 4'd0;
@@ -736,8 +758,21 @@ module lookup_update #(
                         state <= prog_return;
 
                 S_IDLE: begin
-                    silent <= 1'b0;
-                    if (!queue_empty) begin
+                    silent      <= 1'b0;
+                    replacing   <= 1'b0;
+                    replace_due <= 1'b0;
+                    if (replace_due && stash_valid != 4'd0) begin
+                        // another walk for an entry left in the stash
+                        replacing    <= 1'b1;
+                        slot_entry   <= replace_pick;
+                        replace_next <= replace_pick + 1'b1;
+                        home_key     <= stash_key_mem[replace_pick];
+                        home_id      <= stash_id_mem[replace_pick];
+                        hash_key     <= stash_key_mem[replace_pick];
+                        step         <= 6'd0;
+                        after_hash   <= S_REPLACE;
+                        state        <= S_HASH;
+                    end else if (!queue_empty) begin
                         queue_pop <= 1'b1;
                         cur_op    <= queue_head[123:120];
                         cur_key   <= queue_head[119:24];
@@ -818,6 +853,8 @@ module lookup_update #(
                         target <= {free_pos_r[2], free_pos_r[2] ? home_bucket_b : home_bucket_a, free_pos_r[1:0]};
                         build  <= B_PLACE;
                         state  <= S_BUILD;
+                    end else if (step == MAX_STEPS && replacing) begin
+                        state <= S_IDLE;
                     end else if (step == MAX_STEPS) begin
                         // Give up: the last homeless entry keeps its stash
                         // entry and the new key is taken out again.
@@ -834,7 +871,16 @@ module lookup_update #(
                 end
                 S_INSERT_DONE: begin
                     rsp_status <= STATUS_OK;
-                    state      <= S_RESPOND;
+                    state      <= replacing ? S_IDLE : S_RESPOND;
+                end
+                S_REPLACE: begin
+                    home_tag      <= hash_tag;
+                    home_bucket_a <= hash_a;
+                    home_bucket_b <= hash_b;
+                    bucket_a_ok   <= 1'b1;
+                    bucket_b_ok   <= 1'b1;
+                    build         <= B_BUCKETS;
+                    state         <= S_BUILD;
                 end
                 S_VICTIM_KEY: begin
                     victim_key <= read_key;
@@ -880,6 +926,7 @@ module lookup_update #(
                     state  <= S_BUILD;
                 end
                 S_RM_DONE: begin
+                    replace_due <= 1'b1;
                     if (silent) begin
                         rsp_status <= STATUS_FULL;
                         state      <= S_RESPOND;

@@ -367,7 +367,8 @@ module tb_lookup;
         integer guard;
         begin
             guard = 0;
-            while ((commands_out != 0 || want_seq != next_seq) && guard < 4000000) begin
+            // a reset that cuts in ends the wait, and the reset case takes over
+            while ((commands_out != 0 || want_seq != next_seq) && guard < 4000000 && !reset_pending) begin
                 @(negedge clk);
                 guard = guard + 1;
             end
@@ -512,6 +513,29 @@ module tb_lookup;
                 if (dut.update.stash_valid[i])
                     remove(dut.update.stash_id[i*16 +: 16], 4'd0);
             wait_idle;
+        end
+    endtask
+
+    function in_stash;
+        input [15:0] id;
+        begin
+            in_stash = 1'b0;
+            for (k = 0; k < 4; k = k + 1)
+                if (dut.update.stash_valid[k] && dut.update.stash_id[k*16 +: 16] == id)
+                    in_stash = 1'b1;
+        end
+    endfunction
+
+    // the update engine back in idle with no walk due
+    task wait_update_idle;
+        integer guard;
+        begin
+            guard = 0;
+            while ((dut.update.state != 5'd6 || dut.update.replace_due) && guard < 400000) begin
+                @(negedge clk);
+                guard = guard + 1;
+            end
+            repeat (2) @(negedge clk);
         end
     endtask
 
@@ -668,6 +692,7 @@ module tb_lookup;
 
     // ------------------------------------------------------------------
     integer start_cycle, cycles, start_lookups;
+    integer start_stash, start_ok;
     integer cycle_count = 0;
     always @(posedge clk) begin
         cycle_count = cycle_count + 1;
@@ -754,6 +779,40 @@ module tb_lookup;
 
         check_all(NKEYS);
         check_point("every key found, absent keys missed");
+
+        // Removes give the entries left in the stash another walk, one
+        // remove at a time, until the stash is empty; inserts then succeed.
+        if (!FULL_SIZE) begin
+            start_stash = stat_stash_used;
+            start_ok = inserts_ok;
+            n = 0;
+            for (pick = 0; pick < NKEYS && n < 200 && stat_stash_used != 3'd0; pick = pick + 3)
+                if (kstate[pick] == K_PRESENT && !in_stash(kid[pick])) begin
+                    remove(kid[pick], 4'd0);
+                    n = n + 1;
+                    wait_idle;
+                    wait_update_idle;
+                end
+            $display("tb: %0d removes, each followed by a walk, took the stash from %0d to %0d entries",
+                     n, start_stash, stat_stash_used);
+            if (start_stash == 3'd0 || stat_stash_used != 3'd0) begin
+                errors = errors + 1;
+                $display("tb: the stash was not emptied by walks after removes");
+            end
+            check_all(NKEYS);
+            for (j = 0; j < 8; j = j + 1) begin
+                while (kstate[next_key % NKEYS] != K_ABSENT) next_key = next_key + 1;
+                insert(next_key % NKEYS, free_id(next_key * 13 + 5), 4'd15);
+                next_key = next_key + 1;
+            end
+            wait_idle;
+            if (inserts_ok - start_ok != 8) begin
+                errors = errors + 1;
+                $display("tb: %0d of 8 inserts after the stash emptied succeeded", inserts_ok - start_ok);
+            end
+            check_all(NKEYS);
+            check_point("stash entries placed again after removes");
+        end
 
         // duplicates, with room in the stash so the probe runs
         drain_stash;
