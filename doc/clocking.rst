@@ -20,7 +20,7 @@ rx0, rx1, rx2       125 MHz    PHY RXC on PCLKT1_0, PCLKT1_1, GR_PCLK1_0        
 rx3                 125 MHz    PHY3 RXC on W25, PLL_LR CLKOS                       primary
 tx125               125 MHz    PLL_UL CLKOP                                        primary
 sram125             125 MHz    PLL_UL CLKOS                                        primary
-sram capture        125 MHz    PLL_UL CLKOS2, 4.6 ns after sram125                 primary
+sram capture        125 MHz    PLL_UL CLKOS2, 7.8 ns after sram125                 primary
 link_tx_eclk        300 MHz    PLL_UR CLKOP, ECLKSYNCB                             bank 3 edge clock
 link_tx             150 MHz    CLKDIVF /2 of link_tx_eclk                          primary
 link_rx_eclk        300 MHz    ``dn_clk`` (PCLKT6_0), ECLKSYNCB                    bank 6 edge clock
@@ -72,37 +72,21 @@ CLKOS2_CPHASE = 2 + steps/8 and CLKOS2_FPHASE = steps mod 8.
 SRAM capture phase
 ------------------
 
-The SRAM clock leaves inverted from an ODDRX1F, so the SRAM samples address
-and control half a cycle after our I/O cell registers change them. The
-figures below are assumed until the board and the SRAM part are fixed.
+Every DQ register (capture, write data and drive enable) runs on the capture
+clock, because an ECP5 I/O cell has one clock. Its phase is
+``SRAM_CAPTURE_STEPS`` = 39 steps (7.8 ns), so its edges come 0.2 ns before
+the sram125 edges. The I/O timing budget derives this phase from the read
+eye, the write hold and the SRAM's turn-off time. It puts the capture edge
+in the read eye with 2.27 ns of setup and 1.42 ns of hold, and lets a write
+follow a read directly. A read after a write still needs one deselect cycle,
+which the SRAM controller inserts.
 
-======================================================  ========  =======
-Figure                                                  Value     Status
-======================================================  ========  =======
-Clock to pad of an I/O cell register (t_out)            4.0 ns    assumed
-Board flight, each way                                  0.6 ns    assumed
-SRAM clock to output, maximum                           3.2 ns    assumed
-SRAM output hold, minimum                               1.5 ns    assumed
-Capture clock insertion delay to the DQ registers       3.0 ns    assumed
-======================================================  ========  =======
-
-An address leaves at sram125 edge E. The SRAM registers it at
-E + 4.0 + 4.0 + 0.6 = E + 8.6 ns and puts the data out on its next edge, so
-at our pads the read data are valid from E + 8.6 + 8.0 + 3.2 + 0.6 = E + 20.4
-to E + 8.6 + 16.0 + 1.5 + 0.6 = E + 26.7 ns, a 6.3 ns eye centred at
-E + 23.55 ns. Capturing on the capture clock two cycles after E puts the
-sampling edge at E + 16 + phase + 3.0, which is the eye centre for a phase of
-4.55 ns. The default ``SRAM_CAPTURE_STEPS`` is 23 (4.6 ns, 207 degrees),
-which leaves 3.2 ns of setup and 3.1 ns of hold. The captured word is taken
-into sram125 on the next sram125 edge: 8.0 - 4.6 = 3.4 ns are available, and
-the routed I/O ring needs 1.28 ns.
-
-The SRAM has no turnaround cycle. In the testbench (no board delay, 3 ns SRAM
-clock to output) a read directly after a write overlaps our write drive by
-1.0 ns, because the SRAM starts driving 3 ns after its edge in mid-cycle while
-our output enable is held to the end of the cycle. The SRAM budget must
-settle this before the board is laid out, for instance by clearing the output
-enable on the capture clock edge.
+Write data and the enable are launched by sram125 and taken by the capture
+clock 7.8 ns later. A captured word is taken by a register on the sram125
+falling edge 4.2 ns later and reaches the controller on the next rising edge,
+four sram125 cycles after its read address. The two crossings therefore have
+7.8 ns and 4.2 ns, and neither depends on a route being longer than the
+0.2 ns between the nearby edges.
 
 Gearing: bit order and latency
 ------------------------------
@@ -250,13 +234,14 @@ Clock-domain crossings
 ----------------------
 
 The list covers the crossings the architecture defines so far. Only the first
-two are synchronous.
+three are synchronous.
 
 =====================================  =================================================  ========================
 Crossing                               Method                                             Where
 =====================================  =================================================  ========================
 ECLK to link_tx / link_rx              I/O cell gearing, aligned by the start sequence    link_tx_phy, link_rx_phy
-SRAM capture to sram125                one register, fixed phase (3.4 ns, 1.28 ns used)   sram_io
+SRAM capture to sram125                falling-edge register, fixed phase (4.2 ns)        sram_io
+sram125 to SRAM DQ registers           fixed phase (7.8 ns)                               sram_io
 rx n to core                           asynchronous receive and descriptor FIFOs          MAC
 core to tx125                          asynchronous transmit and ACK FIFOs                MAC
 core to sram125 and back               asynchronous command and result FIFOs              SRAM controller

@@ -151,10 +151,17 @@ delays at the same corner counts. For the OREG against the ODDRX1F this is
 0.275 to 0.279 ns, and for the tristate register 0.318 to 0.369 ns (Trellis,
 with the LVCMOS33 output buffer of 1.819 to 2.193 ns in both paths).
 
+Every DQ register (read capture, write data and output enable) sits in the
+DQ I/O cell on the capture clock, because an ECP5 I/O cell has a single
+clock. The capture clock is PLL_UL CLKOS2 at 39 phase steps (7.8 ns), so
+each of its edges comes 0.2 ns before an sram125 edge and 3.8 ns after the
+sram125 falling edge that raises the SRAM clock. All DQ timing below is
+taken at the SRAM's pins, where the flight of the SRAM clock and the flight
+of our data cancel.
+
 The same allowances appear in every SRAM table. Address and control take
 the duty cycle, jitter, on-chip variation and board skew (0.5 in all), the
-DQ paths also the skew between the two networks (0.7 in all, 0.6 for the
-release, whose board skew is already in the flight).
+DQ paths also the skew between the two networks (0.7 in all).
 
 =============================================  ============  =============
 Allowance                                      Value         Source
@@ -171,6 +178,11 @@ SRAM clock to low impedance, minimum           1.5           (assumed)
 SRAM clock to high impedance, maximum          3.0           (assumed)
 =============================================  ============  =============
 
+A write word changes at the SRAM 7.8 - 4 + 0.275 = 4.08 ns after the SRAM
+edge before the one that takes it (4.12 ns for the drive enable), and our
+drive of a word ends at most 7.8 - 4 + 0.369 = 4.17 ns after the edge that
+took it.
+
 =============================================  =================  ==========
 Path                                           At the SRAM        Margin
 =============================================  =================  ==========
@@ -178,38 +190,36 @@ Address and control setup                      4.0 - 0.279 - 0.5  1.72
                                                - 1.5
 Address and control hold                       4.0 + 0.275 - 0.5  3.28
                                                - 0.5
-Write data setup (capture edge, 25 steps)      8 - 1.28 - 0.7     4.52
+Write data setup                               8 - 4.08 - 0.7     1.72
                                                - 1.5
-Write data hold, back-to-back writes           1.28 - 0.7 - 0.5   0.08
-Write drive released before a read             1.5 - 1.37         0.13
-Read drive released before a write             see below          needs
-                                                                  one idle
-                                                                  cycle
+Write data hold, back-to-back writes           4.08 - 0.7 - 0.5   2.88
+Write drive on after a read's drive ends       4.12 - 0.7 - 3.0   0.42
+(a write directly after a read)
+Write drive off before a read's drive starts,  8 + 1.5 - 4.17     4.63
+one deselect cycle between them                - 0.7
 =============================================  =================  ==========
 
-Every DQ register (read capture, write data and output enable) sits in the
-DQ I/O cell on the capture clock, because an ECP5 I/O cell has a single
-clock. At 25 steps (5.0 ns) the capture edge comes 1.0 ns after the sram125
-falling edge that raises the SRAM clock. Write data and the drive enable
-change on that edge, so our drive of a write word ends about 1.0 ns after
-the SRAM has sampled it, inside the SRAM's 0.5 ns hold and 1.5 ns turn-on.
+A read directly followed by a write needs no idle cycle. The SRAM drives the
+read's word until at most 3.0 ns after the edge that ends it, and our drive
+of the write word starts on the next capture edge, at least 3.42 ns after
+that SRAM edge with every allowance against it.
 
-A read directly followed by a write cannot be made clean this way. Our drive
-of the write starts one cycle earlier, about 0.8 ns (at worst 0.1 ns) after
-the SRAM edge that ends the read, while the SRAM may drive that read for up
-to 3.0 ns after the same edge, an overlap of up to 2.9 ns. A single register per I/O cell can only make a window of a whole
-cycle, and no whole-cycle window fits between a 3.0 ns turn-off and a
-1.5 ns turn-on. The SRAM controller must therefore leave one deselect cycle
-between a read and a following write. That costs one SRAM cycle per
-read-to-write change. With up to three such changes for each update step,
-at one step per four lookups, this is about 4.5 million cycles a second on
-top of the 84.8 million words, 89 million in all against 125 million.
+A write directly followed by a read would overlap. Our drive of the write
+word lasts until the capture edge 4.17 ns after the SRAM has taken it, and
+the SRAM may start driving the read 1.5 ns after the same edge. No capture
+phase serves both this release and the read eye below, so the SRAM
+controller leaves one deselect cycle between a write and a following read
+and none the other way round. An update step has at most one change from
+writing to reading, because lookups only read and every step ends with a
+read, so this costs at most one SRAM cycle a step (see the SRAM budget of
+the specification).
 
-The write data and enable are taken on the capture edge 5.0 ns after the
-sram125 edge that launched them, so they must come straight from sram125
-registers. In the I/O ring this path measured 4.24 ns routed (nextpnr, with
-the fanout of 36 to the enables), which leaves 5.0 - 4.24 - 0.3 = 0.46 ns.
-nextpnr reports this crossing without checking it.
+The write data and the drive enable are launched by sram125 and taken on
+the capture edge 7.8 ns later. In the I/O ring this path measured 4.24 ns
+routed (nextpnr, with the fanout of 36 to the enables), which leaves
+7.8 - 4.24 - 0.3 = 3.26 ns. The capture edge 0.2 ns after the launch is not
+a hazard, because the data change at least one clock-to-output after the
+sram125 edge. nextpnr reports this crossing without checking it.
 
 SRAM read capture
 -----------------
@@ -226,44 +236,53 @@ to
 
 with the 2.936 / 2.558 ns of the clock output cell, 1.070 / 1.021 ns of the
 input buffer and delay cell (Trellis and nextpnr), 0.6 ns of flight each way
-and the SRAM's 3.2 ns clock to output and 1.5 ns hold (assumed). The capture
-edge two cycles after E, at E + 16 + phase, must fall inside that window with
-the IREG's 0.317 ns setup and 0.258 ns hold (Trellis). The allowances are
-the 0.7 ns above plus 0.1 ns for the flight of the second direction.
+and the SRAM's 3.2 ns clock to output and 1.5 ns hold (assumed). The eye is
+centred at E + 23.35. The capture edge at E + 16 + 7.8 = E + 23.8 must fall
+inside it with the IREG's 0.317 ns setup and 0.258 ns hold (Trellis). The
+allowances are the 0.7 ns above plus 0.1 ns for the flight of the second
+direction.
+
+The captured word changes 0.2 ns before an sram125 edge, so it is not taken
+on that edge. A register on the sram125 falling edge takes it 4.2 ns after
+the capture edge, and the controller reads that register on the next rising
+edge. Read data reach the controller in the same cycle as with a capture
+register of its own, four sram125 cycles after the read's address.
 
 =============================================  ===============  ==========
 Item                                           Value            Margin
 =============================================  ===============  ==========
-Read setup at the capture register, 25 steps   21.0 - 20.41     -0.52
+Read setup at the capture register             23.8 - 20.41     2.27
                                                - 0.317 - 0.8
-Read hold at the capture register, 25 steps    26.28 - 21.0     4.22
+Read hold at the capture register              26.28 - 23.8     1.42
                                                - 0.258 - 0.8
-Capture register to sram125 register           8 - 5.0 - 1.23   1.47
+Capture register to sram125 falling edge       4.2 - 1.23       2.67
                                                - 0.3
 =============================================  ===============  ==========
 
-The read eye is centred near 7.4 ns of phase, but the capture edge also
-releases the write drive, which needs a phase of at most 5.0 ns, and hands
-the word to sram125, which needs at most 6.4 ns. The phase is therefore a
-compromise.
-At 25 steps the release closes with 0.13 ns and the read setup misses by
-0.52 ns at the assumed figures. The read setup closes if the SRAM's clock to
-output plus twice the board flight is at most 3.88 ns (for example a 2.6 ns
-part with 0.6 ns flights, or a 3.2 ns part with 0.3 ns flights). This is a
-requirement on the part and the layout, and it must be met before the board
-is released.
+The 1.23 ns is the routed delay from the capture registers to sram125
+registers in the I/O ring before this change (run 2 above). The falling-edge
+registers take the place of those registers, and the next I/O ring run must
+confirm the figure. The falling-edge register to the controller is a half
+cycle inside sram125, which nextpnr checks.
 
-=====  ============  ==========  ==========  ==========  ==========
-Steps  Phase         Read setup  Read hold   Release     Write hold
-=====  ============  ==========  ==========  ==========  ==========
-23     4.6           -0.92       4.62        0.43        -0.42
-25     5.0           -0.52       4.22        0.03        -0.02
-27     5.4           -0.12       3.82        -0.37       0.38
-=====  ============  ==========  ==========  ==========  ==========
+=====  ============  ==========  ==========  ==========  ==========  ==========
+Steps  Phase         Read setup  Read hold   Write       Write       Write on
+                                             setup       hold        after read
+=====  ============  ==========  ==========  ==========  ==========  ==========
+37     7.4           1.87        1.82        2.12        2.48        0.02
+38     7.6           2.07        1.62        1.92        2.68        0.22
+39     7.8           2.27        1.42        1.72        2.88        0.42
+40     8.0           2.47        1.22        1.52        3.08        0.62
+=====  ============  ==========  ==========  ==========  ==========  ==========
 
-The table shows how the four margins trade as the phase moves, with every
-allowance stacked (the release and write hold columns include the 0.1 ns of
-flight tolerance that the summary above leaves out).
+The table shows how the margins trade as the phase moves. The centre of the
+read eye (7.4 ns) leaves no room for a write directly after a read, and
+later phases take from the read hold and the write setup. At 40 steps the
+capture edges coincide with the sram125 edges, and the two crossings
+between the clocks would depend on routing delays alone, so 39 steps are
+used. In the testbenches the primitive models have no delay, so the SRAM
+models return read data 4 ns late to land them in the cycle they reach on
+the board.
 
 Upstream LVDS link
 ------------------
@@ -377,10 +396,9 @@ Primary network delay of ports 0 to 2 (1.5 assumed)        a report that models 
                                                            sweep on the first board
 Port 1 receive margin is negative at worst case            fix the RXC-to-DCCA route, or tighten
                                                            the tree figure by measurement
-SRAM read setup misses by 0.52 at the assumed part         clock to output plus twice the flight
-                                                           at most 3.88 ns
-A read directly followed by a write overlaps up to 2.9 ns  one deselect cycle in the SRAM
+A write directly followed by a read would overlap          one deselect cycle in the SRAM
                                                            controller
-Write data hold on back-to-back writes is 0.08             confirm the SRAM hold and the flight
+Routed delay from the capture registers to the sram125     the next I/O ring run
+falling-edge registers (1.23 assumed from the old route)
 Every "(assumed)" figure                                   the data sheets of the parts chosen
 =========================================================  =====================================

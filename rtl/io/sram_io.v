@@ -27,11 +27,10 @@ module sram_io (
     // Address and control leave from I/O cell registers on clk. The SRAM clock
     // is forwarded inverted, so the SRAM samples half a cycle after they
     // change. An ECP5 I/O cell has one clock, so every DQ register (capture,
-    // write data and output enable) runs on clk_capture. The capture edge
-    // falls just after the SRAM clock edge, so the write drive ends before
-    // the SRAM can start driving a read that follows the write. Read data
-    // cross from clk_capture to clk in a fixed phase relation, so one
-    // register suffices.
+    // write data and output enable) runs on clk_capture, which leads clk by
+    // one phase step. That edge sits late in the read eye and late enough
+    // after the SRAM's turn-off that a write may follow a read directly.
+    // A write followed by a read still needs a deselect cycle between them.
 
     // Forwarded clock
     ODDRX1F clock_out (
@@ -62,9 +61,9 @@ module sram_io (
     OFS1P3BX oe_out (.D(rst), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_oe_n_pad));
     OFS1P3DX adv_out (.D(~rst & ctl_adv_ld_n), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(sram_adv_ld_n_pad));
 
-    // Data pins. ctl_wdata and ctl_wdata_oe must come straight from clk
-    // registers, because they are taken on the capture edge of the same
-    // cycle. The enable ignores rst so that a write issued before a reset
+    // Data pins. ctl_wdata and ctl_wdata_oe are taken on the capture edge
+    // just before the next clk edge, almost a whole cycle after clk launched
+    // them. The enable ignores rst so that a write issued before a reset
     // still gets its data.
     wire [35:0] dq_in;
     wire [35:0] dq_out;
@@ -125,7 +124,9 @@ module sram_io (
             cap_rvalid <= read_pipe[2];
         end
 
-    always @(posedge clk)
+    // The captured word changes just before the clk edge, so it is handed
+    // to clk on the falling edge in between, half a cycle from either side.
+    always @(negedge clk)
         cap_rdata <= dq_captured;
 
 endmodule

@@ -83,7 +83,8 @@ module lookup_engine #(
         E_WAIT_KEY    = 4'd5,
         E_MISS        = 4'd6,
         E_CHECK       = 4'd7,
-        E_DONE        = 4'd8;
+        E_DONE        = 4'd8,
+        E_DECIDE      = 4'd9;
 
     integer i, j, k, m, e;
 
@@ -139,6 +140,10 @@ module lookup_engine #(
     wire [18:0]  step_tag_victim;
     wire         recovering;
     wire         rsp_room;
+    wire         u_hash_busy;
+    wire [95:0]  u_hash_key;
+    wire [13:0]  hash_a, hash_b;
+    wire [18:0]  hash_tag;
 
     lookup_update #(.BUCKET_BITS(BUCKET_BITS)) update (
         .clk(clk), .rst(rst),
@@ -153,6 +158,8 @@ module lookup_engine #(
         .rsp_room(rsp_room), .rsp_reserve(u_rsp_reserve),
         .rsp_valid(u_rsp_valid), .rsp_op(u_rsp_op), .rsp_status(u_rsp_status),
         .rsp_tag(u_rsp_tag), .rsp_conn_id(u_rsp_conn_id),
+        .hash_busy(u_hash_busy), .hash_key(u_hash_key),
+        .hash_a(hash_a), .hash_b(hash_b), .hash_tag(hash_tag),
         .stash_valid(stash_valid), .stash_key(stash_key), .stash_id(stash_id),
         .step_pulse(step_pulse), .step_tag_home(step_tag_home), .step_tag_victim(step_tag_victim),
         .recovering(recovering),
@@ -181,11 +188,7 @@ module lookup_engine #(
     reg [13:0]       ent_bucket_b   [0:N-1];
     reg [18:0]       ent_tag        [0:N-1];
     reg [7:0]        ent_mask       [0:N-1];
-    reg [15:0]       ent_probe_id   [0:N-1];
     reg [15:0]       ent_conn_id    [0:N-1];
-    reg [3:0]        ent_cmd_op     [0:N-1];
-    reg [3:0]        ent_cmd_status [0:N-1];
-    reg [7:0]        ent_cmd_tag    [0:N-1];
     reg [N-1:0]      ent_key_ok;
     reg [N-1:0]      ent_changed;
     reg [N-1:0]      ent_hit;
@@ -204,7 +207,7 @@ module lookup_engine #(
     // response first; a reserved entry keeps room for the response.
     wire is_command  = req_kind == KIND_COMMAND;
     wire frame_room  = count <= 4'd6 || (count == 4'd7 && !u_rsp_reserve);
-    assign req_ready = !rst && (is_command ? u_cmd_ready : frame_room);
+    assign req_ready = !rst && (is_command ? u_cmd_ready : frame_room && !u_hash_busy);
     wire alloc       = req_valid && req_ready && !is_command;
     wire [2:0] alloc_index = u_rsp_valid ? tail[2:0] + 3'd1 : tail[2:0];
     wire [2:0] append_index = tail[2:0];
@@ -216,24 +219,36 @@ module lookup_engine #(
         end
     end
 
-    // key hashes arrive one cycle after allocation
-    wire [13:0] hash_a, hash_b;
-    wire [18:0] hash_tag;
+    // command responses, by the entry they take
+    reg [31:0] command_mem [0:N-1];
+
+    always @(posedge clk)
+        if (u_rsp_valid)
+            command_mem[append_index] <= {u_rsp_op, u_rsp_status, u_rsp_tag, u_rsp_conn_id};
+
+    // Key hashes arrive one cycle after allocation. The update engine
+    // borrows the hash unit for single cycles, and no frame is taken then.
     reg         hashing;
     reg  [2:0]  hashing_index;
 
-    lookup_hash #(.BUCKET_BITS(BUCKET_BITS)) hash (.clk(clk), .key(req_key), .bucket_a(hash_a), .bucket_b(hash_b), .tag(hash_tag));
+    lookup_hash #(.BUCKET_BITS(BUCKET_BITS)) hash (
+        .clk(clk), .key(u_hash_busy ? u_hash_key : req_key),
+        .bucket_a(hash_a), .bucket_b(hash_b), .tag(hash_tag)
+    );
 
     // Oldest entry that wants the SRAM, chosen two cycles ahead: first the
     // entry, then its next tag match and ID. An entry issued in the last two
     // cycles still looks needy to this choice, so it is skipped.
     reg  [N-1:0] need;
+    reg  [N-1:0] active;
+    reg          lookups_active;
     reg  [N-1:0] at_or_after_head;
     reg  [2:0]   first_late, first_any;
     reg          found_late, found_any;
     always @(*) begin
         for (i = 0; i < N; i = i + 1) begin
             need[i]             = ent_state[i] == E_NEED_BUCKET || ent_state[i] == E_NEED_KEY;
+            active[i]           = ent_state[i] >= E_HASH && ent_state[i] <= E_WAIT_KEY;
             at_or_after_head[i] = i[2:0] >= head[2:0];
         end
         found_late = 1'b0;
@@ -295,7 +310,7 @@ module lookup_engine #(
     wire lookup_ok     = pick_fresh && !u_urgent && !update_turn &&
                          (pick_bucket ? credit_pair : credit_four);
     wire update_ok     = u_bundle_req && credit_bundle &&
-                         (u_urgent || lookups_since[2] || !pick_found);
+                         (u_urgent || lookups_since[2] || !lookups_active);
     wire snapshot_ok   = s_req && !u_bundle_req && !pick_found && !u_urgent && credit_four;
 
     wire start_update  = can_select && update_ok;
@@ -314,6 +329,12 @@ module lookup_engine #(
                               u_op == OP_READ4 ? 4'd4 : u_op == OP_WRITE ? 4'd0 : 4'd1;
     wire [5:0] credit_take  = (issue_pair_a ? 6'd8 : 6'd0) | (issue_key ? 6'd4 : 6'd0) |
                               (start_snap ? 6'd4 : 6'd0) | {2'b00, loaded_reads};
+
+    // While any lookup is on its way through the SRAM, an update bundle
+    // waits for its turn after four lookups, so that steps take at most
+    // the budget's share of the SRAM. With no lookup in flight it goes at once.
+    always @(posedge clk)
+        lookups_active <= |active;
 
     always @(posedge clk) begin
         issued_recent  <= {issued_recent[0], issue_key || issue_pair_a};
@@ -452,6 +473,16 @@ module lookup_engine #(
             end
     end
 
+    // the decision is registered once more, out of the per-entry state logic
+    reg        decide_found;
+    reg [15:0] decide_conn;
+    reg        decide_changed;
+    always @(posedge clk) begin
+        decide_found   <= stash_found;
+        decide_conn    <= stash_conn;
+        decide_changed <= check_changed;
+    end
+
     wire head_state_done = ent_state[head_index] == E_DONE;
     wire retire = head_state_done && (!rsp_valid || rsp_ready);
 
@@ -475,24 +506,16 @@ module lookup_engine #(
             end else begin
                 // command response
                 if (u_rsp_valid && append_index == e[2:0]) begin
-                    ent_state[e]       <= E_DONE;
-                    ent_kind[e]        <= KIND_COMMAND;
-                    ent_hit[e]                <= 1'b0;
-                    ent_conn_id[e]   <= u_rsp_conn_id;
-                    ent_cmd_op[e]      <= u_rsp_op;
-                    ent_cmd_status[e]  <= u_rsp_status;
-                    ent_cmd_tag[e]     <= u_rsp_tag;
+                    ent_state[e] <= E_DONE;
+                    ent_kind[e]  <= KIND_COMMAND;
+                    ent_hit[e]   <= 1'b0;
                 end
 
                 // frame
                 if (alloc && alloc_index == e[2:0]) begin
-                    ent_state[e]      <= req_kind == KIND_LOOKUP ? E_HASH : E_DONE;
-                    ent_kind[e]       <= req_kind;
-                    ent_hit[e]               <= 1'b0;
-                    ent_conn_id[e]  <= 16'd0;
-                    ent_cmd_op[e]     <= 4'd0;
-                    ent_cmd_status[e] <= 4'd0;
-                    ent_cmd_tag[e]    <= 8'd0;
+                    ent_state[e] <= req_kind == KIND_LOOKUP ? E_HASH : E_DONE;
+                    ent_kind[e]  <= req_kind;
+                    ent_hit[e]   <= 1'b0;
                 end
                 if (hashing && hashing_index == e[2:0]) begin
                     ent_state[e]     <= E_NEED_BUCKET;
@@ -510,7 +533,7 @@ module lookup_engine #(
                 if (issue_key && pick == e[2:0]) begin
                     ent_state[e]     <= E_WAIT_KEY;
                     ent_mask[e]             <= ent_mask[e] & ~(8'd1 << pick_match);
-                    ent_probe_id[e] <= pick_id;
+                    ent_conn_id[e]  <= pick_id;
                     ent_key_ok[e]           <= 1'b1;
                 end
 
@@ -523,9 +546,8 @@ module lookup_engine #(
                     end else if (!r1_last) begin
                         ent_key_ok[e] <= ent_key_ok[e] && r1_equal;
                     end else if (ent_key_ok[e] && r1_store_valid) begin
-                        ent_state[e]     <= E_DONE;
-                        ent_hit[e]              <= 1'b1;
-                        ent_conn_id[e] <= ent_probe_id[e];
+                        ent_state[e] <= E_DONE;
+                        ent_hit[e]   <= 1'b1;
                     end else begin
                         ent_state[e] <= ent_mask[e] != 8'd0 ? E_NEED_KEY : E_MISS;
                     end
@@ -536,11 +558,13 @@ module lookup_engine #(
                     if (ent_state[e] == E_MISS) begin
                         ent_state[e] <= E_CHECK;
                     end else if (ent_state[e] == E_CHECK) begin
-                        if (stash_found) begin
+                        ent_state[e] <= E_DECIDE;
+                    end else if (ent_state[e] == E_DECIDE) begin
+                        if (decide_found) begin
                             ent_state[e]     <= E_DONE;
                             ent_hit[e]              <= 1'b1;
-                            ent_conn_id[e] <= stash_conn;
-                        end else if (check_changed) begin
+                            ent_conn_id[e] <= decide_conn;
+                        end else if (decide_changed) begin
                             ent_state[e] <= E_NEED_BUCKET;
                         end else begin
                             ent_state[e] <= E_DONE;
@@ -575,11 +599,13 @@ module lookup_engine #(
                 rsp_valid      <= 1'b1;
                 rsp_kind       <= ent_kind[head_index];
                 rsp_hit        <= ent_hit[head_index];
-                rsp_conn_id    <= ent_conn_id[head_index];
                 out_index      <= head_index;
-                rsp_cmd_op     <= ent_cmd_op[head_index];
-                rsp_cmd_status <= ent_cmd_status[head_index];
-                rsp_cmd_tag    <= ent_cmd_tag[head_index];
+                if (ent_kind[head_index] == KIND_COMMAND) begin
+                    {rsp_cmd_op, rsp_cmd_status, rsp_cmd_tag, rsp_conn_id} <= command_mem[head_index];
+                end else begin
+                    {rsp_cmd_op, rsp_cmd_status, rsp_cmd_tag} <= 16'd0;
+                    rsp_conn_id <= ent_hit[head_index] ? ent_conn_id[head_index] : 16'd0;
+                end
                 stat_lookups   <= ent_kind[head_index] == KIND_LOOKUP;
             end
         end

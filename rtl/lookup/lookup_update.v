@@ -47,6 +47,13 @@ module lookup_update #(
     output reg  [7:0]   rsp_tag,
     output reg  [15:0]  rsp_conn_id,
 
+    // the engine's hash unit, lent for the S_HASH cycle
+    output reg          hash_busy,
+    output reg  [95:0]  hash_key,
+    input  wire [13:0]  hash_a,
+    input  wire [13:0]  hash_b,
+    input  wire [18:0]  hash_tag,
+
     // stash and table state
     output reg  [3:0]   stash_valid,
     output wire [383:0] stash_key,
@@ -115,6 +122,7 @@ module lookup_update #(
         S_PROBE_CHECK = 5'd11,
         S_DUP_NEXT    = 5'd12,
         S_DUP_CHECK   = 5'd13,
+        S_HASH_TAKEN  = 5'd14,
         S_WALK        = 5'd15,
         S_VICTIM_KEY  = 5'd17,
         S_DISPLACE    = 5'd18,
@@ -128,7 +136,8 @@ module lookup_update #(
         S_FORMAT      = 5'd27,
         S_BUILD       = 5'd28,
         S_DISPATCH    = 5'd29,
-        S_REPLACE     = 5'd30;
+        S_REPLACE     = 5'd30,
+        S_REPLACE_KEY = 5'd31;
 
     // programs
     localparam [4:0]
@@ -149,7 +158,8 @@ module lookup_update #(
         B_RM_BUCKETS = 5'd14,
         B_RM_SLOT    = 5'd15,
         B_RM_MISSING = 5'd16,
-        B_BUCKETS    = 5'd17;
+        B_BUCKETS    = 5'd17,
+        B_REPLACE_KEY = 5'd18;
 
     function [18:0] mirror_addr;
         input [1:0] entry;
@@ -187,13 +197,6 @@ module lookup_update #(
                 queue_rd <= queue_rd + 1'b1;
         end
     end
-
-    // hash of whichever key the step needs
-    reg  [95:0] hash_key;
-    wire [13:0] hash_a, hash_b;
-    wire [18:0] hash_tag;
-
-    lookup_hash #(.BUCKET_BITS(BUCKET_BITS)) hash (.clk(clk), .key(hash_key), .bucket_a(hash_a), .bucket_b(hash_b), .tag(hash_tag));
 
     // read buffer: 0..3 bucket A, 4..7 bucket B, 8..11 key store, 12..15 journal and mirror
     reg [35:0] buffer [0:15];
@@ -252,6 +255,12 @@ module lookup_update #(
 
     reg    recover_flag;
 
+    // Hash of whichever key the step needs. hash_key is set on the way into
+    // S_HASH, and the engine's hash unit takes it in the following cycle
+    // (S_HASH_TAKEN), for which hash_busy comes from a register of its own.
+    always @(posedge clk)
+        hash_busy <= !rst && state == S_HASH;
+
     reg [95:0] stash_key_mem [0:3];
     reg [15:0] stash_id_mem  [0:3];
     assign stash_key = {stash_key_mem[3], stash_key_mem[2], stash_key_mem[1], stash_key_mem[0]};
@@ -304,9 +313,11 @@ module lookup_update #(
     reg apply_commit;
     assign step_pulse = apply_commit;
 
-    // tags of the two entries a step can move between slot and stash
-    assign step_tag_home   = home_tag;
-    assign step_tag_victim = prog_change == C_DISPLACE ? victim_tag : home_tag;
+    // tags of the two entries a step can move between slot and stash, taken
+    // when its program is built
+    reg [18:0] step_home, step_victim;
+    assign step_tag_home   = step_home;
+    assign step_tag_victim = step_victim;
     wire [3:0] push_words = sram_op == OP_READ4 ? 4'd4 : sram_op == OP_READ1 ? 4'd1 : 4'd0;
 
     // bucket scans
@@ -425,137 +436,211 @@ module lookup_update #(
         {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_IDLE};
         case (build)
             B_REC_START: begin
-                if (build_index == 4'd0) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
-                if (build_index == 4'd1) entry = {OP_READ1, JOURNAL_1, 36'd0, 4'd13};
-                if (build_index == 4'd2) entry = {OP_READ1, SIGNATURE, 36'd0, 4'd14};
+                case (build_index)
+                    4'd0: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    4'd1: entry = {OP_READ1, JOURNAL_1, 36'd0, 4'd13};
+                    4'd2: entry = {OP_READ1, SIGNATURE, 36'd0, 4'd14};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd3, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL};
             end
             B_REC_KEY: begin
-                if (build_index == 4'd0) entry = {OP_READ4, key_addr(journal_home, 2'd0), 36'd0, 4'd8};
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(journal_home, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_KEY};
             end
             B_REC_MIRROR: begin
-                if (build_index == 4'd0) entry = {OP_READ4, MIRROR_BASE, 36'd0, 4'd12};
+                case (build_index)
+                    4'd0: entry = {OP_READ4, MIRROR_BASE, 36'd0, 4'd12};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_LOAD};
             end
             B_REC_REDO: begin
                 case (journal_kind)
                     J_ADMIT: begin
-                        if (build_index == 4'd0) entry = {OP_WRITE, key_addr(journal_home, 2'd3), {1'b1, 35'd0}, 4'd0};
-                        if (build_index == 4'd1) entry = {OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_home}, 4'd0};
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, key_addr(journal_home, 2'd3), {1'b1, 35'd0}, 4'd0};
+                            4'd1: entry = {OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_home}, 4'd0};
+                            default: ;
+                        endcase
                     end
                     J_PLACE: begin
-                        if (build_index == 4'd0) entry = {OP_WRITE, {2'b00, journal_slot}, {1'b1, hash_tag, journal_home}, 4'd0};
-                        if (build_index == 4'd1) entry = {OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0};
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, {2'b00, journal_slot}, {1'b1, home_tag, journal_home}, 4'd0};
+                            4'd1: entry = {OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0};
+                            default: ;
+                        endcase
                     end
                     J_DISPLACE: begin
-                        if (build_index == 4'd0) entry = {OP_WRITE, {2'b00, journal_slot}, {1'b1, hash_tag, journal_home}, 4'd0};
-                        if (build_index == 4'd1) entry = {OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_victim}, 4'd0};
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, {2'b00, journal_slot}, {1'b1, home_tag, journal_home}, 4'd0};
+                            4'd1: entry = {OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_victim}, 4'd0};
+                            default: ;
+                        endcase
                     end
                     J_REMOVE_SLOT: begin
-                        if (build_index == 4'd0) entry = {OP_WRITE, {2'b00, journal_slot}, 36'd0, 4'd0};
-                        if (build_index == 4'd1) entry = {OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0};
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, {2'b00, journal_slot}, 36'd0, 4'd0};
+                            4'd1: entry = {OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0};
+                            default: ;
+                        endcase
                     end
                     default: begin
-                        if (build_index == 4'd0) entry = {OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0};
-                        if (build_index == 4'd1) entry = {OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0};
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0};
+                            4'd1: entry = {OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0};
+                            default: ;
+                        endcase
                     end
                 endcase
-                if (build_index == 4'd2) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
-                if (build_index == 4'd3) entry = {OP_READ4, MIRROR_BASE, 36'd0, 4'd12};
+                case (build_index)
+                    4'd2: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd3: entry = {OP_READ4, MIRROR_BASE, 36'd0, 4'd12};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd4, 4'hF, C_NONE, 1'b0, S_REC_LOAD};
             end
             B_REC_STASH: begin
-                if (build_index == 4'd0) entry = {OP_READ4, key_addr(mirror_id, 2'd0), 36'd0, 4'd8};
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(mirror_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_STASH};
             end
             B_SIGNATURE: begin
-                if (build_index == 4'd0) entry = {OP_READ1, SIGNATURE, 36'd0, 4'd14};
+                case (build_index)
+                    4'd0: entry = {OP_READ1, SIGNATURE, 36'd0, 4'd14};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL};
             end
             B_PROBE: begin
-                if (build_index == 4'd0) entry = {OP_READ1, key_addr(cur_id, 2'd3), 36'd0, 4'd11};
-                if (build_index == 4'd1) entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
-                if (build_index == 4'd2) entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                case (build_index)
+                    4'd0: entry = {OP_READ1, key_addr(cur_id, 2'd3), 36'd0, 4'd11};
+                    4'd1: entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                    4'd2: entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd3, 4'hF, C_NONE, 1'b0, S_PROBE_CHECK};
             end
             B_DUP_KEY: begin
-                if (build_index == 4'd0) entry = {OP_READ4, key_addr(probe_id, 2'd0), 36'd0, 4'd8};
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(probe_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_DUP_CHECK};
             end
             B_ADMIT: begin
-                if (build_index == 4'd0) entry = {OP_WRITE, key_addr(cur_id, 2'd0), {4'd0, cur_key[95:64]}, 4'd0};
-                if (build_index == 4'd1) entry = {OP_WRITE, key_addr(cur_id, 2'd1), {4'd0, cur_key[63:32]}, 4'd0};
-                if (build_index == 4'd2) entry = {OP_WRITE, key_addr(cur_id, 2'd2), {4'd0, cur_key[31:0]}, 4'd0};
-                if (build_index == 4'd3) entry = {OP_WRITE, JOURNAL_1, {20'd0, cur_id}, 4'd0};
-                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_ADMIT, 5'd0, slot_entry, 25'd0}, 4'd0};
-                if (build_index == 4'd5) entry = {OP_WRITE, key_addr(cur_id, 2'd3), {1'b1, 35'd0}, 4'd0};
-                if (build_index == 4'd6) entry = {OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, cur_id}, 4'd0};
-                if (build_index == 4'd7) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
-                if (build_index == 4'd8) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, key_addr(cur_id, 2'd0), {4'd0, cur_key[95:64]}, 4'd0};
+                    4'd1: entry = {OP_WRITE, key_addr(cur_id, 2'd1), {4'd0, cur_key[63:32]}, 4'd0};
+                    4'd2: entry = {OP_WRITE, key_addr(cur_id, 2'd2), {4'd0, cur_key[31:0]}, 4'd0};
+                    4'd3: entry = {OP_WRITE, JOURNAL_1, {20'd0, cur_id}, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_ADMIT, 5'd0, slot_entry, 25'd0}, 4'd0};
+                    4'd5: entry = {OP_WRITE, key_addr(cur_id, 2'd3), {1'b1, 35'd0}, 4'd0};
+                    4'd6: entry = {OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, cur_id}, 4'd0};
+                    4'd7: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd8: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd9, 4'd6, C_ADMIT, 1'b0, S_WALK};
             end
             B_VICTIM_KEY: begin
-                if (build_index == 4'd0) entry = {OP_READ4, key_addr(victim_id, 2'd0), 36'd0, 4'd8};
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(victim_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_VICTIM_KEY};
             end
             B_PLACE: begin
-                if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {20'd0, home_id}, 4'd0};
-                if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_PLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0};
-                if (build_index == 4'd2) entry = {OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0};
-                if (build_index == 4'd3) entry = {OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0};
-                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
-                if (build_index == 4'd5) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, JOURNAL_1, {20'd0, home_id}, 4'd0};
+                    4'd1: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_PLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0};
+                    4'd2: entry = {OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0};
+                    4'd3: entry = {OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd5: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_PLACE, 1'b0, S_INSERT_DONE};
             end
             B_DISPLACE: begin
                 // the victim goes on to its bucket in the other array
-                if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {4'd0, victim_id, home_id}, 4'd0};
-                if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_DISPLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0};
-                if (build_index == 4'd2) entry = {OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0};
-                if (build_index == 4'd3) entry = {OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, victim_id}, 4'd0};
-                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
-                if (build_index == 4'd5)
-                    entry = target[16] ? {OP_READ4, {3'b000, victim_bucket_a, 2'd0}, 36'd0, 4'd0}
-                                       : {OP_READ4, {3'b001, victim_bucket_b, 2'd0}, 36'd0, 4'd4};
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, JOURNAL_1, {4'd0, victim_id, home_id}, 4'd0};
+                    4'd1: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_DISPLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0};
+                    4'd2: entry = {OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0};
+                    4'd3: entry = {OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, victim_id}, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd5: entry = target[16] ? {OP_READ4, {3'b000, victim_bucket_a, 2'd0}, 36'd0, 4'd0} : {OP_READ4, {3'b001, victim_bucket_b, 2'd0}, 36'd0, 4'd4};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_DISPLACE, 1'b0, S_WALK};
             end
             B_RM_KEY: begin
-                if (build_index == 4'd0) entry = {OP_READ4, key_addr(remove_id, 2'd0), 36'd0, 4'd8};
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(remove_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_RM_KEY};
             end
             B_RM_STASH: begin
-                if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
-                if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_STASH, 5'd0, slot_entry, 25'd0}, 4'd0};
-                if (build_index == 4'd2) entry = {OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0};
-                if (build_index == 4'd3) entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
-                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
-                if (build_index == 4'd5) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
+                    4'd1: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_STASH, 5'd0, slot_entry, 25'd0}, 4'd0};
+                    4'd2: entry = {OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0};
+                    4'd3: entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd5: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_REMOVE_STASH, !silent, S_RM_DONE};
             end
             B_RM_BUCKETS: begin
-                if (build_index == 4'd0) entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
-                if (build_index == 4'd1) entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                case (build_index)
+                    4'd0: entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                    4'd1: entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_RM_FIND};
             end
+            B_REPLACE_KEY: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(probe_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REPLACE_KEY};
+            end
             B_BUCKETS: begin
-                if (build_index == 4'd0) entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
-                if (build_index == 4'd1) entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                case (build_index)
+                    4'd0: entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                    4'd1: entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_WALK};
             end
             B_RM_SLOT: begin
-                if (build_index == 4'd0) entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
-                if (build_index == 4'd1) entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_SLOT, 5'd0, 2'd0, 8'd0, target}, 4'd0};
-                if (build_index == 4'd2) entry = {OP_WRITE, {2'b00, target}, 36'd0, 4'd0};
-                if (build_index == 4'd3) entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
-                if (build_index == 4'd4) entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
-                if (build_index == 4'd5) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
+                    4'd1: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_SLOT, 5'd0, 2'd0, 8'd0, target}, 4'd0};
+                    4'd2: entry = {OP_WRITE, {2'b00, target}, 36'd0, 4'd0};
+                    4'd3: entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd5: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_REMOVE_SLOT, !silent, S_RM_DONE};
             end
             default: begin
                 // key store says present but no slot holds it
-                if (build_index == 4'd0) entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
-                if (build_index == 4'd1) entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                    4'd1: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
                 {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_RM_MISSING};
             end
         endcase
@@ -681,6 +766,7 @@ module lookup_update #(
                     state      <= S_HASH;
                 end
                 S_REC_REDO: begin
+                    home_tag     <= hash_tag;
                     reload_index <= 3'd0;
                     build        <= B_REC_REDO;
                     state        <= S_BUILD;
@@ -724,6 +810,8 @@ module lookup_update #(
                     end
 
                 S_HASH:
+                    state <= S_HASH_TAKEN;
+                S_HASH_TAKEN:
                     state <= after_hash;
 
                 // The program is written from registered operands only, a
@@ -737,6 +825,8 @@ module lookup_update #(
                         prog_change <= b_change;
                         prog_marker <= b_marker;
                         prog_return <= b_return;
+                        step_home   <= home_tag;
+                        step_victim <= b_change == C_DISPLACE ? victim_tag : home_tag;
                         prog_index  <= 4'd0;
                         committed   <= 1'b0;
                         state       <= S_PUSH;
@@ -766,12 +856,11 @@ module lookup_update #(
                         replacing    <= 1'b1;
                         slot_entry   <= replace_pick;
                         replace_next <= replace_pick + 1'b1;
-                        home_key     <= stash_key_mem[replace_pick];
                         home_id      <= stash_id_mem[replace_pick];
-                        hash_key     <= stash_key_mem[replace_pick];
+                        probe_id     <= stash_id_mem[replace_pick];
                         step         <= 6'd0;
-                        after_hash   <= S_REPLACE;
-                        state        <= S_HASH;
+                        build        <= B_REPLACE_KEY;
+                        state        <= S_BUILD;
                     end else if (!queue_empty) begin
                         queue_pop <= 1'b1;
                         cur_op    <= queue_head[123:120];
@@ -872,6 +961,12 @@ module lookup_update #(
                 S_INSERT_DONE: begin
                     rsp_status <= STATUS_OK;
                     state      <= replacing ? S_IDLE : S_RESPOND;
+                end
+                S_REPLACE_KEY: begin
+                    home_key   <= read_key;
+                    hash_key   <= read_key;
+                    after_hash <= S_REPLACE;
+                    state      <= S_HASH;
                 end
                 S_REPLACE: begin
                     home_tag      <= hash_tag;

@@ -157,13 +157,11 @@ module sram_ctrl #(
     // Nothing new is issued from the first cycle of a reset on.
     wire stop = hold_s || rst_sram;
 
-    // A change between reading and writing waits one deselect cycle, so the
-    // SRAM's read drive and our write drive never meet on DQ whatever the
-    // board's turn-on and turn-off times (timing budget).
-    reg  read_issued;
+    // A read after a write waits one deselect cycle, because our drive of
+    // the write word lasts until the capture edge, after the SRAM may start
+    // driving the read. A write may follow a read directly (timing budget).
     reg  write_issued;
-    wire turnaround = cmd_fifo_valid && ((head_op == OP_WRITE && read_issued) ||
-                                         (head_op != OP_WRITE && write_issued));
+    wire turnaround = cmd_fifo_valid && head_op != OP_WRITE && write_issued;
 
     assign cmd_fifo_ready = !stop && (burst_left == 2'd0) && !turnaround;
     wire start = cmd_fifo_valid && cmd_fifo_ready;
@@ -191,10 +189,8 @@ module sram_ctrl #(
     // high because flip-flops power up at zero, which must mean idle.
     reg chip_enable, write_enable;
 
-    always @(posedge clk_sram) begin
-        read_issued <= issue_read;
+    always @(posedge clk_sram)
         write_issued <= issue_write;
-    end
 
     always @(posedge clk_sram) begin
         ctl_adv_ld_n <= 1'b0;

@@ -43,7 +43,7 @@ void SramZbt::clk_rising(const Pins& before) {
     uint64_t epoch = ++drive_epoch_;
     if (driving_) {
         strict_ = false;
-        sched_.after(t_doh, [this, epoch] {
+        sched_.after(t_doh + t_return, [this, epoch] {
             if (epoch == drive_epoch_) { set_drive(false, 0); }
         });
     }
@@ -54,11 +54,12 @@ void SramZbt::clk_rising(const Pins& before) {
         uint64_t data = memory[previous.address];
         reads++;
         sched_.after(t_clz, [this, epoch] {
-            if (epoch != drive_epoch_) return;
-            strict_ = true;
-            set_drive(true, 0x5A5A5A5A5ull ^ drive_epoch_);
+            if (epoch == drive_epoch_) strict_ = true;
         });
-        sched_.after(t_co, [this, epoch, data] {
+        sched_.after(t_clz + t_return, [this, epoch] {
+            if (epoch == drive_epoch_) set_drive(true, 0x5A5A5A5A5ull ^ drive_epoch_);
+        });
+        sched_.after(t_co + t_return, [this, epoch, data] {
             if (epoch == drive_epoch_) set_drive(true, data);
         });
     }

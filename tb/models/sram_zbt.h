@@ -6,8 +6,10 @@ class SramZbt {
 public:
     SramZbt(Scheduler& sched, Pins& pins) : memory(1u << 19, 0), sched_(sched), pins_(pins) {}
 
-    // timing of the part in ps
-    ps_t t_co = 3000, t_doh = 1300, t_clz = 1300;
+    // timing of the part in ps; read data reach the FPGA t_return later (clock
+    // and data outputs, flight both ways, input buffer), while the bus check
+    // is made at the SRAM's pins
+    ps_t t_co = 3000, t_doh = 1300, t_clz = 1300, t_return = 4000;
 
     std::vector<uint64_t> memory;
     void fill_random(uint64_t seed);

@@ -67,14 +67,14 @@ else
     pass "tb_gearing rejects a reversed bit order"
 fi
 
-# The overlap check must catch a read directly followed by a write
-if PLUSARGS=+read_then_write SUFFIX=_read_then_write run_bench tb_sram_io tests/io/zbt_sram_model.v \
+# The overlap check must catch a write directly followed by a read
+if PLUSARGS=+write_then_read SUFFIX=_write_then_read run_bench tb_sram_io tests/io/zbt_sram_model.v \
         $models rtl/io/toe_clocks.v rtl/io/sram_io.v; then
-    fail "tb_sram_io accepted a read directly followed by a write"
-elif grep -q "^FAIL .* overlaps of FPGA and SRAM drive" "$out/tb_sram_io_read_then_write.log"; then
-    pass "tb_sram_io flags a read directly followed by a write"
+    fail "tb_sram_io accepted a write directly followed by a read"
+elif grep -q "^FAIL .* overlaps of FPGA and SRAM drive" "$out/tb_sram_io_write_then_read.log"; then
+    pass "tb_sram_io flags a write directly followed by a read"
 else
-    fail "tb_sram_io failed a read followed by a write for another reason (see $out/tb_sram_io_read_then_write.log)"
+    fail "tb_sram_io failed a write followed by a read for another reason (see $out/tb_sram_io_write_then_read.log)"
 fi
 
 echo "io: $passed passed, $failed failed"

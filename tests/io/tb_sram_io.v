@@ -168,6 +168,7 @@ module tb_sram_io;
 
         for (step = 0; step < 32; step = step + 1)
             command(1, step);
+        command(0, 0);
         for (step = 0; step < 32; step = step + 1)
             command(2, step);
         command(0, 0);
@@ -179,31 +180,34 @@ module tb_sram_io;
         command(3, 11);
         command(0, 0);
 
-        // Each write directly followed by a read. A read is never directly
-        // followed by a write: the SRAM may drive for up to its high-Z time
-        // after the edge that ends the read, so one deselect cycle separates them.
+        // Each read directly followed by a write. A write is never directly
+        // followed by a read: our drive of the write word lasts until the
+        // capture edge, after the SRAM starts driving the read, so one
+        // deselect cycle separates them.
         for (step = 100; step < 132; step = step + 1) begin
-            command(1, step);
             command(2, step - 100);
+            command(1, step);
             command(0, 0);
         end
         for (step = 100; step < 132; step = step + 1)
             command(2, step);
         command(0, 0);
 
-        // Two writes, then a burst read at once
+        // Two writes, then a burst read after a deselect, then a write at once
         command(1, 200);
         command(1, 201);
+        command(0, 0);
         command(2, 8);
         command(3, 9);
         command(3, 10);
         command(3, 11);
+        command(1, 203);
         command(0, 0);
 
-        // A read directly followed by a write must show as bus overlap
-        if ($test$plusargs("read_then_write")) begin
-            command(2, 0);
+        // A write directly followed by a read must show as bus overlap
+        if ($test$plusargs("write_then_read")) begin
             command(1, 202);
+            command(2, 0);
             command(0, 0);
         end
 
@@ -225,7 +229,7 @@ module tb_sram_io;
         command(0, 0);
         repeat (8) command(0, 0);
 
-        if (reads_checked != 32 + 4 + 32 + 32 + 4 + 4 + ($test$plusargs("read_then_write") ? 1 : 0)) begin
+        if (reads_checked != 32 + 4 + 32 + 32 + 4 + 4 + ($test$plusargs("write_then_read") ? 1 : 0)) begin
             $display("FAIL %0d reads checked", reads_checked);
             failures = failures + 1;
         end

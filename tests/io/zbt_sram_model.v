@@ -6,7 +6,8 @@ module zbt_sram_model #(
     parameter real CLOCK_TO_OUTPUT = 3000.0,
     parameter real OUTPUT_HOLD = 1500.0,
     parameter real CLOCK_TO_LOW_Z = 1500.0,
-    parameter real CLOCK_TO_HIGH_Z = 3000.0
+    parameter real CLOCK_TO_HIGH_Z = 3000.0,
+    parameter real RETURN_DELAY = 4000.0
 ) (
     input  wire        clk,
     input  wire [18:0] a,
@@ -23,6 +24,14 @@ module zbt_sram_model #(
     // edge k + 2, with valid data from CLOCK_TO_OUTPUT to OUTPUT_HOLD, and a
     // write samples the bus on edge k + 2. ADV/LD# high continues the last
     // burst with the next address in the linear order.
+    //
+    // The primitive models have no delay, so the times here are those at the
+    // SRAM's pins less the delay of our outputs, and every output edge of
+    // ours reaches this model at once. Read data travel back by RETURN_DELAY
+    // (clock and data outputs, flight both ways and our input buffer, less
+    // the part of the clock output that the inversion already gives), so
+    // they reach our capture registers in the cycle they reach them on the
+    // board. driving shows the drive at the SRAM's pins.
 
     reg [35:0] memory [0:4095];
     reg [35:0] drive_value;
@@ -48,7 +57,16 @@ module zbt_sram_model #(
             memory[index] = 36'bx;
     end
 
-    assign dq = (driving && !oe_n) ? drive_value : 36'bz;
+    reg driving_seen;
+    reg [35:0] value_seen;
+    initial begin
+        driving_seen = 1'b0;
+        value_seen = 36'bx;
+    end
+    always @(driving) driving_seen <= #(RETURN_DELAY) driving;
+    always @(drive_value) value_seen <= #(RETURN_DELAY) drive_value;
+
+    assign dq = (driving_seen && !oe_n) ? value_seen : 36'bz;
 
     always @(posedge clk) begin
         // Write data phase

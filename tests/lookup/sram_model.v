@@ -89,6 +89,11 @@ module sram_model #(
         end
         if (cmd_valid[0])
             words = words + 1;
+        // sram_io needs a deselect cycle between a write and a read
+        if (cmd_valid[0] && !cmd_write[0] && cmd_valid[1] && cmd_write[1]) begin
+            errors = errors + 1;
+            $display("sram_model: read directly after a write at cycle %0d", cycle);
+        end
 
         // The command of two edges ago completes now: a write takes the
         // data driven now, a read sees every earlier write.
