@@ -240,8 +240,8 @@ SRAM port
 BW#, CEN#, ZZ, MODE and CE2 are tied on the board. The bank is at 3.3 V.
 The SRAM is a pipelined (ZBT) 512K x 36 part. Write data is driven two clocks
 after its address, and read data appears at the pins two clocks after its
-address. One deselect cycle (CE# high) separates every change between read
-and write. Commands reach the SRAM in the order issued, so a read returns the
+address. One deselect cycle (CE# high) separates a write from a following
+read, and a write may follow a read directly. Commands reach the SRAM in the order issued, so a read returns the
 value of the last write issued before it. Every write issued is completed,
 data included, before the controller enters reset. In reset CE# and WE# are
 held high and DQ is not driven.
@@ -578,7 +578,8 @@ A snapshot is not atomic. Each slot word and each stash entry comes from one
 read and is consistent in itself, but a key that moves during the copy may
 appear twice or not at all.
 
-CMD_RSP statuses are 0 OK, 1 TABLE_FULL (insert failed, nothing changed),
+CMD_RSP statuses are 0 OK, 1 TABLE_FULL (insert failed, the connections in
+the table unchanged),
 2 NOT_FOUND, 3 DUPLICATE (key or ID already present) and 15 BAD_COMMAND (an
 unknown opcode or an insert without both key beats, answered at once). A
 REG_RSP carries the register's value, after the write for a write request.
@@ -797,6 +798,17 @@ below, or the order is free where it says so.
      - A key present for the whole lookup is found, after the lookup is
        issued again if it missed while a step ran. A lookup overlapping the
        step that first puts a new key in the stash may hit or miss.
+   * - insert into a full table
+     - An insert answers TABLE_FULL at once when all four stash entries are
+       in use, and after its walk of 32 displacements when no slot is found.
+       Either way the table holds the same connections as before and the new
+       key never hits. The failed-insert count goes up by one. After the walk,
+       one more stash entry may be in use.
+   * - remove while entries wait in the stash
+     - After the remove is answered, one waiting stash entry gets another walk
+       before the next command starts. Frames meanwhile find every connection,
+       in its slot or in the stash. The stash use in the status register
+       (bits [18:16]) falls as entries are placed.
    * - insert and remove of the same connection
      - Commands run one at a time in arrival order. A remove after an insert
        waits for the insert's last step, then removes it. A remove before the

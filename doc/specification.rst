@@ -703,11 +703,11 @@ SRAM layout
 -----------
 
 The SRAM is 512K x 36, pipelined with no bus turnaround. Write data follows
-its address by two clocks, and so does read data at the pins. The controller
-still leaves one deselect cycle at every change between read and write, so
-the SRAM's drive and ours never meet on DQ whatever the board's turn-on and
-turn-off times. Read data reaches the controller 4 sram125 cycles after its
-address.
+its address by two clocks, and so does read data at the pins. A write may
+follow a read directly, but the controller leaves one deselect cycle between
+a write and a following read, because our drive of the write word lasts
+until the capture edge (see the I/O timing budget). Read data reaches the
+controller 4 sram125 cycles after its address.
 
 .. list-table::
    :header-rows: 1
@@ -798,20 +798,34 @@ entry in the stash as the homeless entry and places it in steps:
 2. Otherwise an occupant of one of its buckets is chosen, its key is read
    into the stash, and the homeless entry is written over its slot. The
    occupant is now the homeless entry.
-3. After 32 steps an entry still homeless stays in the stash, and the insert
-   succeeds with one more stash entry in use.
+3. If an entry is still homeless after 32 displacements, the insert fails.
+   The last homeless entry keeps its stash entry, the new key is removed
+   again by the remove steps below, and the insert answers TABLE_FULL.
 
 Every key is thus in its slot or in the stash at every step. Each step bumps
-the update count. A remove reads the ID's key, finds its slot or stash entry
-and clears it, then clears the key store word w3. It answers NOT_FOUND if the
-ID is not in use. After a remove frees a slot, the engine tries to place each
-stash entry again, by the same steps, so a full stash empties when the table
-has room.
+the update count. A failed insert leaves the table holding exactly the
+connections it held before, each under its own ID, with one more stash entry
+in use (none if the new key itself ended homeless). The failure is counted
+under failed inserts.
 
-Update steps share the SRAM with lookups. At least one step of at most 9
-words is issued after every 4 lookups, so inserts finish under full load. A
-displacement step fits the 9 words as a read of the target bucket (4), a read
-of the chosen occupant's key (3), a journal write (1) and the slot write (1).
+A remove reads the ID's key, finds its slot or stash entry and clears it,
+then clears the key store word w3. It answers NOT_FOUND if the ID is not in
+use. An entry left in the stash is placed again after removes. After every
+remove that succeeds, and after a failed insert has taken its key back, the
+engine gives one stash entry another walk of at most 32 displacements by the
+same steps, taking the entries in turn. A walk that places its entry frees
+that stash entry. A walk that runs out leaves the table as it was, with the
+last homeless entry in that stash entry. The walk runs before the next
+command is taken and sends no response. Each removal thus gives a waiting
+entry a chance at the freed slot, and a stash that filled while the table
+was full empties as connections are removed. For example, with four entries
+waiting, four removes normally empty the stash, and the next insert starts
+again.
+
+Update steps share the SRAM with lookups. While any lookup is on its way
+through the SRAM, one step of at most 9 words is issued after every 4
+lookups, so inserts finish under full load and take no more than the
+budget's share. With no lookup in flight, a step goes at once.
 
 Journal and recovery
 --------------------
@@ -1559,12 +1573,16 @@ SRAM words
 
 A lookup reads 8 bucket words and 4 key words. 12 x 5.952 M = 71.4 M words a
 second. Update steps of at most 9 words, one per 4 lookups, add 9 x 5.952 M / 4
-= 13.4 M, 84.8 M in all. Lookups only read, and a step's writes sit between
-reads, so a step costs at most two deselect cycles, 2 x 5.952 M / 4 = 3.0 M a
-second. That makes 87.8 M of the 125 M raw cycles (70.2%), 0.3 M above the
-requirements' 87.5 M at 70% efficiency. Steps run only while a command is in
-progress, so the excess is reached only by inserts and removes at line
-rate.
+= 13.4 M, 84.8 M in all. Lookups only read, and every step ends with a read,
+so a step changes from writing to reading at most once. Only that change
+costs a deselect cycle (a write may follow a read directly), 5.952 M / 4 =
+1.5 M a second. That makes 86.3 M of the 125 M raw cycles (69.0%), 1.2 M
+below the requirements' 87.5 M at 70% efficiency.
+
+The lookup testbench runs lookups of present keys at one per 15 core cycles
+with removes and inserts one after another beside them. It counts 41,250
+words and 375 deselect cycles in 62,547 SRAM cycles, 83.2 M cycles a second,
+with one deselect for each of the 375 bundles that wrote.
 
 A lookup that misses reads no key, so it costs 8 words, and is issued again
 if a step ran during its flight. A lookup is in flight for about 180 ns

@@ -33,10 +33,16 @@ module lookup_async_fifo #(
     wire [ADDR_W:0] w_bin_next = w_bin + 1'b1;
     wire [ADDR_W:0] r_bin_next = r_bin + 1'b1;
 
-    // write side
-    wire full = (w_gray == {~r_gray_w2[ADDR_W:ADDR_W-1], r_gray_w2[ADDR_W-2:0]});
-    assign w_ready = !full && !clear_w;
+    // Write side. The room for a word comes from a register: the FIFO is
+    // not full after this cycle's push, against the read pointer as last
+    // synchronized, so the writer's ready has no gray compare behind it.
+    reg  room;
+    assign w_ready = room && !clear_w;
     wire push = w_valid && w_ready;
+    wire [ADDR_W:0] w_gray_after = push ? w_bin_next ^ (w_bin_next >> 1) : w_gray;
+
+    always @(posedge clk_w)
+        room <= !clear_w && w_gray_after != {~r_gray_w2[ADDR_W:ADDR_W-1], r_gray_w2[ADDR_W-2:0]};
 
     always @(posedge clk_w) begin
         r_gray_w1 <= r_gray;

@@ -531,17 +531,22 @@ module lookup_engine #(
                     ent_changed[e]      <= 1'b0;
                 end
                 if (issue_key && pick == e[2:0]) begin
-                    ent_state[e]     <= E_WAIT_KEY;
-                    ent_mask[e]             <= ent_mask[e] & ~(8'd1 << pick_match);
+                    ent_state[e]    <= E_WAIT_KEY;
                     ent_conn_id[e]  <= pick_id;
-                    ent_key_ok[e]           <= 1'b1;
+                    ent_key_ok[e]   <= 1'b1;
                 end
+
+                // The key of the first tag match is asked for as soon as its
+                // slot word is in, while the other bucket words still come.
+                // They always come before any key word of the lookup.
+                if ((issue_key && pick == e[2:0]) || (r1_valid && r1_index == e[2:0] && !r1_key))
+                    ent_mask[e] <= (ent_mask[e] & ~(issue_key && pick == e[2:0] ? 8'd1 << pick_match : 8'd0)) |
+                                   (r1_valid && r1_index == e[2:0] && !r1_key ? {7'd0, r1_match} << r1_pos : 8'd0);
 
                 // returned words
                 if (r1_valid && r1_index == e[2:0]) begin
                     if (!r1_key) begin
-                        ent_mask[e] <= ent_mask[e] | ({7'd0, r1_match} << r1_pos);
-                        if (r1_last)
+                        if (ent_state[e] == E_WAIT_BUCKET && (r1_match || r1_last))
                             ent_state[e] <= (ent_mask[e] != 8'd0 || r1_match) ? E_NEED_KEY : E_MISS;
                     end else if (!r1_last) begin
                         ent_key_ok[e] <= ent_key_ok[e] && r1_equal;

@@ -588,6 +588,31 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         if (arg(1) == "counts") return check_counts(bench);
         if (arg(1) == "memory") return check_memory(bench);
         if (arg(1) == "table") return check_table(bench);
+        if (arg(1) == "answers") {
+            // check answers insert|remove ok|full|not_found|duplicate N: at least N since the mark
+            static const std::map<std::string, int> codes = {{"ok", 0}, {"full", 1}, {"not_found", 2}, {"duplicate", 3}};
+            int kind = arg(2) == "insert" ? CMD_INSERT : arg(2) == "remove" ? CMD_REMOVE : 0;
+            auto code = codes.find(arg(3));
+            if (!kind || code == codes.end() || arg(4).empty()) return "check answers needs insert or remove, a status and a count";
+            int want = atoi(arg(4).c_str()), count = 0;
+            for (auto& kv : host.commands)
+                if (kv.second.op == kind && kv.second.done && kv.second.issued >= mark_time_ && kv.second.status == code->second)
+                    count++;
+            std::string text = "answers: " + std::to_string(count) + " " + arg(2) + " " + arg(3) + " since the mark";
+            if (count < want) return text + ", expected at least " + arg(4);
+            reports_.push_back(text);
+            return "";
+        }
+        if (arg(1) == "stash") {
+            // check stash N: at most N entries valid in the SRAM's stash mirror
+            if (arg(2).empty()) return "check stash needs a count";
+            int used = 0;
+            for (int i = 0; i < 4; i++) used += (bench.sram.memory[0x60000 + i] >> 35) & 1;
+            std::string text = "stash: " + std::to_string(used) + " entries in use";
+            if (used > atoi(arg(2).c_str())) return text + ", expected at most " + arg(2);
+            reports_.push_back(text);
+            return "";
+        }
         if (arg(1) == "latency") {
             ps_t bound = time_arg(2, us(10));
             if (m.hits_timed == 0) return "no hit was timed";

@@ -36,7 +36,9 @@ clause 22 frames, with the link bit of each PHY in register 1.
 The SRAM model samples address and control on the rising edge of `sram_clk`, takes
 write data at the second edge after the address and drives read data from the edge
 after the address (unsettled until its clock-to-output time) until its hold time after
-the second edge. A write whose data is not driven by the FPGA at that edge, and any
+the second edge. Its read data reach the FPGA 4 ns later than that (`t_return`), as the
+board's output, flight and input delays bring them, while the check of the FPGA's drive
+is made against the SRAM's own drive window. A write whose data is not driven by the FPGA at that edge, and any
 FPGA drive while the SRAM drives read data, are testbench errors. A run starts with an
 empty table that an earlier configuration formatted (the lookup engine's signature word
 is set), so it does not spend 2.2 ms clearing the SRAM; `set sram random` starts from a
@@ -97,7 +99,7 @@ lists take `a-b,c`.
 | `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend vlan V fault F` | frames; each port takes its own share of the connections, so a connection stays on one port |
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
 | `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
-| `expect ack ID within T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
+| `expect ack ID within T`, `check counts/memory/table/latency T`, `check answers insert/remove ok/full/not_found/duplicate N` (at least N since the mark), `check stash N` (at most N entries in the SRAM's stash mirror), `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
 
 At the end of every scenario the runner waits for quiet, then checks that every
 command was answered, every host frame was sent (after up to 100 us more, since
