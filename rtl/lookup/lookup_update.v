@@ -123,6 +123,7 @@ module lookup_update #(
         S_DUP_NEXT    = 5'd12,
         S_DUP_CHECK   = 5'd13,
         S_HASH_TAKEN  = 5'd14,
+        S_BUILT       = 5'd16,
         S_WALK        = 5'd15,
         S_VICTIM_KEY  = 5'd17,
         S_DISPLACE    = 5'd18,
@@ -646,9 +647,20 @@ module lookup_update #(
         endcase
     end
 
+    // one register stage between the decode and the program RAM
+    reg [60:0] entry_held;
+    reg [3:0]  entry_index;
+    reg        entry_write;
+
+    always @(posedge clk) begin
+        entry_held  <= entry;
+        entry_index <= build_index;
+        entry_write <= state == S_BUILD;
+    end
+
     always @(posedge clk)
-        if (state == S_BUILD)
-            prog_mem[build_index] <= entry;
+        if (entry_write)
+            prog_mem[entry_index] <= entry_held;
 
     always @(posedge clk) begin
         if (rst || link_abort) begin
@@ -813,6 +825,8 @@ module lookup_update #(
                     state <= S_HASH_TAKEN;
                 S_HASH_TAKEN:
                     state <= after_hash;
+                S_BUILT:
+                    state <= S_PUSH;
 
                 // The program is written from registered operands only, a
                 // cycle after the state that chose it.
@@ -829,7 +843,7 @@ module lookup_update #(
                         step_victim <= b_change == C_DISPLACE ? victim_tag : home_tag;
                         prog_index  <= 4'd0;
                         committed   <= 1'b0;
-                        state       <= S_PUSH;
+                        state       <= S_BUILT;
                         if (build == B_DISPLACE)
                             step <= step + 1'b1;
                     end

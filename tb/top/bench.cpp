@@ -20,7 +20,7 @@ Bench::Bench(Device* device) : device_(device) {
     host.on_command_done = [this](const CommandRecord& c) {
         if (c.op == CMD_INSERT) model.insert_answered(c.conn, c.status);
         if (c.op == CMD_REMOVE) model.remove_answered(c.conn, c.status);
-        if (c.status != 0)
+        if (c.status != 0 && !(c.op == CMD_INSERT && c.status == 1 && allow_table_full))
             TB_ERROR("command %d for connection %d answered status %d", c.op, c.conn, c.status);
     };
     host.on_reboot = [this] { host_deserializer.unlock(); host.link.rx_locked = false; };

@@ -38,6 +38,7 @@ public:
     int lane_jitter_ps = 0;           // width of the unsettled window after each lane transition
     ps_t board_reset_time = us(0.5);
     bool dn_clock_running = true;
+    bool allow_table_full = false;   // an insert may answer TABLE_FULL
 
     void start();
     // Run until done() or the time limit. Returns false on time-out.
