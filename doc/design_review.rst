@@ -173,8 +173,11 @@ whole design*).
      - One step of at most 9 words after every 4 lookups, 13.4 M words/s,
        and 0.07 us in the reply time.
      - Inserts and removes during a line-rate run, with SRAM words per
-       second. Unit: inserts with lookups alongside.
-     - unit passes (``tests/lookup/run.sh``), line-rate run planned
+       second. Unit: inserts with lookups alongside, and lookups at line
+       rate with removes and inserts beside them, counting words and
+       deselect cycles.
+     - unit passes (``tests/lookup/run.sh``), top-level line-rate run
+       planned
    * - R14
      - Segments n and n+1 end 50 ns apart on ports 0 and 1, port 1 is
        served first and n+1 is dropped.

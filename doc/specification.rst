@@ -818,9 +818,9 @@ that stash entry. A walk that runs out leaves the table as it was, with the
 last homeless entry in that stash entry. The walk runs before the next
 command is taken and sends no response. Each removal thus gives a waiting
 entry a chance at the freed slot, and a stash that filled while the table
-was full empties as connections are removed. For example, with four entries
-waiting, four removes normally empty the stash, and the next insert starts
-again.
+was full empties as connections are removed. For example, a stash holding
+four entries in a nearly full table empties after a few removes, and the
+next insert starts again.
 
 Update steps share the SRAM with lookups. While any lookup is on its way
 through the SRAM, one step of at most 9 words is issued after every 4

@@ -71,7 +71,6 @@ module lookup_engine #(
     localparam [1:0] SOURCE_UPDATE   = 2'd1;
     localparam [1:0] SOURCE_SNAPSHOT = 2'd2;
 
-    localparam [5:0] RETURN_DEPTH = 6'd32;
 
     // entry states
     localparam [3:0]
@@ -126,7 +125,8 @@ module lookup_engine #(
     wire [35:0]  u_wdata;
     wire [3:0]   u_pos;
     wire         u_last;
-    wire         u_rsp_reserve;
+    wire         u_rsp_reserve_next;
+    wire         u_hash_next;
     wire         u_rsp_valid;
     wire [3:0]   u_rsp_op;
     wire [3:0]   u_rsp_status;
@@ -155,10 +155,10 @@ module lookup_engine #(
         .ret_valid(rd_valid && rd_tag[6:5] == SOURCE_UPDATE), .ret_pos(rd_tag[3:0] + {2'b00, rd_word}),
         .ret_data(rd_data),
         .link_abort(link_abort),
-        .rsp_room(rsp_room), .rsp_reserve(u_rsp_reserve),
+        .rsp_room(rsp_room), .rsp_reserve_next(u_rsp_reserve_next),
         .rsp_valid(u_rsp_valid), .rsp_op(u_rsp_op), .rsp_status(u_rsp_status),
         .rsp_tag(u_rsp_tag), .rsp_conn_id(u_rsp_conn_id),
-        .hash_busy(u_hash_busy), .hash_key(u_hash_key),
+        .hash_busy(u_hash_busy), .hash_next(u_hash_next), .hash_key(u_hash_key),
         .hash_a(hash_a), .hash_b(hash_b), .hash_tag(hash_tag),
         .stash_valid(stash_valid), .stash_key(stash_key), .stash_id(stash_id),
         .step_pulse(step_pulse), .step_tag_home(step_tag_home), .step_tag_victim(step_tag_victim),
@@ -206,9 +206,18 @@ module lookup_engine #(
     // A command response and a lookup may enter in the same cycle, the
     // response first; a reserved entry keeps room for the response.
     wire is_command  = req_kind == KIND_COMMAND;
-    wire frame_room  = count <= 4'd6 || (count == 4'd7 && !u_rsp_reserve);
-    assign req_ready = !rst && (is_command ? u_cmd_ready : frame_room && !u_hash_busy);
-    wire alloc       = req_valid && req_ready && !is_command;
+    // The engine keeps its own copies of the update engine's reservation and
+    // hash loan, so the request side sees flip-flops placed beside it. Out of
+    // reset they equal rsp_reserve and hash_busy.
+    reg  reserve_seen, hash_block;
+    always @(posedge clk) begin
+        reserve_seen <= u_rsp_reserve_next;
+        hash_block   <= u_hash_next;
+    end
+
+    wire frame_room  = count <= 4'd6 || (count == 4'd7 && !reserve_seen);
+    assign req_ready = !rst && (is_command ? u_cmd_ready : frame_room && !hash_block);
+    wire alloc       = req_valid && !is_command && frame_room && !hash_block && !rst;
     wire [2:0] alloc_index = u_rsp_valid ? tail[2:0] + 3'd1 : tail[2:0];
     wire [2:0] append_index = tail[2:0];
 
@@ -297,9 +306,12 @@ module lookup_engine #(
     // Credit is checked against constants: a bucket pair takes 8 words, a
     // key read or snapshot read 4, and an update bundle is allowed for its
     // largest size of 9.
-    wire credit_pair   = credit_used <= RETURN_DEPTH - 6'd8;
-    wire credit_four   = credit_used <= RETURN_DEPTH - 6'd4;
-    wire credit_bundle = credit_used <= RETURN_DEPTH - 6'd9;
+    // The limits (24, 28 and 23 of 32 words) are spelt out bit by bit, so the
+    // compares map to a LUT level each and not to a carry chain.
+    wire credit_pair   = !credit_used[5] && !(credit_used[4] && credit_used[3] && credit_used[2:0] != 3'd0);
+    wire credit_four   = !credit_used[5] && !(credit_used[4] && credit_used[3] && credit_used[2] &&
+                                              credit_used[1:0] != 2'd0);
+    wire credit_bundle = !credit_used[5] && !(credit_used[4] && credit_used[3]);
     wire q_free        = !q_valid || cmd_ready;
     wire can_select    = link_up && q_free && !locked && !pair_pending;
     // Once an update bundle has its turn, lookups hold off until the read
@@ -329,6 +341,7 @@ module lookup_engine #(
                               u_op == OP_READ4 ? 4'd4 : u_op == OP_WRITE ? 4'd0 : 4'd1;
     wire [5:0] credit_take  = (issue_pair_a ? 6'd8 : 6'd0) | (issue_key ? 6'd4 : 6'd0) |
                               (start_snap ? 6'd4 : 6'd0) | {2'b00, loaded_reads};
+    wire [5:0] credit_next  = credit_used + credit_take - {5'd0, rd_valid};
 
     // While any lookup is on its way through the SRAM, an update bundle
     // waits for its turn after four lookups, so that steps take at most
@@ -362,7 +375,7 @@ module lookup_engine #(
             pair_pending <= 1'b0;
             credit_used  <= 6'd0;
         end else begin
-            credit_used <= credit_used + credit_take - {5'd0, rd_valid};
+            credit_used <= credit_next;
 
             if (q_valid && cmd_ready)
                 q_valid <= 1'b0;

@@ -40,7 +40,7 @@ module lookup_update #(
 
     // responses into the in-order stream
     input  wire         rsp_room,
-    output wire         rsp_reserve,
+    output wire         rsp_reserve_next,
     output reg          rsp_valid,
     output reg  [3:0]   rsp_op,
     output reg  [3:0]   rsp_status,
@@ -49,6 +49,7 @@ module lookup_update #(
 
     // the engine's hash unit, lent for the S_HASH cycle
     output reg          hash_busy,
+    output wire         hash_next,
     output reg  [95:0]  hash_key,
     input  wire [13:0]  hash_a,
     input  wire [13:0]  hash_b,
@@ -259,8 +260,9 @@ module lookup_update #(
     // Hash of whichever key the step needs. hash_key is set on the way into
     // S_HASH, and the engine's hash unit takes it in the following cycle
     // (S_HASH_TAKEN), for which hash_busy comes from a register of its own.
+    assign hash_next = state == S_HASH;
     always @(posedge clk)
-        hash_busy <= !rst && state == S_HASH;
+        hash_busy <= !rst && hash_next;
 
     reg [95:0] stash_key_mem [0:3];
     reg [15:0] stash_id_mem  [0:3];
@@ -272,9 +274,9 @@ module lookup_update #(
     // command leaves idle until its response is in, and no response goes
     // out before that reservation is visible.
     reg    reserve;
-    assign rsp_reserve = reserve;
+    assign rsp_reserve_next = (state != S_IDLE && !recover_flag && !replacing) || rsp_valid;
     always @(posedge clk)
-        reserve <= !rst && ((state != S_IDLE && !recover_flag && !replacing) || rsp_valid);
+        reserve <= !rst && rsp_reserve_next;
 
     // Two-entry buffer between the program and the scheduler. Loading
     // depends only on its registered count, so the grant reaches this buffer

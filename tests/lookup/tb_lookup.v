@@ -967,9 +967,9 @@ module tb_lookup;
                 $display("tb: the stash was not emptied by walks after removes");
             end
             check_all(NKEYS);
-            // room for the inserts that follow
+            // room for the inserts that follow, about 5% of the slots
             n = 0;
-            for (pick = 1; pick < NKEYS && n < 16; pick = pick + 5)
+            for (pick = 1; pick < NKEYS && n < (200 << BUCKET_BITS) / 512; pick = pick + 5)
                 if (kstate[pick] == K_PRESENT) begin
                     remove(kid[pick], 4'd0);
                     n = n + 1;
@@ -982,12 +982,10 @@ module tb_lookup;
                 next_key = next_key + 1;
             end
             wait_idle;
-            // The table is near its limit, so a walk can still fail, but no
-            // insert is refused for want of a stash entry.
             $display("tb: %0d of 8 inserts after the stash emptied succeeded", inserts_ok - start_ok);
-            if (inserts_ok - start_ok < 6) begin
+            if (inserts_ok - start_ok != 8) begin
                 errors = errors + 1;
-                $display("tb: fewer than 6 of 8 inserts succeeded");
+                $display("tb: an insert failed with the stash empty and 5%% of the slots free");
             end
             check_all(NKEYS);
             check_point("stash entries placed again after removes");
