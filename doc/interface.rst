@@ -241,8 +241,8 @@ BW#, CEN#, ZZ, MODE and CE2 are tied on the board. The bank is at 3.3 V.
 The SRAM is a pipelined (ZBT) 512K x 36 part. Write data is driven two clocks
 after its address, and read data appears at the pins two clocks after its
 address. One deselect cycle (CE# high) separates a write from a following
-read, and a write may follow a read directly. Commands reach the SRAM in the order issued, so a read returns the
-value of the last write issued before it. Every write issued is completed,
+read, and a write may follow a read directly. Commands reach the SRAM in the
+order issued, so a read returns the value of the last write issued before it. Every write issued is completed,
 data included, before the controller enters reset. In reset CE# and WE# are
 held high and DQ is not driven.
 

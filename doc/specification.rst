@@ -825,7 +825,9 @@ next insert starts again.
 Update steps share the SRAM with lookups. While any lookup is on its way
 through the SRAM, one step of at most 9 words is issued after every 4
 lookups, so inserts finish under full load and take no more than the
-budget's share. With no lookup in flight, a step goes at once.
+budget's share. With no lookup in flight, a step goes at once. A
+displacement step fits the 9 words as a read of the target bucket (4), a read
+of the chosen occupant's key (3), a journal write (1) and the slot write (1).
 
 Journal and recovery
 --------------------
@@ -1580,16 +1582,17 @@ costs a deselect cycle (a write may follow a read directly), 5.952 M / 4 =
 below the requirements' 87.5 M at 70% efficiency.
 
 The lookup testbench runs lookups of present keys at one per 15 core cycles
-with removes and inserts one after another beside them. It counts 41,250
-words and 375 deselect cycles in 62,547 SRAM cycles, 83.2 M cycles a second,
-with one deselect for each of the 375 bundles that wrote.
+with removes and inserts one after another beside them. It counts 41,226
+words and 373 deselect cycles in 62,541 SRAM cycles, 83.1 M cycles a second,
+with one deselect for each of the 373 bundles that wrote.
 
 A lookup that misses reads no key, so it costs 8 words, and is issued again
-if a step ran during its flight. A lookup is in flight for about 180 ns
-(assumed) and a step lasts 9 words, 72 ns, so a step overlaps at most
-(180 + 72) / 168 = 1.5, that is 2, lookups. With one step per 4 lookups, at
-most half the misses are issued again, and a missing lookup costs at most
-8 + 8 / 2 = 12 words, the same as a hit.
+if a step ran during its flight. A lookup is in flight for about 410 ns
+(measured at idle in the lookup testbench) and a step lasts 9 words, 72 ns,
+so a step overlaps at most (410 + 72) / 168 = 2.9, that is 3, lookups. The
+engine issues a miss again only when the step moved an entry with the
+lookup's 19-bit tag, so almost no miss is issued again, and a missing lookup
+costs about 8 words, less than a hit.
 
 Context pipeline
 ----------------

@@ -66,7 +66,7 @@ this commit, unless a run record names another.
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
 | CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
-| Top-level testbench | 24 of 27 CI scenarios pass; frame_sizes, reply_time and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
+| Top-level testbench | 25 of 28 CI scenarios pass; frame_sizes, reply_time and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
@@ -78,7 +78,7 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 |---|---|---|---|---|
 | port_rx | rx 125 / 167, core 90 / 120 | 180.1 and 174.8, 154.3 and 152.5 (two seeds) | 1,385 | 4 |
 | port_tx | tx125 125 / 167, core 90 / 120 | 171 to 189, 151 to 155 | 934 | 2 |
-| lookup_engine | core 90 / 120, sram 125 / 167 | 118.8, 223.3 | 8,081 | 0 |
+| lookup_engine | core 90 / 120, sram 125 / 167 | 125.5 and 125.8, 222.2 and 184.9 (two seeds) | 7,860 | 0 |
 | ctx_unit | core 90 / 120 | 81.1 (one seed) | 15,262 | 92 |
 | link_tx | core 90 / 120, word 150 / 200 | 129.0, 208.8 | about 2,150 | 11 |
 | link_rx | core 90 / 120, word 150 / 200 | 154.4, 182.7 | about 2,900 | 6 |
@@ -92,16 +92,16 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The core clock is not met. The context cache reaches 81.1 MHz alone (commit 5d0ba95, one seed; 77.4 and 73.0 MHz on two seeds at 1e01a79) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the item-selection chain into the write enables of the 288-bit meta FIFO and the decide stage's choice of the 240-bit operation record. The lookup engine reaches 118.8 MHz against the 120 MHz aim.
+1. The core clock is not met. The context cache reaches 81.1 MHz alone (commit 5d0ba95, one seed; 77.4 and 73.0 MHz on two seeds at 1e01a79) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the item-selection chain into the write enables of the 288-bit meta FIFO and the decide stage's choice of the 240-bit operation record.
 2. The design is larger than the requirements' estimate of about 48,000 LUTs. The first netlist packed into 70,009 of 83,640 logic cells (83%) and routed with neither router1 nor router2 (runs/pnr-1); the second, 64,613 (77%), is in runs/pnr-2. The context cache is 15,262 LUT4 against 8,500, the host link about 5,000 against 3,000, and the transmit side 4,604.
 3. The host link's receive word clock reaches 182.7 MHz alone against the 200 MHz aim (150 MHz clock). The limit is the TRAIN/ALIGN word compare in link_rx_align.
 4. No routed timing, hold figure or bitstream of the whole design exists yet. Both whole-design netlists placed but did not route (runs/pnr-1, runs/pnr-2); the placer's estimates are the only whole-design timing figures (core 44.9 to 51.5 MHz, tx125 75 to 78 MHz, rx ports 99 to 139 MHz, sram125 125 to 126 MHz, link 128 to 165 MHz). The tx125 estimate is far below the 172 MHz that port_tx reaches alone, which points at the spread of one transmit clock domain over both the top and bottom sides at this fill. nextpnr 0.11.1 reports hold violations only where its analysis finds them and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
 5. The release runs are not written: place and route on four seeds from a clean checkout, long Verilator runs at the stated rates, 90% line coverage, the gate-level smoke test and the Icarus four-state reset check. `make full` has no script behind it yet.
-6. The SRAM budget is 0.3 M cycles a second over the 87.5 M it allows (70% of 125 M) while inserts run at line rate, because each update step adds up to two deselect cycles between reads and writes.
+6. The lookup unit is 7,860 LUT4 against the estimate of 6,800 LUTs (and 6 EBR, of which it uses none). The update engine's bucket and stash scans and the walk's 96-bit key registers stay in logic (rtl/lookup/README.rst).
 
 ### Function
 
-7. Reply time (scenario reply_time): with four maximum-size hits ending together, the last is wholly on the link 11.69 us after its last byte against the 10 us bound. The testbench counts a message as on the link only when the host holds it in order, so the damaged message's resend holds back the ones behind it. The specification reads the bound as applying to the first transmission, which also still ends late. The lookup takes about 0.59 us against the 0.18 us assumed, and a flush walk holds frame records for about 20 us, so a hit that arrives during a flush also misses the bound.
+7. Reply time (scenario reply_time): with four maximum-size hits ending together, the last is wholly on the link 11.69 us after its last byte against the 10 us bound. The testbench counts a message as on the link only when the host holds it in order, so the damaged message's resend holds back the ones behind it. The specification reads the bound as applying to the first transmission, which also still ends late. An idle lookup takes 36.6 to 39.7 core cycles (0.41 to 0.44 us) in the unit testbench against the 0.18 us assumed. Two dependent SRAM reads that cross to sram125 and back cannot take less than about 0.26 us, so the budget's figure cannot be met by this structure (rtl/lookup/README.rst, Latency). A flush walk holds frame records for about 20 us, so a hit that arrives during a flush also misses the bound.
 8. Line rate is not met when every frame misses (runs/line-rate): 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.58 M frames/s are delivered, and 26,047 of 65,536 frames are dropped under "miss table full". The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). The run with hits, and the run at a longer host latency that shows where drops begin, are not run yet.
 9. Core reset by register (scenario reset_core): the link now stays up and traffic resumes, but frames parked or queued when the core is cleared are not counted under "core reset".
 10. Scenario frame_sizes: the FIN-only segment of connection 5, sent on port 1 while its data went to port 0, is counted under "tcp out of order" in some start timings. Whether the cause is cross-port order in the core or the scenario's own timing is not found.
@@ -110,14 +110,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 13. A full held-ACK store (128 ACKs) holds the context cache back instead of dropping the ACK. While the link is down, duplicate ACKs can fill it and stall the core.
 14. A tx125 reset flushes the port transmit FIFOs but not the ACKs waiting in the transmit side, which go out afterwards. The specification says the ACK queues are flushed.
 15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
-16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
+16. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
 17. The register block lacks MDIO access, the PHY link status, the link state and boot count, the transmit counters, deliveries per port, and a count of link reports dropped at a core reset.
 18. The link receiver counts bad blocks in fixed windows of 256 blocks and never counts a bad block on the last block of a window, so 8 bad blocks in a row are missed at 8 of the 256 possible window phases (found by a bench sweep, not in the CI set). Whether the specification's "8 bad blocks within 256" means fixed or sliding windows is not settled.
 19. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
 
 ### External interfaces (doc/timing_budget.rst)
 
-20. SRAM read capture has -0.52 ns of setup margin at the assumed SRAM and board figures, and RGMII receive on port 1 has -0.04 ns. Both rest on assumed figures that the SRAM part and the board must confirm. Write-data hold on back-to-back writes is 0.08 ns.
+20. RGMII receive on port 1 has -0.04 ns of margin at the assumed figures, which the board must confirm. The SRAM interface closes at the assumed figures with 0.42 ns as its smallest margin (a write directly after a read), but the routed delay from the capture registers to the new sram125 falling-edge registers is carried over from the previous route until the next I/O ring run.
 21. The DELAYF direction polarity and the 25 ps tap are assumptions of the project's simulation model. The X2 gearing models pass their testbench under Icarus but not under Verilator.
 
 ### Checks and tools
