@@ -20,7 +20,7 @@ rx0, rx1, rx2       125 MHz    PHY RXC on PCLKT1_0, PCLKT1_1, GR_PCLK1_0        
 rx3                 125 MHz    PHY3 RXC on W25, PLL_LR CLKOS                       primary
 tx125               125 MHz    PLL_UL CLKOP                                        primary
 sram125             125 MHz    PLL_UL CLKOS                                        primary
-sram capture        125 MHz    PLL_UL CLKOS2, 7.8 ns after sram125                 primary
+sram capture        125 MHz    PLL_UL CLKOS2, in phase with sram125                primary
 link_tx_eclk        300 MHz    PLL_UR CLKOP, ECLKSYNCB                             bank 3 edge clock
 link_tx             150 MHz    CLKDIVF /2 of link_tx_eclk                          primary
 link_rx_eclk        300 MHz    ``dn_clk`` (PCLKT6_0), ECLKSYNCB                    bank 6 edge clock
@@ -74,19 +74,19 @@ SRAM capture phase
 
 Every DQ register (capture, write data and drive enable) runs on the capture
 clock, because an ECP5 I/O cell has one clock. Its phase is
-``SRAM_CAPTURE_STEPS`` = 39 steps (7.8 ns), so its edges come 0.2 ns before
-the sram125 edges. The I/O timing budget derives this phase from the read
-eye, the write hold and the SRAM's turn-off time. It puts the capture edge
-in the read eye with 2.27 ns of setup and 1.42 ns of hold, and lets a write
-follow a read directly. A read after a write still needs one deselect cycle,
-which the SRAM controller inserts.
+``SRAM_CAPTURE_STEPS`` = 0, in phase with sram125 on a primary network of
+its own. The I/O timing budget derives this phase from the read eye, the
+write hold and the SRAM's turn-off time. It puts the capture edge in the
+read eye with 2.47 ns of setup and 1.22 ns of hold, and lets a write follow
+a read directly. A read after a write still needs one deselect cycle, which
+the SRAM controller inserts.
 
-Write data and the enable are launched by sram125 and taken by the capture
-clock 7.8 ns later. A captured word is taken by a register on the sram125
-falling edge 4.2 ns later and reaches the controller on the next rising edge,
-four sram125 cycles after its read address. The two crossings therefore have
-7.8 ns and 4.2 ns, and neither depends on a route being longer than the
-0.2 ns between the nearby edges.
+Both crossings between sram125 and the capture clock are whole cycles.
+Write data and the enable are launched by sram125 and taken on the capture
+edge a cycle later, and the captured word goes straight to the controller,
+four sram125 cycles after its read address. The clock stays a PLL output of
+its own so that its phase can be moved once the SRAM part and the board
+delays are known.
 
 Gearing: bit order and latency
 ------------------------------
@@ -240,8 +240,8 @@ three are synchronous.
 Crossing                               Method                                             Where
 =====================================  =================================================  ========================
 ECLK to link_tx / link_rx              I/O cell gearing, aligned by the start sequence    link_tx_phy, link_rx_phy
-SRAM capture to sram125                falling-edge register, fixed phase (4.2 ns)        sram_io
-sram125 to SRAM DQ registers           fixed phase (7.8 ns)                               sram_io
+SRAM capture to sram125                in phase, one cycle                                sram_io
+sram125 to SRAM DQ registers           in phase, one cycle                                sram_io
 rx n to core                           asynchronous receive and descriptor FIFOs          MAC
 core to tx125                          asynchronous transmit and ACK FIFOs                MAC
 core to sram125 and back               asynchronous command and result FIFOs              SRAM controller

@@ -57,6 +57,15 @@ The receive clock of PHY1 changed its route to the DCCA between the runs,
 by 0.39 ns, which shows how much a routed clock entry can move from one
 build to the next.
 
+Runs 3 and 4 repeat the I/O ring flow (``flow/io_ring.sh``, seed 1) with the
+SRAM capture clock at 39 phase steps and then in phase with sram125, and
+only their SRAM figures are used here. In run 3 the capture registers reached
+sram125 falling-edge registers in 2.69 ns, but sram125 failed at 118.3 MHz
+on the half cycle behind them. In run 4 every clock passes (sram125
+191.8 MHz). The sram125 registers reach the DQ output and enable registers
+in 4.17 ns, and the capture registers reach the test top's sram125 register
+through its compare logic in 5.18 ns.
+
 RGMII receive
 -------------
 
@@ -153,11 +162,11 @@ with the LVCMOS33 output buffer of 1.819 to 2.193 ns in both paths).
 
 Every DQ register (read capture, write data and output enable) sits in the
 DQ I/O cell on the capture clock, because an ECP5 I/O cell has a single
-clock. The capture clock is PLL_UL CLKOS2 at 39 phase steps (7.8 ns), so
-each of its edges comes 0.2 ns before an sram125 edge and 3.8 ns after the
-sram125 falling edge that raises the SRAM clock. All DQ timing below is
-taken at the SRAM's pins, where the flight of the SRAM clock and the flight
-of our data cancel.
+clock. The capture clock is PLL_UL CLKOS2 in phase with sram125 (0 phase
+steps) on a primary network of its own, so each of its edges comes with an
+sram125 edge and 4.0 ns after the sram125 falling edge that raises the SRAM
+clock. All DQ timing below is taken at the SRAM's pins, where the flight of
+the SRAM clock and the flight of our data cancel.
 
 The same allowances appear in every SRAM table. Address and control take
 the duty cycle, jitter, on-chip variation and board skew (0.5 in all), the
@@ -178,9 +187,9 @@ SRAM clock to low impedance, minimum           1.5           (assumed)
 SRAM clock to high impedance, maximum          3.0           (assumed)
 =============================================  ============  =============
 
-A write word changes at the SRAM 7.8 - 4 + 0.275 = 4.08 ns after the SRAM
-edge before the one that takes it (4.12 ns for the drive enable), and our
-drive of a word ends at most 7.8 - 4 + 0.369 = 4.17 ns after the edge that
+A write word changes at the SRAM 8 - 4 + 0.275 = 4.28 ns after the SRAM
+edge before the one that takes it (4.32 ns for the drive enable), and our
+drive of a word ends at most 8 - 4 + 0.369 = 4.37 ns after the edge that
 took it.
 
 =============================================  =================  ==========
@@ -190,22 +199,22 @@ Address and control setup                      4.0 - 0.279 - 0.5  1.72
                                                - 1.5
 Address and control hold                       4.0 + 0.275 - 0.5  3.28
                                                - 0.5
-Write data setup                               8 - 4.08 - 0.7     1.72
+Write data setup                               8 - 4.28 - 0.7     1.52
                                                - 1.5
-Write data hold, back-to-back writes           4.08 - 0.7 - 0.5   2.88
-Write drive on after a read's drive ends       4.12 - 0.7 - 3.0   0.42
+Write data hold, back-to-back writes           4.28 - 0.7 - 0.5   3.08
+Write drive on after a read's drive ends       4.32 - 0.7 - 3.0   0.62
 (a write directly after a read)
-Write drive off before a read's drive starts,  8 + 1.5 - 4.17     4.63
+Write drive off before a read's drive starts,  8 + 1.5 - 4.37     4.43
 one deselect cycle between them                - 0.7
 =============================================  =================  ==========
 
 A read directly followed by a write needs no idle cycle. The SRAM drives the
 read's word until at most 3.0 ns after the edge that ends it, and our drive
-of the write word starts on the next capture edge, at least 3.42 ns after
+of the write word starts on the next capture edge, at least 3.62 ns after
 that SRAM edge with every allowance against it.
 
 A write directly followed by a read would overlap. Our drive of the write
-word lasts until the capture edge 4.17 ns after the SRAM has taken it, and
+word lasts until the capture edge 4.37 ns after the SRAM has taken it, and
 the SRAM may start driving the read 1.5 ns after the same edge. No capture
 phase serves both this release and the read eye below, so the SRAM
 controller leaves one deselect cycle between a write and a following read
@@ -215,11 +224,12 @@ read, so this costs at most one SRAM cycle a step (see the SRAM budget of
 the specification).
 
 The write data and the drive enable are launched by sram125 and taken on
-the capture edge 7.8 ns later. In the I/O ring this path measured 4.24 ns
+the capture edge a cycle later. In the I/O ring this path measured 4.17 ns
 routed (nextpnr, with the fanout of 36 to the enables), which leaves
-7.8 - 4.24 - 0.3 = 3.26 ns. The capture edge 0.2 ns after the launch is not
-a hazard, because the data change at least one clock-to-output after the
-sram125 edge. nextpnr reports this crossing without checking it.
+8 - 4.17 - 0.3 = 3.53 ns. The capture edge that comes with the launching
+edge cannot take the new word, because it changes a clock-to-output and a
+route (over 0.5 ns) after that edge, against 0.2 ns of skew between the
+networks. nextpnr reports this crossing without checking it.
 
 SRAM read capture
 -----------------
@@ -237,33 +247,25 @@ to
 with the 2.936 / 2.558 ns of the clock output cell, 1.070 / 1.021 ns of the
 input buffer and delay cell (Trellis and nextpnr), 0.6 ns of flight each way
 and the SRAM's 3.2 ns clock to output and 1.5 ns hold (assumed). The eye is
-centred at E + 23.35. The capture edge at E + 16 + 7.8 = E + 23.8 must fall
-inside it with the IREG's 0.317 ns setup and 0.258 ns hold (Trellis). The
+centred at E + 23.35. The capture edge at E + 24 must fall inside it with the IREG's 0.317 ns setup and 0.258 ns hold (Trellis). The
 allowances are the 0.7 ns above plus 0.1 ns for the flight of the second
 direction.
 
-The captured word changes 0.2 ns before an sram125 edge, so it is not taken
-on that edge. A register on the sram125 falling edge takes it 4.2 ns after
-the capture edge, and the controller reads that register on the next rising
-edge. Read data reach the controller in the same cycle as with a capture
-register of its own, four sram125 cycles after the read's address.
+The captured word changes with an sram125 edge and is taken by the
+controller on the next one, four sram125 cycles after the read's address.
 
 =============================================  ===============  ==========
 Item                                           Value            Margin
 =============================================  ===============  ==========
-Read setup at the capture register             23.8 - 20.41     2.27
+Read setup at the capture register             24.0 - 20.41     2.47
                                                - 0.317 - 0.8
-Read hold at the capture register              26.28 - 23.8     1.42
+Read hold at the capture register              26.28 - 24.0     1.22
                                                - 0.258 - 0.8
-Capture register to sram125 falling edge       4.2 - 1.23       2.67
-                                               - 0.3
+Capture register to sram125 register           8 - 5.18 - 0.3   2.52
 =============================================  ===============  ==========
 
-The 1.23 ns is the routed delay from the capture registers to sram125
-registers in the I/O ring before this change (run 2 above). The falling-edge
-registers take the place of those registers, and the next I/O ring run must
-confirm the figure. The falling-edge register to the controller is a half
-cycle inside sram125, which nextpnr checks.
+5.18 ns is the delay from a capture register through the I/O ring's compare
+logic to its sram125 register, clock to output included (run 4).
 
 =====  ============  ==========  ==========  ==========  ==========  ==========
 Steps  Phase         Read setup  Read hold   Write       Write       Write on
@@ -272,17 +274,24 @@ Steps  Phase         Read setup  Read hold   Write       Write       Write on
 37     7.4           1.87        1.82        2.12        2.48        0.02
 38     7.6           2.07        1.62        1.92        2.68        0.22
 39     7.8           2.27        1.42        1.72        2.88        0.42
-40     8.0           2.47        1.22        1.52        3.08        0.62
+0      8.0           2.47        1.22        1.52        3.08        0.62
+1      8.2           2.67        1.02        1.32        3.28        0.82
+2      8.4           2.87        0.82        1.12        3.48        1.02
 =====  ============  ==========  ==========  ==========  ==========  ==========
 
-The table shows how the margins trade as the phase moves. The centre of the
+The table shows how the margins trade as the phase moves (the phase is
+counted from the sram125 edge a cycle before the capture). The centre of the
 read eye (7.4 ns) leaves no room for a write directly after a read, and
-later phases take from the read hold and the write setup. At 40 steps the
-capture edges coincide with the sram125 edges, and the two crossings
-between the clocks would depend on routing delays alone, so 39 steps are
-used. In the testbenches the primitive models have no delay, so the SRAM
-models return read data 4 ns late to land them in the cycle they reach on
-the board.
+later phases take from the read hold and the write setup. Only at 0 steps
+are both crossings whole cycles. At 37 to 39 steps the captured word
+changes just before an sram125 edge, and at 1 or 2 steps the write word
+is launched just before a capture edge, so one crossing would need a
+half-cycle register. We tried 39 steps with the captured word taken on the
+sram125 falling edge. The half cycle from that register to the logic behind
+it needed 4.23 ns in the I/O ring (run 3, a compare in the test top), so
+sram125 failed at 118.3 MHz, and we moved to 0 steps. In the testbenches the
+primitive models have no delay, so the SRAM models return read data 4 ns
+late to land them in the cycle they reach on the board.
 
 Upstream LVDS link
 ------------------
@@ -398,7 +407,5 @@ Port 1 receive margin is negative at worst case            fix the RXC-to-DCCA r
                                                            the tree figure by measurement
 A write directly followed by a read would overlap          one deselect cycle in the SRAM
                                                            controller
-Routed delay from the capture registers to the sram125     the next I/O ring run
-falling-edge registers (1.23 assumed from the old route)
 Every "(assumed)" figure                                   the data sheets of the parts chosen
 =========================================================  =====================================

@@ -12,7 +12,7 @@ module sram_io (
     input  wire        ctl_ce_n,
     input  wire [35:0] ctl_wdata,
     input  wire        ctl_wdata_oe,
-    output reg  [35:0] cap_rdata,
+    output wire [35:0] cap_rdata,
     output reg         cap_rvalid,
 
     output wire        sram_clk_pad,
@@ -27,10 +27,10 @@ module sram_io (
     // Address and control leave from I/O cell registers on clk. The SRAM clock
     // is forwarded inverted, so the SRAM samples half a cycle after they
     // change. An ECP5 I/O cell has one clock, so every DQ register (capture,
-    // write data and output enable) runs on clk_capture, which leads clk by
-    // one phase step. That edge sits late in the read eye and late enough
-    // after the SRAM's turn-off that a write may follow a read directly.
-    // A write followed by a read still needs a deselect cycle between them.
+    // write data and output enable) runs on clk_capture, in phase with clk.
+    // That edge sits late in the read eye and late enough after the SRAM's
+    // turn-off that a write may follow a read directly. A write followed by a
+    // read still needs a deselect cycle between them.
 
     // Forwarded clock
     ODDRX1F clock_out (
@@ -62,9 +62,8 @@ module sram_io (
     OFS1P3DX adv_out (.D(~rst & ctl_adv_ld_n), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(sram_adv_ld_n_pad));
 
     // Data pins. ctl_wdata and ctl_wdata_oe are taken on the capture edge
-    // just before the next clk edge, almost a whole cycle after clk launched
-    // them. The enable ignores rst so that a write issued before a reset
-    // still gets its data.
+    // that comes with the next clk edge. The enable ignores rst so that a
+    // write issued before a reset still gets its data.
     wire [35:0] dq_in;
     wire [35:0] dq_out;
     wire [35:0] dq_off;
@@ -124,10 +123,9 @@ module sram_io (
             cap_rvalid <= read_pipe[2];
         end
 
-    // The captured word changes just before the clk edge, so it is handed
-    // to clk on the falling edge in between, half a cycle from either side.
-    always @(negedge clk)
-        cap_rdata <= dq_captured;
+    // The capture registers change on the clk edge, so clk takes their word
+    // a whole cycle later.
+    assign cap_rdata = dq_captured;
 
 endmodule
 

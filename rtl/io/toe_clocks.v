@@ -2,7 +2,7 @@
 `default_nettype none
 
 module toe_clocks #(
-    parameter SRAM_CAPTURE_STEPS = 39,
+    parameter SRAM_CAPTURE_STEPS = 0,
     parameter RX3_PHASE_STEPS = 0
 ) (
     input  wire       ref_clk_pad,
@@ -22,8 +22,8 @@ module toe_clocks #(
 
     // Each PLL is pinned to the corner that the pin plan gives it.
     // Phase steps are 1/8 of a VCO cycle (200 ps at 625 MHz). CPHASE equal to
-    // DIV/2 is the zero-phase setting of a divider. The SRAM capture clock at
-    // 39 steps (7.8 ns) runs 0.2 ns ahead of sram125.
+    // DIV/2 is the zero-phase setting of a divider. The SRAM capture clock
+    // runs in phase with sram125 on a network of its own.
     localparam SRAM_CAPTURE_CPHASE = 2 + (SRAM_CAPTURE_STEPS >> 3);
     localparam SRAM_CAPTURE_FPHASE = SRAM_CAPTURE_STEPS & 7;
     localparam RX3_CPHASE = 2 + (RX3_PHASE_STEPS >> 3);

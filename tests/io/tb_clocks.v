@@ -96,6 +96,9 @@ module tb_clocks;
         sram_edge = $realtime;
         @(posedge clk_sram_cap);
         delay_ps = $realtime - sram_edge;
+        // an edge at the same time may be seen a whole period later
+        if (delay_ps > 8000.0 - 10.0)
+            delay_ps = delay_ps - 8000.0;
         if (delay_ps < 200.0 * dut.SRAM_CAPTURE_STEPS - 10.0 ||
                 delay_ps > 200.0 * dut.SRAM_CAPTURE_STEPS + 10.0) begin
             $display("FAIL capture clock %f ps after sram125, expected %0d", delay_ps,

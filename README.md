@@ -117,7 +117,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### External interfaces (doc/timing_budget.rst)
 
-20. RGMII receive on port 1 has -0.04 ns of margin at the assumed figures, which the board must confirm. The SRAM interface closes at the assumed figures with 0.42 ns as its smallest margin (a write directly after a read), but the routed delay from the capture registers to the new sram125 falling-edge registers is carried over from the previous route until the next I/O ring run.
+20. RGMII receive on port 1 has -0.04 ns of margin at the assumed figures, which the board must confirm. The SRAM interface closes at the assumed figures, with 0.62 ns as its smallest margin (a write directly after a read); its figures also rest on the assumed SRAM part and board.
 21. The DELAYF direction polarity and the 25 ps tap are assumptions of the project's simulation model. The X2 gearing models pass their testbench under Icarus but not under Verilator.
 
 ### Checks and tools
