@@ -57,6 +57,15 @@ The receive clock of PHY1 changed its route to the DCCA between the runs,
 by 0.39 ns, which shows how much a routed clock entry can move from one
 build to the next.
 
+Runs 3 and 4 repeat the I/O ring flow (``flow/io_ring.sh``, seed 1) with the
+SRAM capture clock at 39 phase steps and then in phase with sram125, and
+only their SRAM figures are used here. In run 3 the capture registers reached
+sram125 falling-edge registers in 2.69 ns, but sram125 failed at 118.3 MHz
+on the half cycle behind them. In run 4 every clock passes (sram125
+191.8 MHz). The sram125 registers reach the DQ output and enable registers
+in 4.17 ns, and the capture registers reach the test top's sram125 register
+through its compare logic in 5.18 ns.
+
 RGMII receive
 -------------
 
@@ -151,10 +160,17 @@ delays at the same corner counts. For the OREG against the ODDRX1F this is
 0.275 to 0.279 ns, and for the tristate register 0.318 to 0.369 ns (Trellis,
 with the LVCMOS33 output buffer of 1.819 to 2.193 ns in both paths).
 
+Every DQ register (read capture, write data and output enable) sits in the
+DQ I/O cell on the capture clock, because an ECP5 I/O cell has a single
+clock. The capture clock is PLL_UL CLKOS2 in phase with sram125 (0 phase
+steps) on a primary network of its own, so each of its edges comes with an
+sram125 edge and 4.0 ns after the sram125 falling edge that raises the SRAM
+clock. All DQ timing below is taken at the SRAM's pins, where the flight of
+the SRAM clock and the flight of our data cancel.
+
 The same allowances appear in every SRAM table. Address and control take
 the duty cycle, jitter, on-chip variation and board skew (0.5 in all), the
-DQ paths also the skew between the two networks (0.7 in all, 0.6 for the
-release, whose board skew is already in the flight).
+DQ paths also the skew between the two networks (0.7 in all).
 
 =============================================  ============  =============
 Allowance                                      Value         Source
@@ -171,6 +187,11 @@ SRAM clock to low impedance, minimum           1.5           (assumed)
 SRAM clock to high impedance, maximum          3.0           (assumed)
 =============================================  ============  =============
 
+A write word changes at the SRAM 8 - 4 + 0.275 = 4.28 ns after the SRAM
+edge before the one that takes it (4.32 ns for the drive enable), and our
+drive of a word ends at most 8 - 4 + 0.369 = 4.37 ns after the edge that
+took it.
+
 =============================================  =================  ==========
 Path                                           At the SRAM        Margin
 =============================================  =================  ==========
@@ -178,38 +199,37 @@ Address and control setup                      4.0 - 0.279 - 0.5  1.72
                                                - 1.5
 Address and control hold                       4.0 + 0.275 - 0.5  3.28
                                                - 0.5
-Write data setup (capture edge, 25 steps)      8 - 1.28 - 0.7     4.52
+Write data setup                               8 - 4.28 - 0.7     1.52
                                                - 1.5
-Write data hold, back-to-back writes           1.28 - 0.7 - 0.5   0.08
-Write drive released before a read             1.5 - 1.37         0.13
-Read drive released before a write             see below          needs
-                                                                  one idle
-                                                                  cycle
+Write data hold, back-to-back writes           4.28 - 0.7 - 0.5   3.08
+Write drive on after a read's drive ends       4.32 - 0.7 - 3.0   0.62
+(a write directly after a read)
+Write drive off before a read's drive starts,  8 + 1.5 - 4.37     4.43
+one deselect cycle between them                - 0.7
 =============================================  =================  ==========
 
-Every DQ register (read capture, write data and output enable) sits in the
-DQ I/O cell on the capture clock, because an ECP5 I/O cell has a single
-clock. At 25 steps (5.0 ns) the capture edge comes 1.0 ns after the sram125
-falling edge that raises the SRAM clock. Write data and the drive enable
-change on that edge, so our drive of a write word ends about 1.0 ns after
-the SRAM has sampled it, inside the SRAM's 0.5 ns hold and 1.5 ns turn-on.
+A read directly followed by a write needs no idle cycle. The SRAM drives the
+read's word until at most 3.0 ns after the edge that ends it, and our drive
+of the write word starts on the next capture edge, at least 3.62 ns after
+that SRAM edge with every allowance against it.
 
-A read directly followed by a write cannot be made clean this way. Our drive
-of the write starts one cycle earlier, about 0.8 ns (at worst 0.1 ns) after
-the SRAM edge that ends the read, while the SRAM may drive that read for up
-to 3.0 ns after the same edge, an overlap of up to 2.9 ns. A single register per I/O cell can only make a window of a whole
-cycle, and no whole-cycle window fits between a 3.0 ns turn-off and a
-1.5 ns turn-on. The SRAM controller must therefore leave one deselect cycle
-between a read and a following write. That costs one SRAM cycle per
-read-to-write change. With up to three such changes for each update step,
-at one step per four lookups, this is about 4.5 million cycles a second on
-top of the 84.8 million words, 89 million in all against 125 million.
+A write directly followed by a read would overlap. Our drive of the write
+word lasts until the capture edge 4.37 ns after the SRAM has taken it, and
+the SRAM may start driving the read 1.5 ns after the same edge. No capture
+phase serves both this release and the read eye below, so the SRAM
+controller leaves one deselect cycle between a write and a following read
+and none the other way round. An update step has at most one change from
+writing to reading, because lookups only read and every step ends with a
+read, so this costs at most one SRAM cycle a step (see the SRAM budget of
+the specification).
 
-The write data and enable are taken on the capture edge 5.0 ns after the
-sram125 edge that launched them, so they must come straight from sram125
-registers. In the I/O ring this path measured 4.24 ns routed (nextpnr, with
-the fanout of 36 to the enables), which leaves 5.0 - 4.24 - 0.3 = 0.46 ns.
-nextpnr reports this crossing without checking it.
+The write data and the drive enable are launched by sram125 and taken on
+the capture edge a cycle later. In the I/O ring this path measured 4.17 ns
+routed (nextpnr, with the fanout of 36 to the enables), which leaves
+8 - 4.17 - 0.3 = 3.53 ns. The capture edge that comes with the launching
+edge cannot take the new word, because it changes a clock-to-output and a
+route (over 0.5 ns) after that edge, against 0.2 ns of skew between the
+networks. nextpnr reports this crossing without checking it.
 
 SRAM read capture
 -----------------
@@ -226,44 +246,52 @@ to
 
 with the 2.936 / 2.558 ns of the clock output cell, 1.070 / 1.021 ns of the
 input buffer and delay cell (Trellis and nextpnr), 0.6 ns of flight each way
-and the SRAM's 3.2 ns clock to output and 1.5 ns hold (assumed). The capture
-edge two cycles after E, at E + 16 + phase, must fall inside that window with
-the IREG's 0.317 ns setup and 0.258 ns hold (Trellis). The allowances are
-the 0.7 ns above plus 0.1 ns for the flight of the second direction.
+and the SRAM's 3.2 ns clock to output and 1.5 ns hold (assumed). The eye is
+centred at E + 23.35. The capture edge at E + 24 must fall inside it with the IREG's 0.317 ns setup and 0.258 ns hold (Trellis). The
+allowances are the 0.7 ns above plus 0.1 ns for the flight of the second
+direction.
+
+The captured word changes with an sram125 edge and is taken by the
+controller on the next one, four sram125 cycles after the read's address.
 
 =============================================  ===============  ==========
 Item                                           Value            Margin
 =============================================  ===============  ==========
-Read setup at the capture register, 25 steps   21.0 - 20.41     -0.52
+Read setup at the capture register             24.0 - 20.41     2.47
                                                - 0.317 - 0.8
-Read hold at the capture register, 25 steps    26.28 - 21.0     4.22
+Read hold at the capture register              26.28 - 24.0     1.22
                                                - 0.258 - 0.8
-Capture register to sram125 register           8 - 5.0 - 1.23   1.47
-                                               - 0.3
+Capture register to sram125 register           8 - 5.18 - 0.3   2.52
 =============================================  ===============  ==========
 
-The read eye is centred near 7.4 ns of phase, but the capture edge also
-releases the write drive, which needs a phase of at most 5.0 ns, and hands
-the word to sram125, which needs at most 6.4 ns. The phase is therefore a
-compromise.
-At 25 steps the release closes with 0.13 ns and the read setup misses by
-0.52 ns at the assumed figures. The read setup closes if the SRAM's clock to
-output plus twice the board flight is at most 3.88 ns (for example a 2.6 ns
-part with 0.6 ns flights, or a 3.2 ns part with 0.3 ns flights). This is a
-requirement on the part and the layout, and it must be met before the board
-is released.
+5.18 ns is the delay from a capture register through the I/O ring's compare
+logic to its sram125 register, clock to output included (run 4).
 
-=====  ============  ==========  ==========  ==========  ==========
-Steps  Phase         Read setup  Read hold   Release     Write hold
-=====  ============  ==========  ==========  ==========  ==========
-23     4.6           -0.92       4.62        0.43        -0.42
-25     5.0           -0.52       4.22        0.03        -0.02
-27     5.4           -0.12       3.82        -0.37       0.38
-=====  ============  ==========  ==========  ==========  ==========
+=====  ============  ==========  ==========  ==========  ==========  ==========
+Steps  Phase         Read setup  Read hold   Write       Write       Write on
+                                             setup       hold        after read
+=====  ============  ==========  ==========  ==========  ==========  ==========
+37     7.4           1.87        1.82        2.12        2.48        0.02
+38     7.6           2.07        1.62        1.92        2.68        0.22
+39     7.8           2.27        1.42        1.72        2.88        0.42
+0      8.0           2.47        1.22        1.52        3.08        0.62
+1      8.2           2.67        1.02        1.32        3.28        0.82
+2      8.4           2.87        0.82        1.12        3.48        1.02
+=====  ============  ==========  ==========  ==========  ==========  ==========
 
-The table shows how the four margins trade as the phase moves, with every
-allowance stacked (the release and write hold columns include the 0.1 ns of
-flight tolerance that the summary above leaves out).
+The table shows how the margins trade as the phase moves (the phase is
+counted from the sram125 edge a cycle before the capture). The centre of the
+read eye (7.4 ns) leaves no room for a write directly after a read, and
+later phases take from the read hold and the write setup. Only at 0 steps
+are both crossings whole cycles. At 37 to 39 steps the captured word
+changes just before an sram125 edge, and at 1 or 2 steps the write word
+is launched just before a capture edge, so one crossing would need a
+half-cycle register. We tried 39 steps with the captured word taken on the
+sram125 falling edge. The half cycle from that register to the logic behind
+it needed 4.23 ns in the I/O ring (run 3, a compare in the test top), so
+sram125 failed at 118.3 MHz, and we moved to 0 steps. In the testbenches the
+primitive models have no delay, so the SRAM models return read data 4 ns
+late to land them in the cycle they reach on the board.
 
 Upstream LVDS link
 ------------------
@@ -377,10 +405,7 @@ Primary network delay of ports 0 to 2 (1.5 assumed)        a report that models 
                                                            sweep on the first board
 Port 1 receive margin is negative at worst case            fix the RXC-to-DCCA route, or tighten
                                                            the tree figure by measurement
-SRAM read setup misses by 0.52 at the assumed part         clock to output plus twice the flight
-                                                           at most 3.88 ns
-A read directly followed by a write overlaps up to 2.9 ns  one deselect cycle in the SRAM
+A write directly followed by a read would overlap          one deselect cycle in the SRAM
                                                            controller
-Write data hold on back-to-back writes is 0.08             confirm the SRAM hold and the flight
 Every "(assumed)" figure                                   the data sheets of the parts chosen
 =========================================================  =====================================

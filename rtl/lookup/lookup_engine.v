@@ -71,7 +71,6 @@ module lookup_engine #(
     localparam [1:0] SOURCE_UPDATE   = 2'd1;
     localparam [1:0] SOURCE_SNAPSHOT = 2'd2;
 
-    localparam [5:0] RETURN_DEPTH = 6'd32;
 
     // entry states
     localparam [3:0]
@@ -83,7 +82,8 @@ module lookup_engine #(
         E_WAIT_KEY    = 4'd5,
         E_MISS        = 4'd6,
         E_CHECK       = 4'd7,
-        E_DONE        = 4'd8;
+        E_DONE        = 4'd8,
+        E_DECIDE      = 4'd9;
 
     integer i, j, k, m, e;
 
@@ -125,7 +125,8 @@ module lookup_engine #(
     wire [35:0]  u_wdata;
     wire [3:0]   u_pos;
     wire         u_last;
-    wire         u_rsp_reserve;
+    wire         u_rsp_reserve_next;
+    wire         u_hash_next;
     wire         u_rsp_valid;
     wire [3:0]   u_rsp_op;
     wire [3:0]   u_rsp_status;
@@ -139,6 +140,10 @@ module lookup_engine #(
     wire [18:0]  step_tag_victim;
     wire         recovering;
     wire         rsp_room;
+    wire         u_hash_busy;
+    wire [95:0]  u_hash_key;
+    wire [13:0]  hash_a, hash_b;
+    wire [18:0]  hash_tag;
 
     lookup_update #(.BUCKET_BITS(BUCKET_BITS)) update (
         .clk(clk), .rst(rst),
@@ -150,9 +155,11 @@ module lookup_engine #(
         .ret_valid(rd_valid && rd_tag[6:5] == SOURCE_UPDATE), .ret_pos(rd_tag[3:0] + {2'b00, rd_word}),
         .ret_data(rd_data),
         .link_abort(link_abort),
-        .rsp_room(rsp_room), .rsp_reserve(u_rsp_reserve),
+        .rsp_room(rsp_room), .rsp_reserve_next(u_rsp_reserve_next),
         .rsp_valid(u_rsp_valid), .rsp_op(u_rsp_op), .rsp_status(u_rsp_status),
         .rsp_tag(u_rsp_tag), .rsp_conn_id(u_rsp_conn_id),
+        .hash_busy(u_hash_busy), .hash_next(u_hash_next), .hash_key(u_hash_key),
+        .hash_a(hash_a), .hash_b(hash_b), .hash_tag(hash_tag),
         .stash_valid(stash_valid), .stash_key(stash_key), .stash_id(stash_id),
         .step_pulse(step_pulse), .step_tag_home(step_tag_home), .step_tag_victim(step_tag_victim),
         .recovering(recovering),
@@ -181,11 +188,7 @@ module lookup_engine #(
     reg [13:0]       ent_bucket_b   [0:N-1];
     reg [18:0]       ent_tag        [0:N-1];
     reg [7:0]        ent_mask       [0:N-1];
-    reg [15:0]       ent_probe_id   [0:N-1];
     reg [15:0]       ent_conn_id    [0:N-1];
-    reg [3:0]        ent_cmd_op     [0:N-1];
-    reg [3:0]        ent_cmd_status [0:N-1];
-    reg [7:0]        ent_cmd_tag    [0:N-1];
     reg [N-1:0]      ent_key_ok;
     reg [N-1:0]      ent_changed;
     reg [N-1:0]      ent_hit;
@@ -203,9 +206,18 @@ module lookup_engine #(
     // A command response and a lookup may enter in the same cycle, the
     // response first; a reserved entry keeps room for the response.
     wire is_command  = req_kind == KIND_COMMAND;
-    wire frame_room  = count <= 4'd6 || (count == 4'd7 && !u_rsp_reserve);
-    assign req_ready = !rst && (is_command ? u_cmd_ready : frame_room);
-    wire alloc       = req_valid && req_ready && !is_command;
+    // The engine keeps its own copies of the update engine's reservation and
+    // hash loan, so the request side sees flip-flops placed beside it. Out of
+    // reset they equal rsp_reserve and hash_busy.
+    reg  reserve_seen, hash_block;
+    always @(posedge clk) begin
+        reserve_seen <= u_rsp_reserve_next;
+        hash_block   <= u_hash_next;
+    end
+
+    wire frame_room  = count <= 4'd6 || (count == 4'd7 && !reserve_seen);
+    assign req_ready = !rst && (is_command ? u_cmd_ready : frame_room && !hash_block);
+    wire alloc       = req_valid && !is_command && frame_room && !hash_block && !rst;
     wire [2:0] alloc_index = u_rsp_valid ? tail[2:0] + 3'd1 : tail[2:0];
     wire [2:0] append_index = tail[2:0];
 
@@ -216,24 +228,36 @@ module lookup_engine #(
         end
     end
 
-    // key hashes arrive one cycle after allocation
-    wire [13:0] hash_a, hash_b;
-    wire [18:0] hash_tag;
+    // command responses, by the entry they take
+    reg [31:0] command_mem [0:N-1];
+
+    always @(posedge clk)
+        if (u_rsp_valid)
+            command_mem[append_index] <= {u_rsp_op, u_rsp_status, u_rsp_tag, u_rsp_conn_id};
+
+    // Key hashes arrive one cycle after allocation. The update engine
+    // borrows the hash unit for single cycles, and no frame is taken then.
     reg         hashing;
     reg  [2:0]  hashing_index;
 
-    lookup_hash #(.BUCKET_BITS(BUCKET_BITS)) hash (.clk(clk), .key(req_key), .bucket_a(hash_a), .bucket_b(hash_b), .tag(hash_tag));
+    lookup_hash #(.BUCKET_BITS(BUCKET_BITS)) hash (
+        .clk(clk), .key(u_hash_busy ? u_hash_key : req_key),
+        .bucket_a(hash_a), .bucket_b(hash_b), .tag(hash_tag)
+    );
 
     // Oldest entry that wants the SRAM, chosen two cycles ahead: first the
     // entry, then its next tag match and ID. An entry issued in the last two
     // cycles still looks needy to this choice, so it is skipped.
     reg  [N-1:0] need;
+    reg  [N-1:0] active;
+    reg          lookups_active;
     reg  [N-1:0] at_or_after_head;
     reg  [2:0]   first_late, first_any;
     reg          found_late, found_any;
     always @(*) begin
         for (i = 0; i < N; i = i + 1) begin
             need[i]             = ent_state[i] == E_NEED_BUCKET || ent_state[i] == E_NEED_KEY;
+            active[i]           = ent_state[i] >= E_HASH && ent_state[i] <= E_WAIT_KEY;
             at_or_after_head[i] = i[2:0] >= head[2:0];
         end
         found_late = 1'b0;
@@ -282,9 +306,12 @@ module lookup_engine #(
     // Credit is checked against constants: a bucket pair takes 8 words, a
     // key read or snapshot read 4, and an update bundle is allowed for its
     // largest size of 9.
-    wire credit_pair   = credit_used <= RETURN_DEPTH - 6'd8;
-    wire credit_four   = credit_used <= RETURN_DEPTH - 6'd4;
-    wire credit_bundle = credit_used <= RETURN_DEPTH - 6'd9;
+    // The limits (24, 28 and 23 of 32 words) are spelt out bit by bit, so the
+    // compares map to a LUT level each and not to a carry chain.
+    wire credit_pair   = !credit_used[5] && !(credit_used[4] && credit_used[3] && credit_used[2:0] != 3'd0);
+    wire credit_four   = !credit_used[5] && !(credit_used[4] && credit_used[3] && credit_used[2] &&
+                                              credit_used[1:0] != 2'd0);
+    wire credit_bundle = !credit_used[5] && !(credit_used[4] && credit_used[3]);
     wire q_free        = !q_valid || cmd_ready;
     wire can_select    = link_up && q_free && !locked && !pair_pending;
     // Once an update bundle has its turn, lookups hold off until the read
@@ -295,7 +322,7 @@ module lookup_engine #(
     wire lookup_ok     = pick_fresh && !u_urgent && !update_turn &&
                          (pick_bucket ? credit_pair : credit_four);
     wire update_ok     = u_bundle_req && credit_bundle &&
-                         (u_urgent || lookups_since[2] || !pick_found);
+                         (u_urgent || lookups_since[2] || !lookups_active);
     wire snapshot_ok   = s_req && !u_bundle_req && !pick_found && !u_urgent && credit_four;
 
     wire start_update  = can_select && update_ok;
@@ -314,6 +341,13 @@ module lookup_engine #(
                               u_op == OP_READ4 ? 4'd4 : u_op == OP_WRITE ? 4'd0 : 4'd1;
     wire [5:0] credit_take  = (issue_pair_a ? 6'd8 : 6'd0) | (issue_key ? 6'd4 : 6'd0) |
                               (start_snap ? 6'd4 : 6'd0) | {2'b00, loaded_reads};
+    wire [5:0] credit_next  = credit_used + credit_take - {5'd0, rd_valid};
+
+    // While any lookup is on its way through the SRAM, an update bundle
+    // waits for its turn after four lookups, so that steps take at most
+    // the budget's share of the SRAM. With no lookup in flight it goes at once.
+    always @(posedge clk)
+        lookups_active <= |active;
 
     always @(posedge clk) begin
         issued_recent  <= {issued_recent[0], issue_key || issue_pair_a};
@@ -341,7 +375,7 @@ module lookup_engine #(
             pair_pending <= 1'b0;
             credit_used  <= 6'd0;
         end else begin
-            credit_used <= credit_used + credit_take - {5'd0, rd_valid};
+            credit_used <= credit_next;
 
             if (q_valid && cmd_ready)
                 q_valid <= 1'b0;
@@ -452,6 +486,16 @@ module lookup_engine #(
             end
     end
 
+    // the decision is registered once more, out of the per-entry state logic
+    reg        decide_found;
+    reg [15:0] decide_conn;
+    reg        decide_changed;
+    always @(posedge clk) begin
+        decide_found   <= stash_found;
+        decide_conn    <= stash_conn;
+        decide_changed <= check_changed;
+    end
+
     wire head_state_done = ent_state[head_index] == E_DONE;
     wire retire = head_state_done && (!rsp_valid || rsp_ready);
 
@@ -475,24 +519,16 @@ module lookup_engine #(
             end else begin
                 // command response
                 if (u_rsp_valid && append_index == e[2:0]) begin
-                    ent_state[e]       <= E_DONE;
-                    ent_kind[e]        <= KIND_COMMAND;
-                    ent_hit[e]                <= 1'b0;
-                    ent_conn_id[e]   <= u_rsp_conn_id;
-                    ent_cmd_op[e]      <= u_rsp_op;
-                    ent_cmd_status[e]  <= u_rsp_status;
-                    ent_cmd_tag[e]     <= u_rsp_tag;
+                    ent_state[e] <= E_DONE;
+                    ent_kind[e]  <= KIND_COMMAND;
+                    ent_hit[e]   <= 1'b0;
                 end
 
                 // frame
                 if (alloc && alloc_index == e[2:0]) begin
-                    ent_state[e]      <= req_kind == KIND_LOOKUP ? E_HASH : E_DONE;
-                    ent_kind[e]       <= req_kind;
-                    ent_hit[e]               <= 1'b0;
-                    ent_conn_id[e]  <= 16'd0;
-                    ent_cmd_op[e]     <= 4'd0;
-                    ent_cmd_status[e] <= 4'd0;
-                    ent_cmd_tag[e]    <= 8'd0;
+                    ent_state[e] <= req_kind == KIND_LOOKUP ? E_HASH : E_DONE;
+                    ent_kind[e]  <= req_kind;
+                    ent_hit[e]   <= 1'b0;
                 end
                 if (hashing && hashing_index == e[2:0]) begin
                     ent_state[e]     <= E_NEED_BUCKET;
@@ -508,24 +544,28 @@ module lookup_engine #(
                     ent_changed[e]      <= 1'b0;
                 end
                 if (issue_key && pick == e[2:0]) begin
-                    ent_state[e]     <= E_WAIT_KEY;
-                    ent_mask[e]             <= ent_mask[e] & ~(8'd1 << pick_match);
-                    ent_probe_id[e] <= pick_id;
-                    ent_key_ok[e]           <= 1'b1;
+                    ent_state[e]    <= E_WAIT_KEY;
+                    ent_conn_id[e]  <= pick_id;
+                    ent_key_ok[e]   <= 1'b1;
                 end
+
+                // The key of the first tag match is asked for as soon as its
+                // slot word is in, while the other bucket words still come.
+                // They always come before any key word of the lookup.
+                if ((issue_key && pick == e[2:0]) || (r1_valid && r1_index == e[2:0] && !r1_key))
+                    ent_mask[e] <= (ent_mask[e] & ~(issue_key && pick == e[2:0] ? 8'd1 << pick_match : 8'd0)) |
+                                   (r1_valid && r1_index == e[2:0] && !r1_key ? {7'd0, r1_match} << r1_pos : 8'd0);
 
                 // returned words
                 if (r1_valid && r1_index == e[2:0]) begin
                     if (!r1_key) begin
-                        ent_mask[e] <= ent_mask[e] | ({7'd0, r1_match} << r1_pos);
-                        if (r1_last)
+                        if (ent_state[e] == E_WAIT_BUCKET && (r1_match || r1_last))
                             ent_state[e] <= (ent_mask[e] != 8'd0 || r1_match) ? E_NEED_KEY : E_MISS;
                     end else if (!r1_last) begin
                         ent_key_ok[e] <= ent_key_ok[e] && r1_equal;
                     end else if (ent_key_ok[e] && r1_store_valid) begin
-                        ent_state[e]     <= E_DONE;
-                        ent_hit[e]              <= 1'b1;
-                        ent_conn_id[e] <= ent_probe_id[e];
+                        ent_state[e] <= E_DONE;
+                        ent_hit[e]   <= 1'b1;
                     end else begin
                         ent_state[e] <= ent_mask[e] != 8'd0 ? E_NEED_KEY : E_MISS;
                     end
@@ -536,11 +576,13 @@ module lookup_engine #(
                     if (ent_state[e] == E_MISS) begin
                         ent_state[e] <= E_CHECK;
                     end else if (ent_state[e] == E_CHECK) begin
-                        if (stash_found) begin
+                        ent_state[e] <= E_DECIDE;
+                    end else if (ent_state[e] == E_DECIDE) begin
+                        if (decide_found) begin
                             ent_state[e]     <= E_DONE;
                             ent_hit[e]              <= 1'b1;
-                            ent_conn_id[e] <= stash_conn;
-                        end else if (check_changed) begin
+                            ent_conn_id[e] <= decide_conn;
+                        end else if (decide_changed) begin
                             ent_state[e] <= E_NEED_BUCKET;
                         end else begin
                             ent_state[e] <= E_DONE;
@@ -575,11 +617,13 @@ module lookup_engine #(
                 rsp_valid      <= 1'b1;
                 rsp_kind       <= ent_kind[head_index];
                 rsp_hit        <= ent_hit[head_index];
-                rsp_conn_id    <= ent_conn_id[head_index];
                 out_index      <= head_index;
-                rsp_cmd_op     <= ent_cmd_op[head_index];
-                rsp_cmd_status <= ent_cmd_status[head_index];
-                rsp_cmd_tag    <= ent_cmd_tag[head_index];
+                if (ent_kind[head_index] == KIND_COMMAND) begin
+                    {rsp_cmd_op, rsp_cmd_status, rsp_cmd_tag, rsp_conn_id} <= command_mem[head_index];
+                end else begin
+                    {rsp_cmd_op, rsp_cmd_status, rsp_cmd_tag} <= 16'd0;
+                    rsp_conn_id <= ent_hit[head_index] ? ent_conn_id[head_index] : 16'd0;
+                end
                 stat_lookups   <= ent_kind[head_index] == KIND_LOOKUP;
             end
         end

@@ -40,12 +40,20 @@ module lookup_update #(
 
     // responses into the in-order stream
     input  wire         rsp_room,
-    output wire         rsp_reserve,
+    output wire         rsp_reserve_next,
     output reg          rsp_valid,
     output reg  [3:0]   rsp_op,
     output reg  [3:0]   rsp_status,
     output reg  [7:0]   rsp_tag,
     output reg  [15:0]  rsp_conn_id,
+
+    // the engine's hash unit, lent for the S_HASH cycle
+    output reg          hash_busy,
+    output wire         hash_next,
+    output reg  [95:0]  hash_key,
+    input  wire [13:0]  hash_a,
+    input  wire [13:0]  hash_b,
+    input  wire [18:0]  hash_tag,
 
     // stash and table state
     output reg  [3:0]   stash_valid,
@@ -115,6 +123,8 @@ module lookup_update #(
         S_PROBE_CHECK = 5'd11,
         S_DUP_NEXT    = 5'd12,
         S_DUP_CHECK   = 5'd13,
+        S_HASH_TAKEN  = 5'd14,
+        S_BUILT       = 5'd16,
         S_WALK        = 5'd15,
         S_VICTIM_KEY  = 5'd17,
         S_DISPLACE    = 5'd18,
@@ -127,7 +137,9 @@ module lookup_update #(
         S_RESPOND     = 5'd26,
         S_FORMAT      = 5'd27,
         S_BUILD       = 5'd28,
-        S_DISPATCH    = 5'd29;
+        S_DISPATCH    = 5'd29,
+        S_REPLACE     = 5'd30,
+        S_REPLACE_KEY = 5'd31;
 
     // programs
     localparam [4:0]
@@ -147,7 +159,9 @@ module lookup_update #(
         B_RM_STASH   = 5'd13,
         B_RM_BUCKETS = 5'd14,
         B_RM_SLOT    = 5'd15,
-        B_RM_MISSING = 5'd16;
+        B_RM_MISSING = 5'd16,
+        B_BUCKETS    = 5'd17,
+        B_REPLACE_KEY = 5'd18;
 
     function [18:0] mirror_addr;
         input [1:0] entry;
@@ -186,13 +200,6 @@ module lookup_update #(
         end
     end
 
-    // hash of whichever key the step needs
-    reg  [95:0] hash_key;
-    wire [13:0] hash_a, hash_b;
-    wire [18:0] hash_tag;
-
-    lookup_hash #(.BUCKET_BITS(BUCKET_BITS)) hash (.clk(clk), .key(hash_key), .bucket_a(hash_a), .bucket_b(hash_b), .tag(hash_tag));
-
     // read buffer: 0..3 bucket A, 4..7 bucket B, 8..11 key store, 12..15 journal and mirror
     reg [35:0] buffer [0:15];
     integer b;
@@ -201,11 +208,10 @@ module lookup_update #(
         if (ret_valid)
             buffer[ret_pos] <= ret_data;
 
-    // program of the current step
-    reg [1:0]   prog_op   [0:8];
-    reg [18:0]  prog_addr [0:8];
-    reg [35:0]  prog_data [0:8];
-    reg [3:0]   prog_pos  [0:8];
+    // Program of the current step, built one command a cycle into LUT RAM
+    // and replayed from it after an SRAM-side reset.
+    reg [60:0]  prog_mem [0:15];
+    reg [3:0]   build_index;
     reg [3:0]   prog_count;
     reg [3:0]   prog_commit;
     reg [2:0]   prog_change;
@@ -215,37 +221,6 @@ module lookup_update #(
     reg [3:0]   pending;
     reg         committed;
     reg         replay;
-
-    task prog_set;
-        input [3:0]  index;
-        input [1:0]  op;
-        input [18:0] addr;
-        input [35:0] data;
-        input [3:0]  pos;
-        begin
-            prog_op[index]   <= op;
-            prog_addr[index] <= addr;
-            prog_data[index] <= data;
-            prog_pos[index]  <= pos;
-        end
-    endtask
-
-    task prog_start;
-        input [3:0] count;
-        input [3:0] commit;
-        input [2:0] change;
-        input       marker;
-        input [4:0] after;
-        begin
-            prog_count  <= count;
-            prog_commit <= commit;
-            prog_change <= change;
-            prog_marker <= marker;
-            prog_return <= after;
-            prog_index  <= 4'd0;
-            committed   <= 1'b0;
-        end
-    endtask
 
     // insert and remove state
     reg [4:0]  state;
@@ -276,8 +251,18 @@ module lookup_update #(
     reg [18:0] format_addr;
     reg [4:0]  build;
     reg [15:0] probe_id;
+    reg        replace_due;
+    reg        replacing;
+    reg [1:0]  replace_next;
 
     reg    recover_flag;
+
+    // Hash of whichever key the step needs. hash_key is set on the way into
+    // S_HASH, and the engine's hash unit takes it in the following cycle
+    // (S_HASH_TAKEN), for which hash_busy comes from a register of its own.
+    assign hash_next = state == S_HASH;
+    always @(posedge clk)
+        hash_busy <= !rst && hash_next;
 
     reg [95:0] stash_key_mem [0:3];
     reg [15:0] stash_id_mem  [0:3];
@@ -289,23 +274,41 @@ module lookup_update #(
     // command leaves idle until its response is in, and no response goes
     // out before that reservation is visible.
     reg    reserve;
-    assign rsp_reserve = reserve;
+    assign rsp_reserve_next = (state != S_IDLE && !recover_flag && !replacing) || rsp_valid;
     always @(posedge clk)
-        reserve <= !rst && ((state != S_IDLE && !recover_flag) || rsp_valid);
+        reserve <= !rst && rsp_reserve_next;
 
-    // SRAM side of the program
-    wire [3:0] pos_base = prog_pos[prog_index];
-    wire   formatting   = state == S_FORMAT;
-    assign bundle_req   = formatting ||
-                          (state == S_PUSH && prog_index == 4'd0 &&
-                           (!prog_marker || committed || (rsp_room && reserve)));
-    assign sram_valid   = formatting || state == S_PUSH;
-    assign sram_op      = formatting ? OP_WRITE : prog_op[prog_index];
-    assign sram_addr    = formatting ? format_addr : prog_addr[prog_index];
-    assign sram_wdata   = formatting ? (format_addr == SIGNATURE ? FORMATTED : 36'd0) : prog_data[prog_index];
-    assign sram_pos     = pos_base;
-    assign sram_last    = formatting || prog_index == prog_count - 1'b1;
-    wire   push         = sram_valid && sram_grant;
+    // Two-entry buffer between the program and the scheduler. Loading
+    // depends only on its registered count, so the grant reaches this buffer
+    // and the commit flags but never the step logic.
+    reg  [63:0] out_mem [0:1];
+    reg         out_wr, out_rd;
+    reg  [1:0]  out_count;
+    wire [63:0] out_head   = out_mem[out_rd];
+    wire        formatting = state == S_FORMAT;
+    wire [60:0] prog_entry = prog_mem[prog_index];
+    wire        marker_ok  = !prog_marker || committed || (rsp_room && reserve);
+    wire        load_prog  = state == S_PUSH && out_count != 2'd2 && (prog_index != 4'd0 || marker_ok);
+    wire        load_format = formatting && out_count != 2'd2;
+    wire        load       = load_prog || load_format;
+    wire [63:0] load_entry = load_format ?
+                             {3'b110, OP_WRITE, format_addr, format_addr == SIGNATURE ? FORMATTED : 36'd0, 4'd0} :
+                             {prog_index == 4'd0, prog_index == prog_count - 1'b1,
+                              prog_index == prog_commit && !committed, prog_entry};
+
+    always @(posedge clk)
+        if (load)
+            out_mem[out_wr] <= load_entry;
+
+    assign sram_valid = out_count != 2'd0;
+    assign bundle_req = sram_valid && out_head[63];
+    assign sram_last  = out_head[62];
+    assign sram_op    = out_head[60:59];
+    assign sram_addr  = out_head[58:40];
+    assign sram_wdata = out_head[39:4];
+    assign sram_pos   = out_head[3:0];
+    wire   push       = sram_valid && sram_grant;
+
     // The core-side effects of a step follow its commit command by one
     // cycle. No lookup command can enter the FIFO in between, because the
     // commit is never the last command of its bundle. The lookups see a step
@@ -313,9 +316,11 @@ module lookup_update #(
     reg apply_commit;
     assign step_pulse = apply_commit;
 
-    // tags of the two entries a step can move between slot and stash
-    assign step_tag_home   = home_tag;
-    assign step_tag_victim = prog_change == C_DISPLACE ? victim_tag : home_tag;
+    // tags of the two entries a step can move between slot and stash, taken
+    // when its program is built
+    reg [18:0] step_home, step_victim;
+    assign step_tag_home   = step_home;
+    assign step_tag_victim = step_victim;
     wire [3:0] push_words = sram_op == OP_READ4 ? 4'd4 : sram_op == OP_READ1 ? 4'd1 : 4'd0;
 
     // bucket scans
@@ -368,6 +373,15 @@ module lookup_update #(
                 dup_first = i[2:0];
     end
 
+    // stash entry for the next walk after a remove, round robin
+    reg [1:0] replace_pick;
+    always @(*) begin
+        replace_pick = replace_next;
+        for (i = 3; i >= 0; i = i - 1)
+            if (stash_valid[replace_next + i[1:0]])
+                replace_pick = replace_next + i[1:0];
+    end
+
     wire [95:0] read_key   = {buffer[8][31:0], buffer[9][31:0], buffer[10][31:0]};
     wire        read_valid = buffer[11][35];
     wire        journal_valid  = buffer[12][35];
@@ -413,6 +427,257 @@ module lookup_update #(
         victim_slot_id_r  <= victim_slot_id;
     end
 
+    // command number build_index of the program chosen by build
+    reg [60:0] entry;
+    reg [3:0]  b_count, b_commit;
+    reg [2:0]  b_change;
+    reg        b_marker;
+    reg [4:0]  b_return;
+
+    always @(*) begin
+        entry = 61'd0;
+        {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_IDLE};
+        case (build)
+            B_REC_START: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    4'd1: entry = {OP_READ1, JOURNAL_1, 36'd0, 4'd13};
+                    4'd2: entry = {OP_READ1, SIGNATURE, 36'd0, 4'd14};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd3, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL};
+            end
+            B_REC_KEY: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(journal_home, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_KEY};
+            end
+            B_REC_MIRROR: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, MIRROR_BASE, 36'd0, 4'd12};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_LOAD};
+            end
+            B_REC_REDO: begin
+                case (journal_kind)
+                    J_ADMIT: begin
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, key_addr(journal_home, 2'd3), {1'b1, 35'd0}, 4'd0};
+                            4'd1: entry = {OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_home}, 4'd0};
+                            default: ;
+                        endcase
+                    end
+                    J_PLACE: begin
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, {2'b00, journal_slot}, {1'b1, home_tag, journal_home}, 4'd0};
+                            4'd1: entry = {OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0};
+                            default: ;
+                        endcase
+                    end
+                    J_DISPLACE: begin
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, {2'b00, journal_slot}, {1'b1, home_tag, journal_home}, 4'd0};
+                            4'd1: entry = {OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_victim}, 4'd0};
+                            default: ;
+                        endcase
+                    end
+                    J_REMOVE_SLOT: begin
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, {2'b00, journal_slot}, 36'd0, 4'd0};
+                            4'd1: entry = {OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0};
+                            default: ;
+                        endcase
+                    end
+                    default: begin
+                        case (build_index)
+                            4'd0: entry = {OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0};
+                            4'd1: entry = {OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0};
+                            default: ;
+                        endcase
+                    end
+                endcase
+                case (build_index)
+                    4'd2: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd3: entry = {OP_READ4, MIRROR_BASE, 36'd0, 4'd12};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd4, 4'hF, C_NONE, 1'b0, S_REC_LOAD};
+            end
+            B_REC_STASH: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(mirror_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_STASH};
+            end
+            B_SIGNATURE: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ1, SIGNATURE, 36'd0, 4'd14};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL};
+            end
+            B_PROBE: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ1, key_addr(cur_id, 2'd3), 36'd0, 4'd11};
+                    4'd1: entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                    4'd2: entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd3, 4'hF, C_NONE, 1'b0, S_PROBE_CHECK};
+            end
+            B_DUP_KEY: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(probe_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_DUP_CHECK};
+            end
+            B_ADMIT: begin
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, key_addr(cur_id, 2'd0), {4'd0, cur_key[95:64]}, 4'd0};
+                    4'd1: entry = {OP_WRITE, key_addr(cur_id, 2'd1), {4'd0, cur_key[63:32]}, 4'd0};
+                    4'd2: entry = {OP_WRITE, key_addr(cur_id, 2'd2), {4'd0, cur_key[31:0]}, 4'd0};
+                    4'd3: entry = {OP_WRITE, JOURNAL_1, {20'd0, cur_id}, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_ADMIT, 5'd0, slot_entry, 25'd0}, 4'd0};
+                    4'd5: entry = {OP_WRITE, key_addr(cur_id, 2'd3), {1'b1, 35'd0}, 4'd0};
+                    4'd6: entry = {OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, cur_id}, 4'd0};
+                    4'd7: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd8: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd9, 4'd6, C_ADMIT, 1'b0, S_WALK};
+            end
+            B_VICTIM_KEY: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(victim_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_VICTIM_KEY};
+            end
+            B_PLACE: begin
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, JOURNAL_1, {20'd0, home_id}, 4'd0};
+                    4'd1: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_PLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0};
+                    4'd2: entry = {OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0};
+                    4'd3: entry = {OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd5: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_PLACE, 1'b0, S_INSERT_DONE};
+            end
+            B_DISPLACE: begin
+                // the victim goes on to its bucket in the other array
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, JOURNAL_1, {4'd0, victim_id, home_id}, 4'd0};
+                    4'd1: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_DISPLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0};
+                    4'd2: entry = {OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0};
+                    4'd3: entry = {OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, victim_id}, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd5: entry = target[16] ? {OP_READ4, {3'b000, victim_bucket_a, 2'd0}, 36'd0, 4'd0} : {OP_READ4, {3'b001, victim_bucket_b, 2'd0}, 36'd0, 4'd4};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_DISPLACE, 1'b0, S_WALK};
+            end
+            B_RM_KEY: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(remove_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_RM_KEY};
+            end
+            B_RM_STASH: begin
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
+                    4'd1: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_STASH, 5'd0, slot_entry, 25'd0}, 4'd0};
+                    4'd2: entry = {OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0};
+                    4'd3: entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd5: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_REMOVE_STASH, !silent, S_RM_DONE};
+            end
+            B_RM_BUCKETS: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                    4'd1: entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_RM_FIND};
+            end
+            B_REPLACE_KEY: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, key_addr(probe_id, 2'd0), 36'd0, 4'd8};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd1, 4'hF, C_NONE, 1'b0, S_REPLACE_KEY};
+            end
+            B_BUCKETS: begin
+                case (build_index)
+                    4'd0: entry = {OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0};
+                    4'd1: entry = {OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_WALK};
+            end
+            B_RM_SLOT: begin
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0};
+                    4'd1: entry = {OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_SLOT, 5'd0, 2'd0, 8'd0, target}, 4'd0};
+                    4'd2: entry = {OP_WRITE, {2'b00, target}, 36'd0, 4'd0};
+                    4'd3: entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                    4'd4: entry = {OP_WRITE, JOURNAL_0, 36'd0, 4'd0};
+                    4'd5: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd6, 4'd2, C_REMOVE_SLOT, !silent, S_RM_DONE};
+            end
+            default: begin
+                // key store says present but no slot holds it
+                case (build_index)
+                    4'd0: entry = {OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0};
+                    4'd1: entry = {OP_READ1, JOURNAL_0, 36'd0, 4'd12};
+                    default: ;
+                endcase
+                {b_count, b_commit, b_change, b_marker, b_return} = {4'd2, 4'hF, C_NONE, 1'b0, S_RM_MISSING};
+            end
+        endcase
+    end
+
+    // one register stage between the decode and the program RAM
+    reg [60:0] entry_held;
+    reg [3:0]  entry_index;
+    reg        entry_write;
+
+    always @(posedge clk) begin
+        entry_held  <= entry;
+        entry_index <= build_index;
+        entry_write <= state == S_BUILD;
+    end
+
+    always @(posedge clk)
+        if (entry_write)
+            prog_mem[entry_index] <= entry_held;
+
+    always @(posedge clk) begin
+        if (rst || link_abort) begin
+            out_wr    <= 1'b0;
+            out_rd    <= 1'b0;
+            out_count <= 2'd0;
+        end else begin
+            if (load)
+                out_wr <= !out_wr;
+            if (push)
+                out_rd <= !out_rd;
+            out_count <= out_count + {1'b0, load} - {1'b0, push};
+        end
+    end
+
     always @(posedge clk) begin
         queue_pop        <= 1'b0;
         rsp_valid        <= 1'b0;
@@ -454,6 +719,13 @@ module lookup_update #(
             end
         end
 
+        if (push && out_head[61] && !rst && !link_abort) begin
+            committed    <= 1'b1;
+            apply_commit <= 1'b1;
+        end
+        if (push && sram_last)
+            replay <= 1'b0;
+
         if (rst) begin
             state         <= S_REC_START;
             recover_flag  <= 1'b1;
@@ -461,8 +733,12 @@ module lookup_update #(
             pending       <= 4'd0;
             replay        <= 1'b0;
             silent        <= 1'b0;
+            replace_due   <= 1'b0;
+            replacing     <= 1'b0;
+            replace_next  <= 2'd0;
             lfsr          <= 16'hACE1;
             prog_index    <= 4'd0;
+            build_index   <= 4'd0;
             prog_return   <= S_IDLE;
             committed     <= 1'b0;
         end else if (link_abort && state == S_FORMAT) begin
@@ -504,6 +780,7 @@ module lookup_update #(
                     state      <= S_HASH;
                 end
                 S_REC_REDO: begin
+                    home_tag     <= hash_tag;
                     reload_index <= 3'd0;
                     build        <= B_REC_REDO;
                     state        <= S_BUILD;
@@ -531,7 +808,7 @@ module lookup_update #(
                 // Clear both slot arrays, every key store valid bit, the
                 // stash mirror and the journal, then sign the table.
                 S_FORMAT:
-                    if (push) begin
+                    if (load_format) begin
                         if (format_addr == SIGNATURE) begin
                             build <= B_SIGNATURE;
                             state <= S_BUILD;
@@ -547,168 +824,60 @@ module lookup_update #(
                     end
 
                 S_HASH:
+                    state <= S_HASH_TAKEN;
+                S_HASH_TAKEN:
                     state <= after_hash;
+                S_BUILT:
+                    state <= S_PUSH;
 
                 // The program is written from registered operands only, a
                 // cycle after the state that chose it.
                 S_BUILD: begin
-                    state <= S_PUSH;
-                    case (build)
-                        B_REC_START: begin
-                            prog_set(4'd0, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_set(4'd1, OP_READ1, JOURNAL_1, 36'd0, 4'd13);
-                            prog_set(4'd2, OP_READ1, SIGNATURE, 36'd0, 4'd14);
-                            prog_start(4'd3, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL);
-                        end
-                        B_REC_KEY: begin
-                            prog_set(4'd0, OP_READ4, key_addr(journal_home, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_REC_KEY);
-                        end
-                        B_REC_MIRROR: begin
-                            prog_set(4'd0, OP_READ4, MIRROR_BASE, 36'd0, 4'd12);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_REC_LOAD);
-                        end
-                        B_REC_REDO: begin
-                            case (journal_kind)
-                                J_ADMIT: begin
-                                    prog_set(4'd0, OP_WRITE, key_addr(journal_home, 2'd3), {1'b1, 35'd0}, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_home}, 4'd0);
-                                end
-                                J_PLACE: begin
-                                    prog_set(4'd0, OP_WRITE, {2'b00, journal_slot}, {1'b1, hash_tag, journal_home}, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0);
-                                end
-                                J_DISPLACE: begin
-                                    prog_set(4'd0, OP_WRITE, {2'b00, journal_slot}, {1'b1, hash_tag, journal_home}, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, mirror_addr(journal_entry), {1'b1, 19'd0, journal_victim}, 4'd0);
-                                end
-                                J_REMOVE_SLOT: begin
-                                    prog_set(4'd0, OP_WRITE, {2'b00, journal_slot}, 36'd0, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0);
-                                end
-                                default: begin
-                                    prog_set(4'd0, OP_WRITE, mirror_addr(journal_entry), 36'd0, 4'd0);
-                                    prog_set(4'd1, OP_WRITE, key_addr(journal_home, 2'd3), 36'd0, 4'd0);
-                                end
-                            endcase
-                            prog_set(4'd2, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd3, OP_READ4, MIRROR_BASE, 36'd0, 4'd12);
-                            prog_start(4'd4, 4'hF, C_NONE, 1'b0, S_REC_LOAD);
-                        end
-                        B_REC_STASH: begin
-                            prog_set(4'd0, OP_READ4, key_addr(mirror_id, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_REC_STASH);
-                        end
-                        B_SIGNATURE: begin
-                            prog_set(4'd0, OP_READ1, SIGNATURE, 36'd0, 4'd14);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_REC_JOURNAL);
-                        end
-                        B_PROBE: begin
-                            prog_set(4'd0, OP_READ1, key_addr(cur_id, 2'd3), 36'd0, 4'd11);
-                            prog_set(4'd1, OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0);
-                            prog_set(4'd2, OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4);
-                            prog_start(4'd3, 4'hF, C_NONE, 1'b0, S_PROBE_CHECK);
-                        end
-                        B_DUP_KEY: begin
-                            prog_set(4'd0, OP_READ4, key_addr(probe_id, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_DUP_CHECK);
-                        end
-                        B_ADMIT: begin
-                            prog_set(4'd0, OP_WRITE, key_addr(cur_id, 2'd0), {4'd0, cur_key[95:64]}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, key_addr(cur_id, 2'd1), {4'd0, cur_key[63:32]}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, key_addr(cur_id, 2'd2), {4'd0, cur_key[31:0]}, 4'd0);
-                            prog_set(4'd3, OP_WRITE, JOURNAL_1, {20'd0, cur_id}, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, {1'b1, J_ADMIT, 5'd0, slot_entry, 25'd0}, 4'd0);
-                            prog_set(4'd5, OP_WRITE, key_addr(cur_id, 2'd3), {1'b1, 35'd0}, 4'd0);
-                            prog_set(4'd6, OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, cur_id}, 4'd0);
-                            prog_set(4'd7, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd8, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd9, 4'd6, C_ADMIT, 1'b0, S_WALK);
-                        end
-                        B_VICTIM_KEY: begin
-                            prog_set(4'd0, OP_READ4, key_addr(victim_id, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_VICTIM_KEY);
-                        end
-                        B_PLACE: begin
-                            prog_set(4'd0, OP_WRITE, JOURNAL_1, {20'd0, home_id}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, JOURNAL_0, {1'b1, J_PLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0);
-                            prog_set(4'd3, OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd5, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd6, 4'd2, C_PLACE, 1'b0, S_INSERT_DONE);
-                        end
-                        B_DISPLACE: begin
-                            // the victim goes on to its bucket in the other array
+                    build_index <= build_index + 1'b1;
+                    if (build_index == b_count - 1'b1) begin
+                        build_index <= 4'd0;
+                        prog_count  <= b_count;
+                        prog_commit <= b_commit;
+                        prog_change <= b_change;
+                        prog_marker <= b_marker;
+                        prog_return <= b_return;
+                        step_home   <= home_tag;
+                        step_victim <= b_change == C_DISPLACE ? victim_tag : home_tag;
+                        prog_index  <= 4'd0;
+                        committed   <= 1'b0;
+                        state       <= S_BUILT;
+                        if (build == B_DISPLACE)
                             step <= step + 1'b1;
-                            prog_set(4'd0, OP_WRITE, JOURNAL_1, {4'd0, victim_id, home_id}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, JOURNAL_0, {1'b1, J_DISPLACE, step[4:0], slot_entry, 8'd0, target}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, {2'b00, target}, {1'b1, home_tag, home_id}, 4'd0);
-                            prog_set(4'd3, OP_WRITE, mirror_addr(slot_entry), {1'b1, 19'd0, victim_id}, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            if (target[16])
-                                prog_set(4'd5, OP_READ4, {3'b000, victim_bucket_a, 2'd0}, 36'd0, 4'd0);
-                            else
-                                prog_set(4'd5, OP_READ4, {3'b001, victim_bucket_b, 2'd0}, 36'd0, 4'd4);
-                            prog_start(4'd6, 4'd2, C_DISPLACE, 1'b0, S_WALK);
-                        end
-                        B_RM_KEY: begin
-                            prog_set(4'd0, OP_READ4, key_addr(remove_id, 2'd0), 36'd0, 4'd8);
-                            prog_start(4'd1, 4'hF, C_NONE, 1'b0, S_RM_KEY);
-                        end
-                        B_RM_STASH: begin
-                            prog_set(4'd0, OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_STASH, 5'd0, slot_entry, 25'd0}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, mirror_addr(slot_entry), 36'd0, 4'd0);
-                            prog_set(4'd3, OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd5, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd6, 4'd2, C_REMOVE_STASH, !silent, S_RM_DONE);
-                        end
-                        B_RM_BUCKETS: begin
-                            prog_set(4'd0, OP_READ4, {3'b000, home_bucket_a, 2'd0}, 36'd0, 4'd0);
-                            prog_set(4'd1, OP_READ4, {3'b001, home_bucket_b, 2'd0}, 36'd0, 4'd4);
-                            prog_start(4'd2, 4'hF, C_NONE, 1'b0, S_RM_FIND);
-                        end
-                        B_RM_SLOT: begin
-                            prog_set(4'd0, OP_WRITE, JOURNAL_1, {20'd0, remove_id}, 4'd0);
-                            prog_set(4'd1, OP_WRITE, JOURNAL_0, {1'b1, J_REMOVE_SLOT, 5'd0, 2'd0, 8'd0, target}, 4'd0);
-                            prog_set(4'd2, OP_WRITE, {2'b00, target}, 36'd0, 4'd0);
-                            prog_set(4'd3, OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0);
-                            prog_set(4'd4, OP_WRITE, JOURNAL_0, 36'd0, 4'd0);
-                            prog_set(4'd5, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd6, 4'd2, C_REMOVE_SLOT, !silent, S_RM_DONE);
-                        end
-                        default: begin
-                            // key store says present but no slot holds it
-                            prog_set(4'd0, OP_WRITE, key_addr(remove_id, 2'd3), 36'd0, 4'd0);
-                            prog_set(4'd1, OP_READ1, JOURNAL_0, 36'd0, 4'd12);
-                            prog_start(4'd2, 4'hF, C_NONE, 1'b0, S_RM_MISSING);
-                        end
-                    endcase
+                    end
                 end
 
                 // one bundle, then wait for its reads
                 S_PUSH: begin
-                    if (push) begin
+                    if (load_prog) begin
                         prog_index <= prog_index + 1'b1;
-                        if (prog_index == prog_commit && !committed) begin
-                            committed    <= 1'b1;
-                            apply_commit <= 1'b1;
-                        end
-                        if (sram_last) begin
-                            state  <= S_WAIT;
-                            replay <= 1'b0;
-                        end
+                        if (prog_index == prog_count - 1'b1)
+                            state <= S_WAIT;
                     end
                 end
                 S_WAIT:
-                    if (pending == 4'd0 && !ret_valid)
+                    if (pending == 4'd0 && !ret_valid && out_count == 2'd0)
                         state <= prog_return;
 
                 S_IDLE: begin
-                    silent <= 1'b0;
-                    if (!queue_empty) begin
+                    silent      <= 1'b0;
+                    replacing   <= 1'b0;
+                    replace_due <= 1'b0;
+                    if (replace_due && stash_valid != 4'd0) begin
+                        // another walk for an entry left in the stash
+                        replacing    <= 1'b1;
+                        slot_entry   <= replace_pick;
+                        replace_next <= replace_pick + 1'b1;
+                        home_id      <= stash_id_mem[replace_pick];
+                        probe_id     <= stash_id_mem[replace_pick];
+                        step         <= 6'd0;
+                        build        <= B_REPLACE_KEY;
+                        state        <= S_BUILD;
+                    end else if (!queue_empty) begin
                         queue_pop <= 1'b1;
                         cur_op    <= queue_head[123:120];
                         cur_key   <= queue_head[119:24];
@@ -789,6 +958,8 @@ module lookup_update #(
                         target <= {free_pos_r[2], free_pos_r[2] ? home_bucket_b : home_bucket_a, free_pos_r[1:0]};
                         build  <= B_PLACE;
                         state  <= S_BUILD;
+                    end else if (step == MAX_STEPS && replacing) begin
+                        state <= S_IDLE;
                     end else if (step == MAX_STEPS) begin
                         // Give up: the last homeless entry keeps its stash
                         // entry and the new key is taken out again.
@@ -805,7 +976,22 @@ module lookup_update #(
                 end
                 S_INSERT_DONE: begin
                     rsp_status <= STATUS_OK;
-                    state      <= S_RESPOND;
+                    state      <= replacing ? S_IDLE : S_RESPOND;
+                end
+                S_REPLACE_KEY: begin
+                    home_key   <= read_key;
+                    hash_key   <= read_key;
+                    after_hash <= S_REPLACE;
+                    state      <= S_HASH;
+                end
+                S_REPLACE: begin
+                    home_tag      <= hash_tag;
+                    home_bucket_a <= hash_a;
+                    home_bucket_b <= hash_b;
+                    bucket_a_ok   <= 1'b1;
+                    bucket_b_ok   <= 1'b1;
+                    build         <= B_BUCKETS;
+                    state         <= S_BUILD;
                 end
                 S_VICTIM_KEY: begin
                     victim_key <= read_key;
@@ -851,6 +1037,7 @@ module lookup_update #(
                     state  <= S_BUILD;
                 end
                 S_RM_DONE: begin
+                    replace_due <= 1'b1;
                     if (silent) begin
                         rsp_status <= STATUS_FULL;
                         state      <= S_RESPOND;

@@ -163,10 +163,10 @@ module tb_resets;
         lock_lr = 1'b1;
         #1_000_000;
 
-        // PLL_LL loses lock: cold core reset only
+        // PLL_LL loses lock: cold core reset, with every rx domain held
         lock_ll = 1'b0;
         #100;
-        expect_resets(12'b1100_0000_0000, "PLL_LL lock loss resets the core cold and nothing else");
+        expect_resets(12'b1100_0011_1100, "PLL_LL lock loss resets the core cold and the rx domains, nothing else");
         lock_ll = 1'b1;
         #1_000_000;
         expect_resets(12'b0, "core released after PLL_LL relocked");

@@ -36,7 +36,9 @@ clause 22 frames, with the link bit of each PHY in register 1.
 The SRAM model samples address and control on the rising edge of `sram_clk`, takes
 write data at the second edge after the address and drives read data from the edge
 after the address (unsettled until its clock-to-output time) until its hold time after
-the second edge. A write whose data is not driven by the FPGA at that edge, and any
+the second edge. Its read data reach the FPGA 4 ns later than that (`t_return`), as the
+board's output, flight and input delays bring them, while the check of the FPGA's drive
+is made against the SRAM's own drive window. A write whose data is not driven by the FPGA at that edge, and any
 FPGA drive while the SRAM drives read data, are testbench errors. A run starts with an
 empty table that an earlier configuration formatted (the lookup engine's signature word
 is set), so it does not spend 2.2 ms clearing the SRAM; `set sram random` starts from a
@@ -103,7 +105,7 @@ lists take `a-b,c`.
 | `set exception_queue Q`, `miss_timeout T` | registers, written once the link is up |
 | `set latency T`, `sram random` | model settings |
 | `phy P ppm X drift Y period T`, `phy P stop T` | PHY clock, clock loss |
-| `allow REASON...` | drop reasons that timing may choose (and `tx_abort`) |
+| `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, and `table_full` for inserts that may fail) |
 | `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
 | `conn IDS port P/spread queue Q [key K]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
 | `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend vlan V fault F pick random` | frames; each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random |
@@ -119,6 +121,7 @@ lists take `a-b,c`.
 | `mdio BUS read PHY REG [expect V]`, `mdio BUS write PHY REG V`, `mdio interrupt`, `mdio link P up/down` | MDIO accesses through the registers, checked at the bus models; a PHY interrupt; a PHY's link bit |
 | `snapshot start`, `snapshot wait T`, `snapshot check`, `snapshot abandoned` | table snapshot: start, wait for its end and report its time, compare it with the SRAM and the model, or expect it cut by a core reset |
 | `regs expect ADDR MASK V`, `regs moved NAME...`, `regs midcounts [margin T]`, `regs latency` | a register under a mask, counters that must be above zero, counters in mid-traffic against the model, hit latency since the last use |
+| `expect ack ID within T`, `check counts/memory/table/latency T`, `check answers insert/remove ok/full/not_found/duplicate N` (at least N since the mark), `check stash N` (at most N entries in the SRAM's stash mirror), `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
 
 At the end of every scenario the runner waits for quiet, then checks that every
 command was answered, every host frame was sent (after up to 100 us more, since
