@@ -4,7 +4,7 @@ export BUILD := $(abspath $(BUILD))
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED ?= 1
 
-.PHONY: test lint synth pack pnr model full clean
+.PHONY: test lint synth pack pnr model coverage gatesim reset4state full clean
 
 test:
 	flow/test.sh
@@ -24,9 +24,19 @@ pnr: synth
 model:
 	$(MAKE) -C model model BUILD=$(BUILD)/model
 
-# Release runs, outside CI: place and route on four seeds, long simulations,
-# coverage, the gate-level smoke test and the four-state reset check.
-full: pnr model
+coverage:
+	flow/coverage.sh
+
+gatesim: synth
+	tests/gatesim/run.sh $(BUILD)/synth/huningue_toe.json
+
+reset4state:
+	tests/reset4state/run.sh
+
+# Release runs, outside CI and from a clean build folder: place and route on
+# four seeds, the models, long simulations, coverage, the gate-level smoke
+# test, the four-state reset check and packing.
+full:
 	flow/full.sh
 
 clean:

@@ -57,6 +57,9 @@ int main(int argc, char** argv) {
                 (unsigned long long)bench.model.frames_sent, (unsigned long long)bench.model.frames_delivered,
                 (unsigned long long)bench.model.frames_dropped);
     }
+#if VM_COVERAGE
+    if (const char* coverage = getenv("TB_COVERAGE")) context->coveragep()->write(coverage);
+#endif
     if (result.empty()) printf("PASS %s\n", scenario.name.c_str());
     else printf("FAIL %s: %s\n", scenario.name.c_str(), result.c_str());
     return result.empty() ? 0 : 1;

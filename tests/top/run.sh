@@ -1,6 +1,7 @@
 #!/bin/bash
 # Top-level testbench: model self-test, Verilator build of huningue_toe, CI scenarios.
 # Options: --units adds the unit cross-checks, --long runs tests/cases/long instead.
+# TB_VERILATOR_FLAGS adds Verilator options to the device build (coverage).
 # Last line: "top: N passed, N failed".
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -86,7 +87,7 @@ if [ ! -f "$root/rtl/top/huningue_toe.v" ]; then
 else
     rtl=$("$root/flow/rtl_files.sh" "$root")
     if verilator --cc --exe --timing --pins-inout-enables --timescale 1ps/1ps -O3 --x-assign fast --x-initial fast \
-            -Wno-fatal -Wno-lint -Wno-style --top-module huningue_toe $TB_PARAMETERS \
+            -Wno-fatal -Wno-lint -Wno-style --top-module huningue_toe $TB_PARAMETERS ${TB_VERILATOR_FLAGS:-} \
             $rtl "$root"/sim/ecp5/*.v $sources "$root"/tb/top/bench.cpp "$root"/tb/top/scenario.cpp \
             "$root"/tb/top/registers.cpp "$root"/tb/top/tb_main.cpp \
             -CFLAGS "-O2 -std=c++17" -Mdir "$build/obj" -o tb_top > "$build/verilate.log" 2>&1 \
@@ -111,7 +112,7 @@ run_one() {
     local file=$1 name log
     name=$(basename "$file" .scn)
     log="$build/runs/$name.log"
-    timeout "${TB_WALL:-600}" "$build/obj/tb_top" "$file" > "$log.out" 2> "$log"
+    TB_COVERAGE="$build/runs/$name.dat" timeout "${TB_WALL:-600}" "$build/obj/tb_top" "$file" > "$log.out" 2> "$log"
     echo "status $?" >> "$log.out"
 }
 export -f run_one
