@@ -133,89 +133,29 @@ module DP16KD #(
     reg [17:0] out_a;
     reg [17:0] out_b;
 
-    // Initial contents
-    function [319:0] initial_row(input integer row);
-        case (row)
-            0: initial_row = INITVAL_00;
-            1: initial_row = INITVAL_01;
-            2: initial_row = INITVAL_02;
-            3: initial_row = INITVAL_03;
-            4: initial_row = INITVAL_04;
-            5: initial_row = INITVAL_05;
-            6: initial_row = INITVAL_06;
-            7: initial_row = INITVAL_07;
-            8: initial_row = INITVAL_08;
-            9: initial_row = INITVAL_09;
-            10: initial_row = INITVAL_0A;
-            11: initial_row = INITVAL_0B;
-            12: initial_row = INITVAL_0C;
-            13: initial_row = INITVAL_0D;
-            14: initial_row = INITVAL_0E;
-            15: initial_row = INITVAL_0F;
-            16: initial_row = INITVAL_10;
-            17: initial_row = INITVAL_11;
-            18: initial_row = INITVAL_12;
-            19: initial_row = INITVAL_13;
-            20: initial_row = INITVAL_14;
-            21: initial_row = INITVAL_15;
-            22: initial_row = INITVAL_16;
-            23: initial_row = INITVAL_17;
-            24: initial_row = INITVAL_18;
-            25: initial_row = INITVAL_19;
-            26: initial_row = INITVAL_1A;
-            27: initial_row = INITVAL_1B;
-            28: initial_row = INITVAL_1C;
-            29: initial_row = INITVAL_1D;
-            30: initial_row = INITVAL_1E;
-            31: initial_row = INITVAL_1F;
-            32: initial_row = INITVAL_20;
-            33: initial_row = INITVAL_21;
-            34: initial_row = INITVAL_22;
-            35: initial_row = INITVAL_23;
-            36: initial_row = INITVAL_24;
-            37: initial_row = INITVAL_25;
-            38: initial_row = INITVAL_26;
-            39: initial_row = INITVAL_27;
-            40: initial_row = INITVAL_28;
-            41: initial_row = INITVAL_29;
-            42: initial_row = INITVAL_2A;
-            43: initial_row = INITVAL_2B;
-            44: initial_row = INITVAL_2C;
-            45: initial_row = INITVAL_2D;
-            46: initial_row = INITVAL_2E;
-            47: initial_row = INITVAL_2F;
-            48: initial_row = INITVAL_30;
-            49: initial_row = INITVAL_31;
-            50: initial_row = INITVAL_32;
-            51: initial_row = INITVAL_33;
-            52: initial_row = INITVAL_34;
-            53: initial_row = INITVAL_35;
-            54: initial_row = INITVAL_36;
-            55: initial_row = INITVAL_37;
-            56: initial_row = INITVAL_38;
-            57: initial_row = INITVAL_39;
-            58: initial_row = INITVAL_3A;
-            59: initial_row = INITVAL_3B;
-            60: initial_row = INITVAL_3C;
-            61: initial_row = INITVAL_3D;
-            62: initial_row = INITVAL_3E;
-            63: initial_row = INITVAL_3F;
-            default: initial_row = 320'h0;
-        endcase
-    endfunction
+    // Initial contents. One loop over the words, too long for Verilator to
+    // unroll, keeps the model small in a netlist with many blocks.
+    localparam [20479:0] INITIAL = {
+        INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A,
+        INITVAL_39, INITVAL_38, INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34,
+        INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30, INITVAL_2F, INITVAL_2E,
+        INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
+        INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22,
+        INITVAL_21, INITVAL_20, INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C,
+        INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18, INITVAL_17, INITVAL_16,
+        INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
+        INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A,
+        INITVAL_09, INITVAL_08, INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04,
+        INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00
+    };
 
     localparam NARROW_A = DATA_WIDTH_A < 9;
     localparam NARROW_B = DATA_WIDTH_B < 9;
 
-    integer row;
-    integer column;
-    reg [319:0] row_bits;
+    integer word;
     initial begin
-        for (row = 0; row < 64; row = row + 1) begin
-            row_bits = initial_row(row);
-            for (column = 0; column < 16; column = column + 1)
-                memory[row * 16 + column] = row_bits[column * 20 +: 18];
-        end
+        for (word = 0; word < 1024; word = word + 1)
+            memory[word] = INITIAL[word * 20 +: 18];
         out_a = 18'd0;
         out_b = 18'd0;
         if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")

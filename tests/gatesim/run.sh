@@ -23,10 +23,10 @@ stop() {
 }
 
 # The Yosys cell models are used where they are installed. Synthesis turns
-# the I/O buffers and I/O registers into TRELLIS_IO and TRELLIS_FF, which come
-# from them, and keeps the DDR, delay, PLL and clock cells, which come from
-# sim/ecp5 as in the RTL testbench. NO_INCLUDES leaves out the Yosys wrappers
-# that would clash with sim/ecp5.
+# the I/O registers into TRELLIS_FF, which comes from them, and keeps the DDR,
+# delay, PLL and clock cells, which come from sim/ecp5 as in the RTL
+# testbench. NO_INCLUDES leaves out the Yosys wrappers that would clash with
+# sim/ecp5.
 cells=$(yosys-config --datdir)/ecp5
 [ -f "$json" ] || stop "netlist $json is missing (make synth)"
 [ -f "$cells/cells_sim.v" ] || stop "$cells/cells_sim.v is missing"
@@ -37,7 +37,7 @@ cells=$(yosys-config --datdir)/ecp5
 ram=$out/ram_check
 mkdir -p "$ram"
 check="verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_ram_check"
-if yosys -q -l "$ram/synth.log" -p "read_verilog -DSYNTHESIS rtl/ctx/ctx_ram.v tests/gatesim/ram_check.v
+if yosys -q -l "$ram/synth.log" -p "read_verilog -DSYNTHESIS rtl/ctx/ctx_ram.v tests/gatesim/ram_check.v;
         synth_ecp5 -top ram_check -nowidelut; write_verilog -noattr $ram/netlist.v" > /dev/null 2>&1 \
     && $check tests/gatesim/tb_ram_check.v tests/gatesim/ram_check.v rtl/ctx/ctx_ram.v \
         -Mdir "$ram/rtl" -o check > "$ram/rtl.log" 2>&1 \
@@ -56,20 +56,30 @@ else
     echo "FAIL block RAM model: the check did not build or run (see $ram)"
 fi
 
-# Verilog netlist
-if ! yosys -q -l "$out/netlist.log" -p "read_json $json; write_verilog -noattr $out/huningue_toe_netlist.v" \
+# Verilog netlist. The Yosys model of TRELLIS_IO tests its enable against Z,
+# which Verilator cannot build into a top-level tristate, so the bidirectional
+# buffers go back to BB and take the sim/ecp5 model, as in the RTL testbench.
+# Any other kind of TRELLIS_IO stops the run. Internal names are hidden,
+# because the long hierarchical names more than double the generated C++.
+if ! yosys -q -l "$out/netlist.log" -p "read_json $json;
+        chtype -map TRELLIS_IO BB t:TRELLIS_IO r:DIR=BIDIR %i; setparam -unset DIR t:BB;
+        select -assert-none t:TRELLIS_IO; rename -hide w:* c:* %u x:* %d;
+        write_verilog -noattr $out/huningue_toe_netlist.v" \
         > /dev/null 2>&1; then
     stop "write_verilog (see $out/netlist.log)"
 fi
 
 # The netlist keeps the hardware start-up (100 us clock-monitor windows and
-# the full link training), so no top-level parameter is passed. cells_sim.v
+# the full link training), so no top-level parameter is passed. Long
+# generated functions are split, since the compiler slows down on them far
+# more than in proportion to their size. cells_sim.v
 # holds only a black box of DP16KD, so sim/gate/DP16KD.v is read first, and
 # Verilator keeps the first declaration of a module.
 sources=$(ls tb/models/*.cpp tb/host/*.cpp tb/model/*.cpp)
 start=$(date +%s)
+rm -rf "$out/obj"
 if ! verilator --cc --exe --timing --pins-inout-enables --timescale 1ps/1ps -O3 --x-assign fast --x-initial fast \
-        -Wno-fatal -Wno-lint -Wno-style -DNO_INCLUDES -I"$cells" --top-module huningue_toe \
+        --output-split-cfuncs 2000 -Wno-fatal -Wno-lint -Wno-style -DNO_INCLUDES -I"$cells" --top-module huningue_toe \
         sim/gate/DP16KD.v "$cells/cells_sim.v" sim/ecp5/*.v "$out/huningue_toe_netlist.v" \
         $sources tb/top/bench.cpp tb/top/scenario.cpp tb/top/registers.cpp tb/top/tb_main.cpp \
         -CFLAGS "-O2 -std=c++17" -Mdir "$out/obj" -o tb_gate > "$out/verilate.log" 2>&1; then
