@@ -72,9 +72,9 @@ fi
 # The netlist keeps the hardware start-up (100 us clock-monitor windows and
 # the full link training), so no top-level parameter is passed. Long
 # generated functions are split, since the compiler slows down on them far
-# more than in proportion to their size. cells_sim.v
-# holds only a black box of DP16KD, so sim/gate/DP16KD.v is read first, and
-# Verilator keeps the first declaration of a module.
+# more than in proportion to their size. cells_sim.v holds only a black box
+# of DP16KD, so sim/gate/DP16KD.v is read first, and Verilator keeps the
+# first declaration of a module.
 sources=$(ls tb/models/*.cpp tb/host/*.cpp tb/model/*.cpp)
 start=$(date +%s)
 rm -rf "$out/obj"

@@ -118,3 +118,9 @@ PHY models against the receive ports alone (`port_loop_top`); `--long` runs
 scenario on past testbench errors, `TB_LINK_TRACE=1` prints every link message,
 `TB_SRAM_TRACE=N` the first N SRAM operations, and `TB_SRAM_CONFLICT_WARN=1` turns SRAM
 bus conflicts into warnings.
+
+`TB_VERILATOR_FLAGS` adds options to the device build. `make coverage` uses it for
+`--coverage-line`, and each scenario of such a build writes its coverage to the file
+that `TB_COVERAGE` names (`build/coverage/tb/runs/NAME.dat`). `make gatesim` runs
+`tests/cases/gate/smoke.scn` on the synthesized netlist, which keeps the hardware
+start-up, with the same harness.

@@ -1,0 +1,137 @@
+# First run of the release checks
+
+`make full` (flow/full.sh) cleans the build folder and runs every release
+check in turn: synthesis, packing, place and route on four seeds, the
+protocol models, `make rates`, line coverage, the gate-level smoke test and
+the four-state reset check. Each check is judged and a check that cannot run
+fails. The three new checks were run once each on the RTL of commit 19838bc,
+which the commits of this record leave unchanged. Place and route, the
+models and `make full` end to end were not run, because the cores were in use
+for place and route elsewhere. The Makefile has no `rates` target yet, so
+`make full` fails that check.
+
+| Check | Command | Result |
+|---|---|---|
+| Line coverage | `make coverage` | 89.5% against 90% (not met) |
+| Four-state reset check | `make reset4state` | 18 of 19 pins and enables pass; `sram_a` fails |
+| Gate-level smoke test | `make gatesim` | passes (DP16KD model check and smoke.scn) |
+| Place-and-route judge | `flow/full.sh --judge-pnr DIR` | checked on hand-made run folders only |
+
+## Line coverage
+
+The top-level testbench was built with `--coverage-line` and ran the 27 CI
+scenarios, two at a time, in 7 min 7 s. The scenarios gave the same
+verdicts as in CI (24 pass, and frame_sizes, reply_time and reset_core fail
+as listed). verilator_coverage merged the 27 runs, and only the files of
+`flow/rtl_files.sh` count.
+
+```
+Total: 5134 of 5734 lines, 89.5%.
+FAIL line coverage 89.5% is below 90%
+```
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---|---|---|
+| rtl/core | 887 | 1002 | 88.5% |
+| rtl/ctx | 1307 | 1406 | 93.0% |
+| rtl/io | 122 | 122 | 100.0% |
+| rtl/link | 1016 | 1101 | 92.3% |
+| rtl/lookup | 633 | 847 | 74.7% |
+| rtl/port | 675 | 736 | 91.7% |
+| rtl/top | 58 | 76 | 76.3% |
+| rtl/txpath | 436 | 444 | 98.2% |
+
+The gaps are functions that no CI scenario reaches. table_snapshot (27%) and
+lookup_snapshot (48%) are never started, because no scenario requests a
+snapshot. lookup_update (66%) never displaces a key, uses the stash or fails
+an insert. mdio_poll (53%) never polls, because its period is longer than
+any scenario and no scenario asserts the PHY interrupt. cmd_router (76%)
+never refuses a malformed or unknown command.
+
+Verilator also counts the 31 lines of the two constant functions in
+link_crc.v and lookup_hash.v, which are evaluated at elaboration and can
+never be hit. The figure above is the tool's own and includes them. Without
+them it would be 90.0%, which is no margin, so the gaps above still need
+scenarios. Four structural files (toe_clocks, port_gray_decode, port_rx,
+huningue_toe) have no line points at all.
+
+## Four-state reset check
+
+Icarus runs the top level with the sim/ecp5 models, every input at a
+defined level, all clocks running and the simulation-only monitor window and
+training dwell. Each output pin and each pin enable is checked from 50 ns
+after the reset of its own clock domain ends, for 20 us after the last
+domain leaves reset. The run took 30 s. Nothing is initialized for it, and
+every register starts unknown. The RTL's three initial blocks (the zeroed
+RAMs of tx_ack_queue and link_tx, and the fetch counter of ctx_unit) are
+values that synthesis keeps.
+
+```
+FAIL sram_a: unknown at 2694000 ps, 50000 ps after the sram125 reset, value 00000000000000000xxxxxxxxxxxxxxxxxxx
+reset4state: 18 passed, 1 failed
+```
+
+The address pins are unknown until the SRAM controller issues its first
+command, 184 ns after the sram125 reset ends. Their source is the read
+register `r_data` of the command FIFO (lookup_async_fifo), which has no
+reset and is loaded only with a command. It feeds `head_addr` and `ctl_a`
+in sram_ctrl, which is loaded on every cycle, and then the address output
+registers of sram_io. CE# is high during this time, so the SRAM ignores the
+address. In the device the register powers up at zero, so the pins show
+address 0. A reset of `r_data`, an initial value of zero (which Yosys keeps
+as the power-up value), or loading `ctl_a` only on an issue would clear the
+failure. None is made here. The hardware values of the two parameters
+(`RESET4STATE_HARDWARE=1`, 322 us in 225 s) give the same result.
+
+The check was seen to fail once on a planted fault. With the reset of the
+MDC level register removed from a copy of mdio_poll.v, it reported `mdc`
+unknown from the start of its check.
+
+## Gate-level smoke test
+
+The netlist comes from `build/synth/huningue_toe.json` by write_verilog and
+is built into the top-level testbench with Verilator. The fabric cells take
+the models of `cells_sim.v` where Yosys installs them. The DDR, delay, PLL
+and clock cells take the sim/ecp5 models as in the RTL testbench. Three
+changes were needed on the way:
+
+- `cells_sim.v` holds only a black box of DP16KD, so sim/gate/DP16KD.v
+  models it. A first check synthesizes every block RAM shape of the design
+  alone (26 DP16KD in the seven configurations of the netlist, among them
+  the 36-bit and the mixed 9/18-bit ones) and compares 19,999 cycles of random reads against the
+  RTL. A copy of the model with the two halves of a 36-bit write swapped
+  fails it.
+- The Yosys model of TRELLIS_IO tests its enable against Z, which Verilator
+  cannot build as a top-level tristate. The 38 bidirectional buffers are
+  turned back into BB and take the sim/ecp5 model.
+- With its long names the netlist gave 430 MB of C++, and the compile was
+  heading past an hour at two jobs. Hiding internal names, one
+  initialization loop in the DP16KD model and split long functions brought
+  it to 107 MB.
+
+smoke.scn (tests/cases/gate) brings the link up with the hardware start-up,
+inserts a connection, and sends a frame that misses, is filled and replayed,
+and then two hits on two ports. The counters are read back and checked.
+
+| Run | Build | Simulated | Wall time |
+|---|---|---|---|
+| RTL, hardware parameters | 4 min 40 s (one job) | 721.2 us | 16.6 s |
+| Netlist | 25 min (two jobs) | 721.2 us | 123 s |
+
+## Place-and-route judge
+
+`flow/full.sh --judge-pnr DIR` runs `flow/check_timing.py` on each seed's
+folder in a fresh process and needs all four seeds reported, the committed
+seed met and at least one other met. Hold is judged from nextpnr's own
+"Hold/min time violations" count and any ERROR in its log. It was run on
+hand-made folders with report.json and nextpnr.log only.
+
+| Seeds | Verdict |
+|---|---|
+| 1 met, 2 with 3 hold violations, 3 missing, 4 core at 85.5 MHz | fails: 3 of 4 reported, no other seed met |
+| as above, with 3 met | passes |
+| 1 and 4 core at 85.5 MHz, 2 hold, 3 met | fails: committed seed missed |
+
+nextpnr prints no hold line when it finds no violation, so a clean hold
+verdict rests on nextpnr having run its minimum-delay analysis, which the
+log does not show.
