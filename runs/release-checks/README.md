@@ -20,10 +20,11 @@ for place and route elsewhere. The Makefile has no `rates` target yet, so
 ## Line coverage
 
 The top-level testbench was built with `--coverage-line` and ran the 27 CI
-scenarios, two at a time, in 7 min 7 s. The scenarios gave the same
-verdicts as in CI (24 pass, and frame_sizes, reply_time and reset_core fail
-as listed). verilator_coverage merged the 27 runs, and only the files of
-`flow/rtl_files.sh` count.
+scenarios. `make coverage` on commit aff9cbe took 9 min 44 s with one job at
+a time, and an earlier run with two at a time took 7 min 7 s and gave the
+same figures. The scenarios gave the same verdicts as in CI (24 pass, and
+frame_sizes, reply_time and reset_core fail as listed). verilator_coverage
+merged the 27 runs, and only the files of `flow/rtl_files.sh` count.
 
 ```
 Total: 5134 of 5734 lines, 89.5%.
@@ -112,6 +113,11 @@ changes were needed on the way:
 smoke.scn (tests/cases/gate) brings the link up with the hardware start-up,
 inserts a connection, and sends a frame that misses, is filled and replayed,
 and then two hits on two ports. The counters are read back and checked.
+The same netlist built with the faulty DP16KD model above failed it:
+
+```
+FAIL smoke: line 9 (wait): time-out at 865.13 us waiting for command responses (link up, 0 SRAM writes and 7 reads so far)
+```
 
 | Run | Build | Simulated | Wall time |
 |---|---|---|---|
