@@ -122,7 +122,10 @@ FAIL smoke: line 9 (wait): time-out at 865.13 us waiting for command responses (
 | Run | Build | Simulated | Wall time |
 |---|---|---|---|
 | RTL, hardware parameters | 4 min 40 s (one job) | 721.2 us | 16.6 s |
-| Netlist | 25 min (two jobs) | 721.2 us | 123 s |
+| Netlist, `make gatesim` on commit 173d561 | 22 min 51 s (two jobs) | 721.2 us | 80 s |
+| Netlist, first passing run | 25 min (two jobs) | 721.2 us | 123 s |
+
+The machine was shared with other runs, so the wall times vary.
 
 ## Place-and-route judge
 
