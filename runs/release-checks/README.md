@@ -5,10 +5,9 @@ check in turn: synthesis, packing, place and route on four seeds, the
 protocol models, `make rates`, line coverage, the gate-level smoke test and
 the four-state reset check. Each check is judged and a check that cannot run
 fails. The three new checks were run once each on the RTL of commit 19838bc,
-which the commits of this record leave unchanged. Place and route, the
-models and `make full` end to end were not run, because the cores were in use
-for place and route elsewhere. The Makefile has no `rates` target yet, so
-`make full` fails that check.
+which the commits of this record leave unchanged. Place and route on four
+seeds, the models and `make full` end to end were not run. The Makefile has
+no `rates` target yet, so `make full` fails that check.
 
 | Check | Command | Result |
 |---|---|---|
