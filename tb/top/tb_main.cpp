@@ -75,6 +75,9 @@ int main(int argc, char** argv) {
                 (unsigned long long)bench.model.frames_sent, (unsigned long long)bench.model.frames_delivered,
                 (unsigned long long)bench.model.frames_dropped);
     }
+#if VM_COVERAGE
+    if (const char* coverage = getenv("TB_COVERAGE")) context->coveragep()->write(coverage);
+#endif
 #if VM_TRACE
     if (vcd) vcd->close();
 #endif

@@ -208,3 +208,8 @@ limit (1,800 s).
 
 bus conflicts into warnings. `TB_COUNTER_CENSUS=1` lists every counter that moved at the
 end of each scenario, so that a whole run shows the counters that no scenario moves.
+`TB_VERILATOR_FLAGS` adds options to the device build. `make coverage` uses it for
+`--coverage-line`, and each scenario of such a build writes its coverage to the file
+that `TB_COVERAGE` names (`build/coverage/tb/runs/NAME.dat`). `make gatesim` runs
+`tests/cases/gate/smoke.scn` on the synthesized netlist, which keeps the hardware
+start-up, with the same harness.
