@@ -175,7 +175,9 @@ module link_tx_framer (
     // The block is loaded whole and sent a word at a time through word_out,
     // which costs less than shifting all 200 bits.
     always @(posedge clk)
-        if (block_end)
+        if (rst)
+            block <= 200'd0;
+        else if (block_end)
             block <= next_block;
 
     // staging registers, shifted by what the block carried

@@ -196,8 +196,15 @@ module sram_ctrl #(
         ctl_adv_ld_n <= 1'b0;
         chip_enable  <= issue_read || issue_write;
         write_enable <= issue_write;
-        ctl_a        <= issue_burst ? burst_addr : head_addr;
     end
+
+    // The address moves only with a command, so it is never unknown at the
+    // pins after a reset.
+    always @(posedge clk_sram)
+        if (rst_sram)
+            ctl_a <= 19'd0;
+        else if (issue_read || issue_write)
+            ctl_a <= issue_burst ? burst_addr : head_addr;
 
     assign ctl_ce_n = !chip_enable;
     assign ctl_we_n = !write_enable;
