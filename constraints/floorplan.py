@@ -15,9 +15,9 @@ REGIONS = {
                                   "core.receive[0].", "core.receive[1].", "core.receive[2].",
                                   "core.transmit_port[0].", "core.transmit_port[1].",
                                   "core.transmit_port[2]."]),
-    "port3":    (88, 80, 125, 94, ["phy[3].", "core.receive[3].", "core.transmit_port[3]."]),
+    "port3":    (76, 72, 125, 94, ["phy[3].", "core.receive[3].", "core.transmit_port[3]."]),
     "link_dn":  (1, 40, 30, 80,  ["link_rx_cells.", "core.link_receive."]),
-    "link_up":  (96, 36, 125, 78, ["link_tx_cells.", "core.link_transmit."]),
+    "link_up":  (96, 36, 125, 70, ["link_tx_cells.", "core.link_transmit."]),
 }
 
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
