@@ -579,8 +579,12 @@ read and is consistent in itself, but a key that moves during the copy may
 appear twice or not at all.
 
 CMD_RSP statuses are 0 OK, 1 TABLE_FULL (insert failed, nothing changed),
-2 NOT_FOUND, 3 DUPLICATE (key or ID already present) and 15 BAD_COMMAND (an
-unknown opcode or an insert without both key beats, answered at once). A
+2 NOT_FOUND, 3 DUPLICATE (key or ID already present), 4 ABORTED and 15
+BAD_COMMAND (an unknown opcode or an insert without both key beats, answered
+at once). ABORTED answers an INSERT or REMOVE whose completion reached the
+cache while a core reset by register was under way. The table change may or
+may not have been made, so the host reads the entry back or repeats the
+command after the reset. A
 REG_RSP carries the register's value, after the write for a write request.
 
 Downstream messages
@@ -814,8 +818,10 @@ below, or the order is free where it says so.
    * - two fills for one connection
      - Only the one whose fetch ID matches the live entry installs.
    * - fetch ID reuse
-     - Fetch IDs repeat after 2\ :sup:`32` fetches, 722 s at 5.952 M misses
-       a second, far beyond the 40 us timeout, so a stale fill never matches.
+     - A fetch ID is a 26-bit fetch count in [31:6] and the miss entry in
+       [5:0]. IDs repeat after 2\ :sup:`26` fetches, 11.3 s at 5.952 M
+       misses a second, far beyond the 40 us timeout, so a stale fill never
+       matches.
    * - ``snd_nxt`` raise against a fetch
      - The raise waits in the miss entry and is applied at install. W7
        becomes the later of the filled value and the raise.

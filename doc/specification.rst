@@ -955,8 +955,9 @@ Miss table
 ----------
 
 A miss allocates one of 64 entries, each matched on connection ID against
-every arriving frame. The entry takes a 32-bit fetch ID from a counter that
-no reset clears, and a FETCH with that ID goes upstream, or rides on a
+every arriving frame. The entry takes a 32-bit fetch ID, whose bits [31:6]
+come from a 26-bit counter that no reset clears and whose bits [5:0] are the
+entry's number, and a FETCH with that ID goes upstream, or rides on a
 write-back that is waiting (WRITEBACK with its fetch flag). The frame and
 every later frame of the connection park behind the entry.
 
@@ -968,7 +969,10 @@ reported. The host handles one connection's messages in order, so a fetch
 always reads the data of an earlier write-back of the same connection.
 
 A fill installs only if a live entry matches both its connection ID and its
-fetch ID. Any other fill is discarded and counted. The install picks an
+fetch ID. Any other fill is discarded and counted. The fill header is
+matched outside the front end: bits [5:0] of its fetch ID name the only
+entry that can match, whose fetch ID and connection ID are then read and
+compared, so no search of the table is needed. The install picks an
 invalid way first, otherwise a victim by pseudo-LRU among the lines of the
 set whose connection has no live miss entry. A line whose miss entry is
 still replaying is therefore never a victim, and a connection keeps its line
@@ -1001,6 +1005,72 @@ ceil(1,492 / 64) = 24 cells. An entry holds at most 64 cells. The miss
 reasons are checked in the order "miss table full" (no free entry for a new
 miss), "entry cell limit" (the entry would pass 64 cells) and "parking full"
 (too few free cells).
+
+Engines and front end
+---------------------
+
+The unit is built as a front end and eight engines, each in its own file
+under ``rtl/ctx/``. The front end takes one item at a time, probes the tags
+and the miss table, and decides. Everything else runs beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Work
+   * - ``ctx_unit``
+     - front end (item choice, probe, look, decide), intake register, wiring
+   * - ``ctx_tags``
+     - tag array, pseudo-LRU, hit, victim and flush choice, new tag words
+   * - ``ctx_miss_table``
+     - entry states and flags, connection match, fields in distributed RAM,
+       picks, miss timeout scan, fill buffer release
+   * - ``ctx_parking``
+     - cell allocation, cell and frame lists, parking RAM, streamer
+   * - ``ctx_pipeline``
+     - issue register, data pipeline, commit, disposition, ACK and replay
+       queues, drop events
+   * - ``ctx_fill``
+     - fill header match, fill RAM, two staging lines for installs
+   * - ``ctx_replay``
+     - walk of an entry's parked frames, walk ends
+   * - ``ctx_writeback``
+     - write-back buffer, WRITEBACK and FETCH sender, fetch IDs
+   * - ``ctx_tickets``
+     - delivery tickets, command slots and responses, update buffer, flush
+       walk, cold restart and core reset sequences
+
+Only what is compared or scanned every cycle is kept in registers: the 64
+connection IDs of the match, the entry states and six flag bits per entry.
+The fields read one entry at a time (fetch ID, start time, held raise and
+restore, list head and tail, frame and cell counts, write-back connection
+and mask) are in distributed RAM with one write port each, read through a
+registered index. The operation handed to the pipeline carries a few
+control fields, and the frame fields are plain copies of the front end's
+item registers, so no wide record is chosen by a multiplexer. A replayed
+frame's descriptor travels as the 117 bits that a replay uses.
+
+A lookup record is taken into an intake register when the register is
+empty, and its meta goes to the meta queue at that moment. A record taken in
+before a flush walk began goes ahead of the walk.
+
+The front end spends these cycles on a miss, one probe, look and decision
+each: the frame record (5 cycles with the park of a one-cell frame), the
+install (4) and the replay of the frame (4), 13 in all against the 15.1
+cycles between minimum-size frames at line rate. The unit testbench measures
+13.4 cycles per miss over 48 misses. The fill header, the fill body and the
+read of the filled line take no front-end cycle. A filled line is read into
+a second staging line while the first installs, so an install never waits
+for the read. The replay engine moves on to the next entry as soon as the
+last item of a walk is handed over, and the end of the walk is taken when
+that item commits.
+
+Engines change miss entries only in cycles where the front end is idle or
+issuing, and the front end changes them only in its decision cycle. A fill
+is accepted only in such a cycle and not while a miss timeout is being
+taken or applied, and no two engine events can meet on one entry in a
+cycle, because each needs a different entry state.
 
 Remove and insert
 -----------------
@@ -1461,6 +1531,15 @@ FIFO completes. The reader shows the FIFO empty only after that. Each rx
 domain is also held in reset while its clock monitor reports a lost or
 off-frequency clock (more than 1% off over a 100 us window), or for port 3
 while PLL_LR is out of lock.
+
+While a core reset by register is under way, the ingress takes no new
+descriptor from the ports, so their frames wait in the port FIFOs for the
+core after the reset. The cache keeps taking the records still queued in the
+lookup and drops each frame under "core reset". An INSERT or REMOVE
+completion that reaches the cache then is answered at once with CMD_RSP
+status 4 (ABORTED), because the reset clears the cache's part of the
+command. The lookup engine has made its table change, or not, as it would
+have otherwise.
 
 A core reset by register leaves the link up. The link's state (controller,
 boot count, sequence numbers, replay buffer, ACK and NAK state) is reset only

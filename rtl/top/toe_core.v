@@ -58,6 +58,7 @@ module toe_core #(
     wire [15:0]   core_time;
     wire [3:0]    desc_valid;
     wire [3:0]    desc_ready;
+    wire [3:0]    ingress_desc_valid;
     wire [1023:0] desc;
     wire [39:0]   desc_addr;
     wire [39:0]   desc_next;
@@ -122,7 +123,7 @@ module toe_core #(
         .clk(clk_core),
         .rst(rst_core),
         .core_time(core_time),
-        .desc_valid(desc_valid),
+        .desc_valid(ingress_desc_valid),
         .desc_ready(desc_ready),
         .desc(desc),
         .desc_addr(desc_addr),
@@ -786,6 +787,10 @@ module toe_core #(
         end
 
     assign core_stop = core_stopping;
+
+    // The ports keep their frames while the cache drains the lookup for a
+    // core reset by register, so every frame taken in is counted before it.
+    assign ingress_desc_valid = desc_valid & {4{~core_stopping}};
     assign reset_request = {core_reset_pulse, reset_register[7:0]};
 
     // Transmit side

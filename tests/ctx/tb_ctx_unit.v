@@ -585,6 +585,11 @@ module tb_ctx_unit;
     integer    last_issue = -100;
     integer    min_issue_gap = 1000;
     integer    r;
+    integer    fe_busy;
+    reg        fe_count = 1'b0;
+    always @(posedge clk)
+        if (fe_count && dut.fe_state != 3'd0)
+            fe_busy = fe_busy + 1;
 
     always @(posedge clk) begin
         if (drop_valid) drops[drop_reason] = drops[drop_reason] + 1;
@@ -697,6 +702,7 @@ module tb_ctx_unit;
         wb_in = 1'b0;
 
         // 1: hits, after the first frame of each connection installs it
+        $display("case 1 at cycle %0d", cycle);
         restart;
         warm(16'd5, 32'd1000);
         check(delivered == 1 && dlv_seq[0] == 32'd1000 && dlv_kind[0] == 3'd5, "miss replayed and delivered");
@@ -709,6 +715,7 @@ module tb_ctx_unit;
         check(bad_payload == 0, "payload bytes of hits");
 
         // 2: back-to-back frames of one connection see each other's update
+        $display("case 2 at cycle %0d", cycle);
         for (n = 0; n < 8; n = n + 1)
             frame(n[1:0], 1'b1, 16'd5, 32'd1030 + 10 * n, 11'd10, 8'h10);
         idle(300);
@@ -717,6 +724,7 @@ module tb_ctx_unit;
         check(drops[17] == 0 && drops[18] == 0, "no gap or duplicate drops on back-to-back frames");
 
         // 3: misses park and replay in order
+        $display("case 3 at cycle %0d", cycle);
         restart;
         host_hold = 1'b1;
         for (n = 0; n < 6; n = n + 1)
@@ -732,6 +740,7 @@ module tb_ctx_unit;
         check(stat_miss_entries == 7'd0, "entry freed after the last replay was sent");
 
         // 4: a fill during a burst of hits on other connections, then more frames of it
+        $display("case 4 at cycle %0d", cycle);
         restart;
         warm(16'd1, 32'd1000);
         warm(16'd2, 32'd1000);
@@ -753,6 +762,7 @@ module tb_ctx_unit;
         check(m == 6 && in_order == 1, "hits on other connections unaffected");
 
         // 5: remove during a fetch, the ID is inserted again, the old fill is discarded
+        $display("case 5 at cycle %0d", cycle);
         restart;
         host_hold = 1'b1;
         frame(2'd0, 1'b1, 16'd9, 32'd1000, 11'd50, 8'h10);
@@ -783,6 +793,7 @@ module tb_ctx_unit;
         check(m == 1 && dlv_seq[0] == 32'd7000 && dlv_queue[0] == 3'd3, "reinserted connection uses its new context");
 
         // 6: a late fill after the miss timeout is discarded
+        $display("case 6 at cycle %0d", cycle);
         restart;
         miss_timeout = 24'd400;
         host_hold = 1'b1;
@@ -799,6 +810,7 @@ module tb_ctx_unit;
         check(bad_payload == 0, "payload of released frames");
 
         // 7: snd_nxt raises on a cached, a fetched and an absent line
+        $display("case 7 at cycle %0d", cycle);
         restart;
         warm(16'd20, 32'd1000);
         @(negedge clk);
@@ -828,6 +840,7 @@ module tb_ctx_unit;
         check(fetches == 2 && host_mem[8*22+7] == {32'd0, 32'd5000}, "raise on an absent line skipped");
 
         // 8: eviction writes back exactly the dirty words, with the next fetch
+        $display("case 8 at cycle %0d", cycle);
         restart;
         for (n = 0; n < 4; n = n + 1)
             warm(16'd3 + 512 * n, 32'd1000);
@@ -853,6 +866,7 @@ module tb_ctx_unit;
         check(m == 1, "frame behind the carried fetch delivered");
 
         // 9: full miss table
+        $display("case 9 at cycle %0d", cycle);
         restart;
         host_hold = 1'b1;
         for (n = 0; n < 65; n = n + 1)
@@ -864,6 +878,7 @@ module tb_ctx_unit;
         check(delivered == 64 && stat_miss_entries == 7'd0, "all 64 misses served");
 
         // 10: per-entry cell limit and full parking
+        $display("case 10 at cycle %0d", cycle);
         restart;
         host_hold = 1'b1;
         for (n = 0; n < 3; n = n + 1)
@@ -881,6 +896,7 @@ module tb_ctx_unit;
         check(delivered == 21 && bad_payload == 0 && stat_miss_entries == 7'd0, "parked big frames all replayed");
 
         // 11: a discarded delivery restores rcv_nxt, and the retransmission is accepted
+        $display("case 11 at cycle %0d", cycle);
         restart;
         warm(16'd30, 32'd1000);
         report_hold = 1'b1;
@@ -905,6 +921,7 @@ module tb_ctx_unit;
         check(delivered == 4 && dlv_seq[3] == 32'd1010 && drops[18] == 0, "retransmission after a discard accepted");
 
         // 12: credit and link checks before commit
+        $display("case 12 at cycle %0d", cycle);
         restart;
         warm(16'd50, 32'd1000);
         credit_ok = 8'h00;
@@ -929,6 +946,7 @@ module tb_ctx_unit;
               "exception and unknown connection to the exception queue");
 
         // 13: flush command writes back every dirty line and answers after the acknowledgements
+        $display("case 13 at cycle %0d", cycle);
         restart;
         warm(16'd60, 32'd1000);
         warm(16'd61, 32'd1000);
@@ -942,6 +960,7 @@ module tb_ctx_unit;
               "flush wrote back both dirty lines");
 
         // 14: a context update marks its words dirty
+        $display("case 14 at cycle %0d", cycle);
         @(negedge clk);
         ctx_cmd_valid = 1'b1; ctx_cmd_data = {4'd2, 12'd0, 4'd4, 4'd0, 8'd78, 16'd60, 16'd0}; ctx_cmd_last = 1'b0;
         @(posedge clk); while (!ctx_cmd_ready) @(posedge clk);
@@ -957,6 +976,7 @@ module tb_ctx_unit;
         check(last_ack_seq == 32'd9000, "updated snd_nxt used by the next ACK");
 
         // 14b: two updates back to back; the second's words must not reach the first's line
+        $display("case 14b at cycle %0d", cycle);
         @(negedge clk);
         ctx_cmd_valid = 1'b1; ctx_cmd_data = {4'd2, 12'd0, 4'd4, 4'd0, 8'd79, 16'd60, 16'd0}; ctx_cmd_last = 1'b0;
         @(posedge clk); while (!ctx_cmd_ready) @(posedge clk);
@@ -978,6 +998,7 @@ module tb_ctx_unit;
         check(last_ack_conn == 16'd60 && last_ack_seq == 32'd9100, "back-to-back updates kept apart");
 
         // 15: a remove answers after its write-back and the connection's deliveries are acknowledged
+        $display("case 15 at cycle %0d", cycle);
         restart;
         warm(16'd70, 32'd1000);
         wb_auto_ack = 1'b0;
@@ -996,6 +1017,7 @@ module tb_ctx_unit;
         check(dones == 1 && last_done_op == 4'd2 && last_done_tag == 8'd40, "remove answered after both");
 
         // 16: a replaying connection keeps its line, and its new frames park behind the replays
+        $display("case 16 at cycle %0d", cycle);
         restart;
         for (n = 1; n < 4; n = n + 1)
             warm(16'd4 + 512 * n, 32'd1000);
@@ -1019,6 +1041,7 @@ module tb_ctx_unit;
         check(fetches == 5 && dlv_kind[delivered-1] == 3'd0, "the connection still hits afterwards");
 
         // 17: a flush right behind a frame update writes back the updated words
+        $display("case 17 at cycle %0d", cycle);
         restart;
         warm(16'd90, 32'd1000);
         idle(20);
@@ -1035,6 +1058,7 @@ module tb_ctx_unit;
         check(dones == 1 && host_mem[8*90+5][31:0] == 32'd1020, "flush carried the update made just before it");
 
         // 18: cold link restart cancels misses under host reset and writes back dirty lines once up
+        $display("case 18 at cycle %0d", cycle);
         restart;
         warm(16'd95, 32'd1000);
         host_hold = 1'b1;
@@ -1057,6 +1081,7 @@ module tb_ctx_unit;
         check(m == 1, "traffic resumes after the cold restart");
 
         // 19: core reset by register drops parked frames and writes back every dirty line
+        $display("case 19 at cycle %0d", cycle);
         restart;
         warm(16'd97, 32'd1000);
         host_hold = 1'b1;
@@ -1072,6 +1097,7 @@ module tb_ctx_unit;
         check(stale_fills == 1, "the cancelled fetch's fill is discarded");
 
         // 20: a frame that waits while more than 511 later frames park is still replayed
+        $display("case 20 at cycle %0d", cycle);
         restart;
         miss_timeout = 24'hffffff;
         host_hold = 1'b1;
@@ -1095,6 +1121,7 @@ module tb_ctx_unit;
         check(m == 1 && stat_miss_entries == 7'd0, "frame parked before 600 others replayed after its fill");
 
         // 21: a flush-all during the walk of a core reset extends that walk, and the reset waits for its answer
+        $display("case 21 at cycle %0d", cycle);
         restart;
         warm(16'd97, 32'd1000);
         core_stop = 1'b1;
@@ -1111,6 +1138,21 @@ module tb_ctx_unit;
         check(core_stop_done && stop_done_cycle >= done_cycle, "core reset done only after the flush-all is answered");
         check(writebacks == 1 && host_mem[8*97+5][31:0] == 32'd1010, "dirty line written back once");
 
+        // 22: front-end cycles spent per miss, with every frame missing and fills answered at once
+        $display("case 22 at cycle %0d", cycle);
+        restart;
+        fe_busy = 0;
+        fe_count = 1;
+        for (n = 0; n < 48; n = n + 1)
+            frame(n[1:0], 1'b1, 16'd300 + n[15:0], 32'd1000, 11'd10, 8'h10);
+        while (delivered < 48) @(posedge clk);
+        fe_count = 0;
+        $display("front end: %0d cycles for 48 misses, %0d.%0d cycles per miss", fe_busy, fe_busy / 48,
+                 (fe_busy % 48) * 10 / 48);
+        check(fe_busy <= 15 * 48, "a miss costs at most 15 front-end cycles");
+        idle(300);
+        check(stat_miss_entries == 7'd0 && bad_payload == 0, "48 misses served");
+
         check(min_issue_gap == 4, "pipeline issues at most once every 4 clocks, and does reach that rate");
         $display("RESULT tb_ctx_unit pass %0d fail %0d", passed, failed);
         $finish;
@@ -1120,6 +1162,7 @@ module tb_ctx_unit;
         #60000000;
         $display("FAIL time-out");
         // 15: a remove answers after its write-back and the connection's deliveries are acknowledged
+        $display("case 15 at cycle %0d", cycle);
         restart;
         warm(16'd70, 32'd1000);
         wb_auto_ack = 1'b0;
@@ -1138,6 +1181,7 @@ module tb_ctx_unit;
         check(dones == 1 && last_done_op == 4'd2 && last_done_tag == 8'd40, "remove answered after both");
 
         // 16: a replaying connection keeps its line, and its new frames park behind the replays
+        $display("case 16 at cycle %0d", cycle);
         restart;
         for (n = 1; n < 4; n = n + 1)
             warm(16'd4 + 512 * n, 32'd1000);
@@ -1161,6 +1205,7 @@ module tb_ctx_unit;
         check(fetches == 5 && dlv_kind[delivered-1] == 3'd0, "the connection still hits afterwards");
 
         // 17: a flush right behind a frame update writes back the updated words
+        $display("case 17 at cycle %0d", cycle);
         restart;
         warm(16'd90, 32'd1000);
         idle(20);
@@ -1177,6 +1222,7 @@ module tb_ctx_unit;
         check(dones == 1 && host_mem[8*90+5][31:0] == 32'd1020, "flush carried the update made just before it");
 
         // 18: cold link restart cancels misses under host reset and writes back dirty lines once up
+        $display("case 18 at cycle %0d", cycle);
         restart;
         warm(16'd95, 32'd1000);
         host_hold = 1'b1;
@@ -1199,6 +1245,7 @@ module tb_ctx_unit;
         check(m == 1, "traffic resumes after the cold restart");
 
         // 19: core reset by register drops parked frames and writes back every dirty line
+        $display("case 19 at cycle %0d", cycle);
         restart;
         warm(16'd97, 32'd1000);
         host_hold = 1'b1;

@@ -1,0 +1,572 @@
+`default_nettype none
+
+// Miss table of 64 entries. Only what is compared or scanned every clock is
+// in registers: the connection IDs for the match, the entry states and their
+// flag bits. Every field read one entry at a time is in distributed RAM with
+// one write port, read after a registered index. The engines change entries
+// only in clocks where the front end is not deciding, and the front end
+// changes them only in its decision clock.
+module ctx_miss_table (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire [23:0]   now,
+    input  wire [23:0]   miss_timeout_cycles,
+    input  wire          change_window,
+
+    // match of the front end's item, registered in the probe clock
+    input  wire          probe,
+    input  wire [15:0]   probe_conn,
+    output reg           cam_hit,
+    output reg  [5:0]    cam_index,
+    output reg  [3:0]    pinned,
+
+    // reads for the front end's look clock
+    output wire [2:0]    cam_state,
+    output wire [6:0]    cam_cells,
+    output wire          cam_raise_held,
+    output wire [31:0]   cam_raise,
+    output wire          cam_restore_held,
+    output wire [31:0]   cam_restore,
+    input  wire [5:0]    install_entry,
+    output wire [2:0]    install_state,
+    output wire          install_raise_held,
+    output wire [31:0]   install_raise,
+    output wire          install_restore_held,
+    output wire [31:0]   install_restore,
+    input  wire [5:0]    parked_entry,
+    output wire [2:0]    parked_state,
+    output wire [1:0]    parked_reason,
+
+    // front-end decisions
+    output reg  [6:0]    pick_free,
+    input  wire          alloc,
+    input  wire [15:0]   alloc_conn,
+    input  wire          hold_restore,
+    input  wire          hold_raise,
+    input  wire [31:0]   hold_value,
+    input  wire          restore_older,
+    input  wire          raise_newer,
+    input  wire          cancel,
+    input  wire          cancel_all,
+    input  wire [1:0]    cancel_code,
+    input  wire          block,
+    input  wire          install_issue,
+    input  wire [5:0]    install_issue_entry,
+    input  wire [1:0]    install_issue_way,
+
+    // parking
+    input  wire          park_push,
+    input  wire [5:0]    park_entry,
+    input  wire [5:0]    park_cells,
+    input  wire [8:0]    park_first,
+    output wire [6:0]    park_frames,
+    output wire [8:0]    park_last_cell,
+
+    // fetches
+    output reg  [6:0]    pick_waiting,
+    output wire [15:0]   waiting_conn,
+    output reg           waiting_moved,
+    input  wire          fetch_take,
+    input  wire [31:0]   fetch_id,
+
+    // fills and installs
+    input  wire [5:0]    match_entry,
+    output wire [31:0]   match_fid,
+    output wire [15:0]   match_conn,
+    output wire [63:0]   fetching,
+    input  wire          fill_accept,
+    input  wire          fill_done,
+    input  wire [5:0]    fill_target,
+    output wire [63:0]   filled,
+    input  wire [5:0]    load_entry,
+    output wire [15:0]   load_conn,
+    input  wire          unblock_writeback,
+
+    // replay engine
+    output reg  [6:0]    pick_service,
+    output reg  [63:0]   service,
+    input  wire [5:0]    turn_service,
+    output wire [15:0]   service_conn,
+    output wire [8:0]    service_head,
+    input  wire [5:0]    replay_entry,
+    input  wire          replay_busy,
+    output wire [8:0]    replay_last_cell,
+    output reg  [6:0]    replay_frames,
+    output reg           replay_dropping,
+    output wire [1:0]    replay_reason,
+    input  wire          pop_take,
+    input  wire [8:0]    pop_head,
+    input  wire [5:0]    pop_cells,
+    input  wire          drain_set,
+    input  wire          drain_clear,
+    input  wire [5:0]    drain_clear_entry,
+    input  wire          rp_sent_valid,
+    input  wire [5:0]    rp_sent_entry,
+
+    output wire          timeout_busy,
+    output wire          unblock_now,
+    output wire          none_used,
+
+    // fill buffers given back
+    output reg           fill_release,
+    output reg           stat_timeout,
+    output reg  [6:0]    stat_miss_entries
+);
+
+    localparam [2:0] ENTRY_FREE      = 3'd0;
+    localparam [2:0] ENTRY_WAITING   = 3'd1;
+    localparam [2:0] ENTRY_FETCHING  = 3'd2;
+    localparam [2:0] ENTRY_FILLING   = 3'd3;
+    localparam [2:0] ENTRY_FILLED    = 3'd4;
+    localparam [2:0] ENTRY_REPLAYING = 3'd5;
+    localparam [2:0] ENTRY_RELEASING = 3'd6;
+    localparam [2:0] ENTRY_DROPPING  = 3'd7;
+    localparam [1:0] CODE_REMOVED = 2'd0, CODE_CORE = 2'd2;
+
+    integer i;
+
+    // ------------------------------------------------------------------
+    // Registers: state, match and flag bits
+    // States and reasons are plain registers with one next-state function
+    // each, rather than arrays written from many places, which synthesis
+    // would turn into a long chain of write ports per entry.
+    wire [191:0] states;
+    wire [127:0] reasons;
+    wire [127:0] ways;
+    reg  [15:0]  conn  [0:63];
+    reg  [63:0]  has_frames;
+    reg  [63:0]  drain;
+    reg  [63:0]  raise_held;
+    reg  [63:0]  restore_held;
+    reg  [63:0]  blocked;
+    reg  [63:0]  expired;
+
+    reg  [63:0]  used, live, waiting, idle_end, fetching_now, filled_now;
+    always @(*)
+        for (i = 0; i < 64; i = i + 1) begin
+            fetching_now[i] = (states[3*i +: 3] == ENTRY_FETCHING);
+            used[i]         = (states[3*i +: 3] != ENTRY_FREE);
+            live[i]         = (states[3*i +: 3] != ENTRY_FREE) && (states[3*i +: 3] != ENTRY_DROPPING);
+            waiting[i]      = (states[3*i +: 3] == ENTRY_WAITING);
+            filled_now[i]   = (states[3*i +: 3] == ENTRY_FILLED) && !blocked[i];
+            service[i]      = (states[3*i +: 3] >= ENTRY_REPLAYING) && has_frames[i] && !drain[i];
+            idle_end[i]     = (states[3*i +: 3] >= ENTRY_REPLAYING) && !has_frames[i] && !drain[i];
+        end
+    assign fetching = fetching_now;
+    assign filled   = filled_now;
+
+    // ------------------------------------------------------------------
+    // Distributed RAM fields
+    reg  [15:0]  conn_copy [0:63];
+    reg  [31:0]  fid       [0:63];
+    reg  [23:0]  start     [0:63];
+    reg  [31:0]  raise     [0:63];
+    reg  [31:0]  restore   [0:63];
+    reg  [8:0]   head      [0:63];
+    reg  [8:0]   last      [0:63];
+    reg  [6:0]   frames    [0:63];
+    reg  [6:0]   cells     [0:63];
+
+    wire [5:0]   cam_e = cam_index;
+    reg  [6:0]   replay_cells_left;
+    reg  [15:0]  wait_conn_q;
+
+    always @(posedge clk)
+        if (alloc) begin
+            conn_copy[pick_free[5:0]] <= alloc_conn;
+            start[pick_free[5:0]]     <= now;
+        end
+
+    reg          fetch_apply;
+    reg  [5:0]   fetch_apply_entry;
+    reg  [31:0]  fetch_apply_id;
+    always @(posedge clk)
+        if (fetch_apply)
+            fid[fetch_apply_entry] <= fetch_apply_id;
+
+    always @(posedge clk)
+        if (hold_raise && raise_newer)
+            raise[cam_e] <= hold_value;
+
+    always @(posedge clk)
+        if (alloc ? hold_restore : (hold_restore && restore_older))
+            restore[alloc ? pick_free[5:0] : cam_e] <= hold_value;
+
+    // head: a pop and a park's first frame never fall in one clock
+    wire         head_from_park = park_push && (frames[park_entry] == 7'd0);
+    always @(posedge clk)
+        if (pop_take || head_from_park)
+            head[pop_take ? replay_entry : park_entry] <= pop_take ? pop_head : park_first;
+
+    always @(posedge clk)
+        if (park_push)
+            last[park_entry] <= park_first;
+
+    // Frame and cell counts, one write a clock: an allocation clears them,
+    // a park adds a frame and the replay engine takes one away
+    reg          count_we;
+    reg  [5:0]   count_entry;
+    reg  [6:0]   count_frames;
+    reg  [6:0]   count_cells;
+    assign park_frames = frames[park_entry];
+    wire [6:0]   park_cells_now = cells[park_entry];
+    always @(*) begin
+        count_we     = 1'b1;
+        count_entry  = pick_free[5:0];
+        count_frames = 7'd0;
+        count_cells  = 7'd0;
+        if (alloc)
+            count_we = 1'b1;
+        else if (park_push) begin
+            count_entry  = park_entry;
+            count_frames = park_frames + 7'd1;
+            count_cells  = park_cells_now + {1'b0, park_cells};
+        end else begin
+            count_we     = pop_take;
+            count_entry  = replay_entry;
+            count_frames = replay_frames - 7'd1;
+            count_cells  = replay_cells_left - {1'b0, pop_cells};
+        end
+    end
+    always @(posedge clk)
+        if (count_we) begin
+            frames[count_entry] <= count_frames;
+            cells[count_entry]  <= count_cells;
+        end
+
+    // read ports
+    assign cam_state            = states[3*cam_e +: 3];
+    assign cam_cells            = cells[cam_e];
+    assign cam_raise_held       = raise_held[cam_e];
+    assign cam_raise            = raise[cam_e];
+    assign cam_restore_held     = restore_held[cam_e];
+    assign cam_restore          = restore[cam_e];
+    assign install_state        = states[3*install_entry +: 3];
+    assign install_raise_held   = raise_held[install_entry];
+    assign install_raise        = raise[install_entry];
+    assign install_restore_held = restore_held[install_entry];
+    assign install_restore      = restore[install_entry];
+    assign parked_state         = states[3*parked_entry +: 3];
+    assign parked_reason        = reasons[2*parked_entry +: 2];
+    assign park_last_cell       = last[park_entry];
+    assign match_fid            = fid[match_entry];
+    assign match_conn           = conn_copy[match_entry];
+    assign load_conn            = conn_copy[load_entry];
+    assign service_conn         = conn_copy[pick_service[5:0]];
+    assign service_head         = head[pick_service[5:0]];
+    assign replay_last_cell     = last[replay_entry];
+    assign replay_reason        = reasons[2*replay_entry +: 2];
+    assign waiting_conn         = wait_conn_q;
+
+    // The entry's counts are read a clock early. Only a park changes them
+    // behind the engine's back, so no pop is made in the clock after a park.
+    always @(posedge clk) begin
+        replay_frames     <= frames[replay_entry];
+        replay_cells_left <= cells[replay_entry];
+        replay_dropping   <= (states[3*replay_entry +: 3] == ENTRY_DROPPING);
+    end
+
+    // ------------------------------------------------------------------
+    // Match: connection IDs of live entries, and the ways pinned by replaying entries
+    reg  [63:0]  cam_vector;
+    reg  [3:0]   pinned_now;
+    reg          set_match;
+    reg  [5:0]   cam_found;
+    // A replaying entry pins its line. The line's set is the low part of the
+    // connection, so the pin check shares the match's compare (pins are only
+    // used by installs, whose set is that of their connection).
+    always @(*) begin
+        pinned_now = 4'd0;
+        cam_found  = 6'd0;
+        for (i = 0; i < 64; i = i + 1) begin
+            set_match     = (conn[i][8:0] == probe_conn[8:0]);
+            cam_vector[i] = live[i] && set_match && (conn[i][15:9] == probe_conn[15:9]);
+            pinned_now = pinned_now | ({4{states[3*i +: 3] == ENTRY_REPLAYING && set_match}} &
+                                       (4'd1 << ways[2*i +: 2]));
+            // one live entry per connection
+            if (cam_vector[i])
+                cam_found = cam_found | i[5:0];
+        end
+    end
+
+    always @(posedge clk)
+        if (probe) begin
+            cam_hit   <= |cam_vector;
+            cam_index <= cam_found;
+            pinned    <= pinned_now;
+        end
+
+    // ------------------------------------------------------------------
+    // Registered picks, one clock old. A user takes a pick only when no change
+    // that could void it was made at the last edge, so it needs no re-read.
+    // Fetch and replay go round the entries from the one after their last,
+    // because a lowest-first pick starves high entries under sustained misses.
+    reg  [5:0]   turn_waiting;
+    reg  [6:0]   pick_end;
+    reg  [6:0]   pick_timeout;
+    wire [6:0]   free_now, waiting_now, service_now, end_now, timeout_now;
+    ctx_first      free_pick    (.vector(~used), .index(free_now));
+    ctx_first_from waiting_pick (.vector(waiting), .start(turn_waiting), .index(waiting_now));
+    ctx_first_from service_pick (.vector(service), .start(turn_service), .index(service_now));
+    ctx_first      end_pick     (.vector(idle_end), .index(end_now));
+    ctx_first      timeout_pick (.vector(expired & (waiting | fetching_now)), .index(timeout_now));
+
+    // population count as an adder tree
+    function [6:0] ones;
+        input [63:0] vector;
+        reg   [47:0] level1;
+        reg   [31:0] level2;
+        reg   [19:0] level3;
+        reg   [11:0] level4;
+        integer k;
+        begin
+            for (k = 0; k < 16; k = k + 1)
+                level1[3*k +: 3] = {2'd0, vector[4*k]} + {2'd0, vector[4*k+1]} +
+                                   {2'd0, vector[4*k+2]} + {2'd0, vector[4*k+3]};
+            for (k = 0; k < 8; k = k + 1)
+                level2[4*k +: 4] = {1'b0, level1[6*k +: 3]} + {1'b0, level1[6*k+3 +: 3]};
+            for (k = 0; k < 4; k = k + 1)
+                level3[5*k +: 5] = {1'b0, level2[8*k +: 4]} + {1'b0, level2[8*k+4 +: 4]};
+            for (k = 0; k < 2; k = k + 1)
+                level4[6*k +: 6] = {1'b0, level3[10*k +: 5]} + {1'b0, level3[10*k+5 +: 5]};
+            ones = {1'b0, level4[5:0]} + {1'b0, level4[11:6]};
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        pick_free         <= free_now;
+        pick_waiting      <= waiting_now;
+        pick_service      <= service_now;
+        pick_end          <= end_now;
+        pick_timeout      <= timeout_now;
+        stat_miss_entries <= ones(used);
+    end
+
+    // fetch picks are a clock old, so a pick that moved is left for a clock
+    reg  [6:0]   pick_waiting_seen;
+    reg          timeout_take;
+    reg          timeout_apply;
+    reg  [5:0]   timeout_apply_entry;
+    always @(posedge clk) begin
+        waiting_moved     <= fetch_take || fetch_apply || timeout_take || timeout_apply || cancel || cancel_all ||
+                             (pick_waiting != pick_waiting_seen);
+        pick_waiting_seen <= pick_waiting;
+        wait_conn_q       <= conn_copy[pick_waiting[5:0]];
+    end
+
+    // ------------------------------------------------------------------
+    // Miss timeout: a scan of one entry a clock marks expired entries, and an
+    // expired entry still waiting or fetching is released in a free clock.
+    // An allocation clears the mark and cancels a scan of its entry in flight.
+    reg  [5:0]   scan_index;
+    reg  [23:0]  waited;
+    reg  [5:0]   scan_checked;
+    reg          scan_live;
+    reg          timeout_moved;
+    reg          timeout_was_fetching;
+    wire         scan_expired = scan_live && (waited >= miss_timeout_cycles) &&
+                                !(alloc && pick_free[5:0] == scan_checked);
+
+    always @(*)
+        timeout_take = change_window && !pick_timeout[6] && !timeout_moved && !fetch_apply &&
+                       !(fetch_take && pick_waiting[5:0] == pick_timeout[5:0]);
+
+    always @(posedge clk) begin
+        waited        <= now - start[scan_index];
+        scan_checked  <= scan_index;
+        timeout_moved <= timeout_take || timeout_apply || fill_accept || cancel || cancel_all;
+        timeout_was_fetching <= timeout_take && fetching_now[pick_timeout[5:0]];
+        if (rst) begin
+            scan_index    <= 6'd0;
+            scan_live     <= 1'b0;
+            stat_timeout  <= 1'b0;
+        end else begin
+            stat_timeout <= timeout_take;
+            scan_index   <= scan_index + 6'd1;
+            scan_live    <= !(alloc && pick_free[5:0] == scan_index);
+        end
+    end
+
+    // Reaper: frees an entry with nothing left to replay and nothing on the link
+    reg          end_moved;
+    wire         reap_take = change_window && !pick_end[6] && !end_moved &&
+                             !(replay_busy && replay_entry == pick_end[5:0]);
+    always @(posedge clk)
+        end_moved <= reap_take || park_push || drain_set;
+
+    reg          unblock;
+    always @(posedge clk)
+        unblock <= reap_take || unblock_writeback;
+    assign unblock_now  = unblock;
+    assign timeout_busy = timeout_take || timeout_apply;
+    assign none_used    = (used == 64'd0);
+
+    // fill reservations given back: consumed fills, timeouts and cancels of fetches out
+    reg  [6:0]   release_owed;
+    reg  [6:0]   cancel_fetching;   // counted a clock early: no entry changes while the front end decides
+    reg  [6:0]   release_later;
+    always @(posedge clk)
+        cancel_fetching <= ones(fetching_now);
+    wire [6:0]   release_events =
+        {6'd0, fill_done} +
+        {6'd0, timeout_was_fetching} +
+        {6'd0, cancel && cam_state == ENTRY_FETCHING} +
+        ((cancel_all && cancel_code == CODE_CORE) ? cancel_fetching : 7'd0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            release_owed  <= 7'd0;
+            release_later <= 7'd0;
+            fill_release  <= 1'b0;
+        end else begin
+            fill_release  <= (release_owed != 7'd0);
+            release_later <= release_events;
+            release_owed  <= release_owed + release_later - {6'd0, release_owed != 7'd0};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // State changes
+    always @(posedge clk) begin
+        if (rst) begin
+            fetch_apply   <= 1'b0;
+            timeout_apply <= 1'b0;
+            turn_waiting  <= 6'd0;
+        end else begin
+            fetch_apply         <= fetch_take;
+            fetch_apply_entry   <= pick_waiting[5:0];
+            fetch_apply_id      <= fetch_id;
+            timeout_apply       <= timeout_take;
+            timeout_apply_entry <= pick_timeout[5:0];
+            if (fetch_take)
+                turn_waiting <= pick_waiting[5:0] + 6'd1;
+
+            // Fetches and timeouts are applied a clock after they are
+            // taken, which may be the probe clock; neither changes what the
+            // probe reads.
+            if (alloc)
+                conn[pick_free[5:0]] <= alloc_conn;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Entry state and cancel reason. The front end changes entries only in
+    // its decision clock and the engines never in it, and no two engine
+    // events meet on one entry in a clock (each needs its own state), so
+    // each group's new state is an OR of its events.
+    wire [63:0]  cancel_at, alloc_at, replay_at, freed_at, release_at, full_at, filling_at, fetched_at;
+    wire [63:0]  park_at, pop_at, drain_set_at, sent_at, drain_clear_at, raise_at, restore_at;
+    wire [63:0]  block_at, expired_at;
+    ctx_decode cancel_decode      (.enable(cancel),        .index(cam_e),               .onehot(cancel_at));
+    ctx_decode alloc_decode       (.enable(alloc),         .index(pick_free[5:0]),      .onehot(alloc_at));
+    ctx_decode replay_decode      (.enable(install_issue), .index(install_issue_entry), .onehot(replay_at));
+    ctx_decode freed_decode       (.enable(reap_take),     .index(pick_end[5:0]),       .onehot(freed_at));
+    ctx_decode release_decode     (.enable(timeout_apply), .index(timeout_apply_entry), .onehot(release_at));
+    ctx_decode full_decode        (.enable(fill_done),     .index(fill_target),         .onehot(full_at));
+    ctx_decode filling_decode     (.enable(fill_accept),   .index(match_entry),         .onehot(filling_at));
+    ctx_decode fetched_decode     (.enable(fetch_apply),   .index(fetch_apply_entry),   .onehot(fetched_at));
+    ctx_decode park_decode        (.enable(park_push),     .index(park_entry),          .onehot(park_at));
+    ctx_decode pop_decode         (.enable(pop_take && replay_frames == 7'd1), .index(replay_entry), .onehot(pop_at));
+    ctx_decode drain_set_decode   (.enable(drain_set),     .index(replay_entry),        .onehot(drain_set_at));
+    ctx_decode sent_decode        (.enable(rp_sent_valid), .index(rp_sent_entry),       .onehot(sent_at));
+    ctx_decode drain_clear_decode (.enable(drain_clear),   .index(drain_clear_entry),   .onehot(drain_clear_at));
+    ctx_decode raise_decode       (.enable(hold_raise && raise_newer && !alloc), .index(cam_e), .onehot(raise_at));
+    ctx_decode restore_decode     (.enable(hold_restore && restore_older && !alloc), .index(cam_e), .onehot(restore_at));
+    ctx_decode block_decode       (.enable(block),         .index(install_entry),       .onehot(block_at));
+    ctx_decode expired_decode     (.enable(scan_expired),  .index(scan_checked),        .onehot(expired_at));
+
+    genvar e;
+    generate
+        for (e = 0; e < 64; e = e + 1) begin : entry
+            reg  [2:0] state;
+            reg  [1:0] reason;
+            reg  [1:0] way;
+            assign states[3*e +: 3]  = state;
+            assign reasons[2*e +: 2] = reason;
+            assign ways[2*e +: 2]    = way;
+
+            wire drop_now    = (cancel_all && state != ENTRY_FREE) || cancel_at[e];
+            wire alloc_now   = alloc_at[e];
+            wire replay_now  = replay_at[e];
+            wire freed_now   = freed_at[e];
+            wire release_now = release_at[e];
+            wire full_now    = full_at[e] && state == ENTRY_FILLING;
+            wire filling_now = filling_at[e];
+            wire fetched_now = fetched_at[e];
+            wire front_now   = drop_now || alloc_now;
+            wire engine_now  = replay_now || freed_now || release_now || full_now || filling_now || fetched_now;
+            wire [2:0] front_state  = ({3{drop_now}} & ENTRY_DROPPING) | ({3{alloc_now}} & ENTRY_WAITING);
+            wire [2:0] engine_state = ({3{replay_now}} & ENTRY_REPLAYING) | ({3{release_now}} & ENTRY_RELEASING) |
+                                      ({3{full_now}} & ENTRY_FILLED) | ({3{filling_now}} & ENTRY_FILLING) |
+                                      ({3{fetched_now}} & ENTRY_FETCHING);
+
+            always @(posedge clk)
+                if (rst)
+                    state <= ENTRY_FREE;
+                else if (front_now)
+                    state <= front_state;
+                else if (engine_now)
+                    state <= engine_state;
+
+            // flag bits, the front end's change last
+            always @(posedge clk)
+                if (rst) begin
+                    has_frames[e]   <= 1'b0;
+                    drain[e]        <= 1'b0;
+                    raise_held[e]   <= 1'b0;
+                    restore_held[e] <= 1'b0;
+                    blocked[e]      <= 1'b0;
+                    expired[e]      <= 1'b0;
+                end else if (alloc_now) begin
+                    has_frames[e]   <= 1'b0;
+                    drain[e]        <= 1'b0;
+                    raise_held[e]   <= 1'b0;
+                    restore_held[e] <= hold_restore;
+                    blocked[e]      <= 1'b0;
+                    expired[e]      <= 1'b0;
+                end else begin
+                    if (park_at[e])
+                        has_frames[e] <= 1'b1;
+                    else if (pop_at[e])
+                        has_frames[e] <= 1'b0;
+
+                    if (drain_set_at[e])
+                        drain[e] <= 1'b1;
+                    else if (sent_at[e] || drain_clear_at[e])
+                        drain[e] <= 1'b0;
+
+                    if (raise_at[e])
+                        raise_held[e] <= 1'b1;
+                    else if (replay_at[e] || freed_now)
+                        raise_held[e] <= 1'b0;
+
+                    if (restore_at[e])
+                        restore_held[e] <= 1'b1;
+                    else if (replay_at[e] || freed_now)
+                        restore_held[e] <= 1'b0;
+
+                    if (block_at[e])
+                        blocked[e] <= 1'b1;
+                    else if (unblock)
+                        blocked[e] <= 1'b0;
+
+                    if (expired_at[e])
+                        expired[e] <= 1'b1;
+                end
+
+            always @(posedge clk)
+                if (replay_at[e])
+                    way <= install_issue_way;
+
+            always @(posedge clk)
+                if (cancel_all && state != ENTRY_FREE)
+                    reason <= cancel_code;
+                else if (cancel_at[e] || alloc_now)
+                    reason <= CODE_REMOVED;
+        end
+    endgenerate
+
+endmodule
+
+
+`default_nettype wire

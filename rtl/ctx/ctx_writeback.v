@@ -1,0 +1,295 @@
+`default_nettype none
+
+// Write-back buffer and the WRITEBACK and FETCH sender. A slot is reserved
+// when its operation issues, takes the line's dirty words after the read
+// stage, and is copied a word a clock into the buffer RAM. Queued slots go
+// upstream in order, the last one carrying the next waiting fetch, and a
+// slot is freed only when the link acknowledges its message.
+module ctx_writeback (
+    input  wire          clk,
+    input  wire          rst,
+
+    // reservation and capture from the data pipeline
+    input  wire          reserve,
+    output reg  [6:0]    pick,
+    input  wire          capture_valid,
+    input  wire [5:0]    capture_slot,
+    input  wire [7:0]    capture_mask,
+    input  wire [15:0]   capture_conn,
+    input  wire [511:0]  capture_words,
+    output reg           stage_busy,
+    output reg  [63:0]   used,
+    output reg  [63:0]   freeing,
+
+    // fetches of waiting miss entries
+    input  wire          fetch_wanted,
+    input  wire          fetch_clear,
+    input  wire [15:0]   fetch_conn,
+    input  wire [5:0]    fetch_entry,
+    output wire          fetch_take,
+    output wire [31:0]   fetch_id,
+    output reg           fill_reserve,
+
+    // messages and link reports
+    input  wire          link_up,
+    input  wire          link_cold_restart,
+    output reg           msg_valid,
+    input  wire          msg_ready,
+    output reg  [63:0]   msg_data,
+    output reg           msg_last,
+    input  wire          wb_done_valid,
+    output wire          wb_done_ready,
+    input  wire [5:0]    wb_done_tag,
+    input  wire          wb_done_discarded,
+
+    output reg           stat_writeback
+);
+
+    localparam [1:0] WB_FREE = 2'd0, WB_RESERVED = 2'd1, WB_QUEUED = 2'd2, WB_SENT = 2'd3;
+
+    integer i;
+
+    reg  [1:0]   slot_state [0:63];
+    reg  [63:0]  old;
+
+    // slot fields, one write a clock at the capture
+    reg  [15:0]  slot_conn [0:63];
+    reg  [7:0]   slot_mask [0:63];
+    always @(posedge clk)
+        if (capture_valid && capture_mask != 8'd0) begin
+            slot_conn[capture_slot] <= capture_conn;
+            slot_mask[capture_slot] <= capture_mask;
+        end
+
+    always @(*)
+        for (i = 0; i < 64; i = i + 1)
+            used[i] = (slot_state[i] != WB_FREE);
+
+    // lowest free slot, registered
+    wire [6:0] pick_now;
+    ctx_first free_pick (.vector(~used), .index(pick_now));
+    always @(posedge clk)
+        pick <= pick_now;
+
+    // copy of the dirty words
+    reg  [5:0]   stage_slot;
+    reg  [7:0]   stage_mask;
+    reg  [511:0] stage_words;
+    reg  [2:0]   copy_word;
+    reg          copy_found;
+    always @(*) begin
+        copy_word  = 3'd0;
+        copy_found = 1'b0;
+        for (i = 7; i >= 0; i = i - 1)
+            if (stage_mask[i]) begin
+                copy_word  = i[2:0];
+                copy_found = 1'b1;
+            end
+    end
+    wire copy_write   = stage_busy && copy_found;
+    wire copy_end     = stage_busy && !copy_found;
+    wire capture      = capture_valid && (capture_mask != 8'd0);
+    wire capture_none = capture_valid && (capture_mask == 8'd0);
+
+    localparam [2:0] SEND_IDLE = 3'd0, SEND_HEAD = 3'd1, SEND_READ = 3'd2, SEND_LOAD = 3'd3,
+                     SEND_WORD = 3'd4, SEND_LAST = 3'd5;
+    reg  [2:0]   send_state;
+    reg  [5:0]   send_slot;
+    reg  [7:0]   send_left;
+    reg  [2:0]   send_word;
+    reg          send_fetch;
+    reg  [63:0]  send_fetch_beat;
+    reg          send_is_writeback;
+    wire [63:0]  buffer_read;
+    wire         queue_valid;
+    wire [5:0]   queue_head;
+    wire [6:0]   queue_count;
+    wire         resend = wb_done_valid && wb_done_ready && wb_done_discarded;
+    wire         send_start;
+    reg  [2:0]   send_next_word;
+    always @(*) begin
+        send_next_word = 3'd0;
+        for (i = 7; i >= 0; i = i - 1)
+            if (send_left[i])
+                send_next_word = i[2:0];
+    end
+    assign wb_done_ready = !copy_end;
+
+    // a slot is written while reserved and read once queued
+    ctx_ram #(.WIDTH(64), .ADDR(9), .DISJOINT(1)) buffer_ram (
+        .clk     (clk),
+        .wr_en   (copy_write),
+        .wr_addr ({stage_slot, copy_word}),
+        .wr_data (stage_words[64*copy_word +: 64]),
+        .rd_en   (send_state == SEND_READ),
+        .rd_addr ({send_slot, send_word}),
+        .rd_data (buffer_read)
+    );
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire queue_in_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+    ctx_fifo #(.WIDTH(6), .ADDR(6)) send_queue (
+        .clk (clk), .rst (rst),
+        .in_valid (copy_end || resend), .in_ready (queue_in_ready), .in_data (copy_end ? stage_slot : wb_done_tag),
+        .out_valid (queue_valid), .out_ready (send_start), .out_data (queue_head),
+        .count (queue_count)
+    );
+
+    // Slot fields of the queue head, read a clock before the send starts.
+    // The head only changes at a pop, which leaves the sender busy for more
+    // than a clock, so the registered copy is never stale when used.
+    reg  [15:0]  head_conn;
+    reg  [7:0]   head_mask;
+    always @(posedge clk) begin
+        head_conn <= slot_conn[queue_head];
+        head_mask <= slot_mask[queue_head];
+    end
+    reg          head_fresh;
+    always @(posedge clk)
+        head_fresh <= queue_valid && !send_start && !(copy_end || resend) && (send_state == SEND_IDLE);
+
+    // A fetch goes out only behind every write-back that could be for its
+    // connection. Old write-backs are only added by a cold restart, which
+    // blocks the clock after it.
+    reg  old_none;
+    always @(posedge clk)
+        old_none <= (old == 64'd0) && !link_cold_restart;
+    wire fetch_ready     = fetch_wanted && link_up && !fill_reserve && !stage_busy && fetch_clear && old_none;
+    assign send_start    = (send_state == SEND_IDLE) && link_up && queue_valid && head_fresh;
+    wire attach          = send_start && (queue_count == 7'd1) && fetch_ready;
+    wire send_fetch_only = (send_state == SEND_IDLE) && !queue_valid && fetch_ready;
+    assign fetch_take    = attach || send_fetch_only;
+
+    // No reset ever clears the fetch counter, so a fill from before a core
+    // reset can never match a fetch issued after it. It starts at zero when
+    // the device is configured. The fetch ID carries the entry in its low
+    // bits, so a fill finds its entry without a search.
+    reg  [25:0]  fetch_counter;
+    initial fetch_counter = 26'd0;
+    assign fetch_id = {fetch_counter, fetch_entry};
+
+    always @(posedge clk) begin
+        if (fetch_take)
+            fetch_counter <= fetch_counter + 26'd1;
+
+        if (rst) begin
+            send_state     <= SEND_IDLE;
+            msg_valid      <= 1'b0;
+            fill_reserve   <= 1'b0;
+            stat_writeback <= 1'b0;
+            stage_busy     <= 1'b0;
+            old            <= 64'd0;
+            freeing        <= 64'd0;
+        end else begin
+            fill_reserve   <= fetch_take;
+            stat_writeback <= 1'b0;
+            freeing        <= 64'd0;
+
+            // capture, copy
+            if (capture) begin
+                stage_busy  <= 1'b1;
+                stage_slot  <= capture_slot;
+                stage_mask  <= capture_mask;
+                stage_words <= capture_words;
+            end
+            if (copy_write)
+                stage_mask[copy_word] <= 1'b0;
+            if (copy_end)
+                stage_busy <= 1'b0;
+
+            // link reports
+            if (wb_done_valid && wb_done_ready) begin
+                old[wb_done_tag] <= 1'b0;
+                if (!wb_done_discarded)
+                    freeing[wb_done_tag] <= 1'b1;
+            end
+            if (link_cold_restart)
+                for (i = 0; i < 64; i = i + 1)
+                    if (slot_state[i] == WB_SENT)
+                        old[i] <= 1'b1;
+
+            // sender
+            if (msg_valid && msg_ready)
+                msg_valid <= 1'b0;
+            case (send_state)
+            SEND_IDLE:
+                if (send_start) begin
+                    send_slot         <= queue_head;
+                    send_left         <= head_mask;
+                    send_fetch        <= attach;
+                    send_fetch_beat   <= {fetch_conn, 16'd0, fetch_id};
+                    send_is_writeback <= 1'b1;
+                    msg_valid <= 1'b1;
+                    msg_data  <= {4'd2, 12'd0, head_conn, head_mask, attach, 1'b0, queue_head, 16'd0};
+                    msg_last  <= 1'b0;
+                    send_state <= SEND_HEAD;
+                    stat_writeback <= 1'b1;
+                end else if (send_fetch_only) begin
+                    send_is_writeback <= 1'b0;
+                    msg_valid  <= 1'b1;
+                    msg_data   <= {4'd3, 12'd0, fetch_conn, fetch_id};
+                    msg_last   <= 1'b1;
+                    send_state <= SEND_LAST;
+                end
+            SEND_HEAD:
+                if (msg_ready) begin
+                    send_word  <= send_next_word;
+                    send_state <= SEND_READ;
+                end
+            SEND_READ:
+                send_state <= SEND_LOAD;
+            SEND_LOAD: begin
+                msg_valid  <= 1'b1;
+                msg_data   <= buffer_read;
+                msg_last   <= (send_left == (8'd1 << send_word)) && !send_fetch;
+                send_left  <= send_left & ~(8'd1 << send_word);
+                send_state <= SEND_WORD;
+            end
+            SEND_WORD:
+                if (msg_ready) begin
+                    if (send_left != 8'd0) begin
+                        send_word  <= send_next_word;
+                        send_state <= SEND_READ;
+                    end else if (send_fetch) begin
+                        msg_valid  <= 1'b1;
+                        msg_data   <= send_fetch_beat;
+                        msg_last   <= 1'b1;
+                        send_state <= SEND_LAST;
+                    end else
+                        send_state <= SEND_IDLE;
+                end
+            default: // SEND_LAST
+                if (msg_ready)
+                    send_state <= SEND_IDLE;
+            endcase
+        end
+    end
+
+    // Slot states, one next-state function each
+    wire sent_now = msg_ready && (((send_state == SEND_WORD) && (send_left == 8'd0) && !send_fetch) ||
+                                  ((send_state == SEND_LAST) && send_is_writeback));
+    wire done_now = wb_done_valid && wb_done_ready;
+    genvar s;
+    generate
+        for (s = 0; s < 64; s = s + 1) begin : slot
+            always @(posedge clk)
+                if (rst)
+                    slot_state[s] <= WB_FREE;
+                else if (sent_now && send_slot == s)
+                    slot_state[s] <= WB_SENT;
+                else if (done_now && wb_done_tag == s)
+                    slot_state[s] <= wb_done_discarded ? WB_QUEUED : WB_FREE;
+                else if (copy_end && stage_slot == s)
+                    slot_state[s] <= WB_QUEUED;
+                else if (capture_none && capture_slot == s)
+                    slot_state[s] <= WB_FREE;
+                else if (reserve && pick[5:0] == s)
+                    slot_state[s] <= WB_RESERVED;
+        end
+    endgenerate
+
+endmodule
+
+
+`default_nettype wire

@@ -89,6 +89,10 @@ These had to be decided to write the models, and they go into the specification.
 14. **Pipeline dirty mask read with the data.** An install or flush reads the dirty mask in its data-read cycle, with the victim's words, not at probe. Dirty bits are still set at write, from the data (scenario P3).
 15. **Write-back slot reserved at probe.** An install with a valid victim, or a flush, takes the write-back slot at probe, because with the mask read late the probe cannot tell whether a write-back will be needed.
 
+## RTL rebuilt into engines
+
+The context unit was later split into a front end and eight engines. The data pipeline kept its stalls and bypasses: one issue every 4 cycles, the read-to-write loop of 4 cycles with no bypass, tags written at issue, the dirty mask read with the data, the write-back slot taken before issue, and the same room checks before an issue. The pipeline model was therefore not changed and not rerun for the rebuild. What moved lies outside the pipeline: a fill header is matched by the fill engine in a cycle where the front end is idle or issuing (not at its decision), a filled line is staged while the previous install is still in the pipeline, and the replay engine leaves an entry when its last frame is handed over and marks the entry drained until that frame's delivery is sent. The message model's fetch ID decision 9 still holds for the RTL's 26-bit count, which now sits above the entry number in the fetch ID.
+
 ## Counterexamples
 
 Each was found on the plan as first written, before its fix. `make -C model model-counterexamples` takes each fix out again and must see the failure. Every scenario below is a testbench case.
