@@ -962,9 +962,10 @@ write-back that is waiting (WRITEBACK with its fetch flag). The frame and
 every later frame of the connection park behind the entry.
 
 A fetch is sent only while one of the 56 fill buffers in ``link_rx`` is
-free, and reserves it. A FETCH, alone or carried by a write-back, goes out
-only when no other write-back is in the pipeline or queued ahead of it, and
-after a cold restart only when every write-back sent before it has been
+free, and reserves it. A FETCH goes out behind every write-back already
+queued, alone or carried by the last of them, and only when no write-back of
+its own connection is still in the pipeline or being copied into the buffer.
+After a cold restart it waits until every write-back sent before it has been
 reported. The host handles one connection's messages in order, so a fetch
 always reads the data of an earlier write-back of the same connection.
 
@@ -1066,11 +1067,13 @@ for the read. The replay engine moves on to the next entry as soon as the
 last item of a walk is handed over, and the end of the walk is taken when
 that item commits.
 
-Engines change miss entries only in cycles where the front end is idle or
-issuing, and the front end changes them only in its decision cycle. A fill
-is accepted only in such a cycle and not while a miss timeout is being
-taken or applied, and no two engine events can meet on one entry in a
-cycle, because each needs a different entry state.
+The front end changes miss entries only in its decision cycle, and the
+engines never in it. Fills, timeouts and frees are taken in cycles where the
+front end is idle or issuing, and a fill is not accepted while a miss
+timeout is being taken or applied. A fetch is taken in any cycle but the
+look and decision cycles, so the waiting entry it moves to fetching is
+settled before the next decision reads it. No two engine events can meet on
+one entry in a cycle, because each needs a different entry state.
 
 Remove and insert
 -----------------

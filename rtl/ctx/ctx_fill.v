@@ -136,7 +136,7 @@ module ctx_fill (
             candidates[load_entry] = 1'b0;
     end
     wire [6:0]   pick_now;
-    ctx_first_from filled_pick (.vector(candidates), .start(turn), .index(pick_now));
+    ctx_first_from filled_pick (.clk(clk), .vector(candidates), .start(turn), .index(pick_now));
     always @(posedge clk)
         pick <= pick_now;
 

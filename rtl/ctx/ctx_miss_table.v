@@ -159,6 +159,7 @@ module ctx_miss_table (
     // Distributed RAM fields
     reg  [15:0]  conn_copy [0:63];
     reg  [31:0]  fid       [0:63];
+    (* ram_style = "distributed" *)
     reg  [23:0]  start     [0:63];
     reg  [31:0]  raise     [0:63];
     reg  [31:0]  restore   [0:63];
@@ -170,6 +171,7 @@ module ctx_miss_table (
     wire [5:0]   cam_e = cam_index;
     reg  [6:0]   replay_cells_left;
     reg  [15:0]  wait_conn_q;
+    reg  [5:0]   wait_entry_q;
 
     always @(posedge clk)
         if (alloc) begin
@@ -306,8 +308,8 @@ module ctx_miss_table (
     reg  [6:0]   pick_timeout;
     wire [6:0]   free_now, waiting_now, service_now, end_now, timeout_now;
     ctx_first      free_pick    (.vector(~used), .index(free_now));
-    ctx_first_from waiting_pick (.vector(waiting), .start(turn_waiting), .index(waiting_now));
-    ctx_first_from service_pick (.vector(service), .start(turn_service), .index(service_now));
+    ctx_first_from waiting_pick (.clk(clk), .vector(waiting), .start(turn_waiting), .index(waiting_now));
+    ctx_first_from service_pick (.clk(clk), .vector(service), .start(turn_service), .index(service_now));
     ctx_first      end_pick     (.vector(idle_end), .index(end_now));
     ctx_first      timeout_pick (.vector(expired & (waiting | fetching_now)), .index(timeout_now));
 
@@ -344,14 +346,20 @@ module ctx_miss_table (
 
     // fetch picks are a clock old, so a pick that moved is left for a clock
     reg  [6:0]   pick_waiting_seen;
+    reg          moved_q;
+
+    // the connection read a clock ago must be the one of the current pick
+    always @(*)
+        waiting_moved = moved_q || (pick_waiting[5:0] != wait_entry_q);
     reg          timeout_take;
     reg          timeout_apply;
     reg  [5:0]   timeout_apply_entry;
     always @(posedge clk) begin
-        waiting_moved     <= fetch_take || fetch_apply || timeout_take || timeout_apply || cancel || cancel_all ||
+        moved_q           <= fetch_take || fetch_apply || timeout_take || timeout_apply || cancel || cancel_all ||
                              (pick_waiting != pick_waiting_seen);
         pick_waiting_seen <= pick_waiting;
         wait_conn_q       <= conn_copy[pick_waiting[5:0]];
+        wait_entry_q      <= pick_waiting[5:0];
     end
 
     // ------------------------------------------------------------------

@@ -49,6 +49,8 @@ module ctx_pipeline (
     output reg           commit_inflight,
     output reg           disp_inflight,
     output reg           wb_op_inflight,
+    input  wire [15:0]   fetch_conn,
+    output wire          fetch_conflict,
     output wire          update_in_pipe,
 
     // tag writes at the issue edge
@@ -366,6 +368,10 @@ module ctx_pipeline (
     end
 
     assign pipe_busy = iss_valid || v1 || v2 || v3 || v4 || v5;
+
+    // a write-back of this connection not yet captured
+    assign fetch_conflict = (iss_valid && iss_wb && {iss_vtag, iss_line[10:2]} == fetch_conn) ||
+                            ((w1 || w2 || w3) && {p1_vtag, p1_line[10:2]} == fetch_conn);
 
     always @(*) begin
         commit_inflight = (iss_valid && iss_commit) || c1 || c2 || c3 || c4 || c5;

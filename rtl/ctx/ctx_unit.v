@@ -279,6 +279,9 @@ module ctx_unit (
     reg  [2:0]   fe_state;
     reg  [3:0]   fe_item;
     wire         entries_free_to_change = (fe_state == FE_IDLE) || (fe_state == FE_ISSUE);
+    // A fetch is taken in any clock whose next one is not a decision, so the
+    // entry is fetching before the front end reads it for one.
+    wire         fetch_window = (fe_state != FE_LOOK) && (fe_state != FE_DECIDE);
     wire         fe_push;
 
     // miss table
@@ -417,6 +420,7 @@ module ctx_unit (
     wire         commit_inflight;
     wire         disp_inflight;
     wire         wb_op_inflight;
+    wire         fetch_conflict;
     wire         tag_write;
     wire [8:0]   tag_set;
     wire [35:0]  tag_data;
@@ -562,8 +566,10 @@ module ctx_unit (
     reg          held_restore_q;
     reg  [31:0]  held_raise_value;
     reg  [31:0]  held_restore_value;
-    reg          raise_newer_q;
-    reg          restore_older_q;
+    reg          cam_raise_held_q;
+    reg          cam_restore_held_q;
+    reg  [31:0]  cam_raise_q;
+    reg  [31:0]  cam_restore_q;
     always @(posedge clk)
         if (fe_state == FE_LOOK) begin
             cam_state_q        <= cam_state;
@@ -576,12 +582,18 @@ module ctx_unit (
             held_restore_q     <= install_restore_held;
             held_raise_value   <= install_raise;
             held_restore_value <= install_restore;
-            raise_newer_q      <= !cam_raise_held || later(fe_value, cam_raise);
-            restore_older_q    <= !cam_restore_held || later(cam_restore, fe_value);
+            cam_raise_held_q   <= cam_raise_held;
+            cam_restore_held_q <= cam_restore_held;
+            cam_raise_q        <= cam_raise;
+            cam_restore_q      <= cam_restore;
         end
 
     // ------------------------------------------------------------------
     // Decision
+
+    // held values compared here rather than in the look clock, after their RAM read
+    wire         raise_newer   = !cam_raise_held_q || later(fe_value, cam_raise_q);
+    wire         restore_older = !cam_restore_held_q || later(cam_restore_q, fe_value);
     wire         wb_ok = !wb_pick[6] && !wb_stage_busy && !wb_op_inflight && !(iss_valid && iss_wb);
 
     reg          d_wait;
@@ -1067,8 +1079,8 @@ module ctx_unit (
         .hold_restore         (deciding && d_hold_restore),
         .hold_raise           (deciding && d_hold_raise),
         .hold_value           (fe_value),
-        .restore_older        (restore_older_q),
-        .raise_newer          (raise_newer_q),
+        .restore_older        (restore_older),
+        .raise_newer          (raise_newer),
         .cancel               (deciding && d_cancel),
         .cancel_all           (deciding && d_cancel_all),
         .cancel_code          (cancel_code),
@@ -1166,8 +1178,8 @@ module ctx_unit (
         .stage_busy        (wb_stage_busy),
         .used              (wb_used),
         .freeing           (wb_freeing),
-        .fetch_wanted      ((fill_free != 7'd0) && entries_free_to_change && !pick_waiting[6] && !waiting_moved),
-        .fetch_clear       (!wb_op_inflight && !(iss_valid && iss_wb)),
+        .fetch_wanted      ((fill_free != 7'd0) && fetch_window && !pick_waiting[6] && !waiting_moved),
+        .fetch_clear       (!fetch_conflict),
         .fetch_conn        (waiting_conn),
         .fetch_entry       (pick_waiting[5:0]),
         .fetch_take        (fetch_take),
@@ -1401,6 +1413,8 @@ module ctx_unit (
         .commit_inflight     (commit_inflight),
         .disp_inflight       (disp_inflight),
         .wb_op_inflight      (wb_op_inflight),
+        .fetch_conn          (waiting_conn),
+        .fetch_conflict      (fetch_conflict),
         .update_in_pipe      (update_in_pipe),
         .tag_write           (tag_write),
         .tag_set             (tag_set),

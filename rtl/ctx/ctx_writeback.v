@@ -73,6 +73,7 @@ module ctx_writeback (
 
     // copy of the dirty words
     reg  [5:0]   stage_slot;
+    reg  [15:0]  stage_conn;
     reg  [7:0]   stage_mask;
     reg  [511:0] stage_words;
     reg  [2:0]   copy_word;
@@ -150,12 +151,14 @@ module ctx_writeback (
         head_fresh <= queue_valid && !send_start && !(copy_end || resend) && (send_state == SEND_IDLE);
 
     // A fetch goes out only behind every write-back that could be for its
-    // connection. Old write-backs are only added by a cold restart, which
-    // blocks the clock after it.
+    // connection: those queued by the send order, the one being copied and
+    // those still in the pipeline by their connection. Old write-backs are
+    // only added by a cold restart, which blocks the clock after it.
     reg  old_none;
     always @(posedge clk)
         old_none <= (old == 64'd0) && !link_cold_restart;
-    wire fetch_ready     = fetch_wanted && link_up && !fill_reserve && !stage_busy && fetch_clear && old_none;
+    wire fetch_ready     = fetch_wanted && link_up && !fill_reserve && fetch_clear && old_none &&
+                           !(stage_busy && stage_conn == fetch_conn);
     assign send_start    = (send_state == SEND_IDLE) && link_up && queue_valid && head_fresh;
     wire attach          = send_start && (queue_count == 7'd1) && fetch_ready;
     wire send_fetch_only = (send_state == SEND_IDLE) && !queue_valid && fetch_ready;
@@ -190,6 +193,7 @@ module ctx_writeback (
             if (capture) begin
                 stage_busy  <= 1'b1;
                 stage_slot  <= capture_slot;
+                stage_conn  <= capture_conn;
                 stage_mask  <= capture_mask;
                 stage_words <= capture_words;
             end

@@ -1151,7 +1151,28 @@ module tb_ctx_unit;
                  (fe_busy % 48) * 10 / 48);
         check(fe_busy <= 15 * 48, "a miss costs at most 15 front-end cycles");
         idle(300);
-        check(stat_miss_entries == 7'd0 && bad_payload == 0, "48 misses served");
+        check(stat_miss_entries == 7'd0 && bad_payload == 0 && installs == 48 && timeouts == 0 && stale_fills == 0,
+              "48 misses installed and replayed, none timed out");
+
+        // 23: a fill finds its entry by the low bits of the fetch ID and matches the whole ID
+        $display("case 23 at cycle %0d", cycle);
+        restart;
+        host_hold = 1'b1;
+        frame(2'd0, 1'b1, 16'd400, 32'd1000, 11'd10, 8'h10);
+        frame(2'd1, 1'b1, 16'd401, 32'd1000, 11'd10, 8'h10);
+        idle(100);
+        s0 = fetch_fid[0];
+        check(fetches == 2 && fetch_fid[1][31:6] == s0[31:6] + 26'd1 && fetch_fid[1][5:0] != s0[5:0],
+              "fetch IDs count in [31:6] and name the entry in [5:0]");
+        send_fill(16'd400, s0 ^ 32'h40);
+        send_fill(16'd400, fetch_fid[1]);
+        send_fill(16'd401, s0);
+        idle(100);
+        check(stale_fills == 3 && installs == 0 && delivered == 0, "fills with another count, entry or connection discarded");
+        send_fill(16'd400, s0);
+        send_fill(16'd401, fetch_fid[1]);
+        idle(300);
+        check(installs == 2 && delivered == 2 && stat_miss_entries == 7'd0, "matching fills installed and replayed");
 
         check(min_issue_gap == 4, "pipeline issues at most once every 4 clocks, and does reach that rate");
         $display("RESULT tb_ctx_unit pass %0d fail %0d", passed, failed);
