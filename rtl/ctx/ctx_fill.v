@@ -153,7 +153,10 @@ module ctx_fill (
             turn        <= 6'd0;
         end else begin
             // read the next filled entry into the second line
-            if (!next_loaded && !loading && !pick[6] && candidates[pick[5:0]]) begin
+            // The pick is a clock old and not checked again. A stale one
+            // loads an entry that is staged, cancelled or blocked by now,
+            // and its install is then declined, since it is no longer filled.
+            if (!next_loaded && !loading && !pick[6]) begin
                 loading    <= 1'b1;
                 load_entry <= pick[5:0];
                 turn       <= pick[5:0] + 6'd1;

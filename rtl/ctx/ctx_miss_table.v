@@ -157,21 +157,29 @@ module ctx_miss_table (
 
     // ------------------------------------------------------------------
     // Distributed RAM fields
+    (* ram_style = "distributed" *)
     reg  [15:0]  conn_copy [0:63];
+    (* ram_style = "distributed" *)
     reg  [31:0]  fid       [0:63];
     (* ram_style = "distributed" *)
     reg  [23:0]  start     [0:63];
+    (* ram_style = "distributed" *)
     reg  [31:0]  raise     [0:63];
+    (* ram_style = "distributed" *)
     reg  [31:0]  restore   [0:63];
+    (* ram_style = "distributed" *)
     reg  [8:0]   head      [0:63];
+    (* ram_style = "distributed" *)
     reg  [8:0]   last      [0:63];
+    (* ram_style = "distributed" *)
     reg  [6:0]   frames    [0:63];
+    (* ram_style = "distributed" *)
     reg  [6:0]   cells     [0:63];
 
     wire [5:0]   cam_e = cam_index;
     reg  [6:0]   replay_cells_left;
     reg  [15:0]  wait_conn_q;
-    reg  [5:0]   wait_entry_q;
+    reg  [6:0]   wait_entry_q;
 
     always @(posedge clk)
         if (alloc) begin
@@ -263,8 +271,8 @@ module ctx_miss_table (
     // The entry's counts are read a clock early. Only a park changes them
     // behind the engine's back, so no pop is made in the clock after a park.
     always @(posedge clk) begin
-        replay_frames     <= frames[replay_entry];
-        replay_cells_left <= cells[replay_entry];
+        replay_frames     <= replay_busy ? frames[replay_entry] : 7'd0;
+        replay_cells_left <= replay_busy ? cells[replay_entry] : 7'd0;
         replay_dropping   <= (states[3*replay_entry +: 3] == ENTRY_DROPPING);
     end
 
@@ -350,7 +358,7 @@ module ctx_miss_table (
 
     // the connection read a clock ago must be the one of the current pick
     always @(*)
-        waiting_moved = moved_q || (pick_waiting[5:0] != wait_entry_q);
+        waiting_moved = moved_q || (pick_waiting != wait_entry_q);
     reg          timeout_take;
     reg          timeout_apply;
     reg  [5:0]   timeout_apply_entry;
@@ -358,8 +366,11 @@ module ctx_miss_table (
         moved_q           <= fetch_take || fetch_apply || timeout_take || timeout_apply || cancel || cancel_all ||
                              (pick_waiting != pick_waiting_seen);
         pick_waiting_seen <= pick_waiting;
-        wait_conn_q       <= conn_copy[pick_waiting[5:0]];
-        wait_entry_q      <= pick_waiting[5:0];
+        // An idle value between a RAM read and its register keeps synthesis
+        // from moving the register into the RAM's address, which would put
+        // the read and the logic after it in one clock.
+        wait_conn_q       <= pick_waiting[6] ? 16'd0 : conn_copy[pick_waiting[5:0]];
+        wait_entry_q      <= pick_waiting;
     end
 
     // ------------------------------------------------------------------
@@ -376,14 +387,17 @@ module ctx_miss_table (
                                 !(alloc && pick_free[5:0] == scan_checked);
 
     always @(*)
-        timeout_take = change_window && !pick_timeout[6] && !timeout_moved && !fetch_apply &&
-                       !(fetch_take && pick_waiting[5:0] == pick_timeout[5:0]);
+        timeout_take = change_window && !pick_timeout[6] && !timeout_moved && !fetch_apply;
 
     always @(posedge clk) begin
         waited        <= now - start[scan_index];
         scan_checked  <= scan_index;
         timeout_moved <= timeout_take || timeout_apply || fill_accept || cancel || cancel_all;
-        timeout_was_fetching <= timeout_take && fetching_now[pick_timeout[5:0]];
+        // A fetch taken for the same entry in the same clock is applied with
+        // the timeout. The entry ends releasing, the OR of the two states, and
+        // the fetch's fill buffer is given back as for a fetching entry.
+        timeout_was_fetching <= timeout_take && (fetching_now[pick_timeout[5:0]] ||
+                                                 (fetch_take && pick_waiting[5:0] == pick_timeout[5:0]));
         if (rst) begin
             scan_index    <= 6'd0;
             scan_live     <= 1'b0;
@@ -461,7 +475,8 @@ module ctx_miss_table (
     // Entry state and cancel reason. The front end changes entries only in
     // its decision clock and the engines never in it, and no two engine
     // events meet on one entry in a clock (each needs its own state), so
-    // each group's new state is an OR of its events.
+    // each group's new state is an OR of its events. The one exception, a
+    // fetch and a timeout applied together, ORs to releasing, as wanted.
     wire [63:0]  cancel_at, alloc_at, replay_at, freed_at, release_at, full_at, filling_at, fetched_at;
     wire [63:0]  park_at, pop_at, drain_set_at, sent_at, drain_clear_at, raise_at, restore_at;
     wire [63:0]  block_at, expired_at;

@@ -119,7 +119,16 @@ module ctx_replay (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]   ends_count;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire         end_now = ends_valid && (committed == ends_head[7:0]) && !commit_now;
+    // The count compare after the FIFO's RAM read is registered. An end
+    // taken in the last clock is not taken again from the stale compare.
+    reg          end_ready;
+    reg          end_taken;
+    wire         end_now;
+    always @(posedge clk) begin
+        end_ready <= ends_valid && (committed == ends_head[7:0]);
+        end_taken <= end_now;
+    end
+    assign       end_now = end_ready && !end_taken && ends_valid && !commit_now;
     assign drain_set   = last_pop && walk_items;
     assign walk_end    = end_now && held_valid;
     assign drain_clear = end_now && !held_valid;

@@ -584,8 +584,12 @@ module ctx_unit (
             held_restore_value <= install_restore;
             cam_raise_held_q   <= cam_raise_held;
             cam_restore_held_q <= cam_restore_held;
-            cam_raise_q        <= cam_raise;
-            cam_restore_q      <= cam_restore;
+            // A value that is not held is never compared. Taking the
+            // front end's value then keeps synthesis from moving this
+            // register into the RAM's address, which would put the read
+            // and the compare in one clock.
+            cam_raise_q        <= cam_raise_held ? cam_raise : fe_value;
+            cam_restore_q      <= cam_restore_held ? cam_restore : fe_value;
         end
 
     // ------------------------------------------------------------------

@@ -53,7 +53,9 @@ module ctx_writeback (
     reg  [63:0]  old;
 
     // slot fields, one write a clock at the capture
+    (* ram_style = "distributed" *)
     reg  [15:0]  slot_conn [0:63];
+    (* ram_style = "distributed" *)
     reg  [7:0]   slot_mask [0:63];
     always @(posedge clk)
         if (capture_valid && capture_mask != 8'd0) begin
@@ -137,18 +139,29 @@ module ctx_writeback (
         .count (queue_count)
     );
 
-    // Slot fields of the queue head, read a clock before the send starts.
-    // The head only changes at a pop, which leaves the sender busy for more
-    // than a clock, so the registered copy is never stale when used.
+    // Slot fields of the queue head, read from a registered copy of the
+    // head so that two RAM reads never fall in one clock. A send starts only
+    // when the fields belong to the head shown now. A queued slot's fields
+    // never change, so an equal index is enough.
+    reg  [5:0]   head_slot;
+    reg  [5:0]   head_read_slot;
     reg  [15:0]  head_conn;
     reg  [7:0]   head_mask;
     always @(posedge clk) begin
-        head_conn <= slot_conn[queue_head];
-        head_mask <= slot_mask[queue_head];
+        if (rst) begin
+            head_slot      <= 6'd0;
+            head_read_slot <= 6'd0;
+        end else begin
+            head_slot      <= queue_valid ? queue_head : 6'd0;
+            head_read_slot <= head_slot;
+        end
+        head_conn <= slot_conn[head_slot];
+        head_mask <= slot_mask[head_slot];
     end
-    reg          head_fresh;
+    reg          head_seen;
     always @(posedge clk)
-        head_fresh <= queue_valid && !send_start && !(copy_end || resend) && (send_state == SEND_IDLE);
+        head_seen <= queue_valid;
+    wire         head_fresh = head_seen && (head_read_slot == queue_head);
 
     // A fetch goes out only behind every write-back that could be for its
     // connection: those queued by the send order, the one being copied and

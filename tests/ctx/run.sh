@@ -18,7 +18,7 @@ for tool in verilator iverilog vvp; do
     command -v $tool >/dev/null 2>&1 || fail "tool $tool missing"
 done
 
-sources="$(ls $rtl/*.v) $core/tcp_rx_update.v"
+sources="$(echo "$rtl"/*.v) $core/tcp_rx_update.v"
 
 if timeout 300 verilator --lint-only -Wall --top-module ctx_unit $sources >"$build/lint.log" 2>&1; then
     pass "lint ctx_unit"
