@@ -1072,8 +1072,10 @@ engines never in it. Fills, timeouts and frees are taken in cycles where the
 front end is idle or issuing, and a fill is not accepted while a miss
 timeout is being taken or applied. A fetch is taken in any cycle but the
 look and decision cycles, so the waiting entry it moves to fetching is
-settled before the next decision reads it. No two engine events can meet on
-one entry in a cycle, because each needs a different entry state.
+settled before the next decision reads it. No two engine events meet on one
+entry in a cycle, because each needs a different entry state, except a fetch
+and a miss timeout taken together. The entry then ends releasing, and the
+fetch's fill buffer is given back as for a timed-out fetch.
 
 Remove and insert
 -----------------
