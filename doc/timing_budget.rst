@@ -89,8 +89,8 @@ Data valid after RXC at our pin                1.0           (assumed)
 IDDRX1F setup, hold                            0.305, 0.197  Trellis
 Clock and data input buffer (cancel)           0.826..0.876  Trellis
 Clock pin to DCCA, port 0 / 1 / 2              0.250 /       nextpnr
-                                               0.973 ±0.194
-                                               / 1.164
+                                               0.946 /
+                                               1.164
 DCCA and primary network to top I/O cells      1.5           (assumed)
 Delay cell to IDDRX1F data pin                 0.100         nextpnr
 Tap size                                       0.025         (assumed)
@@ -100,16 +100,19 @@ Board skew, RXC to RXD and RX_CTL              ±0.05         (assumed)
 =============================================  ============  =============
 
 The delay for port n is the pin-to-DCCA route plus 1.5, less 0.100 and less
-0.054 to balance setup and hold, rounded to whole taps. For port 1 we take
-the midpoint of the two routed values and carry half their difference as an
-error.
+0.054 to balance setup and hold, rounded to whole taps. Port 1's buffer is
+placed by hand at X67/Y0/TDCC10 (a BEL attribute in ``toe_clocks``). Left
+to itself, nextpnr put it at TDCC4 on every seed but routed PCLKT1_1 to it in
+0.779 or 1.167 ns, depending on the build. At TDCC10 the route was 0.946 ns
+on each of six seeds of the I/O ring and three of the full flow's
+``io_ring.ys``, so the route no longer adds an error.
 
 ====  =================  ==========  =====================================  ============
 Port  Delay needed       Taps        Errors stacked                         Margin, each
                                                                             side
 ====  =================  ==========  =====================================  ============
 0     1.596              64          0.3 + 0.16 + 0.013 + 0.05              0.23
-1     2.319              93          0.3 + 0.194 + 0.23 + 0.013 + 0.05      -0.04
+1     2.292              92          0.3 + 0.23 + 0.013 + 0.05              0.16
 2     2.510              100         0.3 + 0.25 + 0.013 + 0.05              0.14
 3     0                  0           0.154 + 0.1 + 0.05                     0.45
 ====  =================  ==========  =====================================  ============
@@ -117,8 +120,7 @@ Port  Delay needed       Taps        Errors stacked                         Marg
 The margin on each side is half of the 2.0 ns eye less the 0.502 ns window
 of the IDDRX1F, 0.749, less the errors. Port 3 carries the uncompensated
 0.100 of the delay cell and the 0.054 offset, and a static phase error of
-PLL_LR of ±0.1 (assumed). Port 1 does not close when every
-error is at its worst at once, and none of the three closes if the primary
+PLL_LR of ±0.1 (assumed). None of ports 0 to 2 closes if the primary
 network is off by more than about half a nanosecond. The 1.5 ns figure is the
 weak point, because no tool on hand reports it. The taps must be confirmed on
 the first board by building bitstreams at several tap settings and finding

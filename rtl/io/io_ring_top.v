@@ -110,7 +110,7 @@ module io_ring_top (
     // Receive data delay per port, in taps of the input delay. Ports 0 to 2
     // match the primary clock insertion delay from their clock pin; port 3
     // needs none because PLL_LR removes it.
-    localparam [31:0] RX_DELAY_TAPS = {8'd0, 8'd100, 8'd93, 8'd64};
+    localparam [31:0] RX_DELAY_TAPS = {8'd0, 8'd100, 8'd92, 8'd64};
 
     genvar port;
     generate

@@ -45,7 +45,16 @@ module toe_clocks #(
     genvar port;
     generate
         for (port = 0; port < 3; port = port + 1) begin : rx_buffer
-            DCCA buffer (.CLKI(rxc_pad[port]), .CE(1'b1), .CLKO(clk_rx[port]));
+            if (port == 1) begin : fixed
+                // Placed by hand: with a free choice the router takes 0.78 or
+                // 1.17 ns from PCLKT1_1 to the buffer from one build to the
+                // next, and this buffer gives 0.946 ns on every seed, which
+                // DATA_DELAY_TAPS of port 1 is set for.
+                (* BEL = "X67/Y0/TDCC10" *)
+                DCCA buffer (.CLKI(rxc_pad[port]), .CE(1'b1), .CLKO(clk_rx[port]));
+            end else begin : free
+                DCCA buffer (.CLKI(rxc_pad[port]), .CE(1'b1), .CLKO(clk_rx[port]));
+            end
         end
     endgenerate
 

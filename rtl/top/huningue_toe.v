@@ -16,7 +16,7 @@
 module huningue_toe #(
     parameter MONITOR_WINDOW = 2500,
     parameter LINK_TRAIN_FAST = 0,
-    parameter [31:0] RX_DELAY_TAPS = {8'd0, 8'd100, 8'd93, 8'd64}
+    parameter [31:0] RX_DELAY_TAPS = {8'd0, 8'd100, 8'd92, 8'd64}
 ) (
     input  wire        ref_clk_25,
     input  wire        board_reset_n,

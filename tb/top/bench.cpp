@@ -37,7 +37,7 @@ Bench::Bench(Device* device) : device_(device) {
     // Receive clock routes of the timing budget (RGMII receive): pin to DCCA
     // plus 1.5 ns of primary network, port 1 at the midpoint of its two routes.
     // PLL_LR aligns port 3's clock with its pin.
-    static const ps_t clock_route[4] = {1750, 2473, 2664, 0};
+    static const ps_t clock_route[4] = {1750, 2446, 2664, 0};
     for (int p = 0; p < 4; p++) phy[p]->clock_route_delay = clock_route[p];
 }
 

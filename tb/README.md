@@ -26,7 +26,7 @@ frames as RGMII DDR with the clock a quarter period after the data, as an RGMII-
 PHY does, can stop its clock (a frame on the wire is then cut) and can assert RX_ER.
 The primitive models have no routing delay, so each PHY drives RXC later by the
 route of that port's receive clock to its IDDRX1F cells in the timing budget
-(1.750, 2.473 and 2.664 ns for ports 0 to 2, none for port 3 behind PLL_LR).
+(1.750, 2.446 and 2.664 ns for ports 0 to 2, none for port 3 behind PLL_LR).
 The data delay taps of `huningue_toe` are then tested against the delay they
 were set for, and `port_loop_top` uses the same taps.
 Its transmit side samples 2 ns after each TXC edge, checks preamble, SFD, FCS and the
