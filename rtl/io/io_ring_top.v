@@ -95,6 +95,9 @@ module io_ring_top (
         .rst_ref(rst_ref),
         .rst_rx(rst_rx),
         .rst_tx125(rst_tx125),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_tx125_port(),
+        /* verilator lint_on PINCONNECTEMPTY */
         .rst_sram(rst_sram),
         .rst_link_tx(rst_link_tx),
         .rst_link_rx(rst_link_rx),

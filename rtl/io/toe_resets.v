@@ -30,6 +30,7 @@ module toe_resets #(
     output wire       rst_ref,
     output wire [3:0] rst_rx,
     output wire       rst_tx125,
+    output wire [3:0] rst_tx125_port,
     output wire       rst_sram,
     output wire       rst_link_tx,
     output wire       rst_link_rx,
@@ -153,6 +154,18 @@ module toe_resets #(
         .reset_async(board_reset | ~lock_ul | request_level[REQUEST_TX125]),
         .rst(rst_tx125)
     );
+
+    // One more tx125 synchronizer for each port, so that no tx125 net joins
+    // the ports and each port's transmit logic can sit beside its own bank.
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : tx125_port_reset
+            reset_synchronizer sync (
+                .clk(clk_tx125),
+                .reset_async(board_reset | ~lock_ul | request_level[REQUEST_TX125]),
+                .rst(rst_tx125_port[index])
+            );
+        end
+    endgenerate
 
     reset_synchronizer sram_sync (
         .clk(clk_sram),

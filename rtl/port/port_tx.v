@@ -2,9 +2,11 @@
 // Port transmit unit: a 4 KB store-and-forward FIFO filled by the core with
 // whole frames, and a MAC that sends each one with preamble, padding to 64
 // bytes, FCS and the inter-frame gap. A record in the FIFO is one header word
-// (data word count and frame length) followed by the frame's words. An
-// rst_tx125 stops the frame on the wire and discards, and counts, every record
-// the FIFO held, so the core can account for each frame it handed over.
+// (data word count, frame length and a cut flag) followed by the frame's
+// words. An rst_tx125 stops the frame on the wire and discards, and counts,
+// every record the FIFO held, so the core can account for each frame it
+// handed over. A frame still being written when the core sees the reset is
+// published cut, and the reader discards and counts it the same way.
 module port_tx (
     input  wire        clk_tx125,
     input  wire        rst_tx125,
@@ -20,7 +22,8 @@ module port_tx (
     input  wire        fr_last,
     input  wire [10:0] fr_bytes,
     output reg  [31:0] frames_sent,
-    output reg  [31:0] frames_aborted
+    output reg  [31:0] frames_aborted,
+    output wire        tx_reset
 );
 
     localparam [8:0] MAX_WORDS = 9'd256;
@@ -46,6 +49,8 @@ module port_tx (
     port_sync #(.WIDTH(1)) tx_reset_core_sync (
         .clk (clk_core), .rst (1'b0), .in (rst_tx125), .out (tx_reset_core)
     );
+
+    assign tx_reset = tx_reset_core;
 
     port_sync #(.WIDTH(10)) release_core_sync (
         .clk (clk_core), .rst (restart_core), .in (release_gray), .out (release_sync)
@@ -90,6 +95,7 @@ module port_tx (
     reg  [9:0]  write_start;
     reg  [8:0]  word_count;
     reg         header_due;
+    reg         frame_cut;
     reg  [10:0] frame_length;
     reg  [9:0]  write_step;
     reg  [9:0]  write_gray;
@@ -117,25 +123,31 @@ module port_tx (
     reg [8:0]  mem_wr_addr;
     reg [63:0] mem_wr_data;
 
+    wire frame_open = word_count != 9'd0 || header_due;
+    wire cut_now    = frame_cut || (tx_reset_core && frame_open);
+
     always @(posedge clk_core) begin
         mem_wr_en <= 1'b0;
         if (pause != 2'd0)
             pause <= pause - 2'd1;
+        frame_cut <= cut_now && !header_due;
 
         if (restart_core) begin
             write_start <= 10'd0;
             word_count  <= 9'd0;
             header_due  <= 1'b0;
+            frame_cut   <= 1'b0;
             pause       <= 2'd0;
         end else if (rst_core) begin
             // a frame cut by the core reset is never published
             word_count <= 9'd0;
             header_due <= 1'b0;
+            frame_cut  <= 1'b0;
             pause      <= 2'd0;
         end else if (header_due) begin
             mem_wr_en   <= 1'b1;
             mem_wr_addr <= write_start[8:0];
-            mem_wr_data <= {44'd0, word_count, frame_length};
+            mem_wr_data <= {43'd0, cut_now, word_count, frame_length};
             write_start <= write_start + 10'd1 + {1'b0, word_count};
             word_count  <= 9'd0;
             header_due  <= 1'b0;
@@ -228,7 +240,7 @@ module port_tx (
     reg [9:0]  flush_target;
     reg        flushing;
     reg [3:0]  state;
-    reg [19:0] header;
+    reg [20:0] header;
     reg [10:0] length;
     reg [10:0] count;
     reg [2:0]  phase;
@@ -257,6 +269,10 @@ module port_tx (
     always @(posedge clk_tx125)
         flush_ahead <= flush_distance != 10'd0 && flush_distance <= 10'd512;
 
+    // A cut record is skipped as soon as its header is seen, which can take
+    // read_point past the published write pointer for a few clocks.
+    wire [9:0] waiting_words = write_point - read_point;
+
     // byte chosen this clock; the FCS is filled in one stage later
     reg  [7:0]  wire_byte;
     reg         wire_enable;
@@ -280,6 +296,7 @@ module port_tx (
     end
 
     wire        transmitting  = state == T_PREAMBLE || state == T_DATA || state == T_PAD || state == T_FCS;
+    wire        header_cut    = header[20];
     wire [8:0]  header_words  = header[19:11];
     wire [10:0] header_length = header[10:0];
 
@@ -315,7 +332,7 @@ module port_tx (
             end else begin
                 case (state)
                     T_IDLE:
-                        if (write_point != read_point) begin
+                        if (waiting_words != 10'd0 && !waiting_words[9]) begin
                             mem_rd_en   <= 1'b1;
                             mem_rd_addr <= read_point[8:0];
                             state       <= T_HEADER;
@@ -326,14 +343,14 @@ module port_tx (
                         state <= T_DECODE;
 
                     T_DECODE: begin
-                        header <= mem_rd_data[19:0];
+                        header <= mem_rd_data[20:0];
                         state  <= T_DECIDE;
                     end
 
                     T_DECIDE: begin
                         record_end <= read_point + 10'd1 + {1'b0, header_words};
                         length     <= header_length;
-                        if (rst_tx125 || (flushing && flush_ahead)) begin
+                        if (rst_tx125 || (flushing && flush_ahead) || header_cut) begin
                             read_point <= read_point + 10'd1 + {1'b0, header_words};
                             aborted    <= aborted + 32'd1;
                             state      <= T_IDLE;

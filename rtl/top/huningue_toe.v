@@ -62,7 +62,7 @@ module huningue_toe #(
     wire link_rx_ready;
     wire rst_ref;
     wire [3:0] rst_rx;
-    wire rst_tx125;
+    wire [3:0] rst_tx125;
     wire rst_sram;
     wire rst_link_tx;
     wire rst_link_rx;
@@ -112,7 +112,10 @@ module huningue_toe #(
         .reset_request(reset_request),
         .rst_ref(rst_ref),
         .rst_rx(rst_rx),
-        .rst_tx125(rst_tx125),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_tx125(),
+        /* verilator lint_on PINCONNECTEMPTY */
+        .rst_tx125_port(rst_tx125),
         .rst_sram(rst_sram),
         .rst_link_tx(rst_link_tx),
         .rst_link_rx(rst_link_rx),

@@ -18,7 +18,7 @@ module toe_core #(
     input  wire [3:0]   rx_er,
     input  wire [3:0]   rx_clock_ok,
     input  wire         clk_tx125,
-    input  wire         rst_tx125,
+    input  wire [3:0]   rst_tx125,
     output wire [31:0]  tx_data,
     output wire [3:0]   tx_en,
     output wire [3:0]   tx_er,
@@ -805,6 +805,8 @@ module toe_core #(
     wire [63:0] tx_credit_data;
     wire        tx_credit_last;
     wire        ack_flush_busy; // observed by the testbench only
+    wire [3:0]  tx_port_reset;
+    wire [3:0]  ack_dropped;    // held-ACK store full, per port; no statistics slot yet
 
     // The transmit counters have no statistics slots yet.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -835,6 +837,7 @@ module toe_core #(
         .link_cold_restart(link_cold_restart),
         .ack_flush(core_stopping),
         .ack_flush_busy(ack_flush_busy),
+        .port_reset(tx_port_reset),
         .dn_txf_valid(dn_txf_valid),
         .dn_txf_ready(dn_txf_ready),
         .dn_txf_data(dn_txf_data),
@@ -860,6 +863,7 @@ module toe_core #(
         .stat_ack_replaced(),
         .stat_ack_aborted(),
         .stat_ack_flushed(),
+        .stat_ack_dropped(ack_dropped),
         .stat_host_sent(),
         .stat_host_aborted(),
         .stat_raise_skipped()
@@ -879,7 +883,8 @@ module toe_core #(
                 .frames_sent(frames_sent[32 * port +: 32]),
                 .frames_aborted(frames_aborted[32 * port +: 32]),
                 .clk_tx125(clk_tx125),
-                .rst_tx125(rst_tx125),
+                .rst_tx125(rst_tx125[port]),
+                .tx_reset(tx_port_reset[port]),
                 .tx_data(tx_data[8 * port +: 8]),
                 .tx_en(tx_en[port]),
                 .tx_er(tx_er[port])

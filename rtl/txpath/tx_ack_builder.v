@@ -1,16 +1,20 @@
 `default_nettype none
-// Builds the 60-byte Ethernet/IPv4/TCP ACK from a held-ACK record. The two
-// checksums take four clocks while the previous ACK is still being sent, then
-// the frame is held in a register and sent as eight beats.
+// Builds the 60-byte Ethernet/IPv4/TCP ACK from a held-ACK record, which
+// arrives as four words. The two checksums take four clocks while the
+// previous ACK is still being sent, then the frame is held in a register and
+// sent as eight beats. While any port is in tx125 reset, a record in hand and
+// a frame not yet begun are dropped and counted.
 module tx_ack_builder (
     input  wire         clk,
     input  wire         rst,
 
-    input  wire         record_valid,
     output wire         record_ready,
-    input  wire [1:0]   record_port,
-    input  wire         record_duplicate,
-    input  wire [287:0] record_data,
+    input  wire         word_valid,
+    input  wire [1:0]   word_index,
+    input  wire [71:0]  word_data,
+    input  wire [1:0]   word_port,
+    input  wire         word_duplicate,
+    input  wire         resetting,
 
     output wire         out_valid,
     input  wire         out_ready,
@@ -19,7 +23,8 @@ module tx_ack_builder (
     output reg  [1:0]   out_port,
     output reg          out_duplicate,
 
-    output wire [3:0]   port_busy
+    output wire [3:0]   port_busy,
+    output reg  [1:0]   stat_flushed
 );
 
     function [15:0] swap16(input [15:0] value);
@@ -34,12 +39,23 @@ module tx_ack_builder (
         swap48 = {value[7:0], value[15:8], value[23:16], value[31:24], value[39:32], value[47:40]};
     endfunction
 
-    // record held during the checksum steps
+    // record held during the checksum steps, loaded a word at a time
     reg  [287:0] record;
     reg  [1:0]   record_held_port;
     reg          record_held_duplicate;
+    reg          receiving;
+    reg          record_cut;
     reg  [4:0]   step;
     wire         summing = step != 5'd0;
+
+    always @(posedge clk)
+        if (word_valid)
+            case (word_index)
+                2'd0: record[71:0]    <= word_data;
+                2'd1: record[143:72]  <= word_data;
+                2'd2: record[215:144] <= word_data;
+                default: record[287:216] <= word_data;
+            endcase
 
     wire [47:0] remote_mac  = record[287:240];
     wire [47:0] local_mac   = record[239:192];
@@ -110,34 +126,51 @@ module tx_ack_builder (
     reg          emitting;
     wire         summed = step == 5'd5;
     wire         load   = summed && (!emitting || (out_ready && beat == 3'd7));
+    wire         cut    = record_cut || resetting;
+    wire         unsent = emitting && beat == 3'd0 && resetting;
 
-    assign record_ready = !rst && !summing;
+    assign record_ready = !rst && !summing && !receiving;
     assign out_valid    = emitting;
     assign out_data     = beat == 3'd7 ? {32'd0, held_frame[479:448]} : held_frame[64*beat +: 64];
     assign out_last     = beat == 3'd7;
 
     always @(posedge clk) begin
+        stat_flushed <= 2'd0;
+
         if (rst) begin
-            step     <= 5'd0;
-            emitting <= 1'b0;
+            step      <= 5'd0;
+            receiving <= 1'b0;
+            emitting  <= 1'b0;
         end else begin
-            if (record_valid && record_ready) begin
-                record                <= record_data;
-                record_held_port      <= record_port;
-                record_held_duplicate <= record_duplicate;
-                step                  <= 5'd1;
+            if (word_valid && word_index == 2'd0) begin
+                receiving             <= 1'b1;
+                record_cut            <= resetting;
+                record_held_port      <= word_port;
+                record_held_duplicate <= word_duplicate;
+            end else if (receiving || summing) begin
+                record_cut <= cut;
+            end
+            if (word_valid && word_index == 2'd3) begin
+                receiving <= 1'b0;
+                step      <= 5'd1;
             end else if (summing && !summed) begin
                 step <= step + 5'd1;
+            end else if (summed && cut) begin
+                step            <= 5'd0;
+                stat_flushed[0] <= 1'b1;
             end else if (load) begin
                 step <= 5'd0;
             end
 
-            if (emitting && out_ready) begin
+            if (unsent) begin
+                emitting        <= 1'b0;
+                stat_flushed[1] <= 1'b1;
+            end else if (emitting && out_ready) begin
                 beat <= beat + 3'd1;
                 if (beat == 3'd7)
                     emitting <= 1'b0;
             end
-            if (load) begin
+            if (load && !cut) begin
                 held_frame    <= frame;
                 beat          <= 3'd0;
                 emitting      <= 1'b1;
@@ -147,7 +180,7 @@ module tx_ack_builder (
         end
     end
 
-    assign port_busy = ({4{summing}} & (4'b0001 << record_held_port)) |
+    assign port_busy = ({4{summing || receiving}} & (4'b0001 << record_held_port)) |
                        ({4{emitting}} & (4'b0001 << out_port));
 
 endmodule

@@ -1,10 +1,11 @@
 `default_nettype none
 // Held-ACK store with 128 slots. A request is written as a 288-bit record
-// into one of the slots and joins the held list in arrival order. The head of
-// the held list is released to its port's list once the retire pointer has
-// reached its ticket, and there a cumulative ACK kills an older queued one of
-// the same connection. The builder side pops a port's list and reads the
-// record back. Discarded tickets and cold restarts flush what is still held.
+// into a free slot and joins the held list in arrival order, or is dropped and
+// counted when no slot is free. The head of the held list is released to its
+// port's list once the retire pointer has reached its ticket. The pop side
+// takes a port's list head, discards it if a newer cumulative ACK of the same
+// connection was released behind it, and streams the record words to the
+// builder. Discards, cold restarts and tx125 resets flush what is held.
 module tx_ack_queue #(
     parameter FENCE_CYCLES = 512
 ) (
@@ -27,36 +28,38 @@ module tx_ack_queue #(
     input  wire         cold_restart,
     input  wire         flush_request,
     output wire         flush_busy,
+    input  wire [3:0]   port_reset,
 
     input  wire [3:0]   port_open,
     output wire [3:0]   port_waiting,
     output wire [3:0]   port_popped,
-    output reg          record_valid,
     input  wire         record_ready,
-    output reg  [1:0]   record_port,
-    output reg          record_duplicate,
-    output reg  [287:0] record_data,
+    output wire         word_valid,
+    output wire [1:0]   word_index,
+    output wire [71:0]  word_data,
+    output wire [1:0]   word_port,
+    output wire         word_duplicate,
 
     output reg  [3:0]   stat_replaced,
-    output reg          stat_flushed
+    output reg          stat_flushed,
+    output reg          stat_purged,
+    output reg  [3:0]   stat_dropped
 );
 
     localparam SLOTS = 128;
 
     wire request_take;
     wire request_store;
+    wire request_drop;
     reg  [1:0] write_step;
     reg  [6:0] write_slot;
     reg  [1:0] write_source;
 
     // ------------------------------------------------------------------
-    // slot state
-    reg [SLOTS-1:0] replaceable;
-    reg [SLOTS-1:0] dead;
-
-    // Free slots: never used ones first, then two free lists, one filled by
-    // the held-list flush and one by the pop side, so both can free a slot in
-    // the same clock.
+    // free slots
+    // Never used slots go first, then two free lists, one filled by the
+    // held-list flush and one by the pop side, so both can free a slot in the
+    // same clock.
     reg  [7:0] fresh;
     reg  [6:0] flush_free_ram [0:SLOTS-1];
     reg  [6:0] flush_free_write;
@@ -85,16 +88,10 @@ module tx_ack_queue #(
     wire [6:0] free_slot  = take_fresh ? fresh[6:0] :
                             take_flush ? flush_free_ram[flush_free_read] : pop_free_ram[pop_free_read];
 
-    // kind of each slot, read when it is popped
-    reg        duplicate_ram [0:SLOTS-1];
-    wire [6:0] duplicate_read;
-
-    always @(posedge clk)
-        if (request_store)
-            duplicate_ram[write_slot] <= request_duplicate;
-
     // ------------------------------------------------------------------
-    // record store, four words of 72 bits a slot
+    // slot contents
+    // record, four words of 72 bits a slot
+    (* no_rw_check *)
     reg [71:0] record_ram [0:511];
     reg        record_we;
     reg [8:0]  record_waddr;
@@ -110,31 +107,39 @@ module tx_ack_queue #(
             record_q <= record_ram[record_raddr];
     end
 
-    // connection and port of each slot, checked before a replacement
+    // kind of each slot
+    reg        duplicate_ram [0:SLOTS-1];
+
+    always @(posedge clk)
+        if (request_store)
+            duplicate_ram[write_slot] <= request_duplicate;
+
+    // port and connection of each released slot, written at release so that a
+    // slot still held never looks like a queued ACK
     (* ram_style = "distributed" *)
     reg [17:0] owner_ram [0:SLOTS-1];
-    reg        owner_we;
-    reg [6:0]  owner_waddr;
-    reg [17:0] owner_wdata;
+    wire       owner_we;
+    wire [6:0] owner_waddr;
+    wire [17:0] owner_wdata;
 
     always @(posedge clk)
         if (owner_we)
             owner_ram[owner_waddr] <= owner_wdata;
 
-    // newest queued cumulative ACK by connection[9:0]
+    // Newest released cumulative ACK by connection[9:0]. A release that meets
+    // the pop side's read of its entry may give either value, and both are safe.
+    (* no_rw_check *)
     reg  [6:0] newest_ram [0:1023];
     wire       newest_we;
     wire [9:0] newest_waddr;
     wire [6:0] newest_wdata;
-    wire       newest_re;
     wire [9:0] newest_raddr;
     reg  [6:0] newest_q;
 
     always @(posedge clk) begin
         if (newest_we)
             newest_ram[newest_waddr] <= newest_wdata;
-        if (newest_re)
-            newest_q <= newest_ram[newest_raddr];
+        newest_q <= newest_ram[newest_raddr];
     end
 
     // port lists, linked through the slots
@@ -212,15 +217,26 @@ module tx_ack_queue #(
     wire [15:0] head_conn_id   = head_copy[15:0];
 
     // ------------------------------------------------------------------
+    // tx125 reset: every ACK held or queued when a port's reset begins is
+    // flushed, in every port, so none from before the reset leaves after it
+    wire       resetting = |port_reset;
+    reg        resetting_before;
+    wire       purge_start = resetting && !resetting_before;
+    reg  [7:0] held_purge;
+
+    always @(posedge clk)
+        resetting_before <= !rst && resetting;
+
+    // ------------------------------------------------------------------
     // flush fence
     reg  [9:0] fence_count;
     reg  [9:0] flush_mark;
     wire       discard_now = retire_valid && retire_discarded;
-    wire       fence_start = cold_restart || flush_request || discard_now;
+    wire       fence_start = cold_restart || flush_request || discard_now || purge_start;
     wire       fenced      = fence_count != 10'd0;
     wire       flush_on    = fenced || fence_start;
     wire [9:0] mark_now    = discard_now ? retire_ticket :
-                             (cold_restart || flush_request) ? retire_pointer - 10'd1 : flush_mark;
+                             (cold_restart || flush_request || purge_start) ? retire_pointer - 10'd1 : flush_mark;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -240,7 +256,8 @@ module tx_ack_queue #(
     // head comes straight from the block RAM's output register
     wire [9:0] after_mark   = head_ticket - mark_now;
     wire [9:0] after_retire = head_ticket - retire_pointer;
-    wire       flush_now    = flush_on && after_mark != 10'd0 && !after_mark[9];
+    wire       flush_now    = (flush_on && after_mark != 10'd0 && !after_mark[9]) ||
+                              purge_start || held_purge != 8'd0;
     wire       free_now     = after_retire == 10'd0 || after_retire[9];
     reg        decided;
     reg        decided_flush;
@@ -252,21 +269,26 @@ module tx_ack_queue #(
     // ------------------------------------------------------------------
     // intake
     // The record is written from the request itself, one word a clock, and
-    // the request is taken with the last word, so no copy of it is kept.
-    wire        store_fresh = request_store && write_source == 2'd0;
-    wire        store_flush = request_store && write_source == 2'd1;
-    wire        store_pop   = request_store && write_source == 2'd2;
-    wire        write_open = request_valid && (fenced || free_valid || write_step != 2'd0);
+    // the request is taken with the last word, so no copy of it is kept. With
+    // no free slot the request is taken at once and dropped, so a full store
+    // never holds the context unit back.
+    wire store_fresh = request_store && write_source == 2'd0;
+    wire store_flush = request_store && write_source == 2'd1;
+    wire store_pop   = request_store && write_source == 2'd2;
+    wire write_open  = request_valid && (free_valid || write_step != 2'd0);
 
-    assign request_ready = !rst && (fenced ? (write_step == 2'd0 && !head_flush) : write_step == 2'd3);
+    assign request_ready = !rst && (fenced ? (write_step == 2'd0 && !head_flush) :
+                                    write_step == 2'd3 || (write_step == 2'd0 && !free_valid));
     assign request_take  = request_valid && request_ready;
-    assign request_store = request_take && !fenced;
+    assign request_store = request_take && !fenced && write_step == 2'd3;
+    assign request_drop  = request_take && !fenced && write_step == 2'd0;
 
     // ------------------------------------------------------------------
     // port lists
-    reg [6:0] list_head [0:3];
-    reg [6:0] list_tail [0:3];
-    reg [7:0] list_count [0:3];
+    reg  [6:0] list_head [0:3];
+    reg  [6:0] list_tail [0:3];
+    reg  [7:0] list_count [0:3];
+    reg  [7:0] list_purge [0:3];
 
     genvar p;
     generate
@@ -275,85 +297,78 @@ module tx_ack_queue #(
         end
     endgenerate
 
-    // The replacement takes four clocks: the table read, the owner read, the
-    // check and the kill. A pop of the old slot clears its replaceable bit in
-    // the clock after, which the kill looks at again, and a kill in that clock
-    // is dropped, so a slot being built never keeps a dead mark.
-    reg        check_valid;
-    reg [6:0]  check_slot;
-    reg [1:0]  check_port;
-    reg [15:0] check_conn_id;
-    reg        match_valid;
-    reg [6:0]  match_slot;
-    reg [6:0]  match_old;
-    reg [1:0]  match_port;
-    reg [15:0] match_conn_id;
-    reg        owner_valid;
-    reg [6:0]  owner_slot;
-    reg [6:0]  owner_old;
-    reg [1:0]  owner_port;
-    reg [15:0] owner_conn_id;
-    reg [17:0] owner_value;
-    reg        kill_valid;
-    reg [6:0]  kill_slot;
-    reg [1:0]  kill_port;
-    wire [17:0] old_owner = owner_ram[match_old];
-
     // ------------------------------------------------------------------
     // pop side
-    // A pop takes the head of a list picked from last clock's candidates, and
-    // the next clock looks at the slot's dead bit. A pick never follows a pop
-    // directly, so a stale candidate cannot pop an emptied list.
-    localparam [1:0] POP_IDLE = 2'd0, POP_CHECK = 2'd1, POP_READ = 2'd2, POP_HOLD = 2'd3;
-    reg  [1:0] pop_state;
-    reg  [3:0] candidates;
-    reg  [1:0] pop_port;
-    reg  [6:0] pop_slot;
-    reg  [2:0] pop_word;
-    reg  [1:0] pop_turn;
+    // A pop takes the head of a list picked from last clock's candidates. The
+    // next clock advances the list head and reads the slot's owner, the one
+    // after checks whether the newest cumulative ACK of that connection is a
+    // later slot of the same port, and a live record is then read to the
+    // builder once it has room. A pick never follows a pop directly.
+    localparam [2:0] POP_IDLE  = 3'd0,
+                     POP_CHECK = 3'd1,
+                     POP_MATCH = 3'd2,
+                     POP_WAIT  = 3'd3,
+                     POP_READ  = 3'd4;
+    reg  [2:0]  pop_state;
+    reg  [3:0]  candidates;
+    reg  [1:0]  pop_port;
+    reg  [6:0]  pop_slot;
+    reg         pop_advance;
+    reg         pop_purged;
+    reg  [17:0] pop_owner;
+    reg         pop_duplicate;
+    reg  [2:0]  pop_word;
+    reg  [1:0]  pop_turn;
 
-    reg  [3:0] pop_candidates;
     reg  [1:0] pop_pick;
     reg        pop_any;
     integer k;
     integer j;
 
     always @(*) begin
-        for (k = 0; k < 4; k = k + 1)
-            pop_candidates[k] = candidates[k];
         pop_any  = 1'b0;
         pop_pick = 2'd0;
         for (k = 3; k >= 0; k = k - 1)
-            if (pop_candidates[(pop_turn + k[1:0]) & 2'd3]) begin
+            if (candidates[(pop_turn + k[1:0]) & 2'd3]) begin
                 pop_any  = 1'b1;
                 pop_pick = pop_turn + k[1:0];
             end
     end
 
-    wire       pop_now       = pop_state == POP_IDLE && pop_any;
-    wire [6:0] pop_head      = list_head[pop_pick];
-    wire [6:0] pop_next      = link_ram[pop_head];
-    wire       kill_possible = owner_valid && owner_value == {owner_port, owner_conn_id} &&
-                               replaceable[owner_old] && owner_old != owner_slot;
+    wire        pop_now      = pop_state == POP_IDLE && pop_any;
+    wire [17:0] slot_owner   = owner_ram[pop_slot];
+    wire [17:0] newest_owner = owner_ram[newest_q];
+    wire        replaced     = !pop_duplicate && newest_q != pop_slot && newest_owner == pop_owner;
+    wire        pop_cut      = pop_purged || resetting;
+    wire        match_drop   = pop_state == POP_MATCH && (pop_cut || replaced);
+    wire        wait_drop    = pop_state == POP_WAIT && resetting;
 
     assign record_re    = pop_state == POP_READ && pop_word < 3'd4;
     assign record_raddr = {pop_slot, pop_word[1:0]};
 
-    // list append and the replacement table work in the clock of the event
+    // words leave the block RAM a clock after their read
+    assign word_valid     = pop_state == POP_READ && pop_word != 3'd0;
+    assign word_index     = pop_word[1:0] - 2'd1;
+    assign word_data      = record_q;
+    assign word_port      = pop_port;
+    assign word_duplicate = pop_duplicate;
+
+    // list append and the owner and newest tables work in the clock of the release
     assign link_we      = head_release && list_count[head_port] != 8'd0;
     assign link_waddr   = list_tail[head_port];
     assign link_wdata   = head_slot;
-    assign newest_re    = head_release && !head_duplicate;
-    assign newest_raddr = head_conn_id[9:0];
-    assign newest_we    = check_valid;
-    assign newest_waddr = check_conn_id[9:0];
-    assign newest_wdata = check_slot;
+    assign owner_we     = head_release;
+    assign owner_waddr  = head_slot;
+    assign owner_wdata  = {head_port, head_conn_id};
+    assign newest_we    = head_release && !head_duplicate;
+    assign newest_waddr = head_conn_id[9:0];
+    assign newest_wdata = head_slot;
+    assign newest_raddr = slot_owner[9:0];
 
     assign flush_free_push = head_flush;
     assign flush_free_slot = head_slot;
-    assign pop_free_push   = (pop_state == POP_CHECK && dead[pop_slot]) || (pop_state == POP_READ && pop_word == 3'd4);
+    assign pop_free_push   = match_drop || wait_drop || (pop_state == POP_READ && pop_word == 3'd4);
     assign pop_free_slot   = pop_slot;
-    assign duplicate_read  = pop_slot;
 
     assign port_popped[0] = pop_state != POP_IDLE && pop_port == 2'd0;
     assign port_popped[1] = pop_state != POP_IDLE && pop_port == 2'd1;
@@ -362,38 +377,37 @@ module tx_ack_queue #(
 
     // ------------------------------------------------------------------
     always @(posedge clk) begin
-        held_push      <= 1'b0;
-        record_we      <= 1'b0;
-        owner_we       <= 1'b0;
-        check_valid    <= 1'b0;
-        match_valid    <= 1'b0;
-        owner_valid    <= 1'b0;
-        kill_valid     <= 1'b0;
-        stat_replaced  <= 4'd0;
-        stat_flushed   <= 1'b0;
+        held_push     <= 1'b0;
+        record_we     <= 1'b0;
+        stat_replaced <= 4'd0;
+        stat_flushed  <= 1'b0;
+        stat_purged   <= 1'b0;
+        stat_dropped  <= 4'd0;
 
         if (rst) begin
-            fresh        <= 8'd0;
+            fresh             <= 8'd0;
             flush_free_write  <= 7'd0;
             flush_free_read   <= 7'd0;
             flush_free_stored <= 8'd0;
             pop_free_write    <= 7'd0;
             pop_free_read     <= 7'd0;
             pop_free_stored   <= 8'd0;
-            replaceable  <= {SLOTS{1'b0}};
-            dead         <= {SLOTS{1'b0}};
-            write_step   <= 2'd0;
-            decided      <= 1'b0;
-            pop_state    <= POP_IDLE;
-            pop_turn     <= 2'd0;
-            candidates   <= 4'd0;
-            record_valid <= 1'b0;
-            for (j = 0; j < 4; j = j + 1)
+            write_step        <= 2'd0;
+            decided           <= 1'b0;
+            held_purge        <= 8'd0;
+            pop_state         <= POP_IDLE;
+            pop_turn          <= 2'd0;
+            candidates        <= 4'd0;
+            for (j = 0; j < 4; j = j + 1) begin
                 list_count[j] <= 8'd0;
+                list_purge[j] <= 8'd0;
+            end
         end else begin
             // intake: one record word a clock, the slot chosen at the first
             if (request_take && fenced)
                 stat_flushed <= 1'b1;
+            if (request_drop)
+                stat_dropped[request_port] <= 1'b1;
             if (!fenced && write_open) begin
                 record_we    <= 1'b1;
                 record_waddr <= {write_step == 2'd0 ? free_slot : write_slot, write_step};
@@ -403,7 +417,7 @@ module tx_ack_queue #(
                     2'd2: record_wdata <= request_record[215:144];
                     default: record_wdata <= request_record[287:216];
                 endcase
-                write_step   <= write_step + 2'd1;
+                write_step <= write_step + 2'd1;
                 if (write_step == 2'd0) begin
                     write_slot   <= free_slot;
                     write_source <= take_fresh ? 2'd0 : take_flush ? 2'd1 : 2'd2;
@@ -414,9 +428,6 @@ module tx_ack_queue #(
             if (request_store) begin
                 if (store_fresh)
                     fresh <= fresh + 8'd1;
-                owner_we       <= 1'b1;
-                owner_waddr    <= write_slot;
-                owner_wdata    <= {request_port, request_conn_id};
                 held_push      <= 1'b1;
                 held_push_data <= {write_slot, request_ticket, request_port, request_duplicate, request_conn_id};
             end
@@ -424,6 +435,18 @@ module tx_ack_queue #(
             // held list head
             if (head_flush)
                 stat_flushed <= 1'b1;
+            decided         <= copy_valid && !decided;
+            decided_flush   <= flush_now;
+            decided_release <= !flush_now && free_now;
+            if (head_release)
+                list_tail[head_port] <= head_slot;
+
+            // the purge takes every entry the held list has after this clock
+            if (purge_start)
+                held_purge <= held_stored + {7'd0, head_valid} + {7'd0, held_push} + {7'd0, request_store}
+                            - {7'd0, held_pop};
+            else if (held_pop && held_purge != 8'd0)
+                held_purge <= held_purge - 8'd1;
 
             // free lists
             if (flush_free_push)
@@ -436,96 +459,69 @@ module tx_ack_queue #(
             if (store_pop)
                 pop_free_read <= pop_free_read + 7'd1;
             pop_free_stored <= pop_free_stored + {7'd0, pop_free_push} - {7'd0, store_pop};
-            decided         <= copy_valid && !decided;
-            decided_flush   <= flush_now;
-            decided_release <= !flush_now && free_now;
-            if (head_release) begin
-                list_tail[head_port] <= head_slot;
-                if (!head_duplicate) begin
-                    replaceable[head_slot] <= 1'b1;
-                    check_valid   <= 1'b1;
-                    check_slot    <= head_slot;
-                    check_port    <= head_port;
-                    check_conn_id <= head_conn_id;
-                end
-            end
 
-            // a newer cumulative ACK kills the queued one
-            if (check_valid) begin
-                match_valid   <= 1'b1;
-                match_slot    <= check_slot;
-                match_old     <= newest_q;
-                match_port    <= check_port;
-                match_conn_id <= check_conn_id;
-            end
-            if (match_valid) begin
-                owner_valid   <= 1'b1;
-                owner_slot    <= match_slot;
-                owner_old     <= match_old;
-                owner_port    <= match_port;
-                owner_conn_id <= match_conn_id;
-                owner_value   <= old_owner;
-            end
-            if (kill_possible) begin
-                kill_valid <= 1'b1;
-                kill_slot  <= owner_old;
-                kill_port  <= owner_port;
-            end
-            if (kill_valid && replaceable[kill_slot] && !(pop_state == POP_CHECK && pop_slot == kill_slot)) begin
-                dead[kill_slot]          <= 1'b1;
-                replaceable[kill_slot]   <= 1'b0;
-                stat_replaced[kill_port] <= 1'b1;
-            end
-
-            // pop, then the dead check
-            candidates <= port_waiting & port_open & {4{!pop_now}};
+            // pick, and a purged list is emptied whether its port is open or not
+            for (j = 0; j < 4; j = j + 1)
+                candidates[j] <= port_waiting[j] && (port_open[j] || list_purge[j] != 8'd0) && !pop_now;
             if (pop_now) begin
-                pop_turn              <= pop_pick + 2'd1;
-                pop_state             <= POP_CHECK;
-                pop_port              <= pop_pick;
-                pop_slot              <= pop_head;
-            end
-            if (pop_state == POP_CHECK) begin
-                replaceable[pop_slot] <= 1'b0;
-                if (dead[pop_slot]) begin
-                    dead[pop_slot] <= 1'b0;
-                    pop_state      <= POP_IDLE;
-                end else begin
-                    pop_state        <= POP_READ;
-                    pop_word         <= 3'd0;
-                    record_duplicate <= duplicate_ram[duplicate_read];
-                end
+                pop_turn    <= pop_pick + 2'd1;
+                pop_state   <= POP_CHECK;
+                pop_port    <= pop_pick;
+                pop_slot    <= list_head[pop_pick];
+                pop_advance <= list_count[pop_pick] != 8'd1;
+                pop_purged  <= list_purge[pop_pick] != 8'd0 || purge_start;
+            end else if (purge_start) begin
+                pop_purged  <= 1'b1;
             end
 
-            // list heads and counts
-            for (j = 0; j < 4; j = j + 1) begin
-                if (pop_now && pop_pick == j[1:0]) begin
-                    if (list_count[j] != 8'd1)
-                        list_head[j] <= pop_next;
-                    else if (head_release && head_port == j[1:0])
-                        list_head[j] <= head_slot;
-                end else if (head_release && head_port == j[1:0] && list_count[j] == 8'd0) begin
-                    list_head[j] <= head_slot;
+            case (pop_state)
+                POP_CHECK: begin
+                    if (pop_advance)
+                        list_head[pop_port] <= link_ram[pop_slot];
+                    pop_owner     <= slot_owner;
+                    pop_duplicate <= duplicate_ram[pop_slot];
+                    pop_state     <= POP_MATCH;
                 end
+                POP_MATCH:
+                    if (pop_cut) begin
+                        stat_purged <= 1'b1;
+                        pop_state   <= POP_IDLE;
+                    end else if (replaced) begin
+                        stat_replaced[pop_port] <= 1'b1;
+                        pop_state               <= POP_IDLE;
+                    end else begin
+                        pop_state <= POP_WAIT;
+                    end
+                POP_WAIT:
+                    if (resetting) begin
+                        stat_purged <= 1'b1;
+                        pop_state   <= POP_IDLE;
+                    end else if (record_ready) begin
+                        pop_state <= POP_READ;
+                        pop_word  <= 3'd0;
+                    end
+                POP_READ: begin
+                    pop_word <= pop_word + 3'd1;
+                    if (pop_word == 3'd4)
+                        pop_state <= POP_IDLE;
+                end
+                default: ;
+            endcase
+
+            // list heads, counts and purges
+            for (j = 0; j < 4; j = j + 1) begin
+                if (head_release && head_port == j[1:0] &&
+                    (list_count[j] == 8'd0 || (pop_now && pop_pick == j[1:0] && list_count[j] == 8'd1)))
+                    list_head[j] <= head_slot;
                 list_count[j] <= list_count[j]
                                + {7'd0, head_release && head_port == j[1:0]}
                                - {7'd0, pop_now && pop_pick == j[1:0]};
-            end
-
-            // record read, four words and one clock for the last
-            if (pop_state == POP_READ) begin
-                pop_word <= pop_word + 3'd1;
-                if (pop_word != 3'd0)
-                    record_data <= {record_q, record_data[287:72]};
-                if (pop_word == 3'd4) begin
-                    record_valid     <= 1'b1;
-                    record_port      <= pop_port;
-                    pop_state        <= POP_HOLD;
-                end
-            end
-            if (pop_state == POP_HOLD && record_ready) begin
-                record_valid <= 1'b0;
-                pop_state    <= POP_IDLE;
+                if (purge_start)
+                    list_purge[j] <= list_count[j]
+                                   + {7'd0, head_release && head_port == j[1:0]}
+                                   - {7'd0, pop_now && pop_pick == j[1:0]};
+                else if (pop_now && pop_pick == j[1:0] && list_purge[j] != 8'd0)
+                    list_purge[j] <= list_purge[j] - 8'd1;
             end
         end
     end

@@ -43,6 +43,7 @@ module tx_path #(
     input  wire         link_cold_restart,
     input  wire         ack_flush,
     output wire         ack_flush_busy,
+    input  wire [3:0]   port_reset,
 
     // TX_FRAME messages from link_rx
     input  wire         dn_txf_valid,
@@ -77,7 +78,8 @@ module tx_path #(
     output wire [3:0]   stat_duplicate_sent,
     output wire [3:0]   stat_ack_replaced,
     output wire [3:0]   stat_ack_aborted,
-    output wire         stat_ack_flushed,
+    output wire [2:0]   stat_ack_flushed,
+    output wire [3:0]   stat_ack_dropped,
     output wire [3:0]   stat_host_sent,
     output wire [3:0]   stat_host_aborted,
     output wire         stat_raise_skipped
@@ -117,11 +119,15 @@ module tx_path #(
     wire [3:0]   port_open;
     wire [3:0]   port_waiting;
     wire [3:0]   port_popped;
-    wire         record_valid;
     wire         record_ready;
-    wire [1:0]   record_port;
-    wire         record_duplicate;
-    wire [287:0] record_data;
+    wire         word_valid;
+    wire [1:0]   word_index;
+    wire [71:0]  word_data;
+    wire [1:0]   word_port;
+    wire         word_duplicate;
+    wire         queue_flushed;
+    wire         queue_purged;
+    wire [1:0]   builder_flushed;
 
     tx_ack_queue #(.FENCE_CYCLES(FENCE_CYCLES)) ack_queue (
         .clk               (clk),
@@ -140,16 +146,20 @@ module tx_path #(
         .cold_restart      (link_cold_restart),
         .flush_request     (ack_flush),
         .flush_busy        (ack_flush_busy),
+        .port_reset        (port_reset),
         .port_open         (port_open),
         .port_waiting      (port_waiting),
         .port_popped       (port_popped),
-        .record_valid      (record_valid),
         .record_ready      (record_ready),
-        .record_port       (record_port),
-        .record_duplicate  (record_duplicate),
-        .record_data       (record_data),
+        .word_valid        (word_valid),
+        .word_index        (word_index),
+        .word_data         (word_data),
+        .word_port         (word_port),
+        .word_duplicate    (word_duplicate),
         .stat_replaced     (stat_ack_replaced),
-        .stat_flushed      (stat_ack_flushed)
+        .stat_flushed      (queue_flushed),
+        .stat_purged       (queue_purged),
+        .stat_dropped      (stat_ack_dropped)
     );
 
     // ------------------------------------------------------------------
@@ -165,19 +175,26 @@ module tx_path #(
     tx_ack_builder builder (
         .clk              (clk),
         .rst              (rst),
-        .record_valid     (record_valid),
         .record_ready     (record_ready),
-        .record_port      (record_port),
-        .record_duplicate (record_duplicate),
-        .record_data      (record_data),
+        .word_valid       (word_valid),
+        .word_index       (word_index),
+        .word_data        (word_data),
+        .word_port        (word_port),
+        .word_duplicate   (word_duplicate),
+        .resetting        (|port_reset),
         .out_valid        (ack_valid),
         .out_ready        (ack_ready),
         .out_data         (ack_data),
         .out_last         (ack_last),
         .out_port         (ack_port),
         .out_duplicate    (ack_duplicate),
-        .port_busy        (builder_busy)
+        .port_busy        (builder_busy),
+        .stat_flushed     (builder_flushed)
     );
+
+    // ACKs flushed in this clock
+    assign stat_ack_flushed = {2'd0, queue_flushed} + {2'd0, queue_purged} +
+                              {2'd0, builder_flushed[0]} + {2'd0, builder_flushed[1]};
 
     // ------------------------------------------------------------------
     // host frames

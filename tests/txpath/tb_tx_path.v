@@ -83,8 +83,10 @@ module tb_tx_path;
     wire [7:0]   tx_buffers;
 
     wire [3:0]   stat_ack_sent, stat_duplicate_sent, stat_ack_replaced, stat_ack_aborted;
-    wire [3:0]   stat_host_sent, stat_host_aborted;
-    wire         stat_ack_flushed, stat_raise_skipped;
+    wire [3:0]   stat_host_sent, stat_host_aborted, stat_ack_dropped;
+    wire [2:0]   stat_ack_flushed;
+    wire         stat_raise_skipped;
+    wire [3:0]   port_reset;
 
     tx_path #(
         .QUIET_CYCLES    (QUIET),
@@ -103,6 +105,7 @@ module tb_tx_path;
         .dlv_done_valid (dlv_done_valid), .dlv_done_ready (dlv_done_ready),
         .dlv_done_ticket (dlv_done_ticket), .dlv_done_discarded (dlv_done_discarded),
         .link_cold_restart (link_cold_restart), .ack_flush (ack_flush), .ack_flush_busy (ack_flush_busy),
+        .port_reset (port_reset),
         .dn_txf_valid (dn_txf_valid), .dn_txf_ready (dn_txf_ready),
         .dn_txf_data (dn_txf_data), .dn_txf_last (dn_txf_last),
         .raise_valid (raise_valid), .raise_ready (raise_ready),
@@ -114,7 +117,7 @@ module tb_tx_path;
         .credit_last (credit_last), .tx_buffers (tx_buffers),
         .stat_ack_sent (stat_ack_sent), .stat_duplicate_sent (stat_duplicate_sent),
         .stat_ack_replaced (stat_ack_replaced), .stat_ack_aborted (stat_ack_aborted),
-        .stat_ack_flushed (stat_ack_flushed), .stat_host_sent (stat_host_sent),
+        .stat_ack_flushed (stat_ack_flushed), .stat_ack_dropped (stat_ack_dropped), .stat_host_sent (stat_host_sent),
         .stat_host_aborted (stat_host_aborted), .stat_raise_skipped (stat_raise_skipped)
     );
 
@@ -129,7 +132,8 @@ module tb_tx_path;
                 .clk_core (clk), .rst_core (rst),
                 .fr_valid (fr_valid[gp]), .fr_ready (fr_ready[gp]), .fr_data (fr_data[64*gp +: 64]),
                 .fr_last (fr_last[gp]), .fr_bytes (fr_bytes[11*gp +: 11]),
-                .frames_sent (frames_sent[32*gp +: 32]), .frames_aborted (frames_aborted[32*gp +: 32])
+                .frames_sent (frames_sent[32*gp +: 32]), .frames_aborted (frames_aborted[32*gp +: 32]),
+                .tx_reset (port_reset[gp])
             );
         end
     endgenerate
@@ -311,6 +315,8 @@ module tb_tx_path;
     // statistics
     integer count_ack_sent = 0, count_duplicate_sent = 0, count_replaced = 0, count_flushed = 0;
     integer count_ack_aborted = 0, count_host_sent = 0, count_host_aborted = 0, count_skipped = 0;
+    integer count_dropped = 0;
+    integer count_dropped_port [0:3];
     integer sp;
     always @(negedge clk) begin
         for (sp = 0; sp < 4; sp = sp + 1) begin
@@ -320,6 +326,8 @@ module tb_tx_path;
             count_ack_aborted    = count_ack_aborted + stat_ack_aborted[sp];
             count_host_sent      = count_host_sent + stat_host_sent[sp];
             count_host_aborted   = count_host_aborted + stat_host_aborted[sp];
+            count_dropped        = count_dropped + stat_ack_dropped[sp];
+            count_dropped_port[sp] = count_dropped_port[sp] + stat_ack_dropped[sp];
         end
         count_flushed = count_flushed + stat_ack_flushed;
         count_skipped = count_skipped + stat_raise_skipped;
@@ -548,6 +556,7 @@ module tb_tx_path;
             host_order_count[i] = 0;
             credit_messages[i] = 0;
             credit_count[i] = 0;
+            count_dropped_port[i] = 0;
         end
         ticket = 0;
 
@@ -700,6 +709,69 @@ module tb_tx_path;
         send_host_frame(id, 1'b0, 16'd0);
         wait_cycles(600);
         check(credit_count[1] == base_count + 4 && host_bad == 0, "host frames flow after the tx125 reset");
+
+        // tx125 reset with ACKs in the port, in its list and held: all flushed and counted
+        t0 = ticket;
+        ticket = ticket + 1;
+        before_flushed = count_flushed;
+        before_dup = count_ack_aborted;
+        n = count_host_aborted;
+        make_host_frame(2, 0, 5, 32'h7300_0000, 8'h18, 1400, id);
+        send_host_frame(id, 1'b0, 16'd0);
+        host_order_count[2] = host_order_count[2] - 1;
+        for (i = 0; i < 12; i = i + 1)
+            issue_ack(2'd2, 16'd720 + i, 1'b0, 32'h7300_0001 + i, t0);
+        for (i = 0; i < 3; i = i + 1)
+            issue_ack(i, 16'd740 + i, 1'b1, 32'h7400_0001 + i, t0 + 1);
+        wait_cycles(200);
+        base_count = acks_seen;
+        rst_tx125 = 1'b1;
+        wait_cycles(40);
+        rst_tx125 = 1'b0;
+        report_done(t0, 1'b0);
+        wait_cycles(FENCE + 600);
+        n = count_host_aborted - n;
+        $display("tb: tx125 reset: %0d ACKs handed before, %0d after, %0d aborted, %0d flushed, %0d host aborted",
+                 base_count, acks_seen - base_count, count_ack_aborted - before_dup, count_flushed - before_flushed, n);
+        id2 = 0;
+        for (i = 0; i < 12; i = i + 1)
+            id2 = id2 + seen_ack(16'd720 + i, 32'h7300_0001 + i);
+        check(acks_seen == base_count && id2 >= 8 && count_ack_aborted - before_dup == id2 &&
+              count_flushed - before_flushed == 15 - id2 && n == 1,
+              "tx125 reset flushes ACKs held, queued and in the port, counted");
+        issue_ack(2'd2, 16'd750, 1'b0, 32'h7500_0001, ticket[9:0]);
+        wait_cycles(300);
+        check(seen_ack(16'd750, 32'h7500_0001) == 1 && acks_seen == base_count + 1,
+              "ACKs flow after the tx125 reset, none from before it");
+
+        // a full held-ACK store takes a new request at once, drops it and counts it by port
+        t0 = ticket;
+        ticket = ticket + 1;
+        n = count_dropped;
+        for (i = 0; i < 128; i = i + 1)
+            issue_ack(i % 4, 16'd1000 + i, 1'b1, 32'h9000_0000 + i, t0 + 1);
+        id2 = 0;
+        for (i = 0; i < 8; i = i + 1) begin
+            t0 = cycle;
+            issue_ack(i % 4, 16'd1200 + i, 1'b1, 32'h9100_0000 + i, ticket[9:0]);
+            if (accepted_cycle - t0 > 1)
+                id2 = id2 + 1;
+        end
+        wait_cycles(2);
+        $display("tb: full store: %0d dropped (%0d %0d %0d %0d), %0d slow", count_dropped - n,
+                 count_dropped_port[0], count_dropped_port[1], count_dropped_port[2], count_dropped_port[3], id2);
+        check(count_dropped - n == 8 && id2 == 0 && count_dropped_port[0] == 2 && count_dropped_port[1] == 2 &&
+              count_dropped_port[2] == 2 && count_dropped_port[3] == 2,
+              "full held-ACK store drops a new ACK at once, counted by port");
+        report_done(ticket - 1, 1'b0);
+        wait_cycles(3000);
+        n = 0;
+        id2 = 0;
+        for (i = 0; i < 128; i = i + 1)
+            n = n + (seen_ack(16'd1000 + i, 32'h9000_0000 + i) == 1);
+        for (i = 0; i < 8; i = i + 1)
+            id2 = id2 + seen_ack(16'd1200 + i, 32'h9100_0000 + i);
+        check(n == 128 && id2 == 0, "held ACKs leave once their ticket retires, dropped ones never");
 
         // core reset in mid-traffic, then a request in the first clock after it
         t0 = ticket;

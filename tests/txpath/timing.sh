@@ -1,14 +1,15 @@
 #!/bin/sh
-# Synthesizes tx_path alone and places and routes it out of context, results in build/txpath/pnr.
+# Synthesizes tx_path alone and places and routes it out of context, results in build/txpath/pnr-<seed>.
 # Usage: tests/txpath/timing.sh [seed]
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${BUILD:-$root/build}/txpath/pnr
-mkdir -p "$out"
 seed=${1:-1}
+out=${BUILD:-$root/build}/txpath/pnr-$seed
+mkdir -p "$out"
 
 timeout 1200 yosys -q -l "$out/synth.log" \
-    -p "read_verilog $root/rtl/txpath/*.v; synth_ecp5 -top tx_path -json $out/tx_path.json; stat" > /dev/null
+    -p "read_verilog $root/rtl/txpath/*.v; synth_ecp5 -nowidelut -top tx_path -json $out/tx_path.json; stat" > /dev/null
+grep -E "^ +[0-9]+ +(LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF)$" "$out/synth.log"
 
 # a missed target makes nextpnr exit non-zero, and the figures are still in the log
 status=0
