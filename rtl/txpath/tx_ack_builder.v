@@ -180,8 +180,27 @@ module tx_ack_builder (
         end
     end
 
-    assign port_busy = ({4{summing || receiving}} & (4'b0001 << record_held_port)) |
-                       ({4{emitting}} & (4'b0001 << out_port));
+    // the ports in use, kept as registers because a host frame's start waits on them
+    reg [3:0] record_busy;
+    reg [3:0] emit_busy;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            record_busy <= 4'd0;
+            emit_busy   <= 4'd0;
+        end else begin
+            if (word_valid && word_index == 2'd0)
+                record_busy <= 4'b0001 << word_port;
+            else if (summed && (cut || load))
+                record_busy <= 4'd0;
+            if (load && !cut)
+                emit_busy <= 4'b0001 << record_held_port;
+            else if (unsent || (emitting && out_ready && beat == 3'd7))
+                emit_busy <= 4'd0;
+        end
+    end
+
+    assign port_busy = record_busy | emit_busy;
 
 endmodule
 `default_nettype wire

@@ -300,15 +300,18 @@ module tx_ack_queue #(
     // ------------------------------------------------------------------
     // pop side
     // A pop takes the head of a list picked from last clock's candidates. The
-    // next clock advances the list head and reads the slot's owner, the one
-    // after checks whether the newest cumulative ACK of that connection is a
-    // later slot of the same port, and a live record is then read to the
-    // builder once it has room. A pick never follows a pop directly.
-    localparam [2:0] POP_IDLE  = 3'd0,
-                     POP_CHECK = 3'd1,
-                     POP_MATCH = 3'd2,
-                     POP_WAIT  = 3'd3,
-                     POP_READ  = 3'd4;
+    // next clock advances the list head and reads the slot's owner, and the
+    // three after look up the newest cumulative ACK of that connection and
+    // check whether it is a later slot of the same port. A live record is
+    // then read to the builder once it has room. A pick never follows a pop
+    // directly.
+    localparam [2:0] POP_IDLE    = 3'd0,
+                     POP_CHECK   = 3'd1,
+                     POP_MATCH   = 3'd2,
+                     POP_COMPARE = 3'd3,
+                     POP_DECIDE  = 3'd4,
+                     POP_WAIT    = 3'd5,
+                     POP_READ    = 3'd6;
     reg  [2:0]  pop_state;
     reg  [3:0]  candidates;
     reg  [1:0]  pop_port;
@@ -319,6 +322,8 @@ module tx_ack_queue #(
     reg         pop_duplicate;
     reg  [2:0]  pop_word;
     reg  [1:0]  pop_turn;
+    reg  [6:0]  newest_copy;
+    reg         pop_replaced;
 
     reg  [1:0] pop_pick;
     reg        pop_any;
@@ -335,12 +340,14 @@ module tx_ack_queue #(
             end
     end
 
+    // one read port serves both owner reads, so the table is not doubled
     wire        pop_now      = pop_state == POP_IDLE && pop_any;
-    wire [17:0] slot_owner   = owner_ram[pop_slot];
-    wire [17:0] newest_owner = owner_ram[newest_q];
-    wire        replaced     = !pop_duplicate && newest_q != pop_slot && newest_owner == pop_owner;
+    wire [17:0] owner_read   = owner_ram[pop_state == POP_COMPARE ? newest_copy : pop_slot];
+    wire [17:0] slot_owner   = owner_read;
+    wire [17:0] newest_owner = owner_read;
+    wire        replaced     = !pop_duplicate && newest_copy != pop_slot && newest_owner == pop_owner;
     wire        pop_cut      = pop_purged || resetting;
-    wire        match_drop   = pop_state == POP_MATCH && (pop_cut || replaced);
+    wire        match_drop   = pop_state == POP_DECIDE && (pop_cut || pop_replaced);
     wire        wait_drop    = pop_state == POP_WAIT && resetting;
 
     assign record_re    = pop_state == POP_READ && pop_word < 3'd4;
@@ -482,11 +489,20 @@ module tx_ack_queue #(
                     pop_duplicate <= duplicate_ram[pop_slot];
                     pop_state     <= POP_MATCH;
                 end
-                POP_MATCH:
+                // the block RAM's output is copied first, because it is slow
+                POP_MATCH: begin
+                    newest_copy <= newest_q;
+                    pop_state   <= POP_COMPARE;
+                end
+                POP_COMPARE: begin
+                    pop_replaced <= replaced;
+                    pop_state    <= POP_DECIDE;
+                end
+                POP_DECIDE:
                     if (pop_cut) begin
                         stat_purged <= 1'b1;
                         pop_state   <= POP_IDLE;
-                    end else if (replaced) begin
+                    end else if (pop_replaced) begin
                         stat_replaced[pop_port] <= 1'b1;
                         pop_state               <= POP_IDLE;
                     end else begin

@@ -40,8 +40,8 @@ module tx_host_frame (
     reg  [3:0] beat_index;
     reg        beat_overflow;
 
-    // raise segment_sequence: held, compute, add, offer, done
-    localparam [2:0] R_WAIT = 3'd0, R_CHECK = 3'd1, R_ADD = 3'd2, R_OFFER = 3'd3, R_DONE = 3'd4;
+    // raise steps: held, check in two steps, add, offer, done
+    localparam [2:0] R_WAIT = 3'd0, R_CHECK = 3'd1, R_ADD = 3'd2, R_OFFER = 3'd3, R_DONE = 3'd4, R_SHAPE = 3'd5;
     reg  [2:0] raise_state;
 
     wire header_take = !body && in_valid && (in_last || start_open[in_data[47:46]]);
@@ -113,11 +113,13 @@ module tx_host_frame (
     // header checks and the raise value
     wire [5:0]  tcp_header = {data_offset, 2'b00};
     wire [11:0] headers    = {6'd0, ip_header} + {6'd0, tcp_header};
-    wire        shape_ok   = ethertype == 16'h0800 && version_ihl[7:4] == 4'd4 && version_ihl[3:0] >= 4'd5 &&
-                             protocol == 8'd6 && data_offset >= 4'd5 &&
-                             {9'd0, tcp_offset} + 16'd20 <= {5'd0, out_bytes} &&
-                             {4'd0, headers} <= total_length;
+    wire        type_ok    = ethertype == 16'h0800 && version_ihl[7:4] == 4'd4 && version_ihl[3:0] >= 4'd5 &&
+                             protocol == 8'd6 && data_offset >= 4'd5;
 
+    reg        type_good;
+    reg        length_good;
+    reg [11:0] headers_held;
+    reg [15:0] total_held;
     reg        shape_good;
     reg [15:0] payload;
     reg [31:0] segment_sequence;
@@ -155,10 +157,17 @@ module tx_host_frame (
                     if (body && in_valid && in_last)
                         raise_state <= R_CHECK;
                 R_CHECK: begin
-                    shape_good  <= shape_ok;
-                    payload     <= total_length - {4'd0, headers};
-                    segment_sequence    <= {seq0, seq1, seq2, seq3};
-                    control     <= syn_fin;
+                    type_good        <= type_ok;
+                    length_good      <= {9'd0, tcp_offset} + 16'd20 <= {5'd0, out_bytes};
+                    headers_held     <= headers;
+                    total_held       <= total_length;
+                    segment_sequence <= {seq0, seq1, seq2, seq3};
+                    control          <= syn_fin;
+                    raise_state      <= R_SHAPE;
+                end
+                R_SHAPE: begin
+                    shape_good  <= type_good && length_good && {4'd0, headers_held} <= total_held;
+                    payload     <= total_held - {4'd0, headers_held};
                     raise_state <= R_ADD;
                 end
                 R_ADD: begin

@@ -235,7 +235,7 @@ module tx_path #(
     wire [3:0]  room;
     wire [19:0] ack_outstanding;
     wire [19:0] host_outstanding;
-    wire [127:0] freed;
+    wire [3:0]  freed;
     wire [3:0]  handed;
     wire [7:0]  handed_kind;
 
@@ -273,7 +273,7 @@ module tx_path #(
                 .room                (room[p]),
                 .ack_outstanding     (ack_outstanding[5*p +: 5]),
                 .host_outstanding    (host_outstanding[5*p +: 5]),
-                .freed               (freed[32*p +: 32]),
+                .freed               (freed[p]),
                 .stat_ack_sent       (stat_ack_sent[p]),
                 .stat_duplicate_sent (stat_duplicate_sent[p]),
                 .stat_ack_aborted    (stat_ack_aborted[p]),
@@ -285,44 +285,56 @@ module tx_path #(
 
     // ------------------------------------------------------------------
     // TX_CREDIT, at most one a port every CREDIT_INTERVAL clocks
+    // Each port counts the buffers freed since its last TX_CREDIT, and the
+    // cumulative counts sit in a small RAM. The ports are visited in turn, one
+    // a clock, and a port that is due adds its count to its total and sends it.
     reg  [1:0]  credit_turn;
-    reg  [1:0]  credit_pick;
-    reg         credit_any;
+    reg  [31:0] total_ram [0:3];
+    reg  [3:0]  total_valid;
+    wire [31:0] total_now = total_valid[credit_turn] ? total_ram[credit_turn] : 32'd0;
     wire [3:0]  credit_due;
-    wire        credit_send = !credit_valid && credit_any;
-    integer k;
+    wire [31:0] pending_all;
+    wire [7:0]  pending_now = pending_all[8*credit_turn +: 8];
+    wire        credit_send = !credit_valid && credit_due[credit_turn];
+    wire [31:0] total_next  = total_now + {24'd0, pending_now};
+
+    always @(posedge clk)
+        if (credit_send)
+            total_ram[credit_turn] <= total_next;
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : credit
-            reg  [31:0] reported;
-            reg  [7:0]  interval;
-            reg         announce;
-            reg         synced_before;
-            reg         changed;
-            wire        sent_here = credit_send && credit_pick == p;
+            reg  [7:0] pending;
+            reg  [7:0] interval;
+            reg        announce;
+            reg        synced_before;
+            reg        due;
+            wire       sent_here = credit_send && credit_turn == p;
 
             // After a cold restart the host waits for a port's first count and
             // takes it as its base, so that count is held back until the port
-            // is empty.
-            assign credit_due[p] = synced[p] && interval == 8'd0 &&
-                                   (announce ? (host_outstanding[5*p +: 5] == 5'd0 && !host_active[p]) : changed);
+            // is empty. The flag is a clock late, which is safe because the
+            // turn comes back to a port only four clocks after it sent.
+            assign credit_due[p] = due;
+            assign pending_all[8*p +: 8] = pending;
 
             always @(posedge clk) begin
                 if (rst) begin
-                    reported      <= 32'd0;
+                    pending       <= 8'd0;
                     interval      <= 8'd0;
                     announce      <= 1'b0;
                     synced_before <= 1'b0;
-                    changed       <= 1'b0;
+                    due           <= 1'b0;
                 end else begin
                     synced_before <= synced[p];
-                    changed       <= freed[32*p +: 32] != reported && !sent_here;
-                    if (sent_here) begin
-                        reported <= freed[32*p +: 32];
+                    due           <= synced[p] && interval == 8'd0 && !sent_here &&
+                                     (announce ? (host_outstanding[5*p +: 5] == 5'd0 && !host_active[p]) :
+                                                 pending != 8'd0);
+                    pending       <= (sent_here ? 8'd0 : pending) + {7'd0, freed[p]};
+                    if (sent_here)
                         interval <= CREDIT_INTERVAL[7:0];
-                    end else if (interval != 8'd0) begin
+                    else if (interval != 8'd0)
                         interval <= interval - 8'd1;
-                    end
                     if (link_cold_restart || (synced[p] && !synced_before))
                         announce <= 1'b1;
                     else if (sent_here || !synced[p])
@@ -332,27 +344,19 @@ module tx_path #(
         end
     endgenerate
 
-    always @(*) begin
-        credit_any  = 1'b0;
-        credit_pick = 2'd0;
-        for (k = 3; k >= 0; k = k - 1)
-            if (credit_due[(credit_turn + k[1:0]) & 2'd3]) begin
-                credit_any  = 1'b1;
-                credit_pick = credit_turn + k[1:0];
-            end
-    end
-
     always @(posedge clk) begin
         if (rst) begin
             credit_valid <= 1'b0;
             credit_turn  <= 2'd0;
+            total_valid  <= 4'd0;
         end else begin
+            credit_turn <= credit_turn + 2'd1;
             if (credit_valid && credit_ready)
                 credit_valid <= 1'b0;
             if (credit_send) begin
-                credit_valid <= 1'b1;
-                credit_data  <= {4'd8, 12'd0, credit_pick, 14'd0, freed[32*credit_pick +: 32]};
-                credit_turn  <= credit_pick + 2'd1;
+                credit_valid             <= 1'b1;
+                credit_data              <= {4'd8, 12'd0, credit_turn, 14'd0, total_next};
+                total_valid[credit_turn] <= 1'b1;
             end
         end
     end

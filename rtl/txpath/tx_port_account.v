@@ -2,7 +2,7 @@
 // Follows the frames handed to one port_tx. The kind of each frame is queued
 // when its last beat is taken, and the port's sent and aborted counts retire
 // the queue in order, one frame a clock, which gives the ACK and host frame
-// statistics and the cumulative count of freed host buffers. After a reset the
+// statistics and a pulse for each freed host buffer. After a reset the
 // port may still be sending frames from before it, so nothing is handed to
 // the port until its counts have stood still for QUIET_CYCLES.
 module tx_port_account #(
@@ -20,7 +20,7 @@ module tx_port_account #(
     output wire        room,
     output reg  [4:0]  ack_outstanding,
     output reg  [4:0]  host_outstanding,
-    output reg  [31:0] freed,
+    output reg         freed,
 
     output reg         stat_ack_sent,
     output reg         stat_duplicate_sent,
@@ -57,6 +57,7 @@ module tx_port_account #(
             kinds[kind_write] <= handed_kind;
 
     always @(posedge clk) begin
+        freed               <= 1'b0;
         stat_ack_sent       <= 1'b0;
         stat_duplicate_sent <= 1'b0;
         stat_ack_aborted    <= 1'b0;
@@ -71,7 +72,6 @@ module tx_port_account #(
             kind_count       <= 5'd0;
             ack_outstanding  <= 5'd0;
             host_outstanding <= 5'd0;
-            freed            <= 32'd0;
             seen_sent        <= frames_sent;
             seen_aborted     <= frames_aborted;
         end else if (!synced) begin
@@ -98,11 +98,10 @@ module tx_port_account #(
             ack_outstanding  <= ack_outstanding + {4'd0, handed_ack} - {4'd0, retire_ack};
             host_outstanding <= host_outstanding + {4'd0, handed_host} - {4'd0, retire_host};
 
-            if (retire_host)
-                freed <= freed + 32'd1;
             stat_ack_sent       <= retire_ack && sent_step;
             stat_duplicate_sent <= retire && sent_step && retire_kind == KIND_DUPLICATE;
             stat_ack_aborted    <= retire_ack && aborted_step;
+            freed               <= retire_host;
             stat_host_sent      <= retire_host && sent_step;
             stat_host_aborted   <= retire_host && aborted_step;
         end
