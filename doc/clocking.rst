@@ -214,7 +214,7 @@ Reset          Asserted by                                                      
 =============  =========================================================================  ===========
 rst_rx[n]      board reset, rx n clock monitor (lost, or more than 1% off), for n = 3     0 to 3
                also PLL_LR unlocked, core request
-rst_tx125      board reset, PLL_UL unlocked, core request                                 4
+rst_tx125[n]   board reset, PLL_UL unlocked, core request (one synchronizer per port)     4
 rst_sram       board reset, PLL_UL unlocked, core request                                 5
 rst_link_tx    board reset, PLL_UR unlocked, upstream gearing not started, core request   6
 rst_link_rx    board reset, link_rx clock monitor, downstream gearing not started,        7

@@ -101,9 +101,10 @@ A port sends two kinds of frames, ACKs that the adapter builds and frames
 from the host. Each goes out with 7 preamble bytes, an SFD, the frame padded
 with zeros to 60 bytes, and the FCS, with a gap of at least 12 bytes. A
 released ACK goes before the next host frame unless 8 ACKs are already
-queued in the port, and no frame interrupts another. A tx125 reset ends the
-frame in transmission with TX_ER, so the link partner discards it, and
-discards every frame queued in the port, each counted as aborted.
+queued in the port, and no frame interrupts another. A tx125 reset cuts
+the frame in transmission short, so its FCS fails and the link partner
+discards it, and discards every frame queued in the port, each counted as
+aborted. No ACK requested before the reset leaves after it.
 
 .. list-table:: ACK frame, 64 bytes with FCS
    :header-rows: 1
@@ -775,7 +776,8 @@ the specification's Resets section describes.
 
 The following are not in the register block yet: MDIO accesses and the PHY
 link status, the link state and the known boot count, and the counts of
-ACKs, host frames, SRAM words, cache hits and misses, installs, write-backs,
+ACKs (sent, replaced, flushed, and dropped by a full held-ACK store), host
+frames, SRAM words, cache hits and misses, installs, write-backs,
 miss timeouts, restores, upstream and downstream messages, CRC, sync and
 ALIGN errors, link downs and the delivery and write-back reports dropped at a
 core reset by register.

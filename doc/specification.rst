@@ -265,7 +265,8 @@ interface*.
 
 On the transmit side ``port_tx`` takes whole frames on
 ``fr_valid/ready/data/last`` with ``fr_bytes``, the frame's length in bytes
-without FCS, and counts ``frames_sent`` and ``frames_aborted``.
+without FCS, and counts ``frames_sent`` and ``frames_aborted``. It shows the
+core its own tx125 reset, synchronized to the core clock, on ``tx_reset``.
 
 Core frame path
 ---------------
@@ -1092,12 +1093,26 @@ remote is never told of data the host has not received. Duplicate ACKs wait
 in the same order as cumulative ones. A released ACK joins its port's ACK
 queue. There a newer cumulative ACK for the same connection takes the place
 of one still queued, but duplicate ACKs are never merged, so fast retransmit
-still sees each of them. A released ACK goes before the next host frame of
-its port unless 8 ACKs are already queued in the port.
+still sees each of them. The older ACK is discarded, and counted as replaced,
+when it reaches the head of the queue and the newest cumulative ACK released
+for its connection is a later one in the same port. That newest ACK is looked
+up by the low 10 bits of the connection ID and checked against the whole ID,
+so two connections that share those bits can miss a replacement, and both
+ACKs then leave. A released ACK goes before the next host frame of its port
+unless 8 ACKs are already queued in the port.
 
-The held-ACK store takes 128 ACKs in 2 EBR. When it is full it holds the
-context unit back until an ACK leaves, so no ACK is lost for lack of room.
-An ACK is flushed and counted only by a discard, as described below.
+The held-ACK store has 128 slots, shared by held ACKs and the ports' ACK
+queues, with the records in 2 EBR. A request that finds every slot taken is
+accepted at once, dropped and counted for its port (``stat_ack_dropped``), so
+a full store never holds the context unit back. The new ACK is the one
+dropped, so nothing already held or queued changes and duplicate ACKs are
+still never merged. The store fills when the link goes down with deliveries
+not yet acknowledged, because every later ACK waits behind their tickets
+while duplicate ACKs for retransmitted segments keep coming. A dropped
+cumulative ACK is made good by the next one, and a dropped duplicate ACK by
+the remote's retransmission after its timeout. Otherwise an ACK is flushed
+and counted only by a discard or by a tx125 reset, as described below and
+under Resets.
 
 Discarded deliveries
 --------------------
@@ -1115,8 +1130,8 @@ intake resumes only after every discarded ticket has been reported and its
 restore has entered the pipeline, so no frame of the connection is checked
 against the advanced value. A discarded ticket never releases an ACK. Every
 ACK held behind it is flushed and counted, and so is every ACK request that
-arrives in the 512 core cycles after a discard, a cold restart or a core
-reset. The remote's retransmission of the discarded bytes is then accepted
+arrives in the 512 core cycles after a discard, a cold restart, a core reset
+or a tx125 reset. The remote's retransmission of the discarded bytes is then accepted
 and delivered.
 
 The message model checked a different rule for the uncached line, a rewind
@@ -1431,10 +1446,12 @@ a core reset.
      - the record start, the record count and the frame-open flag, so the
        core drains every whole frame, and every count
    * - tx125
-     - ends the frame in transmission with an error, discards every frame
-       queued in the port, ACK or host frame, counts each as aborted and
-       returns the transmit credits of the host frames
-     - ACKs not yet handed to the port, which go out afterwards, and
+     - ends the frame in transmission, discards every frame queued in the
+       port, ACK or host frame, and the one being handed to it, counts each
+       as aborted and returns the transmit credits of the host frames. In the
+       core it flushes and counts every ACK held, queued or being built, and
+       every ACK request of the next 512 core cycles
+     - host frames not yet handed to a port, which go out afterwards, and
        everything else
    * - sram125
      - completes the issued writes, then aborts the SRAM commands. In-flight
@@ -1461,6 +1478,18 @@ FIFO completes. The reader shows the FIFO empty only after that. Each rx
 domain is also held in reset while its clock monitor reports a lost or
 off-frequency clock (more than 1% off over a 100 us window), or for port 3
 while PLL_LR is out of lock.
+
+The tx125 reset has one synchronizer for each port, all with the same
+causes, so no tx125 net joins two ports and each port's transmit logic can
+be placed beside its own bank (ports 0 to 2 on bank 1 at the top, port 3 on
+bank 4 at the bottom). When the core first sees a port's ``tx_reset``, it
+flushes every ACK that the transmit side holds for any port, in the held-ACK
+store, in the ports' ACK queues and in the builder, so that no ACK from
+before the reset leaves after it. A frame that was being handed to a port at
+that moment is written to the FIFO with a cut flag, and the port discards
+and counts it like the frames queued there. An ACK whose first beat has not
+been handed over is dropped in the builder instead. Host frames still coming
+over the link are sent after the reset.
 
 A core reset by register leaves the link up. The link's state (controller,
 boot count, sequence numbers, replay buffer, ACK and NAK state) is reset only

@@ -380,6 +380,14 @@ void RefModel::transmitted(int port, const Bytes& frame, ps_t) {
         host_tx_[port].pop_front();
         return;
     }
+    if (host_aborts_allowed) {
+        // the host frames ahead of this one were aborted
+        auto it = std::find(host_tx_[port].begin(), host_tx_[port].end(), frame);
+        if (it != host_tx_[port].end()) {
+            host_tx_[port].erase(host_tx_[port].begin(), it + 1);
+            return;
+        }
+    }
     ParsedFrame p = parse_frame(frame);
     Key k;
     k.src_ip = p.key.dst_ip;
@@ -418,6 +426,7 @@ void RefModel::transmitted(int port, const Bytes& frame, ps_t) {
     if (port != c.port) TB_ERROR("ACK for connection %d left on port %d, its context names %d", c.id, port, c.port);
     if (c.acks_seen && p.ack == c.last_ack_seen) c.duplicate_acks++;
     c.acks_seen++;
+    acks_sent++;
     c.last_ack_seen = p.ack;
 }
 

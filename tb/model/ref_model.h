@@ -122,6 +122,8 @@ public:
         return n;
     }
     uint64_t frames_sent = 0, frames_delivered = 0, frames_dropped = 0, hits_timed = 0;
+    uint64_t acks_sent = 0;
+    bool host_aborts_allowed = false;  // a tx125 reset may abort queued host frames
     ps_t worst_latency = 0;
     uint64_t worst_latency_serial = 0;
     std::vector<std::pair<ps_t, uint64_t>> latencies;  // (latency, serial) for hits

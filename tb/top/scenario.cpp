@@ -135,7 +135,7 @@ std::string Scenario::send(Bench& bench, const Command& c) {
     int size = 64, payload = -1, count = 1, gap = 12;
     uint8_t flags = F_ACK;
     int64_t seq_offset = 0;
-    bool seq_set = false, resend = false;
+    bool seq_set = false, resend = false, old = false;
     int vlan = -1;
     std::set<int> rewound;
     FrameFault fault = FAULT_NONE;
@@ -149,6 +149,7 @@ std::string Scenario::send(Bench& bench, const Command& c) {
         else if (k == "gap") gap = atoi(v.c_str());
         else if (k == "flags") { flags = parse_flags(v); if (flags == 0xFF) return "bad flags " + v; }
         else if (k == "seq" && v == "resend") resend = true;
+        else if (k == "seq" && v == "old") old = true;
         else if (k == "seq") { seq_offset = strtoll(v.c_str(), nullptr, 0); seq_set = true; }
         else if (k == "fault") { fault = parse_fault(v); if ((int)fault < 0) return "bad fault " + v; }
         else if (k == "vlan") vlan = atoi(v.c_str());
@@ -170,6 +171,8 @@ std::string Scenario::send(Bench& bench, const Command& c) {
                 ModelConn& conn = *m.connection(id);
                 uint32_t seq = conn.next_seq;
                 if (seq_set && n == 0) seq = (uint32_t)(conn.next_seq + seq_offset);
+                // a retransmission that ends where the host's data ends, so wholly old
+                if (old) seq = conn.rcv_nxt - (uint32_t)payload;
                 if (resend && !rewound.count(id)) {
                     // the remote goes back to what the host has acknowledged
                     rewound.insert(id);
@@ -383,7 +386,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
     }
     else if (op == "allow") {
         for (size_t i = 1; i < w.size(); i++) {
-            if (w[i] == "tx_abort") { tx_abort_allowed_ = true; continue; }
+            if (w[i] == "tx_abort") { tx_abort_allowed_ = true; m.host_aborts_allowed = true; continue; }
             int r = reason_by_name(w[i]);
             if (r < 0) return "unknown reason " + w[i];
             m.allowed_free.insert(r);
@@ -567,6 +570,24 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             ps_t within = time_arg(4, us(20));
             return wait_for(bench, [conn] { return conn->acks_seen > 0 && conn->last_ack_seen == conn->rcv_nxt; }, within,
                             "an ACK of rcv_nxt for connection " + std::to_string(id));
+        }
+        if (arg(1) == "no_ack") {
+            // no ACK of any connection may leave a port for this long
+            ps_t span = time_arg(2, us(20));
+            if (!ok) return "bad time";
+            uint64_t before = m.acks_sent;
+            std::map<int, int> seen;
+            for (auto& kv : m.connections()) seen[kv.first] = kv.second.acks_seen;
+            ps_t end = bench.now() + span;
+            if (end > limit_) return "scenario limit reached in expect no_ack";
+            bench.run_until([] { return false; }, end);
+            if (m.acks_sent == before) return "";
+            std::string which;
+            for (auto& kv : m.connections())
+                if (kv.second.acks_seen != seen[kv.first])
+                    which += " " + std::to_string(kv.first) + " (ack " + std::to_string(kv.second.last_ack_seen) + ")";
+            return std::to_string(m.acks_sent - before) + " ACKs left the ports within " +
+                   std::to_string(span / 1000000) + " us, none expected; connections" + which;
         }
         if (arg(1) == "counter") {
             std::map<std::string, int> names = {{"lookups", register_map.lookups}, {"stale_fills", register_map.stale_fills},

@@ -739,9 +739,13 @@ module tb_tx_path;
         check(acks_seen == base_count && id2 >= 8 && count_ack_aborted - before_dup == id2 &&
               count_flushed - before_flushed == 15 - id2 && n == 1,
               "tx125 reset flushes ACKs held, queued and in the port, counted");
-        issue_ack(2'd2, 16'd750, 1'b0, 32'h7500_0001, ticket[9:0]);
-        wait_cycles(300);
-        check(seen_ack(16'd750, 32'h7500_0001) == 1 && acks_seen == base_count + 1,
+        for (i = 0; i < 16; i = i + 1)
+            issue_ack(i % 4, 16'd750 + i, 1'b0, 32'h7500_0001 + i, ticket[9:0]);
+        wait_cycles(600);
+        n = 0;
+        for (i = 0; i < 16; i = i + 1)
+            n = n + seen_ack(16'd750 + i, 32'h7500_0001 + i);
+        check(n == 16 && acks_seen == base_count + 16,
               "ACKs flow after the tx125 reset, none from before it");
 
         // a full held-ACK store takes a new request at once, drops it and counts it by port

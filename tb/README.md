@@ -94,10 +94,10 @@ lists take `a-b,c`.
 | `allow REASON...` | drop reasons that timing may choose (and `tx_abort`) |
 | `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
 | `conn IDS port P/spread queue Q [key K]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
-| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend vlan V fault F` | frames; each port takes its own share of the connections, so a connection stays on one port |
+| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V fault F` | frames; each port takes its own share of the connections, so a connection stays on one port; `seq old` repeats the last payload bytes the host holds |
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
 | `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
-| `expect ack ID within T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
+| `expect ack ID within T`, `expect no_ack T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports (`no_ack`: no ACK leaves any port for T) |
 
 At the end of every scenario the runner waits for quiet, then checks that every
 command was answered, every host frame was sent (after up to 100 us more, since
