@@ -240,7 +240,8 @@ module port_tx (
     reg [9:0]  flush_target;
     reg        flushing;
     reg [3:0]  state;
-    reg [20:0] header;
+    reg [19:0] header;
+    reg        skip_record;
     reg [10:0] length;
     reg [10:0] count;
     reg [2:0]  phase;
@@ -270,8 +271,14 @@ module port_tx (
         flush_ahead <= flush_distance != 10'd0 && flush_distance <= 10'd512;
 
     // A cut record is skipped as soon as its header is seen, which can take
-    // read_point past the published write pointer for a few clocks.
+    // read_point past the published write pointer for a few clocks. The flag
+    // is registered, so every step that moves read_point passes through T_GAP
+    // for at least one clock before T_IDLE looks at it.
     wire [9:0] waiting_words = write_point - read_point;
+    reg        record_waiting;
+
+    always @(posedge clk_tx125)
+        record_waiting <= !restart_tx && waiting_words != 10'd0 && !waiting_words[9];
 
     // byte chosen this clock; the FCS is filled in one stage later
     reg  [7:0]  wire_byte;
@@ -296,7 +303,6 @@ module port_tx (
     end
 
     wire        transmitting  = state == T_PREAMBLE || state == T_DATA || state == T_PAD || state == T_FCS;
-    wire        header_cut    = header[20];
     wire [8:0]  header_words  = header[19:11];
     wire [10:0] header_length = header[10:0];
 
@@ -332,7 +338,7 @@ module port_tx (
             end else begin
                 case (state)
                     T_IDLE:
-                        if (waiting_words != 10'd0 && !waiting_words[9]) begin
+                        if (record_waiting) begin
                             mem_rd_en   <= 1'b1;
                             mem_rd_addr <= read_point[8:0];
                             state       <= T_HEADER;
@@ -343,17 +349,19 @@ module port_tx (
                         state <= T_DECODE;
 
                     T_DECODE: begin
-                        header <= mem_rd_data[20:0];
-                        state  <= T_DECIDE;
+                        header      <= mem_rd_data[19:0];
+                        skip_record <= rst_tx125 || (flushing && flush_ahead) || mem_rd_data[20];
+                        state       <= T_DECIDE;
                     end
 
                     T_DECIDE: begin
                         record_end <= read_point + 10'd1 + {1'b0, header_words};
                         length     <= header_length;
-                        if (rst_tx125 || (flushing && flush_ahead) || header_cut) begin
+                        if (rst_tx125 || skip_record) begin
                             read_point <= read_point + 10'd1 + {1'b0, header_words};
                             aborted    <= aborted + 32'd1;
-                            state      <= T_IDLE;
+                            phase      <= 3'd7;
+                            state      <= T_GAP;
                         end else begin
                             mem_rd_en    <= 1'b1;
                             mem_rd_addr  <= read_point[8:0] + 9'd1;

@@ -370,6 +370,27 @@ static void tx_both_reset() {
     b.finish();
 }
 
+// A frame being handed over when the tx125 reset reaches the core side is
+// published cut and aborted, never sent, and the next frames go out normally
+static void tx_cut() {
+    Bench b("tx_cut", 8000, 11111);
+    b.power_on();
+    b.valid_percent = 20;
+    b.add(1000, 77);
+    b.run_tx(200);
+    if (b.accepted != 0 || b.beat == 0) b.fail("the frame is not in mid hand-over (%zu beats)", b.beat);
+    b.rst_tx = true;
+    b.run_tx(20);
+    b.rst_tx = false;
+    while (b.accepted == 0 && b.tx_cycles < 20000) b.step();
+    if (b.accepted == 1 && !b.expected.empty()) b.expected.pop_back();
+    b.valid_percent = 100;
+    b.add(64, 78);
+    b.add(200, 79);
+    b.drain();
+    b.finish(1);
+}
+
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
     tx_sizes();
@@ -378,6 +399,7 @@ int main(int argc, char **argv) {
     tx_reset();
     tx_core_reset();
     tx_both_reset();
+    tx_cut();
     printf("port_tx: %d passed, %d failed\n", g_passed, g_failed);
     return g_failed ? 1 : 0;
 }
