@@ -323,6 +323,7 @@ module tx_ack_queue #(
     reg  [2:0]  pop_word;
     reg  [1:0]  pop_turn;
     reg  [6:0]  newest_copy;
+    reg  [6:0]  owner_address;
     reg         pop_replaced;
 
     reg  [1:0] pop_pick;
@@ -340,9 +341,10 @@ module tx_ack_queue #(
             end
     end
 
-    // one read port serves both owner reads, so the table is not doubled
+    // One read port serves both owner reads, so the table is not doubled. Its
+    // address is a register loaded for each read.
     wire        pop_now      = pop_state == POP_IDLE && pop_any;
-    wire [17:0] owner_read   = owner_ram[pop_state == POP_COMPARE ? newest_copy : pop_slot];
+    wire [17:0] owner_read   = owner_ram[owner_address];
     wire [17:0] slot_owner   = owner_read;
     wire [17:0] newest_owner = owner_read;
     wire        replaced     = !pop_duplicate && newest_copy != pop_slot && newest_owner == pop_owner;
@@ -475,6 +477,7 @@ module tx_ack_queue #(
                 pop_state   <= POP_CHECK;
                 pop_port    <= pop_pick;
                 pop_slot    <= list_head[pop_pick];
+                owner_address <= list_head[pop_pick];
                 pop_advance <= list_count[pop_pick] != 8'd1;
                 pop_purged  <= list_purge[pop_pick] != 8'd0 || purge_start;
             end else if (purge_start) begin
@@ -491,8 +494,9 @@ module tx_ack_queue #(
                 end
                 // the block RAM's output is copied first, because it is slow
                 POP_MATCH: begin
-                    newest_copy <= newest_q;
-                    pop_state   <= POP_COMPARE;
+                    newest_copy   <= newest_q;
+                    owner_address <= newest_q;
+                    pop_state     <= POP_COMPARE;
                 end
                 POP_COMPARE: begin
                     pop_replaced <= replaced;
