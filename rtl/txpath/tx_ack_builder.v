@@ -24,6 +24,8 @@ module tx_ack_builder (
     output reg          out_duplicate,
 
     output wire [3:0]   port_busy,
+    output reg  [3:0]   record_busy,
+    output reg  [3:0]   emit_busy,
     output reg  [1:0]   stat_flushed
 );
 
@@ -181,8 +183,6 @@ module tx_ack_builder (
     end
 
     // the ports in use, kept as registers because a host frame's start waits on them
-    reg [3:0] record_busy;
-    reg [3:0] emit_busy;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -171,6 +171,8 @@ module tx_path #(
     wire [1:0]  ack_port;
     wire        ack_duplicate;
     wire [3:0]  builder_busy;
+    wire [3:0]  builder_record;
+    wire [3:0]  builder_emit;
 
     tx_ack_builder builder (
         .clk              (clk),
@@ -189,6 +191,8 @@ module tx_path #(
         .out_port         (ack_port),
         .out_duplicate    (ack_duplicate),
         .port_busy        (builder_busy),
+        .record_busy      (builder_record),
+        .emit_busy        (builder_emit),
         .stat_flushed     (builder_flushed)
     );
 
@@ -247,7 +251,13 @@ module tx_path #(
         for (p = 0; p < 4; p = p + 1) begin : port
             wire host_here  = host_active[p];
             wire ack_here   = ack_valid && ack_port == p && !host_here;
-            wire ack_limit  = ack_outstanding[5*p +: 5] < ACK_LIMIT;
+            reg  ack_limit;
+
+            // ACKs in the port and on their way to it, a clock late, which is
+            // safe because a port's pops are at least seven clocks apart
+            always @(posedge clk)
+                ack_limit <= ack_outstanding[5*p +: 5] + {4'd0, port_popped[p]} + {4'd0, builder_record[p]} +
+                             {4'd0, builder_emit[p]} < ACK_LIMIT;
 
             // an ACK that may go now goes before the next host frame
             assign port_open[p] = synced[p] && room[p] && !host_here && ack_limit;

@@ -736,9 +736,9 @@ module tb_tx_path;
         id2 = 0;
         for (i = 0; i < 12; i = i + 1)
             id2 = id2 + seen_ack(16'd720 + i, 32'h7300_0001 + i);
-        check(acks_seen == base_count && id2 >= 8 && count_ack_aborted - before_dup == id2 &&
-              count_flushed - before_flushed == 15 - id2 && n == 1,
-              "tx125 reset flushes ACKs held, queued and in the port, counted");
+        check(acks_seen == base_count && id2 == 8 && count_ack_aborted - before_dup == 8 &&
+              count_flushed - before_flushed == 7 && n == 1,
+              "tx125 reset flushes ACKs held, queued and in port (8), counted");
         for (i = 0; i < 16; i = i + 1)
             issue_ack(i % 4, 16'd750 + i, 1'b0, 32'h7500_0001 + i, ticket[9:0]);
         wait_cycles(600);
