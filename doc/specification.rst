@@ -1099,7 +1099,8 @@ for its connection is a later one in the same port. That newest ACK is looked
 up by the low 10 bits of the connection ID and checked against the whole ID,
 so two connections that share those bits can miss a replacement, and both
 ACKs then leave. A released ACK goes before the next host frame of its port
-unless 8 ACKs are already queued in the port.
+unless 8 ACKs are already queued in the port, counting those on their way to
+it.
 
 The held-ACK store has 128 slots, shared by held ACKs and the ports' ACK
 queues, with the records in 2 EBR. A request that finds every slot taken is
@@ -1131,8 +1132,8 @@ restore has entered the pipeline, so no frame of the connection is checked
 against the advanced value. A discarded ticket never releases an ACK. Every
 ACK held behind it is flushed and counted, and so is every ACK request that
 arrives in the 512 core cycles after a discard, a cold restart, a core reset
-or a tx125 reset. The remote's retransmission of the discarded bytes is then accepted
-and delivered.
+or a tx125 reset. The remote's retransmission of the discarded bytes is then
+accepted and delivered.
 
 The message model checked a different rule for the uncached line, a rewind
 message that tells the host the new ``rcv_nxt``, so the restore through a
@@ -1484,8 +1485,10 @@ causes, so no tx125 net joins two ports and each port's transmit logic can
 be placed beside its own bank (ports 0 to 2 on bank 1 at the top, port 3 on
 bank 4 at the bottom). When the core first sees a port's ``tx_reset``, it
 flushes every ACK that the transmit side holds for any port, in the held-ACK
-store, in the ports' ACK queues and in the builder, so that no ACK from
-before the reset leaves after it. A frame that was being handed to a port at
+store, in the ports' ACK queues and in the builder, so that no ACK requested
+before the reset leaves after it. An ACK requested later than the 512-cycle
+fence, for example for a frame parked on a miss whose line installs after
+the reset, goes out normally. A frame that was being handed to a port at
 that moment is written to the FIFO with a cut flag, and the port discards
 and counts it like the frames queued there. An ACK whose first beat has not
 been handed over is dropped in the builder instead. Host frames still coming

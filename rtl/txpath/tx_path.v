@@ -4,7 +4,8 @@
 // and through the builder to port_tx. Host frames from the TX_FRAME stream
 // pass to port_tx behind any ACK waiting for the same port, a tracked one
 // only after its snd_nxt raise was taken. The frames each port_tx finishes
-// give the ACK and host frame counts and the TX_CREDIT messages.
+// give the ACK and host frame counts and the TX_CREDIT messages. A tx125
+// reset seen on any port flushes every ACK held or queued here.
 module tx_path #(
     parameter TX_BUFFERS      = 2,
     parameter ACK_LIMIT       = 8,

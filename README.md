@@ -66,7 +66,7 @@ this commit, unless a run record names another.
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
 | CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
-| Top-level testbench | 24 of 27 CI scenarios pass; frame_sizes, reply_time and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
+| Top-level testbench | 24 of 28 CI scenarios pass; frame_sizes, reply_time, reset_core and ack_store_full fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
 | Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
 | Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
 | Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
@@ -77,12 +77,12 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | Unit | Clock (working / aim) | Reached | LUT4 | EBR |
 |---|---|---|---|---|
 | port_rx | rx 125 / 167, core 90 / 120 | 180.1 and 174.8, 154.3 and 152.5 (two seeds) | 1,385 | 4 |
-| port_tx | tx125 125 / 167, core 90 / 120 | 171 to 189, 151 to 155 | 934 | 2 |
+| port_tx | tx125 125 / 167, core 90 / 120 | 189.0 and 185.4, 150.4 and 150.9 (runs/txpath-size) | 934 | 2 |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 118.8, 223.3 | 8,081 | 0 |
 | ctx_unit | core 90 / 120 | 81.1 (one seed) | 15,262 | 92 |
 | link_tx | core 90 / 120, word 150 / 200 | 129.0, 208.8 | about 2,150 | 11 |
 | link_rx | core 90 / 120, word 150 / 200 | 154.4, 182.7 | about 2,900 | 6 |
-| tx_path | core 90 / 120 | 122.7 to 126.6 | 4,604 | 5 |
+| tx_path | core 90 / 120 | 125.6 and 132.8 (runs/txpath-size) | 2,688 | 5 |
 | regs_stats | core 90 / 120 | 126.9 | 2,708 | 3 |
 | frame_mover, ingress_arb, queue_credits | core 90 / 120 | 169.5, 181.9, 147.1 | 2,110, 1,754, 2,098 | 0 |
 
@@ -107,8 +107,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 10. Scenario frame_sizes: the FIN-only segment of connection 5, sent on port 1 while its data went to port 0, is counted under "tcp out of order" in some start timings. Whether the cause is cross-port order in the core or the scenario's own timing is not found.
 11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. The message model checked a different rule (a rewind message to the host), so this one is neither model-checked nor tested end to end.
 12. Strict upstream priority (model finding M3) holds at link_tx's inputs, but a hit still queued before the frame mover does not stop a class-L replay, and no test covers M3 end to end.
-13. A full held-ACK store (128 ACKs) holds the context cache back instead of dropping the ACK. While the link is down, duplicate ACKs can fill it and stall the core.
-14. A tx125 reset flushes the port transmit FIFOs but not the ACKs waiting in the transmit side, which go out afterwards. The specification says the ACK queues are flushed.
+13. Scenario ack_store_full: while the host's clock is stopped, a delivery committed before the link is seen down waits at link_tx's class-H input, and the frame mover holds every later frame until the link is back. The port FIFOs then overflow and frames are counted under "rx fifo full" instead of their own reasons. The held-ACK store itself no longer holds the context unit back (it drops the new ACK and counts it per port), but it never fills in that scenario, so its full case is tested in the transmit unit testbench only, and the dropped-ACK count has no statistics slot yet.
+14. Each port now has its own tx125 reset synchronizer, so no tx125 logic joins the ports (runs/txpath-size), but no whole-design place and route has been run since, so its effect on the tx125 estimate of item 4 is not measured.
 15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
 16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
 17. The register block lacks MDIO access, the PHY link status, the link state and boot count, the transmit counters, deliveries per port, and a count of link reports dropped at a core reset.
