@@ -543,9 +543,22 @@ module tb_tx_path;
         end
     endfunction
 
+    function [15:0] random_conn(input integer c);
+        random_conn = 16'd1300 + c % 4 + (c >= 4 ? 16'd1024 : 16'd0);
+    endfunction
+
     // ------------------------------------------------------------------
     integer ticket;
     integer t0, base_count, before_replaced, before_flushed, before_dup, id, id2, id3, i, n;
+
+    // random phase: eight connections, one port each, cumulative and duplicate ACKs
+    integer     random_first, random_last, random_sent, random_replaced, random_flushed, random_dropped;
+    integer     random_aborted, random_ok, random_order_bad, random_last_bad, c, r, k2, last_index;
+    reg [31:0]  conn_ackno [0:7];
+    integer     conn_last_cumulative [0:7];
+    integer     outstanding [0:15];
+    integer     outstanding_count;
+    reg         duplicate_now;
     integer release_cycle;
     reg [31:0] expect_raise;
 
@@ -718,7 +731,6 @@ module tb_tx_path;
         n = count_host_aborted;
         make_host_frame(2, 0, 5, 32'h7300_0000, 8'h18, 1400, id);
         send_host_frame(id, 1'b0, 16'd0);
-        host_order_count[2] = host_order_count[2] - 1;
         for (i = 0; i < 12; i = i + 1)
             issue_ack(2'd2, 16'd720 + i, 1'b0, 32'h7300_0001 + i, t0);
         for (i = 0; i < 3; i = i + 1)
@@ -776,6 +788,85 @@ module tb_tx_path;
         for (i = 0; i < 8; i = i + 1)
             id2 = id2 + seen_ack(16'd1200 + i, 32'h9100_0000 + i);
         check(n == 128 && id2 == 0, "held ACKs leave once their ticket retires, dropped ones never");
+
+        // random traffic: every request ends sent or replaced, in request order per
+        // connection, and the newest cumulative ACK of each connection always leaves.
+        // Connections c and c + 4 share their low 10 bits and their port.
+        for (c = 0; c < 8; c = c + 1) begin
+            conn_ackno[c] = 32'hA000_0000 + c * 32'h0100_0000;
+            conn_last_cumulative[c] = -1;
+        end
+        outstanding_count = 0;
+        random_first = requests;
+        random_sent = count_ack_sent;
+        random_replaced = count_replaced;
+        random_flushed = count_flushed;
+        random_dropped = count_dropped;
+        random_aborted = count_ack_aborted;
+        for (i = 0; i < 400; i = i + 1) begin
+            c = $unsigned($random) % 8;
+            duplicate_now = ($unsigned($random) % 10) < 3;
+            // now and then a delivery ticket stays open for a while
+            if (($unsigned($random) % 8) == 0 && outstanding_count < 16) begin
+                outstanding[outstanding_count] = ticket;
+                outstanding_count = outstanding_count + 1;
+                ticket = ticket + 1;
+            end
+            if (duplicate_now) begin
+                issue_ack(c % 4, random_conn(c), 1'b1, conn_ackno[c] + 32'h8000_0000 + i, ticket[9:0]);
+            end else begin
+                conn_ackno[c] = conn_ackno[c] + 1 + ($unsigned($random) % 1000);
+                conn_last_cumulative[c] = requests;
+                issue_ack(c % 4, random_conn(c), 1'b0, conn_ackno[c], ticket[9:0]);
+            end
+            if (outstanding_count > 0 && ($unsigned($random) % 6) == 0) begin
+                k2 = $unsigned($random) % outstanding_count;
+                report_done(outstanding[k2], 1'b0);
+                outstanding[k2] = outstanding[outstanding_count - 1];
+                outstanding_count = outstanding_count - 1;
+            end
+            if (($unsigned($random) % 50) == 0) begin
+                make_host_frame($unsigned($random) % 4, 0, 5, 32'hB000_0000 + i, 8'h18, 200, id);
+                send_host_frame(id, 1'b0, 16'd0);
+            end
+            wait_cycles($unsigned($random) % 12);
+        end
+        while (outstanding_count > 0) begin
+            report_done(outstanding[outstanding_count - 1], 1'b0);
+            outstanding_count = outstanding_count - 1;
+        end
+        random_last = requests;
+        wait_cycles(8000);
+        random_order_bad = 0;
+        random_last_bad = 0;
+        random_ok = 0;
+        for (c = 0; c < 8; c = c + 1) begin
+            last_index = -1;
+            for (k2 = 0; k2 < acks_seen; k2 = k2 + 1) begin
+                r = log_request[k2];
+                if (r >= random_first && r < random_last && exp_conn[r] == random_conn(c)) begin
+                    if (r <= last_index)
+                        random_order_bad = random_order_bad + 1;
+                    last_index = r;
+                end
+            end
+            if (conn_last_cumulative[c] >= 0 && exp_seen[conn_last_cumulative[c]] != 1)
+                random_last_bad = random_last_bad + 1;
+        end
+        for (r = random_first; r < random_last; r = r + 1)
+            if (exp_seen[r] == 1)
+                random_ok = random_ok + 1;
+            else if (exp_seen[r] > 1)
+                random_order_bad = random_order_bad + 1;
+        $display("tb: random: %0d requests, %0d sent, %0d replaced, %0d handed, order errors %0d, newest missing %0d",
+                 random_last - random_first, count_ack_sent - random_sent, count_replaced - random_replaced,
+                 random_ok, random_order_bad, random_last_bad);
+        check(count_ack_sent - random_sent + count_replaced - random_replaced == random_last - random_first &&
+              random_ok == count_ack_sent - random_sent && count_flushed == random_flushed &&
+              count_dropped == random_dropped && count_ack_aborted == random_aborted && ack_bad == 0,
+              "random traffic: every ACK request sent or replaced, once");
+        check(random_order_bad == 0 && random_last_bad == 0,
+              "random traffic: request order kept, newest cumulative ACK sent");
 
         // core reset in mid-traffic, then a request in the first clock after it
         t0 = ticket;
