@@ -108,7 +108,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. The message model checked a different rule (a rewind message to the host), so this one is neither model-checked nor tested end to end.
 12. Strict upstream priority (model finding M3) holds at link_tx's inputs, but a hit still queued before the frame mover does not stop a class-L replay, and no test covers M3 end to end.
 13. Scenario ack_store_full: while the host's clock is stopped, a delivery committed before the link is seen down waits at link_tx's class-H input, and the frame mover holds every later frame until the link is back. The port FIFOs then overflow and frames are counted under "rx fifo full" instead of their own reasons. The held-ACK store itself no longer holds the context unit back (it drops the new ACK and counts it per port), but it never fills in that scenario, so its full case is tested in the transmit unit testbench only, and the dropped-ACK count has no statistics slot yet.
-14. Each port now has its own tx125 reset synchronizer, so no tx125 logic joins the ports (runs/txpath-size), but no whole-design place and route has been run since, so its effect on the tx125 estimate of item 4 is not measured.
+14. Each port now has its own tx125 reset synchronizer, so no tx125 logic joins the ports, but that did not lift the tx125 placement estimate: 59.8 and 69.9 MHz on seeds 1 and 2 against 82.4 and 67.3 MHz for the netlist of 19838bc, a spread that hides any effect of the split (runs/txpath-size, placement only). What limits tx125 in the whole design is not found.
 15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
 16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
 17. The register block lacks MDIO access, the PHY link status, the link state and boot count, the transmit counters, deliveries per port, and a count of link reports dropped at a core reset.

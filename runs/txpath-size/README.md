@@ -59,6 +59,13 @@ state's read and gave 165.95 MHz on seed 2. The flag is now registered, and
 a skipped record passes one clock through the gap state so that the flag
 follows the read pointer.
 
+The whole design, `flow/synth.sh` and `flow/pack.sh` (nextpnr `--pack-only`):
+
+| Commit | LUT4 | CCU2C | FF | DP16KD | TRELLIS_COMB after packing |
+|---|---|---|---|---|---|
+| 19838bc | 48,076 | 4,361 | 35,280 | 141 | 66,822 (79.9%) |
+| 7591f9d | 46,719 | 4,349 | 34,231 | 141 | 65,553 (78.4%) |
+
 ## tx125 across the ports
 
 The only tx125 logic that joined the ports was the reset: one synchronizer
@@ -67,17 +74,34 @@ three beside bank 1 at the top and one beside bank 4 at the bottom. Each
 port now has its own synchronizer with the same causes (`rst_tx125_port`),
 so every tx125 register and net belongs to one port: its MAC, its FIFO read
 side and pointer crossings, and its RGMII output cells. The clock itself
-stays on the primary network. The first whole-design placement must confirm
-that this lifts the placer's tx125 estimate of 75 to 78 MHz. No
-whole-design place and route was run for this record.
+stays on the primary network.
+
+The split did not lift the placer's tx125 estimate. We placed both netlists
+above with the committed constraints and `--placer static --no-route`, one
+seed at a time (no routing, so no path is printed for an estimate):
+
+| Netlist | tx125 seed 1 | tx125 seed 2 | core seed 1 | core seed 2 |
+|---|---|---|---|---|
+| 19838bc | 82.38 | 67.31 | 46.19 | 42.53 |
+| 7591f9d | 59.82 | 69.89 | 43.47 | 48.43 |
+| 7591f9d with one synchronizer for all four ports | 59.16 | not run | 49.15 | not run |
+
+The same netlist moves by 15 MHz between seeds, and on seed 1 the netlist
+of 7591f9d gives 59.8 MHz with the split and 59.2 MHz with one synchronizer
+(a copy with every port on `rst_tx125[0]`, not committed), so the shared
+reset was not what held tx125 down. What limits tx125 at this fill is not
+found. The paths that cross the die are still there by design: each port's
+FIFO block RAM is written from the core and read in tx125, so the placer
+pulls it between the core logic and the port's MAC.
 
 ## Checks
 
-`tests/txpath/run.sh` (49 checks, Verilator and Icarus), `tests/port/run.sh`
+`tests/txpath/run.sh` (53 checks, Verilator and Icarus), `tests/port/run.sh`
 (27), `tests/io/run.sh` (19), `flow/lint.sh` clean, and `JOBS=2
 tests/top/run.sh` at 7591f9d: 24 of 28 scenarios pass, with frame_sizes,
 reply_time, reset_core and the new ack_store_full listed as known misses.
 The new checks were each seen to fail on a bad design: the txpath flush
 test with the purge start tied low, the full-store test (a time-out) with
-the drop path removed, the port test `tx_cut` and the extended reset_tx125
+the drop path removed, the random-traffic test with the replacement check
+comparing only the owner's port, the port test `tx_cut` and the extended reset_tx125
 scenario (23 ACKs leave within 40 us of the reset) on the RTL of 19838bc.
