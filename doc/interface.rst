@@ -101,9 +101,10 @@ A port sends two kinds of frames, ACKs that the adapter builds and frames
 from the host. Each goes out with 7 preamble bytes, an SFD, the frame padded
 with zeros to 60 bytes, and the FCS, with a gap of at least 12 bytes. A
 released ACK goes before the next host frame unless 8 ACKs are already
-queued in the port, and no frame interrupts another. A tx125 reset ends the
-frame in transmission with TX_ER, so the link partner discards it, and
-discards every frame queued in the port, each counted as aborted.
+queued in the port, and no frame interrupts another. A tx125 reset cuts
+the frame in transmission short, so its FCS fails and the link partner
+discards it, and discards every frame queued in the port, each counted as
+aborted. No ACK requested before the reset leaves after it.
 
 .. list-table:: ACK frame, 64 bytes with FCS
    :header-rows: 1
@@ -869,10 +870,11 @@ result. For example, writing 0x0041_0000 to 0x000C reads register 1 of
 PHY 2, and mdio_status then holds 0x796D with [16] clear for a PHY whose link
 is up.
 
-The following are not in the register block yet: the counts of ACKs and host
-frames apart, SRAM words, cache hits and misses, installs, write-backs, miss
-timeouts, restores, upstream and downstream messages, CRC, sync and ALIGN
-errors and link downs.
+The following are not in the register block yet: the counts of ACKs (sent,
+replaced, flushed, and dropped by a full held-ACK store), host frames apart,
+SRAM words, cache hits and misses, installs, write-backs, miss timeouts,
+restores, upstream and downstream messages, CRC, sync and ALIGN errors and
+link downs.
 
 
 Concurrent requests

@@ -4,7 +4,8 @@
 // and through the builder to port_tx. Host frames from the TX_FRAME stream
 // pass to port_tx behind any ACK waiting for the same port, a tracked one
 // only after its snd_nxt raise was taken. The frames each port_tx finishes
-// give the ACK and host frame counts and the TX_CREDIT messages.
+// give the ACK and host frame counts and the TX_CREDIT messages. A tx125
+// reset seen on any port flushes every ACK held or queued here.
 module tx_path #(
     parameter TX_BUFFERS      = 2,
     parameter ACK_LIMIT       = 8,
@@ -43,6 +44,7 @@ module tx_path #(
     input  wire         link_cold_restart,
     input  wire         ack_flush,
     output wire         ack_flush_busy,
+    input  wire [3:0]   port_reset,
 
     // TX_FRAME messages from link_rx
     input  wire         dn_txf_valid,
@@ -77,7 +79,8 @@ module tx_path #(
     output wire [3:0]   stat_duplicate_sent,
     output wire [3:0]   stat_ack_replaced,
     output wire [3:0]   stat_ack_aborted,
-    output wire         stat_ack_flushed,
+    output wire [2:0]   stat_ack_flushed,
+    output wire [3:0]   stat_ack_dropped,
     output wire [3:0]   stat_host_sent,
     output wire [3:0]   stat_host_aborted,
     output wire         stat_raise_skipped
@@ -117,11 +120,15 @@ module tx_path #(
     wire [3:0]   port_open;
     wire [3:0]   port_waiting;
     wire [3:0]   port_popped;
-    wire         record_valid;
     wire         record_ready;
-    wire [1:0]   record_port;
-    wire         record_duplicate;
-    wire [287:0] record_data;
+    wire         word_valid;
+    wire [1:0]   word_index;
+    wire [71:0]  word_data;
+    wire [1:0]   word_port;
+    wire         word_duplicate;
+    wire         queue_flushed;
+    wire         queue_purged;
+    wire [1:0]   builder_flushed;
 
     tx_ack_queue #(.FENCE_CYCLES(FENCE_CYCLES)) ack_queue (
         .clk               (clk),
@@ -140,16 +147,20 @@ module tx_path #(
         .cold_restart      (link_cold_restart),
         .flush_request     (ack_flush),
         .flush_busy        (ack_flush_busy),
+        .port_reset        (port_reset),
         .port_open         (port_open),
         .port_waiting      (port_waiting),
         .port_popped       (port_popped),
-        .record_valid      (record_valid),
         .record_ready      (record_ready),
-        .record_port       (record_port),
-        .record_duplicate  (record_duplicate),
-        .record_data       (record_data),
+        .word_valid        (word_valid),
+        .word_index        (word_index),
+        .word_data         (word_data),
+        .word_port         (word_port),
+        .word_duplicate    (word_duplicate),
         .stat_replaced     (stat_ack_replaced),
-        .stat_flushed      (stat_ack_flushed)
+        .stat_flushed      (queue_flushed),
+        .stat_purged       (queue_purged),
+        .stat_dropped      (stat_ack_dropped)
     );
 
     // ------------------------------------------------------------------
@@ -161,23 +172,34 @@ module tx_path #(
     wire [1:0]  ack_port;
     wire        ack_duplicate;
     wire [3:0]  builder_busy;
+    wire [3:0]  builder_record;
+    wire [3:0]  builder_emit;
 
     tx_ack_builder builder (
         .clk              (clk),
         .rst              (rst),
-        .record_valid     (record_valid),
         .record_ready     (record_ready),
-        .record_port      (record_port),
-        .record_duplicate (record_duplicate),
-        .record_data      (record_data),
+        .word_valid       (word_valid),
+        .word_index       (word_index),
+        .word_data        (word_data),
+        .word_port        (word_port),
+        .word_duplicate   (word_duplicate),
+        .resetting        (|port_reset),
         .out_valid        (ack_valid),
         .out_ready        (ack_ready),
         .out_data         (ack_data),
         .out_last         (ack_last),
         .out_port         (ack_port),
         .out_duplicate    (ack_duplicate),
-        .port_busy        (builder_busy)
+        .port_busy        (builder_busy),
+        .record_busy      (builder_record),
+        .emit_busy        (builder_emit),
+        .stat_flushed     (builder_flushed)
     );
+
+    // ACKs flushed in this clock
+    assign stat_ack_flushed = {2'd0, queue_flushed} + {2'd0, queue_purged} +
+                              {2'd0, builder_flushed[0]} + {2'd0, builder_flushed[1]};
 
     // ------------------------------------------------------------------
     // host frames
@@ -218,7 +240,7 @@ module tx_path #(
     wire [3:0]  room;
     wire [19:0] ack_outstanding;
     wire [19:0] host_outstanding;
-    wire [127:0] freed;
+    wire [3:0]  freed;
     wire [3:0]  handed;
     wire [7:0]  handed_kind;
 
@@ -230,7 +252,13 @@ module tx_path #(
         for (p = 0; p < 4; p = p + 1) begin : port
             wire host_here  = host_active[p];
             wire ack_here   = ack_valid && ack_port == p && !host_here;
-            wire ack_limit  = ack_outstanding[5*p +: 5] < ACK_LIMIT;
+            reg  ack_limit;
+
+            // ACKs in the port and on their way to it, a clock late, which is
+            // safe because a port's pops are at least seven clocks apart
+            always @(posedge clk)
+                ack_limit <= ack_outstanding[5*p +: 5] + {4'd0, port_popped[p]} + {4'd0, builder_record[p]} +
+                             {4'd0, builder_emit[p]} < ACK_LIMIT;
 
             // an ACK that may go now goes before the next host frame
             assign port_open[p] = synced[p] && room[p] && !host_here && ack_limit;
@@ -256,7 +284,7 @@ module tx_path #(
                 .room                (room[p]),
                 .ack_outstanding     (ack_outstanding[5*p +: 5]),
                 .host_outstanding    (host_outstanding[5*p +: 5]),
-                .freed               (freed[32*p +: 32]),
+                .freed               (freed[p]),
                 .stat_ack_sent       (stat_ack_sent[p]),
                 .stat_duplicate_sent (stat_duplicate_sent[p]),
                 .stat_ack_aborted    (stat_ack_aborted[p]),
@@ -268,44 +296,56 @@ module tx_path #(
 
     // ------------------------------------------------------------------
     // TX_CREDIT, at most one a port every CREDIT_INTERVAL clocks
+    // Each port counts the buffers freed since its last TX_CREDIT, and the
+    // cumulative counts sit in a small RAM. The ports are visited in turn, one
+    // a clock, and a port that is due adds its count to its total and sends it.
     reg  [1:0]  credit_turn;
-    reg  [1:0]  credit_pick;
-    reg         credit_any;
+    reg  [31:0] total_ram [0:3];
+    reg  [3:0]  total_valid;
+    wire [31:0] total_now = total_valid[credit_turn] ? total_ram[credit_turn] : 32'd0;
     wire [3:0]  credit_due;
-    wire        credit_send = !credit_valid && credit_any;
-    integer k;
+    wire [31:0] pending_all;
+    wire [7:0]  pending_now = pending_all[8*credit_turn +: 8];
+    wire        credit_send = !credit_valid && credit_due[credit_turn];
+    wire [31:0] total_next  = total_now + {24'd0, pending_now};
+
+    always @(posedge clk)
+        if (credit_send)
+            total_ram[credit_turn] <= total_next;
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : credit
-            reg  [31:0] reported;
-            reg  [7:0]  interval;
-            reg         announce;
-            reg         synced_before;
-            reg         changed;
-            wire        sent_here = credit_send && credit_pick == p;
+            reg  [7:0] pending;
+            reg  [7:0] interval;
+            reg        announce;
+            reg        synced_before;
+            reg        due;
+            wire       sent_here = credit_send && credit_turn == p;
 
             // After a cold restart the host waits for a port's first count and
             // takes it as its base, so that count is held back until the port
-            // is empty.
-            assign credit_due[p] = synced[p] && interval == 8'd0 &&
-                                   (announce ? (host_outstanding[5*p +: 5] == 5'd0 && !host_active[p]) : changed);
+            // is empty. The flag is a clock late, which is safe because the
+            // turn comes back to a port only four clocks after it sent.
+            assign credit_due[p] = due;
+            assign pending_all[8*p +: 8] = pending;
 
             always @(posedge clk) begin
                 if (rst) begin
-                    reported      <= 32'd0;
+                    pending       <= 8'd0;
                     interval      <= 8'd0;
                     announce      <= 1'b0;
                     synced_before <= 1'b0;
-                    changed       <= 1'b0;
+                    due           <= 1'b0;
                 end else begin
                     synced_before <= synced[p];
-                    changed       <= freed[32*p +: 32] != reported && !sent_here;
-                    if (sent_here) begin
-                        reported <= freed[32*p +: 32];
+                    due           <= synced[p] && interval == 8'd0 && !sent_here &&
+                                     (announce ? (host_outstanding[5*p +: 5] == 5'd0 && !host_active[p]) :
+                                                 pending != 8'd0);
+                    pending       <= (sent_here ? 8'd0 : pending) + {7'd0, freed[p]};
+                    if (sent_here)
                         interval <= CREDIT_INTERVAL[7:0];
-                    end else if (interval != 8'd0) begin
+                    else if (interval != 8'd0)
                         interval <= interval - 8'd1;
-                    end
                     if (link_cold_restart || (synced[p] && !synced_before))
                         announce <= 1'b1;
                     else if (sent_here || !synced[p])
@@ -315,27 +355,19 @@ module tx_path #(
         end
     endgenerate
 
-    always @(*) begin
-        credit_any  = 1'b0;
-        credit_pick = 2'd0;
-        for (k = 3; k >= 0; k = k - 1)
-            if (credit_due[(credit_turn + k[1:0]) & 2'd3]) begin
-                credit_any  = 1'b1;
-                credit_pick = credit_turn + k[1:0];
-            end
-    end
-
     always @(posedge clk) begin
         if (rst) begin
             credit_valid <= 1'b0;
             credit_turn  <= 2'd0;
+            total_valid  <= 4'd0;
         end else begin
+            credit_turn <= credit_turn + 2'd1;
             if (credit_valid && credit_ready)
                 credit_valid <= 1'b0;
             if (credit_send) begin
-                credit_valid <= 1'b1;
-                credit_data  <= {4'd8, 12'd0, credit_pick, 14'd0, freed[32*credit_pick +: 32]};
-                credit_turn  <= credit_pick + 2'd1;
+                credit_valid             <= 1'b1;
+                credit_data              <= {4'd8, 12'd0, credit_turn, 14'd0, total_next};
+                total_valid[credit_turn] <= 1'b1;
             end
         end
     end

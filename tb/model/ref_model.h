@@ -140,6 +140,8 @@ public:
         return n;
     }
     uint64_t frames_sent = 0, frames_delivered = 0, frames_dropped = 0, hits_timed = 0;
+    uint64_t acks_sent = 0;
+    bool host_aborts_allowed = false;  // a tx125 reset may abort queued host frames
     ps_t worst_latency = 0;              // to the first transmission's last beat
     uint64_t worst_latency_serial = 0;
     ps_t worst_in_order = 0;             // to the host taking it in sequence order
