@@ -841,6 +841,12 @@ up.
      - 48, wraps
      - delivery and write-back reports of messages sent before a core reset
        by register, dropped after it
+   * - 0x109B + *p*
+     - ACKs dropped
+     - R
+     - 0
+     - 48, wraps
+     - ACKs for port *p* dropped because the held-ACK store was full
 
 Every counter is 48 bits in [47:0], wraps to zero, and is never cleared by a
 read. A counter read passes through the same read-add-write pipeline as the
@@ -871,7 +877,7 @@ PHY 2, and mdio_status then holds 0x796D with [16] clear for a PHY whose link
 is up.
 
 The following are not in the register block yet: the counts of ACKs (sent,
-replaced, flushed, and dropped by a full held-ACK store), host frames apart,
+replaced and flushed), host frames apart,
 SRAM words, cache hits and misses, installs, write-backs, miss timeouts,
 restores, upstream and downstream messages, CRC, sync and ALIGN errors and
 link downs.

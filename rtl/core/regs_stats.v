@@ -71,7 +71,8 @@ module regs_stats #(
     input  wire                      dlv_done_discarded,
 
     input  wire [9:0]                stat_pulse,
-    input  wire [1:0]                stale_reports
+    input  wire [1:0]                stale_reports,
+    input  wire [3:0]                ack_dropped
 );
 
     localparam [3:0]  TYPE_REG_REQ = 4'd4;
@@ -101,11 +102,12 @@ module regs_stats #(
 
     // Scanned sources: 4 each of frames, overflows, frames sent and frames
     // aborted from the ports, then the local counts, which are 8 deliveries
-    // by queue, 8 credit drops, 4 deliveries by port, 10 pulses and the
-    // stale link reports
-    localparam SLOTS      = 47;
+    // by queue, 8 credit drops, 4 deliveries by port, 10 pulses, the stale
+    // link reports and 4 ACKs dropped by a full held-ACK store, by port
+    localparam SLOTS      = 51;
     localparam PORT_SLOTS = 16;
-    localparam LOCALS     = 31;
+    localparam LOCALS     = 35;
+    localparam STALE      = 30;
 
     //------------------------------------------------------------------
     // Counter pipeline
@@ -337,7 +339,8 @@ module regs_stats #(
         for (kind = 0; kind < 4; kind = kind + 1)
             local_event[16 + kind] = done_valid && done_entry[4:3] == kind[1:0];
         local_event[29:20] = stat_pulse;
-        local_event[30]    = 1'b0;
+        local_event[STALE] = 1'b0;
+        local_event[34:31] = ack_dropped;
     end
 
     always @(posedge clk)
@@ -345,16 +348,17 @@ module regs_stats #(
             for (count_index = 0; count_index < LOCALS; count_index = count_index + 1)
                 local_count[count_index] <= 8'd0;
         end else begin
-            for (count_index = 0; count_index < LOCALS - 1; count_index = count_index + 1)
-                local_count[count_index] <= local_count[count_index] + {7'd0, local_event[count_index]};
-            local_count[LOCALS - 1] <= local_count[LOCALS - 1] + {6'd0, stale_reports};
+            for (count_index = 0; count_index < LOCALS; count_index = count_index + 1)
+                if (count_index != STALE)
+                    local_count[count_index] <= local_count[count_index] + {7'd0, local_event[count_index]};
+            local_count[STALE] <= local_count[STALE] + {6'd0, stale_reports};
         end
 
     // Port counts by their low 16 bits, which the scan revisits long
     // before they can wrap
     reg  [5:0]  scan;
     reg  [15:0] scan_count;
-    wire [4:0]  local_index = scan[4:0] - 5'd16;
+    wire [5:0]  local_index = scan - 6'd16;
     reg  [15:0] seen [0:63];
     reg  [15:0] seen_count;
 

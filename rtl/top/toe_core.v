@@ -705,6 +705,7 @@ module toe_core #(
     wire [127:0] frames_sent;
     wire [127:0] frames_aborted;
     wire [1:0]  link_stale_reports;
+    wire [3:0]  ack_dropped;    // held-ACK store full, per port
     wire [2:0]  host_link_state;
     wire [3:0]  phy_link;
     wire        phy_interrupt;
@@ -773,7 +774,8 @@ module toe_core #(
         .dlv_done_discarded(dlv_done_discarded),
         .stat_pulse({stat_fill_stale, link_cold_restart, link_warm_restart, stat_nak_sent, host_nak_valid,
                      stat_resend, stat_lookups, stat_remove, stat_insert_fail, stat_insert}),
-        .stale_reports(link_stale_reports)
+        .stale_reports(link_stale_reports),
+        .ack_dropped(ack_dropped)
     );
 
     table_snapshot snapshot (
@@ -840,7 +842,6 @@ module toe_core #(
     wire        tx_credit_last;
     wire        ack_flush_busy; // observed by the testbench only
     wire [3:0]  tx_port_reset;
-    wire [3:0]  ack_dropped;    // held-ACK store full, per port; no statistics slot yet
 
     // The transmit counters have no statistics slots yet.
     /* verilator lint_off PINCONNECTEMPTY */
