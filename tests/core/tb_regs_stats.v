@@ -46,6 +46,7 @@ module tb_regs_stats;
     reg         dlv_done_discarded;
     reg  [9:0]  stat_pulse;
     reg  [1:0]  stale_reports;
+    reg  [3:0]  ack_dropped;
     reg  [3:0]  phy_link;
     reg         phy_interrupt;
     wire [1:0]  mdio_command_valid;
@@ -71,7 +72,8 @@ module tb_regs_stats;
         .credit_drop_valid(credit_drop_valid), .credit_drop_queue(credit_drop_queue),
         .note_valid(note_valid), .note_ticket(note_ticket), .note_queue(note_queue), .note_port(note_port),
         .dlv_done_valid(dlv_done_valid), .dlv_done_ticket(dlv_done_ticket),
-        .dlv_done_discarded(dlv_done_discarded), .stat_pulse(stat_pulse), .stale_reports(stale_reports)
+        .dlv_done_discarded(dlv_done_discarded), .stat_pulse(stat_pulse), .stale_reports(stale_reports),
+        .ack_dropped(ack_dropped)
     );
 
     // Expected counter values
@@ -177,6 +179,7 @@ module tb_regs_stats;
         credit_drop_valid <= 1'b0;
         stat_pulse        <= 10'd0;
         stale_reports     <= 2'd0;
+        ack_dropped       <= 4'd0;
         note_valid        <= 1'b0;
         dlv_done_valid    <= 1'b0;
         if (events_on) begin
@@ -232,6 +235,13 @@ module tb_regs_stats;
                 stale_reports <= q;
                 expected[8'h9A] = expected[8'h9A] + q;
             end
+            if (($random(seed) & 7) == 0) begin
+                q = $random(seed) & 15;
+                ack_dropped <= q;
+                for (k = 0; k < 4; k = k + 1)
+                    if (q[k])
+                        expected[8'h9B + k] = expected[8'h9B + k] + 1;
+            end
             // Deliveries: note a ticket, finish an older one
             if (($random(seed) & 1) == 0) begin
                 q = $random(seed) & 7;
@@ -282,7 +292,7 @@ module tb_regs_stats;
         errors = 0; checks = 0; pass_count = 0; fail_count = 0; phase_errors = 0;
         dn_valid = 0; dn_data = 0; dn_last = 0; snapshot_done = 0; events_on = 0; burst = 0; quiet = 0;
         drop_valid = 0; drop_reason = 0; drop_port = 0; frames_count = 0; overflow_count = 0;
-        sent_count = 0; aborted_count = 0; stale_reports = 0; note_port = 0;
+        sent_count = 0; aborted_count = 0; stale_reports = 0; ack_dropped = 0; note_port = 0;
         credit_drop_valid = 0; credit_drop_queue = 0; note_valid = 0; note_ticket = 0; note_queue = 0;
         dlv_done_valid = 0; dlv_done_ticket = 0; dlv_done_discarded = 0; stat_pulse = 0;
         phy_link = 4'b1010; phy_interrupt = 1'b1; mdio_busy = 2'b00; mdio_no_answer = 2'b10;
