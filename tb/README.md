@@ -108,24 +108,18 @@ lists take `a-b,c`.
 | `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, and `table_full` for inserts that may fail) |
 | `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
 | `conn IDS port P/spread queue Q [key K]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
-| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend vlan V fault F pick random` | frames; each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random |
+| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V fault F pick random` | frames; each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random; `seq old` repeats the last payload bytes the host holds |
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
 | `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
 | `reset DOMAIN watch`, `reset rxN access C`, `lockloss T [watch]`, `watch DOMAIN` | a reset with its first access reported, or a receive port's next frame placed in cycle C after it; PLL_LL reporting lost lock for T; the next reset of a domain from any cause, reported |
 | `update IDS` | the host writes the model's `rcv_nxt` into these contexts |
-| `expect ack ID within T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
+| `expect ack ID within T`, `expect no_ack T`, `check counts/memory/table`, `check latency T [resend T]`, `check answers insert/remove ok/full/not_found/duplicate N` (at least N since the mark), `check stash N` (at most N entries in the SRAM's stash mirror), `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports (`no_ack`: no ACK leaves any port for T) |
 | `expect delivered IDS`, `expect dupacks ID atleast N`, `expect fetches ID atleast N`, `expect cold_ups atleast N`, `expect counters atmost N` | every frame of these connections delivered as a hit or replay; duplicate ACKs on the wire; fetches the host saw; cold link-ups; every drop, delivery and port counter after a clear |
 | `set cross_port_margin T` | the model's cross-port order margin (40 ns) |
-| `expect ack ID within T`, `check counts/memory/table`, `check latency T [resend T]`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
 | `expect rate NAME atleast/atmost X`, `expect drops none` | rate targets in M a second (`frames`, `sram_words`, `sram_cycles`, `upstream_beats`, `lookups`, `fetches`, and `replay_latency` in us) against the latest `report rates`, and every drop counter at zero |
 | `mdio BUS read PHY REG [expect V]`, `mdio BUS write PHY REG V`, `mdio interrupt`, `mdio link P up/down` | MDIO accesses through the registers, checked at the bus models; a PHY interrupt; a PHY's link bit |
 | `snapshot start`, `snapshot wait T`, `snapshot check`, `snapshot abandoned` | table snapshot: start, wait for its end and report its time, compare it with the SRAM and the model, or expect it cut by a core reset |
 | `regs expect ADDR MASK V`, `regs moved NAME...`, `regs midcounts [margin T]`, `regs latency` | a register under a mask, counters that must be above zero, counters in mid-traffic against the model, hit latency since the last use |
-| `expect ack ID within T`, `check counts/memory/table/latency T`, `check answers insert/remove ok/full/not_found/duplicate N` (at least N since the mark), `check stash N` (at most N entries in the SRAM's stash mirror), `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports |
-| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V fault F` | frames; each port takes its own share of the connections, so a connection stays on one port; `seq old` repeats the last payload bytes the host holds |
-| `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
-| `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
-| `expect ack ID within T`, `expect no_ack T`, `check counts/memory/table/latency T`, `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports (`no_ack`: no ACK leaves any port for T) |
 
 At the end of every scenario the runner waits for quiet, then checks that every
 command was answered, every host frame was sent (after up to 100 us more, since
@@ -171,14 +165,12 @@ counters, and their first access comes as late as the table shows.
 every `tests/cases/*.scn`, and prints PASS, FAIL, XFAIL or XPASS per line. With
 `--units` it first runs the host against the link units alone (`link_loop_top`) and the
 PHY models against the receive ports alone (`port_loop_top`); `--long` runs
-`tests/cases/long/` instead of the CI set, or only the long runs named after it. For diagnosis, `TB_KEEP_GOING=1` runs a
-scenario on past testbench errors, `TB_LINK_TRACE=1` prints every link message,
+`tests/cases/long/` instead of the CI set, or only the long runs named after it. For
+diagnosis, `TB_KEEP_GOING=1` runs a scenario on past testbench errors, `TB_LINK_TRACE=1` prints every link message,
 `TB_SRAM_TRACE=N` the first N SRAM operations, `TB_INGRESS_TRACE=1` every record the
 ingress arbiter takes with the heads beside it, `TB_TX_TRACE=1` every frame the ports
 send, `TB_MODEL_TRACE=1` every delivery the model checks, and `TB_SRAM_CONFLICT_WARN=1`
 turns SRAM bus conflicts into warnings.
-`TB_SRAM_TRACE=N` the first N SRAM operations, and `TB_SRAM_CONFLICT_WARN=1` turns SRAM
-bus conflicts into warnings.
 
 ## Hit latency and rates
 
