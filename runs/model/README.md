@@ -62,3 +62,38 @@ The first pipeline model, with rcv_nxt modulo 3, snd_nxt up to 2 and two parked 
 | messages-fetch with two bytes per connection | 4.0 million, liveness unfinished | 300 s | time limit |
 | Pipeline, first sizes | 20.8 million, liveness unfinished | 300 s | time limit |
 | Final runs | 0.4 to 1.5 million each | 15 to 105 s | no error |
+
+## Restore of an uncached line (message model)
+
+The first runs checked a rewind message for the restore of a line that is not
+cached, while the specification and the RTL fetch the line through a miss
+entry that holds the restore until its install. The message model now has
+that rule (`RESTORE_BY_FETCH`, on by default), and it failed three times on
+the way to the rules we kept:
+
+| Run | States to error | Reported | Trace |
+|---|---|---|---|
+| restarts | 1,357 | newest copy holds the true rcv_nxt | a second cold restart cancels the entry that holds the first restart's restore |
+| commands | 26,278 | rewind reached a removed connection | with a first fix that sent a timed-out entry's restore as a rewind, the entry of a connection removed meanwhile rewound a removed context |
+| commands | 32,257 | newest copy holds the true rcv_nxt | a remove cancels an entry that still holds a restore |
+
+The fixes are the held-restore rules now in the specification and the
+model README (decision 1). An entry that holds a restore is freed only by its
+install or a remove, a timeout leaves it waiting to fetch again, a cancel
+carries the restore into the restart's own, and a restore for a connection
+already removed is dropped. With them every run passes; the run
+`without-held-restore` takes the rules out and fails again at the first
+trace.
+
+| Run (4 verifier threads) | States | Time |
+|---|---|---|
+| messages-restarts | 1,371,412 | 81 s |
+| messages-commands | 3,250,348 | 276 s (2 threads) |
+| messages-fetch | 400,653 | 24 s |
+| messages-transmit | 1,518,674 | 108 s |
+| pipeline | 642,360 | 18 s |
+
+The commands run is close to the 300 s limit with two threads, so the
+verifiers now run on four. The RTL does not yet follow the held-restore
+rules: its miss timeout frees an entry that holds a restore, and it cannot
+tell that a discarded delivery's connection has been removed.
