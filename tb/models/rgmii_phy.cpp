@@ -192,8 +192,13 @@ void RgmiiPhy::tx_byte(uint8_t b, bool en, bool er) {
     if (frame.size() < 64 || crc32(frame.data(), frame.size() - 4) !=
             (uint32_t)(frame[frame.size() - 4] | frame[frame.size() - 3] << 8 |
                        frame[frame.size() - 2] << 16 | (uint32_t)frame[frame.size() - 1] << 24)) {
-        TB_ERROR("port %d transmit: frame of %zu bytes with bad length or FCS", port_, frame.size());
         tx_errors++;
+        if (cut_allowed) {
+            tx_cut++;
+            TB_INFO("port %d transmit: frame cut short (bad length or FCS), %zu bytes", port_, frame.size());
+        } else {
+            TB_ERROR("port %d transmit: frame of %zu bytes with bad length or FCS", port_, frame.size());
+        }
         return;
     }
     frame.resize(frame.size() - 4);

@@ -47,7 +47,8 @@ public:
     // transmit side, called by the harness on every TXC edge
     void txc_edge(bool rising, ps_t t);
     std::function<void(int port, const Bytes& frame, ps_t end)> on_tx_frame;
-    uint64_t tx_frames = 0, tx_errors = 0;
+    uint64_t tx_frames = 0, tx_errors = 0, tx_cut = 0;
+    bool cut_allowed = false;   // a tx125 reset may cut a frame short, leaving a bad FCS
     bool clock_running() const { return running_; }
     double current_ppm() const;
 

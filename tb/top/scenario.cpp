@@ -398,7 +398,12 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
     }
     else if (op == "allow") {
         for (size_t i = 1; i < w.size(); i++) {
-            if (w[i] == "tx_abort") { tx_abort_allowed_ = true; m.host_aborts_allowed = true; continue; }
+            if (w[i] == "tx_abort") {
+                tx_abort_allowed_ = true;
+                m.host_aborts_allowed = true;
+                for (int p = 0; p < 4; p++) bench.phy[p]->cut_allowed = true;
+                continue;
+            }
             if (w[i] == "table_full") { bench.allow_table_full = true; continue; }
             int r = reason_by_name(w[i]);
             if (r < 0) return "unknown reason " + w[i];

@@ -105,7 +105,7 @@ lists take `a-b,c`.
 | `set exception_queue Q`, `miss_timeout T` | registers, written once the link is up |
 | `set latency T`, `sram random` | model settings |
 | `phy P ppm X drift Y period T`, `phy P stop T` | PHY clock, clock loss |
-| `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, and `table_full` for inserts that may fail) |
+| `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, under which the PHY models also take a frame cut short with a bad FCS as aborted, and `table_full` for inserts that may fail) |
 | `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
 | `conn IDS port P/spread queue Q [key K]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
 | `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V fault F pick random` | frames; each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random; `seq old` repeats the last payload bytes the host holds |
