@@ -221,6 +221,7 @@ struct Bench {
     uint64_t rx_period, core_period;
     uint64_t next_rx, next_core;
     uint64_t rx_cycles = 0, core_cycles = 0;
+    uint32_t last_frames = 0, last_overflow = 0;
     uint32_t core_time = 0;
     std::string name;
     int errors = 0;
@@ -479,6 +480,16 @@ struct Bench {
         dut->release_valid = 0;
         dut->desc_ready = 0;
         dut->eval();
+
+        // The counts move by at most one frame a core cycle, and only back to
+        // zero at a restart, so a glitch out of a synchronizer shows here.
+        uint32_t frames_now = dut->frames_count, overflow_now = dut->overflow_count;
+        if ((frames_now != 0 && frames_now < last_frames) || frames_now > last_frames + 1)
+            fail("frames_count steps from %u to %u in one core cycle", last_frames, frames_now);
+        if ((overflow_now != 0 && overflow_now < last_overflow) || overflow_now > last_overflow + 1)
+            fail("overflow_count steps from %u to %u in one core cycle", last_overflow, overflow_now);
+        last_frames = frames_now;
+        last_overflow = overflow_now;
 
         // first clock on which each record is offered
         if (dut->desc_valid && (!valid_before || transfer_before)) valid_start = core_time;
