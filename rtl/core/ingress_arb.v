@@ -3,10 +3,12 @@
 // Merges the four port descriptor streams and the host command stream into
 // the in-order lookup request stream. A port head becomes eligible once it is
 // HOLDOFF cycles older than core_time, which covers the longest path from the
-// stamp being taken to the descriptor showing on the core side, so a frame
-// that ended earlier on a slower port is never passed. Among eligible heads
-// the oldest stamp wins (16-bit wrapping compare), ties going to the lower
-// port. Commands take every other slot when frames are waiting.
+// stamp being taken to the record being known on the core side, and while no
+// port shows desc_pending, a known record whose descriptor is still being
+// fetched. So a frame that ended earlier on another port is never passed,
+// however long the frame mover holds that port's read port. Among eligible
+// heads the oldest stamp wins (16-bit wrapping compare), ties going to the
+// lower port. Commands take every other slot when frames are waiting.
 module ingress_arb #(
     parameter [15:0] HOLDOFF = 16'd24
 ) (
@@ -16,6 +18,7 @@ module ingress_arb #(
     output reg  [15:0]   core_time,
 
     input  wire [3:0]    desc_valid,
+    input  wire [3:0]    desc_pending,
     output reg  [3:0]    desc_ready,
     input  wire [1023:0] desc,
     input  wire [39:0]   desc_addr,
@@ -69,7 +72,7 @@ module ingress_arb #(
     always @(*) begin
         for (p = 0; p < 4; p = p + 1) begin
             age = core_time - desc[256*p + 240 +: 16];
-            ripe_next[p] = desc_valid[p] && !desc_ready[p] && (age >= HOLDOFF);
+            ripe_next[p] = desc_valid[p] && !desc_ready[p] && (age >= HOLDOFF) && (desc_pending == 4'd0);
             for (q = 0; q < 4; q = q + 1) begin
                 difference = desc[256*p + 240 +: 16] - desc[256*q + 240 +: 16];
                 if (p == q)

@@ -4,8 +4,10 @@
 // steps that count only when D3, the last word it writes, is in the RAM. The
 // descriptor words are fetched on clocks the core leaves free on the read
 // port (the core's own reads always win), D3 first so that the record's size
-// is known early. Pointers here are reset only by a restart that the rx side
-// has already performed.
+// is known early. A record that is published while the head is empty shows
+// as desc_pending until its descriptor is there, so that the arbiter can wait
+// for it. Pointers here are reset only by a restart that the rx side has
+// already performed.
 module port_rx_reader (
     input  wire         clk,
     input  wire         rst,
@@ -28,6 +30,7 @@ module port_rx_reader (
 
     // core interface
     output wire         desc_valid,
+    output wire         desc_pending,
     input  wire         desc_ready,
     output wire [255:0] desc,
     output wire [9:0]   desc_addr,
@@ -108,7 +111,8 @@ module port_rx_reader (
     reg  [9:0]   head_next;
     reg  [10:0]  head_size;
 
-    assign desc_valid = head_valid && !rst;
+    assign desc_valid   = head_valid && !rst;
+    assign desc_pending = published && !head_valid && !rst;
     assign desc       = head_desc;
     assign desc_addr  = head_addr;
     assign desc_next  = head_next;

@@ -57,6 +57,7 @@ module toe_core #(
     // Ports, receive side
     wire [15:0]   core_time;
     wire [3:0]    desc_valid;
+    wire [3:0]    desc_pending;
     wire [3:0]    desc_ready;
     wire [3:0]    ingress_desc_valid;
     wire [1023:0] desc;
@@ -83,6 +84,7 @@ module toe_core #(
                 .rst_core(rst_core),
                 .core_time(core_time),
                 .desc_valid(desc_valid[port]),
+                .desc_pending(desc_pending[port]),
                 .desc_ready(desc_ready[port]),
                 .desc(desc[256 * port +: 256]),
                 .desc_addr(desc_addr[10 * port +: 10]),
@@ -124,6 +126,7 @@ module toe_core #(
         .rst(rst_core),
         .core_time(core_time),
         .desc_valid(ingress_desc_valid),
+        .desc_pending(desc_pending),
         .desc_ready(desc_ready),
         .desc(desc),
         .desc_addr(desc_addr),

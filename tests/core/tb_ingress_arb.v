@@ -2,7 +2,8 @@
 `default_nettype none
 
 // ingress_arb: oldest-first order across ports with uneven descriptor
-// latency, stamp wrap-around, ties, commands in order, verdict drop events
+// latency, fetches held off behind a known record, stamp wrap-around, ties,
+// commands in order, verdict drop events
 module tb_ingress_arb;
 
     reg clk = 1'b0;
@@ -16,6 +17,7 @@ module tb_ingress_arb;
     // Frames per port, in port order
     localparam MAXF = 20000;
     integer f_time    [0:4*MAXF-1];
+    integer f_known   [0:4*MAXF-1];
     integer f_visible [0:4*MAXF-1];
     reg [15:0] f_stamp [0:4*MAXF-1];
     reg [3:0]  f_verdict [0:4*MAXF-1];
@@ -26,6 +28,7 @@ module tb_ingress_arb;
     wire [15:0] core_time;
 
     reg  [3:0]    desc_valid;
+    reg  [3:0]    desc_pending;
     wire [3:0]    desc_ready;
     reg  [1023:0] desc;
     reg  [39:0]   desc_addr, desc_next;
@@ -50,7 +53,7 @@ module tb_ingress_arb;
 
     ingress_arb #(.HOLDOFF(HOLDOFF)) dut (
         .clk(clk), .rst(rst), .core_time(core_time),
-        .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
+        .desc_valid(desc_valid), .desc_pending(desc_pending), .desc_ready(desc_ready), .desc(desc),
         .desc_addr(desc_addr), .desc_next(desc_next),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(4'd1), .cmd_conn_id(cmd_conn_id),
         .cmd_tag(cmd_conn_id[7:0]), .cmd_key(cmd_key), .cmd_vlan(12'd0),
@@ -60,13 +63,15 @@ module tb_ingress_arb;
         .drop_valid(drop_valid), .drop_reason(drop_reason), .drop_port(drop_port)
     );
 
-    // Port heads: a record shows once its descriptor latency has passed.
-    // Heads are refreshed on the falling edge to keep elaboration small.
+    // Port heads: a record is known (pending) from f_known and shows once its
+    // descriptor latency has passed. Heads are refreshed on the falling edge
+    // to keep elaboration small.
     integer p, idx;
     always @(negedge clk) begin
         for (p = 0; p < 4; p = p + 1) begin
             idx = p * MAXF + f_head[p];
             desc_valid[p] = (f_head[p] < f_count[p]) && (f_visible[idx] <= now);
+            desc_pending[p] = (f_head[p] < f_count[p]) && (f_known[idx] <= now) && !desc_valid[p];
             desc[256*p +: 256] = {f_stamp[idx], f_verdict[idx], 4'd0, 11'd64, 11'd6, 1'b0, 12'd0, 5'd0,
                                   64'd0,
                                   32'd0, 16'd0, f_head[p][15:0],
@@ -158,6 +163,7 @@ module tb_ingress_arb;
         input integer cycles;
         input integer rate;
         input integer spread;
+        input integer held;
         integer t, q, i, start, verdict, latency;
         integer last_end [0:3];
         begin
@@ -171,6 +177,10 @@ module tb_ingress_arb;
                         latency = ($random(seed) & 32'hff) % (spread + 1);
                         f_time[i]    = t;
                         f_stamp[i]   = (t - start + 50 + now_stamp) & 16'hffff;
+                        f_known[i]   = t + latency;
+                        // A fetch held off by data reads, now and then
+                        if (($random(seed) & 255) < held)
+                            latency = latency + (($random(seed) & 32'hfff) % 400);
                         // A frame cannot show before the previous one of its port
                         f_visible[i] = t + latency;
                         if (f_count[q] > 0 && f_visible[i] < f_visible[i - 1])
@@ -234,8 +244,10 @@ module tb_ingress_arb;
 
         // Segments n and n+1 ending 50 ns apart on ports 0 and 1, port 1 seen first
         f_time[0] = now + 100;          f_stamp[0] = core_time + 100;
+        f_known[0] = now + 100 + HOLDOFF;
         f_visible[0] = now + 100 + HOLDOFF; f_verdict[0] = 4'd0;
         f_time[MAXF] = now + 104;       f_stamp[MAXF] = core_time + 104;
+        f_known[MAXF] = now + 105;
         f_visible[MAXF] = now + 105;    f_verdict[MAXF] = 4'd0;
         f_count[0] = 1;
         f_count[1] = 1;
@@ -246,15 +258,39 @@ module tb_ingress_arb;
         end
         report("two ports 50 ns apart keep their order");
 
+        // Port 0's record is known 8 cycles after its stamp, but its fetch is
+        // held off by data reads for 190 cycles, while port 1's record,
+        // 60 cycles younger, shows at once
+        f_time[1] = now + 100;          f_stamp[1] = core_time + 100;
+        f_known[1] = now + 108;
+        f_visible[1] = now + 298;       f_verdict[1] = 4'd0;
+        f_time[MAXF + 1] = now + 160;   f_stamp[MAXF + 1] = core_time + 160;
+        f_known[MAXF + 1] = now + 166;
+        f_visible[MAXF + 1] = now + 166; f_verdict[MAXF + 1] = 4'd0;
+        f_count[0] = 2;
+        f_count[1] = 2;
+        drain;
+        if (out_count != 4) begin
+            errors = errors + 1;
+            $display("FAIL held fetch case: %0d records out", out_count);
+        end
+        report("older record with a held-off fetch goes first");
+
         // Dense traffic with descriptor latency up to the holdoff
-        generate_frames(20000, 40, HOLDOFF);
+        generate_frames(20000, 40, HOLDOFF, 0);
         drain;
         report("oldest first across four ports");
+
+        // Known records whose fetch is held off up to 400 cycles
+        generate_frames(20000, 20, HOLDOFF, 24);
+        drain;
+        report("oldest first with held fetches");
 
         // Same-cycle ends on every port: ties go to the lower port
         for (p = 0; p < 4; p = p + 1) begin
             idx = p * MAXF + f_count[p];
             f_time[idx] = now + 60; f_stamp[idx] = core_time + 60;
+            f_known[idx] = now + 60 + p;
             f_visible[idx] = now + 60 + p; f_verdict[idx] = 4'd0;
             f_count[p] = f_count[p] + 1;
         end
@@ -264,7 +300,7 @@ module tb_ingress_arb;
         // Stamp wrap-around, commands interleaved, back-pressure
         stall = 120;
         command_next = 60;
-        generate_frames(50000, 12, HOLDOFF);
+        generate_frames(50000, 12, HOLDOFF, 8);
         drain;
         report("wrap-around, commands and back-pressure");
 

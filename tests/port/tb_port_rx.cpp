@@ -73,6 +73,7 @@ struct Expect {
     int publish_delay = 0;   // core cycles from the stamp to desc_valid
     int last_byte_delay = 0; // core cycles from the last byte to desc_valid
     int head_gap = 0;        // core cycles from the previous transfer to desc_valid
+    int known_delay = 0;     // core cycles from the stamp to desc_pending or desc_valid
     int index = 0;
     std::string label;
 };
@@ -206,6 +207,9 @@ static Expect build_other(int vlan, uint16_t type, int length, uint32_t seed) {
 
 static int g_passed = 0, g_failed = 0;
 
+// The arbiter's hold-off must cover this, see the specification's core frame path
+static const int KNOWN_LIMIT = 16;
+
 struct Symbol {
     uint8_t data;
     bool dv, er;
@@ -265,6 +269,10 @@ struct Bench {
     bool valid_before = false;
     bool transfer_before = false;
     uint32_t valid_start = 0;
+    bool known_before = false;
+    uint32_t known_start = 0;
+    uint32_t reset_end = 0;
+    int known_max = -1000;
     uint32_t transfer_time = 0;
 
     Bench(const std::string &n, uint64_t rx_ps, uint64_t core_ps) : name(n), rx_period(rx_ps), core_period(core_ps) {
@@ -443,6 +451,19 @@ struct Bench {
         e.publish_delay = (int)(int16_t)(uint16_t)(valid_start - stamp);
         e.last_byte_delay = (int)(int16_t)(uint16_t)(valid_start - e.time_at_last);
         e.head_gap = (int)(int16_t)(uint16_t)(valid_start - transfer_time);
+
+        // A record must be known to the arbiter within KNOWN_LIMIT of its
+        // stamp, however busy the read port, unless it was published before
+        // the head ahead of it was taken or before the core reset ended.
+        e.known_delay = (int)(int16_t)(uint16_t)(known_start - stamp);
+        bool known_late = (int)(int16_t)(uint16_t)(known_start - transfer_time) > 1 &&
+                          (int)(int16_t)(uint16_t)(known_start - reset_end) > 1;
+        if (known_late && want_verdict != DROP_PORT_RESET) {
+            if (e.known_delay > known_max) known_max = e.known_delay;
+            if (e.known_delay > KNOWN_LIMIT || e.known_delay < 0)
+                fail("frame %d (%s): known %d core cycles after its stamp, limit %d", index, e.label.c_str(),
+                     e.known_delay, KNOWN_LIMIT);
+        }
         transfer_time = core_time;
         if (addr != ((expect_ptr + 4) & 1023) || next != ((expect_ptr + 4 + want_words) & 1023))
             fail("frame %d: desc_addr %d desc_next %d, expected %d %d", index, addr, next, (expect_ptr + 4) & 1023,
@@ -483,6 +504,10 @@ struct Bench {
         // first clock on which each record is offered
         if (dut->desc_valid && (!valid_before || transfer_before)) valid_start = core_time;
         valid_before = dut->desc_valid;
+        bool known = dut->desc_pending || dut->desc_valid;
+        if (known && (!known_before || transfer_before)) known_start = core_time;
+        known_before = known;
+        if (rst_core) reset_end = core_time;
         transfer_before = false;
 
         if (rst_core) {
@@ -603,9 +628,9 @@ struct Bench {
         if ((int)dut->overflow_count != skipped)
             fail("overflow_count %d, expected %d", (int)dut->overflow_count, skipped);
         bool ok = errors == 0;
-        printf("%-24s %s  frames %zu records %d overflow %d fifo_full %d stamp lag %d..%d\n", name.c_str(),
-               ok ? "PASS" : "FAIL", frames.size() - frames_base, records, skipped, fifo_full_seen, stamp_min,
-               stamp_max);
+        printf("%-24s %s  frames %zu records %d overflow %d fifo_full %d stamp lag %d..%d known by %d\n",
+               name.c_str(), ok ? "PASS" : "FAIL", frames.size() - frames_base, records, skipped, fifo_full_seen,
+               stamp_min, stamp_max, known_max);
         if (ok) g_passed++; else g_failed++;
     }
 };
