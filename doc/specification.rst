@@ -232,6 +232,10 @@ interface*.
      - out, in
      - 1
      - next record's descriptor, in FIFO order
+   * - ``desc_pending``
+     - out
+     - 1
+     - a published record is being fetched into the empty head
    * - ``desc``
      - out
      - 256
@@ -275,16 +279,26 @@ Every record takes one in-order path through ``ingress_arb``,
 core time that the ports stamp with. It picks among the four head descriptors
 the oldest by stamp, comparing the 16-bit stamps with wrap-around, and gives
 ties to the lower port number. A head becomes eligible only when its stamp is
-at least 24 core cycles older than the current core time. That hold-off must
-cover the longest path from the stamp to the head of the port's descriptor
-stream, so a frame that ended earlier on a slower port is never passed. The
-port reader fetches a descriptor as soon as the synchronized record count
-passes it, in 5 cycles on the FIFO's read port. With the read port free, the
-descriptor is at the head at most 14 core cycles after its stamp whatever the
-frame size. The core's own data reads take the read port first, and each one
-during the fetch adds a cycle. The arbiter issues at most one request every 2
-cycles, gives host commands every other slot when frames are waiting, and
-reports the drop events of the port verdicts.
+at least 24 core cycles older than the current core time and no port shows
+``desc_pending``. The port reader fetches a descriptor as soon as the
+synchronized record count passes it and the head is empty, in 5 cycles on
+the FIFO's read port. With the read port free, the descriptor is at the head
+at most 14 core cycles after its stamp whatever the frame size. The core's
+own data reads take the read port first, and each one during the fetch adds a
+cycle, so a fetch can wait as long as the frame mover reads a maximum-size
+frame from the same FIFO (about 190 cycles). While the head is empty, the
+reader shows ``desc_pending`` from the moment the record count passes the
+next record until its descriptor is there. The record's stamp is not known before D3 is read, so in that
+time the arbiter takes no frame from any port (host commands still go).
+
+The arbiter relies on one bound. A record is known on the core side, as
+``desc_pending`` or at the head, at most 16 core cycles after its stamp,
+however busy the read port, and the port testbench checks this on every
+record it takes. The 24-cycle hold-off covers that with margin, so
+any record older than an eligible head is either compared with it or holds
+the arbiter back. The arbiter issues at most one request every 2 cycles,
+gives host commands every other slot when frames are waiting, and reports the
+drop events of the port verdicts.
 
 Frames of different ports therefore enter the core in the order of their
 arrival stamps, the older first, with equal stamps going to the lower port.
