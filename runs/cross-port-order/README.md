@@ -36,3 +36,38 @@ The specification now gives the order: oldest stamp first, equal stamps to
 the lower port, and free for frames that end less than 40 ns apart. The
 reference model accepts exactly that (self-test cases at 20 and 60 ns, and
 `cross_port_close`), so `frame_sizes` stays a listed miss with this cause.
+
+## Fix
+
+The port reader now shows `desc_pending` while its head is empty and a
+published record waits for its descriptor fetch, and `ingress_arb` takes no
+frame while any port shows it. The stamp of such a record is unknown until D3
+is read, so the arbiter cannot do better than wait. The hold-off still covers
+the path from a stamp to the record being known on the core side, which does
+not depend on the read port. The port testbench now checks on every record it
+takes that this path is at most 16 core cycles (it measures 9 on every bench,
+and 127 with `desc_pending` tied low, which shows the check fails). A new case
+in the arbiter's testbench holds a known record's fetch off for 190 cycles
+while a record 60 cycles younger shows on another port. It fails on the
+previous arbiter and passes now, as do random runs with fetches held off up
+to 400 cycles.
+
+To vary the start timing, we ran `frame_sizes` with a wait of 0 to 1,531 ns
+inserted before the first send (16 offsets: 0, 3, 7, 11, 19, 29, 41, 53, 97,
+151, 233, 401, 613, 887, 1009, 1531 ns), on the RTL before and after the fix
+(commits 68476cc and 0033514):
+
+| Run | Before | After |
+|---|---|---|
+| `frame_sizes` as listed | gap: 1 more counted than the model can place | pass |
+| `frame_sizes`, 16 start offsets | 4 fail (0, 3, 19, 401 ns) | 16 pass |
+| `hits_line_rate` (long) | 5.953 M frames/s | 5.953 M frames/s |
+| `max_size_rate` (long, new) | 0.3251 M frames/s | 0.3251 M frames/s |
+| `mixed_size_rate` (long, new) | 0.9581 M frames/s | 0.9584 M frames/s |
+
+The two new long runs were run on the earlier RTL as copies without their
+`expect rate` line. The PHYs deliver 5.9530, 0.3251 and 0.9570 M frames/s in
+these runs, so no rate was lost. The `expect rate` line of `max_size_rate`
+fails when its target is raised to 0.5 M frames/s. The wait itself was not measured. It can last as long as the
+frame mover reads a maximum-size frame from the FIFO of the waiting record
+(about 2.1 us), and it then holds every port.
