@@ -4,10 +4,10 @@
 // steps that count only when D3, the last word it writes, is in the RAM. The
 // descriptor words are fetched on clocks the core leaves free on the read
 // port (the core's own reads always win), D3 first so that the record's size
-// is known early. A record that is published while the head is empty shows
-// as desc_pending until its descriptor is there, so that the arbiter can wait
-// for it. Pointers here are reset only by a restart that the rx side has
-// already performed.
+// is known early. While the head is empty and a published record waits for
+// its fetch, desc_pending is raised so that the arbiter can wait for it.
+// Pointers here are reset only by a restart that the rx side has already
+// performed.
 module port_rx_reader (
     input  wire         clk,
     input  wire         rst,
@@ -113,9 +113,9 @@ module port_rx_reader (
 
     assign desc_valid   = head_valid && !rst;
     assign desc_pending = published && !head_valid && !rst;
-    assign desc       = head_desc;
-    assign desc_addr  = head_addr;
-    assign desc_next  = head_next;
+    assign desc         = head_desc;
+    assign desc_addr    = head_addr;
+    assign desc_next    = head_next;
 
     // descriptor fetch, D3 first
     reg         fetching;

@@ -54,13 +54,15 @@ to 400 cycles.
 
 To vary the start timing, we ran `frame_sizes` with a wait of 0 to 1,531 ns
 inserted before the first send (16 offsets: 0, 3, 7, 11, 19, 29, 41, 53, 97,
-151, 233, 401, 613, 887, 1009, 1531 ns), on the RTL before and after the fix
-(commits 68476cc and 0033514):
+151, 233, 401, 613, 887, 1009, 1531 ns), and three of the offsets again with
+PHY 0 at +50, -50 or +100 ppm and PHY 2 at the opposite, on the RTL before and
+after the fix (commits 68476cc and 0033514):
 
 | Run | Before | After |
 |---|---|---|
 | `frame_sizes` as listed | gap: 1 more counted than the model can place | pass |
 | `frame_sizes`, 16 start offsets | 4 fail (0, 3, 19, 401 ns) | 16 pass |
+| `frame_sizes`, offsets 0, 19, 401 ns with PHYs 0 and 2 at +/-50 and +/-100 ppm | 8 of 9 fail | 9 pass |
 | `hits_line_rate` (long) | 5.953 M frames/s | 5.953 M frames/s |
 | `max_size_rate` (long, new) | 0.3251 M frames/s | 0.3251 M frames/s |
 | `mixed_size_rate` (long, new) | 0.9581 M frames/s | 0.9584 M frames/s |
@@ -68,6 +70,9 @@ inserted before the first send (16 offsets: 0, 3, 7, 11, 19, 29, 41, 53, 97,
 The two new long runs were run on the earlier RTL as copies without their
 `expect rate` line. The PHYs deliver 5.9530, 0.3251 and 0.9570 M frames/s in
 these runs, so no rate was lost. The `expect rate` line of `max_size_rate`
-fails when its target is raised to 0.5 M frames/s. The wait itself was not measured. It can last as long as the
-frame mover reads a maximum-size frame from the FIFO of the waiting record
-(about 2.1 us), and it then holds every port.
+fails when its target is raised to 0.5 M frames/s.
+
+The wait itself was not measured. It can last as long as the frame mover
+reads a maximum-size frame from the FIFO of the waiting record (about
+2.1 us), and it then holds every port. Every CI scenario not listed as a
+known miss passes with the fix, including the latency checks.
