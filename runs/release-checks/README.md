@@ -143,3 +143,35 @@ hand-made folders with report.json and nextpnr.log only.
 nextpnr prints no hold line when it finds no violation, so a clean hold
 verdict rests on nextpnr having run its minimum-delay analysis, which the
 log does not show.
+
+## Second run of coverage and the four-state check
+
+After the fixes that followed, the four-state check passes 19 of 19
+(`tests/reset4state/run.sh` on commit efe7294). The SRAM address register
+now loads only with a command and resets to zero, and the upstream
+framer's block register resets, which also cleared an unknown `up_data`
+that the check found once the host link's framer had changed.
+
+`make coverage` on commit 5fce456, with the 47 CI scenarios of that commit
+(four at a time), reached the target:
+
+```
+Total: 5709 of 6089 lines, 93.8%.
+PASS line coverage 93.8% (target 90%)
+```
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---|---|---|
+| rtl/core | 993 | 1039 | 95.6% |
+| rtl/ctx | 1419 | 1467 | 96.7% |
+| rtl/io | 120 | 120 | 100.0% |
+| rtl/link | 1057 | 1131 | 93.5% |
+| rtl/lookup | 806 | 979 | 82.3% |
+| rtl/port | 737 | 755 | 97.6% |
+| rtl/top | 119 | 119 | 100.0% |
+| rtl/txpath | 458 | 479 | 95.6% |
+
+The lookup unit is lowest because `lookup_update` (74.4%) sees no failed
+displacement walk in the CI set, and `lookup_hash` and `link_crc` count
+lines of functions that only run at elaboration. The gate-level smoke test
+was not run again.
