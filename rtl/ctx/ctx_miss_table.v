@@ -3,9 +3,10 @@
 // Miss table of 64 entries. Only what is compared or scanned every clock is
 // in registers: the connection IDs for the match, the entry states and their
 // flag bits. Every field read one entry at a time is in distributed RAM with
-// one write port, read after a registered index. The engines change entries
-// only in clocks where the front end is not deciding, and the front end
-// changes them only in its decision clock.
+// one write port, read after a registered index. The front end's decision is
+// registered and applied in the next clock (the front clock), in which the
+// engines change no entry, and entry changes reach the entries through ten
+// index ports.
 module ctx_miss_table (
     input  wire          clk,
     input  wire          rst,
@@ -21,6 +22,8 @@ module ctx_miss_table (
     output reg  [3:0]    pinned,
 
     // reads for the front end's look clock
+    input  wire          look_install,
+    input  wire          look_parked,
     output wire [2:0]    cam_state,
     output wire [6:0]    cam_cells,
     output wire          cam_raise_held,
@@ -39,6 +42,8 @@ module ctx_miss_table (
 
     // front-end decisions
     output reg  [6:0]    pick_free,
+    input  wire          decide,
+    output reg           front_busy,
     input  wire          alloc,
     input  wire [15:0]   alloc_conn,
     input  wire          hold_restore,
@@ -141,10 +146,11 @@ module ctx_miss_table (
     reg  [63:0]  blocked;
     reg  [63:0]  expired;
 
-    reg  [63:0]  used, live, waiting, idle_end, fetching_now, filled_now;
+    reg  [63:0]  used, live, waiting, idle_end, fetching_now, filled_now, dropping;
     always @(*)
         for (i = 0; i < 64; i = i + 1) begin
             fetching_now[i] = (states[3*i +: 3] == ENTRY_FETCHING);
+            dropping[i]     = (states[3*i +: 3] == ENTRY_DROPPING);
             used[i]         = (states[3*i +: 3] != ENTRY_FREE);
             live[i]         = (states[3*i +: 3] != ENTRY_FREE) && (states[3*i +: 3] != ENTRY_DROPPING);
             waiting[i]      = (states[3*i +: 3] == ENTRY_WAITING);
@@ -153,7 +159,63 @@ module ctx_miss_table (
             idle_end[i]     = (states[3*i +: 3] >= ENTRY_REPLAYING) && !has_frames[i] && !drain[i];
         end
     assign fetching = fetching_now;
-    assign filled   = filled_now;
+
+    // ------------------------------------------------------------------
+    // Front port: the decision's changes, applied a clock later
+    // The entry is kept until the next decision, so a park of the decided
+    // frame, pushed some clocks later, uses the same index.
+    reg          front_alloc;
+    reg          front_cancel;
+    reg          front_cancel_all;
+    reg          front_raise;
+    reg          front_restore;
+    reg          front_restore_held;
+    reg          front_block;
+    reg          front_cancel_fetching;
+    reg  [1:0]   front_code;
+    reg  [5:0]   front_entry;
+    reg  [15:0]  front_conn;
+    reg  [31:0]  front_value;
+    always @(posedge clk) begin
+        if (rst) begin
+            front_alloc      <= 1'b0;
+            front_cancel     <= 1'b0;
+            front_cancel_all <= 1'b0;
+            front_raise      <= 1'b0;
+            front_restore    <= 1'b0;
+            front_block      <= 1'b0;
+            front_busy       <= 1'b0;
+        end else begin
+            front_alloc      <= alloc;
+            front_cancel     <= cancel;
+            front_cancel_all <= cancel_all;
+            front_raise      <= hold_raise && raise_newer && !alloc;
+            front_restore    <= alloc ? hold_restore : (hold_restore && restore_older);
+            front_block      <= block;
+            front_busy       <= alloc || cancel || cancel_all || hold_raise || hold_restore || block;
+        end
+        front_restore_held    <= hold_restore;
+        front_cancel_fetching <= cancel && cam_state == ENTRY_FETCHING;
+        front_code            <= cancel_code;
+        front_conn            <= alloc_conn;
+        front_value           <= hold_value;
+        if (decide)
+            front_entry <= alloc ? pick_free[5:0] : block ? install_entry : cam_index;
+    end
+
+`ifndef SYNTHESIS
+    // index sharing checks
+    always @(posedge clk)
+        if (park_push && park_entry != front_entry) begin
+            $display("FAIL %m: park of entry %0d while the front port holds entry %0d", park_entry, front_entry);
+            $stop;
+        end
+    always @(posedge clk)
+        if (fill_done && fill_target != match_entry) begin
+            $display("FAIL %m: fill of entry %0d ends while the head is at entry %0d", fill_target, match_entry);
+            $stop;
+        end
+`endif
 
     // ------------------------------------------------------------------
     // Distributed RAM fields
@@ -182,9 +244,9 @@ module ctx_miss_table (
     reg  [6:0]   wait_entry_q;
 
     always @(posedge clk)
-        if (alloc) begin
-            conn_copy[pick_free[5:0]] <= alloc_conn;
-            start[pick_free[5:0]]     <= now;
+        if (front_alloc) begin
+            conn_copy[front_entry] <= front_conn;
+            start[front_entry]     <= now;
         end
 
     reg          fetch_apply;
@@ -195,12 +257,12 @@ module ctx_miss_table (
             fid[fetch_apply_entry] <= fetch_apply_id;
 
     always @(posedge clk)
-        if (hold_raise && raise_newer)
-            raise[cam_e] <= hold_value;
+        if (front_raise)
+            raise[front_entry] <= front_value;
 
     always @(posedge clk)
-        if (alloc ? hold_restore : (hold_restore && restore_older))
-            restore[alloc ? pick_free[5:0] : cam_e] <= hold_value;
+        if (front_restore)
+            restore[front_entry] <= front_value;
 
     // head: a pop and a park's first frame never fall in one clock
     wire         head_from_park = park_push && (frames[park_entry] == 7'd0);
@@ -222,10 +284,10 @@ module ctx_miss_table (
     wire [6:0]   park_cells_now = cells[park_entry];
     always @(*) begin
         count_we     = 1'b1;
-        count_entry  = pick_free[5:0];
+        count_entry  = front_entry;
         count_frames = 7'd0;
         count_cells  = 7'd0;
-        if (alloc)
+        if (front_alloc)
             count_we = 1'b1;
         else if (park_push) begin
             count_entry  = park_entry;
@@ -244,20 +306,24 @@ module ctx_miss_table (
             cells[count_entry]  <= count_cells;
         end
 
-    // read ports
-    assign cam_state            = states[3*cam_e +: 3];
+    // Look reads: the item's kind picks the one entry it needs, so each
+    // field has one read port for the look clock
+    wire [5:0]   look_entry = look_install ? install_entry : look_parked ? parked_entry : cam_e;
+    wire [5:0]   held_entry = look_install ? install_entry : cam_e;
+    assign cam_state            = states[3*look_entry +: 3];
+    assign install_state        = cam_state;
+    assign parked_state         = cam_state;
+    assign parked_reason        = reasons[2*look_entry +: 2];
     assign cam_cells            = cells[cam_e];
-    assign cam_raise_held       = raise_held[cam_e];
-    assign cam_raise            = raise[cam_e];
-    assign cam_restore_held     = restore_held[cam_e];
-    assign cam_restore          = restore[cam_e];
-    assign install_state        = states[3*install_entry +: 3];
-    assign install_raise_held   = raise_held[install_entry];
-    assign install_raise        = raise[install_entry];
-    assign install_restore_held = restore_held[install_entry];
-    assign install_restore      = restore[install_entry];
-    assign parked_state         = states[3*parked_entry +: 3];
-    assign parked_reason        = reasons[2*parked_entry +: 2];
+    assign cam_raise_held       = raise_held[held_entry];
+    assign cam_raise            = raise[held_entry];
+    assign cam_restore_held     = restore_held[held_entry];
+    assign cam_restore          = restore[held_entry];
+    assign install_raise_held   = cam_raise_held;
+    assign install_raise        = cam_raise;
+    assign install_restore_held = cam_restore_held;
+    assign install_restore      = cam_restore;
+
     assign park_last_cell       = last[park_entry];
     assign match_fid            = fid[match_entry];
     assign match_conn           = conn_copy[match_entry];
@@ -273,7 +339,7 @@ module ctx_miss_table (
     always @(posedge clk) begin
         replay_frames     <= replay_busy ? frames[replay_entry] : 7'd0;
         replay_cells_left <= replay_busy ? cells[replay_entry] : 7'd0;
-        replay_dropping   <= (states[3*replay_entry +: 3] == ENTRY_DROPPING);
+        replay_dropping   <= dropping[replay_entry];
     end
 
     // ------------------------------------------------------------------
@@ -349,8 +415,8 @@ module ctx_miss_table (
         pick_service      <= service_now;
         pick_end          <= end_now;
         pick_timeout      <= timeout_now;
-        stat_miss_entries <= ones(used);
     end
+
 
     // fetch picks are a clock old, so a pick that moved is left for a clock
     reg  [6:0]   pick_waiting_seen;
@@ -364,7 +430,7 @@ module ctx_miss_table (
     reg  [5:0]   timeout_apply_entry;
     always @(posedge clk) begin
         moved_q           <= fetch_take || fetch_apply || timeout_take || timeout_apply || cancel || cancel_all ||
-                             (pick_waiting != pick_waiting_seen);
+                             front_cancel || front_cancel_all || (pick_waiting != pick_waiting_seen);
         pick_waiting_seen <= pick_waiting;
         // An idle value between a RAM read and its register keeps synthesis
         // from moving the register into the RAM's address, which would put
@@ -384,7 +450,7 @@ module ctx_miss_table (
     reg          timeout_moved;
     reg          timeout_was_fetching;
     wire         scan_expired = scan_live && (waited >= miss_timeout_cycles) &&
-                                !(alloc && pick_free[5:0] == scan_checked);
+                                !(front_alloc && front_entry == scan_checked);
 
     always @(*)
         timeout_take = change_window && !pick_timeout[6] && !timeout_moved && !fetch_apply;
@@ -392,7 +458,7 @@ module ctx_miss_table (
     always @(posedge clk) begin
         waited        <= now - start[scan_index];
         scan_checked  <= scan_index;
-        timeout_moved <= timeout_take || timeout_apply || fill_accept || cancel || cancel_all;
+        timeout_moved <= timeout_take || timeout_apply || fill_accept || front_cancel || front_cancel_all;
         // A fetch taken for the same entry in the same clock is applied with
         // the timeout. The entry ends releasing, the OR of the two states, and
         // the fetch's fill buffer is given back as for a fetching entry.
@@ -405,7 +471,7 @@ module ctx_miss_table (
         end else begin
             stat_timeout <= timeout_take;
             scan_index   <= scan_index + 6'd1;
-            scan_live    <= !(alloc && pick_free[5:0] == scan_index);
+            scan_live    <= !(front_alloc && front_entry == scan_index);
         end
     end
 
@@ -420,20 +486,39 @@ module ctx_miss_table (
     always @(posedge clk)
         unblock <= reap_take || unblock_writeback;
     assign unblock_now  = unblock;
+
+    // Entries in use: only an allocation takes a free entry and only the
+    // reaper frees one, and the two never fall in one clock
+    always @(posedge clk)
+        if (rst)
+            stat_miss_entries <= 7'd0;
+        else if (front_alloc)
+            stat_miss_entries <= stat_miss_entries + 7'd1;
+        else if (reap_take)
+            stat_miss_entries <= stat_miss_entries - 7'd1;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && stat_miss_entries != ones(used)) begin
+            $display("FAIL %m: %0d entries counted, %0d in use", stat_miss_entries, ones(used));
+            $stop;
+        end
+`endif
+
     assign timeout_busy = timeout_take || timeout_apply;
-    assign none_used    = (used == 64'd0);
+    assign none_used    = (stat_miss_entries == 7'd0);
 
     // fill reservations given back: consumed fills, timeouts and cancels of fetches out
     reg  [6:0]   release_owed;
-    reg  [6:0]   cancel_fetching;   // counted a clock early: no entry changes while the front end decides
+    reg  [6:0]   cancel_fetching;   // counted a clock early: no entry changes in the decision clock
     reg  [6:0]   release_later;
     always @(posedge clk)
         cancel_fetching <= ones(fetching_now);
     wire [6:0]   release_events =
         {6'd0, fill_done} +
         {6'd0, timeout_was_fetching} +
-        {6'd0, cancel && cam_state == ENTRY_FETCHING} +
-        ((cancel_all && cancel_code == CODE_CORE) ? cancel_fetching : 7'd0);
+        {6'd0, front_cancel_fetching} +
+        ((front_cancel_all && front_code == CODE_CORE) ? cancel_fetching : 7'd0);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -466,37 +551,35 @@ module ctx_miss_table (
             // Fetches and timeouts are applied a clock after they are
             // taken, which may be the probe clock; neither changes what the
             // probe reads.
-            if (alloc)
-                conn[pick_free[5:0]] <= alloc_conn;
+            if (front_alloc)
+                conn[front_entry] <= front_conn;
         end
     end
 
     // ------------------------------------------------------------------
-    // Entry state and cancel reason. The front end changes entries only in
-    // its decision clock and the engines never in it, and no two engine
-    // events meet on one entry in a clock (each needs its own state), so
-    // each group's new state is an OR of its events. The one exception, a
-    // fetch and a timeout applied together, ORs to releasing, as wanted.
-    wire [63:0]  cancel_at, alloc_at, replay_at, freed_at, release_at, full_at, filling_at, fetched_at;
-    wire [63:0]  park_at, pop_at, drain_set_at, sent_at, drain_clear_at, raise_at, restore_at;
-    wire [63:0]  block_at, expired_at;
-    ctx_decode cancel_decode      (.enable(cancel),        .index(cam_e),               .onehot(cancel_at));
-    ctx_decode alloc_decode       (.enable(alloc),         .index(pick_free[5:0]),      .onehot(alloc_at));
+    // Entry state and cancel reason, through ten index ports
+    // The front end changes entries only in the front clock and the engines
+    // never in it, and no two engine events meet on one entry in a clock
+    // (each needs its own state), so each group's new state is an OR of its
+    // events. The one exception, a fetch and a timeout applied together,
+    // ORs to releasing, as wanted. A fill's head and its last beat never
+    // fall in one clock, and the body's target is the head's entry, so both
+    // use the head's index.
+    wire [63:0]  front_at, fill_at, replay_at, freed_at, release_at, fetched_at, pop_at;
+    wire [63:0]  sent_at, drain_clear_at, expired_at;
+    ctx_decode front_decode       (.enable(1'b1),          .index(front_entry),         .onehot(front_at));
+    ctx_decode fill_decode        (.enable(1'b1),          .index(match_entry),         .onehot(fill_at));
     ctx_decode replay_decode      (.enable(install_issue), .index(install_issue_entry), .onehot(replay_at));
     ctx_decode freed_decode       (.enable(reap_take),     .index(pick_end[5:0]),       .onehot(freed_at));
     ctx_decode release_decode     (.enable(timeout_apply), .index(timeout_apply_entry), .onehot(release_at));
-    ctx_decode full_decode        (.enable(fill_done),     .index(fill_target),         .onehot(full_at));
-    ctx_decode filling_decode     (.enable(fill_accept),   .index(match_entry),         .onehot(filling_at));
     ctx_decode fetched_decode     (.enable(fetch_apply),   .index(fetch_apply_entry),   .onehot(fetched_at));
-    ctx_decode park_decode        (.enable(park_push),     .index(park_entry),          .onehot(park_at));
-    ctx_decode pop_decode         (.enable(pop_take && replay_frames == 7'd1), .index(replay_entry), .onehot(pop_at));
-    ctx_decode drain_set_decode   (.enable(drain_set),     .index(replay_entry),        .onehot(drain_set_at));
+    ctx_decode pop_decode         (.enable(1'b1),          .index(replay_entry),        .onehot(pop_at));
     ctx_decode sent_decode        (.enable(rp_sent_valid), .index(rp_sent_entry),       .onehot(sent_at));
     ctx_decode drain_clear_decode (.enable(drain_clear),   .index(drain_clear_entry),   .onehot(drain_clear_at));
-    ctx_decode raise_decode       (.enable(hold_raise && raise_newer && !alloc), .index(cam_e), .onehot(raise_at));
-    ctx_decode restore_decode     (.enable(hold_restore && restore_older && !alloc), .index(cam_e), .onehot(restore_at));
-    ctx_decode block_decode       (.enable(block),         .index(install_entry),       .onehot(block_at));
     ctx_decode expired_decode     (.enable(scan_expired),  .index(scan_checked),        .onehot(expired_at));
+
+    wire         pop_last = pop_take && replay_frames == 7'd1;
+    assign filled = filled_now & ~({64{front_block}} & front_at);
 
     genvar e;
     generate
@@ -508,13 +591,14 @@ module ctx_miss_table (
             assign reasons[2*e +: 2] = reason;
             assign ways[2*e +: 2]    = way;
 
-            wire drop_now    = (cancel_all && state != ENTRY_FREE) || cancel_at[e];
-            wire alloc_now   = alloc_at[e];
+            wire drop_all    = front_cancel_all && state != ENTRY_FREE;
+            wire drop_now    = drop_all || (front_cancel && front_at[e]);
+            wire alloc_now   = front_alloc && front_at[e];
             wire replay_now  = replay_at[e];
             wire freed_now   = freed_at[e];
             wire release_now = release_at[e];
-            wire full_now    = full_at[e] && state == ENTRY_FILLING;
-            wire filling_now = filling_at[e];
+            wire full_now    = fill_done && fill_at[e] && state == ENTRY_FILLING;
+            wire filling_now = fill_accept && fill_at[e];
             wire fetched_now = fetched_at[e];
             wire front_now   = drop_now || alloc_now;
             wire engine_now  = replay_now || freed_now || release_now || full_now || filling_now || fetched_now;
@@ -544,31 +628,31 @@ module ctx_miss_table (
                     has_frames[e]   <= 1'b0;
                     drain[e]        <= 1'b0;
                     raise_held[e]   <= 1'b0;
-                    restore_held[e] <= hold_restore;
+                    restore_held[e] <= front_restore_held;
                     blocked[e]      <= 1'b0;
                     expired[e]      <= 1'b0;
                 end else begin
-                    if (park_at[e])
+                    if (park_push && front_at[e])
                         has_frames[e] <= 1'b1;
-                    else if (pop_at[e])
+                    else if (pop_last && pop_at[e])
                         has_frames[e] <= 1'b0;
 
-                    if (drain_set_at[e])
+                    if (drain_set && pop_at[e])
                         drain[e] <= 1'b1;
                     else if (sent_at[e] || drain_clear_at[e])
                         drain[e] <= 1'b0;
 
-                    if (raise_at[e])
+                    if (front_raise && front_at[e])
                         raise_held[e] <= 1'b1;
-                    else if (replay_at[e] || freed_now)
+                    else if (replay_now || freed_now)
                         raise_held[e] <= 1'b0;
 
-                    if (restore_at[e])
+                    if (front_restore && front_at[e])
                         restore_held[e] <= 1'b1;
-                    else if (replay_at[e] || freed_now)
+                    else if (replay_now || freed_now)
                         restore_held[e] <= 1'b0;
 
-                    if (block_at[e])
+                    if (front_block && front_at[e])
                         blocked[e] <= 1'b1;
                     else if (unblock)
                         blocked[e] <= 1'b0;
@@ -578,13 +662,13 @@ module ctx_miss_table (
                 end
 
             always @(posedge clk)
-                if (replay_at[e])
+                if (replay_now)
                     way <= install_issue_way;
 
             always @(posedge clk)
-                if (cancel_all && state != ENTRY_FREE)
-                    reason <= cancel_code;
-                else if (cancel_at[e] || alloc_now)
+                if (drop_all)
+                    reason <= front_code;
+                else if ((front_cancel && front_at[e]) || alloc_now)
                     reason <= CODE_REMOVED;
         end
     endgenerate

@@ -278,10 +278,13 @@ module ctx_unit (
     // Wires between the engines
     reg  [2:0]   fe_state;
     reg  [3:0]   fe_item;
-    wire         entries_free_to_change = (fe_state == FE_IDLE) || (fe_state == FE_ISSUE);
+    wire         front_busy;
+    wire         fe_loading = (fe_state == FE_IDLE) || (fe_state == FE_ISSUE);
+    // the engines leave the entries alone in the clock the decision is applied
+    wire         entries_free_to_change = fe_loading && !front_busy;
     // A fetch is taken in any clock whose next one is not a decision, so the
     // entry is fetching before the front end reads it for one.
-    wire         fetch_window = (fe_state != FE_LOOK) && (fe_state != FE_DECIDE);
+    wire         fetch_window = (fe_state != FE_LOOK) && (fe_state != FE_DECIDE) && !front_busy;
     wire         fe_push;
 
     // miss table
@@ -891,7 +894,7 @@ module ctx_unit (
     always @(posedge clk)
         park_pushed <= park_push;
     wire         pop_allowed = (fe_state != FE_PARK) && (fe_state != FE_PUSH) && (fe_state != FE_DECIDE) &&
-                               !park_pushed;
+                               !park_pushed && !front_busy;
 
     // ------------------------------------------------------------------
     // Front-end state
@@ -920,7 +923,7 @@ module ctx_unit (
             if (fe_start && (sel_cancel || sel_install || sel_restore || sel_parked || sel_raise ||
                              sel_flush || sel_update || sel_record))
                 fe_state <= FE_PROBE;
-            if (entries_free_to_change || fe_push) begin
+            if (fe_loading || fe_push) begin
                 fe_item <= sel_cancel  ? ITEM_CANCEL  : sel_install ? ITEM_INSTALL : sel_restore ? ITEM_RESTORE :
                            sel_parked  ? ITEM_PARKED  : sel_raise   ? ITEM_RAISE   : sel_flush   ? ITEM_FLUSH   :
                            sel_update  ? ITEM_UPDATE  : ITEM_RECORD;
@@ -1060,6 +1063,8 @@ module ctx_unit (
         .probe                (fe_state == FE_PROBE),
         .probe_conn           (fe_conn),
         .cam_hit              (cam_hit),
+        .look_install         (fe_item == ITEM_INSTALL),
+        .look_parked          (fe_item == ITEM_PARKED),
         .cam_index            (cam_index),
         .pinned               (pinned),
         .cam_state            (cam_state),
@@ -1078,6 +1083,8 @@ module ctx_unit (
         .parked_state         (parked_state),
         .parked_reason        (parked_reason),
         .pick_free            (pick_free),
+        .decide               (deciding),
+        .front_busy           (front_busy),
         .alloc                (deciding && d_alloc),
         .alloc_conn           (fe_conn),
         .hold_restore         (deciding && d_hold_restore),
