@@ -55,6 +55,7 @@ module ctx_miss_table (
     input  wire          cancel_all,
     input  wire [1:0]    cancel_code,
     input  wire          block,
+    input  wire          install_take,
     input  wire          install_issue,
     input  wire [5:0]    install_issue_entry,
     input  wire [1:0]    install_issue_way,
@@ -141,8 +142,6 @@ module ctx_miss_table (
     reg  [15:0]  conn  [0:63];
     reg  [63:0]  has_frames;
     reg  [63:0]  drain;
-    reg  [63:0]  raise_held;
-    reg  [63:0]  restore_held;
     reg  [63:0]  blocked;
     reg  [63:0]  expired;
 
@@ -169,8 +168,8 @@ module ctx_miss_table (
     reg          front_cancel_all;
     reg          front_raise;
     reg          front_restore;
-    reg          front_restore_held;
     reg          front_block;
+    reg          front_install;
     reg          front_cancel_fetching;
     reg  [1:0]   front_code;
     reg  [5:0]   front_entry;
@@ -184,6 +183,7 @@ module ctx_miss_table (
             front_raise      <= 1'b0;
             front_restore    <= 1'b0;
             front_block      <= 1'b0;
+            front_install    <= 1'b0;
             front_busy       <= 1'b0;
         end else begin
             front_alloc      <= alloc;
@@ -192,15 +192,15 @@ module ctx_miss_table (
             front_raise      <= hold_raise && raise_newer && !alloc;
             front_restore    <= alloc ? hold_restore : (hold_restore && restore_older);
             front_block      <= block;
+            front_install    <= install_take;
             front_busy       <= alloc || cancel || cancel_all || hold_raise || hold_restore || block;
         end
-        front_restore_held    <= hold_restore;
         front_cancel_fetching <= cancel && cam_state == ENTRY_FETCHING;
         front_code            <= cancel_code;
         front_conn            <= alloc_conn;
         front_value           <= hold_value;
         if (decide)
-            front_entry <= alloc ? pick_free[5:0] : block ? install_entry : cam_index;
+            front_entry <= look_install ? install_entry : alloc ? pick_free[5:0] : cam_index;
     end
 
 `ifndef SYNTHESIS
@@ -259,6 +259,20 @@ module ctx_miss_table (
     always @(posedge clk)
         if (front_raise)
             raise[front_entry] <= front_value;
+
+    // Held flags, written by the front port only: an allocation sets them
+    // up, a hold sets one and an install decision clears both. A freed entry
+    // keeps stale flags, which nothing reads before its next allocation.
+    (* ram_style = "distributed" *)
+    reg          raise_held   [0:63];
+    (* ram_style = "distributed" *)
+    reg          restore_held [0:63];
+    always @(posedge clk)
+        if (front_alloc || front_raise || front_install)
+            raise_held[front_entry] <= front_raise;
+    always @(posedge clk)
+        if (front_alloc || front_restore || front_install)
+            restore_held[front_entry] <= front_restore;
 
     always @(posedge clk)
         if (front_restore)
@@ -618,19 +632,15 @@ module ctx_miss_table (
             // flag bits, the front end's change last
             always @(posedge clk)
                 if (rst) begin
-                    has_frames[e]   <= 1'b0;
-                    drain[e]        <= 1'b0;
-                    raise_held[e]   <= 1'b0;
-                    restore_held[e] <= 1'b0;
-                    blocked[e]      <= 1'b0;
-                    expired[e]      <= 1'b0;
+                    has_frames[e] <= 1'b0;
+                    drain[e]      <= 1'b0;
+                    blocked[e]    <= 1'b0;
+                    expired[e]    <= 1'b0;
                 end else if (alloc_now) begin
-                    has_frames[e]   <= 1'b0;
-                    drain[e]        <= 1'b0;
-                    raise_held[e]   <= 1'b0;
-                    restore_held[e] <= front_restore_held;
-                    blocked[e]      <= 1'b0;
-                    expired[e]      <= 1'b0;
+                    has_frames[e] <= 1'b0;
+                    drain[e]      <= 1'b0;
+                    blocked[e]    <= 1'b0;
+                    expired[e]    <= 1'b0;
                 end else begin
                     if (park_push && front_at[e])
                         has_frames[e] <= 1'b1;
@@ -641,16 +651,6 @@ module ctx_miss_table (
                         drain[e] <= 1'b1;
                     else if (sent_at[e] || drain_clear_at[e])
                         drain[e] <= 1'b0;
-
-                    if (front_raise && front_at[e])
-                        raise_held[e] <= 1'b1;
-                    else if (replay_now || freed_now)
-                        raise_held[e] <= 1'b0;
-
-                    if (front_restore && front_at[e])
-                        restore_held[e] <= 1'b1;
-                    else if (replay_now || freed_now)
-                        restore_held[e] <= 1'b0;
 
                     if (front_block && front_at[e])
                         blocked[e] <= 1'b1;

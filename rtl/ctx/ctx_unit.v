@@ -1096,6 +1096,7 @@ module ctx_unit (
         .cancel_all           (deciding && d_cancel_all),
         .cancel_code          (cancel_code),
         .block                (deciding && d_blocked),
+        .install_take         (deciding && fe_item == ITEM_INSTALL && d_op),
         .install_issue        (issue_now && iss_install),
         .install_issue_entry  (iss_install_entry),
         .install_issue_way    (iss_install_way),
