@@ -140,8 +140,12 @@ module ctx_fill (
     always @(posedge clk)
         pick <= pick_now;
 
-    assign install_valid = staged && !busy;
-    wire   stage_free    = !staged || (install_declined || install_finished);
+    // The decision on the staged line is registered before it reaches the
+    // line's 512 enables, so the line is offered again only a clock later.
+    reg          issued;
+    reg          declined;
+    assign install_valid = staged && !busy && !issued && !declined;
+    wire   stage_free    = !staged || (declined || install_finished);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -151,7 +155,12 @@ module ctx_fill (
             loading     <= 1'b0;
             load_step   <= 4'd0;
             turn        <= 6'd0;
+            issued      <= 1'b0;
+            declined    <= 1'b0;
         end else begin
+            issued   <= install_issued;
+            declined <= install_declined;
+
             // read the next filled entry into the second line
             // The pick is a clock old and not checked again. A stale one
             // loads an entry that is staged, cancelled or blocked by now,
@@ -177,9 +186,9 @@ module ctx_fill (
             end
 
             // the staged line is released when its decision or its install is done
-            if (install_issued)
+            if (issued)
                 busy <= 1'b1;
-            if (install_declined || install_finished) begin
+            if (declined || install_finished) begin
                 staged <= 1'b0;
                 busy   <= 1'b0;
             end

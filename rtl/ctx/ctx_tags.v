@@ -3,7 +3,10 @@
 // Tag array and probe. Each set holds per way {valid, may be dirty, tag}, and
 // pseudo-LRU bits sit beside it in distributed RAM. The front end reads a set
 // in its probe clock, the hit, victim and flush choices are registered in its
-// look clock, and the new tag word is written when the operation issues.
+// look clock, and the new tag word is written when the operation issues. The
+// pseudo-LRU way is decoded in the probe clock and the victim's and flushed
+// way's tags are taken from the registered set in the decision clock, so the
+// look clock holds only the choices made from the block RAM's output.
 module ctx_tags (
     input  wire          clk,
     input  wire          sweeping,
@@ -19,13 +22,13 @@ module ctx_tags (
 
     output reg           line_hit,
     output reg  [1:0]    hit_way,
-    output reg  [3:0]    way_valid,
+    output reg           victim_valid,
     output reg  [1:0]    victim_way,
     output reg           victim_found,
-    output reg  [6:0]    victim_tag,
+    output wire [6:0]    victim_tag,
     output reg           flush_found,
     output reg  [1:0]    flush_way,
-    output reg  [6:0]    flush_tag,
+    output wire [6:0]    flush_tag,
     output reg  [2:0]    plru_q,
 
     // tag words for the decision
@@ -58,12 +61,16 @@ module ctx_tags (
     );
 
     reg  [2:0]   plru [0:511];
+    reg  [1:0]   lru_way;
+    wire [2:0]   plru_now = plru[set];
     always @(posedge clk)
         if (plru_write)
             plru[write_set] <= write_plru;
     always @(posedge clk)
-        if (probe)
-            plru_q <= plru[set];
+        if (probe) begin
+            plru_q  <= plru_now;
+            lru_way <= plru_now[0] ? {1'b1, plru_now[2]} : {1'b0, plru_now[1]};
+        end
 
     // hit
     wire [8:0]   way_tag [0:3];
@@ -85,28 +92,28 @@ module ctx_tags (
     end
 
     // Victim for an install: an invalid way, else the pseudo-LRU way, else any unpinned way
+    // The choice among valid ways uses registers only, in parallel with the RAM read.
     reg  [1:0]   victim_now;
     reg          victim_found_now;
-    reg  [1:0]   lru_way;
+    reg  [1:0]   unpinned_way;
+    reg          unpinned_found;
     always @(*) begin
-        lru_way          = plru_q[0] ? {1'b1, plru_q[2]} : {1'b0, plru_q[1]};
-        victim_found_now = 1'b0;
-        victim_now       = 2'd0;
+        unpinned_found = !pinned[lru_way];
+        unpinned_way   = lru_way;
+        if (!unpinned_found)
+            for (i = 3; i >= 0; i = i - 1)
+                if (!pinned[i]) begin
+                    unpinned_found = 1'b1;
+                    unpinned_way   = i[1:0];
+                end
+
+        victim_found_now = unpinned_found;
+        victim_now       = unpinned_way;
         for (i = 3; i >= 0; i = i - 1)
             if (!valid_now[i]) begin
                 victim_found_now = 1'b1;
                 victim_now       = i[1:0];
             end
-        if (!victim_found_now && !pinned[lru_way]) begin
-            victim_found_now = 1'b1;
-            victim_now       = lru_way;
-        end
-        if (!victim_found_now)
-            for (i = 3; i >= 0; i = i - 1)
-                if (!pinned[i]) begin
-                    victim_found_now = 1'b1;
-                    victim_now       = i[1:0];
-                end
     end
 
     // Flush: the first way of the set that is valid, may be dirty and is not yet done
@@ -127,15 +134,16 @@ module ctx_tags (
         if (look) begin
             line_hit     <= |hit_now;
             hit_way      <= hit_way_now;
-            way_valid    <= valid_now;
+            victim_valid <= &valid_now;
             victim_way   <= victim_now;
             victim_found <= victim_found_now;
-            victim_tag   <= way_tag[victim_now][6:0];
             flush_found  <= flush_found_now;
             flush_way    <= flush_now;
-            flush_tag    <= way_tag[flush_now][6:0];
             tag_look     <= tag_q;
         end
+
+    assign victim_tag = tag_look[9*victim_way +: 7];
+    assign flush_tag  = tag_look[9*flush_way +: 7];
 
     // tag words to write: hit way marked dirty, hit way invalidated, flushed
     // way marked clean, victim way installed

@@ -444,7 +444,7 @@ module ctx_unit (
     // tags
     wire         line_hit_q;
     wire [1:0]   hit_way_q;
-    wire [3:0]   way_valid_q;
+    wire         victim_valid_q;
     wire [1:0]   victim_way_q;
     wire         victim_found_q;
     wire [6:0]   victim_tag_q;
@@ -675,13 +675,13 @@ module ctx_unit (
 
         ITEM_INSTALL:
             if (install_state_q == ENTRY_FILLED) begin
-                if (!victim_found_q || (way_valid_q[victim_way_q] && !wb_ok))
+                if (!victim_found_q || (victim_valid_q && !wb_ok))
                     d_blocked = 1'b1;
                 else begin
                     d_op      = 1'b1;
                     d_kind    = PIPE_INSTALL;
                     d_way     = victim_way_q;
-                    d_wb      = way_valid_q[victim_way_q];
+                    d_wb      = victim_valid_q;
                     d_tag_we  = 1'b1;
                     d_tag     = tag_install;
                     d_plru_we = 1'b1;
@@ -1035,7 +1035,7 @@ module ctx_unit (
         .install_dirty   (held_raise_q || held_restore_q),
         .line_hit        (line_hit_q),
         .hit_way         (hit_way_q),
-        .way_valid       (way_valid_q),
+        .victim_valid    (victim_valid_q),
         .victim_way      (victim_way_q),
         .victim_found    (victim_found_q),
         .victim_tag      (victim_tag_q),
@@ -1395,7 +1395,7 @@ module ctx_unit (
         .entry               (fe_entry),
         .slot                (pc_pick[1:0]),
         .reason              (d_reason),
-        .victim              (way_valid_q[victim_way_q]),
+        .victim              (victim_valid_q),
         .held_raise          (held_raise_q),
         .held_restore        (held_restore_q),
         .value               ((fe_item == ITEM_INSTALL) ? held_raise_value : fe_value),
