@@ -1086,7 +1086,10 @@ frame's descriptor travels as the 117 bits that a replay uses.
 
 A lookup record is taken into an intake register when the register is
 empty, and its meta goes to the meta queue at that moment. A record taken in
-before a flush walk began goes ahead of the walk.
+before a flush walk began goes ahead of the walk. During the walk, records
+and flush steps take turns, and a flush step that would wait for the
+write-back buffer gives way to a waiting record, so a frame record waits for
+one flush step at most and the walk still ends.
 
 The front end spends these cycles on a miss, one probe, look and decision
 each: the frame record (5 cycles with the park of a one-cell frame), the

@@ -523,8 +523,12 @@ module ctx_unit (
     wire sel_install = !sel_cancel && install_valid;
     wire sel_restore = !sel_cancel && !install_valid && restore_valid;
     wire sel_parked  = !sel_cancel && !install_valid && !restore_valid && pfe_item_valid && job_ready;
-    // a record taken in before a flush walk began goes ahead of the walk
-    wire flush_ready = flush_active && !(record_valid && record_early && intake_on);
+    // A record taken in before a flush walk began goes ahead of the walk, and
+    // during the walk records and flush steps take turns, so a frame waits for
+    // one flush step at most.
+    reg  flush_yield;
+    wire record_waiting = record_valid && intake_on;
+    wire flush_ready = flush_active && !(record_waiting && (record_early || flush_yield));
     wire other_first = sel_cancel || install_valid || restore_valid || (pfe_item_valid && job_ready);
     wire sel_raise   = !other_first && raise_valid;
     wire sel_flush   = !other_first && !raise_valid && flush_ready;
@@ -536,6 +540,12 @@ module ctx_unit (
     assign raise_ready = fe_start && sel_raise;
     assign record_take = fe_start && sel_record;
     wire   pfe_taken   = fe_start && sel_parked;
+
+    always @(posedge clk)
+        if (rst || record_take)
+            flush_yield <= 1'b0;
+        else if (fe_start && sel_flush)
+            flush_yield <= 1'b1;
 
     // item fields
     reg  [15:0]  fe_conn;
@@ -732,11 +742,13 @@ module ctx_unit (
                 d_tag_we = 1'b1;
             end
 
-        // one way a step, and a last step for the set when none is left
+        // One way a step, and a last step for the set when none is left. A
+        // step that waits for the write-back buffer is dropped when a record
+        // is waiting, and taken again after the record.
         ITEM_FLUSH:
             if (flush_found_q) begin
                 if (!wb_ok)
-                    d_wait = 1'b1;
+                    d_wait = !record_waiting;
                 else begin
                     d_flush_way = 1'b1;
                     d_op     = 1'b1;
