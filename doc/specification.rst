@@ -1075,11 +1075,16 @@ and the miss table, and decides. Everything else runs beside it.
        walk, cold restart and core reset sequences
 
 Only what is compared or scanned every cycle is kept in registers: the 64
-connection IDs of the match, the entry states and six flag bits per entry.
-The fields read one entry at a time (fetch ID, start time, held raise and
-restore, list head and tail, frame and cell counts, write-back connection
-and mask) are in distributed RAM with one write port each, read through a
-registered index. The operation handed to the pipeline carries a few
+connection IDs of the match, the entry states and four flag bits per entry
+(frames parked, draining, install blocked, timed out). The fields read one
+entry at a time (fetch ID, start time, held raise and restore values and
+their flags, list head and tail, frame and cell counts, write-back
+connection and mask) are in distributed RAM with one write port each, read
+through a registered index. The decision's changes to the miss table are
+registered and applied in the next cycle through one index port, and the
+engines change no entry in that cycle. The entry states and flags take
+changes through ten index ports, and events that never fall in one cycle
+share a port. The operation handed to the pipeline carries a few
 control fields, and the frame fields are plain copies of the front end's
 item registers, so no wide record is chosen by a multiplexer. A replayed
 frame's descriptor travels as the 117 bits that a replay uses.
