@@ -278,10 +278,13 @@ module ctx_unit (
     // Wires between the engines
     reg  [2:0]   fe_state;
     reg  [3:0]   fe_item;
-    wire         entries_free_to_change = (fe_state == FE_IDLE) || (fe_state == FE_ISSUE);
+    wire         front_busy;
+    wire         fe_loading = (fe_state == FE_IDLE) || (fe_state == FE_ISSUE);
+    // the engines leave the entries alone in the clock the decision is applied
+    wire         entries_free_to_change = fe_loading && !front_busy;
     // A fetch is taken in any clock whose next one is not a decision, so the
     // entry is fetching before the front end reads it for one.
-    wire         fetch_window = (fe_state != FE_LOOK) && (fe_state != FE_DECIDE);
+    wire         fetch_window = (fe_state != FE_LOOK) && (fe_state != FE_DECIDE) && !front_busy;
     wire         fe_push;
 
     // miss table
@@ -441,7 +444,7 @@ module ctx_unit (
     // tags
     wire         line_hit_q;
     wire [1:0]   hit_way_q;
-    wire [3:0]   way_valid_q;
+    wire         victim_valid_q;
     wire [1:0]   victim_way_q;
     wire         victim_found_q;
     wire [6:0]   victim_tag_q;
@@ -520,8 +523,12 @@ module ctx_unit (
     wire sel_install = !sel_cancel && install_valid;
     wire sel_restore = !sel_cancel && !install_valid && restore_valid;
     wire sel_parked  = !sel_cancel && !install_valid && !restore_valid && pfe_item_valid && job_ready;
-    // a record taken in before a flush walk began goes ahead of the walk
-    wire flush_ready = flush_active && !(record_valid && record_early && intake_on);
+    // A record taken in before a flush walk began goes ahead of the walk, and
+    // during the walk records and flush steps take turns, so a frame waits for
+    // one flush step at most.
+    reg  flush_yield;
+    wire record_waiting = record_valid && intake_on;
+    wire flush_ready = flush_active && !(record_waiting && (record_early || flush_yield));
     wire other_first = sel_cancel || install_valid || restore_valid || (pfe_item_valid && job_ready);
     wire sel_raise   = !other_first && raise_valid;
     wire sel_flush   = !other_first && !raise_valid && flush_ready;
@@ -533,6 +540,12 @@ module ctx_unit (
     assign raise_ready = fe_start && sel_raise;
     assign record_take = fe_start && sel_record;
     wire   pfe_taken   = fe_start && sel_parked;
+
+    always @(posedge clk)
+        if (rst || record_take)
+            flush_yield <= 1'b0;
+        else if (fe_start && sel_flush)
+            flush_yield <= 1'b1;
 
     // item fields
     reg  [15:0]  fe_conn;
@@ -672,13 +685,13 @@ module ctx_unit (
 
         ITEM_INSTALL:
             if (install_state_q == ENTRY_FILLED) begin
-                if (!victim_found_q || (way_valid_q[victim_way_q] && !wb_ok))
+                if (!victim_found_q || (victim_valid_q && !wb_ok))
                     d_blocked = 1'b1;
                 else begin
                     d_op      = 1'b1;
                     d_kind    = PIPE_INSTALL;
                     d_way     = victim_way_q;
-                    d_wb      = way_valid_q[victim_way_q];
+                    d_wb      = victim_valid_q;
                     d_tag_we  = 1'b1;
                     d_tag     = tag_install;
                     d_plru_we = 1'b1;
@@ -729,11 +742,13 @@ module ctx_unit (
                 d_tag_we = 1'b1;
             end
 
-        // one way a step, and a last step for the set when none is left
+        // One way a step, and a last step for the set when none is left. A
+        // step that waits for the write-back buffer is dropped when a record
+        // is waiting, and taken again after the record.
         ITEM_FLUSH:
             if (flush_found_q) begin
                 if (!wb_ok)
-                    d_wait = 1'b1;
+                    d_wait = !record_waiting;
                 else begin
                     d_flush_way = 1'b1;
                     d_op     = 1'b1;
@@ -891,7 +906,7 @@ module ctx_unit (
     always @(posedge clk)
         park_pushed <= park_push;
     wire         pop_allowed = (fe_state != FE_PARK) && (fe_state != FE_PUSH) && (fe_state != FE_DECIDE) &&
-                               !park_pushed;
+                               !park_pushed && !front_busy;
 
     // ------------------------------------------------------------------
     // Front-end state
@@ -920,7 +935,7 @@ module ctx_unit (
             if (fe_start && (sel_cancel || sel_install || sel_restore || sel_parked || sel_raise ||
                              sel_flush || sel_update || sel_record))
                 fe_state <= FE_PROBE;
-            if (entries_free_to_change || fe_push) begin
+            if (fe_loading || fe_push) begin
                 fe_item <= sel_cancel  ? ITEM_CANCEL  : sel_install ? ITEM_INSTALL : sel_restore ? ITEM_RESTORE :
                            sel_parked  ? ITEM_PARKED  : sel_raise   ? ITEM_RAISE   : sel_flush   ? ITEM_FLUSH   :
                            sel_update  ? ITEM_UPDATE  : ITEM_RECORD;
@@ -1032,7 +1047,7 @@ module ctx_unit (
         .install_dirty   (held_raise_q || held_restore_q),
         .line_hit        (line_hit_q),
         .hit_way         (hit_way_q),
-        .way_valid       (way_valid_q),
+        .victim_valid    (victim_valid_q),
         .victim_way      (victim_way_q),
         .victim_found    (victim_found_q),
         .victim_tag      (victim_tag_q),
@@ -1060,6 +1075,8 @@ module ctx_unit (
         .probe                (fe_state == FE_PROBE),
         .probe_conn           (fe_conn),
         .cam_hit              (cam_hit),
+        .look_install         (fe_item == ITEM_INSTALL),
+        .look_parked          (fe_item == ITEM_PARKED),
         .cam_index            (cam_index),
         .pinned               (pinned),
         .cam_state            (cam_state),
@@ -1078,6 +1095,8 @@ module ctx_unit (
         .parked_state         (parked_state),
         .parked_reason        (parked_reason),
         .pick_free            (pick_free),
+        .decide               (deciding),
+        .front_busy           (front_busy),
         .alloc                (deciding && d_alloc),
         .alloc_conn           (fe_conn),
         .hold_restore         (deciding && d_hold_restore),
@@ -1089,6 +1108,7 @@ module ctx_unit (
         .cancel_all           (deciding && d_cancel_all),
         .cancel_code          (cancel_code),
         .block                (deciding && d_blocked),
+        .install_take         (deciding && fe_item == ITEM_INSTALL && d_op),
         .install_issue        (issue_now && iss_install),
         .install_issue_entry  (iss_install_entry),
         .install_issue_way    (iss_install_way),
@@ -1387,7 +1407,7 @@ module ctx_unit (
         .entry               (fe_entry),
         .slot                (pc_pick[1:0]),
         .reason              (d_reason),
-        .victim              (way_valid_q[victim_way_q]),
+        .victim              (victim_valid_q),
         .held_raise          (held_raise_q),
         .held_restore        (held_restore_q),
         .value               ((fe_item == ITEM_INSTALL) ? held_raise_value : fe_value),
