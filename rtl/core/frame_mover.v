@@ -119,10 +119,10 @@ module frame_mover (
     wire accept = (state == STATE_IDLE) && disp_valid;
     assign disp_ready = (state == STATE_IDLE);
 
-    reg [255:0] job_desc;
+    wire [255:0] job_desc;
     reg [9:0]   job_next;
     reg [1:0]   job_port;
-    reg [63:0]  job_header;
+    wire [63:0]  job_header;
     reg [31:0]  job_sequence;
     reg [10:0]  job_len;
     reg [9:0]   read_address;
@@ -189,7 +189,6 @@ module frame_mover (
     reg  [2:0] cell_word;
     reg  [2:0] park_step;
     reg        park_write;
-    reg [63:0] park_data;
     reg        park_done;
     wire       cell_available = cell_valid || park_cell_valid;
     wire [8:0] write_cell = cell_valid ? current_cell : park_cell_index;
@@ -199,7 +198,6 @@ module frame_mover (
         align_ready  = 1'b0;
         deliver_done = 1'b0;
         park_write   = 1'b0;
-        park_data    = align_data;
         park_done    = 1'b0;
         if (state == STATE_DELIVER && hi_slot) begin
             if (beat_step == 2'd2)
@@ -212,7 +210,6 @@ module frame_mover (
         if (state == STATE_PARK && cell_available) begin
             if (park_step[2] == 1'b0) begin
                 park_write = 1'b1;
-                park_data  = job_desc[64*park_step[1:0] +: 64];
                 park_done  = (park_step == 3'd3) && (job_len == 11'd0);
             end else begin
                 park_write  = align_valid;
@@ -246,14 +243,11 @@ module frame_mover (
             case (state)
             STATE_IDLE:
                 if (accept) begin
-                    job_desc     <= in_desc;
                     job_next     <= disp_meta[275:266];
                     job_port     <= disp_meta[277:276];
                     job_len      <= in_len;
                     read_address <= in_addr + {1'b0, in_start[11:3]};
                     read_left    <= in_words;
-                    job_sequence <= in_desc[95:64] + (disp_whole ? 32'd0 : {21'd0, disp_trim});
-                    job_header   <= in_header;
                     beat_step    <= 2'd0;
                     park_step    <= 3'd0;
                     cell_word    <= 3'd0;
@@ -320,7 +314,6 @@ module frame_mover (
             if (park_write) begin
                 pk_wr_en   <= 1'b1;
                 pk_wr_addr <= {write_cell, cell_word};
-                pk_wr_data <= park_data;
                 cell_word  <= cell_word + 3'd1;
                 current_cell       <= write_cell;
                 cell_valid <= (cell_word != 3'd7);
@@ -345,6 +338,69 @@ module frame_mover (
             end
         end
     end
+
+    // The wide job fields are loaded in every idle clock, so the last load
+    // is the accepted record's. They are read only outside idle. Each 64-bit
+    // group has its own copy of the idle flag to keep the load enable local.
+    wire [319:0] job_in = {in_header, in_desc};
+    wire [319:0] job_fields;
+    genvar f;
+    generate
+        for (f = 0; f < 5; f = f + 1) begin : job_group
+            (* keep *) reg idle;
+            reg [63:0] field;
+            (* keep *)
+            always @(posedge clk)
+                if (rst)
+                    idle <= 1'b1;
+                else if (accept && (disp_action == ACTION_DELIVER || disp_action == ACTION_PARK))
+                    idle <= 1'b0;
+                else if (deliver_done || park_done)
+                    idle <= 1'b1;
+
+            always @(posedge clk)
+                if (idle)
+                    field <= job_in[64*f +: 64];
+            assign job_fields[64*f +: 64] = field;
+        end
+    endgenerate
+    assign job_desc   = job_fields[255:0];
+    assign job_header = job_fields[319:256];
+
+    (* keep *) reg sequence_idle;
+    (* keep *)
+    always @(posedge clk)
+        if (rst)
+            sequence_idle <= 1'b1;
+        else if (accept && (disp_action == ACTION_DELIVER || disp_action == ACTION_PARK))
+            sequence_idle <= 1'b0;
+        else if (deliver_done || park_done)
+            sequence_idle <= 1'b1;
+
+    always @(posedge clk)
+        if (sequence_idle)
+            job_sequence <= in_desc[95:64] + (disp_whole ? 32'd0 : {21'd0, disp_trim});
+
+    // Parking data by 16-bit group, each with its own copy of the step, so
+    // that the word select stays local. The data is only taken with a write.
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : park_group
+            (* keep *) reg [2:0] step;
+            (* keep *)
+            always @(posedge clk)
+                if (!rst) begin
+                    if (state == STATE_IDLE && accept)
+                        step <= 3'd0;
+                    if (park_write && !step[2])
+                        step <= step + 3'd1;
+                end
+
+            always @(posedge clk)
+                if (!rst && park_write)
+                    pk_wr_data[16*q +: 16] <= step[2] ? align_data[16*q +: 16] : job_desc[64*step[1:0] + 16*q +: 16];
+        end
+    endgenerate
 
     // Replay and timeout release
     wire hi_note = accept && (disp_action == ACTION_DELIVER);

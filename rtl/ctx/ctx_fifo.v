@@ -1,13 +1,14 @@
 `default_nettype none
 
-// Show-ahead FIFO. Up to 64 entries it sits in distributed RAM and the head
-// is read straight from the RAM. Deeper ones sit in block RAM with a
-// registered read of the entry the output will show next, and a write to that
-// entry in the same clock is forwarded. Either way the head is valid the
-// clock after its write.
+// Show-ahead FIFO. Up to 64 entries it normally sits in distributed RAM and
+// the head is read straight from the RAM. Deeper ones, and any with BLOCK
+// set, sit in block RAM with a registered read of the entry the output will
+// show next, and a write to that entry in the same clock is forwarded. Either
+// way the head is valid the clock after its write.
 module ctx_fifo #(
     parameter WIDTH = 8,
-    parameter ADDR  = 4
+    parameter ADDR  = 4,
+    parameter BLOCK = 0
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -23,9 +24,8 @@ module ctx_fifo #(
     output reg  [ADDR:0]    count
 );
 
-    reg [WIDTH-1:0] mem [0:(1<<ADDR)-1];
-    reg [ADDR-1:0]  write_pointer;
-    reg [ADDR-1:0]  read_pointer;
+    reg  [ADDR-1:0] write_pointer;
+    reg  [ADDR-1:0] read_pointer;
 
     wire push = in_valid && in_ready;
     wire pop  = out_valid && out_ready;
@@ -34,22 +34,44 @@ module ctx_fifo #(
     assign in_ready  = !rst && (count != (1 << ADDR));
     assign out_valid = (count != 0);
 
-    always @(posedge clk)
-        if (push)
-            mem[write_pointer] <= in_data;
+    // forwarding select, one register for each 36-bit slice of the width
+    localparam SLICES = (WIDTH + 35) / 36;
 
     generate
-        if (ADDR > 6) begin : block_read
+        if (BLOCK || ADDR > 6) begin : block_read
+            // A read of the entry written in the same clock is forwarded, so
+            // the RAM's own result for that collision is never used.
+            (* ram_style = "block", no_rw_check *)
+            reg [WIDTH-1:0] mem [0:(1<<ADDR)-1];
             reg [WIDTH-1:0] ram_q;
             reg [WIDTH-1:0] forward_data;
-            reg             forward;
+
+            always @(posedge clk)
+                if (push)
+                    mem[write_pointer] <= in_data;
+
             always @(posedge clk) begin
                 ram_q        <= mem[read_next];
-                forward      <= push && (write_pointer == read_next);
                 forward_data <= in_data;
             end
-            assign out_data = forward ? forward_data : ram_q;
+
+            genvar s;
+            for (s = 0; s < SLICES; s = s + 1) begin : slice
+                localparam LOW  = 36 * s;
+                localparam HIGH = (36 * s + 35 < WIDTH) ? 36 * s + 35 : WIDTH - 1;
+                (* keep *) reg forward;
+                (* keep *)
+                always @(posedge clk)
+                    forward <= push && (write_pointer == read_next);
+                assign out_data[HIGH:LOW] = forward ? forward_data[HIGH:LOW] : ram_q[HIGH:LOW];
+            end
         end else begin : distributed_read
+            reg [WIDTH-1:0] mem [0:(1<<ADDR)-1];
+
+            always @(posedge clk)
+                if (push)
+                    mem[write_pointer] <= in_data;
+
             assign out_data = mem[read_pointer];
         end
     endgenerate

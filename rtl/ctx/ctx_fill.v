@@ -186,13 +186,42 @@ module ctx_fill (
             if (next_loaded && stage_free) begin
                 staged        <= 1'b1;
                 busy          <= 1'b0;
-                install_line  <= next_line;
                 install_entry <= next_entry;
                 install_conn  <= next_conn;
                 next_loaded   <= 1'b0;
             end
         end
     end
+
+    // The staged line is loaded by word, each word with its own copy of the
+    // two flags that decide the load, so the wide load enable stays local.
+    wire stage_done = install_declined || install_finished;
+    genvar w;
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : install_word
+            (* keep *) reg word_staged;
+            (* keep *) reg word_next;
+            (* keep *)
+            always @(posedge clk)
+                if (rst) begin
+                    word_staged <= 1'b0;
+                    word_next   <= 1'b0;
+                end else begin
+                    if (loading && load_step == 4'd8)
+                        word_next <= 1'b1;
+                    if (stage_done)
+                        word_staged <= 1'b0;
+                    if (word_next && (!word_staged || stage_done)) begin
+                        word_staged <= 1'b1;
+                        word_next   <= 1'b0;
+                    end
+                end
+
+            always @(posedge clk)
+                if (!rst && word_next && (!word_staged || stage_done))
+                    install_line[64*w +: 64] <= next_line[64*w +: 64];
+        end
+    endgenerate
 
 endmodule
 

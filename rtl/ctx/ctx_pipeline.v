@@ -407,9 +407,22 @@ module ctx_pipeline (
         end
     endgenerate
 
-    always @(posedge clk)
-        if (v2)
-            line_q <= line_read;
+    // line_q is loaded by word, each word with its own copy of v2
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : word_load
+            (* keep *) reg load_word;
+            (* keep *)
+            always @(posedge clk)
+                if (rst)
+                    load_word <= 1'b0;
+                else
+                    load_word <= v1;
+
+            always @(posedge clk)
+                if (load_word)
+                    line_q[72*g +: 72] <= line_read[72*g +: 72];
+        end
+    endgenerate
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] lw0 = line_q[63:0];      // MAC, queue and port
@@ -472,33 +485,32 @@ module ctx_pipeline (
 
     // stage 3: the words to write and the write-back capture
     reg  [7:0]   s4_enable;
-    reg          s4_raise;       // snd_nxt in word 7 replaced
-    reg          s4_restore;     // rcv_nxt in word 5 replaced
+    wire [1:0]   s4_raise;       // snd_nxt in word 7 replaced, one copy per half word
+    wire [1:0]   s4_restore;     // rcv_nxt in word 5 replaced, one copy per half word
     always @(*)
         capture_mask = (p1_kind == PIPE_INSTALL && p1_victim) || p1_kind == PIPE_FLUSH || p1_kind == PIPE_REMOVE
                        ? line_dirty : 8'd0;
 
+    // An install's line is held by the fill stage from its decision until
+    // the install finishes, so its compares are taken a clock early.
+    reg          install_raise_later, install_restore_later;
     always @(posedge clk) begin
-        s4_enable  <= 8'd0;
-        s4_raise   <= 1'b0;
-        s4_restore <= 1'b0;
+        install_raise_later   <= p1_held_raise && later(p1_value, install_line[479:448]);
+        install_restore_later <= p1_held_restore && later(install_line[351:320], p1_value2);
+    end
+
+    always @(posedge clk) begin
+        s4_enable <= 8'd0;
         if (v3) begin
             case (p1_kind)
             PIPE_RAISE:
-                if (later(p1_value, lw7)) begin
+                if (later(p1_value, lw7))
                     s4_enable[7] <= 1'b1;
-                    s4_raise     <= 1'b1;
-                end
             PIPE_RESTORE:
-                if (later(lw5, p1_value)) begin
+                if (later(lw5, p1_value))
                     s4_enable[5] <= 1'b1;
-                    s4_restore   <= 1'b1;
-                end
-            PIPE_INSTALL: begin
-                s4_enable  <= 8'hff;
-                s4_raise   <= p1_held_raise && later(p1_value, install_line[479:448]);
-                s4_restore <= p1_held_restore && later(install_line[351:320], p1_value2);
-            end
+            PIPE_INSTALL:
+                s4_enable <= 8'hff;
             PIPE_UPDATE:
                 s4_enable <= update_mask;
             PIPE_FLUSH:
@@ -507,6 +519,31 @@ module ctx_pipeline (
             endcase
         end
     end
+
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : s4_copy
+            (* keep *) reg raise;
+            (* keep *) reg restore;
+            (* keep *)
+            always @(posedge clk) begin
+                raise   <= 1'b0;
+                restore <= 1'b0;
+                if (v3) begin
+                    case (p1_kind)
+                    PIPE_RAISE:   raise   <= later(p1_value, lw7);
+                    PIPE_RESTORE: restore <= later(lw5, p1_value);
+                    PIPE_INSTALL: begin
+                        raise   <= install_raise_later;
+                        restore <= install_restore_later;
+                    end
+                    default: ;
+                    endcase
+                end
+            end
+            assign s4_raise[g]   = raise;
+            assign s4_restore[g] = restore;
+        end
+    endgenerate
 
     assign capture_valid = v3 && p1_wb;
     assign capture_slot  = p1_wb_slot;
@@ -518,34 +555,62 @@ module ctx_pipeline (
     endgenerate
 
     // stage 4: the line is built from its source here rather than copied a
-    // stage earlier, and frame updates take words 5 and 6 from the TCP step
-    wire is_frame4   = (p1_kind == PIPE_FRAME) || (p1_kind == PIPE_REPLAY);
-    wire is_install4 = (p1_kind == PIPE_INSTALL);
-    wire is_update4  = (p1_kind == PIPE_UPDATE);
+    // stage earlier, and frame updates take words 5 and 6 from the TCP step.
+    // The source selects are copies of the kind, one per word, to keep their
+    // fanout local. Each is loaded at the issue, as the kind is.
+    wire [7:0]   word_install;
+    wire [7:0]   word_update;
+    wire [6:5]   word_frame;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : word_select
+            (* keep *) reg install;
+            (* keep *) reg update;
+            (* keep *)
+            always @(posedge clk)
+                if (issue_now) begin
+                    install <= (iss_kind == PIPE_INSTALL);
+                    update  <= (iss_kind == PIPE_UPDATE);
+                end
+            assign word_install[g] = install;
+            assign word_update[g]  = update;
+        end
+        for (g = 5; g < 7; g = g + 1) begin : frame_select
+            (* keep *) reg frame;
+            (* keep *)
+            always @(posedge clk)
+                if (issue_now)
+                    frame <= (iss_kind == PIPE_FRAME) || (iss_kind == PIPE_REPLAY);
+            assign word_frame[g] = frame;
+        end
+    endgenerate
+
     always @(*) begin
         for (i = 0; i < 8; i = i + 1)
-            if (is_install4)
+            if (word_install[i])
                 write_line[72*i +: 72] = {8'd0, install_line[64*i +: 64]};
-            else if (is_update4)
+            else if (word_update[i])
                 write_line[72*i +: 72] = {7'd0, 1'b1, update_words[64*i +: 64]};
             else
                 write_line[72*i +: 72] = {line_q[72*i + 65 +: 7], 1'b0, line_q[72*i +: 64]};
-        if (s4_raise) begin
-            if (is_install4)
-                write_line[535:504] = p1_value;
-            else
-                write_line[567:504] = {32'd0, p1_value};
-            write_line[568] = 1'b1;
+        if (s4_raise[0]) begin
+            write_line[535:504] = p1_value;
+            write_line[568]     = 1'b1;
         end
-        if (s4_restore) begin
-            write_line[391:360] = is_install4 ? p1_value2 : p1_value;
+        if (s4_raise[1] && !word_install[7])
+            write_line[567:536] = 32'd0;
+        if (s4_restore[0])
+            write_line[375:360] = word_install[5] ? p1_value2[15:0] : p1_value[15:0];
+        if (s4_restore[1]) begin
+            write_line[391:376] = word_install[5] ? p1_value2[31:16] : p1_value[31:16];
             write_line[424]     = 1'b1;
         end
         write_enable = v4 ? s4_enable : 8'd0;
-        if (v4 && is_frame4) begin
-            write_enable = 8'b0110_0000;
+        if (v4 && word_frame[5]) begin
             write_line[423:360] = tcp_w5;
             write_line[424]     = line_dirty[5] | tcp_dirty[5];
+        end
+        if (v4 && word_frame[6]) begin
+            write_enable        = 8'b0110_0000;
             write_line[495:432] = tcp_w6;
             write_line[496]     = line_dirty[6] | tcp_dirty[6];
         end
@@ -752,7 +817,7 @@ module ctx_pipeline (
     assign meta_room = (meta_count < 6'd30);
     wire   disp_fire = disp_valid && disp_ready;
 
-    ctx_fifo #(.WIDTH(288), .ADDR(5)) meta_fifo (
+    ctx_fifo #(.WIDTH(288), .ADDR(5), .BLOCK(1)) meta_fifo (
         .clk (clk), .rst (rst),
         .in_valid (meta_push), .in_ready (spare_ready_meta), .in_data (meta_data),
         .out_valid (meta_valid), .out_ready (disp_fire), .out_data (meta_head),
@@ -764,7 +829,7 @@ module ctx_pipeline (
     wire         dec_in_ready;
     assign dec_room = dec_in_ready && (dec_count <= 5'd14);
 
-    ctx_fifo #(.WIDTH(66), .ADDR(4)) decision_fifo (
+    ctx_fifo #(.WIDTH(66), .ADDR(4), .BLOCK(1)) decision_fifo (
         .clk (clk), .rst (rst),
         .in_valid (dec_push), .in_ready (dec_in_ready), .in_data (dec_record),
         .out_valid (dec_valid), .out_ready (disp_fire), .out_data (dec_head),
@@ -785,7 +850,7 @@ module ctx_pipeline (
     assign disp_kind       = dec_head[9:7];
     assign disp_cells      = dec_head[6:0];
 
-    ctx_fifo #(.WIDTH(317), .ADDR(3)) ack_fifo (
+    ctx_fifo #(.WIDTH(317), .ADDR(3), .BLOCK(1)) ack_fifo (
         .clk (clk), .rst (rst),
         .in_valid (ack_push), .in_ready (spare_ready_ack), .in_data (ack_record),
         .out_valid (ack_req_valid), .out_ready (ack_req_ready), .out_data (ack_req_record),

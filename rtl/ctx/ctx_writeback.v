@@ -77,7 +77,6 @@ module ctx_writeback (
     reg  [5:0]   stage_slot;
     reg  [15:0]  stage_conn;
     reg  [7:0]   stage_mask;
-    reg  [511:0] stage_words;
     reg  [2:0]   copy_word;
     reg          copy_found;
     always @(*) begin
@@ -93,6 +92,50 @@ module ctx_writeback (
     wire copy_end     = stage_busy && !copy_found;
     wire capture      = capture_valid && (capture_mask != 8'd0);
     wire capture_none = capture_valid && (capture_mask == 8'd0);
+
+    // The staged words and the word select are split by byte lane, each lane
+    // with its own copy of the busy flag and the mask. The words of a lane
+    // are also loaded while the stage is idle, when nobody reads them, so the
+    // load enable of each lane is local.
+    wire [63:0]  copy_data;
+    genvar l;
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : lane
+            (* keep *) reg       busy;
+            (* keep *) reg [7:0] mask;
+            reg  [63:0] words;
+            reg  [2:0]  select;
+            integer     k;
+            always @(*) begin
+                select = 3'd0;
+                for (k = 7; k >= 0; k = k - 1)
+                    if (mask[k])
+                        select = k[2:0];
+            end
+
+            (* keep *)
+            always @(posedge clk)
+                if (rst)
+                    busy <= 1'b0;
+                else begin
+                    if (capture) begin
+                        busy <= 1'b1;
+                        mask <= capture_mask;
+                    end
+                    if (copy_write)
+                        mask[select] <= 1'b0;
+                    if (copy_end)
+                        busy <= 1'b0;
+                end
+
+            always @(posedge clk)
+                if (capture || !busy)
+                    for (k = 0; k < 8; k = k + 1)
+                        words[8*k +: 8] <= capture_words[64*k + 8*l +: 8];
+
+            assign copy_data[8*l +: 8] = words[8*select +: 8];
+        end
+    endgenerate
 
     localparam [2:0] SEND_IDLE = 3'd0, SEND_HEAD = 3'd1, SEND_READ = 3'd2, SEND_LOAD = 3'd3,
                      SEND_WORD = 3'd4, SEND_LAST = 3'd5;
@@ -123,7 +166,7 @@ module ctx_writeback (
         .clk     (clk),
         .wr_en   (copy_write),
         .wr_addr ({stage_slot, copy_word}),
-        .wr_data (stage_words[64*copy_word +: 64]),
+        .wr_data (copy_data),
         .rd_en   (send_state == SEND_READ),
         .rd_addr ({send_slot, send_word}),
         .rd_data (buffer_read)
@@ -208,7 +251,6 @@ module ctx_writeback (
                 stage_slot  <= capture_slot;
                 stage_conn  <= capture_conn;
                 stage_mask  <= capture_mask;
-                stage_words <= capture_words;
             end
             if (copy_write)
                 stage_mask[copy_word] <= 1'b0;
