@@ -11,6 +11,15 @@ the fixed plan. P1 to P3 and M1 to M3 are the failures that the two protocol
 models (pipeline and messages) found when they were run on the plan, before
 the context RTL was written. No requirement was eased.
 
+The rebuilt context cache, a front end with engines for tags, misses,
+parking, fills, replays, write-backs and tickets, had a review of the same
+kind, worked cycle by cycle through its RTL. It covered miss collisions,
+fill against remove, replay order, flush against update, the held-restore
+rules of the message model and a core reset by register in each. C1 to C6
+are its faults. The other cases held, and they run with the faults as
+review cases of the unit testbench (``tests/ctx/run.sh``, which runs it
+with ``+review`` and reports each listed fault as a known miss).
+
 The status names what has run. "Passes" means that the named unit testbench
 script or model run ends without a failure on the sources as they stand. For a
 top-level case in ``tests/cases/`` the status comes from one run of
@@ -388,3 +397,56 @@ whole design*).
      - model passes, system case passes. A's later segment is parked by
        the in-order frame mover only after A's hit has gone to class H, so
        the replay cannot pass it
+   * - C1
+     - Uncached B holds a restore in a miss entry after its delivery is
+       reported discarded. The fetch times out, the entry is released and
+       freed, and a restore that meets a released entry is dropped. Host
+       memory keeps the discarded bytes in rcv_nxt, so the remote's
+       retransmission is dropped as old.
+     - serious
+     - A timeout releases the frames and returns a restore-holding entry
+       to waiting, and a restore is held by a released entry.
+     - Review case C1 (``tests/ctx/run.sh``, ``+review``).
+     - unit fails (known miss in ``tests/ctx/known_misses.txt``)
+   * - C2
+     - As C1, but a cold restart cancels the entry before the fill. The
+       entry is freed with the value and no restore is queued again, so
+       the retransmission is dropped as old.
+     - serious
+     - A cancel at a cold restart queues each held restore again.
+     - Review case C2.
+     - unit fails (known miss)
+   * - C3
+     - As C1, but a core reset by register cancels the entry. The reset
+       ends with host memory at the discarded rcv_nxt (1110, not 1010).
+     - serious
+     - A core reset keeps a restore-holding entry until it has installed,
+       and its walk then writes the line back.
+     - Review case C3.
+     - unit fails (known miss)
+   * - C4
+     - A remove of C is processed while a delivery of C is unreported. The
+       delivery is then reported discarded, and the restore takes an entry
+       and fetches the removed C.
+     - serious
+     - Drop a restore whose connection has a remove pending.
+     - Review case C4.
+     - unit fails (known miss)
+   * - C5
+     - All 64 entries hold parked frames when a restore of an uncached
+       connection arrives. The restore is retried ahead of parked-frame
+       items, which alone free entries, so the front end stops for good.
+     - serious
+     - Parked-frame items go ahead of a restore that finds no free entry.
+     - Review case C5.
+     - unit fails (known miss), 0 of 64 frames delivered
+   * - C6
+     - Removed C's late fill header is compared with entry 0 in the clock
+       after re-inserted C allocates it, before its new fetch. Parks of C's
+       next frames leave no change window until that fetch is out, and
+       the kept compare accepts the old fill for the new fetch.
+     - serious
+     - Compare the fetch ID in the accept clock, or void the compare when
+       the entry changes.
+     - Review case C6, fill header 0 to 15 cycles after C's first frame.
+     - unit fails (known miss), old fill taken at offsets 0 to 8

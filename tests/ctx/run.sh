@@ -19,6 +19,7 @@ for tool in verilator iverilog vvp; do
 done
 
 sources="$(echo "$rtl"/*.v) $core/tcp_rx_update.v"
+built=0
 
 if timeout 300 verilator --lint-only -Wall --top-module ctx_unit $sources >"$build/lint.log" 2>&1; then
     pass "lint ctx_unit"
@@ -30,6 +31,7 @@ fi
 log=$build/tb_ctx_unit.log
 if timeout 300 iverilog -g2005 -o "$build/tb_ctx_unit.vvp" "$root/tests/ctx/tb_ctx_unit.v" $sources \
         "$core/frame_mover.v" "$core/replay_sender.v" "$core/byte_aligner.v" >"$log" 2>&1; then
+    built=1
     timeout 600 vvp -n "$build/tb_ctx_unit.vvp" >>"$log" 2>&1
     result=$(grep '^RESULT ' "$log" | tail -n 1)
     bad=$(echo "$result" | sed -n 's/.* pass \([0-9]*\) fail \([0-9]*\)$/\2/p')
@@ -42,6 +44,45 @@ if timeout 300 iverilog -g2005 -o "$build/tb_ctx_unit.vvp" "$root/tests/ctx/tb_c
     fi
 else
     fail "tb_ctx_unit does not build (see $log)"
+fi
+
+# Review cases run alone with +review. A failing check named after a fault in
+# the known-miss list is reported as a miss; any other failure fails, and so
+# does a listed fault whose checks all pass, so the list stays exact.
+misses=${CTX_MISSES:-$root/tests/ctx/known_misses.txt}
+log=$build/tb_ctx_review.log
+if [ ! -s "$misses" ]; then
+    fail "known-miss list $misses missing or empty"
+elif [ "$built" -ne 1 ]; then
+    fail "tb_ctx_unit review (no build)"
+else
+    timeout 900 vvp -n "$build/tb_ctx_unit.vvp" +review >"$log" 2>&1
+    ids=$(sed -n 's/^\(C[0-9][0-9]*\) .*/\1/p' "$misses" | tr '\n' ' ')
+    result=$(grep '^RESULT tb_ctx_unit review ' "$log" | tail -n 1)
+    good=$(echo "$result" | sed -n 's/.* pass \([0-9]*\) fail \([0-9]*\)$/\1/p')
+    unlisted=$(grep '^FAIL ' "$log" | grep -v -E "^FAIL ($(echo $ids | tr ' ' '|')) ")
+    review_ok=1
+    if [ -z "$good" ] || [ "$good" -eq 0 ]; then
+        review_ok=0
+        echo "no review RESULT line"
+    fi
+    if [ -n "$unlisted" ]; then
+        review_ok=0
+        echo "$unlisted" | head -n 10
+    fi
+    for id in $ids; do
+        if grep -q "^FAIL $id " "$log"; then
+            echo "MISS $id (known miss, $(grep -c "^FAIL $id " "$log") failing checks)"
+        else
+            review_ok=0
+            echo "$id is listed as a known miss but its checks pass"
+        fi
+    done
+    if [ $review_ok -eq 1 ]; then
+        pass "tb_ctx_unit review ($good checks pass, known misses: $ids)"
+    else
+        fail "tb_ctx_unit review (see $log)"
+    fi
 fi
 
 echo "ctx: $passed passed, $failed failed"

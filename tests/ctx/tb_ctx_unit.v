@@ -695,11 +695,381 @@ module tb_ctx_unit;
     integer n, m, t, before;
     reg [31:0] s0;
 
+    // ------------------------------------------------------------------
+    // Review cases of the rebuilt cache, run alone with +review. A check
+    // whose name starts with a fault id (C1, C2, ...) fails on the RTL as it
+    // stands and is listed in tests/ctx/known_misses.txt.
+    integer review_ticket, review_before, offset, count;
+    reg [31:0] old_fid;
+
+    // Connection 30 ends up evicted with rcv_nxt 1110 in host memory, while
+    // the delivery of 1010..1109 is still unreported (ticket in review_ticket)
+    task uncached_unreported;
+        begin
+            warm(16'd30, 32'd1000);
+            report_hold = 1'b1;
+            frame(2'd0, 1'b1, 16'd30, 32'd1010, 11'd100, 8'h10);
+            idle(100);
+            review_ticket = dlv_tick[delivered-1];
+            report_head = report_tail;
+            report_hold = 1'b0;
+            for (n = 1; n < 5; n = n + 1)
+                warm(16'd30 + 512 * n, 32'd1000);
+        end
+    endtask
+
+    task report_discard;
+        input [9:0]  ticket;
+        input [15:0] conn;
+        input [31:0] seq;
+        begin
+            @(negedge clk);
+            dlv_done_valid = 1'b1; dlv_done_ticket = ticket; dlv_done_discarded = 1'b1;
+            dlv_done_conn_id = conn; dlv_done_seq = seq;
+            @(posedge clk); while (!dlv_done_ready) @(posedge clk);
+            @(negedge clk); dlv_done_valid = 1'b0;
+        end
+    endtask
+
+    task flush_command;
+        input [7:0] tag;
+        begin
+            @(negedge clk);
+            ctx_cmd_valid = 1'b1; ctx_cmd_data = {4'd2, 12'd0, 4'd3, 4'd0, tag, 32'd0}; ctx_cmd_last = 1'b1;
+            @(posedge clk); while (!ctx_cmd_ready) @(posedge clk);
+            @(negedge clk); ctx_cmd_valid = 1'b0;
+        end
+    endtask
+
+    task raise;
+        input [15:0] conn;
+        input [31:0] value;
+        begin
+            @(negedge clk);
+            raise_valid = 1'b1; raise_conn_id = conn; raise_snd_nxt = value;
+            @(posedge clk); while (!raise_ready) @(posedge clk);
+            @(negedge clk); raise_valid = 1'b0;
+        end
+    endtask
+
+    // the last delivery is connection 30's retransmission from 1010, and nothing was dropped as old
+    task check_retransmission;
+        input [8*96-1:0] name;
+        begin
+            frame(2'd1, 1'b1, 16'd30, 32'd1010, 11'd100, 8'h10);
+            idle(600);
+            check(delivered > 0 && dlv_conn[delivered-1] == 16'd30 && dlv_seq[delivered-1] == 32'd1010 &&
+                  dlv_kind[delivered-1] != 3'd4 && drops[18] == 0, name);
+        end
+    endtask
+
+    // bounded waits for a command answer and for the end of a core reset
+    task wait_done;
+        input integer count_wanted;
+        begin
+            t = cycle;
+            while (dones < count_wanted && cycle - t < 12000) @(posedge clk);
+            idle(200);
+        end
+    endtask
+
+    task wait_stop;
+        begin
+            t = cycle;
+            while (!core_stop_done && cycle - t < 12000) @(posedge clk);
+            idle(200);
+        end
+    endtask
+
+    task review_cases;
+        begin
+            // two frames of one connection and two of another in the same set, during the misses
+            $display("review collisions at cycle %0d", cycle);
+            restart;
+            host_hold = 1'b1;
+            frame(2'd0, 1'b1, 16'd13, 32'd1000, 11'd10, 8'h10);
+            frame(2'd1, 1'b1, 16'd13 + 512, 32'd1000, 11'd10, 8'h10);
+            frame(2'd2, 1'b1, 16'd13, 32'd1010, 11'd10, 8'h10);
+            frame(2'd3, 1'b1, 16'd13 + 512, 32'd1010, 11'd10, 8'h10);
+            idle(100);
+            check(fetches == 2 && stat_miss_entries == 7'd2, "review: one entry per connection in a shared set");
+            host_hold = 1'b0;
+            idle(1500);
+            order_of(16'd13, count);
+            check(count == 2 && in_order == 1, "review: first connection of the set in order");
+            order_of(16'd13 + 512, count);
+            check(count == 2 && in_order == 1 && fetches == 2 && stat_miss_entries == 7'd0,
+                  "review: second connection of the set in order, no second fetch");
+
+            // a frame of the missing connection at each clock around its fill and install
+            $display("review frame around install at cycle %0d", cycle);
+            for (offset = 0; offset < 40; offset = offset + 3) begin
+                restart;
+                host_hold = 1'b1;
+                frame(2'd0, 1'b1, 16'd12, 32'd1000, 11'd10, 8'h10);
+                idle(50);
+                host_hold = 1'b0;
+                idle(offset);
+                frame(2'd1, 1'b1, 16'd12, 32'd1010, 11'd10, 8'h10);
+                idle(600);
+                order_of(16'd12, count);
+                if (count != 2 || in_order != 1 || fetches != 1)
+                    $display("  offset %0d: %0d deliveries, in order %0d, %0d fetches", offset, count, in_order, fetches);
+                check(count == 2 && in_order == 1 && fetches == 1, "review: frame near its install keeps order");
+            end
+
+            // parked frames replay behind a busy link while new frames arrive, then hit
+            $display("review replay behind a busy link at cycle %0d", cycle);
+            restart;
+            lo_ready = 1'b0;
+            host_hold = 1'b1;
+            for (n = 0; n < 3; n = n + 1)
+                frame(n[1:0], 1'b1, 16'd14, 32'd1000 + 200 * n, 11'd200, 8'h10);
+            host_hold = 1'b0;
+            for (n = 3; n < 8; n = n + 1) begin
+                idle(60);
+                frame(n[1:0], 1'b1, 16'd14, 32'd1000 + 200 * n, 11'd200, 8'h10);
+            end
+            idle(300);
+            lo_ready = 1'b1;
+            for (n = 8; n < 10; n = n + 1)
+                frame(n[1:0], 1'b1, 16'd14, 32'd1000 + 200 * n, 11'd200, 8'h10);
+            idle(3000);
+            order_of(16'd14, count);
+            check(count == 10 && in_order == 1 && fetches == 1 && bad_payload == 0,
+                  "review: replays and later frames of one connection in order");
+
+            // frames of a connection before, during and after its miss timeout
+            $display("review replay meets timeout at cycle %0d", cycle);
+            restart;
+            miss_timeout = 24'd400;
+            host_hold = 1'b1;
+            for (n = 0; n < 8; n = n + 1) begin
+                frame(n[1:0], 1'b1, 16'd15, 32'd1000 + 20 * n, 11'd20, 8'h10);
+                idle(90);
+            end
+            idle(1500);
+            order_of(16'd15, count);
+            t = 0;
+            for (n = 0; n < delivered; n = n + 1)
+                if (dlv_conn[n] == 16'd15 && dlv_kind[n] == 3'd4)
+                    t = t + 1;
+            check(t + count + drops[13] + drops[12] == 8, "review: every frame around a timeout delivered or counted");
+            for (n = 1; n < delivered; n = n + 1)
+                if (dlv_conn[n] == 16'd15 && dlv_conn[n-1] == 16'd15 && dlv_seq[n] != dlv_seq[n-1] + 32'd20)
+                    t = -100;
+            check(t >= 0, "review: released and later frames keep their order");
+
+            // snd_nxt raise then a flush 0 to 6 clocks later: the flush carries the raise
+            $display("review flush behind raise at cycle %0d", cycle);
+            for (offset = 0; offset < 7; offset = offset + 2) begin
+                restart;
+                warm(16'd90, 32'd1000);
+                idle(20);
+                fork
+                    raise(16'd90, 32'd6000 + offset);
+                    begin
+                        idle(offset);
+                        flush_command(8'd90);
+                    end
+                join
+                wait_done(1);
+                check(dones == 1 && host_mem[8*90+7][31:0] == 32'd6000 + offset,
+                      "review: flush right behind a raise writes the raised snd_nxt back");
+            end
+
+            // a flush walk while a fill installs into a set of four dirty lines
+            $display("review flush during install at cycle %0d", cycle);
+            for (offset = 0; offset < 30; offset = offset + 6) begin
+                restart;
+                for (n = 0; n < 4; n = n + 1)
+                    warm(16'd6 + 512 * n, 32'd1000);
+                host_hold = 1'b1;
+                frame(2'd0, 1'b1, 16'd6 + 512 * 4, 32'd1000, 11'd10, 8'h10);
+                idle(50);
+                host_hold = 1'b0;
+                idle(offset);
+                flush_command(8'd91);
+                wait_done(1);
+                t = 0;
+                for (n = 0; n < 4; n = n + 1)
+                    if (host_mem[8*(6+512*n)+5][31:0] != 32'd1010)
+                        t = t + 1;
+                order_of(16'd6 + 512 * 4, count);
+                check(dones == 1 && t == 0 && count == 1, "review: flush during an install writes back every dirty line");
+            end
+
+            // core reset by register while parked frames replay behind a busy link
+            $display("review core reset during replay at cycle %0d", cycle);
+            restart;
+            lo_ready = 1'b0;
+            for (n = 0; n < 4; n = n + 1)
+                frame(n[1:0], 1'b1, 16'd16, 32'd1000 + 200 * n, 11'd200, 8'h10);
+            idle(300);
+            core_stop = 1'b1;
+            frame(2'd0, 1'b1, 16'd16, 32'd1800, 11'd200, 8'h10);
+            idle(200);
+            lo_ready = 1'b1;
+            wait_stop;
+            order_of(16'd16, count);
+            check(core_stop_done && count + drops[11] == 5 && in_order == 1,
+                  "review: core reset during a replay delivers or counts every frame");
+
+            // core reset by register while a removed connection's fetch is out
+            $display("review core reset after remove at cycle %0d", cycle);
+            restart;
+            host_hold = 1'b1;
+            frame(2'd0, 1'b1, 16'd9, 32'd1000, 11'd50, 8'h10);
+            idle(100);
+            send_command(4'd2, 4'd0, 8'd33, 16'd9);
+            core_stop = 1'b1;
+            idle(200);
+            host_hold = 1'b0;
+            wait_stop;
+            check(core_stop_done && stale_fills == 1 && installs == 0 && drops[15] + drops[11] == 1 && dones == 1,
+                  "review: core reset after a remove discards the late fill and answers the remove");
+
+            // C1: a miss timeout frees an entry that holds a restore
+            $display("review C1 at cycle %0d", cycle);
+            restart;
+            uncached_unreported;
+            check(host_mem[8*30+5][31:0] == 32'd1110, "review: connection 30 evicted with rcv_nxt 1110");
+            miss_timeout = 24'd400;
+            host_hold = 1'b1;
+            review_before = fetches;
+            report_discard(review_ticket, 16'd30, 32'd1010);
+            idle(100);
+            check(fetches == review_before + 1 && stat_miss_entries == 7'd1,
+                  "review: restore of an uncached line takes an entry and fetches");
+            idle(1500);
+            check(timeouts >= 1, "review: the restore's fetch timed out");
+            check(stat_miss_entries == 7'd1, "C1 entry holding a restore kept after its miss timeout");
+            miss_timeout = 24'd3600;
+            host_hold = 1'b0;
+            idle(1000);
+            check_retransmission("C1 retransmission accepted after the restore's miss timed out");
+
+            // C2: a cold restart cancels an entry that holds a restore
+            $display("review C2 at cycle %0d", cycle);
+            restart;
+            uncached_unreported;
+            host_hold = 1'b1;
+            report_discard(review_ticket, 16'd30, 32'd1010);
+            idle(100);
+            link_up = 1'b0;
+            @(negedge clk); link_cold_restart = 1'b1;
+            @(negedge clk); link_cold_restart = 1'b0;
+            idle(200);
+            fetch_head = fetch_tail;
+            host_hold = 1'b0;
+            link_up = 1'b1;
+            idle(12000);
+            check_retransmission("C2 retransmission accepted after a cold restart cancelled the held restore");
+
+            // C3: a core reset cancels an entry that holds a restore
+            $display("review C3 at cycle %0d", cycle);
+            restart;
+            uncached_unreported;
+            host_hold = 1'b1;
+            report_discard(review_ticket, 16'd30, 32'd1010);
+            idle(100);
+            core_stop = 1'b1;
+            idle(50);
+            host_hold = 1'b0;
+            wait_stop;
+            check(core_stop_done, "review: core reset done with a held restore");
+            check(host_mem[8*30+5][31:0] == 32'd1010, "C3 held restore written back before the core reset ends");
+
+            // C4: a restore of a connection whose remove was processed
+            $display("review C4 at cycle %0d", cycle);
+            restart;
+            warm(16'd30, 32'd1000);
+            report_hold = 1'b1;
+            frame(2'd0, 1'b1, 16'd30, 32'd1010, 11'd100, 8'h10);
+            idle(100);
+            review_ticket = dlv_tick[delivered-1];
+            report_head = report_tail;
+            report_hold = 1'b0;
+            send_command(4'd2, 4'd0, 8'd41, 16'd30);
+            idle(300);
+            check(dones == 0 && host_mem[8*30+5][31:0] == 32'd1110,
+                  "review: remove wrote back and waits for the unreported delivery");
+            review_before = fetches;
+            report_discard(review_ticket, 16'd30, 32'd1010);
+            idle(300);
+            check(dones == 1, "review: remove answered after the discard report");
+            check(fetches == review_before && stat_miss_entries == 7'd0,
+                  "C4 restore of a removed connection dropped without an entry or a fetch");
+
+            // C5: a restore waits for an entry while every entry waits to replay
+            $display("review C5 at cycle %0d", cycle);
+            restart;
+            uncached_unreported;
+            host_hold = 1'b1;
+            review_before = delivered;
+            for (n = 0; n < 64; n = n + 1)
+                frame(n[1:0], 1'b1, 16'd100 + n, 32'd1000, 11'd6, 8'h10);
+            idle(200);
+            check(stat_miss_entries == 7'd64, "review: 64 entries in use");
+            report_discard(review_ticket, 16'd30, 32'd1010);
+            host_hold = 1'b0;
+            idle(10000);
+            $display("  C5: %0d of 64 delivered, %0d entries in use, restore waiting %b", delivered - review_before,
+                     stat_miss_entries, dut.restore_valid);
+            check(delivered == review_before + 64, "C5 parked frames of a full table replay while a restore waits");
+            check(stat_miss_entries == 7'd0 && !dut.restore_valid, "C5 the restore finds an entry and is installed");
+
+            // C6: a late fill of a removed connection, header matched just before the
+            // re-inserted connection's new fetch, while its new frames park back to back
+            $display("review C6 at cycle %0d", cycle);
+            t = 0;
+            for (offset = 0; offset < 16; offset = offset + 1) begin
+                restart;
+                host_hold = 1'b1;
+                frame(2'd0, 1'b1, 16'd9, 32'd1000, 11'd50, 8'h10);
+                idle(100);
+                old_fid = fetch_fid[0];
+                send_command(4'd2, 4'd0, 8'd33, 16'd9);
+                idle(300);
+                send_command(4'd1, 4'd0, 8'd34, 16'd9);
+                idle(50);
+                host_context(16'd9, 32'd1000, 32'd100, 3'd3, 2'd2);
+                fork
+                    begin
+                        idle(offset);
+                        send_fill(16'd9, old_fid);
+                    end
+                    for (m = 0; m < 4; m = m + 1)
+                        frame(m[1:0], 1'b1, 16'd9, 32'd7000 + 40 * m, 11'd40, 8'h10);
+                join
+                idle(100);
+                host_context(16'd9, 32'd7000, 32'd100, 3'd3, 2'd2);
+                fetch_head = 1;
+                host_hold = 1'b0;
+                idle(1000);
+                order_of(16'd9, count);
+                if (!(count == 4 && in_order == 1 && stale_fills == 1))
+                    $display("  offset %0d: late fill taken (%0d installs, %0d stale, %0d delivered)",
+                             offset, installs, stale_fills, count);
+                else
+                    t = t + 1;
+            end
+            check(t == 16, "C6 late fill of a removed connection discarded at every offset");
+        end
+    endtask
+
+
     initial begin
         host_hold = 1'b0;
         report_hold = 1'b0;
         wb_auto_ack = 1'b1;
         wb_in = 1'b0;
+
+        if ($test$plusargs("review")) begin
+            review_cases;
+            $display("RESULT tb_ctx_unit review pass %0d fail %0d", passed, failed);
+            $finish;
+        end
 
         // 1: hits, after the first frame of each connection installs it
         $display("case 1 at cycle %0d", cycle);

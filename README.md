@@ -65,6 +65,7 @@ this commit, unless a run record names another.
 | Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there | runs/io-ring |
 | Protocol models | both models run clean in under six minutes; five faults in the plan found and fixed | runs/model |
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
+| Context cache review cases | six faults of the rebuilt cache (C1 to C6 in the design review) fail as listed known misses, every other review case passes | `tests/ctx/run.sh`, tests/ctx/known_misses.txt |
 | Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
 | CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
 | Top-level testbench | 29 of 38 CI scenarios pass; frame_sizes, host_reboot, reboot_queued_hit, reply_time, reset_core, reset_core_first_cycle, reset_lock_loss, reset_rx_last_cycle and snd_nxt_crossing fail and are listed with their causes (`JOBS=2 tests/top/run.sh`, RTL of commit 19838bc with the testbench of this commit) | `make test`, tests/top/known_misses.txt |
