@@ -436,9 +436,11 @@ whole design*).
      - All 64 entries hold parked frames when a restore of an uncached
        connection arrives. The restore is retried ahead of parked-frame
        items, which alone free entries, so the front end stops for good.
-     - serious
+       Latent, because link_tx reports discards only after a cold restart,
+       whose cancel has emptied the table first.
+     - minor
      - Parked-frame items go ahead of a restore that finds no free entry.
-     - Review case C5.
+     - Review case C5, a discard report while 64 entries hold frames.
      - unit fails (known miss), 0 of 64 frames delivered
    * - C6
      - Removed C's late fill header is compared with entry 0 in the clock
