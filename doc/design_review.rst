@@ -406,8 +406,12 @@ whole design*).
      - serious
      - A timeout releases the frames and returns a restore-holding entry
        to waiting, and a restore is held by a released entry.
-     - Review case C1 (``tests/ctx/run.sh``, ``+review``).
-     - unit fails (known miss in ``tests/ctx/known_misses.txt``)
+     - Review case C1 (``tests/ctx/run.sh``, ``+review``). A host reboot
+       with the restore's fetch unanswered past a 20 us miss timeout
+       (``reboot_restore_timeout.scn``).
+     - unit fails (known miss in ``tests/ctx/known_misses.txt``). System
+       case fails (known miss): the ACK of the retransmission acknowledges
+       1,460 bytes that the host never received
    * - C2
      - As C1, but a cold restart cancels the entry before the fill. The
        entry is freed with the value and no restore is queued again, so
