@@ -418,8 +418,10 @@ whole design*).
        the retransmission is dropped as old.
      - serious
      - A cancel at a cold restart queues each held restore again.
-     - Review case C2.
-     - unit fails (known miss)
+     - Review case C2. A second host reboot while the restore's fetch is
+       unanswered (``reboot_twice_restore.scn``).
+     - unit fails (known miss). System case fails (known miss) as in C1,
+       and passes with the fetch answered before the second reboot
    * - C3
      - As C1, but a core reset by register cancels the entry. The reset
        ends with host memory at the discarded rcv_nxt (1110, not 1010).
