@@ -19,9 +19,9 @@ rules of the message model and a core reset by register in each. C1 to C6
 are its faults. The other cases held, and they run with the faults as
 review cases of the unit testbench (``tests/ctx/run.sh``, which runs it
 with ``+review`` and reports each listed fault as a known miss). All of it
-ran on the RTL of commit 5fce456. The two top-level cases of C1 and C2 ran
-alone, on the testbench as ``tests/top/run.sh`` builds it, and not yet in a
-whole run of that script.
+ran on the RTL of commit 5fce456. The two top-level cases of C1 and C2 fail
+as listed known misses in a whole run of ``tests/top/run.sh`` (``JOBS=2``,
+commit 5056c8b), which ends with 42 passed, 0 failed and 9 known misses.
 
 The status names what has run. "Passes" means that the named unit testbench
 script or model run ends without a failure on the sources as they stand. For a
