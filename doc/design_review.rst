@@ -11,6 +11,18 @@ the fixed plan. P1 to P3 and M1 to M3 are the failures that the two protocol
 models (pipeline and messages) found when they were run on the plan, before
 the context RTL was written. No requirement was eased.
 
+The rebuilt context cache, a front end with engines for tags, misses,
+parking, fills, replays, write-backs and tickets, had a review of the same
+kind, worked cycle by cycle through its RTL. It covered miss collisions,
+fill against remove, replay order, flush against update, the held-restore
+rules of the message model and a core reset by register in each. C1 to C6
+are its faults. The other cases held, and they run with the faults as
+review cases of the unit testbench (``tests/ctx/run.sh``, which runs it
+with ``+review`` and reports each listed fault as a known miss). All of it
+ran on the RTL of commit 5fce456. The two top-level cases of C1 and C2 fail
+as listed known misses in a whole run of ``tests/top/run.sh`` (``JOBS=2``,
+commit 5056c8b), which ends with 42 passed, 0 failed and 9 known misses.
+
 The status names what has run. "Passes" means that the named unit testbench
 script or model run ends without a failure on the sources as they stand. For a
 top-level case in ``tests/cases/`` the status comes from one run of
@@ -388,3 +400,64 @@ whole design*).
      - model passes, system case passes. A's later segment is parked by
        the in-order frame mover only after A's hit has gone to class H, so
        the replay cannot pass it
+   * - C1
+     - Uncached B holds a restore in a miss entry after its delivery is
+       reported discarded. The fetch times out, the entry is released and
+       freed, and a restore that meets a released entry is dropped. Host
+       memory keeps the discarded bytes in rcv_nxt, so the remote's
+       retransmission is dropped as old.
+     - serious
+     - A timeout releases the frames and returns a restore-holding entry
+       to waiting, and a restore is held by a released entry.
+     - Review case C1 (``tests/ctx/run.sh``, ``+review``). A host reboot
+       with the restore's fetch unanswered past a 20 us miss timeout
+       (``reboot_restore_timeout.scn``).
+     - unit fails (known miss in ``tests/ctx/known_misses.txt``). System
+       case fails (known miss): the ACK of the retransmission acknowledges
+       1,460 bytes that the host never received
+   * - C2
+     - As C1, but a cold restart cancels the entry before the fill. The
+       entry is freed with the value and no restore is queued again, so
+       the retransmission is dropped as old.
+     - serious
+     - A cancel at a cold restart queues each held restore again.
+     - Review case C2. A second host reboot while the restore's fetch is
+       unanswered (``reboot_twice_restore.scn``).
+     - unit fails (known miss). System case fails (known miss) as in C1,
+       and passes with the fetch answered before the second reboot
+   * - C3
+     - As C1, but a core reset by register cancels the entry. The reset
+       ends with host memory at the discarded rcv_nxt (1110, not 1010).
+     - serious
+     - A core reset keeps a restore-holding entry until it has installed,
+       and its walk then writes the line back.
+     - Review case C3.
+     - unit fails (known miss)
+   * - C4
+     - A remove of C is processed while a delivery of C is unreported. The
+       delivery is then reported discarded, and the restore takes an entry
+       and fetches the removed C.
+     - serious
+     - Drop a restore whose connection has a remove pending.
+     - Review case C4.
+     - unit fails (known miss)
+   * - C5
+     - All 64 entries hold parked frames when a restore of an uncached
+       connection arrives. The restore is retried ahead of parked-frame
+       items, which alone free entries, so the front end stops for good.
+       Latent, because link_tx reports discards only after a cold restart,
+       whose cancel has emptied the table first.
+     - minor
+     - Parked-frame items go ahead of a restore that finds no free entry.
+     - Review case C5, a discard report while 64 entries hold frames.
+     - unit fails (known miss), 0 of 64 frames delivered
+   * - C6
+     - Removed C's late fill header is compared with entry 0 in the clock
+       after re-inserted C allocates it, before its new fetch. Parks of C's
+       next frames leave no change window until that fetch is out, and
+       the kept compare accepts the old fill for the new fetch.
+     - serious
+     - Compare the fetch ID in the accept clock, or void the compare when
+       the entry changes.
+     - Review case C6, fill header 0 to 15 cycles after C's first frame.
+     - unit fails (known miss), old fill taken at offsets 0 to 8
