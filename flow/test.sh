@@ -34,8 +34,10 @@ for check in flow/check_constraints.py flow/check_flow.py; do
     else result fail "$check"; tail -20 "$log/$(basename "$check").out"; fi
 done
 
-# Unit testbenches side by side, then the top-level testbench. Each script
+# Unit testbenches and the top-level testbench side by side. Each script
 # ends with "<name>: N passed, N failed"; a script that ends otherwise failed.
+(timeout 1800 tests/top/run.sh > "$log/top.out" 2>&1; echo $? > "$log/top.rc") &
+top_pid=$!
 units="io port lookup ctx core link txpath"
 for name in $units; do
     script=tests/$name/run.sh
@@ -65,7 +67,7 @@ judge() {
 wait_units
 for name in $units; do judge "$name"; done
 
-(timeout 1800 tests/top/run.sh > "$log/top.out" 2>&1; echo $? > "$log/top.rc")
+wait $top_pid
 judge top
 
 # Planted faults
