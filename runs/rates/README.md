@@ -83,3 +83,39 @@ the same.
 The runs use the simulation-only short monitor window and training dwell,
 not the hardware values. No run varies the PHY clocks over time or uses
 maximum-size frames.
+
+## Second run, after the cache rebuild
+
+`make rates` on commit a30589a (context cache rebuilt as engines, miss table
+through registered ports, wide FIFOs in block RAM, lookup update steps held
+to their SRAM share), same build parameters and PHY offsets. It took about
+20 minutes beside a place and route and the CI run.
+
+| Run | Frames delivered a second (target 5.952 M) | Drops | Other figures | Result |
+|---|---|---|---|---|
+| hits_line_rate | 5.9530 M | none | 71.43 M SRAM cycles/s | met |
+| line_rate (5 us host, assumed) | 3.4464 M | 26,680 miss table full | 39.2 M upstream beats/s (43.6%); replayed frames on the link 19.2 us after their last byte | not met |
+| fetch_latency_8us (8 us host, assumed) | 2.9442 M | 32,022 miss table full | | not met |
+| dirty_victims (16,384 connections, 5 us host, assumed) | 4.2970 M | 5,060 miss table full, 12,629 gap | 45.8 M upstream beats/s (50.9% of 90 M); replays 13.4 us after their last byte | not met |
+| table_updates (2,000 inserts, 2,000 removes) | 5.9530 M | none | 83.3 M SRAM cycles/s against 87.5 M | met |
+
+```
+table_updates: met: sram_cycles 83.3052 M/s, target at most 87.5000 M/s
+line_rate: rates: 3.4464 M frames delivered/s sustained against 5.9530 M/s ... host fetch latency 5.0 us (assumed)
+FAIL line_rate: line 20 (expect): frames dropped: miss_table_full 26680
+FAIL fetch_latency_8us: line 21 (expect): frames dropped: miss_table_full 32022
+```
+
+The SRAM target is now met with inserts and removes running, because the
+lookup engine lets an update step in only after four lookups while lookups
+are in flight and needs a deselect only from a write to a read. The miss
+runs are still limited by how long a miss entry lives. With 64 entries at
+the 5.952 M misses a second of line rate, an entry may live 10.75 us, and
+the replayed frames here reach the link 19.2 us after their last byte. An
+8 us host now delivers fewer frames than a 5 us host, which shows that the
+limit is the entry's lifetime and that drops begin below 5 us on this RTL.
+The cache's front end takes 13.4 cycles a miss (unit testbench), so the
+time is spent elsewhere, between the allocation and the fetch reaching the
+host, which is not yet found. The dirty-victim run's gap drops follow from
+the miss-table drops: a dropped segment leaves a hole in its connection's
+sequence.
