@@ -304,6 +304,16 @@ module tb_ingress_arb;
         drain;
         report("wrap-around, commands and back-pressure");
 
+        // Commands alone, with no frame to take turns with
+        stall = 0;
+        command_next = command_next + 20;
+        repeat (20000) @(posedge clk);
+        if (command_seen != command_next) begin
+            errors = errors + 1;
+            $display("FAIL %0d of %0d commands taken with no frame waiting", command_seen, command_next);
+        end
+        report("commands alone");
+
         total = 0;
         for (p = 0; p < 4; p = p + 1)
             total = total + f_count[p];
