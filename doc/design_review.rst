@@ -29,9 +29,10 @@ top-level case in ``tests/cases/`` the status comes from one run of
 ``tests/top/run.sh`` on the RTL as it stands, with the fast simulation
 parameters. A case that fails there is listed with its cause among the
 testbench's known misses. "Planned" means that no test or run exists yet. No
-routed whole-design result exists, because the first place and route of the
-whole design, at 83% logic use, did not route (*First place and route of the
-whole design*).
+routed whole-design result exists yet. Four place and route runs of the
+whole design did not route; the last two, at 76% and 73% logic use, put the
+congestion in the context cache (*Third place and route of the whole
+design*, *Fourth place and route of the whole design*).
 
 .. list-table::
    :header-rows: 1

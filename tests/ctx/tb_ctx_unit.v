@@ -619,7 +619,7 @@ module tb_ctx_unit;
     end
 
     // ------------------------------------------------------------------
-    // Test helpers
+    // Common tasks
     task restart;
         begin
             @(negedge clk);

@@ -396,7 +396,7 @@ module tb_lookup;
         rsp_ready = stall_enable ? ($random % 4 != 0) : 1'b1;
 
     // ------------------------------------------------------------------
-    // helpers
+    // common tasks
     task wait_idle;
         integer guard;
         begin

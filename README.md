@@ -17,6 +17,8 @@ the payload to one of eight host queues over a 600 Mb/s LVDS host link.
 | doc/timing_budget.rst | the timing budget of each external interface |
 | doc/design_review.rst | the review table |
 | model/README.md | the two Murphi models of the context protocol |
+| tb/README.md | the top-level testbench |
+| constraints/floorplan.py | floorplan regions for nextpnr (off by default, runs/floorplan-1) |
 | runs/ | a record of each run that decided something |
 
 ## Build and test
@@ -36,15 +38,19 @@ design with Yosys and packs it for the device with nextpnr, and ends with
 |---|---|
 | `make test` | the CI checks above |
 | `make lint` | Verilator lint and Icarus elaboration of the whole design |
-| `make synth` | Yosys `synth_ecp5` of the whole design, redone only when a source's content changes; fails on any multiplier block |
+| `make synth` | Yosys `synth_ecp5` of the whole design, redone only when a source's content changes; fails on any multiplier block or latch |
 | `make pnr` | nextpnr-ecp5 on four seeds side by side, each judged by `flow/check_timing.py` against every clock |
-| `make model` | the Murphi models (Debian's rumur), outside CI |
-| `make rates` | the five full-size rate runs of the top level in Verilator (tests/cases/long), two at a time, outside CI; fails unless each meets its target |
-| `make full` | the release runs (see the known issues: not yet written) |
+| `make model` | the Murphi models (Debian's rumur) |
+| `make rates` | the full-size rate runs of the top level in Verilator (tests/cases/long), two at a time; fails unless each meets its target |
+| `make coverage` | line coverage of rtl/ by the CI scenarios, against 90% |
+| `make gatesim` | the smoke scenario on the synthesized netlist in Verilator |
+| `make reset4state` | Icarus run of the top level that fails on any unknown output pin or pin enable after reset |
+| `make full` | the release runs (flow/full.sh): clean build, synthesis and packing, four seeds of place and route (the committed seed 1 and one other must meet every clock), the models, the rate runs, coverage, the gate-level test and the four-state check |
 
-`build/` may be a link to a scratch folder. Every result is rebuilt from the
-committed files. Tools used: Yosys 0.69, nextpnr-ecp5 0.11.1, ecppack,
-Verilator 5.046, Icarus Verilog 13, rumur 2025.02.02, g++ 12.
+Everything except `make test` runs outside CI. `build/` may be a link to a
+scratch folder, and every result is rebuilt from the committed files. Tools
+used: Yosys 0.69, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus
+Verilog 13, rumur 2025.02.02, g++ 12.
 
 The top-level testbench (tb/README.md) drives the real top level through its
 pins: RGMII PHY models on drifting clocks, a pipelined SRAM model that flags
@@ -53,56 +59,49 @@ training, selective repeat, go-back-N, credits and host memory. A C++
 reference model predicts each frame's outcome, and every frame must end
 delivered or counted under exactly one drop reason, read back over the link.
 Scenarios that fail for a known cause are listed with that cause in
-tests/top/known_misses.txt; they print XFAIL and do not count as passed.
+tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 ## Status
 
-Figures below come from commit d3d9520, whose RTL and tests are those of
-this commit, unless a run record names another.
+Figures come from commit a30589a, whose RTL is that of this commit, unless a
+row names another commit or a run record.
 
 | Item | State | Evidence |
 |---|---|---|
-| Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there | runs/io-ring |
-| Protocol models | both models run clean in under six minutes; five faults in the plan found and fixed | runs/model |
-| Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath) | `make test` |
-| Context cache review cases | six faults of the rebuilt cache (C1 to C6 in the design review) fail as listed known misses, every other review case passes | `tests/ctx/run.sh`, tests/ctx/known_misses.txt |
-| Planted faults | all 15 counted rows caught; one row equivalent; two rows left the table (one does not build, one line gone) | runs/planted-faults |
-| CI time | `make test` took 18 min 42 s on a clean checkout of commit 2b88ba9, with other runs beside it | |
-| Top-level testbench | 29 of 38 CI scenarios pass; frame_sizes, host_reboot, reboot_queued_hit, reply_time, reset_core, reset_core_first_cycle, reset_lock_loss, reset_rx_last_cycle and snd_nxt_crossing fail and are listed with their causes (`JOBS=2 tests/top/run.sh`, RTL of commit 19838bc with the testbench of this commit) | `make test`, tests/top/known_misses.txt |
-| Top-level testbench | 25 of 28 CI scenarios pass at commit 823ef67; frame_sizes, hit_during_flush and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
-| Reply time (first transmission) | met without a flush: 9.56 us (reply_time), 9.48 us (hit_behind_exception); not met during a flush walk, 18.83 us (hit_during_flush) | runs/reply-time |
-| Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
-| Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
-| Rate runs (`make rates`, commit 823ef67) | every frame a hit: met, 5.9530 M frames/s, 71.4 M SRAM words/s, no drop; every frame a miss (5 us host, assumed): not met, 3.59 M frames/s, 25,836 "miss table full" drops; 8 us host: 3.61 M; 16,384 connections with dirty victims: 3.00 M; inserts and removes at line rate: 95.1 M SRAM cycles/s against 87.5 M | runs/rates |
-| Top-level testbench | 29 of 33 CI scenarios pass; frame_sizes, reply_time, reset_core and tx_abort_counts fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
-| Top-level testbench | 25 of 28 CI scenarios pass; frame_sizes, reply_time and reset_core fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
-| Top-level testbench | 24 of 28 CI scenarios pass; frame_sizes, reply_time, reset_core and ack_store_full fail and are listed with their causes | `make test`, tests/top/known_misses.txt |
-| Whole-design synthesis | synthesizes and packs; 142 of 208 EBR | runs/synth-1 |
-| Whole-design place and route | neither netlist routes (83% and then 77% of the logic cells); placement estimates only | runs/pnr-1, runs/pnr-2 |
-| Line-rate run (65,536 connections, minimum size, 5 us host, every frame a miss) | not met: 5.952 M lookups/s, 71.4 M SRAM words/s, 3.58 M frames/s delivered | runs/line-rate |
-| Table snapshot in traffic | complete and equal to the SRAM and the model; 2.0 ms at light load, 2.4 ms at 3 M frames/s, 6.7 ms at line rate; no frame lost; at line rate lookups fall 1.6% behind while it runs and hit latency grows from 1.22 to 1.66 us on average | runs/snapshot |
+| Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there; port 1's receive clock buffer placed by hand so its route is the same in every build | runs/io-ring, doc/timing_budget.rst |
+| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write after read 0.62 ns, RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst |
+| Protocol models | both models run clean within the 300 s limit; the message model now checks the restore of an uncached line, whose three counterexamples gave the held-restore rules | runs/model |
+| Design review | R1 to R19, S1 to S6, the model findings, and C1 to C6 from a review of the rebuilt context cache | doc/design_review.rst |
+| Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath); the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt | `make test` |
+| Top-level testbench | 42 of 49 CI scenarios pass; 7 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
+| Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
+| CI | `make test` passed 13 of 13 on a clean checkout of commit df1c4c7 with an empty HOME in 18 min 26 s, with other runs beside it | |
+| Reply time (first transmission) | met: reply_time 9.56 us, hit_behind_exception 9.48 us (commit 823ef67), hit_during_flush 9.60 us (commit b04a812, after frame records and flush steps took turns) | runs/reply-time |
+| Rate runs (`make rates`, commit a30589a) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss: not met, 3.45 M frames/s (5 us host, assumed) and 2.94 M (8 us); 16,384 connections with dirty victims: not met, 4.30 M frames/s, 45.8 M upstream beats/s | runs/rates |
+| Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
+| Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |
+| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |
+| Gate-level smoke test | passed once on the netlist of commit 173d561; not run since | runs/release-checks |
+| Whole-design synthesis | 43,914 LUT4, 4,244 CCU2C, 994 TRELLIS_DPR16X4, 35,301 FF, 166 of 208 DP16KD, no multiplier, no latch (commit a30589a) | `make synth` |
+| Whole-design place and route | does not route: four runs placed the design (83%, 77%, 76% and 73% of the logic cells) and router2 diverged each time; at commit a30589a the overuse fell to 745 wires before it grew again, all of it in the context cache | runs/pnr-3, runs/pnr-4 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
 
-| Unit | Clock (working / aim) | Reached | LUT4 | EBR |
-|---|---|---|---|---|
-| port_rx | rx 125 / 167, core 90 / 120 | 180.1 and 174.8, 154.3 and 152.5 (two seeds) | 1,385 | 4 |
-| port_tx | tx125 125 / 167, core 90 / 120 | 171 to 189, 151 to 155 | 934 | 2 |
-| lookup_engine | core 90 / 120, sram 125 / 167 | 125.5 and 125.8, 222.2 and 184.9 (two seeds) | 7,860 | 0 |
-| ctx_unit | core 90 / 120 | 81.1 (one seed) | 15,262 | 92 |
-| link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (two seeds) | 2,062 | 11 |
-| link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 (two seeds) | 2,427 | 12 |
-| tx_path | core 90 / 120 | 122.7 to 126.6 | 4,604 | 5 |
-| regs_stats | core 90 / 120 | 145.5 | 1,397 | 3 |
-| port_tx | tx125 125 / 167, core 90 / 120 | 189.0 and 185.4, 150.4 and 150.9 (runs/txpath-size) | 934 | 2 |
-| lookup_engine | core 90 / 120, sram 125 / 167 | 118.8, 223.3 | 8,081 | 0 |
-| ctx_unit | core 90 / 120 | 81.1 (one seed) | 15,262 | 92 |
-| link_tx | core 90 / 120, word 150 / 200 | 129.0, 208.8 | about 2,150 | 11 |
-| link_rx | core 90 / 120, word 150 / 200 | 154.4, 182.7 | about 2,900 | 6 |
-| tx_path | core 90 / 120 | 125.6 and 132.8 (runs/txpath-size) | 2,688 | 5 |
-| regs_stats | core 90 / 120 | 126.9 | 2,708 | 3 |
-| frame_mover, ingress_arb, queue_credits | core 90 / 120 | 169.5, 181.9, 147.1 | 2,110, 1,754, 2,098 | 0 |
+| Unit | Clock (working / aim, MHz) | Reached (MHz) | LUT4 | EBR | Run |
+|---|---|---|---|---|---|
+| port_rx | rx 125 / 167, core 90 / 120 | 180.1 and 174.8, 154.3 and 152.5 | 1,385 | 4 | commit d3d9520 |
+| port_tx | tx125 125 / 167, core 90 / 120 | 189.0 and 185.4, 150.4 and 150.9 | 934 | 2 | runs/txpath-size |
+| lookup_engine | core 90 / 120, sram 125 / 167 | 125.5, 125.8, 123.8, 125.2 (seeds 1 to 4); 222.2, 184.9, 182.9, 192.1 | 7,860 | 0 | rtl/lookup/README.rst |
+| ctx_unit | core 90 / 120 | 80.2 and 75.5 | 14,065 | 111 | `tests/ctx/timing.sh 1 2`, commit a30589a |
+| link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 | 2,062 | 11 | runs/link-units |
+| link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 | 2,427 | 12 | runs/link-units |
+| tx_path | core 90 / 120 | 125.6 and 132.8 | 2,688 | 5 | runs/txpath-size |
+| regs_stats | core 90 / 120 | 145.5 | 1,397 | 3 | `tests/core/timing.sh`, commit 3fd3677 |
+| ingress_arb | core 90 / 120 | 133.2 and 152.6 | not counted | 0 | `tests/core/timing.sh`, commit 1f9a33b |
+| frame_mover, queue_credits | core 90 / 120 | 169.5, 147.1 | 2,110, 2,098 | 0 | commit d3d9520 |
+
+Two figures per clock are seeds 1 and 2.
 
 ## Known issues
 
@@ -110,65 +109,38 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The core clock is not met. The context cache reaches 81.1 MHz alone (commit 5d0ba95, one seed; 77.4 and 73.0 MHz on two seeds at 1e01a79) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the item-selection chain into the write enables of the 288-bit meta FIFO and the decide stage's choice of the 240-bit operation record. The lookup engine reaches 118.8 MHz against the 120 MHz aim.
-2. The design is larger than the requirements' estimate of about 48,000 LUTs. The first netlist packed into 70,009 of 83,640 logic cells (83%) and routed with neither router1 nor router2 (runs/pnr-1); the second, 64,613 (77%), is in runs/pnr-2. The context cache is 15,262 LUT4 against 8,500, the host link 4,489 against 3,000 (runs/link-units), and the transmit side 4,604.
-4. No routed timing, hold figure or bitstream of the whole design exists yet. Both whole-design netlists placed but did not route (runs/pnr-1, runs/pnr-2); the placer's estimates are the only whole-design timing figures (core 44.9 to 51.5 MHz, tx125 75 to 78 MHz, rx ports 99 to 139 MHz, sram125 125 to 126 MHz, link 128 to 165 MHz). The tx125 estimate is far below the 172 MHz that port_tx reaches alone, which points at the spread of one transmit clock domain over both the top and bottom sides at this fill. nextpnr 0.11.1 reports hold violations only where its analysis finds them and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
-5. The release runs are not written: place and route on four seeds from a clean checkout, long Verilator runs at the stated rates, 90% line coverage, the gate-level smoke test and the Icarus four-state reset check. `make full` has no script behind it yet.
-6. The SRAM budget is not met while inserts and removes run beside line-rate lookups (runs/rates, table_updates): 95.1 M cycles a second against the 87.5 M allowed (70% of 125 M), with commands at 0.98 M a second. Each command costs about 21 words and 3 deselect cycles, because besides its update step it takes a lookup slot of its own and writes its key and journal, which the specification's budget of 87.8 M does not count.
-1. The core clock is not met. The context cache reaches 81.1 MHz alone (commit 5d0ba95, one seed; 77.4 and 73.0 MHz on two seeds at 1e01a79) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the item-selection chain into the write enables of the 288-bit meta FIFO and the decide stage's choice of the 240-bit operation record.
-2. The design is larger than the requirements' estimate of about 48,000 LUTs. The first netlist packed into 70,009 of 83,640 logic cells (83%) and routed with neither router1 nor router2 (runs/pnr-1); the second, 64,613 (77%), is in runs/pnr-2. The context cache is 15,262 LUT4 against 8,500, the host link about 5,000 against 3,000, and the transmit side 4,604.
-3. The host link's receive word clock reaches 182.7 MHz alone against the 200 MHz aim (150 MHz clock). The limit is the TRAIN/ALIGN word compare in link_rx_align.
-4. No routed timing, hold figure or bitstream of the whole design exists yet. Both whole-design netlists placed but did not route (runs/pnr-1, runs/pnr-2); the placer's estimates are the only whole-design timing figures (core 44.9 to 51.5 MHz, tx125 75 to 78 MHz, rx ports 99 to 139 MHz, sram125 125 to 126 MHz, link 128 to 165 MHz). The tx125 estimate is far below the 172 MHz that port_tx reaches alone, which points at the spread of one transmit clock domain over both the top and bottom sides at this fill. nextpnr 0.11.1 reports hold violations only where its analysis finds them and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
-5. The release runs are not written: place and route on four seeds from a clean checkout, long Verilator runs at the stated rates, 90% line coverage, the gate-level smoke test and the Icarus four-state reset check. `make full` has no script behind it yet.
-6. The lookup unit is 7,860 LUT4 against the estimate of 6,800 LUTs (and 6 EBR, of which it uses none). The update engine's bucket and stash scans and the walk's 96-bit key registers stay in logic (rtl/lookup/README.rst).
+1. The whole design does not route yet, so no routed timing, hold figure or bitstream of it exists. Four runs placed it and router2 diverged each time (runs/pnr-1 to runs/pnr-4). At commit a30589a, 73% of the logic cells, the overuse fell to 745 wires on seed 2 at iteration 21, half of the run before, and then grew for twenty iterations; seed 1 never went below 3,732. The congestion is local, in nets of the context cache around block-RAM row 46. The next step is to take the host-written header words out of the cache pipeline (runs/pnr-4). nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
+2. The core clock is not met. The context cache reaches 80.2 and 75.5 MHz alone (seeds 1 and 2, commit a30589a) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the data pipeline's read-to-write loop (a block-RAM read through the receive update's sequence compare into the modify stage, which needs a register after the read and a rerun of the pipeline model) and the fill-header match into the miss entries' state. The placer's estimate for the core clock in the whole design is 46.8 to 53.0 MHz (runs/pnr-3).
+3. The design is larger than the requirements' estimate of about 48,000 LUTs where it matters most: the context cache and miss serializer are 14,065 LUT4 against 8,500 (the miss table alone about 6,200), the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 43,914 LUT4, but carry chains and LUT RAM bring it to about 61,300 of 83,640 logic cells (73%).
+4. tx125 is estimated at 89.8 to 98.8 MHz by the placer in the whole design (runs/pnr-3) against 185 to 189 MHz for port_tx alone. Each port now has its own tx125 reset, so no tx125 net joins two ports, and the estimate did not change (runs/txpath-size). The cause is not found.
+5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 
 ### Function
 
-7. Reply time (scenario reply_time): with four maximum-size hits ending together, the last is wholly on the link 11.69 us after its last byte against the 10 us bound. The testbench counts a message as on the link only when the host holds it in order, so the damaged message's resend holds back the ones behind it. The specification reads the bound as applying to the first transmission, which also still ends late. An idle lookup takes 36.6 to 39.7 core cycles (0.41 to 0.44 us) in the unit testbench against the 0.18 us assumed. Two dependent SRAM reads that cross to sram125 and back cannot take less than about 0.26 us, so the budget's figure cannot be met by this structure (rtl/lookup/README.rst, Latency). A flush walk holds frame records for about 20 us, so a hit that arrives during a flush also misses the bound.
-8. Line rate is not met when every frame misses (runs/line-rate): 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.58 M frames/s are delivered, and 26,047 of 65,536 frames are dropped under "miss table full". The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). The run with hits, and the run at a longer host latency that shows where drops begin, are not run yet.
-9. Core reset by register (scenarios reset_core, reset_core_first_cycle): the link now stays up and traffic resumes, but frames parked or queued when the core is cleared are not counted under "core reset".
-10. Cross-port order (scenario frame_sizes): ingress_arb takes the oldest of the heads it sees, but a port's next descriptor is fetched only after its head is taken, and not while the frame mover holds that FIFO's read port. In frame_sizes port 0's next record (stamp 13068) waited 2.1 us for its descriptor, and port 1's FIN-only segment of the same connection (stamp 13128, 0.67 us younger) was taken first and counted under "tcp out of order". The 24-cycle hold-off covers only a record that reaches an empty head. The specification now states the order (oldest stamp first, free within 40 ns), which the RTL breaks here.
-11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. It passes end to end (reboot_uncached_restore), but the message model checked a different rule (a rewind message to the host), so it is not model-checked.
-12. Strict upstream priority (model finding M3) holds at link_tx's inputs, and a hit still queued before the frame mover does not stop a class-L message. A connection's own order still holds end to end (upstream_priority passes), because its later segment is parked by the in-order frame mover only after its hit has gone to class H, so its replay cannot pass the hit.
-7. Reply time during a flush (scenario hit_during_flush): hits that arrive while a flush-all walks the cache reach the link up to 18.83 us after their last byte against the 10 us bound, because the cache front end serves the walk ahead of frame records (runs/reply-time). Without a flush the first transmission meets the bound (reply_time 9.56 us, hit_behind_exception 9.48 us), but the idle pipeline takes 1.17 us against the 0.60 us assumed, 0.59 us of it in the lookup against 0.18 us. A damaged message's resent copy arrives 11.67 us after its last byte (the specification's bound for it is 15.8 us), and the host takes the messages behind it in order at 11.69 us.
-8. Line rate is not met when frames miss (runs/rates). With every frame a miss and a 5 us host (assumed), 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.59 M frames/s are delivered and 25,836 of 65,536 frames are dropped under "miss table full". An 8 us host gives the same figures, so drops begin below 5 us on this RTL and the onset cannot be placed yet. Over 16,384 connections with dirty victims 3.00 M frames/s are delivered. The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). With every frame a hit, line rate is met.
-8. Line rate is not met when every frame misses (runs/line-rate): 5.952 M lookups/s and 71.4 M SRAM words/s are reached, but only 3.58 M frames/s are delivered, and 26,047 of 65,536 frames are dropped under "miss table full". The context cache completes about 3.6 M misses a second; its install, replay and front-end chains are serial (runs/line-rate gives the planned changes). With a warm cache the same rate is met: minimum-size frames over 1,024 cached connections are delivered at 5.953 M frames/s (runs/snapshot). The run at a longer host latency that shows where drops begin is not run yet.
-9. Core reset by register (scenario reset_core): the link now stays up and traffic resumes, but frames parked or queued when the core is cleared are not counted under "core reset".
-10. Scenario frame_sizes: the FIN-only segment of connection 5, sent on port 1 while its data went to port 0, is counted under "tcp out of order" in some start timings. Whether the cause is cross-port order in the core or the scenario's own timing is not found.
-11. The restore of rcv_nxt for a discarded delivery whose line is not cached takes a miss entry, fetches the line and applies the restore at install. The message model checked a different rule (a rewind message to the host), so this one is neither model-checked nor tested end to end.
-12. Strict upstream priority (model finding M3) holds at link_tx's inputs, but a hit still queued before the frame mover does not stop a class-L replay, and no test covers M3 end to end.
-13. A full held-ACK store (128 ACKs) holds the context cache back instead of dropping the ACK. While the link is down, duplicate ACKs can fill it and stall the core.
-14. A tx125 reset flushes the port transmit FIFOs but not the ACKs waiting in the transmit side, which go out afterwards. The specification says the ACK queues are flushed.
-13. Scenario ack_store_full: while the host's clock is stopped, a delivery committed before the link is seen down waits at link_tx's class-H input, and the frame mover holds every later frame until the link is back. The port FIFOs then overflow and frames are counted under "rx fifo full" instead of their own reasons. The held-ACK store itself no longer holds the context unit back (it drops the new ACK and counts it per port), but it never fills in that scenario, so its full case is tested in the transmit unit testbench only, and the dropped-ACK count has no statistics slot yet.
-14. Each port now has its own tx125 reset synchronizer, so no tx125 logic joins the ports, but that did not lift the tx125 placement estimate: 59.8 and 69.9 MHz on seeds 1 and 2 against 82.4 and 67.3 MHz for the netlist of 19838bc, a spread that hides any effect of the split (runs/txpath-size, placement only). What limits tx125 in the whole design is not found.
-15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
-16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
-15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
-16. A command running when the core resets gets no response, and a snapshot abandoned by a core reset gives no done.
-17. The register block lacks MDIO access, the PHY link status, the link state and boot count, the transmit counters, deliveries per port, and a count of link reports dropped at a core reset.
-15. The downstream transmit-frame queue holds 512 beats (two maximum-size frames) while the transmit credits allow eight frames in flight. Whether a long raise stall can then make the link NAK a TX_FRAME is not shown.
-16. Stash entries left by failed inserts are freed only by removes. A command running when the core resets gets no response.
-17. The register block still lacks the counts that doc/interface.rst lists at the end of its Registers section. No scenario moves the stale-report counter, because the core drains its delivery and write-back reports before a core reset by register, so only a report that meets the reset itself is counted. A tx125 reset cuts the frame on the wire without TX_ER (scenario tx_abort_counts).
-18. The link receiver counts bad blocks in fixed windows of 256 blocks and never counts a bad block on the last block of a window, so 8 bad blocks in a row are missed at 8 of the 256 possible window phases (found by a bench sweep, not in the CI set). Whether the specification's "8 bad blocks within 256" means fixed or sliding windows is not settled.
+6. Line rate is not met when frames miss (runs/rates, commit a30589a): 3.45 M frames/s with every frame a miss and a 5 us host (assumed), 2.94 M with an 8 us host, and 4.30 M over 16,384 connections with dirty victims, all with "miss table full" drops. Replayed frames reach the link about 19 us after their last byte, while 64 miss entries allow each 10.75 us at line rate, and the cache's front end takes only 13.4 cycles a miss. Where the rest of the time goes, between the allocation and the fetch reaching the host, is not found, so the host latency at which drops begin lies below 5 us and cannot be placed.
+7. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
+8. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
+9. Core reset by register (scenario reset_core): no frame is lost uncounted any more, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset.
+10. A cold restart discards the deliveries in the replay buffer but not hits still waiting for the frame mover, which reach the host after the cold link-up (scenarios host_reboot and reboot_queued_hit). The outcome stays consistent, but the specification and the message model (decision 2) discard them.
+11. An ACK keeps the snd_nxt of the moment it was built while it waits for its delivery, so one built just before a host frame's raise can leave after that frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing).
+12. While the host's clock is stopped, a delivery committed just before the link is seen down waits at link_tx's class-H input and holds the frame mover, so the port FIFOs overflow and frames are counted under "rx fifo full" instead of "host link down" (scenario ack_store_full). The full held-ACK store itself drops and counts the new ACK (counters 0x109B + port) and is tested in the transmit unit testbench.
+13. The ingress waits while any port has a published record whose descriptor is not yet at its head. That wait can last as long as the frame mover reads a maximum-size frame from that FIFO, about 2.1 us; the rate runs show no loss, but the wait was not measured.
+14. A hit still queued before the frame mover does not stop a class-L message (model finding M3). A connection's own order still holds end to end (upstream_priority).
+15. A stash entry that waits for a later remove is tested only at unit level, and a walk after a remove can delay the next command by up to 32 displacements.
+16. The register block lacks the counts listed at the end of the Registers section of doc/interface.rst (ACKs sent, replaced and flushed, host frames apart, cache and link events). No CI scenario moves the stale-report counter.
+17. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine, not measured.
+18. Fetch IDs carry the miss entry in their low 6 bits and a 26-bit count above it, so they repeat after 2^26 fetches (11.3 s at line rate).
 19. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
 
-### External interfaces (doc/timing_budget.rst)
+### External interfaces
 
-20. SRAM read capture has -0.52 ns of setup margin at the assumed SRAM and board figures, and RGMII receive on port 1 has -0.04 ns. Both rest on assumed figures that the SRAM part and the board must confirm. Write-data hold on back-to-back writes is 0.08 ns.
-21. The DELAYF direction polarity and the 25 ps tap are assumptions of the project's simulation model.
-20. RGMII receive on port 1 has -0.04 ns of margin at the assumed figures, which the board must confirm. The SRAM interface closes at the assumed figures, with 0.62 ns as its smallest margin (a write directly after a read); its figures also rest on the assumed SRAM part and board.
-21. The DELAYF direction polarity and the 25 ps tap are assumptions of the project's simulation model. The X2 gearing models pass their testbench under Icarus but not under Verilator.
+20. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
 
 ### Checks and tools
 
-22. At top level only the receive ports take an access in the first cycle after their reset, placed there by the testbench (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes in cycles 2 to 79 (tb/README.md, Resets at an exact cycle).
-23. Yosys warns of loop integers shared between processes (regs_stats, lookup_engine) and of latches on loop indices (up_mux, regs_stats). They are index variables with no logic, but the log is not clean.
-
-### Function, later findings
-
-24. A frame whose RX_DV rises in the last cycle of an rx reset is skipped whole by the MAC, which waits for RX_DV low after reset, and no DROP_PORT_RESET record is written for it because the writer saw no frame open. It is neither delivered nor counted (scenario reset_rx_last_cycle).
-25. An ACK keeps the `snd_nxt` of the moment it was built while it is held for its delivery and queued, so one built just before a raise can leave after the host frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing, under the ACK check added with transmit_ack_seq).
-26. A cold link restart discards the deliveries in the replay buffer but not the hits still waiting for the frame mover. Hits committed before the host crashed and still waiting for the frame mover are delivered after the cold link-up, where the specification says every committed delivery not yet acknowledged is discarded (scenarios host_reboot and reboot_queued_hit, under the check added with them). The outcome stays consistent, because rcv_nxt keeps those bytes and the host receives them, so either the RTL or the specification must change.
-27. A core reset by PLL_LL lock loss does not hold rx0 to rx2 in reset with the core, as the specification says it does. Only port 3 resets at once (through PLL_LR); ports 0 to 2 reset some microseconds later, when their clock monitors find the PHYs' receive clocks stopped by phy_reset_n, so their frame counts are never cleared (scenario reset_lock_loss).
-22. The top-level testbench cannot place an access at an exact internal cycle after a reset. The first-cycle access after each reset is checked in the unit testbenches, and only approximately at the top level.
-23. Yosys warns of loop integers shared between processes in ctx_unit and queue_credits. They are index variables with no logic, but the log is not clean. flow/synth.sh fails on any inferred latch.
+21. The release runs have not all been run from a clean checkout: no place and route has routed, the gate-level smoke test last ran at commit 173d561, and `make full` has not run end to end.
+22. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
+23. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
+24. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
+25. CI took 18 min 26 s at commit df1c4c7 against the 20-minute aim, with a place and route and the rate runs beside it; the context unit's review cases take 6 minutes of it.
+26. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
