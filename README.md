@@ -75,7 +75,7 @@ row names another commit or a run record.
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath); the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt | `make test` |
 | Top-level testbench | 42 of 49 CI scenarios pass; 7 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 13 of 13 on a clean checkout of commit df1c4c7 with an empty HOME in 18 min 26 s, with other runs beside it | |
+| CI | `make test` passed 13 of 13 on a clean checkout of commit c28e7c1 with an empty HOME in 17 min 0 s, with two place and route seeds beside it | |
 | Reply time (first transmission) | met: reply_time 9.56 us, hit_behind_exception 9.48 us (commit 823ef67), hit_during_flush 9.60 us (commit b04a812, after frame records and flush steps took turns) | runs/reply-time |
 | Rate runs (`make rates`, commit a30589a) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss: not met, 3.45 M frames/s (5 us host, assumed) and 2.94 M (8 us); 16,384 connections with dirty victims: not met, 4.30 M frames/s, 45.8 M upstream beats/s | runs/rates |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
@@ -127,20 +127,21 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 13. The ingress waits while any port has a published record whose descriptor is not yet at its head. That wait can last as long as the frame mover reads a maximum-size frame from that FIFO, about 2.1 us; the rate runs show no loss, but the wait was not measured.
 14. A hit still queued before the frame mover does not stop a class-L message (model finding M3). A connection's own order still holds end to end (upstream_priority).
 15. A stash entry that waits for a later remove is tested only at unit level, and a walk after a remove can delay the next command by up to 32 displacements.
-16. The register block lacks the counts listed at the end of the Registers section of doc/interface.rst (ACKs sent, replaced and flushed, host frames apart, cache and link events). No CI scenario moves the stale-report counter.
-17. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine, not measured.
-18. Fetch IDs carry the miss entry in their low 6 bits and a 26-bit count above it, so they repeat after 2^26 fetches (11.3 s at line rate).
-19. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
+16. A table snapshot at line rate is not confined to idle cycles: while it runs, lookups fall 1.6% behind and the mean hit latency rises from 1.22 to 1.66 us, because a lookup can wait behind a four-word snapshot read and a hit behind one snapshot segment on the link. The port FIFOs absorb the backlog and no frame is lost (runs/snapshot).
+17. The register block lacks the counts listed at the end of the Registers section of doc/interface.rst (ACKs sent, replaced and flushed, host frames apart, cache and link events). No CI scenario moves the stale-report counter.
+18. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine, not measured.
+19. Fetch IDs carry the miss entry in their low 6 bits and a 26-bit count above it, so they repeat after 2^26 fetches (11.3 s at line rate).
+20. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
 
 ### External interfaces
 
-20. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
+21. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
 
 ### Checks and tools
 
-21. The release runs have not all been run from a clean checkout: no place and route has routed, the gate-level smoke test last ran at commit 173d561, and `make full` has not run end to end.
-22. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
-23. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
-24. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-25. CI took 18 min 26 s at commit df1c4c7 against the 20-minute aim, with a place and route and the rate runs beside it; the context unit's review cases take 6 minutes of it.
-26. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
+22. The release runs have not all been run from a clean checkout: no place and route has routed, the gate-level smoke test last ran at commit 173d561, and `make full` has not run end to end.
+23. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
+24. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
+25. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
+26. CI took 17 min 0 s at commit c28e7c1, close to the 20-minute aim; the context unit's testbench with its review cases takes about 6 minutes of it, beside the top-level testbench.
+27. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.

@@ -25,3 +25,21 @@ Rows 10, 16 and 17 were caught by the shorter stops, row 18 was caught, row
 after the context cache was restructured (it then left the table). Row 13
 still survived, because the new link scenarios came after this commit.
 `make test` took 21 minutes.
+
+## Run on commit c28e7c1
+
+CI ran the table on a clean checkout of commit c28e7c1, and every one of the
+15 counted rows was caught (`mutants: 15 passed, 0 failed`). Since the first
+runs, rows 9 and 15 left the table because their lines went with the
+rebuilt register block and context cache (tests/mutants/removed.tsv), and
+row 3's line moved by one in a file where it appears twice, so the row now
+names line 69. Rows 19 to 21 were drawn in the rebuilt register block, the
+ingress arbiter and the transmit side.
+
+Two rows were not caught at first and each led to a stronger check. Row 5
+(port_sync's first stage reset to ones) gave only a one-cycle glitch on the
+port counts once the reader's settle time hid it from the record path; the
+port receive test now fails any count that steps by more than one frame in
+a core cycle or steps back. Row 20 (a command may follow a command only
+while a frame waits) let commands stall with no frame traffic; the ingress
+arbiter test now has a phase of commands alone.
