@@ -23,9 +23,18 @@ seed 2: 77298 44939 25660 14632 9400 6582 4545 3448 2631 2125 1733 1466 1324 115
         1249 1245 1326 1369 1494 1663 1766 1955
 ```
 
+Seeds 3 and 4 ran later on the same netlist, beside the CI run, and were
+stopped once they had turned or slowed:
+
+```
+seed 3: 80175 47927 29199 18716 13478 10429 8587 7424 6596 6094 5840 5641 5557 5577 5704
+seed 4: 79421 48379 29597 19468 14878 11857 9889 8994 8532 8303
+```
+
 Seed 2 got to 745 overused wires at iteration 21, half of the best of the
 third run (1,456), and then grew for twenty iterations. Seed 1 placed the
-cache worse and never went below 3,732. Both were stopped, so there is still
+cache worse and never went below 3,732, and seeds 3 and 4 did worse still.
+All four were stopped, so there is still
 no routed timing, hold figure or bitstream.
 
 Placer's estimates, seed 2 (MHz): core 46.3, tx125 93.3, rx0 to rx3 109.0,
