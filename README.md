@@ -109,7 +109,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design does not route yet, so no routed timing, hold figure or bitstream of it exists. Four runs placed it and router2 diverged each time (runs/pnr-1 to runs/pnr-4). At commit a30589a, 73% of the logic cells, the overuse fell to 745 wires on seed 2 at iteration 21, half of the run before, and then grew for twenty iterations; seed 1 never went below 3,732. The congestion is local, in nets of the context cache around block-RAM row 46. The next step is to take the host-written header words out of the cache pipeline (runs/pnr-4). nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
+1. The whole design does not route yet, so no routed timing, hold figure or bitstream of it exists. Four runs placed it and router2 diverged each time (runs/pnr-1 to runs/pnr-4). At commit a30589a, 73% of the logic cells, the overuse fell to 745 wires on seed 2 at iteration 21, half of the run before, and then grew for twenty iterations; seed 1 never went below 3,732 and seeds 3 and 4 stayed above 5,500. The congestion is local, in nets of the context cache around block-RAM row 46. The next step is to take the host-written header words out of the cache pipeline (runs/pnr-4). nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
 2. The core clock is not met. The context cache reaches 80.2 and 75.5 MHz alone (seeds 1 and 2, commit a30589a) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the data pipeline's read-to-write loop (a block-RAM read through the receive update's sequence compare into the modify stage, which needs a register after the read and a rerun of the pipeline model) and the fill-header match into the miss entries' state. The placer's estimate for the core clock in the whole design is 46.8 to 53.0 MHz (runs/pnr-3).
 3. The design is larger than the requirements' estimate of about 48,000 LUTs where it matters most: the context cache and miss serializer are 14,065 LUT4 against 8,500 (the miss table alone about 6,200), the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 43,914 LUT4, but carry chains and LUT RAM bring it to about 61,300 of 83,640 logic cells (73%).
 4. tx125 is estimated at 89.8 to 98.8 MHz by the placer in the whole design (runs/pnr-3) against 185 to 189 MHz for port_tx alone. Each port now has its own tx125 reset, so no tx125 net joins two ports, and the estimate did not change (runs/txpath-size). The cause is not found.
