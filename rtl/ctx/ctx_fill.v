@@ -204,7 +204,9 @@ module ctx_fill (
 
     // The staged line is loaded by word, each word with its own copy of the
     // two flags that decide the load, so the wide load enable stays local.
-    wire stage_done = install_declined || install_finished;
+    // A decline is taken a clock late, as the staged flag takes it, because
+    // it comes straight from the front end's decision.
+    wire stage_done = declined || install_finished;
     genvar w;
     generate
         for (w = 0; w < 8; w = w + 1) begin : install_word

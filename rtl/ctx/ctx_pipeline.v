@@ -385,57 +385,63 @@ module ctx_pipeline (
                             ((v1 || v2 || v3 || v4) && p1_kind == PIPE_UPDATE);
 
     // ------------------------------------------------------------------
-    // Line storage: eight words of 72 bits, bit 64 of each is its dirty bit
-    wire [575:0] line_read;
-    reg  [575:0] line_q;
+    // Line storage: eight words of 64 bits, and the eight dirty bits of the
+    // line in a RAM of their own, so a flush writes no word.
+    // The read ports are enabled only at stage 1 and hold their output until
+    // the next operation's read. Issues are at least 4 clocks apart, so
+    // line_read stays the line of this operation from stage 2 to the commit
+    // stage, and it is used there without a copy. The read_hold assertion
+    // below checks this.
+    wire [511:0] line_read;
+    wire [7:0]   line_dirty;
     reg  [7:0]   write_enable;
-    reg  [575:0] write_line;
+    reg  [511:0] write_line;
+    reg          dirty_write;
+    reg  [7:0]   dirty_line;
 
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : word_ram
             // a line is written 4 clocks after its read, the next read is a clock later
-            ctx_ram #(.WIDTH(72), .ADDR(11), .DISJOINT(1)) line_ram (
+            ctx_ram #(.WIDTH(64), .ADDR(11), .DISJOINT(1)) line_ram (
                 .clk     (clk),
                 .wr_en   (write_enable[g]),
                 .wr_addr (p1_line),
-                .wr_data (write_line[72*g +: 72]),
+                .wr_data (write_line[64*g +: 64]),
                 .rd_en   (v1),
                 .rd_addr (p1_line),
-                .rd_data (line_read[72*g +: 72])
+                .rd_data (line_read[64*g +: 64])
             );
         end
     endgenerate
 
-    // line_q is loaded by word, each word with its own copy of v2
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : word_load
-            (* keep *) reg load_word;
-            (* keep *)
-            always @(posedge clk)
-                if (rst)
-                    load_word <= 1'b0;
-                else
-                    load_word <= v1;
+    ctx_ram #(.WIDTH(8), .ADDR(11), .DISJOINT(1)) dirty_ram (
+        .clk     (clk),
+        .wr_en   (dirty_write),
+        .wr_addr (p1_line),
+        .wr_data (dirty_line),
+        .rd_en   (v1),
+        .rd_addr (p1_line),
+        .rd_data (line_dirty)
+    );
 
-            always @(posedge clk)
-                if (load_word)
-                    line_q[72*g +: 72] <= line_read[72*g +: 72];
+`ifndef SYNTHESIS
+    // read_hold: no read of the line between stage 1 and the commit stage
+    always @(posedge clk)
+        if (!rst && v1 && (v2 || v3 || v4)) begin
+            $display("FAIL %m: line read while an operation is in stages 2 to 4");
+            $stop;
         end
-    endgenerate
+`endif
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [63:0] lw0 = line_q[63:0];      // MAC, queue and port
-    wire [63:0] lw1 = line_q[135:72];
-    wire [63:0] lw2 = line_q[207:144];
-    wire [63:0] lw3 = line_q[279:216];   // TCP ports
+    wire [63:0] lw0 = line_read[63:0];      // MAC, queue and port
+    wire [63:0] lw1 = line_read[127:64];
+    wire [63:0] lw2 = line_read[191:128];
+    wire [63:0] lw3 = line_read[255:192];   // TCP ports
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [31:0] lw5 = line_q[391:360];   // rcv_nxt
-    wire [31:0] lw7 = line_q[535:504];   // snd_nxt
-    reg  [7:0]  line_dirty;
-    always @(*)
-        for (i = 0; i < 8; i = i + 1)
-            line_dirty[i] = line_q[72*i + 64];
+    wire [31:0] lw5 = line_read[351:320];   // rcv_nxt
+    wire [31:0] lw7 = line_read[479:448];   // snd_nxt
 
     // TCP receive update as the modify step. Its first step takes the words
     // straight from the line RAM in the clock after the read, so its three
@@ -457,10 +463,10 @@ module ctx_pipeline (
     tcp_rx_update #(.LATENCY(2)) modify (
         .clk                 (clk),
         .rst                 (rst),
-        .w4                  (line_read[351:288]),
-        .w5                  (line_read[423:360]),
-        .w6                  (line_read[495:432]),
-        .w7                  (line_read[567:504]),
+        .w4                  (line_read[319:256]),
+        .w5                  (line_read[383:320]),
+        .w6                  (line_read[447:384]),
+        .w7                  (line_read[511:448]),
         .seg_seq             (p1_seq),
         .seg_ack             (p1_ack),
         .seg_flags           (p1_flags),
@@ -513,8 +519,6 @@ module ctx_pipeline (
                 s4_enable <= 8'hff;
             PIPE_UPDATE:
                 s4_enable <= update_mask;
-            PIPE_FLUSH:
-                s4_enable <= line_dirty;
             default: ;
             endcase
         end
@@ -548,16 +552,26 @@ module ctx_pipeline (
     assign capture_valid = v3 && p1_wb;
     assign capture_slot  = p1_wb_slot;
     assign capture_conn  = {p1_vtag, p1_line[10:2]};
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : capture_word
-            assign capture_words[64*g +: 64] = line_q[72*g +: 64];
-        end
-    endgenerate
+    assign capture_words = line_read;
 
     // stage 4: the line is built from its source here rather than copied a
     // stage earlier, and frame updates take words 5 and 6 from the TCP step.
     // The source selects are copies of the kind, one per word, to keep their
     // fanout local. Each is loaded at the issue, as the kind is.
+    localparam [2:0] DIRTY_NONE = 3'd0, DIRTY_INSTALL = 3'd1, DIRTY_FLUSH = 3'd2, DIRTY_UPDATE = 3'd3,
+                     DIRTY_FRAME = 3'd4, DIRTY_KEEP = 3'd5;
+    reg  [2:0]   dirty_kind;
+    always @(posedge clk)
+        if (issue_now)
+            case (iss_kind)
+            PIPE_INSTALL:              dirty_kind <= DIRTY_INSTALL;
+            PIPE_FLUSH:                dirty_kind <= DIRTY_FLUSH;
+            PIPE_UPDATE:               dirty_kind <= DIRTY_UPDATE;
+            PIPE_FRAME, PIPE_REPLAY:   dirty_kind <= DIRTY_FRAME;
+            PIPE_RAISE, PIPE_RESTORE:  dirty_kind <= DIRTY_KEEP;
+            default:                   dirty_kind <= DIRTY_NONE;
+            endcase
+
     wire [7:0]   word_install;
     wire [7:0]   word_update;
     wire [6:5]   word_frame;
@@ -584,36 +598,49 @@ module ctx_pipeline (
         end
     endgenerate
 
+    // Words other than 5 and 6 are written only by installs, updates and
+    // raises, so only those two take the old line.
     always @(*) begin
         for (i = 0; i < 8; i = i + 1)
-            if (word_install[i])
-                write_line[72*i +: 72] = {8'd0, install_line[64*i +: 64]};
-            else if (word_update[i])
-                write_line[72*i +: 72] = {7'd0, 1'b1, update_words[64*i +: 64]};
+            if (word_update[i])
+                write_line[64*i +: 64] = update_words[64*i +: 64];
+            else if (word_install[i] || (i != 5 && i != 6))
+                write_line[64*i +: 64] = install_line[64*i +: 64];
             else
-                write_line[72*i +: 72] = {line_q[72*i + 65 +: 7], 1'b0, line_q[72*i +: 64]};
-        if (s4_raise[0]) begin
-            write_line[535:504] = p1_value;
-            write_line[568]     = 1'b1;
-        end
+                write_line[64*i +: 64] = line_read[64*i +: 64];
+        if (s4_raise[0])
+            write_line[479:448] = p1_value;
         if (s4_raise[1] && !word_install[7])
-            write_line[567:536] = 32'd0;
+            write_line[511:480] = 32'd0;
         if (s4_restore[0])
-            write_line[375:360] = word_install[5] ? p1_value2[15:0] : p1_value[15:0];
-        if (s4_restore[1]) begin
-            write_line[391:376] = word_install[5] ? p1_value2[31:16] : p1_value[31:16];
-            write_line[424]     = 1'b1;
-        end
+            write_line[335:320] = word_install[5] ? p1_value2[15:0] : p1_value[15:0];
+        if (s4_restore[1])
+            write_line[351:336] = word_install[5] ? p1_value2[31:16] : p1_value[31:16];
         write_enable = v4 ? s4_enable : 8'd0;
-        if (v4 && word_frame[5]) begin
-            write_line[423:360] = tcp_w5;
-            write_line[424]     = line_dirty[5] | tcp_dirty[5];
-        end
+        if (v4 && word_frame[5])
+            write_line[383:320] = tcp_w5;
         if (v4 && word_frame[6]) begin
             write_enable        = 8'b0110_0000;
-            write_line[495:432] = tcp_w6;
-            write_line[496]     = line_dirty[6] | tcp_dirty[6];
+            write_line[447:384] = tcp_w6;
         end
+    end
+
+    // dirty bits: set by what the adapter or the host changed, cleared by an
+    // install and a flush
+    always @(*) begin
+        dirty_write = v4 && (dirty_kind != 3'd0);
+        dirty_line  = line_dirty;
+        case (dirty_kind)
+        DIRTY_INSTALL: dirty_line = 8'd0;
+        DIRTY_FLUSH:   dirty_line = 8'd0;
+        DIRTY_UPDATE:  dirty_line = line_dirty | update_mask;
+        DIRTY_FRAME:   dirty_line = line_dirty | {1'b0, tcp_dirty[6:5], 5'd0};
+        default: ;
+        endcase
+        if (s4_raise[0])
+            dirty_line[7] = 1'b1;
+        if (s4_restore[1])
+            dirty_line[5] = 1'b1;
     end
 
     // ------------------------------------------------------------------

@@ -1,10 +1,10 @@
 `default_nettype none
 
 // Write-back buffer and the WRITEBACK and FETCH sender. A slot is reserved
-// when its operation issues, takes the line's dirty words after the read
-// stage, and is copied a word a clock into the buffer RAM. Queued slots go
-// upstream in order, the last one carrying the next waiting fetch, and a
-// slot is freed only when the link acknowledges its message.
+// when its operation issues and takes the line's dirty words straight from
+// the line RAM's read port after the read stage, one buffer RAM per word.
+// Queued slots go upstream in order, the last one carrying the next waiting
+// fetch, and a slot is freed only when the link acknowledges its message.
 module ctx_writeback (
     input  wire          clk,
     input  wire          rst,
@@ -73,69 +73,12 @@ module ctx_writeback (
     always @(posedge clk)
         pick <= pick_now;
 
-    // copy of the dirty words
+    // capture of the dirty words, queued a clock later
     reg  [5:0]   stage_slot;
     reg  [15:0]  stage_conn;
-    reg  [7:0]   stage_mask;
-    reg  [2:0]   copy_word;
-    reg          copy_found;
-    always @(*) begin
-        copy_word  = 3'd0;
-        copy_found = 1'b0;
-        for (i = 7; i >= 0; i = i - 1)
-            if (stage_mask[i]) begin
-                copy_word  = i[2:0];
-                copy_found = 1'b1;
-            end
-    end
-    wire copy_write   = stage_busy && copy_found;
-    wire copy_end     = stage_busy && !copy_found;
+    wire copy_end     = stage_busy;
     wire capture      = capture_valid && (capture_mask != 8'd0);
     wire capture_none = capture_valid && (capture_mask == 8'd0);
-
-    // The staged words and the word select are split by byte lane, each lane
-    // with its own copy of the busy flag and the mask. The words of a lane
-    // are also loaded while the stage is idle, when nobody reads them, so the
-    // load enable of each lane is local.
-    wire [63:0]  copy_data;
-    genvar l;
-    generate
-        for (l = 0; l < 8; l = l + 1) begin : lane
-            (* keep *) reg       busy;
-            (* keep *) reg [7:0] mask;
-            reg  [63:0] words;
-            reg  [2:0]  select;
-            integer     k;
-            always @(*) begin
-                select = 3'd0;
-                for (k = 7; k >= 0; k = k - 1)
-                    if (mask[k])
-                        select = k[2:0];
-            end
-
-            (* keep *)
-            always @(posedge clk)
-                if (rst)
-                    busy <= 1'b0;
-                else begin
-                    if (capture) begin
-                        busy <= 1'b1;
-                        mask <= capture_mask;
-                    end
-                    if (copy_write)
-                        mask[select] <= 1'b0;
-                    if (copy_end)
-                        busy <= 1'b0;
-                end
-
-            always @(posedge clk)
-                if (capture || !busy)
-                    for (k = 0; k < 8; k = k + 1)
-                        words[8*k +: 8] <= capture_words[64*k + 8*l +: 8];
-
-            assign copy_data[8*l +: 8] = words[8*select +: 8];
-        end
-    endgenerate
 
     localparam [2:0] SEND_IDLE = 3'd0, SEND_HEAD = 3'd1, SEND_READ = 3'd2, SEND_LOAD = 3'd3,
                      SEND_WORD = 3'd4, SEND_LAST = 3'd5;
@@ -162,15 +105,22 @@ module ctx_writeback (
     assign wb_done_ready = !copy_end;
 
     // a slot is written while reserved and read once queued
-    ctx_ram #(.WIDTH(64), .ADDR(9), .DISJOINT(1)) buffer_ram (
-        .clk     (clk),
-        .wr_en   (copy_write),
-        .wr_addr ({stage_slot, copy_word}),
-        .wr_data (copy_data),
-        .rd_en   (send_state == SEND_READ),
-        .rd_addr ({send_slot, send_word}),
-        .rd_data (buffer_read)
-    );
+    wire [511:0] slot_words;
+    genvar w;
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : word_buffer
+            ctx_ram #(.WIDTH(64), .ADDR(6), .DISJOINT(1), .BLOCK(1)) buffer_ram (
+                .clk     (clk),
+                .wr_en   (capture && capture_mask[w]),
+                .wr_addr (capture_slot),
+                .wr_data (capture_words[64*w +: 64]),
+                .rd_en   (send_state == SEND_READ),
+                .rd_addr (send_slot),
+                .rd_data (slot_words[64*w +: 64])
+            );
+        end
+    endgenerate
+    assign buffer_read = slot_words[64*send_word +: 64];
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire queue_in_ready;
@@ -245,17 +195,12 @@ module ctx_writeback (
             stat_writeback <= 1'b0;
             freeing        <= 64'd0;
 
-            // capture, copy
+            // capture, then the queue
+            stage_busy <= capture;
             if (capture) begin
-                stage_busy  <= 1'b1;
-                stage_slot  <= capture_slot;
-                stage_conn  <= capture_conn;
-                stage_mask  <= capture_mask;
+                stage_slot <= capture_slot;
+                stage_conn <= capture_conn;
             end
-            if (copy_write)
-                stage_mask[copy_word] <= 1'b0;
-            if (copy_end)
-                stage_busy <= 1'b0;
 
             // link reports
             if (wb_done_valid && wb_done_ready) begin
