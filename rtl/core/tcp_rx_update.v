@@ -7,14 +7,17 @@
 // LATENCY 0 leaves all three combinational, 1 registers after the first step
 // and 2 after the first and second. Outputs are never registered here. The
 // unit holds no state, so its caller keeps back-to-back segments of one
-// connection apart by the latency.
+// connection apart by the latency. PRESCALED 1 takes the scaled window from
+// w4_window, which the caller forms from W4 when it stores the context.
 module tcp_rx_update #(
-    parameter LATENCY = 1
+    parameter LATENCY   = 1,
+    parameter PRESCALED = 0
 ) (
     /* verilator lint_off UNUSEDSIGNAL */ input  wire        clk, /* verilator lint_on UNUSEDSIGNAL */ // unused at LATENCY 0
     /* verilator lint_off UNUSEDSIGNAL */ input  wire        rst, /* verilator lint_on UNUSEDSIGNAL */
 
     /* verilator lint_off UNUSEDSIGNAL */ input  wire [63:0] w4, /* verilator lint_on UNUSEDSIGNAL */ // window fields only
+    /* verilator lint_off UNUSEDSIGNAL */ input  wire [29:0] w4_window, /* verilator lint_on UNUSEDSIGNAL */ // with PRESCALED only
     input  wire [63:0] w5,
     input  wire [63:0] w6,
     /* verilator lint_off UNUSEDSIGNAL */ input  wire [63:0] w7, /* verilator lint_on UNUSEDSIGNAL */ // snd_nxt only
@@ -62,7 +65,7 @@ module tcp_rx_update #(
     wire [11:0] a_space  = {1'b0, seg_len} + {11'd0, a_fin};
     wire [31:0] a_rcv    = w5[31:0];
     wire [3:0]  a_scale  = (w4[19:16] > 4'd14) ? 4'd14 : w4[19:16];
-    wire [29:0] a_window = {14'd0, w4[15:0]} << a_scale;
+    wire [29:0] a_window = PRESCALED ? w4_window : {14'd0, w4[15:0]} << a_scale;
     wire [31:0] a_edge   = a_rcv + {2'b00, a_window};
     wire [31:0] a_end    = seg_seq + {20'd0, a_space};
     wire [31:0] a_start  = seg_seq - a_rcv;

@@ -56,20 +56,25 @@ module ctx_fill (
     wire head_done = (head_state == HEAD_DECIDE) && change_window;
     assign fill_accept = head_done && fields_match && entry_fetching[match_entry];
 
-    assign dn_fill_ready = body ? (!dn_fill_last || change_window) : head_done;
-    wire beat = dn_fill_valid && dn_fill_ready && body;
-    assign fill_done = beat && dn_fill_last && accept;
+    // The last beat of a taken fill is held as pending and its entry
+    // changes in the next change window, so the link's handshake never
+    // waits for the window.
+    reg  done_pending;
+    assign dn_fill_ready = body || head_done;
+    wire beat = dn_fill_valid && body;
+    assign fill_done = done_pending && change_window;
 
     always @(posedge clk) begin
         if (rst) begin
             head_state      <= HEAD_IDLE;
             body            <= 1'b0;
+            done_pending    <= 1'b0;
             stat_fill_stale <= 1'b0;
         end else begin
             stat_fill_stale <= 1'b0;
             case (head_state)
             HEAD_IDLE:
-                if (dn_fill_valid && !body) begin
+                if (dn_fill_valid && !body && !done_pending) begin
                     head_conn   <= dn_fill_data[47:32];
                     head_fid    <= dn_fill_data[31:0];
                     match_entry <= dn_fill_data[5:0];
@@ -94,9 +99,12 @@ module ctx_fill (
                 word <= word + 3'd1;
                 if (dn_fill_last) begin
                     body            <= 1'b0;
+                    done_pending    <= accept;
                     stat_fill_stale <= !accept;
                 end
             end
+            if (fill_done)
+                done_pending <= 1'b0;
         end
     end
 
@@ -128,12 +136,12 @@ module ctx_fill (
     reg  [5:0]   next_entry;
     reg  [15:0]  next_conn;
 
-    always @(*) begin
-        candidates = entry_filled;
+    always @(posedge clk) begin
+        candidates <= entry_filled;
         if (staged)
-            candidates[install_entry] = 1'b0;
+            candidates[install_entry] <= 1'b0;
         if (next_loaded || loading)
-            candidates[load_entry] = 1'b0;
+            candidates[load_entry] <= 1'b0;
     end
     wire [6:0]   pick_now;
     ctx_first_from filled_pick (.clk(clk), .vector(candidates), .start(turn), .index(pick_now));
@@ -162,7 +170,7 @@ module ctx_fill (
             declined <= install_declined;
 
             // read the next filled entry into the second line
-            // The pick is a clock old and not checked again. A stale one
+            // The pick is two clocks old and not checked again. A stale one
             // loads an entry that is staged, cancelled or blocked by now,
             // and its install is then declined, since it is no longer filled.
             if (!next_loaded && !loading && !pick[6]) begin

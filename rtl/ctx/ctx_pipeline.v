@@ -369,9 +369,17 @@ module ctx_pipeline (
 
     assign pipe_busy = iss_valid || v1 || v2 || v3 || v4 || v5;
 
-    // a write-back of this connection not yet captured
-    assign fetch_conflict = (iss_valid && iss_wb && {iss_vtag, iss_line[10:2]} == fetch_conn) ||
-                            ((w1 || w2 || w3) && {p1_vtag, p1_line[10:2]} == fetch_conn);
+    // A write-back of this connection not yet captured. The compare is
+    // registered, so a write-back loaded in the clock before blocks every
+    // fetch for a clock. The fetch connection only changes after a clock in
+    // which the cache holds every fetch back.
+    reg conflict_q, wb_loaded;
+    always @(posedge clk) begin
+        conflict_q <= (iss_valid && iss_wb && {iss_vtag, iss_line[10:2]} == fetch_conn) ||
+                      ((w1 || w2 || w3) && {p1_vtag, p1_line[10:2]} == fetch_conn);
+        wb_loaded  <= load && op_wb;
+    end
+    assign fetch_conflict = conflict_q || wb_loaded;
 
     always @(*) begin
         commit_inflight = (iss_valid && iss_commit) || c1 || c2 || c3 || c4 || c5;
@@ -380,9 +388,18 @@ module ctx_pipeline (
     end
 
     // The mask and words of an update are read by its operation up to the
-    // write stage, so the next update's mask and words wait until then.
-    assign update_in_pipe = (iss_valid && iss_kind == PIPE_UPDATE) ||
-                            ((v1 || v2 || v3 || v4) && p1_kind == PIPE_UPDATE);
+    // write stage, so the next update's mask and words wait until then. The
+    // flag is registered and turns on at the load, a clock before the
+    // update reaches the issue register, so it covers the update a clock
+    // longer than needed.
+    reg update_busy;
+    always @(posedge clk)
+        if (rst)
+            update_busy <= 1'b0;
+        else
+            update_busy <= (load && kind == PIPE_UPDATE) || (iss_valid && iss_kind == PIPE_UPDATE) ||
+                           ((v1 || v2 || v3) && p1_kind == PIPE_UPDATE);
+    assign update_in_pipe = update_busy;
 
     // ------------------------------------------------------------------
     // Line storage: eight words of 64 bits, and the eight dirty bits of the
@@ -399,19 +416,37 @@ module ctx_pipeline (
     reg          dirty_write;
     reg  [7:0]   dirty_line;
 
+    // Word 4 also keeps the receive window scaled by its shift, formed at
+    // the write, so the TCP step adds it to rcv_nxt straight from the RAM.
+    wire [29:0]  read_window;
+    wire [3:0]   write_scale = (write_line[275:272] > 4'd14) ? 4'd14 : write_line[275:272];
+    wire [29:0]  write_window = {14'd0, write_line[271:256]} << write_scale;
+
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : word_ram
             // a line is written 4 clocks after its read, the next read is a clock later
-            ctx_ram #(.WIDTH(64), .ADDR(11), .DISJOINT(1)) line_ram (
-                .clk     (clk),
-                .wr_en   (write_enable[g]),
-                .wr_addr (p1_line),
-                .wr_data (write_line[64*g +: 64]),
-                .rd_en   (v1),
-                .rd_addr (p1_line),
-                .rd_data (line_read[64*g +: 64])
-            );
+            if (g == 4) begin : window
+                ctx_ram #(.WIDTH(94), .ADDR(11), .DISJOINT(1)) line_ram (
+                    .clk     (clk),
+                    .wr_en   (write_enable[g]),
+                    .wr_addr (p1_line),
+                    .wr_data ({write_window, write_line[64*g +: 64]}),
+                    .rd_en   (v1),
+                    .rd_addr (p1_line),
+                    .rd_data ({read_window, line_read[64*g +: 64]})
+                );
+            end else begin : plain
+                ctx_ram #(.WIDTH(64), .ADDR(11), .DISJOINT(1)) line_ram (
+                    .clk     (clk),
+                    .wr_en   (write_enable[g]),
+                    .wr_addr (p1_line),
+                    .wr_data (write_line[64*g +: 64]),
+                    .rd_en   (v1),
+                    .rd_addr (p1_line),
+                    .rd_data (line_read[64*g +: 64])
+                );
+            end
         end
     endgenerate
 
@@ -446,7 +481,20 @@ module ctx_pipeline (
     // TCP receive update as the modify step. Its first step takes the words
     // straight from the line RAM in the clock after the read, so its three
     // steps end in the write clock and the loop stays at 4 clocks.
-    wire [2:0]  line_queue = lw0[50:48];
+    // Dirty bits, queue and held-value differences of the line, registered
+    // a clock after the read so no RAM output drives a select or an enable.
+    // The compares end a clock later, in the clock before the write stage.
+    reg  [7:0]  dirty_q;
+    reg  [2:0]  line_queue;
+    reg  [31:0] raise_distance, restore_distance;
+    always @(posedge clk) begin
+        dirty_q          <= line_dirty;
+        line_queue       <= lw0[50:48];
+        raise_distance   <= p1_value - lw7;
+        restore_distance <= lw5 - p1_value;
+    end
+    wire raise_later   = !raise_distance[31] && (raise_distance != 32'd0);
+    wire restore_later = !restore_distance[31] && (restore_distance != 32'd0);
     wire [2:0]  read_queue = line_read[50:48];
     wire [63:0] tcp_w5, tcp_w6;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -460,10 +508,11 @@ module ctx_pipeline (
     wire [31:0] tcp_ack_number, tcp_ack_sequence;
     wire [15:0] tcp_ack_window;
 
-    tcp_rx_update #(.LATENCY(2)) modify (
+    tcp_rx_update #(.LATENCY(2), .PRESCALED(1)) modify (
         .clk                 (clk),
         .rst                 (rst),
         .w4                  (line_read[319:256]),
+        .w4_window           (read_window),
         .w5                  (line_read[383:320]),
         .w6                  (line_read[447:384]),
         .w7                  (line_read[511:448]),
@@ -495,7 +544,7 @@ module ctx_pipeline (
     wire [1:0]   s4_restore;     // rcv_nxt in word 5 replaced, one copy per half word
     always @(*)
         capture_mask = (p1_kind == PIPE_INSTALL && p1_victim) || p1_kind == PIPE_FLUSH || p1_kind == PIPE_REMOVE
-                       ? line_dirty : 8'd0;
+                       ? dirty_q : 8'd0;
 
     // An install's line is held by the fill stage from its decision until
     // the install finishes, so its compares are taken a clock early.
@@ -510,10 +559,10 @@ module ctx_pipeline (
         if (v3) begin
             case (p1_kind)
             PIPE_RAISE:
-                if (later(p1_value, lw7))
+                if (raise_later)
                     s4_enable[7] <= 1'b1;
             PIPE_RESTORE:
-                if (later(lw5, p1_value))
+                if (restore_later)
                     s4_enable[5] <= 1'b1;
             PIPE_INSTALL:
                 s4_enable <= 8'hff;
@@ -534,8 +583,8 @@ module ctx_pipeline (
                 restore <= 1'b0;
                 if (v3) begin
                     case (p1_kind)
-                    PIPE_RAISE:   raise   <= later(p1_value, lw7);
-                    PIPE_RESTORE: restore <= later(lw5, p1_value);
+                    PIPE_RAISE:   raise   <= raise_later;
+                    PIPE_RESTORE: restore <= restore_later;
                     PIPE_INSTALL: begin
                         raise   <= install_raise_later;
                         restore <= install_restore_later;
@@ -629,12 +678,12 @@ module ctx_pipeline (
     // install and a flush
     always @(*) begin
         dirty_write = v4 && (dirty_kind != 3'd0);
-        dirty_line  = line_dirty;
+        dirty_line  = dirty_q;
         case (dirty_kind)
         DIRTY_INSTALL: dirty_line = 8'd0;
         DIRTY_FLUSH:   dirty_line = 8'd0;
-        DIRTY_UPDATE:  dirty_line = line_dirty | update_mask;
-        DIRTY_FRAME:   dirty_line = line_dirty | {1'b0, tcp_dirty[6:5], 5'd0};
+        DIRTY_UPDATE:  dirty_line = dirty_q | update_mask;
+        DIRTY_FRAME:   dirty_line = dirty_q | {1'b0, tcp_dirty[6:5], 5'd0};
         default: ;
         endcase
         if (s4_raise[0])

@@ -161,10 +161,12 @@ module ctx_writeback (
     // those still in the pipeline by their connection. Old write-backs are
     // only added by a cold restart, which blocks the clock after it.
     reg  old_none;
-    always @(posedge clk)
-        old_none <= (old == 64'd0) && !link_cold_restart;
-    wire fetch_ready     = fetch_wanted && link_up && !fill_reserve && fetch_clear && old_none &&
-                           !(stage_busy && stage_conn == fetch_conn);
+    reg  stage_conflict;
+    always @(posedge clk) begin
+        old_none       <= (old == 64'd0) && !link_cold_restart;
+        stage_conflict <= stage_busy && stage_conn == fetch_conn;
+    end
+    wire fetch_ready     = fetch_wanted && link_up && !fill_reserve && fetch_clear && old_none && !stage_conflict;
     assign send_start    = (send_state == SEND_IDLE) && link_up && queue_valid && head_fresh;
     wire attach          = send_start && (queue_count == 7'd1) && fetch_ready;
     wire send_fetch_only = (send_state == SEND_IDLE) && !queue_valid && fetch_ready;

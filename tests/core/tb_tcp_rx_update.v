@@ -1,9 +1,9 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-// tcp_rx_update against a behavioural model, at latencies 0, 1 and 2, on
-// directed cases for every rule and on random segments around rcv_nxt,
-// including sequence wrap-around
+// tcp_rx_update against a behavioural model, at latencies 0, 1 and 2 and at
+// latency 2 with the window scaled outside, on directed cases for every rule
+// and on random segments around rcv_nxt, including sequence wrap-around
 module tb_tcp_rx_update;
 
     reg clk = 1'b0;
@@ -21,11 +21,15 @@ module tb_tcp_rx_update;
 
     // Outputs of the three builds, packed
     localparam OUT_W = 64 + 64 + 8 + 2 + 11 + 11 + 5 + 2 + 32 + 16 + 32 + 1;
-    wire [OUT_W-1:0] out0, out1, out2;
+    wire [OUT_W-1:0] out0, out1, out2, out3;
+
+    // window scaled outside, for the fourth build
+    wire [3:0]  outside_scale  = (w4[19:16] > 4'd14) ? 4'd14 : w4[19:16];
+    wire [29:0] outside_window = {14'd0, w4[15:0]} << outside_scale;
 
     genvar g;
     generate
-        for (g = 0; g < 3; g = g + 1) begin : builds
+        for (g = 0; g < 4; g = g + 1) begin : builds
             wire [63:0] n5, n6;
             wire [7:0]  dirty;
             wire [1:0]  decision, ack_request;
@@ -34,8 +38,8 @@ module tb_tcp_rx_update;
             wire [31:0] ack_number, ack_sequence;
             wire [15:0] ack_window;
             wire        take;
-            tcp_rx_update #(.LATENCY(g)) dut (
-                .clk(clk), .rst(rst), .w4(w4), .w5(w5), .w6(w6), .w7(w7),
+            tcp_rx_update #(.LATENCY(g == 3 ? 2 : g), .PRESCALED(g == 3)) dut (
+                .clk(clk), .rst(rst), .w4(w4), .w4_window(outside_window), .w5(w5), .w6(w6), .w7(w7),
                 .seg_seq(seg_seq), .seg_ack(seg_ack), .seg_flags(seg_flags), .seg_window(seg_window),
                 .seg_len(seg_len), .credit_ok(credit_ok), .exception_credit_ok(exception_credit_ok),
                 .link_up(link_up),
@@ -50,6 +54,7 @@ module tb_tcp_rx_update;
     assign out0 = builds[0].packed_out;
     assign out1 = builds[1].packed_out;
     assign out2 = builds[2].packed_out;
+    assign out3 = builds[3].packed_out;
 
     // Behavioural model
     reg [63:0] e5, e6;
@@ -147,6 +152,10 @@ module tb_tcp_rx_update;
             if (checks > 2 && out2 !== expected_2) begin
                 errors = errors + 1;
                 if (errors < 10) $display("FAIL latency 2");
+            end
+            if (checks > 2 && out3 !== expected_2) begin
+                errors = errors + 1;
+                if (errors < 10) $display("FAIL latency 2, window scaled outside");
             end
         end
     endtask
