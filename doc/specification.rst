@@ -926,11 +926,21 @@ Cache
 
 The cache is 4-way set-associative with 512 sets and pseudo-LRU replacement,
 2,048 lines in all. The set is connection ID [8:0] and the tag connection ID
-[15:9]. The data array is 64 DP16KD in 2048 x 9 mode, so a whole 576-bit line
-(512 data bits and 64 spare) is read or written in one cycle. Each word's
-dirty bit is kept in its spare bit 64, so the dirty mask is read together
-with the line. Tags, valid bits and pseudo-LRU state are in a separate
-array, which a probe stage reads before the data pipeline.
+[15:9]. The data array is eight 2,048 x 64 RAMs, one per word, so a whole
+512-bit line is read or written in one cycle, and each word has its own
+write enable. Word 4's RAM is 94 bits wide and also holds the receive window
+already shifted by its scale, formed when W4 is written, so the TCP rules add
+it to ``rcv_nxt`` without a shifter after the RAM. The eight dirty bits of a
+line are in a 2,048 x 8 RAM of their own, read and written with the line, so
+a flush clears them without writing any data word. Tags, valid bits and
+pseudo-LRU state are in a separate array, which a probe stage reads before
+the data pipeline.
+
+The read port is enabled only in the read cycle and holds its output until
+the next operation's read, which comes 4 cycles later at the earliest. The
+later stages, the write-back capture and the ACK record therefore take the
+line from the RAM output, with no copy register. A simulation assertion stops
+on a read while an operation is in stages 2 to 4.
 
 The probe sends a hit to the data pipeline. A miss goes to the miss table,
 and so does every frame of a connection that has a live miss entry, hit or
@@ -945,7 +955,9 @@ cycle t, reads the line in t + 1 and writes it in t + 4 at the latest, so the
 next operation on the same line, issued at t + 4, reads the data just
 written without a bypass. The TCP receive rules (``tcp_rx_update``) take the
 line straight from the RAM output and run at a latency of 2, which keeps the
-loop at 4 cycles.
+loop at 4 cycles. Their last step takes the unchanged fields of W5 and W6
+from the RAM output again, which still holds the line, rather than from
+copies carried through the steps.
 
 Two rules keep the probe consistent with the pipeline. The tags, valid bits
 and pseudo-LRU state of an install are written when it issues, not at its
@@ -1011,7 +1023,9 @@ every later frame of the connection park behind the entry.
 A fetch is sent only while one of the 56 fill buffers in ``link_rx`` is
 free, and reserves it. A FETCH goes out behind every write-back already
 queued, alone or carried by the last of them, and only when no write-back of
-its own connection is still in the pipeline or being copied into the buffer.
+its own connection is still in the pipeline or was captured into the buffer
+in the cycle before. Both compares are registered, so a fetch also waits one
+cycle after any write-back operation enters the pipeline.
 After a cold restart it waits until every write-back sent before it has been
 reported. The host handles one connection's messages in order, so a fetch
 always reads the data of an earlier write-back of the same connection.

@@ -8,10 +8,14 @@
 // and 2 after the first and second. Outputs are never registered here. The
 // unit holds no state, so its caller keeps back-to-back segments of one
 // connection apart by the latency. PRESCALED 1 takes the scaled window from
-// w4_window, which the caller forms from W4 when it stores the context.
+// w4_window, which the caller forms from W4 when it stores the context. HOLD
+// 1 takes the old words in the last step from the held_ inputs, which the
+// caller keeps equal to the words of that segment, instead of from copies
+// carried through the steps.
 module tcp_rx_update #(
     parameter LATENCY   = 1,
-    parameter PRESCALED = 0
+    parameter PRESCALED = 0,
+    parameter HOLD      = 0
 ) (
     /* verilator lint_off UNUSEDSIGNAL */ input  wire        clk, /* verilator lint_on UNUSEDSIGNAL */ // unused at LATENCY 0
     /* verilator lint_off UNUSEDSIGNAL */ input  wire        rst, /* verilator lint_on UNUSEDSIGNAL */
@@ -21,6 +25,12 @@ module tcp_rx_update #(
     input  wire [63:0] w5,
     input  wire [63:0] w6,
     /* verilator lint_off UNUSEDSIGNAL */ input  wire [63:0] w7, /* verilator lint_on UNUSEDSIGNAL */ // snd_nxt only
+    /* verilator lint_off UNUSEDSIGNAL */ // with HOLD only
+    input  wire [63:0] held_w5,
+    input  wire [63:0] held_w6,
+    input  wire [15:0] held_window,
+    input  wire [31:0] held_snd_nxt,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [31:0] seg_seq,
     input  wire [31:0] seg_ack,
     /* verilator lint_off UNUSEDSIGNAL */ input  wire [7:0]  seg_flags, /* verilator lint_on UNUSEDSIGNAL */ // ACK, RST, SYN, FIN only
@@ -143,25 +153,31 @@ module tcp_rx_update #(
     wire        c_beyond, c_all_old, c_overrun, c_no_space, c_ack_older;
     wire [10:0] c_trim;
     wire [31:0] c_end;
-    wire [63:0] c_w5_old;
-    wire [63:0] c_w6_old;
+    wire [63:0] c_w5_bus;
+    wire [63:0] c_w6_bus;
     wire [31:0] c_seg_ack;
-    wire [15:0] c_seg_window, c_advertised;
-    wire [31:0] c_snd_nxt;
+    wire [15:0] c_seg_window, c_advertised_bus;
+    wire [31:0] c_snd_nxt_bus;
     wire [3:0]  c_flags;
     wire [10:0] c_len;
     wire        c_credit, c_exception_credit, c_link, c_same;
     /* verilator lint_off UNUSEDSIGNAL */ wire c_spare; /* verilator lint_on UNUSEDSIGNAL */
     assign {c_beyond, c_all_old, c_overrun, c_no_space, c_ack_older, c_trim,
-            c_end, c_w5_old, c_w6_old, c_seg_ack, c_seg_window, c_advertised, c_snd_nxt,
+            c_end, c_w5_bus, c_w6_bus, c_seg_ack, c_seg_window, c_advertised_bus, c_snd_nxt_bus,
             c_flags, c_len, c_credit, c_exception_credit, c_link, c_same, c_spare} = c_bus;
+
+    wire [63:0] c_w5_old     = HOLD ? held_w5 : c_w5_bus;
+    wire [63:0] c_w6_old     = HOLD ? held_w6 : c_w6_bus;
+    wire [15:0] c_advertised = HOLD ? held_window : c_advertised_bus;
+    wire [31:0] c_snd_nxt    = HOLD ? held_snd_nxt : c_snd_nxt_bus;
 
     wire c_fin    = c_flags[0];
     wire c_syn    = c_flags[1];
     wire c_rst    = c_flags[2];
     wire c_ackf   = c_flags[3];
-    wire c_finned = c_w5_old[32];
-    wire c_closed = c_w5_old[33];
+    // the two state bits that steer the decision always come through the steps
+    wire c_finned = c_w5_bus[32];
+    wire c_closed = c_w5_bus[33];
 
     // The peer's acknowledgement is kept unless it is older than the one held
     wire take_ack = c_ackf && !c_ack_older;

@@ -508,7 +508,9 @@ module ctx_pipeline (
     wire [31:0] tcp_ack_number, tcp_ack_sequence;
     wire [15:0] tcp_ack_window;
 
-    tcp_rx_update #(.LATENCY(2), .PRESCALED(1)) modify (
+    // The read port still holds the line in the last step, so the old words
+    // come from it there rather than through the step registers.
+    tcp_rx_update #(.LATENCY(2), .PRESCALED(1), .HOLD(1)) modify (
         .clk                 (clk),
         .rst                 (rst),
         .w4                  (line_read[319:256]),
@@ -516,6 +518,10 @@ module ctx_pipeline (
         .w5                  (line_read[383:320]),
         .w6                  (line_read[447:384]),
         .w7                  (line_read[511:448]),
+        .held_w5             (line_read[383:320]),
+        .held_w6             (line_read[447:384]),
+        .held_window         (line_read[271:256]),
+        .held_snd_nxt        (line_read[479:448]),
         .seg_seq             (p1_seq),
         .seg_ack             (p1_ack),
         .seg_flags           (p1_flags),
@@ -893,7 +899,7 @@ module ctx_pipeline (
     assign meta_room = (meta_count < 6'd30);
     wire   disp_fire = disp_valid && disp_ready;
 
-    ctx_fifo #(.WIDTH(288), .ADDR(5), .BLOCK(1)) meta_fifo (
+    ctx_fifo #(.WIDTH(288), .ADDR(5), .BLOCK(1), .LATE(1)) meta_fifo (
         .clk (clk), .rst (rst),
         .in_valid (meta_push), .in_ready (spare_ready_meta), .in_data (meta_data),
         .out_valid (meta_valid), .out_ready (disp_fire), .out_data (meta_head),
@@ -905,7 +911,7 @@ module ctx_pipeline (
     wire         dec_in_ready;
     assign dec_room = dec_in_ready && (dec_count <= 5'd14);
 
-    ctx_fifo #(.WIDTH(66), .ADDR(4), .BLOCK(1)) decision_fifo (
+    ctx_fifo #(.WIDTH(66), .ADDR(4), .BLOCK(1), .LATE(1)) decision_fifo (
         .clk (clk), .rst (rst),
         .in_valid (dec_push), .in_ready (dec_in_ready), .in_data (dec_record),
         .out_valid (dec_valid), .out_ready (disp_fire), .out_data (dec_head),
@@ -926,7 +932,7 @@ module ctx_pipeline (
     assign disp_kind       = dec_head[9:7];
     assign disp_cells      = dec_head[6:0];
 
-    ctx_fifo #(.WIDTH(317), .ADDR(3), .BLOCK(1)) ack_fifo (
+    ctx_fifo #(.WIDTH(317), .ADDR(3), .BLOCK(1), .LATE(1)) ack_fifo (
         .clk (clk), .rst (rst),
         .in_valid (ack_push), .in_ready (spare_ready_ack), .in_data (ack_record),
         .out_valid (ack_req_valid), .out_ready (ack_req_ready), .out_data (ack_req_record),

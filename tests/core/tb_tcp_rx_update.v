@@ -2,8 +2,9 @@
 `default_nettype none
 
 // tcp_rx_update against a behavioural model, at latencies 0, 1 and 2 and at
-// latency 2 with the window scaled outside, on directed cases for every rule
-// and on random segments around rcv_nxt, including sequence wrap-around
+// latency 2 with the window scaled outside and the old words held outside,
+// on directed cases for every rule and on random segments around rcv_nxt,
+// including sequence wrap-around
 module tb_tcp_rx_update;
 
     reg clk = 1'b0;
@@ -23,9 +24,14 @@ module tb_tcp_rx_update;
     localparam OUT_W = 64 + 64 + 8 + 2 + 11 + 11 + 5 + 2 + 32 + 16 + 32 + 1;
     wire [OUT_W-1:0] out0, out1, out2, out3;
 
-    // window scaled outside, for the fourth build
+    // window scaled outside and the words of two clocks ago, for the fourth build
     wire [3:0]  outside_scale  = (w4[19:16] > 4'd14) ? 4'd14 : w4[19:16];
     wire [29:0] outside_window = {14'd0, w4[15:0]} << outside_scale;
+    reg  [63:0] w4_1, w4_2, w5_1, w5_2, w6_1, w6_2, w7_1, w7_2;
+    always @(posedge clk) begin
+        {w4_1, w5_1, w6_1, w7_1} <= {w4, w5, w6, w7};
+        {w4_2, w5_2, w6_2, w7_2} <= {w4_1, w5_1, w6_1, w7_1};
+    end
 
     genvar g;
     generate
@@ -38,8 +44,9 @@ module tb_tcp_rx_update;
             wire [31:0] ack_number, ack_sequence;
             wire [15:0] ack_window;
             wire        take;
-            tcp_rx_update #(.LATENCY(g == 3 ? 2 : g), .PRESCALED(g == 3)) dut (
+            tcp_rx_update #(.LATENCY(g == 3 ? 2 : g), .PRESCALED(g == 3), .HOLD(g == 3)) dut (
                 .clk(clk), .rst(rst), .w4(w4), .w4_window(outside_window), .w5(w5), .w6(w6), .w7(w7),
+                .held_w5(w5_2), .held_w6(w6_2), .held_window(w4_2[15:0]), .held_snd_nxt(w7_2[31:0]),
                 .seg_seq(seg_seq), .seg_ack(seg_ack), .seg_flags(seg_flags), .seg_window(seg_window),
                 .seg_len(seg_len), .credit_ok(credit_ok), .exception_credit_ok(exception_credit_ok),
                 .link_up(link_up),
@@ -155,7 +162,7 @@ module tb_tcp_rx_update;
             end
             if (checks > 2 && out3 !== expected_2) begin
                 errors = errors + 1;
-                if (errors < 10) $display("FAIL latency 2, window scaled outside");
+                if (errors < 10) $display("FAIL latency 2, window scaled and words held outside");
             end
         end
     endtask

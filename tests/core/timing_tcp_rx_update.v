@@ -40,6 +40,7 @@ module timing_tcp_rx_update #(
 
     tcp_rx_update #(.LATENCY(LATENCY)) update (
         .clk(clk), .rst(rst), .w4(w4), .w4_window(30'd0), .w5(w5), .w6(w6), .w7(w7),
+        .held_w5(64'd0), .held_w6(64'd0), .held_window(16'd0), .held_snd_nxt(32'd0),
         .seg_seq(seg_seq), .seg_ack(seg_ack), .seg_flags(seg_flags), .seg_window(seg_window),
         .seg_len(seg_len), .credit_ok(status[0]), .exception_credit_ok(status[1]), .link_up(status[2]),
         .new_w5(new_w5), .new_w6(new_w6), .dirty(dirty), .decision(decision), .deliver_trim(trim),
