@@ -23,6 +23,17 @@ ran on the RTL of commit 5fce456. The two top-level cases of C1 and C2 fail
 as listed known misses in a whole run of ``tests/top/run.sh`` (``JOBS=2``,
 commit 5056c8b), which ends with 42 passed, 0 failed and 9 known misses.
 
+Two later changes to the cache (commits 438d6d0 and d2a1522) had a review of
+their own on the RTL of commit d2a1522. They take the line RAM's held read
+output from stage 2 to the commit stage without a copy, keep the dirty bits
+in a RAM of their own, capture the write-back words straight into eight
+per-word buffer RAMs, store the scaled window beside word 4, and register
+the update-in-pipe flag, the held-value compares, the line's dirty bits and
+queue, the fetch against write-back compares, the fill picker's candidates
+and the last beat of a fill. The cases run as review cases of the unit
+testbench after C1 to C6 (``+changes`` runs them alone). C7 is the one fault
+found, in the specification, and row C-held lists what held.
+
 The status names what has run. "Passes" means that the named unit testbench
 script or model run ends without a failure on the sources as they stand. For a
 top-level case in ``tests/cases/`` the status comes from one run of
@@ -462,3 +473,45 @@ design*, *Fourth place and route of the whole design*).
        the entry changes.
      - Review case C6, fill header 0 to 15 cycles after C's first frame.
      - unit fails (known miss), old fill taken at offsets 0 to 8
+   * - C7
+     - The specification's cache section still describes a 576-bit line in
+       64 DP16KD with each word's dirty bit in its spare bit 64, and its miss
+       table section a write-back "being copied into the buffer". Since
+       commits 438d6d0 and d2a1522 the dirty bits sit in a 2,048 x 8 RAM read
+       with the line, word 4 is 94 bits wide with the window scaled at the
+       write, and the dirty words are captured in one clock into eight
+       64 x 64 RAMs. A check of the RTL against the specification finds
+       another design.
+     - minor
+     - Describe the seven 64-bit word RAMs, word 4 with its 30-bit scaled
+       window (written by installs and updates of word 4 only), the dirty
+       RAM read in the read stage and written in the write stage (a flush
+       clears it and writes no word), and the capture at stage 3 queued a
+       clock later. Say under Acceptance that W is formed when W4 is written.
+     - None, a document.
+     - open
+   * - C-held
+     - All five changes were worked through and no fault was found. Dirty
+       victim evicted, then the victim's frame 0 to 30 clocks later. Raise
+       and frame on one line 4 clocks apart, then a flush. Update of W5, a
+       frame that needs it and a flush. Restore and the retransmission at
+       once. W4 updated alone (window 100, 100 scaled by 2, 1 with scale 15,
+       then 10), each followed by a frame. 32 hits on eight connections at
+       one issue every 4 clocks, checking each ACK's addresses. A fill's last
+       beat held while the front end waits for a command slot, then a remove
+       of that connection. A remove around two fills close together. Core
+       reset and cold restart around a fill's last beat and a capture. Two
+       runs of 160 random frames, raises and flushes on eight connections of
+       one set. The fetch against write-back compares decide nothing in any
+       reachable case, because a victim's or removed connection's frame
+       probes a miss only after the issue wrote the tags, and its fetch
+       cannot be wanted before the capture is queued (about 3 clocks later).
+       A copy with both compares removed passes the same cases.
+     - none
+     - None needed. The compares can stay as a guard.
+     - Review cases ``review: ...`` after C6 (``tests/ctx/run.sh``). Each
+       new check was seen to fail on a changed copy of the RTL: a second
+       read at stage 4, the window not scaled, the raise's dirty bit dropped,
+       no dirty bits from frames and updates, no restore, a last beat never
+       done, and a capture queued 20 clocks late with both compares removed.
+     - unit passes

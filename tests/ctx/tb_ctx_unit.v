@@ -378,6 +378,8 @@ module tb_ctx_unit;
     reg [5:0]  wb_ack_tag [0:255];
     integer    wb_ack_head, wb_ack_tail;
     reg        wb_auto_ack;
+    reg [8191:0] fetch_out;
+    integer    order_faults;
 
     function [2:0] lowest;
         input [7:0] m;
@@ -393,11 +395,14 @@ module tb_ctx_unit;
         if (msg_valid && msg_ready) begin
             if (!wb_in) begin
                 if (msg_data[63:60] == 4'd3) begin
+                    fetch_out[msg_data[44:32]] = 1'b1;
                     fetch_conn[fetch_tail[7:0]] = msg_data[47:32];
                     fetch_fid[fetch_tail[7:0]]  = msg_data[31:0];
                     fetch_tail = fetch_tail + 1;
                     fetches = fetches + 1;
                 end else if (msg_data[63:60] == 4'd2) begin
+                    if (fetch_out[msg_data[44:32]])
+                        order_faults = order_faults + 1;
                     wb_header     = msg_data;
                     wb_left       = msg_data[31:24];
                     wb_fetch_next = msg_data[23];
@@ -422,6 +427,7 @@ module tb_ctx_unit;
                     host_mem[8*wb_header[47:32]+wb_word] = msg_data;
                 wb_left[wb_word] = 1'b0;
             end else if (wb_fetch_next) begin
+                fetch_out[msg_data[60:48]] = 1'b1;
                 fetch_conn[fetch_tail[7:0]] = msg_data[63:48];
                 fetch_fid[fetch_tail[7:0]]  = msg_data[31:0];
                 fetch_tail = fetch_tail + 1;
@@ -434,6 +440,17 @@ module tb_ctx_unit;
                 wb_ack_tail = wb_ack_tail + 1;
             end
         end
+    end
+
+    // A WRITEBACK of a connection whose FETCH is already out, not yet
+    // answered, means the host sends the line before the write-back
+    // (marked and checked in the host model above)
+
+    // fill buffers reserved by fetches and given back
+    integer fill_reserved, fill_released;
+    always @(posedge clk) begin
+        if (fill_reserve) fill_reserved = fill_reserved + 1;
+        if (fill_release) fill_released = fill_released + 1;
     end
 
     // write-back acknowledgements
@@ -455,6 +472,7 @@ module tb_ctx_unit;
         integer k;
         begin
             @(negedge clk);
+            fetch_out[conn[12:0]] = 1'b0;
             dn_fill_valid = 1'b1;
             dn_fill_data  = {4'd1, 12'd0, conn, fid};
             dn_fill_last  = 1'b0;
@@ -575,6 +593,7 @@ module tb_ctx_unit;
     // ------------------------------------------------------------------
     // Observed outputs
     integer drops [0:31];
+    integer ack_field_faults;
     integer acks, dup_acks, dones, takes, stale_fills, installs, timeouts;
     reg [31:0] last_ack_seq, last_ack_number;
     reg [15:0] last_ack_conn;
@@ -594,6 +613,9 @@ module tb_ctx_unit;
     always @(posedge clk) begin
         if (drop_valid) drops[drop_reason] = drops[drop_reason] + 1;
         if (ack_req_valid) begin
+            if (ack_req_remote_ip != 32'h0a00_0000 + ack_req_conn_id || ack_req_remote_port != 16'd1000 + ack_req_conn_id ||
+                ack_req_remote_mac != {32'h0200_0000, ack_req_conn_id})
+                ack_field_faults = ack_field_faults + 1;
             acks = acks + 1;
             if (ack_req_duplicate) dup_acks = dup_acks + 1;
             last_ack_seq    = ack_req_seq;
@@ -639,6 +661,7 @@ module tb_ctx_unit;
             report_head = 0; report_tail = 0;
             acks = 0; dup_acks = 0; dones = 0; takes = 0; stale_fills = 0; installs = 0; timeouts = 0;
             stop_done_cycle = -1;
+            fetch_out = 8192'd0; order_faults = 0; fill_reserved = 0; fill_released = 0; ack_field_faults = 0;
             for (r = 0; r < 32; r = r + 1) drops[r] = 0;
             for (r = 0; r < 4; r = r + 1) begin
                 port_write[r] = 10'd0;
@@ -778,6 +801,393 @@ module tb_ctx_unit;
             t = cycle;
             while (!core_stop_done && cycle - t < 12000) @(posedge clk);
             idle(200);
+        end
+    endtask
+
+    // a context update of one word
+    task update_one;
+        input [7:0]  tag;
+        input [15:0] conn;
+        input [2:0]  index;
+        input [63:0] value;
+        begin
+            @(negedge clk);
+            ctx_cmd_valid = 1'b1; ctx_cmd_data = {4'd2, 12'd0, 4'd4, 4'd0, tag, conn, 16'd0}; ctx_cmd_last = 1'b0;
+            @(posedge clk); while (!ctx_cmd_ready) @(posedge clk);
+            @(negedge clk); ctx_cmd_data = 64'd1 << index;
+            @(posedge clk); while (!ctx_cmd_ready) @(posedge clk);
+            @(negedge clk); ctx_cmd_data = value; ctx_cmd_last = 1'b1;
+            @(posedge clk); while (!ctx_cmd_ready) @(posedge clk);
+            @(negedge clk); ctx_cmd_valid = 1'b0;
+        end
+    endtask
+
+    // the fill buffers reserved by fetches are all given back
+    task check_fill_buffers;
+        input [8*96-1:0] name;
+        begin
+            if (fill_reserved != fill_released)
+                $display("  %0d fill buffers reserved, %0d given back", fill_reserved, fill_released);
+            check(fill_reserved == fill_released, name);
+        end
+    endtask
+
+    // Cases of the cache without a line copy register, with dirty bits in
+    // their own RAM, write-back words captured from the line RAM, the window
+    // scaled at the write and the registered control paths
+    integer faults_seen, seed, section;
+    reg [31:0] mixed_seq [0:7];
+    reg [31:0] mixed_snd [0:7];
+    task review_changes;
+        begin
+            if (section == 0 || section == 1) begin
+                // hits on eight connections at the full issue rate: the commit stage
+                // takes each ACK's addresses from the line RAM's held output
+                $display("review ACK fields at the full issue rate at cycle %0d", cycle);
+                restart;
+                for (n = 0; n < 8; n = n + 1)
+                    warm(16'd40 + 512 * (n % 4) + n / 4, 32'd1000);
+                min_issue_gap = 1000;
+                last_issue = -100;
+                for (m = 0; m < 4; m = m + 1)
+                    for (n = 0; n < 8; n = n + 1)
+                        frame(n[1:0], 1'b1, 16'd40 + 512 * (n % 4) + n / 4, 32'd1010 + 10 * m, 11'd10, 8'h10);
+                idle(400);
+                t = 0;
+                for (n = 8; n < delivered; n = n + 1)
+                    if (dlv_kind[n] != 3'd0 || dlv_queue[n] != 3'd2)
+                        t = t + 1;
+                check(delivered == 40 && t == 0 && acks == 40 && ack_field_faults == 0 && min_issue_gap == 4,
+                      "review: ACK fields and queues from the held line output at one issue every 4 clocks");
+            end
+
+            if (section == 0 || section == 2) begin
+                // window: an update of word 4 alone, then frames of the connection
+                $display("review window after an update of word 4 at cycle %0d", cycle);
+                restart;
+                warm(16'd80, 32'd1000);
+                update_one(8'd50, 16'd80, 3'd4, {44'd0, 4'd0, 16'd100});
+                wait_done(1);
+                frame(2'd0, 1'b1, 16'd80, 32'd1010, 11'd200, 8'h10);
+                idle(100);
+                check(drops[16] == 1 && delivered == 1, "review: window 100 from an update of word 4 drops 200 bytes");
+                update_one(8'd51, 16'd80, 3'd4, {44'd0, 4'd2, 16'd100});
+                frame(2'd0, 1'b1, 16'd80, 32'd1010, 11'd200, 8'h10);
+                idle(100);
+                check(drops[16] == 1 && delivered == 2 && dlv_seq[1] == 32'd1010,
+                      "review: window 100 scaled by 2 takes 200 bytes, update and frame back to back");
+                update_one(8'd52, 16'd80, 3'd4, {44'd0, 4'd15, 16'd1});
+                frame(2'd0, 1'b1, 16'd80, 32'd1210, 11'd1460, 8'h10);
+                idle(600);
+                if (!(delivered == 3 && dlv_seq[2] == 32'd1210 && drops[16] == 1)) begin
+                    $display("  %0d delivered, last seq %0d, drops:", delivered, dlv_seq[delivered-1]);
+                    for (n = 0; n < 32; n = n + 1) if (drops[n] != 0) $display("    reason %0d: %0d", n, drops[n]);
+                end
+                check(delivered == 3 && dlv_seq[2] == 32'd1210 && drops[16] == 1,
+                      "review: window 1 with a scale of 15 is capped at 14 and takes 1460 bytes");
+                update_one(8'd53, 16'd80, 3'd4, {44'd0, 4'd0, 16'd10});
+                frame(2'd0, 1'b1, 16'd80, 32'd2670, 11'd11, 8'h10);
+                idle(100);
+                check(drops[16] == 2 && delivered == 3, "review: window 10 after a window of 16384 drops 11 bytes");
+                flush_command(8'd54);
+                wait_done(5);
+                check(dones == 5 && host_mem[8*80+4] == {44'd0, 4'd0, 16'd10} && host_mem[8*80+5][31:0] == 32'd2670,
+                      "review: flush writes back the updated word 4 and the frame's rcv_nxt");
+                check_fill_buffers("review: fill buffers given back after the window case");
+            end
+
+            if (section == 0 || section == 3) begin
+                // a dirty victim evicted, then a frame of the victim at each clock around the install
+                $display("review victim fetched around its write-back at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 32; offset = offset + 3) begin
+                    restart;
+                    for (n = 0; n < 4; n = n + 1)
+                        warm(16'd7 + 512 * n, 32'd1000);
+                    host_hold = 1'b1;
+                    frame(2'd0, 1'b1, 16'd7 + 512 * 4, 32'd1000, 11'd10, 8'h10);
+                    idle(50);
+                    host_hold = 1'b0;
+                    idle(offset);
+                    frame(2'd1, 1'b1, 16'd7, 32'd1010, 11'd10, 8'h10);
+                    idle(800);
+                    order_of(16'd7, count);
+                    if (!(order_faults == 0 && count == 2 && in_order == 1 && drops[17] == 0)) begin
+                        $display("  offset %0d: %0d order faults, %0d deliveries of the victim, %0d gap drops",
+                                 offset, order_faults, count, drops[17]);
+                        faults_seen = faults_seen + 1;
+                    end
+                    if (fill_reserved != fill_released) faults_seen = faults_seen + 1;
+                end
+                check(faults_seen == 0, "review: a victim's fetch goes behind its write-back at every offset");
+            end
+
+            if (section == 0 || section == 4) begin
+                // raise and frame on one line four clocks apart, then a flush
+                $display("review raise and frame four clocks apart at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 8; offset = offset + 1) begin
+                    restart;
+                    warm(16'd81, 32'd1000);
+                    idle(20);
+                    fork
+                        raise(16'd81, 32'd6000 + offset);
+                        begin
+                            idle(offset);
+                            frame(2'd0, 1'b1, 16'd81, 32'd1010, 11'd10, 8'h10);
+                        end
+                    join
+                    idle(100);
+                    flush_command(8'd55);
+                    wait_done(1);
+                    if (!(dones == 1 && host_mem[8*81+5][31:0] == 32'd1020 && host_mem[8*81+7][31:0] == 32'd6000 + offset &&
+                          last_ack_number == 32'd1020 && min_issue_gap == 4)) begin
+                        $display("  offset %0d: host rcv_nxt %0d snd_nxt %0d, ACK %0d seq %0d", offset,
+                                 host_mem[8*81+5][31:0], host_mem[8*81+7][31:0], last_ack_number, last_ack_seq);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: raise and frame on one line both written back by a flush");
+            end
+
+            if (section == 0 || section == 5) begin
+                // update of word 5, then a frame that needs it, then a flush
+                $display("review update then frame then flush at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 8; offset = offset + 2) begin
+                    restart;
+                    warm(16'd82, 32'd1000);
+                    update_one(8'd56, 16'd82, 3'd5, {32'd0, 32'd5555});
+                    idle(offset);
+                    frame(2'd0, 1'b1, 16'd82, 32'd5555, 11'd10, 8'h10);
+                    flush_command(8'd57);
+                    wait_done(2);
+                    order_of(16'd82, count);
+                    if (!(dones == 2 && count == 2 && host_mem[8*82+5][31:0] == 32'd5565)) begin
+                        $display("  offset %0d: %0d deliveries, host rcv_nxt %0d", offset, count, host_mem[8*82+5][31:0]);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: update, frame and flush on one line in order");
+            end
+
+            if (section == 0 || section == 6) begin
+                // restore of a cached line, then the retransmission at once, then a flush
+                $display("review restore then retransmission at cycle %0d", cycle);
+                restart;
+                warm(16'd83, 32'd1000);
+                report_hold = 1'b1;
+                frame(2'd0, 1'b1, 16'd83, 32'd1010, 11'd100, 8'h10);
+                idle(100);
+                review_ticket = dlv_tick[delivered-1];
+                report_head = report_tail;
+                report_hold = 1'b0;
+                fork
+                    report_discard(review_ticket, 16'd83, 32'd1010);
+                    frame(2'd1, 1'b1, 16'd83, 32'd1010, 11'd100, 8'h10);
+                join
+                idle(300);
+                flush_command(8'd58);
+                wait_done(1);
+                check(delivered == 3 && dlv_seq[2] == 32'd1010 && drops[18] == 0 && host_mem[8*83+5][31:0] == 32'd1110,
+                      "review: restore, retransmission and flush on one line");
+            end
+
+            if (section == 0 || section == 7) begin
+                // the last beat of a fill while the front end waits for a command slot,
+                // then a remove of the filled connection
+                $display("review fill ends while the front end waits at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 24; offset = offset + 3) begin
+                    restart;
+                    for (n = 0; n < 4; n = n + 1)
+                        warm(16'd84 + n, 32'd1000);
+                    wb_auto_ack = 1'b0;
+                    for (n = 0; n < 4; n = n + 1)
+                        send_command(4'd2, 4'd0, 8'd60 + n, 16'd84 + n);
+                    idle(200);
+                    host_hold = 1'b1;
+                    frame(2'd0, 1'b1, 16'd9, 32'd1000, 11'd50, 8'h10);
+                    idle(100);
+                    fork
+                        begin
+                            host_hold = 1'b0;
+                            idle(2);
+                            host_hold = 1'b1;
+                        end
+                        begin
+                            idle(offset);
+                            send_command(4'd2, 4'd0, 8'd70, 16'd9);
+                        end
+                    join
+                    idle(300);
+                    wb_auto_ack = 1'b1;
+                    idle(600);
+                    if (!(dones == 5 && installs == 4 && stat_miss_entries == 7'd0 && drops[15] == 1 &&
+                          fill_reserved == fill_released)) begin
+                        $display("  offset %0d: %0d answers, %0d installs, %0d entries, %0d removed drops, fills %0d/%0d",
+                                 offset, dones, installs, stat_miss_entries, drops[15], fill_reserved, fill_released);
+                        faults_seen = faults_seen + 1;
+                    end
+                    send_command(4'd1, 4'd0, 8'd71, 16'd9);
+                    host_context(16'd9, 32'd2000, 32'd5000, 3'd2, 2'd1);
+                    host_hold = 1'b0;
+                    frame(2'd1, 1'b1, 16'd9, 32'd2000, 11'd50, 8'h10);
+                    idle(600);
+                    order_of(16'd9, count);
+                    if (!(count == 1 && dlv_seq[delivered-1] == 32'd2000)) begin
+                        $display("  offset %0d: re-inserted connection delivered %0d frames", offset, count);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: a fill held as pending and then removed is never installed");
+            end
+
+            if (section == 0 || section == 8) begin
+                // two fills close together and a remove of the first around its fill
+                $display("review fill picker with a cancel at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 40; offset = offset + 3) begin
+                    restart;
+                    host_hold = 1'b1;
+                    frame(2'd0, 1'b1, 16'd85, 32'd1000, 11'd10, 8'h10);
+                    frame(2'd1, 1'b1, 16'd86, 32'd1000, 11'd10, 8'h10);
+                    idle(100);
+                    host_hold = 1'b0;
+                    idle(offset);
+                    send_command(4'd2, 4'd0, 8'd72, 16'd85);
+                    idle(600);
+                    order_of(16'd86, count);
+                    order_of(16'd85, m);
+                    if (!(count == 1 && m + drops[15] == 1 && stat_miss_entries == 7'd0 && dones == 1 &&
+                          fill_reserved == fill_released)) begin
+                        $display("  offset %0d: %0d and %0d delivered, %0d removed drops, %0d entries, fills %0d/%0d",
+                                 offset, m, count, drops[15], stat_miss_entries, fill_reserved, fill_released);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: a remove around a fill leaves the other fill installed");
+            end
+
+            if (section == 0 || section == 9) begin
+                // core reset by register around the last beat of a fill
+                $display("review core reset around a fill at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 24; offset = offset + 3) begin
+                    restart;
+                    warm(16'd87, 32'd1000);
+                    host_hold = 1'b1;
+                    frame(2'd0, 1'b1, 16'd88, 32'd1000, 11'd10, 8'h10);
+                    idle(100);
+                    fork
+                        begin
+                            host_hold = 1'b0;
+                            idle(2);
+                            host_hold = 1'b1;
+                        end
+                        begin
+                            idle(offset);
+                            core_stop = 1'b1;
+                        end
+                    join
+                    wait_stop;
+                    order_of(16'd88, count);
+                    if (!(core_stop_done && count + drops[11] == 1 && host_mem[8*87+5][31:0] == 32'd1010 &&
+                          fill_reserved == fill_released)) begin
+                        $display("  offset %0d: done %b, %0d delivered, %0d core drops, host rcv_nxt %0d, fills %0d/%0d",
+                                 offset, core_stop_done, count, drops[11], host_mem[8*87+5][31:0],
+                                 fill_reserved, fill_released);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: core reset around a fill's last beat");
+            end
+
+            if (section == 0 || section == 10) begin
+                // eight connections of one set in random order, with raises and
+                // flushes among them, checked against host memory at the end
+                $display("review mixed traffic on one set at cycle %0d", cycle);
+                faults_seen = 0;
+                for (m = 0; m < 2; m = m + 1) begin
+                    restart;
+                    seed = 11 + m;
+                    for (n = 0; n < 8; n = n + 1) begin
+                        mixed_seq[n] = 32'd1000;
+                        mixed_snd[n] = 32'd5000;
+                    end
+                    for (n = 0; n < 160; n = n + 1) begin
+                        r = $unsigned($random(seed)) % 8;
+                        frame(n[1:0], 1'b1, 16'd3 + 512 * r, mixed_seq[r], 11'd10, 8'h10);
+                        mixed_seq[r] = mixed_seq[r] + 10;
+                        case ($unsigned($random(seed)) % 8)
+                        0: begin
+                            r = $unsigned($random(seed)) % 8;
+                            mixed_snd[r] = mixed_snd[r] + 100;
+                            raise(16'd3 + 512 * r, mixed_snd[r]);
+                        end
+                        1: flush_command(8'd90);
+                        2: idle($unsigned($random(seed)) % 40);
+                        default: ;
+                        endcase
+                    end
+                    idle(3000);
+                    flush_command(8'd91);
+                    idle(3000);
+                    t = 0;
+                    for (n = 0; n < 8; n = n + 1) begin
+                        order_of(16'd3 + 512 * n, count);
+                        if (host_mem[8*(3+512*n)+5][31:0] != mixed_seq[n] || in_order != 1 ||
+                            count != (mixed_seq[n] - 1000) / 10 || host_mem[8*(3+512*n)+7][31:0] > mixed_snd[n]) begin
+                            $display("  run %0d connection %0d: host rcv_nxt %0d of %0d, %0d deliveries, in order %0d",
+                                     m, 3 + 512 * n, host_mem[8*(3+512*n)+5][31:0], mixed_seq[n], count, in_order);
+                            t = t + 1;
+                        end
+                    end
+                    if (t != 0 || order_faults != 0 || drops[17] != 0 || drops[18] != 0 || stat_miss_entries != 7'd0 ||
+                        fill_reserved != fill_released) begin
+                        $display("  run %0d: %0d order faults, %0d gap and %0d duplicate drops, fills %0d/%0d",
+                                 m, order_faults, drops[17], drops[18], fill_reserved, fill_released);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: mixed traffic on one set ends with host memory right");
+            end
+
+            if (section == 0 || section == 11) begin
+                // cold restart around the capture of a victim's dirty words
+                $display("review cold restart around a capture at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 30; offset = offset + 3) begin
+                    restart;
+                    for (n = 0; n < 4; n = n + 1)
+                        warm(16'd10 + 512 * n, 32'd1000);
+                    host_hold = 1'b1;
+                    frame(2'd0, 1'b1, 16'd10 + 512 * 4, 32'd1000, 11'd10, 8'h10);
+                    idle(50);
+                    host_hold = 1'b0;
+                    idle(offset);
+                    link_up = 1'b0;
+                    @(negedge clk); link_cold_restart = 1'b1;
+                    @(negedge clk); link_cold_restart = 1'b0;
+                    idle(200);
+                    fetch_head = fetch_tail;
+                    link_up = 1'b1;
+                    idle(12000);
+                    t = 0;
+                    order_of(16'd10 + 512 * 4, count);
+                    for (n = 0; n < 5; n = n + 1)
+                        if (host_mem[8*(10+512*n)+5][31:0] != 32'd1010 && !(n == 4 && count == 0)) begin
+                            t = t + 1;
+                            $display("  line of %0d: host rcv_nxt %0d", 10 + 512 * n, host_mem[8*(10+512*n)+5][31:0]);
+                        end
+                    if (t != 0) begin
+                        $display("  offset %0d: %0d lines not written back, %0d installs, %0d write-backs",
+                                 offset, t, installs, writebacks);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: cold restart around a capture loses no dirty line");
+            end
         end
     endtask
 
@@ -1055,6 +1465,8 @@ module tb_ctx_unit;
                     t = t + 1;
             end
             check(t == 16, "C6 late fill of a removed connection discarded at every offset");
+
+            review_changes;
         end
     endtask
 
@@ -1065,6 +1477,13 @@ module tb_ctx_unit;
         wb_auto_ack = 1'b1;
         wb_in = 1'b0;
 
+        if (!$value$plusargs("section=%d", section))
+            section = 0;
+        if ($test$plusargs("changes")) begin
+            review_changes;
+            $display("RESULT tb_ctx_unit changes pass %0d fail %0d", passed, failed);
+            $finish;
+        end
         if ($test$plusargs("review")) begin
             review_cases;
             $display("RESULT tb_ctx_unit review pass %0d fail %0d", passed, failed);
