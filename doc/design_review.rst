@@ -32,7 +32,8 @@ the update-in-pipe flag, the held-value compares, the line's dirty bits and
 queue, the fetch against write-back compares, the fill picker's candidates
 and the last beat of a fill. The cases run as review cases of the unit
 testbench after C1 to C6 (``+changes`` runs them alone). C7 is the one fault
-found, in the specification, and row C-held lists what held.
+found, in the specification, which now describes the new storage, and row
+C-held lists what held.
 
 The status names what has run. "Passes" means that the named unit testbench
 script or model run ends without a failure on the sources as they stand. For a
@@ -488,8 +489,9 @@ design*, *Fourth place and route of the whole design*).
        RAM read in the read stage and written in the write stage (a flush
        clears it and writes no word), and the capture at stage 3 queued a
        clock later. Say under Acceptance that W is formed when W4 is written.
+       Done in the specification's Cache, Miss table and Acceptance sections.
      - None, a document.
-     - open
+     - fixed in the specification
    * - C-held
      - All five changes were worked through and no fault was found. Dirty
        victim evicted, then the victim's frame 0 to 30 clocks later. Raise

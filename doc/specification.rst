@@ -1166,7 +1166,9 @@ Acceptance
 
 Let S be the segment's sequence number, L its payload length plus one for
 FIN, N the connection's ``rcv_nxt`` and W the window, W4[15:0] shifted left
-by W4[19:16] with the shift capped at 14. Sequence numbers compare modulo
+by W4[19:16] with the shift capped at 14. The cache forms W whenever W4 is
+written (an install, or an update that includes W4) and keeps it beside W4,
+so W always follows the W4 in the line. Sequence numbers compare modulo
 2\ :sup:`32`. The rules are tried in this order, and the first that applies
 decides.
 
