@@ -31,6 +31,7 @@ public:
     void send(const Message& m);      // queued until the link is up
     size_t fresh_pending() const { return fresh_.size(); }
     size_t unacked() const { return replay_.size(); }
+    int unacked_beats() const { return replay_beats(); }
     bool idle() const { return fresh_.empty() && replay_.empty() && out_.empty(); }
     std::function<void(const Message&)> deliver;
     std::function<std::vector<uint64_t>()> init_body;

@@ -993,19 +993,30 @@ std::string Scenario::run(Bench& bench) {
     bench.host.on_fetch = [&bench](int conn, uint32_t) {
         if (ModelConn* c = bench.model.connection(conn)) c->fetches++;
     };
-    if (watch_.attached()) bench.on_step = [this] { watch_.step(); };
+    // TB_MISS_TRACE names a file for the miss-entry trace of a build with tb/top/miss_probes.vlt
+    if (const char* trace = getenv("TB_MISS_TRACE")) {
+        std::string e = miss_.attach(bench, trace);
+        if (!e.empty()) return "miss trace: " + e;
+    }
+    if (watch_.attached() || miss_.attached())
+        bench.on_step = [this] {
+            if (watch_.attached()) watch_.step();
+            if (miss_.attached()) miss_.step();
+        };
     for (auto& c : commands) {
         std::string e = execute(bench, c);
         if (e.empty() && Log::get().errors && !keep_going) e = Log::get().first_error;
         else if (!e.empty()) e = "(" + c.words[0] + "): " + e;
         if (!e.empty()) {
             if (bench.model.check_latency) list_latencies(bench);
+            if (miss_.attached()) miss_.finish(reports_);
             for (auto& r : reports_) fprintf(stderr, "%s: %s\n", name.c_str(), r.c_str());
             return "line " + std::to_string(c.line) + (e[0] == '(' ? " " : ": ") + e;
         }
     }
     std::string e = finish(bench);
     if (bench.model.check_latency) list_latencies(bench);
+    if (miss_.attached() && e.empty()) e = miss_.finish(reports_);
     for (auto& r : reports_) fprintf(stderr, "%s: %s\n", name.c_str(), r.c_str());
     if (!e.empty()) return e;
     if (Log::get().errors) return Log::get().first_error + (Log::get().errors > 1 ? " (and " + std::to_string(Log::get().errors - 1) + " more errors)" : "");

@@ -1,6 +1,7 @@
 // Scenario files: plain text, one command a line, run in order
 #pragma once
 #include "bench.h"
+#include "miss_watch.h"
 #include "reset_watch.h"
 #include <map>
 #include <string>
@@ -47,6 +48,7 @@ private:
     bool checked_counts_ = false, checked_memory_ = false, skip_counts_ = false, skip_memory_ = false;
     std::vector<std::string> reports_;
     ResetWatch watch_;
+    MissWatch miss_;
     std::string watch_error_;
     uint64_t mark_turnarounds_ = 0, mark_beats_ = 0;
     std::map<std::string, double> rates_;   // from the latest "report rates", in M per second

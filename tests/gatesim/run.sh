@@ -81,7 +81,7 @@ rm -rf "$out/obj"
 if ! verilator --cc --exe --timing --pins-inout-enables --timescale 1ps/1ps -O3 --x-assign fast --x-initial fast \
         --output-split-cfuncs 2000 -Wno-fatal -Wno-lint -Wno-style -DNO_INCLUDES -I"$cells" --top-module huningue_toe \
         sim/gate/DP16KD.v "$cells/cells_sim.v" sim/ecp5/*.v "$out/huningue_toe_netlist.v" \
-        $sources tb/top/bench.cpp tb/top/scenario.cpp tb/top/registers.cpp tb/top/tb_main.cpp \
+        $sources tb/top/bench.cpp tb/top/scenario.cpp tb/top/reset_watch.cpp tb/top/miss_watch.cpp tb/top/registers.cpp tb/top/tb_main.cpp \
         -CFLAGS "-O2 -std=c++17" -Mdir "$out/obj" -o tb_gate > "$out/verilate.log" 2>&1; then
     stop "Verilator (see $out/verilate.log)"
 fi

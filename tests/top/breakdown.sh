@@ -13,7 +13,7 @@ rtl=$("$root/flow/rtl_files.sh" "$root")
 TB_PARAMETERS=${TB_PARAMETERS--GLINK_TRAIN_FAST=1 -GMONITOR_WINDOW=250}
 verilator --cc --exe --timing --pins-inout-enables --timescale 1ps/1ps -O3 --x-assign fast --x-initial fast \
     -Wno-fatal -Wno-lint -Wno-style --top-module huningue_toe $TB_PARAMETERS --trace --trace-depth 2 \
-    $rtl "$root"/sim/ecp5/*.v $sources "$root"/tb/top/bench.cpp "$root"/tb/top/scenario.cpp \
+    $rtl "$root"/sim/ecp5/*.v $sources "$root"/tb/top/bench.cpp "$root"/tb/top/scenario.cpp "$root"/tb/top/reset_watch.cpp "$root"/tb/top/miss_watch.cpp \
     "$root"/tb/top/registers.cpp "$root"/tb/top/tb_main.cpp \
     -CFLAGS "-O2 -std=c++17" -Mdir "$build/obj" -o tb_top > "$build/verilate.log" 2>&1 \
     || { echo "breakdown: verilator failed (see $build/verilate.log)"; exit 1; }

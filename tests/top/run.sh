@@ -90,7 +90,7 @@ else
     if verilator --cc --exe --timing --pins-inout-enables --timescale 1ps/1ps -O3 --x-assign fast --x-initial fast \
             -Wno-fatal -Wno-lint -Wno-style --top-module huningue_toe $TB_PARAMETERS ${TB_VERILATOR_FLAGS:-} \
             $rtl "$root"/sim/ecp5/*.v "$root"/tb/top/probes.vlt $sources "$root"/tb/top/bench.cpp \
-            "$root"/tb/top/scenario.cpp "$root"/tb/top/reset_watch.cpp "$root"/tb/top/registers.cpp "$root"/tb/top/tb_main.cpp \
+            "$root"/tb/top/scenario.cpp "$root"/tb/top/reset_watch.cpp "$root"/tb/top/miss_watch.cpp "$root"/tb/top/registers.cpp "$root"/tb/top/tb_main.cpp \
             -CFLAGS "-O2 -std=c++17" -Mdir "$build/obj" -o tb_top > "$build/verilate.log" 2>&1 \
         && make -C "$build/obj" -f Vhuningue_toe.mk -j"$jobs" > "$build/make.log" 2>&1; then
         built=1
