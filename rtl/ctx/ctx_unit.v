@@ -285,6 +285,11 @@ module ctx_unit (
     // A fetch is taken in any clock whose next one is not a decision, so the
     // entry is fetching before the front end reads it for one.
     wire         fetch_window = (fe_state != FE_LOOK) && (fe_state != FE_DECIDE) && !front_busy;
+    // A fill changes its entry from fetching to filling to filled, which no
+    // decision made before a park or a push reads again, so fills also take
+    // those clocks. The reaper and the timeout do not: a park may still add
+    // a frame to the entry.
+    wire         fill_window = (fe_loading || (fe_state == FE_PARK) || (fe_state == FE_PUSH)) && !front_busy;
     wire         fe_push;
 
     // miss table
@@ -1172,7 +1177,7 @@ module ctx_unit (
         .match_fid        (match_fid),
         .match_conn       (match_conn),
         .entry_fetching   (entry_fetching),
-        .change_window    (entries_free_to_change && !timeout_busy),
+        .change_window    (fill_window && !timeout_busy),
         .fill_accept      (fill_accept),
         .fill_done        (fill_done),
         .fill_target      (fill_target),

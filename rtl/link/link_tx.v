@@ -242,19 +242,25 @@ module link_tx #(
 
     // The fit test is registered, so it is used only for a header that was already
     // offered in the previous cycle. One beat of margin covers the CRC beat written meanwhile.
-    reg hi_fit_q, lo_fit_q, hi_offered, lo_offered;
+    // When room for the largest message (36 beats) is left, a header is taken in
+    // the cycle it appears. This saves a cycle on every message, because class L
+    // headers only appear once up_mux has locked onto a source.
+    reg hi_fit_q, lo_fit_q, hi_offered, lo_offered, any_fit_q;
     always @(posedge clk_core) begin
         hi_fit_q   <= message_room &&
                       (need_beats(up_hi_data[63:60], up_hi_data[44], up_hi_data[42:32]) < space_beats);
         lo_fit_q   <= message_room &&
                       (need_beats(up_lo_data[63:60], up_lo_data[44], up_lo_data[42:32]) < space_beats);
+        any_fit_q  <= message_room && (12'd36 < space_beats);
         hi_offered <= up_hi_valid && !up_hi_ready && !rst_core;
         lo_offered <= up_lo_valid && !up_lo_ready && !rst_core;
     end
+    wire hi_short = (up_hi_data[63:60] != TYPE_DELIVER) || (up_hi_data[42:32] <= 11'd256);
+    wire lo_short = (up_lo_data[63:60] != TYPE_DELIVER) || (up_lo_data[42:32] <= 11'd256);
     wire hi_seen = up_hi_valid && hi_offered;
     wire lo_seen = up_lo_valid && lo_offered;
-    wire hi_fit  = hi_seen && hi_fit_q;
-    wire lo_fit  = lo_seen && lo_fit_q;
+    wire hi_fit  = (hi_seen && hi_fit_q) || (up_hi_valid && any_fit_q && hi_short);
+    wire lo_fit  = (lo_seen && lo_fit_q) || (up_lo_valid && any_fit_q && lo_short);
 
     // window test: 0 < seq - acked_seq < next_seq - acked_seq
     function in_window;

@@ -930,6 +930,26 @@ module toe_core #(
         end
     endgenerate
 
+    // The cache's write-backs are written a word every few clocks, so they are
+    // gathered whole before they reach the merge.
+    wire        cache_up_valid;
+    wire        cache_up_ready;
+    wire [63:0] cache_up_data;
+    wire        cache_up_last;
+
+    up_store cache_store (
+        .clk(clk_core),
+        .rst(rst_core),
+        .in_valid(ctx_msg_valid),
+        .in_ready(ctx_msg_ready),
+        .in_data(ctx_msg_data),
+        .in_last(ctx_msg_last),
+        .out_valid(cache_up_valid),
+        .out_ready(cache_up_ready),
+        .out_data(cache_up_data),
+        .out_last(cache_up_last)
+    );
+
     // Upstream class-L sources, merged by whole messages
     wire        up_lo_valid;
     wire        up_lo_ready;
@@ -942,13 +962,13 @@ module toe_core #(
         .clk(clk_core),
         .rst(rst_core),
         .in_valid({mover_lo_valid, tx_credit_valid, poll_valid, snapshot_valid, reg_rsp_valid,
-                   cmd_rsp_valid, ctx_msg_valid}),
+                   cmd_rsp_valid, cache_up_valid}),
         .in_ready({mover_lo_ready, tx_credit_ready, poll_ready, snapshot_ready, reg_rsp_ready,
-                   cmd_rsp_ready, ctx_msg_ready}),
+                   cmd_rsp_ready, cache_up_ready}),
         .in_data({mover_lo_data, tx_credit_data, poll_data, snapshot_data, reg_rsp_data,
-                  cmd_rsp_data, ctx_msg_data}),
+                  cmd_rsp_data, cache_up_data}),
         .in_last({mover_lo_last, tx_credit_last, poll_last, snapshot_last, reg_rsp_last,
-                  cmd_rsp_last, ctx_msg_last}),
+                  cmd_rsp_last, cache_up_last}),
         .out_valid(up_lo_valid),
         .out_ready(up_lo_ready),
         .out_data(up_lo_data),

@@ -31,6 +31,7 @@ lint frame_mover    "$rtl/frame_mover.v" "$rtl/replay_sender.v" "$rtl/byte_align
 lint tcp_rx_update  "$rtl/tcp_rx_update.v"
 lint queue_credits  "$rtl/queue_credits.v"
 lint up_mux         "$rtl/up_mux.v"
+lint up_store       "$rtl/up_store.v"
 lint cmd_router     "$rtl/cmd_router.v"
 lint regs_stats     "$rtl/regs_stats.v"
 lint table_snapshot "$rtl/table_snapshot.v"
@@ -60,6 +61,7 @@ bench tb_tcp_rx_update "$rtl/tcp_rx_update.v"
 bench tb_queue_credits "$rtl/queue_credits.v"
 bench tb_regs_stats    "$rtl/regs_stats.v"
 bench tb_messages      "$rtl/cmd_router.v" "$rtl/up_mux.v" "$rtl/table_snapshot.v"
+bench tb_up_store      "$rtl/up_store.v"
 
 echo "core: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

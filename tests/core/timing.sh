@@ -48,6 +48,7 @@ unit queue_credits queue_credits "" "$rtl/queue_credits.v"
 unit tcp_rx_update_2 timing_tcp_rx_update "chparam -set LATENCY 2 timing_tcp_rx_update;" "$root/tests/core/timing_tcp_rx_update.v $rtl/tcp_rx_update.v"
 unit tcp_rx_update_1 timing_tcp_rx_update "chparam -set LATENCY 1 timing_tcp_rx_update;" "$root/tests/core/timing_tcp_rx_update.v $rtl/tcp_rx_update.v"
 unit up_mux up_mux "" "$rtl/up_mux.v"
+unit up_store up_store "" "$rtl/up_store.v"
 unit cmd_router cmd_router "" "$rtl/cmd_router.v"
 unit table_snapshot table_snapshot "" "$rtl/table_snapshot.v"
 exit $status
