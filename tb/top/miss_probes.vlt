@@ -74,3 +74,6 @@ public_flat_rd -module "link_tx" -var "up_lo_valid"
 public_flat_rd -module "link_tx" -var "up_hi_valid"
 public_flat_rd -module "up_mux" -var "grant"
 public_flat_rd -module "up_mux" -var "locked"
+public_flat_rd -module "link_tx" -var "up_lo_ready"
+public_flat_rd -module "link_tx" -var "up_lo_data"
+public_flat_rd -module "link_tx" -var "up_lo_last"

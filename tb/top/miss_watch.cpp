@@ -44,8 +44,9 @@ std::string MissWatch::attach(Bench& bench, const std::string& file) {
     add(receive, "beat", 8, "rx_beat");
     add(receive, "free_fill", 2, "rx_free_fill");
     const std::string transmit = "huningue_toe.core.link_transmit";
-    for (const char* v : {"state", "source_low", "fresh_accept", "up_lo_valid", "up_hi_valid"})
+    for (const char* v : {"state", "source_low", "fresh_accept", "up_lo_valid", "up_hi_valid", "up_lo_ready", "up_lo_last"})
         add(transmit, v, 1, std::string("tx_") + v);
+    add(transmit, "up_lo_data", 8, "tx_up_lo_data");
     add("huningue_toe.core.upstream", "grant", 1, "mux_grant");
     add("huningue_toe.core.upstream", "locked", 1, "mux_locked");
     add(cache + ".replay", "entry", 1, "replay_entry_walk");
@@ -161,16 +162,16 @@ void MissWatch::sample(ps_t now) {
     if (v("rx_beat_valid") && v("rx_beat_type") == 1 && (v("rx_beat") >> 60) == 1)
         note_conn((int)(v("rx_beat") >> 32 & 0xFFFF), M_FILL_ARRIVED, now);
 
-    // messages to the link
+    // the cache's messages as link_tx takes them from up_mux (source 0)
     if (v("msg_valid") && !v("msg_ready")) msg_blocked_++;
-    if (v("msg_valid") && v("msg_ready")) {
-        uint64_t d = v("msg_data");
+    if (v("tx_up_lo_valid") && v("tx_up_lo_ready") && (v("mux_grant") & 1)) {
+        uint64_t d = v("tx_up_lo_data");
         bool first = !in_message_;
         if (first) { message_head_ = d; msg_beats_[d >> 60]++; }
         int type = (int)(message_head_ >> 60);
         if (type == 3 && first) note_conn((int)(d >> 32 & 0xFFFF), M_FETCH_MSG, now);
-        if (type == 2 && (message_head_ >> 23 & 1) && v("msg_last")) note_conn((int)(d >> 48), M_FETCH_MSG, now);
-        in_message_ = !v("msg_last");
+        if (type == 2 && (message_head_ >> 23 & 1) && v("tx_up_lo_last")) note_conn((int)(d >> 48), M_FETCH_MSG, now);
+        in_message_ = !v("tx_up_lo_last");
     }
 
     // fills
