@@ -66,8 +66,8 @@ Units
      - core
    * - Core frame path, credits, registers
      - ``ingress_arb``, ``frame_mover``, ``queue_credits``,
-       ``tcp_rx_update``, ``up_mux``, ``cmd_router``, ``regs_stats``,
-       ``table_snapshot``
+       ``tcp_rx_update``, ``up_mux``, ``up_store``, ``cmd_router``,
+       ``regs_stats``, ``table_snapshot``
      - 1
      - core
    * - Host link
@@ -1123,9 +1123,12 @@ last item of a walk is handed over, and the end of the walk is taken when
 that item commits.
 
 The front end changes miss entries only in its decision cycle, and the
-engines never in it. Fills, timeouts and frees are taken in cycles where the
-front end is idle or issuing, and a fill is not accepted while a miss
-timeout is being taken or applied. A fetch is taken in any cycle but the
+engines never in it. Timeouts and frees are taken in cycles where the
+front end is idle or issuing. Fills are also taken while it parks or pushes
+a frame, because a fill only moves its entry from fetching to filling to
+filled, which no decision already made reads again, while a free or a
+timeout could remove the entry a park is adding a frame to. A fill is not
+accepted while a miss timeout is being taken or applied. A fetch is taken in any cycle but the
 look and decision cycles, so the waiting entry it moves to fetching is
 settled before the next decision reads it. No two engine events meet on one
 entry in a cycle, because each needs a different entry state, except a fetch
@@ -1453,7 +1456,12 @@ Replays and timeout releases never delay a hit by more than one segment.
 Class L covers replays, timeout releases, write-backs, fetches, command and
 register responses, snapshot data, credit polls and transmit credits.
 ``up_mux`` merges them by whole messages, and their order among sources is
-free.
+free. The context unit writes a write-back a word every three cycles, so its
+messages pass a store-and-forward buffer (``up_store``, 32 beats) and reach
+``up_mux`` whole, and ``link_tx`` never waits between their beats.
+``link_tx`` takes a header in the cycle it appears while its replay buffer
+has room for the largest message (36 beats), and otherwise a cycle later,
+after its registered room test.
 
 Downstream flow control
 -----------------------
