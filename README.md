@@ -77,7 +77,7 @@ row names another commit or a run record.
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
 | CI | `make test` passed 13 of 13 on a clean checkout of commit c28e7c1 with an empty HOME in 17 min 0 s, with two place and route seeds beside it | |
 | Reply time (first transmission) | met: reply_time 9.56 us, hit_behind_exception 9.48 us (commit 823ef67), hit_during_flush 9.60 us (commit b04a812, after frame records and flush steps took turns) | runs/reply-time |
-| Rate runs (`make rates`, commit a30589a) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss: not met, 3.45 M frames/s (5 us host, assumed) and 2.94 M (8 us); 16,384 connections with dirty victims: not met, 4.30 M frames/s, 45.8 M upstream beats/s | runs/rates |
+| Rate runs (the five runs of `make rates`, commit c84fa2d) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss: met with a 5 us host (assumed), 5.9530 M frames/s, no drop; not met with an 8 us host, 33 "miss table full" drops; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop | runs/miss-lifetime |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
 | Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |
@@ -117,7 +117,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Function
 
-6. Line rate is not met when frames miss (runs/rates, commit a30589a): 3.45 M frames/s with every frame a miss and a 5 us host (assumed), 2.94 M with an 8 us host, and 4.30 M over 16,384 connections with dirty victims, all with "miss table full" drops. Replayed frames reach the link about 19 us after their last byte, while 64 miss entries allow each 10.75 us at line rate, and the cache's front end takes only 13.4 cycles a miss. Where the rest of the time goes, between the allocation and the fetch reaching the host, is not found, so the host latency at which drops begin lies below 5 us and cannot be placed.
+6. With every frame a miss, "miss table full" drops begin at a host fetch latency of about 8 us (33 drops in fetch_latency_8us, commit c84fa2d), where the specification expects about 10 us. A miss entry now spends 1.6 us outside the host (runs/miss-lifetime), and 64 entries at line rate leave 10.75 us. At line rate link_tx is busy 14.1 of the 15.1 cycles a miss.
 7. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
 8. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
 9. Core reset by register (scenario reset_core): no frame is lost uncounted any more, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset.

@@ -7,14 +7,22 @@ of the long runs through the top-level testbench to find where that time
 went. The trace (`TB_MISS_TRACE`, signals in `tb/top/miss_probes.vlt`,
 phases by `tests/top/miss_lifetime.py`) samples the cache, link_tx and
 link_rx once a core clock and the host model at its own events. It does not
-change what the device does: line_rate on commit 70d6dc8 gave exactly the
-figures of the rate-run record with and without it.
+change what the device does: line_rate traced on commit 70d6dc8 gave exactly
+the figures of the rate-run record (3.4464 M frames/s, 26,680 drops).
+
+```
+TB_VERILATOR_FLAGS=$PWD/tb/top/miss_probes.vlt TB_MISS_TRACE=$PWD/build/trace.csv \
+    tests/top/run.sh --long line_rate
+tests/top/miss_lifetime.py build/trace.csv 3000 10000
+```
 
 ## Where the time went
 
 Mean and maximum of each phase over the entries allocated between 3 ms and
 10 ms of `line_rate` (5 us host, an assumed figure), 24,114 entries before
-and 41,666 after. The host phase runs from the fetch taken in sequence order
+(RTL of 70d6dc8) and 41,666 after (RTL of c84fa2d, trace of be47e8f). Before
+the fix the cache's message port fed link_tx directly, so the fetch was
+timed there. The host phase runs from the fetch taken in sequence order
 to the fill's first beat leaving the host, so it holds the host's own queue
 for the downstream link beside the 5 us.
 
@@ -59,8 +67,8 @@ link_tx spent these core cycles:
 | total | 25.55 | 15.14 |
 
 Once the 2,048 lines are in use, every miss evicts a line that an earlier
-replay made dirty, so a miss costs three upstream messages: the replayed frame, a
-write-back of two words and a fetch, which only rarely rides on the
+replay made dirty, so a miss costs three upstream messages: the replayed
+frame, a write-back of two words and a fetch, which only rarely rides on the
 write-back. link_tx judged each header a clock after it appeared, because
 its room test is registered, so a message cost two selection cycles. The
 cache's write-back sender reads its buffer RAM a word every three clocks,
@@ -104,19 +112,32 @@ FAIL fetch_latency_8us: line 21 (expect): frames dropped: miss_table_full 33
 
 Before the fix an entry lived 21.5 us with the 8 us host, of which 8.6 us
 waiting for its fetch. Now it lives 9.63 us on average and 10.17 us at
-most, so the table peaks at 64 and drops begin at about that latency. The time an entry
-spends outside the host is now 1.6 us (0.8 until its fill is accepted and
-0.7 after that). The specification expects drops to begin near 10 us, which needs that
-overhead below about 0.75 us, so fetch_latency_8us still fails.
+most, so the table peaks at 64 and drops begin at about that latency. The
+time an entry spends outside the host is now 1.6 us (0.8 until its fill is
+accepted and 0.7 after that). The specification expects drops to begin near
+10 us, which needs that overhead below about 0.75 us, so fetch_latency_8us
+still fails.
+
+The other rate runs, on the same build: hits_line_rate 5.9530 M frames/s
+with no drop, table_updates 5.9530 M with 83.3 M SRAM cycles/s and no drop,
+and dirty_victims, which delivered 4.2970 M with 17,689 drops on a30589a,
+5.9530 M with no drop and replays 7.92 us after their last byte.
 
 ## Checks
 
 The unit testbenches pass as before (ctx_unit 76 checks with the six listed
-review misses, link 24 of 24, core 16 of 16), and the top level passes 44
-scenarios with its 7 listed misses, the same cases with the same kind of
+review misses, link 24 of 24, core 16 of 16), and the top level passes 42
+scenarios, the self-test and the hash check, with its 7 listed misses, the same cases with the same kind of
 failure as on 70d6dc8. The new `tb_up_store` was seen to fail with the
 whole-message gate taken out (all three cases) and with the head refilled
 only when empty (two cases).
+
+Out of context, seed 1: link_tx reaches 129.2 MHz in the core clock (132.6
+on 70d6dc8) with 2,185 LUT4 (2,104), up_store 190.3 MHz with 102 LUT4, and
+ctx_unit 81.9 MHz with 14,072 LUT4, against 80.2 MHz and 14,065 on a30589a,
+so the cache's known shortfall against 120 MHz is unchanged
+(`UNITS=link_tx tests/link/synth.sh 1`, `tests/core/timing.sh up_store`,
+`tests/ctx/timing.sh 1`).
 
 ## Not checked
 
@@ -124,4 +145,6 @@ At line rate link_tx is now busy 14.1 of the 15.1 cycles a miss, so little
 margin is left. The CRC cycle and the following selection could overlap,
 and a fetch could ride on a queued write-back more often, but neither was
 tried. Only minimum-size frames were run, with the simulation-only monitor
-window and training dwell.
+window and training dwell, and the other long runs (mixed and maximum sizes,
+snapshots, SRAM format) were not run. Timing was placed and routed on one
+seed only. The Murphi models were not rerun, since neither changed.
