@@ -112,11 +112,29 @@ FAIL fetch_latency_8us: line 21 (expect): frames dropped: miss_table_full 33
 
 Before the fix an entry lived 21.5 us with the 8 us host, of which 8.6 us
 waiting for its fetch. Now it lives 9.63 us on average and 10.17 us at
-most, so the table peaks at 64 and drops begin at about that latency. The
-time an entry spends outside the host is now 1.6 us (0.8 until its fill is
-accepted and 0.7 after that). The specification expects drops to begin near
-10 us, which needs that overhead below about 0.75 us, so fetch_latency_8us
-still fails.
+most, and the time an entry spends outside the host is 1.6 us (0.8 until
+its fill is accepted and 0.7 after that). In steady state that keeps about
+57 of the 64 entries in use at 8 us. Copies of fetch_latency_8us with other
+host latencies (tests/cases/long/fetch_latency_*us.scn) place the first
+drops:
+
+| Host fetch latency (assumed) | Drops (miss table full) | Peak entries in use |
+|---|---|---|
+| 6 us | none | 61 |
+| 6.5 us | 1 | 64 |
+| 7 us | 5 | 64 |
+| 7.5 us | 20 | 64 |
+| 8 us | 33 | 64 |
+
+Every one of these drops falls in the first 100 us of traffic. The cold
+link-up starts a flush walk of all 512 sets, which runs for about the first
+70 us of traffic and takes turns with frame records in the front end. The
+front end then handles a record every 17 cycles instead of 15.1, frames
+queue up to 9.7 us ahead of the cache, and when the walk ends they are
+allocated at up to 6.95 M a second, which fills the table. The same start was seen on
+70d6dc8, and past 200 us the largest lifetime at 8 us is 10.2 us. The
+specification expects drops to begin near 10 us, which would also need the
+overhead outside the host below about 0.75 us.
 
 The other rate runs, on the same build: hits_line_rate 5.9530 M frames/s
 with no drop, table_updates 5.9530 M with 83.3 M SRAM cycles/s and no drop,
