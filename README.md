@@ -117,7 +117,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Function
 
-6. With every frame a miss, "miss table full" drops begin at a host fetch latency of 6.5 us (1 drop; 33 at 8 us, commit c84fa2d), where the specification expects about 10 us. They all fall in the first 100 us of traffic, while the flush walk started by the cold link-up takes turns with frame records and frames queue ahead of the cache. In steady state a miss entry spends 1.6 us outside the host (runs/miss-lifetime), and 64 entries at line rate leave 10.75 us. At line rate link_tx is busy 14.1 of the 15.1 cycles a miss.
+6. With every frame a miss, "miss table full" drops begin at a host fetch latency of 6.5 us (1 drop; 33 at 8 us, commit c84fa2d), where the specification expects about 10 us. They all fall in the first 100 us of traffic, while the flush walk started by the cold link-up takes turns with frame records and frames queue ahead of the cache. With traffic started after the walk, 8 us gives no drop and 9 us 3,212. In steady state a miss entry spends 1.6 us outside the host (runs/miss-lifetime), and 64 entries at line rate leave 10.75 us. At line rate link_tx is busy 14.1 of the 15.1 cycles a miss.
 7. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
 8. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
 9. Core reset by register (scenario reset_core): no frame is lost uncounted any more, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset.

@@ -132,9 +132,13 @@ link-up starts a flush walk of all 512 sets, which runs for about the first
 front end then handles a record every 17 cycles instead of 15.1, frames
 queue up to 9.7 us ahead of the cache, and when the walk ends they are
 allocated at up to 6.95 M a second, which fills the table. The same start was seen on
-70d6dc8, and past 200 us the largest lifetime at 8 us is 10.2 us. The
-specification expects drops to begin near 10 us, which would also need the
-overhead outside the host below about 0.75 us.
+70d6dc8, and past 200 us the largest lifetime at 8 us is 10.2 us. With the
+traffic started 150 us after the link-up, once the walk has ended
+(`fetch_latency_8us_settled` and `fetch_latency_9us_settled`), an 8 us host
+gives no drop (peak 62 entries, replays 10.86 us after their last byte) and
+a 9 us host 3,212 drops at 5.6565 M frames a second. The specification
+expects drops to begin near 10 us, which would need the overhead outside
+the host below about 0.75 us.
 
 The other rate runs, on the same build: hits_line_rate 5.9530 M frames/s
 with no drop, table_updates 5.9530 M with 83.3 M SRAM cycles/s and no drop,
