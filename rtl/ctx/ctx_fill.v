@@ -44,7 +44,7 @@ module ctx_fill (
 
     // ------------------------------------------------------------------
     // Header match: map read, field compare, then the state change in a free clock
-    localparam [1:0] HEAD_IDLE = 2'd0, HEAD_MAP = 2'd1, HEAD_COMPARE = 2'd2, HEAD_DECIDE = 2'd3;
+    localparam [1:0] HEAD_IDLE = 2'd0, HEAD_MAP = 2'd1, HEAD_DECIDE = 2'd3;
     reg  [1:0]   head_state;
     reg          body;
     reg          accept;
@@ -82,10 +82,8 @@ module ctx_fill (
                 end
             HEAD_MAP: begin
                 fields_match <= (match_fid == head_fid) && (match_conn == head_conn);
-                head_state   <= HEAD_COMPARE;
+                head_state   <= HEAD_DECIDE;
             end
-            HEAD_COMPARE:
-                head_state <= HEAD_DECIDE;
             default:
                 if (change_window) begin
                     body        <= 1'b1;

@@ -85,7 +85,6 @@ module ctx_writeback (
     reg  [2:0]   send_state;
     reg  [5:0]   send_slot;
     reg  [7:0]   send_left;
-    reg  [2:0]   send_word;
     reg          send_fetch;
     reg  [63:0]  send_fetch_beat;
     reg          send_is_writeback;
@@ -120,7 +119,7 @@ module ctx_writeback (
             );
         end
     endgenerate
-    assign buffer_read = slot_words[64*send_word +: 64];
+    assign buffer_read = slot_words[64*send_next_word +: 64];
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire queue_in_ready;
@@ -239,24 +238,25 @@ module ctx_writeback (
                     send_state <= SEND_LAST;
                 end
             SEND_HEAD:
-                if (msg_ready) begin
-                    send_word  <= send_next_word;
+                if (msg_ready)
                     send_state <= SEND_READ;
-                end
             SEND_READ:
                 send_state <= SEND_LOAD;
+            // the slot's words stay on the buffer RAMs' outputs, one a clock
             SEND_LOAD: begin
                 msg_valid  <= 1'b1;
                 msg_data   <= buffer_read;
-                msg_last   <= (send_left == (8'd1 << send_word)) && !send_fetch;
-                send_left  <= send_left & ~(8'd1 << send_word);
+                msg_last   <= (send_left == (8'd1 << send_next_word)) && !send_fetch;
+                send_left  <= send_left & ~(8'd1 << send_next_word);
                 send_state <= SEND_WORD;
             end
             SEND_WORD:
                 if (msg_ready) begin
                     if (send_left != 8'd0) begin
-                        send_word  <= send_next_word;
-                        send_state <= SEND_READ;
+                        msg_valid <= 1'b1;
+                        msg_data  <= buffer_read;
+                        msg_last  <= (send_left == (8'd1 << send_next_word)) && !send_fetch;
+                        send_left <= send_left & ~(8'd1 << send_next_word);
                     end else if (send_fetch) begin
                         msg_valid  <= 1'b1;
                         msg_data   <= send_fetch_beat;
