@@ -30,7 +30,10 @@ module clock_monitor #(
     reset_synchronizer monitored_reset (
         .clk(clk_monitored),
         .reset_async(reset_async),
-        .rst(rst_monitored)
+        .rst(rst_monitored),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_copy()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     always @(posedge clk_monitored)

@@ -7,7 +7,8 @@ module toe_resets #(
     parameter RX_TOLERANCE = 125,
     parameter LINK_RX_EXPECTED = 15000,
     parameter LINK_RX_TOLERANCE = 150,
-    parameter REQUEST_CYCLES = 16
+    parameter REQUEST_CYCLES = 16,
+    parameter CORE_COPIES = 21
 ) (
     input  wire       clk_ref,
     input  wire       board_reset_n,
@@ -35,6 +36,7 @@ module toe_resets #(
     output wire       rst_link_tx,
     output wire       rst_link_rx,
     output wire       rst_core,
+    output wire [CORE_COPIES-1:0] rst_core_copy,
     output wire       rst_core_cold,
     output wire [3:0] rx_clock_ok,
     output wire       link_rx_clock_ok
@@ -61,13 +63,19 @@ module toe_resets #(
     reset_synchronizer board_sync (
         .clk(clk_ref),
         .reset_async(~board_reset_n),
-        .rst(rst_ref)
+        .rst(rst_ref),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_copy()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     reset_synchronizer board_async_sync (
         .clk(clk_ref),
         .reset_async(~board_reset_n),
-        .rst(board_reset)
+        .rst(board_reset),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_copy()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     // Received clock monitors
@@ -146,7 +154,10 @@ module toe_resets #(
                 .clk(clk_rx[index]),
                 .reset_async(board_reset | rx_bad[index] | rx_lock_bad[index] |
                              request_level[REQUEST_RX + index]),
-                .rst(rst_rx[index])
+                .rst(rst_rx[index]),
+                /* verilator lint_off PINCONNECTEMPTY */
+                .rst_copy()
+                /* verilator lint_on PINCONNECTEMPTY */
             );
         end
     endgenerate
@@ -154,7 +165,10 @@ module toe_resets #(
     reset_synchronizer tx125_sync (
         .clk(clk_tx125),
         .reset_async(board_reset | ~lock_ul | request_level[REQUEST_TX125]),
-        .rst(rst_tx125)
+        .rst(rst_tx125),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_copy()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     // One more tx125 synchronizer for each port, so that no tx125 net joins
@@ -164,7 +178,10 @@ module toe_resets #(
             reset_synchronizer sync (
                 .clk(clk_tx125),
                 .reset_async(board_reset | ~lock_ul | request_level[REQUEST_TX125]),
-                .rst(rst_tx125_port[index])
+                .rst(rst_tx125_port[index]),
+                /* verilator lint_off PINCONNECTEMPTY */
+                .rst_copy()
+                /* verilator lint_on PINCONNECTEMPTY */
             );
         end
     endgenerate
@@ -172,31 +189,44 @@ module toe_resets #(
     reset_synchronizer sram_sync (
         .clk(clk_sram),
         .reset_async(board_reset | ~lock_ul | request_level[REQUEST_SRAM]),
-        .rst(rst_sram)
+        .rst(rst_sram),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_copy()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     reset_synchronizer link_tx_sync (
         .clk(clk_link_tx),
         .reset_async(board_reset | ~lock_ur | link_tx_bad | request_level[REQUEST_LINK_TX]),
-        .rst(rst_link_tx)
+        .rst(rst_link_tx),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_copy()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     reset_synchronizer link_rx_sync (
         .clk(clk_link_rx),
         .reset_async(board_reset | link_rx_bad | request_level[REQUEST_LINK_RX]),
-        .rst(rst_link_rx)
+        .rst(rst_link_rx),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_copy()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     reset_synchronizer core_cold_sync (
         .clk(clk_core),
         .reset_async(board_reset | ~lock_ll),
-        .rst(rst_core_cold)
+        .rst(rst_core_cold),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_copy()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
-    reset_synchronizer core_sync (
+    reset_synchronizer #(.COPIES(CORE_COPIES)) core_sync (
         .clk(clk_core),
         .reset_async(board_reset | ~lock_ll | request_level[REQUEST_CORE]),
-        .rst(rst_core)
+        .rst(rst_core),
+        .rst_copy(rst_core_copy)
     );
 
 endmodule

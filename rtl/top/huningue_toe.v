@@ -66,7 +66,11 @@ module huningue_toe #(
     wire rst_sram;
     wire rst_link_tx;
     wire rst_link_rx;
+    // the units take copies; rst_core itself is watched by the testbench
+    /* verilator lint_off UNUSEDSIGNAL */
     wire rst_core;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [20:0] rst_core_copy;
     wire rst_core_cold;
     wire [3:0] rx_clock_ok;
     wire link_rx_clock_ok;
@@ -120,6 +124,7 @@ module huningue_toe #(
         .rst_link_tx(rst_link_tx),
         .rst_link_rx(rst_link_rx),
         .rst_core(rst_core),
+        .rst_core_copy(rst_core_copy),
         .rst_core_cold(rst_core_cold),
         .rx_clock_ok(rx_clock_ok),
         .link_rx_clock_ok(link_rx_clock_ok)
@@ -288,7 +293,7 @@ module huningue_toe #(
         .delay_direction(delay_direction),
         .delay_loadn(delay_loadn),
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core_copy(rst_core_copy),
         .rst_core_cold(rst_core_cold),
         .reset_request(reset_request),
         .mdc(mdc),

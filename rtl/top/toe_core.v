@@ -42,7 +42,8 @@ module toe_core #(
     output wire [9:0]   delay_direction,
     output wire [9:0]   delay_loadn,
     input  wire         clk_core,
-    input  wire         rst_core,
+    // copies of the core reset, one for each unit below, all equal in every cycle
+    input  wire [20:0]  rst_core_copy,
     input  wire         rst_core_cold,
     output wire [8:0]   reset_request,
     output wire [1:0]   mdc,
@@ -81,7 +82,7 @@ module toe_core #(
                 .rx_dv(rx_dv[port]),
                 .rx_er(rx_er[port]),
                 .clk_core(clk_core),
-                .rst_core(rst_core),
+                .rst_core(rst_core_copy[port]),
                 .core_time(core_time),
                 .desc_valid(desc_valid[port]),
                 .desc_pending(desc_pending[port]),
@@ -123,7 +124,7 @@ module toe_core #(
 
     ingress_arb ingress (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[4]),
         .core_time(core_time),
         .desc_valid(ingress_desc_valid),
         .desc_pending(desc_pending),
@@ -180,7 +181,7 @@ module toe_core #(
         .RD_LATENCY(4)
     ) lookup (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[5]),
         .req_valid(lk_req_valid),
         .req_ready(lk_req_ready),
         .req_kind(lk_req_kind),
@@ -351,7 +352,7 @@ module toe_core #(
 
     ctx_unit cache (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[6]),
         .rsp_valid(lk_rsp_valid),
         .rsp_ready(lk_rsp_ready),
         .rsp_kind(lk_rsp_kind),
@@ -495,7 +496,7 @@ module toe_core #(
 
     frame_mover mover (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[7]),
         .disp_valid(disp_valid),
         .disp_ready(disp_ready),
         .disp_action(disp_action),
@@ -581,7 +582,7 @@ module toe_core #(
     assign dn_credit_ready = (init_open || init_header) ? 1'b1 : count_ready;
 
     always @(posedge clk_core)
-        if (rst_core) begin
+        if (rst_core_copy[8]) begin
             init_open <= 1'b0;
             init_beat <= 4'd0;
         end else if (dn_credit_valid && dn_credit_ready) begin
@@ -597,7 +598,7 @@ module toe_core #(
 
     queue_credits credits (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[8]),
         .rst_credits(rst_core_cold),
         .credit_ok(credit_ok),
         .take_valid(take_valid),
@@ -645,14 +646,14 @@ module toe_core #(
     assign dn_cmd_ready = router_cmd_ready && !command_hold;
 
     always @(posedge clk_core)
-        if (rst_core)
+        if (rst_core_copy[9])
             command_open <= 1'b0;
         else if (dn_cmd_valid && dn_cmd_ready)
             command_open <= !dn_cmd_last;
 
     cmd_router commands (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[9]),
         .dn_cmd_valid(router_cmd_valid),
         .dn_cmd_ready(router_cmd_ready),
         .dn_cmd_data(dn_cmd_data),
@@ -729,7 +730,7 @@ module toe_core #(
         .DROP_PORTS(3)
     ) registers (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[10]),
         .rst_stats(rst_core_cold),
         .dn_reg_valid(dn_reg_valid),
         .dn_reg_ready(dn_reg_ready),
@@ -783,7 +784,7 @@ module toe_core #(
 
     table_snapshot snapshot (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[11]),
         .start(snapshot_start),
         .done(snapshot_done),
         .snap_req(snap_req),
@@ -803,10 +804,10 @@ module toe_core #(
     // dirty lines before the core domain is reset, and held ACKs are flushed.
     reg core_reset_pulse;
 
-    // Commands stay held until rst_core itself, which comes a few cycles
+    // Commands stay held until the core reset itself, which comes a few cycles
     // after the request pulse.
     always @(posedge clk_core)
-        if (rst_core) begin
+        if (rst_core_copy[9]) begin
             core_stopping <= 1'b0;
             core_resetting <= 1'b0;
             core_reset_pulse <= 1'b0;
@@ -850,7 +851,7 @@ module toe_core #(
     /* verilator lint_off PINCONNECTEMPTY */
     tx_path transmit (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[12]),
         .ack_req_valid(ack_req_valid),
         .ack_req_ready(ack_req_ready),
         .ack_req_port(ack_req_port),
@@ -912,7 +913,7 @@ module toe_core #(
         for (port = 0; port < 4; port = port + 1) begin : transmit_port
             port_tx unit (
                 .clk_core(clk_core),
-                .rst_core(rst_core),
+                .rst_core(rst_core_copy[13 + port]),
                 .fr_valid(fr_valid[port]),
                 .fr_ready(fr_ready[port]),
                 .fr_data(fr_data[64 * port +: 64]),
@@ -939,7 +940,7 @@ module toe_core #(
 
     up_store cache_store (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[17]),
         .in_valid(ctx_msg_valid),
         .in_ready(ctx_msg_ready),
         .in_data(ctx_msg_data),
@@ -960,7 +961,7 @@ module toe_core #(
         .SOURCES(7)
     ) upstream (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[17]),
         .in_valid({mover_lo_valid, tx_credit_valid, poll_valid, snapshot_valid, reg_rsp_valid,
                    cmd_rsp_valid, cache_up_valid}),
         .in_ready({mover_lo_ready, tx_credit_ready, poll_ready, snapshot_ready, reg_rsp_ready,
@@ -1003,7 +1004,7 @@ module toe_core #(
 
     link_tx link_transmit (
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_copy[18]),
         .rst_core_cold(rst_core_cold),
         .up_hi_valid(up_hi_valid),
         .up_hi_ready(up_hi_ready),
@@ -1074,7 +1075,7 @@ module toe_core #(
         .dly_direction(delay_direction),
         .rx_locked(rx_locked),
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_copy[19]),
         .rst_core_cold(rst_core_cold),
         .dn_fill_valid(dn_fill_valid),
         .dn_fill_ready(dn_fill_ready),
@@ -1136,7 +1137,7 @@ module toe_core #(
 
     mdio_poll management (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_copy[20]),
         .poll_now(interrupt_edge),
         .mdc(mdc),
         .mdio_out(mdio_out),
@@ -1155,7 +1156,7 @@ module toe_core #(
     reg [3:0] led_state;
 
     always @(posedge clk_core)
-        if (rst_core) begin
+        if (rst_core_copy[20]) begin
             interrupt_sync <= 3'b111;
             led_state <= 4'd0;
         end else begin

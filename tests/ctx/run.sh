@@ -32,6 +32,11 @@ log=$build/tb_ctx_unit.log
 if timeout 300 iverilog -g2005 -o "$build/tb_ctx_unit.vvp" "$root/tests/ctx/tb_ctx_unit.v" $sources \
         "$core/frame_mover.v" "$core/replay_sender.v" "$core/byte_aligner.v" >"$log" 2>&1; then
     built=1
+    # the review faults and the change cases run beside the main cases
+    timeout 900 vvp -n "$build/tb_ctx_unit.vvp" +review +nochanges >"$build/tb_ctx_review.log" 2>&1 &
+    review_pid=$!
+    timeout 900 vvp -n "$build/tb_ctx_unit.vvp" +changes >"$build/tb_ctx_changes.log" 2>&1 &
+    changes_pid=$!
     timeout 600 vvp -n "$build/tb_ctx_unit.vvp" >>"$log" 2>&1
     result=$(grep '^RESULT ' "$log" | tail -n 1)
     bad=$(echo "$result" | sed -n 's/.* pass \([0-9]*\) fail \([0-9]*\)$/\2/p')
@@ -56,15 +61,21 @@ if [ ! -s "$misses" ]; then
 elif [ "$built" -ne 1 ]; then
     fail "tb_ctx_unit review (no build)"
 else
-    timeout 900 vvp -n "$build/tb_ctx_unit.vvp" +review >"$log" 2>&1
+    wait $review_pid
+    wait $changes_pid
+    cat "$build/tb_ctx_changes.log" >> "$log"
     ids=$(sed -n 's/^\(C[0-9][0-9]*\) .*/\1/p' "$misses" | tr '\n' ' ')
     result=$(grep '^RESULT tb_ctx_unit review ' "$log" | tail -n 1)
     good=$(echo "$result" | sed -n 's/.* pass \([0-9]*\) fail \([0-9]*\)$/\1/p')
+    result=$(grep '^RESULT tb_ctx_unit changes ' "$log" | tail -n 1)
+    more=$(echo "$result" | sed -n 's/.* pass \([0-9]*\) fail \([0-9]*\)$/\1/p')
     unlisted=$(grep '^FAIL ' "$log" | grep -v -E "^FAIL ($(echo $ids | tr ' ' '|')) ")
     review_ok=1
-    if [ -z "$good" ] || [ "$good" -eq 0 ]; then
+    if [ -z "$good" ] || [ "$good" -eq 0 ] || [ -z "$more" ] || [ "$more" -eq 0 ]; then
         review_ok=0
-        echo "no review RESULT line"
+        echo "no review or change-case RESULT line"
+    else
+        good=$((good + more))
     fi
     if [ -n "$unlisted" ]; then
         review_ok=0

@@ -1466,7 +1466,9 @@ module tb_ctx_unit;
             end
             check(t == 16, "C6 late fill of a removed connection discarded at every offset");
 
-            review_changes;
+            // +nochanges leaves the change cases to a run of their own
+            if (!$test$plusargs("nochanges"))
+                review_changes;
         end
     endtask
 

@@ -61,9 +61,85 @@ forwarding, which the next two changes removed or cut.
 The lowest overuse moves by a factor of ten or more from one seed to the
 next of the same netlist, so one seed does not rank two netlists.
 
+## First finished route (commit 40a37df)
+
+Six seeds were placed and routed side by side on the netlist of commit
+40a37df (42,843 LUT4, 4,271 CCU2C, 1,028 DPR16X4, 33,372 FF, 184 DP16KD;
+60,507 of 83,640 logic cells, 72%). Seeds 2 and 4 routed to the end, in 81
+and 84 router2 iterations and about 11 minutes of routing each (25 minutes
+for the whole run, with other jobs on the machine). The others turned:
+
+| Seed | Iterations | Lowest overuse | Result |
+|---|---|---|---|
+| 1 | 31 | 1,111 | growing, stopped |
+| 2 | 81 | 0 | routed |
+| 3 | 71 | 136 | growing, stopped |
+| 4 | 84 | 0 | routed |
+| 5 | 23 | 2,831 | growing, stopped |
+| 6 | 180 | 22 | between 22 and 51 for 100 iterations, stopped |
+
+```
+seed 2: 76878 44745 25803 15440 9874 6701 5170 3890 3027 2301 1753 1326 1076 856 666 565 466
+        415 325 269 229 203 162 142 124 114 114 84 68 62 57 49 44 34 28 27 24 26 23 25 25
+        23 23 22 18 16 15 16 19 17 11 13 11 9 9 7 6 7 7 5 5 5 4 4 5 4 4 4 4 4 4 4 3 2 2 2
+        3 3 2 2 0
+Info: Routing complete.
+```
+
+Routed timing (nextpnr's own figures; it exits with an error because clocks
+miss, and the bitstream still packs with ecppack):
+
+| Clock | Target (MHz) | Seed 2 | Seed 4 |
+|---|---|---|---|
+| core | 90 | 52.59 | 48.02 |
+| tx125 | 125 | 101.84 | 104.24 |
+| sram125 | 125 | 163.05 | 148.02 |
+| link_tx word | 150 | 214.45 | 170.74 |
+| link_rx word | 150 | 124.77 | 122.71 |
+| rx0 | 125 | 95.09 | 114.40 |
+| rx1 | 125 | 128.32 | 138.95 |
+| rx2 | 125 | 125.71 | 113.49 |
+| rx3 | 125 | 113.49 | 112.37 |
+| ref | 25 | 99.16 | 91.64 |
+
+No hold violation was reported on either seed (nextpnr 0.11.1 lists hold
+only where it finds one, and gives the global clock network no delay).
+
+The worst paths are led by reset nets that cross the die:
+
+```
+core, seed 2 (19.01 ns):
+  clk-to-q  0.40  rst_core synchronizer
+  routing   8.05  Net rst_core (6,43) -> (88,78)
+  ... upstream.locked, mover.aligner, park_cell_fifo push, mover state, 6 LUT levels
+  routing   2.60  (82,56) -> (78,23),  2.47  (78,23) -> (78,56)
+  setup     0.29  core.mover.cell_valid LSR
+core, seed 4 (20.83 ns):
+  routing   9.08  Net rst_core (26,48) -> (108,33)
+  ... transmit_port[2] room, header_due
+  routing   3.60  (103,35) -> (32,35)    port_tx[2] core side to tx_path's port account
+  routing   3.15  (32,35) -> (102,28)    and back (handed[2])
+  setup     0.29  transmit_port[2] frame_length LSR
+tx125, seed 2 (9.82 ns): rst_tx125[0] routing 3.02 ns, then 7 LUT levels to mem_rd_addr CE
+rx0, seed 2 (10.52 ns): rst_rx[0] routing 4.16 ns (95,47) -> (67,4), then the parser
+rx3, seed 2 (8.81 ns): the port writer's checksum verdict, 9 LUT levels into s3_d3 LSR
+link_rx, seed 2 (8.02 ns): align.block_end, a clock enable of 64 bits, routing 5.71 ns
+```
+
+The synchronous core reset is one flip-flop driving about 30,000 loads, and
+Yosys had also merged the four per-port tx125 synchronizers into one, since
+they have the same clock and inputs. The next change gives each core unit
+its own copy of the synchronizer's last stage and keeps synchronizers
+apart. The seed-4 path also shows the die crossing the issue of the transmit
+side names: a combinational handshake between each port's transmit logic on
+its bank and the port accounts in tx_path, which needs a register stage.
+
+![placement density, seed 2](placement.png)
+
 ## Placer estimates
 
 The placer's estimate for the core clock stayed between 38 and 49 MHz in
 every run of this round, while the context cache reaches 89 MHz alone (seed
-1, commit e464775), so the whole design has a longer core path than any unit
-timed alone. Without a finished route there is no path report to name it.
+1, commit e464775). The routed reports above name the cause: the reset net
+and the transmit handshake across the die, neither of which a unit timed
+alone contains.
