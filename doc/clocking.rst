@@ -211,6 +211,13 @@ rst_ref        board reset                                                      
 ``rst_core_cold`` rises and falls with ``rst_core`` whenever PLL_LL has lost
 lock, which tells the core to clear statistics and take the link down cold.
 
+The core synchronizer's last stage is built 21 times, one copy for each unit
+of ``toe_core``, all fed from the same second stage, so every copy equals
+``rst_core`` in every cycle and no reset net spans the die. The synchronizer
+registers carry a keep attribute. Without it, synthesis merges synchronizers
+that share a clock and their causes, which had joined the four per-port
+tx125 resets into one.
+
 The core asks for a domain reset with a one-cycle pulse on
 ``reset_request[8:0]`` (core domain, one-hot). The request is stretched to
 16 core cycles and then acts as one more asynchronous cause, so the reset

@@ -102,6 +102,9 @@ module io_ring_top (
         .rst_link_tx(rst_link_tx),
         .rst_link_rx(rst_link_rx),
         .rst_core(rst_core),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_core_copy(),
+        /* verilator lint_on PINCONNECTEMPTY */
         .rst_core_cold(rst_core_cold),
         .rx_clock_ok(rx_clock_ok),
         .link_rx_clock_ok(link_rx_clock_ok)

@@ -52,7 +52,7 @@ module port_loop_top (
         .clk_rx(clk_rx), .clk_tx125(clk_tx125), .clk_sram(clk_sram125), .clk_link_tx(clk_core),
         .clk_link_rx(clk_core), .clk_core(clk_core), .reset_request(9'd0),
         .rst_ref(rst_ref), .rst_rx(rst_rx), .rst_tx125(rst_tx125), .rst_sram(rst_sram),
-        .rst_link_tx(rst_link_tx), .rst_link_rx(rst_link_rx), .rst_core(rst_core),
+        .rst_link_tx(rst_link_tx), .rst_link_rx(rst_link_rx), .rst_core(rst_core), .rst_core_copy(),
         .rst_core_cold(rst_core_cold), .rx_clock_ok(rx_clock_ok), .link_rx_clock_ok(link_rx_clock_ok)
     );
 

@@ -63,27 +63,28 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 ## Status
 
-Figures come from commit a30589a, whose RTL is that of this commit, unless a
-row names another commit or a run record.
+Figures come from commit 40a37df unless a row names another commit or a run
+record. The RTL of this commit differs from it only in the core reset's
+copies (commit 4e0c6bb).
 
 | Item | State | Evidence |
 |---|---|---|
 | Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there; port 1's receive clock buffer placed by hand so its route is the same in every build | runs/io-ring, doc/timing_budget.rst |
 | External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write after read 0.62 ns, RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst |
 | Protocol models | both models run clean within the 300 s limit; the message model now checks the restore of an uncached line, whose three counterexamples gave the held-restore rules | runs/model |
-| Design review | R1 to R19, S1 to S6, the model findings, and C1 to C6 from a review of the rebuilt context cache | doc/design_review.rst |
-| Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath); the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt | `make test` |
+| Design review | R1 to R19, S1 to S6, the model findings, C1 to C6 from a review of the rebuilt context cache, and C7 with the cases that held from a review of the cache's storage and control-path changes | doc/design_review.rst |
+| Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath); the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt, and its 16 cases from the second review run beside them and pass | `make test` |
 | Top-level testbench | 42 of 49 CI scenarios pass; 7 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
 | CI | `make test` passed 13 of 13 on a clean checkout of commit c28e7c1 with an empty HOME in 17 min 0 s, with two place and route seeds beside it | |
 | Reply time (first transmission) | met: reply_time 9.56 us, hit_behind_exception 9.48 us (commit 823ef67), hit_during_flush 9.60 us (commit b04a812, after frame records and flush steps took turns) | runs/reply-time |
-| Rate runs (the five runs of `make rates`, commit c84fa2d) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss: met with a 5 us host (assumed), 5.9530 M frames/s, no drop; not met with an 8 us host, 33 "miss table full" drops; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop | runs/miss-lifetime |
+| Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops in the first 100 us; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us | runs/rates, runs/miss-lifetime |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
 | Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |
 | Gate-level smoke test | passed once on the netlist of commit 173d561; not run since | runs/release-checks |
-| Whole-design synthesis | 43,914 LUT4, 4,244 CCU2C, 994 TRELLIS_DPR16X4, 35,301 FF, 166 of 208 DP16KD, no multiplier, no latch (commit a30589a) | `make synth` |
-| Whole-design place and route | does not route: four runs placed the design (83%, 77%, 76% and 73% of the logic cells) and router2 diverged each time; at commit a30589a the overuse fell to 745 wires before it grew again, all of it in the context cache | runs/pnr-3, runs/pnr-4 |
+| Whole-design synthesis | 42,843 LUT4, 4,271 CCU2C, 1,028 TRELLIS_DPR16X4, 33,372 FF, 184 of 208 DP16KD, no multiplier, no latch | `make synth` |
+| Whole-design place and route | routes on seeds 2 and 4 of six (60,507 of 83,640 logic cells, 72%); seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires. Routed, seed 2 and 4: core 52.59 and 48.02 MHz (90), tx125 101.84 and 104.24 (125), link_rx word 124.77 and 122.71 (150), rx0 to rx3 95.09/128.32/125.71/113.49 and 114.40/138.95/113.49/112.37 (125); sram125 163.05 and 148.02, link_tx word 214.45 and 170.74 and ref met; no hold violation reported; the bitstream packs | runs/pnr-5 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -93,8 +94,8 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | port_rx | rx 125 / 167, core 90 / 120 | 180.1 and 174.8, 154.3 and 152.5 | 1,385 | 4 | commit d3d9520 |
 | port_tx | tx125 125 / 167, core 90 / 120 | 189.0 and 185.4, 150.4 and 150.9 | 934 | 2 | runs/txpath-size |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 125.5, 125.8, 123.8, 125.2 (seeds 1 to 4); 222.2, 184.9, 182.9, 192.1 | 7,860 | 0 | rtl/lookup/README.rst |
-| ctx_unit | core 90 / 120 | 80.2 and 75.5 | 14,065 | 111 | `tests/ctx/timing.sh 1 2`, commit a30589a |
-| link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 | 2,062 | 11 | runs/link-units |
+| ctx_unit | core 90 / 120 | 89.1 and 88.0 | 12,504 | 129 | `tests/ctx/timing.sh 1 2` |
+| link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (129.2 in the core clock on seed 1 after the miss-path change, commit c84fa2d) | 2,062 | 11 | runs/link-units, runs/miss-lifetime |
 | link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 | 2,427 | 12 | runs/link-units |
 | tx_path | core 90 / 120 | 125.6 and 132.8 | 2,688 | 5 | runs/txpath-size |
 | regs_stats | core 90 / 120 | 145.5 | 1,397 | 3 | `tests/core/timing.sh`, commit 3fd3677 |
@@ -109,15 +110,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design does not route yet, so no routed timing, hold figure or bitstream of it exists. Four runs placed it and router2 diverged each time (runs/pnr-1 to runs/pnr-4). At commit a30589a, 73% of the logic cells, the overuse fell to 745 wires on seed 2 at iteration 21, half of the run before, and then grew for twenty iterations; seed 1 never went below 3,732 and seeds 3 and 4 stayed above 5,500. The congestion is local, in nets of the context cache around block-RAM row 46. The next step is to take the host-written header words out of the cache pipeline (runs/pnr-4). nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report would cover cell and routing minimum delays only.
-2. The core clock is not met. The context cache reaches 80.2 and 75.5 MHz alone (seeds 1 and 2, commit a30589a) against the 90 MHz clock and the 120 MHz aim. Its worst paths are the data pipeline's read-to-write loop (a block-RAM read through the receive update's sequence compare into the modify stage, which needs a register after the read and a rerun of the pipeline model) and the fill-header match into the miss entries' state. The placer's estimate for the core clock in the whole design is 46.8 to 53.0 MHz (runs/pnr-3).
-3. The design is larger than the requirements' estimate of about 48,000 LUTs where it matters most: the context cache and miss serializer are 14,065 LUT4 against 8,500 (the miss table alone about 6,200), the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 43,914 LUT4, but carry chains and LUT RAM bring it to about 61,300 of 83,640 logic cells (73%).
-4. tx125 is estimated at 89.8 to 98.8 MHz by the placer in the whole design (runs/pnr-3) against 185 to 189 MHz for port_tx alone. Each port now has its own tx125 reset, so no tx125 net joins two ports, and the estimate did not change (runs/txpath-size). The cause is not found.
+1. The whole design routes on two of six seeds only, and not on the committed seed 1 (runs/pnr-5, commit 40a37df). Seeds 2 and 4 finished in about 80 router2 iterations; seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires and grew. The logic cells are at 72%, and the lowest overuse moves by a factor of ten from one seed to the next, so the design is at the edge of what router2 finishes. The route of commit 4e0c6bb (the reset copies) is in runs/pnr-5 where it has run. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so the clean hold report covers cell and routing minimum delays only.
+2. The core clock is not met: 52.59 and 48.02 MHz routed (seeds 2 and 4, commit 40a37df) against 90 MHz. The worst paths start at the synchronous core reset, one flip-flop with about 30,000 loads and 8 to 9 ns of routing, which commit 4e0c6bb splits into a copy per unit. Behind it, on seed 4, a combinational handshake between each port's transmit logic and its account in tx_path crosses the die twice (3.6 and 3.2 ns of routing), and needs a register stage that is not built yet. The context cache reaches 89.1 and 88.0 MHz alone (seeds 1 and 2) against the 120 MHz aim; its worst path is a miss entry's state through the replay engine's check of its pick into the replay registers' enables.
+3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are 12,504 LUT4 against 8,500, the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 42,843 LUT4, but carry chains and LUT RAM (1,028 DPR16X4, six logic cells each) bring it to 60,507 of 83,640 logic cells (72%), and block RAM is at 184 of 208.
+4. tx125 (101.84 and 104.24 MHz routed), rx0, rx3 (95.09 to 114.40 MHz) and the link_rx word clock (124.77 and 122.71 MHz against 150) miss. tx125 and rx0 start at their reset nets (3.0 and 4.2 ns of routing), rx3 at the port writer's checksum verdict (9 LUT levels into a synchronous clear) and link_rx at align.block_end, a 64-bit clock enable with 5.7 ns of routing. Yosys had merged the four per-port tx125 synchronizers into one, which is why splitting them changed nothing before; commit 4e0c6bb keeps them apart.
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 
 ### Function
 
-6. With every frame a miss, "miss table full" drops begin at a host fetch latency of 6.5 us (1 drop; 33 at 8 us, commit c84fa2d), where the specification expects about 10 us. They all fall in the first 100 us of traffic, while the flush walk started by the cold link-up takes turns with frame records and frames queue ahead of the cache. With traffic started after the walk, 8 us gives no drop and 9 us 3,212. In steady state a miss entry spends 1.6 us outside the host (runs/miss-lifetime), and 64 entries at line rate leave 10.75 us. At line rate link_tx is busy 14.1 of the 15.1 cycles a miss.
+6. With every frame a miss, "miss table full" drops begin below a 5 us host fetch latency on commit 40a37df: 15 drops at 5 us (assumed), 29 at 8 us, and 13 with 54 "gap" drops over 16,384 connections with dirty victims (runs/rates). The miss-path fix alone (commit c84fa2d) had none at 5 us and 1 at 6.5 us; the cache's later changes register several control paths, each a clock longer, and the extra clocks a miss cost were not measured. On commit c84fa2d every drop fell in the first 100 us of traffic, while the flush walk started by the cold link-up takes turns with frame records and frames queue ahead of the cache, and with traffic started after the walk, 8 us gave no drop and 9 us 3,212; when the drops of commit 40a37df fall was not traced. In steady state a miss entry spends 1.6 us outside the host (runs/miss-lifetime), and 64 entries at line rate leave 10.75 us.
 7. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
 8. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
 9. Core reset by register (scenario reset_core): no frame is lost uncounted any more, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset.
@@ -139,9 +140,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Checks and tools
 
-22. The release runs have not all been run from a clean checkout: no place and route has routed, the gate-level smoke test last ran at commit 173d561, and `make full` has not run end to end.
+22. The release runs have not all been run from a clean checkout: the routed runs of runs/pnr-5 ran from the working tree with the settings of `flow/pnr.sh` (and router2 heat maps) rather than through `make full`, the gate-level smoke test last ran at commit 173d561, and `make full` has not run end to end.
 23. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 24. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 25. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-26. CI took 17 min 0 s at commit c28e7c1, close to the 20-minute aim; the context unit's testbench with its review cases takes about 6 minutes of it, beside the top-level testbench.
-27. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
+26. CI took @CITIME@ at commit @CICOMMIT@, close to the 20-minute aim; the context unit's testbench now runs its main, review and change cases side by side (8 min 22 s with other jobs on the machine), beside the top-level testbench.
+27. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet. The legaliser also stalled with no region on seeds 1 and 2 of commit 438d6d0 (runs/pnr-5).
+28. Three later changes have not had a review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that now includes the front end's park and push clocks (commit c84fa2d), and the core reset copies (commit 4e0c6bb).

@@ -119,3 +119,34 @@ time is spent elsewhere, between the allocation and the fetch reaching the
 host, which is not yet found. The dirty-victim run's gap drops follow from
 the miss-table drops: a dropped segment leaves a hole in its connection's
 sequence.
+
+## Third run, commit 40a37df
+
+`make rates` on commit 40a37df, after the miss-path fix of runs/miss-lifetime
+(merged at cc0655e) and the cache's storage and control-path changes of
+runs/pnr-5, two runs at a time beside six place-and-route seeds; the whole
+took 22 min 10 s. The same five runs on cc0655e gave nearly the same drop
+counts (15, 30, and 13 with 54 gap).
+
+| Run | Frames delivered a second (target 5.952 M) | Drops | Other figures | Result |
+|---|---|---|---|---|
+| hits_line_rate | 5.9530 M | none | 71.43 M SRAM cycles/s | met |
+| line_rate (5 us host, assumed) | 5.9536 M | 15 miss table full | 66.7 M upstream beats/s | not met |
+| fetch_latency_8us (8 us host, assumed) | 5.9533 M | 29 miss table full | 66.6 M upstream beats/s | not met |
+| dirty_victims (16,384 connections, 5 us host, assumed) | 5.9473 M | 13 miss table full, 54 gap | 61.6 M upstream beats/s | not met |
+| table_updates (2,000 inserts, 2,000 removes) | 5.9530 M | none | 83.3 M SRAM cycles/s against 87.5 M | met |
+
+```
+FAIL line_rate: line 20 (expect): frames dropped: miss_table_full 15
+FAIL dirty_victims: line 20 (expect): frames dropped: miss_table_full 13, gap 54
+FAIL fetch_latency_8us: line 21 (expect): frames dropped: miss_table_full 29
+```
+
+Every miss run now delivers at line rate, with a few drops. On the branch of
+the miss-path fix alone (commit c84fa2d), line_rate had no drop and the 8 us
+run 33, all in the first 100 us, while the flush walk after the cold link-up
+takes turns with frame records. Merged with the cache's storage and
+control-path changes, which register several control paths (the fetch
+against write-back compares, the fill picker's candidates, the heads of the
+wide FIFOs), each a clock longer, line_rate drops 15. When these drops fall
+and which added clock matters was not traced.
