@@ -2080,7 +2080,10 @@ the whole design's synthesis from 141 to 147 of the 208. The transmit path takes
 2 of them for the held-ACK store, and the register block 3. The first
 synthesis of the whole design, made while ``ctx_unit`` still took 20,725
 LUT4, packs into 70,009 of the 83,640 logic cells (83%) and 142 EBR, and it
-does not route (*First place and route of the whole design*).
+does not route (*First place and route of the whole design*). After the
+cache was rebuilt and its wide storage paths were cut, the design takes
+60,671 logic cells (72%) and 184 EBR and routes on some seeds, the
+committed one among them (*Fifth place and route of the whole design*).
 
 Pins
 ----

@@ -65,7 +65,7 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 Figures come from commit 40a37df unless a row names another commit or a run
 record. The RTL of this commit differs from it only in the core reset's
-copies (commit 4e0c6bb).
+copies and their connections (commits 4e0c6bb and 443d2fb).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -75,8 +75,8 @@ copies (commit 4e0c6bb).
 | Design review | R1 to R19, S1 to S6, the model findings, C1 to C6 from a review of the rebuilt context cache, and C7 with the cases that held from a review of the cache's storage and control-path changes | doc/design_review.rst |
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath); the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt, and its 16 cases from the second review run beside them and pass | `make test` |
 | Top-level testbench | 42 of 49 CI scenarios pass; 7 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
-| Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 13 of 13 on a clean checkout of commit c28e7c1 with an empty HOME in 17 min 0 s, with two place and route seeds beside it | |
+| Planted faults | 14 counted rows caught in the CI run of commit 443d2fb; row 3 was skipped there because the reset change moved its line, and is caught when run alone with the corrected line number; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
+| CI | `make test` passed 13 of 13 on a clean checkout of commit 443d2fb with an empty HOME in 19 min 12 s | |
 | Reply time (first transmission) | met: reply_time 9.56 us, hit_behind_exception 9.48 us (commit 823ef67), hit_during_flush 9.60 us (commit b04a812, after frame records and flush steps took turns) | runs/reply-time |
 | Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops in the first 100 us; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us | runs/rates, runs/miss-lifetime |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
@@ -84,7 +84,7 @@ copies (commit 4e0c6bb).
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |
 | Gate-level smoke test | passed once on the netlist of commit 173d561; not run since | runs/release-checks |
 | Whole-design synthesis | 42,843 LUT4, 4,271 CCU2C, 1,028 TRELLIS_DPR16X4, 33,372 FF, 184 of 208 DP16KD, no multiplier, no latch | `make synth` |
-| Whole-design place and route | routes on seeds 2 and 4 of six (60,507 of 83,640 logic cells, 72%); seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires. Routed, seed 2 and 4: core 52.59 and 48.02 MHz (90), tx125 101.84 and 104.24 (125), link_rx word 124.77 and 122.71 (150), rx0 to rx3 95.09/128.32/125.71/113.49 and 114.40/138.95/113.49/112.37 (125); sram125 163.05 and 148.02, link_tx word 214.45 and 170.74 and ref met; no hold violation reported; the bitstream packs | runs/pnr-5 |
+| Whole-design place and route | routes on seeds 2 and 4 of six (60,507 of 83,640 logic cells, 72%); seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires. Routed, seed 2 and 4: core 52.59 and 48.02 MHz (90), tx125 101.84 and 104.24 (125), link_rx word 124.77 and 122.71 (150), rx0 to rx3 95.09/128.32/125.71/113.49 and 114.40/138.95/113.49/112.37 (125); sram125 163.05 and 148.02, link_tx word 214.45 and 170.74 and ref met; no hold violation reported; the bitstream packs. With the core reset copies (commit 4e0c6bb) seeds 1 (the committed seed) and 4 of six route: core 53.35 and 65.42 MHz, tx125 122.56 and 93.40, sram125 112.80 and 97.98, link_rx 126.97 and 99.58, rx0 to rx3 112.49/137.40/126.23/121.70 and 116.37/111.22/126.31/97.37; link_tx and ref met; no hold violation reported | runs/pnr-5 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -110,10 +110,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design routes on two of six seeds only, and not on the committed seed 1 (runs/pnr-5, commit 40a37df). Seeds 2 and 4 finished in about 80 router2 iterations; seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires and grew. The logic cells are at 72%, and the lowest overuse moves by a factor of ten from one seed to the next, so the design is at the edge of what router2 finishes. The route of commit 4e0c6bb (the reset copies) is in runs/pnr-5 where it has run. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so the clean hold report covers cell and routing minimum delays only.
-2. The core clock is not met: 52.59 and 48.02 MHz routed (seeds 2 and 4, commit 40a37df) against 90 MHz. The worst paths start at the synchronous core reset, one flip-flop with about 30,000 loads and 8 to 9 ns of routing, which commit 4e0c6bb splits into a copy per unit. Behind it, on seed 4, a combinational handshake between each port's transmit logic and its account in tx_path crosses the die twice (3.6 and 3.2 ns of routing), and needs a register stage that is not built yet. The context cache reaches 89.1 and 88.0 MHz alone (seeds 1 and 2) against the 120 MHz aim; its worst path is a miss entry's state through the replay engine's check of its pick into the replay registers' enables.
+1. The whole design routes on two of six seeds (runs/pnr-5): seeds 2 and 4 of commit 40a37df, and seeds 1 (the committed seed) and 4 of commit 4e0c6bb, in 80 to 292 router2 iterations; the other seeds turned at 5 to 2,831 overused wires and grew. The logic cells are at 72%, and the lowest overuse moves by a factor of ten from one seed to the next, so the design is at the edge of what router2 finishes.  nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so the clean hold report covers cell and routing minimum delays only.
+2. The core clock is not met: 52.59 and 48.02 MHz routed (seeds 2 and 4, commit 40a37df) against 90 MHz. The worst paths there start at the synchronous core reset, one flip-flop with about 30,000 loads and 8 to 9 ns of routing. Commit 4e0c6bb splits it into a copy per unit and reaches 53.35 and 65.42 MHz (seeds 1 and 4). On seed 1 the cache's own copy was still placed far from the cache (8.02 ns of routing), because a net with thousands of loads does not pull its driver, so the copies need a second level. On seed 4 the worst path is then a chain of ready and valid signals through the frame mover, up_mux, link_tx, the cache's disposition port and its parking FIFO (10 LUT levels, 15.29 ns), and on 40a37df seed 4 a combinational handshake between each port's transmit logic and its account in tx_path crossed the die twice (3.6 and 3.2 ns of routing). Both need register slices that are not built yet. The context cache reaches 89.1 and 88.0 MHz alone (seeds 1 and 2) against the 120 MHz aim; its worst path is a miss entry's state through the replay engine's check of its pick into the replay registers' enables.
 3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are 12,504 LUT4 against 8,500, the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 42,843 LUT4, but carry chains and LUT RAM (1,028 DPR16X4, six logic cells each) bring it to 60,507 of 83,640 logic cells (72%), and block RAM is at 184 of 208.
-4. tx125 (101.84 and 104.24 MHz routed), rx0, rx3 (95.09 to 114.40 MHz) and the link_rx word clock (124.77 and 122.71 MHz against 150) miss. tx125 and rx0 start at their reset nets (3.0 and 4.2 ns of routing), rx3 at the port writer's checksum verdict (9 LUT levels into a synchronous clear) and link_rx at align.block_end, a 64-bit clock enable with 5.7 ns of routing. Yosys had merged the four per-port tx125 synchronizers into one, which is why splitting them changed nothing before; commit 4e0c6bb keeps them apart.
+4. tx125 (101.84 and 104.24 MHz routed), rx0, rx3 (95.09 to 114.40 MHz) and the link_rx word clock (124.77 and 122.71 MHz against 150) miss. tx125 and rx0 start at their reset nets (3.0 and 4.2 ns of routing), rx3 at the port writer's checksum verdict (9 LUT levels into a synchronous clear) and link_rx at align.block_end, a 64-bit clock enable with 5.7 ns of routing. Yosys had merged the four per-port tx125 synchronizers into one, which is why splitting them changed nothing before; commit 4e0c6bb keeps them apart. On its seed-4 route the sram125 (97.98 MHz) and link_rx paths start at their resets too (4.5 and 9.4 ns of routing, each synchronizer placed far from its logic); these domains need the core's per-unit copies, which are not built yet.
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 
 ### Function
@@ -144,6 +144,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 23. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 24. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 25. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-26. CI took @CITIME@ at commit @CICOMMIT@, close to the 20-minute aim; the context unit's testbench now runs its main, review and change cases side by side (8 min 22 s with other jobs on the machine), beside the top-level testbench.
+26. CI took 19 min 12 s at commit 443d2fb, close to the 20-minute aim; the context unit's testbench now runs its main, review and change cases side by side (8 min 22 s with other jobs on the machine), beside the top-level testbench.
 27. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet. The legaliser also stalled with no region on seeds 1 and 2 of commit 438d6d0 (runs/pnr-5).
 28. Three later changes have not had a review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that now includes the front end's park and push clocks (commit c84fa2d), and the core reset copies (commit 4e0c6bb).

@@ -43,3 +43,13 @@ port receive test now fails any count that steps by more than one frame in
 a core cycle or steps back. Row 20 (a command may follow a command only
 while a frame waits) let commands stall with no frame traffic; the ingress
 arbiter test now has a phase of commands alone.
+
+## Row 3 moved (commit 443d2fb)
+
+The core reset change gave every reset synchronizer a copy port, which
+added three lines to the first synchronizer of `rtl/io/toe_resets.v` and
+moved row 3's line (the second synchronizer's `reset_async`) from 69 to 74.
+The same text also stands on line 65, so the runner's search for a moved
+line found two and skipped the row in the CI run of commit 443d2fb (14 rows
+caught, row 3 skipped). The row's line number is corrected to 74, and
+`flow/mutants.py run 3` then caught it (`tests/io/run.sh` fails).

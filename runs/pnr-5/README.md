@@ -134,7 +134,43 @@ apart. The seed-4 path also shows the die crossing the issue of the transmit
 side names: a combinational handshake between each port's transmit logic on
 its bank and the port accounts in tx_path, which needs a register stage.
 
-![placement density, seed 2](placement.png)
+
+## With the reset copies (commit 4e0c6bb)
+
+Same settings, six seeds, netlist of commit 4e0c6bb (43,033 LUT4, 33,416 FF,
+60,671 logic cells). Seed 4 routed in 133 iterations (11 minutes of
+routing) and seed 1, the committed seed, in 292 iterations (16 minutes; it
+stayed between 1 and 11 overused wires from iteration 180). Seed 3 reached
+5 and then grew, and seeds 2, 5 and 6 turned at 2,420, 413 and 411. Both
+routes report no hold violation, and seed 1's bitstream packs.
+
+| Clock | Target (MHz) | Seed 1, commit 4e0c6bb | Seed 4, commit 4e0c6bb | Seed 4, commit 40a37df |
+|---|---|---|---|---|
+| core | 90 | 53.35 | 65.42 | 48.02 |
+| tx125 | 125 | 122.56 | 93.40 | 104.24 |
+| sram125 | 125 | 112.80 | 97.98 | 148.02 |
+| link_tx word | 150 | 197.43 | 191.31 | 170.74 |
+| link_rx word | 150 | 126.97 | 99.58 | 122.71 |
+| rx0 / rx1 / rx2 / rx3 | 125 | 112.49 / 137.40 / 126.23 / 121.70 | 116.37 / 111.22 / 126.31 / 97.37 | 114.40 / 138.95 / 113.49 / 112.37 |
+| ref | 25 | 87.32 | 92.14 | 91.64 |
+
+On seed 1 the core path still starts at a reset, the cache's own copy
+(rst_core_copy[6], 8.02 ns of routing from column 105 to column 25): the
+copy was placed far from the cache it drives. A placer weighs a net with
+thousands of loads little, so one copy per unit does not pull itself to its
+loads; the copies need a second level, each with a few hundred loads.
+
+![placement density, seed 1, commit 4e0c6bb](placement.png)
+
+The core clock rose from 48 to 65 MHz. Its worst path is now a chain of
+ready and valid signals through the frame mover, up_mux, link_tx, the
+cache's disposition port and its parking FIFO (10 LUT levels, 15.29 ns, three
+routes of 1.8 to 2.5 ns), which needs register slices between those units.
+The other domains' resets now lead their paths instead: the kept
+synchronizers of sram125 and link_rx were placed far from their logic
+(rst_sram 4.52 ns from column 101 to column 3, rst_link_rx 9.36 ns), and
+rst_tx125[3] 3.08 ns. They need the same per-unit copies as the core reset,
+which are not built yet.
 
 ## Placer estimates
 
