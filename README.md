@@ -77,7 +77,7 @@ copies and their connections (commits 4e0c6bb and 443d2fb).
 | Top-level testbench | 42 of 49 CI scenarios pass; 7 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | 14 counted rows caught in the CI run of commit 443d2fb; row 3 was skipped there because the reset change moved its line, and is caught when run alone with the corrected line number; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
 | CI | `make test` passed 13 of 13 on a clean checkout of commit 443d2fb with an empty HOME in 19 min 12 s | |
-| Reply time (first transmission) | met: reply_time 9.56 us, hit_behind_exception 9.48 us (commit 823ef67), hit_during_flush 9.60 us (commit b04a812, after frame records and flush steps took turns) | runs/reply-time |
+| Reply time (first transmission) | met in the CI run of commit 443d2fb: reply_time 9.60 us (the damaged message's resent copy 11.67 us against its 15.80 us bound), hit_behind_exception 9.67 us, hit_during_flush 9.63 us | runs/reply-time |
 | Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us | runs/rates, runs/miss-lifetime |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
 | Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |

@@ -80,3 +80,16 @@ the walk must yield to frame records, for example one set per frame record.
 | reply_time with the resend bound at 10 us | fails: resent copy 11.67 us |
 | reply_time without the damaged message | fails: no hit was damaged, so no resend was timed |
 | breakdown.py on a trace without `lk_rsp_meta`, or on a log with no hits | fails with the reason |
+
+## Commit 443d2fb
+
+The three cases ran again in the CI run of commit 443d2fb, after the cache's
+storage and control-path changes, the miss-path fix and the core reset
+copies. All three still meet the bound, each a little closer to it:
+
+```
+reply_time: latency: 40 hits, worst 9.60 us to the first transmission (bound 10.00 us), 11.69 us in order
+reply_time: latency: 1 damaged hits, resent copy at worst 11.67 us after the last byte (bound 15.80 us)
+hit_behind_exception: latency: 51 hits, worst 9.67 us to the first transmission (bound 10.00 us), 9.69 us in order
+hit_during_flush: latency: 36 hits, worst 9.63 us to the first transmission (bound 10.00 us), 9.65 us in order
+```
