@@ -75,8 +75,8 @@ copies and their connections (commits 4e0c6bb and 443d2fb).
 | Design review | R1 to R19, S1 to S6, the model findings, C1 to C6 from a review of the rebuilt context cache, and C7 with the cases that held from a review of the cache's storage and control-path changes | doc/design_review.rst |
 | Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath); the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt, and its 16 cases from the second review run beside them and pass | `make test` |
 | Top-level testbench | 42 of 49 CI scenarios pass; 7 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
-| Planted faults | 14 counted rows caught in the CI run of commit 443d2fb; row 3 was skipped there because the reset change moved its line, and is caught when run alone with the corrected line number; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 13 of 13 on a clean checkout of commit 443d2fb with an empty HOME in 19 min 12 s | |
+| Planted faults | all 15 counted rows caught (CI run of commit b7b4d68, after row 3's line number followed its moved line); one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
+| CI | `make test` passed 13 of 13 on a clean checkout of commit b7b4d68 with an empty HOME in 18 min 5 s; the commits after it change only the README and run records | |
 | Reply time (first transmission) | met in the CI run of commit 443d2fb: reply_time 9.60 us (the damaged message's resent copy 11.67 us against its 15.80 us bound), hit_behind_exception 9.67 us, hit_during_flush 9.63 us | runs/reply-time |
 | Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us | runs/rates, runs/miss-lifetime |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
@@ -144,6 +144,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 23. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 24. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 25. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-26. CI took 19 min 12 s at commit 443d2fb, close to the 20-minute aim; the context unit's testbench now runs its main, review and change cases side by side (8 min 22 s with other jobs on the machine), beside the top-level testbench.
+26. CI took 18 min 5 s at commit b7b4d68, close to the 20-minute aim; the context unit's testbench now runs its main, review and change cases side by side (8 min 22 s with other jobs on the machine), beside the top-level testbench.
 27. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet. The legaliser also stalled with no region on seeds 1 and 2 of commit 438d6d0 (runs/pnr-5).
 28. Three later changes have not had a review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that now includes the front end's park and push clocks (commit c84fa2d), and the core reset copies (commit 4e0c6bb).

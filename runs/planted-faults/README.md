@@ -53,3 +53,4 @@ The same text also stands on line 65, so the runner's search for a moved
 line found two and skipped the row in the CI run of commit 443d2fb (14 rows
 caught, row 3 skipped). The row's line number is corrected to 74, and
 `flow/mutants.py run 3` then caught it (`tests/io/run.sh` fails).
+The CI run of commit b7b4d68 then caught all 15 counted rows.
