@@ -1112,7 +1112,7 @@ connection and mask) are in distributed RAM with one write port each, read
 through a registered index. The decision's changes to the miss table are
 registered and applied in the next cycle through one index port, and the
 engines change no entry in that cycle. The entry states and flags take
-changes through ten index ports, and events that never fall in one cycle
+changes through eleven index ports, and events that never fall in one cycle
 share a port. The operation handed to the pipeline carries a few
 control fields, and the frame fields are plain copies of the front end's
 item registers, so no wide record is chosen by a multiplexer. A replayed
@@ -1148,6 +1148,15 @@ settled before the next decision reads it. No two engine events meet on one
 entry in a cycle, because each needs a different entry state, except a fetch
 and a miss timeout taken together. The entry then ends releasing, and the
 fetch's fill buffer is given back as for a timed-out fetch.
+
+A fill's last beat is taken at once, and its entry becomes filled in the
+next change window. The header of the following fill is read and compared
+meanwhile, and the end has an index port of its own into the entry states,
+so the next fill's decision and the end of the one before it can share a
+window. A fill therefore needs one window, and the receiver keeps ahead of
+line rate when the front end is busy in most cycles. With two windows in a
+row for each fill, it would run no faster than line rate, and a backlog of
+fills would never drain.
 
 Remove and insert
 -----------------

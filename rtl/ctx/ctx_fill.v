@@ -58,7 +58,9 @@ module ctx_fill (
 
     // The last beat of a taken fill is held as pending and its entry
     // changes in the next change window, so the link's handshake never
-    // waits for the window.
+    // waits for the window. The next header is mapped meanwhile, and its
+    // decision and the pending end can share a window, so a fill needs only
+    // one window of its own.
     reg  done_pending;
     assign dn_fill_ready = body || head_done;
     wire beat = dn_fill_valid && body;
@@ -74,7 +76,7 @@ module ctx_fill (
             stat_fill_stale <= 1'b0;
             case (head_state)
             HEAD_IDLE:
-                if (dn_fill_valid && !body && !done_pending) begin
+                if (dn_fill_valid && !body) begin
                     head_conn   <= dn_fill_data[47:32];
                     head_fid    <= dn_fill_data[31:0];
                     match_entry <= dn_fill_data[5:0];

@@ -211,8 +211,8 @@ module ctx_miss_table (
             $stop;
         end
     always @(posedge clk)
-        if (fill_done && fill_target != match_entry) begin
-            $display("FAIL %m: fill of entry %0d ends while the head is at entry %0d", fill_target, match_entry);
+        if (fill_done && fill_accept && fill_target == match_entry) begin
+            $display("FAIL %m: fill of entry %0d ends in the clock its next fill is accepted", fill_target);
             $stop;
         end
 `endif
@@ -571,18 +571,19 @@ module ctx_miss_table (
     end
 
     // ------------------------------------------------------------------
-    // Entry state and cancel reason, through ten index ports
+    // Entry state and cancel reason, through eleven index ports
     // The front end changes entries only in the front clock and the engines
     // never in it, and no two engine events meet on one entry in a clock
     // (each needs its own state), so each group's new state is an OR of its
     // events. The one exception, a fetch and a timeout applied together,
-    // ORs to releasing, as wanted. A fill's head and its last beat never
-    // fall in one clock, and the body's target is the head's entry, so both
-    // use the head's index.
-    wire [63:0]  front_at, fill_at, replay_at, freed_at, release_at, fetched_at, pop_at;
+    // ORs to releasing, as wanted. A fill's end has its own index port,
+    // because the next fill's head is matched while the end waits for its
+    // window, and the two can be taken in one clock on different entries.
+    wire [63:0]  front_at, fill_at, done_at, replay_at, freed_at, release_at, fetched_at, pop_at;
     wire [63:0]  sent_at, drain_clear_at, expired_at;
     ctx_decode front_decode       (.enable(1'b1),          .index(front_entry),         .onehot(front_at));
     ctx_decode fill_decode        (.enable(1'b1),          .index(match_entry),         .onehot(fill_at));
+    ctx_decode done_decode        (.enable(fill_done),     .index(fill_target),         .onehot(done_at));
     ctx_decode replay_decode      (.enable(install_issue), .index(install_issue_entry), .onehot(replay_at));
     ctx_decode freed_decode       (.enable(reap_take),     .index(pick_end[5:0]),       .onehot(freed_at));
     ctx_decode release_decode     (.enable(timeout_apply), .index(timeout_apply_entry), .onehot(release_at));
@@ -611,7 +612,7 @@ module ctx_miss_table (
             wire replay_now  = replay_at[e];
             wire freed_now   = freed_at[e];
             wire release_now = release_at[e];
-            wire full_now    = fill_done && fill_at[e] && state == ENTRY_FILLING;
+            wire full_now    = done_at[e] && state == ENTRY_FILLING;
             wire filling_now = fill_accept && fill_at[e];
             wire fetched_now = fetched_at[e];
             wire front_now   = drop_now || alloc_now;

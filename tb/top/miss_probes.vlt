@@ -61,6 +61,7 @@ public_flat_rd -module "ctx_fill" -var "install_entry"
 public_flat_rd -module "ctx_fill" -var "staged"
 public_flat_rd -module "ctx_fill" -var "next_loaded"
 public_flat_rd -module "ctx_fill" -var "loading"
+public_flat_rd -module "ctx_fill" -var "fill_target"
 public_flat_rd -module "ctx_replay" -var "state"
 public_flat_rd -module "ctx_replay" -var "entry"
 public_flat_rd -module "link_rx" -var "beat_valid"

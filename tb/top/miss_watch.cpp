@@ -35,7 +35,8 @@ std::string MissWatch::attach(Bench& bench, const std::string& file) {
     add(cache + ".misses", "states", 24);
     for (const char* v : {"send_state", "queue_valid", "fill_reserve", "fetch_clear", "old_none", "stage_busy", "link_up"})
         add(cache + ".writebacks", v, 1, std::string("wb_") + v);
-    for (const char* v : {"head_state", "body", "change_window", "install_entry", "staged", "next_loaded", "loading"})
+    for (const char* v : {"head_state", "body", "change_window", "install_entry", "staged", "next_loaded", "loading",
+                          "fill_target"})
         add(cache + ".fills", v, 1, std::string("fill_") + v);
     add(cache + ".replay", "state", 1, "replay_state");
     const std::string receive = "huningue_toe.core.link_receive";
@@ -183,7 +184,8 @@ void MissWatch::sample(ps_t now) {
     if (v("fill_head_state") == 0 && v("dn_fill_valid") && !v("fill_body"))
         note_conn((int)(v("dn_fill_data") >> 32 & 0xFFFF), M_FILL_HEAD, now);
     if (v("fill_accept")) note(entry_life_[v("match_entry") & 63], M_FILL_ACCEPT, now);
-    if (v("fill_done")) note(entry_life_[v("match_entry") & 63], M_FILL_DONE, now);
+    // a fill ends on its own entry while the next header may already be matched
+    if (v("fill_done")) note(entry_life_[v("fill_fill_target") & 63], M_FILL_DONE, now);
     if (v("install_valid")) note(entry_life_[v("fill_install_entry") & 63], M_STAGED, now);
     if (v("install_issue")) note(entry_life_[v("install_issue_entry") & 63], M_INSTALL_ISSUE, now);
     if (v("install_finished")) note(entry_life_[v("fill_install_entry") & 63], M_INSTALL_DONE, now);
