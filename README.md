@@ -78,7 +78,7 @@ copies and their connections (commits 4e0c6bb and 443d2fb).
 | Planted faults | all 15 counted rows caught (CI run of commit b7b4d68, after row 3's line number followed its moved line); one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
 | CI | `make test` passed 13 of 13 on a clean checkout of commit b7b4d68 with an empty HOME in 18 min 5 s; the commits after it change only the README and run records | |
 | Reply time (first transmission) | met in the CI run of commit 443d2fb: reply_time 9.60 us (the damaged message's resent copy 11.67 us against its 15.80 us bound), hit_behind_exception 9.67 us, hit_during_flush 9.63 us | runs/reply-time |
-| Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us | runs/rates, runs/miss-lifetime |
+| Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us. Commit 14445c4 (fill receiver): 5 us and dirty victims met with no drop, 8 us 33 drops at start-up | runs/rates, runs/miss-lifetime |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
 | Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |
@@ -118,7 +118,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Function
 
-6. With every frame a miss, "miss table full" drops begin below a 5 us host fetch latency on commit 40a37df: 15 drops at 5 us (assumed), 29 at 8 us, and 13 with 54 "gap" drops over 16,384 connections with dirty victims (runs/rates). The miss-path fix alone (commit c84fa2d) had none at 5 us and 1 at 6.5 us; the cache's later changes register several control paths, each a clock longer, and the extra clocks a miss cost were not measured. On commit c84fa2d every drop fell in the first 100 us of traffic, while the flush walk started by the cold link-up takes turns with frame records and frames queue ahead of the cache, and with traffic started after the walk, 8 us gave no drop and 9 us 3,212; when the drops of commit 40a37df fall was not traced. In steady state a miss entry spends 1.6 us outside the host (runs/miss-lifetime), and 64 entries at line rate leave 10.75 us.
+6. With every frame a miss, line_rate (5 us host fetch latency, assumed) and dirty_victims deliver 5.9530 M frames/s with no drop on commit 14445c4, and fetch_latency_8us drops 33 frames under "miss table full" (runs/rates). The 8 us drops all fall while the cold link-up's flush walk takes turns with frame records and in the burst after it, between 72.6 and 100.8 us of traffic. In steady state an entry then lives 9.65 us, against the 10.75 us that 64 entries allow at line rate. Skipping the walk of a cold restart when no line has been made dirty since the last walk is proposed there, not built. The 15 drops at 5 us on commit 40a37df came from the fill receiver, which since d2a1522 took 15.1 cycles a fill, no faster than the fills came, so the backlog of the start-up burst never drained.
 7. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
 8. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
 9. Core reset by register (scenario reset_core): no frame is lost uncounted any more, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset.

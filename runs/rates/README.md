@@ -150,3 +150,177 @@ control-path changes, which register several control paths (the fetch
 against write-back compares, the fill picker's candidates, the heads of the
 wide FIFOs), each a clock longer, line_rate drops 15. When these drops fall
 and which added clock matters was not traced.
+
+## Fourth run, commit 14445c4
+
+We traced line_rate (5 us host, assumed) through the miss trace on three
+builds with the CI parameters: commit 9233704, whose cache RTL is that of
+40a37df, commit be47e8f, which is the RTL of c84fa2d with the same trace, and
+commit 14445c4, which holds the fix below. The per-phase figures come from
+`tests/top/miss_lifetime.py` over the entries allocated between 3 and 10 ms.
+The figures over time and the drop times come from the new
+`tests/top/miss_timeline.py`, which places each connection that got no
+entry by its neighbours' last bytes (each connection sends one frame). Of
+those, 38 are the connections that the preload left out of the table, whose
+frames reach the exception queue.
+
+```
+TB_VERILATOR_FLAGS=$PWD/tb/top/miss_probes.vlt TB_MISS_TRACE=$PWD/build/trace.csv \
+    tests/top/run.sh --long line_rate
+tests/top/miss_lifetime.py build/trace.csv 3000 10000
+tests/top/miss_timeline.py build/trace.csv 20 200
+```
+
+### When the drops fall
+
+On 9233704 the 15 drops hit frames whose last byte came 90.7 to 105.8 us
+after the first frame's. Up to about 78 us the cold link-up's flush walk
+takes turns with frame records, entries are allocated at 5.3 M a second and
+frames wait up to 8.5 to 8.9 us ahead of the cache. Once the walk ends, that backlog
+is allocated at about 7.4 M a second on all three builds. On be47e8f the
+fills of the burst wait at link_rx for up to 1.3 us and the wait is gone by
+140 us. On 9233704 the wait grows to 3.7 us and stays there to the end of the
+run, so every entry lives 10.3 us instead of 6.6 us. The table then sits at
+63 of its 64 entries in steady state, and the burst takes it to 64.
+
+| Traffic time (us) | Allocations (be47e8f / 9233704 / 14445c4) | Wait at link_rx, us | Peak entries in use |
+|---|---|---|---|
+| 0 to 20 | 104 / 105 / 105 | 0.16 / 0.62 / 0.15 | 38 / 39 / 39 |
+| 60 to 80 | 108 / 108 / 110 | 0.14 / 0.59 / 0.14 | 37 / 41 / 40 |
+| 80 to 100 | 145 / 148 / 146 | 1.12 / 2.30 / 1.27 | 53 / 64 / 55 |
+| 100 to 120 | 139 / 121 / 138 | 1.28 / 3.54 / 1.46 | 53 / 64 / 55 |
+| 140 to 160 | 120 / 120 / 120 | 0.19 / 3.70 / 0.17 | 40 / 63 / 41 |
+| 3 to 11 ms | | 0.17 / 3.60 / 0.16 (3 to 10 ms) | 43 / 63 / 43 |
+
+So the drops fall at start-up, but they are not the walk competing with
+frame records as such. The walk and its burst are the same on all three
+builds. What changed is that a fill backlog left by the burst never drains.
+
+### Per-miss cycles
+
+Mean core cycles (90 MHz) of each phase of an entry's life, line_rate, 5 us
+host (assumed), entries allocated between 3 and 10 ms.
+
+| Phase | be47e8f (RTL of c84fa2d) | 9233704 (cache of 40a37df) | 14445c4 |
+|---|---|---|---|
+| last byte to cache intake | 90.3 | 89.3 | 90.0 |
+| intake to allocation | 11.4 | 10.7 | 11.0 |
+| allocation to fetch taken | 10.1 | 22.9 | 8.4 |
+| fetch taken to link_tx | 14.0 | 12.7 | 12.9 |
+| link_tx to host, in order | 14.9 | 14.8 | 14.9 |
+| host: fetch to fill sent | 454.5 | 453.1 | 454.7 |
+| fill on the downstream link | 16.3 | 16.0 | 16.3 |
+| fill in link_rx's fill queue | 15.6 | 323.9 | 14.0 |
+| fill header to fill accepted | 3.6 | 6.1 | 3.8 |
+| fill body | 9.1 | 10.6 | 10.1 |
+| fill done to install staged | 13.0 | 14.2 | 14.6 |
+| install staged to issued | 4.7 | 6.4 | 5.4 |
+| install issued to finished | 5.0 | 5.0 | 5.0 |
+| replay walk to the last pop | 11.1 | 13.1 | 11.7 |
+| last pop to the replay sender | 11.1 | 11.1 | 11.2 |
+| replayed frame to link_tx | 9.3 | 10.3 | 10.3 |
+| last beat taken to entry freed | 5.6 | 7.4 | 5.9 |
+| entry lifetime | 595.8 (6.62 us) | 925.6 (10.28 us) | 597.2 (6.64 us) |
+
+Outside the fill queue, 9233704 spends 23 cycles a miss more than be47e8f, of
+which 12.8 are entries waiting for a fill buffer, because all 56 were
+reserved by fetches whose fills sat in link_rx. The rest, about 10 cycles
+(0.11 us), are the registered control paths. Alone they would have left the
+lifetime near 6.7 us.
+
+### Cause
+
+The fill receiver in ctx_fill needs a change window, a clock in which the
+front end is idle, issuing, parking or pushing, to decide on a fill's header
+and another to mark the entry filled at its end. While the front end works
+through back-to-back items of 4 clocks (probe, look, decide, issue), such a
+window comes every 4 clocks. On c84fa2d the end came with the 8th beat,
+which waited for a window at least 8 clocks after the decision, and the next
+header could be decided 4 clocks after that, so a fill fitted in 12 clocks,
+three items. Commit d2a1522 takes the last beat at once and holds the end as
+`done_pending` until the next window, so the link's handshake no longer
+waits for the front end. The end now comes at least 9 clocks after the
+decision, and because the end and the header share one index port into the
+entry states (`fill_at`, decoded from `match_entry`), the receiver reads no
+header while an end is pending (`!done_pending` in HEAD_IDLE). The next
+decision then needs a window at least 3 clocks after the end. With windows 4
+clocks apart, the 9 becomes 12 and the 3 becomes 4, so a fill takes 16
+clocks where the front end is busiest. Averaged over the run, the receiver
+took 15.1 cycles a fill on 9233704 (9 beats and 6.1 cycles of waiting
+header) against 13.7 on be47e8f (3.6 of waiting header and 1.0 of waiting
+last beat). 15.1 cycles is the frame period at line rate, so the receiver
+kept pace with the fills but never caught up, and the queue that the
+start-up burst left stayed for good. Commit 40a37df took the compare clock
+out of the header, which did not make up for it.
+
+The other added clocks are small and were not traced to single lines. The
+fill picker's candidates, registered in d2a1522, add 1.2 to 1.6 cycles from
+fill done to install staged. A fetch is held for a clock after every
+write-back load since d2a1522 (`wb_loaded`), which shows as 44,154 stalled
+cycles on 9233704, 0.7 a miss. The replay walk, the replay sender and the
+free take one to two cycles more each, and the write-back sender of 40a37df
+takes one off the fetch.
+
+### Fix
+
+Commit 14445c4 gives the fill's end its own index port, so the next header is
+mapped and compared while the end waits, and its decision and the end can
+share a window. A fill then needs one window of its own, at least 11 clocks
+after the one before, which the 4-clock rhythm turns into 12. It touches these
+lines and no others in the cache:
+
+- rtl/ctx/ctx_fill.v: HEAD_IDLE takes a header whenever no body is running
+  (the `!done_pending` term goes), and the comment above `done_pending`.
+- rtl/ctx/ctx_miss_table.v: a decode `done_decode` of `fill_target`, enabled
+  by `fill_done`, and `full_now` taken from it. The simulation check that an
+  end falls on the header's entry becomes a check that an end and an accept
+  never name one entry in a clock (the ending entry is filling, so it cannot
+  be accepted).
+
+ctx_replay.v and ctx_unit.v are not changed. Out of context, `synth_ecp5
+-nowidelut` gives ctx_unit 12,494 LUT4 against 12,504 on 9233704, with the
+same 7,636 flip-flops and 129 block RAMs. The receiver now takes 12.8 cycles
+a fill at line rate. The miss trace takes a fill's end from `fill_target`,
+since `match_entry` may already name the next fill.
+
+| Run (assumed host latency) | Commit | Frames a second (target 5.952 M) | Drops | Replays on the link after their last byte | Peak entries |
+|---|---|---|---|---|---|
+| line_rate (5 us) | be47e8f | 5.9530 M | none | 7.89 us | 53 |
+| line_rate (5 us) | 9233704 | 5.9536 M | 15 miss table full | 11.21 us | 64 |
+| line_rate (5 us) | 14445c4 | 5.9530 M | none | 7.89 us | 55 |
+| fetch_latency_8us (8 us) | 40a37df | 5.9533 M | 29 miss table full | | 64 |
+| fetch_latency_8us (8 us) | 14445c4 | 5.9530 M | 33 miss table full | | 64 |
+| dirty_victims (5 us) | 40a37df | 5.9473 M | 13 miss table full, 54 gap | | 64 |
+| dirty_victims (5 us) | 14445c4 | 5.9530 M | none | 7.92 us | 53 |
+
+```
+line_rate: met: frames 5.9530 M/s, target at least 5.9520 M/s
+line_rate: miss trace: 65498 fetches taken, 423735 cycles with an entry waiting and no fetch taken; messages blocked 0 cycles; fill beats 589482, body blocked 0, header waiting 250586
+FAIL fetch_latency_8us: line 21 (expect): frames dropped: miss_table_full 33
+dirty_victims: met: frames 5.9530 M/s, target at least 5.9520 M/s
+```
+
+### The 8 us start-up drops
+
+At 8 us the fix gives the 33 drops that c84fa2d gave. They hit frames whose
+last byte came 72.6 to 100.8 us after the first frame's, during the walk's
+last part and the burst after it. In steady state the entry lives 9.65 us and
+the table peaks at 62. These drops are the walk itself: it holds the front
+end at 17 cycles a record for the first 78 us, and the backlog then comes at
+7.4 M a second into entries that live 9.7 us. A cold link-up that follows
+configuration finds every line clean, so its walk writes nothing back. We
+propose that ctx_tickets skip the walk of a cold restart when no line has
+been made dirty since the last walk ended. That costs one flag, set by the
+pipeline's dirty write and cleared when a walk starts, and a port from
+ctx_pipeline to ctx_tickets through ctx_unit. A cold restart after a host
+reboot would still walk a dirty cache and could drop frames in its burst
+above about 6.5 us, where c84fa2d began to drop. The change touches the cold restart sequence of the
+message model, so it is left for a change of its own and was not tried.
+
+### Checks and what was not run
+
+The context unit testbench passes its 76 checks with the six listed review
+misses, as before. The top-level testbench results are below. The walk-skip
+proposal, the other long runs (hits_line_rate, table_updates, the settled
+and intermediate latencies, mixed and maximum sizes) and the Murphi models
+were not run, and neither was a place and route of the fix.
