@@ -1153,10 +1153,11 @@ A fill's last beat is taken at once, and its entry becomes filled in the
 next change window. The header of the following fill is read and compared
 meanwhile, and the end has an index port of its own into the entry states,
 so the next fill's decision and the end of the one before it can share a
-window. A fill therefore needs one window, and the receiver keeps ahead of
-line rate when the front end is busy in most cycles. With two windows in a
-row for each fill, it would run no faster than line rate, and a backlog of
-fills would never drain.
+window. A fill therefore needs one window, at least 11 cycles after the one
+before. A busy front end gives a window every 4 cycles (the issue cycle of
+each item), so a fill takes 12 cycles there, within the 15.1 between frames
+at line rate. Were the next header matched only after the end, a fill would
+take 16 cycles there, and a backlog of fills would never drain.
 
 Remove and insert
 -----------------

@@ -319,8 +319,13 @@ message model, so it is left for a change of its own and was not tried.
 
 ### Checks and what was not run
 
-The context unit testbench passes its 76 checks with the six listed review
-misses, as before. The top-level testbench results are below. The walk-skip
-proposal, the other long runs (hits_line_rate, table_updates, the settled
-and intermediate latencies, mixed and maximum sizes) and the Murphi models
-were not run, and neither was a place and route of the fix.
+On commit 14445c4 the context unit testbench passes its 76 checks with the
+six listed review misses, as before (`tests/ctx/run.sh`). The top-level
+testbench (`tests/top/run.sh`) passes 44 of 44, with the same seven listed
+misses as before, and the reply-time cases give 9.60 us (reply_time), 9.67
+us (hit_behind_exception) and 9.60 us (hit_during_flush) against 10 us. The
+new `tests/top/miss_timeline.py` was seen to fail on an empty trace ("no
+entries"). The walk-skip proposal, the other long runs (hits_line_rate,
+table_updates, the settled and intermediate latencies, mixed and maximum
+sizes) and the Murphi models were not run, and no place and route of the
+whole design was made with the fix.
