@@ -78,7 +78,7 @@ copies and their connections (commits 4e0c6bb and 443d2fb).
 | Planted faults | all 15 counted rows caught (CI run of commit b7b4d68, after row 3's line number followed its moved line); one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
 | CI | `make test` passed 13 of 13 on a clean checkout of commit b7b4d68 with an empty HOME in 18 min 5 s; the commits after it change only the README and run records | |
 | Reply time (first transmission) | met in the CI run of commit 443d2fb: reply_time 9.60 us (the damaged message's resent copy 11.67 us against its 15.80 us bound), hit_behind_exception 9.67 us, hit_during_flush 9.63 us | runs/reply-time |
-| Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us. Commit 14445c4 (fill receiver): 5 us and dirty victims met with no drop, 8 us 33 drops at start-up | runs/rates, runs/miss-lifetime |
+| Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us. Commit 14445c4 (fill receiver): all five runs at 5.9530 M frames/s, with no drop at 5 us, with dirty victims, with hits and with table updates, and 33 drops at start-up at 8 us | runs/rates, runs/miss-lifetime |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
 | Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |

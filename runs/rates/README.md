@@ -279,8 +279,13 @@ lines and no others in the cache:
 
 ctx_replay.v and ctx_unit.v are not changed. Out of context, `synth_ecp5
 -nowidelut` gives ctx_unit 12,494 LUT4 against 12,504 on 9233704, with the
-same 7,636 flip-flops and 129 block RAMs. The receiver now takes 12.8 cycles
-a fill at line rate. The miss trace takes a fill's end from `fill_target`,
+same 7,636 flip-flops and 129 block RAMs. Placed and routed alone at 120 MHz
+(`tests/ctx/timing.sh`), it reaches 82.2 MHz on seed 1 and 90.6 MHz on seed
+2, against 89.1 and 88.0 MHz for the cache of 9233704 (seed 1 rerun here,
+seed 2 from the README). On both commits the worst path is the known one from
+the miss table's connection match through `blocked` into the replay engine's
+enables, which the fix does not touch, so we read the spread as placement.
+The receiver now takes 12.8 cycles a fill at line rate. The miss trace takes a fill's end from `fill_target`,
 since `match_entry` may already name the next fill.
 
 | Run (assumed host latency) | Commit | Frames a second (target 5.952 M) | Drops | Replays on the link after their last byte | Peak entries |
@@ -292,6 +297,8 @@ since `match_entry` may already name the next fill.
 | fetch_latency_8us (8 us) | 14445c4 | 5.9530 M | 33 miss table full | | 64 |
 | dirty_victims (5 us) | 40a37df | 5.9473 M | 13 miss table full, 54 gap | | 64 |
 | dirty_victims (5 us) | 14445c4 | 5.9530 M | none | 7.92 us | 53 |
+| hits_line_rate | 14445c4 | 5.9530 M | none | | |
+| table_updates | 14445c4 | 5.9530 M | none, 83.3 M SRAM cycles/s | | |
 
 ```
 line_rate: met: frames 5.9530 M/s, target at least 5.9520 M/s
@@ -308,7 +315,10 @@ last part and the burst after it. In steady state the entry lives 9.65 us and
 the table peaks at 62. These drops are the walk itself: it holds the front
 end at 17 cycles a record for the first 78 us, and the backlog then comes at
 7.4 M a second into entries that live 9.7 us. A cold link-up that follows
-configuration finds every line clean, so its walk writes nothing back. We
+configuration finds every line clean, so its walk writes nothing back.
+With the traffic started 150 us after the link-up, once the walk has ended
+(fetch_latency_8us_settled), commit 14445c4 gives no drop at 8 us, with a
+peak of 61 entries and replays 10.88 us after their last byte. We
 propose that ctx_tickets skip the walk of a cold restart when no line has
 been made dirty since the last walk ended. That costs one flag, set by the
 pipeline's dirty write and cleared when a walk starts, and a port from
@@ -325,7 +335,7 @@ testbench (`tests/top/run.sh`) passes 44 of 44, with the same seven listed
 misses as before, and the reply-time cases give 9.60 us (reply_time), 9.67
 us (hit_behind_exception) and 9.60 us (hit_during_flush) against 10 us. The
 new `tests/top/miss_timeline.py` was seen to fail on an empty trace ("no
-entries"). The walk-skip proposal, the other long runs (hits_line_rate,
-table_updates, the settled and intermediate latencies, mixed and maximum
-sizes) and the Murphi models were not run, and no place and route of the
+entries"). The walk-skip proposal, the other long runs (fetch_latency_9us_settled,
+the intermediate latencies, mixed and maximum sizes, snapshots, SRAM
+format) and the Murphi models were not run, and no place and route of the
 whole design was made with the fix.
