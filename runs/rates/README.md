@@ -285,8 +285,9 @@ same 7,636 flip-flops and 129 block RAMs. Placed and routed alone at 120 MHz
 seed 2 from the README). On both commits the worst path is the known one from
 the miss table's connection match through `blocked` into the replay engine's
 enables, which the fix does not touch, so we read the spread as placement.
-The receiver now takes 12.8 cycles a fill at line rate. The miss trace takes a fill's end from `fill_target`,
-since `match_entry` may already name the next fill.
+The receiver now takes 12.8 cycles a fill at line rate. The miss trace takes
+a fill's end from `fill_target`, since `match_entry` may already name the
+next fill.
 
 | Run (assumed host latency) | Commit | Frames a second (target 5.952 M) | Drops | Replays on the link after their last byte | Peak entries |
 |---|---|---|---|---|---|
