@@ -17,7 +17,7 @@ module port_tx (
     input  wire        clk_core,
     input  wire        rst_core,
     input  wire        fr_valid,
-    output wire        fr_ready,
+    output reg         fr_ready,
     input  wire [63:0] fr_data,
     input  wire        fr_last,
     input  wire [10:0] fr_bytes,
@@ -30,7 +30,6 @@ module port_tx (
 
     // core side: FIFO writer
     wire        restart_core;
-    wire        tx_reset_core;
     wire [9:0]  release_sync;
     wire [9:0]  release_binary;
     wire [31:0] sent_sync;
@@ -46,9 +45,17 @@ module port_tx (
         .clk (clk_core), .rst (1'b0), .in (restart_flag), .out (restart_core)
     );
 
+    wire tx_reset_sync;
+    reg  tx_reset_core;
+
     port_sync #(.WIDTH(1)) tx_reset_core_sync (
-        .clk (clk_core), .rst (1'b0), .in (rst_tx125), .out (tx_reset_core)
+        .clk (clk_core), .rst (1'b0), .in (rst_tx125), .out (tx_reset_sync)
     );
+
+    // One flop behind the synchronizer, because fr_ready is registered from
+    // tx_reset_sync and must fall in the clock that tx_reset rises.
+    always @(posedge clk_core)
+        tx_reset_core <= tx_reset_sync;
 
     assign tx_reset = tx_reset_core;
 
@@ -101,19 +108,23 @@ module port_tx (
     reg  [9:0]  write_gray;
 
     reg  [9:0]  free_words;
-    reg         room;
     reg  [1:0]  pause;
 
-    // Room is registered and asks for two more words, so it may lag a clock.
-    // After a header write the writer pauses until room follows write_start.
-    always @(posedge clk_core) begin
+    always @(posedge clk_core)
         free_words <= release_core + 10'd512 - write_start;
-        room       <= {1'b0, word_count} + 10'd3 <= free_words;
-    end
-
-    assign fr_ready = !rst_core && !tx_reset_core && settle == 4'd0 && !header_due && pause == 2'd0 && room;
 
     wire accept = fr_valid && fr_ready;
+
+    // fr_ready is a flop, so tx_path sees no logic of ours. It is set from the
+    // values that settle, header_due and pause take at the next edge. Room
+    // asks for two more words than the frame holds, because free_words lags
+    // a clock, and after a header write the pause lets it follow write_start.
+    // A word offered in the first clock of a core reset is dropped here and
+    // in tx_path alike.
+    always @(posedge clk_core)
+        fr_ready <= !rst_core && !restart_core && !tx_reset_sync && settle <= 4'd1 &&
+                    !header_due && !(accept && fr_last) && pause <= 2'd1 &&
+                    {1'b0, word_count} + 10'd3 <= free_words;
     wire stored = word_count != MAX_WORDS;
     wire [8:0]  words_now  = word_count + {8'd0, stored};
     wire [11:0] word_bytes = {words_now, 3'b000};
@@ -303,6 +314,17 @@ module port_tx (
     end
 
     wire        transmitting  = state == T_PREAMBLE || state == T_DATA || state == T_PAD || state == T_FCS;
+
+    // The read address is loaded every clock from the state alone and only
+    // mem_rd_en says when it is used. This keeps rst_tx125 and the state
+    // decisions out of the address registers' enable.
+    always @(posedge clk_tx125)
+        case (state)
+            T_DECIDE: mem_rd_addr <= read_point[8:0] + 9'd1;
+            T_DATA:   mem_rd_addr <= fetch_addr;
+            default:  mem_rd_addr <= read_point[8:0];
+        endcase
+
     wire [8:0]  header_words  = header[19:11];
     wire [10:0] header_length = header[10:0];
 
@@ -340,7 +362,6 @@ module port_tx (
                     T_IDLE:
                         if (record_waiting) begin
                             mem_rd_en   <= 1'b1;
-                            mem_rd_addr <= read_point[8:0];
                             state       <= T_HEADER;
                         end
 
@@ -364,7 +385,6 @@ module port_tx (
                             state      <= T_GAP;
                         end else begin
                             mem_rd_en    <= 1'b1;
-                            mem_rd_addr  <= read_point[8:0] + 9'd1;
                             fetch_addr   <= read_point[8:0] + 9'd2;
                             fetch_issued <= 1'b1;
                             phase        <= 3'd0;
@@ -389,7 +409,6 @@ module port_tx (
                         if (lane == 3'd0) begin
                             shift        <= {8'd0, next_word[63:8]};
                             mem_rd_en    <= 1'b1;
-                            mem_rd_addr  <= fetch_addr;
                             fetch_addr   <= fetch_addr + 9'd1;
                             fetch_issued <= 1'b1;
                         end else begin

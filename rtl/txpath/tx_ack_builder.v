@@ -15,6 +15,7 @@ module tx_ack_builder (
     input  wire [1:0]   word_port,
     input  wire         word_duplicate,
     input  wire         resetting,
+    input  wire         withdraw,
 
     output wire         out_valid,
     input  wire         out_ready,
@@ -129,10 +130,13 @@ module tx_ack_builder (
     wire         summed = step == 5'd5;
     wire         load   = summed && (!emitting || (out_ready && beat == 3'd7));
     wire         cut    = record_cut || resetting;
-    wire         unsent = emitting && beat == 3'd0 && resetting;
+    // The first beat is offered only while no port is in reset. It is
+    // withdrawn when it still waits in tx_path's port register as a reset is
+    // seen, and the rest of the frame is dropped with it.
+    wire         unsent = emitting && resetting && (beat == 3'd0 || withdraw);
 
     assign record_ready = !rst && !summing && !receiving;
-    assign out_valid    = emitting;
+    assign out_valid    = emitting && !(beat == 3'd0 && resetting);
     assign out_data     = beat == 3'd7 ? {32'd0, held_frame[479:448]} : held_frame[64*beat +: 64];
     assign out_last     = beat == 3'd7;
 

@@ -5,7 +5,9 @@
 // pass to port_tx behind any ACK waiting for the same port, a tracked one
 // only after its snd_nxt raise was taken. The frames each port_tx finishes
 // give the ACK and host frame counts and the TX_CREDIT messages. A tx125
-// reset seen on any port flushes every ACK held or queued here.
+// reset seen on any port flushes every ACK held or queued here. Each port's
+// beats leave from a register of their own, and port_tx's ready is a flop,
+// so nothing crosses to a port and back in one clock.
 module tx_path #(
     parameter TX_BUFFERS      = 2,
     parameter ACK_LIMIT       = 8,
@@ -174,6 +176,7 @@ module tx_path #(
     wire [3:0]  builder_busy;
     wire [3:0]  builder_record;
     wire [3:0]  builder_emit;
+    wire [3:0]  ack_withdraw;
 
     tx_ack_builder builder (
         .clk              (clk),
@@ -185,6 +188,7 @@ module tx_path #(
         .word_port        (word_port),
         .word_duplicate   (word_duplicate),
         .resetting        (|port_reset),
+        .withdraw         (|ack_withdraw),
         .out_valid        (ack_valid),
         .out_ready        (ack_ready),
         .out_data         (ack_data),
@@ -243,35 +247,71 @@ module tx_path #(
     wire [3:0]  freed;
     wire [3:0]  handed;
     wire [7:0]  handed_kind;
+    wire [3:0]  stage_free;
+    wire [3:0]  stage_host;
 
-    assign host_ready = fr_ready[host_port];
-    assign ack_ready  = fr_ready[ack_port];
+    assign host_ready = stage_free[host_port];
+    assign ack_ready  = stage_free[ack_port];
 
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : port
-            wire host_here  = host_active[p];
-            wire ack_here   = ack_valid && ack_port == p && !host_here;
+            wire host_here = host_active[p];
+            wire ack_here  = ack_valid && ack_port == p && !host_here;
             reg  ack_limit;
+
+            // port register
+            reg        stage_valid;
+            reg [63:0] stage_data;
+            reg        stage_last;
+            reg [10:0] stage_bytes;
+            reg [1:0]  stage_kind;
+            reg        frame_begun;
+
+            wire stage_ack = stage_valid && stage_kind != 2'd2;
+
+            assign stage_free[p] = !stage_valid || fr_ready[p];
+            assign stage_host[p] = stage_valid && stage_kind == 2'd2;
+            assign ack_withdraw[p] = stage_ack && !frame_begun && !fr_ready[p] && |port_reset;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    stage_valid <= 1'b0;
+                    frame_begun <= 1'b0;
+                end else begin
+                    if (stage_valid && fr_ready[p])
+                        frame_begun <= !stage_last;
+                    if (ack_withdraw[p])
+                        stage_valid <= 1'b0;
+                    else if (stage_free[p])
+                        stage_valid <= host_here ? host_valid : ack_here;
+                end
+                if (stage_free[p]) begin
+                    stage_data  <= host_here ? host_data : ack_data;
+                    stage_last  <= host_here ? host_last : ack_last;
+                    stage_bytes <= host_here ? host_bytes : 11'd60;
+                    stage_kind  <= host_here ? 2'd2 : {1'b0, ack_duplicate};
+                end
+            end
 
             // ACKs in the port and on their way to it, a clock late, which is
             // safe because a port's pops are at least seven clocks apart
             always @(posedge clk)
                 ack_limit <= ack_outstanding[5*p +: 5] + {4'd0, port_popped[p]} + {4'd0, builder_record[p]} +
-                             {4'd0, builder_emit[p]} < ACK_LIMIT;
+                             {4'd0, builder_emit[p]} + {4'd0, stage_ack && stage_last} < ACK_LIMIT;
 
             // an ACK that may go now goes before the next host frame
             assign port_open[p] = synced[p] && room[p] && !host_here && ack_limit;
             assign host_open[p] = synced[p] && room[p] && !builder_busy[p] && !port_popped[p] &&
                                   !(port_waiting[p] && ack_limit);
 
-            assign fr_valid[p]          = host_here ? host_valid : ack_here;
-            assign fr_data[64*p +: 64]  = host_here ? host_data : ack_data;
-            assign fr_last[p]           = host_here ? host_last : ack_last;
-            assign fr_bytes[11*p +: 11] = host_here ? host_bytes : 11'd60;
+            assign fr_valid[p]           = stage_valid;
+            assign fr_data[64*p +: 64]   = stage_data;
+            assign fr_last[p]            = stage_last;
+            assign fr_bytes[11*p +: 11]  = stage_bytes;
 
-            assign handed[p]            = fr_valid[p] && fr_ready[p] && fr_last[p];
-            assign handed_kind[2*p +: 2] = host_here ? 2'd2 : {1'b0, ack_duplicate};
+            assign handed[p]             = stage_valid && fr_ready[p] && stage_last;
+            assign handed_kind[2*p +: 2] = stage_kind;
 
             tx_port_account #(.QUIET_CYCLES(QUIET_CYCLES)) account (
                 .clk                 (clk),
@@ -339,7 +379,7 @@ module tx_path #(
                 end else begin
                     synced_before <= synced[p];
                     due           <= synced[p] && interval == 8'd0 && !sent_here &&
-                                     (announce ? (host_outstanding[5*p +: 5] == 5'd0 && !host_active[p]) :
+                                     (announce ? (host_outstanding[5*p +: 5] == 5'd0 && !host_active[p] && !stage_host[p]) :
                                                  pending != 8'd0);
                     pending       <= (sent_here ? 8'd0 : pending) + {7'd0, freed[p]};
                     if (sent_here)
