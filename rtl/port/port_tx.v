@@ -315,21 +315,25 @@ module port_tx (
 
     wire        transmitting  = state == T_PREAMBLE || state == T_DATA || state == T_PAD || state == T_FCS;
 
-    // The read address is loaded every clock from the state alone and only
-    // mem_rd_en says when it is used. This keeps rst_tx125 and the state
-    // decisions out of the address registers' enable.
-    always @(posedge clk_tx125)
+    // The read address is loaded every clock from the state alone, and only
+    // mem_rd_en says when it is used. Both are kept out of the state machine's
+    // block, so rst_tx125 and its decisions do not reach an enable.
+    always @(posedge clk_tx125) begin
         case (state)
             T_DECIDE: mem_rd_addr <= read_point[8:0] + 9'd1;
             T_DATA:   mem_rd_addr <= fetch_addr;
             default:  mem_rd_addr <= read_point[8:0];
         endcase
 
+        mem_rd_en <= (state == T_IDLE && record_waiting && !restart_tx) ||
+                     (state == T_DECIDE && !rst_tx125 && !skip_record) ||
+                     (state == T_DATA && lane == 3'd0 && !rst_tx125);
+    end
+
     wire [8:0]  header_words  = header[19:11];
     wire [10:0] header_length = header[10:0];
 
     always @(posedge clk_tx125) begin
-        mem_rd_en    <= 1'b0;
         fetch_issued <= 1'b0;
         next_load    <= fetch_issued;
 
@@ -360,10 +364,8 @@ module port_tx (
             end else begin
                 case (state)
                     T_IDLE:
-                        if (record_waiting) begin
-                            mem_rd_en   <= 1'b1;
-                            state       <= T_HEADER;
-                        end
+                        if (record_waiting)
+                            state <= T_HEADER;
 
                     // RAM read in flight
                     T_HEADER:
@@ -384,7 +386,6 @@ module port_tx (
                             phase      <= 3'd7;
                             state      <= T_GAP;
                         end else begin
-                            mem_rd_en    <= 1'b1;
                             fetch_addr   <= read_point[8:0] + 9'd2;
                             fetch_issued <= 1'b1;
                             phase        <= 3'd0;
@@ -408,7 +409,6 @@ module port_tx (
                         lane  <= lane + 3'd1;
                         if (lane == 3'd0) begin
                             shift        <= {8'd0, next_word[63:8]};
-                            mem_rd_en    <= 1'b1;
                             fetch_addr   <= fetch_addr + 9'd1;
                             fetch_issued <= 1'b1;
                         end else begin
