@@ -121,6 +121,20 @@ module tb_tx_path;
         .stat_host_aborted (stat_host_aborted), .stat_raise_skipped (stat_raise_skipped)
     );
 
+    // wire check: every frame handed to a port leaves on its GMII once, in order
+    reg         wire_check = 1'b0;
+    reg  [31:0] handed_sig  [0:1023];
+    integer     handed_len  [0:1023];
+    integer     handed_head [0:3];
+    integer     handed_tail [0:3];
+    reg  [7:0]  wire_byte   [0:8191];
+    integer     wire_count  [0:3];
+    integer     wire_port_frames [0:3];
+    integer     wire_gap_max [0:3];
+    integer     wire_frames = 0;
+    integer     wire_bad = 0;
+    integer     held_beats = 0;
+
     genvar gp;
     generate
         for (gp = 0; gp < 4; gp = gp + 1) begin : ports
@@ -135,6 +149,29 @@ module tb_tx_path;
                 .frames_sent (frames_sent[32*gp +: 32]), .frames_aborted (frames_aborted[32*gp +: 32]),
                 .tx_reset (port_reset[gp])
             );
+
+            // GMII side, sampled away from the edge that moves it
+            reg     wire_open = 1'b0;
+            integer wire_idle = 0;
+            always @(negedge clk_tx125) begin
+                if (tx_en && (wire_open || wire_check)) begin
+                    if (!wire_open) begin
+                        wire_count[gp] = 0;
+                        if (wire_port_frames[gp] > 0 && wire_idle > wire_gap_max[gp])
+                            wire_gap_max[gp] = wire_idle;
+                    end
+                    wire_open = 1'b1;
+                    if (wire_count[gp] < 2048)
+                        wire_byte[gp*2048 + wire_count[gp]] = tx_data;
+                    wire_count[gp] = wire_count[gp] + 1;
+                    wire_idle = 0;
+                end else begin
+                    if (wire_open)
+                        wire_frame_end(gp);
+                    wire_open = 1'b0;
+                    wire_idle = wire_idle + 1;
+                end
+            end
         end
     endgenerate
 
@@ -288,6 +325,62 @@ module tb_tx_path;
         end
     endtask
 
+    // wire check tasks
+    task wire_frame_end(input integer port);
+        integer i, length, slot;
+        reg [31:0] sig;
+        begin
+            length = wire_count[port] - 12;
+            if (handed_head[port] == handed_tail[port]) begin
+                wire_bad = wire_bad + 1;
+                $display("tb: port %0d sent a frame of %0d bytes that was never handed over", port, length);
+            end else begin
+                slot = port*256 + handed_head[port] % 256;
+                handed_head[port] = handed_head[port] + 1;
+                sig = 32'd0;
+                for (i = 0; i < handed_len[slot] && i < 2040; i = i + 1)
+                    sig = sig * 32'd31 + {24'd0, wire_byte[port*2048 + 8 + i]};
+                if (length != (handed_len[slot] < 60 ? 60 : handed_len[slot]) || sig != handed_sig[slot]) begin
+                    wire_bad = wire_bad + 1;
+                    $display("tb: port %0d sent %0d bytes against the %0d handed over, or other bytes",
+                             port, length, handed_len[slot]);
+                end
+            end
+            wire_frames = wire_frames + 1;
+            wire_port_frames[port] = wire_port_frames[port] + 1;
+        end
+    endtask
+
+    task record_handed(input integer port, input integer length);
+        integer i, slot;
+        reg [31:0] sig;
+        begin
+            slot = port*256 + handed_tail[port] % 256;
+            handed_tail[port] = handed_tail[port] + 1;
+            sig = 32'd0;
+            for (i = 0; i < length && i < 2040; i = i + 1)
+                sig = sig * 32'd31 + {24'd0, capture[port*2048 + i]};
+            handed_sig[slot] = sig;
+            handed_len[slot] = length;
+        end
+    endtask
+
+    task wire_check_start;
+        integer i;
+        begin
+            for (i = 0; i < 4; i = i + 1) begin
+                handed_head[i] = 0;
+                handed_tail[i] = 0;
+                wire_port_frames[i] = 0;
+                wire_gap_max[i] = 0;
+            end
+            wire_frames = 0;
+            wire_bad = 0;
+            held_beats = 0;
+            wire_check = 1'b1;
+        end
+    endtask
+
     // port monitors, sampled after the drivers have moved and before the edge that transfers
     integer mp, lane;
     always @(negedge clk) begin
@@ -300,6 +393,8 @@ module tb_tx_path;
                 capture_length[mp] = capture_length[mp] + 8;
                 if (fr_last[mp]) begin
                     capture_length[mp] = fr_bytes[11*mp +: 11];
+                    if (wire_check)
+                        record_handed(mp, capture_length[mp]);
                     if (fr_bytes[11*mp +: 11] == 11'd60 && capture[mp*2048 + 47] == 8'h10)
                         check_ack(mp);
                     else
@@ -307,6 +402,9 @@ module tb_tx_path;
                     capture_length[mp] = 0;
                 end
             end
+        for (mp = 0; mp < 4; mp = mp + 1)
+            if (!rst && wire_check && fr_valid[mp] && !fr_ready[mp])
+                held_beats = held_beats + 1;
         if (rst)
             for (mp = 0; mp < 4; mp = mp + 1)
                 capture_length[mp] = 0;
@@ -560,6 +658,7 @@ module tb_tx_path;
     integer     outstanding_count;
     reg         duplicate_now;
     integer release_cycle;
+    integer host_index;
     reg [31:0] expect_raise;
 
     initial begin
@@ -867,6 +966,51 @@ module tb_tx_path;
               "random traffic: every ACK request sent or replaced, once");
         check(random_order_bad == 0 && random_last_bad == 0,
               "random traffic: request order kept, newest cumulative ACK sent");
+
+        // minimum-size ACKs at line rate on all four ports: 64 held behind one
+        // ticket and released together leave every port with the 12-byte gap
+        wait_cycles(3000);
+        wire_check_start;
+        t0 = ticket;
+        ticket = ticket + 1;
+        n = count_ack_sent;
+        for (i = 0; i < 64; i = i + 1)
+            issue_ack(i % 4, 16'd1400 + i, 1'b0, 32'hC000_0000 + i, t0 + 1);
+        report_done(t0, 1'b0);
+        wait_cycles(2500);
+        n = count_ack_sent - n;
+        $display("tb: line rate: %0d ACKs on the wires, largest gaps %0d %0d %0d %0d clocks, %0d bad",
+                 wire_frames, wire_gap_max[0], wire_gap_max[1], wire_gap_max[2], wire_gap_max[3], wire_bad);
+        check(wire_frames == 64 && n == 64 && wire_bad == 0 && wire_gap_max[0] == 12 && wire_gap_max[1] == 12 &&
+              wire_gap_max[2] == 12 && wire_gap_max[3] == 12,
+              "minimum-size ACKs at line rate on all four ports");
+
+        // back-pressure: host frames fill port 2 while ACKs and short frames go
+        // to every port, and each frame handed over leaves its wire once, in order
+        wire_check_start;
+        n = count_ack_sent;
+        k2 = count_host_sent;
+        fork
+            for (host_index = 0; host_index < 12; host_index = host_index + 1) begin
+                make_host_frame(host_index % 2 == 0 ? 2 : host_index % 4, 0, 5, 32'hC100_0000 + host_index,
+                                8'h18, host_index % 3 == 1 ? 6 : 900 + 50 * host_index, id);
+                send_host_frame(id, 1'b0, 16'd0);
+            end
+            for (i = 0; i < 48; i = i + 1) begin
+                issue_ack(i % 4, 16'd1500 + i, i % 5 == 0, 32'hC200_0000 + i, ticket[9:0]);
+                wait_cycles(i % 3);
+            end
+        join
+        wait_cycles(16000);
+        n = count_ack_sent - n;
+        k2 = count_host_sent - k2;
+        $display("tb: back-pressure: %0d handed, %0d on the wires, %0d ACKs and %0d host frames counted, %0d bad, %0d beats held",
+                 handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3], wire_frames, n, k2, wire_bad,
+                 held_beats);
+        check(held_beats > 300 && wire_frames == 60 && handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3] == 60 &&
+              wire_bad == 0 && n == 48 && k2 == 12 && ack_bad == 0 && host_bad == 0,
+              "back-pressure: every frame handed over leaves its port once");
+        wire_check = 1'b0;
 
         // core reset in mid-traffic, then a request in the first clock after it
         t0 = ticket;
