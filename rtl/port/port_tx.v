@@ -125,9 +125,12 @@ module port_tx (
         fr_ready <= !rst_core && !restart_core && !tx_reset_sync && settle <= 4'd1 &&
                     !header_due && !(accept && fr_last) && pause <= 2'd1 &&
                     {1'b0, word_count} + 10'd3 <= free_words;
+
     wire stored = word_count != MAX_WORDS;
-    wire [8:0]  words_now  = word_count + {8'd0, stored};
-    wire [11:0] word_bytes = {words_now, 3'b000};
+
+    // a length beyond the words given is cut to them when the header is written
+    wire [11:0] word_bytes    = {word_count, 3'b000};
+    wire [10:0] record_length = ({1'b0, frame_length} > word_bytes) ? word_bytes[10:0] : frame_length;
 
     // frame RAM write port
     reg        mem_wr_en;
@@ -158,7 +161,7 @@ module port_tx (
         end else if (header_due) begin
             mem_wr_en   <= 1'b1;
             mem_wr_addr <= write_start[8:0];
-            mem_wr_data <= {43'd0, cut_now, word_count, frame_length};
+            mem_wr_data <= {43'd0, cut_now, word_count, record_length};
             write_start <= write_start + 10'd1 + {1'b0, word_count};
             word_count  <= 9'd0;
             header_due  <= 1'b0;
@@ -173,7 +176,7 @@ module port_tx (
             end
             if (fr_last) begin
                 header_due   <= 1'b1;
-                frame_length <= ({1'b0, fr_bytes} > word_bytes) ? word_bytes[10:0] : fr_bytes;
+                frame_length <= fr_bytes;
             end
         end
     end
