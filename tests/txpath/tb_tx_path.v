@@ -985,15 +985,15 @@ module tb_tx_path;
               wire_gap_max[2] == 12 && wire_gap_max[3] == 12,
               "minimum-size ACKs at line rate on all four ports");
 
-        // back-pressure: host frames fill port 2 while ACKs and short frames go
-        // to every port, and each frame handed over leaves its wire once, in order
+        // back-pressure: host frames keep port 2's FIFO full while ACKs go to
+        // every port, and each frame handed over leaves its wire once, in order
         wire_check_start;
         n = count_ack_sent;
         k2 = count_host_sent;
         fork
             for (host_index = 0; host_index < 12; host_index = host_index + 1) begin
-                make_host_frame(host_index % 2 == 0 ? 2 : host_index % 4, 0, 5, 32'hC100_0000 + host_index,
-                                8'h18, host_index % 3 == 1 ? 6 : 900 + 50 * host_index, id);
+                make_host_frame(2, 0, 5, 32'hC100_0000 + host_index, 8'h18,
+                                host_index % 4 == 3 ? 6 : 1300 + 10 * host_index, id);
                 send_host_frame(id, 1'b0, 16'd0);
             end
             for (i = 0; i < 48; i = i + 1) begin
@@ -1001,13 +1001,13 @@ module tb_tx_path;
                 wait_cycles(i % 3);
             end
         join
-        wait_cycles(16000);
+        wait_cycles(8000);
         n = count_ack_sent - n;
         k2 = count_host_sent - k2;
         $display("tb: back-pressure: %0d handed, %0d on the wires, %0d ACKs and %0d host frames counted, %0d bad, %0d beats held",
                  handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3], wire_frames, n, k2, wire_bad,
                  held_beats);
-        check(held_beats > 300 && wire_frames == 60 && handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3] == 60 &&
+        check(held_beats > 3000 && wire_frames == 60 && handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3] == 60 &&
               wire_bad == 0 && n == 48 && k2 == 12 && ack_bad == 0 && host_bad == 0,
               "back-pressure: every frame handed over leaves its port once");
         wire_check = 1'b0;
