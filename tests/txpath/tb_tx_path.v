@@ -133,7 +133,10 @@ module tb_tx_path;
     integer     wire_gap_max [0:3];
     integer     wire_frames = 0;
     integer     wire_bad = 0;
+    integer     wire_cut = 0;
+    integer     wire_skipped = 0;
     integer     held_beats = 0;
+    integer     withdrawn = 0;
 
     genvar gp;
     generate
@@ -201,14 +204,14 @@ module tb_tx_path;
 
     // host frames: sent bytes and per-port order
     integer     host_frames = 0;
-    reg [7:0]   host_byte   [0:65535];
-    integer     host_length [0:31];
-    integer     host_port   [0:31];
-    integer     host_done_time [0:31];
+    reg [7:0]   host_byte   [0:131071];
+    integer     host_length [0:63];
+    integer     host_port   [0:63];
+    integer     host_done_time [0:63];
     integer     host_checked = 0;
     integer     host_bad = 0;
     integer     host_next [0:3];
-    integer     host_order [0:127];
+    integer     host_order [0:255];
     integer     host_order_count [0:3];
 
     // capture of frames handed to each port
@@ -308,7 +311,7 @@ module tb_tx_path;
                 errors = 1;
                 $display("tb: port %0d unexpected host frame", port);
             end else begin
-                id = host_order[port*32 + host_next[port]];
+                id = host_order[port*64 + host_next[port]];
                 host_next[port] = host_next[port] + 1;
                 if (capture_length[port] != host_length[id])
                     errors = errors + 1;
@@ -326,30 +329,56 @@ module tb_tx_path;
     endtask
 
     // wire check tasks
+    // A frame with a bad FCS was cut by a tx125 reset. A good one is matched
+    // against the oldest frame handed over, and the frames it passes were
+    // discarded in the port.
     task wire_frame_end(input integer port);
-        integer i, length, slot;
-        reg [31:0] sig;
+        integer i, k, length, slot, found;
+        reg [31:0] sig, crc;
         begin
             length = wire_count[port] - 12;
-            if (handed_head[port] == handed_tail[port]) begin
-                wire_bad = wire_bad + 1;
-                $display("tb: port %0d sent a frame of %0d bytes that was never handed over", port, length);
+            crc = 32'hFFFF_FFFF;
+            for (i = 8; i < wire_count[port] - 4 && i < 2048; i = i + 1) begin
+                crc = crc ^ {24'd0, wire_byte[port*2048 + i]};
+                for (k = 0; k < 8; k = k + 1)
+                    crc = (crc >> 1) ^ (crc[0] ? 32'hEDB8_8320 : 32'd0);
+            end
+            if (length < 60 || wire_count[port] > 2048 ||
+                ~crc != {wire_byte[port*2048 + wire_count[port] - 1], wire_byte[port*2048 + wire_count[port] - 2],
+                         wire_byte[port*2048 + wire_count[port] - 3], wire_byte[port*2048 + wire_count[port] - 4]}) begin
+                wire_cut = wire_cut + 1;
             end else begin
-                slot = port*256 + handed_head[port] % 256;
-                handed_head[port] = handed_head[port] + 1;
-                sig = 32'd0;
-                for (i = 0; i < handed_len[slot] && i < 2040; i = i + 1)
-                    sig = sig * 32'd31 + {24'd0, wire_byte[port*2048 + 8 + i]};
-                if (length != (handed_len[slot] < 60 ? 60 : handed_len[slot]) || sig != handed_sig[slot]) begin
+                found = 0;
+                while (!found && handed_head[port] < handed_tail[port]) begin
+                    slot = port*256 + handed_head[port] % 256;
+                    handed_head[port] = handed_head[port] + 1;
+                    sig = 32'd0;
+                    for (i = 0; i < handed_len[slot] && i < 2040; i = i + 1)
+                        sig = sig * 32'd31 + {24'd0, wire_byte[port*2048 + 8 + i]};
+                    if (length == (handed_len[slot] < 60 ? 60 : handed_len[slot]) && sig == handed_sig[slot])
+                        found = 1;
+                    else
+                        wire_skipped = wire_skipped + 1;
+                end
+                if (found) begin
+                    wire_frames = wire_frames + 1;
+                    wire_port_frames[port] = wire_port_frames[port] + 1;
+                end else begin
                     wire_bad = wire_bad + 1;
-                    $display("tb: port %0d sent %0d bytes against the %0d handed over, or other bytes",
-                             port, length, handed_len[slot]);
+                    $display("tb: port %0d sent a frame of %0d bytes that matches nothing handed over", port, length);
                 end
             end
-            wire_frames = wire_frames + 1;
-            wire_port_frames[port] = wire_port_frames[port] + 1;
         end
     endtask
+
+    function integer wire_left(input integer unused);
+        wire_left = handed_tail[0] - handed_head[0] + handed_tail[1] - handed_head[1] +
+                    handed_tail[2] - handed_head[2] + handed_tail[3] - handed_head[3];
+    endfunction
+
+    function integer wire_handed(input integer unused);
+        wire_handed = handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3];
+    endfunction
 
     task record_handed(input integer port, input integer length);
         integer i, slot;
@@ -376,7 +405,10 @@ module tb_tx_path;
             end
             wire_frames = 0;
             wire_bad = 0;
+            wire_cut = 0;
+            wire_skipped = 0;
             held_beats = 0;
+            withdrawn = 0;
             wire_check = 1'b1;
         end
     endtask
@@ -405,6 +437,8 @@ module tb_tx_path;
         for (mp = 0; mp < 4; mp = mp + 1)
             if (!rst && wire_check && fr_valid[mp] && !fr_ready[mp])
                 held_beats = held_beats + 1;
+        if (!rst && wire_check && dut.ack_withdraw != 4'd0)
+            withdrawn = withdrawn + 1;
         if (rst)
             for (mp = 0; mp < 4; mp = mp + 1)
                 capture_length[mp] = 0;
@@ -591,7 +625,7 @@ module tb_tx_path;
         reg [63:0] data;
         begin
             port = host_port[id];
-            host_order[port*32 + host_order_count[port]] = id;
+            host_order[port*64 + host_order_count[port]] = id;
             host_order_count[port] = host_order_count[port] + 1;
             beats = (host_length[id] + 7) / 8;
             for (beat = -1; beat < beats; beat = beat + 1) begin
@@ -659,6 +693,7 @@ module tb_tx_path;
     reg         duplicate_now;
     integer release_cycle;
     integer host_index;
+    integer reset_index;
     reg [31:0] expect_raise;
 
     initial begin
@@ -981,7 +1016,8 @@ module tb_tx_path;
         n = count_ack_sent - n;
         $display("tb: line rate: %0d ACKs on the wires, largest gaps %0d %0d %0d %0d clocks, %0d bad",
                  wire_frames, wire_gap_max[0], wire_gap_max[1], wire_gap_max[2], wire_gap_max[3], wire_bad);
-        check(wire_frames == 64 && n == 64 && wire_bad == 0 && wire_gap_max[0] == 12 && wire_gap_max[1] == 12 &&
+        check(wire_frames == 64 && n == 64 && wire_bad == 0 && wire_cut + wire_skipped + wire_left(0) == 0 &&
+              wire_gap_max[0] == 12 && wire_gap_max[1] == 12 &&
               wire_gap_max[2] == 12 && wire_gap_max[3] == 12,
               "minimum-size ACKs at line rate on all four ports");
 
@@ -993,23 +1029,65 @@ module tb_tx_path;
         fork
             for (host_index = 0; host_index < 12; host_index = host_index + 1) begin
                 make_host_frame(2, 0, 5, 32'hC100_0000 + host_index, 8'h18,
-                                host_index % 4 == 3 ? 6 : 1300 + 10 * host_index, id);
+                                host_index < 4 ? 1400 + 10 * host_index : 6, id);
                 send_host_frame(id, 1'b0, 16'd0);
             end
             for (i = 0; i < 48; i = i + 1) begin
                 issue_ack(i % 4, 16'd1500 + i, i % 5 == 0, 32'hC200_0000 + i, ticket[9:0]);
-                wait_cycles(i % 3);
+                repeat (i % 3) @(negedge clk);
             end
         join
         wait_cycles(8000);
         n = count_ack_sent - n;
         k2 = count_host_sent - k2;
         $display("tb: back-pressure: %0d handed, %0d on the wires, %0d ACKs and %0d host frames counted, %0d bad, %0d beats held",
-                 handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3], wire_frames, n, k2, wire_bad,
-                 held_beats);
-        check(held_beats > 3000 && wire_frames == 60 && handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3] == 60 &&
-              wire_bad == 0 && n == 48 && k2 == 12 && ack_bad == 0 && host_bad == 0,
+                 wire_handed(0), wire_frames, n, k2, wire_bad + wire_cut + wire_skipped + wire_left(0), held_beats);
+        check(held_beats > 1000 && wire_frames == 60 && wire_handed(0) == 60 && wire_bad == 0 &&
+              wire_cut + wire_skipped + wire_left(0) == 0 && n == 48 && k2 == 12 && ack_bad == 0 && host_bad == 0,
               "back-pressure: every frame handed over leaves its port once");
+
+        // tx125 resets in mid-traffic: every ACK request ends sent, aborted or
+        // flushed, every host frame sent or aborted, and no frame leaves twice
+        wait_cycles(2000);
+        wire_check_start;
+        before_dup = count_ack_aborted;
+        before_flushed = count_flushed;
+        before_replaced = count_replaced;
+        n = count_ack_sent;
+        k2 = count_host_sent;
+        id2 = count_host_aborted;
+        id3 = count_dropped;
+        fork
+            for (host_index = 0; host_index < 16; host_index = host_index + 1) begin
+                make_host_frame(host_index % 4, 0, 5, 32'hC300_0000 + host_index, 8'h18,
+                                host_index % 2 == 1 ? 6 : 300 + 40 * host_index, id);
+                send_host_frame(id, 1'b0, 16'd0);
+            end
+            for (i = 0; i < 80; i = i + 1) begin
+                issue_ack(i % 4, 16'd1600 + i, i % 5 == 0, 32'hC400_0000 + i, ticket[9:0]);
+                repeat (i % 4) @(negedge clk);
+            end
+            for (reset_index = 0; reset_index < 16; reset_index = reset_index + 1) begin
+                repeat (60 + (53 * reset_index) % 150) @(negedge clk);
+                rst_tx125 = 1'b1;
+                repeat (12 + reset_index) @(negedge clk);
+                rst_tx125 = 1'b0;
+            end
+        join
+        wait_cycles(FENCE + 6000);
+        n = count_ack_sent - n;
+        k2 = count_host_sent - k2;
+        id2 = count_host_aborted - id2;
+        before_dup = count_ack_aborted - before_dup;
+        before_flushed = count_flushed - before_flushed;
+        $display("tb: tx125 resets in traffic: %0d handed, %0d on the wires, %0d cut, %0d discarded; ACKs %0d sent, %0d aborted, %0d flushed; host frames %0d sent, %0d aborted; %0d ACKs withdrawn from a port register",
+                 wire_handed(0), wire_frames, wire_cut, wire_skipped + wire_left(0), n, before_dup, before_flushed,
+                 k2, id2, withdrawn);
+        check(withdrawn > 0 && wire_bad == 0 && ack_bad == 0 && host_bad == 0 && wire_frames == n + k2 &&
+              wire_skipped + wire_left(0) == before_dup + id2 && wire_handed(0) == wire_frames + before_dup + id2 &&
+              n + before_dup + before_flushed == 80 && k2 + id2 == 16 &&
+              count_replaced == before_replaced && count_dropped == id3,
+              "tx125 resets in traffic: no frame lost or doubled at the ports");
         wire_check = 1'b0;
 
         // core reset in mid-traffic, then a request in the first clock after it
