@@ -1316,6 +1316,60 @@ frame on the link would replace the host's newer value, the raise would be
 skipped, and the adapter's ACKs would carry a sequence number that the remote
 discards.
 
+Each port's transmit unit is placed beside its own bank, while ``tx_path``
+sits in the middle of the die, so a signal between them can take 3 to 4 ns of
+routing. We therefore take every signal that crosses from a flip-flop on the
+side that drives it, and only the receiving side puts it through logic. No
+path goes from one unit to the other and back within a clock. The levels in
+the table are LUT4 levels after ``synth_ecp5 -nowidelut``, counted by
+``tests/txpath/levels.py``.
+
+.. list-table:: Signals between ``tx_path`` and each ``port_tx``
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - Signal
+     - Driven by
+     - Leaves from
+     - Levels behind the crossing
+   * - ``fr_valid``, ``fr_data``, ``fr_last``, ``fr_bytes``
+     - ``tx_path``
+     - the port register
+     - 3, 2, 3 and 0 in ``port_tx``
+   * - ``fr_ready``
+     - ``port_tx``
+     - its own flop
+     - 8 in ``tx_path`` (the ACK builder's step)
+   * - ``frames_sent``, ``frames_aborted``
+     - ``port_tx``
+     - the count registers
+     - 8 in ``tx_path`` (the port account)
+   * - ``tx_reset``
+     - ``port_tx``
+     - a flop behind the synchronizer
+     - 8 in ``tx_path`` (the held-ACK store)
+
+The port register holds one beat with its last flag, its length and its kind
+(ACK, duplicate ACK or host frame). It loads from the host frame path or the
+ACK builder whenever it is empty or the port takes its beat, so a port still
+takes a beat every clock and frames keep their order. ``fr_ready`` is set
+from the values that the writer's settle count, header write, pause and room
+will have after the next edge, so it falls in the clock after a frame's last
+beat, as it did when it was combinational. The tx125 reset passes one flop
+more on its way to ``tx_reset`` than on its way to ``fr_ready``, so ready
+falls in the clock in which ``tx_reset`` rises.
+
+The cost is one core clock of latency on each frame and 80 flip-flops a port,
+320 in all. A minimum-size ACK still leaves every port with the 12-byte gap
+when all four ports are busy. A frame counts as handed to its port, in the
+port account and toward the limit of 8 ACKs, when the port takes its last
+beat. An ACK still in the register counts toward that limit, and a host frame
+there holds back the port's first TX_CREDIT. When a tx125 reset is seen, a
+host frame whose first beat is still in the register is sent after the reset,
+like one not yet handed over. An ACK in the same place is withdrawn and the
+builder drops the rest of it, so no ACK requested before the reset leaves
+after it. The builder offers no first beat while any port is in reset.
+
 
 Host queues and credits
 =======================

@@ -11,6 +11,10 @@ timeout 1200 yosys -q -l "$out/synth.log" \
     -p "read_verilog $root/rtl/txpath/*.v; synth_ecp5 -nowidelut -top tx_path -json $out/tx_path.json; stat" > /dev/null
 grep -E "^ +[0-9]+ +(LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF)$" "$out/synth.log"
 
+# the port_tx side leaves flip-flops, and the levels behind what comes back
+python3 "$root/tests/txpath/levels.py" "$out/tx_path.json" tx_path \
+    --registered fr_valid fr_data fr_last fr_bytes --input fr_ready port_frames_sent port_frames_aborted port_reset
+
 # a missed target makes nextpnr exit non-zero, and the figures are still in the log
 status=0
 timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
