@@ -92,12 +92,12 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | Unit | Clock (working / aim, MHz) | Reached (MHz) | LUT4 | EBR | Run |
 |---|---|---|---|---|---|
 | port_rx | rx 125 / 167, core 90 / 120 | 180.1 and 174.8, 154.3 and 152.5 | 1,385 | 4 | commit d3d9520 |
-| port_tx | tx125 125 / 167, core 90 / 120 | 189.0 and 185.4, 150.4 and 150.9 | 934 | 2 | runs/txpath-size |
+| port_tx | tx125 125 / 167, core 90 / 120 | 181.4 and 178.7, 203.7 and 203.3 | 621 | 2 | runs/tx-crossing |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 125.5, 125.8, 123.8, 125.2 (seeds 1 to 4); 222.2, 184.9, 182.9, 192.1 | 7,860 | 0 | rtl/lookup/README.rst |
 | ctx_unit | core 90 / 120 | 89.1 and 88.0 | 12,504 | 129 | `tests/ctx/timing.sh 1 2` |
 | link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (129.2 in the core clock on seed 1 after the miss-path change, commit c84fa2d) | 2,062 | 11 | runs/link-units, runs/miss-lifetime |
 | link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 | 2,427 | 12 | runs/link-units |
-| tx_path | core 90 / 120 | 125.6 and 132.8 | 2,688 | 5 | runs/txpath-size |
+| tx_path | core 90 / 120 | 128.7 and 134.5 | 2,660 | 5 | runs/tx-crossing |
 | regs_stats | core 90 / 120 | 145.5 | 1,397 | 3 | `tests/core/timing.sh`, commit 3fd3677 |
 | ingress_arb | core 90 / 120 | 133.2 and 152.6 | not counted | 0 | `tests/core/timing.sh`, commit 1f9a33b |
 | frame_mover, queue_credits | core 90 / 120 | 169.5, 147.1 | 2,110, 2,098 | 0 | commit d3d9520 |
@@ -130,7 +130,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 15. A stash entry that waits for a later remove is tested only at unit level, and a walk after a remove can delay the next command by up to 32 displacements.
 16. A table snapshot at line rate is not confined to idle cycles: while it runs, lookups fall 1.6% behind and the mean hit latency rises from 1.22 to 1.66 us, because a lookup can wait behind a four-word snapshot read and a hit behind one snapshot segment on the link. The port FIFOs absorb the backlog and no frame is lost (runs/snapshot).
 17. The register block lacks the counts listed at the end of the Registers section of doc/interface.rst (ACKs sent, replaced and flushed, host frames apart, cache and link events). No CI scenario moves the stale-report counter.
-18. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine, not measured.
+18. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine. The transmit unit testbench shows 64 minimum-size ACKs released together leaving all four ports with the 12-byte gap, but the pop rate itself was not measured.
 19. Fetch IDs carry the miss entry in their low 6 bits and a 26-bit count above it, so they repeat after 2^26 fetches (11.3 s at line rate).
 20. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
 

@@ -1,0 +1,112 @@
+# Transmit side: registered crossing between tx_path and the ports
+
+Routed on seed 4 of commit 40a37df (runs/pnr-5), the worst core path went
+from port 2's transmit writer to tx_path in the middle of the die and back:
+
+```
+  ... transmit_port[2] room, header_due
+  routing   3.60  (103,35) -> (32,35)    port_tx[2] core side to tx_path's port account
+  routing   3.15  (32,35) -> (102,28)    and back (handed[2])
+  setup     0.29  transmit_port[2] frame_length LSR
+```
+
+`fr_ready` was a LUT of port_tx's writer state, tx_path's `fr_valid` and
+`fr_data` were multiplexers of the host frame path and the ACK builder, and
+port_tx's accept logic used both. Every signal between the two units now
+leaves a flip-flop. tx_path has a one-beat port register per port (valid,
+data, last, length and kind), and port_tx's `fr_ready` is a flop set from the
+next values of its settle count, header write, pause and room, one clock
+ahead, with one more flop on `tx_reset` so that both move in the same clock.
+The specification's Transmit frames section gives the rules, including an
+ACK whose first beat waits in the register when a tx125 reset is seen.
+
+On the tx125 side of port_tx the routed worst path (seed 2 of 40a37df) was
+rst_tx125 and 7 LUT levels into `mem_rd_addr`'s clock enable. The read
+address is now loaded every clock from the state, and the read enable is set
+outside the state machine's block. Its first version inside the block gave
+the read enable's reset input 7 levels and port_tx fell to 164.74 and 167.73
+MHz at tx125 (commit 2693588), which the flat form fixed.
+
+## Figures
+
+Out-of-context runs, seeds 1 and 2 side by side. port_tx with
+`tests/port/timing.sh port_tx SEED` (plain `synth_ecp5`, targets 167 MHz
+tx125 and 120 MHz core), tx_path with `tests/txpath/timing.sh SEED`
+(`synth_ecp5 -nowidelut`, target 120 MHz).
+
+| Unit | Commit | tx125 seed 1 | tx125 seed 2 | core seed 1 | core seed 2 | LUT4 | PFUMX | CCU2C | FF |
+|---|---|---|---|---|---|---|---|---|---|
+| port_tx | 9233704 | 189.04 | 185.39 | 150.35 | 150.88 | 605 | 41 | 124 | 839 |
+| port_tx | 0fd8ad8 | 181.36 | 178.67 | 203.71 | 203.29 | 621 | 57 | 120 | 840 |
+| tx_path | 9233704 | | | 132.82 | 125.60 | 2,688 | | 481 | 2,087 |
+| tx_path | 2693588 | | | 128.67 | 134.52 | 2,660 | | 481 | 2,407 |
+
+tx_path has not changed since 2693588. With `synth_ecp5 -nowidelut`, as the
+whole design is built, port_tx goes from 604 to 612 LUT4, 124 to 120 CCU2C
+and 839 to 840 FF, so the transmit side as a whole (tx_path and four port_tx)
+gains 324 flip-flops, of which 320 are the port registers, and 4 LUT4, and
+loses 16 CCU2C.
+
+port_tx's core clock now ends in its own writer (word_count into
+`fr_ready`, 4.91 ns on seed 1) instead of in the clamp of `fr_bytes` into
+`frame_length` (6.65 ns). Its tx125 clock is still bounded by the block RAM's
+4.26 ns clock-to-output, now through one LUT into `skip_record`:
+
+```
+  clk-to-q  4.26  4.26 Source frame_ram.mem.0.0.DOB2
+  setup     0.00  5.51 Source skip_record_TRELLIS_FF_Q.DI
+```
+
+tx_path's worst paths stay inside the held-ACK store (pop_turn into
+list_purge on seed 1, retire_pointer into decided_flush on seed 2).
+
+An out-of-context run cannot place a port far from tx_path, so the crossing
+is judged by its levels instead. `tests/txpath/levels.py` counts LUT4 levels
+in the `-nowidelut` netlists, and `tests/txpath/timing.sh` now fails when a
+signal to the ports has logic after its flop. On the netlist of 9233704 it
+fails with `fr_valid: 3 levels from host_port[1]`, `fr_data: 4 levels from
+builder.held_frame[127]`, `fr_last: 3 levels` and `fr_bytes: 2 levels`.
+
+| Crossing | Levels before the crossing, 9233704 | After | Levels behind it, 9233704 | After |
+|---|---|---|---|---|
+| tx_path to port_tx: fr_valid, fr_data, fr_last, fr_bytes | 3, 4, 3, 2 | 0 | 3, 1, 2, 4 (fr_bytes into frame_length) | 3, 2, 3, 0 |
+| port_tx to tx_path: fr_ready | 3 (from settle) | 0 | 7 | 8 |
+| frames_sent, frames_aborted | 0 | 0 | 8 | 8 |
+| tx_reset | 0 | 0 | 7 | 8 |
+
+Before, fr_ready's 3 levels in port_tx and tx_path's levels in front of
+fr_valid met in one path, which is the one routed above. With both sides
+registered, a crossing is one routing hop and at most 8 levels of the
+receiver's logic.
+
+## Checks
+
+`tests/txpath/run.sh` passes 59 of 59 at bfb546e (53 before), `tests/port/run.sh`
+27 of 27, `flow/lint.sh` is clean, and `JOBS=2 tests/top/run.sh` of 2500ec2
+gives 44 passed, 0 failed, with the 7 listed misses as XFAIL. reset_tx125,
+tx_abort_counts, transmit_ack_seq, dup_acks_host_frame and lone_segment_ack
+pass. The reply-time cases give 9.60 us (reply_time, damaged copy 11.67 us),
+9.67 us (hit_behind_exception) and 9.63 us (hit_during_flush) to the first
+transmission, the same as at commit 443d2fb.
+
+The three new txpath cases check the wire of every port_tx against what
+was handed over: 64 minimum-size ACKs released together leave all four
+ports with the 12-byte gap, host frames that keep port 2's FIFO full beside
+48 ACKs leave each frame once in order (about 1,800 beat-clocks held), and
+with sixteen tx125 resets in that traffic every ACK request ends sent,
+aborted or flushed, every host frame sent or aborted, and no frame leaves
+twice. The last case failed on a copy of tx_path that does not clear its port
+register when it withdraws an ACK: the first beat went to port 1 after the
+reset and joined the next host frame (`port 1 host frame with 58 byte
+errors`). A copy of port_tx whose fr_ready missed the header write after a
+last beat fails all seven port_tx cases, but passes in tx_path, which never
+offers a new frame in the clock after a last beat.
+
+## Not checked
+
+The crossing has not been placed and routed in the whole design. A copy of
+tx_path that counted a frame as handed without the port's ready, and one that
+never marked a frame begun, both passed every case, because a port seldom
+holds a frame's last beat and the cases withdraw only one ACK (a true first
+beat). The path from a port's `fr_ready` through the host frame path to
+`dn_txf_ready` (7 levels in tx_path) still reaches link_rx within a clock.
