@@ -216,13 +216,41 @@ module tx_path #(
     wire [1:0]  host_port;
     wire [3:0]  host_active;
 
+    // The TX_FRAME stream passes a skid register, so that dn_txf_ready is a
+    // flop and a port's fr_ready never reaches link_rx within a clock.
+    reg         txf_open;
+    reg         skid_valid;
+    reg  [63:0] skid_data;
+    reg         skid_last;
+    wire        txf_ready;
+    wire        txf_valid = skid_valid || (dn_txf_valid && txf_open);
+    wire [63:0] txf_data  = skid_valid ? skid_data : dn_txf_data;
+    wire        txf_last  = skid_valid ? skid_last : dn_txf_last;
+    wire        skid_next = skid_valid ? !txf_ready : dn_txf_valid && txf_open && !txf_ready;
+
+    assign dn_txf_ready = txf_open;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            txf_open   <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            txf_open   <= !skid_next;
+            skid_valid <= skid_next;
+        end
+        if (!skid_valid) begin
+            skid_data <= dn_txf_data;
+            skid_last <= dn_txf_last;
+        end
+    end
+
     tx_host_frame host_frame (
         .clk                (clk),
         .rst                (rst),
-        .in_valid           (dn_txf_valid),
-        .in_ready           (dn_txf_ready),
-        .in_data            (dn_txf_data),
-        .in_last            (dn_txf_last),
+        .in_valid           (txf_valid),
+        .in_ready           (txf_ready),
+        .in_data            (txf_data),
+        .in_last            (txf_last),
         .start_open         (host_open),
         .out_valid          (host_valid),
         .out_ready          (host_ready),
