@@ -1347,7 +1347,7 @@ the table are LUT4 levels after ``synth_ecp5 -nowidelut``, counted by
    * - ``tx_reset``
      - ``port_tx``
      - a flop behind the synchronizer
-     - 8 in ``tx_path`` (the held-ACK store)
+     - 7 or 8 in ``tx_path`` (the held-ACK store)
 
 The port register holds one beat with its last flag, its length and its kind
 (ACK, duplicate ACK or host frame). It loads from the host frame path or the
@@ -1357,10 +1357,12 @@ from the values that the writer's settle count, header write, pause and room
 will have after the next edge, so it falls in the clock after a frame's last
 beat, as it did when it was combinational. The tx125 reset passes one flop
 more on its way to ``tx_reset`` than on its way to ``fr_ready``, so ready
-falls in the clock in which ``tx_reset`` rises.
+falls in the clock in which ``tx_reset`` rises. The TX_FRAME stream from
+``link_rx`` passes a skid register in the same way, so ``dn_txf_ready`` is a
+flop and a port's ``fr_ready`` never reaches ``link_rx`` within a clock.
 
-The cost is one core clock of latency on each frame and 80 flip-flops a port,
-320 in all. A minimum-size ACK still leaves every port with the 12-byte gap
+The cost is one core clock of latency on each frame, 80 flip-flops for each
+port register and 66 for the skid register, 386 in all. A minimum-size ACK still leaves every port with the 12-byte gap
 when all four ports are busy. A frame counts as handed to its port, in the
 port account and toward the limit of 8 ACKs, when the port takes its last
 beat. An ACK still in the register counts toward that limit, and a host frame

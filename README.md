@@ -97,7 +97,7 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | ctx_unit | core 90 / 120 | 89.1 and 88.0 | 12,504 | 129 | `tests/ctx/timing.sh 1 2` |
 | link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (129.2 in the core clock on seed 1 after the miss-path change, commit c84fa2d) | 2,062 | 11 | runs/link-units, runs/miss-lifetime |
 | link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 | 2,427 | 12 | runs/link-units |
-| tx_path | core 90 / 120 | 128.7 and 134.5 | 2,660 | 5 | runs/tx-crossing |
+| tx_path | core 90 / 120 | 129.3 and 129.0 | 2,733 | 5 | runs/tx-crossing |
 | regs_stats | core 90 / 120 | 145.5 | 1,397 | 3 | `tests/core/timing.sh`, commit 3fd3677 |
 | ingress_arb | core 90 / 120 | 133.2 and 152.6 | not counted | 0 | `tests/core/timing.sh`, commit 1f9a33b |
 | frame_mover, queue_credits | core 90 / 120 | 169.5, 147.1 | 2,110, 2,098 | 0 | commit d3d9520 |

@@ -10,22 +10,25 @@ from port 2's transmit writer to tx_path in the middle of the die and back:
   setup     0.29  transmit_port[2] frame_length LSR
 ```
 
-`fr_ready` was a LUT of port_tx's writer state, tx_path's `fr_valid` and
+`fr_ready` was a LUT of port_tx's writer state. tx_path's `fr_valid` and
 `fr_data` were multiplexers of the host frame path and the ACK builder, and
 port_tx's accept logic used both. Every signal between the two units now
 leaves a flip-flop. tx_path has a one-beat port register per port (valid,
-data, last, length and kind), and port_tx's `fr_ready` is a flop set from the
-next values of its settle count, header write, pause and room, one clock
-ahead, with one more flop on `tx_reset` so that both move in the same clock.
-The specification's Transmit frames section gives the rules, including an
-ACK whose first beat waits in the register when a tx125 reset is seen.
+data, last, length and kind). port_tx's `fr_ready` is a flop set one clock
+ahead from the next values of its settle count, header write, pause and room,
+with one more flop on `tx_reset` so that both move in the same clock. The
+same `fr_ready` also reached link_rx through the host frame path and
+`dn_txf_ready` (7 levels in tx_path), so the TX_FRAME stream now passes a
+skid register and `dn_txf_ready` is a flop. The specification's Transmit
+frames section gives the rules, including an ACK whose first beat waits in
+the register when a tx125 reset is seen.
 
 On the tx125 side of port_tx the routed worst path (seed 2 of 40a37df) was
 rst_tx125 and 7 LUT levels into `mem_rd_addr`'s clock enable. The read
 address is now loaded every clock from the state, and the read enable is set
-outside the state machine's block. Its first version inside the block gave
-the read enable's reset input 7 levels and port_tx fell to 164.74 and 167.73
-MHz at tx125 (commit 2693588), which the flat form fixed.
+outside the state machine's block (4 levels). The first version left the read
+enable inside the block, where its reset input took 7 levels, and port_tx
+fell to 164.74 and 167.73 MHz at tx125 (commit 2693588).
 
 ## Figures
 
@@ -39,26 +42,28 @@ tx125 and 120 MHz core), tx_path with `tests/txpath/timing.sh SEED`
 | port_tx | 9233704 | 189.04 | 185.39 | 150.35 | 150.88 | 605 | 41 | 124 | 839 |
 | port_tx | 0fd8ad8 | 181.36 | 178.67 | 203.71 | 203.29 | 621 | 57 | 120 | 840 |
 | tx_path | 9233704 | | | 132.82 | 125.60 | 2,688 | | 481 | 2,087 |
-| tx_path | 2693588 | | | 128.67 | 134.52 | 2,660 | | 481 | 2,407 |
+| tx_path | 2693588 (port registers) | | | 128.67 | 134.52 | 2,660 | | 481 | 2,407 |
+| tx_path | b8930d0 (and skid register) | | | 129.30 | 129.02 | 2,733 | | 481 | 2,474 |
 
-tx_path has not changed since 2693588. With `synth_ecp5 -nowidelut`, as the
+port_tx has not changed since 0fd8ad8. With `synth_ecp5 -nowidelut`, as the
 whole design is built, port_tx goes from 604 to 612 LUT4, 124 to 120 CCU2C
-and 839 to 840 FF, so the transmit side as a whole (tx_path and four port_tx)
-gains 324 flip-flops, of which 320 are the port registers, and 4 LUT4, and
-loses 16 CCU2C.
+and 839 to 840 FF. The transmit side as a whole (tx_path and four port_tx)
+thus gains 391 flip-flops (320 in the port registers, 66 in the skid
+register) and 77 LUT4, and loses 16 CCU2C.
 
 port_tx's core clock now ends in its own writer (word_count into
 `fr_ready`, 4.91 ns on seed 1) instead of in the clamp of `fr_bytes` into
-`frame_length` (6.65 ns). Its tx125 clock is still bounded by the block RAM's
-4.26 ns clock-to-output, now through one LUT into `skip_record`:
+`frame_length` (6.65 ns), and the clamp moved to the header write. Its tx125
+clock is still bounded by the block RAM's 4.26 ns clock-to-output, now
+through one LUT into `skip_record`:
 
 ```
   clk-to-q  4.26  4.26 Source frame_ram.mem.0.0.DOB2
   setup     0.00  5.51 Source skip_record_TRELLIS_FF_Q.DI
 ```
 
-tx_path's worst paths stay inside the held-ACK store (pop_turn into
-list_purge on seed 1, retire_pointer into decided_flush on seed 2).
+tx_path's worst paths stay inside the held-ACK store (flush_free_stored into
+held_purge and into itself at b8930d0, 7.73 and 7.75 ns).
 
 An out-of-context run cannot place a port far from tx_path, so the crossing
 is judged by its levels instead. `tests/txpath/levels.py` counts LUT4 levels
@@ -67,46 +72,56 @@ signal to the ports has logic after its flop. On the netlist of 9233704 it
 fails with `fr_valid: 3 levels from host_port[1]`, `fr_data: 4 levels from
 builder.held_frame[127]`, `fr_last: 3 levels` and `fr_bytes: 2 levels`.
 
-| Crossing | Levels before the crossing, 9233704 | After | Levels behind it, 9233704 | After |
+| Crossing | Levels in front, 9233704 | Now | Levels behind, 9233704 | Now |
 |---|---|---|---|---|
-| tx_path to port_tx: fr_valid, fr_data, fr_last, fr_bytes | 3, 4, 3, 2 | 0 | 3, 1, 2, 4 (fr_bytes into frame_length) | 3, 2, 3, 0 |
-| port_tx to tx_path: fr_ready | 3 (from settle) | 0 | 7 | 8 |
+| tx_path to port_tx: fr_valid, fr_data, fr_last, fr_bytes | 3, 4, 3, 2 | 0 | 3, 1, 2, 4 | 3, 2, 3, 0 |
+| port_tx to tx_path: fr_ready | 3 | 0 | 7 | 8 |
 | frames_sent, frames_aborted | 0 | 0 | 8 | 8 |
-| tx_reset | 0 | 0 | 7 | 8 |
+| tx_reset | 0 | 0 | 7 | 7 or 8 |
+| tx_path to link_rx: dn_txf_ready | 7, fr_ready among its inputs | 0 | | |
 
 Before, fr_ready's 3 levels in port_tx and tx_path's levels in front of
-fr_valid met in one path, which is the one routed above. With both sides
-registered, a crossing is one routing hop and at most 8 levels of the
-receiver's logic.
+fr_valid met in one path, the one routed above. Now a crossing is one routing
+hop and at most 8 levels of the receiver's logic.
 
 ## Checks
 
-`tests/txpath/run.sh` passes 59 of 59 at bfb546e (53 before), `tests/port/run.sh`
-27 of 27, `flow/lint.sh` is clean, and `JOBS=2 tests/top/run.sh` of 2500ec2
-gives 44 passed, 0 failed, with the 7 listed misses as XFAIL. reset_tx125,
-tx_abort_counts, transmit_ack_seq, dup_acks_host_frame and lone_segment_ack
-pass. The reply-time cases give 9.60 us (reply_time, damaged copy 11.67 us),
-9.67 us (hit_behind_exception) and 9.63 us (hit_during_flush) to the first
-transmission, the same as at commit 443d2fb.
+`tests/txpath/run.sh` passes 59 of 59 at b8930d0 (53 before),
+`tests/port/run.sh` 27 of 27, and `flow/lint.sh` is clean. `JOBS=2
+tests/top/run.sh` of b8930d0 gives 44 passed, 0 failed, with the 7 listed
+misses as XFAIL, and the reply-time cases give 9.60 us (reply_time, damaged
+copy 11.67 us), 9.67 us (hit_behind_exception) and 9.63 us
+(hit_during_flush) to the first transmission, the same as at commit 443d2fb.
+We also ran the transmit scenarios on a build of 9233704. reset_tx125,
+tx_abort_counts, dup_acks_host_frame, lone_segment_ack and two_ports print
+the same lines on both. transmit_ack_seq passes on both, but port 2 sends 10
+frames instead of 11, because its ACK with acknowledgement 168094450 is still
+queued when the newer cumulative ACK 168094592 of the same connection is
+released, and is replaced (`TB_TX_TRACE=1`):
+
+```
+9233704  150.998 us ACK ack 168094308, 151.670 us ack 168094450, 152.342 us ack 168094592
+b8930d0  151.078 us ACK ack 168094308, 151.750 us ack 168094592
+```
 
 The three new txpath cases check the wire of every port_tx against what
-was handed over: 64 minimum-size ACKs released together leave all four
-ports with the 12-byte gap, host frames that keep port 2's FIFO full beside
-48 ACKs leave each frame once in order (about 1,800 beat-clocks held), and
-with sixteen tx125 resets in that traffic every ACK request ends sent,
-aborted or flushed, every host frame sent or aborted, and no frame leaves
-twice. The last case failed on a copy of tx_path that does not clear its port
-register when it withdraws an ACK: the first beat went to port 1 after the
-reset and joined the next host frame (`port 1 host frame with 58 byte
+was handed over. In the first, 64 minimum-size ACKs released together leave
+all four ports with the 12-byte gap. In the second, host frames keep port 2's
+FIFO full beside 48 ACKs, and each frame leaves once and in order (about
+1,800 clocks with a beat held in a port register). In the third, sixteen
+tx125 resets fall in that traffic, and every ACK request must end sent,
+aborted or flushed, every host frame sent or aborted, with no frame leaving
+twice. The third case failed on a copy of tx_path that does not clear its
+port register when it withdraws an ACK. The first beat went to port 1 after
+the reset and joined the next host frame (`port 1 host frame with 58 byte
 errors`). A copy of port_tx whose fr_ready missed the header write after a
 last beat fails all seven port_tx cases, but passes in tx_path, which never
 offers a new frame in the clock after a last beat.
 
 ## Not checked
 
-The crossing has not been placed and routed in the whole design. A copy of
-tx_path that counted a frame as handed without the port's ready, and one that
-never marked a frame begun, both passed every case, because a port seldom
-holds a frame's last beat and the cases withdraw only one ACK (a true first
-beat). The path from a port's `fr_ready` through the host frame path to
-`dn_txf_ready` (7 levels in tx_path) still reaches link_rx within a clock.
+The crossing has not been placed and routed in the whole design. Two copies
+of tx_path passed every case: one that counted a frame as handed without the
+port's ready, and one that never marked a frame begun. A port seldom holds a
+frame's last beat, and the reset case withdraws only one ACK, a true first
+beat.
