@@ -10,7 +10,8 @@ module tb_tx_path;
     reg clk = 1'b0;
     reg clk_tx125 = 1'b0;
     always #5.5 clk = ~clk;
-    always #4.0 clk_tx125 = ~clk_tx125;
+    reg tx125_running = 1'b1;
+    always #4.0 if (tx125_running) clk_tx125 = ~clk_tx125;
 
     reg rst = 1'b1;
     reg rst_tx125 = 1'b1;
@@ -332,7 +333,7 @@ module tb_tx_path;
     // A frame with a bad FCS was cut by a tx125 reset. A good one is matched
     // against the oldest frame handed over, and the frames it passes were
     // discarded in the port.
-    task wire_frame_end(input integer port);
+    task automatic wire_frame_end(input integer port);
         integer i, k, length, slot, found;
         reg [31:0] sig, crc;
         begin
@@ -694,6 +695,7 @@ module tb_tx_path;
     integer release_cycle;
     integer host_index;
     integer reset_index;
+    reg     held_last_port, held_ack_port;
     reg [31:0] expect_raise;
 
     initial begin
@@ -1088,7 +1090,69 @@ module tb_tx_path;
               n + before_dup + before_flushed == 80 && k2 + id2 == 16 &&
               count_replaced == before_replaced && count_dropped == id3,
               "tx125 resets in traffic: no frame lost or doubled at the ports");
+
+        // With the tx125 clock stopped no FIFO drains. Port 2 takes three host
+        // frames and then holds the fifth beat of an ACK, port 1 two host frames
+        // and then holds the last beat of a third. The clock starts again and a
+        // tx125 reset comes while both beats still wait in the port registers.
+        wait_cycles(3000);
+        wire_check_start;
+        before_dup = count_ack_aborted;
+        before_flushed = count_flushed;
+        n = count_ack_sent;
+        k2 = count_host_sent;
+        id2 = count_host_aborted;
+        tx125_running = 1'b0;
+        fork
+            begin
+                for (host_index = 0; host_index < 3; host_index = host_index + 1) begin
+                    make_host_frame(2, 0, 5, 32'hC500_0000 + host_index, 8'h18, host_index < 2 ? 1458 : 946, id);
+                    send_host_frame(id, 1'b0, 16'd0);
+                end
+                issue_ack(2'd2, 16'd1700, 1'b0, 32'hC600_0000, ticket[9:0]);
+                for (host_index = 0; host_index < 3; host_index = host_index + 1) begin
+                    make_host_frame(1, 0, 5, 32'hC700_0000 + host_index, 8'h18, host_index < 2 ? 1458 : 1002, id);
+                    send_host_frame(id, 1'b0, 16'd0);
+                end
+            end
+            begin
+                wait_cycles(1500);
+                #2;
+                held_last_port = fr_valid[1] && fr_last[1] && !fr_ready[1];
+                held_ack_port = fr_valid[2] && !fr_last[2] && !fr_ready[2] && fr_bytes[22 +: 11] == 11'd60;
+                tx125_running = 1'b1;
+                wait_cycles(4);
+                rst_tx125 = 1'b1;
+                wait_cycles(40);
+                rst_tx125 = 1'b0;
+            end
+        join
+        wait_cycles(FENCE + 3000);
+        n = count_ack_sent - n;
+        k2 = count_host_sent - k2;
+        id2 = count_host_aborted - id2;
+        before_dup = count_ack_aborted - before_dup;
+        before_flushed = count_flushed - before_flushed;
+        $display("tb: clock stopped: last beat held %0d, ACK held in mid-frame %0d; %0d handed, %0d on the wires, %0d discarded; ACKs %0d sent, %0d aborted, %0d flushed; host frames %0d sent, %0d aborted",
+                 held_last_port, held_ack_port, wire_handed(0), wire_frames, wire_skipped + wire_left(0),
+                 n, before_dup, before_flushed, k2, id2);
+        check(held_last_port && held_ack_port && wire_bad == 0 && ack_bad == 0 && host_bad == 0 &&
+              wire_frames == n + k2 && wire_skipped + wire_left(0) == before_dup + id2 &&
+              wire_handed(0) == wire_frames + before_dup + id2 && n + before_dup + before_flushed == 1 &&
+              k2 + id2 == 6 && count_dropped == id3,
+              "beats held through a tx125 reset: none lost or doubled");
+        for (i = 0; i < 8; i = i + 1)
+            issue_ack(i % 4, 16'd1710 + i, 1'b0, 32'hC800_0000 + i, ticket[9:0]);
+        make_host_frame(1, 0, 5, 32'hC900_0000, 8'h18, 100, id);
+        send_host_frame(id, 1'b0, 16'd0);
+        wait_cycles(1500);
+        n = 0;
+        for (i = 0; i < 8; i = i + 1)
+            n = n + seen_ack(16'd1710 + i, 32'hC800_0000 + i);
+        check(n == 8 && wire_bad == 0 && host_bad == 0 && host_next[1] == host_order_count[1],
+              "frames flow after the held beats");
         wire_check = 1'b0;
+
 
         // core reset in mid-traffic, then a request in the first clock after it
         t0 = ticket;
