@@ -86,7 +86,7 @@ hop and at most 8 levels of the receiver's logic.
 
 ## Checks
 
-`tests/txpath/run.sh` passes 59 of 59 at b8930d0 (53 before),
+`tests/txpath/run.sh` passes 63 of 63 at 5130328 (53 before),
 `tests/port/run.sh` 27 of 27, and `flow/lint.sh` is clean. `JOBS=2
 tests/top/run.sh` of b8930d0 gives 44 passed, 0 failed, with the 7 listed
 misses as XFAIL, and the reply-time cases give 9.60 us (reply_time, damaged
@@ -104,24 +104,38 @@ released, and is replaced (`TB_TX_TRACE=1`):
 b8930d0  151.078 us ACK ack 168094308, 151.750 us ack 168094592
 ```
 
-The three new txpath cases check the wire of every port_tx against what
+The five new txpath cases check the wire of every port_tx against what
 was handed over. In the first, 64 minimum-size ACKs released together leave
 all four ports with the 12-byte gap. In the second, host frames keep port 2's
 FIFO full beside 48 ACKs, and each frame leaves once and in order (about
 1,800 clocks with a beat held in a port register). In the third, sixteen
 tx125 resets fall in that traffic, and every ACK request must end sent,
 aborted or flushed, every host frame sent or aborted, with no frame leaving
-twice. The third case failed on a copy of tx_path that does not clear its
-port register when it withdraws an ACK. The first beat went to port 1 after
-the reset and joined the next host frame (`port 1 host frame with 58 byte
-errors`). A copy of port_tx whose fr_ready missed the header write after a
-last beat fails all seven port_tx cases, but passes in tx_path, which never
-offers a new frame in the clock after a last beat.
+twice. In the fourth the tx125 clock is stopped, so that port 1 holds the last
+beat of a host frame and port 2 the fifth beat of an ACK in their port
+registers when a tx125 reset comes, and the fifth sends ACKs and a host frame
+afterwards.
+
+The new cases were seen to fail on three bad copies of tx_path. Each copy
+fails first in a new case, and the older cases that fail after it (host
+frames after a core reset, ACK statistics) run on the state it left. The
+second and third copies passed every case before the fourth was written.
+
+| Bad copy | First case to fail |
+|---|---|
+| the port register is not cleared when an ACK is withdrawn | tx125 resets in traffic (`port 1 host frame with 58 byte errors`) |
+| a frame is counted as handed without the port's ready | beats held through a tx125 reset |
+| a frame in mid-hand-over is never marked begun, so its ACK beat is withdrawn | frames flow after the held beats |
+
+A copy of port_tx whose fr_ready missed the header write after a last beat
+fails all seven port_tx cases, but passes in tx_path, which never offers a
+new frame in the clock after a last beat. While writing the fourth case we
+found that the wire check task was static and called by four ports in the
+same time step, which Icarus interleaves, so it is now automatic.
 
 ## Not checked
 
-The crossing has not been placed and routed in the whole design. Two copies
-of tx_path passed every case: one that counted a frame as handed without the
-port's ready, and one that never marked a frame begun. A port seldom holds a
-frame's last beat, and the reset case withdraws only one ACK, a true first
-beat.
+The crossing has not been placed and routed in the whole design, so the
+routing it saves is not measured. The withdrawal of an ACK's first beat is
+hit once in the reset case, and only with all four ports reset together,
+because the testbench has one tx125 reset.
