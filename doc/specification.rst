@@ -1358,15 +1358,16 @@ will have after the next edge, so it falls in the clock after a frame's last
 beat, as it did when it was combinational. The tx125 reset passes one flop
 more on its way to ``tx_reset`` than on its way to ``fr_ready``, so ready
 falls in the clock in which ``tx_reset`` rises. The TX_FRAME stream from
-``link_rx`` passes a skid register in the same way, so ``dn_txf_ready`` is a
-flop and a port's ``fr_ready`` never reaches ``link_rx`` within a clock.
+``link_rx`` passes a skid register, so ``dn_txf_ready`` is a flop too and a
+port's ``fr_ready`` never reaches ``link_rx`` within a clock.
 
-The cost is one core clock of latency on each frame, 80 flip-flops for each
-port register and 66 for the skid register, 386 in all. A minimum-size ACK still leaves every port with the 12-byte gap
-when all four ports are busy. A frame counts as handed to its port, in the
-port account and toward the limit of 8 ACKs, when the port takes its last
-beat. An ACK still in the register counts toward that limit, and a host frame
-there holds back the port's first TX_CREDIT. When a tx125 reset is seen, a
+The cost is one core clock of latency on each frame, 80 flip-flops in each
+port register and 67 in the skid register, 387 in all. A minimum-size ACK
+still leaves every port with the 12-byte gap when all four ports are busy.
+A frame counts as handed to its port, in the port account and toward the
+limit of 8 ACKs, when the port takes its last beat. An ACK still in the
+register counts toward that limit, and a host frame there holds back the
+port's first TX_CREDIT. When a tx125 reset is seen, a
 host frame whose first beat is still in the register is sent after the reset,
 like one not yet handed over. An ACK in the same place is withdrawn and the
 builder drops the rest of it, so no ACK requested before the reset leaves

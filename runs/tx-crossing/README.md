@@ -48,7 +48,7 @@ tx125 and 120 MHz core), tx_path with `tests/txpath/timing.sh SEED`
 port_tx has not changed since 0fd8ad8. With `synth_ecp5 -nowidelut`, as the
 whole design is built, port_tx goes from 604 to 612 LUT4, 124 to 120 CCU2C
 and 839 to 840 FF. The transmit side as a whole (tx_path and four port_tx)
-thus gains 391 flip-flops (320 in the port registers, 66 in the skid
+thus gains 391 flip-flops (320 in the port registers, 67 in the skid
 register) and 77 LUT4, and loses 16 CCU2C.
 
 port_tx's core clock now ends in its own writer (word_count into
