@@ -51,6 +51,14 @@ and 839 to 840 FF. The transmit side as a whole (tx_path and four port_tx)
 thus gains 391 flip-flops (320 in the port registers, 67 in the skid
 register) and 77 LUT4, and loses 16 CCU2C.
 
+The whole design, `flow/synth.sh` and `flow/pack.sh` (nextpnr
+`--pack-only`), built from 9233704 and from ab14f85:
+
+| Commit | LUT4 | CCU2C | FF | DP16KD | TRELLIS_COMB after packing | TRELLIS_FF after packing |
+|---|---|---|---|---|---|---|
+| 9233704 | 43,033 | 4,262 | 33,416 | 184 | 60,671 (72%) | 33,285 |
+| ab14f85 | 42,983 | 4,262 | 33,807 | 184 | 60,621 (72%) | 33,676 |
+
 port_tx's core clock now ends in its own writer (word_count into
 `fr_ready`, 4.91 ns on seed 1) instead of in the clamp of `fr_bytes` into
 `frame_length` (6.65 ns), and the clamp moved to the header write. Its tx125
