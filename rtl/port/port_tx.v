@@ -17,7 +17,7 @@ module port_tx (
     input  wire        clk_core,
     input  wire        rst_core,
     input  wire        fr_valid,
-    output wire        fr_ready,
+    output reg         fr_ready,
     input  wire [63:0] fr_data,
     input  wire        fr_last,
     input  wire [10:0] fr_bytes,
@@ -30,7 +30,6 @@ module port_tx (
 
     // core side: FIFO writer
     wire        restart_core;
-    wire        tx_reset_core;
     wire [9:0]  release_sync;
     wire [9:0]  release_binary;
     wire [31:0] sent_sync;
@@ -46,9 +45,17 @@ module port_tx (
         .clk (clk_core), .rst (1'b0), .in (restart_flag), .out (restart_core)
     );
 
+    wire tx_reset_sync;
+    reg  tx_reset_core;
+
     port_sync #(.WIDTH(1)) tx_reset_core_sync (
-        .clk (clk_core), .rst (1'b0), .in (rst_tx125), .out (tx_reset_core)
+        .clk (clk_core), .rst (1'b0), .in (rst_tx125), .out (tx_reset_sync)
     );
+
+    // One flop behind the synchronizer, because fr_ready is registered from
+    // tx_reset_sync and must fall in the clock that tx_reset rises.
+    always @(posedge clk_core)
+        tx_reset_core <= tx_reset_sync;
 
     assign tx_reset = tx_reset_core;
 
@@ -101,22 +108,29 @@ module port_tx (
     reg  [9:0]  write_gray;
 
     reg  [9:0]  free_words;
-    reg         room;
     reg  [1:0]  pause;
 
-    // Room is registered and asks for two more words, so it may lag a clock.
-    // After a header write the writer pauses until room follows write_start.
-    always @(posedge clk_core) begin
+    always @(posedge clk_core)
         free_words <= release_core + 10'd512 - write_start;
-        room       <= {1'b0, word_count} + 10'd3 <= free_words;
-    end
-
-    assign fr_ready = !rst_core && !tx_reset_core && settle == 4'd0 && !header_due && pause == 2'd0 && room;
 
     wire accept = fr_valid && fr_ready;
+
+    // fr_ready is a flop, so tx_path sees no logic of ours. It is set from the
+    // values that settle, header_due and pause take at the next edge. Room
+    // asks for two more words than the frame holds, because free_words lags
+    // a clock, and after a header write the pause lets it follow write_start.
+    // A word offered in the first clock of a core reset is dropped here and
+    // in tx_path alike.
+    always @(posedge clk_core)
+        fr_ready <= !rst_core && !restart_core && !tx_reset_sync && settle <= 4'd1 &&
+                    !header_due && !(accept && fr_last) && pause <= 2'd1 &&
+                    {1'b0, word_count} + 10'd3 <= free_words;
+
     wire stored = word_count != MAX_WORDS;
-    wire [8:0]  words_now  = word_count + {8'd0, stored};
-    wire [11:0] word_bytes = {words_now, 3'b000};
+
+    // a length beyond the words given is cut to them when the header is written
+    wire [11:0] word_bytes    = {word_count, 3'b000};
+    wire [10:0] record_length = ({1'b0, frame_length} > word_bytes) ? word_bytes[10:0] : frame_length;
 
     // frame RAM write port
     reg        mem_wr_en;
@@ -147,7 +161,7 @@ module port_tx (
         end else if (header_due) begin
             mem_wr_en   <= 1'b1;
             mem_wr_addr <= write_start[8:0];
-            mem_wr_data <= {43'd0, cut_now, word_count, frame_length};
+            mem_wr_data <= {43'd0, cut_now, word_count, record_length};
             write_start <= write_start + 10'd1 + {1'b0, word_count};
             word_count  <= 9'd0;
             header_due  <= 1'b0;
@@ -162,7 +176,7 @@ module port_tx (
             end
             if (fr_last) begin
                 header_due   <= 1'b1;
-                frame_length <= ({1'b0, fr_bytes} > word_bytes) ? word_bytes[10:0] : fr_bytes;
+                frame_length <= fr_bytes;
             end
         end
     end
@@ -303,11 +317,26 @@ module port_tx (
     end
 
     wire        transmitting  = state == T_PREAMBLE || state == T_DATA || state == T_PAD || state == T_FCS;
+
+    // The read address is loaded every clock from the state alone, and only
+    // mem_rd_en says when it is used. Both are kept out of the state machine's
+    // block, so rst_tx125 and its decisions do not reach an enable.
+    always @(posedge clk_tx125) begin
+        case (state)
+            T_DECIDE: mem_rd_addr <= read_point[8:0] + 9'd1;
+            T_DATA:   mem_rd_addr <= fetch_addr;
+            default:  mem_rd_addr <= read_point[8:0];
+        endcase
+
+        mem_rd_en <= (state == T_IDLE && record_waiting && !restart_tx) ||
+                     (state == T_DECIDE && !rst_tx125 && !skip_record) ||
+                     (state == T_DATA && lane == 3'd0 && !rst_tx125);
+    end
+
     wire [8:0]  header_words  = header[19:11];
     wire [10:0] header_length = header[10:0];
 
     always @(posedge clk_tx125) begin
-        mem_rd_en    <= 1'b0;
         fetch_issued <= 1'b0;
         next_load    <= fetch_issued;
 
@@ -338,11 +367,8 @@ module port_tx (
             end else begin
                 case (state)
                     T_IDLE:
-                        if (record_waiting) begin
-                            mem_rd_en   <= 1'b1;
-                            mem_rd_addr <= read_point[8:0];
-                            state       <= T_HEADER;
-                        end
+                        if (record_waiting)
+                            state <= T_HEADER;
 
                     // RAM read in flight
                     T_HEADER:
@@ -363,8 +389,6 @@ module port_tx (
                             phase      <= 3'd7;
                             state      <= T_GAP;
                         end else begin
-                            mem_rd_en    <= 1'b1;
-                            mem_rd_addr  <= read_point[8:0] + 9'd1;
                             fetch_addr   <= read_point[8:0] + 9'd2;
                             fetch_issued <= 1'b1;
                             phase        <= 3'd0;
@@ -388,8 +412,6 @@ module port_tx (
                         lane  <= lane + 3'd1;
                         if (lane == 3'd0) begin
                             shift        <= {8'd0, next_word[63:8]};
-                            mem_rd_en    <= 1'b1;
-                            mem_rd_addr  <= fetch_addr;
                             fetch_addr   <= fetch_addr + 9'd1;
                             fetch_issued <= 1'b1;
                         end else begin

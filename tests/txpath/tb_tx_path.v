@@ -10,7 +10,8 @@ module tb_tx_path;
     reg clk = 1'b0;
     reg clk_tx125 = 1'b0;
     always #5.5 clk = ~clk;
-    always #4.0 clk_tx125 = ~clk_tx125;
+    reg tx125_running = 1'b1;
+    always #4.0 if (tx125_running) clk_tx125 = ~clk_tx125;
 
     reg rst = 1'b1;
     reg rst_tx125 = 1'b1;
@@ -121,6 +122,23 @@ module tb_tx_path;
         .stat_host_aborted (stat_host_aborted), .stat_raise_skipped (stat_raise_skipped)
     );
 
+    // wire check: every frame handed to a port leaves on its GMII once, in order
+    reg         wire_check = 1'b0;
+    reg  [31:0] handed_sig  [0:1023];
+    integer     handed_len  [0:1023];
+    integer     handed_head [0:3];
+    integer     handed_tail [0:3];
+    reg  [7:0]  wire_byte   [0:8191];
+    integer     wire_count  [0:3];
+    integer     wire_port_frames [0:3];
+    integer     wire_gap_max [0:3];
+    integer     wire_frames = 0;
+    integer     wire_bad = 0;
+    integer     wire_cut = 0;
+    integer     wire_skipped = 0;
+    integer     held_beats = 0;
+    integer     withdrawn = 0;
+
     genvar gp;
     generate
         for (gp = 0; gp < 4; gp = gp + 1) begin : ports
@@ -135,6 +153,29 @@ module tb_tx_path;
                 .frames_sent (frames_sent[32*gp +: 32]), .frames_aborted (frames_aborted[32*gp +: 32]),
                 .tx_reset (port_reset[gp])
             );
+
+            // GMII side, sampled away from the edge that moves it
+            reg     wire_open = 1'b0;
+            integer wire_idle = 0;
+            always @(negedge clk_tx125) begin
+                if (tx_en && (wire_open || wire_check)) begin
+                    if (!wire_open) begin
+                        wire_count[gp] = 0;
+                        if (wire_port_frames[gp] > 0 && wire_idle > wire_gap_max[gp])
+                            wire_gap_max[gp] = wire_idle;
+                    end
+                    wire_open = 1'b1;
+                    if (wire_count[gp] < 2048)
+                        wire_byte[gp*2048 + wire_count[gp]] = tx_data;
+                    wire_count[gp] = wire_count[gp] + 1;
+                    wire_idle = 0;
+                end else begin
+                    if (wire_open)
+                        wire_frame_end(gp);
+                    wire_open = 1'b0;
+                    wire_idle = wire_idle + 1;
+                end
+            end
         end
     endgenerate
 
@@ -164,14 +205,14 @@ module tb_tx_path;
 
     // host frames: sent bytes and per-port order
     integer     host_frames = 0;
-    reg [7:0]   host_byte   [0:65535];
-    integer     host_length [0:31];
-    integer     host_port   [0:31];
-    integer     host_done_time [0:31];
+    reg [7:0]   host_byte   [0:131071];
+    integer     host_length [0:63];
+    integer     host_port   [0:63];
+    integer     host_done_time [0:63];
     integer     host_checked = 0;
     integer     host_bad = 0;
     integer     host_next [0:3];
-    integer     host_order [0:127];
+    integer     host_order [0:255];
     integer     host_order_count [0:3];
 
     // capture of frames handed to each port
@@ -271,7 +312,7 @@ module tb_tx_path;
                 errors = 1;
                 $display("tb: port %0d unexpected host frame", port);
             end else begin
-                id = host_order[port*32 + host_next[port]];
+                id = host_order[port*64 + host_next[port]];
                 host_next[port] = host_next[port] + 1;
                 if (capture_length[port] != host_length[id])
                     errors = errors + 1;
@@ -288,6 +329,91 @@ module tb_tx_path;
         end
     endtask
 
+    // wire check tasks
+    // A frame with a bad FCS was cut by a tx125 reset. A good one is matched
+    // against the oldest frame handed over, and the frames it passes were
+    // discarded in the port.
+    task automatic wire_frame_end(input integer port);
+        integer i, k, length, slot, found;
+        reg [31:0] sig, crc;
+        begin
+            length = wire_count[port] - 12;
+            crc = 32'hFFFF_FFFF;
+            for (i = 8; i < wire_count[port] - 4 && i < 2048; i = i + 1) begin
+                crc = crc ^ {24'd0, wire_byte[port*2048 + i]};
+                for (k = 0; k < 8; k = k + 1)
+                    crc = (crc >> 1) ^ (crc[0] ? 32'hEDB8_8320 : 32'd0);
+            end
+            if (length < 60 || wire_count[port] > 2048 ||
+                ~crc != {wire_byte[port*2048 + wire_count[port] - 1], wire_byte[port*2048 + wire_count[port] - 2],
+                         wire_byte[port*2048 + wire_count[port] - 3], wire_byte[port*2048 + wire_count[port] - 4]}) begin
+                wire_cut = wire_cut + 1;
+            end else begin
+                found = 0;
+                while (!found && handed_head[port] < handed_tail[port]) begin
+                    slot = port*256 + handed_head[port] % 256;
+                    handed_head[port] = handed_head[port] + 1;
+                    sig = 32'd0;
+                    for (i = 0; i < handed_len[slot] && i < 2040; i = i + 1)
+                        sig = sig * 32'd31 + {24'd0, wire_byte[port*2048 + 8 + i]};
+                    if (length == (handed_len[slot] < 60 ? 60 : handed_len[slot]) && sig == handed_sig[slot])
+                        found = 1;
+                    else
+                        wire_skipped = wire_skipped + 1;
+                end
+                if (found) begin
+                    wire_frames = wire_frames + 1;
+                    wire_port_frames[port] = wire_port_frames[port] + 1;
+                end else begin
+                    wire_bad = wire_bad + 1;
+                    $display("tb: port %0d sent a frame of %0d bytes that matches nothing handed over", port, length);
+                end
+            end
+        end
+    endtask
+
+    function integer wire_left(input integer unused);
+        wire_left = handed_tail[0] - handed_head[0] + handed_tail[1] - handed_head[1] +
+                    handed_tail[2] - handed_head[2] + handed_tail[3] - handed_head[3];
+    endfunction
+
+    function integer wire_handed(input integer unused);
+        wire_handed = handed_tail[0] + handed_tail[1] + handed_tail[2] + handed_tail[3];
+    endfunction
+
+    task record_handed(input integer port, input integer length);
+        integer i, slot;
+        reg [31:0] sig;
+        begin
+            slot = port*256 + handed_tail[port] % 256;
+            handed_tail[port] = handed_tail[port] + 1;
+            sig = 32'd0;
+            for (i = 0; i < length && i < 2040; i = i + 1)
+                sig = sig * 32'd31 + {24'd0, capture[port*2048 + i]};
+            handed_sig[slot] = sig;
+            handed_len[slot] = length;
+        end
+    endtask
+
+    task wire_check_start;
+        integer i;
+        begin
+            for (i = 0; i < 4; i = i + 1) begin
+                handed_head[i] = 0;
+                handed_tail[i] = 0;
+                wire_port_frames[i] = 0;
+                wire_gap_max[i] = 0;
+            end
+            wire_frames = 0;
+            wire_bad = 0;
+            wire_cut = 0;
+            wire_skipped = 0;
+            held_beats = 0;
+            withdrawn = 0;
+            wire_check = 1'b1;
+        end
+    endtask
+
     // port monitors, sampled after the drivers have moved and before the edge that transfers
     integer mp, lane;
     always @(negedge clk) begin
@@ -300,6 +426,8 @@ module tb_tx_path;
                 capture_length[mp] = capture_length[mp] + 8;
                 if (fr_last[mp]) begin
                     capture_length[mp] = fr_bytes[11*mp +: 11];
+                    if (wire_check)
+                        record_handed(mp, capture_length[mp]);
                     if (fr_bytes[11*mp +: 11] == 11'd60 && capture[mp*2048 + 47] == 8'h10)
                         check_ack(mp);
                     else
@@ -307,6 +435,11 @@ module tb_tx_path;
                     capture_length[mp] = 0;
                 end
             end
+        for (mp = 0; mp < 4; mp = mp + 1)
+            if (!rst && wire_check && fr_valid[mp] && !fr_ready[mp])
+                held_beats = held_beats + 1;
+        if (!rst && wire_check && dut.ack_withdraw != 4'd0)
+            withdrawn = withdrawn + 1;
         if (rst)
             for (mp = 0; mp < 4; mp = mp + 1)
                 capture_length[mp] = 0;
@@ -493,7 +626,7 @@ module tb_tx_path;
         reg [63:0] data;
         begin
             port = host_port[id];
-            host_order[port*32 + host_order_count[port]] = id;
+            host_order[port*64 + host_order_count[port]] = id;
             host_order_count[port] = host_order_count[port] + 1;
             beats = (host_length[id] + 7) / 8;
             for (beat = -1; beat < beats; beat = beat + 1) begin
@@ -560,6 +693,9 @@ module tb_tx_path;
     integer     outstanding_count;
     reg         duplicate_now;
     integer release_cycle;
+    integer host_index;
+    integer reset_index;
+    reg     held_last_port, held_ack_port;
     reg [31:0] expect_raise;
 
     initial begin
@@ -867,6 +1003,156 @@ module tb_tx_path;
               "random traffic: every ACK request sent or replaced, once");
         check(random_order_bad == 0 && random_last_bad == 0,
               "random traffic: request order kept, newest cumulative ACK sent");
+
+        // minimum-size ACKs at line rate on all four ports: 64 held behind one
+        // ticket and released together leave every port with the 12-byte gap
+        wait_cycles(3000);
+        wire_check_start;
+        t0 = ticket;
+        ticket = ticket + 1;
+        n = count_ack_sent;
+        for (i = 0; i < 64; i = i + 1)
+            issue_ack(i % 4, 16'd1400 + i, 1'b0, 32'hC000_0000 + i, t0 + 1);
+        report_done(t0, 1'b0);
+        wait_cycles(2500);
+        n = count_ack_sent - n;
+        $display("tb: line rate: %0d ACKs on the wires, largest gaps %0d %0d %0d %0d clocks, %0d bad",
+                 wire_frames, wire_gap_max[0], wire_gap_max[1], wire_gap_max[2], wire_gap_max[3], wire_bad);
+        check(wire_frames == 64 && n == 64 && wire_bad == 0 && wire_cut + wire_skipped + wire_left(0) == 0 &&
+              wire_gap_max[0] == 12 && wire_gap_max[1] == 12 &&
+              wire_gap_max[2] == 12 && wire_gap_max[3] == 12,
+              "minimum-size ACKs at line rate on all four ports");
+
+        // back-pressure: host frames keep port 2's FIFO full while ACKs go to
+        // every port, and each frame handed over leaves its wire once, in order
+        wire_check_start;
+        n = count_ack_sent;
+        k2 = count_host_sent;
+        fork
+            for (host_index = 0; host_index < 12; host_index = host_index + 1) begin
+                make_host_frame(2, 0, 5, 32'hC100_0000 + host_index, 8'h18,
+                                host_index < 4 ? 1400 + 10 * host_index : 6, id);
+                send_host_frame(id, 1'b0, 16'd0);
+            end
+            for (i = 0; i < 48; i = i + 1) begin
+                issue_ack(i % 4, 16'd1500 + i, i % 5 == 0, 32'hC200_0000 + i, ticket[9:0]);
+                repeat (i % 3) @(negedge clk);
+            end
+        join
+        wait_cycles(8000);
+        n = count_ack_sent - n;
+        k2 = count_host_sent - k2;
+        $display("tb: back-pressure: %0d handed, %0d on the wires, %0d ACKs and %0d host frames counted, %0d bad, %0d beats held",
+                 wire_handed(0), wire_frames, n, k2, wire_bad + wire_cut + wire_skipped + wire_left(0), held_beats);
+        check(held_beats > 1000 && wire_frames == 60 && wire_handed(0) == 60 && wire_bad == 0 &&
+              wire_cut + wire_skipped + wire_left(0) == 0 && n == 48 && k2 == 12 && ack_bad == 0 && host_bad == 0,
+              "back-pressure: every frame handed over leaves its port once");
+
+        // tx125 resets in mid-traffic: every ACK request ends sent, aborted or
+        // flushed, every host frame sent or aborted, and no frame leaves twice
+        wait_cycles(2000);
+        wire_check_start;
+        before_dup = count_ack_aborted;
+        before_flushed = count_flushed;
+        before_replaced = count_replaced;
+        n = count_ack_sent;
+        k2 = count_host_sent;
+        id2 = count_host_aborted;
+        id3 = count_dropped;
+        fork
+            for (host_index = 0; host_index < 16; host_index = host_index + 1) begin
+                make_host_frame(host_index % 4, 0, 5, 32'hC300_0000 + host_index, 8'h18,
+                                host_index % 2 == 1 ? 6 : 300 + 40 * host_index, id);
+                send_host_frame(id, 1'b0, 16'd0);
+            end
+            for (i = 0; i < 80; i = i + 1) begin
+                issue_ack(i % 4, 16'd1600 + i, i % 5 == 0, 32'hC400_0000 + i, ticket[9:0]);
+                repeat (i % 4) @(negedge clk);
+            end
+            for (reset_index = 0; reset_index < 16; reset_index = reset_index + 1) begin
+                repeat (60 + (53 * reset_index) % 150) @(negedge clk);
+                rst_tx125 = 1'b1;
+                repeat (12 + reset_index) @(negedge clk);
+                rst_tx125 = 1'b0;
+            end
+        join
+        wait_cycles(FENCE + 6000);
+        n = count_ack_sent - n;
+        k2 = count_host_sent - k2;
+        id2 = count_host_aborted - id2;
+        before_dup = count_ack_aborted - before_dup;
+        before_flushed = count_flushed - before_flushed;
+        $display("tb: tx125 resets in traffic: %0d handed, %0d on the wires, %0d cut, %0d discarded; ACKs %0d sent, %0d aborted, %0d flushed; host frames %0d sent, %0d aborted; %0d ACKs withdrawn from a port register",
+                 wire_handed(0), wire_frames, wire_cut, wire_skipped + wire_left(0), n, before_dup, before_flushed,
+                 k2, id2, withdrawn);
+        check(withdrawn > 0 && wire_bad == 0 && ack_bad == 0 && host_bad == 0 && wire_frames == n + k2 &&
+              wire_skipped + wire_left(0) == before_dup + id2 && wire_handed(0) == wire_frames + before_dup + id2 &&
+              n + before_dup + before_flushed == 80 && k2 + id2 == 16 &&
+              count_replaced == before_replaced && count_dropped == id3,
+              "tx125 resets in traffic: no frame lost or doubled at the ports");
+
+        // With the tx125 clock stopped no FIFO drains. Port 2 takes three host
+        // frames and then holds the fifth beat of an ACK, port 1 two host frames
+        // and then holds the last beat of a third. The clock starts again and a
+        // tx125 reset comes while both beats still wait in the port registers.
+        wait_cycles(3000);
+        wire_check_start;
+        before_dup = count_ack_aborted;
+        before_flushed = count_flushed;
+        n = count_ack_sent;
+        k2 = count_host_sent;
+        id2 = count_host_aborted;
+        tx125_running = 1'b0;
+        fork
+            begin
+                for (host_index = 0; host_index < 3; host_index = host_index + 1) begin
+                    make_host_frame(2, 0, 5, 32'hC500_0000 + host_index, 8'h18, host_index < 2 ? 1458 : 946, id);
+                    send_host_frame(id, 1'b0, 16'd0);
+                end
+                issue_ack(2'd2, 16'd1700, 1'b0, 32'hC600_0000, ticket[9:0]);
+                for (host_index = 0; host_index < 3; host_index = host_index + 1) begin
+                    make_host_frame(1, 0, 5, 32'hC700_0000 + host_index, 8'h18, host_index < 2 ? 1458 : 1002, id);
+                    send_host_frame(id, 1'b0, 16'd0);
+                end
+            end
+            begin
+                wait_cycles(1500);
+                #2;
+                held_last_port = fr_valid[1] && fr_last[1] && !fr_ready[1];
+                held_ack_port = fr_valid[2] && !fr_last[2] && !fr_ready[2] && fr_bytes[22 +: 11] == 11'd60;
+                tx125_running = 1'b1;
+                wait_cycles(4);
+                rst_tx125 = 1'b1;
+                wait_cycles(40);
+                rst_tx125 = 1'b0;
+            end
+        join
+        wait_cycles(FENCE + 3000);
+        n = count_ack_sent - n;
+        k2 = count_host_sent - k2;
+        id2 = count_host_aborted - id2;
+        before_dup = count_ack_aborted - before_dup;
+        before_flushed = count_flushed - before_flushed;
+        $display("tb: clock stopped: last beat held %0d, ACK held in mid-frame %0d; %0d handed, %0d on the wires, %0d discarded; ACKs %0d sent, %0d aborted, %0d flushed; host frames %0d sent, %0d aborted",
+                 held_last_port, held_ack_port, wire_handed(0), wire_frames, wire_skipped + wire_left(0),
+                 n, before_dup, before_flushed, k2, id2);
+        check(held_last_port && held_ack_port && wire_bad == 0 && ack_bad == 0 && host_bad == 0 &&
+              wire_frames == n + k2 && wire_skipped + wire_left(0) == before_dup + id2 &&
+              wire_handed(0) == wire_frames + before_dup + id2 && n + before_dup + before_flushed == 1 &&
+              k2 + id2 == 6 && count_dropped == id3,
+              "beats held through a tx125 reset: none lost or doubled");
+        for (i = 0; i < 8; i = i + 1)
+            issue_ack(i % 4, 16'd1710 + i, 1'b0, 32'hC800_0000 + i, ticket[9:0]);
+        make_host_frame(1, 0, 5, 32'hC900_0000, 8'h18, 100, id);
+        send_host_frame(id, 1'b0, 16'd0);
+        wait_cycles(1500);
+        n = 0;
+        for (i = 0; i < 8; i = i + 1)
+            n = n + seen_ack(16'd1710 + i, 32'hC800_0000 + i);
+        check(n == 8 && wire_bad == 0 && host_bad == 0 && host_next[1] == host_order_count[1],
+              "frames flow after the held beats");
+        wire_check = 1'b0;
+
 
         // core reset in mid-traffic, then a request in the first clock after it
         t0 = ticket;
