@@ -27,7 +27,7 @@ module frame_mover (
     /* verilator lint_off UNUSEDSIGNAL */ input  wire [6:0]    disp_cells, /* verilator lint_on UNUSEDSIGNAL */ // implied by the payload length
 
     input  wire          park_cell_valid,
-    output wire          park_cell_ready,
+    output reg           park_cell_ready,
     input  wire [8:0]    park_cell_index,
 
     output reg           pk_wr_en,
@@ -77,7 +77,8 @@ module frame_mover (
 
     output reg           note_valid,
     output reg  [9:0]    note_ticket,
-    output reg  [2:0]    note_queue
+    output reg  [2:0]    note_queue,
+    output reg  [1:0]    note_port
 );
 
     localparam [1:0] ACTION_DISCARD = 2'd0;
@@ -93,6 +94,7 @@ module frame_mover (
     wire       lo_note_valid;
     wire [9:0] lo_note_ticket;
     wire [2:0] lo_note_queue;
+    wire [1:0] lo_note_port;
 
     // Record fields. The port goes into the spare D3[1:0], which the port
     // leaves zero, so that a replay of the parked copy can name it.
@@ -180,6 +182,11 @@ module frame_mover (
 
     // Delivery framing
     reg  [1:0] beat_step;
+    wire       hi_note = accept && (disp_action == ACTION_DELIVER);
+    reg        held_note_valid;
+    reg  [9:0] held_note_ticket;
+    reg  [2:0] held_note_queue;
+    reg  [1:0] held_note_port;
     wire       hi_slot = !up_hi_valid || up_hi_ready;
     reg        deliver_done;
 
@@ -190,9 +197,30 @@ module frame_mover (
     reg  [2:0] park_step;
     reg        park_write;
     reg        park_done;
-    wire       cell_available = cell_valid || park_cell_valid;
-    wire [8:0] write_cell = cell_valid ? current_cell : park_cell_index;
-    assign park_cell_ready = park_write && !cell_valid;
+    reg        next_cell_valid;
+    reg  [8:0] next_cell;
+    wire       cell_available = cell_valid || next_cell_valid;
+    wire [8:0] write_cell = cell_valid ? current_cell : next_cell;
+
+    // Cell prefetch
+    // The next parking cell is taken from the cache a clock ahead of its
+    // use, so the cache's cell FIFO sees a ready that is a flip-flop rather
+    // than one that follows its own valid through this unit.
+    wire       cell_pop  = park_cell_valid && park_cell_ready;
+    wire       cell_used = park_write && !cell_valid;
+    wire       cell_held = cell_pop || (next_cell_valid && !cell_used);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            next_cell_valid <= 1'b0;
+            park_cell_ready <= 1'b0;
+        end else begin
+            next_cell_valid <= cell_held;
+            park_cell_ready <= !cell_held;
+        end
+        if (cell_pop)
+            next_cell <= park_cell_index;
+    end
 
     always @(*) begin
         align_ready  = 1'b0;
@@ -228,6 +256,7 @@ module frame_mover (
             note_valid    <= 1'b0;
             cell_valid    <= 1'b0;
             read_left     <= 9'd0;
+            held_note_valid <= 1'b0;
         end else begin
             release_valid <= 4'd0;
             pk_wr_en      <= 1'b0;
@@ -255,9 +284,6 @@ module frame_mover (
                     case (disp_action)
                     ACTION_DELIVER: begin
                         state       <= STATE_DELIVER;
-                        note_valid  <= 1'b1;
-                        note_ticket <= disp_ticket;
-                        note_queue  <= disp_queue;
                         // The header goes out in the accept cycle when the slot
                         // is free. A gap of even one cycle between two class-H
                         // messages lets link_tx start a resend ahead of the next.
@@ -321,12 +347,31 @@ module frame_mover (
                     park_step <= park_step + 3'd1;
             end
 
-            // The replay side starts a delivery only in a cycle where this
-            // side does not, so the two notes never collide.
-            if (lo_note_valid) begin
+            // Delivery notes
+            // A replay note that meets a port delivery's note waits a clock
+            // in the held register. Two port deliveries are at least three
+            // clocks apart, so the held note always goes out next.
+            if (hi_note) begin
+                note_valid  <= 1'b1;
+                note_ticket <= disp_ticket;
+                note_queue  <= disp_queue;
+                note_port   <= disp_meta[277:276];
+            end else if (held_note_valid) begin
+                note_valid  <= 1'b1;
+                note_ticket <= held_note_ticket;
+                note_queue  <= held_note_queue;
+                note_port   <= held_note_port;
+            end else if (lo_note_valid) begin
                 note_valid  <= 1'b1;
                 note_ticket <= lo_note_ticket;
                 note_queue  <= lo_note_queue;
+                note_port   <= lo_note_port;
+            end
+            held_note_valid <= lo_note_valid && (hi_note || held_note_valid);
+            if (lo_note_valid) begin
+                held_note_ticket <= lo_note_ticket;
+                held_note_queue  <= lo_note_queue;
+                held_note_port   <= lo_note_port;
             end
 
             // Record done: release its FIFO space
@@ -403,12 +448,9 @@ module frame_mover (
     endgenerate
 
     // Replay and timeout release
-    wire hi_note = accept && (disp_action == ACTION_DELIVER);
-
     replay_sender replay (
         .clk            (clk),
         .rst            (rst),
-        .hold           (hi_note),
         .rp_valid       (rp_valid),
         .rp_ready       (rp_ready),
         .rp_queue       (rp_queue),
@@ -433,6 +475,7 @@ module frame_mover (
         .note_valid     (lo_note_valid),
         .note_ticket    (lo_note_ticket),
         .note_queue     (lo_note_queue),
+        .note_port      (lo_note_port),
         .out_valid      (lo_valid),
         .out_ready      (lo_ready),
         .out_data       (lo_data),

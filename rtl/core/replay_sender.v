@@ -9,8 +9,6 @@ module replay_sender (
     input  wire          clk,
     input  wire          rst,
 
-    input  wire          hold,
-
     input  wire          rp_valid,
     output wire          rp_ready,
     input  wire [2:0]    rp_queue,
@@ -24,7 +22,7 @@ module replay_sender (
     /* verilator lint_off UNUSEDSIGNAL */ input  wire [255:0]  rp_desc, /* verilator lint_on UNUSEDSIGNAL */ // key and verdict not needed, port in D3[1:0]
 
     input  wire          rp_cell_valid,
-    output reg           rp_cell_ready,
+    output wire          rp_cell_ready,
     input  wire [8:0]    rp_cell_index,
 
     output reg           pk_rd_en,
@@ -39,6 +37,7 @@ module replay_sender (
     output wire          note_valid,
     output wire [9:0]    note_ticket,
     output wire [2:0]    note_queue,
+    output wire [1:0]    note_port,
 
     output reg           out_valid,
     input  wire          out_ready,
@@ -49,12 +48,13 @@ module replay_sender (
     localparam [10:0] SEGMENT_BYTES = 11'd256;
 
     reg busy;
-    wire accept = !busy && rp_valid && !hold;
-    assign rp_ready = !busy && !hold;
+    wire accept = !busy && rp_valid;
+    assign rp_ready = !busy;
 
     assign note_valid  = accept;
     assign note_ticket = rp_ticket;
     assign note_queue  = rp_queue;
+    assign note_port   = rp_desc[193:192];
 
     // Job parameters
     wire [10:0] in_payload = rp_desc[220:210];
@@ -80,21 +80,25 @@ module replay_sender (
     reg  [5:0]  cell_position;
     reg  [8:0]  read_word;
     reg  [8:0]  read_left;
+    reg         next_cell_valid;
+    reg  [8:0]  next_cell;
+    reg  [5:0]  next_position;
 
     wire        align_space;
     wire        more_cells = (chain_position != cells_total);
-    wire        have_cell  = cell_valid || (rp_cell_valid && more_cells);
-    wire [8:0]  this_cell  = cell_valid ? current_cell : rp_cell_index;
-    wire [5:0]  this_position = cell_valid ? cell_position : chain_position;
+    wire        have_cell  = cell_valid || next_cell_valid;
+    wire [8:0]  this_cell  = cell_valid ? current_cell : next_cell;
+    wire [5:0]  this_position = cell_valid ? cell_position : next_position;
     wire        wanted     = (read_left != 9'd0) && (this_position == read_word[8:3]);
     wire        read_issue = busy && have_cell && wanted && align_space;
     wire        cell_drop  = busy && have_cell && !wanted;
     wire        cell_spent = read_issue && ((read_word[2:0] == 3'd7) || (read_left == 9'd1));
-    wire        walk_done  = (read_left == 9'd0) && !cell_valid && !more_cells;
+    wire        walk_done  = (read_left == 9'd0) && !cell_valid && !next_cell_valid && !more_cells;
 
-    always @(*) begin
-        rp_cell_ready = !cell_valid && (read_issue || cell_drop);
-    end
+    // The frame's next cell is taken a clock ahead into next_cell, so the
+    // ready seen by the cache's streamer depends on flip-flops here only.
+    wire        cell_used = !cell_valid && (read_issue || cell_drop);
+    assign rp_cell_ready = busy && more_cells && !next_cell_valid;
 
     reg read_pending;
     reg read_returned;
@@ -166,6 +170,7 @@ module replay_sender (
             read_left      <= 9'd0;
             chain_position <= 6'd0;
             cells_total    <= 6'd0;
+            next_cell_valid <= 1'b0;
             out_valid      <= 1'b0;
             rp_sent_valid  <= 1'b0;
             frame_sent     <= 1'b0;
@@ -195,6 +200,7 @@ module replay_sender (
                 cells_total    <= in_cells[11:6];
                 chain_position <= 6'd0;
                 cell_valid     <= 1'b0;
+                next_cell_valid <= 1'b0;
                 read_word      <= 9'd4 + {1'b0, rp_trim[10:3]};
                 read_left      <= in_words;
                 beat_step      <= 2'd0;
@@ -208,8 +214,13 @@ module replay_sender (
                 read_word <= read_word + 9'd1;
                 read_left <= read_left - 9'd1;
             end
-            if (rp_cell_ready)
-                chain_position <= chain_position + 6'd1;
+            if (rp_cell_valid && rp_cell_ready) begin
+                chain_position  <= chain_position + 6'd1;
+                next_cell_valid <= 1'b1;
+                next_cell       <= rp_cell_index;
+                next_position   <= chain_position;
+            end else if (cell_used)
+                next_cell_valid <= 1'b0;
             if (read_issue && !cell_spent) begin
                 cell_valid    <= 1'b1;
                 current_cell          <= this_cell;

@@ -93,6 +93,28 @@ module link_tx #(
     assign wb_done_valid  = wb_pending && !rst_core;
 
     // ------------------------------------------------------------------
+    // input slices
+    // Both class inputs pass a register slice, so the sender's choice and
+    // its ready never run combinationally back into the frame mover or
+    // up_mux. Each adds one clock to every message. The slices empty on any
+    // core reset, because the message being taken is given up there.
+    wire        hi_valid, lo_valid;
+    wire        hi_ready, lo_ready;
+    wire [63:0] hi_data, lo_data;
+    wire        hi_last, lo_last;
+    wire        slice_clear = rst_core || rst_core_cold;
+
+    link_slice hi_slice (
+        .clk(clk_core), .rst(slice_clear),
+        .in_valid(up_hi_valid), .in_ready(up_hi_ready), .in_data({up_hi_last, up_hi_data}),
+        .out_valid(hi_valid), .out_ready(hi_ready), .out_data({hi_last, hi_data}));
+
+    link_slice lo_slice (
+        .clk(clk_core), .rst(slice_clear),
+        .in_valid(up_lo_valid), .in_ready(up_lo_ready), .in_data({up_lo_last, up_lo_data}),
+        .out_valid(lo_valid), .out_ready(lo_ready), .out_data({lo_last, lo_data}));
+
+    // ------------------------------------------------------------------
     // crossing to the framer
     wire        fifo_full_unused;
     wire [4:0]  fifo_space;
@@ -248,19 +270,19 @@ module link_tx #(
     reg hi_fit_q, lo_fit_q, hi_offered, lo_offered, any_fit_q;
     always @(posedge clk_core) begin
         hi_fit_q   <= message_room &&
-                      (need_beats(up_hi_data[63:60], up_hi_data[44], up_hi_data[42:32]) < space_beats);
+                      (need_beats(hi_data[63:60], hi_data[44], hi_data[42:32]) < space_beats);
         lo_fit_q   <= message_room &&
-                      (need_beats(up_lo_data[63:60], up_lo_data[44], up_lo_data[42:32]) < space_beats);
+                      (need_beats(lo_data[63:60], lo_data[44], lo_data[42:32]) < space_beats);
         any_fit_q  <= message_room && (12'd36 < space_beats);
-        hi_offered <= up_hi_valid && !up_hi_ready && !rst_core;
-        lo_offered <= up_lo_valid && !up_lo_ready && !rst_core;
+        hi_offered <= hi_valid && !hi_ready && !rst_core;
+        lo_offered <= lo_valid && !lo_ready && !rst_core;
     end
-    wire hi_short = (up_hi_data[63:60] != TYPE_DELIVER) || (up_hi_data[42:32] <= 11'd256);
-    wire lo_short = (up_lo_data[63:60] != TYPE_DELIVER) || (up_lo_data[42:32] <= 11'd256);
-    wire hi_seen = up_hi_valid && hi_offered;
-    wire lo_seen = up_lo_valid && lo_offered;
-    wire hi_fit  = (hi_seen && hi_fit_q) || (up_hi_valid && any_fit_q && hi_short);
-    wire lo_fit  = (lo_seen && lo_fit_q) || (up_lo_valid && any_fit_q && lo_short);
+    wire hi_short = (hi_data[63:60] != TYPE_DELIVER) || (hi_data[42:32] <= 11'd256);
+    wire lo_short = (lo_data[63:60] != TYPE_DELIVER) || (lo_data[42:32] <= 11'd256);
+    wire hi_seen = hi_valid && hi_offered;
+    wire lo_seen = lo_valid && lo_offered;
+    wire hi_fit  = (hi_seen && hi_fit_q) || (hi_valid && any_fit_q && hi_short);
+    wire lo_fit  = (lo_seen && lo_fit_q) || (lo_valid && any_fit_q && lo_short);
 
     // window test: 0 < seq - acked_seq < next_seq - acked_seq
     function in_window;
@@ -290,7 +312,7 @@ module link_tx #(
 
     wire resend_pending = (nak_count != 5'd0);
     wire fresh_allowed  = ctl_up && tx_active && !sweep_active && !cold_pending && !rst_core;
-    wire fresh_blocked  = fresh_allowed && ((hi_seen && !hi_fit) || (!up_hi_valid && lo_seen && !lo_fit));
+    wire fresh_blocked  = fresh_allowed && ((hi_seen && !hi_fit) || (!hi_valid && lo_seen && !lo_fit));
 
     // ------------------------------------------------------------------
     // sender
@@ -328,9 +350,9 @@ module link_tx #(
     reg         drop_old;
     reg  [63:0] ack_header;
 
-    wire        source_valid = source_low ? up_lo_valid : up_hi_valid;
-    wire [63:0] source_data  = source_low ? up_lo_data  : up_hi_data;
-    wire        source_last  = source_low ? up_lo_last  : up_hi_last;
+    wire        source_valid = source_low ? lo_valid : hi_valid;
+    wire [63:0] source_data  = source_low ? lo_data  : hi_data;
+    wire        source_last  = source_low ? lo_last  : hi_last;
 
     // three beats can be on their way into the FIFO behind the space count
     wire fifo_room    = (fifo_space >= 5'd4);
@@ -341,8 +363,8 @@ module link_tx #(
     wire intake_cut   = rst_core && (state == S_FRESH || state == S_CHECK_READ || state == S_CHECK ||
                                      state == S_DROP_SEGMENT);
 
-    assign up_hi_ready = !source_low && (fresh_accept || drop_accept);
-    assign up_lo_ready =  source_low && (fresh_accept || drop_accept);
+    assign hi_ready = !source_low && (fresh_accept || drop_accept);
+    assign lo_ready =  source_low && (fresh_accept || drop_accept);
 
     wire [63:0] fresh_beat = (beat_index == 9'd0) ? {source_data[63:60], next_seq, source_data[47:0]}
                                                   : source_data;
@@ -432,8 +454,8 @@ module link_tx #(
     wire sel_sweep  = link_ok && sweep_active;
     wire sel_resend_first = link_ok && resend_pending && fresh_blocked;
     wire sel_hi     = fresh_allowed && hi_fit;
-    wire sel_resend = link_ok && resend_pending && !up_hi_valid;
-    wire sel_lo     = fresh_allowed && lo_fit && !up_hi_valid;
+    wire sel_resend = link_ok && resend_pending && !hi_valid;
+    wire sel_lo     = fresh_allowed && lo_fit && !hi_valid;
     wire take_resend = sel_resend_first || sel_resend;
     wire [11:0] nak_head_seq = nak_queue[nak_head];
 
@@ -503,10 +525,10 @@ module link_tx #(
                     state      <= S_RESEND_LOOKUP;
                 end else if (sel_hi || sel_lo) begin
                     source_low <= !sel_hi;
-                    header     <= sel_hi ? up_hi_data : up_lo_data;
+                    header     <= sel_hi ? hi_data : lo_data;
                     to_fifo    <= 1'b1;
-                    if ((sel_hi ? up_hi_data[63:60] : up_lo_data[63:60]) == TYPE_DELIVER &&
-                        !(sel_hi ? up_hi_data[44] : up_lo_data[44])) begin
+                    if ((sel_hi ? hi_data[63:60] : lo_data[63:60]) == TYPE_DELIVER &&
+                        !(sel_hi ? hi_data[44] : lo_data[44])) begin
                         state <= S_CHECK_READ;
                     end else begin
                         state <= S_FRESH;

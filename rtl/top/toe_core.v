@@ -493,6 +493,7 @@ module toe_core #(
     wire        note_valid;
     wire [9:0]  note_ticket;
     wire [2:0]  note_queue;
+    wire [1:0]  note_port;
 
     frame_mover mover (
         .clk(clk_core),
@@ -553,7 +554,8 @@ module toe_core #(
         .lo_last(mover_lo_last),
         .note_valid(note_valid),
         .note_ticket(note_ticket),
-        .note_queue(note_queue)
+        .note_queue(note_queue),
+        .note_port(note_port)
     );
 
     // Queue credits
@@ -718,13 +720,6 @@ module toe_core #(
     wire [1:0]  mdio_busy;
     wire [1:0]  mdio_no_answer;
     wire [31:0] mdio_read_data;
-
-    // Receive port of each delivery, noted beside the frame mover's ticket
-    // note, which follows the accept by one cycle on both of its paths
-    reg  [1:0]  note_port;
-
-    always @(posedge clk_core)
-        note_port <= (disp_valid && disp_ready && disp_action == 2'd1) ? disp_meta[277:276] : rp_desc[193:192];
 
     regs_stats #(
         .DROP_PORTS(3)

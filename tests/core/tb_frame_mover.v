@@ -124,6 +124,7 @@ module tb_frame_mover;
     wire         note_valid;
     wire [9:0]   note_ticket;
     wire [2:0]   note_queue;
+    wire [1:0]   note_port;
 
     frame_mover dut (
         .clk(clk), .rst(rst),
@@ -146,7 +147,8 @@ module tb_frame_mover;
         .rp_free_valid(rp_free_valid), .rp_free_index(rp_free_index),
         .rp_sent_valid(rp_sent_valid), .rp_sent_entry(rp_sent_entry),
         .lo_valid(lo_valid), .lo_ready(lo_ready), .lo_data(lo_data), .lo_last(lo_last),
-        .note_valid(note_valid), .note_ticket(note_ticket), .note_queue(note_queue)
+        .note_valid(note_valid), .note_ticket(note_ticket), .note_queue(note_queue),
+        .note_port(note_port)
     );
 
     // Park cell stream
@@ -486,6 +488,29 @@ module tb_frame_mover;
         end
     end
 
+    // Each note names one delivery, once, with its queue and port. A replay
+    // note that meets a port delivery's note in the same clock is counted.
+    reg     hi_noted [0:MAXREC-1];
+    reg     lo_noted [0:MAXREC-1];
+    integer note_errors, note_meets;
+    always @(posedge clk) begin
+        if (!rst && note_valid) begin
+            if (note_ticket < record_count && r_action[note_ticket] == 2'd1 && !hi_noted[note_ticket] &&
+                note_queue == r_queue[note_ticket] && note_port == r_port[note_ticket])
+                hi_noted[note_ticket] = 1'b1;
+            else if (note_ticket < rp_count && !lo_noted[note_ticket] && note_queue == 3'd6 &&
+                     note_port == q_desc[note_ticket][193:192])
+                lo_noted[note_ticket] = 1'b1;
+            else begin
+                note_errors = note_errors + 1;
+                $display("FAIL note ticket %0d queue %0d port %0d matches no delivery still owed",
+                         note_ticket, note_queue, note_port);
+            end
+        end
+        if (!rst && dut.hi_note && dut.lo_note_valid)
+            note_meets = note_meets + 1;
+    end
+
     task wait_idle;
         integer t;
         begin
@@ -531,6 +556,11 @@ module tb_frame_mover;
         park_cells_count = 0; park_cells_given = 0;
         rp_cells_count = 0; rp_cells_given = 0; rp_count = 0; rp_sent_index = 0;
         sent_count = 0; sent_expected = 0; note_count = 0; next_cell = 0;
+        note_errors = 0; note_meets = 0;
+        for (i = 0; i < MAXREC; i = i + 1) begin
+            hi_noted[i] = 1'b0;
+            lo_noted[i] = 1'b0;
+        end
         hi_stall = 0; lo_stall = 0; gap = 0;
         for (i = 0; i < 4; i = i + 1) begin
             expect_release_count[i] = 0;
@@ -685,6 +715,20 @@ module tb_frame_mover;
         end
         report("replay segments and cell frees");
 
+        // Short replays beside minimum-size hits, so that notes meet
+        hi_stall = 0; lo_stall = 0; gap = 0;
+        c = note_meets;
+        for (j = 0; j < 40; j = j + 1) begin
+            add_replay(j % 3, 0, j % 3, 5, 0);
+            add_record(j % 4, 2'd1, 60, 54, 0, 0, 6);
+        end
+        wait_idle;
+        if (note_meets == c) begin
+            errors = errors + 1;
+            $display("FAIL no replay note met a port delivery's note");
+        end
+        report("replay notes beside hits");
+
         // Release order and delivery notes
         for (p = 0; p < 4; p = p + 1)
             if (got_release_count[p] != expect_release_count[p]) begin
@@ -700,6 +744,8 @@ module tb_frame_mover;
             errors = errors + 1;
             $display("FAIL notes %0d expected %0d", note_count, c + rp_count);
         end
+        errors = errors + note_errors;
+        $display("INFO %0d replay notes met a port delivery's note", note_meets);
         report("release order and notes");
 
         // Back-to-back deliveries leave no idle cycle on the class-H input

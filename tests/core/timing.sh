@@ -19,7 +19,7 @@ unit() {
     # nextpnr exits non-zero on a missed clock, so its report decides
     rm -f "$build/$name.report.json"
     timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-        --threads 2 --json "$build/$name.json" --pre-pack "$root/tests/core/clock120.py" \
+        --threads 2 --seed "${SEED:-1}" --json "$build/$name.json" --pre-pack "$root/tests/core/clock120.py" \
         --report "$build/$name.report.json" -l "$build/$name.nextpnr.log" >/dev/null 2>&1
     [ -s "$build/$name.report.json" ] || { echo "$name: place and route failed"; status=1; return; }
     python3 - "$build/$name" "$name" <<'PY' || status=1
@@ -51,4 +51,5 @@ unit up_mux up_mux "" "$rtl/up_mux.v"
 unit up_store up_store "" "$rtl/up_store.v"
 unit cmd_router cmd_router "" "$rtl/cmd_router.v"
 unit table_snapshot table_snapshot "" "$rtl/table_snapshot.v"
+unit upstream timing_upstream "" "$root/tests/core/timing_upstream.v $rtl/frame_mover.v $rtl/replay_sender.v $rtl/byte_aligner.v $rtl/up_store.v $rtl/up_mux.v $root/rtl/link/*.v"
 exit $status

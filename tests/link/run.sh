@@ -40,6 +40,17 @@ else
 fi
 grep -v "finish called" "$out/fifo.log"
 
+# input slice on its own: no beat lost or repeated under back-pressure
+if iverilog -g2005 -Wall -Wno-timescale -o "$out/slice_tb" "$root/tests/link/slice_tb.v" \
+        "$rtl/link_slice.v" > "$out/slice.log" 2>&1 \
+        && timeout 300 vvp -n "$out/slice_tb" >> "$out/slice.log" 2>&1 \
+        && grep -q "^slice: PASS$" "$out/slice.log"; then
+    pass=$((pass + 1))
+else
+    fail=$((fail + 1))
+fi
+grep -v "finish called" "$out/slice.log"
+
 # bad-block window: eight bad blocks in a row at each of the 256 phases after
 # lock must take the lock away, and seven (+seven) must not
 if timeout 600 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module window_tb \
