@@ -436,6 +436,44 @@ boot count, and ``link_warm_restart``. Units hand ``link_tx`` the header with
 a zero sequence field and the body beats, and ``link_tx`` inserts the
 sequence number and appends the CRC beat.
 
+Every handshake on the upstream path is registered on one side of each unit
+boundary, so no combinational path runs from one unit through a second. The
+ready of a two-entry slice comes from its own spare register, so the slice
+passes a beat a clock and holds one more beat when the far side stalls. The
+frame mover and the replay sender take their next parking cell a clock before
+they need it, for the same reason. We place these slices:
+
+.. list-table:: Upstream register slices
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Place
+     - Slice
+     - Added latency
+   * - ``link_tx``, ``up_hi_*`` input
+     - two entries, registered ready
+     - 1 cycle
+   * - ``link_tx``, ``up_lo_*`` input
+     - two entries, registered ready
+     - 1 cycle
+   * - ``up_mux`` output
+     - registered grant, two entries
+     - 1 cycle
+   * - ``frame_mover``, ``park_cell_*``
+     - next cell held, registered ready
+     - 1 cycle when the cell was not yet held
+   * - ``replay_sender``, ``rp_cell_*``
+     - next cell held, ready from registers
+     - 1 cycle on a frame's first cell
+
+A hit therefore reaches the host link one core cycle (11 ns) later than
+before, and a class L message two cycles later. The smallest reply-time
+margin (0.04 us, under Reply time) covers the hit's cycle. The slices empty
+on a core reset, together with the message that ``link_tx`` was taking.
+Because the replay side no longer waits for a port delivery's accept, a
+replay's ticket note that meets a port delivery's note is held one cycle, and
+each note carries its receive port.
+
 Every unit that drops a record reports ``drop_valid``, ``drop_reason[4:0]``
 and ``drop_port[1:0]`` on its own port into ``regs_stats``.
 
