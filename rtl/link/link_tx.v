@@ -97,22 +97,30 @@ module link_tx #(
     // Both class inputs pass a register slice, so the sender's choice and
     // its ready never run combinationally back into the frame mover or
     // up_mux. Each adds one clock to every message. The slices empty on any
-    // core reset, because the message being taken is given up there.
+    // core reset, because the message being taken is given up there. The
+    // short-message test of a header is made before its slice, off the
+    // sender's selection path.
     wire        hi_valid, lo_valid;
     wire        hi_ready, lo_ready;
     wire [63:0] hi_data, lo_data;
     wire        hi_last, lo_last;
+    wire        hi_short, lo_short;
     wire        slice_clear = rst_core || rst_core_cold;
 
-    link_slice hi_slice (
-        .clk(clk_core), .rst(slice_clear),
-        .in_valid(up_hi_valid), .in_ready(up_hi_ready), .in_data({up_hi_last, up_hi_data}),
-        .out_valid(hi_valid), .out_ready(hi_ready), .out_data({hi_last, hi_data}));
+    wire up_hi_short = (up_hi_data[63:60] != TYPE_DELIVER) || (up_hi_data[42:32] <= 11'd256);
+    wire up_lo_short = (up_lo_data[63:60] != TYPE_DELIVER) || (up_lo_data[42:32] <= 11'd256);
 
-    link_slice lo_slice (
+    link_slice #(.WIDTH(66)) hi_slice (
         .clk(clk_core), .rst(slice_clear),
-        .in_valid(up_lo_valid), .in_ready(up_lo_ready), .in_data({up_lo_last, up_lo_data}),
-        .out_valid(lo_valid), .out_ready(lo_ready), .out_data({lo_last, lo_data}));
+        .in_valid(up_hi_valid), .in_ready(up_hi_ready),
+        .in_data({up_hi_short, up_hi_last, up_hi_data}),
+        .out_valid(hi_valid), .out_ready(hi_ready), .out_data({hi_short, hi_last, hi_data}));
+
+    link_slice #(.WIDTH(66)) lo_slice (
+        .clk(clk_core), .rst(slice_clear),
+        .in_valid(up_lo_valid), .in_ready(up_lo_ready),
+        .in_data({up_lo_short, up_lo_last, up_lo_data}),
+        .out_valid(lo_valid), .out_ready(lo_ready), .out_data({lo_short, lo_last, lo_data}));
 
     // ------------------------------------------------------------------
     // crossing to the framer
@@ -277,8 +285,6 @@ module link_tx #(
         hi_offered <= hi_valid && !hi_ready && !rst_core;
         lo_offered <= lo_valid && !lo_ready && !rst_core;
     end
-    wire hi_short = (hi_data[63:60] != TYPE_DELIVER) || (hi_data[42:32] <= 11'd256);
-    wire lo_short = (lo_data[63:60] != TYPE_DELIVER) || (lo_data[42:32] <= 11'd256);
     wire hi_seen = hi_valid && hi_offered;
     wire lo_seen = lo_valid && lo_offered;
     wire hi_fit  = (hi_seen && hi_fit_q) || (hi_valid && any_fit_q && hi_short);
@@ -325,6 +331,7 @@ module link_tx #(
                      S_CHECK_READ = 5'd17, S_COLD_FETCH = 5'd18, S_ABORT = 5'd19;
 
     reg  [4:0]  state;
+    reg         epoch_match;
     reg         source_low;
     reg  [8:0]  beat_index;
     /* verilator lint_off UNUSEDSIGNAL */ // only some header fields are read back
@@ -476,8 +483,11 @@ module link_tx #(
 
     assign replay_re    = resend_issue || cold_fetch;
     assign replay_raddr = cold_fetch ? cold_addr : resend_addr + {2'd0, resend_issued};
-    assign ticket_re    = (state == S_CHECK_READ) || cold_fetch;
-    assign ticket_raddr = cold_fetch ? cold_ticket : header[15:6];
+    // The ticket entry of the header on offer is read in every select
+    // cycle, so that its epoch compare is registered in S_CHECK_READ
+    // rather than made on the block RAM's late output in S_CHECK.
+    assign ticket_re    = (state == S_SELECT) || cold_fetch;
+    assign ticket_raddr = cold_fetch ? cold_ticket : hi_valid ? hi_data[15:6] : lo_data[15:6];
 
     always @(posedge clk_core) begin
         fifo_wr           <= 1'b0;
@@ -537,10 +547,13 @@ module link_tx #(
             end
 
             // a later segment whose delivery was discarded by a cold restart is dropped
-            S_CHECK_READ: state <= S_CHECK;
+            S_CHECK_READ: begin
+                epoch_match <= (ticket_q[35:32] == epoch);
+                state       <= S_CHECK;
+            end
 
             S_CHECK: begin
-                state <= (ticket_q[35:32] == epoch) ? S_FRESH : S_DROP_SEGMENT;
+                state <= epoch_match ? S_FRESH : S_DROP_SEGMENT;
             end
 
             S_FRESH: begin
