@@ -69,12 +69,18 @@ module byte_aligner (
     reg [2:0]  job_shift;
     reg [2:0]  job_tail;
 
-    assign busy = (beats_left != 9'd0) || have_previous;
+    // Count flags, kept beside the counts so that the emit decision does
+    // not wait for a 9-bit compare
+    reg        words_pending;
+    reg        beats_pending;
+    reg        beat_final;
+
+    assign busy = beats_pending || have_previous;
 
     wire slot_free = !out_valid || out_ready;
 
     // Beat assembly from the previous word and the buffer head
-    wire [119:0] pair = {(words_left != 9'd0) ? head[55:0] : 56'd0, previous};
+    wire [119:0] pair = {words_pending ? head[55:0] : 56'd0, previous};
     reg  [63:0]  shifted;
     reg  [63:0]  masked;
     integer b;
@@ -90,7 +96,7 @@ module byte_aligner (
             default: shifted = pair[119:56];
         endcase
         for (b = 0; b < 8; b = b + 1)
-            masked[8*b +: 8] = (beats_left == 9'd1 && job_tail != 3'd0 && b >= job_tail) ?
+            masked[8*b +: 8] = (beat_final && job_tail != 3'd0 && b >= job_tail) ?
                                8'd0 : shifted[8*b +: 8];
     end
 
@@ -98,10 +104,10 @@ module byte_aligner (
     always @(*) begin
         pop  = 1'b0;
         emit = 1'b0;
-        if (beats_left != 9'd0) begin
+        if (beats_pending) begin
             if (!have_previous)
                 pop = head_valid;
-            else if (words_left != 9'd0) begin
+            else if (words_pending) begin
                 pop  = head_valid && slot_free;
                 emit = pop;
             end else
@@ -114,6 +120,9 @@ module byte_aligner (
             have_previous <= 1'b0;
             words_left    <= 9'd0;
             beats_left    <= 9'd0;
+            words_pending <= 1'b0;
+            beats_pending <= 1'b0;
+            beat_final    <= 1'b0;
             out_valid     <= 1'b0;
         end else begin
             if (out_valid && out_ready)
@@ -122,6 +131,9 @@ module byte_aligner (
             if (start) begin
                 words_left    <= words;
                 beats_left    <= beats;
+                words_pending <= (words != 9'd0);
+                beats_pending <= (beats != 9'd0);
+                beat_final    <= (beats == 9'd1);
                 job_shift     <= shift;
                 job_tail      <= tail;
                 have_previous <= 1'b0;
@@ -130,12 +142,15 @@ module byte_aligner (
                     previous      <= head;
                     have_previous <= 1'b1;
                     words_left    <= words_left - 9'd1;
+                    words_pending <= (words_left != 9'd1);
                 end
                 if (emit) begin
-                    beats_left <= beats_left - 9'd1;
-                    if (words_left == 9'd0)
+                    beats_left    <= beats_left - 9'd1;
+                    beats_pending <= !beat_final;
+                    beat_final    <= (beats_left == 9'd2);
+                    if (!words_pending)
                         have_previous <= 1'b0;
-                    if (beats_left == 9'd1 && words_left == 9'd1)
+                    if (beat_final && words_left == 9'd1)
                         have_previous <= 1'b0;
                 end
             end
@@ -143,7 +158,7 @@ module byte_aligner (
             if (emit) begin
                 out_valid <= 1'b1;
                 out_data  <= masked;
-                out_last  <= (beats_left == 9'd1);
+                out_last  <= beat_final;
             end
         end
     end
