@@ -95,11 +95,9 @@ module link_tx #(
     // ------------------------------------------------------------------
     // input slices
     // Both class inputs pass a register slice, so the sender's choice and
-    // its ready never run combinationally back into the frame mover or
-    // up_mux. Each adds one clock to every message. The slices empty on any
-    // core reset, because the message being taken is given up there. The
-    // short-message test of a header is made before its slice, off the
-    // sender's selection path.
+    // its ready never run back into the frame mover or up_mux in the same
+    // clock. The slices empty on any core reset, because the message being
+    // taken is given up there.
     wire        hi_valid, lo_valid;
     wire        hi_ready, lo_ready;
     wire [63:0] hi_data, lo_data;
@@ -107,6 +105,7 @@ module link_tx #(
     wire        hi_short, lo_short;
     wire        slice_clear = rst_core || rst_core_cold;
 
+    // short-header test ahead of the slice
     wire up_hi_short = (up_hi_data[63:60] != TYPE_DELIVER) || (up_hi_data[42:32] <= 11'd256);
     wire up_lo_short = (up_lo_data[63:60] != TYPE_DELIVER) || (up_lo_data[42:32] <= 11'd256);
 

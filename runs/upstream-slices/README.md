@@ -88,6 +88,12 @@ sender), the second lies inside link_tx. The units alone on seed 1:
 | up_mux | 188.2 | 180.6 | 364, 434 | 8, 141 |
 | up_store | 176.7 | 176.7 | 102, 102 | 84, 84 |
 
+link_tx alone (`UNITS=link_tx tests/link/synth.sh 1`, with `-nowidelut`)
+went from 129.2 to 125.9 MHz on the core clock and from 2,185 to 2,269 LUT4
+and 1,527 to 1,798 flip-flops, for the same reason as the mover below: its
+selection now starts at the slice registers, where it started at
+unconstrained ports before.
+
 The mover alone is slower on paper, although its worst paths are of the
 same kind, a handshake register through an aligner's emit into `out_data`
 (5.67 ns from `cell_valid` before, 6.73 ns from the replay sender's `busy`
@@ -116,12 +122,18 @@ either way.
 ## Tests
 
 The core, link and top-level testbenches pass (`tests/core/run.sh`,
-`tests/link/run.sh`, `tests/top/run.sh` with `JOBS=2`). `tests/link/slice_tb.v`
-drives the slice with random and long stalls on both sides and checks every
-beat once and in order, a beat a clock with both sides free, and that neither
-handshake moves between clock edges. It failed on three faulty copies of the
-slice (the ready left high when the spare fills, the spare kept after it is
-read, the spare skipped), each with beats lost or repeated. The frame mover
+`tests/link/run.sh`, `tests/top/run.sh` with `JOBS=2`, 44 passed), and the
+seven listed top-level misses still fail as listed. In reset_core the host
+memory now lags the model for connections 145 to 147 rather than 146 and 147
+(496 bytes each), since the reset falls at another point of the traffic.
+
+`tests/link/slice_tb.v` drives the slice with random and long stalls on both
+sides and checks every beat once and in order, a beat a clock with both sides
+free, and that neither handshake moves between clock edges. It failed on
+three faulty copies of the slice (the ready left high when the spare fills,
+the spare kept after it is read, the spare skipped), each with beats lost or
+repeated. The up_mux slice is covered by `tb_messages`, which failed on two
+faulty copies (the spare skipped, the ready left high). The frame mover
 testbench now checks every delivery note's ticket, queue and port and has a
 case in which replay notes meet port delivery notes (6 meetings). With the
 held note removed it failed with 346 notes of 352.
