@@ -48,6 +48,9 @@ registers.
 | park, when the next cell was not yet held | 1 |
 | replay note meeting a port delivery's note | 1 |
 
+`tests/top/breakdown.py` ends a hit's mover stage when `up_hi_ready` takes
+its last beat, which is now the slice's take, a cycle before link_tx's.
+
 ## Out-of-context timing
 
 `tests/core/timing.sh upstream` builds the frame mover, an up_store, a
@@ -64,7 +67,10 @@ at 120 MHz (`SEED=1` and `SEED=2`). The script runs `synth_ecp5` without
 | 4969fe1 (link_tx select) | 115.5 | 121.4 | 4,884 | 6,462 | 3,297 |
 | 86f09ae (aligner flags) | 126.0 | 129.5 | 4,854 | 6,432 | 3,303 |
 
-The group grew by 145 LUT4 and 438 flip-flops. The worst paths before:
+The group grew by 145 LUT4 and 438 flip-flops. The whole design
+(`flow/synth.sh`, `synth_ecp5 -nowidelut`) went from 43,033 to 43,092 LUT4,
+4,262 to 4,271 CCU2C and 33,416 to 33,854 flip-flops, with LUT RAM (1,028
+DPR16X4) and block RAM (184 DP16KD) unchanged. The worst paths before:
 
 ```
 seed 1: store.whole -> link_transmit.hi_fit_q ... -> link_transmit.emit_type LSR   9.68 ns, 7.20 ns routing
