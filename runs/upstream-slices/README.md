@@ -144,4 +144,17 @@ testbench now checks every delivery note's ticket, queue and port and has a
 case in which replay notes meet port delivery notes (6 meetings). With the
 held note removed it failed with 346 notes of 352.
 
-The whole design has not been placed and routed with these changes.
+## Whole design
+
+The netlist of commit 86f09ae (`flow/synth.sh`) was placed and routed with
+`flow/pnr.sh` on seeds 1 and 4, side by side. Neither route finished. Both
+turned and grew, as the failing seeds of runs/pnr-5 did, and were stopped:
+
+```
+seed 1: iter=20 overused=1023   iter=40 overused=1252   iter=51 overused=3242
+seed 4: iter=30 overused=692    iter=40 overused=1321   iter=47 overused=4085
+```
+
+After placement nextpnr estimated the core clock at 58.08 MHz (seed 1) and
+52.40 MHz (seed 4), with no path printed, so these runs do not show whether
+the upstream chain is gone from the routed core paths.
