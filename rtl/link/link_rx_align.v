@@ -37,6 +37,7 @@ module link_rx_align #(
     localparam [199:0] TRAIN_BLOCK = {TRAIN_BEAT2, TRAIN_BEAT1, TRAIN_BEAT0, 6'b101010, 2'b10};
     // bit 8 is the sender's rx_locked flag
     localparam [199:0] TRAIN_MASK  = ~(200'd1 << 8);
+    localparam [199:0] ALIGN_BLOCK = {ALIGN_BEAT, ALIGN_BEAT, ALIGN_BEAT, 6'b000000, 2'b10};
 
     localparam [3:0] T_HOLD = 4'd0, T_WAIT = 4'd1, T_SETTLE = 4'd2, T_MEASURE = 4'd3,
                      T_RECORD = 4'd4, T_MOVE = 4'd5, T_CHECK_EYE = 4'd6, T_CENTER = 4'd7,
@@ -66,7 +67,7 @@ module link_rx_align #(
     reg  [2:0]  block_word;
     reg         train_words_ok, align_words_ok;
     reg  [159:0] assembly;
-    reg  [199:0] block;
+    reg  [199:2] block;           // the kind bits are kept in block_is_data
     reg         block_ready;
     reg  [4:0]  slip_min, slip_max;
     reg  [3:0]  spread_lane;
@@ -75,7 +76,7 @@ module link_rx_align #(
     reg         spread_wide;
     reg         restart_fresh;    // the first search after centring starts every lane at slip 0
 
-    integer l, h, m, n, a;
+    integer l, h, m, n, a, b;
 
     // Eye search state of each lane, {best length, best start, run length, run
     // start}, kept in a small LUT RAM and updated one lane every two cycles (read,
@@ -135,15 +136,68 @@ module link_rx_align #(
         end
     end
 
-    // expected TRAIN word for the current block word
-    reg [39:0] train_word, train_word_mask;
+    // Shared block-word counter, which skips a word after a wide TRAIN search.
+    // The word enables are registered from the next count. The block register
+    // loads from 13 copies of block_end, one per 16 bits, because a single
+    // enable net to 200 flip-flops was the slowest path of this clock. Each copy
+    // is its own kept process, or Yosys merges them back into one.
+    localparam END_COPIES = 13;
+
+    reg        block_end;
+    reg        word_skip;         // in T_JUDGE with spread_wide, set on the way in
+    reg  [2:0] word_after;
+    reg  [3:0] assembly_slot;
+
+    // a table rather than adders, which Yosys would give carry chains
     always @* begin
-        case (block_word)
-            3'd0:    begin train_word = TRAIN_BLOCK[39:0];    train_word_mask = TRAIN_MASK[39:0];    end
-            3'd1:    begin train_word = TRAIN_BLOCK[79:40];   train_word_mask = TRAIN_MASK[79:40];   end
-            3'd2:    begin train_word = TRAIN_BLOCK[119:80];  train_word_mask = TRAIN_MASK[119:80];  end
-            3'd3:    begin train_word = TRAIN_BLOCK[159:120]; train_word_mask = TRAIN_MASK[159:120]; end
-            default: begin train_word = TRAIN_BLOCK[199:160]; train_word_mask = TRAIN_MASK[199:160]; end
+        case ({word_skip, block_word})
+            4'b0_000: word_after = 3'd1;
+            4'b0_001: word_after = 3'd2;
+            4'b0_010: word_after = 3'd3;
+            4'b0_011: word_after = 3'd4;
+            4'b1_000: word_after = 3'd2;
+            4'b1_001: word_after = 3'd3;
+            4'b1_010: word_after = 3'd4;
+            default:  word_after = 3'd0;
+        endcase
+    end
+    wire [2:0] block_word_next = rst ? 3'd0 : word_after;
+
+    reg  [END_COPIES-1:0] block_load;
+
+    always @(posedge clk) begin
+        block_word    <= block_word_next;
+        block_end     <= (block_word_next == 3'd4);
+        assembly_slot <= (block_word_next[2] == 1'b0) ? (4'd1 << block_word_next[1:0]) : 4'd0;
+    end
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < END_COPIES; copy = copy + 1) begin : end_copy
+            (* keep *)
+            always @(posedge clk)
+                block_load[copy] <= (block_word_next == 3'd4);
+        end
+    endgenerate
+
+    // Expected TRAIN and ALIGN words, registered with the count they belong to.
+    // They ignore rst to keep them a single LUT deep, so they lag the count
+    // for one cycle after a reset, long before the search or a lock reads them.
+    reg [39:0] train_word, train_word_mask, align_word;
+    always @(posedge clk) begin
+        case (word_after)
+            3'd0:    begin train_word <= TRAIN_BLOCK[39:0];    train_word_mask <= TRAIN_MASK[39:0];    end
+            3'd1:    begin train_word <= TRAIN_BLOCK[79:40];   train_word_mask <= TRAIN_MASK[79:40];   end
+            3'd2:    begin train_word <= TRAIN_BLOCK[119:80];  train_word_mask <= TRAIN_MASK[119:80];  end
+            3'd3:    begin train_word <= TRAIN_BLOCK[159:120]; train_word_mask <= TRAIN_MASK[159:120]; end
+            default: begin train_word <= TRAIN_BLOCK[199:160]; train_word_mask <= TRAIN_MASK[199:160]; end
+        endcase
+        case (word_after)
+            3'd0:    align_word <= ALIGN_BLOCK[39:0];
+            3'd1:    align_word <= ALIGN_BLOCK[79:40];
+            3'd2:    align_word <= ALIGN_BLOCK[119:80];
+            3'd3:    align_word <= ALIGN_BLOCK[159:120];
+            default: align_word <= ALIGN_BLOCK[199:160];
         endcase
     end
     wire [39:0] word_mismatch = (aligned ^ train_word) & train_word_mask;
@@ -160,19 +214,6 @@ module link_rx_align #(
         lane_quiet <= ~(slip_wait_next | slip_wait | slip_hold);
         for (n = 0; n < LANES; n = n + 1)
             lane_miss[n] <= (word_mismatch[4*n +: 4] != 4'd0);
-    end
-
-    // expected ALIGN word, and both block checks made word by word
-    localparam [199:0] ALIGN_BLOCK = {ALIGN_BEAT, ALIGN_BEAT, ALIGN_BEAT, 6'b000000, 2'b10};
-    reg [39:0] align_word;
-    always @* begin
-        case (block_word)
-            3'd0:    align_word = ALIGN_BLOCK[39:0];
-            3'd1:    align_word = ALIGN_BLOCK[79:40];
-            3'd2:    align_word = ALIGN_BLOCK[119:80];
-            3'd3:    align_word = ALIGN_BLOCK[159:120];
-            default: align_word = ALIGN_BLOCK[199:160];
-        endcase
     end
 
     // Each word is compared lane by lane into registers before it is accumulated,
@@ -198,11 +239,10 @@ module link_rx_align #(
     end
 
     wire [199:0] full_block = {aligned, assembly};
-    wire         block_end  = (block_word == 3'd4);
 
     // block checks while locked
-    wire        block_is_data  = (block[1:0] == 2'b01);
-    reg         block_is_align, block_is_train;
+    reg         block_is_data, block_is_align, block_is_train;
+    reg         block_bad;        // none of the three, which the gap registers take as their enable
     reg  [11:0] check_age;
     reg  [1:0]  train_run;
     reg  [2:0]  beat_pending;
@@ -223,25 +263,27 @@ module link_rx_align #(
     always @(posedge clk) begin
         dly_move    <= 10'd0;
         block_ready <= 1'b0;
+        word_skip   <= 1'b0;
         beat_clock  <= beat_clock + 1'b1;
 
-        // shared block-word counter
-        block_word <= block_end ? 3'd0 : block_word + 1'b1;
-        case (block_word[1:0])
-            2'd0: assembly[39:0]    <= aligned;
-            2'd1: assembly[79:40]   <= aligned;
-            2'd2: assembly[119:80]  <= aligned;
-            default: assembly[159:120] <= aligned;
-        endcase
+        // block assembly
+        if (assembly_slot[0]) assembly[39:0]    <= aligned;
+        if (assembly_slot[1]) assembly[79:40]   <= aligned;
+        if (assembly_slot[2]) assembly[119:80]  <= aligned;
+        if (assembly_slot[3]) assembly[159:120] <= aligned;
         word_first     <= (block_word == 3'd0);
         word_last      <= block_end;
         train_words_ok <= train_so_far;
         align_words_ok <= align_so_far;
+        for (b = 2; b < 200; b = b + 1)
+            if (block_load[b / 16])
+                block[b] <= full_block[b];
         if (block_end)
-            block <= full_block;
+            block_is_data <= (full_block[1:0] == 2'b01);
         if (word_last) begin
             block_is_train <= train_so_far;
             block_is_align <= align_so_far;
+            block_bad      <= !block_is_data && !train_so_far && !align_so_far;
             block_ready    <= 1'b1;
         end
 
@@ -375,8 +417,6 @@ module link_rx_align #(
                 if (all_matched) begin
                     spread_lane       <= 4'd0;
                     spread_pick_valid <= 1'b0;
-                    slip_min          <= 5'd31;
-                    slip_max          <= 5'd0;
                     state             <= T_SPREAD;
                 end else if (count[12]) begin
                     state <= T_HOLD;
@@ -388,10 +428,9 @@ module link_rx_align #(
             T_SPREAD: begin
                 if (spread_lane == LANES && !spread_pick_valid) begin
                     spread_wide <= (slip_max - slip_min >= 5'd10);
+                    word_skip   <= (slip_max - slip_min >= 5'd10);
                     state       <= T_JUDGE;
                 end else begin
-                    if (spread_pick_valid && spread_pick < slip_min) slip_min <= spread_pick;
-                    if (spread_pick_valid && spread_pick > slip_max) slip_max <= spread_pick;
                     spread_pick_valid <= (spread_lane != LANES);
                     if (spread_lane != LANES) begin
                         spread_pick <= slip[spread_lane];
@@ -404,8 +443,6 @@ module link_rx_align #(
                 count <= 16'd0;
                 if (spread_wide) begin
                     attempts   <= attempts + 1'b1;
-                    block_word <= block_word + 3'd2 - (block_word >= 3'd3 ? 3'd5 : 3'd0) +
-                                  (block_end ? 3'd0 : 3'd1) - 3'd1;
                     state      <= (attempts == 3'd3) ? T_HOLD : T_RESTART;
                 end else begin
                     state <= T_VERIFY;
@@ -435,17 +472,32 @@ module link_rx_align #(
             default: state <= T_HOLD;
         endcase
 
-        if (retrain_request)
-            state <= T_HOLD;
+        if (retrain_request) begin
+            state     <= T_HOLD;
+            word_skip <= 1'b0;
+        end
 
         if (rst) begin
             state         <= T_HOLD;
+            word_skip     <= 1'b0;
             locked        <= 1'b0;
             dly_loadn     <= 10'd0;
             dly_direction <= 10'd0;
             dly_move      <= 10'd0;
-            block_word    <= 3'd0;
             beat_clock    <= 3'd0;
+        end
+    end
+
+    // Lowest and highest slip over the lanes, kept apart from the state case so
+    // that their enables are a short decode. A pick is never pending in the
+    // cycle that T_SPREAD ends.
+    always @(posedge clk) begin
+        if (state == T_SEARCH && all_matched) begin
+            slip_min <= 5'd31;
+            slip_max <= 5'd0;
+        end else if (state == T_SPREAD && spread_pick_valid) begin
+            if (spread_pick < slip_min) slip_min <= spread_pick;
+            if (spread_pick > slip_max) slip_max <= spread_pick;
         end
     end
 
@@ -455,7 +507,7 @@ module link_rx_align #(
         if (!locked) begin
             for (g = 0; g < 7; g = g + 1)
                 gap[g] <= 9'd256;
-        end else if (block_ready && !block_is_data && !block_is_align && !block_is_train) begin
+        end else if (block_ready && block_bad) begin
             gap[0] <= since_bad;
             for (g = 1; g < 7; g = g + 1)
                 gap[g] <= gap[g - 1];
@@ -486,7 +538,13 @@ module link_rx_align #(
                 since_bad <= since_bad + 1'b1;
 
             // the beats are sent from the block register, which holds for four more words
-            if (block_is_data) begin
+            if (block_bad) begin
+                block_error <= 1'b1;
+                since_bad   <= 9'd1;
+                gap_sum     <= gap_sum_next;
+                if (gap_sum_next[10:8] == 3'd0)
+                    burst <= 1'b1;
+            end else if (block_is_data) begin
                 beat_pending  <= {block[7:6] != 2'd0, block[5:4] != 2'd0, block[3:2] != 2'd0};
                 train_run     <= 2'd0;
                 peer_train    <= 1'b0;
@@ -494,19 +552,13 @@ module link_rx_align #(
                 check_age  <= 12'd0;
                 train_run  <= 2'd0;
                 peer_train <= 1'b0;
-            end else if (block_is_train) begin
+            end else begin
                 check_age   <= 12'd0;
                 peer_locked <= block[8];
                 if (train_run != 2'd2)
                     train_run <= train_run + 1'b1;
                 else
                     peer_train <= 1'b1;
-            end else begin
-                block_error <= 1'b1;
-                since_bad   <= 9'd1;
-                gap_sum     <= gap_sum_next;
-                if (gap_sum_next[10:8] == 3'd0)
-                    burst <= 1'b1;
             end
         end else if (beat_pending != 3'd0) begin
             beat_valid <= 1'b1;
