@@ -52,7 +52,8 @@ module port_rx_parser (
     // position state
     reg        in_eth;
     reg [4:0]  eth_index;
-    reg [7:0]  type_high;
+    reg        type_high_vlan;
+    reg        type_high_ipv4;
     reg        in_ip;
     reg [10:0] ip_index;
     reg        in_header;
@@ -72,7 +73,10 @@ module port_rx_parser (
     wire [16:0] tcp_addend = (tcp_take | address_take) ? {1'b0, byte_word} :
                              pseudo_take ? pseudo_term : 17'd0;
 
-    wire [15:0] ether_type  = {type_high, byte_data};
+    // both EtherTypes end in 0x00, so the high byte is compared as it is taken
+    wire        type_low_zero = (byte_data == 8'h00);
+    wire        type_vlan     = type_high_vlan && type_low_zero;
+    wire        type_ipv4     = type_high_ipv4 && type_low_zero;
     wire        ip_small    = (ip_index[10:5] == 6'd0);
     wire        header_ends = in_header && ip_index[10:6] == 5'd0 && ip_index[5:0] == header_last;
     wire        next_tcp    = in_tcp | header_ends;
@@ -122,18 +126,19 @@ module port_rx_parser (
             if (in_eth) begin
                 eth_index <= eth_index + 5'd1;
                 case (eth_index)
-                    5'd12, 5'd16:
-                        type_high <= byte_data;
+                    5'd12, 5'd16: begin
+                        type_high_vlan <= (byte_data == TYPE_VLAN[15:8]);
+                        type_high_ipv4 <= (byte_data == TYPE_IPV4[15:8]);
+                    end
                     5'd13:
-                        if (ether_type == TYPE_VLAN) begin
+                        if (type_vlan) begin
                             vlan_tagged <= 1'b1;
                         end else begin
                             in_eth <= 1'b0;
-                            if (ether_type == TYPE_IPV4) begin
+                            if (type_ipv4) begin
                                 ipv4      <= 1'b1;
                                 in_ip     <= 1'b1;
                                 in_header <= 1'b1;
-                                header_end <= 8'd14;
                             end
                         end
                     5'd14:
@@ -142,11 +147,10 @@ module port_rx_parser (
                         vlan_id[7:0] <= byte_data;
                     5'd17: begin
                         in_eth <= 1'b0;
-                        if (ether_type == TYPE_IPV4) begin
+                        if (type_ipv4) begin
                             ipv4      <= 1'b1;
                             in_ip     <= 1'b1;
                             in_header <= 1'b1;
-                            header_end <= 8'd18;
                         end
                     end
                     default: ;
@@ -166,7 +170,7 @@ module port_rx_parser (
                             header_last      <= {byte_data[3:0], 2'b00} - 6'd1;
                         end
                         5'd1:
-                            header_end <= header_end + {2'b00, ip_header_length};
+                            header_end <= (vlan_tagged ? 8'd18 : 8'd14) + {2'b00, ip_header_length};
                         5'd2:
                             length_high <= byte_data;
                         5'd3:

@@ -344,16 +344,17 @@ module port_rx_writer (
         end
     end
 
-    // Stage 2: checks. The frame-level and header-level causes are merged
-    // here so that the verdict in stage 3 is a short chain, which is the
-    // slowest rx path otherwise.
+    // Stage 2: checks. Every cause that needs no arithmetic is decided here,
+    // as far as the first arithmetic check in the verdict order, so that
+    // stage 3 only has the sums and lengths left. The verdict feeds the
+    // synchronous clear of D3's payload length, which was the slowest rx path.
     reg        s2_valid, s2_inject;
-    reg        s2_early_drop, s2_header_drop, s2_not_tcp;
-    reg [3:0]  s2_early_verdict, s2_header_verdict;
+    reg        s2_front_drop, s2_front_keep, s2_not_tcp;
+    reg [3:0]  s2_front_verdict;
     reg [10:0] s2_length;
     reg [7:0]  s2_data_words;
-    reg        s2_vlan_tagged, s2_ipv4;
-    reg        s2_short, s2_fields_ok;
+    reg        s2_vlan_tagged;
+    reg        s2_short, s2_room_short;
     reg [11:0] s2_vlan_id;
     reg        s2_ip_sum_ok, s2_tcp_sum_ok, s2_total_bad, s2_tcp_bad;
     reg [10:0] s2_payload_length;
@@ -367,20 +368,23 @@ module port_rx_writer (
         end else begin
             s2_valid          <= s1_valid;
             s2_inject         <= s1_inject;
-            s2_early_drop     <= s1_inject || s1_mac_error || !s1_length_ok || !s1_crc_ok;
-            s2_early_verdict  <= s1_inject ? V_DROP_PORT_RESET :
+            s2_front_drop     <= s1_inject || s1_mac_error || !s1_length_ok || !s1_crc_ok ||
+                                 !s1_ipv4 || s1_header_bad || !s1_header_done;
+            s2_front_keep     <= !(s1_inject || s1_mac_error || !s1_length_ok || !s1_crc_ok) &&
+                                 !s1_ipv4 && !s1_short;
+            s2_front_verdict  <= s1_inject ? V_DROP_PORT_RESET :
                                  s1_mac_error ? V_DROP_MAC_ERROR :
-                                 !s1_length_ok ? V_DROP_LENGTH : V_DROP_FCS;
-            s2_header_drop    <= s1_header_bad || !s1_header_done;
-            s2_header_verdict <= s1_header_bad ? V_DROP_HEADER : V_DROP_LENGTH;
+                                 !s1_length_ok ? V_DROP_LENGTH :
+                                 !s1_crc_ok ? V_DROP_FCS :
+                                 !s1_ipv4 ? (s1_short ? V_DROP_FIFO_FULL : V_EXCEPTION) :
+                                 s1_header_bad ? V_DROP_HEADER : V_DROP_LENGTH;
             s2_not_tcp        <= s1_fragment || !s1_protocol_tcp;
             s2_length         <= s1_length;
             s2_data_words     <= s1_length[10:3] + {7'd0, s1_length[2:0] != 3'd0};
             s2_vlan_tagged    <= s1_vlan_tagged;
             s2_vlan_id        <= s1_vlan_id;
-            s2_ipv4           <= s1_ipv4;
             s2_short          <= s1_short;
-            s2_fields_ok      <= s1_fields_ok;
+            s2_room_short     <= s1_short || !s1_fields_ok;
             s2_ip_sum_ok      <= s1_ip_fold == 17'h0FFFF;
             s2_tcp_sum_ok     <= s1_tcp_fold == 17'h0FFFF;
             s2_total_bad      <= s1_tcp_length[16] || s1_ip_end > {6'd0, s1_length};
@@ -398,32 +402,29 @@ module port_rx_writer (
 
     reg [3:0]  verdict;
     reg        keep;
+    wire       tcp_ok = !s2_front_drop && s2_ip_sum_ok && !s2_total_bad && !s2_not_tcp &&
+                        !s2_tcp_bad && s2_tcp_sum_ok && !s2_room_short;
 
     always @(*) begin
-        if (s2_early_drop)
-            verdict = s2_early_verdict;
-        else if (!s2_ipv4)
-            verdict = V_EXCEPTION;
-        else if (s2_header_drop)
-            verdict = s2_header_verdict;
+        if (s2_front_drop)
+            verdict = s2_front_verdict;
         else if (!s2_ip_sum_ok)
             verdict = V_DROP_IP_CHECKSUM;
         else if (s2_total_bad)
             verdict = V_DROP_HEADER;
         else if (s2_not_tcp)
-            verdict = V_EXCEPTION;
+            verdict = s2_short ? V_DROP_FIFO_FULL : V_EXCEPTION;
         else if (s2_tcp_bad)
             verdict = V_DROP_HEADER;
         else if (!s2_tcp_sum_ok)
             verdict = V_DROP_TCP_CHECKSUM;
+        else if (s2_room_short)
+            verdict = V_DROP_FIFO_FULL;
         else
             verdict = V_TCP_OK;
 
-        if ((verdict == V_TCP_OK && (s2_short || !s2_fields_ok)) ||
-            (verdict == V_EXCEPTION && s2_short))
-            verdict = V_DROP_FIFO_FULL;
-
-        keep = verdict == V_TCP_OK || verdict == V_EXCEPTION;
+        keep = s2_front_drop ? s2_front_keep :
+               tcp_ok || (s2_ip_sum_ok && !s2_total_bad && s2_not_tcp && !s2_short);
     end
 
     always @(posedge clk) begin
@@ -435,7 +436,7 @@ module port_rx_writer (
             s3_d3[47:44] <= verdict;
             s3_d3[43:40] <= 4'd0;
             s3_d3[39:29] <= s2_inject ? 11'd0 : s2_length;
-            s3_d3[28:18] <= (verdict == V_TCP_OK) ? s2_payload_length : 11'd0;
+            s3_d3[28:18] <= tcp_ok ? s2_payload_length : 11'd0;
             s3_d3[17]    <= !s2_inject && s2_vlan_tagged;
             s3_d3[16:5]  <= s2_inject ? 12'd0 : s2_vlan_id;
             s3_d3[4:0]   <= 5'd0;

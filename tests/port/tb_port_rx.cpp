@@ -871,6 +871,63 @@ static void errors_case() {
     b.finish();
 }
 
+// two causes in one frame, where the earlier one in the verdict order wins
+static void verdict_order() {
+    Bench b("verdict_order", 8000, 11111);
+    b.power_on();
+    TcpSpec s;
+    s.payload = make_payload(100, 12);
+
+    TcpSpec ip = s;
+    ip.bad_ip_checksum = true;
+    Wire fcs;
+    fcs.frame = build_tcp(ip).data;
+    fcs.bad_fcs = true;
+    b.send(with(build_tcp(ip), DROP_FCS, "fcs before ip checksum"), fcs);
+
+    Expect arp = build_other(-1, 0x0806, 60, 3);
+    Wire arp_fcs;
+    arp_fcs.frame = arp.data;
+    arp_fcs.bad_fcs = true;
+    b.send(with(arp, DROP_FCS, "fcs before exception"), arp_fcs);
+
+    TcpSpec h = ip;
+    h.version = 6;
+    b.send(with(build_tcp(h), DROP_HEADER, "version before ip checksum"));
+
+    h = ip;
+    h.total_length = 20 + 20 + 101;
+    b.send(with(build_tcp(h), DROP_IP_CHECKSUM, "ip checksum before total length"));
+
+    h = s;
+    h.total_length = 20 + 20 + 101;
+    h.protocol = 17;
+    b.send(with(build_tcp(h), DROP_HEADER, "total length before not tcp"));
+
+    h = ip;
+    h.protocol = 17;
+    b.send(with(build_tcp(h), DROP_IP_CHECKSUM, "ip checksum before not tcp"));
+
+    h = s;
+    h.mf = true;
+    h.doff = 4;
+    b.send(with(build_tcp(h), EXCEPTION, "fragment before data offset"));
+
+    h = s;
+    h.doff = 4;
+    h.bad_tcp_checksum = true;
+    b.send(with(build_tcp(h), DROP_HEADER, "data offset before tcp checksum"));
+
+    h = s;
+    h.protocol = 17;
+    h.bad_tcp_checksum = true;
+    b.send(with(build_tcp(h), EXCEPTION, "not tcp before tcp checksum"));
+
+    b.send(with(build_tcp(s), TCP_OK, "good after the pairs"));
+    b.drain();
+    b.finish();
+}
+
 // back-to-back frames with a one-clock gap and no preamble, then a storm of
 // one-clock frames
 static void minimum_gap() {
@@ -1254,6 +1311,7 @@ int main(int argc, char **argv) {
     vlan_frames();
     non_tcp();
     errors_case();
+    verdict_order();
     minimum_gap();
     overflow();
     rx_reset_mid_frame();
