@@ -33,6 +33,7 @@ module port_rx (
     wire        start;
     wire        byte_valid;
     wire [7:0]  byte_data;
+    wire        byte_zero;
     wire        end_valid;
     wire        end_mac_error;
     wire        end_crc_ok;
@@ -49,6 +50,7 @@ module port_rx (
         .start         (start),
         .byte_valid    (byte_valid),
         .byte_data     (byte_data),
+        .byte_zero     (byte_zero),
         .end_valid     (end_valid),
         .end_mac_error (end_mac_error),
         .end_crc_ok    (end_crc_ok),
@@ -82,6 +84,7 @@ module port_rx (
         .start            (start),
         .byte_valid       (byte_valid),
         .byte_data        (byte_data),
+        .byte_zero        (byte_zero),
         .vlan_tagged           (vlan_tagged),
         .vlan_id          (vlan_id),
         .ipv4             (ipv4),

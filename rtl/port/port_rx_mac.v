@@ -15,6 +15,7 @@ module port_rx_mac (
     output reg         start,
     output reg         byte_valid,
     output reg  [7:0]  byte_data,
+    output reg         byte_zero,
 
     output reg         end_valid,
     output reg         end_mac_error,
@@ -134,6 +135,7 @@ module port_rx_mac (
                         if (fill == 3'd4) begin
                             byte_valid <= 1'b1;
                             byte_data  <= delay[31:24];
+                            byte_zero  <= (delay[31:24] == 8'd0);
                             if (length == 11'h7FF)
                                 too_long <= 1'b1;
                             else

@@ -10,6 +10,7 @@ module port_rx_parser (
     input  wire        start,
     input  wire        byte_valid,
     input  wire [7:0]  byte_data,
+    input  wire        byte_zero,
 
     output reg         vlan_tagged,
     output reg  [11:0] vlan_id,
@@ -73,10 +74,10 @@ module port_rx_parser (
     wire [16:0] tcp_addend = (tcp_take | address_take) ? {1'b0, byte_word} :
                              pseudo_take ? pseudo_term : 17'd0;
 
-    // both EtherTypes end in 0x00, so the high byte is compared as it is taken
-    wire        type_low_zero = (byte_data == 8'h00);
-    wire        type_vlan     = type_high_vlan && type_low_zero;
-    wire        type_ipv4     = type_high_ipv4 && type_low_zero;
+    // Both EtherTypes end in 0x00, so the high byte is compared as it is taken
+    // and the low byte is the MAC's registered zero flag.
+    wire        type_vlan = type_high_vlan && byte_zero;
+    wire        type_ipv4 = type_high_ipv4 && byte_zero;
     wire        ip_small    = (ip_index[10:5] == 6'd0);
     wire        header_ends = in_header && ip_index[10:6] == 5'd0 && ip_index[5:0] == header_last;
     wire        next_tcp    = in_tcp | header_ends;
@@ -180,7 +181,7 @@ module port_rx_parser (
                         5'd6:
                             fragment <= byte_data[5] | (byte_data[4:0] != 5'd0);
                         5'd7:
-                            fragment <= fragment | (byte_data != 8'd0);
+                            fragment <= fragment | !byte_zero;
                         5'd9:
                             protocol_tcp <= (byte_data == 8'd6);
                         5'd12, 5'd13, 5'd14, 5'd15:
