@@ -41,7 +41,8 @@ when, is unchanged. A Yosys miter of the old and new writer (`miter -equiv
 -flatten -make_outputs`, then `sat -verify -seq 8 -set-init-zero -prove
 trigger 0`) compares every output for 8 cycles from a zero state, long
 enough for a frame end at the inputs to reach D3 at the write port (5
-cycles), and finds no difference. The same check finds a difference in 7
+cycles), and finds no difference in 21 seconds. With 12 cycles it also
+finds none, in 22 minutes. The same check finds a difference in 7
 seconds when the IP checksum and total-length checks swap places. Note that
 a first run had `-ignore_gold_x` on the miter. In this two-valued proof that
 option hides every output bit where the old writer drives 0, so it passed
@@ -141,10 +142,11 @@ registered bad verdict gave the figures of cb0cfad above.
 
 The whole design was not placed and routed again, so the effect on the
 routed link_rx and rx figures is not known yet. The equivalence check of
-the writer is bounded (8 cycles), was run by hand and is not part of CI. A
-12-cycle run without `-ignore_gold_x` had not finished after 20 minutes.
-The parser and MAC changes were not put through it, only through the port
-and top-level testbenches. Planted-fault row 6, whose line moved to 244 in
+the writer is bounded (8 and 12 cycles), was run by hand and is not part
+of CI. The same miter of the old and new MAC and parser did not finish 26
+cycles (the first EtherType decision is at cycle 21) in 15 minutes, even on
+a version with a wrong EtherType byte, so the parser and MAC changes rest on
+the port and top-level testbenches. Planted-fault row 6, whose line moved to 244 in
 the parser, is still caught (`flow/mutants.py run 6`). The link_rx
 changes were checked by the link testbench only, with the word skip of a
 wide search seen at block words 0 and 2 (scenarios window and reset_rx).
