@@ -124,6 +124,7 @@ ns on seed 2, 4.35 ns of it routing).
 | `tests/port/run.sh` | f030f1a | 28 of 28, with verdict_order |
 | `tests/top/run.sh` (`JOBS=2`) | f030f1a | 44 passed, the 7 listed misses XFAIL, no new failure |
 | reply time, first transmission | f030f1a | reply_time 9.599 us, hit_behind_exception 9.666 us, hit_during_flush 9.634 us |
+| `tests/reset4state/run.sh` | f030f1a | 19 of 19, no unknown output after reset |
 
 ## What failed and what was not run
 
