@@ -181,7 +181,7 @@ module link_rx_align #(
     endgenerate
 
     // Expected TRAIN and ALIGN words, registered with the count they belong to.
-    // They ignore rst to keep them a single LUT deep, so they lag the count
+    // They leave rst out to keep their decode short, so they lag the count
     // for one cycle after a reset, long before the search or a lock reads them.
     reg [39:0] train_word, train_word_mask, align_word;
     always @(posedge clk) begin
