@@ -213,16 +213,33 @@ lock, which tells the core to clear statistics and take the link down cold.
 
 The core synchronizer's last stage is built 21 times, one copy for each unit
 of ``toe_core``, all fed from the same second stage, so every copy equals
-``rst_core`` in every cycle and no reset net spans the die. The synchronizer
-registers carry a keep attribute. Without it, synthesis merges synchronizers
-that share a clock and their causes, which had joined the four per-port
-tx125 resets into one.
+``rst_core`` in every cycle and no reset net spans the die. The sram125 and
+both link synchronizers have two such copies, one for the I/O cells and one
+for the unit that works with them. The synchronizer registers carry a keep
+attribute. Without it, synthesis merges synchronizers that share a clock and
+their causes, which had joined the four per-port tx125 resets into one.
+
+A first-level copy still fans out to a whole unit, and in the routed design a
+reset net of several thousand loads was the worst path of the core, because
+the placer cannot put its driver near loads spread over so large an area. So
+every unit registers each reset it takes once more in ``reset_fanout``, one
+copy for each block of logic (a cache engine, the MAC of a port, the frame
+mover's aligner), and the logic is reset only from these second-level copies.
+A copy asserts together with its input and releases one clock later. Every
+load of a domain's reset therefore sits exactly one stage behind the
+synchronizer, and all logic of a domain leaves reset in the same cycle, one
+clock after the synchronizer output that the testbench watches. The copies
+are kept on the always block, because Yosys merges a kept register that has
+twins with the same input. The top-level testbench checks at every core edge
+that each second-level copy of ``rst_core`` and ``rst_core_cold`` is exactly
+one stage behind its synchronizer.
 
 The core asks for a domain reset with a one-cycle pulse on
 ``reset_request[8:0]`` (core domain, one-hot). The request is stretched to
 16 core cycles and then acts as one more asynchronous cause, so the reset
-lasts at least 178 ns plus three cycles of the domain clock. The stretcher
-runs on ``rst_core_cold``, so a core request cannot cut its own pulse short.
+lasts at least 178 ns plus four cycles of the domain clock at the logic. The
+stretcher runs on a copy of ``rst_core_cold``, so a core request cannot cut
+its own pulse short.
 
 The clock monitors count each received clock in its own domain, pass the
 count to the reference domain in Gray code, and compare the count of every

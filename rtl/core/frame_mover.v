@@ -80,6 +80,19 @@ module frame_mover (
     output reg  [2:0]    note_queue
 );
 
+    // Reset copies
+    wire rst_control;
+    wire rst_aligner;
+    wire rst_replay;
+
+    reset_fanout #(
+        .COPIES(3)
+    ) reset_copies (
+        .clk(clk),
+        .rst(rst),
+        .rst_copy({rst_replay, rst_aligner, rst_control})
+    );
+
     localparam [1:0] ACTION_DISCARD = 2'd0;
     localparam [1:0] ACTION_DELIVER = 2'd1;
     localparam [1:0] ACTION_PARK    = 2'd2;
@@ -141,7 +154,7 @@ module frame_mover (
 
     byte_aligner aligner (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (rst_aligner),
         .start     (accept && (disp_action != ACTION_DISCARD)),
         .shift     (in_start[2:0]),
         .words     (in_words),
@@ -160,7 +173,7 @@ module frame_mover (
 
     // Port FIFO reads, registered, so data returns two cycles after the issue
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_control) begin
             rd_en         <= 4'd0;
             read_pending  <= 1'b0;
             read_returned <= 1'b0;
@@ -220,7 +233,7 @@ module frame_mover (
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_control) begin
             state         <= STATE_IDLE;
             up_hi_valid   <= 1'b0;
             release_valid <= 4'd0;
@@ -351,7 +364,7 @@ module frame_mover (
             reg [63:0] field;
             (* keep *)
             always @(posedge clk)
-                if (rst)
+                if (rst_control)
                     idle <= 1'b1;
                 else if (accept && (disp_action == ACTION_DELIVER || disp_action == ACTION_PARK))
                     idle <= 1'b0;
@@ -370,7 +383,7 @@ module frame_mover (
     (* keep *) reg sequence_idle;
     (* keep *)
     always @(posedge clk)
-        if (rst)
+        if (rst_control)
             sequence_idle <= 1'b1;
         else if (accept && (disp_action == ACTION_DELIVER || disp_action == ACTION_PARK))
             sequence_idle <= 1'b0;
@@ -389,7 +402,7 @@ module frame_mover (
             (* keep *) reg [2:0] step;
             (* keep *)
             always @(posedge clk)
-                if (!rst) begin
+                if (!rst_control) begin
                     if (state == STATE_IDLE && accept)
                         step <= 3'd0;
                     if (park_write && !step[2])
@@ -397,7 +410,7 @@ module frame_mover (
                 end
 
             always @(posedge clk)
-                if (!rst && park_write)
+                if (!rst_control && park_write)
                     pk_wr_data[16*q +: 16] <= step[2] ? align_data[16*q +: 16] : job_desc[64*step[1:0] + 16*q +: 16];
         end
     endgenerate
@@ -407,7 +420,7 @@ module frame_mover (
 
     replay_sender replay (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (rst_replay),
         .hold           (hi_note),
         .rp_valid       (rp_valid),
         .rp_ready       (rp_ready),

@@ -75,6 +75,27 @@ module regs_stats #(
     input  wire [3:0]                ack_dropped
 );
 
+    // Reset copies
+    wire rst_registers;
+    wire rst_counters;
+    wire rst_events;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) register_reset_copy (
+        .clk(clk),
+        .rst(rst),
+        .rst_copy(rst_registers)
+    );
+
+    reset_fanout #(
+        .COPIES(2)
+    ) statistics_reset_copies (
+        .clk(clk),
+        .rst(rst_stats),
+        .rst_copy({rst_events, rst_counters})
+    );
+
     localparam [3:0]  TYPE_REG_REQ = 4'd4;
     localparam [3:0]  TYPE_REG_RSP = 4'd5;
 
@@ -156,7 +177,7 @@ module regs_stats #(
 
     // A read in flight at a core reset is forgotten, as its request is.
     always @(posedge clk) begin
-        if (rst_stats) begin
+        if (rst_counters) begin
             op_valid <= 1'b0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
@@ -185,7 +206,7 @@ module regs_stats #(
         index2    <= index1;
         result2   <= result1;
 
-        if (rst) begin
+        if (rst_registers) begin
             op_read <= 1'b0;
             s1_read <= 1'b0;
             s2_read <= 1'b0;
@@ -205,7 +226,7 @@ module regs_stats #(
     reg [7:0] clear_index;
 
     always @(posedge clk) begin
-        if (rst_stats) begin
+        if (rst_counters) begin
             clearing    <= 1'b1;
             clear_index <= 8'd0;
         end else if (clearing) begin
@@ -237,7 +258,7 @@ module regs_stats #(
     end
 
     always @(posedge clk) begin
-        if (rst_stats) begin
+        if (rst_counters) begin
             done_pending <= 1'b0;
             done_valid   <= 1'b0;
         end else begin
@@ -281,7 +302,7 @@ module regs_stats #(
                     store[write_point] <= code;
 
             always @(posedge clk) begin
-                if (rst_stats) begin
+                if (rst_events) begin
                     write_point <= 4'd0;
                     read_point  <= 4'd0;
                     stored      <= 5'd0;
@@ -344,7 +365,7 @@ module regs_stats #(
     end
 
     always @(posedge clk)
-        if (rst_stats) begin
+        if (rst_events) begin
             for (count_index = 0; count_index < LOCALS; count_index = count_index + 1)
                 local_count[count_index] <= 8'd0;
         end else begin
@@ -443,7 +464,7 @@ module regs_stats #(
     end
 
     always @(posedge clk) begin
-        if (rst_stats) begin
+        if (rst_events) begin
             scan            <= 6'd0;
             sampled_valid   <= 1'b0;
             candidate_valid <= 1'b0;
@@ -493,7 +514,7 @@ module regs_stats #(
     reg clear_lost;
 
     always @(posedge clk) begin
-        if (rst_stats)
+        if (rst_counters)
             events_lost <= 1'b0;
         else if (|lane_lost)
             events_lost <= 1'b1;
@@ -506,7 +527,7 @@ module regs_stats #(
     reg        counter_ready;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_registers)
             counter_ready <= 1'b0;
         else
             counter_ready <= s2_valid && s2_read;
@@ -525,12 +546,12 @@ module regs_stats #(
     reg        snapshot_begin;
 
     always @(posedge clk) begin
-        if (rst_stats) begin
+        if (rst_counters) begin
             snapshot_busy      <= 1'b0;
             snapshot_finished  <= 1'b0;
             snapshot_abandoned <= 1'b0;
             snapshot_cycles    <= 32'd0;
-        end else if (rst) begin
+        end else if (rst_registers) begin
             if (snapshot_busy)
                 snapshot_abandoned <= 1'b1;
             snapshot_busy <= 1'b0;
@@ -572,7 +593,7 @@ module regs_stats #(
     reg [31:0] operations;
     reg [26:0] mdio_last [0:1];
 
-    assign dn_reg_ready = !rst && ((req_state == REQ_HEADER) || (req_state == REQ_DATA) || (req_state == REQ_SKIP));
+    assign dn_reg_ready = !rst_registers && ((req_state == REQ_HEADER) || (req_state == REQ_DATA) || (req_state == REQ_SKIP));
 
     wire is_counter = (req_address[15:8] == PAGE_COUNTERS);
 
@@ -600,7 +621,7 @@ module regs_stats #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_registers) begin
             req_state          <= REQ_HEADER;
             rsp_valid          <= 1'b0;
             read_request       <= 1'b0;

@@ -168,6 +168,24 @@ module ctx_unit (
     output reg           stat_restore
 );
 
+    // Reset copies, one for each engine
+    wire rst_front;
+    wire rst_misses;
+    wire rst_fills;
+    wire rst_writebacks;
+    wire rst_tickets;
+    wire rst_parking;
+    wire rst_replay;
+    wire rst_pipeline;
+
+    reset_fanout #(
+        .COPIES(8)
+    ) reset_copies (
+        .clk(clk),
+        .rst(rst),
+        .rst_copy({rst_pipeline, rst_replay, rst_parking, rst_tickets, rst_writebacks, rst_fills, rst_misses, rst_front})
+    );
+
     localparam [1:0] ACTION_DISCARD = 2'd0;
     localparam [1:0] ACTION_PARK    = 2'd2;
 
@@ -257,7 +275,7 @@ module ctx_unit (
     reg [9:0]  sweep_index;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_front) begin
             sweeping    <= 1'b1;
             sweep_index <= 10'd0;
         end else if (sweeping) begin
@@ -269,7 +287,7 @@ module ctx_unit (
 
     reg [23:0] now;
     always @(posedge clk)
-        if (rst)
+        if (rst_front)
             now <= 24'd0;
         else
             now <= now + 24'd1;
@@ -490,7 +508,7 @@ module ctx_unit (
     wire   record_in = rsp_valid && rsp_ready;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_front)
             record_valid <= 1'b0;
         else if (record_in)
             record_valid <= 1'b1;
@@ -547,7 +565,7 @@ module ctx_unit (
     wire   pfe_taken   = fe_start && sel_parked;
 
     always @(posedge clk)
-        if (rst || record_take)
+        if (rst_front || record_take)
             flush_yield <= 1'b0;
         else if (fe_start && sel_flush)
             flush_yield <= 1'b1;
@@ -916,7 +934,7 @@ module ctx_unit (
     // ------------------------------------------------------------------
     // Front-end state
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_front) begin
             fe_state        <= FE_IDLE;
             fe_item         <= ITEM_RECORD;
             fe_drop_pending <= 1'b0;
@@ -1073,7 +1091,7 @@ module ctx_unit (
 
     ctx_miss_table misses (
         .clk                  (clk),
-        .rst                  (rst),
+        .rst                  (rst_misses),
         .now                  (now),
         .miss_timeout_cycles  (miss_timeout_cycles),
         .change_window        (entries_free_to_change),
@@ -1168,7 +1186,7 @@ module ctx_unit (
 
     ctx_fill fills (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_fills),
         .dn_fill_valid    (dn_fill_valid),
         .dn_fill_ready    (dn_fill_ready),
         .dn_fill_data     (dn_fill_data),
@@ -1196,7 +1214,7 @@ module ctx_unit (
 
     ctx_writeback writebacks (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (rst_writebacks),
         .reserve           (wb_reserve),
         .pick              (wb_pick),
         .capture_valid     (capture_valid),
@@ -1227,14 +1245,14 @@ module ctx_unit (
         .stat_writeback    (stat_writeback)
     );
     always @(posedge clk)
-        stat_fetch <= !rst && fetch_take;
+        stat_fetch <= !rst_front && fetch_take;
 
     wire quiet = entries_none && (retire == ticket_next) && !restore_valid && (fe_state == FE_IDLE) &&
                  !pipe_busy && replay_idle && ends_empty && streamer_idle && !job_pending;
 
     ctx_tickets tickets (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (rst_tickets),
         .sweeping           (sweeping),
         .sweep_index        (sweep_index),
         .ticket_take        (ticket_take),
@@ -1302,7 +1320,7 @@ module ctx_unit (
 
     ctx_parking parking (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (rst_parking),
         .park_start      (deciding && d_park),
         .park_cells      (fe_ncells),
         .park_active     (fe_state == FE_PARK),
@@ -1351,7 +1369,7 @@ module ctx_unit (
 
     ctx_replay replay (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (rst_replay),
         .pick_service      (pick_service),
         .entry_service     (entry_service),
         .pick_conn         (service_conn),
@@ -1404,7 +1422,7 @@ module ctx_unit (
 
     ctx_pipeline pipeline (
         .clk                 (clk),
-        .rst                 (rst),
+        .rst                 (rst_pipeline),
         .load                (deciding && d_op),
         .kind                (d_kind),
         .line                ({fe_set, d_way}),

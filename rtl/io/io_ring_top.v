@@ -51,9 +51,9 @@ module io_ring_top (
     wire rst_ref;
     wire [3:0] rst_rx;
     wire rst_tx125;
-    wire rst_sram;
-    wire rst_link_tx;
-    wire rst_link_rx;
+    wire [1:0] rst_sram;
+    wire [1:0] rst_link_tx;
+    wire [1:0] rst_link_rx;
     wire rst_core;
     wire rst_core_cold;
     wire [3:0] rx_clock_ok;
@@ -98,9 +98,14 @@ module io_ring_top (
         /* verilator lint_off PINCONNECTEMPTY */
         .rst_tx125_port(),
         /* verilator lint_on PINCONNECTEMPTY */
-        .rst_sram(rst_sram),
-        .rst_link_tx(rst_link_tx),
-        .rst_link_rx(rst_link_rx),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_sram(),
+        .rst_link_tx(),
+        .rst_link_rx(),
+        /* verilator lint_on PINCONNECTEMPTY */
+        .rst_sram_copy(rst_sram),
+        .rst_link_tx_copy(rst_link_tx),
+        .rst_link_rx_copy(rst_link_rx),
         .rst_core(rst_core),
         /* verilator lint_off PINCONNECTEMPTY */
         .rst_core_copy(),
@@ -194,7 +199,7 @@ module io_ring_top (
     wire [35:0] pattern = {sram_count[16:0], sram_count[18:0]};
 
     always @(posedge clk_sram)
-        if (rst_sram) begin
+        if (rst_sram[1]) begin
             sram_count <= 20'd0;
             write_valid_pipe <= 2'b0;
             sram_mismatch <= 4'd0;
@@ -220,7 +225,7 @@ module io_ring_top (
     sram_io sram (
         .clk(clk_sram),
         .clk_capture(clk_sram_cap),
-        .rst(rst_sram),
+        .rst(rst_sram[0]),
         .ctl_a(sram_count[18:0]),
         .ctl_we_n(~sram_write),
         .ctl_adv_ld_n(1'b0),
@@ -242,7 +247,7 @@ module io_ring_top (
     reg [7:0] link_tx_count;
 
     always @(posedge clk_link_tx)
-        if (rst_link_tx)
+        if (rst_link_tx[1])
             link_tx_count <= 8'd0;
         else
             link_tx_count <= link_tx_count + 8'd1;
@@ -254,7 +259,7 @@ module io_ring_top (
         .fast_locked(lock_ur),
         .clk_link_tx(clk_link_tx),
         .ready(link_tx_ready),
-        .rst(rst_link_tx),
+        .rst(rst_link_tx[0]),
         .data({5{link_tx_count}}),
         .up_data_pad(up_data),
         .up_clk_pad(up_clk)
@@ -271,7 +276,7 @@ module io_ring_top (
     wire [9:0] lane_select = 10'd1 << link_rx_count[9:6];
 
     always @(posedge clk_link_rx)
-        if (rst_link_rx) begin
+        if (rst_link_rx[1]) begin
             link_rx_count <= 16'd0;
             link_rx_previous <= 40'd0;
             link_mismatch <= 6'd0;
@@ -292,12 +297,12 @@ module io_ring_top (
         .clock_ok(link_rx_clock_ok),
         .clk_link_rx(clk_link_rx),
         .ready(link_rx_ready),
-        .rst(rst_link_rx),
+        .rst(rst_link_rx[0]),
         .data(link_rx_data),
         .delay_move(lane_select & {10{link_rx_count[5]}}),
         .delay_direction({10{link_rx_count[10]}}),
         .delay_loadn({10{link_rx_count[15:11] != 5'd0}}),
-        .delay_reset(rst_link_rx),
+        .delay_reset(rst_link_rx[1]),
         .delay_limit(delay_limit),
         .word_slip(link_rx_count[12:0] == 13'd0),
         .dn_clk_pad(dn_clk),

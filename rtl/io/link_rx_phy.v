@@ -21,6 +21,16 @@ module link_rx_phy (
     input  wire [9:0]  dn_data_pad
 );
 
+    wire rst_word;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) reset_copy (
+        .clk(clk_link_rx),
+        .rst(rst),
+        .rst_copy(rst_word)
+    );
+
     // The forwarded clock drives the bank 6 edge clock straight from its PCLK
     // pair, and CLKDIVF halves it for the word clock. Each lane passes a
     // DELAYF, trained by the link layer to the eye centre, and an IDDRX2F.
@@ -102,7 +112,7 @@ module link_rx_phy (
     endgenerate
 
     always @(posedge clk_link_rx)
-        if (rst)
+        if (rst_word)
             data <= 40'd0;
         else
             data <= word;

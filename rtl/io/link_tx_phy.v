@@ -16,6 +16,16 @@ module link_tx_phy (
     output wire        up_clk_pad
 );
 
+    wire rst_word;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) reset_copy (
+        .clk(clk_link_tx),
+        .rst(rst),
+        .rst_copy(rst_word)
+    );
+
     // PLL_UR drives the bank 3 edge clock, CLKDIVF halves it for the word
     // clock, and each lane serializes four bits per word clock, bit 4i of
     // lane i first. The forwarded clock is the pattern 1010 through the same
@@ -45,7 +55,7 @@ module link_tx_phy (
     reg [39:0] word;
 
     always @(posedge clk_link_tx)
-        if (rst)
+        if (rst_word)
             word <= 40'd0;
         else
             word <= data;

@@ -24,6 +24,16 @@ module sram_io (
     inout  wire [35:0] sram_dq_pad
 );
 
+    wire rst_pins;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) reset_copy (
+        .clk(clk),
+        .rst(rst),
+        .rst_copy(rst_pins)
+    );
+
     // Address and control leave from I/O cell registers on clk. The SRAM clock
     // is forwarded inverted, so the SRAM samples half a cycle after they
     // change. An ECP5 I/O cell has one clock, so every DQ register (capture,
@@ -56,10 +66,10 @@ module sram_io (
     endgenerate
 
     // Control, deselected in reset and from configuration
-    OFS1P3BX ce_out (.D(rst | ctl_ce_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_ce_n_pad));
-    OFS1P3BX we_out (.D(rst | ctl_we_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_we_n_pad));
-    OFS1P3BX oe_out (.D(rst), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_oe_n_pad));
-    OFS1P3DX adv_out (.D(~rst & ctl_adv_ld_n), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(sram_adv_ld_n_pad));
+    OFS1P3BX ce_out (.D(rst_pins | ctl_ce_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_ce_n_pad));
+    OFS1P3BX we_out (.D(rst_pins | ctl_we_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_we_n_pad));
+    OFS1P3BX oe_out (.D(rst_pins), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_oe_n_pad));
+    OFS1P3DX adv_out (.D(~rst_pins & ctl_adv_ld_n), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(sram_adv_ld_n_pad));
 
     // Data pins. ctl_wdata and ctl_wdata_oe are taken on the capture edge
     // that comes with the next clk edge. The enable ignores rst so that a
@@ -112,7 +122,7 @@ module sram_io (
     wire read_now = ctl_adv_ld_n ? burst_read : (~ctl_ce_n & ctl_we_n);
 
     always @(posedge clk)
-        if (rst) begin
+        if (rst_pins) begin
             burst_read <= 1'b0;
             read_pipe <= 3'b0;
             cap_rvalid <= 1'b0;

@@ -33,8 +33,11 @@ module toe_resets #(
     output wire       rst_tx125,
     output wire [3:0] rst_tx125_port,
     output wire       rst_sram,
+    output wire [1:0] rst_sram_copy,
     output wire       rst_link_tx,
+    output wire [1:0] rst_link_tx_copy,
     output wire       rst_link_rx,
+    output wire [1:0] rst_link_rx_copy,
     output wire       rst_core,
     output wire [CORE_COPIES-1:0] rst_core_copy,
     output wire       rst_core_cold,
@@ -129,10 +132,19 @@ module toe_resets #(
     reg [4:0] request_count [0:8];
     reg [8:0] request_level;
     integer request_index;
+    wire rst_stretcher;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) stretcher_reset_copy (
+        .clk(clk_core),
+        .rst(rst_core_cold),
+        .rst_copy(rst_stretcher)
+    );
 
     always @(posedge clk_core)
         for (request_index = 0; request_index < 9; request_index = request_index + 1)
-            if (rst_core_cold) begin
+            if (rst_stretcher) begin
                 request_count[request_index] <= 5'd0;
                 request_level[request_index] <= 1'b0;
             end else if (reset_request[request_index]) begin
@@ -186,31 +198,25 @@ module toe_resets #(
         end
     endgenerate
 
-    reset_synchronizer sram_sync (
+    reset_synchronizer #(.COPIES(2)) sram_sync (
         .clk(clk_sram),
         .reset_async(board_reset | ~lock_ul | request_level[REQUEST_SRAM]),
         .rst(rst_sram),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .rst_copy()
-        /* verilator lint_on PINCONNECTEMPTY */
+        .rst_copy(rst_sram_copy)
     );
 
-    reset_synchronizer link_tx_sync (
+    reset_synchronizer #(.COPIES(2)) link_tx_sync (
         .clk(clk_link_tx),
         .reset_async(board_reset | ~lock_ur | link_tx_bad | request_level[REQUEST_LINK_TX]),
         .rst(rst_link_tx),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .rst_copy()
-        /* verilator lint_on PINCONNECTEMPTY */
+        .rst_copy(rst_link_tx_copy)
     );
 
-    reset_synchronizer link_rx_sync (
+    reset_synchronizer #(.COPIES(2)) link_rx_sync (
         .clk(clk_link_rx),
         .reset_async(board_reset | link_rx_bad | request_level[REQUEST_LINK_RX]),
         .rst(rst_link_rx),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .rst_copy()
-        /* verilator lint_on PINCONNECTEMPTY */
+        .rst_copy(rst_link_rx_copy)
     );
 
     reset_synchronizer core_cold_sync (

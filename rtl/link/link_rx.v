@@ -88,6 +88,39 @@ module link_rx #(
     output reg         stat_nak_sent,
     output reg         stat_link_down
 );
+
+    // Reset copies
+    wire rst_align;
+    wire rst_fifo_write;
+    wire rst_receiver;
+    wire rst_queues;
+    wire rst_fifo_cold;
+    wire rst_receiver_cold;
+    wire rst_queues_cold;
+
+    reset_fanout #(
+        .COPIES(2)
+    ) word_reset_copies (
+        .clk(clk_link_rx),
+        .rst(rst_link_rx),
+        .rst_copy({rst_fifo_write, rst_align})
+    );
+
+    reset_fanout #(
+        .COPIES(2)
+    ) core_reset_copies (
+        .clk(clk_core),
+        .rst(rst_core),
+        .rst_copy({rst_queues, rst_receiver})
+    );
+
+    reset_fanout #(
+        .COPIES(3)
+    ) cold_reset_copies (
+        .clk(clk_core),
+        .rst(rst_core_cold),
+        .rst_copy({rst_queues_cold, rst_receiver_cold, rst_fifo_cold})
+    );
     localparam [1:0] BEAT_FIRST = 2'd1, BEAT_MIDDLE = 2'd2, BEAT_LAST = 2'd3;
     localparam [3:0] TYPE_FILL = 4'd1, TYPE_COMMAND = 4'd2, TYPE_CREDIT = 4'd3, TYPE_REG_REQ = 4'd4,
                      TYPE_TX_FRAME = 4'd5, TYPE_LINK_INIT = 4'd14, TYPE_LINK_ACK = 4'd15;
@@ -106,7 +139,7 @@ module link_rx #(
     link_sync #(.WIDTH(1)) to_rx (.clk(clk_link_rx), .async_in(retrain_request), .sync_out(retrain_rx));
 
     link_rx_align #(.START_WAIT(START_WAIT), .SETTLE(SETTLE), .WINDOW(WINDOW)) align (
-        .clk(clk_link_rx), .rst(rst_link_rx), .rx_word(rx_word),
+        .clk(clk_link_rx), .rst(rst_align), .rx_word(rx_word),
         .dly_loadn(dly_loadn), .dly_move(dly_move), .dly_direction(dly_direction),
         .retrain_request(retrain_rx), .locked(rx_locked),
         .peer_locked(peer_locked_rx), .peer_train(peer_train_rx), .heartbeat(heartbeat_rx),
@@ -121,10 +154,10 @@ module link_rx #(
     // nothing holds the writer back. Its count, which lags the reads by the pointer
     // crossing, peaks at 7 entries in the link testbench, so 16 leave room.
     link_cdc_fifo #(.WIDTH(66), .ADDR_BITS(4)) down_fifo (
-        .clk_w(clk_link_rx), .rst_w(rst_link_rx),
+        .clk_w(clk_link_rx), .rst_w(rst_fifo_write),
         .wr_en(beat_valid_rx), .wr_data(beat_data_rx),
         .wr_full(fifo_full_unused), .wr_space(fifo_space_unused), .wr_empty(fifo_empty_unused),
-        .clk_r(clk_core), .rst_r(rst_core_cold),
+        .clk_r(clk_core), .rst_r(rst_fifo_cold),
         .rd_valid(in_valid), .rd_data(in_data), .rd_en(1'b1));
 
     wire rx_locked_core, peer_locked_core, peer_train_core, heartbeat_core;
@@ -137,7 +170,7 @@ module link_rx #(
     reg [6:0] heartbeat_age;
     always @(posedge clk_core) begin
         heartbeat_last <= heartbeat_core;
-        if (rst_core_cold || heartbeat_core != heartbeat_last)
+        if (rst_fifo_cold || heartbeat_core != heartbeat_last)
             heartbeat_age <= 7'd0;
         else if (!heartbeat_age[6])
             heartbeat_age <= heartbeat_age + 1'b1;
@@ -240,7 +273,7 @@ module link_rx #(
             stat_link_down <= 1'b1;
         end
 
-        if (rst_core_cold) begin
+        if (rst_receiver_cold) begin
             control         <= C_DOWN;
             control_timer   <= 15'd0;
             retrain_request <= 1'b1;
@@ -255,7 +288,7 @@ module link_rx #(
     // message checks
     reg  [31:0] crc;
     // the crossing FIFO's head is registered, so it serves as the early stage
-    wire        early_valid = in_valid && !rst_core_cold;
+    wire        early_valid = in_valid && !rst_receiver_cold;
     wire [1:0]  early_type  = in_data[65:64];
     wire [63:0] early_beat  = in_data[63:0];
     reg         beat_valid;
@@ -344,7 +377,7 @@ module link_rx #(
     wire        head_is_init   = (beat[63:60] == TYPE_LINK_INIT);
     wire        head_init_cold = !boot_known || (beat[47:16] != known_boot);
     wire        head_write     = (head_dest != DEST_NONE) && ({3'd0, head_need} < head_room) &&
-                                 (head_sequenced ? (accepting && head_offset == 12'd0 && !rst_core)
+                                 (head_sequenced ? (accepting && head_offset == 12'd0 && !rst_receiver)
                                                  : (head_is_init && capture_allowed && head_init_cold));
 
     wire is_first  = beat_valid && beat_type == BEAT_FIRST;
@@ -356,7 +389,7 @@ module link_rx #(
 
     // a sequenced message that passes commits; one that fails asks for a NAK
     // A core reset cuts off a sequenced message being written, so it fails and is resent.
-    wire refuse       = rst_core && sequenced;
+    wire refuse       = rst_receiver && sequenced;
     assign commit_in_sequence = good_end && sequenced && seq_match && accepting &&
                                 ((writing && !refuse) || dest == DEST_NONE);
     wire queue_write  = writing && (is_middle || is_last) && !too_long;
@@ -420,11 +453,11 @@ module link_rx #(
         if (control == C_DOWN)
             init_captured <= 1'b0;
 
-        if (rst_core_cold || control == C_DOWN) begin
+        if (rst_receiver_cold || control == C_DOWN) begin
             open    <= 1'b0;
             writing <= 1'b0;
         end
-        if (rst_core_cold)
+        if (rst_receiver_cold)
             init_captured <= 1'b0;
     end
 
@@ -477,7 +510,7 @@ module link_rx #(
             end
         end
 
-        if (rst_core_cold || control != C_UP) begin
+        if (rst_receiver_cold || control != C_UP) begin
             ack_request_valid <= 1'b0;
             ack_request_nak   <= 1'b0;
             beats_since_ack   <= 8'd0;
@@ -500,32 +533,32 @@ module link_rx #(
     // that restart at zero, so both queues go with a core reset. Commands, credit
     // counts and register requests were acknowledged to the host and wait for the core.
     link_queue #(.ADDR_BITS(9)) fill_queue (
-        .clk(clk_core), .rst(rst_core), .hold(1'b0),
+        .clk(clk_core), .rst(rst_queues), .hold(1'b0),
         .wr_en(queue_write && queue_select[0]), .wr_data(held), .wr_last(is_last),
         .commit(queue_commit && queue_select[0]), .rewind(queue_rewind && queue_select[0]), .free(free_fill),
         .out_valid(dn_fill_valid), .out_ready(dn_fill_ready), .out_data(dn_fill_data), .out_last(dn_fill_last));
 
     link_queue #(.ADDR_BITS(6), .KEEP(1)) command_queue (
-        .clk(clk_core), .rst(rst_core_cold), .hold(rst_core),
+        .clk(clk_core), .rst(rst_queues_cold), .hold(rst_queues),
         .wr_en(queue_write && queue_select[1]), .wr_data(held), .wr_last(is_last),
         .commit(queue_commit && queue_select[1]), .rewind(queue_rewind && queue_select[1]), .free(free_cmd),
         .out_valid(dn_cmd_valid), .out_ready(dn_cmd_ready), .out_data(dn_cmd_data), .out_last(dn_cmd_last));
 
     link_queue #(.ADDR_BITS(5), .KEEP(1)) credit_queue (
-        .clk(clk_core), .rst(rst_core_cold), .hold(rst_core),
+        .clk(clk_core), .rst(rst_queues_cold), .hold(rst_queues),
         .wr_en(queue_write && queue_select[2]), .wr_data(held), .wr_last(is_last),
         .commit(queue_commit && queue_select[2]), .rewind(queue_rewind && queue_select[2]), .free(free_credit),
         .out_valid(dn_credit_valid), .out_ready(dn_credit_ready), .out_data(dn_credit_data), .out_last(dn_credit_last));
 
     link_queue #(.ADDR_BITS(5), .KEEP(1)) register_queue (
-        .clk(clk_core), .rst(rst_core_cold), .hold(rst_core),
+        .clk(clk_core), .rst(rst_queues_cold), .hold(rst_queues),
         .wr_en(queue_write && queue_select[3]), .wr_data(held), .wr_last(is_last),
         .commit(queue_commit && queue_select[3]), .rewind(queue_rewind && queue_select[3]), .free(free_reg),
         .out_valid(dn_reg_valid), .out_ready(dn_reg_ready), .out_data(dn_reg_data), .out_last(dn_reg_last));
 
     // eight TX_FRAMEs of 1,518 bytes in flight take 8 x 191 beats
     link_queue #(.ADDR_BITS(11)) transmit_queue (
-        .clk(clk_core), .rst(rst_core), .hold(1'b0),
+        .clk(clk_core), .rst(rst_queues), .hold(1'b0),
         .wr_en(queue_write && queue_select[4]), .wr_data(held), .wr_last(is_last),
         .commit(queue_commit && queue_select[4]), .rewind(queue_rewind && queue_select[4]), .free(free_txf),
         .out_valid(dn_txf_valid), .out_ready(dn_txf_ready), .out_data(dn_txf_data), .out_last(dn_txf_last));
@@ -533,7 +566,7 @@ module link_rx #(
     // fill buffer reservations
     reg [6:0] fill_reserved;
     always @(posedge clk_core) begin
-        if (rst_core || ctl_cold)
+        if (rst_receiver || ctl_cold)
             fill_reserved <= 7'd0;
         else if (fill_reserve && !fill_release && fill_reserved != FILL_SLOTS)
             fill_reserved <= fill_reserved + 1'b1;

@@ -75,6 +75,37 @@ module link_tx #(
     input  wire        rx_locked,
     output wire [39:0] tx_word
 );
+
+    // Reset copies
+    wire rst_sender;
+    wire rst_sender_cold;
+    wire rst_fifo_cold;
+    wire rst_fifo_read;
+    wire rst_framer;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) core_reset_copy (
+        .clk(clk_core),
+        .rst(rst_core),
+        .rst_copy(rst_sender)
+    );
+
+    reset_fanout #(
+        .COPIES(2)
+    ) cold_reset_copies (
+        .clk(clk_core),
+        .rst(rst_core_cold),
+        .rst_copy({rst_fifo_cold, rst_sender_cold})
+    );
+
+    reset_fanout #(
+        .COPIES(2)
+    ) word_reset_copies (
+        .clk(clk_link_tx),
+        .rst(rst_link_tx),
+        .rst_copy({rst_framer, rst_fifo_read})
+    );
     localparam [1:0] BEAT_FIRST = 2'd1, BEAT_MIDDLE = 2'd2, BEAT_LAST = 2'd3;
     localparam [3:0] TYPE_DELIVER = 4'd1, TYPE_WRITEBACK = 4'd2, TYPE_LINK_INIT = 4'd14, TYPE_LINK_ACK = 4'd15;
     localparam [8:0] MAX_MESSAGES = 9'd510;
@@ -86,11 +117,11 @@ module link_tx #(
     // reports wait while the core is in reset and in the cycle after it
     reg rst_core_late;
     always @(posedge clk_core)
-        rst_core_late <= rst_core;
-    wire core_settling = rst_core || rst_core_late;
-    assign dlv_done_valid = done_pending && !rst_core;
-    assign drop_valid     = drop_pending && !rst_core;
-    assign wb_done_valid  = wb_pending && !rst_core;
+        rst_core_late <= rst_sender;
+    wire core_settling = rst_sender || rst_core_late;
+    assign dlv_done_valid = done_pending && !rst_sender;
+    assign drop_valid     = drop_pending && !rst_sender;
+    assign wb_done_valid  = wb_pending && !rst_sender;
 
     // ------------------------------------------------------------------
     // crossing to the framer
@@ -104,10 +135,10 @@ module link_tx #(
     wire        fifo_pop;
 
     link_cdc_fifo #(.WIDTH(66), .ADDR_BITS(4)) up_fifo (
-        .clk_w(clk_core), .rst_w(rst_core_cold),
+        .clk_w(clk_core), .rst_w(rst_fifo_cold),
         .wr_en(fifo_wr), .wr_data(fifo_wr_data),
         .wr_full(fifo_full_unused), .wr_space(fifo_space), .wr_empty(fifo_empty),
-        .clk_r(clk_link_tx), .rst_r(rst_link_tx),
+        .clk_r(clk_link_tx), .rst_r(rst_fifo_read),
         .rd_valid(fifo_valid), .rd_data(fifo_data), .rd_en(fifo_pop));
 
     wire train_request_tx, rx_locked_tx;
@@ -118,7 +149,7 @@ module link_tx #(
         .sync_out({train_request_tx, rx_locked_tx}));
 
     link_tx_framer framer (
-        .clk(clk_link_tx), .rst(rst_link_tx),
+        .clk(clk_link_tx), .rst(rst_framer),
         .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_pop(fifo_pop),
         .train_request(train_request_tx), .rx_locked(rx_locked_tx),
         .data_mode(framer_data_mode), .heartbeat(framer_heartbeat),
@@ -134,7 +165,7 @@ module link_tx #(
     reg [6:0] heartbeat_age;
     always @(posedge clk_core) begin
         heartbeat_last <= heartbeat_core;
-        if (rst_core_cold || heartbeat_core != heartbeat_last)
+        if (rst_fifo_cold || heartbeat_core != heartbeat_last)
             heartbeat_age <= 7'd0;
         else if (!heartbeat_age[6])
             heartbeat_age <= heartbeat_age + 1'b1;
@@ -252,8 +283,8 @@ module link_tx #(
         lo_fit_q   <= message_room &&
                       (need_beats(up_lo_data[63:60], up_lo_data[44], up_lo_data[42:32]) < space_beats);
         any_fit_q  <= message_room && (12'd36 < space_beats);
-        hi_offered <= up_hi_valid && !up_hi_ready && !rst_core;
-        lo_offered <= up_lo_valid && !up_lo_ready && !rst_core;
+        hi_offered <= up_hi_valid && !up_hi_ready && !rst_sender;
+        lo_offered <= up_lo_valid && !up_lo_ready && !rst_sender;
     end
     wire hi_short = (up_hi_data[63:60] != TYPE_DELIVER) || (up_hi_data[42:32] <= 11'd256);
     wire lo_short = (up_lo_data[63:60] != TYPE_DELIVER) || (up_lo_data[42:32] <= 11'd256);
@@ -289,7 +320,7 @@ module link_tx #(
     reg         cold_pending;
 
     wire resend_pending = (nak_count != 5'd0);
-    wire fresh_allowed  = ctl_up && tx_active && !sweep_active && !cold_pending && !rst_core;
+    wire fresh_allowed  = ctl_up && tx_active && !sweep_active && !cold_pending && !rst_sender;
     wire fresh_blocked  = fresh_allowed && ((hi_seen && !hi_fit) || (!up_hi_valid && lo_seen && !lo_fit));
 
     // ------------------------------------------------------------------
@@ -336,9 +367,9 @@ module link_tx #(
     wire fifo_room    = (fifo_space >= 5'd4);
     wire fifo_ok      = !(to_fifo && tx_active) || fifo_room;
     // nothing is accepted while the core side is in reset
-    wire fresh_accept = (state == S_FRESH) && source_valid && fifo_ok && !replay_full && !rst_core;
-    wire drop_accept  = (state == S_DROP_SEGMENT) && source_valid && !rst_core;
-    wire intake_cut   = rst_core && (state == S_FRESH || state == S_CHECK_READ || state == S_CHECK ||
+    wire fresh_accept = (state == S_FRESH) && source_valid && fifo_ok && !replay_full && !rst_sender;
+    wire drop_accept  = (state == S_DROP_SEGMENT) && source_valid && !rst_sender;
+    wire intake_cut   = rst_sender && (state == S_FRESH || state == S_CHECK_READ || state == S_CHECK ||
                                      state == S_DROP_SEGMENT);
 
     assign up_hi_ready = !source_low && (fresh_accept || drop_accept);
@@ -379,7 +410,7 @@ module link_tx #(
     wire [63:0] init_body   = {40'd0, ctl_init_down_seq, next_seq};
 
     always @(posedge clk_core) begin
-        late_valid     <= emit_valid && !rst_core_cold;
+        late_valid     <= emit_valid && !rst_sender_cold;
         late_beat      <= emit_beat;
         late_type      <= emit_type;
         late_crc_beat  <= emit_crc_beat;
@@ -771,7 +802,7 @@ module link_tx #(
         end
 
         // core reset: the message being taken is given up, reports still waiting are dropped
-        if (rst_core) begin
+        if (rst_sender) begin
             if (intake_cut) begin
                 write_addr <= write_addr - {3'd0, beat_index};
                 state      <= (state == S_FRESH && beat_index != 9'd0) ? S_ABORT : S_SELECT;
@@ -787,7 +818,7 @@ module link_tx #(
         if (state == S_SELECT)
             drop_old <= 1'b0;
 
-        if (rst_core_cold) begin
+        if (rst_sender_cold) begin
             state          <= S_SELECT;
             fifo_wr        <= 1'b0;
             emit_valid     <= 1'b0;
@@ -821,7 +852,7 @@ module link_tx #(
         if (fsm_table_read) begin
             table_re    = 1'b1;
             table_raddr = (state == S_RESEND_LOOKUP) ? resend_seq[8:0] : cold_seq[8:0];
-        end else if (walker_state == W_IDLE && freed_seq != acked_seq && !rst_core_cold) begin
+        end else if (walker_state == W_IDLE && freed_seq != acked_seq && !rst_sender_cold) begin
             table_re    = 1'b1;
             table_raddr = freed_seq[8:0] + 1'b1;
         end
@@ -830,7 +861,7 @@ module link_tx #(
     wire walker_issue = !fsm_table_read && (walker_state == W_IDLE) && (freed_seq != acked_seq);
 
     always @(posedge clk_core) begin
-        if (rst_core_cold) begin
+        if (rst_sender_cold) begin
             walker_state <= W_IDLE;
             freed_seq    <= 12'hFFF;
             tail_addr    <= 12'd0;
@@ -856,7 +887,7 @@ module link_tx #(
                     end
                 end
             endcase
-            if (rst_core && walker_state == W_RELEASE)
+            if (rst_sender && walker_state == W_RELEASE)
                 walker_old <= 1'b1;
         end
     end
@@ -864,7 +895,7 @@ module link_tx #(
     // The messages held at a core reset end before stale_end, and the walker frees
     // them in order, so the mark is dropped once it reaches stale_end.
     always @(posedge clk_core) begin
-        if (rst_core_cold || (state == S_COLD_READ && cold_seq == next_seq)) begin
+        if (rst_sender_cold || (state == S_COLD_READ && cold_seq == next_seq)) begin
             stale_live <= 1'b0;
         end else if (core_settling) begin
             stale_live <= 1'b1;
@@ -886,7 +917,7 @@ module link_tx #(
     reg         nak_ok;
     reg  [11:0] nak_seq;
     always @(posedge clk_core) begin
-        nak_ok  <= nak_fresh && !rst_core_cold && !ctl_cold && !ctl_warm;
+        nak_ok  <= nak_fresh && !rst_sender_cold && !ctl_cold && !ctl_warm;
         nak_seq <= host_nak_seq;
     end
     wire        timeout_fire = (ack_timer == ACK_TIMEOUT[13:0] - 1'b1);
@@ -895,7 +926,7 @@ module link_tx #(
     wire        sweep_take = (state == S_SELECT) && !cold_pending && !sel_init && !sel_ack && sel_sweep;
 
     always @(posedge clk_core) begin
-        if (rst_core_cold) begin
+        if (rst_sender_cold) begin
             acked_seq            <= 12'hFFF;
             nak_head             <= 4'd0;
             nak_tail             <= 4'd0;

@@ -59,6 +59,29 @@ module lookup_engine #(
     output reg  [2:0]        stat_sram_words
 );
 
+    // Reset copies
+    wire rst_engine;
+    wire rst_update;
+    wire rst_snapshot;
+    wire rst_core_side;
+    wire rst_sram_side;
+
+    reset_fanout #(
+        .COPIES(4)
+    ) core_reset_copies (
+        .clk(clk),
+        .rst(rst),
+        .rst_copy({rst_core_side, rst_snapshot, rst_update, rst_engine})
+    );
+
+    reset_fanout #(
+        .COPIES(1)
+    ) sram_reset_copy (
+        .clk(clk_sram),
+        .rst(rst_sram),
+        .rst_copy(rst_sram_side)
+    );
+
     localparam N = 8;
 
     localparam [1:0] KIND_LOOKUP  = 2'd0;
@@ -103,12 +126,12 @@ module lookup_engine #(
     reg  [6:0]  q_tag;
 
     sram_ctrl #(.RD_LATENCY(RD_LATENCY)) sram (
-        .clk_core(clk), .rst_core(rst),
+        .clk_core(clk), .rst_core(rst_core_side),
         .cmd_valid(q_valid), .cmd_ready(cmd_ready),
         .cmd_op(q_op), .cmd_addr(q_addr), .cmd_wdata(q_wdata), .cmd_tag(q_tag),
         .rd_valid(rd_valid), .rd_tag(rd_tag), .rd_word(rd_word), .rd_data(rd_data),
         .link_up(link_up), .link_abort(link_abort),
-        .clk_sram(clk_sram), .rst_sram(rst_sram),
+        .clk_sram(clk_sram), .rst_sram(rst_sram_side),
         .ctl_a(ctl_a), .ctl_we_n(ctl_we_n), .ctl_adv_ld_n(ctl_adv_ld_n), .ctl_ce_n(ctl_ce_n),
         .ctl_wdata(ctl_wdata), .ctl_wdata_oe(ctl_wdata_oe),
         .cap_rdata(cap_rdata), .cap_rvalid(cap_rvalid)
@@ -146,7 +169,7 @@ module lookup_engine #(
     wire [18:0]  hash_tag;
 
     lookup_update #(.BUCKET_BITS(BUCKET_BITS)) update (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_update),
         .cmd_valid(req_valid && req_kind == KIND_COMMAND), .cmd_ready(u_cmd_ready),
         .cmd_op(req_cmd_op), .cmd_key(req_key), .cmd_conn_id(req_cmd_conn_id), .cmd_tag(req_cmd_tag),
         .bundle_req(u_bundle_req), .urgent(u_urgent),
@@ -172,7 +195,7 @@ module lookup_engine #(
     reg         s_grant;
 
     lookup_snapshot #(.BUCKET_BITS(BUCKET_BITS)) snapshot (
-        .clk(clk), .rst(rst), .link_abort(link_abort),
+        .clk(clk), .rst(rst_snapshot), .link_abort(link_abort),
         .snap_req(snap_req), .snap_valid(snap_valid), .snap_ready(snap_ready),
         .snap_data(snap_data), .snap_last(snap_last), .snap_done(snap_done),
         .sram_req(s_req), .sram_addr(s_addr), .sram_grant(s_grant),
@@ -216,8 +239,8 @@ module lookup_engine #(
     end
 
     wire frame_room  = count <= 4'd6 || (count == 4'd7 && !reserve_seen);
-    assign req_ready = !rst && (is_command ? u_cmd_ready : frame_room && !hash_block);
-    wire alloc       = req_valid && !is_command && frame_room && !hash_block && !rst;
+    assign req_ready = !rst_engine && (is_command ? u_cmd_ready : frame_room && !hash_block);
+    wire alloc       = req_valid && !is_command && frame_room && !hash_block && !rst_engine;
     wire [2:0] alloc_index = u_rsp_valid ? tail[2:0] + 3'd1 : tail[2:0];
     wire [2:0] append_index = tail[2:0];
 
@@ -353,9 +376,9 @@ module lookup_engine #(
         issued_recent  <= {issued_recent[0], issue_key || issue_pair_a};
         issued_index_1 <= pick;
         issued_index_2 <= issued_index_1;
-        choice_found   <= (found_late || found_any) && !rst && !link_abort;
+        choice_found   <= (found_late || found_any) && !rst_engine && !link_abort;
         choice         <= found_late ? first_late : first_any;
-        pick_found     <= choice_found && !rst && !link_abort;
+        pick_found     <= choice_found && !rst_engine && !link_abort;
         pick           <= choice;
         pick_bucket    <= ent_state[choice] == E_NEED_BUCKET;
         pick_match     <= choice_match;
@@ -363,7 +386,7 @@ module lookup_engine #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_engine) begin
             q_valid       <= 1'b0;
             locked        <= 1'b0;
             pair_pending  <= 1'b0;
@@ -443,7 +466,7 @@ module lookup_engine #(
     reg         r1_store_valid;
 
     always @(posedge clk) begin
-        r1_valid       <= ret_lookup && !link_abort && !rst;
+        r1_valid       <= ret_lookup && !link_abort && !rst_engine;
         r1_key         <= ret_is_key;
         r1_index       <= ret_index;
         r1_pos         <= {rd_tag[3], rd_word};
@@ -510,7 +533,7 @@ module lookup_engine #(
             if (step_pulse && (ent_tag[e] == step_tag_home || ent_tag[e] == step_tag_victim))
                 ent_changed[e] <= 1'b1;
 
-            if (rst) begin
+            if (rst_engine) begin
                 ent_state[e] <= E_FREE;
             end else if (link_abort && (ent_state[e] == E_WAIT_BUCKET ||
                                         ent_state[e] == E_NEED_KEY ||
@@ -601,7 +624,7 @@ module lookup_engine #(
         stat_sram_words <= (q_valid && cmd_ready) ? (q_op == OP_READ4 ? 3'd4 : 3'd1) : 3'd0;
         stat_stash_used <= {2'b00, stash_valid[0]} + {2'b00, stash_valid[1]} +
                            {2'b00, stash_valid[2]} + {2'b00, stash_valid[3]};
-        if (rst) begin
+        if (rst_engine) begin
             head      <= 4'd0;
             tail      <= 4'd0;
             count     <= 4'd0;

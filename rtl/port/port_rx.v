@@ -29,6 +29,28 @@ module port_rx (
     output wire [31:0]  frames_count
 );
 
+    // Reset copies
+    wire rst_mac;
+    wire rst_parser;
+    wire rst_writer;
+    wire rst_reader;
+
+    reset_fanout #(
+        .COPIES(3)
+    ) rx_reset_copies (
+        .clk(clk_rx),
+        .rst(rst_rx),
+        .rst_copy({rst_writer, rst_parser, rst_mac})
+    );
+
+    reset_fanout #(
+        .COPIES(1)
+    ) core_reset_copy (
+        .clk(clk_core),
+        .rst(rst_core),
+        .rst_copy(rst_reader)
+    );
+
     // MAC
     wire        start;
     wire        byte_valid;
@@ -42,7 +64,7 @@ module port_rx (
 
     port_rx_mac mac (
         .clk           (clk_rx),
-        .rst           (rst_rx),
+        .rst           (rst_mac),
         .rx_data       (rx_data),
         .rx_dv         (rx_dv),
         .rx_er         (rx_er),
@@ -78,7 +100,7 @@ module port_rx (
 
     port_rx_parser parser (
         .clk              (clk_rx),
-        .rst              (rst_rx),
+        .rst              (rst_parser),
         .start            (start),
         .byte_valid       (byte_valid),
         .byte_data        (byte_data),
@@ -114,8 +136,8 @@ module port_rx (
 
     port_rx_writer writer (
         .clk                (clk_rx),
-        .rst                (rst_rx),
-        .core_reset_async   (rst_core),
+        .rst                (rst_writer),
+        .core_reset_async   (rst_reader),
         .time_gray_async    (time_gray),
         .release_gray_async (release_gray),
         .start              (start),
@@ -171,7 +193,7 @@ module port_rx (
     // FIFO read side
     port_rx_reader reader (
         .clk                 (clk_core),
-        .rst                 (rst_core),
+        .rst                 (rst_reader),
         .restart_async       (restart_flag),
         .record_gray_async   (record_gray),
         .frames_gray_async   (frames_gray),

@@ -26,6 +26,27 @@ module port_tx (
     output wire        tx_reset
 );
 
+    // Reset copies
+    wire rst_core_side;
+    wire rst_line_side;
+    wire rst_encoder;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) core_reset_copy (
+        .clk(clk_core),
+        .rst(rst_core),
+        .rst_copy(rst_core_side)
+    );
+
+    reset_fanout #(
+        .COPIES(2)
+    ) line_reset_copies (
+        .clk(clk_tx125),
+        .rst(rst_tx125),
+        .rst_copy({rst_encoder, rst_line_side})
+    );
+
     localparam [8:0] MAX_WORDS = 9'd256;
 
     // core side: FIFO writer
@@ -47,7 +68,7 @@ module port_tx (
     );
 
     port_sync #(.WIDTH(1)) tx_reset_core_sync (
-        .clk (clk_core), .rst (1'b0), .in (rst_tx125), .out (tx_reset_core)
+        .clk (clk_core), .rst (1'b0), .in (rst_line_side), .out (tx_reset_core)
     );
 
     assign tx_reset = tx_reset_core;
@@ -86,7 +107,7 @@ module port_tx (
     reg [3:0] settle;
 
     always @(posedge clk_core) begin
-        if (rst_core || restart_core)
+        if (rst_core_side || restart_core)
             settle <= 4'd15;
         else if (settle != 4'd0)
             settle <= settle - 4'd1;
@@ -111,7 +132,7 @@ module port_tx (
         room       <= {1'b0, word_count} + 10'd3 <= free_words;
     end
 
-    assign fr_ready = !rst_core && !tx_reset_core && settle == 4'd0 && !header_due && pause == 2'd0 && room;
+    assign fr_ready = !rst_core_side && !tx_reset_core && settle == 4'd0 && !header_due && pause == 2'd0 && room;
 
     wire accept = fr_valid && fr_ready;
     wire stored = word_count != MAX_WORDS;
@@ -138,7 +159,7 @@ module port_tx (
             header_due  <= 1'b0;
             frame_cut   <= 1'b0;
             pause       <= 2'd0;
-        end else if (rst_core) begin
+        end else if (rst_core_side) begin
             // a frame cut by the core reset is never published
             word_count <= 9'd0;
             header_due <= 1'b0;
@@ -185,10 +206,10 @@ module port_tx (
     wire [9:0]  write_binary;
 
     port_sync #(.WIDTH(1)) core_reset_tx_sync (
-        .clk (clk_tx125), .rst (1'b0), .in (rst_core), .out (core_reset_tx)
+        .clk (clk_tx125), .rst (1'b0), .in (rst_core_side), .out (core_reset_tx)
     );
 
-    wire restart_tx = rst_tx125 & core_reset_tx;
+    wire restart_tx = rst_line_side & core_reset_tx;
 
     port_sync #(.WIDTH(10)) write_tx_sync (
         .clk (clk_tx125), .rst (restart_tx), .in (write_gray), .out (write_sync)
@@ -318,7 +339,7 @@ module port_tx (
             sent       <= 32'd0;
             aborted    <= 32'd0;
         end else begin
-            if (rst_tx125) begin
+            if (rst_line_side) begin
                 flushing     <= 1'b1;
                 flush_target <= write_point;
             end else if (state == T_IDLE && !flush_ahead) begin
@@ -329,7 +350,7 @@ module port_tx (
             if (next_load)
                 next_word <= mem_rd_data;
 
-            if (rst_tx125 && transmitting) begin
+            if (rst_line_side && transmitting) begin
                 // a reset stops the frame on the wire, which is then counted
                 read_point <= record_end;
                 aborted    <= aborted + 32'd1;
@@ -350,14 +371,14 @@ module port_tx (
 
                     T_DECODE: begin
                         header      <= mem_rd_data[19:0];
-                        skip_record <= rst_tx125 || (flushing && flush_ahead) || mem_rd_data[20];
+                        skip_record <= rst_line_side || (flushing && flush_ahead) || mem_rd_data[20];
                         state       <= T_DECIDE;
                     end
 
                     T_DECIDE: begin
                         record_end <= read_point + 10'd1 + {1'b0, header_words};
                         length     <= header_length;
-                        if (rst_tx125 || skip_record) begin
+                        if (rst_line_side || skip_record) begin
                             read_point <= read_point + 10'd1 + {1'b0, header_words};
                             aborted    <= aborted + 32'd1;
                             phase      <= 3'd7;
@@ -449,7 +470,7 @@ module port_tx (
     );
 
     always @(posedge clk_tx125) begin
-        if (rst_tx125) begin
+        if (rst_encoder) begin
             stage_byte   <= 8'd0;
             stage_enable <= 1'b0;
             stage_summed <= 1'b0;

@@ -63,13 +63,16 @@ module huningue_toe #(
     wire rst_ref;
     wire [3:0] rst_rx;
     wire [3:0] rst_tx125;
+    // the units take copies; the synchronizer outputs are watched by the testbench
+    /* verilator lint_off UNUSEDSIGNAL */
     wire rst_sram;
     wire rst_link_tx;
     wire rst_link_rx;
-    // the units take copies; rst_core itself is watched by the testbench
-    /* verilator lint_off UNUSEDSIGNAL */
     wire rst_core;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0] rst_sram_copy;
+    wire [1:0] rst_link_tx_copy;
+    wire [1:0] rst_link_rx_copy;
     wire [20:0] rst_core_copy;
     wire rst_core_cold;
     wire [3:0] rx_clock_ok;
@@ -121,8 +124,11 @@ module huningue_toe #(
         /* verilator lint_on PINCONNECTEMPTY */
         .rst_tx125_port(rst_tx125),
         .rst_sram(rst_sram),
+        .rst_sram_copy(rst_sram_copy),
         .rst_link_tx(rst_link_tx),
+        .rst_link_tx_copy(rst_link_tx_copy),
         .rst_link_rx(rst_link_rx),
+        .rst_link_rx_copy(rst_link_rx_copy),
         .rst_core(rst_core),
         .rst_core_copy(rst_core_copy),
         .rst_core_cold(rst_core_cold),
@@ -178,7 +184,7 @@ module huningue_toe #(
     sram_io sram (
         .clk(clk_sram),
         .clk_capture(clk_sram_cap),
-        .rst(rst_sram),
+        .rst(rst_sram_copy[0]),
         .ctl_a(ctl_a),
         .ctl_we_n(ctl_we_n),
         .ctl_adv_ld_n(ctl_adv_ld_n),
@@ -219,7 +225,7 @@ module huningue_toe #(
         .fast_locked(lock_ur),
         .clk_link_tx(clk_link_tx),
         .ready(link_tx_ready),
-        .rst(rst_link_tx),
+        .rst(rst_link_tx_copy[0]),
         .data(link_tx_word),
         .up_data_pad(up_data),
         .up_clk_pad(up_clk)
@@ -231,7 +237,7 @@ module huningue_toe #(
         .clock_ok(link_rx_clock_ok),
         .clk_link_rx(clk_link_rx),
         .ready(link_rx_ready),
-        .rst(rst_link_rx),
+        .rst(rst_link_rx_copy[0]),
         .data(link_rx_word),
         .delay_move(delay_move),
         .delay_direction(delay_direction),
@@ -274,7 +280,7 @@ module huningue_toe #(
         .tx_en(tx_en),
         .tx_er(tx_er),
         .clk_sram(clk_sram),
-        .rst_sram(rst_sram),
+        .rst_sram(rst_sram_copy[1]),
         .ctl_a(ctl_a),
         .ctl_we_n(ctl_we_n),
         .ctl_adv_ld_n(ctl_adv_ld_n),
@@ -284,10 +290,10 @@ module huningue_toe #(
         .cap_rdata(cap_rdata),
         .cap_rvalid(cap_rvalid),
         .clk_link_tx(clk_link_tx),
-        .rst_link_tx(rst_link_tx),
+        .rst_link_tx(rst_link_tx_copy[1]),
         .link_tx_word(link_tx_word),
         .clk_link_rx(clk_link_rx),
-        .rst_link_rx(rst_link_rx),
+        .rst_link_rx(rst_link_rx_copy[1]),
         .link_rx_word(link_rx_word),
         .delay_move(delay_move),
         .delay_direction(delay_direction),

@@ -122,9 +122,19 @@ module toe_core #(
     wire [4:0]   ingress_drop_reason;
     wire [1:0]   ingress_drop_port;
 
-    ingress_arb ingress (
+    wire rst_ingress;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) ingress_reset_copy (
         .clk(clk_core),
         .rst(rst_core_copy[4]),
+        .rst_copy(rst_ingress)
+    );
+
+    ingress_arb ingress (
+        .clk(clk_core),
+        .rst(rst_ingress),
         .core_time(core_time),
         .desc_valid(ingress_desc_valid),
         .desc_pending(desc_pending),
@@ -581,8 +591,27 @@ module toe_core #(
 
     assign dn_credit_ready = (init_open || init_header) ? 1'b1 : count_ready;
 
+    wire rst_credits;
+    wire rst_credits_cold;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) credits_reset_copy (
+        .clk(clk_core),
+        .rst(rst_core_copy[8]),
+        .rst_copy(rst_credits)
+    );
+
+    reset_fanout #(
+        .COPIES(1)
+    ) credits_cold_reset_copy (
+        .clk(clk_core),
+        .rst(rst_core_cold),
+        .rst_copy(rst_credits_cold)
+    );
+
     always @(posedge clk_core)
-        if (rst_core_copy[8]) begin
+        if (rst_credits) begin
             init_open <= 1'b0;
             init_beat <= 4'd0;
         end else if (dn_credit_valid && dn_credit_ready) begin
@@ -598,8 +627,8 @@ module toe_core #(
 
     queue_credits credits (
         .clk(clk_core),
-        .rst(rst_core_copy[8]),
-        .rst_credits(rst_core_cold),
+        .rst(rst_credits),
+        .rst_credits(rst_credits_cold),
         .credit_ok(credit_ok),
         .take_valid(take_valid),
         .take_queue(take_queue),
@@ -645,15 +674,25 @@ module toe_core #(
 
     assign dn_cmd_ready = router_cmd_ready && !command_hold;
 
+    wire rst_commands;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) commands_reset_copy (
+        .clk(clk_core),
+        .rst(rst_core_copy[9]),
+        .rst_copy(rst_commands)
+    );
+
     always @(posedge clk_core)
-        if (rst_core_copy[9])
+        if (rst_commands)
             command_open <= 1'b0;
         else if (dn_cmd_valid && dn_cmd_ready)
             command_open <= !dn_cmd_last;
 
     cmd_router commands (
         .clk(clk_core),
-        .rst(rst_core_copy[9]),
+        .rst(rst_commands),
         .dn_cmd_valid(router_cmd_valid),
         .dn_cmd_ready(router_cmd_ready),
         .dn_cmd_data(dn_cmd_data),
@@ -782,9 +821,19 @@ module toe_core #(
         .ack_dropped(ack_dropped)
     );
 
-    table_snapshot snapshot (
+    wire rst_snapshot;
+
+    reset_fanout #(
+        .COPIES(1)
+    ) snapshot_reset_copy (
         .clk(clk_core),
         .rst(rst_core_copy[11]),
+        .rst_copy(rst_snapshot)
+    );
+
+    table_snapshot snapshot (
+        .clk(clk_core),
+        .rst(rst_snapshot),
         .start(snapshot_start),
         .done(snapshot_done),
         .snap_req(snap_req),
@@ -807,7 +856,7 @@ module toe_core #(
     // Commands stay held until the core reset itself, which comes a few cycles
     // after the request pulse.
     always @(posedge clk_core)
-        if (rst_core_copy[9]) begin
+        if (rst_commands) begin
             core_stopping <= 1'b0;
             core_resetting <= 1'b0;
             core_reset_pulse <= 1'b0;
@@ -938,9 +987,20 @@ module toe_core #(
     wire [63:0] cache_up_data;
     wire        cache_up_last;
 
-    up_store cache_store (
+    wire rst_cache_store;
+    wire rst_upstream;
+
+    reset_fanout #(
+        .COPIES(2)
+    ) upstream_reset_copies (
         .clk(clk_core),
         .rst(rst_core_copy[17]),
+        .rst_copy({rst_upstream, rst_cache_store})
+    );
+
+    up_store cache_store (
+        .clk(clk_core),
+        .rst(rst_cache_store),
         .in_valid(ctx_msg_valid),
         .in_ready(ctx_msg_ready),
         .in_data(ctx_msg_data),
@@ -961,7 +1021,7 @@ module toe_core #(
         .SOURCES(7)
     ) upstream (
         .clk(clk_core),
-        .rst(rst_core_copy[17]),
+        .rst(rst_upstream),
         .in_valid({mover_lo_valid, tx_credit_valid, poll_valid, snapshot_valid, reg_rsp_valid,
                    cmd_rsp_valid, cache_up_valid}),
         .in_ready({mover_lo_ready, tx_credit_ready, poll_ready, snapshot_ready, reg_rsp_ready,
@@ -1135,9 +1195,20 @@ module toe_core #(
     reg  [2:0] interrupt_sync;
     wire       interrupt_edge = interrupt_sync[2] & ~interrupt_sync[1];
 
-    mdio_poll management (
+    wire rst_management;
+    wire rst_status;
+
+    reset_fanout #(
+        .COPIES(2)
+    ) management_reset_copies (
         .clk(clk_core),
         .rst(rst_core_copy[20]),
+        .rst_copy({rst_status, rst_management})
+    );
+
+    mdio_poll management (
+        .clk(clk_core),
+        .rst(rst_management),
         .poll_now(interrupt_edge),
         .mdc(mdc),
         .mdio_out(mdio_out),
@@ -1156,7 +1227,7 @@ module toe_core #(
     reg [3:0] led_state;
 
     always @(posedge clk_core)
-        if (rst_core_copy[20]) begin
+        if (rst_status) begin
             interrupt_sync <= 3'b111;
             led_state <= 4'd0;
         end else begin

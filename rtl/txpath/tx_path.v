@@ -86,6 +86,21 @@ module tx_path #(
     output wire         stat_raise_skipped
 );
 
+    // Reset copies
+    wire rst_done_map;
+    wire rst_ack_queue;
+    wire rst_builder;
+    wire rst_host_frame;
+    wire rst_accounts;
+
+    reset_fanout #(
+        .COPIES(5)
+    ) reset_copies (
+        .clk(clk),
+        .rst(rst),
+        .rst_copy({rst_accounts, rst_host_frame, rst_builder, rst_ack_queue, rst_done_map})
+    );
+
     assign tx_buffers  = TX_BUFFERS[7:0];
     assign credit_last = 1'b1;
 
@@ -98,7 +113,7 @@ module tx_path #(
 
     tx_done_map done_map (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_done_map),
         .done_valid       (dlv_done_valid),
         .done_ready       (dlv_done_ready),
         .done_ticket      (dlv_done_ticket),
@@ -132,7 +147,7 @@ module tx_path #(
 
     tx_ack_queue #(.FENCE_CYCLES(FENCE_CYCLES)) ack_queue (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (rst_ack_queue),
         .request_valid     (ack_req_valid),
         .request_ready     (ack_req_ready),
         .request_port      (ack_req_port),
@@ -177,7 +192,7 @@ module tx_path #(
 
     tx_ack_builder builder (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_builder),
         .record_ready     (record_ready),
         .word_valid       (word_valid),
         .word_index       (word_index),
@@ -214,7 +229,7 @@ module tx_path #(
 
     tx_host_frame host_frame (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (rst_host_frame),
         .in_valid           (dn_txf_valid),
         .in_ready           (dn_txf_ready),
         .in_data            (dn_txf_data),
@@ -275,7 +290,7 @@ module tx_path #(
 
             tx_port_account #(.QUIET_CYCLES(QUIET_CYCLES)) account (
                 .clk                 (clk),
-                .rst                 (rst),
+                .rst                 (rst_accounts),
                 .handed              (handed[p]),
                 .handed_kind         (handed_kind[2*p +: 2]),
                 .frames_sent         (port_frames_sent[16*p +: 16]),
@@ -330,7 +345,7 @@ module tx_path #(
             assign pending_all[8*p +: 8] = pending;
 
             always @(posedge clk) begin
-                if (rst) begin
+                if (rst_accounts) begin
                     pending       <= 8'd0;
                     interval      <= 8'd0;
                     announce      <= 1'b0;
@@ -356,7 +371,7 @@ module tx_path #(
     endgenerate
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_accounts) begin
             credit_valid <= 1'b0;
             credit_turn  <= 2'd0;
             total_valid  <= 4'd0;

@@ -20,47 +20,86 @@ std::string ResetWatch::attach(Bench& bench) {
         return p;
     };
     const std::string top = "huningue_toe", core = "huningue_toe.core";
-    auto domain = [&](const std::string& name, const std::string& clock, int clock_bit, const std::string& reset,
-                      int reset_bit) -> DomainWatch& {
+    // Each domain is watched at a second-level reset copy, which is the reset
+    // its logic sees, one clock behind the synchronizer output.
+    auto domain = [&](const std::string& name, const std::string& clock, int clock_bit, const std::string& scope,
+                      const std::string& reset) -> DomainWatch& {
         DomainWatch d;
         d.name = name;
         d.clock = (const uint8_t*)get(top, clock);
         d.clock_bit = clock_bit;
-        d.reset = (const uint8_t*)get(top, reset);
-        d.reset_bit = reset_bit;
+        d.reset = (const uint8_t*)get(scope, reset);
         domains_.push_back(d);
         return domains_.back();
     };
     for (int p = 0; p < 4; p++) {
-        DomainWatch& d = domain("rx" + std::to_string(p), "clk_rx", p, "rst_rx", p);
+        DomainWatch& d = domain("rx" + std::to_string(p), "clk_rx", p,
+                                core + ".receive[" + std::to_string(p) + "].unit", "rst_mac");
         d.access = get(top, "rx_dv");
         d.access_mask = 1ull << p;
         d.access_on_rise = true;
         d.access_what = "a frame start, RX_DV rising at the port";
     }
-    DomainWatch& tx = domain("tx125", "clk_tx125", 0, "rst_tx125", 0);
+    DomainWatch& tx = domain("tx125", "clk_tx125", 0, core + ".transmit_port[0].unit", "rst_line_side");
     tx.access = get(top, "tx_en");
     tx.access_mask = 0xF;
     tx.access_what = "a frame started on a transmit port";
-    DomainWatch& sram = domain("sram125", "clk_sram", 0, "rst_sram", 0);
+    DomainWatch& sram = domain("sram125", "clk_sram", 0, core + ".lookup", "rst_sram_side");
     sram.access = get(top, "ctl_ce_n");
     sram.access_low = true;
     sram.access_what = "an SRAM command (CE# low)";
-    DomainWatch& link_tx = domain("link_tx", "clk_link_tx", 0, "rst_link_tx", 0);
+    DomainWatch& link_tx = domain("link_tx", "clk_link_tx", 0, core + ".link_transmit", "rst_framer");
     link_tx.access = get(core + ".link_transmit", "fifo_valid");
     link_tx.access_what = "an upstream beat offered to the framer";
-    DomainWatch& link_rx = domain("link_rx", "clk_link_rx", 0, "rst_link_rx", 0);
+    DomainWatch& link_rx = domain("link_rx", "clk_link_rx", 0, core + ".link_receive", "rst_align");
     link_rx.access = get(top, "link_rx_word");
     link_rx.access_width = 8;
     link_rx.access_mask = (1ull << 40) - 1;
     link_rx.access_on_change = true;
     link_rx.access_what = "a new word from the lane gearing";
     for (const char* name : {"core", "core_cold"}) {
-        DomainWatch& d = domain(name, "clk_core", 0, name == std::string("core") ? "rst_core" : "rst_core_cold", 0);
+        DomainWatch& d = domain(name, "clk_core", 0, core, name == std::string("core") ? "rst_ingress" : "rst_credits_cold");
         d.access = get(core, "desc_valid");
         d.access_mask = 0xF;
         d.access_what = "a port record offered to the ingress arbiter";
     }
+    // every second-level copy of the core resets, against its synchronizer
+    auto copies = [&](const std::string& name, const std::string& first,
+                      const std::vector<std::pair<std::string, std::string>>& list) {
+        CopyCheck c;
+        c.name = name;
+        c.first = (const uint8_t*)get(top, first);
+        for (auto& scope_var : list) {
+            c.copies.push_back((const uint8_t*)get(scope_var.first, scope_var.second));
+            c.copy_names.push_back(scope_var.first + "." + scope_var.second);
+        }
+        c.before.assign(list.size(), 0);
+        copy_checks_.push_back(c);
+    };
+    std::vector<std::pair<std::string, std::string>> core_copies = {
+        {core, "rst_ingress"}, {core, "rst_credits"}, {core, "rst_commands"}, {core, "rst_snapshot"},
+        {core, "rst_cache_store"}, {core, "rst_upstream"}, {core, "rst_management"}, {core, "rst_status"},
+        {core + ".lookup", "rst_engine"}, {core + ".lookup", "rst_update"}, {core + ".lookup", "rst_snapshot"},
+        {core + ".lookup", "rst_core_side"},
+        {core + ".cache", "rst_front"}, {core + ".cache", "rst_misses"}, {core + ".cache", "rst_fills"},
+        {core + ".cache", "rst_writebacks"}, {core + ".cache", "rst_tickets"}, {core + ".cache", "rst_parking"},
+        {core + ".cache", "rst_replay"}, {core + ".cache", "rst_pipeline"},
+        {core + ".mover", "rst_control"}, {core + ".mover", "rst_aligner"}, {core + ".mover", "rst_replay"},
+        {core + ".registers", "rst_registers"},
+        {core + ".transmit", "rst_done_map"}, {core + ".transmit", "rst_ack_queue"}, {core + ".transmit", "rst_builder"},
+        {core + ".transmit", "rst_host_frame"}, {core + ".transmit", "rst_accounts"},
+        {core + ".link_transmit", "rst_sender"}, {core + ".link_receive", "rst_receiver"},
+        {core + ".link_receive", "rst_queues"}};
+    for (int p = 0; p < 4; p++) {
+        core_copies.push_back({core + ".receive[" + std::to_string(p) + "].unit", "rst_reader"});
+        core_copies.push_back({core + ".transmit_port[" + std::to_string(p) + "].unit", "rst_core_side"});
+    }
+    copies("core", "rst_core", core_copies);
+    copies("core_cold", "rst_core_cold",
+           {{core, "rst_credits_cold"}, {core + ".registers", "rst_counters"}, {core + ".registers", "rst_events"},
+            {core + ".link_transmit", "rst_sender_cold"}, {core + ".link_transmit", "rst_fifo_cold"},
+            {core + ".link_receive", "rst_fifo_cold"}, {core + ".link_receive", "rst_receiver_cold"},
+            {core + ".link_receive", "rst_queues_cold"}, {top + ".resets", "rst_stretcher"}});
     request_count_ = (const uint8_t*)get(top + ".resets", "request_count");
     lock_force_enable_ = (uint8_t*)get(top, "lock_ll__VforceEn");
     lock_force_value_ = (uint8_t*)get(top, "lock_ll__VforceVal");
@@ -75,6 +114,7 @@ std::string ResetWatch::attach(Bench& bench) {
     }
     if (!missing.empty()) {
         domains_.clear();
+        copy_checks_.clear();
         return "signal " + missing + " is not public (tb/top/probes.vlt)";
     }
     bench_ = &bench;
@@ -112,7 +152,35 @@ std::string ResetWatch::force_lock_loss(bool lost) {
     return "";
 }
 
+// At every core edge each copy must hold what a single register stage behind
+// the synchronizer holds: set at once, cleared one edge after it.
+void ResetWatch::check_copies() {
+    uint8_t clock = *core_clock_ & 1;
+    bool rose = clock && !copy_clock_;
+    copy_clock_ = clock;
+    for (auto& c : copy_checks_) {
+        bool first = *c.first & 1;
+        if (rose) {
+            bool expected = c.first_at_edge || c.first_before;
+            if (c.started && copy_error_.empty())
+                for (size_t i = 0; i < c.copies.size(); i++)
+                    if ((c.before[i] != 0) != expected) {
+                        char text[300];
+                        snprintf(text, sizeof text, "%s is %d at the core edge of %.6f us, where one stage behind %s gives %d",
+                                 c.copy_names[i].c_str(), c.before[i], bench_->now() / 1e6, c.name.c_str(), expected);
+                        copy_error_ = text;
+                        break;
+                    }
+            c.started = c.started || c.first_before;
+            c.first_at_edge = c.first_before;
+        }
+        c.first_before = first;
+        for (size_t i = 0; i < c.copies.size(); i++) c.before[i] = *c.copies[i] & 1;
+    }
+}
+
 void ResetWatch::step() {
+    check_copies();
     if (!active_) return;
     ps_t now = bench_->now();
 
@@ -139,21 +207,23 @@ void ResetWatch::step() {
     }
 
     // A register reset of a receive port ends two core cycles after its
-    // stretcher reads 1, and the port's synchronizer releases on its third
-    // edge after that (k0, k0 + 1, k0 + 2). A symbol sampled at k0 reaches
-    // the MAC's input (IDDRX1F, two registers) for the first cycle after the
-    // release. The internal edge k0 samples the PHY cycle whose data, delayed
-    // by the port's DELAYG taps, is at the IDDRX1F cells then; with the RXC
-    // route delays of the bench that cycle's RXC pin edge lies within
-    // (k0 - 5.85 ns, k0 + 2.15 ns], for port 3 behind PLL_LR too.
+    // stretcher reads 1, the port's synchronizer releases on its third edge
+    // after that (k0, k0 + 1, k0 + 2), and the MAC's reset copy one edge
+    // later. A symbol sampled at k1 = k0 + 1 reaches the MAC's input
+    // (IDDRX1F, two registers) for the first cycle after the copy's release.
+    // The internal edge k1 samples the PHY cycle whose data, delayed by the
+    // port's DELAYG taps, is at the IDDRX1F cells then; with the RXC route
+    // delays of the bench that cycle's RXC pin edge lies within
+    // (k1 - 5.85 ns, k1 + 2.15 ns], for port 3 behind PLL_LR too.
     if (core_rose && steer_port_ >= 0 && !steer_placed_ && request_count_[steer_port_] == 1) {
         DomainWatch* d = find("rx" + std::to_string(steer_port_));
         ps_t release_async = now + 2 * core_period_;
         ps_t period = internal_period_[steer_port_];
         ps_t last = internal_edge_[steer_port_];
         ps_t k0 = last + ((release_async - last) / period + 1) * period;
+        ps_t k1 = k0 + period;
         int64_t shift = (int64_t)(d->target - 1) * (int64_t)period;
-        ps_t hold = (ps_t)((int64_t)k0 - 5850 + shift);
+        ps_t hold = (ps_t)((int64_t)k1 - 5850 + shift);
         bench_->phy[steer_port_]->hold_start_until = hold;
         steer_placed_ = true;
     }
@@ -206,6 +276,7 @@ void ResetWatch::step() {
 
 std::string ResetWatch::finish(std::vector<std::string>& reports) {
     std::string why;
+    if (!copy_error_.empty()) why += "reset copies: " + copy_error_ + "; ";
     for (auto& d : domains_) {
         if (!d.armed) continue;
         char text[300];

@@ -30,6 +30,18 @@ struct DomainWatch {
     uint64_t last_word = 0, edge_word = 0;   // before this step, and as sampled at the last edge
 };
 
+// Second-level copies of one reset, with their synchronizer output
+struct CopyCheck {
+    std::string name;
+    const uint8_t* first = nullptr;
+    std::vector<const uint8_t*> copies;
+    std::vector<std::string> copy_names;
+    std::vector<uint8_t> before;          // each copy before this step
+    bool first_before = false;            // the synchronizer before this step
+    bool first_at_edge = false;           // and as sampled at the last core edge
+    bool started = false;                 // seen in reset at an edge, so the values are no longer initial
+};
+
 class ResetWatch {
 public:
     // Looks the signals up; an error names the first one missing
@@ -48,6 +60,10 @@ public:
 
 private:
     DomainWatch* find(const std::string& name);
+    void check_copies();
+    std::vector<CopyCheck> copy_checks_;
+    std::string copy_error_;
+    uint8_t copy_clock_ = 0;
     Bench* bench_ = nullptr;
     bool active_ = false;           // a watch armed or a trace on; until then step() does nothing
     std::vector<DomainWatch> domains_;

@@ -27,13 +27,13 @@ lint() {
     fi
 }
 lint ingress_arb    "$rtl/ingress_arb.v"
-lint frame_mover    "$rtl/frame_mover.v" "$rtl/replay_sender.v" "$rtl/byte_aligner.v"
+lint frame_mover    "$rtl/frame_mover.v" "$rtl/replay_sender.v" "$rtl/byte_aligner.v" "$root/rtl/io/reset_fanout.v"
 lint tcp_rx_update  "$rtl/tcp_rx_update.v"
 lint queue_credits  "$rtl/queue_credits.v"
 lint up_mux         "$rtl/up_mux.v"
 lint up_store       "$rtl/up_store.v"
 lint cmd_router     "$rtl/cmd_router.v"
-lint regs_stats     "$rtl/regs_stats.v"
+lint regs_stats     "$rtl/regs_stats.v" "$root/rtl/io/reset_fanout.v"
 lint table_snapshot "$rtl/table_snapshot.v"
 
 # A testbench passes only when it prints its RESULT line with no failure
@@ -56,10 +56,10 @@ bench() {
     fi
 }
 bench tb_ingress_arb   "$rtl/ingress_arb.v"
-bench tb_frame_mover   "$rtl/frame_mover.v" "$rtl/replay_sender.v" "$rtl/byte_aligner.v"
+bench tb_frame_mover   "$rtl/frame_mover.v" "$rtl/replay_sender.v" "$rtl/byte_aligner.v" "$root/rtl/io/reset_fanout.v"
 bench tb_tcp_rx_update "$rtl/tcp_rx_update.v"
 bench tb_queue_credits "$rtl/queue_credits.v"
-bench tb_regs_stats    "$rtl/regs_stats.v"
+bench tb_regs_stats    "$rtl/regs_stats.v" "$root/rtl/io/reset_fanout.v"
 bench tb_messages      "$rtl/cmd_router.v" "$rtl/up_mux.v" "$rtl/table_snapshot.v"
 bench tb_up_store      "$rtl/up_store.v"
 

@@ -18,7 +18,7 @@ for tool in verilator iverilog vvp; do
     command -v $tool >/dev/null 2>&1 || fail "tool $tool missing"
 done
 
-sources="$(echo "$rtl"/*.v) $core/tcp_rx_update.v"
+sources="$(echo "$rtl"/*.v) $core/tcp_rx_update.v $root/rtl/io/reset_fanout.v"
 built=0
 
 if timeout 300 verilator --lint-only -Wall --top-module ctx_unit $sources >"$build/lint.log" 2>&1; then

@@ -54,14 +54,14 @@ check() {
 }
 
 check tb_clocks $models rtl/io/toe_clocks.v
-check tb_gearing $models rtl/io/toe_clocks.v rtl/io/gearing_sync.v rtl/io/link_tx_phy.v rtl/io/link_rx_phy.v
-check tb_sram_io tests/io/zbt_sram_model.v $models rtl/io/toe_clocks.v rtl/io/sram_io.v
+check tb_gearing $models rtl/io/toe_clocks.v rtl/io/gearing_sync.v rtl/io/link_tx_phy.v rtl/io/link_rx_phy.v rtl/io/reset_fanout.v
+check tb_sram_io tests/io/zbt_sram_model.v $models rtl/io/toe_clocks.v rtl/io/sram_io.v rtl/io/reset_fanout.v
 check tb_rgmii $models rtl/io/rgmii_tx_io.v rtl/io/rgmii_rx_io.v
-check tb_resets rtl/io/toe_resets.v rtl/io/clock_monitor.v rtl/io/reset_synchronizer.v
+check tb_resets rtl/io/toe_resets.v rtl/io/clock_monitor.v rtl/io/reset_synchronizer.v rtl/io/reset_fanout.v
 
 # The gearing check must reject a wrong word order
 if PLUSARGS=+wrong_order SUFFIX=_wrong_order run_bench tb_gearing $models rtl/io/toe_clocks.v \
-        rtl/io/gearing_sync.v rtl/io/link_tx_phy.v rtl/io/link_rx_phy.v; then
+        rtl/io/gearing_sync.v rtl/io/link_tx_phy.v rtl/io/link_rx_phy.v rtl/io/reset_fanout.v; then
     fail "tb_gearing accepted a reversed bit order"
 else
     pass "tb_gearing rejects a reversed bit order"
@@ -69,7 +69,7 @@ fi
 
 # The gearing testbench again under Verilator, whose scheduling the top-level
 # testbench shares
-gearing_files="tests/io/tb_gearing.v $models rtl/io/toe_clocks.v rtl/io/gearing_sync.v rtl/io/link_tx_phy.v rtl/io/link_rx_phy.v"
+gearing_files="tests/io/tb_gearing.v $models rtl/io/toe_clocks.v rtl/io/gearing_sync.v rtl/io/link_tx_phy.v rtl/io/link_rx_phy.v rtl/io/reset_fanout.v"
 if timeout 600 verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
         --top-module tb_gearing -Mdir "$out/gearing_verilator" -o tb_gearing $gearing_files \
         > "$out/tb_gearing_verilator.build.log" 2>&1; then
@@ -91,7 +91,7 @@ fi
 
 # The overlap check must catch a write directly followed by a read
 if PLUSARGS=+write_then_read SUFFIX=_write_then_read run_bench tb_sram_io tests/io/zbt_sram_model.v \
-        $models rtl/io/toe_clocks.v rtl/io/sram_io.v; then
+        $models rtl/io/toe_clocks.v rtl/io/sram_io.v rtl/io/reset_fanout.v; then
     fail "tb_sram_io accepted a write directly followed by a read"
 elif grep -q "^FAIL .* overlaps of FPGA and SRAM drive" "$out/tb_sram_io_write_then_read.log"; then
     pass "tb_sram_io flags a write directly followed by a read"

@@ -11,8 +11,8 @@ mkdir -p "$out"
 pass=0
 fail=0
 
-verilator --lint-only -Wall "$rtl"/*.v --top-module link_tx > "$out/lint_tx.log" 2>&1 \
-    && verilator --lint-only -Wall "$rtl"/*.v --top-module link_rx > "$out/lint_rx.log" 2>&1
+verilator --lint-only -Wall "$rtl"/*.v "$root/rtl/io/reset_fanout.v" --top-module link_tx > "$out/lint_tx.log" 2>&1 \
+    && verilator --lint-only -Wall "$rtl"/*.v "$root/rtl/io/reset_fanout.v" --top-module link_rx > "$out/lint_rx.log" 2>&1
 if [ $? -eq 0 ]; then
     echo "lint: PASS"; pass=$((pass + 1))
 else
@@ -21,7 +21,7 @@ fi
 
 if ! timeout 600 verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
         --top-module link_tb_top -Mdir "$out/obj" -o tb_link \
-        "$root/tests/link/link_tb_top.v" "$rtl"/*.v "$root/tests/link/tb_link.cpp" \
+        "$root/tests/link/link_tb_top.v" "$rtl"/*.v "$root/rtl/io/reset_fanout.v" "$root/tests/link/tb_link.cpp" \
         > "$out/build.log" 2>&1; then
     tail -30 "$out/build.log"
     echo "link: $pass passed, $((fail + 1)) failed"

@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD:-$root/build}/lookup
 mkdir -p "$out"
 rtl="$root/rtl/lookup"
-sources="$rtl/lookup_hash.v $rtl/lookup_async_fifo.v $rtl/sram_ctrl.v $rtl/lookup_update.v
+sources="$root/rtl/io/reset_fanout.v $rtl/lookup_hash.v $rtl/lookup_async_fifo.v $rtl/sram_ctrl.v $rtl/lookup_update.v
          $rtl/lookup_snapshot.v $rtl/lookup_engine.v $root/tests/lookup/sram_model.v $root/tests/lookup/tb_lookup.v"
 passed=0
 failed=0
@@ -20,7 +20,7 @@ if ! command -v verilator > /dev/null; then
 fi
 
 # lint of the unit alone
-if verilator --lint-only -Wall --top-module lookup_engine $rtl/*.v > "$out/lint.log" 2>&1; then
+if verilator --lint-only -Wall --top-module lookup_engine $rtl/*.v "$root/rtl/io/reset_fanout.v" > "$out/lint.log" 2>&1; then
     echo "PASS lint"; passed=$((passed + 1))
 else
     echo "FAIL lint"; failed=$((failed + 1)); cat "$out/lint.log"

@@ -715,8 +715,11 @@ module tb_lookup;
             req_kind  = 2'd0;
             req_key   = key_of(ABSENT_BASE + 1);
             req_meta  = {{8{next_seq[31:0]}}, ABSENT_BASE + 32'd1, next_seq[31:0]};
-            if (core)
+            // the engine's reset copy releases a clock after rst
+            if (core) begin
                 rst = 1'b0;
+                @(negedge clk);
+            end
             #1;
             if (!req_ready && core) begin
                 errors = errors + 1;
@@ -899,6 +902,7 @@ module tb_lookup;
         req_meta = {{8{32'd0}}, ABSENT_BASE, 32'd0};
         @(negedge clk);
         rst = 1'b0;
+        @(negedge clk);
         #1;
         if (!req_ready) begin
             errors = errors + 1;

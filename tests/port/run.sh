@@ -7,8 +7,8 @@ mkdir -p "$out"
 passed=0
 failed=0
 
-rx_sources="port_rx.v port_rx_mac.v port_rx_parser.v port_rx_writer.v port_rx_reader.v port_ram.v port_sync.v port_gray_decode.v port_crc32.v"
-tx_sources="port_tx.v port_ram.v port_sync.v port_gray_decode.v port_crc32.v"
+rx_sources="../io/reset_fanout.v port_rx.v port_rx_mac.v port_rx_parser.v port_rx_writer.v port_rx_reader.v port_ram.v port_sync.v port_gray_decode.v port_crc32.v"
+tx_sources="../io/reset_fanout.v port_tx.v port_ram.v port_sync.v port_gray_decode.v port_crc32.v"
 
 check() {
     if [ "$1" -eq 0 ]; then

@@ -987,11 +987,13 @@ static void rx_reset_mid_frame() {
     Expect a = build_tcp(after);
     a.label = "first after reset";
     b.send(a);
+    // The MAC's reset copy is one register behind rst_rx, so the release
+    // comes a clock ahead of the first preamble byte.
     size_t after_start = b.line.size() - 12 - 4 - a.data.size() - 8;
-    b.line[after_start].mark = 2;
+    b.line[after_start - 1].mark = 2;
     b.on_mark = [&](int mark) {
         if (mark == 1) b.rst_rx = true;
-        if (mark == 2) b.rst_rx = false;   // sampled with the first preamble byte
+        if (mark == 2) b.rst_rx = false;
     };
     b.drain();
     b.finish();
@@ -1056,6 +1058,7 @@ static void rx_reset_mid_drain() {
     if (b.next_check != b.frames.size()) b.fail("only %d of %d frames drained during rx reset", (int)b.next_check, (int)b.frames.size());
     if (b.dut->desc_valid) b.fail("descriptor offered after the drain");
     b.rst_rx = false;
+    b.run_rx(1);
     TcpSpec s;
     s.payload = make_payload(10, 1);
     b.send(tcp(s, "after reset"));

@@ -7,7 +7,7 @@ out=${BUILD:-$root/build}/txpath
 mkdir -p "$out"
 rtl=${RTL:-$root/rtl/txpath}
 port="$root/rtl/port"
-sources="$rtl/tx_path.v $rtl/tx_done_map.v $rtl/tx_ack_queue.v $rtl/tx_ack_builder.v $rtl/tx_host_frame.v
+sources="$root/rtl/io/reset_fanout.v $rtl/tx_path.v $rtl/tx_done_map.v $rtl/tx_ack_queue.v $rtl/tx_ack_builder.v $rtl/tx_host_frame.v
          $rtl/tx_port_account.v $port/port_tx.v $port/port_ram.v $port/port_sync.v $port/port_gray_decode.v
          $port/port_crc32.v $root/tests/txpath/tb_tx_path.v"
 passed=0
@@ -21,7 +21,7 @@ for tool in verilator iverilog vvp; do
     fi
 done
 
-if verilator --lint-only -Wall --top-module tx_path $rtl/*.v > "$out/lint.log" 2>&1; then
+if verilator --lint-only -Wall --top-module tx_path $rtl/*.v "$root/rtl/io/reset_fanout.v" > "$out/lint.log" 2>&1; then
     echo "PASS lint"; passed=$((passed + 1))
 else
     echo "FAIL lint"; failed=$((failed + 1)); cat "$out/lint.log"

@@ -578,7 +578,8 @@ module tb_tx_path;
         rst_tx125 = 1'b0;
         wait_cycles(5);
         rst = 1'b0;
-        release_cycle = cycle;
+        // the unit's reset copies release a clock after rst
+        release_cycle = cycle + 1;
         fork
             issue_ack(2'd0, 16'd100, 1'b0, 32'h1000_0001, 10'd1);
             report_done(10'd0, 1'b0);
@@ -883,7 +884,7 @@ module tb_tx_path;
         wait_cycles(10);
         ticket = 0;
         rst = 1'b0;
-        release_cycle = cycle;
+        release_cycle = cycle + 1;
         issue_ack(2'd3, 16'd801, 1'b0, 32'h8000_0002, 10'd0);
         check(accepted_cycle == release_cycle + 3, "first clock after a core reset: ACK request taken with its fourth word");
         wait_cycles(1400);

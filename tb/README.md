@@ -137,25 +137,33 @@ FCS or MAC error, or never seen.
 `tb/top/probes.vlt` makes the reset wires, the domain clocks and one boundary
 signal per domain public to the harness, and makes `lock_ll` forceable, without
 touching the RTL. `tb/top/reset_watch.cpp` samples them at each rising edge of
-the domain clock, as the domain's own flops do. Cycle 1 is the first edge at
+the domain clock, as the domain's own flops do. The reset watched is a
+second-level copy that the domain's logic uses (the MAC's copy for a receive
+port), one clock behind the synchronizer output. Cycle 1 is the first edge at
 which the domain sees its reset low, and cycle 0 the last one at which it sees
 it high. For a register reset of a receive port it also predicts the release
 from the core-side request stretcher and holds the PHY's next frame start so
-that its first symbol is sampled at the synchronizer's first edge after the
+that its first symbol is sampled at the synchronizer's second edge after the
 reset input falls, which brings RX_DV to the MAC in the chosen cycle. A frame
 placed in cycle 1 must then be delivered, and one placed in cycle 0 must not.
 A watched reset that is never seen, never released or followed by no access
 within 200,000 cycles fails the scenario.
 
+In every scenario the watch also checks, at each core edge, that every
+second-level copy of `rst_core` and of `rst_core_cold` is exactly one register
+stage behind its synchronizer output: high whenever the output is high, and
+low from the first edge after it was sampled low. A copy given one more stage
+fails the scenario with the copy's name and the time.
+
 | Domain | Access watched | Cycle reached (reset_first_cycle, reset_core_first_cycle, reset_lock_loss) |
 |---|---|---|
 | rx0 to rx3, register | RX_DV rising at `port_rx` | 1, placed there; a frame placed in cycle 0 is lost uncounted (known miss) |
-| tx125 | a frame started on any transmit port | 79 |
-| sram125 | an SRAM command (CE# low) | 21 |
+| tx125 | a frame started on any transmit port | 96 |
+| sram125 | an SRAM command (CE# low) | 22 |
 | link_tx | an upstream beat offered to the framer | 3 |
 | link_rx | a new word from the lane gearing | 2 |
 | core, register | a port record offered to the ingress arbiter | 21 |
-| core, PLL_LL lock loss | a port record offered to the ingress arbiter | 60; rx3 is reset with it through PLL_LR, rx0 only 5.7 us later by its clock monitor |
+| core, PLL_LL lock loss | a port record offered to the ingress arbiter | 58; rx3 is reset with it through PLL_LR, rx0 only 2.5 us later by its clock monitor |
 
 Only the receive ports take an access from the pins in their first cycle. The
 other domains are fed through asynchronous FIFOs, synchronizers or settle
