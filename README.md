@@ -64,8 +64,8 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 ## Status
 
 Figures come from commit 40a37df unless a row names another commit or a run
-record. The RTL of this commit differs from it only in the core reset's
-copies and their connections (commits 4e0c6bb and 443d2fb).
+record. The RTL of this commit differs from it only in the reset copies of
+both levels and their connections (commits 4e0c6bb, 443d2fb and 235feed).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -83,8 +83,8 @@ copies and their connections (commits 4e0c6bb and 443d2fb).
 | Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |
 | Gate-level smoke test | passed once on the netlist of commit 173d561; not run since | runs/release-checks |
-| Whole-design synthesis | 42,843 LUT4, 4,271 CCU2C, 1,028 TRELLIS_DPR16X4, 33,372 FF, 184 of 208 DP16KD, no multiplier, no latch | `make synth` |
-| Whole-design place and route | routes on seeds 2 and 4 of six (60,507 of 83,640 logic cells, 72%); seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires. Routed, seed 2 and 4: core 52.59 and 48.02 MHz (90), tx125 101.84 and 104.24 (125), link_rx word 124.77 and 122.71 (150), rx0 to rx3 95.09/128.32/125.71/113.49 and 114.40/138.95/113.49/112.37 (125); sram125 163.05 and 148.02, link_tx word 214.45 and 170.74 and ref met; no hold violation reported; the bitstream packs. With the core reset copies (commit 4e0c6bb) seeds 1 (the committed seed) and 4 of six route: core 53.35 and 65.42 MHz, tx125 122.56 and 93.40, sram125 112.80 and 97.98, link_rx 126.97 and 99.58, rx0 to rx3 112.49/137.40/126.23/121.70 and 116.37/111.22/126.31/97.37; link_tx and ref met; no hold violation reported | runs/pnr-5 |
+| Whole-design synthesis | commit 235feed: 42,839 LUT4, 4,262 CCU2C, 1,028 TRELLIS_DPR16X4, 33,498 FF, 184 of 208 DP16KD, no multiplier, no latch; no reset flip-flop drives more than 512 cell inputs; nextpnr packs 60,477 of 83,640 logic cells (72%) | `make synth` |
+| Whole-design place and route | routes on seeds 2 and 4 of six (60,507 of 83,640 logic cells, 72%); seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires. Routed, seed 2 and 4: core 52.59 and 48.02 MHz (90), tx125 101.84 and 104.24 (125), link_rx word 124.77 and 122.71 (150), rx0 to rx3 95.09/128.32/125.71/113.49 and 114.40/138.95/113.49/112.37 (125); sram125 163.05 and 148.02, link_tx word 214.45 and 170.74 and ref met; no hold violation reported; the bitstream packs. With the core reset copies (commit 4e0c6bb) seeds 1 (the committed seed) and 4 of six route: core 53.35 and 65.42 MHz, tx125 122.56 and 93.40, sram125 112.80 and 97.98, link_rx 126.97 and 99.58, rx0 to rx3 112.49/137.40/126.23/121.70 and 116.37/111.22/126.31/97.37; link_tx and ref met; no hold violation reported. With the second-level reset copies (commit 235feed) seed 6 of seeds 1, 2, 4 and 6 routes: core 59.83 MHz, tx125 122.29, sram125 167.59, link_rx 174.09, rx0 to rx3 132.77/119.65/133.76/102.24; link_tx and ref met; no hold violation reported | runs/pnr-5, runs/pnr-6 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -110,10 +110,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design routes on two of six seeds (runs/pnr-5): seeds 2 and 4 of commit 40a37df, and seeds 1 (the committed seed) and 4 of commit 4e0c6bb, in 80 to 292 router2 iterations; the other seeds turned at 5 to 2,831 overused wires and grew. The logic cells are at 72%, and the lowest overuse moves by a factor of ten from one seed to the next, so the design is at the edge of what router2 finishes.  nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so the clean hold report covers cell and routing minimum delays only.
-2. The core clock is not met: 52.59 and 48.02 MHz routed (seeds 2 and 4, commit 40a37df) against 90 MHz. The worst paths there start at the synchronous core reset, one flip-flop with about 30,000 loads and 8 to 9 ns of routing. Commit 4e0c6bb splits it into a copy per unit and reaches 53.35 and 65.42 MHz (seeds 1 and 4). On seed 1 the cache's own copy was still placed far from the cache (8.02 ns of routing), because a net with thousands of loads does not pull its driver, so the copies need a second level. On seed 4 the worst path is then a chain of ready and valid signals through the frame mover, up_mux, link_tx, the cache's disposition port and its parking FIFO (10 LUT levels, 15.29 ns), and on 40a37df seed 4 a combinational handshake between each port's transmit logic and its account in tx_path crossed the die twice (3.6 and 3.2 ns of routing). Both need register slices that are not built yet. The context cache reaches 89.1 and 88.0 MHz alone (seeds 1 and 2) against the 120 MHz aim; its worst path is a miss entry's state through the replay engine's check of its pick into the replay registers' enables.
+1. The whole design routes on two of six seeds (runs/pnr-5): seeds 2 and 4 of commit 40a37df, and seeds 1 (the committed seed) and 4 of commit 4e0c6bb, in 80 to 292 router2 iterations; the other seeds turned at 5 to 2,831 overused wires and grew. The logic cells are at 72%, and the lowest overuse moves by a factor of ten from one seed to the next, so the design is at the edge of what router2 finishes. With the second-level reset copies (commit 235feed) only seed 6 of seeds 1, 2, 4 and 6 routes; seeds 1, 2 and 4 turned at 332, 1,534 and 1,358 (runs/pnr-6).  nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so the clean hold report covers cell and routing minimum delays only.
+2. The core clock is not met: 52.59 and 48.02 MHz routed (seeds 2 and 4, commit 40a37df) against 90 MHz. The worst paths there start at the synchronous core reset, one flip-flop with about 30,000 loads and 8 to 9 ns of routing. Commit 4e0c6bb splits it into a copy per unit and reaches 53.35 and 65.42 MHz (seeds 1 and 4). On seed 1 the cache's own copy was still placed far from the cache (8.02 ns of routing), because a net with thousands of loads does not pull its driver, so the copies need a second level. Commit 235feed builds it, and on its seed-6 route (runs/pnr-6) the core reaches 59.83 MHz with no reset on its worst path, which is the ready and valid chain below (credits' poll message through the snapshot, cache_store, up_mux, link_tx and the aligner into the mover's state, 11 LUT levels, 16.71 ns). On seed 4 the worst path is then a chain of ready and valid signals through the frame mover, up_mux, link_tx, the cache's disposition port and its parking FIFO (10 LUT levels, 15.29 ns), and on 40a37df seed 4 a combinational handshake between each port's transmit logic and its account in tx_path crossed the die twice (3.6 and 3.2 ns of routing). Both need register slices that are not built yet. The context cache reaches 89.1 and 88.0 MHz alone (seeds 1 and 2) against the 120 MHz aim; its worst path is a miss entry's state through the replay engine's check of its pick into the replay registers' enables.
 3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are 12,504 LUT4 against 8,500, the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 42,843 LUT4, but carry chains and LUT RAM (1,028 DPR16X4, six logic cells each) bring it to 60,507 of 83,640 logic cells (72%), and block RAM is at 184 of 208.
-4. tx125 (101.84 and 104.24 MHz routed), rx0, rx3 (95.09 to 114.40 MHz) and the link_rx word clock (124.77 and 122.71 MHz against 150) miss. tx125 and rx0 start at their reset nets (3.0 and 4.2 ns of routing), rx3 at the port writer's checksum verdict (9 LUT levels into a synchronous clear) and link_rx at align.block_end, a 64-bit clock enable with 5.7 ns of routing. Yosys had merged the four per-port tx125 synchronizers into one, which is why splitting them changed nothing before; commit 4e0c6bb keeps them apart. On its seed-4 route the sram125 (97.98 MHz) and link_rx paths start at their resets too (4.5 and 9.4 ns of routing, each synchronizer placed far from its logic); these domains need the core's per-unit copies, which are not built yet.
+4. tx125 (101.84 and 104.24 MHz routed), rx0, rx3 (95.09 to 114.40 MHz) and the link_rx word clock (124.77 and 122.71 MHz against 150) miss. tx125 and rx0 start at their reset nets (3.0 and 4.2 ns of routing), rx3 at the port writer's checksum verdict (9 LUT levels into a synchronous clear) and link_rx at align.block_end, a 64-bit clock enable with 5.7 ns of routing. Yosys had merged the four per-port tx125 synchronizers into one, which is why splitting them changed nothing before; commit 4e0c6bb keeps them apart. On its seed-4 route the sram125 (97.98 MHz) and link_rx paths start at their resets too (4.5 and 9.4 ns of routing, each synchronizer placed far from its logic); commit 235feed gives every domain second-level copies in its units, and on its seed-6 route sram125 (167.59 MHz), link_rx (174.09) and rx0 (132.77) meet. tx125 (122.29) still starts at port 0's line-side reset copy, which clears logic 34 rows away, and rx1 (119.65) and rx3 (102.24) at the writer's checksum verdict (runs/pnr-6).
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 
 ### Function
@@ -146,4 +146,4 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 25. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
 26. CI took 18 min 5 s at commit b7b4d68, close to the 20-minute aim; the context unit's testbench now runs its main, review and change cases side by side (8 min 22 s with other jobs on the machine), beside the top-level testbench.
 27. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet. The legaliser also stalled with no region on seeds 1 and 2 of commit 438d6d0 (runs/pnr-5).
-28. Three later changes have not had a review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that now includes the front end's park and push clocks (commit c84fa2d), and the core reset copies (commit 4e0c6bb).
+28. Four later changes have not had a review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that now includes the front end's park and push clocks (commit c84fa2d), the core reset copies (commit 4e0c6bb) and the second level of reset copies in every unit (commit 235feed).
