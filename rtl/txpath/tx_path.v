@@ -88,6 +88,21 @@ module tx_path #(
     output wire         stat_raise_skipped
 );
 
+    // Reset copies
+    wire rst_done_map;
+    wire rst_ack_queue;
+    wire rst_builder;
+    wire rst_host_frame;
+    wire rst_accounts;
+
+    reset_fanout #(
+        .COPIES(5)
+    ) reset_copies (
+        .clk(clk),
+        .rst(rst),
+        .rst_copy({rst_accounts, rst_host_frame, rst_builder, rst_ack_queue, rst_done_map})
+    );
+
     assign tx_buffers  = TX_BUFFERS[7:0];
     assign credit_last = 1'b1;
 
@@ -100,7 +115,7 @@ module tx_path #(
 
     tx_done_map done_map (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_done_map),
         .done_valid       (dlv_done_valid),
         .done_ready       (dlv_done_ready),
         .done_ticket      (dlv_done_ticket),
@@ -134,7 +149,7 @@ module tx_path #(
 
     tx_ack_queue #(.FENCE_CYCLES(FENCE_CYCLES)) ack_queue (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (rst_ack_queue),
         .request_valid     (ack_req_valid),
         .request_ready     (ack_req_ready),
         .request_port      (ack_req_port),
@@ -180,7 +195,7 @@ module tx_path #(
 
     tx_ack_builder builder (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_builder),
         .record_ready     (record_ready),
         .word_valid       (word_valid),
         .word_index       (word_index),
@@ -231,7 +246,7 @@ module tx_path #(
     assign dn_txf_ready = txf_open;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_host_frame) begin
             txf_open   <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
@@ -246,7 +261,7 @@ module tx_path #(
 
     tx_host_frame host_frame (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (rst_host_frame),
         .in_valid           (txf_valid),
         .in_ready           (txf_ready),
         .in_data            (txf_data),
@@ -303,7 +318,7 @@ module tx_path #(
             assign ack_withdraw[p] = stage_ack && !frame_begun && !fr_ready[p] && |port_reset;
 
             always @(posedge clk) begin
-                if (rst) begin
+                if (rst_accounts) begin
                     stage_valid <= 1'b0;
                     frame_begun <= 1'b0;
                 end else begin
@@ -343,7 +358,7 @@ module tx_path #(
 
             tx_port_account #(.QUIET_CYCLES(QUIET_CYCLES)) account (
                 .clk                 (clk),
-                .rst                 (rst),
+                .rst                 (rst_accounts),
                 .handed              (handed[p]),
                 .handed_kind         (handed_kind[2*p +: 2]),
                 .frames_sent         (port_frames_sent[16*p +: 16]),
@@ -398,7 +413,7 @@ module tx_path #(
             assign pending_all[8*p +: 8] = pending;
 
             always @(posedge clk) begin
-                if (rst) begin
+                if (rst_accounts) begin
                     pending       <= 8'd0;
                     interval      <= 8'd0;
                     announce      <= 1'b0;
@@ -424,7 +439,7 @@ module tx_path #(
     endgenerate
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_accounts) begin
             credit_valid <= 1'b0;
             credit_turn  <= 2'd0;
             total_valid  <= 4'd0;

@@ -64,8 +64,8 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 ## Status
 
 Figures come from commit 40a37df unless a row names another commit or a run
-record. The RTL of this commit differs from it only in the core reset's
-copies and their connections (commits 4e0c6bb and 443d2fb).
+record. The RTL of this commit differs from it only in the reset copies of
+both levels and their connections (commits 4e0c6bb, 443d2fb and 235feed).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -83,8 +83,8 @@ copies and their connections (commits 4e0c6bb and 443d2fb).
 | Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |
 | Gate-level smoke test | passed once on the netlist of commit 173d561; not run since | runs/release-checks |
-| Whole-design synthesis | 42,843 LUT4, 4,271 CCU2C, 1,028 TRELLIS_DPR16X4, 33,372 FF, 184 of 208 DP16KD, no multiplier, no latch | `make synth` |
-| Whole-design place and route | routes on seeds 2 and 4 of six (60,507 of 83,640 logic cells, 72%); seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires. Routed, seed 2 and 4: core 52.59 and 48.02 MHz (90), tx125 101.84 and 104.24 (125), link_rx word 124.77 and 122.71 (150), rx0 to rx3 95.09/128.32/125.71/113.49 and 114.40/138.95/113.49/112.37 (125); sram125 163.05 and 148.02, link_tx word 214.45 and 170.74 and ref met; no hold violation reported; the bitstream packs. With the core reset copies (commit 4e0c6bb) seeds 1 (the committed seed) and 4 of six route: core 53.35 and 65.42 MHz, tx125 122.56 and 93.40, sram125 112.80 and 97.98, link_rx 126.97 and 99.58, rx0 to rx3 112.49/137.40/126.23/121.70 and 116.37/111.22/126.31/97.37; link_tx and ref met; no hold violation reported | runs/pnr-5 |
+| Whole-design synthesis | commit 235feed: 42,839 LUT4, 4,262 CCU2C, 1,028 TRELLIS_DPR16X4, 33,498 FF, 184 of 208 DP16KD, no multiplier, no latch; no reset flip-flop drives more than 512 cell inputs; nextpnr packs 60,477 of 83,640 logic cells (72%) | `make synth` |
+| Whole-design place and route | routes on seeds 2 and 4 of six (60,507 of 83,640 logic cells, 72%); seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires. Routed, seed 2 and 4: core 52.59 and 48.02 MHz (90), tx125 101.84 and 104.24 (125), link_rx word 124.77 and 122.71 (150), rx0 to rx3 95.09/128.32/125.71/113.49 and 114.40/138.95/113.49/112.37 (125); sram125 163.05 and 148.02, link_tx word 214.45 and 170.74 and ref met; no hold violation reported; the bitstream packs. With the core reset copies (commit 4e0c6bb) seeds 1 (the committed seed) and 4 of six route: core 53.35 and 65.42 MHz, tx125 122.56 and 93.40, sram125 112.80 and 97.98, link_rx 126.97 and 99.58, rx0 to rx3 112.49/137.40/126.23/121.70 and 116.37/111.22/126.31/97.37; link_tx and ref met; no hold violation reported. With the second-level reset copies (commit 235feed) seed 6 of seeds 1, 2, 4 and 6 routes: core 59.83 MHz, tx125 122.29, sram125 167.59, link_rx 174.09, rx0 to rx3 132.77/119.65/133.76/102.24; link_tx and ref met; no hold violation reported | runs/pnr-5, runs/pnr-6 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -146,4 +146,4 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 25. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
 26. CI took 18 min 5 s at commit b7b4d68, close to the 20-minute aim; the context unit's testbench now runs its main, review and change cases side by side (8 min 22 s with other jobs on the machine), beside the top-level testbench.
 27. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet. The legaliser also stalled with no region on seeds 1 and 2 of commit 438d6d0 (runs/pnr-5).
-28. Three later changes have not had a review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that now includes the front end's park and push clocks (commit c84fa2d), and the core reset copies (commit 4e0c6bb).
+28. Four later changes have not had a review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that now includes the front end's park and push clocks (commit c84fa2d), the core reset copies (commit 4e0c6bb) and the second level of reset copies in every unit (commit 235feed).
