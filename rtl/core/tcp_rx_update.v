@@ -80,9 +80,16 @@ module tcp_rx_update #(
     wire [31:0] a_end    = seg_seq + {20'd0, a_space};
     wire [31:0] a_start  = seg_seq - a_rcv;
     /* verilator lint_off UNUSEDSIGNAL */ wire [31:0] a_acked = seg_ack - w6[31:0]; /* verilator lint_on UNUSEDSIGNAL */ // sign only
-    wire        a_same   = ({seg_window, seg_ack} == w6[47:0]);
+    // the compare with W6 is split in eight-bit parts, joined after the step
+    // register, because W6 may come straight from a RAM output
+    wire [47:0] a_heard = {seg_window, seg_ack};
+    reg  [5:0]  a_same;
+    integer     part;
+    always @(*)
+        for (part = 0; part < 6; part = part + 1)
+            a_same[part] = (a_heard[8*part +: 8] == w6[8*part +: 8]);
 
-    localparam A_W = 5*32 + 12 + 2 + 64 + 64 + 32 + 16 + 16 + 32 + 4 + 11 + 3;
+    localparam A_W = 5*32 + 12 + 7 + 64 + 64 + 32 + 16 + 16 + 32 + 4 + 11 + 3;
     wire [A_W-1:0] a_bus = {seg_seq, a_edge, a_end, a_start, a_rcv, a_space, a_acked[31], a_same,
                             w5, w6, seg_ack, seg_window, w4[15:0], w7[31:0],
                             seg_flags[4], seg_flags[2:0], seg_len, credit_ok, exception_credit_ok, link_up};
@@ -107,7 +114,8 @@ module tcp_rx_update #(
     /* verilator lint_off UNUSEDSIGNAL */ wire [31:0] b_seq; /* verilator lint_on UNUSEDSIGNAL */ // unused since the window check takes the segment end
     wire [31:0] b_edge, b_end, b_start, b_rcv;
     wire [11:0] b_space;
-    wire        b_ack_older, b_same;
+    wire        b_ack_older;
+    wire [5:0]  b_same_parts;
     wire [63:0] b_w5;
     wire [63:0] b_w6;
     wire [31:0] b_seg_ack;
@@ -116,10 +124,11 @@ module tcp_rx_update #(
     wire [3:0]  b_flags;
     wire [10:0] b_len;
     wire        b_credit, b_exception_credit, b_link;
-    assign {b_seq, b_edge, b_end, b_start, b_rcv, b_space, b_ack_older, b_same,
+    assign {b_seq, b_edge, b_end, b_start, b_rcv, b_space, b_ack_older, b_same_parts,
             b_w5, b_w6, b_seg_ack, b_seg_window, b_advertised, b_snd_nxt,
             b_flags, b_len, b_credit, b_exception_credit, b_link} = b_bus;
 
+    wire        b_same   = &b_same_parts;
     wire [31:0] b_reach  = b_end - b_rcv;
     wire [31:0] b_over   = b_end - b_edge;
     wire        beyond   = !b_start[31] && (b_start != 32'd0);

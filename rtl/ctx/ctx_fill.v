@@ -20,7 +20,7 @@ module ctx_fill (
     output reg  [5:0]    match_entry,
     input  wire [31:0]   match_fid,
     input  wire [15:0]   match_conn,
-    input  wire [63:0]   entry_fetching,
+    input  wire          match_fetching,
     input  wire          change_window,
     output wire          fill_accept,
     output wire          fill_done,
@@ -54,7 +54,7 @@ module ctx_fill (
     reg  [31:0]  head_fid;
 
     wire head_done = (head_state == HEAD_DECIDE) && change_window;
-    assign fill_accept = head_done && fields_match && entry_fetching[match_entry];
+    assign fill_accept = head_done && fields_match && match_fetching;
 
     // The last beat of a taken fill is held as pending and its entry
     // changes in the next change window, so the link's handshake never
@@ -142,7 +142,7 @@ module ctx_fill (
             candidates[load_entry] <= 1'b0;
     end
     wire [6:0]   pick_now;
-    ctx_first_from filled_pick (.clk(clk), .vector(candidates), .start(turn), .index(pick_now));
+    ctx_first_from filled_pick (.clk(clk), .vector(candidates), .start(turn), .skip(64'd0), .index(pick_now));
     always @(posedge clk)
         pick <= pick_now;
 

@@ -79,7 +79,7 @@ module ctx_miss_table (
     input  wire [5:0]    match_entry,
     output wire [31:0]   match_fid,
     output wire [15:0]   match_conn,
-    output wire [63:0]   fetching,
+    output reg           match_fetching,
     input  wire          fill_accept,
     input  wire          fill_done,
     input  wire [5:0]    fill_target,
@@ -157,7 +157,6 @@ module ctx_miss_table (
             service[i]      = (states[3*i +: 3] >= ENTRY_REPLAYING) && has_frames[i] && !drain[i];
             idle_end[i]     = (states[3*i +: 3] >= ENTRY_REPLAYING) && !has_frames[i] && !drain[i];
         end
-    assign fetching = fetching_now;
 
     // ------------------------------------------------------------------
     // Front port: the decision's changes, applied a clock later
@@ -396,8 +395,14 @@ module ctx_miss_table (
     reg  [6:0]   pick_timeout;
     wire [6:0]   free_now, waiting_now, service_now, end_now, timeout_now;
     ctx_first      free_pick    (.vector(~used), .index(free_now));
-    ctx_first_from waiting_pick (.clk(clk), .vector(waiting), .start(turn_waiting), .index(waiting_now));
-    ctx_first_from service_pick (.clk(clk), .vector(service), .start(turn_service), .index(service_now));
+    // The entry being walked is skipped by the replay pick. Its service bit
+    // is the only one that can fall (at its last pop), so the pick the engine
+    // finds on going idle is still in service and is taken without a re-read.
+    wire [63:0]  walk_at;
+    ctx_first_from waiting_pick (.clk(clk), .vector(waiting), .start(turn_waiting), .skip(64'd0),
+                                 .index(waiting_now));
+    ctx_first_from service_pick (.clk(clk), .vector(service), .start(turn_service), .skip(walk_at),
+                                 .index(service_now));
     ctx_first      end_pick     (.vector(idle_end), .index(end_now));
     ctx_first      timeout_pick (.vector(expired & (waiting | fetching_now)), .index(timeout_now));
 
@@ -420,6 +425,16 @@ module ctx_miss_table (
             for (k = 0; k < 2; k = k + 1)
                 level4[6*k +: 6] = {1'b0, level3[10*k +: 5]} + {1'b0, level3[10*k+5 +: 5]};
             ones = {1'b0, level4[5:0]} + {1'b0, level4[11:6]};
+        end
+    endfunction
+
+    function [3:0] ones_of_eight;
+        input [7:0] vector;
+        begin
+            ones_of_eight = {1'b0, {1'b0, {1'b0, vector[0]} + {1'b0, vector[1]}} +
+                                   {1'b0, {1'b0, vector[2]} + {1'b0, vector[3]}}} +
+                            {1'b0, {1'b0, {1'b0, vector[4]} + {1'b0, vector[5]}} +
+                                   {1'b0, {1'b0, vector[6]} + {1'b0, vector[7]}}};
         end
     endfunction
 
@@ -462,22 +477,27 @@ module ctx_miss_table (
     reg  [5:0]   scan_checked;
     reg          scan_live;
     reg          timeout_moved;
-    reg          timeout_was_fetching;
+    reg          timeout_fetching_q;
+    reg          timeout_fetch_same_q;
     wire         scan_expired = scan_live && (waited >= miss_timeout_cycles) &&
                                 !(front_alloc && front_entry == scan_checked);
 
     always @(*)
         timeout_take = change_window && !pick_timeout[6] && !timeout_moved && !fetch_apply;
 
+    // A fetch taken for the same entry in the same clock is applied with
+    // the timeout. The entry ends releasing, the OR of the two states, and
+    // the fetch's fill buffer is given back as for a fetching entry. The
+    // fetch is seen as applied, a clock after it was taken, to keep the
+    // fetch's late handshake out of this path.
+    wire         timeout_was_fetching = timeout_fetching_q || (timeout_fetch_same_q && fetch_apply);
+
     always @(posedge clk) begin
         waited        <= now - start[scan_index];
         scan_checked  <= scan_index;
         timeout_moved <= timeout_take || timeout_apply || fill_accept || front_cancel || front_cancel_all;
-        // A fetch taken for the same entry in the same clock is applied with
-        // the timeout. The entry ends releasing, the OR of the two states, and
-        // the fetch's fill buffer is given back as for a fetching entry.
-        timeout_was_fetching <= timeout_take && (fetching_now[pick_timeout[5:0]] ||
-                                                 (fetch_take && pick_waiting[5:0] == pick_timeout[5:0]));
+        timeout_fetching_q   <= timeout_take && fetching_now[pick_timeout[5:0]];
+        timeout_fetch_same_q <= timeout_take && pick_waiting[5:0] == pick_timeout[5:0];
         if (rst) begin
             scan_index    <= 6'd0;
             scan_live     <= 1'b0;
@@ -524,10 +544,34 @@ module ctx_miss_table (
 
     // fill reservations given back: consumed fills, timeouts and cancels of fetches out
     reg  [6:0]   release_owed;
-    reg  [6:0]   cancel_fetching;   // counted a clock early: no entry changes in the decision clock
     reg  [6:0]   release_later;
+
+    // Fetching entries for a core-reset cancel, counted over two clocks from
+    // the look clock. Its decision takes exactly one clock, and only a fetch
+    // applied in the look clock adds a fetching entry before the front clock.
+    reg  [6:0]   cancel_fetching;
+    reg  [31:0]  fetching_eighths;
+    reg          fetch_added;
+    integer      k;
+    always @(posedge clk) begin
+        for (k = 0; k < 8; k = k + 1)
+            fetching_eighths[4*k +: 4] <= ones_of_eight(fetching_now[8*k +: 8]);
+        fetch_added     <= fetch_apply;
+        cancel_fetching <= {3'd0, fetching_eighths[3:0]} + {3'd0, fetching_eighths[7:4]} +
+                           {3'd0, fetching_eighths[11:8]} + {3'd0, fetching_eighths[15:12]} +
+                           {3'd0, fetching_eighths[19:16]} + {3'd0, fetching_eighths[23:20]} +
+                           {3'd0, fetching_eighths[27:24]} + {3'd0, fetching_eighths[31:28]} +
+                           {6'd0, fetch_added};
+    end
+
+`ifndef SYNTHESIS
     always @(posedge clk)
-        cancel_fetching <= ones(fetching_now);
+        if (!rst && front_cancel_all && front_code == CODE_CORE && cancel_fetching != ones(fetching_now)) begin
+            $display("FAIL %m: %0d fetching entries counted for the cancel, %0d found", cancel_fetching,
+                     ones(fetching_now));
+            $stop;
+        end
+`endif
     wire [6:0]   release_events =
         {6'd0, fill_done} +
         {6'd0, timeout_was_fetching} +
@@ -570,6 +614,30 @@ module ctx_miss_table (
         end
     end
 
+    // The fill head's entry is still fetching, registered with this edge's
+    // changes applied, so the fill engine need not read the state behind its
+    // index. It is wrong only in the clock after the head's index moves.
+    wire match_fetched = fetch_apply && fetch_apply_entry == match_entry;
+    wire match_left    = fill_accept || front_cancel_all || (front_cancel && front_entry == match_entry) ||
+                         (timeout_apply && timeout_apply_entry == match_entry);
+    always @(posedge clk)
+        if (rst || match_left)
+            match_fetching <= 1'b0;
+        else
+            match_fetching <= match_fetched || fetching_now[match_entry];
+
+`ifndef SYNTHESIS
+    reg  [5:0]   match_entry_q;
+    always @(posedge clk) begin
+        match_entry_q <= match_entry;
+        if (!rst && match_entry == match_entry_q && match_fetching != fetching_now[match_entry]) begin
+            $display("FAIL %m: entry %0d fetching is %0d, tracked as %0d", match_entry,
+                     fetching_now[match_entry], match_fetching);
+            $stop;
+        end
+    end
+`endif
+
     // ------------------------------------------------------------------
     // Entry state and cancel reason, through ten index ports
     // The front end changes entries only in the front clock and the engines
@@ -588,6 +656,7 @@ module ctx_miss_table (
     ctx_decode release_decode     (.enable(timeout_apply), .index(timeout_apply_entry), .onehot(release_at));
     ctx_decode fetched_decode     (.enable(fetch_apply),   .index(fetch_apply_entry),   .onehot(fetched_at));
     ctx_decode pop_decode         (.enable(1'b1),          .index(replay_entry),        .onehot(pop_at));
+    ctx_decode walk_decode        (.enable(replay_busy),   .index(replay_entry),        .onehot(walk_at));
     ctx_decode sent_decode        (.enable(rp_sent_valid), .index(rp_sent_entry),       .onehot(sent_at));
     ctx_decode drain_clear_decode (.enable(drain_clear),   .index(drain_clear_entry),   .onehot(drain_clear_at));
     ctx_decode expired_decode     (.enable(scan_expired),  .index(scan_checked),        .onehot(expired_at));

@@ -12,6 +12,7 @@ module ctx_pipeline (
     input  wire          rst,
 
     // operation from the front end's decision
+    input  wire          decide,
     input  wire          load,
     input  wire [3:0]    kind,
     input  wire [10:0]   line,
@@ -72,6 +73,7 @@ module ctx_pipeline (
     output wire          capture_valid,
     output wire [5:0]    capture_slot,
     output reg  [7:0]    capture_mask,
+    output wire          capture_some,
     output wire [15:0]   capture_conn,
     output wire [511:0]  capture_words,
 
@@ -210,6 +212,8 @@ module ctx_pipeline (
     reg  [10:0]  iss_payload, iss_length;
     reg  [1:0]   iss_port;
 
+    // The fields are loaded in every decision clock, in which the register
+    // is always empty, so their wide enable does not wait for the decision.
     always @(posedge clk) begin
         if (rst)
             iss_valid <= 1'b0;
@@ -217,7 +221,7 @@ module ctx_pipeline (
             iss_valid <= 1'b0;
         else if (load)
             iss_valid <= 1'b1;
-        if (load) begin
+        if (decide) begin
             iss_kind         <= kind;
             iss_line         <= line;
             iss_conn         <= conn;
@@ -247,6 +251,14 @@ module ctx_pipeline (
             iss_port         <= port;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && decide && iss_valid) begin
+            $display("FAIL %m: decision while the issue register holds an operation");
+            $stop;
+        end
+`endif
 
     // at most once every 4 clocks, with room for the results
     reg  [1:0]   cooldown;
@@ -284,6 +296,7 @@ module ctx_pipeline (
     // Stages. Issues are 4 clocks apart, so the fields taken at the issue
     // serve stages one to four, and only the commit stage needs a copy.
     reg          v1, v2, v3, v4, v5;
+    reg          p1_free;
     reg          c1, c2, c3, c4, c5;        // commit ops
     reg          s1d, s2d, s3d, s4d, s5d;   // disposition ops
     reg          w1, w2, w3;                // write-back ops before the capture
@@ -294,7 +307,7 @@ module ctx_pipeline (
     reg  [5:0]   p1_entry;
     reg  [1:0]   p1_slot;
     reg  [4:0]   p1_reason;
-    reg          p1_victim, p1_held_raise, p1_held_restore, p1_wb;
+    reg          p1_held_raise, p1_held_restore, p1_wb, p1_capture;
     reg  [5:0]   p1_wb_slot;
     reg  [31:0]  p1_value, p1_value2;
     reg  [6:0]   p1_vtag;
@@ -330,17 +343,22 @@ module ctx_pipeline (
             s2d <= s1d; s3d <= s2d; s4d <= s3d; s5d <= s4d;
             w2 <= w1; w3 <= w2;
         end
-        if (issue_now) begin
+        // Stage fields are read up to stage 4 only, so they are loaded in
+        // every clock outside stages 1 to 3, which takes each issue without
+        // issue_now on their wide enable.
+        p1_free <= !issue_now && !v1 && !v2;
+        if (p1_free) begin
             p1_kind         <= iss_kind;
             p1_line         <= iss_line;
             p1_conn         <= iss_conn;
             p1_entry        <= iss_entry;
             p1_slot         <= iss_slot;
             p1_reason       <= iss_reason;
-            p1_victim       <= iss_victim;
             p1_held_raise   <= iss_held_raise;
             p1_held_restore <= iss_held_restore;
             p1_wb           <= iss_wb;
+            p1_capture      <= (iss_kind == PIPE_INSTALL && iss_victim) || iss_kind == PIPE_FLUSH ||
+                               iss_kind == PIPE_REMOVE;
             p1_wb_slot      <= wb_pick[5:0];
             p1_value        <= iss_value;
             p1_value2       <= iss_value2;
@@ -485,10 +503,12 @@ module ctx_pipeline (
     // a clock after the read so no RAM output drives a select or an enable.
     // The compares end a clock later, in the clock before the write stage.
     reg  [7:0]  dirty_q;
+    reg         dirty_any;
     reg  [2:0]  line_queue;
     reg  [31:0] raise_distance, restore_distance;
     always @(posedge clk) begin
         dirty_q          <= line_dirty;
+        dirty_any        <= |line_dirty;
         line_queue       <= lw0[50:48];
         raise_distance   <= p1_value - lw7;
         restore_distance <= lw5 - p1_value;
@@ -549,8 +569,8 @@ module ctx_pipeline (
     wire [1:0]   s4_raise;       // snd_nxt in word 7 replaced, one copy per half word
     wire [1:0]   s4_restore;     // rcv_nxt in word 5 replaced, one copy per half word
     always @(*)
-        capture_mask = (p1_kind == PIPE_INSTALL && p1_victim) || p1_kind == PIPE_FLUSH || p1_kind == PIPE_REMOVE
-                       ? dirty_q : 8'd0;
+        capture_mask = p1_capture ? dirty_q : 8'd0;
+    assign capture_some = p1_capture && dirty_any;
 
     // An install's line is held by the fill stage from its decision until
     // the install finishes, so its compares are taken a clock early.

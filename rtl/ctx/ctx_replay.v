@@ -142,6 +142,15 @@ module ctx_replay (
         .count (ends_count)
     );
 
+`ifndef SYNTHESIS
+    // the pick skips the walked entry, so it needs no re-read of its state
+    always @(posedge clk)
+        if (!rst && state == PFE_IDLE && !pick_service[6] && !entry_service[pick_service[5:0]]) begin
+            $display("FAIL %m: replay pick %0d is out of service", pick_service[5:0]);
+            $stop;
+        end
+`endif
+
     function [4:0] code_reason;
         input [1:0] code;
         begin
@@ -170,7 +179,7 @@ module ctx_replay (
                 drop_pending <= 1'b0;
             case (state)
             PFE_IDLE:
-                if (!pick_service[6] && entry_service[pick_service[5:0]]) begin
+                if (!pick_service[6]) begin
                     entry  <= pick_service[5:0];
                     conn       <= pick_conn;
                     cursor     <= pick_head;

@@ -30,6 +30,7 @@ module ctx_tickets (
 
     // pending command slots
     output reg  [2:0]    slot_pick,
+    input  wire          slot_decide,
     input  wire          slot_take,
     input  wire          slot_take_armed,
     input  wire [3:0]    slot_op,
@@ -150,12 +151,6 @@ module ctx_tickets (
     reg  [15:0]  pc_conn   [0:3];
     reg  [10:0]  pc_mark   [0:3];
     reg  [63:0]  pc_wbmask [0:3];
-    always @(*) begin
-        slot_pick = 3'd4;
-        for (i = 3; i >= 0; i = i - 1)
-            if (pc_state[i] == PC_FREE)
-                slot_pick = i[2:0];
-    end
     assign slots_free = (pc_state[0] == PC_FREE) && (pc_state[1] == PC_FREE) && (pc_state[2] == PC_FREE) &&
                         (pc_state[3] == PC_FREE);
 
@@ -193,6 +188,35 @@ module ctx_tickets (
     wire cmd_done_take    = done_slot_free && done_found;
     wire flush_done_taken = done_slot_free && !done_found && flush_command_done;
 
+    // The slot pick is registered from the slots as this clock's completion
+    // leaves them. A take in this clock is left out, which is safe because
+    // the front end decides again three clocks later at the earliest.
+    reg  [3:0]   free_next;
+    always @(*)
+        for (i = 0; i < 4; i = i + 1)
+            free_next[i] = (pc_state[i] == PC_FREE) || (cmd_done_take && done_index == i[1:0]);
+    always @(posedge clk) begin
+        slot_pick <= 3'd4;
+        for (i = 3; i >= 0; i = i - 1)
+            if (free_next[i])
+                slot_pick <= i[2:0];
+    end
+
+`ifndef SYNTHESIS
+    reg  [2:0]   slot_pick_now;
+    always @(*) begin
+        slot_pick_now = 3'd4;
+        for (i = 3; i >= 0; i = i - 1)
+            if (pc_state[i] == PC_FREE)
+                slot_pick_now = i[2:0];
+    end
+    always @(posedge clk)
+        if (!rst && slot_decide && slot_pick != slot_pick_now) begin
+            $display("FAIL %m: slot pick %0d, free slot %0d", slot_pick, slot_pick_now);
+            $stop;
+        end
+`endif
+
     always @(posedge clk) begin
         if (rst) begin
             for (i = 0; i < 4; i = i + 1)
@@ -201,8 +225,12 @@ module ctx_tickets (
         end else begin
             for (i = 0; i < 4; i = i + 1)
                 pc_wbmask[i] <= pc_wbmask[i] & ~wb_freeing;
-            if (slot_take) begin
+            // A free slot's fields are never read, so the picked one is
+            // written in every decision clock and only its state waits for
+            // the decision.
+            if (slot_take)
                 pc_state[slot_pick[1:0]]  <= slot_take_armed ? PC_ARMED : PC_WAIT;
+            if (slot_decide && !slot_pick[2]) begin
                 pc_op[slot_pick[1:0]]     <= slot_op;
                 pc_status[slot_pick[1:0]] <= slot_status;
                 pc_tag[slot_pick[1:0]]    <= slot_tag;

@@ -313,7 +313,7 @@ module ctx_unit (
     wire         waiting_moved;
     wire [31:0]  match_fid;
     wire [15:0]  match_conn;
-    wire [63:0]  entry_fetching;
+    wire         match_fetching;
     wire [63:0]  entry_filled;
     wire [15:0]  load_conn;
     wire [6:0]   pick_service;
@@ -350,6 +350,7 @@ module ctx_unit (
     wire         capture_valid;
     wire [5:0]   capture_slot;
     wire [7:0]   capture_mask;
+    wire         capture_some;
     wire [15:0]  capture_conn;
     wire [511:0] capture_words;
 
@@ -1028,12 +1029,13 @@ module ctx_unit (
     // ------------------------------------------------------------------
     // Engines
 
-    // the install's entry and way, kept from its decision to its issue
+    // the install's entry and way, kept from its decision to its issue and
+    // loaded in every decision clock, as the issue register's fields are
     reg          iss_install;
     reg  [5:0]   iss_install_entry;
     reg  [1:0]   iss_install_way;
     always @(posedge clk)
-        if (deciding && d_op) begin
+        if (deciding) begin
             iss_install       <= (d_kind == PIPE_INSTALL);
             iss_install_entry <= install_entry;
             iss_install_way   <= victim_way_q;
@@ -1131,7 +1133,7 @@ module ctx_unit (
         .match_entry          (match_entry),
         .match_fid            (match_fid),
         .match_conn           (match_conn),
-        .fetching             (entry_fetching),
+        .match_fetching       (match_fetching),
         .fill_accept          (fill_accept),
         .fill_done            (fill_done),
         .fill_target          (fill_target),
@@ -1176,7 +1178,7 @@ module ctx_unit (
         .match_entry      (match_entry),
         .match_fid        (match_fid),
         .match_conn       (match_conn),
-        .entry_fetching   (entry_fetching),
+        .match_fetching   (match_fetching),
         .change_window    (fill_window && !timeout_busy),
         .fill_accept      (fill_accept),
         .fill_done        (fill_done),
@@ -1202,6 +1204,7 @@ module ctx_unit (
         .capture_valid     (capture_valid),
         .capture_slot      (capture_slot),
         .capture_mask      (capture_mask),
+        .capture_some      (capture_some),
         .capture_conn      (capture_conn),
         .capture_words     (capture_words),
         .stage_busy        (wb_stage_busy),
@@ -1250,6 +1253,7 @@ module ctx_unit (
         .restore_data       (restore_data),
         .restore_pop        (deciding && fe_item == ITEM_RESTORE && d_restore_done),
         .slot_pick          (pc_pick),
+        .slot_decide        (deciding),
         .slot_take          (deciding && d_slot),
         .slot_take_armed    (d_slot_arm),
         .slot_op            ((fe_item == ITEM_UPDATE) ? OP_UPDATE : fe_cmd_op),
@@ -1405,6 +1409,7 @@ module ctx_unit (
     ctx_pipeline pipeline (
         .clk                 (clk),
         .rst                 (rst),
+        .decide              (deciding),
         .load                (deciding && d_op),
         .kind                (d_kind),
         .line                ({fe_set, d_way}),
@@ -1459,6 +1464,7 @@ module ctx_unit (
         .capture_valid       (capture_valid),
         .capture_slot        (capture_slot),
         .capture_mask        (capture_mask),
+        .capture_some        (capture_some),
         .capture_conn        (capture_conn),
         .capture_words       (capture_words),
         .credit_ok           (credit_ok),

@@ -15,6 +15,7 @@ module ctx_writeback (
     input  wire          capture_valid,
     input  wire [5:0]    capture_slot,
     input  wire [7:0]    capture_mask,
+    input  wire          capture_some,
     input  wire [15:0]   capture_conn,
     input  wire [511:0]  capture_words,
     output reg           stage_busy,
@@ -58,7 +59,7 @@ module ctx_writeback (
     (* ram_style = "distributed" *)
     reg  [7:0]   slot_mask [0:63];
     always @(posedge clk)
-        if (capture_valid && capture_mask != 8'd0) begin
+        if (capture_valid && capture_some) begin
             slot_conn[capture_slot] <= capture_conn;
             slot_mask[capture_slot] <= capture_mask;
         end
@@ -77,8 +78,8 @@ module ctx_writeback (
     reg  [5:0]   stage_slot;
     reg  [15:0]  stage_conn;
     wire copy_end     = stage_busy;
-    wire capture      = capture_valid && (capture_mask != 8'd0);
-    wire capture_none = capture_valid && (capture_mask == 8'd0);
+    wire capture      = capture_valid && capture_some;
+    wire capture_none = capture_valid && !capture_some;
 
     localparam [2:0] SEND_IDLE = 3'd0, SEND_HEAD = 3'd1, SEND_READ = 3'd2, SEND_LOAD = 3'd3,
                      SEND_WORD = 3'd4, SEND_LAST = 3'd5;
@@ -94,13 +95,20 @@ module ctx_writeback (
     wire [6:0]   queue_count;
     wire         resend = wb_done_valid && wb_done_ready && wb_done_discarded;
     wire         send_start;
-    reg  [2:0]   send_next_word;
-    always @(*) begin
-        send_next_word = 3'd0;
-        for (i = 7; i >= 0; i = i - 1)
-            if (send_left[i])
-                send_next_word = i[2:0];
-    end
+    // The next word to send is kept one-hot beside the words left, so the
+    // buffer RAMs' slow outputs see a plain AND-OR select.
+    reg  [7:0]   send_word;
+    reg          send_left_none;
+    function [7:0] lowest;
+        input [7:0] bits;
+        integer k;
+        begin
+            lowest = 8'd0;
+            for (k = 7; k >= 0; k = k - 1)
+                if (bits[k])
+                    lowest = 8'd1 << k;
+        end
+    endfunction
     assign wb_done_ready = !copy_end;
 
     // a slot is written while reserved and read once queued
@@ -119,7 +127,13 @@ module ctx_writeback (
             );
         end
     endgenerate
-    assign buffer_read = slot_words[64*send_next_word +: 64];
+    reg  [63:0]  word_chosen;
+    always @(*) begin
+        word_chosen = 64'd0;
+        for (i = 0; i < 8; i = i + 1)
+            word_chosen = word_chosen | ({64{send_word[i]}} & slot_words[64*i +: 64]);
+    end
+    assign buffer_read = word_chosen;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire queue_in_ready;
@@ -222,18 +236,18 @@ module ctx_writeback (
                 if (send_start) begin
                     send_slot         <= queue_head;
                     send_left         <= head_mask;
+                    send_left_none    <= (head_mask == 8'd0);
+                    send_word         <= lowest(head_mask);
                     send_fetch        <= attach;
                     send_fetch_beat   <= {fetch_conn, 16'd0, fetch_id};
                     send_is_writeback <= 1'b1;
                     msg_valid <= 1'b1;
-                    msg_data  <= {4'd2, 12'd0, head_conn, head_mask, attach, 1'b0, queue_head, 16'd0};
                     msg_last  <= 1'b0;
                     send_state <= SEND_HEAD;
                     stat_writeback <= 1'b1;
                 end else if (send_fetch_only) begin
                     send_is_writeback <= 1'b0;
                     msg_valid  <= 1'b1;
-                    msg_data   <= {4'd3, 12'd0, fetch_conn, fetch_id};
                     msg_last   <= 1'b1;
                     send_state <= SEND_LAST;
                 end
@@ -244,22 +258,23 @@ module ctx_writeback (
                 send_state <= SEND_LOAD;
             // the slot's words stay on the buffer RAMs' outputs, one a clock
             SEND_LOAD: begin
-                msg_valid  <= 1'b1;
-                msg_data   <= buffer_read;
-                msg_last   <= (send_left == (8'd1 << send_next_word)) && !send_fetch;
-                send_left  <= send_left & ~(8'd1 << send_next_word);
-                send_state <= SEND_WORD;
+                msg_valid      <= 1'b1;
+                msg_last       <= (send_left == send_word) && !send_fetch;
+                send_left      <= send_left & ~send_word;
+                send_left_none <= (send_left == send_word);
+                send_word      <= lowest(send_left & ~send_word);
+                send_state     <= SEND_WORD;
             end
             SEND_WORD:
                 if (msg_ready) begin
-                    if (send_left != 8'd0) begin
-                        msg_valid <= 1'b1;
-                        msg_data  <= buffer_read;
-                        msg_last  <= (send_left == (8'd1 << send_next_word)) && !send_fetch;
-                        send_left <= send_left & ~(8'd1 << send_next_word);
+                    if (!send_left_none) begin
+                        msg_valid      <= 1'b1;
+                        msg_last       <= (send_left == send_word) && !send_fetch;
+                        send_left      <= send_left & ~send_word;
+                        send_left_none <= (send_left == send_word);
+                        send_word      <= lowest(send_left & ~send_word);
                     end else if (send_fetch) begin
                         msg_valid  <= 1'b1;
-                        msg_data   <= send_fetch_beat;
                         msg_last   <= 1'b1;
                         send_state <= SEND_LAST;
                     end else
@@ -272,8 +287,23 @@ module ctx_writeback (
         end
     end
 
+    // Message words, with the buffer RAMs' slow outputs on the shortest path
+    wire load_word  = (send_state == SEND_LOAD) || ((send_state == SEND_WORD) && msg_ready && !send_left_none);
+    wire load_fetch = (send_state == SEND_WORD) && msg_ready && send_left_none && send_fetch;
+    always @(posedge clk)
+        if (!rst) begin
+            if (load_word)
+                msg_data <= buffer_read;
+            else if (send_start)
+                msg_data <= {4'd2, 12'd0, head_conn, head_mask, attach, 1'b0, queue_head, 16'd0};
+            else if (send_fetch_only)
+                msg_data <= {4'd3, 12'd0, fetch_conn, fetch_id};
+            else if (load_fetch)
+                msg_data <= send_fetch_beat;
+        end
+
     // Slot states, one next-state function each
-    wire sent_now = msg_ready && (((send_state == SEND_WORD) && (send_left == 8'd0) && !send_fetch) ||
+    wire sent_now = msg_ready && (((send_state == SEND_WORD) && send_left_none && !send_fetch) ||
                                   ((send_state == SEND_LAST) && send_is_writeback));
     wire done_now = wb_done_valid && wb_done_ready;
     genvar s;
