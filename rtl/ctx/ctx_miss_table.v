@@ -109,7 +109,8 @@ module ctx_miss_table (
     input  wire          rp_sent_valid,
     input  wire [5:0]    rp_sent_entry,
 
-    output wire          timeout_busy,
+    output wire          timeout_ready,
+    output wire          timeout_applying,
     output wire          unblock_now,
     output wire          none_used,
 
@@ -483,7 +484,7 @@ module ctx_miss_table (
                                 !(front_alloc && front_entry == scan_checked);
 
     always @(*)
-        timeout_take = change_window && !pick_timeout[6] && !timeout_moved && !fetch_apply;
+        timeout_take = change_window && timeout_ready;
 
     // A fetch taken for the same entry in the same clock is applied with
     // the timeout. The entry ends releasing, the OR of the two states, and
@@ -539,7 +540,8 @@ module ctx_miss_table (
         end
 `endif
 
-    assign timeout_busy = timeout_take || timeout_apply;
+    assign timeout_ready    = !pick_timeout[6] && !timeout_moved && !fetch_apply;
+    assign timeout_applying = timeout_apply;
     assign none_used    = (stat_miss_entries == 7'd0);
 
     // fill reservations given back: consumed fills, timeouts and cancels of fetches out
@@ -651,7 +653,6 @@ module ctx_miss_table (
     wire [63:0]  sent_at, drain_clear_at, expired_at;
     ctx_decode front_decode       (.enable(1'b1),          .index(front_entry),         .onehot(front_at));
     ctx_decode fill_decode        (.enable(1'b1),          .index(match_entry),         .onehot(fill_at));
-    ctx_decode replay_decode      (.enable(install_issue), .index(install_issue_entry), .onehot(replay_at));
     ctx_decode freed_decode       (.enable(reap_take),     .index(pick_end[5:0]),       .onehot(freed_at));
     ctx_decode release_decode     (.enable(timeout_apply), .index(timeout_apply_entry), .onehot(release_at));
     ctx_decode fetched_decode     (.enable(fetch_apply),   .index(fetch_apply_entry),   .onehot(fetched_at));
@@ -660,6 +661,24 @@ module ctx_miss_table (
     ctx_decode sent_decode        (.enable(rp_sent_valid), .index(rp_sent_entry),       .onehot(sent_at));
     ctx_decode drain_clear_decode (.enable(drain_clear),   .index(drain_clear_entry),   .onehot(drain_clear_at));
     ctx_decode expired_decode     (.enable(scan_expired),  .index(scan_checked),        .onehot(expired_at));
+
+    // The install's entry is decoded at its decision, so the issue, late in
+    // its clock, meets a one-hot register at each entry.
+    wire [63:0]  install_decoded;
+    reg  [63:0]  install_at;
+    ctx_decode install_decode (.enable(1'b1), .index(install_entry), .onehot(install_decoded));
+    always @(posedge clk)
+        if (decide)
+            install_at <= install_decoded;
+    assign replay_at = {64{install_issue}} & install_at;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && install_issue && install_at != (64'd1 << install_issue_entry)) begin
+            $display("FAIL %m: install of entry %0d issued with another entry decoded", install_issue_entry);
+            $stop;
+        end
+`endif
 
     wire         pop_last = pop_take && replay_frames == 7'd1;
     assign filled = filled_now & ~({64{front_block}} & front_at);

@@ -1,12 +1,12 @@
 `default_nettype none
 
 // Tag array and probe. Each set holds per way {valid, may be dirty, tag}, and
-// pseudo-LRU bits sit beside it in distributed RAM. The front end reads a set
-// in its probe clock, the hit, victim and flush choices are registered in its
+// its pseudo-LRU bits sit in a RAM of their own. The front end reads both in
+// its probe clock, the hit, victim and flush choices are registered in its
 // look clock, and the new tag word is written when the operation issues. The
-// pseudo-LRU way is decoded in the probe clock and the victim's and flushed
-// way's tags are taken from the registered set in the decision clock, so the
-// look clock holds only the choices made from the block RAM's output.
+// victim's and flushed way's tags are taken from the registered set in the
+// decision clock, so the look clock holds only the choices made from the
+// block RAMs' outputs.
 module ctx_tags (
     input  wire          clk,
     input  wire          sweeping,
@@ -29,7 +29,7 @@ module ctx_tags (
     output reg           flush_found,
     output reg  [1:0]    flush_way,
     output wire [6:0]    flush_tag,
-    output reg  [2:0]    plru_q,
+    output wire [2:0]    plru_q,
 
     // tag words for the decision
     output reg  [35:0]   tag_dirty_hit,
@@ -60,17 +60,19 @@ module ctx_tags (
         .rd_data (tag_q)
     );
 
-    reg  [2:0]   plru [0:511];
-    reg  [1:0]   lru_way;
-    wire [2:0]   plru_now = plru[set];
-    always @(posedge clk)
-        if (plru_write)
-            plru[write_set] <= write_plru;
-    always @(posedge clk)
-        if (probe) begin
-            plru_q  <= plru_now;
-            lru_way <= plru_now[0] ? {1'b1, plru_now[2]} : {1'b0, plru_now[1]};
-        end
+    // Pseudo-LRU bits, read with the tags in the probe clock. A read a clock
+    // earlier would put the item choice on the block RAM's address and need
+    // a bypass for the write of an issue in the same clock.
+    ctx_ram #(.WIDTH(3), .ADDR(9), .DISJOINT(1)) plru_ram (
+        .clk     (clk),
+        .wr_en   (plru_write),
+        .wr_addr (write_set),
+        .wr_data (write_plru),
+        .rd_en   (probe),
+        .rd_addr (set),
+        .rd_data (plru_q)
+    );
+    wire [1:0]   lru_way = plru_q[0] ? {1'b1, plru_q[2]} : {1'b0, plru_q[1]};
 
     // hit
     wire [8:0]   way_tag [0:3];

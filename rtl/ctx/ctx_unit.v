@@ -288,8 +288,13 @@ module ctx_unit (
     // A fill changes its entry from fetching to filling to filled, which no
     // decision made before a park or a push reads again, so fills also take
     // those clocks. The reaper and the timeout do not: a park may still add
-    // a frame to the entry.
-    wire         fill_window = (fe_loading || (fe_state == FE_PARK) || (fe_state == FE_PUSH)) && !front_busy;
+    // a frame to the entry. A fill waits while a miss timeout is taken or
+    // applied, and the timeout's take is spelled out here from its registered
+    // inputs so that the fill does not wait for that decision.
+    wire         timeout_ready;
+    wire         timeout_applying;
+    wire         fill_change = !front_busy && !timeout_applying &&
+                               ((fe_state == FE_PARK) || (fe_state == FE_PUSH) || (fe_loading && !timeout_ready));
     wire         fe_push;
 
     // miss table
@@ -324,7 +329,6 @@ module ctx_unit (
     wire [6:0]   replay_frames;
     wire         replay_dropping;
     wire [1:0]   replay_reason;
-    wire         timeout_busy;
     wire         entries_none;
 
     // fill and install
@@ -945,49 +949,23 @@ module ctx_unit (
                 fe_item <= sel_cancel  ? ITEM_CANCEL  : sel_install ? ITEM_INSTALL : sel_restore ? ITEM_RESTORE :
                            sel_parked  ? ITEM_PARKED  : sel_raise   ? ITEM_RAISE   : sel_flush   ? ITEM_FLUSH   :
                            sel_update  ? ITEM_UPDATE  : ITEM_RECORD;
-                if (sel_install) begin
+                if (sel_install)
                     fe_conn <= install_conn;
-                    fe_set  <= install_conn[8:0];
-                end else if (sel_restore) begin
-                    fe_conn  <= restore_data[47:32];
-                    fe_set   <= restore_data[40:32];
-                    fe_value <= restore_data[31:0];
-                end else if (sel_parked) begin
-                    fe_conn    <= pfe_conn;
-                    fe_set     <= pfe_conn[8:0];
-                    fe_entry   <= pfe_entry;
-                    fe_seq     <= pfe_desc[31:0];
-                    fe_ack     <= pfe_desc[87:56];
-                    fe_window  <= pfe_desc[55:40];
-                    fe_flags   <= pfe_desc[39:32];
-                    fe_payload <= pfe_desc[100:90];
-                    fe_port    <= pfe_port;
-                end else if (sel_raise) begin
-                    fe_conn  <= raise_conn_id;
-                    fe_set   <= raise_conn_id[8:0];
-                    fe_value <= raise_snd_nxt;
-                end else if (sel_flush) begin
-                    fe_set <= flush_set;
-                end else if (sel_update) begin
+                else if (sel_restore)
+                    fe_conn <= restore_data[47:32];
+                else if (sel_parked) begin
+                    fe_conn <= pfe_conn;
+                    fe_port <= pfe_port;
+                end else if (sel_raise)
+                    fe_conn <= raise_conn_id;
+                else if (sel_update)
                     fe_conn <= update_conn;
-                    fe_set  <= update_conn[8:0];
-                end else begin
+                else if (!sel_flush) begin
                     fe_conn        <= record_conn;
-                    fe_set         <= record_conn[8:0];
                     fe_record_kind <= record_kind;
                     fe_hit         <= record_hit;
-                    fe_verdict     <= record_verdict;
-                    fe_seq         <= record_seq;
-                    fe_ack         <= record_ack;
-                    fe_window      <= record_window;
-                    fe_flags       <= record_flags;
-                    fe_payload     <= record_payload;
-                    fe_length      <= record_length;
                     fe_port        <= record_port;
                     fe_ncells      <= record_cells;
-                    fe_cmd_op      <= record_cmd_op;
-                    fe_cmd_status  <= record_cmd_status;
-                    fe_cmd_tag     <= record_cmd_tag;
                 end
             end
 
@@ -1025,6 +1003,47 @@ module ctx_unit (
                 fe_drop_pending <= 1'b0;
         end
     end
+
+    // Item fields that the park and push clocks do not read, loaded in those
+    // clocks too, so their wide enable needs no handshake. Only the load at
+    // the item's start is ever used.
+    wire fields_free = fe_loading || (fe_state == FE_PARK) || (fe_state == FE_PUSH);
+    always @(posedge clk)
+        if (!rst && fields_free) begin
+            if (sel_install)
+                fe_set <= install_conn[8:0];
+            else if (sel_restore) begin
+                fe_set   <= restore_data[40:32];
+                fe_value <= restore_data[31:0];
+            end else if (sel_parked) begin
+                fe_set     <= pfe_conn[8:0];
+                fe_entry   <= pfe_entry;
+                fe_seq     <= pfe_desc[31:0];
+                fe_ack     <= pfe_desc[87:56];
+                fe_window  <= pfe_desc[55:40];
+                fe_flags   <= pfe_desc[39:32];
+                fe_payload <= pfe_desc[100:90];
+            end else if (sel_raise) begin
+                fe_set   <= raise_conn_id[8:0];
+                fe_value <= raise_snd_nxt;
+            end else if (sel_flush)
+                fe_set <= flush_set;
+            else if (sel_update)
+                fe_set <= update_conn[8:0];
+            else begin
+                fe_set        <= record_conn[8:0];
+                fe_verdict    <= record_verdict;
+                fe_seq        <= record_seq;
+                fe_ack        <= record_ack;
+                fe_window     <= record_window;
+                fe_flags      <= record_flags;
+                fe_payload    <= record_payload;
+                fe_length     <= record_length;
+                fe_cmd_op     <= record_cmd_op;
+                fe_cmd_status <= record_cmd_status;
+                fe_cmd_tag    <= record_cmd_tag;
+            end
+        end
 
     // ------------------------------------------------------------------
     // Engines
@@ -1160,7 +1179,8 @@ module ctx_unit (
         .drain_clear_entry    (end_entry),
         .rp_sent_valid        (rp_sent_valid),
         .rp_sent_entry        (rp_sent_entry),
-        .timeout_busy         (timeout_busy),
+        .timeout_ready        (timeout_ready),
+        .timeout_applying     (timeout_applying),
         .unblock_now          (update_blocked_now),
         .none_used            (entries_none),
         .fill_release         (fill_release),
@@ -1179,7 +1199,7 @@ module ctx_unit (
         .match_fid        (match_fid),
         .match_conn       (match_conn),
         .match_fetching   (match_fetching),
-        .change_window    (fill_window && !timeout_busy),
+        .change_window    (fill_change),
         .fill_accept      (fill_accept),
         .fill_done        (fill_done),
         .fill_target      (fill_target),

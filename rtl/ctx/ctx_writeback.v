@@ -287,20 +287,29 @@ module ctx_writeback (
         end
     end
 
-    // Message words, with the buffer RAMs' slow outputs on the shortest path
+    // Message words, with the buffer RAMs' slow outputs on the shortest path.
+    // No beat is offered in the idle state, so a header is loaded in every
+    // idle clock and only msg_valid waits for the start.
     wire load_word  = (send_state == SEND_LOAD) || ((send_state == SEND_WORD) && msg_ready && !send_left_none);
     wire load_fetch = (send_state == SEND_WORD) && msg_ready && send_left_none && send_fetch;
     always @(posedge clk)
         if (!rst) begin
             if (load_word)
                 msg_data <= buffer_read;
-            else if (send_start)
-                msg_data <= {4'd2, 12'd0, head_conn, head_mask, attach, 1'b0, queue_head, 16'd0};
-            else if (send_fetch_only)
-                msg_data <= {4'd3, 12'd0, fetch_conn, fetch_id};
+            else if (send_state == SEND_IDLE)
+                msg_data <= queue_valid ? {4'd2, 12'd0, head_conn, head_mask, attach, 1'b0, queue_head, 16'd0} :
+                                          {4'd3, 12'd0, fetch_conn, fetch_id};
             else if (load_fetch)
                 msg_data <= send_fetch_beat;
         end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && send_state == SEND_IDLE && msg_valid) begin
+            $display("FAIL %m: a beat is still offered in the idle state");
+            $stop;
+        end
+`endif
 
     // Slot states, one next-state function each
     wire sent_now = msg_ready && (((send_state == SEND_WORD) && send_left_none && !send_fetch) ||
