@@ -94,7 +94,7 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | port_rx | rx 125 / 167, core 90 / 120 | 180.1 and 174.8, 154.3 and 152.5 | 1,385 | 4 | commit d3d9520 |
 | port_tx | tx125 125 / 167, core 90 / 120 | 189.0 and 185.4, 150.4 and 150.9 | 934 | 2 | runs/txpath-size |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 125.5, 125.8, 123.8, 125.2 (seeds 1 to 4); 222.2, 184.9, 182.9, 192.1 | 7,860 | 0 | rtl/lookup/README.rst |
-| ctx_unit | core 90 / 120 | 89.1 and 88.0 | 12,504 | 129 | `tests/ctx/timing.sh 1 2` |
+| ctx_unit | core 90 / 120 | 101.6 and 98.0 | 12,643 | 129 | `tests/ctx/timing.sh 1 2`, commit 282747e, runs/ctx-timing |
 | link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (129.2 in the core clock on seed 1 after the miss-path change, commit c84fa2d) | 2,062 | 11 | runs/link-units, runs/miss-lifetime |
 | link_rx | core 90 / 120, word 150 / 200 | 129.1 and 129.7, 204.1 and 210.9 | 2,427 | 12 | runs/link-units |
 | tx_path | core 90 / 120 | 125.6 and 132.8 | 2,688 | 5 | runs/txpath-size |
@@ -111,8 +111,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 ### Timing and size
 
 1. The whole design routes on two of six seeds (runs/pnr-5): seeds 2 and 4 of commit 40a37df, and seeds 1 (the committed seed) and 4 of commit 4e0c6bb, in 80 to 292 router2 iterations; the other seeds turned at 5 to 2,831 overused wires and grew. The logic cells are at 72%, and the lowest overuse moves by a factor of ten from one seed to the next, so the design is at the edge of what router2 finishes.  nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so the clean hold report covers cell and routing minimum delays only.
-2. The core clock is not met: 52.59 and 48.02 MHz routed (seeds 2 and 4, commit 40a37df) against 90 MHz. The worst paths there start at the synchronous core reset, one flip-flop with about 30,000 loads and 8 to 9 ns of routing. Commit 4e0c6bb splits it into a copy per unit and reaches 53.35 and 65.42 MHz (seeds 1 and 4). On seed 1 the cache's own copy was still placed far from the cache (8.02 ns of routing), because a net with thousands of loads does not pull its driver, so the copies need a second level. On seed 4 the worst path is then a chain of ready and valid signals through the frame mover, up_mux, link_tx, the cache's disposition port and its parking FIFO (10 LUT levels, 15.29 ns), and on 40a37df seed 4 a combinational handshake between each port's transmit logic and its account in tx_path crossed the die twice (3.6 and 3.2 ns of routing). Both need register slices that are not built yet. The context cache reaches 89.1 and 88.0 MHz alone (seeds 1 and 2) against the 120 MHz aim; its worst path is a miss entry's state through the replay engine's check of its pick into the replay registers' enables.
-3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are 12,504 LUT4 against 8,500, the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 42,843 LUT4, but carry chains and LUT RAM (1,028 DPR16X4, six logic cells each) bring it to 60,507 of 83,640 logic cells (72%), and block RAM is at 184 of 208.
+2. The core clock is not met: 52.59 and 48.02 MHz routed (seeds 2 and 4, commit 40a37df) against 90 MHz. The worst paths there start at the synchronous core reset, one flip-flop with about 30,000 loads and 8 to 9 ns of routing. Commit 4e0c6bb splits it into a copy per unit and reaches 53.35 and 65.42 MHz (seeds 1 and 4). On seed 1 the cache's own copy was still placed far from the cache (8.02 ns of routing), because a net with thousands of loads does not pull its driver, so the copies need a second level. On seed 4 the worst path is then a chain of ready and valid signals through the frame mover, up_mux, link_tx, the cache's disposition port and its parking FIFO (10 LUT levels, 15.29 ns), and on 40a37df seed 4 a combinational handshake between each port's transmit logic and its account in tx_path crossed the die twice (3.6 and 3.2 ns of routing). Both need register slices that are not built yet. The context cache reaches 101.6 and 98.0 MHz alone (seeds 1 and 2, commit 282747e) against the 120 MHz aim. Its worst paths are now the issue of an operation into the 64 miss entries' states and the replay engine's drop job behind the delivery-done handshake, with 8 to 9 ns of routing each (runs/ctx-timing).
+3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are 12,643 LUT4 (commit 282747e) against 8,500, the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 42,843 LUT4, but carry chains and LUT RAM (1,028 DPR16X4, six logic cells each) bring it to 60,507 of 83,640 logic cells (72%), and block RAM is at 184 of 208.
 4. tx125 (101.84 and 104.24 MHz routed), rx0, rx3 (95.09 to 114.40 MHz) and the link_rx word clock (124.77 and 122.71 MHz against 150) miss. tx125 and rx0 start at their reset nets (3.0 and 4.2 ns of routing), rx3 at the port writer's checksum verdict (9 LUT levels into a synchronous clear) and link_rx at align.block_end, a 64-bit clock enable with 5.7 ns of routing. Yosys had merged the four per-port tx125 synchronizers into one, which is why splitting them changed nothing before; commit 4e0c6bb keeps them apart. On its seed-4 route the sram125 (97.98 MHz) and link_rx paths start at their resets too (4.5 and 9.4 ns of routing, each synchronizer placed far from its logic); these domains need the core's per-unit copies, which are not built yet.
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 
