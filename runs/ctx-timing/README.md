@@ -99,6 +99,9 @@ fetch applied in the look clock passed the main and review cases, so that
 term of the count is not exercised by the unit testbench. The issue
 register, idle beat and install decode checks were not tried on a bad copy.
 
+The TCP step's own testbench (tb_tcp_rx_update of tests/core/run.sh, run
+alone) passes its 8 cases at the three latencies after the W6 change.
+
 The top-level testbench (`BUILD=build/top JOBS=2 tests/top/run.sh`,
 commit 282747e) passes 44 checks with its 7 listed misses. reset_core
 fails with the same line as on commit 9233704 (host memory rcv_nxt of
