@@ -94,7 +94,7 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | port_rx | rx 125 / 167, core 90 / 120 | 180.3 and 177.1, 150.1 and 150.9 | 1,374 | 4 | runs/rx-paths (commit f030f1a) |
 | port_tx | tx125 125 / 167, core 90 / 120 | 181.4 and 178.7, 203.7 and 203.3 | 621 | 2 | runs/tx-crossing |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 125.5, 125.8, 123.8, 125.2 (seeds 1 to 4); 222.2, 184.9, 182.9, 192.1 | 7,860 | 0 | rtl/lookup/README.rst |
-| ctx_unit | core 90 / 120 | 89.1 and 88.0 | 12,504 | 129 | `tests/ctx/timing.sh 1 2` |
+| ctx_unit | core 90 / 120 | 101.6 and 98.0 | 12,643 | 129 | `tests/ctx/timing.sh 1 2`, commit 282747e, runs/ctx-timing |
 | link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (129.2 in the core clock on seed 1 after the miss-path change, commit c84fa2d) | 2,062 | 11 | runs/link-units, runs/miss-lifetime |
 | link_rx | core 90 / 120, word 150 / 200 | 138.1 and 135.7, 202.4 and 211.7 | 2,467 | 12 | runs/rx-paths (commit cb0cfad) |
 | tx_path | core 90 / 120 | 129.3 and 129.0 | 2,733 | 5 | runs/tx-crossing |
