@@ -517,3 +517,81 @@ design*, *Fourth place and route of the whole design*).
        no dirty bits from frames and updates, no restore, a last beat never
        done, and a capture queued 20 clocks late with both compares removed.
      - unit passes
+
+Slices, transmit crossing, reset copies and cache retiming
+----------------------------------------------------------
+
+Five later changes had a review of the same kind on the RTL of commit
+60dc297: the register slices on the upstream path, the registered crossing
+between ``port_tx`` and ``tx_path``, the second-level reset copies, the fill
+receiver that matches the next fill header while the last fill's end waits
+for its window, and the cache's retiming. We put each kind of reset (core by
+register, core cold, tx125, link) into the clock in which a slice, the
+TX_FRAME skid or a port register holds a message's last beat, offered a
+transfer in the first clock after each reset, put two events on one miss
+entry in one clock, and read each retimed register in the clock in which its
+comment says it is stale. The fault that ``link_tx``'s input slices are
+emptied by their second-level copy, so that a message already handed to
+``link_tx`` never reaches the host, was known before this review and is not
+listed again. D1 is the one new fault, and row D-held lists what held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 24 22 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - A second-level copy in ``reset_fanout`` sets asynchronously, so an
+       assertion runs from the first-level copy through the copy's LSR pin
+       and output to its loads within one clock. nextpnr ends the first half
+       with a setup check at LSR and starts the second at the copy's
+       clock-to-Q, and never adds them up. In a probe of one copy at 200 MHz
+       both halves pass (3.58 ns into LSR and 2.05 ns from the output, in two
+       runs), while the assertion takes at least 5.63 ns, so some loads can
+       see a reset one clock after others. The testbench's check that every
+       copy is one stage behind its synchronizer cannot see this, because
+       simulation has no routing delay.
+     - minor
+     - Make each copy a plain synchronous register, so that it asserts as
+       well as releases one clock after its input and both halves are
+       ordinary timed paths. Keeping the asynchronous set needs a check of
+       the summed delay on every routed core copy.
+     - Run record *Assertion path through a second-level reset copy*
+       (``tests/io/reset_copy_probe.v``). The summed delay on a routed whole
+       design was not measured.
+     - open
+   * - D-held
+     - Three fills back to back against a stream of hits starting 0 to 14
+       clocks later, in which 12 fill ends shared their window with the next
+       header. A fill sent twice, so that A's end and the copy's header on A
+       are decided in one window (4 times), where the copy must lose as
+       stale and the next fill install. A fill header decided within 4
+       clocks of its entry's miss timeout (4 of 16 runs). A core reset by
+       register and a link-down with a cold restart across two fills. By
+       hand: the port register's withdraw, which can only meet an ACK's
+       first beat because the builder offers the next beat only after the
+       port takes it (the four tx125 resets share their causes, and a port
+       whose reset is seen a clock after another's cuts the ACK it took in
+       between). The TX_FRAME skid and the registered ``fr_ready`` in the
+       first clock of a core reset, a tx125 reset and a port restart
+       (``restart_core`` starts at most about 8 core clocks after the core
+       reset ends, inside the 15-clock settle). ``up_mux``'s registered
+       grant, the frame mover's held replay note (port deliveries at least
+       three clocks apart, replay notes one job apart) and the cell prefetch
+       of both senders. The slot pick, ``install_at``, ``match_fetching``,
+       the stage-1 fields loaded outside stages 1 to 3, the item fields
+       loaded in park and push clocks and the replay pick that skips the
+       walked entry.
+     - none
+     - None needed.
+     - Change cases 12 to 16 of ``tests/ctx/run.sh`` (``+changes``). The
+       fill cases were seen to fail on a copy of ``ctx_fill`` that drops an
+       end sharing its window with a header and counts no stale fill, and
+       the RTL's own check stops the run on a copy that takes a fill without
+       its entry fetching.
+     - unit passes

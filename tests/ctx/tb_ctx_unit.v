@@ -453,6 +453,21 @@ module tb_ctx_unit;
         if (fill_release) fill_released = fill_released + 1;
     end
 
+    // link_rx's count of reserved fill buffers, which a cold restart clears
+    integer fill_held = 0;
+    integer fill_late_releases = 0;
+    always @(posedge clk)
+        if (rst || link_cold_restart)
+            fill_held = 0;
+        else if (fill_reserve && !fill_release)
+            fill_held = fill_held + 1;
+        else if (fill_release && !fill_reserve) begin
+            if (fill_held == 0)
+                fill_late_releases = fill_late_releases + 1;
+            else
+                fill_held = fill_held - 1;
+        end
+
     // write-back acknowledgements
     always @(posedge clk) begin
         if (wb_done_valid && wb_done_ready) begin
@@ -609,6 +624,23 @@ module tb_ctx_unit;
     always @(posedge clk)
         if (fe_count && dut.fe_state != 3'd0)
             fe_busy = fe_busy + 1;
+
+    // a fill's end and the next header's decision in one window, and a
+    // header decided on an entry within four clocks of its timeout
+    integer fill_overlaps = 0;
+    integer fill_near_timeout = 0;
+    integer timeout_cycle = -100;
+    reg [5:0] timeout_entry;
+    always @(posedge clk) begin
+        if (dut.fills.fill_done && dut.fills.head_done)
+            fill_overlaps = fill_overlaps + 1;
+        if (dut.fills.head_done && cycle - timeout_cycle <= 4 && dut.fills.match_entry == timeout_entry)
+            fill_near_timeout = fill_near_timeout + 1;
+        if (dut.misses.timeout_take) begin
+            timeout_cycle = cycle;
+            timeout_entry = dut.misses.pick_timeout[5:0];
+        end
+    end
 
     always @(posedge clk) begin
         if (drop_valid) drops[drop_reason] = drops[drop_reason] + 1;
@@ -1187,6 +1219,214 @@ module tb_ctx_unit;
                     end
                 end
                 check(faults_seen == 0, "review: cold restart around a capture loses no dirty line");
+            end
+
+            if (section == 0 || section >= 12)
+                review_fill_overlap;
+        end
+    endtask
+
+    // Cases of the fill receiver that maps the next header while the last
+    // fill's end waits for its window, and of the registered fetching flag
+    integer every, fid_a, fid_b;
+    task count_all;
+        input  [15:0] conn;
+        output integer total;
+        integer k;
+        begin
+            total = 0;
+            for (k = 0; k < delivered; k = k + 1)
+                if (dlv_conn[k] == conn)
+                    total = total + 1;
+        end
+    endtask
+
+    task review_fill_overlap;
+        begin
+            if (section == 0 || section == 12) begin
+                // three fills back to back while hits keep the front end busy
+                $display("review fills back to back against hits at cycle %0d", cycle);
+                faults_seen = 0;
+                fill_overlaps = 0;
+                for (offset = 0; offset < 16; offset = offset + 2) begin
+                    restart;
+                    warm(16'd90, 32'd1000);
+                    host_hold = 1'b1;
+                    for (n = 0; n < 3; n = n + 1)
+                        frame(n[1:0], 1'b1, 16'd91 + n, 32'd1000, 11'd10, 8'h10);
+                    idle(100);
+                    fork
+                        host_hold = 1'b0;
+                        begin
+                            idle(offset);
+                            for (n = 0; n < 12; n = n + 1)
+                                frame(n[1:0], 1'b1, 16'd90, 32'd1010 + 10 * n, 11'd10, 8'h10);
+                        end
+                    join
+                    idle(800);
+                    t = 0;
+                    for (n = 0; n < 3; n = n + 1) begin
+                        order_of(16'd91 + n, count);
+                        if (count != 1) t = t + 1;
+                    end
+                    order_of(16'd90, count);
+                    if (!(t == 0 && count == 13 && in_order == 1 && installs == 4 && stale_fills == 0 &&
+                          stat_miss_entries == 7'd0 && fill_reserved == fill_released)) begin
+                        $display("  offset %0d: %0d misses lost, %0d hits, %0d installs, %0d stale, %0d entries, fills %0d/%0d",
+                                 offset, t, count, installs, stale_fills, stat_miss_entries, fill_reserved, fill_released);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                $display("  %0d fill ends shared a window with the next header", fill_overlaps);
+                check(faults_seen == 0 && fill_overlaps > 0, "review: fills back to back against hits each install once");
+            end
+
+            if (section == 0 || section == 13) begin
+                // A's fill, a second copy of it right behind, then B's fill, with
+                // hits in between, so A's end and the copy's header can share a window
+                $display("review repeated fill behind its own end at cycle %0d", cycle);
+                faults_seen = 0;
+                fill_overlaps = 0;
+                for (offset = 0; offset < 12; offset = offset + 1) begin
+                    restart;
+                    warm(16'd90, 32'd1000);
+                    host_hold = 1'b1;
+                    frame(2'd0, 1'b1, 16'd94, 32'd1000, 11'd10, 8'h10);
+                    frame(2'd1, 1'b1, 16'd95, 32'd1000, 11'd10, 8'h10);
+                    idle(100);
+                    fid_a = fetch_fid[(fetch_tail - 2) & 255];
+                    fid_b = fetch_fid[(fetch_tail - 1) & 255];
+                    fork
+                        begin
+                            send_fill(16'd94, fid_a);
+                            send_fill(16'd94, fid_a);
+                            send_fill(16'd95, fid_b);
+                        end
+                        begin
+                            idle(offset);
+                            for (n = 0; n < 6; n = n + 1)
+                                frame(n[1:0], 1'b1, 16'd90, 32'd1010 + 10 * n, 11'd10, 8'h10);
+                        end
+                    join
+                    fetch_head = fetch_tail;
+                    idle(800);
+                    order_of(16'd94, count);
+                    order_of(16'd95, m);
+                    order_of(16'd90, every);
+                    if (!(count == 1 && m == 1 && every == 7 && installs == 3 && stale_fills == 1 &&
+                          stat_miss_entries == 7'd0 && fill_reserved == fill_released)) begin
+                        $display("  offset %0d: %0d, %0d and %0d delivered, %0d installs, %0d stale, %0d entries, fills %0d/%0d",
+                                 offset, count, m, every, installs, stale_fills, stat_miss_entries,
+                                 fill_reserved, fill_released);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                $display("  %0d fill ends shared a window with the next header", fill_overlaps);
+                check(faults_seen == 0 && fill_overlaps > 0,
+                      "review: a fill repeated behind its own end is stale, the next one installs");
+            end
+
+            if (section == 0 || section == 14) begin
+                // B's fill header decided around B's miss timeout, behind A's fill
+                $display("review fill header against a timeout at cycle %0d", cycle);
+                faults_seen = 0;
+                fill_near_timeout = 0;
+                for (offset = 0; offset < 32; offset = offset + 2) begin
+                    restart;
+                    miss_timeout = 24'd400;
+                    host_hold = 1'b1;
+                    frame(2'd0, 1'b1, 16'd96, 32'd1000, 11'd10, 8'h10);
+                    idle(2);
+                    frame(2'd1, 1'b1, 16'd97, 32'd1000, 11'd10, 8'h10);
+                    idle(420 + offset);
+                    host_hold = 1'b0;
+                    idle(100);
+                    frame(2'd2, 1'b1, 16'd97, 32'd1010, 11'd10, 8'h10);
+                    idle(1500);
+                    count_all(16'd96, count);
+                    count_all(16'd97, m);
+                    t = count + m;
+                    for (n = 0; n < 32; n = n + 1)
+                        t = t + drops[n];
+                    order_of(16'd97, every);
+                    if (!(t == 3 && in_order == 1 && stat_miss_entries == 7'd0 && fill_reserved == fill_released)) begin
+                        $display("  offset %0d: %0d and %0d delivered, %0d dropped, %0d timeouts, %0d entries, fills %0d/%0d",
+                                 offset, count, m, t - count - m, timeouts, stat_miss_entries,
+                                 fill_reserved, fill_released);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                $display("  %0d headers decided within 4 clocks of their entry's timeout", fill_near_timeout);
+                check(faults_seen == 0 && fill_near_timeout > 0,
+                      "review: a fill decided around its entry's timeout is taken or stale, once");
+            end
+
+            if (section == 0 || section == 15) begin
+                // core reset by register while two fills pass back to back
+                $display("review core reset across two fills at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 30; offset = offset + 3) begin
+                    restart;
+                    host_hold = 1'b1;
+                    frame(2'd0, 1'b1, 16'd98, 32'd1000, 11'd10, 8'h10);
+                    frame(2'd1, 1'b1, 16'd99, 32'd1000, 11'd10, 8'h10);
+                    idle(100);
+                    fork
+                        host_hold = 1'b0;
+                        begin
+                            idle(offset);
+                            core_stop = 1'b1;
+                        end
+                    join
+                    wait_stop;
+                    count_all(16'd98, count);
+                    count_all(16'd99, m);
+                    if (!(core_stop_done && count + m + drops[11] == 2 && fill_reserved == fill_released)) begin
+                        $display("  offset %0d: done %b, %0d and %0d delivered, %0d core drops, fills %0d/%0d",
+                                 offset, core_stop_done, count, m, drops[11], fill_reserved, fill_released);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: core reset across two fills delivers or counts both frames");
+            end
+
+            if (section == 0 || section == 16) begin
+                // link down while two fills pass back to back, then a cold restart
+                $display("review link down across two fills at cycle %0d", cycle);
+                faults_seen = 0;
+                for (offset = 0; offset < 30; offset = offset + 4) begin
+                    restart;
+                    host_hold = 1'b1;
+                    fill_late_releases = 0;
+                    frame(2'd0, 1'b1, 16'd100, 32'd1000, 11'd10, 8'h10);
+                    frame(2'd1, 1'b1, 16'd101, 32'd1000, 11'd10, 8'h10);
+                    idle(100);
+                    fork
+                        host_hold = 1'b0;
+                        begin
+                            idle(offset);
+                            link_up = 1'b0;
+                        end
+                    join
+                    idle(200);
+                    @(negedge clk); link_cold_restart = 1'b1;
+                    @(negedge clk); link_cold_restart = 1'b0;
+                    idle(200);
+                    fetch_head = fetch_tail;
+                    link_up = 1'b1;
+                    idle(4000);
+                    count_all(16'd100, count);
+                    count_all(16'd101, m);
+                    t = count + m;
+                    for (n = 0; n < 32; n = n + 1)
+                        t = t + drops[n];
+                    if (!(t == 2 && stat_miss_entries == 7'd0 && fill_held == 0 && fill_late_releases == 0)) begin
+                        $display("  offset %0d: %0d and %0d delivered, %0d dropped, %0d entries, %0d fills held, %0d released late",
+                                 offset, count, m, t - count - m, stat_miss_entries, fill_held, fill_late_releases);
+                        faults_seen = faults_seen + 1;
+                    end
+                end
+                check(faults_seen == 0, "review: link down across two fills, then a cold restart, counts both frames");
             end
         end
     endtask
