@@ -589,9 +589,9 @@ listed again. D1 is the one new fault, and row D-held lists what held.
        walked entry.
      - none
      - None needed.
-     - Change cases 12 to 16 of ``tests/ctx/run.sh`` (``+changes``). The
-       fill cases were seen to fail on a copy of ``ctx_fill`` that drops an
-       end sharing its window with a header and counts no stale fill, and
+     - The last five review cases of ``tests/ctx/run.sh`` (``+review``).
+       The fill cases were seen to fail on a copy of ``ctx_fill`` that drops
+       an end sharing its window with a header and counts no stale fill, and
        the RTL's own check stops the run on a copy that takes a fill without
        its entry fetching.
      - unit passes

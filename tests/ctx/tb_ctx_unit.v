@@ -1220,9 +1220,6 @@ module tb_ctx_unit;
                 end
                 check(faults_seen == 0, "review: cold restart around a capture loses no dirty line");
             end
-
-            if (section == 0 || section >= 12)
-                review_fill_overlap;
         end
     endtask
 
@@ -1705,6 +1702,8 @@ module tb_ctx_unit;
                     t = t + 1;
             end
             check(t == 16, "C6 late fill of a removed connection discarded at every offset");
+
+            review_fill_overlap;
 
             // +nochanges leaves the change cases to a run of their own
             if (!$test$plusargs("nochanges"))
