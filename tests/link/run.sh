@@ -78,10 +78,22 @@ else
     mode=good
 fi
 
+# A scenario in the known-miss list that fails is reported as XFAIL with its
+# cause and not counted; one that passes while listed fails, so the list
+# follows the RTL.
+misses=$root/tests/link/known_misses.txt
+[ -f "$misses" ] || { echo "link: known-miss list $misses missing"; fail=$((fail + 1)); }
 for s in $scenarios; do
+    why=$(grep -E "^$s:" "$misses" 2>/dev/null | head -1 | sed "s/^$s: *//")
     if timeout 600 "$out/obj/tb_link" "$s" "$mode" > "$out/$s.log" 2>&1 \
             && tail -1 "$out/$s.log" | grep -q "^$s: PASS$"; then
-        pass=$((pass + 1))
+        if [ -n "$why" ] && [ "$mode" = good ]; then
+            echo "XPASS $s: passes, but it is listed as a known miss"; fail=$((fail + 1))
+        else
+            pass=$((pass + 1))
+        fi
+    elif [ -n "$why" ] && [ "$mode" = good ]; then
+        echo "XFAIL $s: $why"
     else
         fail=$((fail + 1))
     fi
