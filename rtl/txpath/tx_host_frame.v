@@ -23,6 +23,7 @@ module tx_host_frame (
     output reg  [10:0] out_bytes,
     output reg  [1:0]  out_port,
     output wire [3:0]  port_active,
+    output wire [3:0]  port_starting,
 
     output reg         raise_valid,
     input  wire        raise_ready,
@@ -52,6 +53,7 @@ module tx_host_frame (
     assign out_data    = in_data;
     assign out_last    = in_last;
     assign port_active = {4{body}} & (4'b0001 << out_port);
+    assign port_starting = {4{header_take && !in_last}} & (4'b0001 << in_data[47:46]);
 
     wire beat_take = body && in_valid && in_ready;
     wire peek      = body && in_valid && !beat_overflow;
@@ -125,6 +127,21 @@ module tx_host_frame (
     reg [31:0] segment_sequence;
     reg [1:0]  control;
 
+    // The header fields load in every clock between frames, so their enable
+    // is the body flag alone and not the port check of the header beat.
+    always @(posedge clk)
+        if (!body) begin
+            raise_conn_id <= in_data[31:16];
+            out_bytes     <= in_data[10:0];
+            out_port      <= in_data[47:46];
+            beat_index    <= 4'd0;
+            beat_overflow <= 1'b0;
+        end else if (beat_take) begin
+            if (beat_index == 4'd15)
+                beat_overflow <= 1'b1;
+            beat_index <= beat_index + 4'd1;
+        end
+
     always @(posedge clk) begin
         stat_raise_skipped <= 1'b0;
 
@@ -134,22 +151,12 @@ module tx_host_frame (
             raise_valid   <= 1'b0;
         end else begin
             if (header_take && !in_last) begin
-                body          <= 1'b1;
-                raise_conn_id <= in_data[31:16];
-                out_bytes     <= in_data[10:0];
-                out_port      <= in_data[47:46];
-                beat_index    <= 4'd0;
-                beat_overflow <= 1'b0;
-                raise_state   <= in_data[45] ? R_WAIT : R_DONE;
+                body        <= 1'b1;
+                raise_state <= in_data[45] ? R_WAIT : R_DONE;
             end
 
-            if (beat_take) begin
-                if (beat_index == 4'd15)
-                    beat_overflow <= 1'b1;
-                beat_index <= beat_index + 4'd1;
-                if (in_last)
-                    body <= 1'b0;
-            end
+            if (beat_take && in_last)
+                body <= 1'b0;
 
             // the last beat waits here, its bytes already picked out
             case (raise_state)

@@ -230,6 +230,7 @@ module tx_path #(
     wire [10:0] host_bytes;
     wire [1:0]  host_port;
     wire [3:0]  host_active;
+    wire [3:0]  host_starting;
 
     // The TX_FRAME stream passes a skid register, so that dn_txf_ready is a
     // flop and a port's fr_ready never reaches link_rx within a clock.
@@ -274,6 +275,7 @@ module tx_path #(
         .out_bytes          (host_bytes),
         .out_port           (host_port),
         .port_active        (host_active),
+        .port_starting      (host_starting),
         .raise_valid        (raise_valid),
         .raise_ready        (raise_ready),
         .raise_conn_id      (raise_conn_id),
@@ -290,11 +292,14 @@ module tx_path #(
     wire [3:0]  freed;
     wire [3:0]  handed;
     wire [7:0]  handed_kind;
-    wire [3:0]  stage_free;
+    wire [3:0]  spare_full;
     wire [3:0]  stage_host;
 
-    assign host_ready = stage_free[host_port];
-    assign ack_ready  = stage_free[ack_port];
+    // A port takes a beat whenever its spare register is empty, which is a
+    // flop, so the host frame path and the builder never wait on logic beside
+    // the port.
+    assign host_ready = !spare_full[host_port];
+    assign ack_ready  = !spare_full[ack_port];
 
     genvar p;
     generate
@@ -302,38 +307,69 @@ module tx_path #(
             wire host_here = host_active[p];
             wire ack_here  = ack_valid && ack_port == p && !host_here;
             reg  ack_limit;
+            reg  host_allowed;
 
-            // port register
+            // port register and its spare
             reg        stage_valid;
             reg [63:0] stage_data;
             reg        stage_last;
             reg [10:0] stage_bytes;
             reg [1:0]  stage_kind;
             reg        frame_begun;
+            reg        spare_valid;
+            reg [63:0] spare_data;
+            reg        spare_last;
+            reg [10:0] spare_bytes;
+            reg [1:0]  spare_kind;
 
-            wire stage_ack = stage_valid && stage_kind != 2'd2;
+            wire        arriving      = host_here ? host_valid : ack_here;
+            wire [63:0] arriving_data = host_here ? host_data : ack_data;
+            wire        arriving_last = host_here ? host_last : ack_last;
+            wire [10:0] arriving_bytes = host_here ? host_bytes : 11'd60;
+            wire [1:0]  arriving_kind = host_here ? 2'd2 : {1'b0, ack_duplicate};
 
-            assign stage_free[p] = !stage_valid || fr_ready[p];
-            assign stage_host[p] = stage_valid && stage_kind == 2'd2;
-            assign ack_withdraw[p] = stage_ack && !frame_begun && !fr_ready[p] && |port_reset;
+            wire stage_ack   = stage_valid && stage_kind != 2'd2;
+            wire spare_ack   = spare_valid && spare_kind != 2'd2;
+            wire stage_moves = !stage_valid || fr_ready[p];
+
+            // On a tx125 reset an ACK beat that no port has taken yet is dropped,
+            // in the port register or in the spare behind a frame's last beat.
+            wire drop_stage = |port_reset && stage_ack && !frame_begun && !fr_ready[p];
+            wire drop_spare = |port_reset && spare_ack && (stage_last || drop_stage);
+            wire take       = arriving && !spare_valid && !ack_withdraw[p];
+
+            assign spare_full[p]   = spare_valid;
+            assign stage_host[p]   = stage_valid && stage_kind == 2'd2 || spare_valid && spare_kind == 2'd2;
+            assign ack_withdraw[p] = drop_stage || drop_spare;
 
             always @(posedge clk) begin
                 if (rst_accounts) begin
                     stage_valid <= 1'b0;
+                    spare_valid <= 1'b0;
                     frame_begun <= 1'b0;
                 end else begin
                     if (stage_valid && fr_ready[p])
                         frame_begun <= !stage_last;
-                    if (ack_withdraw[p])
+                    if (drop_stage)
                         stage_valid <= 1'b0;
-                    else if (stage_free[p])
-                        stage_valid <= host_here ? host_valid : ack_here;
+                    else if (stage_moves)
+                        stage_valid <= spare_valid && !drop_spare || take;
+                    if (spare_valid)
+                        spare_valid <= !(drop_spare || stage_moves);
+                    else
+                        spare_valid <= take && !stage_moves;
                 end
-                if (stage_free[p]) begin
-                    stage_data  <= host_here ? host_data : ack_data;
-                    stage_last  <= host_here ? host_last : ack_last;
-                    stage_bytes <= host_here ? host_bytes : 11'd60;
-                    stage_kind  <= host_here ? 2'd2 : {1'b0, ack_duplicate};
+                if (stage_moves) begin
+                    stage_data  <= spare_valid ? spare_data : arriving_data;
+                    stage_last  <= spare_valid ? spare_last : arriving_last;
+                    stage_bytes <= spare_valid ? spare_bytes : arriving_bytes;
+                    stage_kind  <= spare_valid ? spare_kind : arriving_kind;
+                end
+                if (!spare_valid) begin
+                    spare_data  <= arriving_data;
+                    spare_last  <= arriving_last;
+                    spare_bytes <= arriving_bytes;
+                    spare_kind  <= arriving_kind;
                 end
             end
 
@@ -341,12 +377,22 @@ module tx_path #(
             // safe because a port's pops are at least seven clocks apart
             always @(posedge clk)
                 ack_limit <= ack_outstanding[5*p +: 5] + {4'd0, port_popped[p]} + {4'd0, builder_record[p]} +
-                             {4'd0, builder_emit[p]} + {4'd0, stage_ack && stage_last} < ACK_LIMIT;
+                             {4'd0, builder_emit[p]} + {4'd0, stage_ack && stage_last || spare_ack && spare_last} < ACK_LIMIT;
+
+            // A host frame may start on a port one clock after the port was
+            // seen open. The ACK queue picks a port only where it was open and
+            // waiting a clock before, which kept the host start closed, and a
+            // start in this clock closes the port to the queue.
+            always @(posedge clk)
+                if (rst_accounts)
+                    host_allowed <= 1'b0;
+                else
+                    host_allowed <= synced[p] && room[p] && !builder_busy[p] && !port_popped[p] &&
+                                    !(port_waiting[p] && ack_limit);
 
             // an ACK that may go now goes before the next host frame
-            assign port_open[p] = synced[p] && room[p] && !host_here && ack_limit;
-            assign host_open[p] = synced[p] && room[p] && !builder_busy[p] && !port_popped[p] &&
-                                  !(port_waiting[p] && ack_limit);
+            assign port_open[p] = synced[p] && room[p] && !host_here && !host_starting[p] && ack_limit;
+            assign host_open[p] = host_allowed;
 
             assign fr_valid[p]           = stage_valid;
             assign fr_data[64*p +: 64]   = stage_data;

@@ -205,14 +205,14 @@ module tb_tx_path;
 
     // host frames: sent bytes and per-port order
     integer     host_frames = 0;
-    reg [7:0]   host_byte   [0:131071];
-    integer     host_length [0:63];
-    integer     host_port   [0:63];
-    integer     host_done_time [0:63];
+    reg [7:0]   host_byte   [0:262143];
+    integer     host_length [0:127];
+    integer     host_port   [0:127];
+    integer     host_done_time [0:127];
     integer     host_checked = 0;
     integer     host_bad = 0;
     integer     host_next [0:3];
-    integer     host_order [0:255];
+    integer     host_order [0:511];
     integer     host_order_count [0:3];
 
     // capture of frames handed to each port
@@ -312,7 +312,7 @@ module tb_tx_path;
                 errors = 1;
                 $display("tb: port %0d unexpected host frame", port);
             end else begin
-                id = host_order[port*64 + host_next[port]];
+                id = host_order[port*128 + host_next[port]];
                 host_next[port] = host_next[port] + 1;
                 if (capture_length[port] != host_length[id])
                     errors = errors + 1;
@@ -444,6 +444,12 @@ module tb_tx_path;
             for (mp = 0; mp < 4; mp = mp + 1)
                 capture_length[mp] = 0;
     end
+
+    // a port carries a host frame or an ACK, never both at once
+    integer port_shared = 0;
+    always @(negedge clk)
+        if (!rst && (dut.builder_busy & dut.host_active) != 4'd0)
+            port_shared = port_shared + 1;
 
     // statistics
     integer count_ack_sent = 0, count_duplicate_sent = 0, count_replaced = 0, count_flushed = 0;
@@ -626,7 +632,7 @@ module tb_tx_path;
         reg [63:0] data;
         begin
             port = host_port[id];
-            host_order[port*64 + host_order_count[port]] = id;
+            host_order[port*128 + host_order_count[port]] = id;
             host_order_count[port] = host_order_count[port] + 1;
             beats = (host_length[id] + 7) / 8;
             for (beat = -1; beat < beats; beat = beat + 1) begin
@@ -1152,7 +1158,74 @@ module tb_tx_path;
             n = n + seen_ack(16'd1710 + i, 32'hC800_0000 + i);
         check(n == 8 && wire_bad == 0 && host_bad == 0 && host_next[1] == host_order_count[1],
               "frames flow after the held beats");
+
+        // Port 3 holds the last beat of a host frame with the tx125 clock
+        // stopped, and an ACK for port 3 follows, so its first beat waits in
+        // the spare register. The reset must withdraw it from there.
+        wait_cycles(3000);
+        wire_check_start;
+        before_dup = count_ack_aborted;
+        before_flushed = count_flushed;
+        n = count_ack_sent;
+        k2 = count_host_sent;
+        id2 = count_host_aborted;
+        tx125_running = 1'b0;
+        fork
+            begin
+                for (host_index = 0; host_index < 3; host_index = host_index + 1) begin
+                    make_host_frame(3, 0, 5, 32'hCA00_0000 + host_index, 8'h18, host_index < 2 ? 1458 : 1002, id);
+                    send_host_frame(id, 1'b0, 16'd0);
+                end
+                issue_ack(2'd3, 16'd1720, 1'b0, 32'hCB00_0000, ticket[9:0]);
+            end
+            begin
+                wait_cycles(1500);
+                #2;
+                held_last_port = fr_valid[3] && fr_last[3] && !fr_ready[3];
+                tx125_running = 1'b1;
+                wait_cycles(4);
+                rst_tx125 = 1'b1;
+                wait_cycles(40);
+                rst_tx125 = 1'b0;
+            end
+        join
+        wait_cycles(FENCE + 3000);
+        n = count_ack_sent - n;
+        k2 = count_host_sent - k2;
+        id2 = count_host_aborted - id2;
+        before_dup = count_ack_aborted - before_dup;
+        before_flushed = count_flushed - before_flushed;
+        $display("tb: ACK behind a held last beat: last beat held %0d, %0d withdrawn; %0d handed, %0d on the wires; ACKs %0d sent, %0d aborted, %0d flushed; host frames %0d sent, %0d aborted",
+                 held_last_port, withdrawn, wire_handed(0), wire_frames, n, before_dup, before_flushed, k2, id2);
+        check(held_last_port && withdrawn > 0 && seen_ack(16'd1720, 32'hCB00_0000) == 0 && wire_bad == 0 &&
+              ack_bad == 0 && host_bad == 0 && wire_frames == n + k2 && n + before_dup + before_flushed == 1 &&
+              k2 + id2 == 3 && count_dropped == id3,
+              "ACK behind a held last beat: withdrawn from the spare register");
         wire_check = 1'b0;
+
+        // A host frame for port 0 starts 0 to 47 clocks after an ACK for port
+        // 0 is requested, so one of them starts in the clock after the ACK
+        // joins the port's list.
+        wait_cycles(FENCE + 1000);
+        for (i = 0; i < 48; i = i + 1) begin
+            make_host_frame(0, 0, 5, 32'hCC00_0000 + i, 8'h18, 64, id);
+            fork
+                issue_ack(2'd0, 16'd1730 + i, 1'b0, 32'hCD00_0000 + i, ticket[9:0]);
+                begin
+                    repeat (i) @(negedge clk);
+                    send_host_frame(id, 1'b0, 16'd0);
+                end
+            join
+            wait_cycles(150);
+        end
+        wait_cycles(1000);
+        n = 0;
+        for (i = 0; i < 48; i = i + 1)
+            n = n + seen_ack(16'd1730 + i, 32'hCD00_0000 + i);
+        $display("tb: ACK beside a host frame start: %0d of 48 ACKs seen, %0d clocks with both on one port",
+                 n, port_shared);
+        check(n == 48 && port_shared == 0 && ack_bad == 0 && host_bad == 0 && host_next[0] == host_order_count[0],
+              "ACK beside a host frame start: never both on one port");
 
 
         // core reset in mid-traffic, then a request in the first clock after it

@@ -8,7 +8,7 @@ out=${BUILD:-$root/build}/txpath/pnr-$seed
 mkdir -p "$out"
 
 timeout 1200 yosys -q -l "$out/synth.log" \
-    -p "read_verilog $root/rtl/txpath/*.v; synth_ecp5 -nowidelut -top tx_path -json $out/tx_path.json; stat" > /dev/null
+    -p "read_verilog $root/rtl/txpath/*.v $root/rtl/io/reset_fanout.v; synth_ecp5 -nowidelut -top tx_path -json $out/tx_path.json; stat" > /dev/null
 grep -E "^ +[0-9]+ +(LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF)$" "$out/synth.log"
 
 # the port_tx side leaves flip-flops, and the levels behind what comes back
