@@ -1387,7 +1387,7 @@ the table are LUT4 levels after ``synth_ecp5 -nowidelut``, counted by
    * - ``fr_ready``
      - ``port_tx``
      - its own flop
-     - 8 in ``tx_path`` (the ACK builder's step)
+     - 8 in ``tx_path`` (the ACK builder's beat count)
    * - ``frames_sent``, ``frames_aborted``
      - ``port_tx``
      - the count registers
@@ -1399,8 +1399,13 @@ the table are LUT4 levels after ``synth_ecp5 -nowidelut``, counted by
 
 The port register holds one beat with its last flag, its length and its kind
 (ACK, duplicate ACK or host frame). It loads from the host frame path or the
-ACK builder whenever it is empty or the port takes its beat, so a port still
-takes a beat every clock and frames keep their order. ``fr_ready`` is set
+ACK builder whenever it is empty or the port takes its beat, and a spare
+register behind it takes the beat when it cannot. The ready that the host
+frame path and the builder see is the spare's empty flag, a flop, so no path
+runs from the middle of the die to a port's register and back within a clock,
+and a port still takes a beat every clock. A host frame may start on a port
+when that port was open in the clock before, and the start closes the port to
+the ACK queue in its own clock. ``fr_ready`` is set
 from the values that the writer's settle count, header write, pause and room
 will have after the next edge, so it falls in the clock after a frame's last
 beat, as it did when it was combinational. The tx125 reset passes one flop
@@ -1410,16 +1415,18 @@ falls in the clock in which ``tx_reset`` rises. The TX_FRAME stream from
 port's ``fr_ready`` never reaches ``link_rx`` within a clock.
 
 The cost is one core clock of latency on each frame, 80 flip-flops in each
-port register and 67 in the skid register, 387 in all. A minimum-size ACK
+port register, 80 in each spare with the start flop, and 67 in the skid
+register, 707 in all. A minimum-size ACK
 still leaves every port with the 12-byte gap when all four ports are busy.
 A frame counts as handed to its port, in the port account and toward the
 limit of 8 ACKs, when the port takes its last beat. An ACK still in the
-register counts toward that limit, and a host frame there holds back the
-port's first TX_CREDIT. When a tx125 reset is seen, a
+register or the spare counts toward that limit, and a host frame there holds
+back the port's first TX_CREDIT. When a tx125 reset is seen, a
 host frame whose first beat is still in the register is sent after the reset,
-like one not yet handed over. An ACK in the same place is withdrawn and the
-builder drops the rest of it, so no ACK requested before the reset leaves
-after it. The builder offers no first beat while any port is in reset.
+like one not yet handed over. An ACK whose first beat no port has taken, in
+the register or in the spare behind another frame's last beat, is withdrawn
+and the builder drops the rest of it, so no ACK requested before the reset
+leaves after it. The builder offers no first beat while any port is in reset.
 
 
 Host queues and credits

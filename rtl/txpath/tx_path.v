@@ -6,8 +6,9 @@
 // only after its snd_nxt raise was taken. The frames each port_tx finishes
 // give the ACK and host frame counts and the TX_CREDIT messages. A tx125
 // reset seen on any port flushes every ACK held or queued here. Each port's
-// beats leave from a register of their own, and port_tx's ready is a flop,
-// so nothing crosses to a port and back in one clock.
+// beats leave from a register of their own with a spare behind it, and the
+// readies both ways are flops, so nothing crosses to a port and back in one
+// clock.
 module tx_path #(
     parameter TX_BUFFERS      = 2,
     parameter ACK_LIMIT       = 8,
