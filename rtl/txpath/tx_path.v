@@ -323,18 +323,19 @@ module tx_path #(
             reg [10:0] spare_bytes;
             reg [1:0]  spare_kind;
 
-            wire        arriving      = host_here ? host_valid : ack_here;
-            wire [63:0] arriving_data = host_here ? host_data : ack_data;
-            wire        arriving_last = host_here ? host_last : ack_last;
+            wire        arriving       = host_here ? host_valid : ack_here;
+            wire [63:0] arriving_data  = host_here ? host_data : ack_data;
+            wire        arriving_last  = host_here ? host_last : ack_last;
             wire [10:0] arriving_bytes = host_here ? host_bytes : 11'd60;
-            wire [1:0]  arriving_kind = host_here ? 2'd2 : {1'b0, ack_duplicate};
+            wire [1:0]  arriving_kind  = host_here ? 2'd2 : {1'b0, ack_duplicate};
 
             wire stage_ack   = stage_valid && stage_kind != 2'd2;
             wire spare_ack   = spare_valid && spare_kind != 2'd2;
             wire stage_moves = !stage_valid || fr_ready[p];
 
-            // On a tx125 reset an ACK beat that no port has taken yet is dropped,
-            // in the port register or in the spare behind a frame's last beat.
+            // On a tx125 reset the beats of an ACK whose first beat no port has
+            // taken are dropped, from the register and from the spare, where
+            // such a first beat can also wait behind another frame's last beat.
             wire drop_stage = |port_reset && stage_ack && !frame_begun && !fr_ready[p];
             wire drop_spare = |port_reset && spare_ack && (stage_last || drop_stage);
             wire take       = arriving && !spare_valid && !ack_withdraw[p];
