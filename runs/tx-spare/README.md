@@ -90,6 +90,10 @@ reply-time scenarios give the same worst first transmission on both builds:
 | hit_behind_exception | 9.40 | 9.40 |
 | hit_during_flush | 9.67 | 9.67 |
 
+`flow/synth.sh` of the whole design at 950c06e passes its checks with 43,638
+LUT4, 4,275 CCU2C, 34,825 FF and 184 DP16KD. Main was not synthesized whole
+for comparison.
+
 ## Not checked
 
 The whole design has not been placed and routed with this change, so the
