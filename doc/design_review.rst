@@ -533,7 +533,10 @@ entry in one clock, and read each retimed register in the clock in which its
 comment says it is stale. The fault that ``link_tx``'s input slices are
 emptied by their second-level copy, so that a message already handed to
 ``link_tx`` never reaches the host, was known before this review and is not
-listed again. D1 is the one new fault, and row D-held lists what held.
+listed again. D1 is the one new fault, and row D-held lists what held. Its
+unit cases pass in ``tests/ctx/run.sh`` on commit 7db87c2, whose RTL adds
+only the transmit side's spare port registers to the reviewed one (43 review
+and 16 change checks pass, with C1 to C6 as known misses).
 
 .. list-table::
    :header-rows: 1
