@@ -34,7 +34,17 @@ module up_store #(
     wire pop  = out_valid && out_ready;
     wire move = (read_pointer != write_pointer) && (!head_valid || pop);
 
-    assign in_ready  = !rst && ((write_pointer - read_pointer) != DEPTH[ADDR_BITS:0]);
+    // The room test is registered from the pointers' next values, so in_ready
+    // is the same in every clock as the test on the pointers themselves, but
+    // leaves a flip-flop: the writer sits far from this buffer.
+    wire [ADDR_BITS:0] write_next = write_pointer + {{ADDR_BITS{1'b0}}, push};
+    wire [ADDR_BITS:0] read_next  = read_pointer + {{ADDR_BITS{1'b0}}, move};
+    reg                room;
+
+    always @(posedge clk)
+        room <= rst || ((write_next - read_next) != DEPTH[ADDR_BITS:0]);
+
+    assign in_ready  = !rst && room;
     assign out_valid = head_valid && (whole != {(ADDR_BITS + 1){1'b0}});
     assign out_data  = head[63:0];
     assign out_last  = head[64];
