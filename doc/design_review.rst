@@ -563,7 +563,13 @@ and 16 change checks pass, with C1 to C6 as known misses).
      - Make each copy a plain synchronous register, so that it asserts as
        well as releases one clock after its input and both halves are
        ordinary timed paths. Keeping the asynchronous set needs a check of
-       the summed delay on every routed core copy.
+       the summed delay on every routed core copy. A trial with plain
+       registers (not kept) broke two port cases, three lookup cases and nine
+       transmit cases that reset in mid-transfer, and every top-level
+       scenario stopped at a cache assertion in the first clocks after
+       power-up, because each copy then enters reset a clock after the
+       logic's neighbours across a domain boundary and is not set before the
+       first edge.
      - Run record *Assertion path through a second-level reset copy*
        (``tests/io/reset_copy_probe.v``). The summed delay on a routed whole
        design was not measured.
