@@ -565,11 +565,12 @@ and 16 change checks pass, with C1 to C6 as known misses).
        ordinary timed paths. Keeping the asynchronous set needs a check of
        the summed delay on every routed core copy. A trial with plain
        registers (not kept) broke two port cases, three lookup cases and nine
-       transmit cases that reset in mid-transfer, and every top-level
-       scenario stopped at a cache assertion in the first clocks after
-       power-up, because each copy then enters reset a clock after the
-       logic's neighbours across a domain boundary and is not set before the
-       first edge.
+       transmit cases that reset in mid-transfer, and all 49 top-level
+       scenarios stopped at the replay engine's assertion of a pick out of
+       service before their first line of output. Each copy then enters
+       reset a clock after the logic across its domain boundaries, and it
+       holds no value before the first clock edge, so the trial was taken
+       back.
      - Run record *Assertion path through a second-level reset copy*
        (``tests/io/reset_copy_probe.v``). The summed delay on a routed whole
        design was not measured.
