@@ -11,6 +11,9 @@ module frame_mover (
     input  wire          clk,
     input  wire          rst,
 
+    input  wire          take_valid,
+    input  wire [3:0]    cold_epoch,
+
     input  wire          disp_valid,
     output wire          disp_ready,
     input  wire [1:0]    disp_action,
@@ -127,7 +130,8 @@ module frame_mover (
     wire [8:0]   in_words = (in_len == 11'd0) ? 9'd0 : in_span[11:3];
     wire [8:0]   in_beats = in_round[11:3];
 
-    wire [63:0]  in_header = {4'd1, 12'd0, disp_queue, 1'b1, 1'b1, disp_len,
+    reg  [3:0]   commit_epoch;
+    wire [63:0]  in_header = {4'd1, 8'd0, commit_epoch, disp_queue, 1'b1, 1'b1, disp_len,
                               disp_conn_valid ? disp_conn_id : 16'd0,
                               disp_ticket, disp_kind, disp_meta[277:276], disp_whole};
 
@@ -172,6 +176,35 @@ module frame_mover (
         .out_data  (align_data),
         .out_last  (align_last)
     );
+
+    // Commit epoch
+    // Every delivery carries the cold-restart epoch of its commit in the
+    // header's sequence field, which link_tx overwrites, and link_tx drops one
+    // from an earlier epoch. The context unit commits nothing from a cold
+    // restart until every delivery committed before it has been reported, so
+    // we let the epoch follow link_tx only while no committed delivery is
+    // still waiting for us. A take is seen a clock before its record can be
+    // accepted, and the accepts are counted a clock late, so the count never
+    // goes below zero in use. It stops at zero to be safe.
+    reg        deliver_taken;
+    reg        replay_taken;
+    reg  [9:0] committed_waiting;
+    wire [10:0] waiting_next = {1'b0, committed_waiting} + {10'd0, take_valid}
+                             - {10'd0, deliver_taken} - {10'd0, replay_taken};
+
+    always @(posedge clk) begin
+        if (rst_control) begin
+            deliver_taken     <= 1'b0;
+            replay_taken      <= 1'b0;
+            committed_waiting <= 10'd0;
+        end else begin
+            deliver_taken     <= accept && (disp_action == ACTION_DELIVER);
+            replay_taken      <= lo_note_valid;
+            committed_waiting <= waiting_next[10] ? 10'd0 : waiting_next[9:0];
+        end
+        if (rst_control || committed_waiting == 10'd0)
+            commit_epoch <= cold_epoch;
+    end
 
     // Port FIFO reads, registered, so data returns two cycles after the issue
     always @(posedge clk) begin
@@ -464,6 +497,7 @@ module frame_mover (
     replay_sender replay (
         .clk            (clk),
         .rst            (rst_replay),
+        .epoch          (commit_epoch),
         .rp_valid       (rp_valid),
         .rp_ready       (rp_ready),
         .rp_queue       (rp_queue),

@@ -8,6 +8,7 @@
 module replay_sender (
     input  wire          clk,
     input  wire          rst,
+    input  wire [3:0]    epoch,
 
     input  wire          rp_valid,
     output wire          rp_ready,
@@ -195,7 +196,7 @@ module replay_sender (
                 job_entry      <= rp_entry;
                 job_last       <= rp_last;
                 job_sequence   <= rp_desc[95:64] + {21'd0, rp_trim};
-                job_header     <= {4'd1, 12'd0, rp_queue, 2'b00, 11'd0, rp_conn_id,
+                job_header     <= {4'd1, 8'd0, epoch, rp_queue, 2'b00, 11'd0, rp_conn_id,
                                    rp_ticket, rp_kind, rp_desc[193:192], 1'b0};
                 cells_total    <= in_cells[11:6];
                 chain_position <= 6'd0;

@@ -34,6 +34,7 @@ module link_tx #(
     output wire        drop_valid,
     output wire [4:0]  drop_reason,
     output reg  [1:0]  drop_port,
+    output wire [3:0]  cold_epoch,
 
     // write-back acknowledgements
     output wire        wb_done_valid,
@@ -315,6 +316,12 @@ module link_tx #(
         hi_offered <= hi_valid && !hi_ready && !rst_sender;
         lo_offered <= lo_valid && !lo_ready && !rst_sender;
     end
+    // A first segment whose header names an earlier cold-restart epoch was
+    // committed before the restart, so it is dropped and reported discarded.
+    wire hi_stale = (hi_data[63:60] == TYPE_DELIVER) && hi_data[44] && (hi_data[51:48] != epoch);
+    wire lo_stale = (lo_data[63:60] == TYPE_DELIVER) && lo_data[44] && (lo_data[51:48] != epoch);
+    assign cold_epoch = epoch;
+
     wire hi_seen = hi_valid && hi_offered;
     wire lo_seen = lo_valid && lo_offered;
     wire hi_fit  = (hi_seen && hi_fit_q) || (hi_valid && any_fit_q && hi_short);
@@ -385,6 +392,8 @@ module link_tx #(
     reg         cold_report;
     reg         cold_old;
     reg         drop_old;
+    reg  [1:0]  drop_beat;
+    reg  [31:0] drop_sequence;
     reg  [63:0] ack_header;
 
     wire        source_valid = source_low ? lo_valid : hi_valid;
@@ -543,6 +552,7 @@ module link_tx #(
         case (state)
             S_SELECT: begin
                 beat_index <= 9'd0;
+                drop_beat  <= 2'd0;
                 if (cold_pending) begin
                     if (walker_idle) begin
                         cold_seq <= freed_seq + 1'b1;
@@ -570,6 +580,8 @@ module link_tx #(
                     if ((sel_hi ? hi_data[63:60] : lo_data[63:60]) == TYPE_DELIVER &&
                         !(sel_hi ? hi_data[44] : lo_data[44])) begin
                         state <= S_CHECK_READ;
+                    end else if (sel_hi ? hi_stale : lo_stale) begin
+                        state <= S_DROP_SEGMENT;
                     end else begin
                         state <= S_FRESH;
                     end
@@ -630,6 +642,16 @@ module link_tx #(
             end
 
             S_DROP_SEGMENT: begin
+                // the first segment's sequence is kept for the report, and its
+                // stale epoch goes into the ticket entry to drop the later segments
+                if (drop_accept && drop_beat != 2'd2)
+                    drop_beat <= drop_beat + 2'd1;
+                if (drop_accept && drop_beat == 2'd1 && header[44]) begin
+                    drop_sequence <= source_data[63:32];
+                    ticket_we     <= 1'b1;
+                    ticket_waddr  <= header[15:6];
+                    ticket_wdata  <= {header[51:48], source_data[63:32]};
+                end
                 if (drop_accept && source_last) begin
                     if (!header[43])
                         state <= S_SELECT;
@@ -803,7 +825,7 @@ module link_tx #(
             end else begin
                 dlv_done_ticket  <= header[15:6];
                 dlv_done_conn_id <= header[31:16];
-                dlv_done_seq     <= ticket_q[31:0];
+                dlv_done_seq     <= header[44] ? drop_sequence : ticket_q[31:0];
                 drop_port        <= header[2:1];
             end
         end else if (walker_emit) begin

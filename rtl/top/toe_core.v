@@ -504,10 +504,13 @@ module toe_core #(
     wire [9:0]  note_ticket;
     wire [2:0]  note_queue;
     wire [1:0]  note_port;
+    wire [3:0]  cold_epoch;
 
     frame_mover mover (
         .clk(clk_core),
         .rst(rst_core_copy[7]),
+        .take_valid(take_valid),
+        .cold_epoch(cold_epoch),
         .disp_valid(disp_valid),
         .disp_ready(disp_ready),
         .disp_action(disp_action),
@@ -1082,6 +1085,7 @@ module toe_core #(
         .drop_valid(link_drop_valid),
         .drop_reason(link_drop_reason),
         .drop_port(link_drop_port),
+        .cold_epoch(cold_epoch),
         .ctl_train(ctl_train),
         .ctl_up(ctl_up),
         .ctl_init_request(ctl_init_request),

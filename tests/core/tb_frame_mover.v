@@ -2,7 +2,8 @@
 `default_nettype none
 
 // frame_mover: deliveries at every byte offset with trims, parking, replay
-// segments, release order and back-pressure on both link inputs
+// segments, release order, back-pressure on both link inputs and the commit
+// epoch across a cold restart
 module tb_frame_mover;
 
     reg clk = 1'b0;
@@ -81,6 +82,17 @@ module tb_frame_mover;
     reg [7:0]  expect_park_bytes [0:4095];
     reg        expect_park_valid [0:4095];
 
+    // Commits and the link's cold-restart epoch
+    reg          take_valid;
+    reg  [3:0]   cold_epoch;
+    reg  [3:0]   expect_epoch;
+    integer      takes_owed;
+    always @(posedge clk) begin
+        take_valid <= (takes_owed > 0);
+        if (takes_owed > 0)
+            takes_owed = takes_owed - 1;
+    end
+
     // DUT
     reg          disp_valid;
     wire         disp_ready;
@@ -128,6 +140,7 @@ module tb_frame_mover;
 
     frame_mover dut (
         .clk(clk), .rst(rst),
+        .take_valid(take_valid), .cold_epoch(cold_epoch),
         .disp_valid(disp_valid), .disp_ready(disp_ready), .disp_action(disp_action),
         .disp_meta(disp_meta), .disp_queue(disp_queue), .disp_class(1'b0), .disp_whole(disp_whole),
         .disp_trim(disp_trim), .disp_len(disp_len), .disp_conn_id(disp_conn_id),
@@ -311,7 +324,7 @@ module tb_frame_mover;
             expect_release_count[port] = expect_release_count[port] + 1;
 
             if (action == 2'd1) begin
-                push_hi(1'b0, {4'd1, 12'd0, r_queue[n], 1'b1, 1'b1, len[10:0], r_conn[n], r_ticket[n],
+                push_hi(1'b0, {4'd1, 8'd0, expect_epoch, r_queue[n], 1'b1, 1'b1, len[10:0], r_conn[n], r_ticket[n],
                                r_kind[n], port[1:0], whole[0]});
                 push_hi(1'b0, {seq + (whole ? 32'd0 : trim[31:0]), d2[63:32]});
                 push_hi(len == 0, {d2[31:8], len[10:0], 13'd0, d3[63:48]});
@@ -442,7 +455,7 @@ module tb_frame_mover;
             segment = 0;
             while (segment == 0 || left > 0) begin
                 bytes = (left > 256) ? 256 : left;
-                push_lo(1'b0, {4'd1, 12'd0, 3'd6, segment == 0 ? 1'b1 : 1'b0, left <= 256 ? 1'b1 : 1'b0,
+                push_lo(1'b0, {4'd1, 8'd0, expect_epoch, 3'd6, segment == 0 ? 1'b1 : 1'b0, left <= 256 ? 1'b1 : 1'b0,
                                bytes[10:0], 16'h5A00 | n[7:0], n[9:0], kind[2:0], port[1:0], 1'b0});
                 if (segment == 0) begin
                     push_lo(1'b0, {seq + trim[31:0], d2[63:32]});
@@ -557,6 +570,7 @@ module tb_frame_mover;
         rp_cells_count = 0; rp_cells_given = 0; rp_count = 0; rp_sent_index = 0;
         sent_count = 0; sent_expected = 0; note_count = 0; next_cell = 0;
         note_errors = 0; note_meets = 0;
+        takes_owed = 0; cold_epoch = 4'd0; expect_epoch = 4'd0;
         for (i = 0; i < MAXREC; i = i + 1) begin
             hi_noted[i] = 1'b0;
             lo_noted[i] = 1'b0;
@@ -769,6 +783,29 @@ module tb_frame_mover;
             $display("FAIL class-H input idle for %0d cycles between back-to-back deliveries", i);
         end
         report("back-to-back deliveries");
+
+        // Cold restart: hits and a replay committed before the epoch moves keep
+        // the old epoch, although most are taken after it, because their
+        // commits are still owed. Once none is owed, new commits take the new one.
+        hi_stall = 256; lo_stall = 256; gap = 0;
+        takes_owed = 5;
+        repeat (10) @(posedge clk);
+        for (j = 0; j < 4; j = j + 1)
+            add_record(j, 2'd1, 300, 54, 0, 0, 246);
+        add_replay(100, 0, 100, 5, 1);
+        repeat (40) @(posedge clk);
+        cold_epoch = 4'd1;
+        repeat (40) @(posedge clk);
+        hi_stall = 0; lo_stall = 0;
+        wait_idle;
+        expect_epoch = 4'd1;
+        takes_owed = 3;
+        repeat (10) @(posedge clk);
+        add_record(1, 2'd1, 120, 54, 0, 0, 66);
+        add_record(2, 2'd1, 60, 54, 1, 0, 60);
+        add_replay(40, 0, 40, 5, 1);
+        wait_idle;
+        report("commit epoch across a cold restart");
 
         $display("RESULT tb_frame_mover checks %0d pass %0d fail %0d", checks, pass_count, fail_count);
         $finish;

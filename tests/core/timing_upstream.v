@@ -75,9 +75,11 @@ module timing_upstream (
     wire [5:0]  rp_sent_entry;
     wire [9:0]  note_ticket;
     wire [2:0]  note_queue;
+    wire [3:0]  cold_epoch;
 
     frame_mover mover (
         .clk(clk), .rst(rst),
+        .take_valid(control[12]), .cold_epoch(cold_epoch),
         .disp_valid(disp_valid), .disp_ready(disp_ready), .disp_action(disp_action),
         .disp_meta(disp_meta), .disp_queue(disp_queue), .disp_class(1'b1), .disp_whole(disp_whole),
         .disp_trim(disp_trim), .disp_len(disp_len), .disp_conn_id(disp_conn_id),
@@ -142,7 +144,7 @@ module timing_upstream (
         .dlv_done_valid(dlv_done_valid), .dlv_done_ready(control[0]), .dlv_done_ticket(dlv_done_ticket),
         .dlv_done_discarded(dlv_done_discarded), .dlv_done_conn_id(dlv_done_conn_id),
         .dlv_done_seq(dlv_done_seq), .drop_valid(drop_valid), .drop_reason(drop_reason),
-        .drop_port(drop_port),
+        .drop_port(drop_port), .cold_epoch(cold_epoch),
         .wb_done_valid(wb_done_valid), .wb_done_ready(control[1]), .wb_done_tag(wb_done_tag),
         .wb_done_discarded(wb_done_discarded),
         .ctl_train(control[2]), .ctl_up(control[3]), .ctl_init_request(control[4]),

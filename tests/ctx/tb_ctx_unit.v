@@ -191,7 +191,7 @@ module tb_ctx_unit;
     wire [2:0]   note_queue;
 
     frame_mover mover (
-        .clk (clk), .rst (rst),
+        .clk (clk), .rst (rst), .take_valid (take_valid), .cold_epoch (4'd0),
         .disp_valid (disp_valid), .disp_ready (disp_ready), .disp_action (disp_action), .disp_meta (disp_meta),
         .disp_queue (disp_queue), .disp_class (disp_class), .disp_whole (disp_whole), .disp_trim (disp_trim),
         .disp_len (disp_len), .disp_conn_id (disp_conn_id), .disp_conn_valid (disp_conn_valid),

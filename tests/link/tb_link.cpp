@@ -590,6 +590,7 @@ static long core_cycles = 0, rx_cycles = 0, tx_cycles = 0;
 static u64 time_ps = 0;
 static bool first_cycle_probe = false;
 static long first_cycle_probe_id = 0;
+static unsigned first_cycle_probe_ticket = 0;
 
 // write-back buffer entries as the cache keeps them: a tag is busy from its
 // WRITEBACK message until the link reports it, and a discarded one is sent again
@@ -611,10 +612,11 @@ static int stream_of(unsigned type) {
     return -1;
 }
 
-// upstream messages made by the core
+// upstream messages made by the core; a delivery carries the cold-restart
+// epoch of its commit, here the moment it is queued
 static Beats make_deliver(bool first, bool last, unsigned bytes, unsigned ticket, long id) {
     Beats m;
-    m.push_back((1ull << 60) | (3ull << 45) | ((u64)first << 44) | ((u64)last << 43) |
+    m.push_back((1ull << 60) | ((u64)(top->cold_epoch & 15) << 48) | (3ull << 45) | ((u64)first << 44) | ((u64)last << 43) |
                 ((u64)(bytes & 0x7FF) << 32) | ((u64)(id & 0xFFFF) << 16) | ((u64)(ticket & 0x3FF) << 6) |
                 ((u64)(id & 3) << 1));
     if (first) {
@@ -758,6 +760,7 @@ static bool reset_core_cold = true;   // a core reset by lock loss, otherwise by
 static bool core_was_reset = false;
 static long link_up_cycles = 0;
 static long link_drops = 0, reports_total = 0, stale_total = 0;
+static long discards_up = 0;   // dropped at the input after the restart, not by its walk
 static u64 link_drop_ps = 0, rx_lock_lost_ps = 0;
 static long probe_offered_cycle = -1, probe_accepted_cycle = -1;
 static int partial_down_at_reset = 0;
@@ -807,6 +810,7 @@ static void core_edge() {
         CHECK(!stale_tickets.count(done_ticket), "delivery %u reported to the core after the core reset", done_ticket);
         ticket_done_count[done_ticket]++;
         if (done_disc) ticket_discarded[done_ticket]++;
+        if (done_disc && was_up) discards_up++;
         open_tickets.erase(done_ticket);
     }
     if (drop) drops++;
@@ -863,6 +867,7 @@ static void core_edge() {
             // an access in the first cycle after the reset
             first_cycle_probe = false;
             first_cycle_probe_id = next_id;
+            first_cycle_probe_ticket = next_ticket & 0x3FF;
             probe_offered_cycle = core_cycles + 1;
             probe_accepted_cycle = -1;
             add_hi_delivery(64);
@@ -1257,12 +1262,16 @@ int main(int argc, char** argv) {
         printf("  cold restart: link back %.1f us after the host reboot, %zu tickets were open\n",
                (time_ps - t0) / 1e6, open_before);
         CHECK(back > 0, "link did not return");
+        size_t queued = hi.queue.size() + lo.queue.size();
         host.hold_acks = false;
         traffic(40, 40, 40, 40);
         wait_drained(400);
         CHECK(cold_pulses == 2 && top->host_boot_count == host.boot, "cold pulses %d, boot count %u", cold_pulses,
               (unsigned)top->host_boot_count);
         CHECK(!ticket_discarded.empty(), "no delivery was discarded");
+        printf("  %zu messages queued at the cold link-up, %ld deliveries of them dropped at the input\n", queued,
+               discards_up);
+        CHECK(discards_up > 0, "no delivery committed before the restart was dropped after it");
         check_upstream(true);
         check_downstream(true);
     } else if (scenario == "cut") {
@@ -1532,10 +1541,12 @@ int main(int argc, char** argv) {
         printf("  reset_core: link back after %.1f us\n", back);
         CHECK(back > 0, "link did not return");
         wait_drained(400);
+        // the probe was committed before the cold link-up, so it is taken and discarded
         bool probe_seen = false;
         for (auto& m : host.delivered)
             if ((m[0] >> 60) == 1 && ((m[0] >> 16) & 0xFFFF) == (u64)(first_cycle_probe_id & 0xFFFF)) probe_seen = true;
-        CHECK(probe_seen, "first-cycle access never reached the host");
+        CHECK(!probe_seen, "first-cycle access committed before the cold link-up reached the host");
+        CHECK(ticket_discarded.count(first_cycle_probe_ticket) == 1, "first-cycle access was not reported discarded");
         CHECK(cold_pulses == 2, "core reset gave %d cold restarts", cold_pulses);
         check_upstream(true);
         check_downstream(true);
