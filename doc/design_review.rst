@@ -121,9 +121,7 @@ design*, *Fourth place and route of the whole design*).
        (``reset_link.scn``, ``host_reboot.scn``). Unit: warm and cold
        restarts of the link alone.
      - unit passes (``tests/link/run.sh``, warm, cold, writeback).
-       reset_link passes. host_reboot fails (known miss, see M2): every
-       frame is accounted and traffic comes back, but three hits committed
-       before the crash reach the host after the cold link-up
+       reset_link and host_reboot pass
    * - R7
      - An rx2 reset restarts both FIFO pointers, 40 whole frames vanish and
        a delivery in progress stalls.
@@ -299,8 +297,8 @@ design*, *Fourth place and route of the whole design*).
      - model passes for a rewind message, not for the restore through a
        miss entry that the RTL uses. Unit passes (``tests/ctx/run.sh``,
        ``tests/link/run.sh``, cold) for a cached line only.
-       reboot_uncached_restore passes. host_reboot fails (known miss, see
-       M2) and reset_core fails (known miss, see R8)
+       reboot_uncached_restore and host_reboot pass. reset_core fails
+       (known miss, see R8)
    * - S2
      - Message 1 of four maximum-size hits is damaged. It and message 2 hold
        374 of 512 replay beats, messages 3 and 4 wait past 11.6 us, and a
@@ -394,12 +392,10 @@ design*, *Fourth place and route of the whole design*).
        hit waits for the frame mover behind maximum-size hits, checking that
        no frame that ended before the crash is delivered after the cold
        link-up (``reboot_queued_hit.scn``, and the same check in every case).
-     - model passes. reboot_queued_hit and host_reboot fail (known
-       misses): hits committed before the crash and still waiting for the
-       frame mover are delivered after the cold link-up, not discarded.
-       The outcome stays consistent (``rcv_nxt`` keeps those bytes and the
-       host receives them), so either the RTL or the specification must
-       change
+     - model passes. reboot_queued_hit and host_reboot pass. A delivery
+       carries the cold-restart count of its commit, so link_tx discards
+       one that was still waiting for the frame mover at the restart
+       (``tests/core/run.sh``, ``tests/link/run.sh``, cold)
    * - M3
      - A class L replay of A's later segment leaves before A's hit delivery
        still waiting in class H.

@@ -434,7 +434,9 @@ acknowledged, and sends a discarded one again once the link is up.
 first, and tells the core ``link_up``, ``link_cold_restart`` with the host's
 boot count, and ``link_warm_restart``. Units hand ``link_tx`` the header with
 a zero sequence field and the body beats, and ``link_tx`` inserts the
-sequence number and appends the CRC beat.
+sequence number and appends the CRC beat. A DELIVER header carries its
+commit's cold-restart count in bits 51:48 of that field (see Link down and
+restart).
 
 Every handshake on the upstream path is registered on one side of each unit
 boundary, so no combinational path runs from one unit through a second. The
@@ -1670,6 +1672,15 @@ cancelled and their parked frames counted under "host reset", held ACKs are
 flushed, credits are re-based, and every dirty line and buffered
 write-back is written back. In both cases traffic resumes within 1 ms of the
 start of training.
+
+A delivery still queued for the buffer carries the cold-restart count of its
+commit. The frame mover writes the four-bit count of ``link_tx``
+(``cold_epoch``) into each DELIVER header, and takes up a new count only
+while no committed delivery is waiting for it, which is safe because the
+context unit commits nothing after a cold restart until every earlier ticket
+has been reported. ``link_tx`` reads a first segment with an old count to its
+end without sending it, reports it discarded as the restart's walk of the
+buffer does, and drops its later segments by ticket.
 
 
 Registers, statistics and snapshot

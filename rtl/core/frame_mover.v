@@ -178,14 +178,13 @@ module frame_mover (
     );
 
     // Commit epoch
-    // Every delivery carries the cold-restart epoch of its commit in the
-    // header's sequence field, which link_tx overwrites, and link_tx drops one
-    // from an earlier epoch. The context unit commits nothing from a cold
-    // restart until every delivery committed before it has been reported, so
-    // we let the epoch follow link_tx only while no committed delivery is
-    // still waiting for us. A take is seen a clock before its record can be
-    // accepted, and the accepts are counted a clock late, so the count never
-    // goes below zero in use. It stops at zero to be safe.
+    // A delivery's header carries the cold-restart epoch of its commit in the
+    // sequence field, and link_tx drops one from an earlier epoch. The context
+    // unit commits nothing after a cold restart until every earlier delivery
+    // has been reported, so the epoch follows link_tx only while no committed
+    // delivery is waiting for us. A take comes at least a clock before its
+    // accept, which is counted a clock late, so the count cannot go below zero
+    // in the core. It stops at zero all the same.
     reg        deliver_taken;
     reg        replay_taken;
     reg  [9:0] committed_waiting;

@@ -4,8 +4,9 @@
 // reset clears, so a link_tx reset or a core reset by register leaves it whole.
 // Cumulative host ACKs free the buffer and report deliveries and write-backs, a host
 // NAK resends that one message, and a cold restart discards the buffer and reports
-// each loss. A core reset by register gives up the message being taken and drops
-// the reports still owed to the cleared core, counting them.
+// each loss, as it does later for a delivery committed before it. A core reset by
+// register gives up the message being taken and drops the reports still owed to
+// the cleared core, counting them.
 module link_tx #(
     parameter ACK_TIMEOUT = 8192,
     parameter TIMEOUT_LIMIT = 4

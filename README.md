@@ -122,7 +122,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 7. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
 8. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
 9. Core reset by register (scenario reset_core): no frame is lost uncounted any more, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset.
-10. A cold restart discards the deliveries in the replay buffer but not hits still waiting for the frame mover, which reach the host after the cold link-up (scenarios host_reboot and reboot_queued_hit). The outcome stays consistent, but the specification and the message model (decision 2) discard them.
+10. A delivery committed before a cold restart is discarded only when it reaches link_tx after the cold link-up. Until then it holds the frame mover like any other (see 12), and intake after the restart waits until every such delivery has been read out, which was not measured. The frame mover takes up a new cold-restart count only while no committed delivery waits for it, so the discard relies on the context unit committing nothing after a cold restart until every earlier ticket has been reported. This change has had no review of its own, only the unit and top-level testbenches.
 11. An ACK keeps the snd_nxt of the moment it was built while it waits for its delivery, so one built just before a host frame's raise can leave after that frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing).
 12. While the host's clock is stopped, a delivery committed just before the link is seen down waits at link_tx's class-H input and holds the frame mover, so the port FIFOs overflow and frames are counted under "rx fifo full" instead of "host link down" (scenario ack_store_full). The full held-ACK store itself drops and counts the new ACK (counters 0x109B + port) and is tested in the transmit unit testbench.
 13. The ingress waits while any port has a published record whose descriptor is not yet at its head. That wait can last as long as the frame mover reads a maximum-size frame from that FIFO, about 2.1 us; the rate runs show no loss, but the wait was not measured.
