@@ -182,9 +182,9 @@ module frame_mover (
     // sequence field, and link_tx drops one from an earlier epoch. The context
     // unit commits nothing after a cold restart until every earlier delivery
     // has been reported, so the epoch follows link_tx only while no committed
-    // delivery is waiting for us. A take comes at least a clock before its
-    // accept, which is counted a clock late, so the count cannot go below zero
-    // in the core. It stops at zero all the same.
+    // delivery is waiting for us. A take comes no later than its accept, and
+    // the accept is counted a clock late, so the count cannot go below zero in
+    // the core. It stops at zero all the same.
     reg        deliver_taken;
     reg        replay_taken;
     reg  [9:0] committed_waiting;

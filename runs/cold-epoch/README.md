@@ -82,6 +82,10 @@ Out-of-context timing at 120 MHz, seed 1 (`tests/core/timing.sh`, run with
 | frame_mover | 137.6 MHz | 150.3 MHz | 2,622 to 2,681 | 1,303 to 1,327 |
 | upstream group | 119.3 MHz | 123.2 MHz | 6,476 to 6,557 | 3,317 to 3,354 |
 
+The whole design (`flow/synth.sh`, `synth_ecp5 -nowidelut`) went from 43,214
+to 43,089 LUT4, 4,270 to 4,281 CCU2C and 34,505 to 34,567 flip-flops, with
+1,028 DPR16X4 and 184 DP16KD on both, and no latch.
+
 ## Not checked
 
 The whole design was not routed. The time that intake waits after a cold
