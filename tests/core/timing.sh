@@ -41,8 +41,8 @@ PY
 
 echo "| unit | Fmax (MHz) | LUT4 | CCU2C | TRELLIS_COMB | FF | EBR |"
 echo "|---|---|---|---|---|---|---|"
-unit frame_mover frame_mover "" "$rtl/frame_mover.v $rtl/replay_sender.v $rtl/byte_aligner.v"
-unit regs_stats regs_stats "" "$rtl/regs_stats.v"
+unit frame_mover frame_mover "" "$rtl/frame_mover.v $rtl/replay_sender.v $rtl/byte_aligner.v $root/rtl/io/reset_fanout.v"
+unit regs_stats regs_stats "" "$rtl/regs_stats.v $root/rtl/io/reset_fanout.v"
 unit ingress_arb ingress_arb "" "$rtl/ingress_arb.v"
 unit queue_credits queue_credits "" "$rtl/queue_credits.v"
 unit tcp_rx_update_2 timing_tcp_rx_update "chparam -set LATENCY 2 timing_tcp_rx_update;" "$root/tests/core/timing_tcp_rx_update.v $rtl/tcp_rx_update.v"
@@ -51,5 +51,5 @@ unit up_mux up_mux "" "$rtl/up_mux.v"
 unit up_store up_store "" "$rtl/up_store.v"
 unit cmd_router cmd_router "" "$rtl/cmd_router.v"
 unit table_snapshot table_snapshot "" "$rtl/table_snapshot.v"
-unit upstream timing_upstream "" "$root/tests/core/timing_upstream.v $rtl/frame_mover.v $rtl/replay_sender.v $rtl/byte_aligner.v $rtl/up_store.v $rtl/up_mux.v $root/rtl/link/*.v"
+unit upstream timing_upstream "" "$root/tests/core/timing_upstream.v $rtl/frame_mover.v $rtl/replay_sender.v $rtl/byte_aligner.v $rtl/up_store.v $rtl/up_mux.v $root/rtl/link/*.v $root/rtl/io/reset_fanout.v"
 exit $status

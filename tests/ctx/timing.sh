@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${CTX_BUILD:-$root/build/ctxfix/timing}
 mkdir -p "$build"
 rtl=${CTX_RTL:-$root/rtl/ctx}
-sources="$(echo "$rtl"/*.v) $root/rtl/core/tcp_rx_update.v"
+sources="$(echo "$rtl"/*.v) $root/rtl/core/tcp_rx_update.v $root/rtl/io/reset_fanout.v"
 seeds=${*:-1}
 threads=${CTX_THREADS:-1}
 

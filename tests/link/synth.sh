@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 for unit in ${UNITS:-link_tx link_rx}; do
     yosys -q -l "$out/$unit.yosys.log" \
-        -p "read_verilog $root/rtl/link/*.v; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; tee -o $out/$unit.stat stat" > /dev/null
+        -p "read_verilog $root/rtl/link/*.v $root/rtl/io/reset_fanout.v; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; tee -o $out/$unit.stat stat" > /dev/null
     # a missed clock target makes nextpnr exit non-zero; the figures are still reported
     status=0
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" \

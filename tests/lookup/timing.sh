@@ -11,7 +11,7 @@ rtl=$root/rtl/lookup
 
 yosys -q -l "$out/yosys.log" -p "
     read_verilog $rtl/lookup_hash.v $rtl/lookup_async_fifo.v $rtl/sram_ctrl.v
-    read_verilog $rtl/lookup_update.v $rtl/lookup_snapshot.v $rtl/lookup_engine.v
+    read_verilog $rtl/lookup_update.v $rtl/lookup_snapshot.v $rtl/lookup_engine.v $root/rtl/io/reset_fanout.v
     synth_ecp5 -top lookup_engine -json $out/lookup_engine.json
     tee -o $out/utilisation.txt stat" > "$out/yosys.out" 2>&1
 

@@ -10,8 +10,8 @@ mkdir -p "$out"
 cd "$root/rtl/port"
 
 case "$top" in
-    port_rx) sources="port_rx.v port_rx_mac.v port_rx_parser.v port_rx_writer.v port_rx_reader.v port_ram.v port_sync.v port_gray_decode.v port_crc32.v" ;;
-    port_tx) sources="port_tx.v port_ram.v port_sync.v port_gray_decode.v port_crc32.v" ;;
+    port_rx) sources="port_rx.v port_rx_mac.v port_rx_parser.v port_rx_writer.v port_rx_reader.v port_ram.v port_sync.v port_gray_decode.v port_crc32.v ../io/reset_fanout.v" ;;
+    port_tx) sources="port_tx.v port_ram.v port_sync.v port_gray_decode.v port_crc32.v ../io/reset_fanout.v" ;;
     *) echo "unknown unit $top" >&2; exit 2 ;;
 esac
 
