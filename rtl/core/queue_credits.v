@@ -92,38 +92,47 @@ module queue_credits (
     end
 
     // Credit arithmetic
+    // credit_ok is registered from the next count rather than decoded from
+    // the count, so the ready flag leaves this unit straight from a flip-flop.
+    // It equals the decode of available in every cycle, because both are
+    // loaded under the same conditions.
     wire [7:0] rebase_hit = rebase_valid ? (8'd1 << rebase_queue) : 8'd0;
     wire [7:0] apply_hit  = apply_valid  ? (8'd1 << apply_queue)  : 8'd0;
     wire [7:0] take_hit   = take_valid   ? (8'd1 << take_queue)   : 8'd0;
+    reg  [31:0] available_next [0:7];
+    reg  [7:0]  credit_ok_r;
     integer q;
+
+    always @(*) begin
+        for (q = 0; q < 8; q = q + 1)
+            if (rebase_hit[q])
+                available_next[q] = rebase_given;
+            else
+                available_next[q] = available[q]
+                                    + (apply_hit[q] ? apply_delta : 32'd0)
+                                    - {31'd0, take_hit[q]};
+    end
+
     always @(posedge clk) begin
         if (rst_credits) begin
             for (q = 0; q < 8; q = q + 1) begin
-                available[q] <= 32'd0;
-                freed[q]     <= 32'd0;
+                available[q]   <= 32'd0;
+                freed[q]       <= 32'd0;
+                credit_ok_r[q] <= 1'b0;
             end
         end else if (!rst) begin
             for (q = 0; q < 8; q = q + 1) begin
-                if (rebase_hit[q]) begin
-                    available[q] <= rebase_given;
-                    freed[q]     <= rebase_freed;
-                end else begin
-                    available[q] <= available[q]
-                                    + (apply_hit[q] ? apply_delta : 32'd0)
-                                    - {31'd0, take_hit[q]};
-                    if (apply_hit[q])
-                        freed[q] <= apply_value;
-                end
+                available[q]   <= available_next[q];
+                credit_ok_r[q] <= !available_next[q][31] && (available_next[q] != 32'd0);
+                if (rebase_hit[q])
+                    freed[q] <= rebase_freed;
+                else if (apply_hit[q])
+                    freed[q] <= apply_value;
             end
         end
     end
 
-    genvar g;
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : queues
-            assign credit_ok[g] = !available[g][31] && (available[g] != 32'd0);
-        end
-    endgenerate
+    assign credit_ok = credit_ok_r;
 
     always @(posedge clk) begin
         table_data <= {available[table_queue], freed[table_queue]};

@@ -68,6 +68,17 @@ module tb_queue_credits;
         end
     end
 
+    // The registered ready flag must equal the decode of the count
+    integer flag_queue;
+    always @(posedge clk) begin
+        #1;
+        for (flag_queue = 0; flag_queue < 8; flag_queue = flag_queue + 1)
+            if (!rst_credits && credit_ok[flag_queue] !== (!dut.available[flag_queue][31] && dut.available[flag_queue] != 32'd0)) begin
+                errors = errors + 1;
+                $display("FAIL credit_ok[%0d] = %b with %0d available", flag_queue, credit_ok[flag_queue], dut.available[flag_queue]);
+            end
+    end
+
     task send_count;
         input [2:0]  queue;
         input [31:0] count;
