@@ -259,6 +259,14 @@ module port_tx (
         .rd_data (mem_rd_data)
     );
 
+    // The block RAM output is slow (about 4 ns), so it is captured here and
+    // nowhere else. With no enable or reset this stage can be placed beside
+    // the RAM, and every user reads the word one clock later from it.
+    reg [63:0] mem_rd_word;
+
+    always @(posedge clk_tx125)
+        mem_rd_word <= mem_rd_data;
+
     localparam [3:0] T_IDLE     = 4'd0,
                      T_HEADER   = 4'd1,
                      T_DECODE   = 4'd2,
@@ -288,6 +296,7 @@ module port_tx (
     reg [63:0] next_word;
     reg [63:0] shift;
     reg        fetch_issued;
+    reg        fetch_returned;
     reg        next_load;
     reg [31:0] sent;
     reg [31:0] aborted;
@@ -308,7 +317,8 @@ module port_tx (
     // A cut record is skipped as soon as its header is seen, which can take
     // read_point past the published write pointer for a few clocks. The flag
     // is registered, so every step that moves read_point passes through T_GAP
-    // for at least one clock before T_IDLE looks at it.
+    // for at least one clock before T_IDLE looks at it. The header read made
+    // in that last T_GAP clock already has the new read_point as its address.
     wire [9:0] waiting_words = write_point - read_point;
     reg        record_waiting;
 
@@ -342,6 +352,14 @@ module port_tx (
     // The read address is loaded every clock from the state alone, and only
     // mem_rd_en says when it is used. Both are kept out of the state machine's
     // block, so the line-side reset and its decisions do not reach an enable.
+    //
+    // The header must be in mem_rd_word by T_DECODE, so the RAM reads it at
+    // the end of the T_IDLE clock that sees record_waiting, and the enable is
+    // set before that is known. We enable a read of read_point from the last
+    // clock of T_GAP and from every clock of T_IDLE. read_point is steady in
+    // those clocks and a read has no side effect, so the unused reads do no
+    // harm. In the clock after restart_tx the enable is off and
+    // record_waiting is clear, so T_IDLE waits for a read of the new read_point.
     always @(posedge clk_tx125) begin
         case (state)
             T_DECIDE: mem_rd_addr <= read_point[8:0] + 9'd1;
@@ -349,7 +367,7 @@ module port_tx (
             default:  mem_rd_addr <= read_point[8:0];
         endcase
 
-        mem_rd_en <= (state == T_IDLE && record_waiting && !restart_tx) ||
+        mem_rd_en <= (((state == T_GAP && phase == 3'd7) || state == T_IDLE) && !restart_tx) ||
                      (state == T_DECIDE && !rst_line_side && !skip_record) ||
                      (state == T_DATA && lane == 3'd0 && !rst_line_side);
     end
@@ -358,8 +376,9 @@ module port_tx (
     wire [10:0] header_length = header[10:0];
 
     always @(posedge clk_tx125) begin
-        fetch_issued <= 1'b0;
-        next_load    <= fetch_issued;
+        fetch_issued   <= 1'b0;
+        fetch_returned <= fetch_issued;
+        next_load      <= fetch_returned;
 
         if (restart_tx) begin
             read_point <= 10'd0;
@@ -375,9 +394,9 @@ module port_tx (
                 flushing <= 1'b0;
             end
 
-            // the RAM answers one clock after its read is registered
+            // a word reaches mem_rd_word two clocks after its read is registered
             if (next_load)
-                next_word <= mem_rd_data;
+                next_word <= mem_rd_word;
 
             if (rst_line_side && transmitting) begin
                 // a reset stops the frame on the wire, which is then counted
@@ -391,13 +410,13 @@ module port_tx (
                         if (record_waiting)
                             state <= T_HEADER;
 
-                    // RAM read in flight
+                    // header on its way into mem_rd_word
                     T_HEADER:
                         state <= T_DECODE;
 
                     T_DECODE: begin
-                        header      <= mem_rd_data[19:0];
-                        skip_record <= rst_line_side || (flushing && flush_ahead) || mem_rd_data[20];
+                        header      <= mem_rd_word[19:0];
+                        skip_record <= rst_line_side || (flushing && flush_ahead) || mem_rd_word[20];
                         state       <= T_DECIDE;
                     end
 
