@@ -23,4 +23,6 @@ timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
     --placer static --seed "$seed" --threads 2 \
     --report "$out/pnr_$top.json" --log "$out/pnr_$top.log" > /dev/null 2>&1
 
-grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|LUT4|TRELLIS_SLICE)" "$out/pnr_$top.log" | tail -12
+# nextpnr puts a tab before each utilisation line, and only the synthesis log has LUT4
+grep -E "Max frequency for clock|Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD):" "$out/pnr_$top.log" | tail -7
+grep -E "^ +[0-9]+ +LUT4$" "$out/synth_$top.log" | tail -1
