@@ -267,6 +267,12 @@ module ctx_pipeline (
     wire [10:0]  tickets_out = ticket_next - retire;
     // Registered with one entry less, because each queue takes at most one
     // entry a clock, so the limits still hold at the issue.
+    // A decision record enters its FIFO through the write stage, a clock
+    // after the commit. Besides this issue's own record, the decision count
+    // read by the test misses at most one record, from a commit issued 4 to 7
+    // clocks earlier (issues are 4 clocks apart), and the front end pushes
+    // nothing from this operation's decision to its commit. At 13 the FIFO
+    // still holds 15 entries at most.
     reg          commit_room;
     always @(posedge clk)
         commit_room <= (dec_count <= 5'd13) && (ack_count <= 4'd5) && (rp_count <= 5'd5) &&
@@ -828,6 +834,18 @@ module ctx_pipeline (
         end
     end
 
+    // Write stage. The FIFO is written from flip-flops, so the credit and
+    // link selects of the commit end here instead of at the block RAM input.
+    reg          dec_stage_push;
+    reg  [65:0]  dec_stage_record;
+    always @(posedge clk) begin
+        if (rst)
+            dec_stage_push <= 1'b0;
+        else
+            dec_stage_push <= dec_push;
+        dec_stage_record <= dec_record;
+    end
+
     wire         ack_push   = commit_now && commit_ack;
     wire [316:0] ack_record = {lw0[52:51], p5_conn, (t5_ack_request == 2'd2), t5_ack_number, t5_ack_window,
                                t5_ack_sequence, lw0[47:0], lw1[47:0], lw2[63:32], lw2[31:0], lw3[63:48], lw3[47:32],
@@ -929,14 +947,28 @@ module ctx_pipeline (
     wire         dec_valid;
     wire [65:0]  dec_head;
     wire         dec_in_ready;
-    assign dec_room = dec_in_ready && (dec_count <= 5'd14);
+
+    // The count misses the record in the write stage, so it is added. A
+    // front-end push can come in the clock after a commit push, while that
+    // record is still staged, and nothing else pushes in the clock of the
+    // test. At 14 the FIFO holds 15 entries at most, one spare as before.
+    assign dec_room = dec_in_ready && (dec_count + {4'd0, dec_stage_push} <= 5'd14);
 
     ctx_fifo #(.WIDTH(66), .ADDR(4), .BLOCK(1), .LATE(1)) decision_fifo (
         .clk (clk), .rst (rst),
-        .in_valid (dec_push), .in_ready (dec_in_ready), .in_data (dec_record),
+        .in_valid (dec_stage_push), .in_ready (dec_in_ready), .in_data (dec_stage_record),
         .out_valid (dec_valid), .out_ready (disp_fire), .out_data (dec_head),
         .count (dec_count)
     );
+
+`ifndef SYNTHESIS
+    // staged_lost: the room tests leave space for every staged record
+    always @(posedge clk)
+        if (!rst && dec_stage_push && !dec_in_ready) begin
+            $display("FAIL %m: decision record staged while the decision FIFO is full");
+            $stop;
+        end
+`endif
 
     assign disp_valid      = dec_valid && meta_valid;
     assign disp_meta       = meta_head;
