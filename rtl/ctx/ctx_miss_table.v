@@ -175,7 +175,6 @@ module ctx_miss_table (
     reg  [5:0]   front_entry;
     reg  [15:0]  front_conn;
     reg  [31:0]  front_value;
-    wire [5:0]   decide_entry = look_install ? install_entry : alloc ? pick_free[5:0] : cam_index;
     always @(posedge clk) begin
         if (rst) begin
             front_alloc      <= 1'b0;
@@ -201,7 +200,7 @@ module ctx_miss_table (
         front_conn            <= alloc_conn;
         front_value           <= hold_value;
         if (decide)
-            front_entry <= decide_entry;
+            front_entry <= look_install ? install_entry : alloc ? pick_free[5:0] : cam_index;
     end
 
 `ifndef SYNTHESIS
@@ -209,12 +208,6 @@ module ctx_miss_table (
     always @(posedge clk)
         if (park_push && park_entry != front_entry) begin
             $display("FAIL %m: park of entry %0d while the front port holds entry %0d", park_entry, front_entry);
-            $stop;
-        end
-    // the early connection write must find its entry free
-    always @(posedge clk)
-        if (!rst && alloc && states[3*decide_entry +: 3] != ENTRY_FREE) begin
-            $display("FAIL %m: connection written into entry %0d, which is not free", decide_entry);
             $stop;
         end
     always @(posedge clk)
@@ -618,14 +611,8 @@ module ctx_miss_table (
             // Fetches and timeouts are applied a clock after they are
             // taken, which may be the probe clock; neither changes what the
             // probe reads.
-            //
-            // A new entry's connection is written in the decision clock, a
-            // clock before its state leaves FREE, so that the write takes the
-            // probe's own connection wires instead of a second broadcast of
-            // front_conn. Neither the match nor the pin check can see it
-            // early, because both are gated by the entry's state.
-            if (alloc)
-                conn[decide_entry] <= alloc_conn;
+            if (front_alloc)
+                conn[front_entry] <= front_conn;
         end
     end
 
