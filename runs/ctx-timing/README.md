@@ -110,3 +110,26 @@ connections 146 and 147). The worst first transmissions are 9.60 us
 (hit_during_flush), as before. The rate runs and the Murphi models were not
 run, since no stall or bypass of the front end changed and the unit's
 cycles did not change.
+
+## Decision FIFO write stage, commit 48cd8a2
+
+In the routed whole design (netlist b6afa0a with the reset copies merged,
+seed 2) the core's worst path ran from the credit counts through the
+commit's credit select and `commit_deliver` into the decision FIFO's block
+RAM data input, with 2.5, 2.2, 2.4 and 2.9 ns of routing. queue_credits now
+registers `credit_ok` from the next count, and ctx_pipeline writes the
+decision FIFO from a register stage, so the block RAM's DIA and DIB inputs
+are all driven by flip-flops. The front end's room test adds the staged
+record to the count. A disposition leaves one clock later.
+
+| Commit | Seed 1 (MHz) | LUT4 | CCU2C | FF | EBR |
+|---|---|---|---|---|---|
+| 97f8dca | 101.7 | 12,580 | 527 | 7,813 | 129 |
+| 48cd8a2 | 101.2 | 12,482 | 537 | 7,878 | 129 |
+
+Alone, the worst path lies elsewhere on both (the write-back buffer RAM into
+`msg_data` before, line RAM word 6 back into itself after), so the change
+shows only in the full device. `tests/ctx/run.sh` and the top-level
+scenarios give the same results as before, and a simulation check that
+stops on a staged record meeting a full FIFO fired once with the commit
+room test raised to 16 (ack_store_full). Seed 2 was not run.

@@ -340,3 +340,32 @@ entries"). The walk-skip proposal, the other long runs (fetch_latency_9us_settle
 the intermediate latencies, mixed and maximum sizes, snapshots, SRAM
 format) and the Murphi models were not run, and no place and route of the
 whole design was made with the fix.
+
+## Fifth run, commit ddb3e4b
+
+`make rates` on commit ddb3e4b, which adds to 14445c4 the register slices
+and registered crossings, the spare port registers of the transmit side, the
+cold-restart count of each delivery, the registered room of up_store, the
+registered credit flag, the transmit MAC's RAM output stage and the decision
+FIFO's write stage. The five runs took 26 min 15 s, two at a time beside
+ten place-and-route seeds.
+
+| Run (assumed host latency) | Frames delivered a second (target 5.952 M) | Drops | Other figures | Result |
+|---|---|---|---|---|
+| hits_line_rate | 5.9530 M | none | 71.43 M SRAM cycles/s | met |
+| line_rate (5 us) | 5.9530 M | none | 66.1 M upstream beats/s, peak 55 entries | met |
+| fetch_latency_8us (8 us) | 5.9530 M | 33 miss table full | peak 64 entries | not met |
+| dirty_victims (16,384 connections, 5 us) | 5.9530 M | none | 61.6 M upstream beats/s (68.4% of 90 M), replays 7.95 us after their last byte | met |
+| table_updates (2,000 inserts, 2,000 removes) | 5.9530 M | none | 83.3 M SRAM cycles/s against 87.5 M | met |
+
+```
+rates: commit ddb3e4b, 2026-12-21 13:13 UTC
+FAIL fetch_latency_8us: line 21 (expect): frames dropped: miss_table_full 33
+rates: 1 of 5 runs missed
+```
+
+The figures match those of 14445c4 except the replay delay of
+dirty_victims (7.95 us against 7.92 us), and the 8 us run drops the same 33
+frames at start-up, so the clocks that the slices and stages add do not show
+in these runs. Commit d664de7 (the miss table's early connection write)
+changes no clock of any operation and was not run here.
