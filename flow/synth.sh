@@ -6,7 +6,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:?output folder}
 top=${2:-huningue_toe}
 mkdir -p "$out"
-files=$("$root/flow/rtl_files.sh" "$root" | tr "\n" " ")
+out=$(cd "$out" && pwd)
+
+# Sources are read by paths relative to the checkout. nextpnr places the same
+# netlist differently when only the file paths in its src attributes differ,
+# so an absolute path would tie a seed's result to one folder.
+cd "$root"
+files=$(flow/rtl_files.sh . | tr "\n" " ")
 
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
 read_verilog -DSYNTHESIS $files
