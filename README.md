@@ -45,7 +45,7 @@ design with Yosys and packs it for the device with nextpnr, and ends with
 | `make coverage` | line coverage of rtl/ by the CI scenarios, against 90% |
 | `make gatesim` | the smoke scenario on the synthesized netlist in Verilator |
 | `make reset4state` | Icarus run of the top level that fails on any unknown output pin or pin enable after reset |
-| `make full` | the release runs (flow/full.sh): clean build, synthesis and packing, four seeds of place and route (the committed seed 1 and one other must meet every clock), the models, the rate runs, coverage, the gate-level test and the four-state check |
+| `make full` | the release runs (flow/full.sh): clean build, synthesis and packing, four seeds of place and route (the committed seed 6 and one other must meet every clock), the models, the rate runs, coverage, the gate-level test and the four-state check |
 
 Everything except `make test` runs outside CI. `build/` may be a link to a
 scratch folder, and every result is rebuilt from the committed files. Tools
@@ -63,28 +63,30 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 ## Status
 
-Figures come from commit 40a37df unless a row names another commit or a run
-record. The RTL of this commit differs from it only in the reset copies of
-both levels and their connections (commits 4e0c6bb, 443d2fb and 235feed).
+Figures come from commit 63b6e08, whose RTL is that of ddb3e4b, unless a
+row names another commit or a run record. The commits after it change only
+the seeds of `make pnr` and `make full`, flow/synth.sh (relative source
+paths, which leave the netlist's logic unchanged), the README and the run
+records.
 
 | Item | State | Evidence |
 |---|---|---|
 | Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there; port 1's receive clock buffer placed by hand so its route is the same in every build | runs/io-ring, doc/timing_budget.rst |
 | External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write after read 0.62 ns, RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst |
-| Protocol models | both models run clean within the 300 s limit; the message model now checks the restore of an uncached line, whose three counterexamples gave the held-restore rules | runs/model |
-| Design review | R1 to R19, S1 to S6, the model findings, C1 to C6 from a review of the rebuilt context cache, and C7 with the cases that held from a review of the cache's storage and control-path changes | doc/design_review.rst |
-| Unit testbenches | all pass (io, port, lookup, ctx, core, link, txpath); the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt, and its 16 cases from the second review run beside them and pass | `make test` |
-| Top-level testbench | 42 of 49 CI scenarios pass; 7 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
-| Planted faults | all 15 counted rows caught (CI run of commit b7b4d68, after row 3's line number followed its moved line); one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 13 of 13 on a clean checkout of commit b7b4d68 with an empty HOME in 18 min 5 s; the commits after it change only the README and run records | |
-| Reply time (first transmission) | met in the CI run of commit 443d2fb: reply_time 9.60 us (the damaged message's resent copy 11.67 us against its 15.80 us bound), hit_behind_exception 9.67 us, hit_during_flush 9.63 us | runs/reply-time |
-| Rate runs (the five runs of `make rates`, commit 40a37df) | every frame a hit: met, 5.9530 M frames/s, no drop; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): 5.9536 M frames/s, not met by 15 "miss table full" drops; 8 us host: 29 drops; 16,384 connections with dirty victims: 5.9473 M frames/s, 61.6 M upstream beats/s, 13 "miss table full" and 54 "gap" drops. The miss-path fix alone (commit c84fa2d) had no drop at 5 us. Commit 14445c4 (fill receiver): all five runs at 5.9530 M frames/s, with no drop at 5 us, with dirty victims, with hits and with table updates, and 33 drops at start-up at 8 us | runs/rates, runs/miss-lifetime |
+| Protocol models | both models run clean within the 300 s limit (`make model` at commit 63b6e08, 7 min 10 s); the message model checks the restore of an uncached line, whose three counterexamples gave the held-restore rules | runs/model, runs/release-checks |
+| Design review | R1 to R19, S1 to S6, the model findings, C1 to C7 from two reviews of the rebuilt context cache, and D1 with the cases that held from a review of the register slices, the transmit crossing, the second-level reset copies, the fill receiver and the cache retiming (RTL of commit 60dc297) | doc/design_review.rst |
+| Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 24, txpath 67; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
+| Top-level testbench | 46 of 51 CI scenarios pass; 5 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
+| Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
+| CI | `make test` passed 13 of 13 on a clean checkout of commit 903d1bb with an empty HOME, in 17 min 44 s | |
+| Reply time (first transmission) | met in the CI scenarios of commit cbe00be: reply_time 9.63 us (the damaged message's resent copy 11.70 us against its 15.80 us bound), hit_behind_exception 9.40 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
+| Rate runs (the five runs of `make rates`, commit ddb3e4b) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 5.9530 M frames/s with 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
-| Line coverage | 93.8% of rtl/ by the CI scenarios (commit 5fce456) | runs/release-checks |
-| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19) | runs/release-checks |
-| Gate-level smoke test | passed once on the netlist of commit 173d561; not run since | runs/release-checks |
-| Whole-design synthesis | commit 235feed: 42,839 LUT4, 4,262 CCU2C, 1,028 TRELLIS_DPR16X4, 33,498 FF, 184 of 208 DP16KD, no multiplier, no latch; no reset flip-flop drives more than 512 cell inputs; nextpnr packs 60,477 of 83,640 logic cells (72%) | `make synth` |
-| Whole-design place and route | routes on seeds 2 and 4 of six (60,507 of 83,640 logic cells, 72%); seeds 1, 3, 5 and 6 turned at 1,111, 136, 2,831 and 22 overused wires. Routed, seed 2 and 4: core 52.59 and 48.02 MHz (90), tx125 101.84 and 104.24 (125), link_rx word 124.77 and 122.71 (150), rx0 to rx3 95.09/128.32/125.71/113.49 and 114.40/138.95/113.49/112.37 (125); sram125 163.05 and 148.02, link_tx word 214.45 and 170.74 and ref met; no hold violation reported; the bitstream packs. With the core reset copies (commit 4e0c6bb) seeds 1 (the committed seed) and 4 of six route: core 53.35 and 65.42 MHz, tx125 122.56 and 93.40, sram125 112.80 and 97.98, link_rx 126.97 and 99.58, rx0 to rx3 112.49/137.40/126.23/121.70 and 116.37/111.22/126.31/97.37; link_tx and ref met; no hold violation reported. With the second-level reset copies (commit 235feed) seed 6 of seeds 1, 2, 4 and 6 routes: core 59.83 MHz, tx125 122.29, sram125 167.59, link_rx 174.09, rx0 to rx3 132.77/119.65/133.76/102.24; link_tx and ref met; no hold violation reported | runs/pnr-5, runs/pnr-6 |
+| Line coverage | 94.3% of rtl/ by the CI scenarios (RTL of ddb3e4b) | runs/release-checks |
+| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, RTL of ddb3e4b) | runs/release-checks |
+| Gate-level smoke test | passes on the netlist of ddb3e4b (smoke.scn, 721 us, and the DP16KD model check) | runs/release-checks |
+| Whole-design synthesis | 43,600 LUT4, 4,286 CCU2C, 1,028 TRELLIS_DPR16X4, 35,221 FF, 184 of 208 DP16KD, no multiplier, no latch | `make synth` |
+| Whole-design place and route | routes on seed 6 of ten (commit ddb3e4b), now the committed seed, in 170 router2 iterations and 32 min: core 59.48 MHz (90), tx125 124.52 (125), rx0 to rx3 92.72, 113.90, 122.90 and 134.41 (125), sram125 162.28 (125), link_tx word 183.72 (150), link_rx word 163.53 (150), ref 91.86 (25); 61,310 of 83,640 logic cells; no hold violation reported; ecppack packs the routed configuration. Seeds 1 to 5 and 7 to 10 did not finish, and no seed of the four netlists before and after it finished (36 seeds) | runs/pnr-7 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -92,12 +94,12 @@ Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 | Unit | Clock (working / aim, MHz) | Reached (MHz) | LUT4 | EBR | Run |
 |---|---|---|---|---|---|
 | port_rx | rx 125 / 167, core 90 / 120 | 180.3 and 177.1, 150.1 and 150.9 | 1,374 | 4 | runs/rx-paths (commit f030f1a) |
-| port_tx | tx125 125 / 167, core 90 / 120 | 181.4 and 178.7, 203.7 and 203.3 | 621 | 2 | runs/tx-crossing |
+| port_tx | tx125 125 / 167, core 90 / 120 | 190.1 and 189.4, 205.8 and 205.0 | 619 | 2 | runs/tx-ram-output |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 125.5, 125.8, 123.8, 125.2 (seeds 1 to 4); 222.2, 184.9, 182.9, 192.1 | 7,860 | 0 | rtl/lookup/README.rst |
-| ctx_unit | core 90 / 120 | 101.6 and 98.0 | 12,643 | 129 | `tests/ctx/timing.sh 1 2`, commit 282747e, runs/ctx-timing |
+| ctx_unit | core 90 / 120 | 101.6 and 98.0 (101.2 on seed 1 at commit 48cd8a2, 12,482 LUT4) | 12,643 | 129 | `tests/ctx/timing.sh 1 2`, commit 282747e, runs/ctx-timing |
 | link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (129.2 in the core clock on seed 1 after the miss-path change, commit c84fa2d) | 2,062 | 11 | runs/link-units, runs/miss-lifetime |
 | link_rx | core 90 / 120, word 150 / 200 | 138.1 and 135.7, 202.4 and 211.7 | 2,467 | 12 | runs/rx-paths (commit cb0cfad) |
-| tx_path | core 90 / 120 | 129.3 and 129.0 | 2,733 | 5 | runs/tx-crossing |
+| tx_path | core 90 / 120 | 125.2 and 125.6 | 3,071 | 5 | runs/tx-spare |
 | regs_stats | core 90 / 120 | 145.5 | 1,397 | 3 | `tests/core/timing.sh`, commit 3fd3677 |
 | ingress_arb | core 90 / 120 | 133.2 and 152.6 | not counted | 0 | `tests/core/timing.sh`, commit 1f9a33b |
 | frame_mover, queue_credits | core 90 / 120 | 169.5, 147.1 | 2,110, 2,098 | 0 | commit d3d9520 |
@@ -110,40 +112,41 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design routes on two of six seeds (runs/pnr-5): seeds 2 and 4 of commit 40a37df, and seeds 1 (the committed seed) and 4 of commit 4e0c6bb, in 80 to 292 router2 iterations; the other seeds turned at 5 to 2,831 overused wires and grew. The logic cells are at 72%, and the lowest overuse moves by a factor of ten from one seed to the next, so the design is at the edge of what router2 finishes.  nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so the clean hold report covers cell and routing minimum delays only.
-2. The core clock is not met: 52.59 and 48.02 MHz routed (seeds 2 and 4, commit 40a37df) against 90 MHz. The worst paths there start at the synchronous core reset, one flip-flop with about 30,000 loads and 8 to 9 ns of routing. Commit 4e0c6bb splits it into a copy per unit and reaches 53.35 and 65.42 MHz (seeds 1 and 4). On seed 1 the cache's own copy was still placed far from the cache (8.02 ns of routing), because a net with thousands of loads does not pull its driver, so the copies need a second level. On seed 4 the worst path is then a chain of ready and valid signals through the frame mover, up_mux, link_tx, the cache's disposition port and its parking FIFO (10 LUT levels, 15.29 ns), and on 40a37df seed 4 a combinational handshake between each port's transmit logic and its account in tx_path crossed the die twice (3.6 and 3.2 ns of routing). The first now has a register slice at every unit boundary (runs/upstream-slices), but the whole design with them did not finish routing on the two seeds tried, and the second still needs one. The context cache reaches 89.1 and 88.0 MHz alone (seeds 1 and 2) against the 120 MHz aim; its worst path is a miss entry's state through the replay engine's check of its pick into the replay registers' enables.
-3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are 12,504 LUT4 against 8,500, the host link 4,489 against 3,000 (runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 42,843 LUT4, but carry chains and LUT RAM (1,028 DPR16X4, six logic cells each) bring it to 60,507 of 83,640 logic cells (72%), and block RAM is at 184 of 208.
-4. tx125 (101.84 and 104.24 MHz routed), rx0, rx3 (95.09 to 114.40 MHz) and the link_rx word clock (124.77 and 122.71 MHz against 150) miss. tx125 and rx0 start at their reset nets (3.0 and 4.2 ns of routing), rx3 at the port writer's checksum verdict (9 LUT levels into a synchronous clear) and link_rx at align.block_end, a 64-bit clock enable with 5.7 ns of routing. Both are shortened in commits cb0cfad and 43655c8 (the block register loads from 13 registered enables of at most 16 loads, and the clear is 2 levels out of context), but the whole design has not been routed with them (runs/rx-paths). Yosys had merged the four per-port tx125 synchronizers into one, which is why splitting them changed nothing before; commit 4e0c6bb keeps them apart. On its seed-4 route the sram125 (97.98 MHz) and link_rx paths start at their resets too (4.5 and 9.4 ns of routing, each synchronizer placed far from its logic); these domains need the core's per-unit copies, which are not built yet.
+1. The whole design routes on few seeds: the RTL of commit 63b6e08 (that of ddb3e4b) on seed 6 of ten, and the four netlists around it on none of 36 seeds (runs/pnr-7). A run's fate shows by router2 iteration 20, and the lowest overuse moves by a factor of ten from one seed to the next. The committed seed was 1 and is now 6, the one seed that routes, so `make full` judges seeds 6, 1, 2 and 3. The placement moved with the file paths recorded in the netlist, so flow/synth.sh now reads the sources by relative paths, and the netlist and the seed-6 placement are the same from any folder (runs/pnr-7). The logic cells are at 73%, and router2's congestion sits in the context cache: on seed 1 of commit 97f8dca, at iteration 19, 1,484 of 4,684 overused wire-tiles belong to the miss table (its connection broadcasts into the 64 match registers, the entry states and the match compares), 493 to the data pipeline and 485 to the write-back buffer. One change aimed at the miss table's broadcasts (commit d664de7) routed on none of ten seeds and was taken back. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
+2. The core clock misses 90 MHz by about a third. The routed run reaches 59.48 MHz, and the best routed figure of any netlist is 66.28 MHz (a trial merge on seed 1, runs/pnr-7). The worst path is now the command handshake between cmd_router and the cache, whose ready depends on the command's data and whose ticket engine loads on the ready (16.81 ns, 15.16 ns of it routing), and a register slice on that stream is the next fix. Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 10 ns of its 11.1 ns in routing. The context cache alone reaches 101.6 and 98.0 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
+3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are 12,482 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 43,600 LUT4, but carry chains and LUT RAM (1,028 DPR16X4) bring it to 61,310 of 83,640 logic cells (73%, routed run of commit ddb3e4b), and block RAM is at 184 of 208.
+4. On the routed run, tx125 misses by 0.03 ns (124.52 MHz) and rx0 to rx2 miss (92.72, 113.90 and 122.90 MHz). The rx0 and rx1 paths start at the port writer's `restart`, a LUT of its reset copy and the synchronized core reset, which reaches the writer's stage-2 and stage-3 clears across about 30 tiles (9.38 and 7.56 ns of routing). rx2's is the writer's length compare into `store_ok` (a carry chain and 6 LUT levels), and tx125's runs from port 0's line-side reset copy through `restart_tx` into the shift register's clear (6.63 ns of routing). A registered restart beside each group of clears was not tried. sram125 and both link word clocks meet on this run, but they moved with the seed on earlier netlists (link_rx 102 to 176 MHz, sram125 108 to 167 MHz, runs/pnr-7).
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
+6. The second-level reset copies set asynchronously, and nextpnr times the route into a copy's LSR pin and the route out of its output as two separate paths, never their sum (design review D1, runs/reset-copy-assert). Some loads of a copy can therefore see a reset one clock after others. A trial with plain synchronous copies broke unit and top-level cases that reset in mid-transfer and was taken back, so D1 stays open.
 
 ### Function
 
-6. With every frame a miss, line_rate (5 us host fetch latency, assumed) and dirty_victims deliver 5.9530 M frames/s with no drop on commit 14445c4, and fetch_latency_8us drops 33 frames under "miss table full" (runs/rates). The 8 us drops all fall while the cold link-up's flush walk takes turns with frame records and in the burst after it, between 72.6 and 100.8 us of traffic. In steady state an entry then lives 9.65 us, against the 10.75 us that 64 entries allow at line rate. Skipping the walk of a cold restart when no line has been made dirty since the last walk is proposed there, not built. The 15 drops at 5 us on commit 40a37df came from the fill receiver, which since d2a1522 took 15.1 cycles a fill, no faster than the fills came, so the backlog of the start-up burst never drained.
-7. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
-8. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
-9. Core reset by register (scenario reset_core): no frame is lost uncounted any more, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset.
-10. A delivery committed before a cold restart is discarded only when it reaches link_tx after the cold link-up. Until then it holds the frame mover like any other (see 12), and intake after the restart waits until every such delivery has been read out, which was not measured. The frame mover takes up a new cold-restart count only while no committed delivery waits for it, so the discard relies on the context unit committing nothing after a cold restart until every earlier ticket has been reported. This change has had no review of its own, only the unit and top-level testbenches.
-11. An ACK keeps the snd_nxt of the moment it was built while it waits for its delivery, so one built just before a host frame's raise can leave after that frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing).
-12. While the host's clock is stopped, a delivery committed just before the link is seen down waits at link_tx's class-H input and holds the frame mover, so the port FIFOs overflow and frames are counted under "rx fifo full" instead of "host link down" (scenario ack_store_full). The full held-ACK store itself drops and counts the new ACK (counters 0x109B + port) and is tested in the transmit unit testbench.
-13. The ingress waits while any port has a published record whose descriptor is not yet at its head. That wait can last as long as the frame mover reads a maximum-size frame from that FIFO, about 2.1 us; the rate runs show no loss, but the wait was not measured.
-14. A hit still queued before the frame mover does not stop a class-L message (model finding M3). A connection's own order still holds end to end (upstream_priority).
-15. A stash entry that waits for a later remove is tested only at unit level, and a walk after a remove can delay the next command by up to 32 displacements.
-16. A table snapshot at line rate is not confined to idle cycles: while it runs, lookups fall 1.6% behind and the mean hit latency rises from 1.22 to 1.66 us, because a lookup can wait behind a four-word snapshot read and a hit behind one snapshot segment on the link. The port FIFOs absorb the backlog and no frame is lost (runs/snapshot).
-17. The register block lacks the counts listed at the end of the Registers section of doc/interface.rst (ACKs sent, replaced and flushed, host frames apart, cache and link events). No CI scenario moves the stale-report counter.
-18. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine. The transmit unit testbench shows 64 minimum-size ACKs released together leaving all four ports with the 12-byte gap, but the pop rate itself was not measured.
-19. Fetch IDs carry the miss entry in their low 6 bits and a 26-bit count above it, so they repeat after 2^26 fetches (11.3 s at line rate).
-20. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
+7. With every frame a miss, the host fetch latency at which drops begin lies between 5 and 8 us (assumed figures): at 8 us the run drops frames under "miss table full" at start-up, while the cold link-up's flush walk takes turns with frame records and in the burst after it (runs/rates). Skipping the walk of a cold restart when no line has been made dirty since the last walk is proposed there, not built.
+8. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
+9. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
+10. Core reset by register (scenario reset_core): no frame is lost uncounted, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset. In the link unit testbench (tests/link/known_misses.txt) a single-beat class L message handed to link_tx just before a core reset never reaches the host, because link_tx's input slices are cleared by the reset.
+11. A delivery committed before a cold restart is discarded only when it reaches link_tx after the cold link-up (runs/cold-epoch). Until then it holds the frame mover like any other (see 13), and intake after the restart waits until every such delivery has been read out, which was not measured. The frame mover takes up a new cold-restart count only while no committed delivery waits for it, so the discard relies on the context unit committing nothing after a cold restart until every earlier ticket has been reported.
+12. An ACK keeps the snd_nxt of the moment it was built while it waits for its delivery, so one built just before a host frame's raise can leave after that frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing).
+13. While the host's clock is stopped, a delivery committed just before the link is seen down waits at link_tx's class-H input and holds the frame mover, so the port FIFOs overflow and frames are counted under "rx fifo full" instead of "host link down" (scenario ack_store_full). The full held-ACK store itself drops and counts the new ACK (counters 0x109B + port) and is tested in the transmit unit testbench.
+14. The ingress waits while any port has a published record whose descriptor is not yet at its head. That wait can last as long as the frame mover reads a maximum-size frame from that FIFO, about 2.1 us; the rate runs show no loss, but the wait was not measured.
+15. A hit still queued before the frame mover does not stop a class-L message (model finding M3). A connection's own order still holds end to end (upstream_priority).
+16. A stash entry that waits for a later remove is tested only at unit level, and a walk after a remove can delay the next command by up to 32 displacements.
+17. A table snapshot at line rate is not confined to idle cycles: while it runs, lookups fall 1.6% behind and the mean hit latency rises from 1.22 to 1.66 us, because a lookup can wait behind a four-word snapshot read and a hit behind one snapshot segment on the link. The port FIFOs absorb the backlog and no frame is lost (runs/snapshot).
+18. The register block lacks the counts listed at the end of the Registers section of doc/interface.rst (ACKs sent, replaced and flushed, host frames apart, cache and link events). No CI scenario moves the stale-report counter.
+19. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine. The transmit unit testbench shows 64 minimum-size ACKs released together leaving all four ports with the 12-byte gap, but the pop rate itself was not measured.
+20. Fetch IDs carry the miss entry in their low 6 bits and a 26-bit count above it, so they repeat after 2^26 fetches (11.3 s at line rate).
+21. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
 
 ### External interfaces
 
-21. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
+22. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
 
 ### Checks and tools
 
-22. The release runs have not all been run from a clean checkout: the routed runs of runs/pnr-5 ran from the working tree with the settings of `flow/pnr.sh` (and router2 heat maps) rather than through `make full`, the gate-level smoke test last ran at commit 173d561, and `make full` has not run end to end.
-23. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
-24. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
-25. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-26. CI took 18 min 5 s at commit b7b4d68, close to the 20-minute aim; the context unit's testbench now runs its main, review and change cases side by side (8 min 22 s with other jobs on the machine), beside the top-level testbench.
-27. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet. The legaliser also stalled with no region on seeds 1 and 2 of commit 438d6d0 (runs/pnr-5).
-28. Four later changes have not had a review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that now includes the front end's park and push clocks (commit c84fa2d), the core reset copies (commit 4e0c6bb) and the second level of reset copies in every unit (commit 235feed).
+23. `make full` has not run end to end, because place and route on four seeds does not finish while seeds diverge. Its steps were run one by one on the RTL of ddb3e4b: synthesis, place and route on ten seeds, `make rates`, coverage, the four-state check and the gate-level smoke test (runs/release-checks, runs/pnr-7, runs/rates). The protocol models ran as well (`make model`).
+24. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
+25. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
+26. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
+27. CI takes 17 to 26 minutes on this machine, depending on what else runs: 17 min 44 s on commit 903d1bb beside a few other jobs, and 25 min 37 s on commit cbe00be beside ten place-and-route seeds and two rate runs. The context unit's testbench and the top-level scenarios take most of it.
+28. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
+29. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output) and the decision FIFO's write stage. The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).

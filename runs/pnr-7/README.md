@@ -216,3 +216,17 @@ registered `restart` beside each clear group, and the same for port_tx's
 `restart_tx`, would take these off the reset copies' routes. Neither was
 tried in this round. The port_tx RAM output that led tx125 on b6afa0a no
 longer appears.
+
+## The same netlist from another folder
+
+To confirm the route, commit 63b6e08 (the RTL of ddb3e4b) was synthesized
+again in another worktree and placed on seed 6. The two netlists differ
+only in the file paths of their `src` attributes, yet the placement was not
+the same (wire length at placer iteration 24: 473,792 against 469,324), so
+the route of seed 6 would not have repeated from a checkout at another
+path. Why these strings move the placer was not traced. flow/synth.sh now
+reads the sources by paths relative to the checkout (commit 3870108). Built
+in two folders, its netlist is the same byte for byte, and placed on seeds
+2, 6 and 8 it gives the placement and the overuse of the ddb3e4b runs,
+iteration for iteration (wire length 469,324 at placer iteration 24 on
+seed 6).

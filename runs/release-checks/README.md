@@ -175,3 +175,44 @@ The lookup unit is lowest because `lookup_update` (74.4%) sees no failed
 displacement walk in the CI set, and `lookup_hash` and `link_crc` count
 lines of functions that only run at elaboration. The gate-level smoke test
 was not run again.
+
+## Commit ddb3e4b
+
+The release steps were run one by one on the RTL of commit ddb3e4b (the RTL
+of commit 63b6e08), each with its own build folder, beside place-and-route
+seeds. `make full` was not run end to end, because its four seeds of place
+and route do not finish while seeds diverge (runs/pnr-7).
+
+| Check | Command | Result | Time |
+|---|---|---|---|
+| Line coverage | `flow/coverage.sh` (three jobs, the 51 CI scenarios) | 94.3%, 6,136 of 6,504 lines | 6 min 15 s |
+| Four-state reset check | `tests/reset4state/run.sh` | 19 of 19 | 48 s |
+| Gate-level smoke test | `tests/gatesim/run.sh` on the netlist of `flow/synth.sh` (two jobs) | 2 of 2: the DP16KD model against the RTL memories, and smoke.scn on the netlist | 19 min 2 s |
+| Protocol models | `make model` at commit 63b6e08 (rumur 2025.02.02, four verifier threads) | all five runs: no error | 7 min 10 s |
+
+```
+Total: 6136 of 6504 lines, 94.3%.
+reset4state: 19 passed, 0 failed
+build: 977 s
+run: 108 s, smoke: 721.3 us simulated in 108.1 s, 3524033 evaluations
+gatesim: 2 passed, 0 failed
+messages-commands: 3250348 states, 22980988 rules fired in 178s. No error found.
+```
+
+The netlist of this run was synthesized from ddb3e4b in another folder than
+that of 63b6e08. The two differ only in the source paths of their `src`
+attributes.
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---|---|---|
+| rtl/core | 1120 | 1166 | 96.1% |
+| rtl/ctx | 1601 | 1643 | 97.4% |
+| rtl/io | 129 | 129 | 100.0% |
+| rtl/link | 1118 | 1184 | 94.4% |
+| rtl/lookup | 806 | 979 | 82.3% |
+| rtl/port | 745 | 763 | 97.6% |
+| rtl/top | 117 | 117 | 100.0% |
+| rtl/txpath | 500 | 523 | 95.6% |
+
+The files below 85% are those of the last run, with cmd_router (82.8%,
+no malformed or unknown command in the CI set) added.
