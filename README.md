@@ -78,15 +78,15 @@ records.
 | Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 24, txpath 67; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
 | Top-level testbench | 46 of 51 CI scenarios pass; 5 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 13 of 13 on a clean checkout of commit 903d1bb with an empty HOME, in 17 min 44 s | |
-| Reply time (first transmission) | met in the CI scenarios of commit cbe00be: reply_time 9.63 us (the damaged message's resent copy 11.70 us against its 15.80 us bound), hit_behind_exception 9.40 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
+| CI | `make test` passed 13 of 13 on a clean checkout of commit cdfe8ca with an empty HOME, in 20 min 12 s; the commits after it change only the README and run records | |
+| Reply time (first transmission) | met in the CI scenarios of commit cdfe8ca: reply_time 9.63 us (the damaged message's resent copy 11.70 us against its 15.80 us bound), hit_behind_exception 9.40 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
 | Rate runs (the five runs of `make rates`, commit ddb3e4b) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 5.9530 M frames/s with 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
 | Line coverage | 94.3% of rtl/ by the CI scenarios (RTL of ddb3e4b) | runs/release-checks |
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, RTL of ddb3e4b) | runs/release-checks |
 | Gate-level smoke test | passes on the netlist of ddb3e4b (smoke.scn, 721 us, and the DP16KD model check) | runs/release-checks |
 | Whole-design synthesis | 43,600 LUT4, 4,286 CCU2C, 1,028 TRELLIS_DPR16X4, 35,221 FF, 184 of 208 DP16KD, no multiplier, no latch | `make synth` |
-| Whole-design place and route | routes on seed 6 of ten (commit ddb3e4b), now the committed seed, in 170 router2 iterations and 32 min: core 59.48 MHz (90), tx125 124.52 (125), rx0 to rx3 92.72, 113.90, 122.90 and 134.41 (125), sram125 162.28 (125), link_tx word 183.72 (150), link_rx word 163.53 (150), ref 91.86 (25); 61,310 of 83,640 logic cells; no hold violation reported; ecppack packs the routed configuration. Seeds 1 to 5 and 7 to 10 did not finish, and no seed of the four netlists before and after it finished (36 seeds) | runs/pnr-7 |
+| Whole-design place and route | routes on seed 6 of ten (commit ddb3e4b), now the committed seed, in 170 router2 iterations and 32 min: core 59.48 MHz (90), tx125 124.52 (125), rx0 to rx3 92.72, 113.90, 122.90 and 134.41 (125), sram125 162.28 (125), link_tx word 183.72 (150), link_rx word 163.53 (150), ref 91.86 (25); 61,310 of 83,640 logic cells; no hold violation reported; ecppack packs the routed configuration. Seeds 1 to 5 and 7 to 10 did not finish, and no seed of the four netlists before and after it finished (36 seeds). From the netlist of flow/synth.sh at commit 3870108, whose sources are read by relative paths, seed 6 routes again with the same figures, and the new seeds 11 and 12 did not finish | runs/pnr-7 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -147,6 +147,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 24. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 25. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 26. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-27. CI takes 17 to 26 minutes on this machine, depending on what else runs: 17 min 44 s on commit 903d1bb beside a few other jobs, and 25 min 37 s on commit cbe00be beside ten place-and-route seeds and two rate runs. The context unit's testbench and the top-level scenarios take most of it.
+27. CI takes 18 to 26 minutes on this machine, depending on what else runs: 20 min 12 s on commit cdfe8ca beside three place-and-route seeds, 17 min 44 s on commit 903d1bb beside a few other jobs, and 25 min 37 s on commit cbe00be beside ten place-and-route seeds and two rate runs, so the 20-minute aim is met only on a machine with little else to do. The context unit's testbench and the top-level scenarios take most of it.
 28. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
 29. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output) and the decision FIFO's write stage. The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).

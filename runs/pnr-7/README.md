@@ -229,4 +229,7 @@ reads the sources by paths relative to the checkout (commit 3870108). Built
 in two folders, its netlist is the same byte for byte, and placed on seeds
 2, 6 and 8 it gives the placement and the overuse of the ddb3e4b runs,
 iteration for iteration (wire length 469,324 at placer iteration 24 on
-seed 6).
+seed 6). Seed 6 routed again at iteration 170 with the same figure for every
+clock and no hold violation reported. Two new seeds on this netlist did not
+finish: seed 11 turned at 401 overused wires (iteration 31) and seed 12 at
+1,746 (iteration 21).
