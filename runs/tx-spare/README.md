@@ -80,7 +80,7 @@ before the host crashed at 127.713 us, and was delivered after the cold link-up 
 
 The device model built from main (b6afa0a) fails this scenario with the same
 line, so it comes from the commits merged before this change, and it is not
-in the list of known misses. It looks like known issue 10 (a committed hit
+in the list of known misses. It looks like the known issue of a committed hit
 waiting for the frame mover is not discarded by a cold restart). The
 reply-time scenarios give the same worst first transmission on both builds:
 
