@@ -80,8 +80,8 @@ before the host crashed at 127.713 us, and was delivered after the cold link-up 
 
 The device model built from main (b6afa0a) fails this scenario with the same
 line, so it comes from the commits merged before this change, and it is not
-in the list of known misses. It looks like the known issue of a committed hit
-waiting for the frame mover is not discarded by a cold restart). The
+in the list of known misses. It looks like the known issue in which a committed hit
+waiting for the frame mover is not discarded by a cold restart. The
 reply-time scenarios give the same worst first transmission on both builds:
 
 | Scenario | b6afa0a (us) | b797e24 (us) |
