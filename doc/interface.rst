@@ -83,7 +83,7 @@ given the first verdict that applies in this order:
 3. FCS
 4. exception, if not IPv4
 5. header, if the IPv4 version is not 4 or the IHL is below 5
-6. length, if the frame ends inside the IPv4 header
+6. length, if the frame ends inside the IPv4 header (the FCS not counted)
 7. IP checksum
 8. header, if the IPv4 total length runs beyond the frame
 9. exception, if a fragment or not TCP
@@ -93,6 +93,11 @@ given the first verdict that applies in this order:
     could not all be stored
 
 A frame that finds no room for its descriptor when it ends is only counted.
+
+In simulation the primary clock network has no delay while the input delays
+of ports 0 to 2 do, so only data that change 1.0 to about 1.4 ns after each
+RXC edge are taken on every port. A centred RGMII-ID model gives nibble
+errors on port 2.
 
 Transmit
 --------
@@ -203,7 +208,8 @@ Each bus runs IEEE 802.3 clause 22 frames with MDC at 2.25 MHz. The adapter
 polls the basic status register (register 1) of each PHY and shows its link
 bit in a register. A single read or write of any PHY register can be
 requested through registers. A poll and a requested access on the same bus
-never overlap, and the Registers section gives their order.
+never overlap, and the Registers section gives their order. PHY0 to PHY2
+are at addresses 0 to 2 on bus 0, PHY3 at address 3 on bus 1.
 
 
 SRAM port
@@ -333,7 +339,7 @@ continuously while the link is down, and ``rx_locked`` says that the
 sender's own receiver has finished training. The receiver tolerates lane
 skew of up to one word time (6.67 ns).
 
-The adapter's receiver loses its lock, and the link goes down, after 8
+Each receiver loses its lock, and the link goes down, after 8
 blocks within any 256 consecutive blocks that are neither data blocks nor a
 good ALIGN or TRAIN block, or when no ALIGN or TRAIN block has come for 2,048 blocks. Loss of the
 forwarded clock, or three TRAIN blocks in a row while up, also takes the link
@@ -379,7 +385,11 @@ warm restart sequence numbers continue and the adapter resends its
 unacknowledged messages first, from the number the host expects. If that
 number lies outside the adapter's unacknowledged range, the adapter treats
 the restart as cold. On a cold restart the adapter discards its replay
-buffer and starts from the number the host expects.
+buffer and starts from the number the host expects. A LINK_INIT that arrives
+while the link is up is ignored. After the link has gone down, the host
+answers only a locked TRAIN block of the adapter that follows an unlocked
+one, because the adapter's TRAIN blocks still show ``rx_locked`` = 1 for a
+few blocks before its receiver drops its lock to retrain.
 
 Messages
 --------
@@ -437,7 +447,7 @@ Upstream messages
      - DELIVER
      - [47:45] queue, [44] first segment, [43] last segment, [42:32] bytes
        in this segment, [31:16] connection ID (0 if none), [15:6] ticket,
-       [5:3] kind, [2:1] port (0 for kinds 4 and 5), [0] whole frame
+       [5:3] kind, [2:1] receive port, [0] whole frame
      - two descriptor beats and payload beats in the first segment, payload
        beats only in later segments
    * - 2
@@ -516,7 +526,7 @@ The payload starts at byte 0 of the first payload beat, byte *k* in bits
 [8(k mod 8)+7 : 8(k mod 8)] of payload beat *k* / 8, and the last beat is
 padded with zeros. A whole-frame delivery (header bit 0) carries the frame
 from its destination MAC, without FCS. The TCP fields of the descriptor are
-zero when the frame is not TCP.
+zero when the frame is not TCP or a fragment.
 
 .. list-table:: DELIVER kinds
    :header-rows: 1
@@ -540,7 +550,7 @@ zero when the frame is not TCP.
      - whole frame
    * - 3
      - SYN or RST on a tracked connection
-     - H
+     - H, L when replayed from parking
      - whole frame
    * - 4
      - parked frame released by the miss timeout
@@ -642,9 +652,11 @@ The adapter relies on the host for the following.
 
 * It processes upstream messages in sequence order, holding later ones until
   a missing message arrives.
-* It sends at most one ACK or NAK per 64 beats received, resends from a
-  NAKed number, and resends unacknowledged downstream messages after its own
-  replay timeout.
+* It sends at most one ACK or NAK per 64 beats received, and sends it once
+  64 beats have arrived or 0.71 us after the first unacknowledged beat,
+  whichever is first. It resends from a NAKed number, resends unacknowledged
+  downstream messages after 20 us without an ACK that moves, and takes the
+  link down at the fourth such timeout in a row.
 * When it applies a WRITEBACK it keeps the later of its own ``snd_nxt`` and
   the one written back, in sequence-number order.
 * It writes ``snd_nxt`` into its own copy of the context before it sends the
@@ -833,7 +845,9 @@ up.
      - 48, wraps
      - in order: inserts, failed inserts, removes, lookups, upstream
        resends, NAKs received, NAKs sent, warm restarts, cold restarts,
-       fills discarded
+       fills discarded. Lookups count TCP_OK records, each once. Inserts
+       and removes count those answered OK, failed inserts those answered
+       TABLE_FULL
    * - 0x109A
      - stale reports
      - R
@@ -867,9 +881,10 @@ A write of reset_request is answered before the reset begins. Bit 8 starts
 a core reset by register, and the other bits reset their domain alone, as
 the specification's Resets section describes.
 
-Each MDIO bus polls register 1 of its PHYs in turn, one poll every 1 ms,
-and all of its PHYs back to back after a reset and after each falling edge of
-``phy_int_n``. A requested access waits for a poll in progress and goes
+Each MDIO bus polls register 1 of its PHYs in turn, and all of its PHYs
+back to back after a reset and after each falling edge of ``phy_int_n``. A
+poll starts once the bus has been idle for 1 ms since the previous poll,
+about 1.03 ms from start to start. A requested access waits for a poll in progress and goes
 before the next one. It takes 64 MDC periods (28.4 us), so the host polls
 mdio_status until [16] is clear, writes the command, and polls again for the
 result. For example, writing 0x0041_0000 to 0x000C reads register 1 of

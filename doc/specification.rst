@@ -912,6 +912,11 @@ step only writes values that the record names. The SRAM controller completes
 every write it has issued before it enters reset, and it holds CE# and WE#
 inactive while in reset, so the SRAM never stores an undriven bus.
 
+A never-written SRAM lacks the format mark in its signature word. The engine
+then clears both bucket arrays, every key store valid word, the stash mirror
+and the journal (about 2.2 ms), and writes the mark last. Commands and
+lookups wait until then.
+
 
 Context cache and misses
 ========================
@@ -1262,7 +1267,8 @@ An accepted segment, and a SYN or RST for step 1 (on the exception queue's
 credit), is committed if the link is up and its queue has a credit, and
 dropped before commit otherwise. An ack-only segment needs neither, and the
 drops of steps 2 and 4 to 7 take precedence over "host link down" and "no
-credit". On commit, ``rcv_nxt`` becomes S + L and FIN sets W5[32]. The
+credit". On commit, ``rcv_nxt`` becomes S + L and FIN sets W5[32]. A SYN or
+RST sets W5[33] and changes neither ``rcv_nxt`` nor W6. The
 delivery carries the trimmed payload. A FIN without payload is delivered as a
 zero-length delivery, so the host learns of it. For a committed or ack-only
 segment with the ACK flag set, W6 takes the acknowledgement number and window
@@ -1342,7 +1348,8 @@ register clears the core only after every restore it started has been
 installed and written back. A restore for a connection whose remove the
 cache has already processed is dropped, because the remove wrote the line
 back and the context ends with the connection. The message model checks
-these rules (see Protocol models).
+these rules (see Protocol models). A restore leaves W6 as it is. A restore
+installs only if the host answers one of its fetches within miss_timeout.
 
 Transmit frames
 ---------------
@@ -1353,7 +1360,9 @@ connection ID, and the adapter reads its sequence number, flags and payload
 length from its headers. A pipeline operation raises ``snd_nxt`` to the
 later of its value and the end of the frame's sequence space (sequence
 number plus payload, plus one each for SYN and FIN), and the frame's last
-beat is held until the raise has been accepted. If the line is being
+beat is held until the raise has been accepted. Raises of frames for
+different ports take effect in the order in which their last beats reach the
+ports. If the line is being
 fetched, the raise waits in the miss entry and is applied at install. If the
 line is in host memory or the write-back buffer, the raise is skipped,
 because the host wrote its own copy before it sent the frame. A tracked
@@ -1578,8 +1587,11 @@ Upstream messages go out in this order of rank:
 
 Priority is strict. No class L message starts while a class H message is
 waiting, so a connection's deliveries enter the link in commit order even
-when a later one is replayed from parking. The ACK barrier and the remove
-acknowledgement rely on this. A message once started is never interrupted.
+when a later one is replayed from parking. A later hit of a connection can
+still complete between the segments of its earlier class L replay, so the
+host orders a connection's deliveries by their first segments. The ACK
+barrier and the remove acknowledgement rely on this. A message once started
+is never interrupted.
 A class H delivery therefore waits for at most one class L segment, or one
 resend already started, ahead of the class H messages older than itself.
 Replays and timeout releases never delay a hit by more than one segment.
@@ -1770,7 +1782,7 @@ a core reset.
        waits for the reports of deliveries already on the link, writes back
        every dirty line, then clears the core and reloads the stash
      - SRAM table, statistics, port FIFOs and their pointers, the link and
-       its state
+       its state, the credit table
    * - core, by PLL_LL losing lock
      - clears all core state, statistics and port counts, holds the rx
        domains in reset with it and takes the link down cold
