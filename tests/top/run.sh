@@ -1,8 +1,8 @@
 #!/bin/bash
 # Top-level testbench: model self-test, Verilator build of huningue_toe, CI scenarios.
 # Options: --units adds the unit cross-checks, --long [NAME...] runs tests/cases/long
-# (or the named long runs) instead. TB_VERILATOR_FLAGS adds Verilator options to the
-# device build (coverage).
+# (or the named long runs) instead, and NAME... runs only the named CI scenarios.
+# TB_VERILATOR_FLAGS adds Verilator options to the device build (coverage).
 # Last line: "top: N passed, N failed".
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -104,6 +104,8 @@ if [ "${1:-}" = --long ]; then
     scenarios=$(ls "$root"/tests/cases/long/*.scn 2>/dev/null)
     [ $# -gt 1 ] && scenarios=$(for name in "${@:2}"; do echo "$root/tests/cases/long/$name.scn"; done)
     export TB_WALL=${TB_WALL:-36000}
+elif [ $# -gt 0 ] && [ "${1:-}" != --units ]; then
+    scenarios=$(for name in "$@"; do echo "$root/tests/cases/$name.scn"; done)
 fi
 if [ -z "$scenarios" ]; then
     fail scenarios "no scenario files in tests/cases"
