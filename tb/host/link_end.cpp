@@ -32,6 +32,7 @@ void LinkEnd::reboot() {
     gbn_index_ = 0;
     tx_next_ = 0;
     rx_expected_ = 0;
+    expectation_known_ = false;
     ack_owed_ = false;
     assembler_.reset();
     state_ = TRAIN;
@@ -81,7 +82,7 @@ void LinkEnd::emit(const Message& m, bool first, bool corrupt) {
 void LinkEnd::send_ack(bool nak, int seq) {
     beats_since_ack_ = 0;
     control_.push_back(control_message(15, (uint64_t)(nak ? 1 : 0) << 46 | (seq & 0xFFF)));
-    if (nak) naks_sent++;
+    if (nak) { naks_sent++; naks_since_up++; }
     else acks_sent++;
     if (!nak && on_ack_sent) on_ack_sent(seq);
 }
@@ -116,6 +117,10 @@ void LinkEnd::tick() {
 
 void LinkEnd::send_init() {
     state_ = INIT;
+    if (role_ == HOST && expect_up >= 0) {
+        rx_expected_ = expect_up & 0xFFF;
+        expectation_known_ = true;
+    }
     Message init = control_message(14, (uint64_t)boot_count << 16);
     std::vector<uint64_t> body = init_body ? init_body() : std::vector<uint64_t>();
     if (role_ == HOST) {
@@ -134,7 +139,8 @@ Block LinkEnd::next_block() {
     block_count_++;
     blocks_sent++;
     if (state_ == TRAIN) {
-        if (rx_locked && peer_locked_ && ++locked_trains_sent_ > locked_train_blocks) send_init();
+        bool waits = role_ == HOST && !expectation_known_ && expect_up < 0;
+        if (rx_locked && peer_locked_ && ++locked_trains_sent_ > locked_train_blocks && !waits) send_init();
         else return train_block(rx_locked);
     }
     if (align_period > 0 && block_count_ % align_period == 0) return align_block();
@@ -216,6 +222,8 @@ void LinkEnd::handle(const MessageAssembler::Result& r) {
         damaged_messages++;
         if (state_ != UP) return;
         int t = r.message.type(), s = r.message.seq();
+        // the first message after a link-up arrived damaged, so its number cannot be trusted
+        if (t >= 1 && t <= 8) check_first_ = false;
         if (role_ == HOST) {
             // NAK the damaged message if its header still looks right
             if (t >= 1 && t <= 8 && s >= 0 && seq_diff(s, rx_expected_) < SEQ_WINDOW && !first_arrival_.count(s))
@@ -298,21 +306,28 @@ void LinkEnd::peer_init(const Message& m) {
         TB_ERROR("link: LINK_INIT received while up");
         return;
     }
-    if (state_ == TRAIN) {
-        if (!rx_locked) return;
-        send_init();
-    }
     if (m.beats.size() < (role_ == HOST ? 2u : 10u)) {
         TB_ERROR("link: LINK_INIT of %zu beats", m.beats.size());
         return;
+    }
+    if (state_ == TRAIN) {
+        if (!rx_locked) return;
+        // A host answering a cold LINK_INIT has no upstream state to keep, so
+        // unless told otherwise it announces the adapter's own next number.
+        bool cold_init = (uint32_t)(m.header() >> 16) != boot_count;
+        if (role_ == HOST && expect_up < 0 && (cold_init || !expectation_known_)) {
+            rx_expected_ = (int)(m.beats[1] & 0xFFF);
+            expectation_known_ = true;
+        }
+        send_init();
     }
     uint32_t peer_boot = (uint32_t)(m.header() >> 16);
     bool cold;
     if (role_ == HOST) {
         cold = peer_boot != boot_count;
-        int next_up = (int)(m.beats[1] & 0xFFF), expected_dn = (int)((m.beats[1] >> 12) & 0xFFF);
+        int expected_dn = (int)((m.beats[1] >> 12) & 0xFFF);
         if (cold) {
-            rx_expected_ = next_up;
+            // the adapter must start from the number the host announced
             reorder_.clear();
             nak_time_.clear();
             first_arrival_.clear();
@@ -330,6 +345,7 @@ void LinkEnd::peer_init(const Message& m) {
         int next_dn = (int)(m.beats[9] & 0xFFF), expected_up = (int)((m.beats[9] >> 12) & 0xFFF);
         if (cold) {
             rx_expected_ = next_dn;
+            tx_next_ = expected_up;
             discarded_on_cold += replay_.size();
             replay_.clear();
             resend_.clear();
@@ -342,6 +358,13 @@ void LinkEnd::peer_init(const Message& m) {
     state_ = UP;
     link_ups++;
     if (cold) cold_ups++;
+    if (role_ == HOST) {
+        expectation_known_ = true;
+        expect_up = -1;
+        check_first_ = true;
+        last_up_cold_ = cold;
+        naks_since_up = 0;
+    }
     last_progress_ = block_count_;
     seen_align_ = false;
     if (on_up) on_up(cold, m);
@@ -350,6 +373,14 @@ void LinkEnd::peer_init(const Message& m) {
 void LinkEnd::handle_sequenced(const Message& m, uint64_t pin) {
     int s = m.seq();
     int d = seq_diff(s, rx_expected_);
+    if (role_ == HOST && check_first_) {
+        check_first_ = false;
+        if (d != 0) {
+            first_after_up_errors++;
+            TB_ERROR("link: the first sequenced message after the %s link-up carries %d, the host expects %d",
+                     last_up_cold_ ? "cold" : "warm", s, rx_expected_);
+        }
+    }
     if (d >= SEQ_WINDOW) {
         duplicates++;
         ack_owed_ = true;

@@ -20,6 +20,10 @@ public:
     int resend_timeout_blocks = 600;
     int align_period = 1024;
     int locked_train_blocks = 16;     // TRAIN blocks with rx_locked sent before LINK_INIT
+    // Host: the upstream number to announce and hold to at the next link-up.
+    // Without one, a host that has no expectation (after a reboot) waits for
+    // the adapter's LINK_INIT and announces the adapter's own next number.
+    int expect_up = -1;
 
     // block layer
     Block next_block();
@@ -64,7 +68,7 @@ public:
     uint64_t sent_messages = 0, resent_messages = 0, received_messages = 0, damaged_messages = 0,
              duplicates = 0, acks_sent = 0, naks_sent = 0, acks_received = 0, naks_received = 0,
              blocks_sent = 0, blocks_received = 0, align_received = 0, link_ups = 0, cold_ups = 0,
-             discarded_on_cold = 0, message_beats_received = 0;
+             discarded_on_cold = 0, message_beats_received = 0, naks_since_up = 0, first_after_up_errors = 0;
     bool check_align_period = false;
     uint64_t align_errors = 0;
 
@@ -87,6 +91,8 @@ private:
     State state_ = TRAIN;
     int locked_trains_sent_ = 0;
     bool peer_locked_ = false;
+    bool expectation_known_ = true;
+    bool check_first_ = false, last_up_cold_ = false;
     MessageAssembler assembler_;
 
     // transmit
