@@ -241,7 +241,7 @@ void HostEndpoint::upstream(const Message& m) {
             // Every TX_CREDIT after this response comes from the reset core,
             // so the next one per port is a new base.
             core_reset_tag = -1;
-            for (int p = 0; p < 4; p++) tx_credit_seen[p] = false;
+            for (int p = 0; p < 4; p++) tx_credit_seen[p] = tx_credit_timed[p] = false;
         }
         if (!it->second.write && m.beats.size() > 1) it->second.data = m.beats[1];
         outstanding_registers_--;
@@ -269,6 +269,7 @@ void HostEndpoint::upstream(const Message& m) {
     case 7: {
         int q = (int)field(h, 47, 45);
         credit_polls++;
+        credit_polls_queue[q]++;
         announced_[q] = freed[q];
         send_credit(q);
         break;
@@ -278,6 +279,23 @@ void HostEndpoint::upstream(const Message& m) {
         uint32_t count = (uint32_t)field(h, 31, 0);
         if (tx_credit_seen[p] && (int32_t)(count - tx_credit_freed[p]) < 0)
             TB_ERROR("host: TX_CREDIT for port %d went back from %u to %u", p, tx_credit_freed[p], count);
+        tx_credit_messages++;
+        if (check_tx_credits) {
+            if (tx_credit_seen[p] && count == tx_credit_freed[p]) {
+                tx_credit_errors++;
+                TB_ERROR("host: TX_CREDIT for port %d repeats count %u", p, count);
+            }
+            // Spacing is measured at the host's pins, where queueing on the link
+            // can bring two messages up to 0.5 us closer than they were sent.
+            ps_t at = link.first_arrival_ps;
+            if (tx_credit_timed[p] && at - tx_credit_time[p] < ns(1500)) {
+                tx_credit_errors++;
+                TB_ERROR("host: TX_CREDITs for port %d %.3f us apart (counts %u and %u), at most one per 2 us", p,
+                         (at - tx_credit_time[p]) / 1e6, tx_credit_freed[p], count);
+            }
+            tx_credit_time[p] = at;
+            tx_credit_timed[p] = true;
+        }
         if (!tx_credit_seen[p]) {
             // the first count after a cold link-up is the new base
             tx_credit_base[p] = count;
@@ -404,6 +422,11 @@ void HostEndpoint::fetch(int conn, uint32_t fetch_id) {
     if (ignore_fetch.count(conn)) return;
     Context c = memory.count(conn) ? memory[conn] : Context{};
     ps_t delay = fetch_latency + (extra_fill_delay.count(conn) ? extra_fill_delay[conn] : 0);
+    auto once = next_fill_latency.find(conn);
+    if (once != next_fill_latency.end()) {
+        delay = once->second;
+        next_fill_latency.erase(once);
+    }
     uint64_t generation = generation_;
     fills_pending++;
     sched_.after(delay, [this, conn, fetch_id, c, generation] {
@@ -458,7 +481,7 @@ void HostEndpoint::reboot(ps_t quiet) {
             tx_queue_[p].clear();
             tx_sent[p] = 0;
             tx_credit_freed[p] = 0;
-            tx_credit_seen[p] = false;
+            tx_credit_seen[p] = tx_credit_timed[p] = false;
         }
         link.reboot();
         if (on_reboot) on_reboot();

@@ -83,6 +83,7 @@ public:
     int lose_credit_messages = 0;        // next N CREDIT_COUNT messages are never sent
     std::set<int> ignore_fetch;          // connections whose fetches are never answered
     std::map<int, ps_t> extra_fill_delay;
+    std::map<int, ps_t> next_fill_latency;   // the next fetch of a connection only, in place of fetch_latency
     int corrupt_upstream_count = 0;      // received messages to damage (next DELIVERs)
     int corrupt_downstream_count = 0;
     int drop_downstream_count = 0, repeat_downstream_count = 0, drop_upstream_count = 0;
@@ -99,6 +100,12 @@ public:
     uint32_t tx_credit_freed[4] = {0};
     uint32_t tx_sent[4] = {0};
     bool tx_credit_seen[4] = {false, false, false, false};
+    // TX_CREDIT rule: a new count only, at most one per port per 2 us
+    bool check_tx_credits = false;
+    ps_t tx_credit_time[4] = {0};
+    bool tx_credit_timed[4] = {false, false, false, false};
+    uint64_t tx_credit_messages = 0, tx_credit_errors = 0;
+    uint64_t credit_polls_queue[8] = {0};
     size_t tx_waiting() const { size_t n = 0; for (auto& q : tx_queue_) n += q.size(); return n; }
     size_t commands_waiting() const { return command_queue_.size() + outstanding_commands_; }
     size_t registers_waiting() const { return register_queue_.size() + outstanding_registers_; }
