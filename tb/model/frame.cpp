@@ -46,6 +46,13 @@ int payload_for_size(int frame_size, bool vlan) {
     return n < 0 ? 0 : n;
 }
 
+Bytes syn_options(int length) {
+    static const uint8_t usual[] = {2, 4, 0x05, 0xB4, 1, 3, 3, 7, 1, 1, 4, 2, 8, 10, 0x12, 0x34, 0x56, 0x78, 0, 0, 0, 0};
+    Bytes o(length, 1);
+    for (int i = 0; i < length && i < (int)sizeof usual; i++) o[i] = usual[i];
+    return o;
+}
+
 Bytes build_frame(const FrameSpec& s) {
     Bytes f;
     auto mac = [&](uint64_t m) { for (int i = 5; i >= 0; i--) f.push_back((m >> (8 * i)) & 0xFF); };
@@ -66,7 +73,7 @@ Bytes build_frame(const FrameSpec& s) {
         put16(f, eth_type, 0x0800);
         size_t ip = f.size();
         bool tcp = s.kind == KIND_TCP || s.kind == KIND_FRAGMENT;
-        int l4_header = tcp ? 20 : 8;
+        int l4_header = tcp ? 20 + (int)s.tcp_options.size() : 8;
         f.resize(ip + 20 + l4_header);
         size_t l4 = ip + 20;
         f.insert(f.end(), s.payload.begin(), s.payload.end());
@@ -85,9 +92,10 @@ Bytes build_frame(const FrameSpec& s) {
         if (tcp) {
             put32(f, l4 + 4, s.seq);
             put32(f, l4 + 8, s.ack);
-            f[l4 + 12] = 5 << 4;
+            f[l4 + 12] = (uint8_t)(l4_header / 4 << 4);
             f[l4 + 13] = s.flags;
             put16(f, l4 + 14, s.window);
+            for (size_t i = 0; i < s.tcp_options.size(); i++) f[l4 + 20 + i] = s.tcp_options[i];
         } else {
             put16(f, l4 + 4, 8 + (uint16_t)s.payload.size());
         }

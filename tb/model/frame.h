@@ -49,12 +49,17 @@ struct FrameSpec {
     uint16_t window = 65535;
     uint8_t flags = F_ACK;
     Bytes payload;
+    Bytes tcp_options;   // a multiple of 4 bytes, at most 40
     bool vlan = false;
     uint16_t vlan_id = 0;
     FrameFault fault = FAULT_NONE;
     int ip_id = -1;  // -1: the low half of the acknowledgement number
     int ttl = 64;
 };
+
+// The first length bytes of a SYN's usual options (MSS, window scale, SACK
+// permitted, timestamps), padded with NOPs
+Bytes syn_options(int length);
 
 // Frame bytes from destination MAC to FCS, and the verdict the port must give
 Bytes build_frame(const FrameSpec& spec);

@@ -345,6 +345,7 @@ void RefModel::delivered(const Delivery& d) {
     case K_UNKNOWN:
         if (f.verdict != V_TCP_OK || !f.maybe_unknown)
             TB_ERROR("frame %llu of connection %d delivered as unknown", (unsigned long long)serial, f.conn);
+        if (!d.whole) TB_ERROR("frame %llu: unknown-connection delivery (kind 2) without the whole frame", (unsigned long long)serial);
         if (c && f.maybe_known) resolve_before(*c, serial);
         break;
     case K_SYN_RST:
@@ -352,6 +353,9 @@ void RefModel::delivered(const Delivery& d) {
             TB_ERROR("frame %llu delivered as SYN/RST of a tracked connection", (unsigned long long)serial);
             break;
         }
+        if (!d.whole)
+            TB_ERROR("frame %llu (connection %d, flags %02x): SYN/RST delivery (kind 3) without the whole frame, %zu bytes",
+                     (unsigned long long)serial, f.conn, f.spec.flags, d.payload.size());
         resolve_before(*c, serial);
         c->closed = true;
         break;
