@@ -136,7 +136,7 @@ std::string Scenario::send(Bench& bench, const Command& c) {
     uint8_t flags = F_ACK;
     int64_t seq_offset = 0;
     bool seq_set = false, resend = false, random_pick = false, old = false;
-    int vlan = -1;
+    int vlan = -1, options = 0;
     std::set<int> rewound;
     FrameFault fault = FAULT_NONE;
     for (; i < w.size(); i++) {
@@ -153,6 +153,10 @@ std::string Scenario::send(Bench& bench, const Command& c) {
         else if (k == "seq") { seq_offset = strtoll(v.c_str(), nullptr, 0); seq_set = true; }
         else if (k == "fault") { fault = parse_fault(v); if ((int)fault < 0) return "bad fault " + v; }
         else if (k == "vlan") vlan = atoi(v.c_str());
+        else if (k == "options") {
+            options = atoi(v.c_str());
+            if (options < 0 || options > 40 || options % 4) return "options takes a multiple of 4 up to 40";
+        }
         else if (k == "pick" && v == "random") random_pick = true;
         else return "unknown send option " + k;
     }
@@ -206,6 +210,10 @@ std::string Scenario::send(Bench& bench, const Command& c) {
             if (vlan >= 0) {
                 f.spec.vlan = true;
                 f.spec.vlan_id = (uint16_t)vlan;
+                f.bytes = build_frame(f.spec);
+            }
+            if (options && what == "conn") {
+                f.spec.tcp_options = syn_options(options);
                 f.bytes = build_frame(f.spec);
             }
             if (what != "conn" && fault != FAULT_NONE) {
@@ -376,6 +384,8 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         }
         else if (k == "latency") { m.latency_bound = time_arg(2, 0); m.check_latency = true; }
         else if (k == "cross_port_margin") m.cross_port_margin = time_arg(2, 0);
+        else if (k == "up_expect") host.link.expect_up = (int)strtol(arg(2).c_str(), nullptr, 0) & 0xFFF;
+        else if (k == "tx_credit_check") host.check_tx_credits = arg(2) != "off";
         else if (k == "sram") {
             if (arg(2) == "random") bench.sram.fill_random(7);
             else if (arg(2) == "zero") std::fill(bench.sram.memory.begin(), bench.sram.memory.end(), 0);
@@ -416,16 +426,19 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
     else if (op == "conn") {
         std::vector<int> ids = parse_range(arg(1), ok);
         int port = 0, queue = 0, rekey = 0;
-        bool spread = false;
+        bool spread = false, rcv_set = false;
+        uint32_t rcv_nxt = 0;
         for (size_t i = 2; i + 1 < w.size(); i += 2) {
             if (w[i] == "key") rekey = atoi(w[i + 1].c_str());
+            else if (w[i] == "rcv_nxt") { rcv_nxt = (uint32_t)strtoull(w[i + 1].c_str(), nullptr, 0); rcv_set = true; }
             else if (w[i] == "port") { if (w[i + 1] == "spread") spread = true; else port = atoi(w[i + 1].c_str()); }
             else if (w[i] == "queue") queue = atoi(w[i + 1].c_str());
             else return "unknown conn option " + w[i];
         }
         for (int id : ids) {
             if (m.connection(id) && m.connection(id)->present) return "connection " + std::to_string(id) + " is in the table";
-            m.add_connection(id, spread ? id % 4 : port, queue, rekey);
+            ModelConn& added = m.add_connection(id, spread ? id % 4 : port, queue, rekey);
+            if (rcv_set) added.initial_rcv_nxt = added.rcv_nxt = added.next_seq = rcv_nxt;
         }
     }
     else if (op == "insert" || op == "remove") {
@@ -542,6 +555,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         else if (k == "ignore_fetch") { for (int id : parse_range(arg(2), ok)) host.ignore_fetch.insert(id); }
         else if (k == "answer_fetch") { for (int id : parse_range(arg(2), ok)) host.ignore_fetch.erase(id); }
         else if (k == "fill_delay") { for (int id : parse_range(arg(2), ok)) host.extra_fill_delay[id] = time_arg(3, 0); }
+        else if (k == "slow_fetch") { for (int id : parse_range(arg(2), ok)) host.next_fill_latency[id] = time_arg(3, 0); }
         else return "unknown host action " + k;
     }
     else if (op == "reset") {
@@ -612,7 +626,8 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             m.host_transmits(port, frame);
             host.transmit(port, true, id, frame);
         } else {
-            int size = arg(2) == "size" ? atoi(arg(3).c_str()) : 64;
+            size_t at = arg(2) == "raw" ? 3 : 2;
+            int size = arg(at) == "size" ? atoi(arg(at + 1).c_str()) : 64;
             FrameSpec s;
             s.kind = KIND_UDP;
             s.key.src_ip = 0xC0A80A01;
@@ -684,6 +699,32 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
                 return "connection " + std::to_string(id) + ": " + std::to_string(seen) + " " + arg(1) + ", expected at least " +
                        std::to_string(least);
             return "";
+        }
+        if (arg(1) == "naks") {
+            if (arg(2) != "atmost") return "expect naks atmost N";
+            uint64_t most = strtoull(arg(3).c_str(), nullptr, 0);
+            reports_.push_back("NAKs sent by the host since the last link-up: " + std::to_string(host.link.naks_since_up));
+            if (host.link.naks_since_up > most)
+                return "the host sent " + std::to_string(host.link.naks_since_up) + " NAKs since the last link-up, expected at most " +
+                       std::to_string(most);
+            return "";
+        }
+        if (arg(1) == "credit_polls") {
+            int q = atoi(arg(2).c_str());
+            if (q < 0 || q > 7 || arg(3) != "atleast") return "expect credit_polls Q atleast N";
+            uint64_t least = strtoull(arg(4).c_str(), nullptr, 0);
+            reports_.push_back("credit polls for queue " + arg(2) + ": " + std::to_string(host.credit_polls_queue[q]));
+            if (host.credit_polls_queue[q] < least)
+                return "queue " + arg(2) + ": " + std::to_string(host.credit_polls_queue[q]) + " credit polls, expected at least " +
+                       std::to_string(least);
+            return "";
+        }
+        if (arg(1) == "tx_credits") {
+            // every port's first TX_CREDIT after the last cold link-up or core reset has come
+            std::string missing;
+            for (int p = 0; p < 4; p++) if (!host.tx_credit_seen[p]) missing += " " + std::to_string(p);
+            reports_.push_back("TX_CREDIT messages: " + std::to_string(host.tx_credit_messages));
+            return missing.empty() ? "" : "no TX_CREDIT for port" + missing;
         }
         if (arg(1) == "cold_ups") {
             if (arg(2) != "atleast") return "expect cold_ups atleast N";

@@ -64,14 +64,26 @@ under both simulators.
 
 The host receives upstream with selective repeat (it holds later messages until a
 missing one arrives and NAKs each hole once) and sends downstream with go-back-N from
-a replay buffer of 512 beats. It sends at most one ACK or NAK per 64 beat slots
+a replay buffer of 512 beats. At a link-up it takes upstream messages only from the
+number it announced in its LINK_INIT, and the first sequenced message after every
+link-up must carry that number, so a warm restart must begin with its resends. A
+host that answers a cold LINK_INIT, or has just rebooted and therefore waits for
+the adapter's LINK_INIT, announces the adapter's own next number. `set up_expect`
+makes it announce another number at the next link-up instead. It sends at most one ACK or NAK per 64 beat slots
 received. Deliveries are reassembled by ticket, checked against their descriptor and
 handed to the reference model when the host's cumulative ACK covers them, so a
 delivery lost in a host reboot before its ACK is never counted as delivered. Host
 memory holds every connection's context. A fetch is answered after the fetch latency
 (5 us by default, an assumed figure) with the context as it was when the fetch
-arrived. A write-back keeps the later `snd_nxt` in sequence-number order. Credits
-are cumulative freed counts, sent at most every 0.5 us and at once for a poll.
+arrived, or after a time set for the next fetch of one connection only. A write-back keeps the later `snd_nxt` in sequence-number order. Credits
+are cumulative freed counts, sent at most every 0.5 us and at once for a poll. A
+delivery that arrives while every buffer of its queue is in use is an error. With
+`set tx_credit_check on` the host also checks that each TX_CREDIT after a port's
+first one (after a cold link-up or core reset) carries a changed count, and that
+two TX_CREDITs of one port arrive at least 1.5 us apart. The margin below the
+specified 2 us allows for queueing on the link. The check is off by default
+because every cold link-up of today's design sends each port's first TX_CREDIT
+twice (a known miss).
 
 ## Reference model and checks
 
@@ -80,14 +92,14 @@ are cumulative freed counts, sent at most every 0.5 us and at once for a poll.
 | delivery identity | every delivery matches exactly one frame sent (by its acknowledgement number, or its bytes for whole frames), at most once |
 | payload and order | the delivered bytes equal the frame's payload after trimming, starting at the model's `rcv_nxt`, in arrival order per connection; two frames of different ports that end less than 40 ns apart may go in either order, as the specification allows |
 | cold restart | no frame that ended before the host crashed is delivered after the following cold link-up, because the restart discards every delivery committed before it |
-| kind and queue | hits and replays to the connection's queue, exceptions to the exception queue, with the right kind and port |
+| kind and queue | hits and replays to the connection's queue, exceptions to the exception queue, with the right kind and port, and kinds 1 to 3 as whole frames |
 | TCP rules | the acceptance table of the specification decides each frame: accepted, or dropped under one TCP reason |
 | counters | per-reason drops, per-queue deliveries and per-port frames read over REG_REQ; free outcomes (credit, link down, resets) are placed by a small max-flow |
 | host memory | after a final flush every connection's `rcv_nxt` and `snd_nxt` in host memory equal the model's |
 | SRAM table | every inserted key is in one of its buckets (or among four homeless ones) with its key store words |
 | ACK frames | checksums, flags, acknowledgement never ahead of what the host has acknowledged, sequence equal to a `snd_nxt` the host wrote and never behind the end of a host frame of the connection that left the port before it |
 | host frames | every TX_FRAME appears on its port once, in order, bit-exact with a good FCS |
-| link | CRC on every message, sequence order, ALIGN period, credit limits, fetch IDs increasing, write-back masks |
+| link | CRC on every message, sequence order from the number the host announced, the first message after a link-up, ALIGN period, credit limits, fetch IDs increasing, write-back masks |
 | time-outs | every wait has a time-out, and a scenario has an overall limit |
 | latency | optional bound on a hit's time from its last byte to the last beat of its message's first transmission at the upstream pins, and on a damaged hit's resent copy |
 | rates | frames delivered, SRAM words and cycles, upstream beats and lookups a second since a mark, against a target |
@@ -103,18 +115,20 @@ lists take `a-b,c`.
 | `set fetch_latency T`, `process_delay T`, `credit_interval T`, `buffers Q N`, `tx_buffers N` | host behaviour |
 | `set host_ppm X`, `ref_ppm X`, `skew S0 .. S9`, `jitter PS` | link clocks and lanes |
 | `set exception_queue Q`, `miss_timeout T` | registers, written once the link is up |
+| `set up_expect N`, `tx_credit_check on` | upstream number the host announces at the next link-up, the TX_CREDIT check |
 | `set latency T`, `sram random` | model settings |
 | `phy P ppm X drift Y period T`, `phy P stop T` | PHY clock, clock loss |
 | `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, under which the PHY models also take a frame cut short with a bad FCS as aborted, and `table_full` for inserts that may fail) |
 | `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
-| `conn IDS port P/spread queue Q [key K]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
-| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V fault F pick random` | frames; each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random; `seq old` repeats the last payload bytes the host holds |
-| `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay` | host events and faults |
-| `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P raw size S` | registers and transmit |
+| `conn IDS port P/spread queue Q [key K] [rcv_nxt V]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
+| `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V options N fault F pick random` | frames (`options`: N bytes of the usual SYN options, a multiple of 4); each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random; `seq old` repeats the last payload bytes the host holds |
+| `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay/slow_fetch` | host events and faults (`slow_fetch IDS T`: the next fetch of each is answered after T) |
+| `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P [raw] size S` | registers and transmit |
 | `reset DOMAIN watch`, `reset rxN access C`, `lockloss T [watch]`, `watch DOMAIN` | a reset with its first access reported, or a receive port's next frame placed in cycle C after it; PLL_LL reporting lost lock for T; the next reset of a domain from any cause, reported |
 | `update IDS` | the host writes the model's `rcv_nxt` into these contexts |
 | `expect ack ID within T`, `expect no_ack T`, `check counts/memory/table`, `check latency T [resend T]`, `check answers insert/remove ok/full/not_found/duplicate N` (at least N since the mark), `check stash N` (at most N entries in the SRAM's stash mirror), `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports (`no_ack`: no ACK leaves any port for T) |
 | `expect delivered IDS`, `expect dupacks ID atleast N`, `expect fetches ID atleast N`, `expect cold_ups atleast N`, `expect counters atmost N` | every frame of these connections delivered as a hit or replay; duplicate ACKs on the wire; fetches the host saw; cold link-ups; every drop, delivery and port counter after a clear |
+| `expect naks atmost N`, `expect credit_polls Q atleast N`, `expect tx_credits` | NAKs the host sent since the last link-up, CREDIT_POLLs for queue Q, every port's first TX_CREDIT since the last cold link-up or core reset |
 | `set cross_port_margin T` | the model's cross-port order margin (40 ns) |
 | `expect rate NAME atleast/atmost X`, `expect drops none` | rate targets in M a second (`frames`, `sram_words`, `sram_cycles`, `upstream_beats`, `lookups`, `fetches`, and `replay_latency` in us) against the latest `report rates`, and every drop counter at zero |
 | `mdio BUS read PHY REG [expect V]`, `mdio BUS write PHY REG V`, `mdio interrupt`, `mdio link P up/down` | MDIO accesses through the registers, checked at the bus models; a PHY interrupt; a PHY's link bit |
