@@ -20,9 +20,9 @@ public:
     int resend_timeout_blocks = 600;
     int align_period = 1024;
     int locked_train_blocks = 16;     // TRAIN blocks with rx_locked sent before LINK_INIT
-    // Host: the upstream number to announce and hold to at the next link-up.
-    // Without one, a host that has no expectation (after a reboot) waits for
-    // the adapter's LINK_INIT and announces the adapter's own next number.
+    // Host: the upstream number to announce at the next link-up. Without one,
+    // a host answering a cold LINK_INIT, or waiting for it after a reboot,
+    // announces the adapter's own next number.
     int expect_up = -1;
 
     // block layer
