@@ -244,7 +244,8 @@ module link_rx #(
             // on the LINK_INIT's CRC beat, ready for the next message's header.
             C_INIT: begin
                 if ((init_captured || init_arrived) && ctl_init_sent) begin
-                    control_timer <= 15'd0;
+                    control_timer   <= 15'd0;
+                    ctl_host_up_seq <= init_up_seq;
                     if (init_cold) begin
                         boot_known        <= 1'b1;
                         known_boot        <= init_boot;
@@ -254,7 +255,6 @@ module link_rx #(
                         control           <= C_RESTART;
                     end else begin
                         ctl_warm          <= 1'b1;
-                        ctl_host_up_seq   <= init_up_seq;
                         link_warm_restart <= 1'b1;
                         control           <= C_UP;
                     end

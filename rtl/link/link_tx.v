@@ -488,8 +488,8 @@ module link_tx #(
     reg         walker_skip;
 
     // table read port: the sender first, the walker when it is free
-    wire fsm_table_read = (state == S_RESEND_LOOKUP) ||
-                          ((state == S_COLD_READ) && (cold_seq != next_seq));
+    wire cold_done      = (state == S_COLD_READ) && (cold_seq == next_seq);
+    wire fsm_table_read = (state == S_RESEND_LOOKUP) || ((state == S_COLD_READ) && !cold_done);
 
     // selection
     // A class H header is judged a cycle after it appears, since the fit test is
@@ -774,12 +774,16 @@ module link_tx #(
                 end
             end
 
-            // cold restart: report every delivery and write-back still held, then drop the lot
+            // cold restart: report every delivery and write-back still held, drop the lot
+            // and go on from the number the host expects. link_rx holds ctl_host_up_seq
+            // until its next LINK_INIT decision, and that waits for the walk to end.
             S_COLD_READ: begin
-                if (cold_seq == next_seq)
-                    state <= S_SELECT;
-                else
+                if (cold_done) begin
+                    next_seq <= ctl_host_up_seq;
+                    state    <= S_SELECT;
+                end else begin
                     state <= S_COLD_ENTRY;
+                end
             end
 
             // the entry is only captured here, since the table's output arrives late in the cycle
@@ -922,8 +926,8 @@ module link_tx #(
             walker_state <= W_IDLE;
             freed_seq    <= 12'hFFF;
             tail_addr    <= 12'd0;
-        end else if (state == S_COLD_READ && cold_seq == next_seq) begin
-            freed_seq <= next_seq - 1'b1;
+        end else if (cold_done) begin
+            freed_seq <= ctl_host_up_seq - 1'b1;
             tail_addr <= write_addr;
         end else begin
             case (walker_state)
@@ -952,7 +956,7 @@ module link_tx #(
     // The messages held at a core reset end before stale_end, and the walker frees
     // them in order, so the mark is dropped once it reaches stale_end.
     always @(posedge clk_core) begin
-        if (rst_sender_cold || (state == S_COLD_READ && cold_seq == next_seq)) begin
+        if (rst_sender_cold || cold_done) begin
             stale_live <= 1'b0;
         end else if (core_settling) begin
             stale_live <= 1'b1;
@@ -1035,9 +1039,9 @@ module link_tx #(
                                        - (nak_pop ? 5'd1 : 5'd0);
             end
 
-            if (state == S_COLD_READ && cold_seq == next_seq) begin
+            if (cold_done) begin
                 cold_pending <= 1'b0;
-                acked_seq    <= next_seq - 1'b1;
+                acked_seq    <= ctl_host_up_seq - 1'b1;
                 epoch        <= epoch + 1'b1;
             end
 

@@ -168,6 +168,9 @@ struct Host {
     long down_beats_sent = 0;
     std::vector<Beats> delivered;                // upstream messages in sequence order
     std::vector<std::pair<unsigned, Beats>> arrivals;   // sequenced messages as they arrive
+    std::vector<unsigned> up_seqs;               // numbers of every good sequenced message taken in UP
+    long init_mark = 0;                          // up_seqs entries before the adapter's last LINK_INIT
+    unsigned announced_up = 0;                   // number expected in the host's last LINK_INIT
     long nak_mark = -1;                          // arrivals when the first NAK was sent
     long in_flight_beats = 0, max_in_flight = 0; // received but not yet acknowledged
     std::deque<std::pair<unsigned, long>> in_flight;
@@ -187,7 +190,7 @@ struct Host {
         wire_beats.clear();
         in_flight.clear();
         in_flight_beats = 0;
-        up_expected = 0;   // replaced by the adapter's LINK_INIT
+        up_expected = 0;
         dn_next = (dn_next + 100) & 0xFFF;
     }
 
@@ -205,6 +208,7 @@ struct Host {
         m.push_back((14ull << 60) | ((u64)boot << 16));
         for (int q = 0; q < 8; q++) m.push_back(((u64)(100 + q) << 32) | (u64)(1000 * q));
         m.push_back((u64)(dn_next & 0xFFF) | ((u64)(up_expected & 0xFFF) << 12));
+        announced_up = up_expected & 0xFFF;
         return with_crc(m);
     }
     void send_ack(bool nak, unsigned seq) {
@@ -418,15 +422,17 @@ struct Host {
             peer_boot = (body[0] >> 16) & 0xFFFFFFFF;
             peer_next_up = body[1] & 0xFFF;
             peer_expect_down = (body[1] >> 12) & 0xFFF;
+            init_mark = (long)up_seqs.size();
             if (peer_boot == boot) {
                 // warm: resend downstream from what the adapter expects
                 while (!unacked.empty() && unacked.front().first != peer_expect_down) unacked.pop_front();
                 resend_index = 0;
             } else {
-                // cold: the adapter starts afresh at its announced sequence numbers
+                // Cold: the adapter starts from the number the host expects. A host
+                // that has not sent its LINK_INIT yet takes up the adapter's number.
                 unacked.clear();
                 resend_index = 0;
-                up_expected = peer_next_up;
+                if (!init_sent) up_expected = peer_next_up;
                 acked_sent = (up_expected - 1) & 0xFFF;
                 reorder.clear();
                 naked.clear();
@@ -448,6 +454,7 @@ struct Host {
             return;
         }
         if (state != UP) return;
+        up_seqs.push_back(seq);
         beats_since_ack += m.size();
         unsigned offset = (seq - up_expected) & 0xFFF;
         if (offset >= 2048 || reorder.count(seq)) {
@@ -1144,6 +1151,7 @@ int main(int argc, char** argv) {
         host.init_after_peer = true;
         for (int i = 0; i < 12; i++) add_down_message();
     }
+    if (scenario == "cold_number") host.up_expected = 1907;
     double up_us = wait_up(1000);
     printf("  first link-up after %.1f us\n", up_us);
     CHECK(up_us > 0 && up_us < 1000, "link did not come up within 1 ms of training");
@@ -1272,6 +1280,43 @@ int main(int argc, char** argv) {
         printf("  %zu messages queued at the cold link-up, %ld deliveries of them dropped at the input\n", queued,
                discards_up);
         CHECK(discards_up > 0, "no delivery committed before the restart was dropped after it");
+        check_upstream(true);
+        check_downstream(true);
+    } else if (scenario == "cold_number") {
+        // After the board reset the host expects 1907. After its reboot it expects
+        // 600, with messages unacknowledged and the adapter standing elsewhere.
+        traffic(40, 40, 40, 20);
+        wait_drained(400);
+        int first = host.up_seqs.empty() ? -1 : (int)host.up_seqs[0];
+        printf("  cold_number: first upstream number after the board reset %d\n", first);
+        CHECK(first == 1907, "first upstream number after the board reset is %d, 1907 expected", first);
+        CHECK(link_drops == 0, "link dropped %ld times after the board reset", link_drops);
+        host.hold_acks = true;
+        traffic(20, 60, 40, 20);
+        host.reboot();
+        host.up_expected = 600;
+        while (top->link_up) step();
+        CHECK(wait_up(1000) > 0, "link did not return after the host reboot");
+        CHECK(host.peer_next_up != 600, "adapter already stood at the host's number");
+        long mark = host.init_mark;
+        host.hold_acks = false;
+        traffic(20, 40, 40, 20);
+        first = (long)host.up_seqs.size() > mark ? (int)host.up_seqs[mark] : -1;
+        CHECK(first == 600, "first upstream number after the reboot is %d, 600 expected", first);
+
+        // a NAK and its resend in the new range
+        int resends_before = resends;
+        host.corrupt_next_up = 1;
+        traffic(40, 40, 40, 20);
+        wait_drained(400);
+        printf("  cold_number: adapter stood at %u, first upstream number after the reboot %d, resends %d\n",
+               host.peer_next_up, first, resends - resends_before);
+        CHECK(host.crc_errors == 1 && resends - resends_before == 1, "%d damaged messages, %d resends",
+              host.crc_errors, resends - resends_before);
+        CHECK(host.duplicates == 0, "host received %d messages outside its window", host.duplicates);
+        CHECK(link_drops == 1 && warm_pulses == 0 && cold_pulses == 2, "link dropped %ld times, warm %d cold %d",
+              link_drops, warm_pulses, cold_pulses);
+        CHECK(!ticket_discarded.empty(), "no delivery was discarded by the cold restart");
         check_upstream(true);
         check_downstream(true);
     } else if (scenario == "cut") {
