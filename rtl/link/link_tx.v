@@ -354,8 +354,11 @@ module link_tx #(
     reg  [2:0]  timeout_count;
     reg         cold_pending;
 
+    // ctl_warm is asserted in the first clock of UP, a clock before the sweep is
+    // loaded from it, so no resend or fresh message may start in that clock.
+    wire link_ok        = tx_active && ctl_up && !ctl_warm;
     wire resend_pending = (nak_count != 5'd0);
-    wire fresh_allowed  = ctl_up && tx_active && !sweep_active && !cold_pending && !rst_sender;
+    wire fresh_allowed  = link_ok && !sweep_active && !cold_pending && !rst_sender;
     wire fresh_blocked  = fresh_allowed && ((hi_seen && !hi_fit) || (!hi_valid && lo_seen && !lo_fit));
 
     // ------------------------------------------------------------------
@@ -497,7 +500,6 @@ module link_tx #(
     // its place, so both wait while anything is offered at up_hi.
     wire sel_init   = tx_active && ctl_init_request && !ctl_init_sent;
     wire sel_ack    = tx_active && ctl_init_sent && ack_request_valid;
-    wire link_ok    = tx_active && ctl_up;
     wire sel_sweep  = link_ok && sweep_active;
     wire sel_resend_first = link_ok && resend_pending && fresh_blocked;
     wire sel_hi     = fresh_allowed && hi_fit;
@@ -1074,7 +1076,8 @@ module link_tx #(
     // the sender may still be finishing a fresh message into the replay buffer
     assign ctl_tx_idle      = fifo_empty && !data_mode_core && !emit_valid && !late_valid && !fifo_wr &&
                               !(state >= S_RESEND_LOOKUP && state <= S_INIT_CRC);
-    assign ctl_restart_busy = cold_pending;
+    // the cold pulse covers the clock before cold_pending is set
+    assign ctl_restart_busy = cold_pending || ctl_cold;
 
     // ticket epochs start at zero
     integer k;

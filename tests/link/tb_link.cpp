@@ -1282,6 +1282,45 @@ int main(int argc, char** argv) {
         CHECK(discards_up > 0, "no delivery committed before the restart was dropped after it");
         check_upstream(true);
         check_downstream(true);
+    } else if (scenario == "warm_order") {
+        // The host leaves while an upstream message is on its way, so it expects a
+        // number below the adapter's next one. A class H delivery waits through the
+        // restart, and the unacknowledged messages must still go out ahead of it.
+        traffic(40, 40, 40, 20);
+        u64 t0 = time_ps;
+        while (!host.open && time_ps - t0 < 100000000ull) {
+            step();
+            if (hi.queue.size() < 2) add_hi_delivery(400);
+        }
+        CHECK(host.open, "no upstream message on its way when the host left");
+        host.go_train();
+        while (top->link_up) {
+            step();
+            if (hi.queue.size() < 2) add_hi_delivery(400);
+        }
+        if (hi.queue.empty()) add_hi_delivery(400);
+        CHECK(wait_up(1000) > 0, "link did not return");
+        unsigned expected = host.announced_up, adapter_next = host.peer_next_up;
+        unsigned span = (adapter_next - expected) & 0xFFF;
+        long mark = host.init_mark;
+        traffic(40, 40, 40, 20);
+        wait_drained(400);
+        long resends_late = 0;
+        bool fresh_seen = false;
+        for (long i = mark; i < (long)host.up_seqs.size(); i++) {
+            if (((host.up_seqs[i] - expected) & 0xFFF) >= span) fresh_seen = true;
+            else if (fresh_seen) resends_late++;
+        }
+        int first = (long)host.up_seqs.size() > mark ? (int)host.up_seqs[mark] : -1;
+        printf("  warm_order: host expects %u, adapter next %u, first number after the LINK_INIT %d\n", expected,
+               adapter_next, first);
+        CHECK(span > 0 && span < 2048, "nothing to resend at the warm restart");
+        CHECK(first == (int)expected, "first upstream number after the warm LINK_INIT is %d, %u expected", first,
+              expected);
+        CHECK(resends_late == 0, "%ld unacknowledged messages went out after a fresh one", resends_late);
+        CHECK(warm_pulses == 1 && cold_pulses == 1, "warm %d cold %d", warm_pulses, cold_pulses);
+        check_upstream(false);
+        check_downstream(false);
     } else if (scenario == "cold_number") {
         // After the board reset the host expects 1907. After its reboot it expects
         // 600, with messages unacknowledged and the adapter standing elsewhere.
