@@ -175,8 +175,15 @@ module link_tx #(
     wire train_request_tx, rx_locked_tx;
     wire framer_data_mode, framer_heartbeat;
 
+    // link_rx decodes ctl_train from its state, which can glitch on a change of
+    // two bits, so it is registered before it is synchronized. The core-side
+    // users below keep the undelayed ctl_train.
+    reg train_core;
+    always @(posedge clk_core)
+        train_core <= ctl_train;
+
     link_sync #(.WIDTH(2)) to_framer (
-        .clk(clk_link_tx), .async_in({ctl_train, rx_locked}),
+        .clk(clk_link_tx), .async_in({train_core, rx_locked}),
         .sync_out({train_request_tx, rx_locked_tx}));
 
     link_tx_framer framer (

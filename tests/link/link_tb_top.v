@@ -130,6 +130,7 @@ module link_tb_top (
         .ack_request_seq(ack_request_seq), .ack_request_taken(ack_request_taken),
         .stat_message_error(stat_message_error), .stat_nak_sent(stat_nak_sent), .stat_link_down(stat_link_down));
 
+`ifndef SYNTHESIS
     // The downstream crossing FIFO has no back-pressure and the upstream one is
     // written only with room, so a write into either while it is full is an error.
     always @(posedge clk_link_rx)
@@ -142,5 +143,6 @@ module link_tb_top (
             $display("FAIL upstream crossing FIFO written while full");
             $fatal;
         end
+`endif
 endmodule
 `default_nettype wire

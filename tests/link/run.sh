@@ -70,6 +70,20 @@ else
     echo "window: build FAIL"; fail=$((fail + 1))
 fi
 
+# synchronizer inputs of link_tx and link_rx joined as in the core
+rm -f "$out/sync_inputs.json" "$out/sync_inputs.out"
+if yosys -q -l "$out/sync_inputs.log" -p "read_verilog $root/tests/link/link_tb_top.v $rtl/*.v \
+            $root/rtl/io/reset_fanout.v; hierarchy -top link_tb_top; proc; flatten; opt_clean; \
+            write_json $out/sync_inputs.json" > /dev/null 2>&1 \
+        && python3 "$root/tests/link/sync_inputs.py" "$out/sync_inputs.json" > "$out/sync_inputs.out" 2>&1 \
+        && tail -1 "$out/sync_inputs.out" | grep -q "^sync_inputs: PASS$"; then
+    pass=$((pass + 1))
+else
+    [ -f "$out/sync_inputs.out" ] || { tail -5 "$out/sync_inputs.log"; echo "sync_inputs: FAIL"; }
+    fail=$((fail + 1))
+fi
+[ -f "$out/sync_inputs.out" ] && cat "$out/sync_inputs.out"
+
 if [ "${1:-}" = "bad" ]; then
     scenarios="traffic writeback"
     mode=bad
