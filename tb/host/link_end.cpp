@@ -310,9 +310,9 @@ void LinkEnd::peer_init(const Message& m) {
     bool cold;
     if (role_ == HOST) {
         cold = peer_boot != boot_count;
-        int next_up = (int)(m.beats[1] & 0xFFF), expected_dn = (int)((m.beats[1] >> 12) & 0xFFF);
+        int expected_dn = (int)((m.beats[1] >> 12) & 0xFFF);
         if (cold) {
-            rx_expected_ = next_up;
+            // the adapter goes on from the number announced in our LINK_INIT
             reorder_.clear();
             nak_time_.clear();
             first_arrival_.clear();
@@ -330,6 +330,7 @@ void LinkEnd::peer_init(const Message& m) {
         int next_dn = (int)(m.beats[9] & 0xFFF), expected_up = (int)((m.beats[9] >> 12) & 0xFFF);
         if (cold) {
             rx_expected_ = next_dn;
+            tx_next_ = expected_up;
             discarded_on_cold += replay_.size();
             replay_.clear();
             resend_.clear();
