@@ -175,8 +175,15 @@ module link_tx #(
     wire train_request_tx, rx_locked_tx;
     wire framer_data_mode, framer_heartbeat;
 
+    // link_rx decodes ctl_train from its state, which can glitch on a change of
+    // two bits, so it is registered before it is synchronized. The core-side
+    // users below keep the undelayed ctl_train.
+    reg train_core;
+    always @(posedge clk_core)
+        train_core <= ctl_train;
+
     link_sync #(.WIDTH(2)) to_framer (
-        .clk(clk_link_tx), .async_in({ctl_train, rx_locked}),
+        .clk(clk_link_tx), .async_in({train_core, rx_locked}),
         .sync_out({train_request_tx, rx_locked_tx}));
 
     link_tx_framer framer (
@@ -354,8 +361,11 @@ module link_tx #(
     reg  [2:0]  timeout_count;
     reg         cold_pending;
 
+    // ctl_warm is asserted in the first clock of UP, a clock before the sweep is
+    // loaded from it, so no resend or fresh message may start in that clock.
+    wire link_ok        = tx_active && ctl_up && !ctl_warm;
     wire resend_pending = (nak_count != 5'd0);
-    wire fresh_allowed  = ctl_up && tx_active && !sweep_active && !cold_pending && !rst_sender;
+    wire fresh_allowed  = link_ok && !sweep_active && !cold_pending && !rst_sender;
     wire fresh_blocked  = fresh_allowed && ((hi_seen && !hi_fit) || (!hi_valid && lo_seen && !lo_fit));
 
     // ------------------------------------------------------------------
@@ -488,8 +498,8 @@ module link_tx #(
     reg         walker_skip;
 
     // table read port: the sender first, the walker when it is free
-    wire fsm_table_read = (state == S_RESEND_LOOKUP) ||
-                          ((state == S_COLD_READ) && (cold_seq != next_seq));
+    wire cold_done      = (state == S_COLD_READ) && (cold_seq == next_seq);
+    wire fsm_table_read = (state == S_RESEND_LOOKUP) || ((state == S_COLD_READ) && !cold_done);
 
     // selection
     // A class H header is judged a cycle after it appears, since the fit test is
@@ -497,7 +507,6 @@ module link_tx #(
     // its place, so both wait while anything is offered at up_hi.
     wire sel_init   = tx_active && ctl_init_request && !ctl_init_sent;
     wire sel_ack    = tx_active && ctl_init_sent && ack_request_valid;
-    wire link_ok    = tx_active && ctl_up;
     wire sel_sweep  = link_ok && sweep_active;
     wire sel_resend_first = link_ok && resend_pending && fresh_blocked;
     wire sel_hi     = fresh_allowed && hi_fit;
@@ -774,12 +783,16 @@ module link_tx #(
                 end
             end
 
-            // cold restart: report every delivery and write-back still held, then drop the lot
+            // cold restart: report every delivery and write-back still held, drop the lot
+            // and go on from the number the host expects. link_rx holds ctl_host_up_seq
+            // until its next LINK_INIT decision, and that waits for the walk to end.
             S_COLD_READ: begin
-                if (cold_seq == next_seq)
-                    state <= S_SELECT;
-                else
+                if (cold_done) begin
+                    next_seq <= ctl_host_up_seq;
+                    state    <= S_SELECT;
+                end else begin
                     state <= S_COLD_ENTRY;
+                end
             end
 
             // the entry is only captured here, since the table's output arrives late in the cycle
@@ -922,8 +935,8 @@ module link_tx #(
             walker_state <= W_IDLE;
             freed_seq    <= 12'hFFF;
             tail_addr    <= 12'd0;
-        end else if (state == S_COLD_READ && cold_seq == next_seq) begin
-            freed_seq <= next_seq - 1'b1;
+        end else if (cold_done) begin
+            freed_seq <= ctl_host_up_seq - 1'b1;
             tail_addr <= write_addr;
         end else begin
             case (walker_state)
@@ -952,7 +965,7 @@ module link_tx #(
     // The messages held at a core reset end before stale_end, and the walker frees
     // them in order, so the mark is dropped once it reaches stale_end.
     always @(posedge clk_core) begin
-        if (rst_sender_cold || (state == S_COLD_READ && cold_seq == next_seq)) begin
+        if (rst_sender_cold || cold_done) begin
             stale_live <= 1'b0;
         end else if (core_settling) begin
             stale_live <= 1'b1;
@@ -1035,9 +1048,9 @@ module link_tx #(
                                        - (nak_pop ? 5'd1 : 5'd0);
             end
 
-            if (state == S_COLD_READ && cold_seq == next_seq) begin
+            if (cold_done) begin
                 cold_pending <= 1'b0;
-                acked_seq    <= next_seq - 1'b1;
+                acked_seq    <= ctl_host_up_seq - 1'b1;
                 epoch        <= epoch + 1'b1;
             end
 
@@ -1070,7 +1083,8 @@ module link_tx #(
     // the sender may still be finishing a fresh message into the replay buffer
     assign ctl_tx_idle      = fifo_empty && !data_mode_core && !emit_valid && !late_valid && !fifo_wr &&
                               !(state >= S_RESEND_LOOKUP && state <= S_INIT_CRC);
-    assign ctl_restart_busy = cold_pending;
+    // the cold pulse covers the clock before cold_pending is set
+    assign ctl_restart_busy = cold_pending || ctl_cold;
 
     // ticket epochs start at zero
     integer k;
