@@ -34,6 +34,14 @@ for check in flow/check_constraints.py flow/check_flow.py; do
     else result fail "$check"; tail -20 "$log/$(basename "$check").out"; fi
 done
 
+# Synchronizer inputs in the elaborated design, where a decoded state still
+# shows even if synthesis later re-encodes the state machine
+if flow/check_crossings.py --elaborate "$BUILD/crossings" > "$log/crossings.out" 2>&1; then
+    result pass "synchronizer inputs, elaborated ($(tail -1 "$log/crossings.out"))"
+else
+    result fail "synchronizer inputs, elaborated"; grep -E '^FAIL' "$log/crossings.out" | head -20
+fi
+
 # Unit testbenches and the top-level testbench side by side. Each script
 # ends with "<name>: N passed, N failed"; a script that ends otherwise failed.
 (timeout 1800 tests/top/run.sh > "$log/top.out" 2>&1; echo $? > "$log/top.rc") &
@@ -83,6 +91,12 @@ if [ "$(cat "$log/synth.rc" 2>/dev/null)" = 0 ]; then
     grep -A12 'Device utilisation' "$BUILD/pack/nextpnr-pack.log" | sed 's/^Info: */  /' | head -14
 else
     result fail "synthesis and packing"; tail -20 "$log/synth.out"; tail -20 "$log/pack.out" 2>/dev/null
+fi
+
+if flow/check_crossings.py "$BUILD/synth/huningue_toe.json" > "$log/crossings_netlist.out" 2>&1; then
+    result pass "synchronizer inputs, netlist ($(tail -1 "$log/crossings_netlist.out"))"
+else
+    result fail "synchronizer inputs, netlist"; grep -E '^FAIL' "$log/crossings_netlist.out" | head -20
 fi
 
 echo "$passed passed, $failed failed"

@@ -46,8 +46,8 @@ module clock_monitor #(
         end
 
     // Reference domain
-    reg [15:0] gray_meta;
-    reg [15:0] gray_sync;
+    (* async_reg = "true" *) reg [15:0] gray_meta;
+    (* async_reg = "true" *) reg [15:0] gray_sync;
     reg [15:0] count_at_window;
     reg [15:0] window_count;
     reg good_previous;

@@ -24,7 +24,7 @@ module gearing_sync #(
     localparam [1:0] RUN = 2'd3;
     localparam [4:0] HOLD_LAST = HOLD_CYCLES - 1;
 
-    reg [1:0] stable_sync;
+    (* async_reg = "true" *) reg [1:0] stable_sync;
     reg [1:0] state;
     reg [4:0] count;
 

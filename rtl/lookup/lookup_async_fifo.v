@@ -27,8 +27,8 @@ module lookup_async_fifo #(
     // reaches a synchronizer that is in use.
     reg [ADDR_W:0] w_bin, w_gray;
     reg [ADDR_W:0] r_bin, r_gray;
-    reg [ADDR_W:0] r_gray_w1, r_gray_w2;
-    reg [ADDR_W:0] w_gray_r1, w_gray_r2;
+    (* async_reg = "true" *) reg [ADDR_W:0] r_gray_w1, r_gray_w2;
+    (* async_reg = "true" *) reg [ADDR_W:0] w_gray_r1, w_gray_r2;
 
     wire [ADDR_W:0] w_bin_next = w_bin + 1'b1;
     wire [ADDR_W:0] r_bin_next = r_bin + 1'b1;

@@ -53,7 +53,8 @@ module sram_ctrl #(
 
     reg [1:0] link_state;
     reg [1:0] release_count;
-    reg       hold_c1, hold_c2, release_c1, release_c2;
+    reg       request_c;
+    (* async_reg = "true" *) reg hold_c1, hold_c2, release_c1, release_c2;
     reg       hold_s, need_s, release_s;
 
     always @(posedge clk_core) begin
@@ -67,14 +68,17 @@ module sram_ctrl #(
         link_abort <= 1'b0;
         if (rst_core) begin
             link_state    <= LINK_REQUEST;
+            request_c     <= 1'b1;
             release_count <= 2'd0;
         end else begin
             case (link_state)
                 LINK_REQUEST:
                     if (release_c2) begin
                         release_count <= release_count + 1'b1;
-                        if (release_count == 2'd3)
+                        if (release_count == 2'd3) begin
                             link_state <= LINK_WAIT;
+                            request_c  <= 1'b0;
+                        end
                     end else begin
                         release_count <= 2'd0;
                     end
@@ -84,6 +88,7 @@ module sram_ctrl #(
                 default:
                     if (hold_c2) begin
                         link_state    <= LINK_REQUEST;
+                        request_c     <= 1'b1;
                         release_count <= 2'd0;
                         link_abort    <= 1'b1;
                     end
@@ -91,12 +96,14 @@ module sram_ctrl #(
         end
     end
 
-    wire request_c = (link_state == LINK_REQUEST);
+    // request_c is its own register, equal to (link_state == LINK_REQUEST)
+    // in every cycle, because a decode of the state could glitch into the
+    // clk_sram synchronizer below.
     wire clear_c   = (link_state != LINK_UP) && hold_c2;
     assign link_up = (link_state == LINK_UP);
 
     // SRAM side of the handshake
-    reg request_s1, request_s2;
+    (* async_reg = "true" *) reg request_s1, request_s2;
 
     always @(posedge clk_sram) begin
         request_s1 <= request_c;

@@ -56,7 +56,7 @@ module mdio_poll #(
             reg [1:0]  sweep_left;
             reg [15:0] shift;
             reg        answered;
-            reg [1:0]  in_sync;
+            (* async_reg = "true" *) reg [1:0] in_sync;
             reg        poll_done;       // a poll has finished
             reg        status_link;
             reg [15:0] last_read;

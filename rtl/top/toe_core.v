@@ -1191,7 +1191,7 @@ module toe_core #(
 
 
     // PHY management and status: a PHY interrupt starts a poll of every PHY
-    reg  [2:0] interrupt_sync;
+    (* async_reg = "true" *) reg [2:0] interrupt_sync;
     wire       interrupt_edge = interrupt_sync[2] & ~interrupt_sync[1];
 
     wire rst_management;
@@ -1223,6 +1223,17 @@ module toe_core #(
 
     assign phy_interrupt = ~interrupt_sync[2];
 
+    wire [3:0] clock_ok_core;
+
+    port_sync #(
+        .WIDTH(4)
+    ) clock_ok_sync (
+        .clk(clk_core),
+        .rst(rst_status),
+        .in(rx_clock_ok),
+        .out(clock_ok_core)
+    );
+
     reg [3:0] led_state;
 
     always @(posedge clk_core)
@@ -1231,7 +1242,7 @@ module toe_core #(
             led_state <= 4'd0;
         end else begin
             interrupt_sync <= {interrupt_sync[1:0], phy_int_n};
-            led_state <= phy_link & rx_clock_ok;
+            led_state <= phy_link & clock_ok_core;
         end
 
     assign phy_reset_n = ~rst_core_cold;
