@@ -268,7 +268,8 @@ SRAM capture to sram125                in phase, one cycle                      
 sram125 to SRAM DQ registers           in phase, one cycle                                sram_io
 rx n to core                           asynchronous receive and descriptor FIFOs          MAC
 core to tx125                          asynchronous transmit and ACK FIFOs                MAC
-core to sram125 and back               asynchronous command and result FIFOs              SRAM controller
+core to sram125 and back               asynchronous command and result FIFOs, and the     SRAM controller
+                                       handshake that holds them across a reset
 core to link_tx, link_rx to core       asynchronous FIFOs                                 link framing
 rx n, link_rx to ref                   Gray-coded edge count, two-register synchronizer   clock_monitor
 ref to every domain                    register into an asynchronous reset input          toe_resets
@@ -276,9 +277,108 @@ core to every domain                   stretched request into an asynchronous re
 PLL lock to every domain               asynchronous reset input; two registers into ref   toe_resets, gearing_sync
 ref to ECLKSYNCB, CLKDIVF, gearing     STOP and RST, asynchronous by design               gearing_sync
 gearing ready (ref) to link domains    asynchronous reset input                           toe_resets
-phy_int_n, mdio to core                two-register synchronizer                          register block
+rx clock monitors (ref) to core        two-register synchronizer, for the LEDs            toe_core
+phy_int_n, mdio to core                two-register synchronizer                          toe_core, mdio_poll
 =====================================  =================================================  ========================
 
+Synchronizer inputs
+~~~~~~~~~~~~~~~~~~~
+
+A synchronizer takes its input straight from a register of the source
+domain, a pin or a PLL lock, never from logic. A LUT whose inputs change
+together can glitch, and an edge of the sampling clock inside the glitch
+takes a value that the source never held. Simulation cannot show this, and
+whether it happens changes from one build to the next. For example, the SRAM
+controller's hold request is its own register, set and cleared together with
+the state that it stands for, rather than a compare of the two state bits.
+A Gray pointer or count is likewise registered after its increment, and a
+value that the sampling domain must see, such as a reset request, is
+registered in its own domain first.
+
+Both stages of every synchronizer carry ``(* async_reg = "true" *)``, and
+Yosys keeps the attribute on their nets through synthesis. The causes of an
+asynchronous reset input may be joined by an OR, since an OR of
+glitch-free causes cannot pulse high while every cause is low.
+
+``flow/check_crossings.py`` reads a flattened Yosys netlist and fails if:
+
+- the first stage of a synchronizer is fed by anything but a flop of another
+  clock, a pin, a PLL lock or a constant (a LUT, a carry, a memory, or a flop
+  of the sampling clock);
+- a flop takes a flop of another clock, through logic or not, without being
+  a marked stage (the sram125 and capture-clock pair excepted, see below);
+- an asynchronous set or reset is fed by anything but an OR of flops, PLL
+  locks and pins;
+- it finds no marked stage or no asynchronous reset, or cannot read the
+  netlist.
+
+A synchronous reset in front of a first stage is looked through, because
+synthesis moves it onto the flop's LSR pin. CI runs the check on the
+elaborated design, where a decoded state still shows even if synthesis
+re-encodes the state machine afterwards, and on the netlist of
+``flow/synth.sh``. In the netlist the reset check can only see that the
+causes are joined by LUTs, not that each LUT is an OR.
+
+Routed delay of the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The constraint file blocks reset and asynchronous paths (BLOCK RESETPATHS,
-BLOCK ASYNCPATHS). nextpnr reports the routed delay of every cross-domain
-path without judging it, and the place and route record keeps those figures.
+BLOCK ASYNCPATHS), and nextpnr relates no two clocks, not even two outputs
+of PLL_UL. It does report the worst routed path of every pair of clocks, as
+a "Max delay A -> B" line in the log and as a critical path with every cell
+and net in ``report.json``. ``flow/check_timing.py`` reads both, requires
+them to agree, and judges the worst path of each pair against the pair's
+bound. It prints a table of every pair with its figure, bound and worst path
+for the place and route record.
+
+nextpnr's figure is the data path alone: clock to output, routing, logic and
+setup, with every clock edge taken at time zero. The bounds therefore take
+off the uncertainty between two clock networks, which the SRAM budget puts
+at 0.2 ns of skew between primary networks and 0.1 ns of PLL output jitter,
+0.3 ns in all.
+
+The SRAM pair is synchronous. The write data and drive enable leave sram125
+registers and are taken by the capture clock one period later, and the
+captured word reaches the controller one period after the capture edge. Each
+path must fit in 8.0 - 0.3 = 7.70 ns.
+
+Every other pair between two fabric clocks carries Gray pointers and counts,
+level synchronizers, the FIFO words behind the pointers and reset causes. A
+Gray word changes one bit per source edge, and the sampled word is one of two
+neighbouring values only if no bit takes longer than the time between two
+changes. We bound it by the faster clock's period, so the sampled value is
+also never more than one sampling cycle behind, which is what the two-stage
+full and empty margins of the FIFOs assume. The bound is that period less
+0.3 ns. Only the worst path of a pair is reported, so everything on the pair
+is held to the same bound. For example, core to rx0 carries the arrival
+stamp, the release pointer and the reset requests, and its worst path must be
+within 8.0 - 0.3 = 7.70 ns. link_rx to link_tx gets 6.67 - 0.3 = 6.37 ns,
+and ref to core 11.11 - 0.3 = 10.81 ns.
+
+A pin into a synchronizer or a reset input (``<async>`` in nextpnr) is held
+to the capturing clock's period less 0.3 ns. Paths from registers to output
+pins are not crossings. They are covered by the I/O budgets and are listed
+in the table without a bound.
+
+=============================================  ======  ==========
+Pair (launch to capture)                       Kind    Bound (ns)
+=============================================  ======  ==========
+sram125 to capture, capture to sram125         cycle   7.70
+core to and from rx n, tx125, sram125          Gray    7.70
+ref to rx n, tx125, sram125; rx n to ref       Gray    7.70
+core to and from link_tx and link_rx           Gray    6.37
+ref to link_tx and link_rx, link_rx to ref     Gray    6.37
+link_rx to link_tx                             Gray    6.37
+ref to core                                    Gray    10.81
+pin to core                                    pin     10.81
+pin to ref                                     pin     39.70
+core, ref, link_rx to pins                     output  none
+=============================================  ======  ==========
+
+The judge fails a run if a pair is over its bound, if the run has a pair
+that the table lacks, if the table has a pair that the run lacks, if a
+"Max delay" line does not parse, or if the log and ``report.json`` disagree.
+It also judges every clock's own Fmax, the capture clock's included. The
+capture clock has no path that starts and ends on it, which nextpnr states
+with a "has no interior paths" line, and the judge accepts that line in
+place of a figure.

@@ -1878,12 +1878,20 @@ Clock-domain crossings
    * - Resets and clock monitors
      - ref to every domain
      - reset synchronizers, monitored clocks counted against ref
+   * - Clock monitor status
+     - ref to core
+     - level synchronizer, for the LEDs
    * - Gearing
      - ECLK to SCLK
      - synchronous inside the I/O cells (CLKDIVF)
 
-*The clock and reset plan* gives the synchronizer circuits and bounds the
-routed delay of each crossing.
+Every synchronizer takes its input from a register of the source domain, a
+pin or a PLL lock, never from logic, and a structural check of the elaborated
+design and of the synthesized netlist fails the build otherwise. The worst
+routed path of every pair of clocks is held to a bound, and the place and
+route judge fails a run on a pair over its bound or on a pair missing from
+the list. *The clock and reset plan* gives the synchronizer circuits, the
+checks, the list of pairs and the derivation of each bound.
 
 
 Budgets

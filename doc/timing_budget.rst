@@ -231,7 +231,8 @@ routed (nextpnr, with the fanout of 36 to the enables), which leaves
 8 - 4.17 - 0.3 = 3.53 ns. The capture edge that comes with the launching
 edge cannot take the new word, because it changes a clock-to-output and a
 route (over 0.5 ns) after that edge, against 0.2 ns of skew between the
-networks. nextpnr reports this crossing without checking it.
+networks. nextpnr reports this crossing without checking it, and
+``flow/check_timing.py`` holds it to 7.70 ns (the clock and reset plan).
 
 SRAM read capture
 -----------------

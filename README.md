@@ -39,7 +39,7 @@ design with Yosys and packs it for the device with nextpnr, and ends with
 | `make test` | the CI checks above |
 | `make lint` | Verilator lint and Icarus elaboration of the whole design |
 | `make synth` | Yosys `synth_ecp5` of the whole design, redone only when a source's content changes; fails on any multiplier block or latch |
-| `make pnr` | nextpnr-ecp5 on four seeds side by side, each judged by `flow/check_timing.py` against every clock |
+| `make pnr` | nextpnr-ecp5 on four seeds side by side, each judged by `flow/check_timing.py` against every clock and every crossing's bound |
 | `make model` | the Murphi models (Debian's rumur) |
 | `make rates` | the full-size rate runs of the top level in Verilator (tests/cases/long), two at a time; fails unless each meets its target |
 | `make coverage` | line coverage of rtl/ by the CI scenarios, against 90% |
