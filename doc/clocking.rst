@@ -372,7 +372,7 @@ link_rx to link_tx                             Gray    6.37
 ref to core                                    Gray    10.81
 pin to core                                    pin     10.81
 pin to ref                                     pin     39.70
-core, ref, link_rx to pins                     output  none
+core, ref to pins                              output  none
 =============================================  ======  ==========
 
 The judge fails a run if a pair is over its bound, if the run has a pair

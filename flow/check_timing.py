@@ -47,8 +47,7 @@ for domain in ("tx125", "sram125", "link_tx", "link_rx"):
     CROSSINGS.update({("core", domain): "gray", (domain, "core"): "gray", ("ref", domain): "gray"})
 CROSSINGS.update({("ref", "core"): "gray", ("link_rx", "ref"): "gray", ("link_rx", "link_tx"): "gray",
                   ("async", "core"): "pin", ("async", "ref"): "pin",
-                  ("core", "async"): "output", ("ref", "async"): "output",
-                  ("link_rx", "async"): "output"})
+                  ("core", "async"): "output", ("ref", "async"): "output"})
 
 
 def period(name):

@@ -28,11 +28,10 @@ module gearing_sync #(
     reg [1:0] state;
     reg [4:0] count;
 
+    // The synchronizer has no reset, so nothing stands in front of its first
+    // stage, not even where clock_stable is a constant.
     always @(posedge clk_ref)
-        if (rst_ref)
-            stable_sync <= 2'b00;
-        else
-            stable_sync <= {stable_sync[0], clock_stable};
+        stable_sync <= {stable_sync[0], clock_stable};
 
     always @(posedge clk_ref)
         if (rst_ref || !stable_sync[1] || restart) begin
