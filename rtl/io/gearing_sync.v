@@ -24,15 +24,14 @@ module gearing_sync #(
     localparam [1:0] RUN = 2'd3;
     localparam [4:0] HOLD_LAST = HOLD_CYCLES - 1;
 
-    reg [1:0] stable_sync;
+    (* async_reg = "true" *) reg [1:0] stable_sync;
     reg [1:0] state;
     reg [4:0] count;
 
+    // The synchronizer has no reset, so nothing stands in front of its first
+    // stage, not even where clock_stable is a constant.
     always @(posedge clk_ref)
-        if (rst_ref)
-            stable_sync <= 2'b00;
-        else
-            stable_sync <= {stable_sync[0], clock_stable};
+        stable_sync <= {stable_sync[0], clock_stable};
 
     always @(posedge clk_ref)
         if (rst_ref || !stable_sync[1] || restart) begin
