@@ -3,7 +3,8 @@
 // Executes the context unit's dispositions one record at a time, in order.
 // DELIVER streams a DELIVER message to the class-H link input, reading the
 // port FIFO through a byte aligner so that the payload starts at lane 0, PARK
-// copies the descriptor and payload into parking cells, and DISCARD does
+// copies the descriptor and the payload (the whole frame when disp_whole is
+// set, for a SYN or RST) into parking cells, and DISCARD does
 // nothing but release. Each record ends by releasing its port FIFO up to
 // desc_next. Replays and timeout releases from parking run in parallel in
 // replay_sender, so a slow class-L link never holds up a hit.
@@ -27,7 +28,7 @@ module frame_mover (
     input  wire          disp_conn_valid,
     input  wire [9:0]    disp_ticket,
     input  wire [2:0]    disp_kind,
-    /* verilator lint_off UNUSEDSIGNAL */ input  wire [6:0]    disp_cells, /* verilator lint_on UNUSEDSIGNAL */ // implied by the payload length
+    /* verilator lint_off UNUSEDSIGNAL */ input  wire [6:0]    disp_cells, /* verilator lint_on UNUSEDSIGNAL */ // implied by the parked length
 
     input  wire          park_cell_valid,
     output reg           park_cell_ready,
@@ -118,13 +119,15 @@ module frame_mover (
     wire [9:0]   in_addr    = disp_meta[265:256];
     wire [7:0]   in_offset  = in_desc[135:128];
     wire [10:0]  in_payload = in_desc[220:210];
+    wire [10:0]  in_length  = in_desc[231:221];
 
     // Byte range of the record in its frame
     wire         in_park  = (disp_action == ACTION_PARK);
-    wire [11:0]  in_start = in_park     ? {4'd0, in_offset} :
-                            disp_whole  ? 12'd0 :
+    wire [11:0]  in_start = disp_whole  ? 12'd0 :
+                            in_park     ? {4'd0, in_offset} :
                                           {4'd0, in_offset} + {1'b0, disp_trim};
-    wire [10:0]  in_len   = in_park ? in_payload : disp_len;
+    wire [10:0]  in_len   = !in_park   ? disp_len :
+                            disp_whole ? in_length : in_payload;
     /* verilator lint_off UNUSEDSIGNAL */ wire [11:0] in_span = {9'd0, in_start[2:0]} + {1'b0, in_len} + 12'd7; /* verilator lint_on UNUSEDSIGNAL */ // quotient only
     /* verilator lint_off UNUSEDSIGNAL */ wire [11:0] in_round = {1'b0, in_len} + 12'd7; /* verilator lint_on UNUSEDSIGNAL */ // quotient only
     wire [8:0]   in_words = (in_len == 11'd0) ? 9'd0 : in_span[11:3];

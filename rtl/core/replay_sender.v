@@ -4,7 +4,8 @@
 // messages of at most 256 payload bytes each. A cell walker pops the frame's
 // cells in chain order, reads the payload words it needs and frees every cell
 // once, after its last read or straight away when the trim skips it. The
-// frame's cell count follows from the parked payload length.
+// frame's cell count follows from the parked length, which is the payload or,
+// for a SYN or RST, the whole frame.
 module replay_sender (
     input  wire          clk,
     input  wire          rst,
@@ -47,6 +48,7 @@ module replay_sender (
 );
 
     localparam [10:0] SEGMENT_BYTES = 11'd256;
+    localparam [2:0]  KIND_SYN_RST  = 3'd3;
 
     reg busy;
     wire accept = !busy && rp_valid;
@@ -58,9 +60,14 @@ module replay_sender (
     assign note_port   = rp_desc[193:192];
 
     // Job parameters
-    wire [10:0] in_payload = rp_desc[220:210];
-    /* verilator lint_off UNUSEDSIGNAL */ wire [11:0] in_cells = {1'b0, in_payload} + 12'd95; /* verilator lint_on UNUSEDSIGNAL */ // quotient only
-    /* verilator lint_off UNUSEDSIGNAL */ wire [11:0] in_span = {9'd0, rp_trim[2:0]} + {1'b0, rp_len} + 12'd7; /* verilator lint_on UNUSEDSIGNAL */ // quotient only
+    // A SYN or RST was parked whole. Its replay (kind 3) sends the frame from
+    // byte 0, and a timeout release sends the payload from the payload offset.
+    wire        in_whole        = (rp_kind == KIND_SYN_RST);
+    wire        in_parked_whole = rp_desc[138] || rp_desc[137];
+    wire [10:0] in_parked = in_parked_whole ? rp_desc[231:221] : rp_desc[220:210];
+    wire [10:0] in_start  = (in_parked_whole && !in_whole) ? {3'd0, rp_desc[135:128]} : rp_trim;
+    /* verilator lint_off UNUSEDSIGNAL */ wire [11:0] in_cells = {1'b0, in_parked} + 12'd95; /* verilator lint_on UNUSEDSIGNAL */ // quotient only
+    /* verilator lint_off UNUSEDSIGNAL */ wire [11:0] in_span = {9'd0, in_start[2:0]} + {1'b0, rp_len} + 12'd7; /* verilator lint_on UNUSEDSIGNAL */ // quotient only
     /* verilator lint_off UNUSEDSIGNAL */ wire [11:0] in_round = {1'b0, rp_len} + 12'd7; /* verilator lint_on UNUSEDSIGNAL */ // quotient only
     wire [8:0]  in_words   = (rp_len == 11'd0) ? 9'd0 : in_span[11:3];
 
@@ -132,7 +139,7 @@ module replay_sender (
         .clk       (clk),
         .rst       (rst),
         .start     (accept),
-        .shift     (rp_trim[2:0]),
+        .shift     (in_start[2:0]),
         .words     (in_words),
         .beats     (in_round[11:3]),
         .tail      (rp_len[2:0]),
@@ -197,12 +204,12 @@ module replay_sender (
                 job_last       <= rp_last;
                 job_sequence   <= rp_desc[95:64] + {21'd0, rp_trim};
                 job_header     <= {4'd1, 8'd0, epoch, rp_queue, 2'b00, 11'd0, rp_conn_id,
-                                   rp_ticket, rp_kind, rp_desc[193:192], 1'b0};
+                                   rp_ticket, rp_kind, rp_desc[193:192], in_whole};
                 cells_total    <= in_cells[11:6];
                 chain_position <= 6'd0;
                 cell_valid     <= 1'b0;
                 next_cell_valid <= 1'b0;
-                read_word      <= 9'd4 + {1'b0, rp_trim[10:3]};
+                read_word      <= 9'd4 + {1'b0, in_start[10:3]};
                 read_left      <= in_words;
                 beat_step      <= 2'd0;
                 first_segment  <= 1'b1;

@@ -122,7 +122,7 @@ module ctx_pipeline (
 
     // replays: descriptors of items taken, records out
     input  wire          desc_push,
-    input  wire [116:0]  desc_data,
+    input  wire [135:0]  desc_data,
     output wire          commit_now,
     output wire          desc_pop,
     output wire          outcome_push,
@@ -133,7 +133,7 @@ module ctx_pipeline (
     output wire [4:0]    rp_count,
     output wire          rp_valid,
     input  wire          rp_ready,
-    output wire [177:0]  rp_record,
+    output wire [196:0]  rp_record,
 
     // ACK requests
     output wire          ack_req_valid,
@@ -726,7 +726,7 @@ module ctx_pipeline (
 
     // ------------------------------------------------------------------
     // Commit at the end of the pipeline
-    wire [116:0] desc_head;
+    wire [135:0] desc_head;
     reg          commit_deliver;
     reg  [2:0]   commit_queue;
     reg          commit_whole;
@@ -785,9 +785,8 @@ module ctx_pipeline (
                 commit_deliver = 1'b1;
                 commit_queue   = exc_queue;
                 commit_kind    = KIND_SYN_RST;
-                // a parked SYN or RST has only its payload left
-                commit_whole   = (p5_kind == PIPE_FRAME);
-                commit_len     = (p5_kind == PIPE_FRAME) ? p5_length : p5_payload;
+                commit_whole   = 1'b1;
+                commit_len     = p5_length;
             end else
                 commit_drop = 1'b1;
         end
@@ -851,13 +850,13 @@ module ctx_pipeline (
                                t5_ack_sequence, lw0[47:0], lw1[47:0], lw2[63:32], lw2[31:0], lw3[63:48], lw3[47:32],
                                lw1[55:48], lw1[63:56], commit_deliver ? commit_ticket + 10'd1 : commit_ticket};
 
-    wire [177:0] replay_record = {commit_queue, commit_kind, commit_trim, commit_len, p5_conn, commit_ticket,
+    wire [196:0] replay_record = {commit_queue, commit_kind, commit_trim, commit_len, p5_conn, commit_ticket,
                                   p5_entry, 1'b0, desc_head};
 
     reg          pipe_drop_pending;
     reg  [4:0]   pipe_drop_reason;
     reg  [1:0]   pipe_drop_port;
-    reg  [177:0] held_record;
+    reg  [196:0] held_record;
     always @(posedge clk) begin
         if (rst) begin
             take_valid          <= 1'b0;
@@ -913,7 +912,7 @@ module ctx_pipeline (
 
     // a replayed delivery is passed on once the next outcome of its entry is known
     reg          held_push;
-    reg  [177:0] held_push_record;
+    reg  [196:0] held_push_record;
     always @(*) begin
         held_push        = 1'b0;
         held_push_record = held_record;
@@ -921,7 +920,7 @@ module ctx_pipeline (
             held_push = 1'b1;
         else if (walk_end) begin
             held_push = 1'b1;
-            held_push_record[117] = 1'b1;
+            held_push_record[136] = 1'b1;
         end
     end
 
@@ -992,7 +991,7 @@ module ctx_pipeline (
     );
 
     // deeper than the commit check needs, so a walk's end always has room
-    ctx_fifo #(.WIDTH(178), .ADDR(4)) replay_fifo (
+    ctx_fifo #(.WIDTH(197), .ADDR(4)) replay_fifo (
         .clk (clk), .rst (rst),
         .in_valid (held_push), .in_ready (spare_ready_rp), .in_data (held_push_record),
         .out_valid (rp_valid), .out_ready (rp_ready), .out_data (rp_record),
@@ -1002,7 +1001,7 @@ module ctx_pipeline (
     /* verilator lint_off UNUSEDSIGNAL */
     wire desc_valid;
     /* verilator lint_on UNUSEDSIGNAL */
-    ctx_fifo #(.WIDTH(117), .ADDR(3)) desc_fifo (
+    ctx_fifo #(.WIDTH(136), .ADDR(3)) desc_fifo (
         .clk (clk), .rst (rst),
         .in_valid (desc_push), .in_ready (spare_ready_desc), .in_data (desc_data),
         .out_valid (desc_valid), .out_ready (desc_pop), .out_data (desc_head),

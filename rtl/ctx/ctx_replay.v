@@ -41,7 +41,7 @@ module ctx_replay (
     output reg  [15:0]   conn,
     output reg  [5:0]    cells,
     output reg  [1:0]    port,
-    output reg  [116:0]  desc,
+    output reg  [135:0]  desc,
     input  wire          pop_allowed,
     output wire          pop_take,
     output wire [8:0]    pop_head,
@@ -218,9 +218,16 @@ module ctx_replay (
                 // descriptor words 1 to 3, only the fields a replay uses
                 if (desc_pending) begin
                     case (desc_pending_word)
-                    2'd1:    desc[31:0]   <= desc_data[31:0];
-                    2'd2:    desc[87:32]  <= desc_data[63:8];
-                    default: desc[116:88] <= {desc_data[63:48], desc_data[28:18], desc_data[1:0]};
+                    2'd1:
+                        desc[31:0] <= desc_data[31:0];
+                    2'd2: begin
+                        desc[87:32]   <= desc_data[63:8];
+                        desc[135:128] <= desc_data[7:0];
+                    end
+                    default: begin
+                        desc[116:88]  <= {desc_data[63:48], desc_data[28:18], desc_data[1:0]};
+                        desc[127:117] <= desc_data[39:29];
+                    end
                     endcase
                     desc_got <= desc_got + 3'd1;
                     if (desc_got == 3'd2) begin

@@ -429,7 +429,7 @@ module ctx_unit (
     wire [15:0]  pfe_conn;
     wire [5:0]   pfe_ncells;
     wire [1:0]   pfe_port;
-    wire [116:0] pfe_desc;       // {stamp, payload, port, D2[63:8], D1[31:0]}
+    wire [135:0] pfe_desc;       // {D2[7:0], length, stamp, payload, port, D2[63:8], D1[31:0]}
     wire         pop_take;
     wire [8:0]   pop_head;
     wire         drain_set;
@@ -486,9 +486,12 @@ module ctx_unit (
     // Intake register: a record is taken from the lookup when the register
     // is empty, and its meta goes to the meta queue at once. The front end
     // takes it from here, so its item choice never reaches the meta queue.
+    // A SYN or RST is parked whole, as its replay delivers the whole frame
     /* verilator lint_off UNUSEDSIGNAL */
     wire [255:0] record_desc  = rsp_meta[255:0];                    // fields only
-    wire [11:0]  record_round = {1'b0, record_desc[220:210]} + 12'd95; // quotient only
+    wire         record_syn_rst = record_desc[138] || record_desc[137];
+    wire [10:0]  record_parked  = record_syn_rst ? record_desc[231:221] : record_desc[220:210];
+    wire [11:0]  record_round = {1'b0, record_parked} + 12'd95;     // quotient only
     /* verilator lint_on UNUSEDSIGNAL */
     reg          record_valid;
     reg          record_early;      // taken in before the flush walk began
@@ -505,6 +508,7 @@ module ctx_unit (
     reg  [10:0]  record_length;
     reg  [1:0]   record_port;
     reg  [5:0]   record_cells;
+    reg          record_whole;
     reg  [3:0]   record_cmd_op;
     reg  [3:0]   record_cmd_status;
     reg  [7:0]   record_cmd_tag;
@@ -534,6 +538,7 @@ module ctx_unit (
             record_length     <= record_desc[231:221];
             record_port       <= rsp_meta[277:276];
             record_cells      <= record_round[11:6];
+            record_whole      <= record_syn_rst;
             record_cmd_op     <= rsp_cmd_op;
             record_cmd_status <= rsp_cmd_status;
             record_cmd_tag    <= rsp_cmd_tag;
@@ -594,6 +599,7 @@ module ctx_unit (
     reg  [7:0]   fe_cmd_tag;
     reg  [5:0]   fe_entry;
     reg  [5:0]   fe_ncells;
+    reg          fe_whole;
 
     // ------------------------------------------------------------------
     // Look: miss-table reads registered for the decision
@@ -925,7 +931,8 @@ module ctx_unit (
     wire         push_ready = !disp_inflight && dec_room && !(fe_drop && fe_drop_pending);
     assign       fe_push    = (fe_state == FE_PUSH) && push_ready;
     wire         park_push  = fe_push && (fe_action == ACTION_PARK);
-    wire [65:0]  fe_record  = {fe_action, 3'd0, 1'b0, 1'b0, 11'd0, 11'd0, fe_conn, (fe_record_kind == 2'd0) && fe_hit,
+    wire [65:0]  fe_record  = {fe_action, 3'd0, 1'b0, (fe_action == ACTION_PARK) && fe_whole, 11'd0, 11'd0, fe_conn,
+                               (fe_record_kind == 2'd0) && fe_hit,
                                10'd0, KIND_HIT, (fe_action == ACTION_PARK) ? {1'b0, fe_ncells} : 7'd0};
 
     // no pop of a parked frame while the front end changes the entry, nor
@@ -984,6 +991,7 @@ module ctx_unit (
                     fe_hit         <= record_hit;
                     fe_port        <= record_port;
                     fe_ncells      <= record_cells;
+                    fe_whole       <= record_whole;
                 end
             end
 
@@ -1041,6 +1049,7 @@ module ctx_unit (
                 fe_window  <= pfe_desc[55:40];
                 fe_flags   <= pfe_desc[39:32];
                 fe_payload <= pfe_desc[100:90];
+                fe_length  <= pfe_desc[127:117];
             end else if (sel_raise) begin
                 fe_set   <= raise_conn_id[8:0];
                 fe_value <= raise_snd_nxt;
@@ -1440,8 +1449,8 @@ module ctx_unit (
         .drop_taken        (replay_drop_taken)
     );
 
-    wire [177:0] rp_record;
-    wire [116:0] rp_fields;
+    wire [196:0] rp_record;
+    wire [135:0] rp_fields;
     wire [316:0] ack_record;
 
     ctx_pipeline pipeline (
@@ -1571,8 +1580,8 @@ module ctx_unit (
 
     // the replayed frame's descriptor, with the fields replay_sender uses
     assign {rp_queue, rp_kind, rp_trim, rp_len, rp_conn_id, rp_ticket, rp_entry, rp_last, rp_fields} = rp_record;
-    assign rp_desc = {rp_fields[116:101], 19'd0, rp_fields[100:90], 16'd0, rp_fields[89:88], rp_fields[87:32],
-                      40'd0, rp_fields[31:0], 64'd0};
+    assign rp_desc = {rp_fields[116:101], 8'd0, rp_fields[127:117], rp_fields[100:90], 16'd0, rp_fields[89:88],
+                      rp_fields[87:32], rp_fields[135:128], 32'd0, rp_fields[31:0], 64'd0};
     assign {ack_req_port, ack_req_conn_id, ack_req_duplicate, ack_req_ack, ack_req_window, ack_req_seq,
             ack_req_remote_mac, ack_req_local_mac, ack_req_remote_ip, ack_req_local_ip, ack_req_remote_port,
             ack_req_local_port, ack_req_ttl, ack_req_tos, ack_req_ticket} = ack_record;

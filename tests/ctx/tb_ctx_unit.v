@@ -576,7 +576,7 @@ module tb_ctx_unit;
             else if (!(lo_first_seen && lo_beat <= 2)) begin
                 for (k2 = 0; k2 < 8; k2 = k2 + 1)
                     if (lo_data[8*k2 +: 8] !== payload_byte(lo_header[31:16], lo_seq + lo_byte + k2) &&
-                        lo_byte + k2 < 2048 && !(lo_last && lo_header[43]))
+                        lo_byte + k2 < 2048 && !(lo_last && lo_header[43]) && !lo_header[0])
                         bad_payload = bad_payload + 1;
                 lo_byte = lo_byte + 8;
             end
@@ -1712,6 +1712,237 @@ module tb_ctx_unit;
     endtask
 
 
+    // ------------------------------------------------------------------
+    // Parked SYN and RST frames. Their header bytes are marked, so a whole
+    // delivery is checked byte for byte against the frame.
+    localparam MARKED = 16;
+    reg [7:0]  marked_byte [0:MARKED*2048-1];
+    reg [15:0] marked_conn [0:MARKED-1];
+    integer    marked_length [0:MARKED-1];
+    integer    marked_offset [0:MARKED-1];
+    integer    marked_payload [0:MARKED-1];
+    integer    marked_sent, marked_judged;
+    reg [2:0]  judged_kind [0:MARKED-1];
+    reg        judged_whole [0:MARKED-1];
+    integer    judged_len [0:MARKED-1];
+    integer    judged_faults [0:MARKED-1];
+    reg        park_whole_of [0:7];
+    reg [6:0]  park_cells_of [0:7];
+
+    // A TCP frame of connection 600 to 607 with `options` bytes of TCP options
+    task marked_frame;
+        input [1:0]  port;
+        input [15:0] conn;
+        input [31:0] seq;
+        input [10:0] payload;
+        input [7:0]  flags;
+        input [7:0]  options;
+        integer k, words, base, length, offset, address, e;
+        reg [7:0]  value;
+        reg [63:0] word;
+        begin
+            e = marked_sent;
+            offset = 54 + options;
+            length = offset + payload;
+            if (length < 60) length = 60;
+            words = (length + 7) / 8;
+            while (((port_write[port] - port_free[port]) & 10'h3ff) > 10'd600) @(posedge clk);
+            base = port_write[port];
+            for (k = 0; k < words * 8; k = k + 1) begin
+                if (k < offset)
+                    value = k[7:0] * 8'd13 + conn[7:0] * 8'd5 + 8'd1;
+                else if (k < offset + payload)
+                    value = payload_byte(conn, seq + k - offset);
+                else
+                    value = 8'h00;
+                word[8*(k%8) +: 8] = value;
+                if (k < length)
+                    marked_byte[2048*e + k] = value;
+                if (k % 8 == 7) begin
+                    address = base + k / 8;
+                    port_mem[{port, address[9:0]}] = word;
+                end
+            end
+            marked_conn[e]    = conn;
+            marked_length[e]  = length;
+            marked_offset[e]  = offset;
+            marked_payload[e] = payload;
+            marked_sent = marked_sent + 1;
+            port_write[port] = (base + words) & 10'h3ff;
+            meta = 288'd0;
+            meta[63:0]    = {32'h0a00_0000 + conn, 32'h0a01_0001};
+            meta[127:64]  = {16'd1000 + conn, 16'd80, seq};
+            meta[191:128] = {32'd7, 16'd5000, flags, offset[7:0]};
+            meta[255:192] = {16'd0, 4'd0, 4'd0, length[10:0], payload, 18'd0};
+            meta[265:256] = base[9:0];
+            meta[275:266] = port_write[port];
+            meta[277:276] = port;
+            send_record(2'd0, 1'b1, conn, meta);
+        end
+    endtask
+
+    // Both delivery streams are captured whole. Kind 3 and 4 deliveries of
+    // connections 600 to 607 are judged in order against the marked frames.
+    reg [7:0]  seen_hi [0:2047];
+    reg [7:0]  seen_lo [0:2047];
+    reg [63:0] seen_hi_header, seen_lo_header, seen_segment;
+    integer    seen_hi_beat = 0, seen_lo_beat = 0, seen_hi_count, seen_lo_count, seen_lo_total;
+
+    task judge;
+        input [63:0] header;
+        input        from_lo;
+        input integer total;
+        integer e, k, faults, start;
+        reg [7:0] value;
+        begin
+            e = marked_judged;
+            if (header[31:16] >= 16'd600 && header[31:16] < 16'd608 &&
+                (header[5:3] == 3'd3 || header[5:3] == 3'd4) && e < marked_sent) begin
+                faults = (header[31:16] == marked_conn[e]) ? 0 : 1;
+                if (header[0])
+                    faults = faults + (total != marked_length[e]);
+                else
+                    faults = faults + (total != marked_payload[e]);
+                start = header[0] ? 0 : marked_offset[e];
+                for (k = 0; k < total && k < 2048; k = k + 1) begin
+                    value = from_lo ? seen_lo[k] : seen_hi[k];
+                    if (value !== marked_byte[2048*e + start + k])
+                        faults = faults + 1;
+                end
+                judged_kind[e]   = header[5:3];
+                judged_whole[e]  = header[0];
+                judged_len[e]    = total;
+                judged_faults[e] = faults;
+                marked_judged = marked_judged + 1;
+            end
+        end
+    endtask
+
+    integer k3;
+    always @(posedge clk) begin
+        if (up_hi_valid) begin
+            if (seen_hi_beat == 0) begin
+                seen_hi_header = up_hi_data;
+                seen_hi_count  = 0;
+            end else if (seen_hi_beat >= 3)
+                for (k3 = 0; k3 < 8; k3 = k3 + 1) begin
+                    seen_hi[seen_hi_count % 2048] = up_hi_data[8*k3 +: 8];
+                    seen_hi_count = seen_hi_count + 1;
+                end
+            seen_hi_beat = up_hi_last ? 0 : seen_hi_beat + 1;
+            if (up_hi_last)
+                judge(seen_hi_header, 1'b0, seen_hi_header[42:32]);
+        end
+        if (lo_valid && lo_ready) begin
+            if (seen_lo_beat == 0) begin
+                seen_segment = lo_data;
+                if (lo_data[44]) begin
+                    seen_lo_header = lo_data;
+                    seen_lo_count  = 0;
+                    seen_lo_total  = 0;
+                end
+                seen_lo_total = seen_lo_total + lo_data[42:32];
+            end else if (!(seen_segment[44] && seen_lo_beat <= 2))
+                for (k3 = 0; k3 < 8; k3 = k3 + 1) begin
+                    seen_lo[seen_lo_count % 2048] = lo_data[8*k3 +: 8];
+                    seen_lo_count = seen_lo_count + 1;
+                end
+            seen_lo_beat = lo_last ? 0 : seen_lo_beat + 1;
+            if (lo_last && seen_segment[43])
+                judge(seen_lo_header, 1'b1, seen_lo_total);
+        end
+        if (disp_valid && disp_ready && disp_action == 2'd2 && disp_conn_id >= 16'd600 && disp_conn_id < 16'd608) begin
+            park_whole_of[disp_conn_id - 16'd600] = disp_whole;
+            park_cells_of[disp_conn_id - 16'd600] = disp_cells;
+        end
+    end
+
+    task parked_whole_cases;
+        begin
+            // a SYN with options and a bare RST, each the first frame of an uncached connection
+            $display("case parked SYN and RST at cycle %0d", cycle);
+            restart;
+            marked_sent = 0;
+            marked_judged = 0;
+            host_hold = 1'b1;
+            marked_frame(2'd1, 16'd600, 32'd1000, 11'd0, 8'h02, 8'd12);
+            marked_frame(2'd2, 16'd601, 32'd1000, 11'd0, 8'h14, 8'd0);
+            idle(100);
+            check(park_whole_of[0] && park_cells_of[0] == 7'd2 && park_whole_of[1] && park_cells_of[1] == 7'd2,
+                  "a SYN or RST parks whole, in cells for 32 bytes and its frame");
+            host_hold = 1'b0;
+            idle(600);
+            check(marked_judged == 2 && judged_kind[0] == 3'd3 && judged_whole[0] && judged_len[0] == 66 &&
+                  judged_faults[0] == 0, "a parked SYN with options is delivered whole as kind 3");
+            check(marked_judged == 2 && judged_kind[1] == 3'd3 && judged_whole[1] && judged_len[1] == 60 &&
+                  judged_faults[1] == 0, "a parked bare RST is delivered whole with its padding");
+            check(dut.free_total == 10'd512 && stat_miss_entries == 7'd0, "the parked SYN and RST gave back their cells");
+
+            // a SYN of 300 payload bytes behind a live miss entry, in more cells than its payload needs
+            $display("case SYN behind a miss entry at cycle %0d", cycle);
+            host_hold = 1'b1;
+            before = delivered;
+            frame(2'd0, 1'b1, 16'd602, 32'd1000, 11'd100, 8'h10);
+            marked_frame(2'd3, 16'd602, 32'd1100, 11'd300, 8'h12, 8'd20);
+            idle(100);
+            check(park_whole_of[2] && park_cells_of[2] == 7'd7, "the SYN behind the entry takes 7 cells");
+            host_hold = 1'b0;
+            idle(800);
+            check(delivered == before + 2 && dlv_kind[before] == 3'd5 && dlv_len[before] == 11'd100,
+                  "the data frame ahead of the SYN is replayed");
+            check(marked_judged == 3 && judged_kind[2] == 3'd3 && judged_whole[2] && judged_len[2] == 374 &&
+                  judged_faults[2] == 0, "the SYN behind the entry is delivered whole in two class L segments");
+            check(dut.free_total == 10'd512 && stat_miss_entries == 7'd0, "the SYN behind the entry gave back its cells");
+
+            // a miss timeout releases a parked RST and SYN with their payload only
+            $display("case parked RST and SYN released at cycle %0d", cycle);
+            host_hold = 1'b1;
+            miss_timeout = 24'd1000;
+            marked_frame(2'd0, 16'd603, 32'd1000, 11'd100, 8'h14, 8'd8);
+            marked_frame(2'd1, 16'd603, 32'd1100, 11'd0, 8'h02, 8'd4);
+            idle(3000);
+            check(timeouts == 1 && marked_judged == 5 && judged_kind[3] == 3'd4 && !judged_whole[3] &&
+                  judged_len[3] == 100 && judged_faults[3] == 0, "a released RST carries its payload from the payload offset");
+            check(marked_judged == 5 && judged_kind[4] == 3'd4 && !judged_whole[4] && judged_len[4] == 0,
+                  "a released bare SYN carries no bytes");
+            check(dut.free_total == 10'd512 && stat_miss_entries == 7'd0, "the released frames gave back their cells");
+            fetch_head = fetch_tail;
+            host_hold = 1'b0;
+            miss_timeout = 24'd3600;
+            idle(200);
+
+            // a SYN whose whole frame would take its entry past 64 cells
+            $display("case SYN at the entry cell limit at cycle %0d", cycle);
+            host_hold = 1'b1;
+            before = delivered;
+            frame(2'd0, 1'b1, 16'd604, 32'd1000, 11'd1460, 8'h10);
+            frame(2'd1, 1'b1, 16'd604, 32'd2460, 11'd1460, 8'h10);
+            frame(2'd2, 1'b1, 16'd604, 32'd3920, 11'd850, 8'h10);
+            marked_frame(2'd3, 16'd604, 32'd4770, 11'd60, 8'h02, 8'd40);
+            idle(300);
+            check(drops[14] == 1, "a SYN of 3 cells does not park behind 62 cells");
+            host_hold = 1'b0;
+            idle(1500);
+            order_of(16'd604, m);
+            check(m == 3 && in_order == 1 && marked_judged == 5, "the frames ahead of the SYN replay in order");
+            check(dut.free_total == 10'd512 && stat_miss_entries == 7'd0 && bad_payload == 0,
+                  "parking empty after the cell limit case");
+
+            // a parked SYN dropped for want of an exception queue credit
+            $display("case parked SYN without credit at cycle %0d", cycle);
+            host_hold = 1'b1;
+            marked_frame(2'd2, 16'd605, 32'd1000, 11'd200, 8'h02, 8'd16);
+            idle(100);
+            credit_ok[3'd7] = 1'b0;
+            host_hold = 1'b0;
+            idle(600);
+            check(drops[8] == 1 && marked_judged == 5 && park_cells_of[5] == 7'd5,
+                  "a parked SYN of 5 cells is dropped without a credit");
+            check(dut.free_total == 10'd512 && stat_miss_entries == 7'd0, "the dropped SYN gave back its cells");
+            credit_ok = 8'hff;
+        end
+    endtask
+
     initial begin
         host_hold = 1'b0;
         report_hold = 1'b0;
@@ -2203,6 +2434,8 @@ module tb_ctx_unit;
         send_fill(16'd401, fetch_fid[1]);
         idle(300);
         check(installs == 2 && delivered == 2 && stat_miss_entries == 7'd0, "matching fills installed and replayed");
+
+        parked_whole_cases;
 
         check(min_issue_gap == 4, "pipeline issues at most once every 4 clocks, and does reach that rate");
         $display("RESULT tb_ctx_unit pass %0d fail %0d", passed, failed);
