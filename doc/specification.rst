@@ -389,7 +389,8 @@ in input order.
    * - ``disp_class``
      - 0 for every port FIFO delivery (class H)
    * - ``disp_whole``
-     - 1 delivers the whole frame (exceptions), 0 the payload only
+     - 1 delivers the whole frame (exceptions), or with PARK parks it (a SYN
+       or RST), 0 the payload only
    * - ``disp_trim[10:0]``, ``disp_len[10:0]``
      - payload bytes skipped at the start, bytes delivered
    * - ``disp_conn_id[15:0]``, ``disp_conn_valid``
@@ -1103,7 +1104,17 @@ takes ceil((32 + payload length) / 64) cells. Its first cell holds the
 descriptor in words 0 to 3 and payload byte *k* at cell byte 32 + *k*,
 continuing into the next cells of the entry's list. A minimum-size frame with
 6 payload bytes takes one cell, and a frame with 1,460 payload bytes takes
-ceil(1,492 / 64) = 24 cells. An entry holds at most 64 cells. The miss
+ceil(1,492 / 64) = 24 cells.
+
+A SYN or RST is parked whole, because its replay is delivered whole (kind 3).
+Frame byte *k*, counted from the destination MAC without FCS, is then at cell
+byte 32 + *k*, and the frame takes ceil((32 + frame length) / 64) cells. A
+bare SYN of 60 bytes takes 2 cells. A timeout release of such a frame starts
+at its payload offset, so kind 4 carries the payload as for any other frame.
+Both the front end's cell count and ``replay_sender`` tell the two layouts
+apart by the SYN and RST flags in the descriptor.
+
+An entry holds at most 64 cells. The miss
 reasons are checked in the order "miss table full" (no free entry for a new
 miss), "entry cell limit" (the entry would pass 64 cells) and "parking full"
 (too few free cells).
@@ -1156,7 +1167,7 @@ changes through eleven index ports, and events that never fall in one cycle
 share a port. The operation handed to the pipeline carries a few
 control fields, and the frame fields are plain copies of the front end's
 item registers, so no wide record is chosen by a multiplexer. A replayed
-frame's descriptor travels as the 117 bits that a replay uses.
+frame's descriptor travels as the 136 bits that a replay uses.
 
 A lookup record is taken into an intake register when the register is
 empty, and its meta goes to the meta queue at that moment. A record taken in
@@ -1976,6 +1987,15 @@ If the host stops answering, the 40 us timeout releases each entry, so at
 most 9.0 M x 40 us = 360 cells are held, within 512. One port's
 minimum-size stream for one connection reaches the 64-cell limit only after
 64 x 672 ns = 43 us, later than the timeout.
+
+A SYN or RST is parked whole and is denser. A frame of L bytes takes
+ceil((32 + L) / 64) cells in L + 24 byte times, and the worst case is L = 97,
+3 cells in 121 byte times, so four ports of such frames park
+4 x 3 / (121 x 8 ns) = 12.4 M cells a second. That is 71 cells at the 5.7 us
+lifetime and 12.4 M x 41 us = 508 cells when the timeout expires 1 us late,
+still within 512. One port's stream of 60-byte SYNs for one connection takes
+2 cells every 672 ns and meets the 64-cell limit after 21.5 us, so its later
+frames are dropped under "entry cell limit" until the timeout.
 
 Upstream link
 -------------
