@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-// frame_mover: deliveries at every byte offset with trims, parking, replay
-// segments, release order, back-pressure on both link inputs and the commit
+// frame_mover: deliveries at every byte offset with trims, parking (whole
+// frames too), replay segments, release order, back-pressure on both link inputs and the commit
 // epoch across a cold restart
 module tb_frame_mover;
 
@@ -294,7 +294,7 @@ module tb_frame_mover;
         reg [9:0] addr;
         reg [63:0] d0, d1, d2, d3, beat;
         reg [31:0] seq;
-        integer payload;
+        integer payload, parked, start;
         begin
             n = record_count;
             addr = port_pointer[port] + 10'd4;
@@ -338,15 +338,18 @@ module tb_frame_mover;
                 end
             end
 
+            // A whole park (SYN or RST) keeps the frame from byte 0 instead of the payload
             if (action == 2'd2) begin
-                cells = (32 + payload + 63) / 64;
+                parked = whole ? frame_len : payload;
+                start  = whole ? 0 : offset;
+                cells  = (32 + parked + 63) / 64;
                 r_cell0[n] = park_cells_count;
                 for (k = 0; k < cells; k = k + 1) begin
                     park_cells[park_cells_count] = (park_cells_count * 37) % 256;
                     park_cells_count = park_cells_count + 1;
                 end
                 // Words of the cell chain
-                for (w = 0; w < 4 + (payload + 7) / 8; w = w + 1) begin
+                for (w = 0; w < 4 + (parked + 7) / 8; w = w + 1) begin
                     i = park_cells[r_cell0[n] + w / 8] * 8 + (w % 8);
                     if (w == 3) begin
                         expect_park_word[i]  = {d3[63:2], port[1:0]};
@@ -357,10 +360,10 @@ module tb_frame_mover;
                     end else begin
                         beat = 64'd0;
                         for (k = 0; k < 8; k = k + 1)
-                            if ((w - 4) * 8 + k < payload)
-                                beat[8*k +: 8] = fifo_byte(port, addr, offset + (w - 4) * 8 + k);
+                            if ((w - 4) * 8 + k < parked)
+                                beat[8*k +: 8] = fifo_byte(port, addr, start + (w - 4) * 8 + k);
                         expect_park_word[i]  = beat;
-                        expect_park_bytes[i] = (payload - (w - 4) * 8 >= 8) ? 8 : payload - (w - 4) * 8;
+                        expect_park_bytes[i] = (parked - (w - 4) * 8 >= 8) ? 8 : parked - (w - 4) * 8;
                     end
                     expect_park_valid[i] = 1'b1;
                 end
@@ -478,6 +481,82 @@ module tb_frame_mover;
         end
     endtask
 
+    // A SYN (kind 3, replayed whole) or RST (kind 4, released) parked whole.
+    // The release carries the payload from the payload offset.
+    task add_whole_replay;
+        input integer length;
+        input integer offset;
+        input integer payload;
+        input integer kind;
+        input integer last;
+        integer cells, k, w, i, n, first_cell, segment, left, s, bytes, port, start, len;
+        reg [63:0] d0, d1, d2, d3, beat;
+        reg [31:0] seq;
+        reg [7:0] bytes_of [0:2047];
+        begin
+            n = rp_count;
+            cells = (32 + length + 63) / 64;
+            start = (kind == 3) ? 0 : offset;
+            len   = (kind == 3) ? length : payload;
+            seq = $random(seed);
+            d0 = {$random(seed), $random(seed)};
+            d1 = {$random(seed), seq};
+            d2 = {$random(seed), 16'h0000 | $random(seed), (kind == 3) ? 8'h02 : 8'h14, offset[7:0]};
+            port = $random(seed) & 3;
+            d3 = {16'h0000 | $random(seed), 8'd0, length[10:0], payload[10:0], 16'd0, port[1:0]};
+            q_desc[n] = {d3, d2, d1, d0};
+            q_trim[n] = 0;
+            q_len[n]  = len;
+            q_kind[n] = kind;
+            q_last[n] = last;
+            first_cell = rp_cells_count;
+            for (k = 0; k < cells; k = k + 1) begin
+                rp_cells[rp_cells_count] = 256 + next_cell;
+                next_cell = (next_cell + 5) % 256;
+                rp_cells_count = rp_cells_count + 1;
+            end
+            for (k = 0; k < length; k = k + 1)
+                bytes_of[k] = $random(seed);
+            for (w = 0; w < cells * 8; w = w + 1) begin
+                i = rp_cells[first_cell + w / 8] * 8 + (w % 8);
+                if (w < 4)
+                    park_mem[i] = q_desc[n][64*w +: 64];
+                else begin
+                    beat = {$random(seed), $random(seed)};
+                    for (k = 0; k < 8; k = k + 1)
+                        if ((w - 4) * 8 + k < length)
+                            beat[8*k +: 8] = bytes_of[(w - 4) * 8 + k];
+                    park_mem[i] = beat;
+                end
+            end
+            left = len;
+            s = 0;
+            segment = 0;
+            while (segment == 0 || left > 0) begin
+                bytes = (left > 256) ? 256 : left;
+                push_lo(1'b0, {4'd1, 8'd0, expect_epoch, 3'd6, segment == 0 ? 1'b1 : 1'b0, left <= 256 ? 1'b1 : 1'b0,
+                               bytes[10:0], 16'h5A00 | n[7:0], n[9:0], kind[2:0], port[1:0], kind == 3});
+                if (segment == 0) begin
+                    push_lo(1'b0, {seq, d2[63:32]});
+                    push_lo(len == 0, {d2[31:8], len[10:0], 13'd0, d3[63:48]});
+                end
+                for (k = 0; k < bytes; k = k + 8) begin
+                    beat = 64'd0;
+                    for (i = 0; i < 8; i = i + 1)
+                        if (k + i < bytes)
+                            beat[8*i +: 8] = bytes_of[start + s + k + i];
+                    push_lo(k + 8 >= bytes, beat);
+                end
+                s = s + bytes;
+                left = left - bytes;
+                segment = segment + 1;
+            end
+            if (last)
+                sent_expected = sent_expected + 1;
+            rp_count = rp_count + 1;
+        end
+    endtask
+
     always @(posedge clk) begin
         if (rst) begin
             rp_valid <= 1'b0;
@@ -538,6 +617,28 @@ module tb_frame_mover;
                 errors = errors + 1;
                 $display("FAIL time-out: records %0d/%0d hi %0d/%0d lo %0d/%0d", record_sent, record_count,
                          got_hi_count, expect_hi_count, got_lo_count, expect_lo_count);
+            end
+        end
+    endtask
+
+    // every parked word as expected, every park cell taken
+    task check_park;
+        integer w, b;
+        begin
+            for (w = 0; w < 4096; w = w + 1)
+                if (expect_park_valid[w]) begin
+                    checks = checks + 1;
+                    for (b = 0; b < expect_park_bytes[w]; b = b + 1)
+                        if (park_mem[w][8*b +: 8] !== expect_park_word[w][8*b +: 8]) begin
+                            errors = errors + 1;
+                            if (errors < 20)
+                                $display("FAIL park word %0d byte %0d: %h expected %h", w, b,
+                                         park_mem[w], expect_park_word[w]);
+                        end
+                end
+            if (park_cells_given != park_cells_count) begin
+                errors = errors + 1;
+                $display("FAIL park cells popped %0d of %0d", park_cells_given, park_cells_count);
             end
         end
     endtask
@@ -674,22 +775,23 @@ module tb_frame_mover;
                 add_record((j + 1) % 4, 2'd1, 100, 54, 0, 0, 46);
         end
         wait_idle;
-        for (i = 0; i < 4096; i = i + 1)
-            if (expect_park_valid[i]) begin
-                checks = checks + 1;
-                for (j = 0; j < expect_park_bytes[i]; j = j + 1)
-                    if (park_mem[i][8*j +: 8] !== expect_park_word[i][8*j +: 8]) begin
-                        errors = errors + 1;
-                        if (errors < 20)
-                            $display("FAIL park word %0d byte %0d: %h expected %h", i, j,
-                                     park_mem[i], expect_park_word[i]);
-                    end
-            end
-        if (park_cells_given != park_cells_count) begin
-            errors = errors + 1;
-            $display("FAIL park cells popped %0d of %0d", park_cells_given, park_cells_count);
-        end
+        check_park;
         report("park");
+
+        // SYN and RST frames parked whole, at every payload offset lane
+        for (j = 0; j < 16; j = j + 1) begin
+            off = 54 + (j % 8) + 8 * (j % 3);
+            fl = off + (($random(seed) & 32'hffff) % 300);
+            if (j % 5 == 1) fl = 60;
+            add_record(j % 4, 2'd2, fl, off, 1, 0, 0);
+            if (j % 4 == 0)
+                add_record((j + 1) % 4, 2'd1, 100, 54, 0, 0, 46);
+        end
+        // a last delivery, so the wait covers the last park
+        add_record(0, 2'd1, 100, 54, 0, 0, 46);
+        wait_idle;
+        check_park;
+        report("park whole frames");
 
         // Replay and timeout release, with segments and trims
         lo_stall = 60; gap = 1;
@@ -728,6 +830,32 @@ module tb_frame_mover;
             $display("FAIL rp_sent %0d expected %0d", sent_count, sent_expected);
         end
         report("replay segments and cell frees");
+
+        // Replays and releases of frames parked whole, at every payload offset lane
+        lo_stall = 60; gap = 1;
+        for (j = 0; j < 24; j = j + 1) begin
+            if (j % 8 == 0)
+                wait_idle;
+            off = 54 + (j % 8) + 8 * (j % 3);
+            plen = (j % 6 == 5) ? 0 : ($random(seed) & 32'hffff) % 400;
+            fl = (off + plen < 60) ? 60 : off + plen;
+            add_whole_replay(fl, off, plen, (j % 2 == 0) ? 3 : 4, j % 4 == 3);
+        end
+        wait_idle;
+        if (rp_cells_given != rp_cells_count) begin
+            errors = errors + 1;
+            $display("FAIL replay cells popped %0d of %0d", rp_cells_given, rp_cells_count);
+        end
+        for (i = 0; i < 512; i = i + 1)
+            if (freed_count[i] != popped_count[i]) begin
+                errors = errors + 1;
+                $display("FAIL cell %0d freed %0d times, popped %0d", i, freed_count[i], popped_count[i]);
+            end
+        if (sent_count != sent_expected) begin
+            errors = errors + 1;
+            $display("FAIL rp_sent %0d expected %0d", sent_count, sent_expected);
+        end
+        report("replays of frames parked whole");
 
         // Short replays beside minimum-size hits, so that notes meet
         hi_stall = 0; lo_stall = 0; gap = 0;
