@@ -1335,9 +1335,13 @@ Discarded deliveries
 
 A cold link restart or a core reset can discard deliveries that were
 committed and whose ``rcv_nxt`` advance is already in the context. Frame
-intake stops when the discard begins. For each discarded ticket the context
-unit runs a restore on the connection, which sets ``rcv_nxt`` to the first
-discarded byte if that byte lies before it.
+intake stops when the discard begins. For each discarded ticket whose commit
+advanced ``rcv_nxt`` (an in-order delivery of a tracked connection) the
+context unit runs a restore on the connection, which sets ``rcv_nxt`` to the
+first discarded byte if that byte lies before it. Exception, SYN or RST and
+timeout deliveries advance nothing, so their discards restore nothing. The
+0 that kinds 1 and 2 carry in the connection field is therefore never taken
+for connection 0.
 Restores are applied in ticket order, so the earliest discarded byte wins. A
 restore on a line that is not cached takes a miss entry and fetches the line
 like a frame. The entry holds the earliest restore value, the install applies

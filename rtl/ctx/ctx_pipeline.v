@@ -84,6 +84,7 @@ module ctx_pipeline (
     input  wire [10:0]   ticket_next,
     input  wire [10:0]   retire,
     output wire          ticket_take,
+    output wire          ticket_advance,
     output reg           take_valid,
     output reg  [2:0]    take_queue,
     output reg           credit_drop_valid,
@@ -813,6 +814,8 @@ module ctx_pipeline (
     end
 
     assign ticket_take     = commit_now && commit_deliver;
+    // only an in-order delivery moves rcv_nxt, so only its discard restores
+    assign ticket_advance  = ((p5_kind == PIPE_FRAME) || (p5_kind == PIPE_REPLAY)) && (t5_decision == 2'd1);
     assign desc_pop        = commit_now && to_replay;
     assign outcome_push    = commit_now && to_replay;
     assign outcome_deliver = commit_deliver;

@@ -14,6 +14,7 @@ module ctx_tickets (
 
     // tickets
     input  wire          ticket_take,
+    input  wire          ticket_advance,
     output reg  [10:0]   ticket_next,
     output reg  [10:0]   retire,
     input  wire          dlv_done_valid,
@@ -104,7 +105,8 @@ module ctx_tickets (
     /* verilator lint_on UNUSEDSIGNAL */
     wire        report_write  = dlv_done_valid && dlv_done_ready;
     wire        restore_in_ready;
-    assign dlv_done_ready = !sweeping && (!dlv_done_discarded || restore_in_ready);
+    wire        advance_known;
+    assign dlv_done_ready = !sweeping && (!dlv_done_discarded || (restore_in_ready && advance_known));
 
     ctx_ram #(.WIDTH(1), .ADDR(10)) ticket_map (
         .clk     (clk),
@@ -130,12 +132,35 @@ module ctx_tickets (
         end
     end
 
+    // Restores of discarded deliveries. Every ticket keeps whether its commit
+    // advanced rcv_nxt, because exception, SYN/RST and timeout deliveries
+    // advance nothing and report the header's connection field (0 for kinds
+    // 1 and 2). The bit is read at the report's ticket a clock ahead.
+    wire        ticket_advanced;
+    reg  [9:0]  advance_ticket;
+    reg         advance_fresh;
+    ctx_ram #(.WIDTH(1), .ADDR(10)) advance_map (
+        .clk     (clk),
+        .wr_en   (ticket_take),
+        .wr_addr (ticket_next[9:0]),
+        .wr_data (ticket_advance),
+        .rd_en   (1'b1),
+        .rd_addr (dlv_done_ticket),
+        .rd_data (ticket_advanced)
+    );
+    always @(posedge clk) begin
+        advance_ticket <= dlv_done_ticket;
+        advance_fresh  <= !report_write;
+    end
+    assign advance_known = advance_fresh && (advance_ticket == dlv_done_ticket);
+    wire        restore_push = report_write && dlv_done_discarded && ticket_advanced;
+
     /* verilator lint_off UNUSEDSIGNAL */
     wire [4:0] restore_count;
     /* verilator lint_on UNUSEDSIGNAL */
     ctx_fifo #(.WIDTH(48), .ADDR(4)) restore_fifo (
         .clk (clk), .rst (rst),
-        .in_valid (report_write && dlv_done_discarded), .in_ready (restore_in_ready),
+        .in_valid (restore_push), .in_ready (restore_in_ready),
         .in_data ({dlv_done_conn_id, dlv_done_seq}),
         .out_valid (restore_valid), .out_ready (restore_pop), .out_data (restore_data),
         .count (restore_count)
@@ -417,7 +442,10 @@ module ctx_tickets (
     assign cancel_code    = cold_cancel ? CODE_HOST : CODE_CORE;
     // Intake goes on during a core reset by register, so that the records
     // still queued in the lookup are dropped and counted before the reset.
-    assign intake_on      = !sweeping && !cold_wait && !restore_valid && !cancel_request;
+    // It stops while a discard report waits for its ticket's advance bit, so
+    // a frame cannot pass the restore that the report may queue.
+    assign intake_on      = !sweeping && !cold_wait && !restore_valid && !cancel_request &&
+                            !(dlv_done_valid && dlv_done_discarded);
     assign core_draining  = (core_phase != CORE_RUN) || core_stop;
 
     always @(posedge clk) begin

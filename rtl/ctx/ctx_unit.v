@@ -380,6 +380,7 @@ module ctx_unit (
     wire [10:0]  ticket_next;
     wire [10:0]  retire;
     wire         ticket_take;
+    wire         ticket_advance;
     wire         restore_valid;
     wire [47:0]  restore_data;
     wire [2:0]   pc_pick;
@@ -1288,6 +1289,7 @@ module ctx_unit (
         .sweeping           (sweeping),
         .sweep_index        (sweep_index),
         .ticket_take        (ticket_take),
+        .ticket_advance     (ticket_advance),
         .ticket_next        (ticket_next),
         .retire             (retire),
         .dlv_done_valid     (dlv_done_valid),
@@ -1520,6 +1522,7 @@ module ctx_unit (
         .ticket_next         (ticket_next),
         .retire              (retire),
         .ticket_take         (ticket_take),
+        .ticket_advance      (ticket_advance),
         .take_valid          (take_valid),
         .take_queue          (take_queue),
         .credit_drop_valid   (credit_drop_valid),

@@ -612,6 +612,8 @@ module tb_ctx_unit;
     integer acks, dup_acks, dones, takes, stale_fills, installs, timeouts;
     reg [31:0] last_ack_seq, last_ack_number;
     reg [15:0] last_ack_conn;
+    reg [9:0]  last_ack_ticket;
+    reg        last_ack_duplicate;
     reg [3:0]  last_done_op, last_done_status;
     reg [7:0]  last_done_tag;
     integer    done_cycle;
@@ -653,6 +655,8 @@ module tb_ctx_unit;
             last_ack_seq    = ack_req_seq;
             last_ack_number = ack_req_ack;
             last_ack_conn   = ack_req_conn_id;
+            last_ack_ticket    = ack_req_ticket;
+            last_ack_duplicate = ack_req_duplicate;
         end
         if (cmd_done_valid) begin
             dones = dones + 1;
@@ -2436,6 +2440,50 @@ module tb_ctx_unit;
         check(installs == 2 && delivered == 2 && stat_miss_entries == 7'd0, "matching fills installed and replayed");
 
         parked_whole_cases;
+
+        // 24: only a discarded delivery that advanced rcv_nxt restores. The
+        // link reports connection 0 for exceptions and unknown connections.
+        $display("case 24 at cycle %0d", cycle);
+        restart;
+        report_hold = 1'b1;
+        for (n = 0; n < 3; n = n + 1)
+            other_record(2'd1, 4'd1);
+        idle(200);
+        report_head = report_tail;
+        for (n = 0; n < 3; n = n + 1)
+            report_discard(dlv_tick[n], 16'd0, 32'd0);
+        report_hold = 1'b0;
+        idle(300);
+        check(delivered == 3 && fetches == 0 && stat_miss_entries == 7'd0,
+              "discarded exceptions fetch nothing for an uncached connection 0");
+
+        restart;
+        host_context(16'd0, 32'h1000_0000, 32'd5000, 3'd2, 2'd1);
+        warm(16'd0, 32'h1000_0000);
+        warm(16'd31, 32'd1000);
+        before = delivered;
+        report_hold = 1'b1;
+        for (n = 0; n < 3; n = n + 1)
+            other_record(2'd1, 4'd1);
+        frame(2'd2, 1'b0, 16'd0, 32'd1, 11'd10, 8'h10);
+        frame(2'd3, 1'b1, 16'd31, 32'd900, 11'd0, 8'h12);
+        idle(200);
+        check(delivered == before + 5 && dlv_kind[before+3] == 3'd2 && dlv_kind[before+4] == 3'd3,
+              "exceptions, an unknown connection and a SYN delivered");
+        report_head = report_tail;
+        for (n = before; n < before + 5; n = n + 1)
+            report_discard(dlv_tick[n], (dlv_kind[n] == 3'd3) ? 16'd31 : 16'd0,
+                           (dlv_kind[n] == 3'd3) ? 32'd900 : 32'd0);
+        report_hold = 1'b0;
+        idle(200);
+        frame(2'd0, 1'b1, 16'd0, 32'h1000_000a, 11'd10, 8'h10);
+        idle(200);
+        check(dlv_conn[delivered-1] == 16'd0 && dlv_seq[delivered-1] == 32'h1000_000a && drops[16] == 0,
+              "connection 0's next segment delivered after discarded exceptions");
+        flush_command(8'd90);
+        wait_done(1);
+        check(host_mem[8*0+5][31:0] == 32'h1000_0014 && host_mem[8*31+5][31:0] == 32'd1010,
+              "no restore from discarded exception, unknown-connection and SYN deliveries");
 
         check(min_issue_gap == 4, "pipeline issues at most once every 4 clocks, and does reach that rate");
         $display("RESULT tb_ctx_unit pass %0d fail %0d", passed, failed);
