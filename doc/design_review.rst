@@ -421,9 +421,8 @@ design*, *Fourth place and route of the whole design*).
      - Review case C1 (``tests/ctx/run.sh``, ``+review``). A host reboot
        with the restore's fetch unanswered past a 20 us miss timeout
        (``reboot_restore_timeout.scn``).
-     - unit fails (known miss in ``tests/ctx/known_misses.txt``). System
-       case fails (known miss): the ACK of the retransmission acknowledges
-       1,460 bytes that the host never received
+     - unit passes (``tests/ctx/run.sh``), with unit case 25 for the same
+       rule after a cold restart. System case passes
    * - C2
      - As C1, but a cold restart cancels the entry before the fill. The
        entry is freed with the value and no restore is queued again, so
@@ -432,8 +431,10 @@ design*, *Fourth place and route of the whole design*).
      - A cancel at a cold restart queues each held restore again.
      - Review case C2. A second host reboot while the restore's fetch is
        unanswered (``reboot_twice_restore.scn``).
-     - unit fails (known miss). System case fails (known miss) as in C1,
-       and passes with the fetch answered before the second reboot
+     - unit passes, system case passes. The cancelled entry keeps the
+       restore, drops its frames while intake waits, and then fetches
+       again, which has the effect of queueing the restore again without
+       reading the entry out
    * - C3
      - As C1, but a core reset by register cancels the entry. The reset
        ends with host memory at the discarded rcv_nxt (1110, not 1010).
@@ -441,7 +442,7 @@ design*, *Fourth place and route of the whole design*).
      - A core reset keeps a restore-holding entry until it has installed,
        and its walk then writes the line back.
      - Review case C3.
-     - unit fails (known miss)
+     - unit passes
    * - C4
      - A remove of C is processed while a delivery of C is unreported. The
        delivery is then reported discarded, and the restore takes an entry
@@ -449,7 +450,7 @@ design*, *Fourth place and route of the whole design*).
      - serious
      - Drop a restore whose connection has a remove pending.
      - Review case C4.
-     - unit fails (known miss)
+     - unit passes
    * - C5
      - All 64 entries hold parked frames when a restore of an uncached
        connection arrives. The restore is retried ahead of parked-frame

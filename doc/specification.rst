@@ -1160,10 +1160,10 @@ and the miss table, and decides. Everything else runs beside it.
        walk, cold restart and core reset sequences
 
 Only what is compared or scanned every cycle is kept in registers: the 64
-connection IDs of the match, the entry states and four flag bits per entry
-(frames parked, draining, install blocked, timed out). The fields read one
-entry at a time (fetch ID, start time, held raise and restore values and
-their flags, list head and tail, frame and cell counts, write-back
+connection IDs of the match, the entry states and five flag bits per entry
+(frames parked, draining, install blocked, timed out, holds a restore). The
+fields read one entry at a time (fetch ID, start time, held raise and restore
+values and their flags, list head and tail, frame and cell counts, write-back
 connection and mask) are in distributed RAM with one write port each, read
 through a registered index. The decision's changes to the miss table are
 registered and applied in the next cycle through one index port, and the
@@ -1358,7 +1358,10 @@ An entry that holds a restore is freed only by its install or by a remove,
 because nothing else can apply the value. A miss timeout releases its parked
 frames to the exception queue as usual, but the entry stays and fetches
 again. A cancel at a later cold restart or core reset drops its parked
-frames and keeps the restore with the restart's own. A core reset by
+frames and keeps the restore with the restart's own, and frame intake waits
+until those frames are gone, so that no new frame parks behind the entry only
+to be dropped. A restore that meets a releasing entry is held by it in the
+same way. A core reset by
 register clears the core only after every restore it started has been
 installed and written back. A restore for a connection whose remove the
 cache has already processed is dropped, because the remove wrote the line

@@ -113,6 +113,7 @@ module ctx_miss_table (
     output wire          timeout_applying,
     output wire          unblock_now,
     output wire          none_used,
+    output reg           restore_dropping,
 
     // fill buffers given back
     output reg           fill_release,
@@ -145,6 +146,7 @@ module ctx_miss_table (
     reg  [63:0]  drain;
     reg  [63:0]  blocked;
     reg  [63:0]  expired;
+    reg  [63:0]  holds_restore;
 
     reg  [63:0]  used, live, waiting, idle_end, fetching_now, filled_now, dropping;
     always @(*)
@@ -152,7 +154,8 @@ module ctx_miss_table (
             fetching_now[i] = (states[3*i +: 3] == ENTRY_FETCHING);
             dropping[i]     = (states[3*i +: 3] == ENTRY_DROPPING);
             used[i]         = (states[3*i +: 3] != ENTRY_FREE);
-            live[i]         = (states[3*i +: 3] != ENTRY_FREE) && (states[3*i +: 3] != ENTRY_DROPPING);
+            live[i]         = (states[3*i +: 3] != ENTRY_FREE) &&
+                              ((states[3*i +: 3] != ENTRY_DROPPING) || holds_restore[i]);
             waiting[i]      = (states[3*i +: 3] == ENTRY_WAITING);
             filled_now[i]   = (states[3*i +: 3] == ENTRY_FILLED) && !blocked[i];
             service[i]      = (states[3*i +: 3] >= ENTRY_REPLAYING) && has_frames[i] && !drain[i];
@@ -244,10 +247,15 @@ module ctx_miss_table (
     reg  [6:0]   wait_entry_q;
 
     always @(posedge clk)
-        if (front_alloc) begin
+        if (front_alloc)
             conn_copy[front_entry] <= front_conn;
-            start[front_entry]     <= now;
-        end
+
+    // the reaper restarts the wait of an entry it returns to waiting
+    reg          reap_take;
+    reg  [6:0]   pick_end;
+    always @(posedge clk)
+        if (front_alloc || reap_take)
+            start[front_alloc ? front_entry : pick_end[5:0]] <= now;
 
     reg          fetch_apply;
     reg  [5:0]   fetch_apply_entry;
@@ -392,7 +400,6 @@ module ctx_miss_table (
     // Fetch and replay go round the entries from the one after their last,
     // because a lowest-first pick starves high entries under sustained misses.
     reg  [5:0]   turn_waiting;
-    reg  [6:0]   pick_end;
     reg  [6:0]   pick_timeout;
     wire [6:0]   free_now, waiting_now, service_now, end_now, timeout_now;
     ctx_first      free_pick    (.vector(~used), .index(free_now));
@@ -506,14 +513,19 @@ module ctx_miss_table (
         end else begin
             stat_timeout <= timeout_take;
             scan_index   <= scan_index + 6'd1;
-            scan_live    <= !(front_alloc && front_entry == scan_index);
+            scan_live    <= !(front_alloc && front_entry == scan_index) &&
+                            !(reap_take && pick_end[5:0] == scan_index);
         end
     end
 
-    // Reaper: frees an entry with nothing left to replay and nothing on the link
+    // Reaper: frees an entry with nothing left to replay and nothing on the
+    // link. An entry that holds a restore goes back to waiting instead, after
+    // its timeout release or its cancel by a cold restart or core reset,
+    // because only its install can apply the restore.
     reg          end_moved;
-    wire         reap_take = change_window && !pick_end[6] && !end_moved &&
-                             !(replay_busy && replay_entry == pick_end[5:0]);
+    always @(*)
+        reap_take = change_window && !pick_end[6] && !end_moved &&
+                    !(replay_busy && replay_entry == pick_end[5:0]);
     always @(posedge clk)
         end_moved <= reap_take || park_push || drain_set;
 
@@ -529,8 +541,13 @@ module ctx_miss_table (
             stat_miss_entries <= 7'd0;
         else if (front_alloc)
             stat_miss_entries <= stat_miss_entries + 7'd1;
-        else if (reap_take)
+        else if (reap_take && !holds_restore[pick_end[5:0]])
             stat_miss_entries <= stat_miss_entries - 7'd1;
+
+    // intake waits while a cancelled entry that holds a restore drops its
+    // frames, so that no new frame parks on it to be dropped
+    always @(posedge clk)
+        restore_dropping <= !rst && ((dropping & holds_restore) != 64'd0);
 
 `ifndef SYNTHESIS
     always @(posedge clk)
@@ -684,6 +701,11 @@ module ctx_miss_table (
     wire         pop_last = pop_take && replay_frames == 7'd1;
     assign filled = filled_now & ~({64{front_block}} & front_at);
 
+    // Restore flag: set by a hold or an allocation with one, cleared by any
+    // other allocation, an install decision and a remove, which frees the
+    // entry with its restore. A cancel of every entry keeps it.
+    wire         hold_change = front_alloc || front_restore || front_install || front_cancel;
+
     genvar e;
     generate
         for (e = 0; e < 64; e = e + 1) begin : entry
@@ -704,11 +726,12 @@ module ctx_miss_table (
             wire filling_now = fill_accept && fill_at[e];
             wire fetched_now = fetched_at[e];
             wire front_now   = drop_now || alloc_now;
+            wire rewait_now  = freed_now && holds_restore[e];
             wire engine_now  = replay_now || freed_now || release_now || full_now || filling_now || fetched_now;
             wire [2:0] front_state  = ({3{drop_now}} & ENTRY_DROPPING) | ({3{alloc_now}} & ENTRY_WAITING);
             wire [2:0] engine_state = ({3{replay_now}} & ENTRY_REPLAYING) | ({3{release_now}} & ENTRY_RELEASING) |
                                       ({3{full_now}} & ENTRY_FILLED) | ({3{filling_now}} & ENTRY_FILLING) |
-                                      ({3{fetched_now}} & ENTRY_FETCHING);
+                                      ({3{fetched_now}} & ENTRY_FETCHING) | ({3{rewait_now}} & ENTRY_WAITING);
 
             always @(posedge clk)
                 if (rst)
@@ -746,9 +769,17 @@ module ctx_miss_table (
                     else if (unblock)
                         blocked[e] <= 1'b0;
 
-                    if (expired_at[e])
+                    if (freed_now)
+                        expired[e] <= 1'b0;
+                    else if (expired_at[e])
                         expired[e] <= 1'b1;
                 end
+
+            always @(posedge clk)
+                if (rst)
+                    holds_restore[e] <= 1'b0;
+                else if (hold_change && front_at[e])
+                    holds_restore[e] <= front_restore;
 
             always @(posedge clk)
                 if (replay_now)

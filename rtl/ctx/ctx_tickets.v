@@ -89,11 +89,19 @@ module ctx_tickets (
     output wire          core_draining
 );
 
+    localparam [3:0] OP_REMOVE = 4'd2;
     localparam [3:0] OP_FLUSH  = 4'd3;
     localparam [3:0] OP_UPDATE = 4'd4;
     localparam [1:0] CODE_HOST = 2'd1, CODE_CORE = 2'd2;
 
     integer i;
+
+    localparam [1:0] PC_FREE = 2'd0, PC_WAIT = 2'd1, PC_ARMED = 2'd2;
+    reg  [1:0]   pc_state  [0:3];
+    reg  [3:0]   pc_op     [0:3];
+    reg  [3:0]   pc_status [0:3];
+    reg  [7:0]   pc_tag    [0:3];
+    reg  [15:0]  pc_conn   [0:3];
 
     // ------------------------------------------------------------------
     // Tickets: a report writes its lap bit, the retire pointer advances over done tickets
@@ -106,7 +114,9 @@ module ctx_tickets (
     wire        report_write  = dlv_done_valid && dlv_done_ready;
     wire        restore_in_ready;
     wire        advance_known;
-    assign dlv_done_ready = !sweeping && (!dlv_done_discarded || (restore_in_ready && advance_known));
+    // A discarded report also waits out the decision clock, in which a
+    // remove's slot may be taken without showing in the slot states yet.
+    assign dlv_done_ready = !sweeping && (!dlv_done_discarded || (restore_in_ready && advance_known && !slot_decide));
 
     ctx_ram #(.WIDTH(1), .ADDR(10)) ticket_map (
         .clk     (clk),
@@ -153,7 +163,19 @@ module ctx_tickets (
         advance_fresh  <= !report_write;
     end
     assign advance_known = advance_fresh && (advance_ticket == dlv_done_ticket);
-    wire        restore_push = report_write && dlv_done_discarded && ticket_advanced;
+
+    // The remove wrote the line back and ends the connection's context.
+    // Its slot waits for the tickets committed before it, so it is still
+    // pending when one of them is reported discarded.
+    reg         remove_pending;
+    always @(*) begin
+        remove_pending = 1'b0;
+        for (i = 0; i < 4; i = i + 1)
+            if (pc_state[i] != PC_FREE && pc_op[i] == OP_REMOVE && pc_status[i] == 4'd0 &&
+                pc_conn[i] == dlv_done_conn_id)
+                remove_pending = 1'b1;
+    end
+    wire        restore_push = report_write && dlv_done_discarded && ticket_advanced && !remove_pending;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [4:0] restore_count;
@@ -168,12 +190,6 @@ module ctx_tickets (
 
     // ------------------------------------------------------------------
     // Pending command slots
-    localparam [1:0] PC_FREE = 2'd0, PC_WAIT = 2'd1, PC_ARMED = 2'd2;
-    reg  [1:0]   pc_state  [0:3];
-    reg  [3:0]   pc_op     [0:3];
-    reg  [3:0]   pc_status [0:3];
-    reg  [7:0]   pc_tag    [0:3];
-    reg  [15:0]  pc_conn   [0:3];
     reg  [10:0]  pc_mark   [0:3];
     reg  [63:0]  pc_wbmask [0:3];
     assign slots_free = (pc_state[0] == PC_FREE) && (pc_state[1] == PC_FREE) && (pc_state[2] == PC_FREE) &&

@@ -348,6 +348,7 @@ module ctx_unit (
     wire         replay_dropping;
     wire [1:0]   replay_reason;
     wire         entries_none;
+    wire         restore_dropping;
 
     // fill and install
     wire [5:0]   match_entry;
@@ -561,14 +562,15 @@ module ctx_unit (
     // during the walk records and flush steps take turns, so a frame waits for
     // one flush step at most.
     reg  flush_yield;
-    wire record_waiting = record_valid && intake_on;
+    wire intake_open    = intake_on && !restore_dropping;
+    wire record_waiting = record_valid && intake_open;
     wire flush_ready = flush_active && !(record_waiting && (record_early || flush_yield));
     wire other_first = sel_cancel || install_valid || restore_valid || (pfe_item_valid && job_ready);
     wire sel_raise   = !other_first && raise_valid;
     wire sel_flush   = !other_first && !raise_valid && flush_ready;
     wire sel_update  = !other_first && !raise_valid && !flush_ready && update_ready;
     wire sel_record  = !other_first && !raise_valid && !flush_ready && !update_ready &&
-                       record_valid && intake_on;
+                       record_valid && intake_open;
     wire fe_start    = issue_or_idle && !sweeping;
 
     assign raise_ready = fe_start && sel_raise;
@@ -734,12 +736,15 @@ module ctx_unit (
                 end
             end
 
+        // An entry that releases after a timeout, or that a cancel of every
+        // entry left dropping with a restore, holds the restore too and
+        // fetches again once its frames are gone.
         ITEM_RESTORE:
-            if (cam_before) begin
+            if (cam_hit && cam_state_q != ENTRY_REPLAYING) begin
                 d_hold_restore = 1'b1;
                 d_restore_done = 1'b1;
-            end else if (cam_hit && !(cam_state_q == ENTRY_REPLAYING && line_hit_q)) begin
-                // timed out and not cached: the host keeps its own value
+            end else if (cam_hit && !line_hit_q) begin
+                // replaying without its line
                 d_restore_done = 1'b1;
             end else if (line_hit_q) begin
                 d_restore_done = 1'b1;
@@ -1211,6 +1216,7 @@ module ctx_unit (
         .timeout_applying     (timeout_applying),
         .unblock_now          (update_blocked_now),
         .none_used            (entries_none),
+        .restore_dropping     (restore_dropping),
         .fill_release         (fill_release),
         .stat_timeout         (stat_timeout),
         .stat_miss_entries    (stat_miss_entries)

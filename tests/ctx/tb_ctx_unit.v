@@ -756,8 +756,8 @@ module tb_ctx_unit;
 
     // ------------------------------------------------------------------
     // Review cases of the rebuilt cache, run alone with +review. A check
-    // whose name starts with a fault id (C1, C2, ...) fails on the RTL as it
-    // stands and is listed in tests/ctx/known_misses.txt.
+    // whose name starts with a fault id (C1, C2, ...) covers that fault, and
+    // the faults not yet mended are listed in tests/ctx/known_misses.txt.
     integer review_ticket, review_before, offset, count;
     reg [31:0] old_fid;
 
@@ -2484,6 +2484,42 @@ module tb_ctx_unit;
         wait_done(1);
         check(host_mem[8*0+5][31:0] == 32'h1000_0014 && host_mem[8*31+5][31:0] == 32'd1010,
               "no restore from discarded exception, unknown-connection and SYN deliveries");
+
+        // 25: a restore's entry stays past its miss timeout and fetches again
+        $display("case 25 at cycle %0d", cycle);
+        restart;
+        warm(16'd36, 32'd1000);
+        report_hold = 1'b1;
+        frame(2'd0, 1'b1, 16'd36, 32'd1010, 11'd300, 8'h10);
+        idle(100);
+        review_ticket = dlv_tick[delivered-1];
+        report_head = report_tail;
+        report_hold = 1'b0;
+        for (n = 1; n < 5; n = n + 1)
+            warm(16'd36 + 512 * n, 32'd1000);
+        check(host_mem[8*36+5][31:0] == 32'd1310, "connection 36 evicted with rcv_nxt 1310");
+        miss_timeout = 24'd400;
+        link_up = 1'b0;
+        @(negedge clk); link_cold_restart = 1'b1;
+        @(negedge clk); link_cold_restart = 1'b0;
+        idle(200);
+        host_hold = 1'b1;
+        link_up = 1'b1;
+        before = fetches;
+        report_discard(review_ticket, 16'd36, 32'd1010);
+        idle(1200);
+        host_hold = 1'b0;
+        idle(4000);
+        check(timeouts >= 1 && fetches >= before + 2 && installs == 6 && stat_miss_entries == 7'd0,
+              "the restore's entry fetched again after its miss timeout and installed");
+        t = acks;
+        frame(2'd1, 1'b1, 16'd36, 32'd1010, 11'd300, 8'h10);
+        idle(600);
+        check(dlv_conn[delivered-1] == 16'd36 && dlv_seq[delivered-1] == 32'd1010 && drops[18] == 0,
+              "retransmission delivered after the restore's miss timeout");
+        check(acks == t + 1 && last_ack_number == 32'd1310 && !last_ack_duplicate &&
+              last_ack_ticket == dlv_tick[delivered-1] + 10'd1,
+              "the retransmission's ACK of 1310 waits for its delivery");
 
         check(min_issue_gap == 4, "pipeline issues at most once every 4 clocks, and does reach that rate");
         $display("RESULT tb_ctx_unit pass %0d fail %0d", passed, failed);
