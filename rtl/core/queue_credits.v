@@ -134,6 +134,19 @@ module queue_credits (
 
     assign credit_ok = credit_ok_r;
 
+`ifndef SYNTHESIS
+    // take_without_credit: a take finds a credit, a return applied in the
+    // same clock included, so no count goes below zero. The unit testbench
+    // sets allow_overdraw to test the arithmetic below zero.
+    reg allow_overdraw = 1'b0;
+    always @(posedge clk)
+        if (!rst_credits && !rst && !allow_overdraw && take_valid && !rebase_hit[take_queue] &&
+            available_next[take_queue][31]) begin
+            $display("FAIL %m: take on queue %0d without a credit", take_queue);
+            $stop;
+        end
+`endif
+
     always @(posedge clk) begin
         table_data <= {available[table_queue], freed[table_queue]};
     end

@@ -11,7 +11,8 @@
 // w4_window, which the caller forms from W4 when it stores the context. HOLD
 // 1 takes the old words in the last step from the held_ inputs, which the
 // caller keeps equal to the words of that segment, instead of from copies
-// carried through the steps.
+// carried through the steps. The two credit flags are read in the last step
+// too, so the caller can judge credit as late as its commit allows.
 module tcp_rx_update #(
     parameter LATENCY   = 1,
     parameter PRESCALED = 0,
@@ -89,10 +90,10 @@ module tcp_rx_update #(
         for (part = 0; part < 6; part = part + 1)
             a_same[part] = (a_heard[8*part +: 8] == w6[8*part +: 8]);
 
-    localparam A_W = 5*32 + 12 + 7 + 64 + 64 + 32 + 16 + 16 + 32 + 4 + 11 + 3;
+    localparam A_W = 5*32 + 12 + 7 + 64 + 64 + 32 + 16 + 16 + 32 + 4 + 11 + 1;
     wire [A_W-1:0] a_bus = {seg_seq, a_edge, a_end, a_start, a_rcv, a_space, a_acked[31], a_same,
                             w5, w6, seg_ack, seg_window, w4[15:0], w7[31:0],
-                            seg_flags[4], seg_flags[2:0], seg_len, credit_ok, exception_credit_ok, link_up};
+                            seg_flags[4], seg_flags[2:0], seg_len, link_up};
     wire [A_W-1:0] b_bus;
 
     generate
@@ -123,10 +124,10 @@ module tcp_rx_update #(
     wire [31:0] b_snd_nxt;
     wire [3:0]  b_flags;
     wire [10:0] b_len;
-    wire        b_credit, b_exception_credit, b_link;
+    wire        b_link;
     assign {b_seq, b_edge, b_end, b_start, b_rcv, b_space, b_ack_older, b_same_parts,
             b_w5, b_w6, b_seg_ack, b_seg_window, b_advertised, b_snd_nxt,
-            b_flags, b_len, b_credit, b_exception_credit, b_link} = b_bus;
+            b_flags, b_len, b_link} = b_bus;
 
     wire        b_same   = &b_same_parts;
     wire [31:0] b_reach  = b_end - b_rcv;
@@ -137,10 +138,10 @@ module tcp_rx_update #(
     wire [10:0] trim     = 11'd0 - b_start[10:0];
     wire        no_space = (b_space == 12'd0);
 
-    localparam B_W = 5 + 11 + 32 + 64 + 64 + 32 + 16 + 16 + 32 + 4 + 11 + 3 + 2;
+    localparam B_W = 5 + 11 + 32 + 64 + 64 + 32 + 16 + 16 + 32 + 4 + 11 + 1 + 2;
     wire [B_W-1:0] c_in = {beyond, all_old, overrun, no_space, b_ack_older, trim,
                            b_end, b_w5, b_w6, b_seg_ack, b_seg_window, b_advertised, b_snd_nxt,
-                           b_flags, b_len, b_credit, b_exception_credit, b_link, b_same, 1'b0};
+                           b_flags, b_len, b_link, b_same, 1'b0};
     wire [B_W-1:0] c_bus;
 
     generate
@@ -169,11 +170,11 @@ module tcp_rx_update #(
     wire [31:0] c_snd_nxt_bus;
     wire [3:0]  c_flags;
     wire [10:0] c_len;
-    wire        c_credit, c_exception_credit, c_link, c_same;
+    wire        c_link, c_same;
     /* verilator lint_off UNUSEDSIGNAL */ wire c_spare; /* verilator lint_on UNUSEDSIGNAL */
     assign {c_beyond, c_all_old, c_overrun, c_no_space, c_ack_older, c_trim,
             c_end, c_w5_bus, c_w6_bus, c_seg_ack, c_seg_window, c_advertised_bus, c_snd_nxt_bus,
-            c_flags, c_len, c_credit, c_exception_credit, c_link, c_same, c_spare} = c_bus;
+            c_flags, c_len, c_link, c_same, c_spare} = c_bus;
 
     wire [63:0] c_w5_old     = HOLD ? held_w5 : c_w5_bus;
     wire [63:0] c_w6_old     = HOLD ? held_w6 : c_w6_bus;
@@ -206,7 +207,7 @@ module tcp_rx_update #(
         if (c_syn || c_rst) begin
             if (!c_link)
                 drop_reason = REASON_LINK_DOWN;
-            else if (!c_exception_credit)
+            else if (!exception_credit_ok)
                 drop_reason = REASON_NO_CREDIT;
             else begin
                 decision    = DECIDE_EXCEPTION;
@@ -233,7 +234,7 @@ module tcp_rx_update #(
             drop_reason = REASON_CLOSED;
         else if (!c_link)
             drop_reason = REASON_LINK_DOWN;
-        else if (!c_credit)
+        else if (!credit_ok)
             drop_reason = REASON_NO_CREDIT;
         else begin
             decision     = DECIDE_DELIVER;

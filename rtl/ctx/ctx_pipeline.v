@@ -521,7 +521,27 @@ module ctx_pipeline (
     end
     wire raise_later   = !raise_distance[31] && (raise_distance != 32'd0);
     wire restore_later = !restore_distance[31] && (restore_distance != 32'd0);
-    wire [2:0]  read_queue = line_read[50:48];
+
+    // Credit judge
+    // A take reaches credit_ok two clocks after its commit, and the commit of
+    // the operation issued 4 clocks earlier falls in stage 1. So the flags are
+    // sampled in stage 3 and no earlier, where they count every earlier take.
+    // The TCP step reads them in its last step and a pass or release at the
+    // commit, a clock later. The credit_late assertion below checks the gap.
+    reg queue_credit, exception_credit;
+    always @(posedge clk) begin
+        queue_credit     <= credit_ok[line_queue];
+        exception_credit <= credit_ok[exc_queue];
+    end
+
+`ifndef SYNTHESIS
+    // credit_late: no take on its way to credit_ok while a judge samples it
+    always @(posedge clk)
+        if (!rst && (v3 || v4) && (take_valid || ticket_take)) begin
+            $display("FAIL %m: credit sampled with a take on its way");
+            $stop;
+        end
+`endif
     wire [63:0] tcp_w5, tcp_w6;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  tcp_dirty;   // W5 and W6 only
@@ -553,8 +573,8 @@ module ctx_pipeline (
         .seg_flags           (p1_flags),
         .seg_window          (p1_window),
         .seg_len             (p1_payload),
-        .credit_ok           (credit_ok[read_queue]),
-        .exception_credit_ok (credit_ok[exc_queue]),
+        .credit_ok           (queue_credit),
+        .exception_credit_ok (exception_credit),
         .link_up             (link_up),
         .new_w5              (tcp_w5),
         .new_w6              (tcp_w6),
@@ -800,7 +820,7 @@ module ctx_pipeline (
             if (!link_up) begin
                 commit_drop   = 1'b1;
                 commit_reason = REASON_LINK_DOWN;
-            end else if (!credit_ok[exc_queue]) begin
+            end else if (!exception_credit) begin
                 commit_drop   = 1'b1;
                 commit_reason = REASON_NO_CREDIT;
             end else

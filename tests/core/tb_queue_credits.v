@@ -167,6 +167,8 @@ module tb_queue_credits;
         seed = 7;
         if ($value$plusargs("seed=%d", seed)) ;
         errors = 0; checks = 0; pass_count = 0; fail_count = 0; phase_errors = 0;
+        // takes run queues below zero here, which the pipeline never does
+        dut.allow_overdraw = 1'b1;
         now = 0; take_valid = 0; drop_valid = 0; dn_valid = 0; dn_last = 0; dn_data = 0;
         rebase_valid = 0; poll_interval = 16'd900; table_queue = 0; take_queue = 0; drop_queue = 0;
         for (i = 0; i < 8; i = i + 1) begin

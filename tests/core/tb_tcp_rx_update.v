@@ -33,6 +33,13 @@ module tb_tcp_rx_update;
         {w4_2, w5_2, w6_2, w7_2} <= {w4_1, w5_1, w6_1, w7_1};
     end
 
+    // the credit flags are read in the last step, so each build gets them as late
+    reg  [1:0]  credits_1, credits_2;
+    always @(posedge clk) begin
+        credits_1 <= {exception_credit_ok, credit_ok};
+        credits_2 <= credits_1;
+    end
+
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : builds
@@ -44,11 +51,12 @@ module tb_tcp_rx_update;
             wire [31:0] ack_number, ack_sequence;
             wire [15:0] ack_window;
             wire        take;
+            wire [1:0] credits = (g == 0) ? {exception_credit_ok, credit_ok} : (g == 1) ? credits_1 : credits_2;
             tcp_rx_update #(.LATENCY(g == 3 ? 2 : g), .PRESCALED(g == 3), .HOLD(g == 3)) dut (
                 .clk(clk), .rst(rst), .w4(w4), .w4_window(outside_window), .w5(w5), .w6(w6), .w7(w7),
                 .held_w5(w5_2), .held_w6(w6_2), .held_window(w4_2[15:0]), .held_snd_nxt(w7_2[31:0]),
                 .seg_seq(seg_seq), .seg_ack(seg_ack), .seg_flags(seg_flags), .seg_window(seg_window),
-                .seg_len(seg_len), .credit_ok(credit_ok), .exception_credit_ok(exception_credit_ok),
+                .seg_len(seg_len), .credit_ok(credits[0]), .exception_credit_ok(credits[1]),
                 .link_up(link_up),
                 .new_w5(n5), .new_w6(n6), .dirty(dirty), .decision(decision), .deliver_trim(trim),
                 .deliver_len(len), .drop_reason(reason), .ack_request(ack_request),

@@ -30,7 +30,7 @@ fi
 # The testbench passes only when it prints its RESULT line with no failure
 log=$build/tb_ctx_unit.log
 if timeout 300 iverilog -g2005 -o "$build/tb_ctx_unit.vvp" "$root/tests/ctx/tb_ctx_unit.v" $sources \
-        "$core/frame_mover.v" "$core/replay_sender.v" "$core/byte_aligner.v" >"$log" 2>&1; then
+        "$core/frame_mover.v" "$core/replay_sender.v" "$core/byte_aligner.v" "$core/queue_credits.v" >"$log" 2>&1; then
     built=1
     # the review faults and the change cases run beside the main cases
     timeout 900 vvp -n "$build/tb_ctx_unit.vvp" +review +nochanges >"$build/tb_ctx_review.log" 2>&1 &

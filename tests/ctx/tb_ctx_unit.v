@@ -1712,6 +1712,269 @@ module tb_ctx_unit;
     endtask
 
 
+    // ------------------------------------------------------------------
+    // Credit cases. A real queue_credits drives credit_ok here, so every
+    // commit path is judged against takes still on their way to it. Its
+    // take_without_credit assertion stops the run on a commit without a
+    // credit.
+    reg          credit_model = 1'b0;
+    reg          model_rebase = 1'b0;
+    reg  [2:0]   model_queue = 3'd0;
+    reg  [31:0]  model_given = 32'd0;
+    reg          model_count_valid = 1'b0;
+    wire         model_count_ready;
+    reg  [63:0]  model_count_data = 64'd0;
+    wire [7:0]   model_credit_ok;
+    wire         model_poll_valid;
+    wire [63:0]  model_poll_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         model_poll_last;
+    wire [63:0]  model_table;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    queue_credits credits (
+        .clk (clk), .rst (rst), .rst_credits (rst),
+        .credit_ok (model_credit_ok),
+        .take_valid (take_valid && credit_model), .take_queue (take_queue),
+        .drop_valid (credit_drop_valid && credit_model), .drop_queue (credit_drop_queue),
+        .dn_credit_valid (model_count_valid), .dn_credit_ready (model_count_ready),
+        .dn_credit_data (model_count_data), .dn_credit_last (1'b1),
+        .rebase_valid (model_rebase), .rebase_queue (model_queue), .rebase_given (model_given),
+        .rebase_freed (32'd0), .poll_interval (16'd900),
+        .poll_valid (model_poll_valid), .poll_ready (1'b1), .poll_data (model_poll_data),
+        .poll_last (model_poll_last), .table_queue (3'd0), .table_data (model_table)
+    );
+
+    always @(*)
+        if (credit_model)
+            credit_ok = model_credit_ok;
+
+    // credit drops and polls per queue, and the commit spacings seen
+    integer credit_drops [0:7];
+    integer credit_polls [0:7];
+    integer last_commit = -100;
+    reg [15:0] spacing_seen = 16'd0;
+    always @(posedge clk) begin
+        if (credit_drop_valid)
+            credit_drops[credit_drop_queue] = credit_drops[credit_drop_queue] + 1;
+        if (model_poll_valid)
+            credit_polls[model_poll_data[47:45]] = credit_polls[model_poll_data[47:45]] + 1;
+        if (credit_model && dut.pipeline.commit_now) begin
+            if (cycle - last_commit < 16)
+                spacing_seen[cycle - last_commit] = 1'b1;
+            last_commit = cycle;
+        end
+    end
+
+    // the host gives a queue its buffers, as at a cold link-up
+    reg [31:0] host_freed [0:7];
+    task give_buffers;
+        input [2:0]  queue;
+        input [31:0] buffers;
+        begin
+            @(negedge clk);
+            model_rebase = 1'b1; model_queue = queue; model_given = buffers;
+            @(negedge clk);
+            model_rebase = 1'b0;
+            host_freed[queue] = 32'd0;
+            for (r = 0; r < 8; r = r + 1) begin
+                credit_drops[r] = 0;
+                credit_polls[r] = 0;
+            end
+            idle(4);
+        end
+    endtask
+
+    // the host returns buffers with a CREDIT_COUNT
+    task return_buffers;
+        input [2:0]  queue;
+        input [31:0] buffers;
+        begin
+            host_freed[queue] = host_freed[queue] + buffers;
+            @(negedge clk);
+            model_count_valid = 1'b1;
+            model_count_data  = {4'd3, 12'd0, queue, 13'd0, host_freed[queue]};
+            @(posedge clk); while (!model_count_ready) @(posedge clk);
+            @(negedge clk); model_count_valid = 1'b0;
+        end
+    endtask
+
+    // next in-order sequence number of the four data connections
+    reg [31:0] credit_seq [0:3];
+    integer    round_start;
+    task advance_sequences;
+        input [15:0] first_conn;
+        integer c, k;
+        begin
+            for (c = 0; c < 4; c = c + 1)
+                for (k = round_start; k < delivered; k = k + 1)
+                    if (dlv_conn[k] == first_conn + c && dlv_seq[k] == credit_seq[c])
+                        credit_seq[c] = credit_seq[c] + 10;
+        end
+    endtask
+
+    // four in-order segments, one a port, with gap clocks between their records
+    task four_segments;
+        input [15:0] first_conn;
+        input integer gap;
+        integer c;
+        begin
+            round_start = delivered;
+            for (c = 0; c < 4; c = c + 1) begin
+                frame(c[1:0], 1'b1, first_conn + c, credit_seq[c], 11'd10, 8'h10);
+                idle(gap);
+            end
+        end
+    endtask
+
+    integer buffers, gap, offset_cycles, returned, dropped_before, sweep_faults;
+
+    task credit_cases;
+        begin
+            // K1: four segments ending together on a queue of two buffers
+            $display("credit case K1 at cycle %0d", cycle);
+            restart;
+            for (n = 0; n < 4; n = n + 1) begin
+                host_context(16'd600 + n, 32'd1000, 32'd5000, 3'd3, n[1:0]);
+                warm(16'd600 + n, 32'd1000);
+                credit_seq[n] = 32'd1010;
+            end
+            credit_model = 1'b1;
+            give_buffers(3'd3, 32'd2);
+            before = delivered;
+            dropped_before = drops[8];
+            four_segments(16'd600, 0);
+            idle(300);
+            advance_sequences(16'd600);
+            check(delivered - before == 2 && drops[8] - dropped_before == 2 && credit_drops[3] == 2,
+                  "K1 two buffers take two of four segments ending together, two no-credit drops");
+            check(credit_polls[3] == 1 && credits.available[3] == 32'd0, "K1 one CREDIT_POLL, queue left at zero");
+
+            // K2: the same with three buffers
+            $display("credit case K2 at cycle %0d", cycle);
+            give_buffers(3'd3, 32'd3);
+            before = delivered;
+            four_segments(16'd600, 0);
+            idle(300);
+            advance_sequences(16'd600);
+            check(delivered - before == 3 && credit_drops[3] == 1 && credits.available[3] == 32'd0,
+                  "K2 three buffers take three of four segments");
+
+            // K3: SYNs and exceptions judged on the exception queue's credit
+            $display("credit case K3 at cycle %0d", cycle);
+            exc_queue = 3'd5;
+            for (n = 0; n < 4; n = n + 1) begin
+                host_context(16'd610 + n, 32'd1000, 32'd5000, 3'd3, n[1:0]);
+                warm(16'd610 + n, 32'd1000);
+            end
+            give_buffers(3'd5, 32'd2);
+            before = delivered;
+            for (n = 0; n < 4; n = n + 1)
+                frame(n[1:0], 1'b1, 16'd610 + n, 32'd1010, 11'd0, 8'h02);
+            idle(300);
+            check(delivered - before == 2 && credit_drops[5] == 2 && credits.available[5] == 32'd0,
+                  "K3 SYNs back to back take two exception credits");
+            give_buffers(3'd5, 32'd2);
+            before = delivered;
+            frame(2'd0, 1'b0, 16'd620, 32'd1, 11'd10, 8'h10);
+            other_record(2'd1, 4'd1);
+            frame(2'd2, 1'b1, 16'd612, 32'd1010, 11'd0, 8'h04);
+            frame(2'd3, 1'b1, 16'd613, 32'd1010, 11'd0, 8'h04);
+            other_record(2'd0, 4'd1);
+            idle(300);
+            check(delivered - before == 2 && credit_drops[5] == 3 && credits.available[5] == 32'd0,
+                  "K3 passes and RSTs mixed take two exception credits");
+
+            // K4: data and exceptions on one queue
+            $display("credit case K4 at cycle %0d", cycle);
+            exc_queue = 3'd3;
+            give_buffers(3'd3, 32'd2);
+            before = delivered;
+            round_start = delivered;
+            frame(2'd0, 1'b1, 16'd600, credit_seq[0], 11'd10, 8'h10);
+            other_record(2'd1, 4'd1);
+            frame(2'd2, 1'b1, 16'd602, credit_seq[2], 11'd10, 8'h10);
+            frame(2'd3, 1'b0, 16'd621, 32'd1, 11'd10, 8'h10);
+            idle(300);
+            advance_sequences(16'd600);
+            check(delivered - before == 2 && credit_drops[3] == 2 && credits.available[3] == 32'd0,
+                  "K4 data and exceptions share two buffers");
+            exc_queue = 3'd7;
+
+            // K5: every spacing of the records, with buffers returned in the window
+            $display("credit case K5 at cycle %0d", cycle);
+            sweep_faults = 0;
+            for (buffers = 1; buffers <= 3; buffers = buffers + 1)
+                for (gap = 0; gap <= 9; gap = gap + 1) begin
+                    give_buffers(3'd3, buffers);
+                    before = delivered;
+                    dropped_before = drops[8];
+                    four_segments(16'd600, gap);
+                    idle(300);
+                    advance_sequences(16'd600);
+                    if (delivered - before != buffers || credit_drops[3] != 4 - buffers ||
+                        credits.available[3] != 32'd0) begin
+                        sweep_faults = sweep_faults + 1;
+                        $display("  %0d buffers, gap %0d: %0d delivered, %0d credit drops", buffers, gap,
+                                 delivered - before, credit_drops[3]);
+                    end
+                end
+            check(sweep_faults == 0, "K5 every record spacing takes exactly the buffers given");
+            check(spacing_seen[4] && spacing_seen[5] && spacing_seen[6] && spacing_seen[7],
+                  "K5 commits seen 4, 5, 6 and 7 clocks apart");
+            for (offset_cycles = 0; offset_cycles < 40; offset_cycles = offset_cycles + 3) begin
+                give_buffers(3'd3, 32'd1);
+                before = delivered;
+                returned = 1 + offset_cycles % 2;
+                fork
+                    four_segments(16'd600, offset_cycles % 4);
+                    begin
+                        idle(offset_cycles);
+                        return_buffers(3'd3, returned);
+                    end
+                join
+                idle(300);
+                advance_sequences(16'd600);
+                if (delivered - before + credit_drops[3] != 4 ||
+                    credits.available[3] != 1 + returned - (delivered - before)) begin
+                    sweep_faults = sweep_faults + 1;
+                    $display("  return of %0d after %0d clocks: %0d delivered, %0d available", returned,
+                             offset_cycles, delivered - before, credits.available[3]);
+                end
+            end
+            check(sweep_faults == 0, "K5 buffers returned among the takes are counted once");
+
+            // K6: replays and timeout releases of parked frames
+            $display("credit case K6 at cycle %0d", cycle);
+            give_buffers(3'd2, 32'd2);
+            before = delivered;
+            host_hold = 1'b1;
+            for (n = 0; n < 4; n = n + 1)
+                frame(n[1:0], 1'b1, 16'd630, 32'd1000 + 10 * n, 11'd10, 8'h10);
+            idle(50);
+            host_hold = 1'b0;
+            idle(600);
+            order_of(16'd630, m);
+            check(m == 2 && delivered - before == 2 && credit_drops[2] == 1 && credits.available[2] == 32'd0,
+                  "K6 replays of one entry take two buffers");
+            exc_queue = 3'd6;
+            give_buffers(3'd6, 32'd2);
+            before = delivered;
+            host_hold = 1'b1;
+            for (n = 0; n < 4; n = n + 1)
+                frame(n[1:0], 1'b1, 16'd640, 32'd1000 + 10 * n, 11'd10, 8'h10);
+            idle(4500);
+            check(timeouts >= 1 && delivered - before == 2 && credit_drops[6] == 2 && credits.available[6] == 32'd0,
+                  "K6 timeout releases take two exception credits");
+            fetch_head = fetch_tail;
+            host_hold = 1'b0;
+            exc_queue = 3'd7;
+            credit_model = 1'b0;
+            credit_ok = 8'hff;
+            idle(200);
+        end
+    endtask
+
     initial begin
         host_hold = 1'b0;
         report_hold = 1'b0;
@@ -1728,6 +1991,11 @@ module tb_ctx_unit;
         if ($test$plusargs("review")) begin
             review_cases;
             $display("RESULT tb_ctx_unit review pass %0d fail %0d", passed, failed);
+            $finish;
+        end
+        if ($test$plusargs("credits")) begin
+            credit_cases;
+            $display("RESULT tb_ctx_unit credits pass %0d fail %0d", passed, failed);
             $finish;
         end
 
@@ -2203,6 +2471,8 @@ module tb_ctx_unit;
         send_fill(16'd401, fetch_fid[1]);
         idle(300);
         check(installs == 2 && delivered == 2 && stat_miss_entries == 7'd0, "matching fills installed and replayed");
+
+        credit_cases;
 
         check(min_issue_gap == 4, "pipeline issues at most once every 4 clocks, and does reach that rate");
         $display("RESULT tb_ctx_unit pass %0d fail %0d", passed, failed);
