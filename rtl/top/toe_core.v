@@ -920,6 +920,7 @@ module toe_core #(
         .dlv_done_ready(tx_dlv_ready),
         .dlv_done_ticket(dlv_done_ticket),
         .dlv_done_discarded(dlv_done_discarded),
+        .link_up(link_up),
         .link_cold_restart(link_cold_restart),
         .ack_flush(core_stopping),
         .ack_flush_busy(ack_flush_busy),

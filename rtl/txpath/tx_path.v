@@ -44,6 +44,7 @@ module tx_path #(
     input  wire [9:0]   dlv_done_ticket,
     input  wire         dlv_done_discarded,
 
+    input  wire         link_up,
     input  wire         link_cold_restart,
     input  wire         ack_flush,
     output wire         ack_flush_busy,
@@ -451,7 +452,10 @@ module tx_path #(
             reg        announce;
             reg        synced_before;
             reg        due;
+            reg        waiting;
             wire       sent_here = credit_send && credit_turn == p;
+            wire       in_hand   = credit_valid && credit_data[47:46] == p;
+            wire       empty     = host_outstanding[5*p +: 5] == 5'd0 && !host_active[p] && !stage_host[p];
 
             // After a cold restart the host waits for a port's first count and
             // takes it as its base, so that count is held back until the port
@@ -460,6 +464,14 @@ module tx_path #(
             assign credit_due[p] = due;
             assign pending_all[8*p +: 8] = pending;
 
+            // A TX_CREDIT that has not yet been handed on with the link up
+            // reaches the host only after the next link-up. Its interval
+            // starts then, so a second count cannot follow it within 2 us.
+            // At a cold restart it already is the new host's first count
+            // when nothing was freed since and the port is empty, so no
+            // second one is announced.
+            wire base_waiting = waiting && pending == 8'd0 && empty;
+
             always @(posedge clk) begin
                 if (rst_accounts) begin
                     pending       <= 8'd0;
@@ -467,17 +479,24 @@ module tx_path #(
                     announce      <= 1'b0;
                     synced_before <= 1'b0;
                     due           <= 1'b0;
+                    waiting       <= 1'b0;
                 end else begin
                     synced_before <= synced[p];
                     due           <= synced[p] && interval == 8'd0 && !sent_here &&
-                                     (announce ? (host_outstanding[5*p +: 5] == 5'd0 && !host_active[p] && !stage_host[p]) :
-                                                 pending != 8'd0);
+                                     (announce ? empty : pending != 8'd0);
                     pending       <= (sent_here ? 8'd0 : pending) + {7'd0, freed[p]};
+
+                    if (sent_here)
+                        waiting <= 1'b1;
+                    else if (link_up && !in_hand)
+                        waiting <= 1'b0;
+
                     if (sent_here)
                         interval <= CREDIT_INTERVAL[7:0];
-                    else if (interval != 8'd0)
+                    else if (interval != 8'd0 && !waiting)
                         interval <= interval - 8'd1;
-                    if (link_cold_restart || (synced[p] && !synced_before))
+
+                    if ((link_cold_restart && !base_waiting) || (synced[p] && !synced_before))
                         announce <= 1'b1;
                     else if (sent_here || !synced[p])
                         announce <= 1'b0;

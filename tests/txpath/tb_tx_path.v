@@ -55,6 +55,7 @@ module tb_tx_path;
     wire         dlv_done_ready;
     reg  [9:0]   dlv_done_ticket = 10'd0;
     reg          dlv_done_discarded = 1'b0;
+    reg          link_up = 1'b1;
     reg          link_cold_restart = 1'b0;
     reg          ack_flush = 1'b0;
     wire         ack_flush_busy;
@@ -78,7 +79,7 @@ module tb_tx_path;
     wire [127:0] frames_aborted;
 
     wire         credit_valid;
-    reg          credit_ready = 1'b1;
+    wire         credit_ready;
     wire [63:0]  credit_data;
     wire         credit_last;
     wire [7:0]   tx_buffers;
@@ -105,7 +106,8 @@ module tb_tx_path;
         .ack_req_ttl (ack_req_ttl), .ack_req_tos (ack_req_tos), .ack_req_ticket (ack_req_ticket),
         .dlv_done_valid (dlv_done_valid), .dlv_done_ready (dlv_done_ready),
         .dlv_done_ticket (dlv_done_ticket), .dlv_done_discarded (dlv_done_discarded),
-        .link_cold_restart (link_cold_restart), .ack_flush (ack_flush), .ack_flush_busy (ack_flush_busy),
+        .link_up (link_up), .link_cold_restart (link_cold_restart), .ack_flush (ack_flush),
+        .ack_flush_busy (ack_flush_busy),
         .port_reset (port_reset),
         .dn_txf_valid (dn_txf_valid), .dn_txf_ready (dn_txf_ready),
         .dn_txf_data (dn_txf_data), .dn_txf_last (dn_txf_last),
@@ -511,6 +513,45 @@ module tb_tx_path;
         end
     end
 
+    // Upstream model. With link_model set, TX_CREDITs wait in a three-entry
+    // queue, as in up_mux and link_tx, and go to the host only while link_up.
+    reg        link_model = 1'b0;
+    reg [63:0] up_queue [0:2];
+    integer    up_count = 0;
+    integer    link_messages [0:3];
+    reg [31:0] link_count [0:3];
+    integer    link_time [0:3];
+    integer    link_gap_bad = 0;
+    integer    lp, lq;
+    assign credit_ready = !link_model || up_count < 3;
+
+    always @(posedge clk)
+        if (link_model) begin
+            if (link_up && up_count > 0) begin
+                lp = up_queue[0][47:46];
+                if (link_messages[lp] != 0 && cycle - link_time[lp] < CREDIT)
+                    link_gap_bad = link_gap_bad + 1;
+                link_messages[lp] = link_messages[lp] + 1;
+                link_count[lp] = up_queue[0][31:0];
+                link_time[lp] = cycle;
+                for (lq = 0; lq < 2; lq = lq + 1)
+                    up_queue[lq] = up_queue[lq + 1];
+                up_count = up_count - 1;
+            end
+            if (credit_valid && credit_ready) begin
+                up_queue[up_count] = credit_data;
+                up_count = up_count + 1;
+            end
+        end
+
+    task clear_link_counts;
+        begin
+            for (lq = 0; lq < 4; lq = lq + 1)
+                link_messages[lq] = 0;
+            link_gap_bad = 0;
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // drivers: inputs change at the falling edge, ready is sampled before the rising one
     task wait_cycles(input integer n);
@@ -711,6 +752,8 @@ module tb_tx_path;
             host_order_count[i] = 0;
             credit_messages[i] = 0;
             credit_count[i] = 0;
+            link_messages[i] = 0;
+            link_count[i] = 0;
             count_dropped_port[i] = 0;
         end
         ticket = 0;
@@ -1258,6 +1301,71 @@ module tb_tx_path;
         wait_cycles(500);
         check(count_ack_sent == acks_seen - count_ack_aborted && count_duplicate_sent >= 3 && count_skipped == 0,
               "ACK statistics match the frames on the ports");
+
+        // Board reset with the link down, then a cold link-up. Each port's
+        // first TX_CREDIT waits upstream and is the only one the host gets.
+        link_up = 1'b0;
+        link_model = 1'b1;
+        clear_link_counts;
+        rst = 1'b1;
+        wait_cycles(10);
+        rst = 1'b0;
+        wait_cycles(QUIET + 3 * CREDIT);
+        pulse_cold_restart;
+        wait_cycles(4);
+        link_up = 1'b1;
+        wait_cycles(4 * CREDIT);
+        $display("tb: cold link-up after reset: %0d, %0d, %0d and %0d TX_CREDITs on the link",
+                 link_messages[0], link_messages[1], link_messages[2], link_messages[3]);
+        check(link_messages[0] == 1 && link_messages[1] == 1 && link_messages[2] == 1 && link_messages[3] == 1 &&
+              link_count[0] == 0 && link_count[3] == 0 && link_gap_bad == 0,
+              "cold link-up after reset: one TX_CREDIT a port");
+
+        // A buffer freed while the link is down is counted in a TX_CREDIT
+        // that waits for the link. It serves as the base after a cold
+        // restart, and no second count follows. The other ports announce
+        // their counts once, since their last ones went to the old host.
+        clear_link_counts;
+        make_host_frame(2, 0, 5, 32'h9000_0000, 8'h18, 600, id);
+        fork
+            send_host_frame(id, 1'b0, 16'd0);
+            begin
+                wait_cycles(20);
+                link_up = 1'b0;
+            end
+        join
+        wait_cycles(1000);
+        pulse_cold_restart;
+        wait_cycles(4);
+        link_up = 1'b1;
+        wait_cycles(4 * CREDIT);
+        $display("tb: buffer freed with the link down: %0d, %0d, %0d and %0d TX_CREDITs, port 2 count %0d",
+                 link_messages[0], link_messages[1], link_messages[2], link_messages[3], link_count[2]);
+        check(link_messages[2] == 1 && link_count[2] == 1 && link_messages[0] == 1 && link_count[0] == 0 &&
+              link_gap_bad == 0,
+              "count freed with the link down: one TX_CREDIT after link-up");
+
+        // A cold restart while a host frame is still in flight announces the
+        // count once the port is empty, and only then
+        clear_link_counts;
+        make_host_frame(3, 0, 5, 32'h9100_0000, 8'h18, 1400, id);
+        fork
+            send_host_frame(id, 1'b0, 16'd0);
+            begin
+                wait_cycles(30);
+                link_up = 1'b0;
+                wait_cycles(4);
+                pulse_cold_restart;
+                wait_cycles(4);
+                link_up = 1'b1;
+            end
+        join
+        wait_cycles(1500 + 4 * CREDIT);
+        $display("tb: cold restart with a frame in flight: %0d TX_CREDITs for port 3, count %0d",
+                 link_messages[3], link_count[3]);
+        check(link_messages[3] == 1 && link_count[3] == 1 && link_gap_bad == 0,
+              "frame in flight at a cold restart: count sent once port empty");
+        link_model = 1'b0;
 
         $display("tb: %0d ACK requests, %0d ACKs on the ports, %0d host frames, %0d TX_CREDIT messages",
                  requests, acks_seen, host_checked, credits);
