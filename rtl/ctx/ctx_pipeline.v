@@ -542,6 +542,7 @@ module ctx_pipeline (
             $stop;
         end
 `endif
+
     wire [63:0] tcp_w5, tcp_w6;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  tcp_dirty;   // W5 and W6 only
