@@ -389,7 +389,8 @@ in input order.
    * - ``disp_class``
      - 0 for every port FIFO delivery (class H)
    * - ``disp_whole``
-     - 1 delivers the whole frame (exceptions), 0 the payload only
+     - 1 delivers the whole frame (exceptions), or with PARK parks it (a SYN
+       or RST), 0 the payload only
    * - ``disp_trim[10:0]``, ``disp_len[10:0]``
      - payload bytes skipped at the start, bytes delivered
    * - ``disp_conn_id[15:0]``, ``disp_conn_valid``
@@ -912,6 +913,11 @@ step only writes values that the record names. The SRAM controller completes
 every write it has issued before it enters reset, and it holds CE# and WE#
 inactive while in reset, so the SRAM never stores an undriven bus.
 
+A never-written SRAM lacks the format mark in its signature word. The engine
+then clears both bucket arrays, every key store valid word, the stash mirror
+and the journal (about 2.2 ms), and writes the mark last. Commands and
+lookups wait until then.
+
 
 Context cache and misses
 ========================
@@ -1103,7 +1109,17 @@ takes ceil((32 + payload length) / 64) cells. Its first cell holds the
 descriptor in words 0 to 3 and payload byte *k* at cell byte 32 + *k*,
 continuing into the next cells of the entry's list. A minimum-size frame with
 6 payload bytes takes one cell, and a frame with 1,460 payload bytes takes
-ceil(1,492 / 64) = 24 cells. An entry holds at most 64 cells. The miss
+ceil(1,492 / 64) = 24 cells.
+
+A SYN or RST is parked whole, because its replay is delivered whole (kind 3).
+Frame byte *k*, counted from the destination MAC without FCS, is then at cell
+byte 32 + *k*, and the frame takes ceil((32 + frame length) / 64) cells. A
+bare SYN of 60 bytes takes 2 cells. A timeout release of such a frame starts
+at its payload offset, so kind 4 carries the payload as for any other frame.
+Both the front end's cell count and ``replay_sender`` tell the two layouts
+apart by the SYN and RST flags in the descriptor.
+
+An entry holds at most 64 cells. The miss
 reasons are checked in the order "miss table full" (no free entry for a new
 miss), "entry cell limit" (the entry would pass 64 cells) and "parking full"
 (too few free cells).
@@ -1156,7 +1172,7 @@ changes through eleven index ports, and events that never fall in one cycle
 share a port. The operation handed to the pipeline carries a few
 control fields, and the frame fields are plain copies of the front end's
 item registers, so no wide record is chosen by a multiplexer. A replayed
-frame's descriptor travels as the 117 bits that a replay uses.
+frame's descriptor travels as the 136 bits that a replay uses.
 
 A lookup record is taken into an intake register when the register is
 empty, and its meta goes to the meta queue at that moment. A record taken in
@@ -1262,7 +1278,8 @@ An accepted segment, and a SYN or RST for step 1 (on the exception queue's
 credit), is committed if the link is up and its queue has a credit, and
 dropped before commit otherwise. An ack-only segment needs neither, and the
 drops of steps 2 and 4 to 7 take precedence over "host link down" and "no
-credit". On commit, ``rcv_nxt`` becomes S + L and FIN sets W5[32]. The
+credit". On commit, ``rcv_nxt`` becomes S + L and FIN sets W5[32]. A SYN or
+RST sets W5[33] and changes neither ``rcv_nxt`` nor W6. The
 delivery carries the trimmed payload. A FIN without payload is delivered as a
 zero-length delivery, so the host learns of it. For a committed or ack-only
 segment with the ACK flag set, W6 takes the acknowledgement number and window
@@ -1342,7 +1359,8 @@ register clears the core only after every restore it started has been
 installed and written back. A restore for a connection whose remove the
 cache has already processed is dropped, because the remove wrote the line
 back and the context ends with the connection. The message model checks
-these rules (see Protocol models).
+these rules (see Protocol models). A restore leaves W6 as it is. A restore
+installs only if the host answers one of its fetches within miss_timeout.
 
 Transmit frames
 ---------------
@@ -1353,7 +1371,9 @@ connection ID, and the adapter reads its sequence number, flags and payload
 length from its headers. A pipeline operation raises ``snd_nxt`` to the
 later of its value and the end of the frame's sequence space (sequence
 number plus payload, plus one each for SYN and FIN), and the frame's last
-beat is held until the raise has been accepted. If the line is being
+beat is held until the raise has been accepted. Raises of frames for
+different ports take effect in the order in which their last beats reach the
+ports. If the line is being
 fetched, the raise waits in the miss entry and is applied at install. If the
 line is in host memory or the write-back buffer, the raise is skipped,
 because the host wrote its own copy before it sent the frame. A tracked
@@ -1578,8 +1598,11 @@ Upstream messages go out in this order of rank:
 
 Priority is strict. No class L message starts while a class H message is
 waiting, so a connection's deliveries enter the link in commit order even
-when a later one is replayed from parking. The ACK barrier and the remove
-acknowledgement rely on this. A message once started is never interrupted.
+when a later one is replayed from parking. A later hit of a connection can
+still complete between the segments of its earlier class L replay, so the
+host orders a connection's deliveries by their first segments. The ACK
+barrier and the remove acknowledgement rely on this. A message once started
+is never interrupted.
 A class H delivery therefore waits for at most one class L segment, or one
 resend already started, ahead of the class H messages older than itself.
 Replays and timeout releases never delay a hit by more than one segment.
@@ -1770,7 +1793,7 @@ a core reset.
        waits for the reports of deliveries already on the link, writes back
        every dirty line, then clears the core and reloads the stash
      - SRAM table, statistics, port FIFOs and their pointers, the link and
-       its state
+       its state, the credit table
    * - core, by PLL_LL losing lock
      - clears all core state, statistics and port counts, holds the rx
        domains in reset with it and takes the link down cold
@@ -1878,12 +1901,20 @@ Clock-domain crossings
    * - Resets and clock monitors
      - ref to every domain
      - reset synchronizers, monitored clocks counted against ref
+   * - Clock monitor status
+     - ref to core
+     - level synchronizer, for the LEDs
    * - Gearing
      - ECLK to SCLK
      - synchronous inside the I/O cells (CLKDIVF)
 
-*The clock and reset plan* gives the synchronizer circuits and bounds the
-routed delay of each crossing.
+Every synchronizer takes its input from a register of the source domain, a
+pin or a PLL lock, never from logic, and a structural check of the elaborated
+design and of the synthesized netlist fails the build otherwise. The worst
+routed path of every pair of clocks is held to a bound, and the place and
+route judge fails a run on a pair over its bound or on a pair missing from
+the list. *The clock and reset plan* gives the synchronizer circuits, the
+checks, the list of pairs and the derivation of each bound.
 
 
 Budgets
@@ -1976,6 +2007,15 @@ If the host stops answering, the 40 us timeout releases each entry, so at
 most 9.0 M x 40 us = 360 cells are held, within 512. One port's
 minimum-size stream for one connection reaches the 64-cell limit only after
 64 x 672 ns = 43 us, later than the timeout.
+
+A SYN or RST is parked whole and is denser. A frame of L bytes takes
+ceil((32 + L) / 64) cells in L + 24 byte times, and the worst case is L = 97,
+3 cells in 121 byte times, so four ports of such frames park
+4 x 3 / (121 x 8 ns) = 12.4 M cells a second. That is 71 cells at the 5.7 us
+lifetime and 12.4 M x 41 us = 508 cells when the timeout expires 1 us late,
+still within 512. One port's stream of 60-byte SYNs for one connection takes
+2 cells every 672 ns and meets the 64-cell limit after 21.5 us, so its later
+frames are dropped under "entry cell limit" until the timeout.
 
 Upstream link
 -------------
