@@ -101,7 +101,7 @@ public:
     uint32_t tx_sent[4] = {0};
     bool tx_credit_seen[4] = {false, false, false, false};
     // TX_CREDIT rule: a new count only, at most one per port per 2 us
-    bool check_tx_credits = false;
+    bool check_tx_credits = true;
     ps_t tx_credit_time[4] = {0};
     bool tx_credit_timed[4] = {false, false, false, false};
     uint64_t tx_credit_messages = 0, tx_credit_errors = 0;

@@ -77,13 +77,11 @@ memory holds every connection's context. A fetch is answered after the fetch lat
 (5 us by default, an assumed figure) with the context as it was when the fetch
 arrived, or after a time set for the next fetch of one connection only. A write-back keeps the later `snd_nxt` in sequence-number order. Credits
 are cumulative freed counts, sent at most every 0.5 us and at once for a poll. A
-delivery that arrives while every buffer of its queue is in use is an error. With
-`set tx_credit_check on` the host also checks that each TX_CREDIT after a port's
-first one (after a cold link-up or core reset) carries a changed count, and that
-two TX_CREDITs of one port arrive at least 1.5 us apart. The margin below the
-specified 2 us allows for queueing on the link. The check is off by default
-because every cold link-up of today's design sends each port's first TX_CREDIT
-twice (a known miss).
+delivery that arrives while every buffer of its queue is in use is an error. The
+host also checks that each TX_CREDIT after a port's first one (after a cold
+link-up or core reset) carries a changed count, and that two TX_CREDITs of one
+port arrive at least 1.5 us apart. The margin below the specified 2 us allows
+for queueing on the link. `set tx_credit_check off` turns the check off.
 
 ## Reference model and checks
 
@@ -115,7 +113,7 @@ lists take `a-b,c`.
 | `set fetch_latency T`, `process_delay T`, `credit_interval T`, `buffers Q N`, `tx_buffers N` | host behaviour |
 | `set host_ppm X`, `ref_ppm X`, `skew S0 .. S9`, `jitter PS` | link clocks and lanes |
 | `set exception_queue Q`, `miss_timeout T` | registers, written once the link is up |
-| `set up_expect N`, `tx_credit_check on` | upstream number the host announces at the next link-up, the TX_CREDIT check |
+| `set up_expect N`, `tx_credit_check off` | upstream number the host announces at the next link-up, the TX_CREDIT check |
 | `set latency T`, `sram random` | model settings |
 | `phy P ppm X drift Y period T`, `phy P stop T` | PHY clock, clock loss |
 | `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, under which the PHY models also take a frame cut short with a bad FCS as aborted, and `table_full` for inserts that may fail) |
