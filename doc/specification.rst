@@ -1361,13 +1361,13 @@ again. A cancel at a later cold restart or core reset drops its parked
 frames and keeps the restore with the restart's own, and frame intake waits
 until those frames are gone, so that no new frame parks behind the entry only
 to be dropped. A restore that meets a releasing entry is held by it in the
-same way. A core reset by
-register clears the core only after every restore it started has been
-installed and written back. A restore for a connection whose remove the
-cache has already processed is dropped, because the remove wrote the line
-back and the context ends with the connection. The message model checks
-these rules (see Protocol models). A restore leaves W6 as it is. A restore
-installs only if the host answers one of its fetches within miss_timeout.
+same way. A core reset by register clears the core only after every
+restore it started has been installed and written back. A restore for a
+connection whose remove the cache has already processed is dropped, because
+the remove wrote the line back and the context ends with the connection. The
+message model checks these rules (see Protocol models). A restore leaves W6
+as it is. A restore installs only if the host answers one of its fetches
+within miss_timeout.
 
 Transmit frames
 ---------------
