@@ -15,8 +15,10 @@ HostEndpoint::HostEndpoint(Scheduler& sched) : sched_(sched) {
     };
     link.on_up = [this](bool cold, const Message&) {
         TB_INFO("host: link up (%s), boot count %u", cold ? "cold" : "warm", link.boot_count);
-        if (cold)
-            for (int p = 0; p < 4; p++) tx_credit_seen[p] = false;
+        for (int p = 0; p < 4; p++) {
+            if (cold) tx_credit_seen[p] = false;
+            tx_credit_after_warm[p] = !cold;
+        }
         for (int q = 0; q < 8; q++) announced_[q] = freed[q];
         if (on_link_up) on_link_up(cold);
         if (!credit_tick_running_) {
@@ -287,14 +289,22 @@ void HostEndpoint::upstream(const Message& m) {
             }
             // Spacing is measured at the host's pins, where queueing on the link
             // can bring two messages up to 0.5 us closer than they were sent.
+            // After a warm link-up the resends go first and the messages formed
+            // meanwhile leave behind them together, so the first TX_CREDIT of a
+            // port after it is not timed.
             ps_t at = link.first_arrival_ps;
-            if (tx_credit_timed[p] && at - tx_credit_time[p] < ns(1500)) {
-                tx_credit_errors++;
-                TB_ERROR("host: TX_CREDITs for port %d %.3f us apart (counts %u and %u), at most one per 2 us", p,
-                         (at - tx_credit_time[p]) / 1e6, tx_credit_freed[p], count);
+            if (tx_credit_after_warm[p]) {
+                tx_credit_after_warm[p] = false;
+                tx_credit_timed[p] = false;
+            } else {
+                if (tx_credit_timed[p] && at - tx_credit_time[p] < ns(1500)) {
+                    tx_credit_errors++;
+                    TB_ERROR("host: TX_CREDITs for port %d %.3f us apart (counts %u and %u), at most one per 2 us", p,
+                             (at - tx_credit_time[p]) / 1e6, tx_credit_freed[p], count);
+                }
+                tx_credit_time[p] = at;
+                tx_credit_timed[p] = true;
             }
-            tx_credit_time[p] = at;
-            tx_credit_timed[p] = true;
         }
         if (!tx_credit_seen[p]) {
             // the first count after a cold link-up is the new base

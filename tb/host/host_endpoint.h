@@ -104,6 +104,7 @@ public:
     bool check_tx_credits = true;
     ps_t tx_credit_time[4] = {0};
     bool tx_credit_timed[4] = {false, false, false, false};
+    bool tx_credit_after_warm[4] = {false, false, false, false};
     uint64_t tx_credit_messages = 0, tx_credit_errors = 0;
     uint64_t credit_polls_queue[8] = {0};
     size_t tx_waiting() const { size_t n = 0; for (auto& q : tx_queue_) n += q.size(); return n; }

@@ -40,7 +40,7 @@ public:
                 freed_seen[q] = (uint32_t)init.beats[1 + q];
                 if (cold) taken[q] = freed_seen[q];
             }
-            for (int port = 0; port < 4; port++) {
+            for (int port = 0; cold && port < 4; port++) {
                 Message m;
                 m.beats.push_back(8ull << 60 | (uint64_t)port << 46 | tx_frames);
                 adapter.send(m);

@@ -81,7 +81,9 @@ delivery that arrives while every buffer of its queue is in use is an error. The
 host also checks that each TX_CREDIT after a port's first one (after a cold
 link-up or core reset) carries a changed count, and that two TX_CREDITs of one
 port arrive at least 1.5 us apart. The margin below the specified 2 us allows
-for queueing on the link. `set tx_credit_check off` turns the check off.
+for queueing on the link. After a warm link-up the first TX_CREDIT of each port
+is not timed, because the ones formed while the link was down wait behind the
+resends and arrive together. `set tx_credit_check off` turns the check off.
 
 ## Reference model and checks
 
