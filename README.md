@@ -29,10 +29,11 @@ make test
 
 This is the command CI runs (`.ci/run` installs what it needs and calls it).
 It lints the whole design with Verilator and elaborates it with Icarus, checks
-the constraints and the flow settings, runs the unit testbenches and the
-top-level testbench, runs the planted-fault table, synthesizes the whole
-design with Yosys and packs it for the device with nextpnr, and ends with
-`N passed, N failed`.
+the constraints and the flow settings, checks that every synchronizer's first
+flop is fed by a flop of the source domain (in the elaborated design and in
+the netlist), runs the unit testbenches and the top-level testbench, runs the
+planted-fault table, synthesizes the whole design with Yosys and packs it for
+the device with nextpnr, and ends with `N passed, N failed`.
 
 | Target | What it does |
 |---|---|
@@ -45,7 +46,7 @@ design with Yosys and packs it for the device with nextpnr, and ends with
 | `make coverage` | line coverage of rtl/ by the CI scenarios, against 90% |
 | `make gatesim` | the smoke scenario on the synthesized netlist in Verilator |
 | `make reset4state` | Icarus run of the top level that fails on any unknown output pin or pin enable after reset |
-| `make full` | the release runs (flow/full.sh): clean build, synthesis and packing, four seeds of place and route (the committed seed 6 and one other must meet every clock), the models, the rate runs, coverage, the gate-level test and the four-state check |
+| `make full` | the release runs (flow/full.sh): clean build, synthesis and packing, four seeds of place and route (the committed seed 8 and one other must meet every clock), the models, the rate runs, coverage, the gate-level test and the four-state check |
 
 Everything except `make test` runs outside CI. `build/` may be a link to a
 scratch folder, and every result is rebuilt from the committed files. Tools
@@ -63,30 +64,29 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 ## Status
 
-Figures come from commit 63b6e08, whose RTL is that of ddb3e4b, unless a
-row names another commit or a run record. The commits after it change only
-the seeds of `make pnr` and `make full`, flow/synth.sh (relative source
-paths, which leave the netlist's logic unchanged), the README and the run
-records.
+Figures come from commit 7ed0221, whose RTL, constraints and flow settings
+are those of a6c1c7d, unless a row names another commit or a run record. The
+commits after it change only the README.
 
 | Item | State | Evidence |
 |---|---|---|
 | Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there; port 1's receive clock buffer placed by hand so its route is the same in every build | runs/io-ring, doc/timing_budget.rst |
-| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write after read 0.62 ns, RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst |
-| Protocol models | both models run clean within the 300 s limit (`make model` at commit 63b6e08, 7 min 10 s); the message model checks the restore of an uncached line, whose three counterexamples gave the held-restore rules | runs/model, runs/release-checks |
-| Design review | R1 to R19, S1 to S6, the model findings, C1 to C7 from two reviews of the rebuilt context cache, and D1 with the cases that held from a review of the register slices, the transmit crossing, the second-level reset copies, the fill receiver and the cache retiming (RTL of commit 60dc297) | doc/design_review.rst |
-| Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 24, txpath 67; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's six review faults run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
-| Top-level testbench | 46 of 51 CI scenarios pass; 5 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
+| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write data 1.04 ns on the routed design (3.53 ns in the I/O ring), RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst, runs/pnr-8 |
+| Clock crossings | every crossing listed in the clock and reset plan with a bound of its own; `flow/check_timing.py` judges the routed delay of each clock pair and fails a pair over its bound, a missing or unknown pair and an unparsed line; on seed 8 all 37 pairs are within their bounds, the tightest the board reset into the link_rx reset synchronizer (6.32 ns against 6.37 ns); `flow/check_crossings.py` fails CI if any synchronizer's first flop is fed by anything but a flop of the source domain, in the elaborated design and in the netlist | runs/pnr-8, runs/crossing-delays, `make test` |
+| Protocol models | both models run clean within the 300 s limit (`make model` at commit 5e46533, 5 min 4 s, the longest run 134 s) | runs/model |
+| Design review | R1 to R19, S1 to S6, the model findings, C1 to C7 from two reviews of the rebuilt context cache, and D1 with the cases that held from a review of the register slices, the transmit crossing, the second-level reset copies, the fill receiver and the cache retiming (RTL of commit 60dc297); C1 to C4 are now built and their cases pass | doc/design_review.rst |
+| Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 27, txpath 73; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's review faults C5 and C6 run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
+| Top-level testbench | 55 of 58 CI scenarios pass; 3 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 13 of 13 on a clean checkout of commit cdfe8ca with an empty HOME, in 20 min 12 s; the commits after it change only the README and run records | |
-| Reply time (first transmission) | met in the CI scenarios of commit cdfe8ca: reply_time 9.63 us (the damaged message's resent copy 11.70 us against its 15.80 us bound), hit_behind_exception 9.40 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
-| Rate runs (the five runs of `make rates`, commit ddb3e4b) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 5.9530 M frames/s with 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
-| Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost | runs/snapshot |
-| Line coverage | 94.3% of rtl/ by the CI scenarios (RTL of ddb3e4b) | runs/release-checks |
-| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, RTL of ddb3e4b) | runs/release-checks |
-| Gate-level smoke test | passes on the netlist of ddb3e4b (smoke.scn, 721 us, and the DP16KD model check) | runs/release-checks |
-| Whole-design synthesis | 43,600 LUT4, 4,286 CCU2C, 1,028 TRELLIS_DPR16X4, 35,221 FF, 184 of 208 DP16KD, no multiplier, no latch | `make synth` |
-| Whole-design place and route | routes on seed 6 of ten (commit ddb3e4b), now the committed seed, in 170 router2 iterations and 32 min: core 59.48 MHz (90), tx125 124.52 (125), rx0 to rx3 92.72, 113.90, 122.90 and 134.41 (125), sram125 162.28 (125), link_tx word 183.72 (150), link_rx word 163.53 (150), ref 91.86 (25); 61,310 of 83,640 logic cells; no hold violation reported; ecppack packs the routed configuration. Seeds 1 to 5 and 7 to 10 did not finish, and no seed of the four netlists before and after it finished (36 seeds). From the netlist of flow/synth.sh at commit 3870108, whose sources are read by relative paths, seed 6 routes again with the same figures, and the new seeds 11 and 12 did not finish | runs/pnr-7 |
+| CI | `make test` passed 15 of 15 on a clean checkout of commit 7ed0221 with an empty HOME, in 14 min 24 s | |
+| Reply time (first transmission) | met in the CI scenarios of commit 7ed0221: reply_time 9.63 us (the damaged message's resent copy 11.71 us against its 15.80 us bound), hit_behind_exception 9.41 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
+| Rate runs (the five runs of `make rates`, commit 5e46533, 10 min) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
+| Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost (RTL of an earlier commit) | runs/snapshot |
+| Line coverage | 94.6% of rtl/ (6,199 of 6,555 lines) by the 58 CI scenarios, commit 5e46533 | runs/release-checks |
+| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, commit 5e46533) | runs/release-checks |
+| Gate-level smoke test | passes on the netlist of a6c1c7d (smoke.scn and the DP16KD model check, 12 min 27 s) | runs/release-checks |
+| Whole-design synthesis | 44,039 LUT4, 4,280 CCU2C, 1,031 TRELLIS_DPR16X4, 35,458 FF, 185 of 208 DP16KD, no multiplier, no latch | `make synth` |
+| Whole-design place and route | routes on seed 8 of ten (netlist of a6c1c7d), now the committed seed, in 110 router2 iterations and 17 min: core 64.31 MHz (90), tx125 115.19 (125), rx0 to rx3 118.60, 127.99, 117.98 and 132.96 (125), sram125 150.01 (125), link_tx word 155.88 (150), link_rx word 169.78 (150), ref 87.47 (25); 61,751 of 83,640 logic cells; no hold violation reported; every crossing within its bound; ecppack packs the routed configuration (1,718,305 bytes). The other nine seeds diverged and were stopped, seed 6 among them | runs/pnr-8 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -112,19 +112,19 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design routes on few seeds: the RTL of commit 63b6e08 (that of ddb3e4b) on seed 6 of ten, and the four netlists around it on none of 36 seeds (runs/pnr-7). A run's fate shows by router2 iteration 20, and the lowest overuse moves by a factor of ten from one seed to the next. The committed seed was 1 and is now 6, the one seed that routes, so `make full` judges seeds 6, 1, 2 and 3. The placement moved with the file paths recorded in the netlist, so flow/synth.sh now reads the sources by relative paths, and the netlist and the seed-6 placement are the same from any folder (runs/pnr-7). The logic cells are at 73%, and router2's congestion sits in the context cache: on seed 1 of commit 97f8dca, at iteration 19, 1,484 of 4,684 overused wire-tiles belong to the miss table (its connection broadcasts into the 64 match registers, the entry states and the match compares), 493 to the data pipeline and 485 to the write-back buffer. One change aimed at the miss table's broadcasts (commit d664de7) routed on none of ten seeds and was taken back. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
-2. The core clock misses 90 MHz by about a third. The routed run reaches 59.48 MHz, and the best routed figure of any netlist is 66.28 MHz (a trial merge on seed 1, runs/pnr-7). The worst path is now the command handshake between cmd_router and the cache, whose ready depends on the command's data and whose ticket engine loads on the ready (16.81 ns, 15.16 ns of it routing), and a register slice on that stream is the next fix. Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 10 ns of its 11.1 ns in routing. The context cache alone reaches 101.6 and 98.0 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
-3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are 12,482 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 43,600 LUT4, but carry chains and LUT RAM (1,028 DPR16X4) bring it to 61,310 of 83,640 logic cells (73%, routed run of commit ddb3e4b), and block RAM is at 184 of 208.
-4. On the routed run, tx125 misses by 0.03 ns (124.52 MHz) and rx0 to rx2 miss (92.72, 113.90 and 122.90 MHz). The rx0 and rx1 paths start at the port writer's `restart`, a LUT of its reset copy and the synchronized core reset, which reaches the writer's stage-2 and stage-3 clears across about 30 tiles (9.38 and 7.56 ns of routing). rx2's is the writer's length compare into `store_ok` (a carry chain and 6 LUT levels), and tx125's runs from port 0's line-side reset copy through `restart_tx` into the shift register's clear (6.63 ns of routing). A registered restart beside each group of clears was not tried. sram125 and both link word clocks meet on this run, but they moved with the seed on earlier netlists (link_rx 102 to 176 MHz, sram125 108 to 167 MHz, runs/pnr-7).
+1. The whole design routes on few seeds: the netlist of commit a6c1c7d on seed 8 of ten, and that of ddb3e4b on seed 6 of ten, while the netlists between them routed on none of 36 seeds (runs/pnr-7, runs/pnr-8). A run's fate shows by router2 iteration 20 to 50, and the lowest overuse moves by a factor of ten from one seed to the next. The committed seed follows the one seed that routes and is now 8, so `make full` judges seeds 8, 1, 2 and 3. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. The logic cells are at 74%, and router2's congestion sits in the context cache: on seed 1 of commit 97f8dca, at iteration 19, 1,484 of 4,684 overused wire-tiles belong to the miss table (its connection broadcasts into the 64 match registers, the entry states and the match compares), 493 to the data pipeline and 485 to the write-back buffer. One change aimed at the miss table's broadcasts (commit d664de7) routed on none of ten seeds and was taken back. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
+2. The core clock misses 90 MHz by about a third. The routed run reaches 64.31 MHz (seed 8, runs/pnr-8), and the best routed figure of any netlist is 66.28 MHz (a trial merge on seed 1, runs/pnr-7). The worst path now runs from the miss table's CAM index through its parked-frame lookup into the entry-state select (15.55 ns, 13.72 ns of it routing, one net of 6.03 ns), logic that the restore repairs widened. On the previous netlist it was the command handshake between cmd_router and the cache, for which a register slice is the next fix. Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 14 ns of routing against the 11.1 ns period. The context cache alone reaches 96 to 102 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
+3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are about 12,650 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 44,039 LUT4, but carry chains and LUT RAM (1,031 DPR16X4) bring it to 61,751 of 83,640 logic cells (74%, routed run of seed 8), and block RAM is at 185 of 208.
+4. On the routed run, tx125 misses at 115.19 MHz and rx0 and rx2 at 118.60 and 117.98 MHz (seed 8). The receive paths run from the writer's synchronized arrival stamp through its Gray decode into `time_now` (8.43 and 8.48 ns, about 6.2 ns of routing), and tx125's from port 0's state register to the clock enable of its RAM fetch address (8.68 ns, 7.39 ns of routing). On the previous netlist rx0 and rx1 started at the port writer's `restart` and tx125 at a reset copy, so the worst paths of these clocks move with the placement. sram125, both link word clocks, rx1 and rx3 meet on this run, but they moved with the seed on earlier netlists (link_rx 102 to 176 MHz, sram125 108 to 167 MHz, runs/pnr-7).
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 6. The second-level reset copies set asynchronously, and nextpnr times the route into a copy's LSR pin and the route out of its output as two separate paths, never their sum (design review D1, runs/reset-copy-assert). Some loads of a copy can therefore see a reset one clock after others. A trial with plain synchronous copies broke unit and top-level cases that reset in mid-transfer and was taken back, so D1 stays open.
 
 ### Function
 
 7. With every frame a miss, the host fetch latency at which drops begin lies between 5 and 8 us (assumed figures): at 8 us the run drops frames under "miss table full" at start-up, while the cold link-up's flush walk takes turns with frame records and in the burst after it (runs/rates). Skipping the walk of a cold restart when no line has been made dirty since the last walk is proposed there, not built.
-8. The context cache does not follow the held-restore rules that the message model requires (design review C1 to C4; unit cases under `+review`; scenarios reboot_restore_timeout and reboot_twice_restore). A miss timeout, a cold-restart cancel or a core-reset cancel frees an entry that holds a restore, and a restore for a removed connection fetches the removed context. The remote's retransmission of discarded bytes is then dropped as old.
+8. A restore-holding miss entry is kept until it installs, as the message model requires, so a core reset by register whose restore's fetches the host never answers does not end, and a restore installs only when a fetch is answered within miss_timeout. A cancel at a cold restart keeps the restore in its entry and fetches again, rather than queueing it again as design review C2 proposed. Dropping a restore whose connection has a remove pending (C4) relies on a remove's command slot outliving every ticket committed before it, which holds in the present design but is not checked.
 9. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
-10. Core reset by register (scenario reset_core): no frame is lost uncounted, but queue 0 counts 44 or 45 of the 48 deliveries the host receives after the reset. In the link unit testbench (tests/link/known_misses.txt) a single-beat class L message handed to link_tx just before a core reset never reaches the host, because link_tx's input slices are cleared by the reset.
+10. Core reset by register (scenario reset_core): no frame is lost uncounted, but after the final flush host memory holds `rcv_nxt` one 496-byte segment below the reference model for two connections, on this commit and on ffc09d6 before this round of repairs. Its cause is not found. In the link unit testbench (tests/link/known_misses.txt) a single-beat class L message handed to link_tx just before a core reset never reaches the host, because link_tx's input slices are cleared by the reset.
 11. A delivery committed before a cold restart is discarded only when it reaches link_tx after the cold link-up (runs/cold-epoch). Until then it holds the frame mover like any other (see 13), and intake after the restart waits until every such delivery has been read out, which was not measured. The frame mover takes up a new cold-restart count only while no committed delivery waits for it, so the discard relies on the context unit committing nothing after a cold restart until every earlier ticket has been reported.
 12. An ACK keeps the snd_nxt of the moment it was built while it waits for its delivery, so one built just before a host frame's raise can leave after that frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing).
 13. While the host's clock is stopped, a delivery committed just before the link is seen down waits at link_tx's class-H input and holds the frame mover, so the port FIFOs overflow and frames are counted under "rx fifo full" instead of "host link down" (scenario ack_store_full). The full held-ACK store itself drops and counts the new ACK (counters 0x109B + port) and is tested in the transmit unit testbench.
@@ -136,17 +136,21 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 19. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine. The transmit unit testbench shows 64 minimum-size ACKs released together leaving all four ports with the 12-byte gap, but the pop rate itself was not measured.
 20. Fetch IDs carry the miss entry in their low 6 bits and a 26-bit count above it, so they repeat after 2^26 fetches (11.3 s at line rate).
 21. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
+22. A warm LINK_INIT whose expected upstream number lies outside the adapter's unacknowledged range keeps the link warm, and link_tx resends from its own acknowledged number, where the interface says the restart is treated as cold.
+23. The 2 us TX_CREDIT interval is kept where tx_path hands a message on, with the link up, to the upstream path. A TX_CREDIT formed while the link is down waits behind the resends of a warm restart, so the next count of that port can reach the host 0.13 us after it (warm_restart_resend_first, where the bench leaves the first TX_CREDIT of a port after a warm link-up untimed). One handed on just before the link goes down and not yet sequenced leaves after the link-up like a fresh one, so two of one port can also arrive close together then.
+24. A SYN or RST that parks takes cells for the whole frame. With 97-byte SYNs or RSTs on all four ports the parking buffer reaches about 508 of its 512 cells if the 40 us timeout fires 1 us late, and a stream of 60-byte SYNs on one connection reaches the entry's 64-cell limit after 21.5 us, after which its frames are dropped under "entry cell limit". Whether a parked frame is whole is decided from its SYN and RST flags in two places (ctx_unit and replay_sender), which must agree.
 
 ### External interfaces
 
-22. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
+25. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
 
 ### Checks and tools
 
-23. `make full` has not run end to end, because place and route on four seeds does not finish while seeds diverge. Its steps were run one by one on the RTL of ddb3e4b: synthesis, place and route on ten seeds, `make rates`, coverage, the four-state check and the gate-level smoke test (runs/release-checks, runs/pnr-7, runs/rates). The protocol models ran as well (`make model`).
-24. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
-25. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
-26. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-27. CI takes 18 to 26 minutes on this machine, depending on what else runs: 20 min 12 s on commit cdfe8ca beside three place-and-route seeds, 17 min 44 s on commit 903d1bb beside a few other jobs, and 25 min 37 s on commit cbe00be beside ten place-and-route seeds and two rate runs, so the 20-minute aim is met only on a machine with little else to do. The context unit's testbench and the top-level scenarios take most of it.
-28. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
-29. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output) and the decision FIFO's write stage. The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).
+26. `make full` has not run end to end, because place and route on four seeds does not finish while seeds diverge (router2 has no iteration limit, and the step's limit is 12 hours). Its steps were run one by one on the RTL of a6c1c7d: synthesis, place and route on ten seeds, `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/release-checks, runs/pnr-8, runs/rates, runs/model).
+27. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
+28. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
+29. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
+30. CI takes 15 to 26 minutes, depending on the machine and what else runs: 15 min 31 s on commit a6c1c7d beside ten place-and-route seeds on a 15-core machine, 14 min 24 s on commit 7ed0221 beside the rate runs, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
+31. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
+32. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output), the decision FIFO's write stage, and this round's repairs (the cold link-up number, the warm-restart order, the credit judged in stage 3, the TX_CREDIT waiting flag, whole-frame parking of SYN and RST, the per-ticket advance bit of the restores, and the restore-holding miss entries). The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).
+33. nextpnr reports only the worst path of each clock pair, so `flow/check_timing.py` holds everything on a pair to the strictest bound among them, and it bounds a Gray bus by its longest bit rather than by the skew between bits. The SRAM capture clock has no path that starts and ends on it and passes on nextpnr's "has no interior paths" line. On the netlist, `flow/check_crossings.py` can confirm only that reset causes are joined by LUTs, not that each LUT is an OR.

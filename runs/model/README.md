@@ -94,6 +94,20 @@ trace.
 | pipeline | 642,360 | 18 s |
 
 The commands run is close to the 300 s limit with two threads, so the
-verifiers now run on four. The RTL does not yet follow the held-restore
-rules: its miss timeout frees an entry that holds a restore, and it cannot
-tell that a discarded delivery's connection has been removed.
+verifiers now run on four. At that time the RTL did not follow the
+held-restore rules.
+
+## Commit 5e46533
+
+The models are unchanged. The RTL now keeps a restore-holding miss entry
+through a timeout or a cancel and drops a restore whose connection has a
+remove pending (design review C1 to C4). `make model` on a 15-core machine,
+four verifier threads, took 5 min 4 s, and every run ended with status 0.
+
+| Run | States | Time |
+|---|---|---|
+| messages-restarts | 1,371,412 | 64 s |
+| messages-commands | 3,250,348 | 134 s |
+| messages-fetch | 400,653 | 12 s |
+| messages-transmit | 1,518,674 | 57 s |
+| pipeline | 642,360 | 8 s |

@@ -369,3 +369,17 @@ dirty_victims (7.95 us against 7.92 us), and the 8 us run drops the same 33
 frames at start-up, so the clocks that the slices and stages add do not show
 in these runs. Commit d664de7 (the miss table's early connection write)
 changes no clock of any operation and was not run here.
+
+## Sixth run, commit 5e46533
+
+`make rates` after the link, credit, parking, restore and crossing repairs
+(RTL of a6c1c7d), 10 min 4 s beside a CI run. The figures match the fifth
+run.
+
+| Run (assumed host latency) | Frames delivered a second (target 5.952 M) | Drops | Other figures | Result |
+|---|---|---|---|---|
+| hits_line_rate | 5.9530 M | none | 71.43 M SRAM cycles/s | met |
+| line_rate (5 us) | 5.9530 M | none | 66.1 M upstream beats/s, peak 55 entries | met |
+| fetch_latency_8us | | 33 "miss table full" | | missed, as before |
+| dirty_victims | 5.9530 M | none | 61.6 M upstream beats/s | met |
+| table_updates | 5.9530 M | none | 83.30 M SRAM cycles/s against 87.5 M | met |

@@ -216,3 +216,39 @@ attributes.
 
 The files below 85% are those of the last run, with cmd_router (82.8%,
 no malformed or unknown command in the CI set) added.
+
+## Commit 5e46533
+
+The release steps were run one by one after the link, credit, parking,
+restore and crossing repairs, each with its own build folder, beside the
+place and route of runs/pnr-8 and a CI run. The RTL is that of a6c1c7d, and
+the gate-level test used the netlist of `flow/synth.sh` at a6c1c7d. `make
+full` was not run end to end, because seeds 1 to 3 of its four diverge.
+
+| Check | Command | Result | Time |
+|---|---|---|---|
+| Line coverage | `flow/coverage.sh` (three jobs, the 58 CI scenarios) | 94.6%, 6,199 of 6,555 lines | 3 min 32 s |
+| Four-state reset check | `tests/reset4state/run.sh` | 19 of 19 | 16 s |
+| Gate-level smoke test | `tests/gatesim/run.sh` (two jobs) | 2 of 2 | 12 min 27 s |
+| Protocol models | `make model` (rumur 2025.02.02, four verifier threads) | all five runs end with status 0 | 5 min 4 s |
+| Rate runs | `make rates` | 4 of 5 met, fetch_latency_8us missed as before (runs/rates) | 10 min 4 s |
+
+```
+Total: 6199 of 6555 lines, 94.6%.
+reset4state: 19 passed, 0 failed
+build: 663 s
+run: 55 s, smoke: 721.4 us simulated in 55.4 s, 3524218 evaluations
+gatesim: 2 passed, 0 failed
+	3250348 states, 22980988 rules fired in 134s.
+```
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---|---|---|
+| rtl/core | 1128 | 1172 | 96.2% |
+| rtl/ctx | 1642 | 1678 | 97.9% |
+| rtl/io | 127 | 127 | 100.0% |
+| rtl/link | 1122 | 1188 | 94.4% |
+| rtl/lookup | 809 | 982 | 82.4% |
+| rtl/port | 745 | 763 | 97.6% |
+| rtl/top | 117 | 117 | 100.0% |
+| rtl/txpath | 509 | 528 | 96.4% |
