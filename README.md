@@ -66,7 +66,8 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 Figures come from commit 7ed0221, whose RTL, constraints and flow settings
 are those of a6c1c7d, unless a row names another commit or a run record. The
-commits after it change only the README.
+commits after it change only the README, the run records and the time-out
+block of the context unit's testbench.
 
 | Item | State | Evidence |
 |---|---|---|
