@@ -254,6 +254,7 @@ std::string Scenario::check_counts(Bench& bench) {
     for (int q = 0; q < 8; q++) addresses.push_back(r.delivery_counter(q));
     for (int q = 0; q < 8; q++) addresses.push_back(r.credit_drop_counter(q));
     for (int port = 0; port < 4; port++) addresses.push_back(r.frames_received(port));
+    for (int port = 0; port < 4; port++) addresses.push_back(r.port_deliveries(port));
     std::vector<uint64_t> v;
     std::string e = read_registers(bench, addresses, v);
     if (!e.empty()) return e;
@@ -282,6 +283,25 @@ std::string Scenario::check_counts(Bench& bench) {
             why += "port " + std::to_string(port) + ": " + std::to_string(records) + " records, " +
                    std::to_string(expect.port_frames[port]) + " frames sent; ";
     }
+    // Every frame has one outcome on its own port. The drops and deliveries of a
+    // port equal its records plus its overflows, which only rx fifo full counts,
+    // and equal the frames its PHY sent unless some were cut and never seen.
+    for (int port = 0; port < 4; port++) {
+        uint64_t records = v[k - 4 + port], port_delivered = v[k + port];
+        uint64_t outcomes = per_port_drops[port] + port_delivered, fifo_full = v[R_FIFO_FULL * 4 + port];
+        uint64_t sent = expect.port_frames[port], cut = bench.model.cut_frames(port);
+        if (outcomes >= records && outcomes <= records + fifo_full && outcomes <= sent && outcomes + cut >= sent) continue;
+        why += "port " + std::to_string(port) + ": " + std::to_string(per_port_drops[port]) + " drops (" +
+               std::to_string(fifo_full) + " rx fifo full) and " + std::to_string(port_delivered) + " deliveries for " +
+               std::to_string(records) + " frames received, " + std::to_string(sent) + " sent" +
+               (cut ? " (" + std::to_string(cut) + " cut)" : std::string());
+        if (outcomes > records + fifo_full)
+            why += ", outcomes exceed frames by " + std::to_string(outcomes - records - fifo_full);
+        else if (outcomes < records)
+            why += ", " + std::to_string(records - outcomes) + " without an outcome";
+        why += "; ";
+    }
+    k += 4;
     if (credit_drops != drops[R_NO_CREDIT])
         why += "credit drops per queue add up to " + std::to_string(credit_drops) + ", no credit drops " +
                std::to_string(drops[R_NO_CREDIT]) + "; ";

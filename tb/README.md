@@ -94,7 +94,7 @@ resends and arrive together. `set tx_credit_check off` turns the check off.
 | cold restart | no frame that ended before the host crashed is delivered after the following cold link-up, because the restart discards every delivery committed before it |
 | kind and queue | hits and replays to the connection's queue, exceptions to the exception queue, with the right kind and port, and kinds 1 to 3 as whole frames |
 | TCP rules | the acceptance table of the specification decides each frame: accepted, or dropped under one TCP reason |
-| counters | per-reason drops, per-queue deliveries and per-port frames read over REG_REQ; free outcomes (credit, link down, resets) are placed by a small max-flow |
+| counters | per-reason drops, per-queue deliveries and per-port frames read over REG_REQ; free outcomes (credit, link down, resets) are placed by a small max-flow; per port, drops plus deliveries equal the frames received plus overflows (at most the rx fifo full count) and the frames the PHY sent whole |
 | host memory | after a final flush every connection's `rcv_nxt` and `snd_nxt` in host memory equal the model's |
 | SRAM table | every inserted key is in one of its buckets (or among four homeless ones) with its key store words |
 | ACK frames | checksums, flags, acknowledgement never ahead of what the host has acknowledged, sequence equal to a `snd_nxt` the host wrote and never behind the end of a host frame of the connection that left the port before it |
