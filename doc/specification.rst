@@ -1487,13 +1487,15 @@ warm link-up changes no credit.
 Transmit frames use per-port transmit credits, two transmit buffers per
 port. The adapter sends a TX_CREDIT with the port's cumulative count of
 freed transmit buffers when the count has changed, at most one per port per
-2 us. The count restarts at zero after a core reset. After a cold link-up or
-a core reset the host sends no TX_FRAME to a port until it has received that
-port's first TX_CREDIT, which the adapter holds until the port has no host
-frame in flight. The host takes that count as its new base. A TX_CREDIT
-still waiting for the link at a cold link-up serves as that first one if no
-buffer has been freed since it was formed and the port is empty, and the
-2 us interval starts when it is handed on with the link up.
+2 us where the adapter forms them. Class L waiting can bring two of a port
+closer together on the link. The count restarts at zero after a core reset.
+After a cold link-up or a core reset the host sends no TX_FRAME to a port
+until it has received that port's first TX_CREDIT, which the adapter holds
+until the port has no host frame in flight. The host takes that count as its
+new base. A TX_CREDIT still waiting for the link at a cold link-up serves as
+that first one if no buffer has been freed since it was formed and the port
+is empty, and the 2 us interval starts when it is handed on with the link
+up.
 
 
 Host link
