@@ -819,8 +819,9 @@ module ctx_unit (
 
         default: // ITEM_RECORD
             if (core_draining) begin
-                // the core is about to be cleared: commands are answered
-                // as aborted, frames are counted under core reset
+                // The core is about to be cleared, so commands are answered
+                // as aborted and frames are counted under core reset. A port
+                // drop was counted by the ingress and is only pushed.
                 if (fe_record_kind == 2'd2) begin
                     if (pc_pick[2])
                         d_wait = 1'b1;
@@ -828,6 +829,8 @@ module ctx_unit (
                         d_slot     = 1'b1;
                         d_slot_arm = 1'b1;
                     end
+                end else if (fe_record_kind == 2'd1 && fe_verdict != 4'd1) begin
+                    d_push = 1'b1;
                 end else begin
                     d_push = 1'b1;  d_drop = 1'b1;  d_drop_reason = REASON_CORE_RESET;
                 end
