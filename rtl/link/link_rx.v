@@ -75,6 +75,8 @@ module link_rx #(
     input  wire        ctl_tx_alive,
     input  wire        ctl_replay_exhausted,
     input  wire        ctl_restart_busy,
+    input  wire [11:0] ctl_up_first,
+    input  wire [11:0] ctl_up_span,
     output reg         host_ack_valid,
     output reg         host_nak_valid,
     output reg  [11:0] host_ack_seq,
@@ -189,6 +191,7 @@ module link_rx #(
     reg         init_captured;
     reg  [31:0] init_boot;
     reg  [11:0] init_down_seq, init_up_seq;
+    reg         init_in_range;
 
     wire init_cold = !boot_known || (init_boot != known_boot);
     wire accepting = (control == C_RESTART) || (control == C_UP);
@@ -250,6 +253,13 @@ module link_rx #(
                         boot_known        <= 1'b1;
                         known_boot        <= init_boot;
                         expected_seq      <= init_down_seq;
+                        ctl_cold          <= 1'b1;
+                        link_cold_restart <= 1'b1;
+                        control           <= C_RESTART;
+                    end else if (!init_in_range) begin
+                        // The host kept its boot count but expects a number
+                        // we cannot resend from, so the upstream side restarts
+                        // cold. Downstream numbers carry on as in a warm restart.
                         ctl_cold          <= 1'b1;
                         link_cold_restart <= 1'b1;
                         control           <= C_RESTART;
@@ -397,6 +407,8 @@ module link_rx #(
     // a message cut off by the link going down is taken back as well
     wire queue_rewind = writing && (refuse || (is_last && !queue_commit) || is_first || control == C_DOWN);
     assign init_arrived = good_end && message_type == TYPE_LINK_INIT && capture_allowed && beat_count == 9'd10;
+    wire        init_up_load = is_middle && message_type == TYPE_LINK_INIT && beat_count == 9'd9 && capture_allowed;
+    wire [11:0] init_up_next = init_up_load ? beat[23:12] : init_up_seq;
     wire nak_event    = accepting && ((is_first && open) || stray ||
                                       (is_last && (!crc_good || (sequenced && (seq_ahead ||
                                                    (seq_match && !commit_in_sequence))))));
@@ -432,7 +444,7 @@ module link_rx #(
             beat_count <= beat_count + 1'b1;
             if (beat_count == need)
                 too_long <= 1'b1;
-            if (message_type == TYPE_LINK_INIT && beat_count == 9'd9 && capture_allowed) begin
+            if (init_up_load) begin
                 init_down_seq <= beat[11:0];
                 init_up_seq   <= beat[23:12];
             end
@@ -452,6 +464,10 @@ module link_rx #(
 
         if (control == C_DOWN)
             init_captured <= 1'b0;
+
+        // The range is judged again every clock, from the beat while it is
+        // captured, so it is ready on the LINK_INIT's CRC beat.
+        init_in_range <= (init_up_next - ctl_up_first) <= ctl_up_span;
 
         if (rst_receiver_cold || control == C_DOWN) begin
             open    <= 1'b0;

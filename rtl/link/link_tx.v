@@ -52,6 +52,8 @@ module link_tx #(
     input  wire        ctl_warm,
     input  wire        ctl_cold,
     input  wire [11:0] ctl_host_up_seq,
+    output reg  [11:0] ctl_up_first,
+    output reg  [11:0] ctl_up_span,
     output reg         ctl_init_sent,
     output wire        ctl_tx_idle,
     output wire        ctl_tx_data_mode,
@@ -109,7 +111,8 @@ module link_tx #(
         .rst_copy({rst_framer, rst_fifo_read})
     );
     localparam [1:0] BEAT_FIRST = 2'd1, BEAT_MIDDLE = 2'd2, BEAT_LAST = 2'd3;
-    localparam [3:0] TYPE_DELIVER = 4'd1, TYPE_WRITEBACK = 4'd2, TYPE_LINK_INIT = 4'd14, TYPE_LINK_ACK = 4'd15;
+    localparam [3:0] TYPE_DELIVER = 4'd1, TYPE_WRITEBACK = 4'd2, TYPE_TX_CREDIT = 4'd8,
+                     TYPE_LINK_INIT = 4'd14, TYPE_LINK_ACK = 4'd15;
     localparam [8:0] MAX_MESSAGES = 9'd510;
 
     assign drop_reason = 5'd10;
@@ -326,8 +329,11 @@ module link_tx #(
     end
     // A first segment whose header names an earlier cold-restart epoch was
     // committed before the restart, so it is dropped and reported discarded.
+    // A TX_CREDIT of an earlier epoch is dropped too, because the host takes
+    // the first count after a cold link-up as its base.
     wire hi_stale = (hi_data[63:60] == TYPE_DELIVER) && hi_data[44] && (hi_data[51:48] != epoch);
-    wire lo_stale = (lo_data[63:60] == TYPE_DELIVER) && lo_data[44] && (lo_data[51:48] != epoch);
+    wire lo_stale = (lo_data[51:48] != epoch) &&
+                    (((lo_data[63:60] == TYPE_DELIVER) && lo_data[44]) || (lo_data[63:60] == TYPE_TX_CREDIT));
     assign cold_epoch = epoch;
 
     wire hi_seen = hi_valid && hi_offered;
@@ -1085,6 +1091,12 @@ module link_tx #(
                               !(state >= S_RESEND_LOOKUP && state <= S_INIT_CRC);
     // the cold pulse covers the clock before cold_pending is set
     assign ctl_restart_busy = cold_pending || ctl_cold;
+
+    // unacknowledged range for link_rx's warm or cold decision
+    always @(posedge clk_core) begin
+        ctl_up_first <= acked_seq + 1'b1;
+        ctl_up_span  <= next_seq - acked_seq - 1'b1;
+    end
 
     // ticket epochs start at zero
     integer k;

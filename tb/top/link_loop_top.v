@@ -75,6 +75,7 @@ module link_loop_top (
     wire [31:0] host_boot_count;
     wire ctl_train, ctl_up, ctl_init_request, ctl_warm, ctl_cold, ctl_init_sent, ctl_tx_idle;
     wire ctl_tx_data_mode, ctl_tx_alive, ctl_replay_exhausted, ctl_restart_busy;
+    wire [11:0] ctl_up_first, ctl_up_span;
     wire [31:0] ctl_init_boot;
     wire [11:0] ctl_init_down_seq, ctl_host_up_seq, host_ack_seq, ack_request_seq;
     wire host_ack_valid, host_nak_valid, ack_request_valid, ack_request_nak, ack_request_taken;
@@ -102,6 +103,7 @@ module link_loop_top (
         .ctl_host_up_seq(ctl_host_up_seq), .ctl_init_sent(ctl_init_sent), .ctl_tx_idle(ctl_tx_idle),
         .ctl_tx_data_mode(ctl_tx_data_mode), .ctl_tx_alive(ctl_tx_alive),
         .ctl_replay_exhausted(ctl_replay_exhausted), .ctl_restart_busy(ctl_restart_busy),
+        .ctl_up_first(ctl_up_first), .ctl_up_span(ctl_up_span),
         .host_ack_valid(host_ack_valid), .host_nak_valid(host_nak_valid), .host_ack_seq(host_ack_seq),
         .ack_request_valid(ack_request_valid), .ack_request_nak(ack_request_nak),
         .ack_request_seq(ack_request_seq), .ack_request_taken(ack_request_taken),
@@ -119,6 +121,7 @@ module link_loop_top (
         .ctl_host_up_seq(ctl_host_up_seq), .ctl_init_sent(ctl_init_sent), .ctl_tx_idle(ctl_tx_idle),
         .ctl_tx_data_mode(ctl_tx_data_mode), .ctl_tx_alive(ctl_tx_alive),
         .ctl_replay_exhausted(ctl_replay_exhausted), .ctl_restart_busy(ctl_restart_busy),
+        .ctl_up_first(ctl_up_first), .ctl_up_span(ctl_up_span),
         .host_ack_valid(host_ack_valid), .host_ack_seq(host_ack_seq), .host_nak_valid(host_nak_valid),
         .host_nak_seq(host_ack_seq), .ack_request_valid(ack_request_valid), .ack_request_nak(ack_request_nak),
         .ack_request_seq(ack_request_seq), .ack_request_taken(ack_request_taken), .stat_resend(),

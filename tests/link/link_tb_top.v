@@ -84,6 +84,7 @@ module link_tb_top (
     wire [11:0] host_ack_seq;
     wire        ack_request_valid, ack_request_nak, ack_request_taken;
     wire [11:0] ack_request_seq;
+    wire [11:0] ctl_up_first, ctl_up_span;
 
     link_tx transmit (
         .clk_core(clk_core), .rst_core(rst_core), .rst_core_cold(rst_core_cold),
@@ -100,6 +101,7 @@ module link_tb_top (
         .ctl_warm(ctl_warm), .ctl_cold(ctl_cold), .ctl_host_up_seq(ctl_host_up_seq),
         .ctl_init_sent(ctl_init_sent), .ctl_tx_idle(ctl_tx_idle), .ctl_tx_data_mode(ctl_tx_data_mode),
         .ctl_tx_alive(ctl_tx_alive), .ctl_replay_exhausted(ctl_replay_exhausted), .ctl_restart_busy(ctl_restart_busy),
+        .ctl_up_first(ctl_up_first), .ctl_up_span(ctl_up_span),
         .host_ack_valid(host_ack_valid), .host_ack_seq(host_ack_seq),
         .host_nak_valid(host_nak_valid), .host_nak_seq(host_ack_seq),
         .ack_request_valid(ack_request_valid), .ack_request_nak(ack_request_nak),
@@ -125,6 +127,7 @@ module link_tb_top (
         .ctl_warm(ctl_warm), .ctl_cold(ctl_cold), .ctl_host_up_seq(ctl_host_up_seq),
         .ctl_init_sent(ctl_init_sent), .ctl_tx_idle(ctl_tx_idle), .ctl_tx_data_mode(ctl_tx_data_mode),
         .ctl_tx_alive(ctl_tx_alive), .ctl_replay_exhausted(ctl_replay_exhausted), .ctl_restart_busy(ctl_restart_busy),
+        .ctl_up_first(ctl_up_first), .ctl_up_span(ctl_up_span),
         .host_ack_valid(host_ack_valid), .host_nak_valid(host_nak_valid), .host_ack_seq(host_ack_seq),
         .ack_request_valid(ack_request_valid), .ack_request_nak(ack_request_nak),
         .ack_request_seq(ack_request_seq), .ack_request_taken(ack_request_taken),
