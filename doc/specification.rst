@@ -1492,10 +1492,9 @@ closer together on the link. The count restarts at zero after a core reset.
 After a cold link-up or a core reset the host sends no TX_FRAME to a port
 until it has received that port's first TX_CREDIT, which the adapter holds
 until the port has no host frame in flight. The host takes that count as its
-new base. A TX_CREDIT still waiting for the link at a cold link-up serves as
-that first one if no buffer has been freed since it was formed and the port
-is empty, and the 2 us interval starts when it is handed on with the link
-up.
+new base. A TX_CREDIT is formed only while the link is up, and one that a
+cold link-up overtakes before it is numbered is dropped, so a port's first
+count after a cold link-up is always formed after it.
 
 
 Host link
@@ -1702,18 +1701,19 @@ The host's LINK_INIT carries its boot count. If the count equals the one the
 adapter last knew, the restart is warm. Sequence numbers continue, the
 unacknowledged upstream messages are resent first from the number the host
 expects, and nothing is lost. If the host expects a number outside the
-adapter's unacknowledged range, the adapter treats the restart as cold.
-After a core reset by lock loss the adapter announces boot count 0, as after
-configuration, so that restart is cold too.
+adapter's unacknowledged range, the adapter treats the restart as cold, but
+keeps the credits and its expected downstream number, which the host still
+holds. After a core reset by lock loss the adapter announces boot count 0,
+as after configuration, so that restart is cold too.
 
 If the boot count changed, the restart is cold. The replay buffer is
 discarded, and every committed delivery not yet acknowledged, in the buffer
 or still queued for it, is reported as discarded, counted under "host reset"
-and restored as described in the TCP rules. Live miss entries are
-cancelled and their parked frames counted under "host reset", held ACKs are
-flushed, credits are re-based, and every dirty line and buffered
-write-back is written back. In both cases traffic resumes within 1 ms of the
-start of training.
+and restored as described in the TCP rules. Live miss entries are cancelled
+and their parked frames counted under "host reset", held ACKs are flushed,
+credits are re-based, TX_CREDITs not yet numbered are dropped, and every
+dirty line and buffered write-back is written back. In both cases traffic
+resumes within 1 ms of the start of training.
 
 A delivery still queued for the buffer carries the cold-restart count of its
 commit. The frame mover writes the four-bit count of ``link_tx``

@@ -922,6 +922,7 @@ module toe_core #(
         .dlv_done_discarded(dlv_done_discarded),
         .link_up(link_up),
         .link_cold_restart(link_cold_restart),
+        .cold_epoch(cold_epoch),
         .ack_flush(core_stopping),
         .ack_flush_busy(ack_flush_busy),
         .port_reset(tx_port_reset),
@@ -1051,6 +1052,8 @@ module toe_core #(
     wire        ctl_tx_alive;
     wire        ctl_replay_exhausted;
     wire        ctl_restart_busy;
+    wire [11:0] ctl_up_first;
+    wire [11:0] ctl_up_span;
     wire        host_ack_valid;
     wire [11:0] host_ack_seq;
     wire        ack_request_valid;
@@ -1101,6 +1104,8 @@ module toe_core #(
         .ctl_tx_alive(ctl_tx_alive),
         .ctl_replay_exhausted(ctl_replay_exhausted),
         .ctl_restart_busy(ctl_restart_busy),
+        .ctl_up_first(ctl_up_first),
+        .ctl_up_span(ctl_up_span),
         .host_ack_valid(host_ack_valid),
         .host_ack_seq(host_ack_seq),
         .host_nak_valid(host_nak_valid),
@@ -1178,6 +1183,8 @@ module toe_core #(
         .ctl_tx_alive(ctl_tx_alive),
         .ctl_replay_exhausted(ctl_replay_exhausted),
         .ctl_restart_busy(ctl_restart_busy),
+        .ctl_up_first(ctl_up_first),
+        .ctl_up_span(ctl_up_span),
         .host_ack_valid(host_ack_valid),
         .host_nak_valid(host_nak_valid),
         .host_ack_seq(host_ack_seq),

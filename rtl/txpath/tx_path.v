@@ -46,6 +46,7 @@ module tx_path #(
 
     input  wire         link_up,
     input  wire         link_cold_restart,
+    input  wire [3:0]   cold_epoch,
     input  wire         ack_flush,
     output wire         ack_flush_busy,
     input  wire [3:0]   port_reset,
@@ -431,6 +432,9 @@ module tx_path #(
     // Each port counts the buffers freed since its last TX_CREDIT, and the
     // cumulative counts sit in a small RAM. The ports are visited in turn, one
     // a clock, and a port that is due adds its count to its total and sends it.
+    // A count is formed only with the link up and carries the cold-restart
+    // count in its sequence field, so that link_tx drops one that a cold
+    // restart overtook before it was numbered.
     reg  [1:0]  credit_turn;
     reg  [31:0] total_ram [0:3];
     reg  [3:0]  total_valid;
@@ -438,7 +442,7 @@ module tx_path #(
     wire [3:0]  credit_due;
     wire [31:0] pending_all;
     wire [7:0]  pending_now = pending_all[8*credit_turn +: 8];
-    wire        credit_send = !credit_valid && credit_due[credit_turn];
+    wire        credit_send = !credit_valid && credit_due[credit_turn] && link_up;
     wire [31:0] total_next  = total_now + {24'd0, pending_now};
 
     always @(posedge clk)
@@ -464,14 +468,10 @@ module tx_path #(
             assign credit_due[p] = due;
             assign pending_all[8*p +: 8] = pending;
 
-            // A TX_CREDIT that has not yet been handed on with the link up
-            // reaches the host only after the next link-up. Its interval
-            // starts then, so a second count cannot follow it within 2 us.
-            // At a cold restart it already is the new host's first count
-            // when nothing was freed since and the port is empty, so no
-            // second one is announced.
-            wire base_waiting = waiting && pending == 8'd0 && empty;
-
+            // A TX_CREDIT still in hand when the link goes down is handed on
+            // after the next link-up, and its interval starts then. Every
+            // count formed before a cold restart is dropped by link_tx, so
+            // the restart always announces a fresh one.
             always @(posedge clk) begin
                 if (rst_accounts) begin
                     pending       <= 8'd0;
@@ -496,7 +496,7 @@ module tx_path #(
                     else if (interval != 8'd0 && !waiting)
                         interval <= interval - 8'd1;
 
-                    if ((link_cold_restart && !base_waiting) || (synced[p] && !synced_before))
+                    if (link_cold_restart || (synced[p] && !synced_before))
                         announce <= 1'b1;
                     else if (sent_here || !synced[p])
                         announce <= 1'b0;
@@ -516,7 +516,7 @@ module tx_path #(
                 credit_valid <= 1'b0;
             if (credit_send) begin
                 credit_valid             <= 1'b1;
-                credit_data              <= {4'd8, 12'd0, credit_turn, 14'd0, total_next};
+                credit_data              <= {4'd8, 8'd0, cold_epoch, credit_turn, 14'd0, total_next};
                 total_valid[credit_turn] <= 1'b1;
             end
         end

@@ -57,6 +57,7 @@ module tb_tx_path;
     reg          dlv_done_discarded = 1'b0;
     reg          link_up = 1'b1;
     reg          link_cold_restart = 1'b0;
+    reg  [3:0]   cold_epoch = 4'd0;
     reg          ack_flush = 1'b0;
     wire         ack_flush_busy;
 
@@ -106,7 +107,7 @@ module tb_tx_path;
         .ack_req_ttl (ack_req_ttl), .ack_req_tos (ack_req_tos), .ack_req_ticket (ack_req_ticket),
         .dlv_done_valid (dlv_done_valid), .dlv_done_ready (dlv_done_ready),
         .dlv_done_ticket (dlv_done_ticket), .dlv_done_discarded (dlv_done_discarded),
-        .link_up (link_up), .link_cold_restart (link_cold_restart), .ack_flush (ack_flush),
+        .link_up (link_up), .link_cold_restart (link_cold_restart), .cold_epoch (cold_epoch), .ack_flush (ack_flush),
         .ack_flush_busy (ack_flush_busy),
         .port_reset (port_reset),
         .dn_txf_valid (dn_txf_valid), .dn_txf_ready (dn_txf_ready),
@@ -502,7 +503,8 @@ module tb_tx_path;
     always @(negedge clk) begin
         if (credit_valid && credit_ready) begin
             cp = credit_data[47:46];
-            if (credit_data[63:60] != 4'd8 || credit_data[59:48] != 12'd0 || credit_data[45:32] != 14'd0 || !credit_last)
+            if (credit_data[63:60] != 4'd8 || credit_data[59:52] != 8'd0 || credit_data[51:48] != cold_epoch ||
+                credit_data[45:32] != 14'd0 || !credit_last || !link_up)
                 credit_format_bad = credit_format_bad + 1;
             if (credit_messages[cp] != 0 && cycle - credit_time[cp] < CREDIT)
                 credit_gap_bad = credit_gap_bad + 1;
@@ -514,8 +516,12 @@ module tb_tx_path;
     end
 
     // Upstream model. With link_model set, TX_CREDITs wait in a three-entry
-    // queue, as in up_mux and link_tx, and go to the host only while link_up.
+    // queue, as in up_mux and link_tx, and go to the host only while link_up
+    // and link_hold is low. One of an earlier cold-restart count is dropped
+    // at the head, as link_tx does.
     reg        link_model = 1'b0;
+    reg        link_hold = 1'b0;
+    integer    link_dropped = 0;
     reg [63:0] up_queue [0:2];
     integer    up_count = 0;
     integer    link_messages [0:3];
@@ -527,13 +533,17 @@ module tb_tx_path;
 
     always @(posedge clk)
         if (link_model) begin
-            if (link_up && up_count > 0) begin
+            if (link_up && !link_hold && up_count > 0) begin
                 lp = up_queue[0][47:46];
-                if (link_messages[lp] != 0 && cycle - link_time[lp] < CREDIT)
-                    link_gap_bad = link_gap_bad + 1;
-                link_messages[lp] = link_messages[lp] + 1;
-                link_count[lp] = up_queue[0][31:0];
-                link_time[lp] = cycle;
+                if (up_queue[0][51:48] != cold_epoch) begin
+                    link_dropped = link_dropped + 1;
+                end else begin
+                    if (link_messages[lp] != 0 && cycle - link_time[lp] < CREDIT)
+                        link_gap_bad = link_gap_bad + 1;
+                    link_messages[lp] = link_messages[lp] + 1;
+                    link_count[lp] = up_queue[0][31:0];
+                    link_time[lp] = cycle;
+                end
                 for (lq = 0; lq < 2; lq = lq + 1)
                     up_queue[lq] = up_queue[lq + 1];
                 up_count = up_count - 1;
@@ -625,11 +635,13 @@ module tb_tx_path;
         end
     endtask
 
+    // link_tx counts the restart once its walk is done, before the link is up
     task pulse_cold_restart;
         begin
             link_cold_restart = 1'b1;
             @(negedge clk);
             link_cold_restart = 1'b0;
+            cold_epoch = cold_epoch + 4'd1;
         end
     endtask
 
@@ -1321,10 +1333,10 @@ module tb_tx_path;
               link_count[0] == 0 && link_count[3] == 0 && link_gap_bad == 0,
               "cold link-up after reset: one TX_CREDIT a port");
 
-        // A buffer freed while the link is down is counted in a TX_CREDIT
-        // that waits for the link. It serves as the base after a cold
-        // restart, and no second count follows. The other ports announce
-        // their counts once, since their last ones went to the old host.
+        // A buffer freed while the link is down is counted once the link is
+        // up again, in the one TX_CREDIT that the cold restart announces.
+        // The other ports announce their counts once, since their last ones
+        // went to the old host.
         clear_link_counts;
         make_host_frame(2, 0, 5, 32'h9000_0000, 8'h18, 600, id);
         fork
@@ -1365,6 +1377,31 @@ module tb_tx_path;
                  link_messages[3], link_count[3]);
         check(link_messages[3] == 1 && link_count[3] == 1 && link_gap_bad == 0,
               "frame in flight at a cold restart: count sent once port empty");
+
+        // A count formed while the second of two host frames is still in
+        // flight waits upstream when the link goes down. The cold restart
+        // drops it, and the host's first count is the one formed once the
+        // port is empty.
+        clear_link_counts;
+        link_dropped = 0;
+        make_host_frame(3, 0, 5, 32'h9200_0000, 8'h18, 1200, id);
+        make_host_frame(3, 0, 5, 32'h9300_0000, 8'h18, 1200, id2);
+        wait_cycles(4 * CREDIT);
+        link_hold = 1'b1;
+        send_host_frame(id, 1'b0, 16'd0);
+        send_host_frame(id2, 1'b0, 16'd0);
+        wait(credit_messages[3] != 0 && credit_count[3] == link_count[3] + 1);
+        link_up = 1'b0;
+        wait_cycles(3000);
+        pulse_cold_restart;
+        wait_cycles(4);
+        link_up = 1'b1;
+        link_hold = 1'b0;
+        wait_cycles(3000 + 4 * CREDIT);
+        $display("tb: count formed with a frame in flight, then a cold restart: %0d TX_CREDITs for port 3, count %0d, %0d dropped",
+                 link_messages[3], link_messages[3] != 0 ? link_count[3] : 0, link_dropped);
+        check(link_messages[3] == 1 && link_count[3] == 3 && link_dropped >= 1 && link_gap_bad == 0,
+              "stale count dropped at a cold restart, fresh one sent");
         link_model = 1'b0;
 
         $display("tb: %0d ACK requests, %0d ACKs on the ports, %0d host frames, %0d TX_CREDIT messages",
