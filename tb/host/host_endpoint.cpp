@@ -14,7 +14,13 @@ HostEndpoint::HostEndpoint(Scheduler& sched) : sched_(sched) {
         return body;
     };
     link.on_up = [this](bool cold, const Message&) {
-        TB_INFO("host: link up (%s), boot count %u", cold ? "cold" : "warm", link.boot_count);
+        TB_INFO("host: link up (%s), boot count %u", link.up_out_of_range ? "cold, expected number outside the adapter's range"
+                : cold ? "cold" : "warm", link.boot_count);
+        // The adapter discards what it has not had acknowledged, which the host
+        // side only models for a reboot
+        if (link.up_out_of_range && (!uncommitted_.empty() || !partial_.empty()))
+            TB_ERROR("host: %zu deliveries unacknowledged and %zu partial at a link-up the adapter takes as cold",
+                     uncommitted_.size(), partial_.size());
         for (int p = 0; p < 4; p++) {
             if (cold) tx_credit_seen[p] = false;
             tx_credit_after_warm[p] = !cold;

@@ -139,7 +139,7 @@ Block LinkEnd::next_block() {
     block_count_++;
     blocks_sent++;
     if (state_ == TRAIN) {
-        bool waits = role_ == HOST && !expectation_known_ && expect_up < 0;
+        bool waits = role_ == HOST && ((!expectation_known_ && expect_up < 0) || expect_up_relative);
         if (rx_locked && peer_locked_ && ++locked_trains_sent_ > locked_train_blocks && !waits) send_init();
         else return train_block(rx_locked);
     }
@@ -150,6 +150,9 @@ Block LinkEnd::next_block() {
     for (int k = 0; k < 3; k++) {
         if (out_.empty() && state_ != TRAIN && !frozen) {
             if (!control_.empty()) {
+                uint64_t h = control_.front().header();
+                if (role_ == HOST && control_.front().type() == 15 && !((h >> 46) & 3))
+                    unacked_floor_ = (int)((h + 1) & 0xFFF);
                 emit(control_.front(), true, false);
                 control_.pop_front();
             } else if (state_ == UP) {
@@ -315,6 +318,10 @@ void LinkEnd::peer_init(const Message& m) {
         // A host answering a cold LINK_INIT has no upstream state to keep, so
         // unless told otherwise it announces the adapter's own next number.
         bool cold_init = (uint32_t)(m.header() >> 16) != boot_count;
+        if (role_ == HOST && expect_up_relative) {
+            expect_up = ((int)(m.beats[1] & 0xFFF) + expect_up_offset) & 0xFFF;
+            expect_up_relative = false;
+        }
         if (role_ == HOST && expect_up < 0 && (cold_init || !expectation_known_)) {
             rx_expected_ = (int)(m.beats[1] & 0xFFF);
             expectation_known_ = true;
@@ -326,12 +333,25 @@ void LinkEnd::peer_init(const Message& m) {
     if (role_ == HOST) {
         cold = peer_boot != boot_count;
         int expected_dn = (int)((m.beats[1] >> 12) & 0xFFF);
-        if (cold) {
+
+        // Equal boot counts, but an announced number outside the adapter's
+        // unacknowledged range makes the adapter restart cold. The host only
+        // knows that range as far as its own ACKs go, so a number below the
+        // floor counts as outside. If an ACK was lost the adapter restarts warm,
+        // and its resends then reach the host a second time and fail the run.
+        int adapter_next = (int)(m.beats[1] & 0xFFF);
+        up_out_of_range = !cold && seq_diff(rx_expected_, unacked_floor_) > seq_diff(adapter_next, unacked_floor_);
+        if (cold || up_out_of_range) {
             // the adapter must start from the number the host announced
             reorder_.clear();
             nak_time_.clear();
+            nak_queue_.clear();
             first_arrival_.clear();
             good_arrival_.clear();
+            ack_owed_ = false;
+            unacked_floor_ = rx_expected_;
+        }
+        if (cold) {
             discarded_on_cold += replay_.size();
             replay_.clear();
             gbn_index_ = 0;
@@ -343,6 +363,8 @@ void LinkEnd::peer_init(const Message& m) {
         cold = peer_boot != boot_count;
         boot_count = peer_boot;
         int next_dn = (int)(m.beats[9] & 0xFFF), expected_up = (int)((m.beats[9] >> 12) & 0xFFF);
+        int oldest = replay_.empty() ? tx_next_ : replay_.front().seq;
+        if (seq_diff(expected_up, oldest) > seq_diff(tx_next_, oldest)) cold = true;
         if (cold) {
             rx_expected_ = next_dn;
             tx_next_ = expected_up;
@@ -358,16 +380,17 @@ void LinkEnd::peer_init(const Message& m) {
     state_ = UP;
     link_ups++;
     if (cold) cold_ups++;
+    if (role_ == HOST && up_out_of_range) out_of_range_ups++;
     if (role_ == HOST) {
         expectation_known_ = true;
         expect_up = -1;
         check_first_ = true;
-        last_up_cold_ = cold;
+        last_up_cold_ = cold || up_out_of_range;
         naks_since_up = 0;
     }
     last_progress_ = block_count_;
     seen_align_ = false;
-    if (on_up) on_up(cold, m);
+    if (on_up) on_up(cold || (role_ == HOST && up_out_of_range), m);
 }
 
 void LinkEnd::handle_sequenced(const Message& m, uint64_t pin) {
@@ -378,7 +401,7 @@ void LinkEnd::handle_sequenced(const Message& m, uint64_t pin) {
         if (d != 0) {
             first_after_up_errors++;
             TB_ERROR("link: the first sequenced message after the %s link-up carries %d, the host expects %d",
-                     last_up_cold_ ? "cold" : "warm", s, rx_expected_);
+                     up_out_of_range ? "out-of-range (cold)" : last_up_cold_ ? "cold" : "warm", s, rx_expected_);
         }
     }
     if (d >= SEQ_WINDOW) {

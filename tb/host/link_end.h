@@ -24,6 +24,10 @@ public:
     // a host answering a cold LINK_INIT, or waiting for it after a reboot,
     // announces the adapter's own next number.
     int expect_up = -1;
+    // Host: announce the adapter's own next number plus this offset instead,
+    // so the host waits for the adapter's LINK_INIT before it sends its own
+    bool expect_up_relative = false;
+    int expect_up_offset = 0;
 
     // block layer
     Block next_block();
@@ -69,6 +73,11 @@ public:
              duplicates = 0, acks_sent = 0, naks_sent = 0, acks_received = 0, naks_received = 0,
              blocks_sent = 0, blocks_received = 0, align_received = 0, link_ups = 0, cold_ups = 0,
              discarded_on_cold = 0, message_beats_received = 0, naks_since_up = 0, first_after_up_errors = 0;
+    uint64_t out_of_range_ups = 0;
+    // Host: the last link-up had equal boot counts, but the number the host
+    // announced lay outside the adapter's unacknowledged range, so both sides
+    // take it as cold upstream
+    bool up_out_of_range = false;
     bool check_align_period = false;
     uint64_t align_errors = 0;
 
@@ -93,6 +102,7 @@ private:
     bool peer_locked_ = false;
     bool expectation_known_ = true;
     bool check_first_ = false, last_up_cold_ = false;
+    int unacked_floor_ = 0;   // host: one past its last upstream ACK put on the wire
     MessageAssembler assembler_;
 
     // transmit

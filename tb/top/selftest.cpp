@@ -451,6 +451,27 @@ int main(int argc, char** argv) {
     }, bench.now() + us(40));
     expect(committed == after_reboot + 20, "credits re-based after the reboot, traffic flows");
 
+    // retrain announcing a number 1,479 past the adapter's next, once every
+    // upstream message is acknowledged
+    bench.run_until([&] { return device.adapter.idle(); }, bench.now() + us(40));
+    bench.run_until([&] { return false; }, bench.now() + us(2));
+    uint64_t adapter_colds = device.adapter.cold_ups;
+    int errors_before = errors_now();
+    host.link.expect_up_relative = true;
+    host.link.expect_up_offset = 1479;
+    host.retrain();
+    bool back = bench.run_until([&] { return host.link.up() && device.adapter.up() && host.link.link_ups == 4; },
+                                bench.now() + us(40));
+    uint64_t after_jump = committed;
+    queued = 0;
+    bench.run_until([&] {
+        while (queued < 20 && device.deliver(2, 100, false)) queued++;
+        return queued >= 20 && committed >= after_jump + 20;
+    }, bench.now() + us(40));
+    expect(back && host.link.out_of_range_ups == 1 && device.adapter.cold_ups == adapter_colds + 1 &&
+               committed == after_jump + 20 && errors_now() == errors_before,
+           "an expected number outside the adapter's range restarts cold with equal boot counts, traffic flows");
+
     // PHY models against the stand-in's RGMII receiver, with drifting clocks
     ModelConn& c = model.add_connection(5, 0, 2);
     (void)c;
