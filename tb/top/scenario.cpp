@@ -384,7 +384,15 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         }
         else if (k == "latency") { m.latency_bound = time_arg(2, 0); m.check_latency = true; }
         else if (k == "cross_port_margin") m.cross_port_margin = time_arg(2, 0);
-        else if (k == "up_expect") host.link.expect_up = (int)strtol(arg(2).c_str(), nullptr, 0) & 0xFFF;
+        else if (k == "up_expect") {
+            // +D or -D: from the adapter's own next number in its LINK_INIT
+            std::string v = arg(2);
+            if (v.empty()) return "set up_expect N, +D or -D";
+            int n = (int)strtol(v.c_str(), nullptr, 0);
+            host.link.expect_up_relative = v[0] == '+' || v[0] == '-';
+            host.link.expect_up_offset = n;
+            host.link.expect_up = host.link.expect_up_relative ? -1 : n & 0xFFF;
+        }
         else if (k == "tx_credit_check") host.check_tx_credits = arg(2) != "off";
         else if (k == "sram") {
             if (arg(2) == "random") bench.sram.fill_random(7);
@@ -678,6 +686,34 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             if (v[0] < least)
                 return "counter " + arg(2) + " is " + std::to_string(v[0]) + ", expected at least " + std::to_string(least);
             reports_.push_back("counter " + arg(2) + " = " + std::to_string(v[0]));
+            return "";
+        }
+        if (arg(1) == "restart") {
+            // the one link-up since the last such check, counted by the adapter as warm or cold
+            if (arg(2) != "warm" && arg(2) != "cold") return "expect restart warm/cold";
+            uint64_t ups = host.link.link_ups - restart_ups_;
+            if (ups != 1)
+                return "restart check cannot decide: the host saw " + std::to_string(ups) +
+                       " link-ups since the last check, expected exactly one";
+
+            // The restart pulse reaches its counter some 100 cycles after the
+            // adapter's link-up, which follows the host's, so read 5 us later.
+            ps_t settled = last_link_up_ + us(5);
+            if (settled > limit_) return "scenario limit reached before the restart counters settle";
+            if (settled > bench.now()) bench.run_until([] { return false; }, settled);
+            if (host.link.link_ups - restart_ups_ != 1) return "restart check cannot decide: the link went down again";
+            std::vector<uint64_t> v;
+            std::string e = read_registers(bench, {register_map.warm_restarts, register_map.cold_restarts}, v);
+            if (!e.empty()) return e;
+            uint64_t warm = v[0] - restart_warm_, cold = v[1] - restart_cold_;
+            restart_ups_ = host.link.link_ups;
+            restart_warm_ = v[0];
+            restart_cold_ = v[1];
+            reports_.push_back("restart counters: warm " + std::to_string(v[0]) + ", cold " + std::to_string(v[1]));
+            bool want_cold = arg(2) == "cold";
+            if (warm != (want_cold ? 0u : 1u) || cold != (want_cold ? 1u : 0u))
+                return "the adapter counted the link-up as " + std::to_string(warm) + " warm and " + std::to_string(cold) +
+                       " cold restarts, expected one " + arg(2);
             return "";
         }
         if (arg(1) == "delivered") {
@@ -1028,7 +1064,8 @@ void Scenario::list_latencies(Bench& bench) {
 std::string Scenario::run(Bench& bench) {
     bench.start();
     watch_error_ = watch_.attach(bench);
-    bench.host.on_link_up = [&bench](bool cold) {
+    bench.host.on_link_up = [this, &bench](bool cold) {
+        last_link_up_ = bench.now();
         if (cold) bench.model.cold_link_up(bench.now());
     };
     bench.host.on_fetch = [&bench](int conn, uint32_t) {
@@ -1047,7 +1084,11 @@ std::string Scenario::run(Bench& bench) {
     for (auto& c : commands) {
         std::string e = execute(bench, c);
         if (e.empty() && Log::get().errors && !keep_going) e = Log::get().first_error;
-        else if (!e.empty()) e = "(" + c.words[0] + "): " + e;
+        else if (!e.empty()) {
+            // a wait that ran out after a testbench error names that error too
+            e = "(" + c.words[0] + "): " + e;
+            if (Log::get().errors) e += ", after the testbench error: " + Log::get().first_error;
+        }
         if (!e.empty()) {
             if (bench.model.check_latency) list_latencies(bench);
             if (miss_.attached()) miss_.finish(reports_);

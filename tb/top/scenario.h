@@ -54,6 +54,9 @@ private:
     std::map<std::string, double> rates_;   // from the latest "report rates", in M per second
     uint64_t pick_state_ = 88172645463325252ull;
     bool latency_listed_ = false;
+    uint64_t restart_ups_ = 0, restart_warm_ = 0, restart_cold_ = 0;   // at the last "expect restart"
+    ps_t last_link_up_ = 0;
+
     void list_latencies(Bench& bench);
 };
 

@@ -69,7 +69,13 @@ number it announced in its LINK_INIT, and the first sequenced message after ever
 link-up must carry that number, so a warm restart must begin with its resends. A
 host that answers a cold LINK_INIT, or has just rebooted and therefore waits for
 the adapter's LINK_INIT, announces the adapter's own next number. `set up_expect`
-makes it announce another number at the next link-up instead. It sends at most one ACK or NAK per 64 beat slots
+makes it announce another number at the next link-up instead. Given as +D or -D,
+that number is counted from the adapter's next number, so the host waits for the
+adapter's LINK_INIT before it sends its own. A number outside the range from one
+past the host's last ACK to the adapter's next number makes the adapter restart
+cold even with equal boot counts. The host then drops its upstream reorder state
+and waits for every port's first TX_CREDIT, as after a cold link-up, and a
+delivery it has not yet acknowledged at that link-up is an error. It sends at most one ACK or NAK per 64 beat slots
 received. Deliveries are reassembled by ticket, checked against their descriptor and
 handed to the reference model when the host's cumulative ACK covers them, so a
 delivery lost in a host reboot before its ACK is never counted as delivered. Host
@@ -115,7 +121,7 @@ lists take `a-b,c`.
 | `set fetch_latency T`, `process_delay T`, `credit_interval T`, `buffers Q N`, `tx_buffers N` | host behaviour |
 | `set host_ppm X`, `ref_ppm X`, `skew S0 .. S9`, `jitter PS` | link clocks and lanes |
 | `set exception_queue Q`, `miss_timeout T` | registers, written once the link is up |
-| `set up_expect N`, `tx_credit_check off` | upstream number the host announces at the next link-up, the TX_CREDIT check |
+| `set up_expect N/+D/-D`, `tx_credit_check off` | upstream number the host announces at the next link-up (+D, -D: from the adapter's next number), the TX_CREDIT check |
 | `set latency T`, `sram random` | model settings |
 | `phy P ppm X drift Y period T`, `phy P stop T` | PHY clock, clock loss |
 | `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, under which the PHY models also take a frame cut short with a bad FCS as aborted, and `table_full` for inserts that may fail) |
@@ -129,6 +135,7 @@ lists take `a-b,c`.
 | `expect ack ID within T`, `expect no_ack T`, `check counts/memory/table`, `check latency T [resend T]`, `check answers insert/remove ok/full/not_found/duplicate N` (at least N since the mark), `check stash N` (at most N entries in the SRAM's stash mirror), `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports (`no_ack`: no ACK leaves any port for T) |
 | `expect delivered IDS`, `expect dupacks ID atleast N`, `expect fetches ID atleast N`, `expect cold_ups atleast N`, `expect counters atmost N` | every frame of these connections delivered as a hit or replay; duplicate ACKs on the wire; fetches the host saw; cold link-ups; every drop, delivery and port counter after a clear |
 | `expect naks atmost N`, `expect credit_polls Q atleast N`, `expect tx_credits` | NAKs the host sent since the last link-up, CREDIT_POLLs for queue Q, every port's first TX_CREDIT since the last cold link-up or core reset |
+| `expect restart warm/cold` | the one link-up since the last such check counted once, under the adapter's warm or cold restarts (read 5 us after it) |
 | `set cross_port_margin T` | the model's cross-port order margin (40 ns) |
 | `expect rate NAME atleast/atmost X`, `expect drops none` | rate targets in M a second (`frames`, `sram_words`, `sram_cycles`, `upstream_beats`, `lookups`, `fetches`, and `replay_latency` in us) against the latest `report rates`, and every drop counter at zero |
 | `mdio BUS read PHY REG [expect V]`, `mdio BUS write PHY REG V`, `mdio interrupt`, `mdio link P up/down` | MDIO accesses through the registers, checked at the bus models; a PHY interrupt; a PHY's link bit |
