@@ -385,7 +385,8 @@ warm restart sequence numbers continue and the adapter resends its
 unacknowledged messages first, from the number the host expects. If that
 number lies outside the adapter's unacknowledged range, the adapter treats
 the restart as cold but keeps its credits and its expected downstream
-number. On a cold restart the adapter discards its replay buffer and starts
+number, and each port then sends its TX_CREDIT count again, as after a cold
+link-up. On a cold restart the adapter discards its replay buffer and starts
 from the number the host expects. A LINK_INIT that arrives while the link is
 up is ignored. After the link has gone down, the host answers only a locked
 TRAIN block of the adapter that follows an unlocked one, because the
