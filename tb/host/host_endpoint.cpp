@@ -20,6 +20,7 @@ HostEndpoint::HostEndpoint(Scheduler& sched) : sched_(sched) {
             tx_credit_after_warm[p] = !cold;
         }
         for (int q = 0; q < 8; q++) announced_[q] = freed[q];
+        if (tx_ledger) tx_ledger->link_up(cold);
         if (on_link_up) on_link_up(cold);
         if (!credit_tick_running_) {
             credit_tick_running_ = true;
@@ -28,6 +29,13 @@ HostEndpoint::HostEndpoint(Scheduler& sched) : sched_(sched) {
         pump();
     };
     link.on_down = [this] { TB_INFO("host: link down"); };
+    link.on_sent = [this](const Message& m, int seq, bool) {
+        int p = (int)field(m.header(), 47, 46);
+        if (tx_ledger && m.type() == 5) tx_ledger->sent(m, seq, !tx_credit_seen[p]);
+    };
+    link.on_released = [this](const Message& m, int seq) {
+        if (tx_ledger && m.type() == 5) tx_ledger->acknowledged(m, seq);
+    };
     link.on_ack_sent = [this](int seq) { commit_through(seq); };
     link.corrupt_tx = [this](const Message&) {
         if (corrupt_downstream_count <= 0) return false;
@@ -244,6 +252,7 @@ void HostEndpoint::upstream(const Message& m) {
             // so the next one per port is a new base.
             core_reset_tag = -1;
             for (int p = 0; p < 4; p++) tx_credit_seen[p] = tx_credit_timed[p] = false;
+            if (tx_ledger) tx_ledger->core_reset(false);
         }
         if (!it->second.write && m.beats.size() > 1) it->second.data = m.beats[1];
         outstanding_registers_--;
@@ -279,6 +288,7 @@ void HostEndpoint::upstream(const Message& m) {
     case 8: {
         int p = (int)field(h, 47, 46);
         uint32_t count = (uint32_t)field(h, 31, 0);
+        if (tx_ledger) tx_ledger->credit(p, count, !tx_credit_seen[p]);
         if (tx_credit_seen[p] && (int32_t)(count - tx_credit_freed[p]) < 0)
             TB_ERROR("host: TX_CREDIT for port %d went back from %u to %u", p, tx_credit_freed[p], count);
         tx_credit_messages++;
@@ -493,6 +503,7 @@ void HostEndpoint::reboot(ps_t quiet) {
             tx_credit_freed[p] = 0;
             tx_credit_seen[p] = tx_credit_timed[p] = false;
         }
+        if (tx_ledger) tx_ledger->replay_lost();
         link.reboot();
         if (on_reboot) on_reboot();
     });

@@ -2,6 +2,7 @@
 // registers and transmit frames, on top of its end of the link
 #pragma once
 #include "link_end.h"
+#include "tx_credit_ledger.h"
 #include "../models/sim.h"
 #include "../model/frame.h"
 #include <array>
@@ -106,6 +107,7 @@ public:
     bool tx_credit_timed[4] = {false, false, false, false};
     bool tx_credit_after_warm[4] = {false, false, false, false};
     uint64_t tx_credit_messages = 0, tx_credit_errors = 0;
+    TxCreditLedger* tx_ledger = nullptr;   // held by the bench, so a reboot leaves it alone
     uint64_t credit_polls_queue[8] = {0};
     size_t tx_waiting() const { size_t n = 0; for (auto& q : tx_queue_) n += q.size(); return n; }
     size_t commands_waiting() const { return command_queue_.size() + outstanding_commands_; }

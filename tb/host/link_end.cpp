@@ -270,6 +270,7 @@ void LinkEnd::hand_over(const Message& m) {
 void LinkEnd::release_through(int seq) {
     bool progress = false;
     while (!replay_.empty() && seq_diff(seq, replay_.front().seq) < SEQ_WINDOW) {
+        if (on_released) on_released(replay_.front().message, replay_.front().seq);
         replay_.pop_front();
         if (gbn_index_ > 0) gbn_index_--;
         progress = true;

@@ -43,6 +43,7 @@ public:
     std::function<void()> on_down;
     std::function<void(const Message& m, int seq, bool first_send)> on_sent;
     std::function<void(int seq)> on_ack_sent;
+    std::function<void(const Message& m, int seq)> on_released;   // acknowledged by the peer
     bool frozen = false;
     bool trace = false;              // a crashing host: nothing received, no new ACK
 

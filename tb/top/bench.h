@@ -30,6 +30,7 @@ public:
     SramZbt sram{sched, pins};
     HostEndpoint host{sched};
     RefModel model{sched, host};
+    TxCreditLedger tx_ledger;
     Serializer host_serializer;
     Deserializer host_deserializer;
 

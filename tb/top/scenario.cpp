@@ -591,6 +591,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         }
         std::string e = watch_.force_lock_loss(true);
         if (!e.empty()) return e;
+        bench.tx_ledger.core_reset(true);
         bench.sched.after(hold, [this] { watch_.force_lock_loss(false); });
     }
     else if (op == "regread") {
@@ -1028,6 +1029,8 @@ void Scenario::list_latencies(Bench& bench) {
 std::string Scenario::run(Bench& bench) {
     bench.start();
     watch_error_ = watch_.attach(bench);
+    bench.host.tx_ledger = &bench.tx_ledger;
+    bench.tx_ledger.port_holds_frames = [&bench](int port) { return bench.model.host_frames_waiting(port) > 0; };
     bench.host.on_link_up = [&bench](bool cold) {
         if (cold) bench.model.cold_link_up(bench.now());
     };
@@ -1051,6 +1054,7 @@ std::string Scenario::run(Bench& bench) {
         if (!e.empty()) {
             if (bench.model.check_latency) list_latencies(bench);
             if (miss_.attached()) miss_.finish(reports_);
+            reports_.push_back(bench.tx_ledger.summary());
             for (auto& r : reports_) fprintf(stderr, "%s: %s\n", name.c_str(), r.c_str());
             return "line " + std::to_string(c.line) + (e[0] == '(' ? " " : ": ") + e;
         }
@@ -1058,6 +1062,7 @@ std::string Scenario::run(Bench& bench) {
     std::string e = finish(bench);
     if (bench.model.check_latency) list_latencies(bench);
     if (miss_.attached() && e.empty()) e = miss_.finish(reports_);
+    reports_.push_back(bench.tx_ledger.summary());
     for (auto& r : reports_) fprintf(stderr, "%s: %s\n", name.c_str(), r.c_str());
     if (!e.empty()) return e;
     if (Log::get().errors) return Log::get().first_error + (Log::get().errors > 1 ? " (and " + std::to_string(Log::get().errors - 1) + " more errors)" : "");

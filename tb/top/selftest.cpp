@@ -711,6 +711,40 @@ int main(int argc, char** argv) {
     pf = parse_frame(Bytes(fb.begin(), fb.end() - 4));
     expect(!pf.tcp_checksum_ok && pf.ip_checksum_ok, "frame parser flags a bad TCP checksum");
 
+    // TX_CREDIT ledger on made-up events
+    {
+        TxCreditLedger ledger;
+        Message frame;
+        frame.beats.push_back(5ull << 60 | 3ull << 46);
+        ledger.sent(frame, 0, false);
+        ledger.sent(frame, 1, false);
+        ledger.acknowledged(frame, 0);
+        ledger.acknowledged(frame, 1);
+        ledger.replay_lost();
+        ledger.link_up(true);
+        int before = errors_now();
+        ledger.credit(3, 2, true);
+        ledger.credit(3, 3, false);
+        expect(errors_now() == before, "TX_CREDIT ledger takes a first count equal to the frames acknowledged");
+
+        ledger.link_up(true);
+        ledger.credit(3, 1, true);
+        expect(errors_now() == before + 1 && ledger.first_wrong[3] == 1, "TX_CREDIT ledger flags a stale first count");
+        ledger.credit(3, 0, false);
+        expect(errors_now() == before + 2 && ledger.below_base[3] == 1, "TX_CREDIT ledger flags a count below the base");
+
+        ledger.sent(frame, 2, false);
+        ledger.replay_lost();
+        ledger.link_up(true);
+        ledger.credit(3, 2, true);
+        expect(errors_now() == before + 3 && ledger.undecided[3] == 1,
+               "TX_CREDIT ledger refuses a port with a frame lost unacknowledged");
+
+        ledger.core_reset(false);
+        ledger.credit(3, 0, true);
+        expect(errors_now() == before + 3, "TX_CREDIT ledger restarts at zero after a core reset");
+    }
+
     printf("selftest: %d checks failed, %llu evaluations, %.1f us simulated\n", failures,
            (unsigned long long)bench.evaluations, bench.now() / 1e6);
     return failures ? 1 : 0;
