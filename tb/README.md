@@ -85,6 +85,16 @@ for queueing on the link. After a warm link-up the first TX_CREDIT of each port
 is not timed, because the ones formed while the link was down wait behind the
 resends and arrive together. `set tx_credit_check off` turns the check off.
 
+The first TX_CREDIT of a port after a cold link-up or core reset is checked
+against a ledger that the bench keeps apart from the host, so that a reboot
+does not clear it. The ledger counts the TX_FRAMEs of each port that the
+adapter acknowledged since the last core reset. A TX_FRAME sent but not yet
+acknowledged when the host lost its replay buffer (reboot or cold link-up) may
+or may not have been taken, and so may the frames of a port that still held
+host frames at a core reset. The port's next first TX_CREDIT then fails as
+undecidable, so a scenario must let every TX_FRAME be acknowledged before it
+reboots the host. `set tx_credit_check off` leaves the ledger on.
+
 ## Reference model and checks
 
 | Check | Covers |
@@ -99,6 +109,7 @@ resends and arrive together. `set tx_credit_check off` turns the check off.
 | SRAM table | every inserted key is in one of its buckets (or among four homeless ones) with its key store words |
 | ACK frames | checksums, flags, acknowledgement never ahead of what the host has acknowledged, sequence equal to a `snd_nxt` the host wrote and never behind the end of a host frame of the connection that left the port before it |
 | host frames | every TX_FRAME appears on its port once, in order, bit-exact with a good FCS |
+| transmit credits | each port's first TX_CREDIT after a cold link-up or core reset equals its TX_FRAMEs acknowledged since the last core reset, and no later one is below that base |
 | link | CRC on every message, sequence order from the number the host announced, the first message after a link-up, ALIGN period, credit limits, fetch IDs increasing, write-back masks |
 | time-outs | every wait has a time-out, and a scenario has an overall limit |
 | latency | optional bound on a hit's time from its last byte to the last beat of its message's first transmission at the upstream pins, and on a damaged hit's resent copy |
