@@ -727,6 +727,21 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             reports_.push_back("TX_CREDIT messages: " + std::to_string(host.tx_credit_messages));
             return missing.empty() ? "" : "no TX_CREDIT for port" + missing;
         }
+        if (arg(1) == "host_frames") {
+            // host frames of a port not yet seen on its wire, to show a reboot or reset landed mid-transmit
+            int port = atoi(arg(2).c_str());
+            if (port < 0 || port > 3 || arg(3) != "atleast") return "expect host_frames P atleast N";
+            size_t least = strtoull(arg(4).c_str(), nullptr, 0);
+            size_t waiting = m.host_frames_waiting(port);
+            char text[96];
+            snprintf(text, sizeof text, "port %d: %zu host frames not yet on the wire at %.3f us", port, waiting,
+                     bench.now() / 1e6);
+            reports_.push_back(text);
+            if (waiting < least)
+                return "port " + arg(2) + ": " + std::to_string(waiting) + " host frames not yet on the wire, expected at least " +
+                       std::to_string(least);
+            return "";
+        }
         if (arg(1) == "cold_ups") {
             if (arg(2) != "atleast") return "expect cold_ups atleast N";
             uint64_t least = strtoull(arg(3).c_str(), nullptr, 0);
