@@ -619,6 +619,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         }
         std::string e = watch_.force_lock_loss(true);
         if (!e.empty()) return e;
+        bench.tx_ledger.core_reset(true);
         bench.sched.after(hold, [this] { watch_.force_lock_loss(false); });
     }
     else if (op == "regread") {
@@ -781,6 +782,21 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             for (int p = 0; p < 4; p++) if (!host.tx_credit_seen[p]) missing += " " + std::to_string(p);
             reports_.push_back("TX_CREDIT messages: " + std::to_string(host.tx_credit_messages));
             return missing.empty() ? "" : "no TX_CREDIT for port" + missing;
+        }
+        if (arg(1) == "host_frames") {
+            // host frames of a port not yet seen on its wire, to show a reboot or reset landed mid-transmit
+            int port = atoi(arg(2).c_str());
+            if (port < 0 || port > 3 || arg(3) != "atleast") return "expect host_frames P atleast N";
+            size_t least = strtoull(arg(4).c_str(), nullptr, 0);
+            size_t waiting = m.host_frames_waiting(port);
+            char text[96];
+            snprintf(text, sizeof text, "port %d: %zu host frames not yet on the wire at %.3f us", port, waiting,
+                     bench.now() / 1e6);
+            reports_.push_back(text);
+            if (waiting < least)
+                return "port " + arg(2) + ": " + std::to_string(waiting) + " host frames not yet on the wire, expected at least " +
+                       std::to_string(least);
+            return "";
         }
         if (arg(1) == "cold_ups") {
             if (arg(2) != "atleast") return "expect cold_ups atleast N";
@@ -1084,6 +1100,8 @@ void Scenario::list_latencies(Bench& bench) {
 std::string Scenario::run(Bench& bench) {
     bench.start();
     watch_error_ = watch_.attach(bench);
+    bench.host.tx_ledger = &bench.tx_ledger;
+    bench.tx_ledger.port_holds_frames = [&bench](int port) { return bench.model.host_frames_waiting(port) > 0; };
     bench.host.on_link_up = [this, &bench](bool cold) {
         last_link_up_ = bench.now();
         if (cold) bench.model.cold_link_up(bench.now());
@@ -1112,6 +1130,7 @@ std::string Scenario::run(Bench& bench) {
         if (!e.empty()) {
             if (bench.model.check_latency) list_latencies(bench);
             if (miss_.attached()) miss_.finish(reports_);
+            reports_.push_back(bench.tx_ledger.summary());
             for (auto& r : reports_) fprintf(stderr, "%s: %s\n", name.c_str(), r.c_str());
             return "line " + std::to_string(c.line) + (e[0] == '(' ? " " : ": ") + e;
         }
@@ -1119,6 +1138,7 @@ std::string Scenario::run(Bench& bench) {
     std::string e = finish(bench);
     if (bench.model.check_latency) list_latencies(bench);
     if (miss_.attached() && e.empty()) e = miss_.finish(reports_);
+    reports_.push_back(bench.tx_ledger.summary());
     for (auto& r : reports_) fprintf(stderr, "%s: %s\n", name.c_str(), r.c_str());
     if (!e.empty()) return e;
     if (Log::get().errors) return Log::get().first_error + (Log::get().errors > 1 ? " (and " + std::to_string(Log::get().errors - 1) + " more errors)" : "");
