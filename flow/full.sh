@@ -7,8 +7,8 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 export BUILD=${BUILD:-$root/build}
-export SEEDS=${SEEDS:-8 1 2 3}
-export COMMITTED_SEED=${COMMITTED_SEED:-8}
+export SEEDS=${SEEDS:-26 4 10 15}
+export COMMITTED_SEED=${COMMITTED_SEED:-26}
 passed=0
 failed=0
 result() {

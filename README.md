@@ -64,10 +64,7 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 ## Status
 
-Figures come from commit 7ed0221, whose RTL, constraints and flow settings
-are those of a6c1c7d, unless a row names another commit or a run record. The
-commits after it change only the README, the run records and the time-out
-block of the context unit's testbench.
+Place-and-route, rate, gate-level, four-state, model and coverage figures come from the RTL of commit 1475e22 (runs/pnr-9); other rows name their commit or run record. The CI figures of that RTL and its three new scenarios were not yet taken on a clean checkout when this README was written.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -87,7 +84,7 @@ block of the context unit's testbench.
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, commit 5e46533) | runs/release-checks |
 | Gate-level smoke test | passes on the netlist of a6c1c7d (smoke.scn and the DP16KD model check, 12 min 27 s) | runs/release-checks |
 | Whole-design synthesis | 44,039 LUT4, 4,280 CCU2C, 1,031 TRELLIS_DPR16X4, 35,458 FF, 185 of 208 DP16KD, no multiplier, no latch | `make synth` |
-| Whole-design place and route | routes on seed 8 of ten (netlist of a6c1c7d), now the committed seed, in 110 router2 iterations and 17 min: core 64.31 MHz (90), tx125 115.19 (125), rx0 to rx3 118.60, 127.99, 117.98 and 132.96 (125), sram125 150.01 (125), link_tx word 155.88 (150), link_rx word 169.78 (150), ref 87.47 (25); 61,751 of 83,640 logic cells; no hold violation reported; every crossing within its bound; ecppack packs the routed configuration (1,718,305 bytes). The other nine seeds diverged and were stopped, seed 6 among them | runs/pnr-8 |
+| Whole-design place and route | routes on seed 26 of 30 (netlist of 1475e22), now the committed seed, in 86 router2 iterations: core 65.93 MHz (90), tx125 96.87 (125), rx0 to rx3 111.88, 109.55, 112.98 and 123.26 (125), sram125 162.10 (125), link_tx word 162.39 (150), link_rx word 160.44 (150), ref 85.51 (25); 61,787 of 83,640 logic cells; no hold violation reported; every crossing within its bound; ecppack packs the routed configuration (1,716,160 bytes). The other seeds diverged and were stopped, seed 8 among them | runs/pnr-9 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
