@@ -712,7 +712,7 @@ up.
      -
      - 23
      - [0] link up, [15:8] queues with a credit, [18:16] stash entries in
-       use, [22:20] highest stash use seen
+       use, [22:20] highest stash use since the last core reset
    * - 0x0002
      - exception_queue
      - RW
