@@ -384,10 +384,13 @@ Equal boot counts make a warm restart, different ones a cold restart. On a
 warm restart sequence numbers continue and the adapter resends its
 unacknowledged messages first, from the number the host expects. If that
 number lies outside the adapter's unacknowledged range, the adapter treats
-the restart as cold but keeps its credits and its expected downstream
-number, and each port then sends its TX_CREDIT count again, as after a cold
-link-up. On a cold restart the adapter discards its replay buffer and starts
-from the number the host expects. A LINK_INIT that arrives while the link is
+the restart as cold but keeps its expected downstream number. On a cold
+restart the adapter discards its replay buffer and starts from the number
+the host expects, re-bases every queue from the host's LINK_INIT, and each
+port sends its TX_CREDIT count again. The host therefore announces the
+buffers free at that moment in every LINK_INIT. No response to a request
+that arrived before a cold restart, and no fetch, snapshot data or credit
+poll formed before it, is sent after it. A LINK_INIT that arrives while the link is
 up is ignored. After the link has gone down, the host answers only a locked
 TRAIN block of the adapter that follows an unlocked one, because the
 adapter's TRAIN blocks still show ``rx_locked`` = 1 for a few blocks before
@@ -678,7 +681,9 @@ Registers
 
 Registers are 64 bits wide at 16-bit addresses, read and written with
 REG_REQ and REG_RSP. Requests are executed one at a time in arrival order,
-and responses return in the same order. A read of an unused address returns
+and responses return in the same order, except that a request taken before a
+cold restart is not answered after it. A snapshot started before a cold
+restart runs to its end without sending its data. A read of an unused address returns
 zero, and a write to it is ignored. Bits not named read as zero.
 
 Times are in core cycles of 11.1 ns.

@@ -435,9 +435,10 @@ acknowledged, and sends a discarded one again once the link is up.
 first, and tells the core ``link_up``, ``link_cold_restart`` with the host's
 boot count, and ``link_warm_restart``. Units hand ``link_tx`` the header with
 a zero sequence field and the body beats, and ``link_tx`` inserts the
-sequence number and appends the CRC beat. A DELIVER header carries its
-commit's cold-restart count in bits 51:48 of that field (see Link down and
-restart).
+sequence number and appends the CRC beat. DELIVER and TX_CREDIT headers
+carry a cold-restart count in bits 51:48 of that field, and the messages
+formed on a request carry the request's restart count there (see Link down
+and restart).
 
 Every handshake on the upstream path is registered on one side of each unit
 boundary, so no combinational path runs from one unit through a second. The
@@ -1479,8 +1480,9 @@ Control in the LHCb MHz Event Readout* (section 3.2, Dynamic Event
 Destination Assignment), where a node's requests name no event and carry a
 credit, so losing one costs only time.
 
-At a cold link-up the host announces, for each queue, the buffers it gives
-and its current freed count, and every queue is re-based from them, taken
+In every LINK_INIT the host announces, for each queue, the buffers it has
+free and its current freed count. At a cold link-up, also one taken as cold
+outside the unacknowledged range, every queue is re-based from them, taken
 count included, so that the available credit equals the buffers given. A
 warm link-up changes no credit.
 
@@ -1702,8 +1704,7 @@ adapter last knew, the restart is warm. Sequence numbers continue, the
 unacknowledged upstream messages are resent first from the number the host
 expects, and nothing is lost. If the host expects a number outside the
 adapter's unacknowledged range, the adapter treats the restart as cold, but
-keeps the credits and its expected downstream number, which the host still
-holds. After a core reset by lock loss the adapter announces boot count 0,
+keeps its expected downstream number, which the host still holds. After a core reset by lock loss the adapter announces boot count 0,
 as after configuration, so that restart is cold too.
 
 If the boot count changed, the restart is cold. The replay buffer is
@@ -1712,8 +1713,11 @@ or still queued for it, is reported as discarded, counted under "host reset"
 and restored as described in the TCP rules. Live miss entries are cancelled
 and their parked frames counted under "host reset", held ACKs are flushed,
 credits are re-based, TX_CREDITs not yet numbered are dropped, and every
-dirty line and buffered write-back is written back. In both cases traffic
-resumes within 1 ms of the start of training.
+dirty line and buffered write-back is written back. Fetches, command and
+register responses, snapshot data and credit polls that are not yet
+numbered are dropped when they were formed before the restart or answer a
+request taken before it. In both cases traffic resumes within 1 ms of the
+start of training.
 
 A delivery still queued for the buffer carries the cold-restart count of its
 commit. The frame mover writes the four-bit count of ``link_tx``
@@ -1723,6 +1727,18 @@ context unit commits nothing after a cold restart until every earlier ticket
 has been reported. ``link_tx`` reads a first segment with an old count to its
 end without sending it, reports it discarded as the restart's walk of the
 buffer does, and drops its later segments by ticket.
+
+Fetches, command and register responses, snapshot data and credit polls
+carry a second four-bit count in the same bits, that of ``link_rx``
+(``link_epoch``). It rises when ``link_rx`` takes a restart as cold, before
+any message of the host's new boot is accepted. ``link_rx`` writes it into
+each command and register request it queues, ``regs_stats`` and
+``cmd_router`` copy it into the response, a snapshot keeps the count of the
+request that started it, and fetches and credit polls take the count of the
+clock they are formed in. ``link_tx`` drops such a message when its count is
+not the current one. ``cmd_router`` takes a command of a newer count only
+after every command of the older one has been answered, so one register
+holds the count of every response in flight.
 
 
 Registers, statistics and snapshot

@@ -70,6 +70,11 @@ module cmd_router (
     wire [3:0] opcode = dn_cmd_data[47:44];
     wire       ctx_slot = !ctx_cmd_valid || ctx_cmd_ready;
 
+    // A command of a newer link restart count waits until every command of
+    // the older one is answered, so one count marks every response in flight.
+    reg  [3:0] out_epoch;
+    wire       epoch_clear = (outstanding == 3'd0) || (dn_cmd_data[51:48] == out_epoch);
+
     // Local refusals wait for the response slot behind completions
     reg        refuse_pending;
     reg [63:0] refuse_data;
@@ -87,7 +92,7 @@ module cmd_router (
 
     always @(*) begin
         case (state)
-            STATE_HEADER:  dn_cmd_ready = (outstanding < 3'd4) && !cmd_valid;
+            STATE_HEADER:  dn_cmd_ready = (outstanding < 3'd4) && !cmd_valid && epoch_clear;
             STATE_KEY_HI,
             STATE_KEY_LO,
             STATE_SKIP:    dn_cmd_ready = 1'b1;
@@ -120,7 +125,7 @@ module cmd_router (
             // Responses
             if (take_done) begin
                 rsp_valid <= 1'b1;
-                rsp_data  <= {TYPE_CMD_RSP, 12'd0, done_op, done_status, done_tag, done_conn_id, 16'd0};
+                rsp_data  <= {TYPE_CMD_RSP, 8'd0, out_epoch, done_op, done_status, done_tag, done_conn_id, 16'd0};
             end else if (take_local) begin
                 rsp_valid      <= 1'b1;
                 rsp_data       <= refuse_data;
@@ -132,6 +137,7 @@ module cmd_router (
                 if (dn_cmd_valid && dn_cmd_ready) begin
                     header      <= dn_cmd_data;
                     header_last <= dn_cmd_last;
+                    out_epoch   <= dn_cmd_data[51:48];
                     header_sent <= 1'b0;
                     ended       <= dn_cmd_last;
                     cmd_op      <= opcode;
@@ -199,7 +205,7 @@ module cmd_router (
                 // Refusal: answered here, the rest of the message skipped
                 if (!refuse_pending) begin
                     refuse_pending <= 1'b1;
-                    refuse_data    <= {TYPE_CMD_RSP, 12'd0, header[47:44], STATUS_BAD_COMMAND,
+                    refuse_data    <= {TYPE_CMD_RSP, 8'd0, header[51:48], header[47:44], STATUS_BAD_COMMAND,
                                        header[39:32], header[31:16], 16'd0};
                     state <= ended ? STATE_HEADER : STATE_SKIP;
                 end

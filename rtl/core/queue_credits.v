@@ -31,6 +31,7 @@ module queue_credits (
     input  wire [31:0]  rebase_freed,
 
     input  wire [15:0]  poll_interval,
+    input  wire [3:0]   link_epoch,
 
     output reg          poll_valid,
     input  wire         poll_ready,
@@ -185,7 +186,7 @@ module queue_credits (
                 poll_valid <= 1'b0;
             if ((!poll_valid || poll_ready) && poll_pending != 8'd0) begin
                 poll_valid <= 1'b1;
-                poll_data  <= {TYPE_CREDIT_POLL, 12'd0, poll_pick, 45'd0};
+                poll_data  <= {TYPE_CREDIT_POLL, 8'd0, link_epoch, poll_pick, 45'd0};
                 poll_pending[poll_pick] <= 1'b0;
             end
         end

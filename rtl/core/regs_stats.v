@@ -17,7 +17,7 @@ module regs_stats #(
 
     input  wire                      dn_reg_valid,
     output wire                      dn_reg_ready,
-    /* verilator lint_off UNUSEDSIGNAL */ input  wire [63:0] dn_reg_data, /* verilator lint_on UNUSEDSIGNAL */ // sequence and reserved bits
+    /* verilator lint_off UNUSEDSIGNAL */ input  wire [63:0] dn_reg_data, /* verilator lint_on UNUSEDSIGNAL */ // reserved bits
     input  wire                      dn_reg_last,
 
     output reg                       rsp_valid,
@@ -30,6 +30,7 @@ module regs_stats #(
     output reg  [15:0]               miss_timeout,
     output reg  [8:0]                reset_request,
     output reg                       snapshot_start,
+    output reg  [3:0]                snapshot_epoch,
     input  wire                      snapshot_done,
 
     input  wire                      link_up,
@@ -583,6 +584,7 @@ module regs_stats #(
 
     reg [2:0]  req_state;
     reg [7:0]  req_tag;
+    reg [3:0]  req_epoch;
     reg [15:0] req_address;
     reg        req_write;
     reg [26:0] req_value;
@@ -658,6 +660,7 @@ module regs_stats #(
             REQ_HEADER:
                 if (dn_reg_valid) begin
                     req_tag     <= dn_reg_data[47:40];
+                    req_epoch   <= dn_reg_data[51:48];
                     req_address <= dn_reg_data[39:24];
                     req_write   <= dn_reg_data[23] && dn_reg_data[63:60] == TYPE_REG_REQ;
                     if (dn_reg_last)
@@ -691,6 +694,7 @@ module regs_stats #(
                             ADDR_SNAPSHOT:
                                 if (req_value[0] && !snapshot_busy) begin
                                     snapshot_start <= 1'b1;
+                                    snapshot_epoch <= req_epoch;
                                     snapshot_begin <= 1'b1;
                                 end
                             ADDR_STATS:     clear_lost <= req_value[0];
@@ -718,7 +722,7 @@ module regs_stats #(
                 end else if (wait_count == 2'd3) begin
                     if (!rsp_valid || rsp_ready) begin
                         rsp_valid <= 1'b1;
-                        rsp_data  <= {TYPE_REG_RSP, 12'd0, req_tag, req_address, 24'd0};
+                        rsp_data  <= {TYPE_REG_RSP, 8'd0, req_epoch, req_tag, req_address, 24'd0};
                         rsp_last  <= 1'b0;
                         req_state <= REQ_REPLY;
                     end

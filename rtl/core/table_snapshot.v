@@ -10,6 +10,7 @@ module table_snapshot (
     input  wire        rst,
 
     input  wire        start,
+    input  wire [3:0]  start_epoch,
     output reg         done,
 
     output reg         snap_req,
@@ -56,6 +57,7 @@ module table_snapshot (
     reg        send_bank;
     reg [5:0]  drain;
     reg [15:0] offset;
+    reg [3:0]  run_epoch;
 
     wire gather_free = !bank_full[gather_bank];
     assign snap_ready = (gather_state == GATHER_TABLE) && gather_free;
@@ -142,7 +144,7 @@ module table_snapshot (
             SEND_HEADER:
                 if (!out_valid || out_ready) begin
                     out_valid  <= 1'b1;
-                    out_data   <= {TYPE_SNAPSHOT, 12'd0, bank_credits[send_bank] ? 16'd0 : offset,
+                    out_data   <= {TYPE_SNAPSHOT, 8'd0, run_epoch, bank_credits[send_bank] ? 16'd0 : offset,
                                    bank_last[send_bank],
                                    bank_credits[send_bank] ? SOURCE_CREDITS : SOURCE_TABLE, 24'd0};
                     out_last   <= 1'b0;
@@ -169,8 +171,10 @@ module table_snapshot (
                 end
             endcase
 
-            if (gather_state == GATHER_IDLE && start)
-                offset <= 16'd0;
+            if (gather_state == GATHER_IDLE && start) begin
+                offset    <= 16'd0;
+                run_epoch <= start_epoch;
+            end
         end
     end
 

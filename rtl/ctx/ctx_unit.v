@@ -124,6 +124,7 @@ module ctx_unit (
     // link state and registers
     input  wire          link_up,
     input  wire          link_cold_restart,
+    input  wire [3:0]    link_epoch,
     input  wire [2:0]    exc_queue,
     input  wire [23:0]   miss_timeout_cycles,
 
@@ -1276,6 +1277,7 @@ module ctx_unit (
         .fill_reserve      (fill_reserve),
         .link_up           (link_up),
         .link_cold_restart (link_cold_restart),
+        .link_epoch        (link_epoch),
         .msg_valid         (msg_valid),
         .msg_ready         (msg_ready),
         .msg_data          (msg_data),

@@ -34,6 +34,7 @@ module ctx_writeback (
     // messages and link reports
     input  wire          link_up,
     input  wire          link_cold_restart,
+    input  wire [3:0]    link_epoch,
     output reg           msg_valid,
     input  wire          msg_ready,
     output reg  [63:0]   msg_data,
@@ -298,7 +299,7 @@ module ctx_writeback (
                 msg_data <= buffer_read;
             else if (send_state == SEND_IDLE)
                 msg_data <= queue_valid ? {4'd2, 12'd0, head_conn, head_mask, attach, 1'b0, queue_head, 16'd0} :
-                                          {4'd3, 12'd0, fetch_conn, fetch_id};
+                                          {4'd3, 8'd0, link_epoch, fetch_conn, fetch_id};
             else if (load_fetch)
                 msg_data <= send_fetch_beat;
         end

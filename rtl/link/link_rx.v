@@ -59,6 +59,7 @@ module link_rx #(
     output reg         link_cold_restart,
     output reg         link_warm_restart,
     output wire [31:0] host_boot_count,
+    output reg  [3:0]  link_epoch,
 
     // control of link_tx
     output wire        ctl_train,
@@ -255,6 +256,7 @@ module link_rx #(
                         expected_seq      <= init_down_seq;
                         ctl_cold          <= 1'b1;
                         link_cold_restart <= 1'b1;
+                        link_epoch        <= link_epoch + 1'b1;
                         control           <= C_RESTART;
                     end else if (!init_in_range) begin
                         // The host kept its boot count but expects a number
@@ -262,6 +264,7 @@ module link_rx #(
                         // cold. Downstream numbers carry on as in a warm restart.
                         ctl_cold          <= 1'b1;
                         link_cold_restart <= 1'b1;
+                        link_epoch        <= link_epoch + 1'b1;
                         control           <= C_RESTART;
                     end else begin
                         ctl_warm          <= 1'b1;
@@ -291,6 +294,7 @@ module link_rx #(
             known_boot      <= 32'd0;
             expected_seq    <= 12'd0;
             ctl_host_up_seq <= 12'd0;
+            link_epoch      <= 4'd0;
         end
     end
 
@@ -385,10 +389,11 @@ module link_rx #(
     wire [11:0] head_offset    = beat[59:48] - expected_seq;
     wire        head_sequenced = (beat[63:60] != TYPE_LINK_INIT) && (beat[63:60] != TYPE_LINK_ACK);
     wire        head_is_init   = (beat[63:60] == TYPE_LINK_INIT);
-    wire        head_init_cold = !boot_known || (beat[47:16] != known_boot);
     wire        head_write     = (head_dest != DEST_NONE) && ({3'd0, head_need} < head_room) &&
                                  (head_sequenced ? (accepting && head_offset == 12'd0 && !rst_receiver)
-                                                 : (head_is_init && capture_allowed && head_init_cold));
+                                                 : (head_is_init && capture_allowed));
+    // requests carry the restart count of their arrival into the response
+    wire        head_stamp     = (head_dest == DEST_CMD) || (head_dest == DEST_REG);
 
     wire is_first  = beat_valid && beat_type == BEAT_FIRST;
     wire is_middle = beat_valid && beat_type == BEAT_MIDDLE && open;
@@ -403,7 +408,11 @@ module link_rx #(
     assign commit_in_sequence = good_end && sequenced && seq_match && accepting &&
                                 ((writing && !refuse) || dest == DEST_NONE);
     wire queue_write  = writing && (is_middle || is_last) && !too_long;
-    wire queue_commit = good_end && writing && !refuse && (sequenced ? commit_in_sequence : 1'b1);
+    // A LINK_INIT re-bases the queue credits only when the restart is taken as
+    // cold. The range test is steady here, because link_tx moves neither end of
+    // its range while the link is down.
+    wire queue_commit = good_end && writing && !refuse &&
+                        (sequenced ? commit_in_sequence : (init_cold || !init_in_range));
     // a message cut off by the link going down is taken back as well
     wire queue_rewind = writing && (refuse || (is_last && !queue_commit) || is_first || control == C_DOWN);
     assign init_arrived = good_end && message_type == TYPE_LINK_INIT && capture_allowed && beat_count == 9'd10;
@@ -433,7 +442,7 @@ module link_rx #(
             too_long     <= 1'b0;
             beat_count   <= 9'd1;
             crc          <= crc_next;
-            held         <= beat;
+            held         <= head_stamp ? {beat[63:52], link_epoch, beat[47:0]} : beat;
             ack_kind     <= beat[47:46];
             ack_seq      <= beat[11:0];
             if (head_is_init && capture_allowed)

@@ -36,6 +36,7 @@ module link_tx #(
     output wire [4:0]  drop_reason,
     output reg  [1:0]  drop_port,
     output wire [3:0]  cold_epoch,
+    input  wire [3:0]  link_epoch,
 
     // write-back acknowledgements
     output wire        wb_done_valid,
@@ -111,7 +112,8 @@ module link_tx #(
         .rst_copy({rst_framer, rst_fifo_read})
     );
     localparam [1:0] BEAT_FIRST = 2'd1, BEAT_MIDDLE = 2'd2, BEAT_LAST = 2'd3;
-    localparam [3:0] TYPE_DELIVER = 4'd1, TYPE_WRITEBACK = 4'd2, TYPE_TX_CREDIT = 4'd8,
+    localparam [3:0] TYPE_DELIVER = 4'd1, TYPE_WRITEBACK = 4'd2, TYPE_FETCH = 4'd3,
+                     TYPE_CREDIT_POLL = 4'd7, TYPE_TX_CREDIT = 4'd8,
                      TYPE_LINK_INIT = 4'd14, TYPE_LINK_ACK = 4'd15;
     localparam [8:0] MAX_MESSAGES = 9'd510;
 
@@ -330,10 +332,20 @@ module link_tx #(
     // A first segment whose header names an earlier cold-restart epoch was
     // committed before the restart, so it is dropped and reported discarded.
     // A TX_CREDIT of an earlier epoch is dropped too, because the host takes
-    // the first count after a cold link-up as its base.
+    // the first count after a cold link-up as its base. Fetches, responses,
+    // snapshot data and polls carry link_rx's count of their request or of
+    // their making, and one from before a restart taken as cold is dropped.
+    function formed_on_request;
+        input [3:0] kind;
+        begin
+            formed_on_request = (kind >= TYPE_FETCH) && (kind <= TYPE_CREDIT_POLL);
+        end
+    endfunction
+
     wire hi_stale = (hi_data[63:60] == TYPE_DELIVER) && hi_data[44] && (hi_data[51:48] != epoch);
-    wire lo_stale = (lo_data[51:48] != epoch) &&
-                    (((lo_data[63:60] == TYPE_DELIVER) && lo_data[44]) || (lo_data[63:60] == TYPE_TX_CREDIT));
+    wire lo_stale = ((lo_data[51:48] != epoch) &&
+                     (((lo_data[63:60] == TYPE_DELIVER) && lo_data[44]) || (lo_data[63:60] == TYPE_TX_CREDIT))) ||
+                    ((lo_data[51:48] != link_epoch) && formed_on_request(lo_data[63:60]));
     assign cold_epoch = epoch;
 
     wire hi_seen = hi_valid && hi_offered;
@@ -597,6 +609,9 @@ module link_tx #(
                         !(sel_hi ? hi_data[44] : lo_data[44])) begin
                         state <= S_CHECK_READ;
                     end else if (sel_hi ? hi_stale : lo_stale) begin
+                        // only a DELIVER is reported, so the others drop as one segment
+                        if ((sel_hi ? hi_data[63:60] : lo_data[63:60]) != TYPE_DELIVER)
+                            header[44:43] <= 2'b00;
                         state <= S_DROP_SEGMENT;
                     end else begin
                         state <= S_FRESH;

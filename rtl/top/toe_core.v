@@ -319,6 +319,7 @@ module toe_core #(
     wire [2:0]   credit_drop_queue;
     wire         link_up;
     wire         link_cold_restart;
+    wire [3:0]   link_epoch;
     wire         link_warm_restart;
     wire [31:0]  host_boot_count;
     wire [2:0]   exception_queue;
@@ -455,6 +456,7 @@ module toe_core #(
         .credit_drop_queue(credit_drop_queue),
         .link_up(link_up),
         .link_cold_restart(link_cold_restart),
+        .link_epoch(link_epoch),
         .exc_queue(exception_queue),
         .miss_timeout_cycles(miss_timeout_cycles),
         .core_stop(core_stop),
@@ -648,6 +650,7 @@ module toe_core #(
         .rebase_given(dn_credit_data[63:32]),
         .rebase_freed(dn_credit_data[31:0]),
         .poll_interval(poll_interval),
+        .link_epoch(link_epoch),
         .poll_valid(poll_valid),
         .poll_ready(poll_ready),
         .poll_data(poll_data),
@@ -737,6 +740,7 @@ module toe_core #(
     wire        reg_rsp_last;
     wire [8:0]  reset_register;
     wire        snapshot_start;
+    wire [3:0]  snapshot_epoch;
     wire        snapshot_done;
     wire        snapshot_valid;
     wire        snapshot_ready;
@@ -782,6 +786,7 @@ module toe_core #(
         .miss_timeout(miss_timeout),
         .reset_request(reset_register),
         .snapshot_start(snapshot_start),
+        .snapshot_epoch(snapshot_epoch),
         .snapshot_done(snapshot_done),
         .link_up(link_up),
         .link_state(host_link_state),
@@ -833,6 +838,7 @@ module toe_core #(
         .clk(clk_core),
         .rst(rst_snapshot),
         .start(snapshot_start),
+        .start_epoch(snapshot_epoch),
         .done(snapshot_done),
         .snap_req(snap_req),
         .snap_valid(snap_valid),
@@ -1090,6 +1096,7 @@ module toe_core #(
         .drop_reason(link_drop_reason),
         .drop_port(link_drop_port),
         .cold_epoch(cold_epoch),
+        .link_epoch(link_epoch),
         .ctl_train(ctl_train),
         .ctl_up(ctl_up),
         .ctl_init_request(ctl_init_request),
@@ -1169,6 +1176,7 @@ module toe_core #(
         .link_cold_restart(link_cold_restart),
         .link_warm_restart(link_warm_restart),
         .host_boot_count(host_boot_count),
+        .link_epoch(link_epoch),
         .ctl_train(ctl_train),
         .ctl_up(ctl_up),
         .ctl_init_request(ctl_init_request),

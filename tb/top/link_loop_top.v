@@ -73,6 +73,7 @@ module link_loop_top (
     // link units
     wire rx_locked, link_up, link_cold_restart, link_warm_restart;
     wire [31:0] host_boot_count;
+    wire [3:0]  link_epoch;
     wire ctl_train, ctl_up, ctl_init_request, ctl_warm, ctl_cold, ctl_init_sent, ctl_tx_idle;
     wire ctl_tx_data_mode, ctl_tx_alive, ctl_replay_exhausted, ctl_restart_busy;
     wire [11:0] ctl_up_first, ctl_up_span;
@@ -97,7 +98,7 @@ module link_loop_top (
         .dn_txf_valid(), .dn_txf_ready(1'b1), .dn_txf_data(), .dn_txf_last(),
         .fill_reserve(1'b0), .fill_release(1'b0), .fill_free(fill_free),
         .link_up(link_up), .link_cold_restart(link_cold_restart), .link_warm_restart(link_warm_restart),
-        .host_boot_count(host_boot_count),
+        .host_boot_count(host_boot_count), .link_epoch(link_epoch),
         .ctl_train(ctl_train), .ctl_up(ctl_up), .ctl_init_request(ctl_init_request), .ctl_init_boot(ctl_init_boot),
         .ctl_init_down_seq(ctl_init_down_seq), .ctl_warm(ctl_warm), .ctl_cold(ctl_cold),
         .ctl_host_up_seq(ctl_host_up_seq), .ctl_init_sent(ctl_init_sent), .ctl_tx_idle(ctl_tx_idle),
@@ -116,6 +117,7 @@ module link_loop_top (
         .up_lo_valid(up_lo_valid), .up_lo_ready(up_lo_ready), .up_lo_data(up_lo_data), .up_lo_last(up_lo_last),
         .dlv_done_valid(), .dlv_done_ready(1'b1), .dlv_done_ticket(), .dlv_done_discarded(),
         .dlv_done_conn_id(), .dlv_done_seq(), .drop_valid(), .drop_reason(), .drop_port(),
+        .link_epoch(link_epoch),
         .ctl_train(ctl_train), .ctl_up(ctl_up), .ctl_init_request(ctl_init_request), .ctl_init_boot(ctl_init_boot),
         .ctl_init_down_seq(ctl_init_down_seq), .ctl_warm(ctl_warm), .ctl_cold(ctl_cold),
         .ctl_host_up_seq(ctl_host_up_seq), .ctl_init_sent(ctl_init_sent), .ctl_tx_idle(ctl_tx_idle),

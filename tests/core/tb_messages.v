@@ -63,7 +63,7 @@ module tb_messages;
     integer     snap_total, snap_sent;
 
     table_snapshot snapshot (
-        .clk(clk), .rst(rst), .start(snap_start), .done(snap_done), .snap_req(snap_req),
+        .clk(clk), .rst(rst), .start(snap_start), .start_epoch(4'd0), .done(snap_done), .snap_req(snap_req),
         .snap_valid(snap_valid), .snap_ready(snap_ready), .snap_data(snap_data), .snap_last(snap_last),
         .table_queue(table_queue), .table_data(table_data),
         .out_valid(mux_valid[1]), .out_ready(mux_ready[1]), .out_data(mux_data[127:64]), .out_last(mux_last[1])

@@ -39,7 +39,7 @@ module tb_queue_credits;
         .dn_credit_valid(dn_valid), .dn_credit_ready(dn_ready), .dn_credit_data(dn_data),
         .dn_credit_last(dn_last),
         .rebase_valid(rebase_valid), .rebase_queue(rebase_queue), .rebase_given(rebase_given),
-        .rebase_freed(rebase_freed), .poll_interval(poll_interval),
+        .rebase_freed(rebase_freed), .poll_interval(poll_interval), .link_epoch(4'd0),
         .poll_valid(poll_valid), .poll_ready(poll_ready), .poll_data(poll_data), .poll_last(poll_last),
         .table_queue(table_queue), .table_data(table_data)
     );

@@ -60,7 +60,7 @@ module tb_regs_stats;
         .dn_reg_valid(dn_valid), .dn_reg_ready(dn_ready), .dn_reg_data(dn_data), .dn_reg_last(dn_last),
         .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_data(rsp_data), .rsp_last(rsp_last),
         .exception_queue(exception_queue), .poll_interval(poll_interval), .miss_timeout(miss_timeout),
-        .reset_request(reset_request), .snapshot_start(snapshot_start), .snapshot_done(snapshot_done),
+        .reset_request(reset_request), .snapshot_start(snapshot_start), .snapshot_epoch(), .snapshot_done(snapshot_done),
         .link_up(1'b1), .link_state(3'd1), .host_boot_count(32'h0000_1234), .credit_ok(8'hA5),
         .stash_used(3'd2), .miss_entries(7'd5), .operation_issued(1'b0),
         .phy_link(phy_link), .phy_interrupt(phy_interrupt),

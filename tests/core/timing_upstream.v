@@ -144,7 +144,7 @@ module timing_upstream (
         .dlv_done_valid(dlv_done_valid), .dlv_done_ready(control[0]), .dlv_done_ticket(dlv_done_ticket),
         .dlv_done_discarded(dlv_done_discarded), .dlv_done_conn_id(dlv_done_conn_id),
         .dlv_done_seq(dlv_done_seq), .drop_valid(drop_valid), .drop_reason(drop_reason),
-        .drop_port(drop_port), .cold_epoch(cold_epoch),
+        .drop_port(drop_port), .cold_epoch(cold_epoch), .link_epoch(4'd0),
         .wb_done_valid(wb_done_valid), .wb_done_ready(control[1]), .wb_done_tag(wb_done_tag),
         .wb_done_discarded(wb_done_discarded),
         .ctl_train(control[2]), .ctl_up(control[3]), .ctl_init_request(control[4]),

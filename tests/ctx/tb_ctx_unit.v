@@ -162,7 +162,7 @@ module tb_ctx_unit;
         .dlv_done_discarded (dlv_done_discarded), .dlv_done_conn_id (dlv_done_conn_id), .dlv_done_seq (dlv_done_seq),
         .credit_ok (credit_ok), .take_valid (take_valid), .take_queue (take_queue),
         .credit_drop_valid (credit_drop_valid), .credit_drop_queue (credit_drop_queue),
-        .link_up (link_up), .link_cold_restart (link_cold_restart), .exc_queue (exc_queue),
+        .link_up (link_up), .link_cold_restart (link_cold_restart), .link_epoch (4'd0), .exc_queue (exc_queue),
         .miss_timeout_cycles (miss_timeout), .core_stop (core_stop), .core_stop_done (core_stop_done),
         .ack_req_valid (ack_req_valid), .ack_req_ready (1'b1), .ack_req_port (ack_req_port),
         .ack_req_conn_id (ack_req_conn_id), .ack_req_duplicate (ack_req_duplicate), .ack_req_ack (ack_req_ack),
@@ -1744,7 +1744,7 @@ module tb_ctx_unit;
         .dn_credit_valid (model_count_valid), .dn_credit_ready (model_count_ready),
         .dn_credit_data (model_count_data), .dn_credit_last (1'b1),
         .rebase_valid (model_rebase), .rebase_queue (model_queue), .rebase_given (model_given),
-        .rebase_freed (32'd0), .poll_interval (16'd900),
+        .rebase_freed (32'd0), .poll_interval (16'd900), .link_epoch (4'd0),
         .poll_valid (model_poll_valid), .poll_ready (1'b1), .poll_data (model_poll_data),
         .poll_last (model_poll_last), .table_queue (3'd0), .table_data (model_table)
     );

@@ -620,7 +620,8 @@ static int stream_of(unsigned type) {
 }
 
 // upstream messages made by the core; a delivery carries the cold-restart
-// epoch of its commit, here the moment it is queued
+// epoch of its commit and a fetch or response link_rx's restart count, here
+// both taken the moment the message is queued
 static Beats make_deliver(bool first, bool last, unsigned bytes, unsigned ticket, long id) {
     Beats m;
     m.push_back((1ull << 60) | ((u64)(top->cold_epoch & 15) << 48) | (3ull << 45) | ((u64)first << 44) | ((u64)last << 43) |
@@ -682,9 +683,11 @@ static void add_lo_message() {
             lo.queue.push_back(make_deliver(s == 0, s == segments - 1, bytes, t, id * 8 + s));
         }
     } else if (kind == 1) {
-        lo.queue.push_back(Beats{(3ull << 60) | ((u64)(id & 0xFFFF) << 32) | (u64)(id & 0xFFFFFFFF)});
+        lo.queue.push_back(Beats{(3ull << 60) | ((u64)(top->link_epoch & 15) << 48) | ((u64)(id & 0xFFFF) << 32) |
+                                 (u64)(id & 0xFFFFFFFF)});
     } else {
-        lo.queue.push_back(Beats{(5ull << 60) | ((u64)(id & 0xFF) << 40), (u64)id * 0x9E3779B97F4A7C15ull});
+        lo.queue.push_back(Beats{(5ull << 60) | ((u64)(top->link_epoch & 15) << 48) | ((u64)(id & 0xFF) << 40),
+                                 (u64)id * 0x9E3779B97F4A7C15ull});
     }
 }
 
@@ -1491,7 +1494,8 @@ int main(int argc, char** argv) {
             add_hi_delivery(400);
             hi_keys.insert(key_of(hi.queue.back()));
         }
-        for (int i = 0; i < 12; i++) lo.queue.push_back(Beats{(3ull << 60) | (u64)(next_id++ & 0xFFFFFFFF)});
+        for (int i = 0; i < 12; i++)
+            lo.queue.push_back(Beats{(3ull << 60) | ((u64)(top->link_epoch & 15) << 48) | (u64)(next_id++ & 0xFFFFFFFF)});
         wait_drained(400);
         int hi_seen = 0, lo_before_hi = 0;
         long resend_at = -1, last_hi_at = -1;
