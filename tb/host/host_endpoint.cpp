@@ -112,7 +112,7 @@ int HostEndpoint::insert(int conn, const Key& key, const Context& context) {
     m.beats.push_back(2ull << 60 | (uint64_t)CMD_INSERT << 44 | (uint64_t)tag << 32 | (uint64_t)conn << 16);
     m.beats.push_back((uint64_t)key.src_ip << 32 | key.dst_ip);
     m.beats.push_back(((uint64_t)key.src_port << 16 | key.dst_port) << 32);
-    commands[tag] = {CMD_INSERT, tag, conn, sched_.now};
+    commands[tag] = {CMD_INSERT, tag, conn, sched_.now, 0, false, -1, link.boot_count};
     send_command(m);
     return tag;
 }
@@ -121,7 +121,7 @@ int HostEndpoint::remove(int conn) {
     int tag = next_tag();
     Message m;
     m.beats.push_back(2ull << 60 | (uint64_t)CMD_REMOVE << 44 | (uint64_t)tag << 32 | (uint64_t)conn << 16);
-    commands[tag] = {CMD_REMOVE, tag, conn, sched_.now};
+    commands[tag] = {CMD_REMOVE, tag, conn, sched_.now, 0, false, -1, link.boot_count};
     send_command(m);
     return tag;
 }
@@ -130,7 +130,7 @@ int HostEndpoint::flush() {
     int tag = next_tag();
     Message m;
     m.beats.push_back(2ull << 60 | (uint64_t)CMD_FLUSH << 44 | (uint64_t)tag << 32);
-    commands[tag] = {CMD_FLUSH, tag, 0, sched_.now};
+    commands[tag] = {CMD_FLUSH, tag, 0, sched_.now, 0, false, -1, link.boot_count};
     send_command(m);
     return tag;
 }
@@ -145,27 +145,29 @@ int HostEndpoint::update(int conn, int mask, const Context& words) {
             m.beats.push_back(words[w]);
             memory[conn][w] = words[w];
         }
-    commands[tag] = {CMD_UPDATE, tag, conn, sched_.now};
+    commands[tag] = {CMD_UPDATE, tag, conn, sched_.now, 0, false, -1, link.boot_count};
     send_command(m);
     return tag;
 }
 
 int HostEndpoint::read_register(int address) {
-    int tag = next_register_tag_++ & 0xFF;
+    int tag = next_register_tag();
     Message m;
     m.beats.push_back(4ull << 60 | (uint64_t)tag << 40 | (uint64_t)(address & 0xFFFF) << 24);
-    registers[tag] = {address, false, 0, false, sched_.now};
+    registers[tag] = {address, false, 0, false, sched_.now, 0, link.boot_count};
+    register_order_.push_back(tag);
     register_queue_.push_back(m);
     pump();
     return tag;
 }
 
 int HostEndpoint::write_register(int address, uint64_t data) {
-    int tag = next_register_tag_++ & 0xFF;
+    int tag = next_register_tag();
     Message m;
     m.beats.push_back(4ull << 60 | (uint64_t)tag << 40 | (uint64_t)(address & 0xFFFF) << 24 | 1ull << 23);
     m.beats.push_back(data);
-    registers[tag] = {address, true, data, false, sched_.now};
+    registers[tag] = {address, true, data, false, sched_.now, 0, link.boot_count};
+    register_order_.push_back(tag);
     register_queue_.push_back(m);
     pump();
     return tag;
@@ -225,6 +227,15 @@ void HostEndpoint::upstream(const Message& m) {
     case 4: {
         int tag = (int)field(h, 39, 32);
         auto it = commands.find(tag);
+        if (it != commands.end() && it->second.lost) {
+            static const char* ops[] = {"", "insert", "remove", "flush-all", "update"};
+            const CommandRecord& c = it->second;
+            stale_responses++;
+            TB_ERROR("host: CMD_RSP tag 0x%02X (status %d) answers the %s of connection %d sent at %.3f us by host boot %u, "
+                     "before its reboot (now boot %u)", tag, (int)field(h, 43, 40), c.op >= 1 && c.op <= 4 ? ops[c.op] : "command",
+                     c.conn, c.issued / 1e6, c.boot, link.boot_count);
+            break;
+        }
         if (it == commands.end() || it->second.done) {
             TB_ERROR("host: CMD_RSP with tag %d that is not outstanding", tag);
             break;
@@ -243,10 +254,22 @@ void HostEndpoint::upstream(const Message& m) {
     case 5: {
         int tag = (int)field(h, 47, 40);
         auto it = registers.find(tag);
+        if (it != registers.end() && it->second.lost) {
+            const RegisterRecord& r = it->second;
+            stale_responses++;
+            TB_ERROR("host: REG_RSP tag 0x%02X answers the %s of %04x sent at %.3f us by host boot %u, "
+                     "before its reboot (now boot %u)", tag, r.write ? "write" : "read", r.address, r.issued / 1e6,
+                     r.boot, link.boot_count);
+            break;
+        }
         if (it == registers.end() || it->second.done) {
             TB_ERROR("host: REG_RSP with tag %d that is not outstanding", tag);
             break;
         }
+        if (!register_order_.empty() && register_order_.front() != tag)
+            TB_ERROR("host: REG_RSP tag %d came before tag %d, which was requested earlier", tag, register_order_.front());
+        auto place = std::find(register_order_.begin(), register_order_.end(), tag);
+        if (place != register_order_.end()) register_order_.erase(place);
         if ((int)field(h, 39, 24) != it->second.address)
             TB_ERROR("host: REG_RSP tag %d for address %04x, request was %04x", tag, (int)field(h, 39, 24),
                      it->second.address);
@@ -498,8 +521,11 @@ void HostEndpoint::reboot(ps_t quiet) {
         uncommitted_.clear();
         partial_.clear();
         for (int q = 0; q < 8; q++) { freed[q] = 0; in_use[q] = 0; announced_[q] = 0; hold_until_[q] = 0; }
-        for (auto& c : commands) if (!c.second.done) { c.second.done = true; c.second.status = -2; }
-        for (auto& r : registers) if (!r.second.done) { r.second.done = true; }
+        for (auto& c : commands)
+            if (!c.second.done) { c.second.done = c.second.lost = true; c.second.status = -2; }
+        for (auto& r : registers)
+            if (!r.second.done) r.second.done = r.second.lost = true;
+        register_order_.clear();
         command_queue_.clear();
         register_queue_.clear();
         outstanding_commands_ = outstanding_registers_ = 0;
@@ -517,10 +543,21 @@ void HostEndpoint::reboot(ps_t quiet) {
 
 void HostEndpoint::retrain() { link.restart(); }
 
-// Tags are 8 bits, so a scenario may have at most 256 commands queued or waiting
+// Tags are 8 bits, so a scenario may have at most 256 commands queued or waiting.
+// A tag that an earlier boot left unanswered is skipped for good, so that a late
+// answer to it can never be taken for one of this boot.
 int HostEndpoint::next_tag() {
     int tag = next_tag_++ & 0xFF;
-    if (commands.count(tag) && !commands[tag].done)
-        TB_ERROR("host: command tag %d is still waiting; queue at most 256 commands at a time", tag);
+    for (int tries = 0; tries < 256 && commands.count(tag) && commands[tag].lost; tries++) tag = next_tag_++ & 0xFF;
+    if (commands.count(tag) && (!commands[tag].done || commands[tag].lost))
+        TB_ERROR("host: command tag %d is still waiting or lost in a reboot; queue at most 256 commands at a time", tag);
+    return tag;
+}
+
+int HostEndpoint::next_register_tag() {
+    int tag = next_register_tag_++ & 0xFF;
+    for (int tries = 0; tries < 256 && registers.count(tag) && registers[tag].lost; tries++) tag = next_register_tag_++ & 0xFF;
+    if (registers.count(tag) && (!registers[tag].done || registers[tag].lost))
+        TB_ERROR("host: register tag %d is still waiting or lost in a reboot; at most 256 at a time", tag);
     return tag;
 }

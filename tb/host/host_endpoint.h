@@ -33,6 +33,8 @@ struct CommandRecord {
     ps_t issued = 0, answered = 0;
     bool done = false;
     int status = -1;
+    uint32_t boot = 0;
+    bool lost = false;              // unanswered at a reboot, its tag is not used again
 };
 
 struct RegisterRecord {
@@ -41,6 +43,8 @@ struct RegisterRecord {
     uint64_t data = 0;
     bool done = false;
     ps_t issued = 0, answered = 0;
+    uint32_t boot = 0;
+    bool lost = false;
 };
 
 class HostEndpoint {
@@ -93,7 +97,8 @@ public:
     std::map<int, CommandRecord> commands;
     std::map<int, RegisterRecord> registers;
     uint64_t deliveries = 0, discarded = 0, fills_sent = 0, fetches = 0, writebacks = 0,
-             credit_polls = 0, credit_messages = 0, credit_messages_lost = 0, late_fetch_errors = 0;
+             credit_polls = 0, credit_messages = 0, credit_messages_lost = 0, late_fetch_errors = 0,
+             stale_responses = 0;
     uint32_t freed[8] = {0};
     int in_use[8] = {0};
     int tx_buffers = 2;             // per port, TX_BUFFERS of the transmit path (no register decodes it yet)
@@ -140,11 +145,13 @@ private:
     void pump();
     void send_command(const Message& m);
     int next_tag();
+    int next_register_tag();
 
     Scheduler& sched_;
     int next_tag_ = 1, next_register_tag_ = 1;
     int outstanding_commands_ = 0, outstanding_registers_ = 0;
     std::deque<Message> command_queue_, register_queue_;
+    std::deque<int> register_order_;   // tags of this boot's unanswered register requests, oldest first
     std::deque<std::pair<bool, Message>> tx_queue_[4];
     std::map<int, Delivery> partial_;
     std::deque<Delivery> uncommitted_;

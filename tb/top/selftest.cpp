@@ -1,6 +1,7 @@
 // Testbench models against a stand-in device, and every checker on a bad input
 #include "bench.h"
 #include "../model/table.h"
+#include <algorithm>
 #include <cstring>
 #include <map>
 
@@ -28,6 +29,18 @@ public:
     std::deque<int> waiting_payloads;
     uint64_t reg_requests = 0, commands = 0, fills = 0, tx_frames = 0, credit_counts = 0, bad_fills = 0;
     std::map<uint32_t, int> fetch_conn;
+    // answers to commands and register requests held back, to be sent later or in another order
+    bool hold_answers = false;
+    std::deque<Message> held_answers;
+    void answer(const Message& r) {
+        if (hold_answers) held_answers.push_back(r);
+        else adapter.send(r);
+    }
+    void release_answers(bool reversed) {
+        if (reversed) std::reverse(held_answers.begin(), held_answers.end());
+        for (auto& r : held_answers) adapter.send(r);
+        held_answers.clear();
+    }
     std::map<int, Context> expected_fill;
     uint64_t sram_errors = 0, sram_reads_checked = 0;
 
@@ -63,7 +76,7 @@ public:
             commands++;
             Message r;
             r.beats.push_back(4ull << 60 | (h >> 44 & 0xF) << 44 | (h >> 32 & 0xFF) << 32 | (h >> 16 & 0xFFFF) << 16);
-            adapter.send(r);
+            answer(r);
             break;
         }
         case 3: {
@@ -78,7 +91,7 @@ public:
             Message r;
             r.beats.push_back(5ull << 60 | (h >> 40 & 0xFF) << 40 | (h >> 24 & 0xFFFF) << 24);
             r.beats.push_back(0x1234000000000000ull | (h >> 24 & 0xFFFF));
-            adapter.send(r);
+            answer(r);
             break;
         }
         case 5: {
@@ -703,6 +716,34 @@ int main(int argc, char** argv) {
     bench.run_until([&] { return false; }, bench.now() + us(80));
     expect(errors_now() > e3, "host flags ALIGN blocks at the wrong period");
     device.adapter.align_period = 1024;
+
+    // register answers out of request order
+    int e7 = errors_now();
+    device.hold_answers = true;
+    host.read_register(0x300);
+    host.read_register(0x301);
+    bench.run_until([&] { return device.held_answers.size() == 2; }, bench.now() + us(10));
+    device.hold_answers = false;
+    device.release_answers(true);
+    bench.run_until([&] { return host.registers_waiting() == 0; }, bench.now() + us(10));
+    expect(host.registers_waiting() == 0 && errors_now() == e7 + 1, "host flags a REG_RSP ahead of an earlier request");
+
+    // Answers held across a host reboot come after the cold link-up, as a
+    // faulty adapter would send them, and the new boot's own read follows
+    int e8 = errors_now();
+    uint64_t colds = host.link.cold_ups;
+    device.hold_answers = true;
+    host.read_register(0x302);
+    host.remove(77);
+    bench.run_until([&] { return device.held_answers.size() == 2; }, bench.now() + us(10));
+    host.reboot(us(1));
+    bench.run_until([&] { return host.link.up() && host.link.cold_ups == colds + 1; }, bench.now() + us(40));
+    device.hold_answers = false;
+    device.release_answers(false);
+    host.read_register(0x303);
+    bench.run_until([&] { return host.registers_waiting() == 0; }, bench.now() + us(10));
+    expect(host.registers_waiting() == 0 && host.stale_responses == 2 && errors_now() == e8 + 2,
+           "host flags a REG_RSP and a CMD_RSP to tags of its earlier boot after the cold link-up");
 
     // SRAM table check: a preloaded key is found, a damaged key store word is flagged
     {

@@ -78,7 +78,11 @@ and waits for every port's first TX_CREDIT, as after a cold link-up, and a
 delivery it has not yet acknowledged at that link-up is an error. It sends at most one ACK or NAK per 64 beat slots
 received. Deliveries are reassembled by ticket, checked against their descriptor and
 handed to the reference model when the host's cumulative ACK covers them, so a
-delivery lost in a host reboot before its ACK is never counted as delivered. Host
+delivery lost in a host reboot before its ACK is never counted as delivered.
+REG_RSPs must answer the host's register requests in the order it sent them. A
+reboot leaves the tags of unanswered requests out of use, and a REG_RSP or
+CMD_RSP carrying one of them fails the run, because the cold restart discards
+every answer to the earlier boot. Host
 memory holds every connection's context. A fetch is answered after the fetch latency
 (5 us by default, an assumed figure) with the context as it was when the fetch
 arrived, or after a time set for the next fetch of one connection only. A write-back keeps the later `snd_nxt` in sequence-number order. Credits
