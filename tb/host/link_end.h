@@ -41,6 +41,7 @@ public:
     size_t unacked() const { return replay_.size(); }
     int unacked_beats() const { return replay_beats(); }
     bool idle() const { return fresh_.empty() && replay_.empty() && out_.empty(); }
+    bool on_wire() const { return fresh_.empty() && out_.empty(); }   // every message handed over has left
     std::function<void(const Message&)> deliver;
     std::function<std::vector<uint64_t>()> init_body;
     std::function<void(bool cold, const Message& peer_init)> on_up;

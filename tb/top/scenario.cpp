@@ -549,6 +549,8 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             last_deliveries_ = ~0ull;
             return wait_for(bench, [&] { return quiet(bench); }, time_arg(2, limit_), "quiet");
         }
+        if (what == "downstream")
+            return wait_for(bench, [&] { return host.link.on_wire(); }, time_arg(2, limit_), "downstream messages on the wire");
         if (what == "link_down")
             return wait_for(bench, [&] { return !host.link.up(); }, time_arg(2, limit_), "link down");
         if (what == "link_up")

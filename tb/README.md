@@ -140,7 +140,7 @@ lists take `a-b,c`.
 | `set latency T`, `sram random` | model settings |
 | `phy P ppm X drift Y period T`, `phy P stop T` | PHY clock, clock loss |
 | `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, under which the PHY models also take a frame cut short with a bad FCS as aborted, and `table_full` for inserts that may fail) |
-| `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
+| `linkup T`, `wait commands/registers/quiet/sent/downstream/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out (`downstream`: every message the host has passed to its link end is on the wire) |
 | `conn IDS port P/spread queue Q [key K] [rcv_nxt V]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
 | `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V options N fault F pick random` | frames (`options`: N bytes of the usual SYN options, a multiple of 4); each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random; `seq old` repeats the last payload bytes the host holds |
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay/slow_fetch` | host events and faults (`slow_fetch IDS T`: the next fetch of each is answered after T) |
