@@ -78,7 +78,11 @@ and waits for every port's first TX_CREDIT, as after a cold link-up, and a
 delivery it has not yet acknowledged at that link-up is an error. It sends at most one ACK or NAK per 64 beat slots
 received. Deliveries are reassembled by ticket, checked against their descriptor and
 handed to the reference model when the host's cumulative ACK covers them, so a
-delivery lost in a host reboot before its ACK is never counted as delivered. Host
+delivery lost in a host reboot before its ACK is never counted as delivered.
+REG_RSPs must answer the host's register requests in the order it sent them. A
+reboot leaves the tags of unanswered requests out of use, and a REG_RSP or
+CMD_RSP carrying one of them fails the run, because the cold restart discards
+every answer to the earlier boot. Host
 memory holds every connection's context. A fetch is answered after the fetch latency
 (5 us by default, an assumed figure) with the context as it was when the fetch
 arrived, or after a time set for the next fetch of one connection only. A write-back keeps the later `snd_nxt` in sequence-number order. Credits
@@ -136,7 +140,7 @@ lists take `a-b,c`.
 | `set latency T`, `sram random` | model settings |
 | `phy P ppm X drift Y period T`, `phy P stop T` | PHY clock, clock loss |
 | `allow REASON...` | drop reasons that timing may choose (and `tx_abort`, under which the PHY models also take a frame cut short with a bad FCS as aborted, and `table_full` for inserts that may fail) |
-| `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
+| `linkup T`, `wait commands/registers/quiet/sent/downstream/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out (`downstream`: every message the host has passed to its link end is on the wire) |
 | `conn IDS port P/spread queue Q [key K] [rcv_nxt V]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
 | `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V options N fault F pick random` | frames (`options`: N bytes of the usual SYN options, a multiple of 4); each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random; `seq old` repeats the last payload bytes the host holds |
 | `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay/slow_fetch` | host events and faults (`slow_fetch IDS T`: the next fetch of each is answered after T) |
