@@ -6,10 +6,13 @@ static uint64_t field(uint64_t v, int hi, int lo) { return (v >> lo) & ((1ull <<
 HostEndpoint::HostEndpoint(Scheduler& sched) : sched_(sched) {
     link.deliver = [this](const Message& m) { upstream(m); };
     link.init_body = [this] {
+        // Each queue offers the buffers free now, with the freed count that
+        // goes with them, because a cold restart re-bases its credit on them.
         std::vector<uint64_t> body;
         for (int q = 0; q < 8; q++) {
             announced_buffers[q] = queue_buffers[q];
-            body.push_back((uint64_t)queue_buffers[q] << 32 | freed[q]);
+            int free_now = std::max(queue_buffers[q] - in_use[q], 0);
+            body.push_back((uint64_t)free_now << 32 | freed[q]);
         }
         return body;
     };
@@ -34,7 +37,10 @@ HostEndpoint::HostEndpoint(Scheduler& sched) : sched_(sched) {
         }
         pump();
     };
-    link.on_down = [this] { TB_INFO("host: link down"); };
+    link.on_down = [this] {
+        TB_INFO("host: link down");
+        corrupt_upstream_until_down = false;
+    };
     link.on_sent = [this](const Message& m, int seq, bool) {
         int p = (int)field(m.header(), 47, 46);
         if (tx_ledger && m.type() == 5) tx_ledger->sent(m, seq, !tx_credit_seen[p]);
@@ -64,7 +70,12 @@ HostEndpoint::HostEndpoint(Scheduler& sched) : sched_(sched) {
         return true;
     };
     link.corrupt_rx = [this](uint64_t header) {
-        if (corrupt_upstream_count <= 0 || (header >> 60) != 1) return false;
+        if ((header >> 60) != 1) return false;
+        if (corrupt_upstream_until_down) {
+            upstream_lost++;
+            return true;
+        }
+        if (corrupt_upstream_count <= 0) return false;
         corrupt_upstream_count--;
         return true;
     };
@@ -491,6 +502,7 @@ void HostEndpoint::reboot(ps_t quiet) {
     sched_.after(quiet, [this] {
         generation_++;
         fills_pending = 0;
+        corrupt_upstream_until_down = false;
         for (auto& d : uncommitted_) {
             discarded++;
             if (on_discarded) on_discarded(d);

@@ -50,7 +50,8 @@ public:
 
     // behaviour
     ps_t fetch_latency = us(5);
-    int queue_buffers[8] = {64, 64, 64, 64, 64, 64, 64, 64};   // announced at the next link-up
+    // buffers of each queue, taken up at the next LINK_INIT, which offers those not in use
+    int queue_buffers[8] = {64, 64, 64, 64, 64, 64, 64, 64};
     int announced_buffers[8] = {64, 64, 64, 64, 64, 64, 64, 64};
     ps_t process_delay = ns(200);
     ps_t credit_interval = ns(500);
@@ -86,6 +87,8 @@ public:
     std::map<int, ps_t> extra_fill_delay;
     std::map<int, ps_t> next_fill_latency;   // the next fetch of a connection only, in place of fetch_latency
     int corrupt_upstream_count = 0;      // received messages to damage (next DELIVERs)
+    bool corrupt_upstream_until_down = false;   // every DELIVER copy until the link goes down or a reboot
+    uint64_t upstream_lost = 0;                 // DELIVER copies damaged under it
     int corrupt_downstream_count = 0;
     int drop_downstream_count = 0, repeat_downstream_count = 0, drop_upstream_count = 0;
 

@@ -35,10 +35,10 @@ public:
         adapter.boot_count = 0;
         adapter.deliver = [this](const Message& m) { downstream(m); };
         adapter.on_up = [this](bool cold, const Message& init) {
-            for (int q = 0; q < 8; q++) {
+            // a warm link-up changes no credit
+            for (int q = 0; cold && q < 8; q++) {
                 buffers[q] = (uint32_t)(init.beats[1 + q] >> 32);
-                freed_seen[q] = (uint32_t)init.beats[1 + q];
-                if (cold) taken[q] = freed_seen[q];
+                freed_seen[q] = taken[q] = (uint32_t)init.beats[1 + q];
             }
             for (int port = 0; cold && port < 4; port++) {
                 Message m;
@@ -452,11 +452,18 @@ int main(int argc, char** argv) {
     expect(committed == after_reboot + 20, "credits re-based after the reboot, traffic flows");
 
     // retrain announcing a number 1,479 past the adapter's next, once every
-    // upstream message is acknowledged
+    // upstream message is acknowledged but two deliveries of queue 5 that
+    // the host never takes
     bench.run_until([&] { return device.adapter.idle(); }, bench.now() + us(40));
     bench.run_until([&] { return false; }, bench.now() + us(2));
     uint64_t adapter_colds = device.adapter.cold_ups;
     int errors_before = errors_now();
+    host.queue_buffers[5] = 2;
+    host.corrupt_upstream_until_down = true;
+    device.deliver(5, 64, false);
+    device.deliver(5, 64, false);
+    bench.run_until([&] { return false; }, bench.now() + us(6));
+    uint64_t lost = host.upstream_lost, before_lost = committed;
     host.link.expect_up_relative = true;
     host.link.expect_up_offset = 1479;
     host.retrain();
@@ -471,6 +478,19 @@ int main(int argc, char** argv) {
     expect(back && host.link.out_of_range_ups == 1 && device.adapter.cold_ups == adapter_colds + 1 &&
                committed == after_jump + 20 && errors_now() == errors_before,
            "an expected number outside the adapter's range restarts cold with equal boot counts, traffic flows");
+
+    // queue 5's credit after that restart is its two free buffers, so while
+    // the host holds them the third delivery waits
+    uint64_t after_rebase = committed;
+    host.hold_queue(5, us(3));
+    queued = 0;
+    bench.run_until([&] {
+        while (queued < 6 && device.deliver(5, 64, false)) queued++;
+        return queued >= 6 && committed >= after_rebase + 6;
+    }, bench.now() + us(40));
+    expect(lost >= 2 && before_lost == after_jump && host.upstream_lost == lost && committed == after_rebase + 6 &&
+               host.in_use[5] <= 2 && errors_now() == errors_before,
+           "two deliveries lost on the link before that restart, the host offers both buffers again, queue 5 flows");
 
     // PHY models against the stand-in's RGMII receiver, with drifting clocks
     ModelConn& c = model.add_connection(5, 0, 2);
