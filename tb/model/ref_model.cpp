@@ -534,6 +534,25 @@ std::string RefModel::undelivered(const std::set<int>& ids) const {
     if (count > 4) why += std::to_string(count - 4) + " more; ";
     return why;
 }
+
+std::string RefModel::undelivered_from(uint64_t serial, int& missing, int& made) const {
+    std::string why;
+    missing = made = 0;
+    for (auto it = frames_.lower_bound(serial); it != frames_.end(); ++it) {
+        const ModelFrame& f = it->second;
+        if (f.state == FS_WITHDRAWN) continue;
+        made++;
+        if (f.state == FS_DELIVERED) continue;
+        if (++missing > 4) continue;
+        why += "frame " + std::to_string(f.serial) + " (port " + std::to_string(f.port) + ", " +
+               (f.conn >= 0 ? "connection " + std::to_string(f.conn)
+                            : std::string(f.spec.kind == KIND_TCP ? "unknown connection" : "not TCP")) + ")" +
+               (f.state == FS_DROPPED && f.reason >= 0 ? std::string(" dropped under ") + reason_names[f.reason] : "") + "; ";
+    }
+    if (missing > 4) why += std::to_string(missing - 4) + " more; ";
+    return why;
+}
+
 size_t RefModel::unresolved() const {
     size_t n = 0;
     for (auto& kv : frames_) if (kv.second.state == FS_PENDING || kv.second.state == FS_QUEUED) n++;

@@ -134,6 +134,9 @@ public:
     size_t unresolved() const;
     // frames of these connections not delivered as a hit or replay, for a report
     std::string undelivered(const std::set<int>& ids) const;
+    // frames made from this serial on that were not delivered under any kind
+    std::string undelivered_from(uint64_t serial, int& missing, int& made) const;
+    uint64_t next_serial() const { return next_serial_; }
     uint64_t cut_frames(int port) const {
         uint64_t n = 0;
         for (auto& kv : frames_) if (kv.second.cut && kv.second.port == port) n++;

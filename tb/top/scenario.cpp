@@ -523,6 +523,11 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
             if (!e.empty()) return e;
             mark_lookups_ = v[0];
         }
+        mark_serial_ = m.next_serial();
+        for (int q = 0; q < 8; q++) {
+            mark_polls_[q] = host.credit_polls_queue[q];
+            mark_freed_[q] = host.freed[q];
+        }
         mark_time_ = bench.now();
         mark_delivered_ = m.frames_delivered;
         mark_sram_ = bench.sram.reads + bench.sram.writes;
@@ -575,6 +580,7 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
         else if (k == "clockstop") bench.stop_host_clock(time_arg(2, us(1)));
         else if (k == "hold") host.hold_queue(atoi(arg(2).c_str()), time_arg(3, 0));
         else if (k == "lose_credits") host.lose_credit_messages += atoi(arg(2).c_str());
+        else if (k == "corrupt_up" && arg(2) == "all") host.corrupt_upstream_until_down = true;
         else if (k == "corrupt_up") host.corrupt_upstream_count += atoi(arg(2).c_str());
         else if (k == "corrupt_down") host.corrupt_downstream_count += atoi(arg(2).c_str());
         else if (k == "drop_down") host.drop_downstream_count += atoi(arg(2).c_str());
@@ -736,6 +742,32 @@ std::string Scenario::execute(Bench& bench, const Command& c) {
                 return "the adapter counted the link-up as " + std::to_string(warm) + " warm and " + std::to_string(cold) +
                        " cold restarts, expected one " + arg(2);
             return "";
+        }
+        if (arg(1) == "delivered" && arg(2) == "since_mark") {
+            // every frame sent since the mark delivered, under any kind
+            int missing, made;
+            std::string why = m.undelivered_from(mark_serial_, missing, made);
+            if (made == 0) return "no frame was sent since the mark";
+            reports_.push_back(std::to_string(made - missing) + " of " + std::to_string(made) +
+                               " frames sent since the mark delivered");
+            if (!missing) return "";
+            why = std::to_string(missing) + " of " + std::to_string(made) + " frames sent since the mark not delivered: " + why;
+            why.resize(why.size() - 2);
+            std::vector<int> addresses;
+            for (int q = 0; q < 8; q++) addresses.push_back(register_map.credit_drop_counter(q));
+            std::vector<uint64_t> v;
+            if (host.link.up() && read_registers(bench, addresses, v).empty()) {
+                for (int q = 0; q < 8; q++) {
+                    if (!v[q]) continue;
+                    char text[200];
+                    snprintf(text, sizeof text,
+                             "; queue %d: %llu credit drops in all, %llu CREDIT_POLLs since the mark, the host's freed "
+                             "count %u (%u at the mark)", q, (unsigned long long)v[q],
+                             (unsigned long long)(host.credit_polls_queue[q] - mark_polls_[q]), host.freed[q], mark_freed_[q]);
+                    why += text;
+                }
+            }
+            return why;
         }
         if (arg(1) == "delivered") {
             // every frame of these connections delivered

@@ -51,6 +51,8 @@ private:
     MissWatch miss_;
     std::string watch_error_;
     uint64_t mark_turnarounds_ = 0, mark_beats_ = 0;
+    uint64_t mark_serial_ = 0, mark_polls_[8] = {0};
+    uint32_t mark_freed_[8] = {0};
     std::map<std::string, double> rates_;   // from the latest "report rates", in M per second
     uint64_t pick_state_ = 88172645463325252ull;
     bool latency_listed_ = false;

@@ -75,7 +75,11 @@ adapter's LINK_INIT before it sends its own. A number outside the range from one
 past the host's last ACK to the adapter's next number makes the adapter restart
 cold even with equal boot counts. The host then drops its upstream reorder state
 and waits for every port's first TX_CREDIT, as after a cold link-up, and a
-delivery it has not yet acknowledged at that link-up is an error. It sends at most one ACK or NAK per 64 beat slots
+delivery it has not yet acknowledged at that link-up is an error. Every LINK_INIT
+offers each queue the buffers the host has free at that moment (`set buffers`
+less those in use) with its freed count. After any cold restart the adapter's
+credit must equal them, so a delivery that the restart discards before the host
+took it costs the queue nothing (warm_init_credit_rebase). The host sends at most one ACK or NAK per 64 beat slots
 received. Deliveries are reassembled by ticket, checked against their descriptor and
 handed to the reference model when the host's cumulative ACK covers them, so a
 delivery lost in a host reboot before its ACK is never counted as delivered. Host
@@ -139,12 +143,12 @@ lists take `a-b,c`.
 | `linkup T`, `wait commands/registers/quiet/sent/link_up/link_down T`, `wait T`, `at T` | waits, each with a time-out |
 | `conn IDS port P/spread queue Q [key K] [rcv_nxt V]`, `insert IDS`, `remove IDS`, `preload IDS ...`, `flush` | connections |
 | `send PORTS conn IDS/unknown/udp/arp/fragment size S/payload N count C gap G flags APFSR seq +D/-D/resend/old vlan V options N fault F pick random` | frames (`options`: N bytes of the usual SYN options, a multiple of 4); each port takes its own share of the connections, so a connection stays on one port, in turn or (`pick random`) at random; `seq old` repeats the last payload bytes the host holds |
-| `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay/slow_fetch` | host events and faults (`slow_fetch IDS T`: the next fetch of each is answered after T) |
+| `host reboot/retrain/clockstop/hold/lose_credits/corrupt_up/corrupt_down/drop_down/repeat_down/drop_up/ignore_fetch/fill_delay/slow_fetch` | host events and faults (`slow_fetch IDS T`: the next fetch of each is answered after T; `corrupt_up all`: every DELIVER copy until the link goes down or the host reboots) |
 | `reset DOMAIN`, `regread A count N`, `regwrite A V`, `tx P conn ID payload N`, `tx P [raw] size S` | registers and transmit |
 | `reset DOMAIN watch`, `reset rxN access C`, `lockloss T [watch]`, `watch DOMAIN` | a reset with its first access reported, or a receive port's next frame placed in cycle C after it; PLL_LL reporting lost lock for T; the next reset of a domain from any cause, reported |
 | `update IDS` | the host writes the model's `rcv_nxt` into these contexts |
 | `expect ack ID within T`, `expect no_ack T`, `check counts/memory/table`, `check latency T [resend T]`, `check answers insert/remove ok/full/not_found/duplicate N` (at least N since the mark), `check stash N` (at most N entries in the SRAM's stash mirror), `nocheck counts/memory`, `report occupancy/rates/credits`, `mark` | checks and reports (`no_ack`: no ACK leaves any port for T) |
-| `expect delivered IDS`, `expect dupacks ID atleast N`, `expect fetches ID atleast N`, `expect cold_ups atleast N`, `expect counters atmost N` | every frame of these connections delivered as a hit or replay; duplicate ACKs on the wire; fetches the host saw; cold link-ups; every drop, delivery and port counter after a clear |
+| `expect delivered IDS`, `expect delivered since_mark`, `expect dupacks ID atleast N`, `expect fetches ID atleast N`, `expect cold_ups atleast N`, `expect counters atmost N` | every frame of these connections delivered as a hit or replay; every frame sent since the last `mark` delivered under any kind; duplicate ACKs on the wire; fetches the host saw; cold link-ups; every drop, delivery and port counter after a clear |
 | `expect naks atmost N`, `expect credit_polls Q atleast N`, `expect tx_credits` | NAKs the host sent since the last link-up, CREDIT_POLLs for queue Q, every port's first TX_CREDIT since the last cold link-up or core reset |
 | `expect restart warm/cold` | the one link-up since the last such check counted once, under the adapter's warm or cold restarts (read 5 us after it) |
 | `expect host_frames P atleast N` | host frames of port P not yet seen on its wire |
