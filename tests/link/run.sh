@@ -88,7 +88,7 @@ if [ "${1:-}" = "bad" ]; then
     scenarios="traffic writeback"
     mode=bad
 else
-    scenarios="train traffic up_damage down_damage replay_full priority exhaust warm warm_order cold cold_number cut writeback init_follow reset_tx reset_rx reset_core reset_core_cold lock_errors lock_align txf_credit up_rate"
+    scenarios="train traffic up_damage down_damage replay_full priority exhaust warm warm_order cold cold_number cold_stale cut writeback init_follow reset_tx reset_rx reset_core reset_core_cold lock_errors lock_align txf_credit up_rate"
     mode=good
 fi
 

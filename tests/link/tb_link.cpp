@@ -167,6 +167,8 @@ struct Host {
     int adapter_acks = 0, adapter_naks = 0;
     long down_beats_sent = 0;
     std::vector<Beats> delivered;                // upstream messages in sequence order
+    std::vector<long> delivered_restart;         // bench restart count when each of them arrived
+    std::map<unsigned, long> arrival_restart;    // the same for messages still in reorder
     std::vector<std::pair<unsigned, Beats>> arrivals;   // sequenced messages as they arrive
     std::vector<unsigned> up_seqs;               // numbers of every good sequenced message taken in UP
     long init_mark = 0;                          // up_seqs entries before the adapter's last LINK_INIT
@@ -175,6 +177,7 @@ struct Host {
     long in_flight_beats = 0, max_in_flight = 0; // received but not yet acknowledged
     std::deque<std::pair<unsigned, long>> in_flight;
     unsigned long long now = 0;                  // picoseconds, set by the bench
+    long restart_now = 0;                        // cold restarts so far, set by the bench
     std::map<std::string, unsigned long long> first_sent;   // downstream message -> time first numbered
 
     void reboot() {
@@ -427,6 +430,17 @@ struct Host {
                 // warm: resend downstream from what the adapter expects
                 while (!unacked.empty() && unacked.front().first != peer_expect_down) unacked.pop_front();
                 resend_index = 0;
+                // The adapter holds at most 510 messages unacknowledged, so an
+                // expected number further behind its next one, or past it,
+                // restarts the upstream side cold from that number.
+                unsigned expect = init_sent ? announced_up : up_expected;
+                if (((peer_next_up - expect) & 0xFFF) > 510) {
+                    acked_sent = (up_expected - 1) & 0xFFF;
+                    reorder.clear();
+                    naked.clear();
+                    in_flight.clear();
+                    in_flight_beats = 0;
+                }
             } else {
                 // Cold: the adapter starts from the number the host expects. A host
                 // that has not sent its LINK_INIT yet takes up the adapter's number.
@@ -462,6 +476,7 @@ struct Host {
             return;
         }
         reorder[seq] = body;
+        arrival_restart[seq] = restart_now;
         arrivals.push_back({seq, body});
         in_flight.push_back({seq, (long)m.size()});
         in_flight_beats += m.size();
@@ -474,6 +489,7 @@ struct Host {
             }
         while (reorder.count(up_expected)) {
             delivered.push_back(reorder[up_expected]);
+            delivered_restart.push_back(arrival_restart[up_expected]);
             reorder.erase(up_expected);
             naked.erase(up_expected);
             up_expected = (up_expected + 1) & 0xFFF;
@@ -572,6 +588,7 @@ struct Expected {
     long order;
     bool deliver_last;
     unsigned ticket;
+    long restart;   // bench restart count when a type 3 to 7 message was formed, else -1
 };
 
 static Vlink_tb_top* top;
@@ -608,6 +625,14 @@ static std::map<long, int> wb_acked, wb_discarded;   // handed index -> reports
 static int wb_reports_acked = 0, wb_reports_discarded = 0;
 static bool wb_bad_tag = false;    // bad input: one header names the wrong tag
 
+// Restarts that link_rx takes as cold, counted by the bench from its pulses.
+// Each fetch, response, snapshot and poll is stamped with link_epoch and
+// remembers this count, so its arrival at the host can be judged against it.
+static long restart_count = 0;
+static unsigned last_link_epoch = 0;
+static int cold_reset_cycles = 0;
+static std::map<std::string, long> formed_restart;
+
 static int stream_of(unsigned type) {
     switch (type) {
         case 1: return 0;
@@ -632,6 +657,12 @@ static Beats make_deliver(bool first, bool last, unsigned bytes, unsigned ticket
         m.push_back(((u64)bytes << 29) | 7);
     }
     for (unsigned k = 0; k < (bytes + 7) / 8; k++) m.push_back(((u64)id << 24) | k);
+    return m;
+}
+
+static Beats formed(Beats m) {
+    m[0] = (m[0] & ~(15ull << 48)) | ((u64)(top->link_epoch & 15) << 48);
+    formed_restart[key_of(m)] = restart_count;
     return m;
 }
 
@@ -683,12 +714,32 @@ static void add_lo_message() {
             lo.queue.push_back(make_deliver(s == 0, s == segments - 1, bytes, t, id * 8 + s));
         }
     } else if (kind == 1) {
-        lo.queue.push_back(Beats{(3ull << 60) | ((u64)(top->link_epoch & 15) << 48) | ((u64)(id & 0xFFFF) << 32) |
-                                 (u64)(id & 0xFFFFFFFF)});
+        lo.queue.push_back(formed(Beats{(3ull << 60) | ((u64)(id & 0xFFFF) << 32) | (u64)(id & 0xFFFFFFFF)}));
     } else {
-        lo.queue.push_back(Beats{(5ull << 60) | ((u64)(top->link_epoch & 15) << 48) | ((u64)(id & 0xFF) << 40),
-                                 (u64)id * 0x9E3779B97F4A7C15ull});
+        lo.queue.push_back(formed(Beats{(5ull << 60) | ((u64)(id & 0xFF) << 40), (u64)id * 0x9E3779B97F4A7C15ull}));
     }
+}
+
+// a class L message of types 3 to 7, stamped as the core forms it
+static Beats make_formed(unsigned type, long id) {
+    Beats m;
+    switch (type) {
+        case 3: m.push_back((3ull << 60) | ((u64)(id & 0xFFFF) << 32) | (u64)(id & 0xFFFFFFFF)); break;
+        case 4: m.push_back((4ull << 60) | (1ull << 44) | ((u64)(id & 0xFF) << 32) | ((u64)(id & 0xFFFF) << 16)); break;
+        case 5:
+            m.push_back((5ull << 60) | ((u64)(id & 0xFF) << 40) | ((u64)(id & 0xFFFF) << 24));
+            m.push_back((u64)id * 0x9E3779B97F4A7C15ull);
+            break;
+        case 6:
+            m.push_back((6ull << 60) | ((u64)(id & 0xFFFF) << 32) | (1ull << 31) | (2ull << 24));
+            for (int q = 0; q < 8; q++) m.push_back(((u64)id << 32) | (u64)q);
+            break;
+        default:
+            // polls to one queue would look alike, so the bench marks each in bits the interface leaves zero
+            m.push_back((7ull << 60) | ((u64)(id & 7) << 45) | (u64)(id & 0xFFFFFFFF));
+            break;
+    }
+    return formed(m);
 }
 
 static void add_down_message() {
@@ -750,6 +801,13 @@ static void producer_transfer(Producer& p, int cls) {
         e.order = handed_count[cls]++;
         e.deliver_last = (m[0] >> 60) == 1 && ((m[0] >> 43) & 1);
         e.ticket = (m[0] >> 6) & 0x3FF;
+        e.restart = -1;
+        unsigned type = m[0] >> 60;
+        if (type >= 3 && type <= 7) {
+            auto it = formed_restart.find(key_of(m));
+            CHECK(it != formed_restart.end(), "type %u message handed over without a restart count", type);
+            if (it != formed_restart.end()) e.restart = it->second;
+        }
         if ((m[0] >> 60) == 1) open_tickets.insert(e.ticket);
         if ((m[0] >> 60) == 2) wb_handed[(m[0] >> 16) & 63] = (int)handed.size();
         expected_up[key_of(m)].push_back((long)handed.size());
@@ -800,6 +858,19 @@ static void core_edge() {
     top->clk_core = 1;
     top->eval();
     core_cycles++;
+    // link_epoch rises in the clock that raises the cold pulse and is cleared
+    // only by a core reset by lock loss
+    if (top->rst_core_cold) cold_reset_cycles = 8;
+    else if (cold_reset_cycles > 0) cold_reset_cycles--;
+    if (top->link_cold_restart) {
+        restart_count++;
+        CHECK(top->link_epoch == ((last_link_epoch + 1) & 15), "link_epoch %u after %u at a cold restart",
+              (unsigned)top->link_epoch, last_link_epoch);
+    } else {
+        CHECK(top->link_epoch == last_link_epoch || (cold_reset_cycles > 0 && top->link_epoch == 0),
+              "link_epoch moved from %u to %u without a cold restart", last_link_epoch, (unsigned)top->link_epoch);
+    }
+    last_link_epoch = top->link_epoch;
     if (was_up && !top->link_up) {
         link_drops++;
         link_drop_ps = time_ps;
@@ -922,6 +993,7 @@ static void tx_edge() {
     top->clk_link_tx = 1;
     top->eval();
     tx_cycles++;
+    host.restart_now = restart_count;
     host.receive_word(w);
     top->rst_link_tx = reset_tx_cycles > 0;
     if (reset_tx_cycles > 0) reset_tx_cycles--;
@@ -984,7 +1056,9 @@ static void wait_drained(double limit_us) {
 static void check_upstream(bool cold_allowed) {
     std::map<std::string, int> seen;
     long last_order[2] = {-1, -1};
-    for (auto& m : host.delivered) {
+    long stale_received = 0;
+    for (size_t i = 0; i < host.delivered.size(); i++) {
+        const Beats& m = host.delivered[i];
         std::string k = key_of(m);
         seen[k]++;
         auto it = expected_up.find(k);
@@ -999,6 +1073,13 @@ static void check_upstream(bool cold_allowed) {
             CHECK(e.order > last_order[e.cls], "class %d out of order", e.cls);
         }
         last_order[e.cls] = e.order;
+        // a fetch, response, snapshot or poll must arrive under the restart count it was formed under
+        if (e.restart >= 0 && e.restart != host.delivered_restart[i]) {
+            stale_received++;
+            CHECK(false, "type %u message formed after %ld cold restarts reached the host after %ld (link_epoch %u)",
+                  (unsigned)(e.beats[0] >> 60), e.restart, host.delivered_restart[i],
+                  (unsigned)((e.beats[0] >> 48) & 15));
+        }
     }
     long lost = 0;
     for (size_t index = 0; index < handed.size(); index++) {
@@ -1053,8 +1134,9 @@ static void check_upstream(bool cold_allowed) {
     for (auto& t : ticket_discarded) discarded += t.second;
     CHECK(drops == discarded, "drops %d against discarded tickets %d", drops, discarded);
     if (!cold_allowed) CHECK(discarded == 0, "%d tickets discarded without a cold restart", discarded);
-    printf("  upstream: %zu handed, %zu received, %ld lost, %d discarded, host crc errors %d, resends %d\n",
-           handed.size(), host.delivered.size(), lost, discarded, host.crc_errors, resends);
+    printf("  upstream: %zu handed, %zu received, %ld lost, %d discarded, host crc errors %d, resends %d, "
+           "%ld from before a cold restart\n", handed.size(), host.delivered.size(), lost, discarded, host.crc_errors,
+           resends, stale_received);
 }
 
 static void check_downstream(bool cold_allowed) {
@@ -1361,6 +1443,89 @@ int main(int argc, char** argv) {
         CHECK(!ticket_discarded.empty(), "no delivery was discarded by the cold restart");
         check_upstream(true);
         check_downstream(true);
+    } else if (scenario == "cold_stale") {
+        // Fetches, responses, snapshot data and polls are formed just before the
+        // link goes down and while it is down, first across a host reboot, then
+        // across a warm LINK_INIT whose expected number lies outside the adapter's
+        // unacknowledged range. None of them may reach the host, every one formed
+        // after the link-up must, and so must the write-backs of the same moments.
+        traffic(40, 40, 40, 40);
+        wait_drained(400);
+        for (int round = 0; round < 2; round++) {
+            const char* how = round == 0 ? "host reboot" : "LINK_INIT out of range";
+            int cold_before = cold_pulses, discarded_before = wb_reports_discarded;
+            std::set<std::string> old_keys, new_keys;
+            auto queue_formed = [](std::set<std::string>& keys) {
+                for (int i = 0; i < 4; i++)
+                    for (unsigned type = 3; type <= 7; type++) {
+                        lo.queue.push_back(make_formed(type, next_id++));
+                        keys.insert(key_of(lo.queue.back()));
+                    }
+            };
+
+            // write-backs numbered and left unacknowledged
+            host.hold_acks = true;
+            for (int i = 0; i < 6; i++) add_writeback();
+            run_us(10);
+
+            // a batch right before the host leaves, another while the link is down
+            queue_formed(old_keys);
+            for (int i = 0; i < 2; i++) add_writeback();
+            if (round == 0) {
+                host.reboot();
+            } else {
+                host.go_train();
+                host.up_expected = (host.up_expected + 1500) & 0xFFF;
+            }
+            while (top->link_up) step();
+            queue_formed(old_keys);
+            for (int i = 0; i < 2; i++) add_writeback();
+            std::vector<unsigned> tags_before;
+            for (unsigned t = 0; t < 64; t++)
+                if (wb_busy[t]) tags_before.push_back(t);
+
+            CHECK(wait_up(1000) > 0, "link did not return after the %s", how);
+            long restart_at_up = restart_count;
+            long init_mark = host.init_mark;
+            size_t waiting = 0;
+            std::set<unsigned> waiting_types;
+            for (auto& m : lo.queue)
+                if (old_keys.count(key_of(m))) {
+                    waiting++;
+                    waiting_types.insert((unsigned)(m[0] >> 60));
+                }
+            queue_formed(new_keys);
+            host.hold_acks = false;
+            wait_drained(400);
+
+            std::map<std::string, int> received;
+            for (auto& m : host.delivered) received[key_of(m)]++;
+            long old_received = 0, new_received = 0;
+            for (auto& k : old_keys) old_received += received.count(k);
+            for (auto& k : new_keys) new_received += received.count(k) ? received[k] : 0;
+            long tags_open = 0;
+            for (unsigned t : tags_before) tags_open += wb_busy[t];
+            printf("  cold_stale, %s: %zu formed before the link-up, %zu of them still waiting there, %ld received; "
+                   "%ld of %zu formed after it received; %zu write-backs open, %d resent\n", how, old_keys.size(),
+                   waiting, old_received, new_received, new_keys.size(), tags_before.size(),
+                   wb_reports_discarded - discarded_before);
+            CHECK(cold_pulses == cold_before + 1 && restart_count == restart_at_up, "%s gave %d cold restarts", how,
+                  cold_pulses - cold_before);
+            CHECK(waiting >= 10 && waiting_types.size() == 5,
+                  "%s: only %zu formed messages (%zu types) were still waiting at the link-up", how, waiting,
+                  waiting_types.size());
+            CHECK(old_received == 0, "%s: %ld messages formed before the restart reached the host", how, old_received);
+            CHECK(new_received == (long)new_keys.size(), "%s: %ld of %zu messages formed after the link-up received",
+                  how, new_received, new_keys.size());
+            CHECK(tags_open == 0, "%s: %ld write-backs open at the restart never acknowledged", how, tags_open);
+            int first = (long)host.up_seqs.size() > init_mark ? (int)host.up_seqs[init_mark] : -1;
+            CHECK(first == (int)host.announced_up, "%s: first upstream number %d, %u expected", how, first,
+                  host.announced_up);
+            CHECK(wb_reports_discarded > discarded_before, "%s: no write-back was discarded and sent again", how);
+        }
+        CHECK(warm_pulses == 0 && cold_pulses == 3, "warm %d cold %d", warm_pulses, cold_pulses);
+        check_upstream(true);
+        check_downstream(true);
     } else if (scenario == "cut") {
         // the host leaves the link halfway through a long TX_FRAME, then resends it after a warm restart
         traffic(20, 20, 20, 40);
@@ -1495,7 +1660,7 @@ int main(int argc, char** argv) {
             hi_keys.insert(key_of(hi.queue.back()));
         }
         for (int i = 0; i < 12; i++)
-            lo.queue.push_back(Beats{(3ull << 60) | ((u64)(top->link_epoch & 15) << 48) | (u64)(next_id++ & 0xFFFFFFFF)});
+            lo.queue.push_back(formed(Beats{(3ull << 60) | (u64)(next_id++ & 0xFFFFFFFF)}));
         wait_drained(400);
         int hi_seen = 0, lo_before_hi = 0;
         long resend_at = -1, last_hi_at = -1;
