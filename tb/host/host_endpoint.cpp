@@ -178,6 +178,11 @@ int HostEndpoint::write_register(int address, uint64_t data) {
     m.beats.push_back(4ull << 60 | (uint64_t)tag << 40 | (uint64_t)(address & 0xFFFF) << 24 | 1ull << 23);
     m.beats.push_back(data);
     registers[tag] = {address, true, data, false, sched_.now, 0, link.boot_count};
+    if (address == SNAPSHOT_REGISTER && (data & 1)) {
+        snapshot_open = true;
+        snapshot_boot = link.boot_count;
+        snapshot_start_time = sched_.now;
+    }
     register_order_.push_back(tag);
     register_queue_.push_back(m);
     pump();
@@ -300,8 +305,18 @@ void HostEndpoint::upstream(const Message& m) {
         break;
     }
     case 6: {
-        snapshot_beats += m.beats.size() - 1;
         int source = (int)field(h, 30, 24), offset = (int)field(h, 47, 32);
+        if (!snapshot_open) {
+            stale_snapshots++;
+            if (snapshot_boot)
+                TB_ERROR("host: SNAPSHOT (source %d, offset %d) belongs to the snapshot started at %.3f us by host boot %u, "
+                         "before its reboot (now boot %u, no snapshot started since)", source, offset,
+                         snapshot_start_time / 1e6, snapshot_boot, link.boot_count);
+            else
+                TB_ERROR("host: SNAPSHOT (source %d, offset %d) with no snapshot started", source, offset);
+            break;
+        }
+        snapshot_beats += m.beats.size() - 1;
         if (source == 2)
             for (size_t i = 1; i < m.beats.size() && offset + i - 1 < 8; i++) {
                 credit_table[offset + i - 1] = m.beats[i];
@@ -538,6 +553,7 @@ void HostEndpoint::reboot(ps_t quiet) {
         for (auto& r : registers)
             if (!r.second.done) r.second.done = r.second.lost = true;
         register_order_.clear();
+        snapshot_open = false;
         command_queue_.clear();
         register_queue_.clear();
         outstanding_commands_ = outstanding_registers_ = 0;

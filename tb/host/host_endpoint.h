@@ -49,6 +49,7 @@ struct RegisterRecord {
 
 class HostEndpoint {
 public:
+    static const int SNAPSHOT_REGISTER = 0x0006;
     explicit HostEndpoint(Scheduler& sched);
     LinkEnd link{LinkEnd::HOST};
 
@@ -132,6 +133,11 @@ public:
     uint64_t snapshot_misplaced = 0;        // segments whose offset does not follow the last
     uint32_t snapshot_freed[8] = {0};       // the host's freed counts when the credit beats came
     ps_t snapshot_done_time = 0;
+    // A reboot closes the snapshot, so SNAPSHOTs before this boot's own start are stale
+    bool snapshot_open = false;
+    uint32_t snapshot_boot = 0;             // boot that wrote the last start
+    ps_t snapshot_start_time = 0;
+    uint64_t stale_snapshots = 0;
 
     bool quiet() const;   // nothing waiting on the host side
     ps_t now() const { return sched_.now; }

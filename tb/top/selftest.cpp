@@ -765,6 +765,29 @@ int main(int argc, char** argv) {
     expect(host.registers_waiting() == 0 && host.stale_responses == 2 && errors_now() == e8 + 2,
            "host flags a REG_RSP and a CMD_RSP to tags of its earlier boot after the cold link-up");
 
+    // SNAPSHOT data of an earlier boot's snapshot after the cold link-up
+    {
+        auto snapshot_segment = [&] {
+            Message m;
+            m.beats.push_back(6ull << 60 | 1ull << 31 | 2ull << 24);
+            for (int q = 0; q < 8; q++) m.beats.push_back(0);
+            device.adapter.send(m);
+        };
+        int e9 = errors_now();
+        colds = host.link.cold_ups;
+        host.write_register(HostEndpoint::SNAPSHOT_REGISTER, 1);
+        bench.run_until([&] { return host.registers_waiting() == 0; }, bench.now() + us(10));
+        snapshot_segment();
+        bench.run_until([&] { return host.snapshot_done; }, bench.now() + us(10));
+        bool own = host.snapshot_done && errors_now() == e9;
+        host.reboot(us(1));
+        bench.run_until([&] { return host.link.up() && host.link.cold_ups == colds + 1; }, bench.now() + us(40));
+        snapshot_segment();
+        bench.run_until([&] { return host.stale_snapshots > 0; }, bench.now() + us(10));
+        expect(own && host.stale_snapshots == 1 && errors_now() == e9 + 1,
+               "host takes its own boot's SNAPSHOT and flags one after a reboot before its next start");
+    }
+
     // SRAM table check: a preloaded key is found, a damaged key store word is flagged
     {
         std::vector<uint64_t> table(1u << 19, 0);

@@ -86,7 +86,9 @@ delivery lost in a host reboot before its ACK is never counted as delivered.
 REG_RSPs must answer the host's register requests in the order it sent them. A
 reboot leaves the tags of unanswered requests out of use, and a REG_RSP or
 CMD_RSP carrying one of them fails the run, because the cold restart discards
-every answer to the earlier boot. Host
+every answer to the earlier boot. A reboot also closes the host's snapshot,
+so a SNAPSHOT that arrives before the new boot writes its own start fails the
+run, as does one when no snapshot was ever started. Host
 memory holds every connection's context. A fetch is answered after the fetch latency
 (5 us by default, an assumed figure) with the context as it was when the fetch
 arrived, or after a time set for the next fetch of one connection only. A write-back keeps the later `snd_nxt` in sequence-number order. Credits
