@@ -286,6 +286,30 @@ std::string Scenario::registers_command(Bench& bench, const Command& c) {
             return "";
         }
         if (arg(1) == "check") return check_snapshot(bench);
+        if (arg(1) == "idle") {
+            bool ok;
+            ps_t t = parse_time(arg(2), ok);
+            if (!ok) return "snapshot idle T";
+            ps_t from = bench.now();
+            uint64_t status;
+            int reads = 0;
+            for (;;) {
+                std::string e = read_one(r.snapshot, status);
+                if (!e.empty()) return e;
+                reads++;
+                if (!(status & 1)) break;
+                if (bench.now() - from > t) {
+                    snprintf(text, sizeof text, "snapshot register still busy %.1f us after the first read (status %llx)",
+                             (bench.now() - from) / 1e6, (unsigned long long)(status & 7));
+                    return text;
+                }
+                bench.run_until([] { return false; }, bench.now() + us(10));
+            }
+            snprintf(text, sizeof text, "snapshot: register read busy %d times over %.1f us, then status %llx", reads - 1,
+                     (bench.now() - from) / 1e6, (unsigned long long)(status & 7));
+            reports_.push_back(text);
+            return "";
+        }
         if (arg(1) == "abandoned") {
             uint64_t status;
             std::string e = read_one(r.snapshot, status);
@@ -300,7 +324,7 @@ std::string Scenario::registers_command(Bench& bench, const Command& c) {
             reports_.push_back(text);
             return "";
         }
-        return "snapshot start|wait T|check|abandoned";
+        return "snapshot start|wait T|check|abandoned|idle T";
     }
 
     if (op == "regs") {

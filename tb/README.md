@@ -161,7 +161,7 @@ lists take `a-b,c`.
 | `set cross_port_margin T` | the model's cross-port order margin (40 ns) |
 | `expect rate NAME atleast/atmost X`, `expect drops none` | rate targets in M a second (`frames`, `sram_words`, `sram_cycles`, `upstream_beats`, `lookups`, `fetches`, and `replay_latency` in us) against the latest `report rates`, and every drop counter at zero |
 | `mdio BUS read PHY REG [expect V]`, `mdio BUS write PHY REG V`, `mdio interrupt`, `mdio link P up/down` | MDIO accesses through the registers, checked at the bus models; a PHY interrupt; a PHY's link bit |
-| `snapshot start`, `snapshot wait T`, `snapshot check`, `snapshot abandoned` | table snapshot: start, wait for its end and report its time, compare it with the SRAM and the model, or expect it cut by a core reset |
+| `snapshot start`, `snapshot wait T`, `snapshot check`, `snapshot abandoned`, `snapshot idle T` | table snapshot: start, wait for its end and report its time, compare it with the SRAM and the model, expect it cut by a core reset, or poll the register until it no longer reads busy |
 | `regs expect ADDR MASK V`, `regs moved NAME...`, `regs midcounts [margin T]`, `regs latency` | a register under a mask, counters that must be above zero, counters in mid-traffic against the model, hit latency since the last use |
 
 At the end of every scenario the runner waits for quiet, then checks that every
