@@ -86,7 +86,9 @@ delivery lost in a host reboot before its ACK is never counted as delivered.
 REG_RSPs must answer the host's register requests in the order it sent them. A
 reboot leaves the tags of unanswered requests out of use, and a REG_RSP or
 CMD_RSP carrying one of them fails the run, because the cold restart discards
-every answer to the earlier boot. Host
+every answer to the earlier boot. A reboot also closes the host's snapshot,
+so a SNAPSHOT that arrives before the new boot writes its own start fails the
+run, as does one when no snapshot was ever started. Host
 memory holds every connection's context. A fetch is answered after the fetch latency
 (5 us by default, an assumed figure) with the context as it was when the fetch
 arrived, or after a time set for the next fetch of one connection only. A write-back keeps the later `snd_nxt` in sequence-number order. Credits
@@ -159,7 +161,7 @@ lists take `a-b,c`.
 | `set cross_port_margin T` | the model's cross-port order margin (40 ns) |
 | `expect rate NAME atleast/atmost X`, `expect drops none` | rate targets in M a second (`frames`, `sram_words`, `sram_cycles`, `upstream_beats`, `lookups`, `fetches`, and `replay_latency` in us) against the latest `report rates`, and every drop counter at zero |
 | `mdio BUS read PHY REG [expect V]`, `mdio BUS write PHY REG V`, `mdio interrupt`, `mdio link P up/down` | MDIO accesses through the registers, checked at the bus models; a PHY interrupt; a PHY's link bit |
-| `snapshot start`, `snapshot wait T`, `snapshot check`, `snapshot abandoned` | table snapshot: start, wait for its end and report its time, compare it with the SRAM and the model, or expect it cut by a core reset |
+| `snapshot start`, `snapshot wait T`, `snapshot check`, `snapshot abandoned`, `snapshot idle T` | table snapshot: start, wait for its end and report its time, compare it with the SRAM and the model, expect it cut by a core reset, or poll the register until it no longer reads busy |
 | `regs expect ADDR MASK V`, `regs moved NAME...`, `regs midcounts [margin T]`, `regs latency` | a register under a mask, counters that must be above zero, counters in mid-traffic against the model, hit latency since the last use |
 
 At the end of every scenario the runner waits for quiet, then checks that every
