@@ -123,7 +123,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 8. A restore-holding miss entry is kept until it installs, as the message model requires, so a core reset by register whose restore's fetches the host never answers does not end, and a restore installs only when a fetch is answered within miss_timeout. A cancel at a cold restart keeps the restore in its entry and fetches again, rather than queueing it again as design review C2 proposed. Dropping a restore whose connection has a remove pending (C4) relies on a remove's command slot outliving every ticket committed before it, which holds in the present design but is not checked.
 9. Design review C5 and C6: a restore that finds all 64 miss entries in use stops the front end for good (latent, because the link reports discards only after a cold restart has emptied the table), and the fill-header compare can take a late fill of a removed connection for the re-inserted connection's new fetch.
 10. Core reset by register (scenario reset_core): no frame is lost uncounted, but after the final flush host memory holds `rcv_nxt` one 496-byte segment below the reference model for two connections, on this commit and on ffc09d6 before this round of repairs. Its cause is not found. In the link unit testbench (tests/link/known_misses.txt) a single-beat class L message handed to link_tx just before a core reset never reaches the host, because link_tx's input slices are cleared by the reset.
-11. A delivery committed before a cold restart is discarded only when it reaches link_tx after the cold link-up (runs/cold-epoch). Until then it holds the frame mover like any other (see 13), and intake after the restart waits until every such delivery has been read out, which was not measured. The frame mover takes up a new cold-restart count only while no committed delivery waits for it, so the discard relies on the context unit committing nothing after a cold restart until every earlier ticket has been reported. The count is four bits, so a delivery or TX_CREDIT that waited through 16 cold restarts without reaching link_tx would pass as current; each link-up lets link_tx take its input slices first, but this is not checked.
+11. A delivery committed before a cold restart is discarded only when it reaches link_tx after the cold link-up (runs/cold-epoch). Until then it holds the frame mover like any other (see 13), and intake after the restart waits until every such delivery has been read out, which was not measured. The frame mover takes up a new cold-restart count only while no committed delivery waits for it, so the discard relies on the context unit committing nothing after a cold restart until every earlier ticket has been reported. The counts are four bits, so a delivery, TX_CREDIT, response, fetch, snapshot segment or credit poll that waited through 16 cold restarts without reaching link_tx would pass as current; each link-up lets link_tx take its input slices first, but this is not checked.
 12. An ACK keeps the snd_nxt of the moment it was built while it waits for its delivery, so one built just before a host frame's raise can leave after that frame with the old sequence number, which the remote discards (scenario snd_nxt_crossing).
 13. While the host's clock is stopped, a delivery committed just before the link is seen down waits at link_tx's class-H input and holds the frame mover, so the port FIFOs overflow and frames are counted under "rx fifo full" instead of "host link down" (scenario ack_store_full). The full held-ACK store itself drops and counts the new ACK (counters 0x109B + port) and is tested in the transmit unit testbench.
 14. The ingress waits while any port has a published record whose descriptor is not yet at its head. That wait can last as long as the frame mover reads a maximum-size frame from that FIFO, about 2.1 us; the rate runs show no loss, but the wait was not measured.
@@ -134,20 +134,19 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 19. The transmit side finds a queued cumulative ACK to replace by the low 10 bits of the connection ID, so two connections that share them can both send their ACKs, and its pop side takes at least 11 core cycles an ACK (8.2 M a second against 5.95 M needed), counted from the state machine. The transmit unit testbench shows 64 minimum-size ACKs released together leaving all four ports with the 12-byte gap, but the pop rate itself was not measured.
 20. Fetch IDs carry the miss entry in their low 6 bits and a 26-bit count above it, so they repeat after 2^26 fetches (11.3 s at line rate).
 21. The 802.1Q VLAN ID is not in the lookup key yet (the release after this one).
-22. A warm LINK_INIT whose expected upstream number lies outside the adapter's unacknowledged range restarts the upstream side cold but re-bases no queue credit, so the credits taken by the deliveries that the restart discards stay taken until the next cold link-up, because the host never frees buffers it did not receive. The fill reservations are cleared as at any cold restart, so a fill that the host still sends for a fetch it received before the restart is not counted against them, and a full fill queue then costs a NAK and a resend. The host can tell such a restart only from the numbers it announced (warm_init_out_of_range).
-23. A SYN or RST that parks takes cells for the whole frame. With 97-byte SYNs or RSTs on all four ports the parking buffer reaches about 508 of its 512 cells if the 40 us timeout fires 1 us late, and a stream of 60-byte SYNs on one connection reaches the entry's 64-cell limit after 21.5 us, after which its frames are dropped under "entry cell limit". Whether a parked frame is whole is decided from its SYN and RST flags in two places (ctx_unit and replay_sender), which must agree.
+22. A SYN or RST that parks takes cells for the whole frame. With 97-byte SYNs or RSTs on all four ports the parking buffer reaches about 508 of its 512 cells if the 40 us timeout fires 1 us late, and a stream of 60-byte SYNs on one connection reaches the entry's 64-cell limit after 21.5 us, after which its frames are dropped under "entry cell limit". Whether a parked frame is whole is decided from its SYN and RST flags in two places (ctx_unit and replay_sender), which must agree.
 
 ### External interfaces
 
-24. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
+23. Every interface budget closes only at its assumed figures, which the SRAM part and the board must confirm. The 1.5 ns figure for the primary clock network is the weak point of RGMII receive, and the DELAYF direction and the 25 ps tap are assumptions of the project's simulation model.
 
 ### Checks and tools
 
-25. `make full` has not run end to end, because place and route on four seeds does not finish while seeds diverge (router2 has no iteration limit, and the step's limit is 12 hours). Its steps were run one by one on the RTL of a6c1c7d: synthesis, place and route on ten seeds, `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/release-checks, runs/pnr-8, runs/rates, runs/model).
-26. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
-27. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
-28. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-29. CI takes 15 to 26 minutes, depending on the machine and what else runs: 15 min 31 s on commit a6c1c7d beside ten place-and-route seeds on a 15-core machine, 14 min 24 s on commit 7ed0221 beside the rate runs, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
-30. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
-31. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output), the decision FIFO's write stage, the previous round's repairs (the cold link-up number, the warm-restart order, the credit judged in stage 3, the TX_CREDIT waiting flag, whole-frame parking of SYN and RST, the per-ticket advance bit of the restores, and the restore-holding miss entries) and this round's (TX_CREDITs formed only with the link up and dropped by cold-restart count, the warm restart taken as cold outside the unacknowledged range, and the port-dropped records pushed without a count during a core drain). The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).
-32. nextpnr reports only the worst path of each clock pair, so `flow/check_timing.py` holds everything on a pair to the strictest bound among them, and it bounds a Gray bus by its longest bit rather than by the skew between bits. The SRAM capture clock has no path that starts and ends on it and passes on nextpnr's "has no interior paths" line. On the netlist, `flow/check_crossings.py` can confirm only that reset causes are joined by LUTs, not that each LUT is an OR.
+24. `make full` has not run end to end, because place and route on four seeds does not finish while seeds diverge (router2 has no iteration limit, and the step's limit is 12 hours). Its steps were run one by one on the RTL of a6c1c7d: synthesis, place and route on ten seeds, `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/release-checks, runs/pnr-8, runs/rates, runs/model).
+25. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
+26. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
+27. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
+28. CI takes 15 to 26 minutes, depending on the machine and what else runs: 15 min 31 s on commit a6c1c7d beside ten place-and-route seeds on a 15-core machine, 14 min 24 s on commit 7ed0221 beside the rate runs, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
+29. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
+30. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output), the decision FIFO's write stage, the repairs of the cold link-up number, the warm-restart order, the credit judged in stage 3, the TX_CREDIT waiting flag, whole-frame parking of SYN and RST, the per-ticket advance bit of the restores and the restore-holding miss entries, those of commit 1475e22 (TX_CREDITs formed only with the link up and dropped by cold-restart count, the warm restart taken as cold outside the unacknowledged range, and the port-dropped records pushed without a count during a core drain), and those of commit 007d82f (link_rx's restart count carried by requests, responses, fetches, snapshot data and credit polls, the command hold in cmd_router, and the LINK_INIT committed to the credit queue at every restart taken as cold). The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).
+31. nextpnr reports only the worst path of each clock pair, so `flow/check_timing.py` holds everything on a pair to the strictest bound among them, and it bounds a Gray bus by its longest bit rather than by the skew between bits. The SRAM capture clock has no path that starts and ends on it and passes on nextpnr's "has no interior paths" line. On the netlist, `flow/check_crossings.py` can confirm only that reset causes are joined by LUTs, not that each LUT is an OR.
