@@ -383,3 +383,21 @@ run.
 | fetch_latency_8us | | 33 "miss table full" | | missed, as before |
 | dirty_victims | 5.9530 M | none | 61.6 M upstream beats/s | met |
 | table_updates | 5.9530 M | none | 83.30 M SRAM cycles/s against 87.5 M | met |
+
+## Seventh run, commit a984afa
+
+`make rates` on the RTL of the restart repairs (commit 007d82f), 10 min
+43 s beside place-and-route trials. The figures match the sixth run.
+
+| Run (assumed host latency) | Frames delivered a second (target 5.952 M) | Drops | Other figures | Result |
+|---|---|---|---|---|
+| hits_line_rate | 5.9530 M | none | 71.43 M SRAM cycles/s | met |
+| line_rate (5 us) | 5.9530 M | none | 66.1 M upstream beats/s | met |
+| fetch_latency_8us | | 33 "miss table full" | | missed, as before |
+| dirty_victims | 5.9530 M | none | 61.6 M upstream beats/s | met |
+| table_updates | 5.9530 M | none | 83.30 M SRAM cycles/s against 87.5 M | met |
+
+```
+FAIL fetch_latency_8us: line 21 (expect): frames dropped: miss_table_full 33
+rates: 1 of 5 runs missed
+```

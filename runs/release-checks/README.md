@@ -252,3 +252,43 @@ gatesim: 2 passed, 0 failed
 | rtl/port | 745 | 763 | 97.6% |
 | rtl/top | 117 | 117 | 100.0% |
 | rtl/txpath | 509 | 528 | 96.4% |
+
+## Commit a984afa
+
+The release steps were run one by one on the RTL of the restart repairs
+(commit 007d82f, merged with the scenarios that test them), in a clean
+checkout with its own build folder, beside place-and-route trials. The
+gate-level test used the netlist of `flow/synth.sh` at that commit. The
+model run was taken again after rumur had been installed on the machine,
+because the first attempt found no rumur and failed.
+
+| Check | Command | Result | Time |
+|---|---|---|---|
+| Line coverage | `make coverage` (the 61 CI scenarios of a984afa) | 94.7%, 6,230 of 6,578 lines | 5 min 36 s |
+| Four-state reset check | `make reset4state` | 19 of 19 | 37 s |
+| Gate-level smoke test | `make gatesim` | 2 of 2 | 23 min 27 s |
+| Protocol models | `make model` (rumur 2025.02.02, four verifier threads) | all five runs end with status 0, the longest in 174 s | 6 min 29 s |
+| Rate runs | `make rates` | 4 of 5 met, fetch_latency_8us missed as before (runs/rates) | 10 min 43 s |
+
+```
+Total: 6230 of 6578 lines, 94.7%.
+reset4state: 19 passed, 0 failed
+build: 896 s
+run: 60 s, smoke: 721.8 us simulated in 60.3 s, 3526484 evaluations
+gatesim: 2 passed, 0 failed
+	3250348 states, 22980988 rules fired in 174s.
+```
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---|---|---|
+| rtl/core | 1132 | 1176 | 96.3% |
+| rtl/ctx | 1643 | 1680 | 97.8% |
+| rtl/io | 127 | 127 | 100.0% |
+| rtl/link | 1144 | 1205 | 94.9% |
+| rtl/lookup | 813 | 982 | 82.8% |
+| rtl/port | 745 | 763 | 97.6% |
+| rtl/top | 117 | 117 | 100.0% |
+| rtl/txpath | 509 | 528 | 96.4% |
+
+The model's longest run took 174 s here against 134 s before with the same
+state count, because the machine was shared with ten place-and-route runs.
