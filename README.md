@@ -71,19 +71,19 @@ Place-and-route, rate, gate-level, four-state, model and coverage figures come f
 | Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there; port 1's receive clock buffer placed by hand so its route is the same in every build | runs/io-ring, doc/timing_budget.rst |
 | External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write data 1.04 ns on the routed design (3.53 ns in the I/O ring), RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst, runs/pnr-8 |
 | Clock crossings | every crossing listed in the clock and reset plan with a bound of its own; `flow/check_timing.py` judges the routed delay of each clock pair and fails a pair over its bound, a missing or unknown pair and an unparsed line; on seed 8 all 37 pairs are within their bounds, the tightest the board reset into the link_rx reset synchronizer (6.32 ns against 6.37 ns); `flow/check_crossings.py` fails CI if any synchronizer's first flop is fed by anything but a flop of the source domain, in the elaborated design and in the netlist | runs/pnr-8, runs/crossing-delays, `make test` |
-| Protocol models | both models run clean within the 300 s limit (`make model` at commit 5e46533, 5 min 4 s, the longest run 134 s) | runs/model |
+| Protocol models | both models run clean within the 300 s limit (`make model` at commit a984afa, 6 min 29 s, the longest run 174 s on a shared machine) | runs/model, runs/release-checks |
 | Design review | R1 to R19, S1 to S6, the model findings, C1 to C7 from two reviews of the rebuilt context cache, and D1 with the cases that held from a review of the register slices, the transmit crossing, the second-level reset copies, the fill receiver and the cache retiming (RTL of commit 60dc297); C1 to C4 are now built and their cases pass | doc/design_review.rst |
-| Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 27, txpath 73; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's review faults C5 and C6 run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
-| Top-level testbench | 55 of 58 CI scenarios pass; 3 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
+| Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 28, txpath 75; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's review faults C5 and C6 run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
+| Top-level testbench | 62 of 65 CI scenarios pass; 3 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
 | CI | `make test` passed 15 of 15 on a clean checkout of commit 7ed0221 with an empty HOME, in 14 min 24 s | |
 | Reply time (first transmission) | met in the CI scenarios of commit 7ed0221: reply_time 9.63 us (the damaged message's resent copy 11.71 us against its 15.80 us bound), hit_behind_exception 9.41 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
-| Rate runs (the five runs of `make rates`, commit 5e46533, 10 min) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
+| Rate runs (the five runs of `make rates`, commit a984afa, 11 min) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost (RTL of an earlier commit) | runs/snapshot |
-| Line coverage | 94.6% of rtl/ (6,199 of 6,555 lines) by the 58 CI scenarios, commit 5e46533 | runs/release-checks |
-| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, commit 5e46533) | runs/release-checks |
-| Gate-level smoke test | passes on the netlist of a6c1c7d (smoke.scn and the DP16KD model check, 12 min 27 s) | runs/release-checks |
-| Whole-design synthesis | 44,039 LUT4, 4,280 CCU2C, 1,031 TRELLIS_DPR16X4, 35,458 FF, 185 of 208 DP16KD, no multiplier, no latch | `make synth` |
+| Line coverage | 94.7% of rtl/ (6,230 of 6,578 lines) by the 61 CI scenarios of commit a984afa | runs/release-checks |
+| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, commit a984afa) | runs/release-checks |
+| Gate-level smoke test | passes on the netlist of a984afa (smoke.scn and the DP16KD model check, 23 min 27 s on a shared machine) | runs/release-checks |
+| Whole-design synthesis | 44,118 LUT4, 4,288 CCU2C, 1,033 TRELLIS_DPR16X4, 35,523 FF, 185 of 208 DP16KD, no multiplier, no latch (commit 007d82f) | `make synth` |
 | Whole-design place and route | routes on seed 26 of 30 (netlist of 1475e22), now the committed seed, in 86 router2 iterations: core 65.93 MHz (90), tx125 96.87 (125), rx0 to rx3 111.88, 109.55, 112.98 and 123.26 (125), sram125 162.10 (125), link_tx word 162.39 (150), link_rx word 160.44 (150), ref 85.51 (25); 61,787 of 83,640 logic cells; no hold violation reported; every crossing within its bound; ecppack packs the routed configuration (1,716,160 bytes). The other seeds diverged and were stopped, seed 8 among them | runs/pnr-9 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
