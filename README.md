@@ -46,7 +46,7 @@ the device with nextpnr, and ends with `N passed, N failed`.
 | `make coverage` | line coverage of rtl/ by the CI scenarios, against 90% |
 | `make gatesim` | the smoke scenario on the synthesized netlist in Verilator |
 | `make reset4state` | Icarus run of the top level that fails on any unknown output pin or pin enable after reset |
-| `make full` | the release runs (flow/full.sh): clean build, synthesis and packing, four seeds of place and route (the committed seed 8 and one other must meet every clock), the models, the rate runs, coverage, the gate-level test and the four-state check |
+| `make full` | the release runs (flow/full.sh): clean build, synthesis and packing, four seeds of place and route (the committed seed and one other must meet every clock), the models, the rate runs, coverage, the gate-level test and the four-state check |
 
 Everything except `make test` runs outside CI. `build/` may be a link to a
 scratch folder, and every result is rebuilt from the committed files. Tools
@@ -69,8 +69,8 @@ Place-and-route, rate, gate-level, four-state, model and coverage figures come f
 | Item | State | Evidence |
 |---|---|---|
 | Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there; port 1's receive clock buffer placed by hand so its route is the same in every build | runs/io-ring, doc/timing_budget.rst |
-| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write data 1.04 ns on the routed design (3.53 ns in the I/O ring), RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst, runs/pnr-8 |
-| Clock crossings | every crossing listed in the clock and reset plan with a bound of its own; `flow/check_timing.py` judges the routed delay of each clock pair and fails a pair over its bound, a missing or unknown pair and an unparsed line; on seed 8 all 37 pairs are within their bounds, the tightest the board reset into the link_rx reset synchronizer (6.32 ns against 6.37 ns); `flow/check_crossings.py` fails CI if any synchronizer's first flop is fed by anything but a flop of the source domain, in the elaborated design and in the netlist | runs/pnr-8, runs/crossing-delays, `make test` |
+| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write data 2.79 ns on the committed layout (seed 26, netlist of 1475e22; 3.53 ns in the I/O ring), RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst, runs/pnr-9 |
+| Clock crossings | every crossing listed in the clock and reset plan with a bound of its own; `flow/check_timing.py` judges the routed delay of each clock pair and fails a pair over its bound, a missing or unknown pair and an unparsed line; on the committed layout (seed 26, netlist of 1475e22) all 37 pairs are within their bounds, the tightest the board reset into the link_rx reset synchronizer (5.70 ns against 6.37 ns); `flow/check_crossings.py` fails CI if any synchronizer's first flop is fed by anything but a flop of the source domain, in the elaborated design and in the netlist | runs/pnr-9, runs/crossing-delays, `make test` |
 | Protocol models | both models run clean within the 300 s limit (`make model` at commit a984afa, 6 min 29 s, the longest run 174 s on a shared machine) | runs/model, runs/release-checks |
 | Design review | R1 to R19, S1 to S6, the model findings, C1 to C7 from two reviews of the rebuilt context cache, and D1 with the cases that held from a review of the register slices, the transmit crossing, the second-level reset copies, the fill receiver and the cache retiming (RTL of commit 60dc297); C1 to C4 are now built and their cases pass | doc/design_review.rst |
 | Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 28, txpath 75; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's review faults C5 and C6 run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
@@ -110,10 +110,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design routes on few seeds: the netlist of commit a6c1c7d on seed 8 of ten, and that of ddb3e4b on seed 6 of ten, while the netlists between them routed on none of 36 seeds (runs/pnr-7, runs/pnr-8). A run's fate shows by router2 iteration 20 to 50, and the lowest overuse moves by a factor of ten from one seed to the next. The committed seed follows the one seed that routes and is now 8, so `make full` judges seeds 8, 1, 2 and 3. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. The logic cells are at 74%, and router2's congestion sits in the context cache: on seed 1 of commit 97f8dca, at iteration 19, 1,484 of 4,684 overused wire-tiles belong to the miss table (its connection broadcasts into the 64 match registers, the entry states and the match compares), 493 to the data pipeline and 485 to the write-back buffer. One change aimed at the miss table's broadcasts (commit d664de7) routed on none of ten seeds and was taken back. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
-2. The core clock misses 90 MHz by about a third. The routed run reaches 64.31 MHz (seed 8, runs/pnr-8), and the best routed figure of any netlist is 66.28 MHz (a trial merge on seed 1, runs/pnr-7). The worst path now runs from the miss table's CAM index through its parked-frame lookup into the entry-state select (15.55 ns, 13.72 ns of it routing, one net of 6.03 ns), logic that the restore repairs widened. On the previous netlist it was the command handshake between cmd_router and the cache, for which a register slice is the next fix. Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 14 ns of routing against the 11.1 ns period. The context cache alone reaches 96 to 102 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
-3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are about 12,650 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 44,039 LUT4, but carry chains and LUT RAM (1,031 DPR16X4) bring it to 61,751 of 83,640 logic cells (74%, routed run of seed 8), and block RAM is at 185 of 208.
-4. On the routed run, tx125 misses at 115.19 MHz and rx0 and rx2 at 118.60 and 117.98 MHz (seed 8). The receive paths run from the writer's synchronized arrival stamp through its Gray decode into `time_now` (8.43 and 8.48 ns, about 6.2 ns of routing), and tx125's from port 0's state register to the clock enable of its RAM fetch address (8.68 ns, 7.39 ns of routing). On the previous netlist rx0 and rx1 started at the port writer's `restart` and tx125 at a reset copy, so the worst paths of these clocks move with the placement. sram125, both link word clocks, rx1 and rx3 meet on this run, but they moved with the seed on earlier netlists (link_rx 102 to 176 MHz, sram125 108 to 167 MHz, runs/pnr-7).
+1. The RTL of commit 007d82f, which carries the restart repairs, has not routed on any of the seeds tried (runs/pnr-10), so the committed layout, seed 26, is still that of the netlist of 1475e22 (runs/pnr-9), and every routed figure in this README is of that RTL. Earlier netlists routed on one seed in ten to thirty or on none. On every run router2 brings the overused wires to their lowest at iteration 11 to 25 (997 to about 12,000) and they grow from there. On seed 10 of 007d82f at iteration 16, 1,557 of the 2,959 overused wire-tiles lie in columns 48 to 79 and rows 48 to 79 of the die, and the context cache's nets hold the largest share (its data pipeline 522, miss table 235, write-back buffer 201, capture 188 and fill 166). Routing without timing weights, analytic placement and the move of the pipeline's two widest LUT-RAM FIFOs into block RAM each failed the same way (runs/pnr-10), so the limit is the density of the cache's wide datapaths at the centre of the die, which the static placer does not spread. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
+2. The core clock misses 90 MHz by about a quarter. The committed layout reaches 65.93 MHz (seed 26, netlist of 1475e22, runs/pnr-9), and the best routed figure of any netlist is 66.28 MHz (a trial merge on seed 1, runs/pnr-7). Its worst path runs from link_tx's `dlv_done_ticket` through the cache's report handshake to the clock enable of the front end's record registers (15.17 ns, 12.48 ns of it routing). Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 14 ns of routing against the 11.1 ns period. The context cache alone reaches 96 to 102 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
+3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are about 12,650 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 44,118 LUT4 (commit 007d82f), but carry chains and LUT RAM (1,033 DPR16X4) bring it to about 61,800 of 83,640 logic cells (61,787 on the committed layout, 74%), and block RAM is at 185 of 208.
+4. The port clocks miss 125 MHz on the committed layout and fall below the layout before it (seed 8 of a6c1c7d, runs/pnr-8): tx125 96.87 MHz against 115.19, and rx0 to rx3 111.88, 109.55, 112.98 and 123.26 MHz against 118.60, 127.99, 117.98 and 132.96, so rx1 and rx3, which met there, now miss. The RTL of these clocks did not change between the two layouts, and alone port_tx reaches 190 MHz and port_rx 180 MHz (out-of-context table above), so the loss comes with the placement: tx125's worst path runs from port 3's `state` through `data_last` to the clock enable of its shift register, 10.32 ns with 9.03 ns of routing. No layout of the repaired RTL routed, so no change for these clocks could be tried on a routed layout this round. sram125 and both link word clocks meet on the committed layout, but they moved with the seed on earlier netlists (link_rx 102 to 176 MHz, sram125 108 to 167 MHz, runs/pnr-7).
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 6. The second-level reset copies set asynchronously, and nextpnr times the route into a copy's LSR pin and the route out of its output as two separate paths, never their sum (design review D1, runs/reset-copy-assert). Some loads of a copy can therefore see a reset one clock after others. A trial with plain synchronous copies broke unit and top-level cases that reset in mid-transfer and was taken back, so D1 stays open.
 
@@ -142,7 +142,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Checks and tools
 
-24. `make full` has not run end to end, because place and route on four seeds does not finish while seeds diverge (router2 has no iteration limit, and the step's limit is 12 hours). Its steps were run one by one on the RTL of a6c1c7d: synthesis, place and route on ten seeds, `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/release-checks, runs/pnr-8, runs/rates, runs/model).
+24. `make full` has not run end to end, because place and route on four seeds does not finish while seeds diverge (router2 has no iteration limit, and the step's limit is 12 hours). Its steps were run one by one on commit a984afa (the RTL of 007d82f): synthesis, place and route, on which no seed routed, `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/release-checks, runs/pnr-10, runs/rates).
 25. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 26. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 27. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
