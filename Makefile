@@ -1,8 +1,8 @@
 # huningue-toe build and test targets. BUILD may point anywhere; it starts empty in CI.
 BUILD ?= build
 export BUILD := $(abspath $(BUILD))
-SEEDS ?= 26 4 10 15
-COMMITTED_SEED ?= 26
+SEEDS ?= 10 26 2 4
+COMMITTED_SEED ?= 10
 
 .PHONY: test lint synth pack pnr model rates coverage gatesim reset4state full clean
 

@@ -64,27 +64,27 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 ## Status
 
-Place-and-route, rate, gate-level, four-state, model and coverage figures come from the RTL of commit 1475e22 (runs/pnr-9); other rows name their commit or run record. The CI figures of that RTL and its three new scenarios were not yet taken on a clean checkout when this README was written.
+Figures come from the RTL of commit 007d82f, which carries the restart repairs: its layout on seed 10 (runs/pnr-10, flow of commit c5883f8) and the release checks of commit a984afa (runs/release-checks, runs/rates). Other rows name their commit or run record. Later commits change documents, run records and the seed lists of `make pnr` and `make full` only.
 
 | Item | State | Evidence |
 |---|---|---|
 | Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there; port 1's receive clock buffer placed by hand so its route is the same in every build | runs/io-ring, doc/timing_budget.rst |
-| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write data 2.79 ns on the committed layout (seed 26, netlist of 1475e22; 3.53 ns in the I/O ring), RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst, runs/pnr-9 |
-| Clock crossings | every crossing listed in the clock and reset plan with a bound of its own; `flow/check_timing.py` judges the routed delay of each clock pair and fails a pair over its bound, a missing or unknown pair and an unparsed line; on the committed layout (seed 26, netlist of 1475e22) all 37 pairs are within their bounds, the tightest the board reset into the link_rx reset synchronizer (5.70 ns against 6.37 ns); `flow/check_crossings.py` fails CI if any synchronizer's first flop is fed by anything but a flop of the source domain, in the elaborated design and in the netlist | runs/pnr-9, runs/crossing-delays, `make test` |
+| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write data 2.06 ns on the committed layout (3.53 ns in the I/O ring), RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst, runs/pnr-10 |
+| Clock crossings | every crossing listed in the clock and reset plan with a bound of its own; `flow/check_timing.py` judges the routed delay of each clock pair and fails a pair over its bound, a missing or unknown pair and an unparsed line; on the committed layout (seed 10) all 37 pairs are within their bounds, the tightest the board reset into the link_rx reset synchronizer (6.35 ns against 6.37 ns); `flow/check_crossings.py` fails CI if any synchronizer's first flop is fed by anything but a flop of the source domain, in the elaborated design and in the netlist | runs/pnr-10, runs/crossing-delays, `make test` |
 | Protocol models | both models run clean within the 300 s limit (`make model` at commit a984afa, 6 min 29 s, the longest run 174 s on a shared machine) | runs/model, runs/release-checks |
 | Design review | R1 to R19, S1 to S6, the model findings, C1 to C7 from two reviews of the rebuilt context cache, and D1 with the cases that held from a review of the register slices, the transmit crossing, the second-level reset copies, the fill receiver and the cache retiming (RTL of commit 60dc297); C1 to C4 are now built and their cases pass | doc/design_review.rst |
 | Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 28, txpath 75; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's review faults C5 and C6 run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
 | Top-level testbench | 62 of 65 CI scenarios pass; 3 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 15 of 15 on a clean checkout of commit 7ed0221 with an empty HOME, in 14 min 24 s | |
-| Reply time (first transmission) | met in the CI scenarios of commit 7ed0221: reply_time 9.63 us (the damaged message's resent copy 11.71 us against its 15.80 us bound), hit_behind_exception 9.41 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
+| CI | `make test` passed 15 of 15 on a clean checkout of commit c5883f8 with an empty HOME, in 14 min 51 s beside five place-and-route runs | `.ci/run` |
+| Reply time (first transmission) | met in the CI scenarios of commit c5883f8: reply_time 9.63 us (the damaged message's resent copy 11.71 us against its 15.80 us bound), hit_behind_exception 9.41 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
 | Rate runs (the five runs of `make rates`, commit a984afa, 11 min) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost (RTL of an earlier commit) | runs/snapshot |
 | Line coverage | 94.7% of rtl/ (6,230 of 6,578 lines) by the 61 CI scenarios of commit a984afa | runs/release-checks |
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, commit a984afa) | runs/release-checks |
 | Gate-level smoke test | passes on the netlist of a984afa (smoke.scn and the DP16KD model check, 23 min 27 s on a shared machine) | runs/release-checks |
 | Whole-design synthesis | 44,118 LUT4, 4,288 CCU2C, 1,033 TRELLIS_DPR16X4, 35,523 FF, 185 of 208 DP16KD, no multiplier, no latch (commit 007d82f) | `make synth` |
-| Whole-design place and route | routes on seed 26 of 30 (netlist of 1475e22), now the committed seed, in 86 router2 iterations: core 65.93 MHz (90), tx125 96.87 (125), rx0 to rx3 111.88, 109.55, 112.98 and 123.26 (125), sram125 162.10 (125), link_tx word 162.39 (150), link_rx word 160.44 (150), ref 85.51 (25); 61,787 of 83,640 logic cells; no hold violation reported; every crossing within its bound; ecppack packs the routed configuration (1,716,160 bytes). The other seeds diverged and were stopped, seed 8 among them | runs/pnr-9 |
+| Whole-design place and route | the netlist of 007d82f routes on seeds 10, 26 and 2 of five with router2's present-congestion weight rising by 0.5 an iteration (runs/pnr-10; with the default it routed on none of about 80 runs). Committed seed 10: core 64.88 MHz (90), tx125 110.28 (125), rx0 to rx3 127.57, 105.34, 121.88 and 134.30 (125), sram125 156.89 (125), link_tx word 188.71 (150), link_rx word 188.79 (150), ref 91.72 (25); 61,862 of 83,640 logic cells; no hold violation reported on any seed; every crossing within its bound; ecppack packs the routed configuration (1,713,969 bytes). Seeds 26 and 2 are reported beside it, seeds 4 and 15 did not route | runs/pnr-10 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -110,10 +110,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The RTL of commit 007d82f, which carries the restart repairs, has not routed on any of the seeds tried (runs/pnr-10), so the committed layout, seed 26, is still that of the netlist of 1475e22 (runs/pnr-9), and every routed figure in this README is of that RTL. Earlier netlists routed on one seed in ten to thirty or on none. On every run router2 brings the overused wires to their lowest at iteration 11 to 25 (997 to about 12,000) and they grow from there. On seed 10 of 007d82f at iteration 16, 1,557 of the 2,959 overused wire-tiles lie in columns 48 to 79 and rows 48 to 79 of the die, and the context cache's nets hold the largest share (its data pipeline 522, miss table 235, write-back buffer 201, capture 188 and fill 166). Routing without timing weights, analytic placement and the move of the pipeline's two widest LUT-RAM FIFOs into block RAM each failed the same way (runs/pnr-10), so the limit is the density of the cache's wide datapaths at the centre of the die, which the static placer does not spread. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
-2. The core clock misses 90 MHz by about a quarter. The committed layout reaches 65.93 MHz (seed 26, netlist of 1475e22, runs/pnr-9), and the best routed figure of any netlist is 66.28 MHz (a trial merge on seed 1, runs/pnr-7). Its worst path runs from link_tx's `dlv_done_ticket` through the cache's report handshake to the clock enable of the front end's record registers (15.17 ns, 12.48 ns of it routing). Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 14 ns of routing against the 11.1 ns period. The context cache alone reaches 96 to 102 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
-3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are about 12,650 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 44,118 LUT4 (commit 007d82f), but carry chains and LUT RAM (1,033 DPR16X4) bring it to about 61,800 of 83,640 logic cells (61,787 on the committed layout, 74%), and block RAM is at 185 of 208.
-4. The port clocks miss 125 MHz on the committed layout and fall below the layout before it (seed 8 of a6c1c7d, runs/pnr-8): tx125 96.87 MHz against 115.19, and rx0 to rx3 111.88, 109.55, 112.98 and 123.26 MHz against 118.60, 127.99, 117.98 and 132.96, so rx1 and rx3, which met there, now miss. The RTL of these clocks did not change between the two layouts, and alone port_tx reaches 190 MHz and port_rx 180 MHz (out-of-context table above), so the loss comes with the placement: tx125's worst path runs from port 3's `state` through `data_last` to the clock enable of its shift register, 10.32 ns with 9.03 ns of routing. No layout of the repaired RTL routed, so no change for these clocks could be tried on a routed layout this round. sram125 and both link word clocks meet on the committed layout, but they moved with the seed on earlier netlists (link_rx 102 to 176 MHz, sram125 108 to 167 MHz, runs/pnr-7).
+1. The whole design routes only with router2's present-congestion weight rising by 0.5 an iteration instead of the default 2, which `flow/pnr.sh` writes into a copy of the netlist because nextpnr 0.11.1 has no option for it. With it the netlist of 007d82f routed on three of five seeds (runs/pnr-10). With the default, about 80 runs of this netlist and a trial variant diverged, as most seeds of earlier netlists had: the overuse fell to its lowest by iteration 11 to 35 and grew from there. At its lowest the overuse sits at the centre of the die (columns 48 to 79, rows 48 to 79 hold 1,557 of 2,959 overused wire-tiles on seed 10), in the context cache's wide datapaths (its pipeline 522, miss table 235, write-back buffer 201, capture 188 and fill 166), which the static placer packs densely there. Routing still takes 145 to 162 iterations, so a larger netlist may need the weight lowered again. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
+2. The core clock misses 90 MHz by about a quarter. The committed layout reaches 64.88 MHz (seed 10, runs/pnr-10), 1.05 MHz below the layout before it (65.93 MHz, seed 26 of 1475e22, runs/pnr-9), and the best routed figure of any netlist is 67.44 MHz (seed 26 of this netlist). Its worst path runs from the cache pipeline's `p1_line` to the address of a word RAM of the cache line (15.41 ns, 14.81 ns of it routing). Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 14 ns of routing against the 11.1 ns period. The context cache alone reaches 96 to 102 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
+3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are about 12,650 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 44,118 LUT4 (commit 007d82f), but carry chains and LUT RAM (1,033 DPR16X4) bring it to 61,862 of 83,640 logic cells on the committed layout (74%), and block RAM is at 185 of 208.
+4. On the committed layout tx125 misses at 110.28 MHz and rx1 and rx2 at 105.34 and 121.88 MHz, while rx0 and rx3 meet (127.57 and 134.30 MHz). Against the layout before it (seed 26 of 1475e22: tx125 96.87, rx0 to rx3 111.88, 109.55, 112.98 and 123.26 MHz) every port clock gained except rx1, which lost 4.2 MHz. On the layout before that (seed 8 of a6c1c7d) tx125 reached 115.19 MHz and rx1 127.99. The RTL of these clocks has not changed since, and alone port_tx reaches 190 MHz and port_rx 180 MHz (out-of-context table above), so the figures follow the placement. The receive paths that miss start at a second-level reset copy of the port and end at the clock enable or reset of the writer's registers (rx1 9.49 ns with 8.92 ns of routing), and tx125's runs from port 1's `state` to its `data_last` (9.07 ns, 6.69 ns of routing). Of the three seeds that routed, seed 2 meets every port clock except rx3 (115.18 MHz) but misses the link_rx word clock and the board-reset crossing into link_rx, and seed 26 meets tx125 and rx2 only (runs/pnr-10). sram125 and both link word clocks meet on the committed layout, but they moved with the seed (link_rx 137 to 189 MHz over the three seeds).
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 6. The second-level reset copies set asynchronously, and nextpnr times the route into a copy's LSR pin and the route out of its output as two separate paths, never their sum (design review D1, runs/reset-copy-assert). Some loads of a copy can therefore see a reset one clock after others. A trial with plain synchronous copies broke unit and top-level cases that reset in mid-transfer and was taken back, so D1 stays open.
 
@@ -142,11 +142,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Checks and tools
 
-24. `make full` has not run end to end, because place and route on four seeds does not finish while seeds diverge (router2 has no iteration limit, and the step's limit is 12 hours). Its steps were run one by one on commit a984afa (the RTL of 007d82f): synthesis, place and route, on which no seed routed, `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/release-checks, runs/pnr-10, runs/rates).
+24. `make full` has not run end to end. Its place-and-route step waits for every seed, and a seed that diverges runs until the step's limit of 12 hours, because router2 has no iteration limit (seed 4 of its list diverges, runs/pnr-10). Its steps were run one by one on the RTL of 007d82f: synthesis, place and route on five seeds with the flow of c5883f8, and on commit a984afa `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/pnr-10, runs/release-checks, runs/rates).
 25. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 26. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 27. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-28. CI takes 15 to 26 minutes, depending on the machine and what else runs: 15 min 31 s on commit a6c1c7d beside ten place-and-route seeds on a 15-core machine, 14 min 24 s on commit 7ed0221 beside the rate runs, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
-29. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and no routed run has used a region yet.
+28. CI takes 15 to 26 minutes, depending on the machine and what else runs: 14 min 51 s on commit c5883f8 beside five place-and-route runs on a 15-core machine, 15 min 31 s on commit a6c1c7d beside ten, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
+29. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and with the SRAM, link and port 3 regions together the legaliser stalled on two seeds of three and the third routed worse than without them (runs/pnr-10).
 30. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output), the decision FIFO's write stage, the repairs of the cold link-up number, the warm-restart order, the credit judged in stage 3, the TX_CREDIT waiting flag, whole-frame parking of SYN and RST, the per-ticket advance bit of the restores and the restore-holding miss entries, those of commit 1475e22 (TX_CREDITs formed only with the link up and dropped by cold-restart count, the warm restart taken as cold outside the unacknowledged range, and the port-dropped records pushed without a count during a core drain), and those of commit 007d82f (link_rx's restart count carried by requests, responses, fetches, snapshot data and credit polls, the command hold in cmd_router, and the LINK_INIT committed to the credit queue at every restart taken as cold). The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).
 31. nextpnr reports only the worst path of each clock pair, so `flow/check_timing.py` holds everything on a pair to the strictest bound among them, and it bounds a Gray bus by its longest bit rather than by the skew between bits. The SRAM capture clock has no path that starts and ends on it and passes on nextpnr's "has no interior paths" line. On the netlist, `flow/check_crossings.py` can confirm only that reset causes are joined by LUTs, not that each LUT is an OR.
