@@ -3,7 +3,8 @@
 With router2's present-congestion weight rising by 0.5 an iteration, the
 netlist of commit 007d82f routes on seeds 10, 26 and 2 of five, and seed 10
 is now the committed seed. With the default weight it routed on none of
-about 80 runs of the committed netlist and of one trial netlist. The sections below follow the order of the attempts.
+about 80 runs of this netlist and of one trial netlist. The sections below
+follow the order of the attempts.
 
 The netlist is that of `flow/synth.sh` at commit 007d82f (44,118 LUT4, 4,288
 CCU2C, 1,033 TRELLIS_DPR16X4, 35,523 FF, 185 DP16KD), 91 LUT4 more than the
@@ -11,9 +12,10 @@ netlist of runs/pnr-9. Every run uses the committed constraints, every clock
 constrained, no allow-fail option, on a 15-core machine shared with the
 release checks.
 
-## Routing with the committed settings
+## Routing with router2's default weights
 
-`flow/pnr.sh` (`--placer static --router router2`) on 13 seeds. router2
+`flow/pnr.sh` of commit 007d82f (`--placer static --router router2`) on 13
+seeds. router2
 brought the overused wires down to between 1,031 and 11,987 by iteration 11
 to 25, and from there they grew again on every seed, as on the 29 seeds of
 runs/pnr-9 that failed. The runs were stopped once the count had grown for
