@@ -76,7 +76,7 @@ Figures come from the RTL of commit 007d82f, which carries the restart repairs: 
 | Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 28, txpath 75; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's review faults C5 and C6 run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
 | Top-level testbench | 62 of 65 CI scenarios pass; 3 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 15 of 15 on a clean checkout of commit c5883f8 with an empty HOME, in 14 min 51 s beside five place-and-route runs | `.ci/run` |
+| CI | `make test` passed 15 of 15 on a clean checkout of commit 66752ec with an empty HOME, in 16 min 7 s beside eight place-and-route runs (14 min 51 s on c5883f8 beside five) | `.ci/run` |
 | Reply time (first transmission) | met in the CI scenarios of commit c5883f8: reply_time 9.63 us (the damaged message's resent copy 11.71 us against its 15.80 us bound), hit_behind_exception 9.41 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
 | Rate runs (the five runs of `make rates`, commit a984afa, 11 min) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost (RTL of an earlier commit) | runs/snapshot |
@@ -146,7 +146,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 25. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 26. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 27. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-28. CI takes 15 to 26 minutes, depending on the machine and what else runs: 14 min 51 s on commit c5883f8 beside five place-and-route runs on a 15-core machine, 15 min 31 s on commit a6c1c7d beside ten, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
+28. CI takes 15 to 26 minutes, depending on the machine and what else runs: 16 min 7 s on commit 66752ec beside eight place-and-route runs on a 15-core machine, 14 min 51 s on c5883f8 beside five, 15 min 31 s on commit a6c1c7d beside ten, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
 29. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and with the SRAM, link and port 3 regions together the legaliser stalled on two seeds of three and the third routed worse than without them (runs/pnr-10).
 30. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output), the decision FIFO's write stage, the repairs of the cold link-up number, the warm-restart order, the credit judged in stage 3, the TX_CREDIT waiting flag, whole-frame parking of SYN and RST, the per-ticket advance bit of the restores and the restore-holding miss entries, those of commit 1475e22 (TX_CREDITs formed only with the link up and dropped by cold-restart count, the warm restart taken as cold outside the unacknowledged range, and the port-dropped records pushed without a count during a core drain), and those of commit 007d82f (link_rx's restart count carried by requests, responses, fetches, snapshot data and credit polls, the command hold in cmd_router, and the LINK_INIT committed to the credit queue at every restart taken as cold). The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).
 31. nextpnr reports only the worst path of each clock pair, so `flow/check_timing.py` holds everything on a pair to the strictest bound among them, and it bounds a Gray bus by its longest bit rather than by the skew between bits. The SRAM capture clock has no path that starts and ends on it and passes on nextpnr's "has no interior paths" line. On the netlist, `flow/check_crossings.py` can confirm only that reset causes are joined by LUTs, not that each LUT is an OR.
