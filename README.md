@@ -84,7 +84,7 @@ Figures come from the RTL of commit 007d82f, which carries the restart repairs: 
 | Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, commit a984afa) | runs/release-checks |
 | Gate-level smoke test | passes on the netlist of a984afa (smoke.scn and the DP16KD model check, 23 min 27 s on a shared machine) | runs/release-checks |
 | Whole-design synthesis | 44,118 LUT4, 4,288 CCU2C, 1,033 TRELLIS_DPR16X4, 35,523 FF, 185 of 208 DP16KD, no multiplier, no latch (commit 007d82f) | `make synth` |
-| Whole-design place and route | the netlist of 007d82f routes on seeds 10, 26 and 2 of five with router2's present-congestion weight rising by 0.5 an iteration (runs/pnr-10; with the default it routed on none of about 80 runs). Committed seed 10: core 64.88 MHz (90), tx125 110.28 (125), rx0 to rx3 127.57, 105.34, 121.88 and 134.30 (125), sram125 156.89 (125), link_tx word 188.71 (150), link_rx word 188.79 (150), ref 91.72 (25); 61,862 of 83,640 logic cells; no hold violation reported on any seed; every crossing within its bound; ecppack packs the routed configuration (1,713,969 bytes). Seeds 26 and 2 are reported beside it, seeds 4 and 15 did not route | runs/pnr-10 |
+| Whole-design place and route | the netlist of 007d82f routes on seeds 10, 26 and 2 of 13 with router2's present-congestion weight rising by 0.5 an iteration (runs/pnr-10; with the default it routed on none of about 80 runs). Committed seed 10: core 64.88 MHz (90), tx125 110.28 (125), rx0 to rx3 127.57, 105.34, 121.88 and 134.30 (125), sram125 156.89 (125), link_tx word 188.71 (150), link_rx word 188.79 (150), ref 91.72 (25); 61,862 of 83,640 logic cells; no hold violation reported on any seed; every crossing within its bound; ecppack packs the routed configuration (1,713,969 bytes). Seeds 26 and 2 are reported beside it; seed 4, the fourth of `make pnr`, and nine others did not route | runs/pnr-10 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
@@ -110,7 +110,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design routes only with router2's present-congestion weight rising by 0.5 an iteration instead of the default 2, which `flow/pnr.sh` writes into a copy of the netlist because nextpnr 0.11.1 has no option for it. With it the netlist of 007d82f routed on three of five seeds (runs/pnr-10). With the default, about 80 runs of this netlist and a trial variant diverged, as most seeds of earlier netlists had: the overuse fell to its lowest by iteration 11 to 35 and grew from there. At its lowest the overuse sits at the centre of the die (columns 48 to 79, rows 48 to 79 hold 1,557 of 2,959 overused wire-tiles on seed 10), in the context cache's wide datapaths (its pipeline 522, miss table 235, write-back buffer 201, capture 188 and fill 166), which the static placer packs densely there. Routing still takes 145 to 162 iterations, so a larger netlist may need the weight lowered again. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
+1. The whole design routes only with router2's present-congestion weight rising by 0.5 an iteration instead of the default 2, which `flow/pnr.sh` writes into a copy of the netlist because nextpnr 0.11.1 has no option for it. With it the netlist of 007d82f routed on three of 13 seeds (runs/pnr-10). With the default, about 80 runs of this netlist and a trial variant diverged, as most seeds of earlier netlists had: the overuse fell to its lowest by iteration 11 to 35 and grew from there. At its lowest the overuse sits at the centre of the die (columns 48 to 79, rows 48 to 79 hold 1,557 of 2,959 overused wire-tiles on seed 10), in the context cache's wide datapaths (its pipeline 522, miss table 235, write-back buffer 201, capture 188 and fill 166), which the static placer packs densely there. Routing still takes 145 to 162 iterations, so a larger netlist may need the weight lowered again. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
 2. The core clock misses 90 MHz by about a quarter. The committed layout reaches 64.88 MHz (seed 10, runs/pnr-10), 1.05 MHz below the layout before it (65.93 MHz, seed 26 of 1475e22, runs/pnr-9), and the best routed figure of any netlist is 67.44 MHz (seed 26 of this netlist). Its worst path runs from the cache pipeline's `p1_line` to the address of a word RAM of the cache line (15.41 ns, 14.81 ns of it routing). Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 14 ns of routing against the 11.1 ns period. The context cache alone reaches 96 to 102 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
 3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are about 12,650 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 44,118 LUT4 (commit 007d82f), but carry chains and LUT RAM (1,033 DPR16X4) bring it to 61,862 of 83,640 logic cells on the committed layout (74%), and block RAM is at 185 of 208.
 4. On the committed layout tx125 misses at 110.28 MHz and rx1 and rx2 at 105.34 and 121.88 MHz, while rx0 and rx3 meet (127.57 and 134.30 MHz). Against the layout before it (seed 26 of 1475e22: tx125 96.87, rx0 to rx3 111.88, 109.55, 112.98 and 123.26 MHz) every port clock gained except rx1, which lost 4.2 MHz. On the layout before that (seed 8 of a6c1c7d) tx125 reached 115.19 MHz and rx1 127.99. The RTL of these clocks has not changed since, and alone port_tx reaches 190 MHz and port_rx 180 MHz (out-of-context table above), so the figures follow the placement. The receive paths that miss start at a second-level reset copy of the port and end at the clock enable or reset of the writer's registers (rx1 9.49 ns with 8.92 ns of routing), and tx125's runs from port 1's `state` to its `data_last` (9.07 ns, 6.69 ns of routing). Of the three seeds that routed, seed 2 meets every port clock except rx3 (115.18 MHz) but misses the link_rx word clock and the board-reset crossing into link_rx, and seed 26 meets tx125 and rx2 only (runs/pnr-10). sram125 and both link word clocks meet on the committed layout, but they moved with the seed (link_rx 137 to 189 MHz over the three seeds).
@@ -142,7 +142,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Checks and tools
 
-24. `make full` has not run end to end. Its place-and-route step waits for every seed, and a seed that diverges runs until the step's limit of 12 hours, because router2 has no iteration limit (seed 4 of its list diverges, runs/pnr-10). Its steps were run one by one on the RTL of 007d82f: synthesis, place and route on five seeds with the flow of c5883f8, and on commit a984afa `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/pnr-10, runs/release-checks, runs/rates).
+24. `make full` has not run end to end. Its place-and-route step waits for every seed, and a seed that diverges runs until the step's limit of 12 hours, because router2 has no iteration limit (seed 4 of its list diverges, runs/pnr-10). Its steps were run one by one on the RTL of 007d82f: synthesis, place and route on 13 seeds with the flow of c5883f8, and on commit a984afa `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/pnr-10, runs/release-checks, runs/rates).
 25. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 26. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 27. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.

@@ -1,7 +1,7 @@
 # Place and route of the restart repairs
 
 With router2's present-congestion weight rising by 0.5 an iteration, the
-netlist of commit 007d82f routes on seeds 10, 26 and 2 of five, and seed 10
+netlist of commit 007d82f routes on seeds 10, 26 and 2 of 13, and seed 10
 is now the committed seed. With the default weight it routed on none of
 about 80 runs of this netlist and of one trial netlist. The sections below
 follow the order of the attempts.
@@ -141,7 +141,10 @@ routes in one call. Seeds 26, 10 and 2 routed at iterations 162, 145 and
 152 (router2 570, 510 and 516 s, about 20 minutes from start to end). Seed
 4 fell to 160 overused wires at iteration 91 and grew to 3,756 by iteration
 140, and seed 15 fell to 1,131 at iteration 49 and stood at 4,072 at
-iteration 80; both were stopped.
+iteration 80; both were stopped. Eight more seeds (1, 3, 5 to 9 and 11),
+run afterwards beside a CI run, did not route either: their lowest overuse
+was 556 to 8,029 (seed 1 at iteration 60, seed 9 664 at 57, seed 8 740 at
+57), and it grew again on each, so the weight routes three of 13 seeds.
 
 | Clock (target, MHz) | 1475e22, seed 26 (runs/pnr-9) | seed 10 | seed 26 | seed 2 |
 |---|---|---|---|---|
