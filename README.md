@@ -64,7 +64,7 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 ## Status
 
-Figures come from the RTL of commit 007d82f, which carries the restart repairs: its layout on seed 10 (runs/pnr-10, flow of commit c5883f8) and the release checks of commit a984afa (runs/release-checks, runs/rates). Other rows name their commit or run record. Later commits change documents, run records and the seed lists of `make pnr` and `make full` only.
+Figures come from the RTL of commit 007d82f, which carries the restart repairs: its layout on seed 10 (runs/pnr-10, flow of commit c5883f8) and the release checks of commit a984afa (runs/release-checks, runs/rates). Other rows name their commit or run record. Commits after c5883f8 change documents, run records and the seed lists of `make pnr` and `make full` only.
 
 | Item | State | Evidence |
 |---|---|---|
