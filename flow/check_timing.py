@@ -182,6 +182,14 @@ def main():
     run = sys.argv[1]
     summary = sys.argv[sys.argv.index("--summary") + 1] if "--summary" in sys.argv else None
     faults = []
+    stopped = os.path.join(run, "stopped")
+    if os.path.exists(stopped):
+        text = "Did not route: %s" % open(stopped).read().strip()
+        print(text)
+        if summary:
+            open(summary, "w").write(text + "\n")
+        print("FAIL %s" % text)
+        return 1
     try:
         report = json.load(open(os.path.join(run, "report.json")))
         log = open(os.path.join(run, "nextpnr.log")).read()

@@ -26,7 +26,9 @@ judge_pnr() {
         count=$((count + 1))
         flow/check_timing.py "$dir/seed$seed" --summary "$dir/seed$seed/summary.md" > "$dir/seed$seed.judged" 2>&1
         local status=$?
-        if grep -q '^check_timing: ' "$dir/seed$seed.judged" && grep -q '^| Clock |' "$dir/seed$seed/summary.md"; then
+        # a seed stopped for diverging is reported as not routed
+        if { grep -q '^check_timing: ' "$dir/seed$seed.judged" && grep -q '^| Clock |' "$dir/seed$seed/summary.md"; } \
+                || grep -q '^Did not route: router stopped' "$dir/seed$seed/summary.md" 2>/dev/null; then
             reported=$((reported + 1))
         fi
         if [ $status -eq 0 ]; then

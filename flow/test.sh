@@ -34,6 +34,21 @@ for check in flow/check_constraints.py flow/check_flow.py; do
     else result fail "$check"; tail -20 "$log/$(basename "$check").out"; fi
 done
 
+# The rule by which flow/pnr.sh stops a diverging router: it must stop the
+# diverged run and let every prefix of the routed one go on.
+router_rule() {
+    local prefix n stopped
+    [ "$(awk -f flow/router_diverging.awk tests/cases/router_diverged_seed4.log)" != "" ] || return 1
+    n=$(grep -c 'overused=' tests/cases/router_routed_seed10.log)
+    [ "$n" -gt 100 ] || return 1
+    for prefix in $(seq 1 "$n"); do
+        stopped=$(grep 'overused=' tests/cases/router_routed_seed10.log | head -n "$prefix" | awk -f flow/router_diverging.awk) || return 1
+        [ -z "$stopped" ] || return 1
+    done
+}
+if router_rule > "$log/router_rule.out" 2>&1; then result pass "router stop rule (stops the diverged run, not the routed one)"
+else result fail "router stop rule"; fi
+
 # Synchronizer inputs in the elaborated design, where a decoded state still
 # shows even if synthesis later re-encodes the state machine
 if flow/check_crossings.py --elaborate "$BUILD/crossings" > "$log/crossings.out" 2>&1; then
