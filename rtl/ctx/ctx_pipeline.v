@@ -309,7 +309,7 @@ module ctx_pipeline (
     reg          w1, w2, w3;                // write-back ops before the capture
 
     reg  [3:0]   p1_kind;
-    reg  [10:0]  p1_line;
+    reg  [10:2]  p1_line;      // the RAMs take their own copies of the whole line
     reg  [15:0]  p1_conn;
     reg  [5:0]   p1_entry;
     reg  [1:0]   p1_slot;
@@ -356,7 +356,7 @@ module ctx_pipeline (
         p1_free <= !issue_now && !v1 && !v2;
         if (p1_free) begin
             p1_kind         <= iss_kind;
-            p1_line         <= iss_line;
+            p1_line         <= iss_line[10:2];
             p1_conn         <= iss_conn;
             p1_entry        <= iss_entry;
             p1_slot         <= iss_slot;
@@ -447,7 +447,22 @@ module ctx_pipeline (
     wire [3:0]   write_scale = (write_line[275:272] > 4'd14) ? 4'd14 : write_line[275:272];
     wire [29:0]  write_window = {14'd0, write_line[271:256]} << write_scale;
 
+    // Each word RAM and the dirty RAM address their eight to eleven block
+    // RAMs from a copy of the line of their own, loaded with p1_line, so no one
+    // register drives the address pins of every block RAM of the cache.
+    wire [98:0] line_addr;
     genvar g;
+    generate
+        for (g = 0; g < 9; g = g + 1) begin : line_copy
+            (* keep *) reg [10:0] addr;
+            (* keep *)
+            always @(posedge clk)
+                if (p1_free)
+                    addr <= iss_line;
+            assign line_addr[11*g +: 11] = addr;
+        end
+    endgenerate
+
     generate
         for (g = 0; g < 8; g = g + 1) begin : word_ram
             // a line is written 4 clocks after its read, the next read is a clock later
@@ -455,20 +470,20 @@ module ctx_pipeline (
                 ctx_ram #(.WIDTH(94), .ADDR(11), .DISJOINT(1)) line_ram (
                     .clk     (clk),
                     .wr_en   (write_enable[g]),
-                    .wr_addr (p1_line),
+                    .wr_addr (line_addr[11*g +: 11]),
                     .wr_data ({write_window, write_line[64*g +: 64]}),
                     .rd_en   (v1),
-                    .rd_addr (p1_line),
+                    .rd_addr (line_addr[11*g +: 11]),
                     .rd_data ({read_window, line_read[64*g +: 64]})
                 );
             end else begin : plain
                 ctx_ram #(.WIDTH(64), .ADDR(11), .DISJOINT(1)) line_ram (
                     .clk     (clk),
                     .wr_en   (write_enable[g]),
-                    .wr_addr (p1_line),
+                    .wr_addr (line_addr[11*g +: 11]),
                     .wr_data (write_line[64*g +: 64]),
                     .rd_en   (v1),
-                    .rd_addr (p1_line),
+                    .rd_addr (line_addr[11*g +: 11]),
                     .rd_data (line_read[64*g +: 64])
                 );
             end
@@ -478,10 +493,10 @@ module ctx_pipeline (
     ctx_ram #(.WIDTH(8), .ADDR(11), .DISJOINT(1)) dirty_ram (
         .clk     (clk),
         .wr_en   (dirty_write),
-        .wr_addr (p1_line),
+        .wr_addr (line_addr[98:88]),
         .wr_data (dirty_line),
         .rd_en   (v1),
-        .rd_addr (p1_line),
+        .rd_addr (line_addr[98:88]),
         .rd_data (line_dirty)
     );
 

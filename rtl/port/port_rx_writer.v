@@ -117,15 +117,21 @@ module port_rx_writer (
 
     // published pointer and free space
     reg  [10:0] next_start;
-    reg  [10:0] descriptor_free;
     reg         descriptor_room;
     wire [10:0] free_now = release_point + 11'd1024 - next_start;
 
     // A free count above 1,024 only appears just after a restart and means
     // no room.
+    // word_limit is the free count less the four descriptor words and the
+    // word being stored, so the store check compares word_index with it
+    // directly rather than through an adder.
+    reg  [10:0] word_limit;
+    reg         word_limit_ok;
+
     always @(posedge clk) begin
-        descriptor_free <= free_now;
         descriptor_room <= free_now[10:2] != 9'd0 && (!free_now[10] || free_now[9:0] == 10'd0);
+        word_limit      <= free_now - 11'd5;
+        word_limit_ok   <= free_now >= 11'd5;
     end
 
     // frame open across an rx reset
@@ -187,8 +193,8 @@ module port_rx_writer (
     always @(posedge clk) begin
         word_addr   <= next_start[9:0] + 10'd4 + {2'd0, word_index};
         word_stored <= word_index < MAX_WORDS;
-        store_ok    <= word_index < MAX_WORDS && descriptor_room &&
-                       {3'd0, word_index} + 11'd5 <= descriptor_free;
+        store_ok    <= word_index < MAX_WORDS && descriptor_room && word_limit_ok &&
+                       {3'd0, word_index} <= word_limit;
     end
 
     always @(posedge clk) begin
@@ -221,15 +227,17 @@ module port_rx_writer (
     reg [63:0] data_word;
     wire       data_write;
 
+    // Only the flag is reset: restart stays off the wide word's enable.
     always @(posedge clk) begin
-        if (restart) begin
+        if (restart)
             data_pending <= 1'b0;
-        end else if ((word_emit || flush) && store_ok) begin
+        else if ((word_emit || flush) && store_ok)
             data_pending <= 1'b1;
-            data_addr    <= word_addr;
-            data_word    <= word_emit ? word_full : word;
-        end else if (data_write) begin
+        else if (data_write)
             data_pending <= 1'b0;
+        if ((word_emit || flush) && store_ok) begin
+            data_addr <= word_addr;
+            data_word <= word_emit ? word_full : word;
         end
     end
 
@@ -271,33 +279,36 @@ module port_rx_writer (
     reg [25:0] s0_tcp_sum;
     reg [15:0] s0_stamp;
 
-    always @(posedge clk) begin
-        if (restart) begin
+    always @(posedge clk)
+        if (restart)
             s0_valid <= 1'b0;
-        end else begin
-            s0_valid         <= end_valid | inject;
-            s0_inject        <= inject;
-            s0_mac_error     <= end_mac_error;
-            s0_crc_ok        <= end_crc_ok;
-            s0_too_long      <= end_too_long;
-            s0_length        <= end_length;
-            s0_vlan_tagged        <= vlan_tagged;
-            s0_vlan_id       <= vlan_id;
-            s0_ipv4          <= ipv4;
-            s0_header_bad    <= ip_header_bad;
-            s0_header_done   <= ip_header_done;
-            s0_header_length <= ip_header_length;
-            s0_total_length  <= total_length;
-            s0_fragment      <= fragment;
-            s0_protocol_tcp  <= protocol_tcp;
-            s0_data_offset   <= data_offset;
-            s0_tcp_done      <= tcp_header_done;
-            s0_ip_sum        <= ip_sum;
-            s0_tcp_sum       <= tcp_sum;
-            s0_short         <= frame_short | flush_short;
-            s0_fields_ok     <= fields_ok;
-            s0_stamp         <= time_now;
-        end
+        else
+            s0_valid <= end_valid | inject;
+
+    // A stage's fields are read only with its valid bit, so only the valid
+    // bits are reset and restart stays off the fields' enables.
+    always @(posedge clk) begin
+        s0_inject        <= inject;
+        s0_mac_error     <= end_mac_error;
+        s0_crc_ok        <= end_crc_ok;
+        s0_too_long      <= end_too_long;
+        s0_length        <= end_length;
+        s0_vlan_tagged        <= vlan_tagged;
+        s0_vlan_id       <= vlan_id;
+        s0_ipv4          <= ipv4;
+        s0_header_bad    <= ip_header_bad;
+        s0_header_done   <= ip_header_done;
+        s0_header_length <= ip_header_length;
+        s0_total_length  <= total_length;
+        s0_fragment      <= fragment;
+        s0_protocol_tcp  <= protocol_tcp;
+        s0_data_offset   <= data_offset;
+        s0_tcp_done      <= tcp_header_done;
+        s0_ip_sum        <= ip_sum;
+        s0_tcp_sum       <= tcp_sum;
+        s0_short         <= frame_short | flush_short;
+        s0_fields_ok     <= fields_ok;
+        s0_stamp         <= time_now;
     end
 
     // stage 1: folds and lengths
@@ -315,33 +326,34 @@ module port_rx_writer (
 
     wire [10:0] max_length = s0_vlan_tagged ? 11'd1518 : 11'd1514;
 
-    always @(posedge clk) begin
-        if (restart) begin
+    always @(posedge clk)
+        if (restart)
             s1_valid <= 1'b0;
-        end else begin
-            s1_valid        <= s0_valid;
-            s1_inject       <= s0_inject;
-            s1_mac_error    <= s0_mac_error;
-            s1_crc_ok       <= s0_crc_ok;
-            s1_length_ok    <= !s0_too_long && s0_length >= 11'd60 && s0_length <= max_length;
-            s1_length       <= s0_length;
-            s1_vlan_tagged       <= s0_vlan_tagged;
-            s1_vlan_id      <= s0_vlan_id;
-            s1_ipv4         <= s0_ipv4;
-            s1_header_bad   <= s0_header_bad;
-            s1_header_done  <= s0_header_done;
-            s1_fragment     <= s0_fragment;
-            s1_protocol_tcp <= s0_protocol_tcp;
-            s1_data_offset  <= s0_data_offset;
-            s1_tcp_done     <= s0_tcp_done;
-            s1_short        <= s0_short;
-            s1_fields_ok    <= s0_fields_ok;
-            s1_ip_fold      <= {1'b0, s0_ip_sum[15:0]} + {12'd0, s0_ip_sum[20:16]};
-            s1_tcp_fold     <= {1'b0, s0_tcp_sum[15:0]} + {7'd0, s0_tcp_sum[25:16]};
-            s1_ip_end       <= {1'b0, s0_total_length} + (s0_vlan_tagged ? 17'd18 : 17'd14);
-            s1_tcp_length   <= {1'b0, s0_total_length} - {11'd0, s0_header_length};
-            s1_stamp        <= s0_stamp;
-        end
+        else
+            s1_valid <= s0_valid;
+
+    always @(posedge clk) begin
+        s1_inject       <= s0_inject;
+        s1_mac_error    <= s0_mac_error;
+        s1_crc_ok       <= s0_crc_ok;
+        s1_length_ok    <= !s0_too_long && s0_length >= 11'd60 && s0_length <= max_length;
+        s1_length       <= s0_length;
+        s1_vlan_tagged       <= s0_vlan_tagged;
+        s1_vlan_id      <= s0_vlan_id;
+        s1_ipv4         <= s0_ipv4;
+        s1_header_bad   <= s0_header_bad;
+        s1_header_done  <= s0_header_done;
+        s1_fragment     <= s0_fragment;
+        s1_protocol_tcp <= s0_protocol_tcp;
+        s1_data_offset  <= s0_data_offset;
+        s1_tcp_done     <= s0_tcp_done;
+        s1_short        <= s0_short;
+        s1_fields_ok    <= s0_fields_ok;
+        s1_ip_fold      <= {1'b0, s0_ip_sum[15:0]} + {12'd0, s0_ip_sum[20:16]};
+        s1_tcp_fold     <= {1'b0, s0_tcp_sum[15:0]} + {7'd0, s0_tcp_sum[25:16]};
+        s1_ip_end       <= {1'b0, s0_total_length} + (s0_vlan_tagged ? 17'd18 : 17'd14);
+        s1_tcp_length   <= {1'b0, s0_total_length} - {11'd0, s0_header_length};
+        s1_stamp        <= s0_stamp;
     end
 
     // Stage 2: checks. Every cause that needs no arithmetic is decided here,
@@ -362,37 +374,38 @@ module port_rx_writer (
 
     wire [16:0] tcp_header_bytes = {11'd0, s1_data_offset, 2'b00};
 
-    always @(posedge clk) begin
-        if (restart) begin
+    always @(posedge clk)
+        if (restart)
             s2_valid <= 1'b0;
-        end else begin
-            s2_valid          <= s1_valid;
-            s2_inject         <= s1_inject;
-            s2_front_drop     <= s1_inject || s1_mac_error || !s1_length_ok || !s1_crc_ok ||
-                                 !s1_ipv4 || s1_header_bad || !s1_header_done;
-            s2_front_keep     <= !(s1_inject || s1_mac_error || !s1_length_ok || !s1_crc_ok) &&
-                                 !s1_ipv4 && !s1_short;
-            s2_front_verdict  <= s1_inject ? V_DROP_PORT_RESET :
-                                 s1_mac_error ? V_DROP_MAC_ERROR :
-                                 !s1_length_ok ? V_DROP_LENGTH :
-                                 !s1_crc_ok ? V_DROP_FCS :
-                                 !s1_ipv4 ? (s1_short ? V_DROP_FIFO_FULL : V_EXCEPTION) :
-                                 s1_header_bad ? V_DROP_HEADER : V_DROP_LENGTH;
-            s2_not_tcp        <= s1_fragment || !s1_protocol_tcp;
-            s2_length         <= s1_length;
-            s2_data_words     <= s1_length[10:3] + {7'd0, s1_length[2:0] != 3'd0};
-            s2_vlan_tagged    <= s1_vlan_tagged;
-            s2_vlan_id        <= s1_vlan_id;
-            s2_short          <= s1_short;
-            s2_room_short     <= s1_short || !s1_fields_ok;
-            s2_ip_sum_ok      <= s1_ip_fold == 17'h0FFFF;
-            s2_tcp_sum_ok     <= s1_tcp_fold == 17'h0FFFF;
-            s2_total_bad      <= s1_tcp_length[16] || s1_ip_end > {6'd0, s1_length};
-            s2_tcp_bad        <= s1_tcp_length < 17'd20 || s1_data_offset < 4'd5 ||
-                                 tcp_header_bytes > s1_tcp_length || !s1_tcp_done;
-            s2_payload_length <= s1_tcp_length[10:0] - tcp_header_bytes[10:0];
-            s2_stamp          <= s1_stamp;
-        end
+        else
+            s2_valid <= s1_valid;
+
+    always @(posedge clk) begin
+        s2_inject         <= s1_inject;
+        s2_front_drop     <= s1_inject || s1_mac_error || !s1_length_ok || !s1_crc_ok ||
+                             !s1_ipv4 || s1_header_bad || !s1_header_done;
+        s2_front_keep     <= !(s1_inject || s1_mac_error || !s1_length_ok || !s1_crc_ok) &&
+                             !s1_ipv4 && !s1_short;
+        s2_front_verdict  <= s1_inject ? V_DROP_PORT_RESET :
+                             s1_mac_error ? V_DROP_MAC_ERROR :
+                             !s1_length_ok ? V_DROP_LENGTH :
+                             !s1_crc_ok ? V_DROP_FCS :
+                             !s1_ipv4 ? (s1_short ? V_DROP_FIFO_FULL : V_EXCEPTION) :
+                             s1_header_bad ? V_DROP_HEADER : V_DROP_LENGTH;
+        s2_not_tcp        <= s1_fragment || !s1_protocol_tcp;
+        s2_length         <= s1_length;
+        s2_data_words     <= s1_length[10:3] + {7'd0, s1_length[2:0] != 3'd0};
+        s2_vlan_tagged    <= s1_vlan_tagged;
+        s2_vlan_id        <= s1_vlan_id;
+        s2_short          <= s1_short;
+        s2_room_short     <= s1_short || !s1_fields_ok;
+        s2_ip_sum_ok      <= s1_ip_fold == 17'h0FFFF;
+        s2_tcp_sum_ok     <= s1_tcp_fold == 17'h0FFFF;
+        s2_total_bad      <= s1_tcp_length[16] || s1_ip_end > {6'd0, s1_length};
+        s2_tcp_bad        <= s1_tcp_length < 17'd20 || s1_data_offset < 4'd5 ||
+                             tcp_header_bytes > s1_tcp_length || !s1_tcp_done;
+        s2_payload_length <= s1_tcp_length[10:0] - tcp_header_bytes[10:0];
+        s2_stamp          <= s1_stamp;
     end
 
     // stage 3: verdict and D3
@@ -427,21 +440,22 @@ module port_rx_writer (
                tcp_ok || (s2_ip_sum_ok && !s2_total_bad && s2_not_tcp && !s2_short);
     end
 
-    always @(posedge clk) begin
-        if (restart) begin
+    always @(posedge clk)
+        if (restart)
             s3_valid <= 1'b0;
-        end else begin
+        else
             s3_valid <= s2_valid;
-            s3_d3[63:48] <= s2_stamp;
-            s3_d3[47:44] <= verdict;
-            s3_d3[43:40] <= 4'd0;
-            s3_d3[39:29] <= s2_inject ? 11'd0 : s2_length;
-            s3_d3[28:18] <= tcp_ok ? s2_payload_length : 11'd0;
-            s3_d3[17]    <= !s2_inject && s2_vlan_tagged;
-            s3_d3[16:5]  <= s2_inject ? 12'd0 : s2_vlan_id;
-            s3_d3[4:0]   <= 5'd0;
-            s3_data_words <= keep ? s2_data_words : 8'd0;
-        end
+
+    always @(posedge clk) begin
+        s3_d3[63:48] <= s2_stamp;
+        s3_d3[47:44] <= verdict;
+        s3_d3[43:40] <= 4'd0;
+        s3_d3[39:29] <= s2_inject ? 11'd0 : s2_length;
+        s3_d3[28:18] <= tcp_ok ? s2_payload_length : 11'd0;
+        s3_d3[17]    <= !s2_inject && s2_vlan_tagged;
+        s3_d3[16:5]  <= s2_inject ? 12'd0 : s2_vlan_id;
+        s3_d3[4:0]   <= 5'd0;
+        s3_data_words <= keep ? s2_data_words : 8'd0;
     end
 
     // stage 4: write D3 and publish, or count an overflow
@@ -497,21 +511,21 @@ module port_rx_writer (
         endcase
     end
 
+    // Only the enable is reset; the address and data are read with it.
     always @(posedge clk) begin
-        if (restart) begin
+        if (restart)
             mem_wr_en <= 1'b0;
-        end else begin
+        else
             mem_wr_en <= record_write_request | field_write | data_write;
-            if (record_write_request) begin
-                mem_wr_addr <= next_start[9:0] + 10'd3;
-                mem_wr_data <= s3_d3;
-            end else if (field_write) begin
-                mem_wr_addr <= next_start[9:0] + {8'd0, field_index};
-                mem_wr_data <= field_word;
-            end else begin
-                mem_wr_addr <= data_addr;
-                mem_wr_data <= data_word;
-            end
+        if (record_write_request) begin
+            mem_wr_addr <= next_start[9:0] + 10'd3;
+            mem_wr_data <= s3_d3;
+        end else if (field_write) begin
+            mem_wr_addr <= next_start[9:0] + {8'd0, field_index};
+            mem_wr_data <= field_word;
+        end else begin
+            mem_wr_addr <= data_addr;
+            mem_wr_data <= data_word;
         end
     end
 

@@ -287,6 +287,7 @@ module port_tx (
     reg        skip_record;
     reg [10:0] length;
     reg [10:0] count;
+    reg [10:0] left;
     reg [2:0]  phase;
     reg        data_last;
     reg        pad_last;
@@ -439,6 +440,7 @@ module port_tx (
                     T_PREAMBLE: begin
                         phase       <= phase + 3'd1;
                         count       <= 11'd0;
+                        left        <= length;
                         lane        <= 3'd0;
                         short_frame <= length < 11'd60;
                         data_last   <= length == 11'd1;
@@ -449,6 +451,7 @@ module port_tx (
 
                     T_DATA: begin
                         count <= count + 11'd1;
+                        left  <= left - 11'd1;
                         lane  <= lane + 3'd1;
                         if (lane == 3'd0) begin
                             shift        <= {8'd0, next_word[63:8]};
@@ -457,7 +460,9 @@ module port_tx (
                         end else begin
                             shift <= {8'd0, shift[63:8]};
                         end
-                        data_last <= count + 11'd2 == length;
+                        // left is length - count, so this is count + 2 == length
+                        // without an adder in front of the compare
+                        data_last <= left == 11'd2;
                         pad_last  <= count == 11'd58;
                         phase     <= 3'd0;
                         if (data_last)
