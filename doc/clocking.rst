@@ -228,7 +228,13 @@ mover's aligner), and the logic is reset only from these second-level copies.
 A copy asserts together with its input and releases one clock later. Every
 load of a domain's reset therefore sits exactly one stage behind the
 synchronizer, and all logic of a domain leaves reset in the same cycle, one
-clock after the synchronizer output that the testbench watches. The copies
+clock after the synchronizer output that the testbench watches. The one
+exception is a receive port: its parser and writer take their copies through
+one more register, in step with a register on every MAC output, so they
+leave reset a clock after the MAC and see the MAC's outputs and their reset
+in the same relation as without the register, a clock later. The register
+gives the hop from the MAC by the pins to the FIFO logic a clock of its own.
+The copies
 are kept on the always block, because Yosys merges a kept register that has
 twins with the same input. The top-level testbench checks at every core edge
 that each second-level copy of ``rst_core`` and ``rst_core_cold`` is exactly

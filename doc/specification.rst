@@ -284,7 +284,7 @@ at least 24 core cycles older than the current core time and no port shows
 ``desc_pending``. The port reader fetches a descriptor as soon as the
 synchronized record count passes it and the head is empty, in 5 cycles on
 the FIFO's read port. With the read port free, the descriptor is at the head
-at most 14 core cycles after its stamp whatever the frame size. The core's
+at most 15 core cycles after its stamp whatever the frame size. The core's
 own data reads take the read port first, and each one during the fetch adds a
 cycle, so a fetch can wait as long as the frame mover reads a maximum-size
 frame from the same FIFO (about 190 cycles). While the head is empty, the

@@ -52,16 +52,16 @@ module port_rx (
     );
 
     // MAC
-    wire        start;
-    wire        byte_valid;
-    wire [7:0]  byte_data;
-    wire        byte_zero;
-    wire        end_valid;
-    wire        end_mac_error;
-    wire        end_crc_ok;
-    wire [10:0] end_length;
-    wire        end_too_long;
-    wire        line_active;
+    wire        mac_start;
+    wire        mac_byte_valid;
+    wire [7:0]  mac_byte_data;
+    wire        mac_byte_zero;
+    wire        mac_end_valid;
+    wire        mac_end_mac_error;
+    wire        mac_end_crc_ok;
+    wire [10:0] mac_end_length;
+    wire        mac_end_too_long;
+    wire        mac_line_active;
 
     port_rx_mac mac (
         .clk           (clk_rx),
@@ -69,17 +69,50 @@ module port_rx (
         .rx_data       (rx_data),
         .rx_dv         (rx_dv),
         .rx_er         (rx_er),
-        .start         (start),
-        .byte_valid    (byte_valid),
-        .byte_data     (byte_data),
-        .byte_zero     (byte_zero),
-        .end_valid     (end_valid),
-        .end_mac_error (end_mac_error),
-        .end_crc_ok    (end_crc_ok),
-        .end_length    (end_length),
-        .end_too_long  (end_too_long),
-        .line_active   (line_active)
+        .start         (mac_start),
+        .byte_valid    (mac_byte_valid),
+        .byte_data     (mac_byte_data),
+        .byte_zero     (mac_byte_zero),
+        .end_valid     (mac_end_valid),
+        .end_mac_error (mac_end_mac_error),
+        .end_crc_ok    (mac_end_crc_ok),
+        .end_length    (mac_end_length),
+        .end_too_long  (mac_end_too_long),
+        .line_active   (mac_line_active)
     );
+
+    // The MAC sits by the pins, the parser and writer by the FIFO RAM. Its
+    // outputs and the parser's and writer's resets all pass through one
+    // register here, so those two see the same inputs as without it, one
+    // clock later, and the hop between the two places has a clock of its own.
+    reg         start;
+    reg         byte_valid;
+    reg  [7:0]  byte_data;
+    reg         byte_zero;
+    reg         end_valid;
+    reg         end_mac_error;
+    reg         end_crc_ok;
+    reg  [10:0] end_length;
+    reg         end_too_long;
+    reg         line_active;
+    (* keep *) reg rst_parser_late;
+    (* keep *) reg rst_writer_late;
+
+    (* keep *)
+    always @(posedge clk_rx) begin
+        start           <= mac_start;
+        byte_valid      <= mac_byte_valid;
+        byte_data       <= mac_byte_data;
+        byte_zero       <= mac_byte_zero;
+        end_valid       <= mac_end_valid;
+        end_mac_error   <= mac_end_mac_error;
+        end_crc_ok      <= mac_end_crc_ok;
+        end_length      <= mac_end_length;
+        end_too_long    <= mac_end_too_long;
+        line_active     <= mac_line_active;
+        rst_parser_late <= rst_parser;
+        rst_writer_late <= rst_writer;
+    end
 
     // parser
     wire        vlan_tagged;
@@ -102,7 +135,7 @@ module port_rx (
 
     port_rx_parser parser (
         .clk              (clk_rx),
-        .rst              (rst_parser),
+        .rst              (rst_parser_late),
         .start            (start),
         .byte_valid       (byte_valid),
         .byte_data        (byte_data),
@@ -139,7 +172,7 @@ module port_rx (
 
     port_rx_writer writer (
         .clk                (clk_rx),
-        .rst                (rst_writer),
+        .rst                (rst_writer_late),
         .core_reset_async   (rst_reader),
         .time_gray_async    (time_gray),
         .release_gray_async (release_gray),

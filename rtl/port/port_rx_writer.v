@@ -97,11 +97,19 @@ module port_rx_writer (
     port_gray_decode #(.WIDTH(11)) release_decode (.gray (release_sync), .binary (release_binary));
 
     reg [15:0] time_now;
+    reg [15:0] time_decoded;
     reg [10:0] release_point;
+    reg [10:0] release_limit;
 
+    // The writer sees the MAC's outputs a clock late (port_rx), so the core
+    // time takes a register more too and a stamp is the same as without it.
+    // release_limit is the release point plus the FIFO's 1,024 words, less
+    // the four descriptor words and the data word being stored.
     always @(posedge clk) begin
-        time_now      <= time_binary;
+        time_decoded  <= time_binary;
+        time_now      <= time_decoded;
         release_point <= release_binary;
+        release_limit <= release_binary + 11'd1019;
     end
 
     // Restart request to the core, stretched so the slower clock sees it
@@ -122,16 +130,15 @@ module port_rx_writer (
 
     // A free count above 1,024 only appears just after a restart and means
     // no room.
-    // word_limit is the free count less the four descriptor words and the
-    // word being stored, so the store check compares word_index with it
-    // directly rather than through an adder.
+    // word_limit is the free count less five, so the store check compares
+    // word_index with it directly rather than through an adder. With
+    // descriptor_room the free count is 4 to 1,024, so word_limit is 0 to
+    // 1,019, or 2,047 when only the descriptor fits.
     reg  [10:0] word_limit;
-    reg         word_limit_ok;
 
     always @(posedge clk) begin
         descriptor_room <= free_now[10:2] != 9'd0 && (!free_now[10] || free_now[9:0] == 10'd0);
-        word_limit      <= free_now - 11'd5;
-        word_limit_ok   <= free_now >= 11'd5;
+        word_limit      <= release_limit - next_start;
     end
 
     // frame open across an rx reset
@@ -193,7 +200,7 @@ module port_rx_writer (
     always @(posedge clk) begin
         word_addr   <= next_start[9:0] + 10'd4 + {2'd0, word_index};
         word_stored <= word_index < MAX_WORDS;
-        store_ok    <= word_index < MAX_WORDS && descriptor_room && word_limit_ok &&
+        store_ok    <= word_index < MAX_WORDS && descriptor_room && !word_limit[10] &&
                        {3'd0, word_index} <= word_limit;
     end
 

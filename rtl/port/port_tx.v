@@ -395,10 +395,6 @@ module port_tx (
                 flushing <= 1'b0;
             end
 
-            // a word reaches mem_rd_word two clocks after its read is registered
-            if (next_load)
-                next_word <= mem_rd_word;
-
             if (rst_line_side && transmitting) begin
                 // a reset stops the frame on the wire, which is then counted
                 read_point <= record_end;
@@ -454,11 +450,8 @@ module port_tx (
                         left  <= left - 11'd1;
                         lane  <= lane + 3'd1;
                         if (lane == 3'd0) begin
-                            shift        <= {8'd0, next_word[63:8]};
                             fetch_addr   <= fetch_addr + 9'd1;
                             fetch_issued <= 1'b1;
-                        end else begin
-                            shift <= {8'd0, shift[63:8]};
                         end
                         // left is length - count, so this is count + 2 == length
                         // without an adder in front of the compare
@@ -499,6 +492,16 @@ module port_tx (
                 endcase
             end
         end
+    end
+
+    // The data words are read only in T_DATA, which a reset leaves, so they
+    // take no reset and the resets stay off their wide enables. A word
+    // reaches mem_rd_word two clocks after its read is registered.
+    always @(posedge clk_tx125) begin
+        if (next_load)
+            next_word <= mem_rd_word;
+        if (state == T_DATA)
+            shift <= {8'd0, lane == 3'd0 ? next_word[63:8] : shift[63:8]};
     end
 
     // GMII output, with the CRC taken from registered bytes
