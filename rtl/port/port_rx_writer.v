@@ -99,17 +99,13 @@ module port_rx_writer (
     reg [15:0] time_now;
     reg [15:0] time_decoded;
     reg [10:0] release_point;
-    reg [10:0] release_limit;
 
     // The writer sees the MAC's outputs a clock late (port_rx), so the core
     // time takes a register more too and a stamp is the same as without it.
-    // release_limit is the release point plus the FIFO's 1,024 words, less
-    // the four descriptor words and the data word being stored.
     always @(posedge clk) begin
         time_decoded  <= time_binary;
         time_now      <= time_decoded;
         release_point <= release_binary;
-        release_limit <= release_binary + 11'd1019;
     end
 
     // Restart request to the core, stretched so the slower clock sees it
@@ -123,9 +119,19 @@ module port_rx_writer (
         restart_flag <= restart | (restart_hold != 2'd0);
     end
 
-    // published pointer and free space
+    // published pointer and free space. start_limit is next_start plus the
+    // four descriptor words and the data word being stored, a clock late.
+    // It is formed every clock rather than with next_start, because a power-up
+    // without a restart leaves both at their initial values. The clock late
+    // does not matter: next_start moves at a publish, at least four clocks
+    // after the frame's last byte, and the next frame's first store check
+    // comes more than 20 clocks after that byte.
     reg  [10:0] next_start;
+    reg  [10:0] start_limit;
     reg         descriptor_room;
+
+    always @(posedge clk)
+        start_limit <= next_start + 11'd5;
     wire [10:0] free_now = release_point + 11'd1024 - next_start;
 
     // A free count above 1,024 only appears just after a restart and means
@@ -138,7 +144,8 @@ module port_rx_writer (
 
     always @(posedge clk) begin
         descriptor_room <= free_now[10:2] != 9'd0 && (!free_now[10] || free_now[9:0] == 10'd0);
-        word_limit      <= release_limit - next_start;
+        // adding 1,024 to an 11-bit count flips its top bit
+        word_limit      <= {~release_point[10], release_point[9:0]} - start_limit;
     end
 
     // frame open across an rx reset
