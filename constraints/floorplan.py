@@ -22,11 +22,26 @@ REGIONS = {
 
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
+# Block RAM regions: each port's frame RAMs in the block RAM row nearest its
+# pins, so the RAM's data registers and the MAC's control sit together. The
+# four rows hold 52 block RAMs each, at even columns 4 to 120. Ports 0 to 2
+# take 18 of the 33 sites of row 22 from column 56, port 3 takes 6 of the 21
+# sites of row 82 from column 80.
+RAM_REGIONS = {
+    "port_ram_top":    (56, 22, 120, 22, ["core.receive[0].", "core.receive[1].", "core.receive[2].",
+                                          "core.transmit_port[0].", "core.transmit_port[1].",
+                                          "core.transmit_port[2]."]),
+    "port_ram_bottom": (80, 82, 120, 82, ["core.receive[3].", "core.transmit_port[3]."]),
+}
+RAM_GROUPS = {"port_ram": ["port_ram_top", "port_ram_bottom"]}
+
 chosen = os.environ.get("FLOORPLAN_REGIONS", "all")
-names = list(REGIONS) if chosen == "all" else [n for n in chosen.split(",") if n and n != "none"]
+names = list(REGIONS) + list(RAM_GROUPS) if chosen == "all" else [n for n in chosen.split(",") if n and n != "none"]
 for name in names:
-    if name not in REGIONS:
+    if name not in REGIONS and name not in RAM_GROUPS:
         raise Exception("floorplan: unknown region %s" % name)
+ram_names = [r for n in names if n in RAM_GROUPS for r in RAM_GROUPS[n]]
+names = [n for n in names if n in REGIONS]
 
 counts = {}
 for name in names:
@@ -47,3 +62,17 @@ for name in names:
     print("floorplan: region %s holds %d cells" % (name, counts[name]))
     if counts[name] == 0:
         raise Exception("floorplan: region %s matched no cell" % name)
+
+# Block RAM regions, counted the same way
+for name in ram_names:
+    x0, y0, x1, y1, prefixes = RAM_REGIONS[name]
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    count = 0
+    for cell_name, cell in ctx.cells:
+        if cell.type == "DP16KD" and any(cell_name.startswith(p) for p in prefixes):
+            ctx.constrainCellToRegion(cell_name, name)
+            count += 1
+    print("floorplan: region %s holds %d block RAMs" % (name, count))
+    if count == 0:
+        raise Exception("floorplan: region %s matched no block RAM" % name)
+

@@ -1,14 +1,15 @@
 #!/bin/sh
 # Place and route the synthesized design on one seed, then pack the bitstream.
 # usage: flow/pnr.sh JSON OUTDIR SEED
-# FLOORPLAN_REGIONS (all, none or a list) picks the regions of constraints/floorplan.py.
+# FLOORPLAN_REGIONS (all, none or a list) picks the regions of
+# constraints/floorplan.py; by default only the ports' block RAMs are placed by region.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 json=${1:?netlist}
 out=${2:?output folder}
 seed=${3:?seed}
 mkdir -p "$out"
-export FLOORPLAN_REGIONS=${FLOORPLAN_REGIONS:-none}
+export FLOORPLAN_REGIONS=${FLOORPLAN_REGIONS:-port_ram}
 
 # router2 raises its present-congestion weight by 2 each iteration by
 # default. On this design the detours that weight forces grow the overuse
