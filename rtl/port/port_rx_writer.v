@@ -482,16 +482,32 @@ module port_rx_writer (
         if (restart) begin
             next_start <= 11'd0;
             records    <= 10'd0;
-            frames     <= 32'd0;
-            overflows  <= 16'd0;
-        end else if (s3_valid) begin
-            frames <= frames + 32'd1;
-            if (descriptor_room) begin
-                next_start <= next_start + 11'd4 + {3'd0, s3_data_words};
-                records    <= records + 10'd1;
-            end else begin
+        end else if (s3_valid && descriptor_room) begin
+            next_start <= next_start + 11'd4 + {3'd0, s3_data_words};
+            records    <= records + 10'd1;
+        end
+    end
+
+    // The frame and overflow counts step a clock after their event and are
+    // cleared by a registered copy of restart, so restart's own decode does
+    // not reach the counters, which the placer puts by their crossing to the
+    // core. They are statistics, read only through that crossing.
+    reg restart_counts;
+    reg frame_step;
+    reg overflow_step;
+
+    always @(posedge clk) begin
+        restart_counts <= restart;
+        frame_step     <= s3_valid && !restart;
+        overflow_step  <= s3_valid && !descriptor_room && !restart;
+        if (restart_counts) begin
+            frames    <= 32'd0;
+            overflows <= 16'd0;
+        end else begin
+            if (frame_step)
+                frames <= frames + 32'd1;
+            if (overflow_step)
                 overflows <= overflows + 16'd1;
-            end
         end
     end
 
@@ -500,12 +516,14 @@ module port_rx_writer (
     // sees the step. At most 256 records fit in the FIFO, so ten bits are
     // enough to tell published from fetched.
     always @(posedge clk) begin
-        if (restart) begin
-            record_gray   <= 10'd0;
+        if (restart)
+            record_gray <= 10'd0;
+        else
+            record_gray <= records ^ (records >> 1);
+        if (restart_counts) begin
             frames_gray   <= 32'd0;
             overflow_gray <= 16'd0;
         end else begin
-            record_gray   <= records ^ (records >> 1);
             frames_gray   <= frames ^ (frames >> 1);
             overflow_gray <= overflows ^ (overflows >> 1);
         end

@@ -301,6 +301,8 @@ module port_tx (
     reg        next_load;
     reg [31:0] sent;
     reg [31:0] aborted;
+    reg        sent_step;
+    reg        abort_step;
     reg [9:0]  release_step;
 
     always @(posedge clk_tx125)
@@ -380,13 +382,13 @@ module port_tx (
         fetch_issued   <= 1'b0;
         fetch_returned <= fetch_issued;
         next_load      <= fetch_returned;
+        sent_step      <= 1'b0;
+        abort_step     <= 1'b0;
 
         if (restart_tx) begin
             read_point <= 10'd0;
             flushing   <= 1'b0;
             state      <= T_IDLE;
-            sent       <= 32'd0;
-            aborted    <= 32'd0;
         end else begin
             if (rst_line_side) begin
                 flushing     <= 1'b1;
@@ -398,7 +400,7 @@ module port_tx (
             if (rst_line_side && transmitting) begin
                 // a reset stops the frame on the wire, which is then counted
                 read_point <= record_end;
-                aborted    <= aborted + 32'd1;
+                abort_step <= 1'b1;
                 phase      <= 3'd0;
                 state      <= T_GAP;
             end else begin
@@ -422,7 +424,7 @@ module port_tx (
                         length     <= header_length;
                         if (rst_line_side || skip_record) begin
                             read_point <= read_point + 10'd1 + {1'b0, header_words};
-                            aborted    <= aborted + 32'd1;
+                            abort_step <= 1'b1;
                             phase      <= 3'd7;
                             state      <= T_GAP;
                         end else begin
@@ -475,7 +477,7 @@ module port_tx (
                         if (phase == 3'd3) begin
                             phase      <= 3'd0;
                             read_point <= record_end;
-                            sent       <= sent + 32'd1;
+                            sent_step  <= 1'b1;
                             state      <= T_GAP;
                         end
                     end
@@ -491,6 +493,21 @@ module port_tx (
                         state <= T_IDLE;
                 endcase
             end
+        end
+    end
+
+    // The counts step a clock after their event, in a block of their own, so
+    // the state machine's decode does not also drive the enables of the
+    // counters, which the placer puts by their crossing to the core.
+    always @(posedge clk_tx125) begin
+        if (restart_tx) begin
+            sent    <= 32'd0;
+            aborted <= 32'd0;
+        end else begin
+            if (sent_step)
+                sent <= sent + 32'd1;
+            if (abort_step)
+                aborted <= aborted + 32'd1;
         end
     end
 
