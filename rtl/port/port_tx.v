@@ -496,11 +496,15 @@ module port_tx (
         end
     end
 
-    // The counts step a clock after their event, in a block of their own, so
-    // the state machine's decode does not also drive the enables of the
+    // The counts step a clock after their event, in a block of their own,
+    // and are cleared by a registered copy of restart_tx, so neither the
+    // state machine's decode nor restart_tx drives the enables of the
     // counters, which the placer puts by their crossing to the core.
+    reg restart_counts;
+
     always @(posedge clk_tx125) begin
-        if (restart_tx) begin
+        restart_counts <= restart_tx;
+        if (restart_counts) begin
             sent    <= 32'd0;
             aborted <= 32'd0;
         end else begin
@@ -569,12 +573,15 @@ module port_tx (
         if (restart_tx) begin
             release_step <= 10'd0;
             release_gray <= 10'd0;
-            sent_gray    <= 32'd0;
-            aborted_gray <= 32'd0;
         end else begin
             if (release_step != read_point)
                 release_step <= release_step + 10'd1;
             release_gray <= release_step ^ (release_step >> 1);
+        end
+        if (restart_counts) begin
+            sent_gray    <= 32'd0;
+            aborted_gray <= 32'd0;
+        end else begin
             sent_gray    <= sent ^ (sent >> 1);
             aborted_gray <= aborted ^ (aborted >> 1);
         end
