@@ -43,7 +43,8 @@ while kill -0 "$pid" 2>/dev/null; do
     verdict=$(awk -f "$root/flow/router_diverging.awk" "$out/nextpnr.log" 2>/dev/null)
     if [ -n "$verdict" ]; then
         echo "router stopped, diverging: $verdict" | tee "$out/stopped" >&2
-        kill "$pid" 2>/dev/null
+        kill "$pid" 2>/dev/null || true
+        break
     fi
 done
 status=0
