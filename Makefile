@@ -1,8 +1,8 @@
 # huningue-toe build and test targets. BUILD may point anywhere; it starts empty in CI.
 BUILD ?= build
 export BUILD := $(abspath $(BUILD))
-SEEDS ?= 10 26 2 4
-COMMITTED_SEED ?= 10
+SEEDS ?= 5 1 10 3
+COMMITTED_SEED ?= 5
 
 .PHONY: test lint synth pack pnr model rates coverage gatesim reset4state full clean
 

@@ -7,8 +7,8 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 export BUILD=${BUILD:-$root/build}
-export SEEDS=${SEEDS:-10 26 2 4}
-export COMMITTED_SEED=${COMMITTED_SEED:-10}
+export SEEDS=${SEEDS:-5 1 10 3}
+export COMMITTED_SEED=${COMMITTED_SEED:-5}
 passed=0
 failed=0
 result() {
