@@ -233,8 +233,8 @@ edge cannot take the new word, because it changes a clock-to-output and a
 route (over 0.5 ns) after that edge, against 0.2 ns of skew between the
 networks. nextpnr reports this crossing without checking it, and
 ``flow/check_timing.py`` holds it to 7.70 ns (the clock and reset plan). In
-the routed whole design it measured 5.64 ns, which leaves 2.06 ns (seed 10,
-runs/pnr-10).
+the routed whole design it measured 5.70 ns, which leaves 2.00 ns (seed 5,
+runs/pnr-11).
 
 SRAM read capture
 -----------------

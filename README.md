@@ -18,7 +18,7 @@ the payload to one of eight host queues over a 600 Mb/s LVDS host link.
 | doc/design_review.rst | the review table |
 | model/README.md | the two Murphi models of the context protocol |
 | tb/README.md | the top-level testbench |
-| constraints/floorplan.py | floorplan regions for nextpnr (off by default, runs/floorplan-1) |
+| constraints/floorplan.py | floorplan regions for nextpnr; only the regions of the ports' block RAMs are on (runs/pnr-11, runs/floorplan-1) |
 | runs/ | a record of each run that decided something |
 
 ## Build and test
@@ -64,35 +64,35 @@ tests/top/known_misses.txt. They print XFAIL and do not count as passed.
 
 ## Status
 
-Figures come from the RTL of commit 007d82f, which carries the restart repairs: its layout on seed 10 (runs/pnr-10, flow of commit c5883f8) and the release checks of commit a984afa (runs/release-checks, runs/rates). Other rows name their commit or run record. Commits after c5883f8 change documents, run records and the seed lists of `make pnr` and `make full` only.
+Figures come from the RTL of commit 0c8a1cf, which carries the port-path repairs: its layout on seed 5 (runs/pnr-11, flow of commit baf2592) and the release checks on that RTL (runs/pnr-11). Other rows name their commit or run record. Commits after baf2592 change documents, run records and the seed lists of `make pnr` and `make full` only.
 
 | Item | State | Evidence |
 |---|---|---|
 | Pin and bank plan | placed, routed and packed as an I/O ring with every I/O cell, edge clock, CLKDIVF, DELAYF and all four PLLs; every clock met there; port 1's receive clock buffer placed by hand so its route is the same in every build | runs/io-ring, doc/timing_budget.rst |
-| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write data 2.06 ns on the committed layout (3.53 ns in the I/O ring), RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst, runs/pnr-10 |
-| Clock crossings | every crossing listed in the clock and reset plan with a bound of its own; `flow/check_timing.py` judges the routed delay of each clock pair and fails a pair over its bound, a missing or unknown pair and an unparsed line; on the committed layout (seed 10) all 37 pairs are within their bounds, the tightest the board reset into the link_rx reset synchronizer (6.35 ns against 6.37 ns); `flow/check_crossings.py` fails CI if any synchronizer's first flop is fed by anything but a flop of the source domain, in the elaborated design and in the netlist | runs/pnr-10, runs/crossing-delays, `make test` |
-| Protocol models | both models run clean within the 300 s limit (`make model` at commit a984afa, 6 min 29 s, the longest run 174 s on a shared machine) | runs/model, runs/release-checks |
+| External interfaces | every budget closes at its own assumed figures: SRAM read setup 2.47 ns, write data 2.00 ns on the committed layout (3.53 ns in the I/O ring), RGMII receive 0.16 ns (port 1) to 0.45 ns | doc/timing_budget.rst, runs/pnr-11 |
+| Clock crossings | every crossing listed in the clock and reset plan with a bound of its own; `flow/check_timing.py` judges the routed delay of each clock pair and fails a pair over its bound, a missing or unknown pair and an unparsed line; on the committed layout (seed 5) all 37 pairs are within their bounds, the closest to its bound the board reset into the link_rx reset synchronizer (5.19 ns against 6.37 ns); on seed 1 that pair is over (6.76 ns); `flow/check_crossings.py` fails CI if any synchronizer's first flop is fed by anything but a flop of the source domain, in the elaborated design and in the netlist | runs/pnr-11, runs/crossing-delays, `make test` |
+| Protocol models | both models run clean within the 300 s limit (`make model` at commit f20785b, about 5 minutes, the longest run 134 s; model/ unchanged since a984afa) | runs/model, runs/pnr-11 |
 | Design review | R1 to R19, S1 to S6, the model findings, C1 to C7 from two reviews of the rebuilt context cache, and D1 with the cases that held from a review of the register slices, the transmit crossing, the second-level reset copies, the fill receiver and the cache retiming (RTL of commit 60dc297); C1 to C4 are now built and their cases pass | doc/design_review.rst |
 | Unit testbenches | all pass: io 21, port 28, lookup 40, ctx 3, core 16, link 28, txpath 75; the link testbench's reset_core scenario is a listed miss (tests/link/known_misses.txt), and the context unit's review faults C5 and C6 run under `+review` and are listed in tests/ctx/known_misses.txt beside the review cases that pass | `make test` |
 | Top-level testbench | 62 of 65 CI scenarios pass; 3 fail and are listed with their causes in tests/top/known_misses.txt | `make test` |
 | Planted faults | all 15 counted rows caught; one row equivalent; five rows left the table (one does not build, four lines gone) | `make test`, runs/planted-faults |
-| CI | `make test` passed 15 of 15 on a clean checkout of commit 66752ec with an empty HOME, in 16 min 7 s beside eight place-and-route runs (14 min 51 s on c5883f8 beside five) | `.ci/run` |
-| Reply time (first transmission) | met in the CI scenarios of commit c5883f8: reply_time 9.63 us (the damaged message's resent copy 11.71 us against its 15.80 us bound), hit_behind_exception 9.41 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
-| Rate runs (the five runs of `make rates`, commit a984afa, 11 min) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates |
+| CI | `make test` passed 16 of 16 on a clean checkout of commit ae838a6 with an empty HOME, in 14 min 32 s with no other run on the machine (16 min 7 s on 66752ec beside eight place-and-route runs) | `.ci/run` |
+| Reply time (first transmission) | met in the CI scenarios of commit 0c8a1cf: reply_time 9.63 us (the damaged message's resent copy 11.71 us against its 15.80 us bound), hit_behind_exception 9.41 us, hit_during_flush 9.70 us | runs/reply-time, runs/cold-epoch |
+| Rate runs (the five runs of `make rates`, commit baf2592, 13 min) | every frame a hit: met, 5.9530 M frames/s, no drop, 71.4 M SRAM cycles/s; inserts and removes at line rate: met, 83.3 M SRAM cycles/s against 87.5 M, no drop; every frame a miss with a 5 us host (assumed): met, 5.9530 M frames/s, no drop; 16,384 connections with dirty victims: met, 5.9530 M frames/s, no drop, 61.6 M upstream beats/s against 90 M; 8 us host: 33 "miss table full" drops at start-up, so drops begin between 5 and 8 us | runs/rates, runs/pnr-11 |
 | Table snapshot in traffic | complete and equal to the SRAM and the model; 6.7 ms at line rate with no frame lost (RTL of an earlier commit) | runs/snapshot |
-| Line coverage | 94.7% of rtl/ (6,230 of 6,578 lines) by the 61 CI scenarios of commit a984afa | runs/release-checks |
-| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, commit a984afa) | runs/release-checks |
-| Gate-level smoke test | passes on the netlist of a984afa (smoke.scn and the DP16KD model check, 23 min 27 s on a shared machine) | runs/release-checks |
-| Whole-design synthesis | 44,118 LUT4, 4,288 CCU2C, 1,033 TRELLIS_DPR16X4, 35,523 FF, 185 of 208 DP16KD, no multiplier, no latch (commit 007d82f) | `make synth` |
-| Whole-design place and route | the netlist of 007d82f routes on seeds 10, 26 and 2 of 13 with router2's present-congestion weight rising by 0.5 an iteration (runs/pnr-10; with the default it routed on none of about 80 runs). Committed seed 10: core 64.88 MHz (90), tx125 110.28 (125), rx0 to rx3 127.57, 105.34, 121.88 and 134.30 (125), sram125 156.89 (125), link_tx word 188.71 (150), link_rx word 188.79 (150), ref 91.72 (25); 61,862 of 83,640 logic cells; no hold violation reported on any seed; every crossing within its bound; ecppack packs the routed configuration (1,713,969 bytes). Seeds 26 and 2 are reported beside it; seed 4, the fourth of `make pnr`, and nine others did not route | runs/pnr-10 |
+| Line coverage | 94.7% of rtl/ (6,270 of 6,618 lines) by 65 scenario runs of the top-level testbench at commit baf2592 | runs/pnr-11 |
+| Four-state reset check | no unknown output pin or pin enable after reset (19 of 19, commit baf2592) | runs/pnr-11 |
+| Gate-level smoke test | passes on the netlist of 0c8a1cf (smoke.scn and the DP16KD model check, build 949 s, run 62 s) | runs/pnr-11 |
+| Whole-design synthesis | 44,111 LUT4, 4,325 CCU2C, 1,033 TRELLIS_DPR16X4, 35,903 FF, 185 of 208 DP16KD, no multiplier, no latch (commit 0c8a1cf) | `make synth` |
+| Whole-design place and route | the netlist of 0c8a1cf routes on seeds 5, 1 and 10 of 22 with each port's block RAMs in a region by its pins and router2's present-congestion weight rising by 0.5 an iteration (runs/pnr-11). Committed seed 5: core 68.38 MHz (90), tx125 151.29 (125), rx0 to rx3 158.60, 132.93, 152.14 and 144.01 (125), sram125 151.49 (125), link_tx word 187.93 (150), link_rx word 162.58 (150), ref 101.08 (25); 61,949 of 83,640 logic cells; no hold violation reported on any seed; every crossing within its bound; ecppack packs the routed configuration (1,717,266 bytes). Seed 10 also meets every clock but the core's (62.59 MHz); seed 1 meets every clock but the core's (64.49 MHz) and misses the board-reset crossing into link_rx; seed 3, the fourth of `make pnr`, was stopped at iteration 78 and did not route | runs/pnr-11 |
 
 Out-of-context timing of each unit (nextpnr-ecp5, `--out-of-context
 --placer static`), against the project's aim of a third above each clock:
 
 | Unit | Clock (working / aim, MHz) | Reached (MHz) | LUT4 | EBR | Run |
 |---|---|---|---|---|---|
-| port_rx | rx 125 / 167, core 90 / 120 | 180.3 and 177.1, 150.1 and 150.9 | 1,374 | 4 | runs/rx-paths (commit f030f1a) |
-| port_tx | tx125 125 / 167, core 90 / 120 | 190.1 and 189.4, 205.8 and 205.0 | 619 | 2 | runs/tx-ram-output |
+| port_rx | rx 125 / 167, core 90 / 120 | 168.6 and 177.3, 149.6 and 154.1 | 1,367 | 4 | `tests/port/timing.sh port_rx 1` and `2`, commit 9e0fb4d (port_rx unchanged since) |
+| port_tx | tx125 125 / 167, core 90 / 120 | 192.2 and 192.5, 204.3 and 204.0 | 625 | 2 | `tests/port/timing.sh port_tx 1` and `2`, commit 0c8a1cf |
 | lookup_engine | core 90 / 120, sram 125 / 167 | 125.5, 125.8, 123.8, 125.2 (seeds 1 to 4); 222.2, 184.9, 182.9, 192.1 | 7,860 | 0 | rtl/lookup/README.rst |
 | ctx_unit | core 90 / 120 | 101.6 and 98.0 (101.2 on seed 1 at commit 48cd8a2, 12,482 LUT4) | 12,643 | 129 | `tests/ctx/timing.sh 1 2`, commit 282747e, runs/ctx-timing |
 | link_tx | core 90 / 120, word 150 / 200 | 132.0 and 131.9, 224.0 and 214.8 (129.2 in the core clock on seed 1 after the miss-path change, commit c84fa2d) | 2,062 | 11 | runs/link-units, runs/miss-lifetime |
@@ -110,10 +110,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Timing and size
 
-1. The whole design routes only with router2's present-congestion weight rising by 0.5 an iteration instead of the default 2, which `flow/pnr.sh` writes into a copy of the netlist because nextpnr 0.11.1 has no option for it. With it the netlist of 007d82f routed on three of 13 seeds (runs/pnr-10). With the default, about 80 runs of this netlist and a trial variant diverged, as most seeds of earlier netlists had: the overuse fell to its lowest by iteration 11 to 35 and grew from there. At its lowest the overuse sits at the centre of the die (columns 48 to 79, rows 48 to 79 hold 1,557 of 2,959 overused wire-tiles on seed 10), in the context cache's wide datapaths (its pipeline 522, miss table 235, write-back buffer 201, capture 188 and fill 166), which the static placer packs densely there. Routing still takes 145 to 162 iterations, so a larger netlist may need the weight lowered again. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
-2. The core clock misses 90 MHz by about a quarter. The committed layout reaches 64.88 MHz (seed 10, runs/pnr-10), 1.05 MHz below the layout before it (65.93 MHz, seed 26 of 1475e22, runs/pnr-9), and the best routed figure of any netlist is 67.44 MHz (seed 26 of this netlist). Its worst path runs from the cache pipeline's `p1_line` to the address of a word RAM of the cache line (15.41 ns, 14.81 ns of it routing). Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing). Each worst path since then has been one handshake or select that crosses the die, with 8 to 14 ns of routing against the 11.1 ns period. The context cache alone reaches 96 to 102 MHz against the 120 MHz aim (runs/ctx-timing), so it leaves too little margin for the full device even where every crossing is registered.
-3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are about 12,650 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 44,118 LUT4 (commit 007d82f), but carry chains and LUT RAM (1,033 DPR16X4) bring it to 61,862 of 83,640 logic cells on the committed layout (74%), and block RAM is at 185 of 208.
-4. On the committed layout tx125 misses at 110.28 MHz and rx1 and rx2 at 105.34 and 121.88 MHz, while rx0 and rx3 meet (127.57 and 134.30 MHz). Against the layout before it (seed 26 of 1475e22: tx125 96.87, rx0 to rx3 111.88, 109.55, 112.98 and 123.26 MHz) every port clock gained except rx1, which lost 4.2 MHz. On the layout before that (seed 8 of a6c1c7d) tx125 reached 115.19 MHz and rx1 127.99. The RTL of these clocks has not changed since, and alone port_tx reaches 190 MHz and port_rx 180 MHz (out-of-context table above), so the figures follow the placement. The receive paths that miss start at a second-level reset copy of the port and end at the clock enable or reset of the writer's registers (rx1 9.49 ns with 8.92 ns of routing), and tx125's runs from port 1's `state` to its `data_last` (9.07 ns, 6.69 ns of routing). Of the three seeds that routed, seed 2 meets every port clock except rx3 (115.18 MHz) but misses the link_rx word clock and the board-reset crossing into link_rx, and seed 26 meets tx125 and rx2 only (runs/pnr-10). sram125 and both link word clocks meet on the committed layout, but they moved with the seed (link_rx 137 to 189 MHz over the three seeds).
+1. The whole design routes only with router2's present-congestion weight rising by 0.5 an iteration instead of the default 2, which `flow/pnr.sh` writes into a copy of the netlist because nextpnr 0.11.1 has no option for it, and it routes on few seeds: the netlist of 0c8a1cf routed on 3 of 22 seeds, with the ports' block RAMs placed by region (runs/pnr-11), and without the regions earlier netlists of this round routed on 1 of 17 and 2 of 20. With the default weight about 80 runs of the netlist of 007d82f and a trial variant diverged (runs/pnr-10). At its lowest the overuse sits at the centre of the die, in the context cache's wide datapaths (runs/pnr-10), which the static placer packs densely there. Routing takes 104 to 241 iterations, so a larger netlist may need the weight lowered again. flow/synth.sh reads the sources by relative paths, so the netlist and placement are the same from any folder. nextpnr 0.11.1 reports hold only where it finds a violation and gives the ECP5 global clock network no delay, so a clean hold report covers cell and routing minimum delays only.
+2. The core clock misses 90 MHz by about a quarter. The committed layout reaches 68.38 MHz (seed 5 of 0c8a1cf, runs/pnr-11), above the two layouts before it (64.88 MHz, seed 10 of 007d82f, and 65.93 MHz, seed 26 of 1475e22); the other seeds of this netlist reach 64.49 and 62.59 MHz, and the best routed figure of any netlist is 71.68 MHz (seed 6 of 75c87fb, which missed other clocks). Its worst path runs from a reset copy of the link receiver through `command_open` to the register block's counter handshake (14.62 ns, 13.51 ns of it routing). Three kinds of fix have each gained a few MHz and none has closed the gap: the reset copies of two levels (53 to 60 MHz, runs/pnr-5 and runs/pnr-6), the register slices and registered crossings of the upstream and transmit paths (runs/upstream-slices, runs/tx-crossing, runs/tx-spare, 63 to 66 MHz on the seeds that routed), and the retiming of the context cache (runs/ctx-timing); the kept copies of the cache line address (commit eb30ad7) removed the worst path of runs/pnr-10. Each worst path since then has been one handshake or select that crosses the die, with 8 to 14 ns of routing against the 11.1 ns period. The context cache alone reaches 96 to 102 MHz against the 120 MHz aim (runs/ctx-timing, RTL before the address copies), so it leaves too little margin for the full device even where every crossing is registered.
+3. The design is larger than the requirements' estimate where it matters most: the context cache and miss serializer are about 12,650 LUT4 against 8,500, the host link about 4,530 against 3,000 (link_tx 2,062 and link_rx 2,467, runs/link-units) and the lookup unit 7,860 against 6,800. The whole design is 44,111 LUT4 (commit 0c8a1cf), but carry chains and LUT RAM (1,033 DPR16X4) bring it to 61,949 of 83,640 logic cells on the committed layout (74%), and block RAM is at 185 of 208.
+4. Every port clock meets on all three seeds that routed the netlist of 0c8a1cf (runs/pnr-11: tx125 132.35 to 151.84 MHz, rx0 to rx3 127.36 to 158.60 MHz), after the repairs of that round moved each path the earlier layouts missed on: the receive writer's wide registers off restart, the MAC's outputs registered on their way to the parser and writer, the ports' block RAMs placed by their pins, and the port counts taken off the state machine's decode and off restart. The smallest margins are rx0 on seed 10 (127.36 MHz) and rx3 on seed 1 (132.00 MHz). Two figures outside the ports are close: link_rx's word clock reaches 151.19 MHz on seed 1 against 150 MHz, and the board-reset crossing into the link_rx reset synchronizer is over its 6.37 ns bound on seed 1 (6.76 ns) and on seeds 11 and 3 of c21211a, because its source sits by the board reset pin and its load by the link pins across the die.
 5. An idle lookup takes 36.6 core cycles (0.41 us) against the 0.18 us that the reply-time budget assumes, and two dependent SRAM reads that cross to sram125 and back cannot take less than about 23 cycles (rtl/lookup/README.rst). Reply time is still met, because the rest of the budget has room.
 6. The second-level reset copies set asynchronously, and nextpnr times the route into a copy's LSR pin and the route out of its output as two separate paths, never their sum (design review D1, runs/reset-copy-assert). Some loads of a copy can therefore see a reset one clock after others. A trial with plain synchronous copies broke unit and top-level cases that reset in mid-transfer and was taken back, so D1 stays open.
 
@@ -142,11 +142,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 ### Checks and tools
 
-24. `make full` has not run end to end. Its place-and-route step waits for every seed, and a seed that diverges runs until the step's limit of 12 hours, because router2 has no iteration limit (seed 4 of its list diverges, runs/pnr-10). Its steps were run one by one on the RTL of 007d82f: synthesis, place and route on 13 seeds with the flow of c5883f8, and on commit a984afa `make rates`, coverage, the four-state check, the gate-level smoke test and the protocol models (runs/pnr-10, runs/release-checks, runs/rates).
+24. `make full` has not run end to end. `flow/pnr.sh` now stops a run whose router diverges and reports it as not routed (runs/pnr-11), so the step ends, but one place-and-route run takes 25 to 40 minutes, and the step and its checks were not run from a clean checkout. Its steps were run one by one on the RTL of 0c8a1cf: synthesis, place and route on 22 seeds, and on commit baf2592 `make rates`, coverage, the four-state check and the gate-level smoke test, with the protocol models at f20785b (runs/pnr-11). Seed 3, the fourth seed of its list, did not route.
 25. At top level only the receive ports take an access in the first cycle after their reset (reset_first_cycle). The other domains are fed through FIFOs, synchronizers and settle counters, and their first access comes 2 to 79 cycles later (tb/README.md).
 26. Yosys warns of loop integers that become constant registers in ctx_writeback, ctx_tickets and queue_credits ("drivers conflicting with a constant"). They drive no logic, but the log is not clean. flow/synth.sh fails on any latch.
 27. The message model's commands configuration takes about 276 s of its 300 s limit on two verifier threads, so the verifiers run on four.
-28. CI takes 15 to 26 minutes, depending on the machine and what else runs: 16 min 7 s on commit 66752ec beside eight place-and-route runs on a 15-core machine, 14 min 51 s on c5883f8 beside five, 15 min 31 s on commit a6c1c7d beside ten, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
-29. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, but none is on: in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and with the SRAM, link and port 3 regions together the legaliser stalled on two seeds of three and the third routed worse than without them (runs/pnr-10).
-30. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output), the decision FIFO's write stage, the repairs of the cold link-up number, the warm-restart order, the credit judged in stage 3, the TX_CREDIT waiting flag, whole-frame parking of SYN and RST, the per-ticket advance bit of the restores and the restore-holding miss entries, those of commit 1475e22 (TX_CREDITs formed only with the link up and dropped by cold-restart count, the warm restart taken as cold outside the unacknowledged range, and the port-dropped records pushed without a count during a core drain), and those of commit 007d82f (link_rx's restart count carried by requests, responses, fetches, snapshot data and credit polls, the command hold in cmd_router, and the LINK_INIT committed to the credit queue at every restart taken as cold). The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).
+28. CI takes 14 to 26 minutes, depending on the machine and what else runs: 14 min 32 s on commit ae838a6 alone on a 15-core machine, 16 min 7 s on commit 66752ec beside eight place-and-route runs on a 15-core machine, 14 min 51 s on c5883f8 beside five, 15 min 31 s on commit a6c1c7d beside ten, and 20 to 26 minutes on the earlier, slower machine. The context unit's testbench and the top-level scenarios take most of it.
+29. The floorplan (constraints/floorplan.py) has regions beside the banks for the SRAM side, the ports and the two link sides, and regions of the block RAM rows for the ports' frame RAMs. Only the block RAM regions are on (runs/pnr-11). Of the logic regions, in placement-only runs only the SRAM region moved its own clock's estimate (runs/floorplan-1), the ports region stalls the static placer's legaliser, and with the SRAM, link and port 3 regions together the legaliser stalled on two seeds of three and the third routed worse than without them (runs/pnr-10).
+30. Several changes have had no review of their own, only the unit and top-level testbenches: the 32-beat store in front of link_tx and the fill window that includes the front end's park and push clocks (commit c84fa2d), the spare port registers of the transmit side (runs/tx-spare), the cold-restart count carried by each delivery (runs/cold-epoch), the registered room of up_store, the registered credit flag, the transmit MAC's RAM output stage (runs/tx-ram-output), the decision FIFO's write stage, the repairs of the cold link-up number, the warm-restart order, the credit judged in stage 3, the TX_CREDIT waiting flag, whole-frame parking of SYN and RST, the per-ticket advance bit of the restores and the restore-holding miss entries, those of commit 1475e22 (TX_CREDITs formed only with the link up and dropped by cold-restart count, the warm restart taken as cold outside the unacknowledged range, and the port-dropped records pushed without a count during a core drain), and those of commit 007d82f (link_rx's restart count carried by requests, responses, fetches, snapshot data and credit polls, the command hold in cmd_router, and the LINK_INIT committed to the credit queue at every restart taken as cold), and those of commits eb30ad7 to 0c8a1cf (the receive writer's fields, write word and RAM port without restart, its store check against `start_limit`, the register between the MAC and the parser and writer, the transmit data words without reset, the port counts stepped from registered pulses and cleared by registered copies of the restarts, `data_last` from a down count, and the kept copies of the cache line address). The register slices, the transmit crossing, the reset copies of both levels, the fill receiver and the cache retiming were reviewed (design review D1 and D-held).
 31. nextpnr reports only the worst path of each clock pair, so `flow/check_timing.py` holds everything on a pair to the strictest bound among them, and it bounds a Gray bus by its longest bit rather than by the skew between bits. The SRAM capture clock has no path that starts and ends on it and passes on nextpnr's "has no interior paths" line. On the netlist, `flow/check_crossings.py` can confirm only that reset causes are joined by LUTs, not that each LUT is an OR.
